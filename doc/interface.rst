@@ -1,0 +1,319 @@
+Contrail-BHT interface
+======================
+
+This document gives what is seen at the ports of ``contrail_bht``: signals,
+configuration packets, registers, records, and the outcome wherever two
+requests meet on one address or resource. Function and numeric formats are in
+the specification (doc/plan.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - the only clock, 140 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous reset, active low, at least 4 cycles
+   * - ``smp_in_tdata``
+     - in
+     - 20
+     - input sample, I in 9:0, Q in 19:10
+   * - ``smp_in_tvalid``
+     - in
+     - 1
+     - sample valid; there is no ready
+   * - ``smp_in_tuser``
+     - in
+     - 1
+     - dwell start, on the dwell's first sample
+   * - ``cfg_tdata``
+     - in
+     - 32
+     - configuration word
+   * - ``cfg_tvalid``
+     - in
+     - 1
+     - configuration word valid
+   * - ``cfg_tlast``
+     - in
+     - 1
+     - last word of a packet
+   * - ``cfg_tready``
+     - out
+     - 1
+     - configuration word accepted when high with ``cfg_tvalid``
+   * - ``smp_out_tdata``
+     - out
+     - 24
+     - derotated sample, I in 11:0, Q in 23:12
+   * - ``smp_out_tvalid``
+     - out
+     - 1
+     - derotated sample valid; there is no ready
+   * - ``smp_out_tuser``
+     - out
+     - 1
+     - dwell start, as on the input sample
+   * - ``rec_tdata``
+     - out
+     - 128
+     - record
+   * - ``rec_tvalid``
+     - out
+     - 1
+     - record valid
+   * - ``rec_tready``
+     - in
+     - 1
+     - record accepted when high with ``rec_tvalid``
+   * - ``sb_in``
+     - in
+     - 196
+     - soft-bit bus from the demapper, decoder bit order, bit 0 westmost
+   * - ``sb_out``
+     - out
+     - 196
+     - soft-bit bus to the decoder, ``sb_in`` two cycles later
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - scan test mode, bypasses the reset synchronizer
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan chain outputs
+
+The streams follow AXI4-Stream. Once ``rec_tvalid`` is high, ``rec_tdata``
+holds until the handshake. Outputs that are not valid hold their last value, 0
+after reset.
+
+Reset
+-----
+
+``rst_n`` low clears every register but the pass-through stages and the RAM
+contents. From the cycle ``rst_n`` falls until two cycles after it rises,
+``cfg_tready``, ``rec_tvalid`` and ``smp_out_tvalid`` are low, ``smp_in``
+samples are dropped, and configuration words are not accepted. In the first
+cycle after that, a sample on ``smp_in`` is accepted and a configuration word
+can be accepted. After reset, tracking is disabled, every register holds its
+reset value, the record FIFO and the history fill count are empty, a partly
+received packet is forgotten, and a readback in progress is abandoned.
+
+Configuration packets
+---------------------
+
+Every packet starts with a header word. ``cfg_tlast`` marks the last word.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:24
+     - command
+   * - 23:16
+     - length, the number of data words that follow
+   * - 15:0
+     - address (command-specific)
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - command
+     - name
+     - address
+     - data words
+   * - 0x01
+     - WRITE_REGISTER
+     - first register index
+     - one word for each register, at consecutive indexes (length 1 or more)
+   * - 0x02
+     - WRITE_STATE
+     - first plan entry (7:0)
+     - two words for each entry, bits 31:0 then bits 63:32 of its state word (length even, 2 or more)
+   * - 0x03
+     - WRITE_GAIN
+     - first plan entry (7:0)
+     - as WRITE_STATE, for gain words
+   * - 0x04
+     - READ_HISTORY
+     - start address (7:0), count - 1 (15:8)
+     - none (length 0)
+
+Data words are applied as they arrive. A RAM entry is written once both of its
+words have arrived. Consecutive entries wrap from 255 to 0. Address bits above
+those named are ignored.
+
+A packet is malformed when its command is unknown, its length does not suit the
+command, a register index is above 5, or ``cfg_tlast`` does not fall on the
+word that the length gives. The outcome:
+
+* Unknown command or a length that does not suit it: nothing in the packet is
+  applied.
+* Register index above 5: registers before it are written, and the rest of the
+  packet is discarded.
+* ``cfg_tlast`` early (truncated packet): the words before it are applied, and
+  a RAM entry missing its second word is not written.
+* ``cfg_tlast`` missing on the last word: the packet is applied, and the words
+  after it are discarded up to and including the next word with ``cfg_tlast``.
+
+Each malformed packet adds one to the configuration error count (4 bits,
+saturating, cleared by reset), which every dwell record carries.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - name
+     - bits
+     - reset
+     - description
+   * - 0
+     - CONTROL
+     - 1:0
+     - 0
+     - bit 0 ``track_enable``, bit 1 ``pilot_enable``
+   * - 1
+     - PLAN_LENGTH
+     - 8:0
+     - 1
+     - number of plan entries, 1 to 256 (0 and values above 256 read as 256)
+   * - 2
+     - THRESHOLD
+     - 16:0
+     - 0
+     - lock threshold on the peak metric
+   * - 3
+     - NCO_PHASE
+     - 31:0
+     - 0
+     - phase word for untracked dwells
+   * - 4
+     - NCO_FREQUENCY
+     - 31:0
+     - 0
+     - frequency word for untracked dwells
+   * - 5
+     - NCO_RATE
+     - 31:0
+     - 0
+     - rate word for untracked dwells
+
+Register bits above those named are ignored. A write to CONTROL that sets
+``track_enable`` while it is clear makes entry 0 the next entry and reads its
+preset. A write that clears it takes effect at the next dwell start. A
+``PLAN_LENGTH`` write takes effect at the next dwell start.
+
+Records
+-------
+
+``rec_tdata`` bit 127 gives the record type.
+
+.. list-table:: Dwell record (type 0)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - plan entry
+   * - 15:8
+     - sequence number, counting dwell records from reset (wraps)
+   * - 16
+     - locked
+   * - 17
+     - aborted
+   * - 18
+     - pilot tracking armed (locked, format not 0 and ``pilot_enable`` set)
+   * - 19
+     - lost: dwell records were dropped since the last one accepted
+   * - 23:20
+     - lost count, saturating at 15
+   * - 27:24
+     - configuration error count
+   * - 33:28
+     - peak offset ``kp``
+   * - 45:34
+     - window start ``W``
+   * - 62:46
+     - peak metric ``M``
+   * - 94:63
+     - frequency residual ``f``
+   * - 126:95
+     - phase residual ``phi``
+   * - 127
+     - 0
+
+For an aborted dwell, bits 16, 18 and 28 to 126 are 0.
+
+.. list-table:: Readback record (type 1)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:0
+     - history phase word (dwell record bits 126:63)
+   * - 126:64
+     - history timing word bits 62:0 (dwell record bits 62:0)
+   * - 127
+     - 1
+
+A READ_HISTORY packet with start ``a`` and count ``n`` returns one readback
+record for each address ``a`` to ``a + n - 1`` (mod 256) that has been written
+since reset, in that order. Addresses not yet written are skipped. The address
+of each record is its sequence number field.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - a dwell record and a readback record at the output
+     - The dwell record goes first. A readback record already on ``rec_tdata`` completes its handshake first, so a dwell record waits at most one transfer.
+   * - a dwell record and a full record FIFO (four records)
+     - The new dwell record is dropped. Its history entry and the predictor update still happen. The next dwell record accepted carries the lost flag and count, and the count restarts.
+   * - a readback and ``rec_tready`` low
+     - The readback waits. No readback record is ever dropped.
+   * - a READ_HISTORY packet while a readback is in progress
+     - ``cfg_tready`` stays low on its header until the earlier readback has sent its last record.
+   * - a history write and a readback read on the history RAMs
+     - The history write goes first; the readback read follows in a later cycle and returns the new word if its address was written.
+   * - a configuration write and a predictor access on ``u_state_ram`` or ``u_gain_ram``
+     - The predictor goes first. ``cfg_tready`` is low while the configuration write waits. The order of a preset read and a host write to the same entry does not change the outcome, since each write to the next entry also writes the preset registers.
+   * - a host write to the state word of the entry of the current dwell, after the dwell start
+     - The dwell's write-back is cancelled, whether it was still due or the host write follows it. The host's value stands.
+   * - a host write to the next entry before its dwell starts
+     - The preset registers take the written word, and the dwell starts with it.
+   * - a host write to the gain word of the current dwell's entry
+     - It applies from the entry's next dwell. The current dwell keeps the words it started with.
+   * - a dwell start during a search
+     - The search is aborted and an aborted record is sent. See the specification's Dwell boundaries.
+   * - a dwell start while a pilot correction is in flight
+     - The correction is discarded.
+   * - a pilot correction and a cycle without a valid sample
+     - The correction is added to the phase in that cycle, without the frequency step.
+   * - a pilot correction and the preset load at sample 1
+     - The correction is discarded; the preset stands.

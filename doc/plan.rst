@@ -1,0 +1,757 @@
+Contrail-BHT specification
+==========================
+
+Contrail-BHT tracks the beam-hopping superframe timing of a DVB-S2X Annex E
+terminal demodulator. It derotates the 140 Msample/s input stream with an NCO,
+finds the start-of-superframe (SOSF) field of each dwell by correlation over a
+window of half-symbol offsets, tracks phase on the pilot fields of the dwell's
+format, and predicts timing, phase and Doppler for the next visit of each beam.
+It also carries the demapper-to-LDPC soft-bit bus across the die. The block is
+hardened flat as ``contrail_bht`` in IHP SG13G2 with one clock, ``clk``, at
+7.14 ns, and six SRAM macros.
+
+This document is the specification. The ports, registers, packets and records
+are specified in the interface document (doc/interface.rst), which also gives
+the outcome wherever two requests meet on one address or resource. The
+reference model under model/ follows both bit for bit.
+
+Conventions
+-----------
+
+All data words are two's complement unless called unsigned. Bit 0 is the least
+significant bit.
+
+We use three operators throughout.
+
+``round(v, s)``
+  Shift right by ``s`` bits with rounding to nearest, ties away from zero. For
+  ``v >= 0`` it is ``(v + 2^(s-1)) >> s``, for ``v < 0`` it is
+  ``-((-v + 2^(s-1)) >> s)``. ``round(v, 0)`` is ``v``.
+
+``sat(v, w)``
+  Clamp ``v`` to the ``w``-bit signed range ``[-2^(w-1), 2^(w-1) - 1]``.
+
+``wrap(v, w)``
+  Keep the low ``w`` bits of ``v`` and read them as signed (or unsigned where
+  the field is unsigned).
+
+A phase word of 32 bits measures one full turn as ``2^32``. Every NCO word
+wraps. Every accumulator saturates. Every product is rounded with ``round``.
+
+A *valid sample* is a cycle in which ``smp_in_tvalid`` is high while the block
+is out of reset. Every sample-rate state (NCO step, sample counters, reference
+shift register, accumulators, pilot accumulation) advances only on a valid
+sample. The pilot correction pipeline, the CORDIC engines, the predictor and
+the control logic advance on every clock.
+
+Sizing parameter
+----------------
+
+``NUM_OFFSETS`` (K) is the number of half-symbol offsets searched. It is set
+from the first synthesis to bring the logic cell count nearest 32,000, within
+32 to 54. The value in force is given in the README and in ``rtl/contrail_bht.sv``.
+K/2 below means ``K >> 1``.
+
+Data flow
+---------
+
+Samples enter on the west edge, pass the derotator once, and leave on the east
+edge six cycles later. The correlator and the pilot tracker read the derotated
+stream. The correlator's estimate goes to the record output, the history and
+the predictor. The predictor presets the NCO and the correlator's search window
+for each dwell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - function
+   * - input
+     - ``sample_input``
+     - registers ``smp_in``, counts valid samples within the dwell, marks the dwell start
+   * - derotator
+     - ``derotator``, ``nco``, ``sine_table``, ``complex_multiplier``
+     - NCO, sine and cosine lookup, complex multiply, round and saturate
+   * - reference
+     - ``sosf_reference``
+     - SOSF reference chips for the dwell's SOSF index
+   * - correlator array
+     - ``correlator_array``
+     - K complex accumulators in transposed form
+   * - correlator back end
+     - ``differential_combiner``, ``peak_search``, ``angle_estimator``
+     - segment sums to RAM, differential combination, peak over offsets, CORDIC angles
+   * - pilot tracker
+     - ``pilot_tracker``
+     - pilot correlation at the locked offset, phase error, loop gain, NCO correction
+   * - predictor
+     - ``predictor``
+     - per plan entry state update and propagation, NCO and window preset
+   * - control
+     - ``config_parser``, ``register_bank``, ``record_output``, ``history_port``
+     - configuration packets, registers, RAM write requests, record FIFO, history
+   * - pass-through
+     - ``softbit_passthrough``
+     - 196-bit soft-bit bus, two register stages
+   * - wrappers
+     - ``sram_2p_256x32``, ``sram_1p_256x64``, ``clock_gate``, ``reset_synchronizer``
+     - kit macros and cells
+
+Sample input
+------------
+
+``smp_in_tdata`` carries I in bits 9:0 and Q in bits 19:10, each a 10-bit
+signed value. A valid sample with ``smp_in_tuser`` high starts a dwell and is
+sample 0 of that dwell. The sample index ``n`` counts valid samples from the
+dwell start and stops at 65,535. Before the first dwell start after reset there
+is no dwell, and samples are derotated with the register-bank NCO words only.
+
+Derotator
+---------
+
+NCO
+~~~
+
+The NCO holds three words:
+
+* phase ``P``, 32 bits;
+* frequency ``F``, 52 bits, of which bits 51:20 are the 32-bit frequency word
+  (phase step per sample) and bits 19:0 a fraction;
+* rate ``R``, 32-bit signed, added to ``F`` at the fraction's scale, so that one
+  rate LSB is ``2^-20`` of a frequency LSB per sample.
+
+One frequency LSB is 140e6 / 2^32 = 0.0326 Hz at 140 Msample/s, and one rate
+LSB is about 4.35 Hz/s, so a low-orbit Doppler rate of a few kHz/s needs a
+rate word of about a thousand.
+
+The valid sample in cycle ``c`` is derotated by the phase ``P`` held in cycle
+``c``. At the end of each cycle the NCO updates as follows, in order of
+priority:
+
+1. Reset: ``P``, ``F`` and ``R`` become 0.
+2. Preset load: if the cycle holds sample 1 of a dwell, ``P``, ``F`` and ``R``
+   take the preset words (see Dwell boundaries). A pilot correction arriving
+   in this cycle is discarded.
+3. Valid sample: ``P = wrap(P + F[51:20] + corr, 32)`` and
+   ``F = wrap(F + sext(R), 52)``.
+4. No valid sample: ``P = wrap(P + corr, 32)``. ``F`` does not step.
+
+``corr`` is the pilot correction that arrives in that cycle, and 0 in every
+other cycle. A correction is therefore never lost to a gap in the input, and a
+gap does not change the clock cycle at which it lands.
+
+Sine table
+~~~~~~~~~~
+
+The table address is ``a = P[31:22]`` (10 bits). A quarter-wave table holds
+256 entries
+
+``T[i] = round(2047 * sin(2 * pi * (i + 0.5) / 1024))``, i = 0 to 255,
+
+rounded to nearest (all entries are positive, between 3 and 2047). With
+``q = a[9:8]`` and ``i = a[7:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - sin(a)
+   * - 0
+     - ``T[i]``
+   * - 1
+     - ``T[255 - i]``
+   * - 2
+     - ``-T[i]``
+   * - 3
+     - ``-T[255 - i]``
+
+and ``cos(a) = sin(wrap(a + 256, 10))``. Both are 12-bit signed values.
+``scripts/gen_sine_table.py`` generates the table that ``rtl/sine_table.sv``
+includes.
+
+Complex multiplier
+~~~~~~~~~~~~~~~~~~
+
+With ``x = (xI, xQ)`` the input sample and ``c = cos(a)``, ``s = sin(a)``:
+
+* ``yI = sat(round(xI * c + xQ * s, 10), 12)``
+* ``yQ = sat(round(xQ * c - xI * s, 10), 12)``
+
+This is ``x * exp(-j * 2 * pi * P / 2^32)`` at a gain of 2047/1024. The
+derotated sample ``y`` leaves on ``smp_out_tdata`` (I in bits 11:0, Q in bits
+23:12) exactly six cycles after its input sample was valid on ``smp_in``, with
+``smp_out_tvalid`` high and ``smp_out_tuser`` equal to the input's
+``smp_in_tuser``. In a cycle without an output sample ``smp_out_tvalid`` is low
+and ``smp_out_tdata`` and ``smp_out_tuser`` hold their last values (0 after
+reset).
+
+SOSF reference
+--------------
+
+The SOSF has 270 pi/2-BPSK symbols, ten segments of 27 symbols. For SOSF index
+``w`` (8 bits) the bit of symbol ``s`` (0 to 269) is
+
+``b(s) = parity(w AND (s mod 256)) XOR r(s)``
+
+where ``parity`` is the XOR of all bits of its argument (the Walsh-Hadamard row
+``w`` in natural order) and ``r`` is a scrambling sequence from a 9-bit shift
+register. The register starts at ``9'h1FF`` for ``s = 0``, ``r(s)`` is its bit 0,
+and for the next symbol it becomes ``{reg[0] XOR reg[4], reg[8:1]}``.
+
+A transmitted SOSF symbol is ``(1 - 2 * b(s)) * j^(s mod 2) * exp(j * pi / 4)``.
+The reference drops the 45 degree rotation, so the chip ``c(s)`` is one of 1,
+j, -1, -j:
+
+``c(s) = (1 - 2 * b(s)) * j^(s mod 2)``.
+
+Every correlation therefore comes out rotated by +45 degrees, and the phase
+estimates below subtract ``2^29``.
+
+Correlator
+----------
+
+Search window
+~~~~~~~~~~~~~
+
+A dwell's search starts at sample ``W = max(2, tim)``, where ``tim`` is the
+window start of the dwell's plan entry (12 bits). Offset ``k`` (0 to K-1)
+correlates the samples ``W + k + 2s`` for ``s = 0`` to 269. The window thus
+spans samples ``W`` to ``W + K + 537``. The SOSF is expected at offset K/2.
+A search runs only in a tracked dwell (see Dwell boundaries).
+
+Array
+~~~~~
+
+For each offset ``k`` and segment ``j`` (0 to 9) the array forms
+
+``S17(k, j) = sum over s = 27j to 27j + 26 of  y(W + k + 2s) * conj(c(s))``
+
+with 17-bit I and Q accumulators that saturate after every addition
+(``sat(acc + term, 17)``). ``y * conj(c)`` is exact: for ``c`` = 1, j, -1, -j
+it is ``(yI, yQ)``, ``(yQ, -yI)``, ``(-yI, -yQ)``, ``(-yQ, yI)``. The first chip
+of each segment loads the accumulator with its term instead of adding, so that
+nothing from an aborted window or an earlier segment remains. The segment sum
+stored is
+
+``S(k, j) = (sat(round(S17_I, 1), 16), sat(round(S17_Q, 1), 16))``.
+
+In the transposed form the chip, its valid flag, the segment-start flag and the
+segment-end flag enter at offset 0 and move one offset per valid sample. Offset
+``k`` ends segment ``j`` at sample ``W + k + 54j + 52``, so exactly one offset
+dumps per valid sample. K is at most 54 so that all dumps of a segment finish
+before the next segment's begin.
+
+Differential combination
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each dump of offset ``k``, segment ``j``:
+
+1. ``j = 0``: ``S(k, 0)`` is written to the segment RAM. Nothing is read.
+2. ``j = 1``: the segment RAM's port B reads ``S(k, 0)``, and
+   ``D(k) = Q(S(k, 1), S(k, 0))`` is written to the difference RAM without reading it.
+3. ``j = 2`` to 9: as step 2, but the difference RAM's port A reads ``D(k)`` and
+   ``D(k) = (sat(D_I + Q_I, 16), sat(D_Q + Q_Q, 16))`` is written back through port B.
+
+where the rounded product ``Q(a, b)`` of two segment words is
+
+* ``Q_I = sat(round(aI * bI + aQ * bQ, 19), 16)``
+* ``Q_Q = sat(round(aQ * bI - aI * bQ, 19), 16)``
+
+(``a * conj(b)``). The shift of 19 lets nine products near full scale add in 16
+bits with little saturation. Each dump of segment ``j`` is also written to the
+segment RAM at address ``{j[1:0], k[5:0]}``. The difference RAM's address is
+``k``. No RAM word is read before it is written in the same window, and nothing
+from an earlier dwell is used.
+
+Peak search
+~~~~~~~~~~~
+
+After the final update of ``D(k)`` (segment 9) the metric is
+``M(k) = |D_I(k)| + |D_Q(k)|`` (17 bits, unsigned). The peak is the offset with
+the largest metric, the lowest offset winning a tie. The peak search keeps the
+best metric ``M``, its offset ``kp``, its ``D`` and its segment word
+``S(kp, 9)``. The dwell is locked when ``M > THRESHOLD`` (register bank).
+
+Angle estimates
+~~~~~~~~~~~~~~~
+
+One iterative CORDIC engine computes, one after the other, ``z_D = angle(D(kp))``
+and ``z_S = angle(S(kp, 9))``. The estimates are
+
+* frequency residual ``f = round(z_D * 19418, 20)`` (32-bit signed, NCO
+  frequency LSBs; 19418 / 2^20 is 1/54, the samples between segments);
+* phase residual ``phi = wrap(z_S - 2^29, 32)`` (phase word).
+
+The CORDIC works in vectoring mode on an input ``(u, v)`` of two 16-bit values:
+
+1. ``x = u * 4``, ``y = v * 4``, ``z = 0`` (x and y are 20-bit signed).
+2. If ``x < 0`` and ``y >= 0``: ``(x, y) = (y, -x)`` and ``z = 2^30``. If
+   ``x < 0`` and ``y < 0``: ``(x, y) = (-y, x)`` and ``z = -2^30``.
+3. For ``i = 0`` to ``N - 1``: if ``y >= 0`` then ``x' = x + (y >>> i)``,
+   ``y' = y - (x >>> i)``, ``z' = z + A[i]``; else ``x' = x - (y >>> i)``,
+   ``y' = y + (x >>> i)``, ``z' = z - A[i]``. ``>>>`` is an arithmetic shift
+   (rounding toward minus infinity). ``x`` and ``y`` are 20-bit and ``z`` is a
+   32-bit wrapping word.
+
+``N`` is 16 in the correlator back end and 12 in the pilot tracker. The angle
+table is ``A[i] = round(2^32 * atan(2^-i) / (2 * pi))``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - A[i]
+     - i
+     - A[i]
+   * - 0
+     - 536870912
+     - 8
+     - 2670163
+   * - 1
+     - 316933406
+     - 9
+     - 1335087
+   * - 2
+     - 167458907
+     - 10
+     - 667544
+   * - 3
+     - 85004756
+     - 11
+     - 333772
+   * - 4
+     - 42667331
+     - 12
+     - 166886
+   * - 5
+     - 21354465
+     - 13
+     - 83443
+   * - 6
+     - 10679838
+     - 14
+     - 41722
+   * - 7
+     - 5340245
+     - 15
+     - 20861
+
+For an unlocked dwell the estimates are still computed and reported, and the
+predictor ignores them.
+
+Pilot tracker
+-------------
+
+In a locked dwell whose pilot format is not 0, with ``CONTROL.pilot_enable``
+set, the pilot tracker corrects the NCO on every pilot field. The SOSF start is
+sample ``S0 = W + kp`` and symbol ``s`` of the superframe has its on-time sample
+at ``S0 + 2s``. Pilot field ``m`` (m = 0, 1, ...) covers the symbols
+``p(m) = 720 + (m + 1) * Dp + m * Lp`` to ``p(m) + Lp - 1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - format
+     - data symbols between fields, Dp
+     - pilot symbols, Lp
+   * - 0
+     - no pilot tracking
+     -
+   * - 1
+     - 1440
+     - 36
+   * - 2
+     - 720
+     - 36
+   * - 3
+     - 2880
+     - 36
+   * - 4
+     - 1440
+     - 18
+   * - 5
+     - 720
+     - 18
+   * - 6
+     - 360
+     - 18
+   * - 7
+     - 180
+     - 9
+
+Pilot symbols are ``exp(j * pi / 4)``, so the tracker sums the derotated
+on-time samples of the field, ``A = (sum yI, sum yQ)`` (18-bit), and computes
+
+* ``e = wrap(angle12(sat(round(A_I, 2), 16), sat(round(A_Q, 2), 16)) - 2^29, 32)``,
+  where ``angle12`` is the CORDIC above with 12 iterations;
+* ``e16 = e[31:16]`` (signed);
+* ``corr = wrap((e16 * g_pilot) * 2^6, 32)``, with ``g_pilot`` the dwell's
+  10-bit pilot gain (1024 would be a full correction).
+
+The loop is proportional: it keeps no state from one field to the next. Its
+output register and the lock are cleared at each dwell start.
+
+The correction arrives at the NCO 11 cycles after the cycle of the last pilot
+on-time sample ``t``: it is ``corr`` in the NCO update at the end of cycle
+``t + 11``, so the sample valid in cycle ``t + 12`` is the first one derotated
+with the corrected phase. Each pilot pipeline stage carries the dwell's tag. A
+correction is discarded if a dwell start was valid in any of the cycles
+``t + 1`` to ``t + 11``.
+
+Predictor
+---------
+
+The plan has ``PLAN_LENGTH`` entries (1 to 256). Each entry has a state word in
+``u_state_ram`` and a gain word in ``u_gain_ram`` at the entry's address.
+
+.. list-table:: State word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 15:0
+     - ``ph``
+     - predicted phase, the top 16 bits of the phase word at sample 2
+   * - 39:16
+     - ``dop``
+     - Doppler, frequency word bits 31:8 (signed)
+   * - 51:40
+     - ``rate``
+     - Doppler rate, ``R = sext(rate) * 2^12`` (signed, about 17.8 Hz/s a step)
+   * - 63:52
+     - ``tim``
+     - search window start, in samples from the dwell start (unsigned)
+
+.. list-table:: Gain word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 9:0
+     - ``g_phase``
+     - phase gain, unsigned, 1024 = 1
+   * - 19:10
+     - ``g_doppler``
+     - Doppler gain
+   * - 29:20
+     - ``g_timing``
+     - timing gain
+   * - 39:30
+     - ``g_pilot``
+     - pilot loop gain
+   * - 47:40
+     - ``sosf_index``
+     - SOSF Walsh-Hadamard index ``w``
+   * - 50:48
+     - ``format``
+     - pilot format
+   * - 63:51
+     - ``gap``
+     - revisit gap, from this dwell's start to the entry's next dwell, in units of 4,096 samples
+
+Preset
+~~~~~~
+
+The preset of an entry is read straight from its words:
+``P = {ph, 16'h0000}``, ``F[51:20] = {dop, 8'h00}`` with ``F[19:0] = 0``,
+``R = sext(rate) * 2^12``, window start ``tim``, and the gains, SOSF index and
+format for the dwell. The predictor holds the words of the *next* entry in
+preset registers. It reads them from the RAMs at each dwell start (and when
+tracking is enabled), and every later write to that entry, by the host or by an
+update, also writes the preset registers. The preset therefore always equals
+the RAM content of the next entry.
+
+Update and propagation
+~~~~~~~~~~~~~~~~~~~~~~
+
+After the record of a tracked dwell is formed, the predictor computes the
+entry's new state from the words that the dwell started with. For a locked
+dwell:
+
+* ``phi16 = round(phi, 16)`` (16-bit signed), ``f24 = round(f, 8)`` (signed),
+  ``et = kp - K/2`` (signed);
+* ``ph_u = wrap(ph + round(g_phase * phi16, 10), 16)``;
+* ``dop_u = sat(dop + round(g_doppler * f24, 10), 24)``;
+* ``tim_u = min(4095, max(2, tim + round(g_timing * et, 10)))``.
+
+For an unlocked or aborted dwell ``ph_u = ph``, ``dop_u = dop``, ``tim_u = tim``.
+The state is then carried over the revisit gap:
+
+* ``ph_n = wrap(ph_u + (dop_u * gap) * 16, 16)``;
+* ``dop_n = sat(dop_u + round(rate * gap, 4), 24)``;
+* ``tim_n = tim_u``, ``rate_n = rate``.
+
+``{tim_n, rate_n, dop_n, ph_n}`` is written back to the entry, unless the host
+has written that entry's state word since the dwell started, in which case the
+write-back is cancelled and the host's value stands.
+
+Dwell boundaries
+----------------
+
+* Tracking is enabled by ``CONTROL.track_enable``. Setting it makes entry 0 the
+  next entry and reads its preset. A dwell is *tracked* when tracking is
+  enabled at its start. Clearing the bit takes effect at the next dwell start.
+* At a tracked dwell's start the preset registers become the dwell's own words,
+  the entry index advances (``0, 1, ..., PLAN_LENGTH - 1, 0, ...``), and the
+  next entry's preset is read.
+* The preset loads the NCO at sample 1, so that sample 2 is the first one
+  derotated with it. Samples 0 and 1 keep the previous words. An untracked dwell
+  loads the register-bank words ``NCO_PHASE``, ``NCO_FREQUENCY`` (into
+  ``F[51:20]``, fraction 0) and ``NCO_RATE`` at sample 1 instead.
+* A dwell start aborts a search still in progress. The aborted dwell's record is
+  sent with the aborted flag and the predictor propagates its entry without an
+  update. The start also clears the lock and the pilot loop, and discards any
+  pilot correction still in flight.
+* A dwell with no peak above the threshold gives a record without the locked
+  flag. The pilot tracker stays idle and the predictor propagates without an
+  update.
+* A dwell must be at least 16 valid samples long. Shorter dwells are outside
+  this specification.
+* After reset, tracking is disabled. No RAM is read until configuration has set
+  the tracking enable. The host must write every entry below ``PLAN_LENGTH``
+  before it sets the enable, since reset does not clear a RAM.
+
+Records and history
+-------------------
+
+Every tracked dwell gives one 128-bit dwell record (format in the interface
+document) and one history entry. The history holds the last 256 records at the
+address given by the record's sequence number, in ``u_history_phase_ram``
+(record bits 126:63) and ``u_history_timing_ram`` (record bits 62:0, bit 63
+set). A fill count, cleared by reset, tells which addresses have been written.
+The host reads the history back with a configuration packet. Readback words use
+the same output and never delay a dwell record by more than one transfer.
+
+The record FIFO holds four records. A dwell record that finds it full is
+dropped and counted, and the next record accepted into the FIFO carries the
+lost flag and count. The estimator, the predictor and the history never wait
+for the record output.
+
+Latency budgets
+---------------
+
+Both budgets assume ``smp_in_tvalid`` high in every cycle of the window or loop.
+
+Record
+~~~~~~
+
+From the last sample of the last SOSF symbol accepted at ``smp_in``, wherever
+the SOSF lies in the window, to the record handshake with ``rec_tready`` high,
+the bound is K + 40 cycles (88 at K = 48). The worst case is an SOSF at offset
+0, whose window still runs K - 2 samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - remaining samples of the window (worst case)
+     - K - 2
+   * - ``smp_in`` register, complex multiply, round and saturate
+     - 4
+   * - broadcast, accumulate, dump mux
+     - 3
+   * - segment read, product, difference update, peak compare
+     - 5
+   * - CORDIC for frequency and phase (16 iterations each, two per cycle)
+     - 16
+   * - scaling and record assembly
+     - 2
+   * - FIFO and output register
+     - 2
+   * - total
+     - K + 30 (10 spare)
+
+Pilot correction
+~~~~~~~~~~~~~~~~
+
+From the last sample of the last pilot symbol on ``smp_in`` to the first
+``smp_out`` sample derotated with the corrected phase, the bound is 21 cycles.
+Cycle 0 below is the cycle of the last pilot on-time sample. The last sample of
+that symbol follows in cycle 1, so the measured figure is 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycle it ends
+   * - ``smp_in`` register
+     - 1
+   * - complex multiply (two stages), round and saturate
+     - 4
+   * - pilot accumulate
+     - 5
+   * - phase error (4-stage CORDIC, 12 iterations)
+     - 9
+   * - loop gain times error
+     - 11
+   * - NCO update (three-operand add with load mux)
+     - 12
+   * - sine table register
+     - 13
+   * - complex multiply, round and saturate
+     - 16
+   * - mid-die register and ``smp_out`` register
+     - 18
+
+Any register added on the sample path or the loop counts against this table.
+
+Pass-through
+~~~~~~~~~~~~
+
+``sb_out`` equals ``sb_in`` delayed by exactly two cycles. The first stage sits
+in the corridor's south part, the second in its north part. The stages have no
+reset, so ``sb_out`` is defined from the second cycle after ``sb_in`` is driven.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+     - ports used
+   * - ``u_segment_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - segment sums, last four segments of each offset
+     - A write, B read
+   * - ``u_difference_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - differential accumulators
+     - A read, B write
+   * - ``u_history_phase_ram``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - record bits 126:63 of the last 256 dwells
+     - single port
+   * - ``u_history_timing_ram``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - record bits 62:0 of the last 256 dwells
+     - single port
+   * - ``u_state_ram``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - state word of each plan entry
+     - single port
+   * - ``u_gain_ram``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - gain word of each plan entry
+     - single port
+
+Segment and difference words hold I in bits 15:0 and Q in bits 31:16. Every
+macro output goes straight into a flip-flop placed at its pins. A_DLY and B_DLY
+are tied to 1, the BIST pins are tied off and the bit masks are all ones. The
+wrappers hold every memory enable low while ``scan_en`` is high. Read data
+arrive up to 5.46 ns after the clock at the slow corner, which leaves about
+1 ns to the capturing flip-flop. The two history macros share one address, one
+write bus and one read bus. The single-port RAMs are shared between the
+datapath and configuration, with the datapath first.
+
+Clocks, reset and test
+----------------------
+
+* One clock, ``clk``: 7.14 ns in mode ``func``, 20 ns in mode ``shift``. Setup
+  uncertainty 0.21 ns, hold 0.05 ns and 5% on-chip variation in both modes.
+* ``rst_n`` is asynchronous and active low. It is asserted at once and released
+  through ``reset_synchronizer`` (two stages). Its minimum length is 4 clock
+  cycles. While it is asserted and for the two cycles of its release,
+  ``cfg_tready``, ``rec_tvalid`` and ``smp_out_tvalid`` are low and samples on
+  ``smp_in`` are dropped. Reset clears every register but the pass-through
+  stages and the RAMs. The first valid sample can arrive in the first cycle in
+  which ``cfg_tready`` could be high.
+* Full scan with 8 chains stitched by location, balanced within 5%, through
+  ``scan_in[7:0]`` and ``scan_out[7:0]`` with ``scan_en``. In ``scan_mode`` the
+  synchronizer is bypassed so that ``rst_n`` controls every reset directly.
+  ``scan_out`` is tied low in the RTL until stitching.
+* Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test
+  enable on ``scan_en``. Gated groups: correlator array (on during the search
+  window), pilot tracker, predictor, register bank, record FIFO.
+* Sign-off modes: ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift``
+  (``scan_en`` = 1, ``scan_mode`` = 1, ``rst_n`` = 1).
+
+Port budgets
+------------
+
+These are the specification's budgets, counted from the mean clock arrival at
+the registers. All minimum delays are 0. Inputs are driven by ``sg13g2_buf_4``
+and outputs carry 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge, layer
+     - input (ns)
+     - output (ns)
+   * - ``smp_in_*``
+     - west, Metal3
+     - 3.2
+     -
+   * - ``cfg_*``
+     - west, Metal3
+     - 2.9
+     - 3.6 (``cfg_tready``)
+   * - ``smp_out_*``
+     - east, Metal3
+     -
+     - 3.6
+   * - ``rec_*``
+     - east, Metal3
+     - 3.6 (``rec_tready``)
+     - 3.6
+   * - ``sb_in``
+     - south, Metal4
+     - 3.9
+     -
+   * - ``sb_out``
+     - north, Metal4
+     -
+     - 3.6
+   * - ``clk``, ``rst_n``, ``scan_*``
+     - west, Metal3
+     - 3.2 (``rst_n`` asynchronous)
+     - 3.6
+
+In ``shift`` every port has 8 ns input and output budgets against the 20 ns
+clock.
+
+Floorplan
+---------
+
+The outline follows from a starting utilization of 52% (all instance area of
+the synthesized netlist, macros included, over the core area) and a width of
+1.5 times the height. The plan's estimate was 540,000 um2 of cells and
+565,255 um2 of macros, for a core of 2.13 mm2, about 1,786 x 1,190 um. The
+figures from the synthesized netlist are in runs/.
+
+* South row, flush with the south and west core edges, MX so the pins face
+  north: ``u_segment_ram`` and ``u_difference_ram``, 40 um apart. The
+  correlator array and back end sit above them.
+* North inner row, R0 so the pins face south: ``u_state_ram`` and
+  ``u_gain_ram``, 60 um apart. The predictor sits below them.
+* North outer row, flush with the north edge, R0: ``u_history_phase_ram`` and
+  ``u_history_timing_ram``, 60 um apart. Their pins face an 80 um channel
+  between the two north rows, which holds only their interface registers. The
+  shared history bus leaves the channel through the 60 um gap of the inner row.
+* Soft-bit corridor: a macro-free strip east of the north rows and their halo,
+  running the full height, 120 um wide where the outline allows and never under
+  80 um. The sb_in and sb_out pins sit at the same x in it. Stage 1 is placed in
+  the corridor south of the inner north row, stage 2 from the north edge down to
+  the inner row's south halo, at under 40% density.
+* The north rows, their gaps and halos and the minimum corridor need a core at
+  least 1,719 um wide. The floorplan script stops if the outline is narrower.
+* Logic band between the rows, west to east: sample input and derotator with the
+  pilot tracker beside the NCO, correlator array over the south row, back end,
+  predictor under the north rows, control, record output at the east edge.
+* Halos of 20 um around macros (10 um on the corridor side), with soft placement
+  blockages over the gaps between macros.
+* Power: Metal1 rails, Metal5 horizontal straps, TopMetal1 vertical straps as the
+  block's supply pins, and a macro grid with at least two Metal5 straps across
+  each supply pin band of every SRAM. The chip feeds the block from TopMetal2
+  straps running east-west every 100 um; the drop analysis feeds the grid only at
+  those crossings. The block draws no TopMetal2.
+* Signals on Metal1 to Metal5. Pins on Metal3 (west, east) and Metal4 (south,
+  north).
