@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by readers
+who had no part in it and who looked for faults they could show with a
+concrete case. A second reading of the plan added five cases (rows 17 to 21).
+Each row gives the failing case, its severity, the fix that went into the
+specification, and the bench run or flow run that covers it. Bench runs are
+named by their ``+test`` argument (doc/verification.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - First window after reset: the dump of offset 0, segment 0 reads segment address 192 and D(0), neither written, so the record is unknown. Later dwells start D(k) from the previous dwell, so an SOSF at offset 10 then 30 gives 10 twice.
+     - high
+     - Segment 0 writes S only, segment 1 writes the product into D without reading it, read-modify-write from segment 2.
+     - ``review_correlator`` (two dwells after reset, offsets 10 then 30); four-state simulation with unknown RAM contents
+   * - 2
+     - A dwell start in the first cycle after reset reads the state and gain RAMs before the plan is loaded and puts unknown values into the NCO words and the window.
+     - high
+     - Tracking enable, cleared by reset and set by configuration. No RAM read before it.
+     - ``review_predictor``; four-state simulation with a dwell start in the first cycle after reset
+   * - 3
+     - The record latency table left out the input and derotator (K + 27, not K + 30), and a 256-word readback started before an SOSF end delayed its record to about 250 cycles.
+     - high
+     - Table corrected to K + 30 with 10 spare. Dwell records have strict priority and a type bit, readback pauses.
+     - ``readback`` (readback overlapping the SOSF end at its start, middle and end); ``workload`` prints ``record_latency_cycles``
+   * - 4
+     - pi/2-BPSK SOSF symbols lie on the diagonals, so against a 1, j, -1, -j reference every correlation is rotated by +45 degrees and the phase estimate is off by 2^29.
+     - high
+     - Reference chips rotated by -45 degrees. The phase estimates subtract 2^29.
+     - ``review_pilot`` (carrier phase 0 and 90 degrees, record phase against the model)
+   * - 5
+     - 196 stage-2 flip-flops fill 92 to 116% of the 100 um strip free of macros along the north edge.
+     - high
+     - Stage 2 in the corridor from the north edge down to the inner row's south halo, stage 1 in its south part, under 40% density.
+     - floorplan check after global placement (region density); ``sb_in`` and ``sb_out`` slack after routing
+   * - 6
+     - A pilot correction still in flight when a dwell start arrives is added to the new beam's phase.
+     - medium
+     - Dwell tag on every pilot stage. A correction is dropped on a mismatch. Lock and loop cleared at the dwell start.
+     - ``review_pilot`` (dwell start in each of cycles 1 to 12 after a pilot field)
+   * - 7
+     - The predictor reads an entry, the host writes it two cycles later while the port is idle, and the predictor's write-back overwrites the host's value.
+     - medium
+     - A host write to the current dwell's entry cancels that dwell's write-back, whichever comes first. The host's value stands.
+     - ``review_predictor`` (host writes before, during and after the update)
+   * - 8
+     - The array and the NCO step on every cycle rather than on every valid sample, so a one-cycle gap inside the window splits an SOSF at offset 20 between offsets 20 and 21.
+     - medium
+     - ``smp_in_tvalid`` enables every sample-rate state.
+     - ``review_correlator`` (gaps of 1 and 100 cycles inside the window, SOSF at offsets 0 and K-1)
+   * - 9
+     - The per-entry data did not fit the RAM words, and the SOSF index and pilot format had no place.
+     - medium
+     - Word maps fixed in the specification (state and gain words).
+     - ``review_predictor`` (plan with distinct index, format and gap per entry)
+   * - 10
+     - A preset read after the dwell start reaches the NCO only after sample 5.
+     - medium
+     - Preset prefetched during the previous dwell, applied from sample 2. Window start at least 2.
+     - ``review_predictor`` (dwell start with a large Doppler step, samples 0 to 7 against the model)
+   * - 11
+     - 278 history nets from the outer row against 166 vertical tracks in a 40 um gap.
+     - medium
+     - The two history macros share address, write bus and read bus (about 142 nets). Inner-row gap of 60 um.
+     - global route with no overflow in the gap or the corridor
+   * - 12
+     - The north rows, halos and a 120 um corridor need 1,749 um, more than the core that a 482,000 um2 netlist gives.
+     - medium
+     - Corridor may narrow to 80 um and its halo to 10 um (1,719 um minimum). The floorplan script checks and stops.
+     - floorplan check on every synthesis
+   * - 13
+     - Metal5 straps at a 100 um pitch cross no VDD! band of the south-row macros, so their periphery supply is open.
+     - medium
+     - Macro grid with at least two Metal5 straps over each supply band, found by querying the pin shapes.
+     - unconnected-supply check in CI; LVS
+   * - 14
+     - The plan's RAM read and hold figures were optimistic (two-port DOUT 5.33 ns, address hold 1.38 ns slow and 0.64 ns fast).
+     - low
+     - Figures corrected. Every DOUT bit is captured at the macro's pins.
+     - routed timing at every RAM pin at both corners
+   * - 15
+     - 196 pins at two Metal4 tracks need 188 um, more than the corridor.
+     - low
+     - One or two tracks as the corridor allows.
+     - pin check: all 196 pins of each edge in the corridor at matching x
+   * - 16
+     - Nine full-scale differential products overflow 16 bits unless the product shift is at least 19.
+     - low
+     - Shift of 19.
+     - ``review_correlator`` (full-scale SOSF against the model)
+   * - 17
+     - The NCO stepped only on valid samples while the pilot loop runs on every clock, so a correction landing in a gap was lost or moved.
+     - medium
+     - The loop counts clocks. A correction that lands without a valid sample is added to the phase at once, without the frequency step.
+     - ``review_pilot`` (gap in each loop cycle)
+   * - 18
+     - With the rate word at the frequency word's scale, the smallest rate step was 4.6 MHz/s, far above a real Doppler rate.
+     - medium
+     - 20-bit fraction below the frequency word. The rate is added at that scale (4.35 Hz/s a step) and the stored rate is scaled to match.
+     - ``workload`` and ``review_predictor`` (rate word of about 1,000)
+   * - 19
+     - A host write to the next entry after its preset was read is ignored, or mixed with the old residual at the update.
+     - medium
+     - The preset registers take every write to the next entry. cfg_tready is never held for a dwell.
+     - ``review_predictor`` (host write to the next entry before its dwell)
+   * - 20
+     - An aborted search leaves partial sums in the accumulators, which enter the next window's first segment.
+     - medium
+     - A segment-start flag travels with the first chip of each segment and loads the accumulator.
+     - ``review_correlator`` (dwell start mid-segment, then a new window against the model)
+   * - 21
+     - The plan did not say what a full record FIFO does while samples cannot stall.
+     - medium
+     - FIFO of four records. A new dwell record is dropped when it is full, and the next accepted record carries a lost flag and count.
+     - ``backpressure``
