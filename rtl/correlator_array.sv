@@ -1,0 +1,220 @@
+// Transposed correlator over the search offsets, one segment dump per valid sample.
+module correlator_array #(
+  parameter int NUM_OFFSETS = 48
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        dwell_start,
+  input  logic        derotated_valid,
+  input  logic [11:0] derotated_in_phase,
+  input  logic [11:0] derotated_quadrature,
+  input  logic        reference_valid,
+  input  logic        reference_negate,
+  input  logic        reference_first,
+  input  logic        reference_last,
+  input  logic [1:0]  reference_rotation,
+  output logic        dump_request,
+  output logic [5:0]  dump_offset,
+  output logic [31:0] dump_sum
+);
+
+  localparam int GROUPS = (NUM_OFFSETS + 7) / 8;
+
+  // Derotated samples stay within 1448 in magnitude, so a segment of 27 terms stays
+  // within 39,096 and neither the 17-bit accumulators nor the 16-bit segment sums
+  // can reach the saturation of the specification. Turns by multiples of 90 degrees
+  // are exact, so the sums equal those of the specification.
+  logic                   enable;
+  logic                   gated_clk;
+  logic signed [11:0]     turned_in_phase;
+  logic signed [11:0]     turned_quadrature;
+  logic [GROUPS-1:0]      broadcast_valid;
+  logic signed [11:0]     broadcast_in_phase [GROUPS];
+  logic signed [11:0]     broadcast_quadrature [GROUPS];
+  logic [NUM_OFFSETS-1:0] tap_valid;
+  logic [NUM_OFFSETS-1:0] tap_first;
+  logic [NUM_OFFSETS-1:0] tap_last;
+  logic [NUM_OFFSETS-1:0] tap_negate;
+  logic signed [16:0]     accumulator_in_phase [NUM_OFFSETS];
+  logic signed [16:0]     accumulator_quadrature [NUM_OFFSETS];
+  logic [NUM_OFFSETS-1:0] dump_select;
+  logic signed [16:0]     selected_in_phase;
+  logic signed [16:0]     selected_quadrature;
+  logic signed [15:0]     halved_in_phase;
+  logic signed [15:0]     halved_quadrature;
+
+  // accumulator input: nothing, the component, or its negation
+  function automatic logic signed [16:0] term(input logic signed [11:0] component, input logic active, input logic negate);
+    logic signed [16:0] extended;
+    extended = {{5{component[11]}}, component};
+    term = {17{active}} & (extended ^ {17{negate}});
+  endfunction
+
+  // halve with ties away from zero
+  function automatic logic signed [15:0] halve(input logic signed [16:0] value);
+    halve = value[16:1] + {15'd0, value[0] & ~value[16]};
+  endfunction
+
+  // CLOCK GATE
+  // on from the first chip entering offset 0 until the last dump is taken, and in
+  // reset, so that a simulation starting in reset clears the gated registers
+  assign enable = ~rst_n | reference_valid | (|tap_valid) | (|dump_select);
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // BROADCAST
+  // the sample turned by (-j)^rotation, one register copy for each group of eight offsets
+  always_comb begin
+    case (reference_rotation)
+      2'd0: begin
+        turned_in_phase = derotated_in_phase;
+        turned_quadrature = derotated_quadrature;
+      end
+      2'd1: begin
+        turned_in_phase = derotated_quadrature;
+        turned_quadrature = -derotated_in_phase;
+      end
+      2'd2: begin
+        turned_in_phase = -derotated_in_phase;
+        turned_quadrature = -derotated_quadrature;
+      end
+      default: begin
+        turned_in_phase = -derotated_quadrature;
+        turned_quadrature = derotated_in_phase;
+      end
+    endcase
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_broadcast
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        broadcast_valid[group] <= 1'b0;
+        broadcast_in_phase[group] <= '0;
+        broadcast_quadrature[group] <= '0;
+      end else begin
+        broadcast_valid[group] <= derotated_valid;
+        broadcast_in_phase[group] <= turned_in_phase;
+        broadcast_quadrature[group] <= turned_quadrature;
+      end
+    end
+  end
+
+  // OFFSETS
+  // Tap k holds the chip of the sample k valid samples before the one in the broadcast
+  // register. Tap 0 is loaded on every cycle, the others shift on a valid sample.
+  for (genvar offset = 0; offset < NUM_OFFSETS; offset++) begin : g_offset
+    localparam int GROUP = offset / 8;
+
+    logic active;
+    logic restart;
+
+    if (offset == 0) begin : g_entry
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          tap_valid[offset] <= 1'b0;
+          tap_negate[offset] <= 1'b0;
+          tap_first[offset] <= 1'b0;
+          tap_last[offset] <= 1'b0;
+        end else if (dwell_start) begin
+          tap_valid[offset] <= 1'b0;
+          tap_negate[offset] <= 1'b0;
+          tap_first[offset] <= 1'b0;
+          tap_last[offset] <= 1'b0;
+        end else begin
+          tap_valid[offset] <= reference_valid;
+          tap_negate[offset] <= reference_negate;
+          tap_first[offset] <= reference_first;
+          tap_last[offset] <= reference_last;
+        end
+      end
+    end else begin : g_shift
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          tap_valid[offset] <= 1'b0;
+          tap_negate[offset] <= 1'b0;
+          tap_first[offset] <= 1'b0;
+          tap_last[offset] <= 1'b0;
+        end else if (dwell_start) begin
+          tap_valid[offset] <= 1'b0;
+          tap_negate[offset] <= 1'b0;
+          tap_first[offset] <= 1'b0;
+          tap_last[offset] <= 1'b0;
+        end else if (broadcast_valid[GROUP]) begin
+          tap_valid[offset] <= tap_valid[offset-1];
+          tap_negate[offset] <= tap_negate[offset-1];
+          tap_first[offset] <= tap_first[offset-1];
+          tap_last[offset] <= tap_last[offset-1];
+        end
+      end
+    end
+
+    // the accumulator adds nothing between its chips, so it needs no enable;
+    // the first chip of a segment replaces the sum
+    assign active = broadcast_valid[GROUP] & tap_valid[offset];
+    assign restart = broadcast_valid[GROUP] & tap_first[offset];
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        accumulator_in_phase[offset] <= '0;
+        accumulator_quadrature[offset] <= '0;
+      end else begin
+        accumulator_in_phase[offset] <= ({17{~restart}} & accumulator_in_phase[offset])
+                                      + term(broadcast_in_phase[GROUP], active, tap_negate[offset])
+                                      + {16'd0, active & tap_negate[offset]};
+        accumulator_quadrature[offset] <= ({17{~restart}} & accumulator_quadrature[offset])
+                                        + term(broadcast_quadrature[GROUP], active, tap_negate[offset])
+                                        + {16'd0, active & tap_negate[offset]};
+      end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dump_select[offset] <= 1'b0;
+      end else if (dwell_start) begin
+        dump_select[offset] <= 1'b0;
+      end else begin
+        dump_select[offset] <= active & tap_last[offset];
+      end
+    end
+  end
+
+  // DUMP MUX
+  // exactly one offset dumps per valid sample, so an AND-OR tree selects it
+  always_comb begin
+    selected_in_phase = '0;
+    selected_quadrature = '0;
+    dump_offset = '0;
+    for (int offset = 0; offset < NUM_OFFSETS; offset++) begin
+      selected_in_phase = selected_in_phase | ({17{dump_select[offset]}} & accumulator_in_phase[offset]);
+      selected_quadrature = selected_quadrature | ({17{dump_select[offset]}} & accumulator_quadrature[offset]);
+      dump_offset = dump_offset | ({6{dump_select[offset]}} & 6'(offset));
+    end
+  end
+
+  assign dump_request = |dump_select;
+
+  // SEGMENT SUM
+  // halve, then give back the turn j^(k[2:1]) that the broadcast took out for this offset
+  assign halved_in_phase = halve(selected_in_phase);
+  assign halved_quadrature = halve(selected_quadrature);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_sum <= '0;
+    end else begin
+      case (dump_offset[2:1])
+        2'd0: dump_sum <= {halved_quadrature, halved_in_phase};
+        2'd1: dump_sum <= {halved_in_phase, -halved_quadrature};
+        2'd2: dump_sum <= {-halved_quadrature, -halved_in_phase};
+        default: dump_sum <= {-halved_in_phase, halved_quadrature};
+      endcase
+    end
+  end
+
+endmodule
