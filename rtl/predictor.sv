@@ -1,0 +1,532 @@
+// Plan entry predictor: next-entry presets, dwell state update and propagation, state and gain RAM access.
+module predictor #(
+  parameter int NUM_OFFSETS = 48
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // register bank
+  input  logic        track_enable,
+  input  logic        track_start,
+  input  logic [8:0]  plan_length,
+  input  logic [31:0] nco_phase,
+  input  logic [31:0] nco_frequency,
+  input  logic [31:0] nco_rate,
+
+  // host writes
+  input  logic        host_write_valid,
+  input  logic        host_write_gain,
+  input  logic [7:0]  host_write_entry,
+  input  logic [63:0] host_write_data,
+  output logic        host_write_grant,
+
+  // dwell events
+  input  logic        dwell_start,
+  input  logic        dwell_start_tracked,
+  input  logic        estimate_valid,
+  input  logic        estimate_locked,
+  input  logic [5:0]  estimate_offset,
+  input  logic [31:0] estimate_frequency,
+  input  logic [31:0] estimate_phase,
+
+  // next dwell words
+  output logic        next_tracked,
+  output logic [31:0] next_phase,
+  output logic [31:0] next_frequency,
+  output logic [31:0] next_rate,
+  output logic [11:0] next_window_start,
+  output logic [7:0]  next_sosf_index,
+  output logic [2:0]  next_pilot_format,
+  output logic [9:0]  next_pilot_gain,
+  output logic [7:0]  dwell_entry,
+
+  // state RAM
+  output logic        state_enable,
+  output logic        state_write,
+  output logic [7:0]  state_address,
+  output logic [63:0] state_write_data,
+  input  logic [63:0] state_read_data,
+
+  // gain RAM
+  output logic        gain_enable,
+  output logic        gain_write,
+  output logic [7:0]  gain_address,
+  output logic [63:0] gain_write_data,
+  input  logic [63:0] gain_read_data
+);
+
+  localparam logic [6:0] HALF_OFFSETS = 7'(NUM_OFFSETS / 2);
+
+  logic        gated_clk;
+  logic        active;
+  logic        tracked_start;
+
+  logic [7:0]  next_entry;
+  logic [7:0]  current_entry;
+  logic        divide_active;
+  logic [2:0]  divide_step;
+  logic [8:0]  remainder;
+  logic [16:0] divisor;
+  logic [8:0]  remainder_high;
+  logic [8:0]  remainder_low;
+  logic        preset_pending;
+
+  logic        writeback_valid;
+  logic        writeback_due;
+  logic        writeback_grant;
+  logic [63:0] writeback_data;
+  logic        host_state_grant;
+  logic        host_gain_grant;
+  logic [7:0]  pipeline_entry;
+  logic        pipeline_cancel;
+
+  logic        preset_stale;
+  logic        state_hit;
+  logic        gain_hit;
+  logic        state_load;
+  logic        gain_load;
+  logic        read_stage1;
+  logic        read_stage2;
+  logic        state_keep;
+  logic        gain_keep;
+  logic [63:0] state_capture;
+  logic [63:0] gain_capture;
+  logic [63:0] preset_state;
+  logic [63:0] preset_gain;
+  logic        preset_changed;
+  logic        preset_valid;
+
+  logic [106:0] preset_words;
+  logic [106:0] shadow_words;
+  logic [106:0] dwell_words;
+  logic         transfer_wanted;
+  logic         transfer_pending;
+  logic         shadow_stale;
+  logic         dwell_busy;
+
+  logic        current_cancel;
+  logic        host_hit_previous;
+  logic        host_state_current;
+  logic        host_state_next;
+  logic        host_state_pipeline;
+  logic        pipeline_busy;
+
+  logic                s1_valid;
+  logic                s1_update;
+  logic signed [15:0]  s1_phase;
+  logic signed [23:0]  s1_frequency;
+  logic signed [6:0]   s1_timing_error;
+  logic                phase_carry;
+  logic                frequency_carry;
+
+  logic                s2_valid;
+  logic                s2_update;
+  logic [15:0]         s2_phase_step;
+  logic [23:0]         s2_doppler_step;
+  logic [6:0]          s2_timing_step;
+  logic [20:0]         s2_rate_step;
+  logic                s2_phase_carry;
+  logic                s2_doppler_carry;
+  logic                s2_timing_carry;
+  logic                s2_rate_carry;
+  logic signed [25:0]  phase_product;
+  logic signed [33:0]  doppler_product;
+  logic signed [16:0]  timing_product;
+  logic signed [24:0]  rate_product;
+
+  logic                s3_valid;
+  logic [15:0]         s3_phase;
+  logic [23:0]         s3_doppler;
+  logic [11:0]         s3_window;
+  logic [20:0]         s3_rate_step;
+  logic                s3_rate_carry;
+  logic [24:0]         doppler_sum;
+  logic [23:0]         doppler_updated;
+  logic [13:0]         window_sum;
+  logic [11:0]         window_updated;
+
+  logic                s4_valid;
+  logic [15:0]         s4_phase;
+  logic [23:0]         s4_doppler;
+  logic [11:0]         s4_window;
+  logic [11:0]         s4_rate;
+  logic [11:0]         s4_phase_advance;
+  logic [24:0]         doppler_next_sum;
+  logic [23:0]         doppler_next;
+
+  logic [15:0]         dwell_phase;
+  logic [23:0]         dwell_doppler;
+  logic [11:0]         dwell_rate;
+  logic [11:0]         dwell_window;
+  logic [9:0]          dwell_phase_gain;
+  logic [9:0]          dwell_doppler_gain;
+  logic [9:0]          dwell_timing_gain;
+  logic [12:0]         dwell_gap;
+
+  assign tracked_start = dwell_start & dwell_start_tracked;
+
+  // CLOCK GATE
+  // Every register below changes only in a cycle that one of these terms covers.
+  // The gate is open in reset so that the registers clear at the first edge in a
+  // simulation that starts in reset, where the reset has no falling edge.
+  assign active = dwell_start | estimate_valid | host_write_valid | track_start
+                | preset_pending | divide_active | read_stage1 | read_stage2 | preset_changed
+                | shadow_stale | transfer_pending | host_hit_previous | pipeline_busy | ~rst_n;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // NEXT ENTRY
+  // Remainder of (entry + 1) by the plan length, two quotient bits per cycle from
+  // the length shifted by 9 down to 0. The first step never subtracts, since the
+  // entry plus one is at most 256.
+  function automatic logic [8:0] reduce(input logic [8:0] value, input logic [17:0] multiple);
+    if ((multiple[17:9] == 9'd0) && (value >= multiple[8:0])) begin
+      reduce = value - multiple[8:0];
+    end else begin
+      reduce = value;
+    end
+  endfunction
+
+  assign remainder_high = reduce(remainder, {divisor, 1'b0});
+  assign remainder_low  = reduce(remainder_high, {1'b0, divisor});
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_entry     <= 8'd0;
+      current_entry  <= 8'd0;
+      divide_active  <= 1'b0;
+      divide_step    <= 3'd0;
+      remainder      <= 9'd0;
+      divisor        <= 17'd0;
+      preset_pending <= 1'b0;
+    end else begin
+      preset_pending <= 1'b0;
+
+      if (tracked_start) begin
+        current_entry <= next_entry;
+      end
+
+      if (track_start) begin
+        next_entry     <= 8'd0;
+        divide_active  <= 1'b0;
+        preset_pending <= 1'b1;
+      end else if (tracked_start) begin
+        divide_active <= 1'b1;
+        divide_step   <= 3'd0;
+        remainder     <= {1'b0, next_entry} + 9'd1;
+        divisor       <= {plan_length, 8'd0};
+      end else if (divide_active) begin
+        remainder   <= remainder_low;
+        divisor     <= divisor >> 2;
+        divide_step <= divide_step + 3'd1;
+        if (divide_step == 3'd4) begin
+          divide_active  <= 1'b0;
+          next_entry     <= remainder_low[7:0];
+          preset_pending <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // RAM ARBITRATION
+  // preset read first, then the write-back, then the host
+  assign writeback_due    = writeback_valid & ~pipeline_cancel;
+  assign writeback_grant  = writeback_due & ~preset_pending;
+  assign host_state_grant = host_write_valid & ~host_write_gain & ~preset_pending & ~writeback_due;
+  assign host_gain_grant  = host_write_valid & host_write_gain & ~preset_pending;
+  assign host_write_grant = host_state_grant | host_gain_grant;
+
+  assign state_enable     = preset_pending | writeback_grant | host_state_grant;
+  assign state_write      = ~preset_pending;
+  assign state_address    = preset_pending ? next_entry : (writeback_due ? pipeline_entry : host_write_entry);
+  assign state_write_data = writeback_due ? writeback_data : host_write_data;
+
+  assign gain_enable     = preset_pending | host_gain_grant;
+  assign gain_write      = ~preset_pending;
+  assign gain_address    = preset_pending ? next_entry : host_write_entry;
+  assign gain_write_data = host_write_data;
+
+  // PRESET REGISTERS
+  // A write to the next entry updates the preset at its RAM edge. A read loads two
+  // cycles after its RAM edge, so a write that hits the entry meanwhile drops the read.
+  assign preset_stale = track_start | tracked_start | divide_active | preset_pending;
+  assign state_hit    = ~preset_stale & (writeback_grant & (pipeline_entry == next_entry)
+                                       | host_state_grant & (host_write_entry == next_entry));
+  assign gain_hit     = ~preset_stale & host_gain_grant & (host_write_entry == next_entry);
+  assign state_load   = read_stage2 & state_keep & ~state_hit;
+  assign gain_load    = read_stage2 & gain_keep & ~gain_hit;
+
+  // RAM outputs captured at the macro pins
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_capture <= 64'd0;
+      gain_capture  <= 64'd0;
+    end else begin
+      state_capture <= state_read_data;
+      gain_capture  <= gain_read_data;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stage1    <= 1'b0;
+      read_stage2    <= 1'b0;
+      state_keep     <= 1'b0;
+      gain_keep      <= 1'b0;
+      preset_state   <= 64'd0;
+      preset_gain    <= 64'd0;
+      preset_changed <= 1'b0;
+      preset_valid   <= 1'b0;
+    end else begin
+      read_stage1 <= preset_pending;
+      read_stage2 <= read_stage1;
+
+      if (preset_pending) begin
+        state_keep <= 1'b1;
+        gain_keep  <= 1'b1;
+      end else begin
+        if (state_hit) begin
+          state_keep <= 1'b0;
+        end
+        if (gain_hit) begin
+          gain_keep <= 1'b0;
+        end
+      end
+
+      if (state_hit) begin
+        preset_state <= state_write_data;
+      end else if (state_load) begin
+        preset_state <= state_capture;
+      end
+
+      if (gain_hit) begin
+        preset_gain <= host_write_data;
+      end else if (gain_load) begin
+        preset_gain <= gain_capture;
+      end
+
+      preset_changed <= state_hit | gain_hit | state_load | gain_load;
+
+      if (track_start) begin
+        preset_valid <= 1'b0;
+      end else if (read_stage2 & ~read_stage1 & ~preset_pending) begin
+        preset_valid <= 1'b1;
+      end
+    end
+  end
+
+  // DWELL WORDS
+  // The shadow follows the preset one cycle late, so at the dwell start pulse it
+  // still holds what the datapath captured. It moves to the dwell words once the
+  // update of the previous dwell no longer reads them.
+  assign preset_words    = {preset_gain[63:51], preset_gain[29:0], preset_state};
+  assign transfer_wanted = tracked_start | transfer_pending;
+  assign dwell_busy      = estimate_valid | s1_valid | s2_valid | s3_valid;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_words     <= 107'd0;
+      dwell_words      <= 107'd0;
+      transfer_pending <= 1'b0;
+      shadow_stale     <= 1'b0;
+    end else begin
+      transfer_pending <= transfer_wanted & dwell_busy;
+      shadow_stale     <= transfer_wanted;
+
+      if (~transfer_wanted & (preset_changed | shadow_stale)) begin
+        shadow_words <= preset_words;
+      end
+
+      if (transfer_wanted & ~dwell_busy) begin
+        dwell_words <= shadow_words;
+      end
+    end
+  end
+
+  assign dwell_phase        = dwell_words[15:0];
+  assign dwell_doppler      = dwell_words[39:16];
+  assign dwell_rate         = dwell_words[51:40];
+  assign dwell_window       = dwell_words[63:52];
+  assign dwell_phase_gain   = dwell_words[73:64];
+  assign dwell_doppler_gain = dwell_words[83:74];
+  assign dwell_timing_gain  = dwell_words[93:84];
+  assign dwell_gap          = dwell_words[106:94];
+
+  // WRITE-BACK CANCEL
+  // A host state write that lands from the datapath's capture edge on counts as
+  // after the dwell start, so the one of the cycle before the pulse is remembered.
+  assign host_state_current  = host_state_grant & (host_write_entry == current_entry);
+  assign host_state_next     = host_state_grant & (host_write_entry == next_entry);
+  assign host_state_pipeline = host_state_grant & (host_write_entry == pipeline_entry);
+  assign pipeline_busy       = s1_valid | s2_valid | s3_valid | s4_valid | writeback_valid;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_hit_previous <= 1'b0;
+      current_cancel    <= 1'b0;
+      pipeline_entry    <= 8'd0;
+      pipeline_cancel   <= 1'b0;
+    end else begin
+      host_hit_previous <= host_state_next;
+
+      if (tracked_start) begin
+        current_cancel <= host_hit_previous | host_state_next;
+      end else if (host_state_current) begin
+        current_cancel <= 1'b1;
+      end
+
+      if (estimate_valid) begin
+        pipeline_entry  <= current_entry;
+        pipeline_cancel <= current_cancel | host_state_current;
+      end else if (pipeline_busy & host_state_pipeline) begin
+        pipeline_cancel <= 1'b1;
+      end
+    end
+  end
+
+  // STAGE 1: ROUNDED RESIDUALS
+  // round half away from zero
+  assign phase_carry     = estimate_phase[15] & (~estimate_phase[31] | (|estimate_phase[14:0]));
+  assign frequency_carry = estimate_frequency[7] & (~estimate_frequency[31] | (|estimate_frequency[6:0]));
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid        <= 1'b0;
+      s1_update       <= 1'b0;
+      s1_phase        <= 16'sd0;
+      s1_frequency    <= 24'sd0;
+      s1_timing_error <= 7'sd0;
+    end else begin
+      s1_valid        <= estimate_valid;
+      s1_update       <= estimate_locked;
+      s1_phase        <= estimate_phase[31:16] + {15'd0, phase_carry};
+      s1_frequency    <= estimate_frequency[31:8] + {23'd0, frequency_carry};
+      s1_timing_error <= {1'b0, estimate_offset} - HALF_OFFSETS;
+    end
+  end
+
+  // STAGE 2: GAIN PRODUCTS
+  // Each product is kept as its bits above the rounding shift and a carry that
+  // rounds half away from zero, which the next stage adds in as a carry-in. The
+  // product widths hold every product of these operands exactly.
+  assign phase_product   = $signed({1'b0, dwell_phase_gain}) * s1_phase;
+  assign doppler_product = $signed({1'b0, dwell_doppler_gain}) * s1_frequency;
+  assign timing_product  = $signed({1'b0, dwell_timing_gain}) * s1_timing_error;
+  assign rate_product    = $signed(dwell_rate) * $signed({1'b0, dwell_gap});
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid         <= 1'b0;
+      s2_update        <= 1'b0;
+      s2_phase_step    <= 16'd0;
+      s2_doppler_step  <= 24'd0;
+      s2_timing_step   <= 7'd0;
+      s2_rate_step     <= 21'd0;
+      s2_phase_carry   <= 1'b0;
+      s2_doppler_carry <= 1'b0;
+      s2_timing_carry  <= 1'b0;
+      s2_rate_carry    <= 1'b0;
+    end else begin
+      s2_valid         <= s1_valid;
+      s2_update        <= s1_update;
+      s2_phase_step    <= phase_product[25:10];
+      s2_doppler_step  <= doppler_product[33:10];
+      s2_timing_step   <= timing_product[16:10];
+      s2_rate_step     <= rate_product[24:4];
+      s2_phase_carry   <= phase_product[9] & (~s1_phase[15] | (|phase_product[8:0]));
+      s2_doppler_carry <= doppler_product[9] & (~s1_frequency[23] | (|doppler_product[8:0]));
+      s2_timing_carry  <= timing_product[9] & (~s1_timing_error[6] | (|timing_product[8:0]));
+      s2_rate_carry    <= rate_product[3] & (~dwell_rate[11] | (|rate_product[2:0]));
+    end
+  end
+
+  // STAGE 3: UPDATE
+  assign doppler_sum     = {dwell_doppler[23], dwell_doppler} + {s2_doppler_step[23], s2_doppler_step} + {24'd0, s2_doppler_carry};
+  assign doppler_updated = (doppler_sum[24] != doppler_sum[23]) ? {doppler_sum[24], {23{~doppler_sum[24]}}} : doppler_sum[23:0];
+  assign window_sum      = {2'b00, dwell_window} + {{7{s2_timing_step[6]}}, s2_timing_step} + {13'd0, s2_timing_carry};
+
+  // window start held to 2 through 4095
+  always_comb begin
+    if (window_sum[13] | (window_sum[12:1] == 12'd0)) begin
+      window_updated = 12'd2;
+    end else if (window_sum[12]) begin
+      window_updated = 12'd4095;
+    end else begin
+      window_updated = window_sum[11:0];
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid      <= 1'b0;
+      s3_phase      <= 16'd0;
+      s3_doppler    <= 24'd0;
+      s3_window     <= 12'd0;
+      s3_rate_step  <= 21'd0;
+      s3_rate_carry <= 1'b0;
+    end else begin
+      s3_valid      <= s2_valid;
+      s3_phase      <= s2_update ? dwell_phase + s2_phase_step + {15'd0, s2_phase_carry} : dwell_phase;
+      s3_doppler    <= s2_update ? doppler_updated : dwell_doppler;
+      s3_window     <= s2_update ? window_updated : dwell_window;
+      s3_rate_step  <= s2_rate_step;
+      s3_rate_carry <= s2_rate_carry;
+    end
+  end
+
+  // STAGE 4: PROPAGATION
+  // only the low 12 bits of Doppler times gap reach the 16-bit phase after the shift by 4
+  assign doppler_next_sum = {s3_doppler[23], s3_doppler} + {{4{s3_rate_step[20]}}, s3_rate_step} + {24'd0, s3_rate_carry};
+  assign doppler_next     = (doppler_next_sum[24] != doppler_next_sum[23]) ? {doppler_next_sum[24], {23{~doppler_next_sum[24]}}} : doppler_next_sum[23:0];
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_valid         <= 1'b0;
+      s4_phase         <= 16'd0;
+      s4_doppler       <= 24'd0;
+      s4_window        <= 12'd0;
+      s4_rate          <= 12'd0;
+      s4_phase_advance <= 12'd0;
+    end else begin
+      s4_valid         <= s3_valid;
+      s4_phase         <= s3_phase;
+      s4_doppler       <= doppler_next;
+      s4_window        <= s3_window;
+      s4_rate          <= dwell_rate;
+      s4_phase_advance <= s3_doppler[11:0] * dwell_gap[11:0];
+    end
+  end
+
+  // WRITE-BACK
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writeback_valid <= 1'b0;
+      writeback_data  <= 64'd0;
+    end else begin
+      if (s4_valid) begin
+        writeback_valid <= 1'b1;
+        writeback_data  <= {s4_window, s4_rate, s4_doppler, s4_phase + {s4_phase_advance, 4'd0}};
+      end else if (writeback_grant | pipeline_cancel) begin
+        writeback_valid <= 1'b0;
+      end
+    end
+  end
+
+  // NEXT DWELL WORDS
+  assign next_tracked      = track_enable & preset_valid;
+  assign next_phase        = next_tracked ? {preset_state[15:0], 16'd0} : nco_phase;
+  assign next_frequency    = next_tracked ? {preset_state[39:16], 8'd0} : nco_frequency;
+  assign next_rate         = next_tracked ? {{8{preset_state[51]}}, preset_state[51:40], 12'd0} : nco_rate;
+  assign next_window_start = preset_state[63:52];
+  assign next_sosf_index   = preset_gain[47:40];
+  assign next_pilot_format = preset_gain[50:48];
+  assign next_pilot_gain   = preset_gain[39:30];
+  assign dwell_entry       = current_entry;
+
+endmodule

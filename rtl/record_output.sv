@@ -1,0 +1,155 @@
+// Dwell record assembly and the four-record output FIFO, with readback records at low priority.
+module record_output (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // estimate of a tracked dwell
+  input  logic         estimate_valid,
+  input  logic         estimate_aborted,
+  input  logic         estimate_locked,
+  input  logic         estimate_armed,
+  input  logic [5:0]   estimate_offset,
+  input  logic [11:0]  estimate_window_start,
+  input  logic [16:0]  estimate_metric,
+  input  logic [31:0]  estimate_frequency,
+  input  logic [31:0]  estimate_phase,
+  input  logic [7:0]   dwell_entry,
+  input  logic [3:0]   error_count,
+
+  // dwell record to the history
+  output logic         dwell_record_valid,
+  output logic [126:0] dwell_record,
+
+  // readback records from the history
+  input  logic         readback_valid,
+  input  logic [126:0] readback_record,
+  output logic         readback_take,
+  output logic         readback_held,
+
+  // record stream
+  output logic [127:0] rec_tdata,
+  output logic         rec_tvalid,
+  input  logic         rec_tready
+);
+
+  logic               gated_clk;
+  logic               active;
+  logic [7:0]         sequence_number;
+  logic [3:0]         lost_count;
+  logic [3:0][127:0]  fifo_data;
+  logic [3:0]         fifo_valid;
+  logic               pop;
+  logic [3:0]         valid_shifted;
+  logic               dwell_push;
+  logic               push;
+  logic [127:0]       push_data;
+  logic [3:0]         load_held;
+  logic [2:0]         load_shifted;
+  logic [3:0][127:0]  data_held;
+  logic [3:0][127:0]  data_shifted;
+
+  // CLOCK GATE
+  // Nothing here changes without an estimate, a record to place or a record on the
+  // output. The gate is open in reset so that the registers clear at the first edge
+  // in a simulation that starts in reset, where the reset has no falling edge.
+  assign active = estimate_valid | dwell_record_valid | readback_valid | fifo_valid[0] | ~rst_n;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // RECORD ASSEMBLY
+  // the window start is the only field that an aborted estimate still carries
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_record_valid <= 1'b0;
+      dwell_record       <= 127'd0;
+      sequence_number    <= 8'd0;
+    end else begin
+      dwell_record_valid <= estimate_valid;
+      if (estimate_valid) begin
+        dwell_record    <= {estimate_phase,
+                            estimate_frequency,
+                            estimate_metric,
+                            estimate_window_start & {12{~estimate_aborted}},
+                            estimate_offset,
+                            error_count,
+                            lost_count,
+                            lost_count != 4'd0,
+                            estimate_armed,
+                            estimate_aborted,
+                            estimate_locked,
+                            sequence_number,
+                            dwell_entry};
+        sequence_number <= sequence_number + 8'd1;
+      end
+    end
+  end
+
+  // FIFO
+  // Entry 0 is the output register. A dwell record that finds four records held is
+  // dropped. A readback record enters only an empty FIFO with no dwell record
+  // waiting, so a dwell record waits behind at most one readback record. Both next
+  // states, with and without a handshake, come from registers alone, and the
+  // handshake only selects between them.
+  assign pop           = fifo_valid[0] & rec_tready;
+  assign valid_shifted = {1'b0, fifo_valid[3:1]};
+  assign dwell_push    = dwell_record_valid & ~fifo_valid[3];
+  assign readback_take = readback_valid & ~dwell_record_valid & ~fifo_valid[0];
+  assign push          = dwell_push | readback_take;
+  assign push_data     = dwell_record_valid ? {1'b0, dwell_record} : {1'b1, readback_record};
+
+  // first free entry; a full FIFO takes no record, so a handshake never loads entry 3
+  assign load_held[0]    = push & ~fifo_valid[0];
+  assign load_shifted[0] = push & ~valid_shifted[0];
+  for (genvar index = 1; index < 4; index++) begin : g_load_held
+    assign load_held[index] = push & fifo_valid[index - 1] & ~fifo_valid[index];
+  end
+  for (genvar index = 1; index < 3; index++) begin : g_load_shifted
+    assign load_shifted[index] = push & valid_shifted[index - 1] & ~valid_shifted[index];
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_held
+    assign data_held[index] = load_held[index] ? push_data : fifo_data[index];
+  end
+  for (genvar index = 0; index < 3; index++) begin : g_shifted
+    assign data_shifted[index] = load_shifted[index] ? push_data
+                               : (fifo_valid[index + 1] ? fifo_data[index + 1] : fifo_data[index]);
+  end
+  assign data_shifted[3] = fifo_data[3];
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_data  <= '0;
+      fifo_valid <= 4'd0;
+    end else if (pop) begin
+      fifo_data  <= data_shifted;
+      fifo_valid <= valid_shifted | {1'b0, load_shifted};
+    end else begin
+      fifo_data  <= data_held;
+      fifo_valid <= fifo_valid | load_held;
+    end
+  end
+
+  // LOST RECORDS
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_count <= 4'd0;
+    end else if (dwell_record_valid) begin
+      if (~fifo_valid[3]) begin
+        lost_count <= 4'd0;
+      end else if (lost_count != 4'd15) begin
+        lost_count <= lost_count + 4'd1;
+      end
+    end
+  end
+
+  assign rec_tdata     = fifo_data[0];
+  assign rec_tvalid    = fifo_valid[0];
+  assign readback_held = fifo_valid[0] & fifo_data[0][127];
+
+endmodule

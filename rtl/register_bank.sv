@@ -1,0 +1,94 @@
+// Configuration registers written by the packet parser.
+module register_bank (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // register writes
+  input  logic        register_write_valid,
+  input  logic [2:0]  register_write_index,
+  input  logic [31:0] register_write_data,
+
+  // register values
+  output logic        track_enable,
+  output logic        pilot_enable,
+  output logic        track_start,
+  output logic [8:0]  plan_length,
+  output logic [16:0] threshold,
+  output logic [31:0] nco_phase,
+  output logic [31:0] nco_frequency,
+  output logic [31:0] nco_rate
+);
+
+  localparam logic [2:0] CONTROL       = 3'd0;
+  localparam logic [2:0] PLAN_LENGTH   = 3'd1;
+  localparam logic [2:0] THRESHOLD     = 3'd2;
+  localparam logic [2:0] NCO_PHASE     = 3'd3;
+  localparam logic [2:0] NCO_FREQUENCY = 3'd4;
+
+  logic gated_clk;
+  logic clock_enable;
+  logic length_full;
+
+  // CLOCK GATE
+  // Open in reset too, so that these registers clear at the first edge in a
+  // simulation that starts in reset, where the reset has no falling edge.
+  assign clock_enable = register_write_valid | ~rst_n;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // 0 and lengths above 256 stand for 256
+  assign length_full = (register_write_data[8:0] == 9'd0) | (register_write_data[8] & (|register_write_data[7:0]));
+
+  // REGISTERS
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_enable  <= 1'b0;
+      pilot_enable  <= 1'b0;
+      plan_length   <= 9'd1;
+      threshold     <= 17'd0;
+      nco_phase     <= 32'd0;
+      nco_frequency <= 32'd0;
+      nco_rate      <= 32'd0;
+    end else if (register_write_valid) begin
+      case (register_write_index)
+        CONTROL: begin
+          track_enable <= register_write_data[0];
+          pilot_enable <= register_write_data[1];
+        end
+        PLAN_LENGTH: begin
+          plan_length <= length_full ? 9'd256 : register_write_data[8:0];
+        end
+        THRESHOLD: begin
+          threshold <= register_write_data[16:0];
+        end
+        NCO_PHASE: begin
+          nco_phase <= register_write_data;
+        end
+        NCO_FREQUENCY: begin
+          nco_frequency <= register_write_data;
+        end
+        // the parser passes no index above NCO_RATE
+        default: begin
+          nco_rate <= register_write_data;
+        end
+      endcase
+    end
+  end
+
+  // TRACKING START
+  // free-running clock, so that the pulse clears without a write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_start <= 1'b0;
+    end else begin
+      track_start <= register_write_valid & (register_write_index == CONTROL) & register_write_data[0] & ~track_enable;
+    end
+  end
+
+endmodule
