@@ -1,0 +1,334 @@
+// Beam-hopping superframe timing tracker with derotator, SOSF correlator, pilot tracker, predictor and soft-bit pass-through.
+module contrail_bht #(
+  parameter int NUM_OFFSETS = 32
+) (
+  input  logic           clk,
+  input  logic           rst_n,
+
+  // samples in
+  input  logic [19:0]    smp_in_tdata,
+  input  logic           smp_in_tvalid,
+  input  logic           smp_in_tuser,
+
+  // configuration
+  input  logic [31:0]    cfg_tdata,
+  input  logic           cfg_tvalid,
+  input  logic           cfg_tlast,
+  output logic           cfg_tready,
+
+  // samples out
+  output logic [23:0]    smp_out_tdata,
+  output logic           smp_out_tvalid,
+  output logic           smp_out_tuser,
+
+  // records
+  output logic [127:0]   rec_tdata,
+  output logic           rec_tvalid,
+  input  logic           rec_tready,
+
+  // soft-bit pass-through
+  input  logic [195:0]   sb_in,
+  output logic [195:0]   sb_out,
+
+  // scan
+  input  logic           scan_en,
+  input  logic           scan_mode,
+  input  logic [7:0]     scan_in,
+  output logic [7:0]     scan_out
+);
+
+  logic reset_n;
+
+  // DATAPATH NETS
+  logic        step_now;
+  logic        start_now;
+  logic        load_now;
+  logic        sample_valid;
+  logic [9:0]  sample_in_phase;
+  logic [9:0]  sample_quadrature;
+  logic [15:0] sample_index;
+  logic        dwell_start;
+  logic        dwell_tag;
+  logic        dwell_tracked;
+  logic [31:0] dwell_phase;
+  logic [31:0] dwell_frequency;
+  logic [31:0] dwell_rate;
+  logic [11:0] dwell_window_start;
+  logic [7:0]  dwell_sosf_index;
+  logic [2:0]  dwell_pilot_format;
+  logic [9:0]  dwell_pilot_gain;
+  logic        derotated_valid;
+  logic [11:0] derotated_in_phase;
+  logic [11:0] derotated_quadrature;
+  logic [25:0] correction;
+  logic        correction_valid;
+  logic        correction_tag;
+  logic        reference_valid;
+  logic        reference_negate;
+  logic        reference_first;
+  logic        reference_last;
+  logic [1:0]  reference_rotation;
+  logic        dump_request;
+  logic [5:0]  dump_offset;
+  logic [31:0] dump_sum;
+  logic        segment_write_enable;
+  logic [7:0]  segment_write_address;
+  logic [31:0] segment_write_data;
+  logic        segment_read_enable;
+  logic [7:0]  segment_read_address;
+  logic [31:0] segment_read_data;
+  logic        difference_read_enable;
+  logic [5:0]  difference_read_offset;
+  logic [31:0] difference_read_data;
+  logic        difference_write_enable;
+  logic [5:0]  difference_write_offset;
+  logic [31:0] difference_write_data;
+  logic        final_valid;
+  logic [5:0]  final_offset;
+  logic [31:0] final_difference;
+  logic [31:0] final_segment;
+  logic        peak_done;
+  logic [16:0] peak_metric;
+  logic [5:0]  peak_offset;
+  logic [15:0] difference_x;
+  logic [15:0] difference_y;
+  logic [1:0]  difference_turn;
+  logic [15:0] segment_x;
+  logic [15:0] segment_y;
+  logic [1:0]  segment_turn;
+  logic        estimate_valid;
+  logic        estimate_aborted;
+  logic        estimate_locked;
+  logic        estimate_armed;
+  logic [5:0]  estimate_offset;
+  logic [11:0] estimate_window_start;
+  logic [16:0] estimate_metric;
+  logic [31:0] estimate_frequency;
+  logic [31:0] estimate_phase;
+
+  // CONTROL NETS
+  logic        next_tracked;
+  logic [31:0] next_phase;
+  logic [31:0] next_frequency;
+  logic [31:0] next_rate;
+  logic [11:0] next_window_start;
+  logic [7:0]  next_sosf_index;
+  logic [2:0]  next_pilot_format;
+  logic [9:0]  next_pilot_gain;
+  logic        register_write_valid;
+  logic [2:0]  register_write_index;
+  logic [31:0] register_write_data;
+  logic        track_enable;
+  logic        pilot_enable;
+  logic        track_start;
+  logic [8:0]  plan_length;
+  logic [16:0] threshold;
+  logic [31:0] nco_phase;
+  logic [31:0] nco_frequency;
+  logic [31:0] nco_rate;
+  logic        host_write_valid;
+  logic        host_write_gain;
+  logic [7:0]  host_write_entry;
+  logic [63:0] host_write_data;
+  logic        host_write_grant;
+  logic        readback_start;
+  logic [7:0]  readback_address;
+  logic [7:0]  readback_last;
+  logic        readback_busy;
+  logic [3:0]  error_count;
+  logic [7:0]  dwell_entry;
+  logic        dwell_record_valid;
+  logic [126:0] dwell_record;
+  logic        readback_valid;
+  logic [126:0] readback_record;
+  logic        readback_take;
+  logic        readback_held;
+
+  // MEMORY NETS
+  logic        state_enable;
+  logic        state_write;
+  logic [7:0]  state_address;
+  logic [63:0] state_write_data;
+  logic [63:0] state_read_data;
+  logic        gain_enable;
+  logic        gain_write;
+  logic [7:0]  gain_address;
+  logic [63:0] gain_write_data;
+  logic [63:0] gain_read_data;
+  logic        phase_enable;
+  logic        timing_enable;
+  logic        history_write;
+  logic [7:0]  history_address;
+  logic [63:0] history_write_data;
+  logic [63:0] phase_read_data;
+  logic [63:0] timing_read_data;
+
+  // RESET
+  reset_synchronizer u_reset_synchronizer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .sync_rst_n (reset_n)
+  );
+
+  // SAMPLE INPUT AND DEROTATOR
+  sample_input u_sample_input (
+    .rst_n (reset_n),
+    .*
+  );
+
+  derotator u_derotator (
+    .rst_n (reset_n),
+    .*
+  );
+
+  // PILOT TRACKER
+  pilot_tracker u_pilot_tracker (
+    .rst_n (reset_n),
+    .*
+  );
+
+  // CORRELATOR
+  sosf_reference u_sosf_reference (
+    .rst_n (reset_n),
+    .*
+  );
+
+  correlator_array #(
+    .NUM_OFFSETS (NUM_OFFSETS)
+  ) u_correlator_array (
+    .rst_n (reset_n),
+    .*
+  );
+
+  differential_combiner #(
+    .NUM_OFFSETS (NUM_OFFSETS)
+  ) u_differential_combiner (
+    .rst_n (reset_n),
+    .*
+  );
+
+  sram_2p_256x32 u_segment_ram (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .a_enable     (segment_write_enable),
+    .a_write      (segment_write_enable),
+    .a_address    (segment_write_address),
+    .a_write_data (segment_write_data),
+    .a_read_data  (),
+    .b_enable     (segment_read_enable),
+    .b_write      (1'b0),
+    .b_address    (segment_read_address),
+    .b_write_data (32'd0),
+    .b_read_data  (segment_read_data)
+  );
+
+  sram_2p_256x32 u_difference_ram (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .a_enable     (difference_read_enable),
+    .a_write      (1'b0),
+    .a_address    ({2'b00, difference_read_offset}),
+    .a_write_data (32'd0),
+    .a_read_data  (difference_read_data),
+    .b_enable     (difference_write_enable),
+    .b_write      (difference_write_enable),
+    .b_address    ({2'b00, difference_write_offset}),
+    .b_write_data (difference_write_data),
+    .b_read_data  ()
+  );
+
+  peak_search #(
+    .NUM_OFFSETS (NUM_OFFSETS)
+  ) u_peak_search (
+    .rst_n (reset_n),
+    .*
+  );
+
+  angle_estimator u_angle_estimator (
+    .rst_n (reset_n),
+    .*
+  );
+
+  // CONFIGURATION AND REGISTERS
+  config_parser u_config_parser (
+    .rst_n (reset_n),
+    .*
+  );
+
+  register_bank u_register_bank (
+    .rst_n (reset_n),
+    .*
+  );
+
+  // PREDICTOR
+  predictor #(
+    .NUM_OFFSETS (NUM_OFFSETS)
+  ) u_predictor (
+    .rst_n               (reset_n),
+    .dwell_start_tracked (dwell_tracked),
+    .*
+  );
+
+  sram_1p_256x64 u_state_ram (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (state_enable),
+    .write      (state_write),
+    .address    (state_address),
+    .write_data (state_write_data),
+    .read_data  (state_read_data)
+  );
+
+  sram_1p_256x64 u_gain_ram (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (gain_enable),
+    .write      (gain_write),
+    .address    (gain_address),
+    .write_data (gain_write_data),
+    .read_data  (gain_read_data)
+  );
+
+  // RECORDS AND HISTORY
+  record_output u_record_output (
+    .rst_n (reset_n),
+    .*
+  );
+
+  history_port u_history_port (
+    .rst_n (reset_n),
+    .*
+  );
+
+  sram_1p_256x64 u_history_phase_ram (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (phase_enable),
+    .write      (history_write),
+    .address    (history_address),
+    .write_data (history_write_data),
+    .read_data  (phase_read_data)
+  );
+
+  sram_1p_256x64 u_history_timing_ram (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (timing_enable),
+    .write      (history_write),
+    .address    (history_address),
+    .write_data (history_write_data),
+    .read_data  (timing_read_data)
+  );
+
+  // SOFT-BIT PASS-THROUGH
+  softbit_passthrough u_softbit_passthrough (
+    .clk    (clk),
+    .sb_in  (sb_in),
+    .sb_out (sb_out)
+  );
+
+  // scan chains are stitched in the layout flow
+  assign scan_out = 8'd0;
+
+endmodule
