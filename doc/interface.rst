@@ -168,10 +168,11 @@ word that the length gives. The outcome:
 
 * Unknown command or a length that does not suit it: nothing in the packet is
   applied.
-* Register index above 5: registers before it are written, and the rest of the
-  packet is discarded.
-* ``cfg_tlast`` early (truncated packet): the words before it are applied, and
-  a RAM entry missing its second word is not written.
+* Register index above 5 (the whole 16-bit address field counts): registers
+  before it are written, and the rest of the packet is discarded.
+* ``cfg_tlast`` early (truncated packet): the words up to and including the
+  one with ``cfg_tlast`` are applied, and a RAM entry missing its second word
+  is not written.
 * ``cfg_tlast`` missing on the last word: the packet is applied, and the words
   after it are discarded up to and including the next word with ``cfg_tlast``.
 
@@ -220,10 +221,15 @@ Registers
      - 0
      - rate word for untracked dwells
 
-Register bits above those named are ignored. A write to CONTROL that sets
-``track_enable`` while it is clear makes entry 0 the next entry and reads its
-preset. A write that clears it takes effect at the next dwell start. A
-``PLAN_LENGTH`` write takes effect at the next dwell start.
+Register bits above those named are ignored. A register write takes effect
+within 8 cycles after the handshake of its data word. A write to CONTROL that
+sets ``track_enable`` while it is clear makes entry 0 the next entry and reads
+its preset. Dwells that start 16 or more cycles after the handshake of that
+word are tracked. For a dwell start within those 16 cycles the order is free:
+the dwell is either untracked, or tracked with entry 0. A write that clears
+``track_enable`` takes effect at the next dwell start. A ``PLAN_LENGTH`` write
+takes effect at the next dwell start, and the entry index then advances as
+``(entry + 1) mod PLAN_LENGTH``.
 
 Records
 -------
@@ -238,7 +244,7 @@ Records
    * - 7:0
      - plan entry
    * - 15:8
-     - sequence number, counting dwell records from reset (wraps)
+     - sequence number, counting dwell records from reset, dropped ones included (wraps)
    * - 16
      - locked
    * - 17
@@ -293,12 +299,12 @@ Collisions
      - outcome
    * - a dwell record and a readback record at the output
      - The dwell record goes first. A readback record already on ``rec_tdata`` completes its handshake first, so a dwell record waits at most one transfer.
-   * - a dwell record and a full record FIFO (four records)
-     - The new dwell record is dropped. Its history entry and the predictor update still happen. The next dwell record accepted carries the lost flag and count, and the count restarts.
+   * - a dwell record and a full record FIFO (four records, counting the one on ``rec_tdata``)
+     - The new dwell record is dropped, also when a handshake happens in the same cycle. Its history entry and the predictor update still happen. The next dwell record accepted carries the lost flag and count, and the count restarts.
    * - a readback and ``rec_tready`` low
      - The readback waits. No readback record is ever dropped.
    * - a READ_HISTORY packet while a readback is in progress
-     - ``cfg_tready`` stays low on its header until the earlier readback has sent its last record.
+     - The header is taken, but the parser holds it until the earlier readback has sent its last record. ``cfg_tready`` falls once the parser holds two words.
    * - a history write and a readback read on the history RAMs
      - The history write goes first; the readback read follows in a later cycle and returns the new word if its address was written.
    * - a configuration write and a predictor access on ``u_state_ram`` or ``u_gain_ram``
@@ -306,7 +312,7 @@ Collisions
    * - a host write to the state word of the entry of the current dwell, after the dwell start
      - The dwell's write-back is cancelled, whether it was still due or the host write follows it. The host's value stands.
    * - a host write to the next entry before its dwell starts
-     - The preset registers take the written word, and the dwell starts with it.
+     - The preset registers take the written word, and the dwell starts with it, when the handshake of the entry's last data word is 16 or more cycles before the dwell start. Within those 16 cycles the order is free: either the dwell starts with the new word (and its update is written back as usual), or it starts with the old one and the write counts as after the start.
    * - a host write to the gain word of the current dwell's entry
      - It applies from the entry's next dwell. The current dwell keeps the words it started with.
    * - a dwell start during a search

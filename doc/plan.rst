@@ -47,10 +47,15 @@ the control logic advance on every clock.
 Sizing parameter
 ----------------
 
-``NUM_OFFSETS`` (K) is the number of half-symbol offsets searched. It is set
-from the first synthesis to bring the logic cell count nearest 32,000, within
-32 to 54. The value in force is given in the README and in ``rtl/contrail_bht.sv``.
-K/2 below means ``K >> 1``.
+``NUM_OFFSETS`` (K) is the number of half-symbol offsets searched, within 32
+to 54. It was set from the first synthesis to bring the logic cell count
+nearest the planned 32,000. That synthesis gave 44,488 logic cells at K = 48
+and 39,931 at K = 32, about 280 cells an offset, so K is 32. Even at K = 32
+the count is 25% above the plan, so the planned size is corrected to 40,000
+logic cells (the ``logic_cells`` figure: the synthesized netlist's cells before
+scan insertion, buffers and ties aside). The locked ceiling of 64,000 cells is
+unchanged. K/2 below means ``K >> 1``, and the record bound K + 40 is 72
+cycles.
 
 Data flow
 ---------
@@ -105,7 +110,7 @@ Sample input
 signed value. A valid sample with ``smp_in_tuser`` high starts a dwell and is
 sample 0 of that dwell. The sample index ``n`` counts valid samples from the
 dwell start and stops at 65,535. Before the first dwell start after reset there
-is no dwell, and samples are derotated with the register-bank NCO words only.
+is no dwell, and the NCO words keep their reset value 0.
 
 Derotator
 ---------
@@ -149,7 +154,7 @@ The table address is ``a = P[31:22]`` (10 bits). A quarter-wave table holds
 
 ``T[i] = round(2047 * sin(2 * pi * (i + 0.5) / 1024))``, i = 0 to 255,
 
-rounded to nearest (all entries are positive, between 3 and 2047). With
+rounded to nearest (all entries are positive, between 6 and 2047). With
 ``q = a[9:8]`` and ``i = a[7:0]``:
 
 .. list-table::
@@ -271,7 +276,8 @@ After the final update of ``D(k)`` (segment 9) the metric is
 ``M(k) = |D_I(k)| + |D_Q(k)|`` (17 bits, unsigned). The peak is the offset with
 the largest metric, the lowest offset winning a tie. The peak search keeps the
 best metric ``M``, its offset ``kp``, its ``D`` and its segment word
-``S(kp, 9)``. The dwell is locked when ``M > THRESHOLD`` (register bank).
+``S(kp, 9)``. The dwell is locked when ``M > THRESHOLD``, with the register's value in the
+cycle in which the estimate is formed.
 
 Angle estimates
 ~~~~~~~~~~~~~~~
@@ -471,7 +477,7 @@ After the record of a tracked dwell is formed, the predictor computes the
 entry's new state from the words that the dwell started with. For a locked
 dwell:
 
-* ``phi16 = round(phi, 16)`` (16-bit signed), ``f24 = round(f, 8)`` (signed),
+* ``phi16 = wrap(round(phi, 16), 16)`` (16-bit signed), ``f24 = round(f, 8)`` (signed),
   ``et = kp - K/2`` (signed);
 * ``ph_u = wrap(ph + round(g_phase * phi16, 10), 16)``;
 * ``dop_u = sat(dop + round(g_doppler * f24, 10), 24)``;
@@ -584,8 +590,8 @@ that symbol follows in cycle 1, so the measured figure is 17.
      - 4
    * - pilot accumulate
      - 5
-   * - phase error (4-stage CORDIC, 12 iterations)
-     - 9
+   * - phase error (5-stage CORDIC, 12 iterations)
+     - 10
    * - loop gain times error
      - 11
    * - NCO update (three-operand add with load mux)
