@@ -1,0 +1,70 @@
+SYNTHESIS_TOOL ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+SIMULATOR ?= poppy
+EQUIVALENCE_TOOL ?= eqcheck
+SIGNOFF_TOOL ?= signoff
+VIEWER ?= openroad
+
+# tail of a log after a failed step
+failed = { tail -n 20 $(1); exit 1; }
+
+# SYNTHESIS
+# $(1) top, $(2) results folder, $(3) include folders, $(4) sources
+synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(2) '$(3)' $(4) > $(2)/synth.log 2>&1 || $(call failed,$(2)/synth.log)
+
+# LAYOUT
+# $(1) stage script in flow/, $(2) results folder; a constraint that matches
+# nothing fails the stage too
+layout_stage = RESULTS=$(2) $(LAYOUT_TOOL) -exit flow/$(1).tcl > $(2)/$(1).log 2>&1 || $(call failed,$(2)/$(1).log); \
+  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(2)/$(1).log; then exit 1; fi
+
+# $(1) results folder, $(2) picture; the viewer's full-colour picture is
+# rewritten with a small palette to stay small
+picture = QT_QPA_PLATFORM=offscreen RESULTS=$(1) PICTURE=$(1)/picture.png $(VIEWER) -exit -no_init flow/picture.tcl \
+  > $(1)/picture.log 2>&1 || $(call failed,$(1)/picture.log); \
+  python3 scripts/shrink_png.py $(1)/picture.png $(2)
+
+# SIGN-OFF
+# $(1) configuration, $(2) placed DEF
+early = $(SIGNOFF_TOOL) run $(1) --early $(2)
+
+# $(1) configuration, $(2) groups
+signoff_groups = $(SIGNOFF_TOOL) run $(1) --only $(2)
+
+# EQUIVALENCE
+# The reference is the RTL with its scan outputs removed, the candidate the
+# placed netlist without them. Both are held in functional mode: scan_en low,
+# and scan_mode low, since the reset bypass mux is a library cell that the
+# checker takes as able to pulse the clears when its select moves. The checker
+# refuses inputs in its working folder and paths through links, so it runs in
+# the real folder.
+# $(1) working folder (real path), $(2) top, $(3) sources, $(4) Liberty files,
+# $(5) placed netlist, $(6) synthesis stages, $(7) include folders
+define equivalence
+rm -rf $(1)
+mkdir -p $(1)/in
+$(SYNTHESIS_TOOL) ref --top $(2) $(foreach lib,$(4),--lib $(lib)) $(foreach folder,$(7),-I $(folder)) --remove-port scan_out \
+  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 || $(call failed,$(1)/ref.log)
+python3 scripts/remove_port.py $(5) $(1)/in/placed.v --port scan_out
+cp -r $(6) $(1)/in/stages
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/placed.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: '$(2)'" \
+  "verilog_design2_top: '$(2)'" \
+  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(4),'$(lib)'))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['clk']" \
+  "constants: {scan_en: 0, scan_mode: 0}" \
+  "hints: ['in/stages']" \
+  "threads: 4" \
+  "budget_wall_s: 3600" \
+  "report_json: report.json" \
+  > $(1)/job.yaml
+cd $(1) && $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.log 2>&1 || $(call failed,eqcheck.log)
+tail -n 3 $(1)/eqcheck.log
+endef
+comma := ,
