@@ -1,0 +1,86 @@
+source flow/settings.tcl
+source flow/queries.tcl
+set results $::env(RESULTS)
+
+read_db $results/floorplan.odb
+set block [ord::get_db_block]
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+
+set segment [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist u_segment_ram?u_macro]
+set difference [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist u_difference_ram?u_macro]
+lassign [north_macros] state gain history_phase history_timing
+
+proc width_of {inst} { return [microns [[$inst getMaster] getWidth]] }
+proc height_of {inst} { return [microns [[$inst getMaster] getHeight]] }
+
+# SOUTH ROW
+# flush with the south and west core edges, mirrored so that the pins face north
+place_macro -macro_name [$segment getName] -location [list $core_x0 $core_y0] -orientation MX -exact
+set x [expr {$core_x0 + [width_of $segment] + $south_gap}]
+place_macro -macro_name [$difference getName] -location [list $x $core_y0] -orientation MX -exact
+
+# NORTH OUTER ROW
+# flush with the north edge, pins facing south into the channel
+set outer_y [expr {$core_y1 - [height_of $history_phase]}]
+place_macro -macro_name [$history_phase getName] -location [list $core_x0 $outer_y] -orientation R0 -exact
+set x [expr {$core_x0 + [width_of $history_phase] + $north_gap}]
+place_macro -macro_name [$history_timing getName] -location [list $x $outer_y] -orientation R0 -exact
+
+# NORTH INNER ROW
+# one channel below the outer row, pins facing south to the predictor
+set inner_y [expr {$outer_y - $channel - [height_of $state]}]
+place_macro -macro_name [$state getName] -location [list $core_x0 $inner_y] -orientation R0 -exact
+set x [expr {$core_x0 + [width_of $state] + $north_gap}]
+place_macro -macro_name [$gain getName] -location [list $x $inner_y] -orientation R0 -exact
+
+foreach inst [list $segment $difference $state $gain $history_phase $history_timing] {
+  $inst setPlacementStatus FIRM
+}
+
+# HALOS
+# left bottom right top; the east macros of the north rows keep the narrower
+# halo towards the corridor
+set halo [ord::microns_to_dbu $macro_halo]
+set narrow [ord::microns_to_dbu $corridor_halo]
+foreach inst [list $segment $difference $state $history_phase] {
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+foreach inst [list $gain $history_timing] {
+  odb::dbBox_create $inst $halo $halo $narrow $halo
+}
+
+# the legalizer ignores instance halos, so each halo is also a hard blockage;
+# rows stop at the narrow halo and the blockages keep the wider ones clear
+foreach inst [list $segment $difference $state $gain $history_phase $history_timing] {
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  set margin [box_microns [$inst getHalo]]
+  set x0 [expr {max($core_x0, $x0 - [lindex $margin 0])}]
+  set y0 [expr {max($core_y0, $y0 - [lindex $margin 1])}]
+  set x1 [expr {min($core_x1, $x1 + [lindex $margin 2])}]
+  set y1 [expr {min($core_y1, $y1 + [lindex $margin 3])}]
+  create_blockage -region [list $x0 $y0 $x1 $y1]
+}
+cut_rows -halo_width_x $corridor_halo -halo_width_y $macro_halo
+
+# BLOCKAGES
+# soft blockages keep logic out of the gaps between the macros of a row,
+# which the routes and the shared history bus pass through
+proc gap_blockage {west east} {
+  lassign [box_microns [$west getBBox]] - y0 x0 y1
+  set x1 [lindex [box_microns [$east getBBox]] 0]
+  create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+}
+gap_blockage $segment $difference
+gap_blockage $state $gain
+gap_blockage $history_phase $history_timing
+
+# the channel holds the history interface registers: a density limit keeps
+# room for them and for the bus that leaves through the inner gap
+set channel_x1 [lindex [box_microns [$history_timing getBBox]] 2]
+set channel_y0 [expr {$inner_y + [height_of $state]}]
+create_blockage -region [list $core_x0 $channel_y0 $channel_x1 $outer_y] -max_density $channel_density
+
+puts "corridor [corridor_box]"
+
+write_db $results/macros.odb
+write_def $results/macros.def

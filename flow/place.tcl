@@ -1,0 +1,171 @@
+source flow/settings.tcl
+source flow/queries.tcl
+source flow/libraries.tcl
+set results $::env(RESULTS)
+
+read_db $results/pdn.odb
+read_sdc constraints/contrail_bht_func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+set block [ord::get_db_block]
+
+# removes a net that nothing reads, with the logic that drives only it
+proc remove_dangling {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  if {[llength [$net getBTerms]]} return
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dangling $input
+  }
+}
+
+# REGIONS
+proc register_region {name x0 y0 x1 y1 insts} {
+  if {![llength $insts]} {
+    error "no registers for the region $name"
+  }
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts "$name: [llength $insts] registers in $x0 $y0 $x1 $y1"
+}
+
+proc matching {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} { lappend found $inst }
+  }
+  return $found
+}
+
+# stage 1 sits in the corridor south of the inner north row, stage 2 from the
+# north edge down to that row's south halo; both stay under the density limit
+# so that the 196 wires of each stage keep their tracks
+lassign [corridor_box] corridor_x0 core_y0 corridor_x1 core_y1
+set split_y [inner_row_halo_y]
+register_region south_stage $corridor_x0 $core_y0 $corridor_x1 $split_y [matching u_softbit_passthrough?south_stage*]
+register_region north_stage $corridor_x0 $split_y $corridor_x1 $core_y1 [matching u_softbit_passthrough?north_stage*]
+create_blockage -region [list $corridor_x0 $core_y0 $corridor_x1 $core_y1] -max_density $passthrough_density
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# the legalizer takes a density limit over a region as closed, so the limits
+# go once the cells are spread; the densities are checked after legalization
+set density_limits {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} { lappend density_limits $blockage }
+}
+foreach blockage $density_limits {
+  odb::dbBlockage_destroy $blockage
+}
+
+# SCAN CHAINS
+# The scan flip-flops are cut into vertical stripes of equal count, one chain
+# a stripe, and each chain runs back and forth through bands of the stripe.
+# The reset synchronizer holds no scan flip-flop, so no chain ends on it.
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  lappend flops [list $inst [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+set flops [lsort -real -index 1 $flops]
+set count [llength $flops]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $count / $scan_chains}]
+  set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+  set stripe {}
+  foreach flop [lrange $flops $first $last] {
+    lassign $flop inst x y
+    set band [expr {int($y / $scan_band)}]
+    lappend stripe [list $inst $band [expr {$band % 2 ? -$x : $x}]]
+  }
+  set stripe [lsort -real -index 2 $stripe]
+  set stripe [lsort -integer -index 1 $stripe]
+
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach flop $stripe {
+    set inst [lindex $flop 0]
+    set data [$inst findITerm SCD]
+    $data disconnect
+    $data connect $previous
+    set output [$inst findITerm Q]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "scan_[$inst getId]"]
+    }
+    set previous [$output getNet]
+  }
+
+  # the scan output leaves its tie cell for the chain's last flip-flop
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $previous
+  remove_dangling $tied
+  puts "scan chain $chain: [llength $stripe] flip-flops"
+}
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# CHECKS
+# the flow stops on an illegal placement, an open supply or a gap in the constraints
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_setup -verbose > $results/place_check_setup.txt
+if {[file size $results/place_check_setup.txt] > 0} {
+  error "constraints leave gaps, see $results/place_check_setup.txt"
+}
+
+# REPORTS
+proc region_density {x0 y0 x1 y1} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [box_microns [$inst getBBox]] ix0 iy0 ix1 iy1
+    set cx [expr {($ix0 + $ix1) / 2}]
+    set cy [expr {($iy0 + $iy1) / 2}]
+    if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+      set area [expr {$area + ($ix1 - $ix0) * ($iy1 - $iy0)}]
+    }
+  }
+  return [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]
+}
+estimate_parasitics -placement
+set report [open $results/place_report.txt w]
+puts $report [format "setup_wns_ns %.3f" [sta::worst_slack -max]]
+puts $report [format "setup_tns_ns %.3f" [sta::total_negative_slack -max]]
+puts $report [format "hold_wns_ns %.3f" [sta::worst_slack -min]]
+set south_density [region_density $corridor_x0 $core_y0 $corridor_x1 $split_y]
+set north_density [region_density $corridor_x0 $split_y $corridor_x1 $core_y1]
+puts $report [format "south_stage_density_pct %.1f" $south_density]
+puts $report [format "north_stage_density_pct %.1f" $north_density]
+close $report
+if {max($south_density, $north_density) >= $passthrough_density} {
+  error "a pass-through region is at or over $passthrough_density% density"
+}
+report_design_area
+report_checks -path_delay max -format full_clock_expanded > $results/place_setup.rpt
+
+write_db $results/placed.odb
+write_def $results/placed.def
+write_verilog $results/placed.v

@@ -1,0 +1,54 @@
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc find_macro {master instance} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $instance [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master matching $instance, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc box_microns {box} {
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc core_box {} {
+  return [box_microns [[ord::get_db_block] getCoreArea]]
+}
+
+proc north_macros {} {
+  set master RM_IHPSG13_1P_256x64_c2_bm_bist
+  return [lmap name {u_state_ram u_gain_ram u_history_phase_ram u_history_timing_ram} {find_macro $master $name?u_macro}]
+}
+
+# corridor: full-height strip east of the north rows and their corridor-side halo
+proc corridor_box {} {
+  lassign [core_box] core_x0 core_y0 core_x1 core_y1
+  set rows_east 0
+  foreach inst [north_macros] {
+    set rows_east [expr {max($rows_east, [lindex [box_microns [$inst getBBox]] 2])}]
+  }
+  set site [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]]
+  set x0 [expr {$core_x0 + ceil(($rows_east + $::corridor_halo - $core_x0) / $site) * $site}]
+  set x1 [expr {min($x0 + $::corridor_width, $core_x1)}]
+  if {$x1 - $x0 < $::corridor_min_width} {
+    error "corridor of [expr {$x1 - $x0}] um is under $::corridor_min_width um"
+  }
+  return [list $x0 $core_y0 $x1 $core_y1]
+}
+
+# latitude of the inner north row's south halo, down to a row edge
+proc inner_row_halo_y {} {
+  set inst [find_macro RM_IHPSG13_1P_256x64_c2_bm_bist u_state_ram?u_macro]
+  set row [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+  set core_y0 [lindex [core_box] 1]
+  set y [expr {[lindex [box_microns [$inst getBBox]] 1] - $::macro_halo}]
+  return [expr {$core_y0 + floor(($y - $core_y0) / $row) * $row}]
+}

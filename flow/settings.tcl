@@ -1,0 +1,42 @@
+# LIBRARIES
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set threads 4
+
+# FLOORPLAN
+set utilization 0.52
+set aspect 1.5 ;# core width over height
+set core_margin {3.78 3.78 4.8 4.8} ;# bottom top left right, one row and ten sites
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# MACROS
+set macro_halo 20
+set corridor_halo 10
+set south_gap 40
+set north_gap 60
+set channel 80
+set corridor_width 120
+set corridor_min_width 80
+set channel_density 40
+
+# PINS
+set side_pin_layer Metal3
+set bus_pin_layer Metal4
+set side_pin_pitch 1.68 ;# four Metal3 tracks
+
+# POWER
+set rail_width 0.44
+set strap_width 1.0
+set strap_pitch 100.0
+set supply_strap_width 4.0
+set supply_strap_pitch 100.0
+set macro_strap_width 2.2
+
+# PLACEMENT
+set signal_layers Metal1-Metal5
+set place_density 0.65
+set passthrough_density 40
+set scan_chains 8
+set scan_band 20.0 ;# um of a chain's stripe run in one direction

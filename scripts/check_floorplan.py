@@ -1,0 +1,447 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+# SPECIFICATION FIGURES
+UTILIZATION = 0.52
+ASPECT = 1.5
+MACRO_HALO = 20.0
+CORRIDOR_HALO = 10.0
+SOUTH_GAP = 40.0
+NORTH_GAP = 60.0
+CHANNEL = 80.0
+CORRIDOR_WIDTH = 120.0
+CORRIDOR_MIN_WIDTH = 80.0
+PASSTHROUGH_DENSITY = 40.0
+SIGNAL_LAYERS = "Metal1-Metal5"
+SIDE_PIN_LAYER = "Metal3"
+BUS_PIN_LAYER = "Metal4"
+GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
+SUPPLY_PIN_LAYER = "TopMetal1"
+BUS_PITCHES = (0.48, 0.96)
+
+TWO_PORT = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+ONE_PORT = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+MACROS = {
+    "u_segment_ram": (TWO_PORT, "FS"),
+    "u_difference_ram": (TWO_PORT, "FS"),
+    "u_state_ram": (ONE_PORT, "N"),
+    "u_gain_ram": (ONE_PORT, "N"),
+    "u_history_phase_ram": (ONE_PORT, "N"),
+    "u_history_timing_ram": (ONE_PORT, "N"),
+}
+WEST_PORTS = ("cfg_", "smp_in_", "scan_", "clk", "rst_n")
+EAST_PORTS = ("smp_out_", "rec_")
+PLAIN_FLOPS = re.compile(r"^sg13g2_dfrbp")
+SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
+SYNCHRONIZER = re.compile(r"^u_reset_synchronizer\W")
+SYNCHRONIZER_FIRST = re.compile(r"^u_reset_synchronizer\Wstage1\b")
+SCAN_CHAINS = 8
+CHAIN_BALANCE = 0.05
+OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_LO", "L_HI"}
+PASS_CELLS = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+
+
+class InputError(Exception):
+    pass
+
+
+def read_settings(paths):
+    settings = {}
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
+                if match:
+                    settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def section(text, name):
+    match = re.search(r"^%s\b[^;]*;(.*?)^END %s" % (name, name), text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+class Def:
+    def __init__(self, path, sizes):
+        with open(path) as handle:
+            text = handle.read()
+        units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        if not units or not die:
+            raise InputError("%s has no units or die area" % path)
+        self.scale = float(units.group(1))
+        self.die = [int(value) / self.scale for value in die.groups()]
+        self.rows = []
+        for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+            site, x, y, count_x, count_y, step_x, step_y = match.groups()
+            width = int(count_x) * int(step_x) / self.scale
+            self.rows.append((int(x) / self.scale, int(y) / self.scale, width))
+        self.components = {}
+        for entry in section(text, "COMPONENTS").split(";"):
+            tokens = entry.split()
+            if len(tokens) < 3 or tokens[0] != "-":
+                continue
+            name, master = tokens[1], tokens[2]
+            component = {"master": master, "placed": None, "halo": None}
+            for index, token in enumerate(tokens):
+                if token in ("PLACED", "FIXED", "FIRM") and tokens[index + 1] == "(":
+                    x, y = int(tokens[index + 2]) / self.scale, int(tokens[index + 3]) / self.scale
+                    component["placed"] = (x, y, tokens[index + 5])
+                if token == "HALO":
+                    values = [value for value in tokens[index + 1:index + 6] if value != "SOFT"]
+                    component["halo"] = [int(value) / self.scale for value in values[:4]]
+            if master not in sizes:
+                raise InputError("no LEF size for %s" % master)
+            component["size"] = sizes[master]
+            self.components[name] = component
+        self.pins = {}
+        for entry in section(text, "PINS").split(";"):
+            tokens = entry.split()
+            if len(tokens) < 2 or tokens[0] != "-":
+                continue
+            pin = {"layer": None, "placed": None, "supply": "POWER" in tokens or "GROUND" in tokens}
+            for index, token in enumerate(tokens):
+                if token == "LAYER":
+                    pin["layer"] = tokens[index + 1]
+                if token in ("PLACED", "FIXED") and tokens[index + 1] == "(":
+                    pin["placed"] = (int(tokens[index + 2]) / self.scale, int(tokens[index + 3]) / self.scale)
+            self.pins[tokens[1]] = pin
+        self.blockages = []
+        for entry in section(text, "BLOCKAGES").split(";"):
+            match = re.search(r"PLACEMENT(.*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+            if match:
+                box = [int(value) / self.scale for value in match.groups()[1:]]
+                self.blockages.append((match.group(1).split(), box))
+        self.regions = {}
+        for match in re.finditer(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "REGIONS")):
+            self.regions[match.group(1)] = [int(value) / self.scale for value in match.groups()[1:]]
+        self.groups = {}
+        for entry in section(text, "GROUPS").split(";"):
+            tokens = entry.split()
+            if len(tokens) < 2 or tokens[0] != "-":
+                continue
+            region = tokens[tokens.index("REGION") + 1] if "REGION" in tokens else None
+            members = [token for token in tokens[2:] if not token.startswith("+") and token != region and token != "REGION"]
+            self.groups[tokens[1]] = (region, members)
+        self.nets = {}
+        for entry in section(text, "NETS").split(";"):
+            match = re.match(r"\s*-\s+(\S+)", entry)
+            if match:
+                self.nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+        self.special_layers = {layer for layer, width in re.findall(r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)", section(text, "SPECIALNETS"))
+                               if int(width) > 0}
+
+    def box(self, name):
+        x, y, orientation = self.components[name]["placed"]
+        width, height = self.components[name]["size"]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return [x, y, x + width, y + height]
+
+    def core(self, row_height):
+        if not self.rows:
+            raise InputError("no rows")
+        x0 = min(row[0] for row in self.rows)
+        y0 = min(row[1] for row in self.rows)
+        x1 = max(row[0] + row[2] for row in self.rows)
+        return x0, y0, x1, max(row[1] for row in self.rows) + row_height
+
+
+class Checks:
+    def __init__(self):
+        self.failed = 0
+
+    def report(self, name, passed, detail):
+        print("%s %s: %s" % ("PASS" if passed else "FAIL", name, detail))
+        self.failed += not passed
+
+
+def near(a, b, tolerance=0.005):
+    return abs(a - b) <= tolerance
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def find_macros(placed):
+    found = {}
+    for instance, (master, orientation) in MACROS.items():
+        names = [name for name, component in placed.components.items()
+                 if component["master"] == master and re.match(re.escape(instance) + r"\Wu_macro$", name)]
+        if len(names) != 1:
+            raise InputError("expected one %s for %s, found %d" % (master, instance, len(names)))
+        found[instance] = names[0]
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan and scan targets of the placed design: one PASS or FAIL line a check, exit 1 on a FAIL, 2 on an unreadable input.")
+    parser.add_argument("--settings", action="append", required=True, help="flow settings, later files win")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--floorplan", required=True, help="DEF right after the floorplan")
+    parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--row-height", type=float, default=3.78)
+    parser.add_argument("--site-width", type=float, default=0.48)
+    arguments = parser.parse_args()
+
+    try:
+        settings = read_settings(arguments.settings)
+        sizes = read_lef_sizes(arguments.lef)
+        start = Def(arguments.floorplan, sizes)
+        placed = Def(arguments.placed, sizes)
+        macros = find_macros(placed)
+    except (OSError, InputError) as error:
+        print("ERROR %s" % error)
+        return 2
+    checks = Checks()
+
+    # SETTINGS
+    expected = {
+        "utilization": UTILIZATION, "aspect": ASPECT, "macro_halo": MACRO_HALO,
+        "corridor_halo": CORRIDOR_HALO, "south_gap": SOUTH_GAP, "north_gap": NORTH_GAP,
+        "channel": CHANNEL, "corridor_width": CORRIDOR_WIDTH, "corridor_min_width": CORRIDOR_MIN_WIDTH,
+        "passthrough_density": PASSTHROUGH_DENSITY,
+    }
+    wrong = [name for name, value in expected.items()
+             if name not in settings or not near(float(settings[name]), value, 1e-9)]
+    checks.report("settings", not wrong, "wrong or missing: %s" % ", ".join(wrong) if wrong else "floorplan figures as specified")
+    layers = (settings.get("signal_layers"), settings.get("side_pin_layer"), settings.get("bus_pin_layer"))
+    checks.report("layers", layers == (SIGNAL_LAYERS, SIDE_PIN_LAYER, BUS_PIN_LAYER),
+                  "signals %s, side pins %s, bus pins %s" % layers)
+
+    # OUTLINE
+    x0, y0, x1, y1 = start.core(arguments.row_height)
+    width, height = x1 - x0, y1 - y0
+    instance_area = sum(component["size"][0] * component["size"][1] for component in start.components.values())
+    utilization = instance_area / (width * height)
+    checks.report("utilization", abs(utilization - UTILIZATION) <= 0.005,
+                  "%.4f of a %.2f x %.2f um core at the floorplan" % (utilization, width, height))
+    checks.report("aspect", abs(width / height - ASPECT) <= 0.01, "width over height %.4f" % (width / height))
+    one_port = sizes[ONE_PORT][0]
+    least = 2 * one_port + NORTH_GAP + CORRIDOR_HALO + CORRIDOR_MIN_WIDTH
+    checks.report("width", width >= least, "core %.2f um against the %.2f um the north rows need" % (width, least))
+    core = (x0, y0, x1, y1)
+
+    # MACROS
+    boxes = {instance: placed.box(name) for instance, name in macros.items()}
+    bad = ["%s %s" % (instance, placed.components[name]["placed"][2]) for instance, name in macros.items()
+           if placed.components[name]["placed"][2] != MACROS[instance][1]]
+    checks.report("orientation", not bad, ", ".join(bad) if bad else "south row MX, north rows R0")
+    rows = [
+        ("south row west", near(boxes["u_segment_ram"][0], core[0]) and near(boxes["u_segment_ram"][1], core[1])),
+        ("south row gap", near(boxes["u_difference_ram"][0] - boxes["u_segment_ram"][2], SOUTH_GAP)),
+        ("south row level", near(boxes["u_difference_ram"][1], core[1])),
+        ("outer row north", near(boxes["u_history_phase_ram"][3], core[3]) and near(boxes["u_history_timing_ram"][3], core[3])),
+        ("outer row gap", near(boxes["u_history_timing_ram"][0] - boxes["u_history_phase_ram"][2], NORTH_GAP)),
+        ("inner row gap", near(boxes["u_gain_ram"][0] - boxes["u_state_ram"][2], NORTH_GAP)),
+        ("channel", near(boxes["u_history_phase_ram"][1] - boxes["u_state_ram"][3], CHANNEL)
+         and near(boxes["u_history_timing_ram"][1] - boxes["u_gain_ram"][3], CHANNEL)),
+        ("north rows west", near(boxes["u_state_ram"][0], core[0]) and near(boxes["u_history_phase_ram"][0], core[0])),
+    ]
+    bad = [name for name, passed in rows if not passed]
+    checks.report("rows", not bad, "off: %s" % ", ".join(bad) if bad else "rows, gaps and channel as planned")
+
+    # HALOS AND KEEP-OUTS
+    corridor_side = {"u_gain_ram", "u_history_timing_ram"}
+    bad = []
+    for instance, name in macros.items():
+        halo = placed.components[name]["halo"]
+        want = [MACRO_HALO, MACRO_HALO, CORRIDOR_HALO if instance in corridor_side else MACRO_HALO, MACRO_HALO]
+        if halo is None or any(not near(a, b) for a, b in zip(halo, want)):
+            bad.append("%s %s" % (instance, halo))
+    checks.report("halos", not bad, ", ".join(bad) if bad else "20 um, 10 on the corridor side")
+    keep_outs = []
+    for instance, name in macros.items():
+        left, bottom, right, top = placed.components[name]["halo"] or [0, 0, 0, 0]
+        box = boxes[instance]
+        keep_outs.append((instance, [box[0] - left, box[1] - bottom, box[2] + right, box[3] + top]))
+    intruders = []
+    for name, component in placed.components.items():
+        if name in macros.values() or component["placed"] is None:
+            continue
+        box = placed.box(name)
+        intruders += ["%s in %s" % (name, instance) for instance, keep_out in keep_outs if overlaps(box, keep_out)]
+    checks.report("keep-outs", not intruders, "%d cells inside macro halos%s" % (
+        len(intruders), ": " + ", ".join(intruders[:5]) if intruders else ""))
+    gaps = [
+        [boxes["u_segment_ram"][2], boxes["u_segment_ram"][1], boxes["u_difference_ram"][0], boxes["u_segment_ram"][3]],
+        [boxes["u_state_ram"][2], boxes["u_state_ram"][1], boxes["u_gain_ram"][0], boxes["u_state_ram"][3]],
+        [boxes["u_history_phase_ram"][2], boxes["u_history_phase_ram"][1],
+         boxes["u_history_timing_ram"][0], boxes["u_history_phase_ram"][3]],
+    ]
+    soft = [box for kind, box in placed.blockages if "SOFT" in kind]
+    uncovered = [gap for gap in gaps if not any(b[0] <= gap[0] + 0.005 and b[1] <= gap[1] + 0.005
+                                                and b[2] >= gap[2] - 0.005 and b[3] >= gap[3] - 0.005 for b in soft)]
+    checks.report("gap blockages", not uncovered, "%d of 3 macro gaps without a soft blockage" % len(uncovered))
+
+    # CORRIDOR
+    rows_east = max(boxes[instance][2] for instance in ("u_state_ram", "u_gain_ram", "u_history_phase_ram", "u_history_timing_ram"))
+    regions = [placed.regions.get(name) for name in ("south_stage", "north_stage")]
+    if None in regions:
+        checks.report("corridor", False, "pass-through regions missing")
+        corridor = None
+    else:
+        corridor = [min(r[0] for r in regions), core[1], max(r[2] for r in regions), core[3]]
+        corridor_width = corridor[2] - corridor[0]
+        clear = not any(overlaps(keep_out, corridor) for instance, keep_out in keep_outs)
+        passed = (CORRIDOR_MIN_WIDTH <= corridor_width <= CORRIDOR_WIDTH + 1e-6 and clear
+                  and CORRIDOR_HALO - 0.005 <= corridor[0] - rows_east < CORRIDOR_HALO + arguments.site_width)
+        checks.report("corridor", passed, "%.2f um wide from x %.2f, %s" % (
+            corridor_width, corridor[0], "clear of macros and halos" if clear else "crossed by a macro or halo"))
+
+    # PINS
+    die = placed.die
+    bad = []
+    for name, pin in placed.pins.items():
+        if pin["supply"]:
+            continue
+        if pin["placed"] is None or pin["layer"] is None:
+            bad.append("%s unplaced" % name)
+            continue
+        x, y = pin["placed"]
+        if name.startswith(WEST_PORTS):
+            side, layer = near(x, die[0], 1.0), SIDE_PIN_LAYER
+        elif name.startswith(EAST_PORTS):
+            side, layer = near(x, die[2], 1.0), SIDE_PIN_LAYER
+        elif name.startswith("sb_in"):
+            side, layer = near(y, die[1], 1.0), BUS_PIN_LAYER
+        elif name.startswith("sb_out"):
+            side, layer = near(y, die[3], 1.0), BUS_PIN_LAYER
+        else:
+            bad.append("%s on no planned edge" % name)
+            continue
+        if not side or pin["layer"] != layer:
+            bad.append("%s at %.2f %.2f on %s" % (name, x, y, pin["layer"]))
+    checks.report("pin sides", not bad and placed.pins, "%d of %d pins off their edge or layer%s" % (
+        len(bad), len(placed.pins), ": " + ", ".join(bad[:5]) if bad else ""))
+    bits = sorted(int(re.search(r"\[(\d+)\]", name).group(1)) for name in placed.pins if name.startswith("sb_in["))
+    problems = []
+    xs = []
+    for bit in bits:
+        south = placed.pins.get("sb_in[%d]" % bit, {}).get("placed")
+        north = placed.pins.get("sb_out[%d]" % bit, {}).get("placed")
+        if south is None or north is None or not near(south[0], north[0]):
+            problems.append("bit %d not aligned" % bit)
+        if south is not None:
+            xs.append(south[0])
+    steps = {round(b - a, 3) for a, b in zip(xs, xs[1:])}
+    if len(steps) != 1 or not any(near(step, pitch) for step in steps for pitch in BUS_PITCHES):
+        problems.append("steps %s" % sorted(steps))
+    if corridor and xs and (min(xs) < corridor[0] or max(xs) > corridor[2]):
+        problems.append("pins outside the corridor")
+    checks.report("bus order", len(bits) == 196 and not problems,
+                  "%d bits, %s" % (len(bits), ", ".join(problems) if problems else "aligned, bit 0 westmost, in the corridor"))
+
+    # SCAN
+    plain = [name for name, component in placed.components.items()
+             if PLAIN_FLOPS.match(component["master"]) and not SYNCHRONIZER.match(name)]
+    scan = sum(1 for component in placed.components.values() if SCAN_FLOPS.match(component["master"]))
+    checks.report("scan flops", not plain and scan > 0, "%d scan flip-flops, %d plain ones outside the synchronizer%s" % (
+        scan, len(plain), ": " + ", ".join(plain[:5]) if plain else ""))
+
+    # CHAINS
+    # each scan flip-flop's scan data is traced back through buffers and
+    # inverters to the flip-flop or port that drives it
+    driver = {}
+    net_of = {}
+    for net, pins in placed.nets.items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+            if inst == "PIN" or pin in OUTPUT_PINS:
+                driver[net] = (inst, pin)
+
+    def source(net):
+        seen = 0
+        while net in driver and seen < 100:
+            inst, pin = driver[net]
+            if inst == "PIN" or not PASS_CELLS.match(placed.components[inst]["master"]):
+                return inst, pin
+            net = net_of.get((inst, "A"))
+            seen += 1
+        return None
+
+    scan_flops = {name for name, component in placed.components.items() if SCAN_FLOPS.match(component["master"])}
+    lengths = []
+    problems = []
+    visited = set()
+    for chain in range(SCAN_CHAINS):
+        net = next((net for net, pins in placed.nets.items() if ("PIN", "scan_out[%d]" % chain) in pins), None)
+        head = source(net) if net else None
+        ends = []
+        length = 0
+        while head and head[0] in scan_flops and head[0] not in visited:
+            visited.add(head[0])
+            ends = [ends[0] if ends else head[0], head[0]]
+            length += 1
+            head = source(net_of.get((head[0], "SCD")))
+        if head != ("PIN", "scan_in[%d]" % chain):
+            problems.append("chain %d ends at %s" % (chain, head))
+        if any(SYNCHRONIZER_FIRST.match(end) for end in ends):
+            problems.append("chain %d ends on the synchronizer" % chain)
+        lengths.append(length)
+    missing = len(scan_flops - visited)
+    if missing:
+        problems.append("%d scan flip-flops in no chain" % missing)
+    if lengths and max(lengths) and (max(lengths) - min(lengths)) / max(lengths) > CHAIN_BALANCE:
+        problems.append("lengths %d to %d" % (min(lengths), max(lengths)))
+    checks.report("chains", not problems, ", ".join(problems) if problems else "%d chains of %d to %d flip-flops" % (
+        SCAN_CHAINS, min(lengths), max(lengths)))
+
+    # LAYERS
+    supply_layers = {pin["layer"] for pin in placed.pins.values() if pin["supply"]}
+    checks.report("grid layers", placed.special_layers == GRID_LAYERS and supply_layers == {SUPPLY_PIN_LAYER},
+                  "straps on %s, supply pins on %s" % (", ".join(sorted(placed.special_layers)), ", ".join(sorted(supply_layers))))
+
+    # PASS-THROUGH REGIONS
+    if corridor:
+        problems = []
+        inner_halo = boxes["u_state_ram"][1] - MACRO_HALO
+        split = placed.regions["north_stage"][1]
+        if not (inner_halo - arguments.row_height < split <= inner_halo + 0.005):
+            problems.append("split at %.2f, inner row halo at %.2f" % (split, inner_halo))
+        for stage in ("south_stage", "north_stage"):
+            region = placed.regions[stage]
+            group = placed.groups.get(stage)
+            if group is None or not group[1]:
+                problems.append("%s has no group" % stage)
+                continue
+            outside = [name for name in group[1] if name in placed.components
+                       and not (region[0] <= placed.box(name)[0] and placed.box(name)[2] <= region[2]
+                                and region[1] <= placed.box(name)[1] and placed.box(name)[3] <= region[3])]
+            if outside:
+                problems.append("%d of %s outside" % (len(outside), stage))
+            area = 0.0
+            for name, component in placed.components.items():
+                if name in macros.values() or component["placed"] is None:
+                    continue
+                box = placed.box(name)
+                center = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+                if region[0] <= center[0] < region[2] and region[1] <= center[1] < region[3]:
+                    area += (box[2] - box[0]) * (box[3] - box[1])
+            density = 100 * area / ((region[2] - region[0]) * (region[3] - region[1]))
+            print("      %s density %.1f%%" % (stage, density))
+            if density >= PASSTHROUGH_DENSITY:
+                problems.append("%s at %.1f%%" % (stage, density))
+        checks.report("pass-through", not problems, ", ".join(problems) if problems else "both stages in their regions under 40%")
+
+    print("%d failed" % checks.failed)
+    return 1 if checks.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

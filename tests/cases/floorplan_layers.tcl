@@ -1,0 +1,1 @@
+set signal_layers Metal1-TopMetal1
