@@ -24,22 +24,63 @@
     "rtl/history_port.sv",
     "rtl/contrail_bht.sv"
   ],
-  "inc": ["rtl"],
-  "clocks": [{"port": "clk", "period_ns": 7.14, "target_ns": 7.14}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.14,
+      "target_ns": 7.14
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "contrail_bht_tb",
-    "files": ["model/contrail_bht_model_pkg.sv", "tb/contrail_bht_tb.sv"],
-    "inc": ["tb", "model"],
+    "files": [
+      "model/contrail_bht_model_pkg.sv",
+      "tb/contrail_bht_tb.sv"
+    ],
+    "inc": [
+      "tb",
+      "model"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset",
+      "+test=config_errors",
+      "+test=backpressure",
+      "+test=readback",
+      "+test=review_correlator",
+      "+test=review_predictor",
+      "+test=review_pilot"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/contrail_bht_model_pkg.sv",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/contrail_bht_func.sdc"]},
-  "goal": {"figure": "logic_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/contrail_bht_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -112,8 +112,9 @@ Reset
 contents. From the cycle ``rst_n`` falls until two cycles after it rises,
 ``cfg_tready``, ``rec_tvalid`` and ``smp_out_tvalid`` are low, ``smp_in``
 samples are dropped, and configuration words are not accepted. In the first
-cycle after that, a sample on ``smp_in`` is accepted and a configuration word
-can be accepted. After reset, tracking is disabled, every register holds its
+cycle after that, a sample on ``smp_in`` is accepted. ``cfg_tready`` comes from
+a register and rises one cycle later, so the first configuration word can be
+accepted in the second cycle after the release. After reset, tracking is disabled, every register holds its
 reset value, the record FIFO and the history fill count are empty, a partly
 received packet is forgotten, and a readback in progress is abandoned.
 

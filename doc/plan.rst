@@ -666,8 +666,8 @@ Clocks, reset and test
   cycles. While it is asserted and for the two cycles of its release,
   ``cfg_tready``, ``rec_tvalid`` and ``smp_out_tvalid`` are low and samples on
   ``smp_in`` are dropped. Reset clears every register but the pass-through
-  stages and the RAMs. The first valid sample can arrive in the first cycle in
-  which ``cfg_tready`` could be high.
+  stages and the RAMs. A sample is taken in the first cycle after the release.
+  ``cfg_tready`` comes from a register and rises one cycle later.
 * Full scan with 8 chains stitched by location, balanced within 5%, through
   ``scan_in[7:0]`` and ``scan_out[7:0]`` with ``scan_en``. In ``scan_mode`` the
   synchronizer is bypassed so that ``rst_n`` controls every reset directly.
