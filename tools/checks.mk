@@ -1,0 +1,137 @@
+BUILD ?= build/flow
+CHECKS ?= build/checks
+CHECK_SEED ?= 1
+
+# SIMULATOR
+# Both checks run on poppy. It takes the kit's own cell and SRAM models,
+# runs the placed netlist (about 45,000 cells) in under a second, and keeps a
+# flip-flop's old value behind a buffered clock at zero delay: with three
+# clock buffers between two kit flip-flops it shifted one bit, where Icarus
+# shifted two. Verilator would need cell models written from the Liberty and
+# a model of the clock gate, so it is not used here.
+SIMULATOR ?= poppy
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+# kit models, SRAMs in their functional form; every level runs from X
+# without specify blocks
+MODEL_OPTIONS := +define+FUNCTIONAL -nospecify \
+  -v $(CELL_MODELS)/sg13g2_udp.v \
+  -v $(CELL_MODELS)/sg13g2_stdcell.v \
+  -v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  -v $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  -v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  -v $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+XCHECK_BENCH := tests/xcheck/ram_port_probe.sv tests/xcheck/contrail_bht_xcheck_tb.sv
+SCAN_BENCH := tests/scan/contrail_bht_scan_tb.sv
+
+.PHONY: xcheck xcheck-rtl xcheck-synth xcheck-placed xcheck-bad scan-check scan-check-bad
+
+# $(1) options files, $(2) top, $(3) log; leaves the exit code in status
+define simulate
+echo "$(SIMULATOR) sim $(foreach file,$(1),-f $(file)) --top $(2) --seed $(CHECK_SEED) --threads 4 --build-threads 4"; \
+start=$$(date +%s%N); \
+$(SIMULATOR) sim $(foreach file,$(1),-f $(file)) --top $(2) --seed $(CHECK_SEED) --threads 4 --build-threads 4 > $(3) 2>&1; \
+status=$$?; \
+echo "$(3): exit $$status after $$(( ($$(date +%s%N) - start) / 1000000 )) ms"
+endef
+
+# $(1) log; a run passes only on exit 0 with a PASS line last, and a bad
+# input is caught only by a FAIL line last
+passed = [ $$status -eq 0 ] && tail -n 1 $(1) | grep -q '^PASS '
+caught = [ $$status -ne 0 ] && tail -n 1 $(1) | grep -q '^FAIL '
+
+# a log without the record lines and the simulator's warnings
+show = grep -v -e ': record ' -e ': warning: ' $(1)
+
+# FOUR-STATE RESET SIMULATION
+# $(1) level, $(2) design files and options
+define xcheck_level
+( mkdir -p $(CHECKS)/xcheck; \
+  echo "== four-state reset check, $(1)"; \
+  printf '%s\n' $(MODEL_OPTIONS) $(2) $(XCHECK_BENCH) > $(CHECKS)/xcheck/$(1).f; \
+  $(call simulate,$(CHECKS)/xcheck/$(1).f,contrail_bht_xcheck_tb,$(CHECKS)/xcheck/$(1).log); \
+  $(call show,$(CHECKS)/xcheck/$(1).log); \
+  $(call passed,$(CHECKS)/xcheck/$(1).log) )
+endef
+
+xcheck-rtl:
+	@$(call xcheck_level,rtl,$(foreach folder,$(INCLUDE),-I $(folder)) $(RTL))
+
+xcheck-synth: $(BUILD)/synth.v
+	@$(call xcheck_level,synth,$(BUILD)/synth.v)
+
+xcheck-placed: $(BUILD)/placed.odb
+	@$(call xcheck_level,placed,$(BUILD)/placed.v)
+
+# every level runs, and any failure fails the whole
+xcheck: $(BUILD)/synth.v $(BUILD)/placed.odb
+	@status=0; \
+	$(call xcheck_level,rtl,$(foreach folder,$(INCLUDE),-I $(folder)) $(RTL)) || status=1; \
+	$(call xcheck_level,synth,$(BUILD)/synth.v) || status=1; \
+	$(call xcheck_level,placed,$(BUILD)/placed.v) || status=1; \
+	if [ $$status -ne 0 ]; then echo "xcheck: FAIL, see $(CHECKS)/xcheck"; fi; \
+	exit $$status
+
+# each patch is applied to a copy of the RTL, which must fail the check
+xcheck-bad:
+	@mkdir -p $(CHECKS)/xcheck
+	@for case in tests/cases/xcheck_*.patch; do \
+	  if [ ! -e "$$case" ]; then echo "xcheck-bad: no case in tests/cases"; exit 1; fi; \
+	  name=$$(basename $$case .patch); \
+	  copy=$(CHECKS)/xcheck/$$name; \
+	  rm -rf $$copy; \
+	  mkdir -p $$copy; \
+	  cp -r --parents $(INCLUDE) $(RTL) $$copy/; \
+	  patch -s -p1 -d $$copy < $$case || { echo "$$case: does not apply"; exit 1; }; \
+	  echo "== four-state reset check, $$case"; \
+	  printf '%s\n' $(MODEL_OPTIONS) $(foreach folder,$(INCLUDE),-I $$copy/$(folder)) $(addprefix $$copy/,$(RTL)) \
+	    $(XCHECK_BENCH) > $$copy.f; \
+	  $(call simulate,$$copy.f,contrail_bht_xcheck_tb,$$copy.log); \
+	  grep -E '^cycle [0-9]+: ' $$copy.log | grep -v ': record ' | head -n 5; \
+	  if $(call caught,$$copy.log); then \
+	    echo "$$case: caught, $$(tail -n 1 $$copy.log)"; \
+	  else \
+	    echo "$$case: not caught (exit $$status, last line: $$(tail -n 1 $$copy.log))"; exit 1; \
+	  fi; \
+	done
+
+# SCAN SHIFT SIMULATION
+# chain lengths come from tracing the netlist, and the simulation must see
+# each chain's pattern after exactly that many shifts
+scan-check: $(BUILD)/placed.odb
+	@mkdir -p $(CHECKS)/scan
+	python3 scripts/trace_scan_chains.py $(BUILD)/placed.v --arguments $(CHECKS)/scan/chains.f --list $(CHECKS)/scan/chains.txt
+	@printf '%s\n' $(MODEL_OPTIONS) $(BUILD)/placed.v $(SCAN_BENCH) > $(CHECKS)/scan/placed.f
+	@$(call simulate,$(CHECKS)/scan/placed.f $(CHECKS)/scan/chains.f,contrail_bht_scan_tb,$(CHECKS)/scan/placed.log); \
+	$(call show,$(CHECKS)/scan/placed.log); \
+	$(call passed,$(CHECKS)/scan/placed.log)
+
+# Each case is a copy of the placed netlist with chain links swapped or cut.
+# Both the trace and the simulation, which keeps the good netlist's lengths,
+# must fail on it.
+scan-check-bad: $(BUILD)/placed.odb
+	@mkdir -p $(CHECKS)/scan
+	@python3 scripts/trace_scan_chains.py $(BUILD)/placed.v --arguments $(CHECKS)/scan/chains.f > $(CHECKS)/scan/trace.log \
+	  || { cat $(CHECKS)/scan/trace.log; echo "scan-check-bad: the good netlist does not trace"; exit 1; }
+	@for case in tests/cases/scan_*.txt; do \
+	  if [ ! -e "$$case" ]; then echo "scan-check-bad: no case in tests/cases"; exit 1; fi; \
+	  name=$$(basename $$case .txt); \
+	  copy=$(CHECKS)/scan/$$name; \
+	  echo "== scan check, $$case: $$(cat $$case)"; \
+	  python3 scripts/mutate_scan_chains.py $(BUILD)/placed.v $$case $$copy.v || exit 1; \
+	  python3 scripts/trace_scan_chains.py $$copy.v > $$copy.trace.log; \
+	  status=$$?; \
+	  grep '^FAIL ' $$copy.trace.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL scan trace' $$copy.trace.log; then \
+	    echo "$$case: not caught by the trace (exit $$status)"; exit 1; \
+	  fi; \
+	  printf '%s\n' $(MODEL_OPTIONS) $$copy.v $(SCAN_BENCH) > $$copy.f; \
+	  $(call simulate,$$copy.f $(CHECKS)/scan/chains.f,contrail_bht_scan_tb,$$copy.log); \
+	  grep -E '^ +[0-9]+ ' $$copy.log; \
+	  if $(call caught,$$copy.log); then \
+	    echo "$$case: caught by the trace and by the simulation, $$(tail -n 1 $$copy.log)"; \
+	  else \
+	    echo "$$case: not caught by the simulation (exit $$status, last line: $$(tail -n 1 $$copy.log))"; exit 1; \
+	  fi; \
+	done
