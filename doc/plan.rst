@@ -506,7 +506,8 @@ Dwell boundaries
 * The preset loads the NCO at sample 1, so that sample 2 is the first one
   derotated with it. Samples 0 and 1 keep the previous words. An untracked dwell
   loads the register-bank words ``NCO_PHASE``, ``NCO_FREQUENCY`` (into
-  ``F[51:20]``, fraction 0) and ``NCO_RATE`` at sample 1 instead.
+  ``F[51:20]``, fraction 0) and ``NCO_RATE`` at sample 1 instead, with the
+  values they hold when the dwell starts, as a tracked dwell takes its preset.
 * A dwell start aborts a search still in progress. The aborted dwell's record is
   sent with the aborted flag and the predictor propagates its entry without an
   update. The start also clears the lock and the pilot loop, and discards any
