@@ -4,6 +4,7 @@ SIMULATOR ?= poppy
 EQUIVALENCE_TOOL ?= eqcheck
 SIGNOFF_TOOL ?= signoff
 VIEWER ?= openroad
+VIEWER_GDS ?= klayout
 
 # tail of a log after a failed step
 failed = { tail -n 20 $(1); exit 1; }
@@ -15,8 +16,16 @@ synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(2) '$(3)' $(4) > $(2)/synt
 # LAYOUT
 # $(1) stage script in flow/, $(2) results folder; a constraint that matches
 # nothing fails the stage too
-layout_stage = RESULTS=$(2) $(LAYOUT_TOOL) -exit flow/$(1).tcl > $(2)/$(1).log 2>&1 || $(call failed,$(2)/$(1).log); \
+layout_stage = RESULTS=$(2) LAYOUT_OPTIONS=tools/layout_options.tcl $(LAYOUT_TOOL) -exit flow/$(1).tcl > $(2)/$(1).log 2>&1 || $(call failed,$(2)/$(1).log); \
   if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(2)/$(1).log; then exit 1; fi
+
+# $(1) script, $(2) results folder, $(3) log name, $(4) environment
+layout_script = RESULTS=$(2) LAYOUT_OPTIONS=tools/layout_options.tcl $(4) $(LAYOUT_TOOL) -exit $(1) > $(2)/$(3).log 2>&1 || $(call failed,$(2)/$(3).log)
+
+# GDS
+# $(1) DEF, $(2) KLayout technology, $(3) LEF files, $(4) cell layouts, $(5) GDS
+merge_gds = $(VIEWER_GDS) -zz -rd def_file=$(1) -rd tech_file=$(2) -rd 'lef_files=$(3)' -rd 'gds_files=$(4)' \
+  -rd out_file=$(5) -r flow/merge_gds.py > $(5:.gds=_gds.log) 2>&1 || $(call failed,$(5:.gds=_gds.log)); tail -n 1 $(5:.gds=_gds.log)
 
 # $(1) results folder, $(2) picture; the viewer's full-colour picture is
 # rewritten with a small palette to stay small
@@ -27,6 +36,9 @@ picture = QT_QPA_PLATFORM=offscreen RESULTS=$(1) PICTURE=$(1)/picture.png $(VIEW
 # SIGN-OFF
 # $(1) configuration, $(2) placed DEF
 early = $(SIGNOFF_TOOL) run $(1) --early $(2)
+
+# $(1) configuration
+signoff_full = $(SIGNOFF_TOOL) run $(1)
 
 # $(1) configuration, $(2) groups
 signoff_groups = $(SIGNOFF_TOOL) run $(1) --only $(2)
