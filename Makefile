@@ -1,4 +1,8 @@
 include tools/tools.mk
+include tools/checks.mk
+
+# a step that fails leaves no result behind
+.DELETE_ON_ERROR:
 
 DESIGN ?= design.json
 BUILD ?= build/flow
@@ -22,9 +26,12 @@ INCLUDE := $(call design_field,inc)
 endif
 
 SDC := constraints/contrail_bht_func.sdc constraints/contrail_bht.sdc
-FLOW := flow/settings.tcl flow/libraries.tcl flow/queries.tcl
+FLOW := flow/settings.tcl flow/libraries.tcl flow/queries.tcl flow/corners.tcl tools/layout_options.tcl
 
-.PHONY: synth floorplan place equivalence early check-floorplan picture ci clean FORCE
+.PHONY: all synth floorplan place cts global_route route final gds timing views signoff \
+  equivalence early check-floorplan check-timing-cases picture ci clean FORCE
+
+all: gds
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -63,6 +70,96 @@ $(eval $(call stage,pins,pins,$(BUILD)/macros.odb))
 $(eval $(call stage,scan,scan_swap,$(BUILD)/pins.odb))
 $(eval $(call stage,pdn,pdn,$(BUILD)/scan.odb))
 $(eval $(call stage,placed,place,$(BUILD)/pdn.odb))
+$(eval $(call stage,cts,cts,$(BUILD)/placed.odb))
+$(eval $(call stage,global_route,global_route,$(BUILD)/cts.odb))
+$(eval $(call stage,route,detailed_route,$(BUILD)/global_route.odb))
+$(eval $(call stage,final,finish,$(BUILD)/route.odb))
+
+cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+
+# GDS
+# the cells' and macros' layouts merged under the final DEF
+CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)
+gds: $(BUILD)/final.gds
+
+$(BUILD)/gds.md5: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.def flow/merge_gds.py)
+
+$(BUILD)/final.gds: $(BUILD)/gds.md5
+	$(call merge_gds,$(BUILD)/final.def,$(PLATFORM)/sg13g2.lyt,$(PLATFORM)/lef/sg13g2_tech.lef $(LEF),$(CELL_GDS),$@)
+
+# TIMING
+# parasitics of the routed layout, then each mode and corner in a session of its own
+MODES := func shift
+CORNERS := slow fast
+TIMING := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/timing/$(mode)_$(corner).txt))
+timing: $(TIMING)
+	python3 scripts/timing_summary.py $(BUILD)
+
+$(BUILD)/extract.md5: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.def flow/extract.tcl scripts/outline.tcl $(FLOW))
+
+$(BUILD)/final.spef: $(BUILD)/extract.md5
+	$(call layout_stage,extract,$(BUILD))
+
+# the rules hold one nominal model: the corners scale its capacitance by 12%,
+# up at the slow corner and down at the fast one
+CAPACITANCE_SCALE := slow=1.12 fast=0.88
+.SECONDARY: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef)
+$(BUILD)/final_%.spef: $(BUILD)/final.spef
+	grep -q '^\*C_UNIT 1 PF$$' $<
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(patsubst $*=%,%,$(filter $*=%,$(CAPACITANCE_SCALE))) PF/' $< > $@
+
+$(BUILD)/timing/%.txt: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) flow/timing.tcl scripts/clock_tree.tcl scripts/nco_slack.tcl constraints/contrail_bht_shift.sdc $(SDC)
+	@mkdir -p $(BUILD)/timing
+	$(call layout_script,flow/timing.tcl,$(BUILD),timing/$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)))
+
+# HAND-OFF VIEWS
+# abstract, a Liberty view for each corner, netlist, parasitics, constraints,
+# the soft-bit pin order and the GDS
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(VIEWS)/contrail_bht.lef $(foreach corner,$(CORNERS),$(VIEWS)/contrail_bht_$(corner).lib $(VIEWS)/contrail_bht_$(corner).spef) \
+  $(VIEWS)/contrail_bht.v $(VIEWS)/contrail_bht.gds $(VIEWS)/sb_pin_order.csv \
+  $(VIEWS)/contrail_bht_func.sdc $(VIEWS)/contrail_bht_shift.sdc $(VIEWS)/contrail_bht.sdc
+views: $(VIEW_FILES)
+
+$(VIEWS)/contrail_bht.lef: $(BUILD)/final.odb flow/abstract.tcl
+	@mkdir -p $(VIEWS)
+	$(call layout_script,flow/abstract.tcl,$(BUILD),views/abstract)
+
+$(VIEWS)/contrail_bht_undriven.sdc: constraints/contrail_bht.sdc
+	@mkdir -p $(VIEWS)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS)/contrail_bht_func_undriven.sdc: constraints/contrail_bht_func.sdc
+	@mkdir -p $(VIEWS)
+	sed 's|constraints/contrail_bht.sdc|$(VIEWS)/contrail_bht_undriven.sdc|' $< > $@
+
+$(VIEWS)/contrail_bht_%.lib: $(BUILD)/final_%.spef flow/timing_view.tcl $(VIEWS)/contrail_bht_func_undriven.sdc $(VIEWS)/contrail_bht_undriven.sdc
+	$(call layout_script,flow/timing_view.tcl,$(BUILD),views/timing_$*,CORNER=$*)
+
+$(VIEWS)/contrail_bht_%.spef: $(BUILD)/final_%.spef
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/contrail_bht.v: $(BUILD)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final.v $@
+
+$(VIEWS)/contrail_bht.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/sb_pin_order.csv: $(BUILD)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/sb_pin_order.csv $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 # CHECKS
 equivalence: $(BUILD)/placed.odb
@@ -90,19 +187,43 @@ check-floorplan: $(BUILD)/placed.odb
 	  echo "$$case: caught, $$(grep "^FAIL $$check:" $(BUILD)/case.txt)"; \
 	done
 
+# the bad input in tests/cases/timing_nco must fail the timing summary
+check-timing-cases:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/timing_summary.py tests/cases/timing_nco > $(BUILD)/case_timing.txt; then \
+	  echo "tests/cases/timing_nco: not caught"; exit 1; \
+	fi
+	@echo "tests/cases/timing_nco: caught, $$(grep '^FAIL nco_loop_setup_slack_ns' $(BUILD)/case_timing.txt)"
+
 picture: $(BUILD)/placed.odb
 	@mkdir -p $(RUNS)
 	$(call picture,$(BUILD),$(RUNS)/contrail_bht_placed.png)
 	@size=$$(stat -c %s $(RUNS)/contrail_bht_placed.png); \
 	if [ $$size -ge 204800 ]; then echo "picture of $$size bytes is over 200 KB"; exit 1; fi
 
+# SIGN-OFF
+# a clean rebuild to GDS, the sign-off command, then the flow's own figures
+# (timing of both modes at both corners, the clock tree, the NCO loop, the
+# outline) and the floorplan check; every part runs and any failure fails the whole
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) all views
+	@status=0; \
+	$(call signoff_full,$(SIGNOFF_CONFIG)) || status=1; \
+	$(MAKE) timing || status=1; \
+	$(MAKE) check-floorplan check-timing-cases || status=1; \
+	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad || status=1; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
-# sources and bench, then the flow through placement and its checks; every
-# part runs and any failure fails the whole
+# sources, bench, coverage and mutants, then the flow through placement and
+# its checks, and the reset and scan simulations; every part runs and any
+# failure fails the whole
 ci:
 	@status=0; \
-	$(call signoff_groups,$(SIGNOFF_CONFIG),lock$(comma)design$(comma)bench) || status=1; \
+	$(call signoff_groups,$(SIGNOFF_CONFIG),lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants) || status=1; \
 	$(MAKE) -k check-floorplan equivalence early || status=1; \
+	$(MAKE) -k xcheck xcheck-bad scan-check scan-check-bad || status=1; \
 	exit $$status
 
 clean:

@@ -62,6 +62,12 @@ register_region south_stage $corridor_x0 $core_y0 $corridor_x1 $split_y [matchin
 register_region north_stage $corridor_x0 $split_y $corridor_x1 $core_y1 [matching u_softbit_passthrough?north_stage*]
 create_blockage -region [list $corridor_x0 $core_y0 $corridor_x1 $core_y1] -max_density $passthrough_density
 
+# PORT BUFFERS
+# a buffer at each port that switches, placed with the logic; the scan ports
+# get theirs once the chains reach them, and scan_en, held here by case
+# analysis, was buffered in synthesis
+buffer_ports
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
@@ -73,6 +79,33 @@ foreach blockage [$block getBlockages] {
 }
 foreach blockage $density_limits {
   odb::dbBlockage_destroy $blockage
+}
+
+# a buffer at a port that the chains reach only now, placed at its pin
+proc buffer_port {name buffer_name net_name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  lassign [box_microns [lindex [[lindex [$port getBPins] 0] getBoxes] 0]] x0 y0 x1 y1
+  insert_buffer -buffer_cell $::port_buffer -net [get_nets -of_objects [get_ports $name]] \
+    -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+    -buffer_name $buffer_name -net_name $net_name
+}
+
+# true for a flip-flop whose data input comes from a macro, through buffers
+# and inverters at most
+proc captures_macro {inst} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock]} { return 1 }
+    if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
 }
 
 # SCAN CHAINS
@@ -99,6 +132,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set stripe [lsort -real -index 2 $stripe]
   set stripe [lsort -integer -index 1 $stripe]
 
+  # A flip-flop that captures an SRAM output reloads unknown data in every
+  # cycle until its RAM is read, so the chain ends on the nearest other one,
+  # and scan_out is defined in functional mode after reset.
+  for {set position [expr {[llength $stripe] - 1}]} {$position >= 0} {incr position -1} {
+    if {![captures_macro [lindex $stripe $position 0]]} break
+  }
+  if {$position < 0} {
+    error "chain $chain holds only SRAM capture flip-flops"
+  }
+  set stripe [concat [lreplace $stripe $position $position] [list [lindex $stripe $position]]]
+
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach flop $stripe {
     set inst [lindex $flop 0]
@@ -118,6 +162,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   $port disconnect
   $port connect $previous
   remove_dangling $tied
+  buffer_port "scan_in\[$chain\]" scan_in_buffer_$chain scan_in_net_$chain
+  buffer_port "scan_out\[$chain\]" scan_out_buffer_$chain scan_out_net_$chain
   puts "scan chain $chain: [llength $stripe] flip-flops"
 }
 

@@ -52,3 +52,26 @@ proc inner_row_halo_y {} {
   set y [expr {[lindex [box_microns [$inst getBBox]] 1] - $::macro_halo}]
   return [expr {$core_y0 + floor(($y - $core_y0) / $row) * $row}]
 }
+
+# worst and total negative slack of each corner, in ns
+proc write_slack {file} {
+  set report [open $file w]
+  foreach scene [sta::scenes] {
+    foreach {side check} {max setup min hold} {
+      set worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+      set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+      puts $report [format "%s_wns_%s_ns %.3f" $check [$scene name] $worst]
+      puts $report [format "%s_tns_%s_ns %.3f" $check [$scene name] $total]
+    }
+  }
+  close $report
+}
+
+# The macros' inputs take more hold margin than the registers'. The extra
+# margin goes in as hold uncertainty at their clock pins, which replaces the
+# clock's own there.
+proc widen_macro_hold {} {
+  set pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ ?_CLK"]
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::macro_hold_margin - $::hold_margin}] $pins
+  puts "hold margin [format %.2f $::macro_hold_margin] ns at [llength $pins] macro clock pins"
+}

@@ -40,3 +40,31 @@ set place_density 0.65
 set passthrough_density 40
 set scan_chains 8
 set scan_band 20.0 ;# um of a chain's stripe run in one direction
+set port_buffer sg13g2_buf_2
+
+# CORNERS
+# Liberty name endings of the cells and of the macros at each corner
+set corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+
+# CLOCK TREE AND REPAIR
+set layout_threads 8
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+set cluster_size 8 ;# the cells' fanout limit
+set max_skew 0.10
+set setup_margin 0.05
+set hold_uncertainty 0.05 ;# the constraints' own
+set hold_margin 0.05
+set macro_hold_margin 0.10
+
+# ROUTING
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10 ;# percent below the allowed ratios
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# ROUTER OPTIONS
+# options that only the installed router takes, from the make include's hook
+set cts_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)]} {
+  source $::env(LAYOUT_OPTIONS)
+}

@@ -1,0 +1,120 @@
+source flow/settings.tcl
+source flow/queries.tcl
+source flow/corners.tcl
+set results $::env(RESULTS)
+
+read_db $results/placed.odb
+read_sdc constraints/contrail_bht_func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# The tree builder gives the SRAMs a tree of their own, apart from the
+# registers'. Their clock pins leave the net while the tree is built and join
+# the register tree after it, each through a buffer of its own.
+set clock_net [$block findNet clk]
+set macro_clocks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_clocks $iterm
+  }
+}
+foreach iterm $macro_clocks {
+  $iterm disconnect
+}
+puts "macro clock pins off the tree: [llength $macro_clocks]"
+
+# CLOCK TREE
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cluster_size {*}$cts_options
+
+# Leaf buffers of the ungated register tree whose input net has room for one
+# more load. The walk from the clock net passes buffers only, never a clock
+# gate or an inverter.
+proc leaf_buffers {clock_net} {
+  set leaves {}
+  set nets [list $clock_net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      lappend nets $output
+      set registers 0
+      foreach sink [$output getITerms] {
+        if {[string match sg13g2_sdf* [[[$sink getInst] getMaster] getName]]} {
+          incr registers
+        }
+      }
+      if {$registers && [llength [$net getITerms]] <= $::cluster_size} {
+        lassign [$inst getLocation] x y
+        lappend leaves [list $inst $net $x $y]
+      }
+    }
+  }
+  return $leaves
+}
+
+# Each macro clock pin gets a buffer of its own, a copy of the nearest leaf
+# buffer on that buffer's input net, so that it sits at the registers' level
+# of the tree and drives the macro's pin alone.
+set leaves [leaf_buffers $clock_net]
+set count 0
+foreach iterm $macro_clocks {
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf inst net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  lassign $best leaf_inst parent
+  $iterm connect $parent
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  insert_buffer -buffer_cell [[$leaf_inst getMaster] getName] -load_pins [get_pins $pin_name] \
+    -location [list [microns $pin_x] [microns $pin_y]] \
+    -buffer_name macro_clock_buffer_$count -net_name macro_clock_net_$count
+  incr count
+  if {[llength [$parent getITerms]] > $cluster_size} {
+    set leaves [lsearch -all -inline -not -index 1 $leaves $parent]
+  }
+  puts [format "%s from %s, beside %s, %.0f um away" $pin_name [$parent getName] \
+    [$leaf_inst getName] [microns $best_distance]]
+}
+
+# CONSTRAINTS BEHIND THE TREE
+# port budgets now count from the mean arrival at the registers
+set ::clock_tree_built 1
+read_sdc constraints/contrail_bht_func.sdc
+
+# scan_en is left free here, so that the shift paths get hold repair too;
+# sign-off times each mode with its own case analysis
+unset_case_analysis [get_ports scan_en]
+
+# REPAIR
+widen_macro_hold
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_cts -out_file $results/cts_tree.txt
+write_slack $results/cts_report.txt
+report_design_area
+report_checks -path_delay max -format full_clock_expanded -scenes slow > $results/cts_setup.rpt
+report_checks -path_delay min -format full_clock_expanded -scenes fast > $results/cts_hold.rpt
+
+write_db $results/cts.odb
+write_def $results/cts.def

@@ -1,0 +1,15 @@
+source flow/settings.tcl
+set results $::env(RESULTS)
+set_thread_count $layout_threads
+
+read_db $results/final.odb
+
+# PARASITICS
+# the platform's rules give one nominal set, which each corner scales
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final.spef
+
+# OUTLINE
+source scripts/outline.tcl
+file delete $results/outline.txt
+measure_outline $results/outline.txt

@@ -1,0 +1,39 @@
+source flow/settings.tcl
+source flow/queries.tcl
+set results $::env(RESULTS)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set report_name $results/timing/${mode}_$corner
+set_thread_count $layout_threads
+
+# ONE MODE AT ONE CORNER
+lassign [dict get $corners $corner] cell_ending macro_ending
+read_liberty $platform/lib/sg13g2_stdcell_$cell_ending.lib
+foreach master $sram_masters {
+  read_liberty $sram_kit/lib/${master}_$macro_ending.lib
+}
+read_db $results/final.odb
+read_spef $results/final_$corner.spef
+set ::clock_tree_built 1
+read_sdc constraints/contrail_bht_$mode.sdc
+
+# SLACK
+set report [open $report_name.txt w]
+puts $report "mode $mode"
+puts $report "corner $corner"
+foreach {side check} {max setup min hold} {
+  puts $report [format "%s_wns_ns %.3f" $check [sta::worst_slack -$side]]
+  puts $report [format "%s_tns_ns %.3f" $check [sta::total_negative_slack -$side]]
+}
+close $report
+report_checks -path_delay max -format full_clock_expanded -group_path_count 5 > $report_name.setup.rpt
+report_checks -path_delay min -format full_clock_expanded -group_path_count 5 > $report_name.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_name.limits.rpt
+
+# MEASUREMENTS
+source scripts/clock_tree.tcl
+measure_clock_tree clk $report_name.txt
+if {$mode eq "func"} {
+  source scripts/nco_slack.tcl
+  measure_nco_slack u_derotator.u_nco $report_name.txt
+}

@@ -1,0 +1,21 @@
+source flow/settings.tcl
+set results $::env(RESULTS)
+set corner $::env(CORNER)
+set_thread_count $layout_threads
+
+# ONE CORNER A SESSION
+# with several corners loaded, a view would take the slow corner's
+# clock-to-output at the fast corner too
+lassign [dict get $corners $corner] cell_ending macro_ending
+read_liberty $platform/lib/sg13g2_stdcell_$cell_ending.lib
+foreach master $sram_masters {
+  read_liberty $sram_kit/lib/${master}_$macro_ending.lib
+}
+read_db $results/final.odb
+read_spef $results/final_$corner.spef
+
+# the chip's own drivers time the inputs, so the view counts none
+set ::clock_tree_built 1
+read_sdc $results/views/contrail_bht_func_undriven.sdc
+
+write_timing_model -library_name contrail_bht_$corner $results/views/contrail_bht_$corner.lib

@@ -1,0 +1,117 @@
+# pins of the clock tree, from the clock's source port through buffers,
+# inverters and clock gates down to the register and macro clock pins
+proc clock_tree_pins {clock} {
+  set block [ord::get_db_block]
+  set port [get_name [lindex [get_property [get_clocks $clock] sources] 0]]
+  set pins {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_antenna* $master]} continue
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)} $master]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins "[$inst getName]/[[$output getMTerm] getName]"
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc is_flop {cell} {
+  return [string match sg13g2_*df* [get_property $cell ref_name]]
+}
+
+# Insertion delay, skew of the port registers against the mean arrival at
+# all registers, macro clock offsets and the slew at every tree pin, appended
+# to a report as name and value lines. Times are in ns.
+proc measure_clock_tree {clock file} {
+  set latency {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![is_flop [get_property $pin instance]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    dict set latency [get_full_name [get_property $pin instance]] [list $early $late]
+  }
+  if {![dict size $latency]} {
+    error "no register clock pin of $clock has an arrival"
+  }
+  set middles [lmap {name times} $latency { expr {([lindex $times 0] + [lindex $times 1]) / 2} }]
+  set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+  set earliest [tcl::mathfunc::min {*}[lmap {name times} $latency { lindex $times 0 }]]
+  set latest [tcl::mathfunc::max {*}[lmap {name times} $latency { lindex $times 1 }]]
+
+  # registers that ports reach or that reach ports
+  set port_cells [concat \
+    [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+  set offset 0.0
+  set worst_register ""
+  set port_middles {}
+  foreach cell $port_cells {
+    set name [get_full_name $cell]
+    if {$name eq "" || ![dict exists $latency $name]} continue
+    lassign [dict get $latency $name] early late
+    set middle [expr {($early + $late) / 2}]
+    lappend port_middles $middle
+    if {abs($middle - $mean) > $offset} {
+      set offset [expr {abs($middle - $mean)}]
+      set worst_register $name
+    }
+  }
+  if {![llength $port_middles]} {
+    error "no port register of $clock found"
+  }
+
+  # macro clock pins against the registers' mean
+  set macro_offsets {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![string match RM_* [get_property [get_property $pin instance] ref_name]]} continue
+    lappend macro_offsets [expr {[get_property $pin arrival_max_rise] - $mean}]
+  }
+
+  # slew at every pin of the tree
+  set port [lindex [get_property [get_clocks $clock] sources] 0]
+  set slew [get_property $port slew_max]
+  set slew_pin [get_full_name $port]
+  set tree_pins [clock_tree_pins $clock]
+  foreach name $tree_pins {
+    set value [get_property [get_pins $name] slew_max]
+    if {$value eq ""} {
+      error "no slew at clock tree pin $name"
+    }
+    if {$value > $slew} {
+      set slew $value
+      set slew_pin $name
+    }
+  }
+
+  set report [open $file a]
+  puts $report [format "clock_registers %d" [dict size $latency]]
+  puts $report [format "clock_insertion_min_ns %.3f" $earliest]
+  puts $report [format "clock_insertion_max_ns %.3f" $latest]
+  puts $report [format "clock_insertion_mean_ns %.3f" $mean]
+  puts $report [format "clock_skew_ns %.3f" [expr {$latest - $earliest}]]
+  puts $report [format "port_registers %d" [llength $port_middles]]
+  puts $report [format "port_register_offset_ns %.3f" $offset]
+  puts $report [format "port_register_spread_ns %.3f" \
+    [expr {[tcl::mathfunc::max {*}$port_middles] - [tcl::mathfunc::min {*}$port_middles]}]]
+  puts $report "port_register_worst $worst_register"
+  if {[llength $macro_offsets]} {
+    puts $report [format "macro_clock_offset_min_ns %.3f" [tcl::mathfunc::min {*}$macro_offsets]]
+    puts $report [format "macro_clock_offset_max_ns %.3f" [tcl::mathfunc::max {*}$macro_offsets]]
+  }
+  puts $report [format "clock_tree_pins %d" [expr {[llength $tree_pins] + 1}]]
+  puts $report [format "clock_slew_max_ns %.3f" $slew]
+  puts $report "clock_slew_worst_pin $slew_pin"
+  close $report
+}

@@ -1,0 +1,74 @@
+import argparse
+import sys
+from pathlib import Path
+
+MODES = ("func", "shift")
+CORNERS = ("slow", "fast")
+SLACK = ("setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns")
+CLOCK = ("clock_insertion_min_ns", "clock_insertion_max_ns", "clock_skew_ns",
+         "port_register_offset_ns", "port_register_spread_ns", "clock_slew_max_ns")
+NCO = ("nco_loop_setup_slack_ns", "nco_loop_hold_slack_ns")
+OUTLINE = ("die_width_um", "die_height_um", "core_aspect", "cell_area_um2", "utilization_pct")
+
+
+def read_figures(path):
+    figures = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split(None, 1)
+        if len(words) != 2:
+            raise ValueError("%s:%d: unparsed line %r" % (path, number, line))
+        figures[words[0]] = words[1]
+    return figures
+
+
+def number(figures, key, path):
+    if key not in figures:
+        raise ValueError("%s: no %s" % (path, key))
+    return float(figures[key])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Timing, clock tree, NCO loop and outline figures of the "
+                                     "routed design: a table, and exit 1 on a missing figure or a negative NCO loop slack.")
+    parser.add_argument("results", type=Path)
+    arguments = parser.parse_args()
+
+    failed = []
+    rows = []
+    try:
+        for mode in MODES:
+            for corner in CORNERS:
+                path = arguments.results / "timing" / ("%s_%s.txt" % (mode, corner))
+                figures = read_figures(path)
+                keys = SLACK + CLOCK + (NCO if mode == "func" else ())
+                values = {key: number(figures, key, path) for key in keys}
+                rows.append((mode, corner, values))
+                for key in NCO if mode == "func" else ():
+                    if values[key] < 0:
+                        failed.append("%s at %s %s is %.3f ns" % (key, mode, corner, values[key]))
+        outline_path = arguments.results / "outline.txt"
+        outline = read_figures(outline_path)
+        outline_values = {key: number(outline, key, outline_path) for key in OUTLINE}
+    except (OSError, ValueError) as error:
+        print("FAIL %s" % error)
+        return 1
+
+    print("%-6s %-5s %8s %9s %8s %9s %8s %8s %7s %8s %8s" % (
+        "mode", "corner", "setup", "setup_tns", "hold", "hold_tns", "insert", "skew", "port", "slew", "nco"))
+    for mode, corner, values in rows:
+        nco = "%8.3f" % values["nco_loop_setup_slack_ns"] if mode == "func" else "%8s" % "-"
+        print("%-6s %-5s %8.3f %9.3f %8.3f %9.3f %8.3f %8.3f %7.3f %8.3f %s" % (
+            mode, corner, values["setup_wns_ns"], values["setup_tns_ns"], values["hold_wns_ns"],
+            values["hold_tns_ns"], values["clock_insertion_max_ns"], values["clock_skew_ns"],
+            values["port_register_offset_ns"], values["clock_slew_max_ns"], nco))
+    print("outline %.2f x %.2f um, core aspect %.3f, cells %.0f um2, utilization %.1f%%" % (
+        outline_values["die_width_um"], outline_values["die_height_um"], outline_values["core_aspect"],
+        outline_values["cell_area_um2"], outline_values["utilization_pct"]))
+    print("the constraints set no slew limit on clock paths, so clock slew is reported, not judged")
+    for line in failed:
+        print("FAIL %s" % line)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
