@@ -1,0 +1,95 @@
+Back-end runs
+=============
+
+Each run took the K = 32 netlist from placement through the clock tree,
+global route and detailed route, on 8 threads. Setup is the worst slack of
+mode ``func`` at the slow corner, hold the worst at the fast corner, both in
+ns. Flow figures come from the global-route estimate (``global_route``
+stage) or from our own extraction and timing sessions (``timing``); sign-off
+figures come from ``signoff run`` on the same layout. Overflow counts gcell
+edges over the capacity that the layer adjustments leave, with the tracks
+over it; no run had an edge short of real tracks. DRC is the router's count
+after detailed routing. Area is cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup / TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - outcome
+   * - 1 first route
+     - GDS, sign-off subset
+     - 0.143 / 0 flow, 0.015 sign-off
+     - 0.020 flow, 0.013 sign-off
+     - 7 edges, 8 tracks
+     - 0
+     - 758,655
+     - electrical failed: a clock leaf with fanout 9, 488 ports without a
+       buffer (record *First route*)
+   * - 2 corridor halo 20 um
+     - global route
+     - 0.489 / 0
+     - 0.052
+     - 8 edges, 9 tracks
+     - -
+     - -
+     - overflow moved east, not removed; setting restored
+       (record *Global route overflow*)
+   * - 3 Metal2 adjustment 0.55
+     - global route
+     - 0.293 / 0
+     - 0.038
+     - 8 edges, 8 tracks
+     - -
+     - -
+     - the router filled the added track; setting restored
+   * - 4 port buffers after stitching
+     - detailed route
+     - 0.320 / 0
+     - 0.059
+     - 24 edges, 46 tracks
+     - 0
+     - -
+     - 196 output buffers crowded the north edge; not carried on
+   * - 5 port buffers before placement
+     - GDS, sign-off subset
+     - 0.446 / 0 flow, 0.392 sign-off
+     - 0.064 flow, 0.021 sign-off
+     - 20 edges, 22 tracks
+     - 0
+     - 766,513
+     - five scan inputs still without a buffer
+   * - 6 scan port buffers
+     - GDS, whole sign-off
+     - 0.256 / 0 flow, 0.271 sign-off
+     - 0.074 flow, 0.062 sign-off
+     - 7 edges, 9 tracks
+     - 0
+     - 765,163
+     - drc, lvs and all layout and timing checks passed; equiv and rtl
+       failed on a macro clock moved behind a clock gate
+       (record *Macro clocks*)
+   * - 7 macro clocks on ungated leaves
+     - timing
+     - 0.224 / 0 flow
+     - 0.076 flow
+     - 7 edges, 9 tracks
+     - 0
+     - 766,341
+     - 285 ps clock slew at ``u_state_ram``; not carried on
+   * - 8 a buffer for each macro clock
+     - GDS, whole sign-off (``make signoff``)
+     - 0.263 / 0 flow, 0.349 sign-off
+     - 0.074 flow, 0.056 sign-off
+     - 14 edges, 16 tracks
+     - 0
+     - 766,348
+     - every layout, timing, logic and deck check passed; later whole runs,
+       with the bench's workload passing, and a second ``make signoff`` gave
+       SIGNOFF PASS
+       (record *Sign-off of the routed block*)
