@@ -41,7 +41,7 @@ named by their ``+test`` argument (doc/verification.rst).
      - 196 stage-2 flip-flops fill 92 to 116% of the 100 um strip free of macros along the north edge.
      - high
      - Stage 2 in the corridor from the north edge down to the inner row's south halo, stage 1 in its south part, under 40% density.
-     - floorplan check after global placement (region density); ``sb_in`` and ``sb_out`` slack after routing
+     - floorplan check after placement (both stages under 40%); ``sb_in`` and ``sb_out`` met in the routed sign-off timing
    * - 6
      - A pilot correction still in flight when a dwell start arrives is added to the new beam's phase.
      - medium
@@ -71,7 +71,7 @@ named by their ``+test`` argument (doc/verification.rst).
      - 278 history nets from the outer row against 166 vertical tracks in a 40 um gap.
      - medium
      - The two history macros share address, write bus and read bus (about 142 nets). Inner-row gap of 60 um.
-     - global route with no overflow in the gap or the corridor
+     - global route: 14 gcell edges over the reserved capacity at the gap and the corridor's mouth, none short of real tracks, detailed route clean (open, runs/backend_global_route.rst)
    * - 12
      - The north rows, halos and a 120 um corridor need 1,749 um, more than the core that a 482,000 um2 netlist gives.
      - medium

@@ -678,6 +678,24 @@ Clocks, reset and test
   window), pilot tracker, predictor, register bank, record FIFO.
 * Sign-off modes: ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift``
   (``scan_en`` = 1, ``scan_mode`` = 1, ``rst_n`` = 1).
+* Chains end on a flip-flop that does not capture an SRAM output, so that
+  ``scan_out`` holds no unknown value in ``func`` after reset, and never on
+  the synchronizer, whose two flip-flops are not on a chain.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built within the kit's fanout limit of 8 at every level (clusters
+of 8) with a skew bound of 0.10 ns. The tree builder would hang the SRAM clock
+pins on a tree of their own, so they are taken off the clock net while it is
+built, and each then gets its own buffer, a copy of the nearest leaf buffer of
+the ungated register tree. The constraints are read again after the tree with
+propagated clocks, and timing is repaired at the slow and fast corners with a
+hold margin of 0.05 ns, 0.10 ns at the SRAM inputs. ``scan_en`` is left free
+during repair, so shift paths get their hold repair, and it has a buffer tree
+of its own. The constraints set no slew limit on clock paths, so clock slew is
+measured and reported (runs/backend_signoff.rst) but not held to a limit of
+ours.
 
 Port budgets
 ------------
@@ -732,7 +750,10 @@ The outline follows from a starting utilization of 52% (all instance area of
 the synthesized netlist, macros included, over the core area) and a width of
 1.5 times the height. The plan's estimate was 540,000 um2 of cells and
 565,255 um2 of macros, for a core of 2.13 mm2, about 1,786 x 1,190 um. The
-figures from the synthesized netlist are in runs/.
+synthesized netlist at K = 32 holds 1,180,377 um2 of instances, macros
+included, so the core is 1,180,377 / 0.52 = 2.27 mm2, or 1,845 x 1,230 um at
+1.5:1. Snapped to rows and sites it is 1,842.72 x 1,228.50 um, which clears the
+1,719 um minimum width below by 124 um.
 
 * South row, flush with the south and west core edges, MX so the pins face
   north: ``u_segment_ram`` and ``u_difference_ram``, 40 um apart. The
@@ -762,3 +783,21 @@ figures from the synthesized netlist are in runs/.
   those crossings. The block draws no TopMetal2.
 * Signals on Metal1 to Metal5. Pins on Metal3 (west, east) and Metal4 (south,
   north).
+* Every port has a buffer, put in before global placement so that the placer
+  spreads them with the logic. The scan ports get theirs at their pins once the
+  chains are stitched.
+
+Two parts of the floorplan fall short of the plan as first written. The 72
+history write data and address registers stay in the logic band, since
+forcing them into the 80 um channel cost 3 ns of setup, so more nets than the
+plan's 142 cross the inner row's gap. Global routing then ends 14 gcell edges
+(16 tracks) over the capacity that its layer adjustments reserve, at the gap
+and at the corridor's mouth, though none is short of real tracks and detailed
+routing is clean (runs/backend_global_route.rst).
+
+RTL freeze
+----------
+
+The RTL was frozen at commit dc5d19f, the last commit that changed rtl/, after
+the first routed layout passed the whole sign-off. From then on an RTL change
+needs a reason from a report, a review or a failing test.
