@@ -29,7 +29,7 @@ SDC := constraints/contrail_bht_func.sdc constraints/contrail_bht.sdc
 FLOW := flow/settings.tcl flow/libraries.tcl flow/queries.tcl flow/corners.tcl tools/layout_options.tcl
 
 .PHONY: all synth floorplan place cts global_route route final gds timing views signoff \
-  equivalence early check-floorplan check-timing-cases picture ci clean FORCE
+  equivalence early check-floorplan check-timing-cases gate-latencies picture ci clean FORCE
 
 all: gds
 
@@ -213,18 +213,33 @@ signoff:
 	$(MAKE) timing || status=1; \
 	$(MAKE) check-floorplan check-timing-cases || status=1; \
 	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad || status=1; \
+	$(MAKE) gate-latencies || status=1; \
 	exit $$status
+
+# pilot and pass-through latencies of the bench on the final netlist, read
+# from the sign-off run's gate simulations; the bad case must fail
+GATE_LOGS ?= build/signoff/contrail_bht/gatesim/final
+gate-latencies:
+	python3 scripts/gate_latencies.py $(GATE_LOGS)
+	@if python3 scripts/gate_latencies.py tests/cases/gate_latencies > $(BUILD)/gate_latencies_case.txt; then \
+	  echo "tests/cases/gate_latencies: not caught"; exit 1; \
+	fi; echo "tests/cases/gate_latencies: caught, $$(tail -n 1 $(BUILD)/gate_latencies_case.txt)"
 
 # CONTINUOUS INTEGRATION
 # sources, bench, coverage and mutants, then the flow through placement and
 # its checks, and the reset and scan simulations; every part runs and any
 # failure fails the whole
 ci:
-	@status=0; \
-	$(call signoff_groups,$(SIGNOFF_CONFIG),lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants) || status=1; \
-	$(MAKE) -k check-floorplan equivalence early || status=1; \
-	$(MAKE) -k xcheck xcheck-bad scan-check scan-check-bad || status=1; \
-	exit $$status
+	@passed=0; failed=0; \
+	count() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
+	$(call signoff_groups,$(SIGNOFF_CONFIG),lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants); count $$?; \
+	$(MAKE) check-floorplan; count $$?; \
+	$(MAKE) equivalence; count $$?; \
+	$(MAKE) early; count $$?; \
+	$(MAKE) xcheck xcheck-bad; count $$?; \
+	$(MAKE) scan-check scan-check-bad; count $$?; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)

@@ -71,7 +71,7 @@ named by their ``+test`` argument (doc/verification.rst).
      - 278 history nets from the outer row against 166 vertical tracks in a 40 um gap.
      - medium
      - The two history macros share address, write bus and read bus (about 142 nets). Inner-row gap of 60 um.
-     - global route: 14 gcell edges over the reserved capacity at the gap and the corridor's mouth, none short of real tracks, detailed route clean (open, runs/backend_global_route.rst)
+     - global route: 6 to 14 gcell edges over the reserved capacity at the gap and the corridor's mouth, none short of real tracks, detailed route clean (open, runs/backend_global_route.rst)
    * - 12
      - The north rows, halos and a 120 um corridor need 1,749 um, more than the core that a 482,000 um2 netlist gives.
      - medium

@@ -790,10 +790,10 @@ included, so the core is 1,180,377 / 0.52 = 2.27 mm2, or 1,845 x 1,230 um at
 Two parts of the floorplan fall short of the plan as first written. The 72
 history write data and address registers stay in the logic band, since
 forcing them into the 80 um channel cost 3 ns of setup, so more nets than the
-plan's 142 cross the inner row's gap. Global routing then ends 14 gcell edges
-(16 tracks) over the capacity that its layer adjustments reserve, at the gap
-and at the corridor's mouth, though none is short of real tracks and detailed
-routing is clean (runs/backend_global_route.rst).
+plan's 142 cross the inner row's gap. Global routing then ends a few gcell
+edges over the capacity that its layer adjustments reserve (14 edges in run 8,
+at the gap and at the corridor's mouth, and 6 in run 9), though none is short
+of real tracks and detailed routing is clean (runs/backend_global_route.rst).
 
 RTL freeze
 ----------

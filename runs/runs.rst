@@ -93,3 +93,11 @@ after detailed routing. Area is cell area without fill.
        with the bench's workload passing, and a second ``make signoff`` gave
        SIGNOFF PASS
        (record *Sign-off of the routed block*)
+   * - 9 chains end off SRAM captures
+     - GDS, whole sign-off (``make signoff``)
+     - 0.300 / 0 flow, 0.291 sign-off
+     - 0.051 flow, 0.056 sign-off
+     - 6 edges, 7 tracks
+     - 0
+     - 765,009
+     - SIGNOFF PASS, own checks pass (:doc:`signoff_run9`)
