@@ -50,9 +50,9 @@ Sizing parameter
 ``NUM_OFFSETS`` (K) is the number of half-symbol offsets searched, within 32
 to 54. It was set from the first synthesis to bring the logic cell count
 nearest the planned 32,000. That synthesis gave 44,488 logic cells at K = 48
-and 39,931 at K = 32, about 280 cells an offset, so K is 32. Even at K = 32
-the count is 25% above the plan, so the planned size is corrected to 40,000
-logic cells (the ``logic_cells`` figure: the synthesized netlist's cells before
+and 39,931 at K = 32 (runs/first_synthesis.rst), about 280 cells an offset,
+so K is 32. Even at K = 32 the count is 25% above the plan, so the planned
+size is corrected to 40,000 logic cells (the ``logic_cells`` figure: the synthesized netlist's cells before
 scan insertion, buffers and ties aside). The locked ceiling of 64,000 cells is
 unchanged. K/2 below means ``K >> 1``, and the record bound K + 40 is 72
 cycles.
