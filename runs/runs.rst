@@ -1,7 +1,7 @@
 Back-end runs
 =============
 
-Each run took the K = 32 netlist from placement through the clock tree,
+Run 0 is the first placement of the K = 32 netlist. Each later run took it from placement through the clock tree,
 global route and detailed route, on 8 threads. Setup is the worst slack of
 mode ``func`` at the slow corner, hold the worst at the fast corner, both in
 ns. Flow figures come from the global-route estimate (``global_route``
@@ -22,6 +22,14 @@ after detailed routing. Area is cell area without fill.
      - DRC
      - area (um2)
      - outcome
+   * - 0 placement trial
+     - placement (ideal clocks)
+     - -0.044 / -0.047 flow
+     - -0.646 flow, before repair
+     - -
+     - -
+     - 614,925 before scan
+     - within 5% of the period (:doc:`placement_trial`)
    * - 1 first route
      - GDS, sign-off subset
      - 0.143 / 0 flow, 0.015 sign-off
