@@ -1,8 +1,9 @@
-Back-end runs
-=============
+Runs
+====
 
-Run 0 is the first placement of the K = 32 netlist. Each later run took it from placement through the clock tree,
-global route and detailed route, on 8 threads. Setup is the worst slack of
+Run 0 is the first placement of the K = 32 netlist. Each later run took it
+from placement through the clock tree, global route and detailed route, on 8
+threads. Setup is the worst slack of
 mode ``func`` at the slow corner, hold the worst at the fast corner, both in
 ns. Flow figures come from the global-route estimate (``global_route``
 stage) or from our own extraction and timing sessions (``timing``); sign-off
