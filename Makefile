@@ -29,7 +29,7 @@ SDC := constraints/contrail_bht_func.sdc constraints/contrail_bht.sdc
 FLOW := flow/settings.tcl flow/libraries.tcl flow/queries.tcl flow/corners.tcl tools/layout_options.tcl
 
 .PHONY: all synth floorplan place cts global_route route final gds timing views signoff \
-  equivalence early check-floorplan check-timing-cases gate-latencies picture ci clean FORCE
+  equivalence early check-floorplan check-timing-cases check-topmetal2 power-sources gate-latencies picture ci clean FORCE
 
 all: gds
 
@@ -195,6 +195,21 @@ check-timing-cases:
 	fi
 	@echo "tests/cases/timing_nco: caught, $$(grep '^FAIL nco_loop_setup_slack_ns' $(BUILD)/case_timing.txt)"
 
+# TopMetal2 spacing (TM2.bR) with the chip's supply pairs drawn over the final
+# GDS; the bad pair geometry in tests/cases must fail
+CHIP_STRAPS := --pitch 100 --first 50 --width 10 --gap 6
+check-topmetal2: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(CHIP_STRAPS) $<
+	@if $(PYTHON_EXE) scripts/check_topmetal2.py $(CHIP_STRAPS) $$(cat tests/cases/topmetal2_pairs.txt) $< > $(BUILD)/case_topmetal2.txt; then \
+	  echo "tests/cases/topmetal2_pairs.txt: not caught"; exit 1; \
+	fi; echo "tests/cases/topmetal2_pairs.txt: caught, $$(tail -n 1 $(BUILD)/case_topmetal2.txt)"
+
+# the [power] sources at the end of the sign-off configuration, where the
+# chip's pairs cross the block's TopMetal1 straps
+power-sources: $(BUILD)/final.odb
+	sed -i '/^\[power\]/,$$d' $(SIGNOFF_CONFIG)
+	python3 scripts/power_sources.py $(CHIP_STRAPS) $(BUILD)/final.def >> $(SIGNOFF_CONFIG)
+
 picture: $(BUILD)/placed.odb
 	@mkdir -p $(RUNS)
 	$(call picture,$(BUILD),$(RUNS)/contrail_bht_placed.png)
@@ -211,7 +226,7 @@ signoff:
 	@status=0; \
 	$(call signoff_full,$(SIGNOFF_CONFIG)) || status=1; \
 	$(MAKE) timing || status=1; \
-	$(MAKE) check-floorplan check-timing-cases || status=1; \
+	$(MAKE) check-floorplan check-timing-cases check-topmetal2 || status=1; \
 	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad || status=1; \
 	$(MAKE) gate-latencies || status=1; \
 	exit $$status

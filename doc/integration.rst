@@ -44,9 +44,17 @@ run straight across the block. The corridor holds no macro.
 
 Signals use Metal1 to Metal5. The block's supply pins are its TopMetal1
 straps, running north-south every 100 um. The chip is expected to cross them
-with TopMetal2 straps running east-west every 100 um in VDD and VSS pairs; the
-block's drop analysis feeds the grid only at those crossings. The block draws
-no TopMetal2.
+with TopMetal2 straps running east-west every 100 um in VDD and VSS pairs, the
+first pair's middle 50 um above the die's south edge. Each line is 10 um wide
+and 6 um from its partner, with VDD to the south. The block's drop analysis
+feeds the grid only at the middles of those lines where they cross the
+TopMetal1 straps. The block draws no TopMetal2.
+
+Because the lines are wider than 5 um and run side by side across the die,
+the kit's rule TM2.bR asks for 5 um between them. ``make check-topmetal2``
+draws the pairs over the final GDS and measures the closest wide lines (6 um
+apart in the run of the README's table); a pair geometry with a 2 um gap is
+its bad input and fails.
 
 Clock and reset
 ---------------

@@ -779,8 +779,9 @@ included, so the core is 1,180,377 / 0.52 = 2.27 mm2, or 1,845 x 1,230 um at
 * Power: Metal1 rails, Metal5 horizontal straps, TopMetal1 vertical straps as the
   block's supply pins, and a macro grid with at least two Metal5 straps across
   each supply pin band of every SRAM. The chip feeds the block from TopMetal2
-  straps running east-west every 100 um; the drop analysis feeds the grid only at
-  those crossings. The block draws no TopMetal2.
+  straps running east-west every 100 um, in pairs of 10 um lines 6 um apart so
+  that the kit's 5 um space for wide lines (TM2.bR) holds. The drop analysis
+  feeds the grid only at those crossings. The block draws no TopMetal2.
 * Signals on Metal1 to Metal5. Pins on Metal3 (west, east) and Metal4 (south,
   north).
 * Every port has a buffer, put in before global placement so that the placer

@@ -1,6 +1,7 @@
-import argparse
 import re
 import sys
+
+import chip_straps
 
 
 def supply_straps(def_path, layer):
@@ -22,31 +23,27 @@ def supply_straps(def_path, layer):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Feed points of the chip's TopMetal2 supply pairs on the block's "
-                                     "TopMetal1 straps, as the [power] sources of the sign-off configuration.")
+    parser = chip_straps.parser("Feed points of the chip's TopMetal2 supply pairs on the block's TopMetal1 straps, "
+                                "as the [power] sources of the sign-off configuration.")
     parser.add_argument("def_file")
-    parser.add_argument("--pitch", type=float, default=100.0, help="um between the TopMetal2 pairs")
-    parser.add_argument("--first", type=float, default=50.0, help="um from the die's south edge to the first pair")
-    parser.add_argument("--split", type=float, default=5.0, help="um from a pair's middle to each of its lines")
     arguments = parser.parse_args()
 
     straps = supply_straps(arguments.def_file, "TopMetal1")
-    offsets = {"VDD": -arguments.split, "VSS": arguments.split}
     print("[power]")
     print('mode = "func"')
-    for net, offset in offsets.items():
+    for net in ("VDD", "VSS"):
         if net not in straps:
             print("no TopMetal1 straps on %s" % net, file=sys.stderr)
             return 1
         top = max(high for x, low, high in straps[net])
         points = set()
-        middle = arguments.first
-        while middle + offset < top:
-            y = middle + offset
+        for line_net, south, north in chip_straps.lines(arguments, top):
+            y = (south + north) / 2
+            if line_net != net or y >= top:
+                continue
             for x, low, high in straps[net]:
                 if low <= y <= high:
                     points.add((x, y))
-            middle += arguments.pitch
         print("sources.%s = [" % net)
         for point in sorted(points):
             print('  ["TopMetal1", %.2f, %.2f],' % point)
