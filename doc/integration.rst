@@ -53,8 +53,14 @@ TopMetal1 straps. The block draws no TopMetal2.
 Because the lines are wider than 5 um and run side by side across the die,
 the kit's rule TM2.bR asks for 5 um between them. ``make check-topmetal2``
 draws the pairs over the final GDS and measures the closest wide lines (6 um
-apart in the run of the README's table); a pair geometry with a 2 um gap is
-its bad input and fails.
+apart in run 10); a pair geometry with a 2 um gap is its bad input and
+fails.
+
+The LEF abstract carries no antenna figures. Every input pin, ``clk``
+included, has an antenna diode beside the first cell it drives, so a long wire
+of the chip's into a pin is protected inside the block. Every output pin is
+driven by a buffer inside the block, whose drain protects the chip's gates on
+that net.
 
 Clock and reset
 ---------------
@@ -78,7 +84,7 @@ has 8 ns against 20 ns. Every port has a buffer inside the block.
 Figures for the top
 -------------------
 
-From the routed layout of run 9 (runs/signoff_run9.rst):
+From the routed layout of run 10 (runs/signoff_run10.rst):
 
 .. list-table::
    :header-rows: 1
@@ -87,22 +93,31 @@ From the routed layout of run 9 (runs/signoff_run9.rst):
      - slow corner
      - fast corner
    * - NCO loop setup slack (ns)
-     - 0.446
-     - 2.388
+     - 0.426
+     - 2.382
    * - NCO loop hold slack (ns)
-     - 0.514
-     - 0.179
+     - 0.512
+     - 0.178
    * - worst setup slack, func (ns, sign-off)
-     - 0.291
-     - 2.253
+     - 0.345
+     - 2.236
    * - worst hold slack, func (ns, sign-off)
-     - 0.208
-     - 0.056
+     - 0.204
+     - 0.075
 
 The testbench measured on the final netlist a pilot correction latency of 17
 cycles (bound 21) and a pass-through latency of exactly 2 cycles. Power on the
 workload is 32.9 mW at the typical corner and the block's own static drop is
-0.08%, which leaves nearly all of the 3% budget per rail to the chip's grid.
+0.083%, which leaves nearly all of the 3% budget per rail to the chip's grid.
+
+Metal fill
+----------
+
+The block carries no metal fill. On its own it stays under the kit's minimum
+densities (Metal1 27.9%, Metal2 to Metal5 13% to 19%, TopMetal1 8% and Activ
+33.3%, against 35%, 25% and 35%; runs/signoff_run10.rst), so the chip's fill
+step must fill the block's area on every layer, keeping the kit's fill spacing
+to the block's wires and macros.
 
 Test
 ----

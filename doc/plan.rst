@@ -787,14 +787,19 @@ included, so the core is 1,180,377 / 0.52 = 2.27 mm2, or 1,845 x 1,230 um at
 * Every port has a buffer, put in before global placement so that the placer
   spreads them with the logic. The scan ports get theirs at their pins once the
   chains are stitched.
+* Every input, the clock included, has an antenna diode (``sg13g2_antennanp``)
+  beside the cell it drives, put in before global routing. The abstract gives
+  the chip's router no gate area on our pins, so the chip's wires up to them are
+  not checked against our gates.
 
 Two parts of the floorplan fall short of the plan as first written. The 72
 history write data and address registers stay in the logic band, since
 forcing them into the 80 um channel cost 3 ns of setup, so more nets than the
 plan's 142 cross the inner row's gap. Global routing then ends a few gcell
 edges over the capacity that its layer adjustments reserve (14 edges in run 8,
-at the gap and at the corridor's mouth, and 6 in run 9), though none is short
-of real tracks and detailed routing is clean (runs/backend_global_route.rst).
+at the gap and at the corridor's mouth, 6 in run 9 and 8 in run 10), though
+none is short of real tracks and detailed routing is clean
+(runs/backend_global_route.rst).
 
 RTL freeze
 ----------

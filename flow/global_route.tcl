@@ -13,6 +13,34 @@ set_dont_use $dont_use
 
 widen_macro_hold
 
+# INPUT DIODES
+# The abstract gives the chip's router no gate area on our pins, so a long wire
+# of the chip's could charge an input buffer's gate unseen. Each input gets a
+# diode beside the cell it drives, tied in on the lowest layers.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set input_diodes 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set net [$port getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    error "input [$port getName] drives nothing"
+  }
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  set diode [odb::dbInst_create $block $diode_master "input_diode_$input_diodes"]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr input_diodes
+}
+puts "input diodes: $input_diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
 # CAPACITY
 # Metal2 is crowded by the cell pins and slows the detailed router, so the
 # global router keeps more of it free
