@@ -29,7 +29,7 @@ SDC := constraints/contrail_bht_func.sdc constraints/contrail_bht.sdc
 FLOW := flow/settings.tcl flow/libraries.tcl flow/queries.tcl flow/corners.tcl tools/layout_options.tcl
 
 .PHONY: all synth floorplan place cts global_route route final gds timing views signoff \
-  equivalence early check-floorplan check-timing-cases check-topmetal2 power-sources gate-latencies picture ci clean FORCE
+  equivalence early check-floorplan check-timing-cases check-topmetal2 antenna-strict power-sources gate-latencies picture ci clean FORCE
 
 all: gds
 
@@ -204,6 +204,25 @@ check-topmetal2: $(BUILD)/final.gds
 	  echo "tests/cases/topmetal2_pairs.txt: not caught"; exit 1; \
 	fi; echo "tests/cases/topmetal2_pairs.txt: caught, $$(tail -n 1 $(BUILD)/case_topmetal2.txt)"
 
+# the kit's antenna deck with each diode counted only from the layer that joins
+# it, on the final GDS; the inverter with a long input wire in tests/cases must
+# fail
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+# KLayout takes a relative report path from the input file's folder
+ANTENNA := $(abspath build/checks/antenna)
+antenna-strict: $(BUILD)/final.gds
+	@mkdir -p $(ANTENNA)
+	python3 scripts/strict_antenna_deck.py $(ANTENNA_DECK) $(ANTENNA)/strict.drc
+	rm -f $(ANTENNA)/final.lyrdb $(ANTENNA)/case.lyrdb
+	klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $<) -rd topcell=$(TOP) -rd report=$(ANTENNA)/final.lyrdb > $(ANTENNA)/final.log 2>&1
+	$(PYTHON_EXE) scripts/antenna_markers.py $(ANTENNA)/final.lyrdb
+	$(PYTHON_EXE) tests/cases/antenna_long_wire.py $(PLATFORM)/gds/sg13g2_stdcell.gds $(ANTENNA)/case.gds
+	klayout -b -r $(ANTENNA)/strict.drc -rd input=$(ANTENNA)/case.gds -rd topcell=antenna_case -rd report=$(ANTENNA)/case.lyrdb > $(ANTENNA)/case.log 2>&1
+	@if $(PYTHON_EXE) scripts/antenna_markers.py $(ANTENNA)/case.lyrdb > $(ANTENNA)/case.txt \
+	  || ! grep -q '^FAIL antenna: [0-9]* markers' $(ANTENNA)/case.txt; then \
+	  echo "tests/cases/antenna_long_wire.py: not caught, $$(cat $(ANTENNA)/case.txt)"; exit 1; \
+	fi; echo "tests/cases/antenna_long_wire.py: caught, $$(cat $(ANTENNA)/case.txt)"
+
 # the [power] sources at the end of the sign-off configuration, where the
 # chip's pairs cross the block's TopMetal1 straps
 power-sources: $(BUILD)/final.odb
@@ -226,7 +245,7 @@ signoff:
 	@status=0; \
 	$(call signoff_full,$(SIGNOFF_CONFIG)) || status=1; \
 	$(MAKE) timing || status=1; \
-	$(MAKE) check-floorplan check-timing-cases check-topmetal2 || status=1; \
+	$(MAKE) check-floorplan check-timing-cases check-topmetal2 antenna-strict || status=1; \
 	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad || status=1; \
 	$(MAKE) gate-latencies || status=1; \
 	exit $$status
