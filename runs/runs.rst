@@ -110,3 +110,13 @@ after detailed routing. Area is cell area without fill.
      - 0
      - 765,009
      - SIGNOFF PASS, own checks pass (:doc:`signoff_run9`)
+   * - 10 input diodes
+     - GDS, whole sign-off (``make signoff``)
+     - 0.280 / 0 flow, 0.345 sign-off
+     - 0.075 flow, 0.075 sign-off
+     - 8 edges, 8 tracks
+     - 0
+     - 766,247
+     - record failed on two new excepted endpoints; after ``--record``
+       a second ``make signoff`` gave SIGNOFF PASS, own checks pass, the
+       strict antenna deck and TopMetal2 check included (:doc:`signoff_run10`)
