@@ -4,3 +4,9 @@
 # CLOCK TREE
 # the tree builder spends skew on timing unless a limit bounds it
 set cts_options [list -max_skew $max_skew]
+
+# ESTIMATES
+# The platform's per-layer values price clock wires 5 to 10% above extraction,
+# and unevenly, so a tree balanced on them came out 135 ps skewed once routed.
+# With the extraction rules loaded the estimates foretell extraction.
+set estimate_commands [list [list set_extraction_rules_file $platform/rcx_patterns.rules]]
