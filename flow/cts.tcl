@@ -6,6 +6,9 @@ set results $::env(RESULTS)
 read_db $results/placed.odb
 read_sdc constraints/contrail_bht_func.sdc
 source $platform/setRC.tcl
+foreach command $estimate_commands {
+  {*}$command
+}
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -59,9 +62,11 @@ proc leaf_buffers {clock_net} {
   return $leaves
 }
 
-# Each macro clock pin gets a buffer of its own, a copy of the nearest leaf
-# buffer on that buffer's input net, so that it sits at the registers' level
-# of the tree and drives the macro's pin alone.
+# Each macro clock pin gets a buffer of its own on the input net of the
+# nearest leaf buffer, at the registers' level of the tree. The buffer stands
+# beside that leaf, so its net only gains one input, and it drives the wire to
+# the macro's pin alone. Placed at the pin, it had put up to 250 um of wire on
+# the leaf's net and made every register below it 50 ps late.
 set leaves [leaf_buffers $clock_net]
 set count 0
 foreach iterm $macro_clocks {
@@ -76,11 +81,11 @@ foreach iterm $macro_clocks {
       set best_distance $distance
     }
   }
-  lassign $best leaf_inst parent
+  lassign $best leaf_inst parent leaf_x leaf_y
   $iterm connect $parent
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  insert_buffer -buffer_cell [[$leaf_inst getMaster] getName] -load_pins [get_pins $pin_name] \
-    -location [list [microns $pin_x] [microns $pin_y]] \
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pin_name] \
+    -location [list [microns $leaf_x] [microns $leaf_y]] \
     -buffer_name macro_clock_buffer_$count -net_name macro_clock_net_$count
   incr count
   if {[llength [$parent getITerms]] > $cluster_size} {

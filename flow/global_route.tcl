@@ -8,6 +8,9 @@ set ::clock_tree_built 1
 read_sdc constraints/contrail_bht_func.sdc
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
+foreach command $estimate_commands {
+  {*}$command
+}
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 

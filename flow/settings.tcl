@@ -50,6 +50,7 @@ set corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1
 set layout_threads 8
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set cluster_size 8 ;# the cells' fanout limit
+set macro_clock_buffer sg13g2_buf_8 ;# drives up to 250 um to an SRAM clock pin
 set max_skew 0.10
 set setup_margin 0.05
 set hold_uncertainty 0.05 ;# the constraints' own
@@ -65,6 +66,7 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # ROUTER OPTIONS
 # options that only the installed router takes, from the make include's hook
 set cts_options {}
+set estimate_commands {}
 if {[info exists ::env(LAYOUT_OPTIONS)]} {
   source $::env(LAYOUT_OPTIONS)
 }

@@ -33,7 +33,10 @@ proc is_flop {cell} {
 
 # Insertion delay, skew of the port registers against the mean arrival at
 # all registers, macro clock offsets and the slew at every tree pin, appended
-# to a report as name and value lines. Times are in ns.
+# to a report as name and value lines. Times are in ns. Skew is the spread of
+# the late arrivals, as the tree builder and sign-off count it. The arrival
+# window, from the earliest early to the latest late arrival, also holds the
+# derates' spread of about 0.13 ns.
 proc measure_clock_tree {clock file} {
   set latency {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -49,6 +52,8 @@ proc measure_clock_tree {clock file} {
   set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
   set earliest [tcl::mathfunc::min {*}[lmap {name times} $latency { lindex $times 0 }]]
   set latest [tcl::mathfunc::max {*}[lmap {name times} $latency { lindex $times 1 }]]
+  set late_times [lmap {name times} $latency { lindex $times 1 }]
+  set late_first [tcl::mathfunc::min {*}$late_times]
 
   # registers that ports reach or that reach ports
   set port_cells [concat \
@@ -97,10 +102,11 @@ proc measure_clock_tree {clock file} {
 
   set report [open $file a]
   puts $report [format "clock_registers %d" [dict size $latency]]
-  puts $report [format "clock_insertion_min_ns %.3f" $earliest]
+  puts $report [format "clock_insertion_min_ns %.3f" $late_first]
   puts $report [format "clock_insertion_max_ns %.3f" $latest]
   puts $report [format "clock_insertion_mean_ns %.3f" $mean]
-  puts $report [format "clock_skew_ns %.3f" [expr {$latest - $earliest}]]
+  puts $report [format "clock_skew_ns %.3f" [expr {$latest - $late_first}]]
+  puts $report [format "clock_arrival_window_ns %.3f" [expr {$latest - $earliest}]]
   puts $report [format "port_registers %d" [llength $port_middles]]
   puts $report [format "port_register_offset_ns %.3f" $offset]
   puts $report [format "port_register_spread_ns %.3f" \
