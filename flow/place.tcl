@@ -81,13 +81,29 @@ foreach blockage $density_limits {
   odb::dbBlockage_destroy $blockage
 }
 
-# a buffer at a port that the chains reach only now, placed at its pin
+# A buffer at a port that the chains reach only now, placed at its pin. An
+# output's buffer drives the port alone: buffering the whole net would put the
+# last flip-flop's other loads behind it too, and one of them is the buffer of
+# a soft-bit output.
 proc buffer_port {name buffer_name net_name} {
-  set port [[ord::get_db_block] findBTerm $name]
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
   lassign [box_microns [lindex [[lindex [$port getBPins] 0] getBoxes] 0]] x0 y0 x1 y1
-  insert_buffer -buffer_cell $::port_buffer -net [get_nets -of_objects [get_ports $name]] \
-    -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
-    -buffer_name $buffer_name -net_name $net_name
+  set location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  if {[$port getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $::port_buffer -net [get_nets -of_objects [get_ports $name]] \
+      -location $location -buffer_name $buffer_name -net_name $net_name
+    return
+  }
+  set net [$port getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] $buffer_name]
+  set port_net [odb::dbNet_create $block $net_name]
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  $buffer setLocation [ord::microns_to_dbu [lindex $location 0]] [ord::microns_to_dbu [lindex $location 1]]
+  $buffer setPlacementStatus PLACED
 }
 
 # true for a flip-flop whose data input comes from a macro, through buffers
