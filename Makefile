@@ -118,12 +118,13 @@ $(BUILD)/timing/%.txt: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef
 	$(call layout_script,flow/timing.tcl,$(BUILD),timing/$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)))
 
 # HAND-OFF VIEWS
-# abstract, a Liberty view for each corner, netlist, parasitics, constraints,
-# the soft-bit pin order and the GDS
+# abstract, a Liberty view for each corner, netlist, parasitics, plain
+# constraints for each mode and corner, the soft-bit pin order and the GDS
 VIEWS := $(BUILD)/views
+VIEW_CASES := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
+VIEW_SDC := $(foreach case,$(VIEW_CASES),$(VIEWS)/contrail_bht_$(case).sdc)
 VIEW_FILES := $(VIEWS)/contrail_bht.lef $(foreach corner,$(CORNERS),$(VIEWS)/contrail_bht_$(corner).lib $(VIEWS)/contrail_bht_$(corner).spef) \
-  $(VIEWS)/contrail_bht.v $(VIEWS)/contrail_bht.gds $(VIEWS)/sb_pin_order.csv \
-  $(VIEWS)/contrail_bht_func.sdc $(VIEWS)/contrail_bht_shift.sdc $(VIEWS)/contrail_bht.sdc
+  $(VIEWS)/contrail_bht.v $(VIEWS)/contrail_bht.gds $(VIEWS)/sb_pin_order.csv $(VIEW_SDC)
 views: $(VIEW_FILES)
 
 $(VIEWS)/contrail_bht.lef: $(BUILD)/final.odb flow/abstract.tcl
@@ -157,9 +158,74 @@ $(VIEWS)/sb_pin_order.csv: $(BUILD)/final.odb
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/sb_pin_order.csv $@
 
-$(VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
+# The flow's constraints source the sign-off helper and place the port budgets
+# at a register's clock arrival, which the chip's timer can't read. Each mode is
+# timed on the final layout at one corner and written out again as plain SDC,
+# every port delay a number against clk.
+VIEW_TIMING := $(BUILD)/view_constraints
+case_mode = $(word 1,$(subst _, ,$(1)))
+case_corner = $(word 2,$(subst _, ,$(1)))
+$(VIEW_SDC): $(VIEWS)/contrail_bht_%.sdc: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) flow/view_constraints.tcl \
+  flow/plain_sdc.py scripts/port_table.tcl constraints/contrail_bht_shift.sdc $(SDC)
+	@mkdir -p $(VIEWS) $(VIEW_TIMING)
+	$(call layout_script,flow/view_constraints.tcl,$(BUILD),view_constraints/$*,MODE=$(call case_mode,$*) CORNER=$(call case_corner,$*))
+	python3 flow/plain_sdc.py --raw $(VIEW_TIMING)/$*.raw.sdc --reference $(VIEW_TIMING)/$*.reference.txt \
+	  --ports $(VIEW_TIMING)/$*.ports.txt --source constraints/contrail_bht_$(call case_mode,$*).sdc --source constraints/contrail_bht.sdc \
+	  --mode $(call case_mode,$*) --corner $(call case_corner,$*) --output $@
+
+# DELIVERED CONSTRAINTS CHECK
+# Each delivered SDC is read in a fresh session on the delivered netlist and
+# parasitics with the kit's Liberty. Worst setup and hold must match the flow's
+# timing, and every port's slack the flow's session, within the tolerance in ns.
+# A name that matches nothing fails too. The SDC with its clock left ideal in
+# tests/cases must fail.
+VIEW_SDC_TOLERANCE := 0.001
+check_view_sdc = $(call layout_script,flow/view_constraints_check.tcl,$(BUILD),view_constraints/$(2),MODE=$(call case_mode,$(1)) \
+  CORNER=$(call case_corner,$(1)) VIEW_SDC=$(3) TABLE=$(VIEW_TIMING)/$(2).txt); \
+  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(VIEW_TIMING)/$(2).log; then exit 1; fi
+.PHONY: check-views check-view-constraints check-view-liberty
+check-views: check-view-constraints check-view-liberty
+
+check-view-constraints: $(VIEW_FILES) $(TIMING)
+	$(foreach case,$(VIEW_CASES),$(call check_view_sdc,$(case),$(case).check,$(VIEWS)/contrail_bht_$(case).sdc);)
+	python3 scripts/compare_view_constraints.py --build $(BUILD) --tolerance $(VIEW_SDC_TOLERANCE) $(VIEW_CASES)
+	sed -f tests/cases/view_constraints_ideal_clock.sed $(VIEWS)/contrail_bht_func_slow.sdc > $(VIEW_TIMING)/case_ideal_clock.sdc
+	$(call check_view_sdc,func_slow,case_ideal_clock,$(VIEW_TIMING)/case_ideal_clock.sdc)
+	@if python3 scripts/compare_view_constraints.py --build $(BUILD) --tolerance $(VIEW_SDC_TOLERANCE) \
+	  --delivered $(VIEW_TIMING)/case_ideal_clock.txt func_slow > $(VIEW_TIMING)/case_ideal_clock.compare.txt; then \
+	  echo "tests/cases/view_constraints_ideal_clock.sed: not caught"; exit 1; \
+	fi; echo "tests/cases/view_constraints_ideal_clock.sed: caught, $$(grep -m 1 '^FAIL' $(VIEW_TIMING)/case_ideal_clock.compare.txt)"
+
+# LIBERTY VIEWS AGAINST THE FLAT BLOCK
+# Setup and hold at every input and clock-to-output at every output, with the
+# chip's clock edge at clk, from the delivered netlist and parasitics and from
+# each corner's view on a top of its own, one corner a session. The views give
+# no hold arc for rst_n, whose hold the constraints set false, and scan_en and
+# scan_mode are held by case analysis. The view with one arc changed in
+# tests/cases must fail.
+LIBERTY_TOLERANCE := 0.005
+LIBERTY_CHECK := $(BUILD)/view_liberty
+LIBERTY_EXEMPT := --absent rst_n:hold --untimed scan_en --untimed scan_mode
+# $(1) corner, $(2) table name, $(3) flat or view, $(4) derate 1 or 0, $(5) view
+port_timing = $(call layout_script,scripts/liberty_port_timing.tcl,$(BUILD),view_liberty/$(2),CORNER=$(1) SIDE=$(3) DERATE=$(4) \
+  VIEW_LIBERTY=$(5) WRAPPER=$(LIBERTY_CHECK)/chip.v TABLE=$(LIBERTY_CHECK)/$(2).txt)
+
+check-view-liberty: $(VIEW_FILES) scripts/liberty_port_timing.tcl scripts/port_table.tcl
+	@mkdir -p $(LIBERTY_CHECK)
+	python3 scripts/view_wrapper.py $(VIEWS)/contrail_bht.v --module contrail_bht --top contrail_bht_chip --output $(LIBERTY_CHECK)/chip.v
+	$(foreach corner,$(CORNERS),$(call port_timing,$(corner),$(corner)_flat,flat,1,none); \
+	  $(call port_timing,$(corner),$(corner)_view,view,1,$(VIEWS)/contrail_bht_$(corner).lib); \
+	  $(call port_timing,$(corner),$(corner)_view_as_written,view,0,$(VIEWS)/contrail_bht_$(corner).lib);)
+	python3 scripts/compare_liberty_views.py --folder $(LIBERTY_CHECK) --tolerance $(LIBERTY_TOLERANCE) $(LIBERTY_EXEMPT) $(CORNERS)
+	sed -f tests/cases/view_liberty_arc.sed $(VIEWS)/contrail_bht_slow.lib > $(LIBERTY_CHECK)/case_arc.lib
+	@if cmp -s $(VIEWS)/contrail_bht_slow.lib $(LIBERTY_CHECK)/case_arc.lib; then \
+	  echo "tests/cases/view_liberty_arc.sed: changes nothing"; exit 1; \
+	fi
+	$(call port_timing,slow,case_arc,view,1,$(LIBERTY_CHECK)/case_arc.lib)
+	@if python3 scripts/compare_liberty_views.py --folder $(LIBERTY_CHECK) --tolerance $(LIBERTY_TOLERANCE) $(LIBERTY_EXEMPT) \
+	  --view slow=$(LIBERTY_CHECK)/case_arc.txt slow > $(LIBERTY_CHECK)/case_arc.compare.txt; then \
+	  echo "tests/cases/view_liberty_arc.sed: not caught"; exit 1; \
+	fi; echo "tests/cases/view_liberty_arc.sed: caught, $$(grep -m 1 '^FAIL' $(LIBERTY_CHECK)/case_arc.compare.txt)"
 
 # CHECKS
 equivalence: $(BUILD)/placed.odb

@@ -26,8 +26,10 @@ Hand-off views
      - parasitics of the final layout, slow and fast corner
    * - ``contrail_bht_slow.lib``, ``contrail_bht_fast.lib``
      - timing views at 1.08 V 125 C and 1.32 V -40 C, each written in a session of its own from constraints without a driving cell, so that the fast view keeps its own clock-to-output times
-   * - ``contrail_bht_func.sdc``, ``contrail_bht_shift.sdc``
-     - the block's constraints for the two modes
+   * - ``contrail_bht_func_slow.sdc``, ``contrail_bht_func_fast.sdc``
+     - plain constraints of mode ``func`` at each corner, every port delay a number against ``clk``
+   * - ``contrail_bht_shift_slow.sdc``, ``contrail_bht_shift_fast.sdc``
+     - plain constraints of mode ``shift`` at each corner
    * - ``sb_pin_order.csv``
      - the soft-bit bus pin order: bit, x position, south and north pin, layer
 
@@ -80,6 +82,233 @@ The block meets the specification's port budgets in mode ``func``: inputs
 (``sb_in``), outputs 3.6 ns, all against 7.14 ns, with inputs driven by
 ``sg13g2_buf_4`` and outputs loaded with 20 fF. In mode ``shift`` every port
 has 8 ns against 20 ns. Every port has a buffer inside the block.
+
+Constraints for the chip
+------------------------
+
+The block's own constraints source the sign-off helper and place every port
+budget at the clock arrival of the register nearest the mean (the reference
+register, named by ``-reference_pin``), so that the budgets follow the clock
+tree. The chip's
+timer can read neither. ``make views`` therefore times each mode at each
+corner on the final layout and writes its constraints out again as plain SDC.
+The files hold the clock, its uncertainty, the derates, the case analysis,
+drivers and loads, the port delays and the reset exceptions, each exception and
+constant with its reason. They source no file and name no path.
+
+Every port delay counts from the clock edge at ``clk``:
+
+* an input delay holds the reference register's late clock arrival in
+  ``-max`` and its early arrival in ``-min`` (1.418 and 1.283 ns at the slow
+  corner, 0.571 and 0.517 ns at the fast one)
+* an output delay is taken back from the flow's required time, so it also
+  gives back the clock path that the launching register shares with the
+  reference register, which the flow credits (44.5 ps at the slow corner, 16.9
+  to 42.9 ps at the fast one)
+
+Because these arrivals differ by corner, each corner has its own file, to be
+read with that corner's Liberty and parasitics.
+
+The session's ``write_sdc`` serves only as the list of what was read. It
+writes the derates without a delay type, which other timers take as a derate
+of the timing checks too, so the files name ``-cell_delay -net_delay`` as the
+constraints do. It also drops every comment and writes each port on a line
+of its own (about 1,900 lines in mode ``func``). The files copy the reasons
+from the constraints and list ports by bus.
+
+``make check-view-constraints`` reads each delivered SDC in a fresh session on
+the delivered netlist and parasitics with the kit's Liberty. Worst setup and
+hold must match the flow's timing, and the setup and hold slack of every port
+at both edges must match the flow's own session, within 1 ps. From the routed
+layout of run 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - worst setup, flow (ns)
+     - worst setup, delivered SDC (ns)
+     - worst hold, flow (ns)
+     - worst hold, delivered SDC (ns)
+     - largest port slack difference (ps)
+   * - func
+     - slow
+     - 0.280
+     - 0.280
+     - 0.209
+     - 0.209
+     - under 0.1
+   * - func
+     - fast
+     - 2.258
+     - 2.259
+     - 0.075
+     - 0.075
+     - under 0.1
+   * - shift
+     - slow
+     - 8.486
+     - 8.486
+     - 0.249
+     - 0.249
+     - under 0.1
+   * - shift
+     - fast
+     - 10.442
+     - 10.442
+     - 0.075
+     - 0.075
+     - under 0.1
+
+The flow's figures are rounded to 1 ps in its timing summary. They are not the
+sign-off figures of Figures for the top, because sign-off extracts the
+parasitics afresh. With ``set_propagated_clock`` taken out of the func slow
+file (the bad input in tests/cases), worst setup reads -0.856 ns and the check
+fails.
+
+Liberty views against the flat block
+------------------------------------
+
+The Liberty views are written one corner a session from the ``func``
+constraints without ``set_driving_cell``. ``make check-view-liberty`` times
+the block at its ports twice at each corner, one session each: flat, from the
+delivered netlist and parasitics, and through the view, on a top that holds
+the block as one instance. Both sessions see the chip's clock edge reach
+``clk`` at time zero, inputs with no driver, 20 fF on every output, the case
+analysis of ``func``, zero port delays against ``clk`` and no uncertainty. The
+chip's own clock latency at ``clk`` (see Clock and reset) moves launch and
+capture alike and drops out of every figure. Setup and hold of an input are
+read from its slack and clock-to-output from the output's arrival, rising and
+falling each.
+
+The views carry the block's derates in their setup, hold and clock tree arcs
+but give clock-to-output at nominal delay, with the early arcs within 3 ps of
+the late ones. The chip's cell-delay derate of 5% early and late, as the
+block's constraints set it, must therefore cover the block instance too. It
+changes only the delay arcs of the views. The check applies it to the views,
+and fails on a difference over 5 ps, on a port that has timing on one side
+only, or on a port that it cannot read.
+
+Largest difference between the views and the flat block, in ps, from the
+routed layout of run 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+     - clock-to-output, slow
+     - clock-to-output, fast
+     - clock-to-output without the derate, slow
+     - clock-to-output without the derate, fast
+   * - ``smp_in_``
+     - 22
+     - under 0.1
+     - under 0.1
+     - under 0.1
+     - under 0.1
+     -
+     -
+     -
+     -
+   * - ``cfg_``
+     - 35
+     - 2.0
+     - 1.0
+     - under 0.1
+     - under 0.1
+     - 1.5
+     - 1.1
+     - 107.8
+     - 42.3
+   * - ``smp_out_``
+     - 26
+     -
+     -
+     -
+     -
+     - 1.4
+     - 1.1
+     - 98.6
+     - 39.5
+   * - ``rec_``
+     - 130
+     - under 0.1
+     - under 0.1
+     - under 0.1
+     - under 0.1
+     - 1.6
+     - 1.2
+     - 122.8
+     - 47.7
+   * - ``sb_in``
+     - 196
+     - under 0.1
+     - under 0.1
+     - under 0.1
+     - under 0.1
+     -
+     -
+     -
+     -
+   * - ``sb_out``
+     - 196
+     -
+     -
+     -
+     -
+     - 2.2
+     - 1.4
+     - 116.0
+     - 44.6
+   * - ``scan_``
+     - 18
+     - under 0.1
+     - under 0.1
+     - under 0.1
+     - under 0.1
+     - 2.5
+     - 1.6
+     - 168.5
+     - 63.5
+   * - ``rst_n``
+     - 1
+     - under 0.1
+     - under 0.1
+     - no arc in the view
+     - no arc in the view
+     -
+     -
+     -
+     -
+
+Notes on the table:
+
+* Without the derate, the late clock-to-output of each view is 5% shorter
+  than the flat block's and the early one 5% longer. On 2.0 to 3.5 ns at the
+  slow corner the largest difference of a group lies between 97.5 and
+  168.5 ps, and on 0.8 to 1.3 ns at the fast corner between 38.6 and 63.5 ps.
+  It would hide that much setup and hold at the chip's registers.
+* With the derate, what remains is at most 2.5 ps. It lies in the views' own
+  table values and in the linear interpolation of their load tables at
+  20 fF.
+* The view of ``rst_n`` has its recovery arc, which matches the flat block,
+  and no removal arc, because the constraints set the hold of ``rst_n``
+  false. The flat block needs ``rst_n`` to rise no earlier than 0.609 ns
+  after the clock edge at the slow corner and 0.267 ns at the fast one.
+  Release is resynchronized inside the block, so the chip need not time it.
+* ``scan_en`` and ``scan_mode`` are constant in ``func`` and have no timing on
+  either side. The views hold mode ``func`` only, so shift timing of the scan
+  ports is in the shift constraints and not in the views.
+
+A copy of the slow view with the setup of ``sb_in[5]`` set to 1 ns at the
+table's first point (the bad input in tests/cases) fails the check by
+1,144.5 ps.
 
 Figures for the top
 -------------------

@@ -1,0 +1,1 @@
+/^set_propagated_clock/d
