@@ -135,3 +135,38 @@ scan-check-bad: $(BUILD)/placed.odb
 	    echo "$$case: not caught by the simulation (exit $$status, last line: $$(tail -n 1 $$copy.log))"; exit 1; \
 	  fi; \
 	done
+
+# BOUND CHECKERS
+# The extra bench binds checkers into the clock gate cells and two units. Its
+# reset test must pass on the RTL and fail on each copy of the RTL that a
+# patch in tests/cases leaves with a register out of reset.
+CHECKER_BENCH := model/contrail_bht_model_pkg.sv tb/contrail_bht_tb.sv tb/contrail_bht_checkers.sv
+
+# $(1) RTL folder, $(2) log; leaves the exit code in status
+define checker_run
+printf '%s\n' $(MODEL_OPTIONS) -I $(1)/rtl -I tb -I model $(addprefix $(1)/,$(RTL)) $(CHECKER_BENCH) > $(2:.log=.f); \
+$(SIMULATOR) sim -f $(2:.log=.f) --top contrail_bht_tb +test=reset +gate_checks --threads 4 --build-threads 4 > $(2) 2>&1; \
+status=$$?
+endef
+
+.PHONY: checker-cases
+checker-cases:
+	@mkdir -p $(CHECKS)/checkers
+	@$(call checker_run,.,$(CHECKS)/checkers/rtl.log); \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(CHECKS)/checkers/rtl.log)" != "BENCH PASS" ]; then \
+	  echo "checker-cases: the reset test with the checkers fails on the RTL, see $(CHECKS)/checkers/rtl.log"; exit 1; \
+	fi; echo "rtl: $$(grep -m 1 '^RESULT reset' $(CHECKS)/checkers/rtl.log)"
+	@for case in tests/cases/reset_*.patch; do \
+	  if [ ! -e "$$case" ]; then echo "checker-cases: no case in tests/cases"; exit 1; fi; \
+	  copy=$(CHECKS)/checkers/$$(basename $$case .patch); \
+	  rm -rf $$copy; \
+	  mkdir -p $$copy; \
+	  cp -r --parents $(INCLUDE) $(RTL) $$copy/; \
+	  patch -s -p1 -d $$copy < $$case || { echo "$$case: does not apply"; exit 1; }; \
+	  $(call checker_run,$$copy,$$copy.log); \
+	  if [ $$status -ne 0 ] && grep -q 'not cleared in reset' $$copy.log; then \
+	    echo "$$case: caught, $$(grep -m 1 'not cleared in reset' $$copy.log)"; \
+	  else \
+	    echo "$$case: not caught (exit $$status, last line: $$(tail -n 1 $$copy.log))"; exit 1; \
+	  fi; \
+	done
