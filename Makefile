@@ -312,7 +312,7 @@ signoff:
 	$(call signoff_full,$(SIGNOFF_CONFIG)) || status=1; \
 	$(MAKE) timing || status=1; \
 	$(MAKE) check-floorplan check-timing-cases check-topmetal2 antenna-strict || status=1; \
-	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad || status=1; \
+	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad checker-cases || status=1; \
 	$(MAKE) gate-latencies || status=1; \
 	exit $$status
 
@@ -327,8 +327,8 @@ gate-latencies:
 
 # CONTINUOUS INTEGRATION
 # sources, bench, coverage and mutants, then the flow through placement and
-# its checks, and the reset and scan simulations; every part runs and any
-# failure fails the whole
+# its checks, the reset and scan simulations and the bound checkers' bad
+# inputs; every part runs and any failure fails the whole
 ci:
 	@passed=0; failed=0; \
 	count() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
@@ -338,6 +338,7 @@ ci:
 	$(MAKE) early; count $$?; \
 	$(MAKE) xcheck xcheck-bad; count $$?; \
 	$(MAKE) scan-check scan-check-bad; count $$?; \
+	$(MAKE) checker-cases; count $$?; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

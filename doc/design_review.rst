@@ -122,3 +122,30 @@ named by their ``+test`` argument (doc/verification.rst).
      - medium
      - FIFO of four records. A new dwell record is dropped when it is full, and the next accepted record carries a lost flag and count.
      - ``backpressure``
+
+Review of the landed design
+---------------------------
+
+A later review read the landed RTL, the bench and the mutant check against the
+specification. Its rows take the same form as those above and are numbered
+apart from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - The record budget totals K + 30 cycles for an SOSF at offset 0, but the bench measured K + 29 (61 at K = 32) and checked only the bound of K + 40. A record that leaves a cycle early or late, as with the correlator array clocked on the falling edge, passed.
+     - medium
+     - The budget's last step takes one cycle, not two, because the FIFO's first entry is the output register. The interface document gives the exact handover cycle of a record that nothing delays, 31 cycles after the window's last sample, and the bench checks it.
+     - every run; the falling-edge mutant of the second draw fails ``config_errors`` (Verification, Mutation check)
+   * - R2
+     - Eight mutants survived the mutant check and were explained rather than tested: two clock gate enables, two registers left out of reset, the preset shadow's stale flag, an idle CORDIC step, the array's clock edge and one proven term.
+     - medium
+     - The specification gives the idle cycles in which the array's and the predictor's gates are closed, says that reset clears every register at once, and settles tracked dwell starts 6 to 9 cycles apart. Checkers bound into the gate cells and two units check the first two, and the bench runs the third. Two more survivors are proven equivalent at the ports.
+     - the extra bench's runs; ``review_predictor`` (short tracked dwells); mutant check with both draws (Verification, Mutation check)

@@ -273,6 +273,30 @@ Records
 
 For an aborted dwell, bits 16, 18 and 28 to 126 are 0.
 
+Record timing
+~~~~~~~~~~~~~
+
+A dwell record is formed once the last sample of its window (sample
+``W + K + 537``) has been taken. We call that sample's cycle cycle 0. When
+nothing stands in the record's way, ``rec_tvalid`` rises in cycle 31 and the
+handshake takes place in that cycle. Nothing stands in its way when:
+
+* ``smp_in_tvalid`` was high in every cycle of the window;
+* ``rec_tready`` is high from cycle 0 to the handshake;
+* no earlier record is waiting in the FIFO;
+* no readback is in progress and no readback record is on ``rec_tdata``
+  from cycle 0 to the handshake;
+* no dwell start and no reset come before the handshake.
+
+With the SOSF at offset 0 its last sample comes K - 2 cycles before cycle 0,
+so the handshake follows it by exactly K + 29 cycles (61 at K = 32), the
+total of the specification's record budget. The output register is the
+FIFO's first entry, so a record that finds the FIFO empty spends one cycle
+there.
+In every other case the record still meets the specification's bound of
+K + 40 cycles, or waits for ``rec_tready`` and at most one readback transfer as
+the collision rules below say.
+
 .. list-table:: Readback record (type 1)
    :header-rows: 1
 

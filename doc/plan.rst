@@ -515,8 +515,20 @@ Dwell boundaries
 * A dwell with no peak above the threshold gives a record without the locked
   flag. The pilot tracker stays idle and the predictor propagates without an
   update.
-* A dwell must be at least 16 valid samples long. Shorter dwells are outside
-  this specification.
+* A dwell should be at least 16 valid samples long, which keeps every tracked
+  dwell start clear of the next two cases.
+* A tracked dwell start makes the predictor read the words of the entry that
+  is then next. The read takes the RAM words of the seventh cycle after the
+  start, and they are in the preset registers for a dwell that starts 10 or
+  more cycles after it. A tracked dwell takes the words that the preset
+  registers hold at its start. A tracked dwell that starts 6 to 9 cycles after
+  the previous tracked dwell start finds the read for its own entry still in
+  flight, and takes the previous dwell's words or those of an earlier read
+  that has landed since. Its NCO preset, window, SOSF index and gains, and the
+  update written back to its own entry, all follow from those words.
+* Tracked dwell starts fewer than 6 cycles apart are outside this
+  specification, because the update of the earlier dwell can then be written
+  to the later dwell's entry.
 * After reset, tracking is disabled. No RAM is read until configuration has set
   the tracking enable. The host must write every entry below ``PLAN_LENGTH``
   before it sets the enable, since reset does not clear a RAM.
@@ -567,10 +579,10 @@ the bound is K + 40 cycles (88 at K = 48). The worst case is an SOSF at offset
      - 16
    * - scaling and record assembly
      - 2
-   * - FIFO and output register
-     - 2
+   * - FIFO, whose first entry is the output register
+     - 1
    * - total
-     - K + 30 (10 spare)
+     - K + 29 (11 spare)
 
 Pilot correction
 ~~~~~~~~~~~~~~~~
@@ -667,7 +679,10 @@ Clocks, reset and test
   cycles. While it is asserted and for the two cycles of its release,
   ``cfg_tready``, ``rec_tvalid`` and ``smp_out_tvalid`` are low and samples on
   ``smp_in`` are dropped. Reset clears every register but the pass-through
-  stages and the RAMs. A sample is taken in the first cycle after the release.
+  stages and the RAMs, at once and without a clock edge. This includes the
+  chip flags of a search window in progress, so the correlator array is idle
+  after reset until the next window begins. A sample is taken in the first
+  cycle after the release.
   ``cfg_tready`` comes from a register and rises one cycle later.
 * Full scan with 8 chains stitched by location, balanced within 5%, through
   ``scan_in[7:0]`` and ``scan_out[7:0]`` with ``scan_en``. In ``scan_mode`` the
@@ -675,7 +690,26 @@ Clocks, reset and test
   ``scan_out`` is tied low in the RTL until stitching.
 * Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test
   enable on ``scan_en``. Gated groups: correlator array (on during the search
-  window), pilot tracker, predictor, register bank, record FIFO.
+  window), pilot tracker, predictor, register bank, record FIFO. Every gate is
+  open in reset. The idle cycles in which two of the gates must be closed are
+  given below, with a reset cycle (the two release cycles included) counted as
+  activity for both.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - gate
+       - active cycles
+       - closed in every cycle out of reset
+     * - correlator array
+       - from the first sample of a search window to the first valid sample
+         after its last one, or to the dwell start that ends the search
+       - more than 8 cycles after the last active cycle
+     * - predictor
+       - dwell starts and cycles with ``cfg_tvalid`` high; the end of a search
+         window (its last sample, or the dwell start that aborts it)
+       - more than 16 cycles after the last dwell start or cycle with
+         ``cfg_tvalid`` high, and more than 48 cycles after the last window end
 * Sign-off modes: ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift``
   (``scan_en`` = 1, ``scan_mode`` = 1, ``rst_n`` = 1).
 * Chains end on a flip-flop that does not capture an SRAM output, so that
@@ -686,10 +720,14 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is built within the kit's fanout limit of 8 at every level (clusters
-of 8) with a skew bound of 0.10 ns. The tree builder would hang the SRAM clock
-pins on a tree of their own, so they are taken off the clock net while it is
-built, and each then gets its own buffer, a copy of the nearest leaf buffer of
-the ungated register tree. The constraints are read again after the tree with
+of 8) with a skew bound of 0.10 ns. Its estimates come from the extraction
+rules, so the skew it balances on is the skew that extraction later shows.
+The tree builder would hang the SRAM clock pins on a tree of their own, so
+they are taken off the clock net while it is built. Each then gets an
+``sg13g2_buf_8`` of its own on the input net of the nearest leaf buffer of the
+ungated register tree, placed beside that leaf, so that the leaf's net gains
+only one input and the long wire to the SRAM pin hangs on the new buffer. The
+constraints are read again after the tree with
 propagated clocks, and timing is repaired at the slow and fast corners with a
 hold margin of 0.05 ns, 0.10 ns at the SRAM inputs. ``scan_en`` is left free
 during repair, so shift paths get their hold repair, and it has a buffer tree

@@ -3,8 +3,9 @@ Verification
 
 We verify ``contrail_bht`` with one self-checking top-level testbench,
 ``contrail_bht_tb``, scoreboarded by a reference model. Both are written from
-the specification and the interface document, and neither looks inside the
-design: the bench drives and reads the ports of the instance ``dut`` only.
+the specification and the interface document. The bench drives and reads the
+ports of the instance ``dut`` only, apart from the checkers that a second
+build of it binds into the clock gates and two units (see Running the bench).
 
 The model is the package ``contrail_bht_model_pkg``
 (model/contrail_bht_model_pkg.sv). It is a cycle model driven with the inputs
@@ -17,7 +18,8 @@ combination, the peak search, both CORDIC engines, the pilot tracker, the
 predictor, the register bank, the packet parser and the history from the
 specification's formulas, bit for bit. K is a constant of the package and must
 be kept equal to ``NUM_OFFSETS`` (32 at present). Record timing is not modelled
-to the cycle. The bench measures it against the bound instead.
+to the cycle. The bench checks the exact handover cycle where the interface
+document gives one (Records, Record timing) and the bound everywhere else.
 
 Running the bench
 -----------------
@@ -26,6 +28,23 @@ The sign-off command builds the bench with Verilator and runs it once for each
 ``+test`` entry of design.json::
 
     signoff run signoff/contrail_bht.toml --only lock,design,bench
+
+It builds the same bench a second time as an extra bench of the sign-off
+configuration, with tb/contrail_bht_checkers.sv added. That file binds checkers
+into the clock gate cells (``sg13g2_slgcp_1``), the correlator array and the
+pilot tracker. The design check allows no bind in the design's own bench,
+which is why the checkers have a build of their own. The extra bench runs every
+test with ``+gate_checks`` and counts in the coverage and mutant checks, but
+not at a release. A run with ``+gate_checks`` fails when the checker file is
+missing from its build.
+
+The gate-level simulations of the sign-off command take the design's own bench
+with a flattened netlist, so neither the cells nor the units are there to bind
+to. The mutant check simulates a flattened netlist that keeps the clock gate
+cells by their instance names, so there only the clock gate checkers are
+bound. Every run says in its ``RESULT`` lines which checkers were bound. A run
+of the extra bench on the RTL fails unless every checker was bound, and unless
+both gates met idle cycles to check.
 
 A single run can be repeated from the command line that the sign-off log
 keeps beside each run. Every run prints ``BENCH PASS`` as its last line when
@@ -44,6 +63,8 @@ These plusargs help with a diagnosis:
      - stops after N mismatches (default 25)
    * - ``+trace_first=A +trace_last=B``
      - prints every port and the model's NCO words in cycles A to B
+   * - ``+gate_checks``
+     - requires the bound checkers (set by the extra bench)
 
 The stimulus comes from the bench's own random generator, seeded from the run's
 name, so a run draws the same stimulus in every simulator.
@@ -67,6 +88,25 @@ Checks in every cycle
 * No output is unknown once reset has been applied (four-state simulators).
 * A READ_HISTORY header that arrives while a readback runs is held with at
   most one more word taken.
+* A dwell record is handed over exactly 31 cycles after its window's last
+  sample when nothing stands in its way, as the interface document's Record
+  timing lists. The bench checks this on every record of a window without a
+  gap that finds the FIFO empty, with ``rec_tready`` high, no readback on the
+  record port or pending, and no dwell start before the handshake. It checks
+  the bound of K + 40 cycles on the records that the figure below counts.
+* In the extra bench, the correlator array's and the predictor's clock gates
+  are closed in every idle cycle of the specification (Clocks, reset and
+  test), and all five gates are open in every cycle with ``rst_n`` low. The
+  checker in each gate cell reads the cell's enable at every rising edge, and
+  the bench marks the cycles that must be idle from the model's state and the
+  inputs it applies. In the mutant check's run of the extra bench with
+  no mutant on (``--only mutants``, default draw) the array's gate was seen open
+  at most 5 cycles after its last active cycle, against the specification's 8,
+  and the predictor's at most 10 cycles after a dwell start or configuration
+  word and 35 after a window end, against 16 and 48.
+* In the extra bench, the chip flags of the correlator array and the phase
+  error stages of the pilot tracker are 0 at every clock edge while the unit's
+  reset is low.
 * A watchdog ends a run that passes 400,000 cycles, and every wait for a word
   or a record has its own limit.
 
@@ -85,7 +125,7 @@ Runs
        and others, noise, carrier phase and frequency offsets, gaps between
        dwells only, an untracked dwell on a rate word of 1,000, soft bits in
        every cycle, ``rec_tready`` high. Prints the bench figures.
-     - 3, 18
+     - 3, 18, R1
    * - ``reset``
      - Reset at the minimum length of 4 cycles from a random start, in the
        middle of a window, in each word of a packet, with records held by
@@ -93,7 +133,7 @@ Runs
        and once at 7 cycles. A sample with a dwell start and a configuration word
        in the first cycle after each release. Samples before any dwell start.
        Tracking, counts, FIFO, history fill and parser cleared, plan RAMs kept.
-     -
+     - R2
    * - ``config_errors``
      - Every malformed-packet outcome of the interface document (unknown
        command, unsuitable length, register index above 5 including a 16-bit
@@ -111,7 +151,7 @@ Runs
        60 cycles before to 80 cycles after the SOSF end of a dwell with its
        SOSF at offset 0 (record latency checked), the history after 266
        records. Prints ``record_latency_cycles``.
-     - 3
+     - 3, R1
    * - ``review_correlator``
      - Two dwells after reset with SOSF at offsets 10 and 30; gaps of 1 and 100
        cycles inside the window with SOSF at 0 and K-1; gaps of 1 to 3 cycles
@@ -131,8 +171,10 @@ Runs
        dwell); a gain write to the current entry; ``track_enable`` cleared
        mid-dwell; a 256-entry plan with distinct words, each format locked once;
        tracked dwells whose sample 1 follows the dwell start by 1, 9, 24 and 40
-       cycles, when the next entry's preset has been read.
-     - 2, 7, 9, 10, 18, 19
+       cycles, when the next entry's preset has been read; pairs of tracked
+       dwells of 6 to 9 samples, each followed by four dwells that visit every
+       entry, so that each dwell starts before the read of its own entry.
+     - 2, 7, 9, 10, 18, 19, R2
    * - ``review_pilot``
      - Carrier phase 0, 90, 180 and 270 degrees in the phase residual; a dwell
        start in each of the cycles 1 to 12 after a pilot field; a gap in each
@@ -194,7 +236,11 @@ The ``workload`` run prints the figures that sign-off reads.
 
 The ``readback`` run also prints ``record_latency_cycles``, measured with
 readbacks running across the SOSF end. The bench fails a run in which a
-figure misses its bound.
+figure misses its bound. In the bench group of
+``signoff run signoff/contrail_bht.toml --only design,bench,coverage`` the
+figure is 61 cycles (K + 29), the exact handover of the workload's SOSF at
+offset 0, and the gate-level runs of ``--only gatesim`` print the same on
+both netlists.
 
 Readings of the specification
 -----------------------------
@@ -210,8 +256,19 @@ documents allow.
   applies a register write in the cycle of its handshake. The bench leaves at
   least 20 cycles between a register write and its first use, keeps
   ``THRESHOLD`` writes and ``rec_tready`` changes out of the K + 40 cycles
-  after a window, and keeps every dwell at 16 valid samples or more (the model
-  reports a shorter one as a stimulus fault).
+  after a window, and keeps every dwell at 16 valid samples or more outside
+  the short dwells of ``review_predictor`` (the model reports a shorter one as a
+  stimulus fault, which the bench lets pass there only).
+* The model takes a tracked dwell's words from the plan RAM at its start. The
+  bench follows the predictor's preset registers as the specification's Dwell
+  boundaries describe them, and at a tracked dwell start 6 to 9 cycles after
+  the previous one it puts the words that the registers hold into the model.
+  A tracked dwell start fewer than 6 cycles after the previous one is a
+  stimulus fault. In a probe with tracked starts 2 to 5 cycles apart, the
+  write-back of the earlier dwell went to the later dwell's entry, which is why
+  the specification leaves that case out. The short dwells come with no host
+  write, so a host write to the preset registers while a read is in flight is
+  not checked.
 * A dwell start within K + 40 cycles after the last sample of a window may
   find the back end still at work, and the specification leaves that cycle to
   the design. The record of such a window may therefore come out as the model
@@ -238,89 +295,150 @@ documents allow.
 Mutation check
 --------------
 
-We ran the sign-off mutant check (``--only mutants``) with the default draw
-and with ``--seed 2``. With the eight runs as they stood, the default draw left
-seven survivors and the second draw seven. Six of them led to the stimulus
-added above, and each of these now fails its run:
+We ran the sign-off mutant check with the default draw and with the second
+draw, with the bench and the extra bench as they stand::
+
+    signoff run signoff/contrail_bht.toml --only mutants --out build/verif/mutants_default
+    signoff run signoff/contrail_bht.toml --only mutants --seed 2 --out build/verif/mutants_seed2
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 35 25
+   :widths: 14 16 16 26 28
+
+   * - draw
+     - all modules
+     - control logic
+     - by the design's own bench alone
+     - survivors
+   * - default
+     - 29 of 30
+     - 20 of 20
+     - 27 of 30 and 19 of 20
+     - pilot_tracker.sv:408
+   * - second
+     - 28 of 30
+     - 20 of 20
+     - 28 of 30 and 20 of 20
+     - angle_estimator.sv:178, pilot_tracker.sv:383
+
+Mutants that the check's own proof replaced (config_parser.sv:214 in the
+default draw, register_bank.sv:46 and record_output.sv:56 in the second) and
+those it set aside by its RAM and scan rules (the test enable of clock_gate.sv:9
+and the memory enables of sram_2p_256x32.sv) are not counted. At a release only
+the design's own bench counts. The default draw then loses the three mutants
+that only the extra bench catches and stands at 27 of 30 and 19 of 20, above the
+bars of 26 of 30 and 14 of 20.
+
+These mutants survived earlier runs and now fail a run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 37 25
 
    * - mutant
      - what it breaks
      - caught by
+   * - correlator_array.sv:62, ``~rst_n`` inverted in the clock gate enable
+     - the array's gate is closed in reset and open in every cycle out of it
+     - array gate check, ``config_errors`` of the extra bench
+   * - predictor.sv:173, ``track_start`` stuck at 1 in the clock gate enable
+     - the predictor's clock never stops
+     - predictor gate check, ``config_errors`` of the extra bench
+   * - correlator_array.sv:137, ``tap_valid`` never reset
+     - the chip flags of a window cut by a reset stay set and keep the array's clock running
+     - array gate check, ``reset`` of the extra bench
+   * - predictor.sv:332, ``shadow_stale`` stuck at 0
+     - a tracked dwell that starts 6 to 9 cycles after the one before is updated from other words than it ran with
+     - ``review_predictor``, short tracked dwells
+   * - clock_gate.sv:9, the array's clock inverted at its gate (second draw)
+     - every record leaves one cycle early
+     - exact handover cycle, ``config_errors``
    * - peak_search.sv:102, ``~dwell_start`` stuck at 1 in ``peak_done``
      - a dwell start in the cycle the peak search ends leaves a second estimate
      - ``review_correlator``, dwell starts after the window
    * - sample_input.sv:85, ``start_now`` stuck at 1 for the dwell frequency
      - the NCO takes the next entry's frequency word when sample 1 comes late
      - ``review_predictor``, gaps before sample 1
-   * - correlator_array.sv:148, one ``tap_negate`` bit shifts in gaps (seed 2)
+   * - correlator_array.sv:148, one ``tap_negate`` bit shifts in gaps (second draw)
      - a chip's sign moves to its neighbour during a gap in the window
      - ``review_correlator``, gaps every 37 samples
-   * - pilot_tracker.sv:174 and 179, format 3 and format 4 decode (seed 2)
-     - field positions of formats 3, 4 and 5
-     - ``review_pilot``, every format
-   * - pilot_tracker.sv:218, ``armed & sample_valid`` stuck at 1 (seed 2)
-     - a pilot symbol counted in a gap
-     - ``review_pilot``, gaps inside a field
+   * - pilot_tracker.sv:174, 179 and 218 (second draw)
+     - field positions of formats 3, 4 and 5, and a pilot symbol counted in a gap
+     - ``review_pilot``, every format and gaps inside a field
 
-Eight survivors remain, five of the default draw and three of the second. We
-ran all eight tests against each of them from the check's all-ones start
-state and compared ``smp_out``, the record port and ``cfg_tready`` with the
-design's in every cycle. They were the same, apart from the one-cycle shift
-noted below, and we found no stimulus within the specification that tells
-them apart:
+The three survivors change no port in any cycle. The check's own proof did not
+decide them within its time limit, so we give ours, which are by reading the
+RTL and were not run through a prover.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 70
 
    * - mutant
-     - why the ports cannot show it
+     - why no port can show it
    * - pilot_tracker.sv:408, bit 0 of the A[7] and A[8] term inverted
      - The term lowers the 32-bit error ``e`` by one. ``e`` is a sum of
        plus or minus A[0] to A[11], a multiple of 2^30 and -2^29, and over all
        4,096 direction patterns its low 16 bits lie between 76 and 65,460. The
-       change therefore never reaches ``e16``, and the mutant is equivalent.
-   * - correlator_array.sv:137, one ``tap_valid`` bit never reset
-     - A stale flag after reset adds samples to one accumulator, but its
-       segment-end flag is reset, so nothing is dumped. Every dwell start
-       clears the flags before a window can begin, and the segment-start flag
-       reloads the accumulator. It only keeps the array's clock gate open.
-   * - correlator_array.sv:62, ``~rst_n`` inverted in the clock gate enable
-     - Power only. The gate stays open out of reset and closes in reset,
-       where every register of the array clears asynchronously.
-   * - predictor.sv:173, ``track_start`` stuck at 1 in the clock gate enable
-     - Power only. The predictor's gate stays open, and its registers change
-       only in cycles that the other terms of the enable already cover.
-   * - predictor.sv:332, ``shadow_stale`` stuck at 0
-     - The shadow then misses a preset change in the cycle of a tracked dwell
-       start, but the next entry's preset read, about ten cycles after that
-       start, rewrites it. Only a dwell shorter than 16 valid samples, which is
-       outside the specification, starts before then. Dwells of 2 to 15
-       samples showed the difference at the ports, and 3,000 dwells of 16 to
-       29 samples with random host writes did not.
-   * - clock_gate.sv:9, the array's clock inverted at its gate (seed 2)
-     - The array runs on the falling edge, so every record leaves one cycle
-       earlier with the same content. The specification only bounds the
-       record's cycle, and dwell starts in that span accept either outcome.
-   * - angle_estimator.sv:178, ``iterating`` stuck at 1 in ``angle_valid`` (seed 2)
-     - The angle register also steps while idle. Every estimate reloads it
-       from its quarter turn, and it is read only in the estimate's cycle.
-   * - pilot_tracker.sv:383, ``late_x_tenth`` never reset (seed 2)
-     - The register follows a stage that is held in reset, and the pilot
-       tracker's clock gate is open in reset, so it is cleared at the first
-       of the four reset cycles.
+       change therefore never reaches ``e16``.
+   * - pilot_tracker.sv:383, ``late_x_tenth`` never reset
+     - ``late_x_tenth`` and ``late_valid`` load at the same edges of the
+       tracker's gated clock, and ``late_valid`` is reset. Whenever
+       ``late_valid`` is high, ``late_x_tenth`` was loaded with it from the
+       same unmutated stage, so the two designs agree on it. It reaches only
+       ``error``, which loads with ``error_valid``, and ``error`` reaches only
+       ``correction``, which loads with ``correction_valid``. The NCO adds the
+       correction only while ``correction_valid`` is high, so a stale value is
+       never used. The mutant does break the reset rule, since the register
+       clears at the first edge in reset and not at once, and the reset-value
+       check of the extra bench catches it in the RTL (see below). The mutant
+       check simulates a flattened netlist without the unit, so the check
+       cannot reach it there.
+   * - angle_estimator.sv:178, ``iterating`` stuck at 1 in ``angle_valid``
+     - ``angle_second_vector`` loads ``busy & second_vector`` at the edge where
+       ``angle_valid`` loads, and ``busy`` makes ``iterating`` high, so the
+       designs agree on ``angle_valid`` whenever ``angle_second_vector`` is
+       high. ``frequency_load`` and ``done`` need it high and are therefore
+       equal. Every estimate runs without a break from the load of D(kp). In
+       the next cycle ``angle`` is loaded from its quarter turn and the first
+       directions, not from its old value, and from then on both designs load
+       ``angle`` in every cycle of the run, so it agrees wherever
+       ``frequency`` or an estimate reads it. A dwell start ends a run before
+       ``done``, and its aborted estimate carries a phase of 0. Outside the estimate cycle only the predictor's first update stage
+       loads the phase, and that stage's data reach the write-back only
+       through stages that load with their valid flags.
 
-With these runs the default draw catches 26 of 30 mutants over all modules
-and 19 of 20 in control logic. The second draw catches 27 of 30 and 20 of 20.
-
-A bad input for the bench
--------------------------
+Bad inputs for the bench
+------------------------
 
 tests/cases/bench_bad_dut.sv is a stand-in for the design that passes the
 soft bits through and does nothing else. Built in place of the RTL, it must
 make every run fail. The ``workload`` run fails on it at its first dwell
 (``smp_out_tvalid low, sample 0 due``).
+
+The checks added for the clock gates, the reset values, the short tracked
+dwells and the record's handover cycle were each seen to fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input
+     - first failure
+   * - tests/cases/reset_late_x_tenth.patch on a copy of rtl/, ``reset`` of the extra bench
+     - ``MISMATCH cycle 7403: ...u_pilot_tracker.pilot_reset_check: phase error stages not cleared in reset (late x 005)``
+   * - tests/cases/reset_tap_valid.patch on a copy of rtl/, ``reset`` of the extra bench
+     - ``MISMATCH cycle 475: ...u_correlator_array.array_reset_check: chip flags not cleared in reset (valid aaaaaaaa)``
+   * - mutant correlator_array.sv:62 of the default draw, ``config_errors`` of the extra bench
+     - ``MISMATCH cycle 1: clock gate ...u_correlator_array.u_clock_gate.u_cell.gate_checker closed in reset (cycle 0)``
+   * - mutant correlator_array.sv:137 of the default draw, ``reset`` of the extra bench
+     - ``MISMATCH cycle 1551: clock gate ...u_correlator_array.u_clock_gate.u_cell.gate_checker open in an idle cycle (cycle 1550)``
+   * - mutant predictor.sv:173 of the default draw, ``config_errors`` of the extra bench
+     - ``MISMATCH cycle 70: clock gate ...u_predictor.u_clock_gate.u_cell.gate_checker open in an idle cycle (cycle 69)``
+   * - mutant predictor.sv:332 of the default draw, ``review_predictor``
+     - ``MISMATCH cycle 84667: smp_out sample 2: expected I 266 Q -424 tuser 0, got I 397 Q 304 tuser 0``
+   * - mutant clock_gate.sv:9 of the second draw, ``config_errors``
+     - ``MISMATCH cycle 950: record handed over 30 cycles after the window's last sample, not 31``
+
+The patched copies were built with the simulator and run by hand. Their
+commands are not part of make ci.
