@@ -1,6 +1,24 @@
 include = "signoff/contrail_bht.limits.toml"
 design = "design.json"
 
+# The same testbench with its checkers bound into the clock gate cells and
+# two units, which the design check does not allow in the main bench. It runs
+# every test with +gate_checks, so a build without the checkers fails.
+[[extra_bench]]
+top = "contrail_bht_tb"
+files = ["model/contrail_bht_model_pkg.sv", "tb/contrail_bht_tb.sv", "tb/contrail_bht_checkers.sv"]
+inc = ["tb", "model"]
+plusargs = [
+  "+test=workload +gate_checks",
+  "+test=reset +gate_checks",
+  "+test=config_errors +gate_checks",
+  "+test=backpressure +gate_checks",
+  "+test=readback +gate_checks",
+  "+test=review_correlator +gate_checks",
+  "+test=review_predictor +gate_checks",
+  "+test=review_pilot +gate_checks",
+]
+
 [files]
 synth = "build/flow/synth.v"
 def = "build/flow/final.def"
