@@ -29,7 +29,7 @@ SDC := constraints/contrail_bht_func.sdc constraints/contrail_bht.sdc
 FLOW := flow/settings.tcl flow/libraries.tcl flow/queries.tcl flow/corners.tcl tools/layout_options.tcl
 
 .PHONY: all synth floorplan place cts global_route route final gds timing views signoff \
-  equivalence early check-floorplan check-timing-cases check-topmetal2 antenna-strict power-sources gate-latencies picture ci clean FORCE
+  equivalence early paths check-floorplan check-timing-cases check-topmetal2 antenna-strict power-sources gate-latencies picture ci clean FORCE
 
 all: gds
 
@@ -252,6 +252,16 @@ check-floorplan: $(BUILD)/placed.odb
 	  fi; \
 	  echo "$$case: caught, $$(grep "^FAIL $$check:" $(BUILD)/case.txt)"; \
 	done
+
+# the five worst setup paths of func at the slow corner and hold paths at the
+# fast one, as tables for the run records; the cut report in tests/cases must fail
+PATH_REPORTS := "setup, func, slow=$(BUILD)/timing/func_slow.paths_setup.rpt" "hold, func, fast=$(BUILD)/timing/func_fast.paths_hold.rpt"
+paths: $(BUILD)/timing/func_slow.txt $(BUILD)/timing/func_fast.txt
+	python3 scripts/path_table.py $(PATH_REPORTS) > $(BUILD)/paths.rst
+	@cat $(BUILD)/paths.rst
+	@if python3 scripts/path_table.py "cut=tests/cases/path_table_truncated.rpt" > $(BUILD)/case_paths.txt; then \
+	  echo "tests/cases/path_table_truncated.rpt: not caught"; exit 1; \
+	fi; echo "tests/cases/path_table_truncated.rpt: caught, $$(tail -n 1 $(BUILD)/case_paths.txt)"
 
 # the bad input in tests/cases/timing_nco must fail the timing summary
 check-timing-cases:

@@ -30,6 +30,13 @@ report_checks -path_delay max -format full_clock_expanded -group_path_count 5 > 
 report_checks -path_delay min -format full_clock_expanded -group_path_count 5 > $report_name.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_name.limits.rpt
 
+# WORST PATHS
+# one path an endpoint, with each wire and fanout, for the run records
+foreach {side check} {max setup min hold} {
+  report_checks -path_delay $side -path_group clk -group_path_count 5 -endpoint_path_count 1 \
+    -fields {input_pins fanout} -format full_clock_expanded -digits 3 > $report_name.paths_$check.rpt
+}
+
 # MEASUREMENTS
 source scripts/clock_tree.tcl
 measure_clock_tree clk $report_name.txt
