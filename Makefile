@@ -28,8 +28,8 @@ endif
 SDC := constraints/contrail_bht_func.sdc constraints/contrail_bht.sdc
 FLOW := flow/settings.tcl flow/libraries.tcl flow/queries.tcl flow/corners.tcl tools/layout_options.tcl
 
-.PHONY: all synth floorplan place cts global_route route final gds timing views signoff \
-  equivalence early paths check-floorplan check-timing-cases check-topmetal2 antenna-strict power-sources gate-latencies picture ci clean FORCE
+.PHONY: all synth floorplan place cts global_route route final fill gds timing views signoff \
+  equivalence early paths check-floorplan check-timing-cases check-topmetal2 antenna-strict density power-sources gate-latencies picture ci clean FORCE
 
 all: gds
 
@@ -79,28 +79,53 @@ cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb
+fill: $(BUILD)/fill.odb
+
+# FILL
+# metal fill in a copy of the final database, Metal1 to TopMetal1, from the
+# platform's rules as flow/settings.tcl changes them
+$(BUILD)/fill.md5: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.odb flow/fill.tcl scripts/fill_rules.py $(PLATFORM)/fill.json $(FLOW))
+
+$(BUILD)/fill.odb: $(BUILD)/fill.md5
+	$(call layout_stage,fill,$(BUILD))
+
+# a fill shape in tests/cases that the GDS step can't read must fail it
+.PHONY: check-fill
+check-fill: $(BUILD)/fill.odb
+	@if $(PYTHON_EXE) scripts/fill_gds.py --settings flow/settings.tcl --def tests/cases/fill_gds_polygon.def \
+	  --rules $(BUILD)/fill_rules.json --report $(BUILD)/case_fill.txt $(BUILD)/merged.gds $(BUILD)/case_fill.gds > $(BUILD)/case_fill.log \
+	  || ! grep -q '^FAIL fill: .*unparsed fill line' $(BUILD)/case_fill.log; then \
+	  echo "tests/cases/fill_gds_polygon.def: not caught, $$(tail -n 1 $(BUILD)/case_fill.log)"; exit 1; \
+	fi; echo "tests/cases/fill_gds_polygon.def: caught, $$(tail -n 1 $(BUILD)/case_fill.log)"
 
 # GDS
-# the cells' and macros' layouts merged under the final DEF
+# The cells' and macros' layouts merged under the final DEF. The database's
+# metal fill then goes into the top cell as shapes, since the DEF reader would
+# put it in a cell of its own, and Activ and GatPoly fill outside the cells.
 CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)
 gds: $(BUILD)/final.gds
 
-$(BUILD)/gds.md5: $(BUILD)/final.odb FORCE
-	$(call stamp,$(BUILD)/final.def flow/merge_gds.py)
+$(BUILD)/gds.md5: $(BUILD)/fill.odb FORCE
+	$(call stamp,$(BUILD)/final.def $(BUILD)/fill.def flow/merge_gds.py scripts/fill_gds.py flow/settings.tcl)
 
 $(BUILD)/final.gds: $(BUILD)/gds.md5
-	$(call merge_gds,$(BUILD)/final.def,$(PLATFORM)/sg13g2.lyt,$(PLATFORM)/lef/sg13g2_tech.lef $(LEF),$(CELL_GDS),$@)
+	$(call merge_gds,$(BUILD)/final.def,$(PLATFORM)/sg13g2.lyt,$(PLATFORM)/lef/sg13g2_tech.lef $(LEF),$(CELL_GDS),$(BUILD)/merged.gds)
+	$(PYTHON_EXE) scripts/fill_gds.py --settings flow/settings.tcl --def $(BUILD)/fill.def --rules $(BUILD)/fill_rules.json \
+	  --report $(BUILD)/fill_gds.txt $(BUILD)/merged.gds $@
+	@cat $(BUILD)/fill_gds.txt
 
 # TIMING
-# parasitics of the routed layout, then each mode and corner in a session of its own
+# parasitics of the routed and filled layout, then each mode and corner in a
+# session of its own
 MODES := func shift
 CORNERS := slow fast
 TIMING := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/timing/$(mode)_$(corner).txt))
 timing: $(TIMING)
 	python3 scripts/timing_summary.py $(BUILD)
 
-$(BUILD)/extract.md5: $(BUILD)/final.odb FORCE
-	$(call stamp,$(BUILD)/final.def flow/extract.tcl scripts/outline.tcl $(FLOW))
+$(BUILD)/extract.md5: $(BUILD)/fill.odb FORCE
+	$(call stamp,$(BUILD)/fill.def flow/extract.tcl scripts/outline.tcl $(FLOW))
 
 $(BUILD)/final.spef: $(BUILD)/extract.md5
 	$(call layout_stage,extract,$(BUILD))
@@ -299,6 +324,25 @@ antenna-strict: $(BUILD)/final.gds
 	  echo "tests/cases/antenna_long_wire.py: not caught, $$(cat $(ANTENNA)/case.txt)"; exit 1; \
 	fi; echo "tests/cases/antenna_long_wire.py: caught, $$(cat $(ANTENNA)/case.txt)"
 
+# the kit's density deck on the final GDS and, as the bad input, on the GDS
+# before fill, side by side; TopMetal2 is the chip's layer and carries nothing
+# of the block's, so its figure and its global rule are listed, not judged
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
+DENSITY := $(abspath build/checks/density)
+DENSITY_CHIP := --chip-layer TopMetal2 --chip-rule TM2.c --chip-rule Slt.i_TM2
+density: $(BUILD)/final.gds
+	@mkdir -p $(DENSITY)
+	rm -f $(DENSITY)/final.lyrdb $(DENSITY)/case.lyrdb
+	klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $<) -rd topcell=$(TOP) -rd report=$(DENSITY)/final.lyrdb \
+	  -rd threads=4 > $(DENSITY)/final.log 2>&1 & \
+	klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(BUILD)/merged.gds) -rd topcell=$(TOP) -rd report=$(DENSITY)/case.lyrdb \
+	  -rd threads=4 > $(DENSITY)/case.log 2>&1 & \
+	wait
+	python3 scripts/density_report.py $(DENSITY)/final.log $(DENSITY)/final.lyrdb $(DENSITY_CHIP)
+	@if python3 scripts/density_report.py $(DENSITY)/case.log $(DENSITY)/case.lyrdb $(DENSITY_CHIP) > $(DENSITY)/case.txt; then \
+	  echo "$(BUILD)/merged.gds, before fill: not caught"; exit 1; \
+	fi; echo "$(BUILD)/merged.gds, before fill: caught, $$(tail -n 1 $(DENSITY)/case.txt | cut -c 1-120)"
+
 # the [power] sources at the end of the sign-off configuration, where the
 # chip's pairs cross the block's TopMetal1 straps
 power-sources: $(BUILD)/final.odb
@@ -321,7 +365,7 @@ signoff:
 	@status=0; \
 	$(call signoff_full,$(SIGNOFF_CONFIG)) || status=1; \
 	$(MAKE) timing || status=1; \
-	$(MAKE) check-floorplan check-timing-cases check-topmetal2 antenna-strict || status=1; \
+	$(MAKE) check-floorplan check-timing-cases check-topmetal2 antenna-strict check-fill density || status=1; \
 	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad checker-cases || status=1; \
 	$(MAKE) gate-latencies || status=1; \
 	exit $$status

@@ -342,11 +342,141 @@ workload is 32.9 mW at the typical corner and the block's own static drop is
 Metal fill
 ----------
 
-The block carries no metal fill. On its own it stays under the kit's minimum
-densities (Metal1 27.9%, Metal2 to Metal5 13% to 19%, TopMetal1 8% and Activ
-33.3%, against 35%, 25% and 35%; runs/signoff_run10.rst), so the chip's fill
-step must fill the block's area on every layer, keeping the kit's fill spacing
-to the block's wires and macros.
+The block is filled on every layer it owns (Activ, GatPoly, Metal1 to
+TopMetal1), so the chip's DRC can pass over it unchanged. TopMetal2 is the
+chip's layer and the block draws nothing on it, fill included. The chip's fill
+step should take the block's outline as a keep-out on every other layer.
+
+Fill is added in two steps after routing:
+
+* ``make fill`` runs ``density_fill`` on a copy of the final database
+  (``fill.odb``, ``fill.def``) with the platform's fill rules less TopMetal2.
+  On Metal1 to Metal5 we use the kit's own spacing of 0.42 um to wires and to
+  other fill (MFil.b, MFil.c) with shapes of 5 x 2, 2 x 1 and 1 x 1 um, because
+  the platform's 1.0 um to wires and 1.2 um between shapes left Metal2 and
+  Metal3 near 30%. TopMetal1 keeps the platform's 10 x 5 um shapes, 3 um apart
+  and 4.9 um from the straps. Metal fill stays inside the core, at least
+  3.78 um from the die edge.
+* The GDS step copies that fill into the top cell as plain rectangles and
+  then draws Activ and GatPoly fill outside every cell and macro outline, at
+  least 1.1 um inside the die edge. Activ tiles are 4.6 um square and 1.0 um
+  apart, GatPoly tiles 5.0 x 1.4 um and 1.0 um apart. Both keep the kit's
+  AFil and GFil spacings to the front-end layers, and GatPoly fill also keeps
+  1.1 um from Activ fill.
+
+All fill is on the kit's filler datatype (22), and nothing is drawn over a
+cell. The stage settings are in the FILL part of the flow settings. A DEF
+whose fill holds a polygon (the bad input in tests/cases) must fail the GDS
+step's reader, which ``make check-fill`` shows.
+
+Densities
+~~~~~~~~~
+
+The kit's density deck on the GDS of run 10, without fill and with the fill
+steps added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - without fill
+     - with fill
+     - kit's rule
+   * - Activ
+     - 33.31%
+     - 36.47%
+     - 35% to 55% (AFil.g, AFil.g1)
+   * - GatPoly
+     - 21.71%
+     - 22.05%
+     - at least 15% (GFil.g)
+   * - Metal1
+     - 27.87%
+     - 43.44%
+     - 35% to 60% (M1.j, M1.k)
+   * - Metal2
+     - 16.14%
+     - 37.20%
+     - 35% to 60% (Mn.j, Mn.k)
+   * - Metal3
+     - 19.08%
+     - 38.33%
+     - 35% to 60%
+   * - Metal4
+     - 16.33%
+     - 49.99%
+     - 35% to 60%
+   * - Metal5
+     - 13.42%
+     - 55.78%
+     - 35% to 60%
+   * - TopMetal1
+     - 8.00%
+     - 38.12%
+     - 25% to 70% (TM1.c, TM1.d)
+   * - TopMetal2
+     - 0.00%
+     - 0.00%
+     - the chip's layer (TM2.c asks for 25%)
+
+With fill, no 800 um window breaks a local rule (AFil.g2, AFil.g3, MFil.h,
+MFil.k), and the only marker left is TM2.c. Every layer of the block reaches
+its density inside the block. Activ has the least room, because fill can go
+only into the 179,000 um2 that no cell or macro covers.
+
+The sign-off command's LVS and DRC ran on the filled GDS with its density
+rules turned on for that run. LVS passed, and DRC found no marker but TM2.c.
+The sign-off configuration therefore leaves the density rules off. In their
+place ``make density`` runs the kit's density deck on the final GDS and fails
+on a layer of the block out of its range or on any marker but those of
+TopMetal2 (TM2.c, Slt.i_TM2), which it lists. Run on the GDS before fill, it
+fails. ``make check-topmetal2`` and ``make antenna-strict`` also pass on the
+filled GDS.
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+The layout tool's extraction sees the fill in the database. On the filled
+database of run 10 the total net capacitance rose from 407.4 to 448.8 pF
+(10.2%), by 6.7% on the median net and 16.8% at the 90th percentile. The
+sign-off command's own extraction does not see fill shapes (397.6 pF with and
+without them), so its slack is that of the block without fill, and the
+figures below come from our own extraction of ``fill.odb`` and our timing
+script, with the same corner scaling as the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - figure (ns)
+     - without fill
+     - with fill
+   * - ``func``
+     - worst setup, slow corner
+     - 0.280
+     - 0.201
+   * - ``func``
+     - worst hold, fast corner
+     - 0.075
+     - 0.076
+   * - ``func``
+     - NCO loop setup, slow corner
+     - 0.426
+     - 0.386
+   * - ``func``
+     - clock insertion, slow corner
+     - 1.473
+     - 1.626
+   * - ``shift``
+     - worst setup, slow corner
+     - 8.486
+     - 8.446
+   * - ``shift``
+     - worst hold, fast corner
+     - 0.075
+     - 0.076
+
+No slew, capacitance or fanout limit is broken with fill at either corner.
 
 Test
 ----

@@ -2,10 +2,11 @@ source flow/settings.tcl
 set results $::env(RESULTS)
 set_thread_count $layout_threads
 
-read_db $results/final.odb
+read_db $results/fill.odb
 
 # PARASITICS
-# the platform's rules give one nominal set, which each corner scales
+# from the filled layout, so that every wire carries the fill beside it; the
+# platform's rules give one nominal set, which each corner scales
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
 

@@ -63,6 +63,20 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10 ;# percent below the allowed ratios
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
+# FILL
+# Metal fill follows the platform's rules, but Metal1 to Metal5 take the kit's
+# spacing (MFil.b, MFil.c) and shapes down to 1 um, because the platform's
+# 1.0 um to wires and 1.2 um between shapes leave Metal2 and Metal3 near 30%.
+set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} ;# TopMetal2 is the chip's
+set metal_fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set metal_fill_space 0.42 ;# to wires and to other fill
+set metal_fill_sizes {5.0 2.0 2.0 1.0 1.0 1.0} ;# long and short side, largest first
+set front_end_fill_margin 1.1 ;# from the die edge
+set activ_fill_tile {4.6 4.6}
+set activ_fill_space 1.0
+set gatpoly_fill_tile {5.0 1.4}
+set gatpoly_fill_space 1.0
+
 # ROUTER OPTIONS
 # options that only the installed router takes, from the make include's hook
 set cts_options {}
