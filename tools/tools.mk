@@ -3,7 +3,6 @@ LAYOUT_TOOL ?= laypnr
 SIMULATOR ?= poppy
 EQUIVALENCE_TOOL ?= eqcheck
 SIGNOFF_TOOL ?= signoff
-VIEWER ?= openroad
 VIEWER_GDS ?= klayout
 
 # tail of a log after a failed step
@@ -27,11 +26,11 @@ layout_script = RESULTS=$(2) LAYOUT_OPTIONS=tools/layout_options.tcl $(4) $(LAYO
 merge_gds = $(VIEWER_GDS) -zz -rd def_file=$(1) -rd tech_file=$(2) -rd 'lef_files=$(3)' -rd 'gds_files=$(4)' \
   -rd out_file=$(5) -r flow/merge_gds.py > $(5:.gds=_gds.log) 2>&1 || $(call failed,$(5:.gds=_gds.log)); tail -n 1 $(5:.gds=_gds.log)
 
-# $(1) results folder, $(2) picture; the viewer's full-colour picture is
-# rewritten with a small palette to stay small
-picture = QT_QPA_PLATFORM=offscreen RESULTS=$(1) PICTURE=$(1)/picture.png $(VIEWER) -exit -no_init flow/picture.tcl \
-  > $(1)/picture.log 2>&1 || $(call failed,$(1)/picture.log); \
-  python3 scripts/shrink_png.py $(1)/picture.png $(2)
+# $(1) GDS, $(2) full-colour picture, $(3) picture rewritten with a small
+# palette to stay small
+picture = $(VIEWER_GDS) -zz -rd gds=$(1) -rd layer_properties=$(PLATFORM)/sg13g2.lyp -rd picture=$(2) \
+  -rd width=1200 -rd height=801 -r flow/picture.py > $(2:.png=.log) 2>&1 || $(call failed,$(2:.png=.log)); \
+  python3 scripts/shrink_png.py $(2) $(3)
 
 # SIGN-OFF
 # $(1) configuration, $(2) placed DEF
