@@ -349,10 +349,10 @@ power-sources: $(BUILD)/final.odb
 	sed -i '/^\[power\]/,$$d' $(SIGNOFF_CONFIG)
 	python3 scripts/power_sources.py $(CHIP_STRAPS) $(BUILD)/final.def >> $(SIGNOFF_CONFIG)
 
-picture: $(BUILD)/placed.odb
+picture: $(BUILD)/final.gds
 	@mkdir -p $(RUNS)
-	$(call picture,$(BUILD),$(RUNS)/contrail_bht_placed.png)
-	@size=$$(stat -c %s $(RUNS)/contrail_bht_placed.png); \
+	$(call picture,$<,$(BUILD)/picture.png,$(RUNS)/contrail_bht.png)
+	@size=$$(stat -c %s $(RUNS)/contrail_bht.png); \
 	if [ $$size -ge 204800 ]; then echo "picture of $$size bytes is over 200 KB"; exit 1; fi
 
 # SIGN-OFF

@@ -147,5 +147,20 @@ apart from them.
    * - R2
      - Eight mutants survived the mutant check and were explained rather than tested: two clock gate enables, two registers left out of reset, the preset shadow's stale flag, an idle CORDIC step, the array's clock edge and one proven term.
      - medium
-     - The specification gives the idle cycles in which the array's and the predictor's gates are closed, says that reset clears every register at once, and settles tracked dwell starts 6 to 9 cycles apart. Checkers bound into the gate cells and two units check the first two, and the bench runs the third. Two more survivors are proven equivalent at the ports.
+     - The specification gives the idle cycles in which the array's and the predictor's gates are closed, says that reset clears every register at once, and settles tracked dwell starts 6 to 9 cycles apart. Checkers bound into the gate cells and two units check the first two, and the bench runs the third. The two survivors left beside the proven term are shown equivalent at the ports by an argument from the RTL, not by a prover.
      - the extra bench's runs; ``review_predictor`` (short tracked dwells); mutant check with both draws (Verification, Mutation check)
+   * - R3
+     - The tree stage asks for 0.10 ns of skew, and run 10 reported 0.269 ns at the slow corner with 1.473 ns of insertion delay, while hold at the fast corner was 0.075 ns and the port budgets count from the mean arrival.
+     - medium
+     - The figure held the derates (0.134 ns of it). The tree was balanced on estimates that priced clock wires 5 to 10% above extraction and unevenly, the SRAM clock buffers at the SRAM pins loaded leaf nets with up to 253 um of wire, and fill beside the clock wires later added 67 to 131 ps unevenly. The estimates now come from the extraction rules, each SRAM clock buffer stands beside its leaf, fill is kept off the clock wires, and the report gives skew between late arrivals.
+     - runs/clock_tree_skew.rst; the closing sign-off run's record
+   * - R4
+     - The run records gave slacks and no paths.
+     - low
+     - The timing step writes the five worst setup and hold paths with each wire, and ``make paths`` makes tables of them by unit, depth, cell, wire and clock parts.
+     - the closing sign-off run's record
+   * - R5
+     - Review row 11 (global route over the reserved capacity at the inner row's gap and the corridor's mouth) was still open.
+     - low
+     - Not removed. A placement region for the 72 history write and address registers south of the gap, 300 or 500 um wide, raised the overflow to 180 and 144 edges (282 and 190 tracks), since it drew their fan-in to one spot. The RTL stays frozen, so the write path is not pipelined. Row 11 stays open with the closing run's figures.
+     - runs/runs.rst, runs 13 and 14; the closing sign-off run's record

@@ -120,3 +120,46 @@ after detailed routing. Area is cell area without fill.
      - record failed on two new excepted endpoints; after ``--record``
        a second ``make signoff`` gave SIGNOFF PASS, own checks pass, the
        strict antenna deck and TopMetal2 check included (:doc:`signoff_run10`)
+   * - 11 tree estimates from the extraction rules, SRAM clock buffers beside their leaf
+     - timing (``build/r3``, from run 10's placement)
+     - 0.140 / 0 flow
+     - 0.062 flow
+     - 16 edges, 19 tracks
+     - 0
+     - 757,398
+     - skew at the slow corner 0.135 to 0.095 ns without derates
+       (:doc:`clock_tree_skew`)
+   * - 12 scan output buffers drive their port alone
+     - timing (``build/r4``, from the power grid)
+     - 0.250 / 0 flow
+     - 0.069 flow
+     - 18 edges, 19 tracks
+     - 0
+     - 759,092
+     - ``scan_out[7]`` no longer shares the net of the ``sb_out[54]``
+       buffer; skew 0.077 ns without derates
+   * - 13 history write registers in a 300 x 40 um region south of the gap
+     - timing
+     - 0.094 / 0 flow
+     - 0.067 flow
+     - 180 edges, 282 tracks
+     - 0
+     - -
+     - the registers' fan-in crowded the region's mouth; not carried on
+   * - 14 the same region 500 x 60 um
+     - timing
+     - 0.020 / 0 flow
+     - 0.077 flow
+     - 144 edges, 190 tracks
+     - 0
+     - -
+     - as run 13; review row 11 stays open
+   * - 15 metal fill kept off the clock wires; closing sign-off
+     - GDS, whole sign-off (``make signoff``)
+     - 0.155 / 0 flow with fill, 0.322 sign-off
+     - 0.068 flow with fill, 0.042 sign-off
+     - 18 edges, 19 tracks
+     - 0
+     - 759,092
+     - SIGNOFF PASS, own checks pass, every layer of the block within the
+       kit's density range (:doc:`signoff_run15`)
