@@ -54,6 +54,43 @@ decoder's bit order with bit 0 westmost. Bit ``i`` of both sits at the same x,
 ``1657.44 + 0.48 i`` um, inside the 120 um soft-bit corridor, so the bus can
 run straight across the block. The corridor holds no macro.
 
+The pins of the final layout of run 15, by edge and layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - west
+     - Metal3
+     - 77
+     - ``smp_in_tdata[19:0]``, ``smp_in_tuser``, ``smp_in_tvalid``,
+       ``cfg_tdata[31:0]``, ``cfg_tlast``, ``cfg_tvalid``, ``cfg_tready``,
+       ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+   * - east
+     - Metal3
+     - 156
+     - ``smp_out_tdata[23:0]``, ``smp_out_tuser``, ``smp_out_tvalid``,
+       ``rec_tdata[127:0]``, ``rec_tvalid``, ``rec_tready``
+   * - south
+     - Metal4
+     - 196
+     - ``sb_in[195:0]``
+   * - north
+     - Metal4
+     - 196
+     - ``sb_out[195:0]``
+   * - die
+     - TopMetal1
+     - 2
+     - ``VDD``, ``VSS`` (the north-south straps)
+
+The soft-bit pin order is written by the pin stage of the flow (flow/pins.tcl)
+as ``sb_pin_order.csv`` and delivered with the views.
+
 Signals use Metal1 to Metal5. The block's supply pins are its TopMetal1
 straps, running north-south every 100 um. The chip is expected to cross them
 with TopMetal2 straps running east-west every 100 um in VDD and VSS pairs, the
