@@ -835,7 +835,8 @@ history write data and address registers stay in the logic band, since
 forcing them into the 80 um channel cost 3 ns of setup, so more nets than the
 plan's 142 cross the inner row's gap. Global routing then ends a few gcell
 edges over the capacity that its layer adjustments reserve (14 edges in run 8,
-at the gap and at the corridor's mouth, 6 in run 9 and 8 in run 10), though
+at the gap and at the corridor's mouth, 6 in run 9, 8 in run 10 and 18 in
+run 15), though
 none is short of real tracks and detailed routing is clean
 (runs/backend_global_route.rst).
 
@@ -845,3 +846,11 @@ RTL freeze
 The RTL was frozen at commit dc5d19f, the last commit that changed rtl/, after
 the first routed layout passed the whole sign-off. From then on an RTL change
 needs a reason from a report, a review or a failing test.
+
+Release 1.0
+-----------
+
+Release 1.0 is the tree of commit 34ff4a1, with the RTL of commit dc5d19f. It
+was signed off from a fresh clone with an empty build folder (``make
+signoff`` and the sign-off command's release run, both SIGNOFF PASS with
+nothing open), and its views were built there (runs/release_1_0.rst).

@@ -163,3 +163,12 @@ after detailed routing. Area is cell area without fill.
      - 759,092
      - SIGNOFF PASS, own checks pass, every layer of the block within the
        kit's density range (:doc:`signoff_run15`)
+   * - release 1.0, commit 34ff4a1
+     - GDS, whole sign-off and release run, from a fresh clone
+     - 0.155 / 0 flow with fill, 0.322 sign-off
+     - 0.068 flow with fill, 0.042 sign-off
+     - 18 edges, 19 tracks
+     - 0
+     - 759,092
+     - the layout of run 15; SIGNOFF PASS in both runs, nothing open
+       (:doc:`release_1_0`)
