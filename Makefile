@@ -183,7 +183,7 @@ $(VIEWS)/sb_pin_order.csv: $(BUILD)/final.odb
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/sb_pin_order.csv $@
 
-# The flow's constraints source the sign-off helper and place the port budgets
+# The flow's constraints source the sign-off command's own Tcl library and place the port budgets
 # at a register's clock arrival, which the chip's timer can't read. Each mode is
 # timed on the final layout at one corner and written out again as plain SDC,
 # every port delay a number against clk.
