@@ -1,7 +1,8 @@
 // CLOCK GATES
-// Bound into the clock gate cell, which the RTL and the netlist that the
-// mutant check simulates both keep by its instance name. A flattened gate-level
-// netlist inlines the cell, so nothing is bound there and the bench says so.
+// Bound into the five units that carry a unit clock gate, on the pins of its
+// wrapper instance u_clock_gate, so the gates that sit behind a unit gate or
+// hold one register group are not counted here. A flattened gate-level
+// netlist has no units, so nothing is bound there and the bench says so.
 module contrail_bht_gate_checker (
   input wire CLK,
   input wire GATE,
@@ -31,10 +32,34 @@ module contrail_bht_gate_checker (
 
 endmodule
 
-bind sg13g2_slgcp_1 contrail_bht_gate_checker gate_checker (
-  .CLK(CLK),
-  .GATE(GATE),
-  .SCE(SCE)
+bind correlator_array contrail_bht_gate_checker gate_checker (
+  .CLK(u_clock_gate.clk),
+  .GATE(u_clock_gate.enable),
+  .SCE(u_clock_gate.test_enable)
+);
+
+bind predictor contrail_bht_gate_checker gate_checker (
+  .CLK(u_clock_gate.clk),
+  .GATE(u_clock_gate.enable),
+  .SCE(u_clock_gate.test_enable)
+);
+
+bind pilot_tracker contrail_bht_gate_checker gate_checker (
+  .CLK(u_clock_gate.clk),
+  .GATE(u_clock_gate.enable),
+  .SCE(u_clock_gate.test_enable)
+);
+
+bind record_output contrail_bht_gate_checker gate_checker (
+  .CLK(u_clock_gate.clk),
+  .GATE(u_clock_gate.enable),
+  .SCE(u_clock_gate.test_enable)
+);
+
+bind register_bank contrail_bht_gate_checker gate_checker (
+  .CLK(u_clock_gate.clk),
+  .GATE(u_clock_gate.enable),
+  .SCE(u_clock_gate.test_enable)
 );
 
 // RESET VALUES
