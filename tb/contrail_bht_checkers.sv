@@ -1,21 +1,29 @@
 // CLOCK GATES
-// Bound into the five units that carry a unit clock gate, on the pins of its
-// wrapper instance u_clock_gate, so the gates that sit behind a unit gate or
-// hold one register group are not counted here. A flattened gate-level
-// netlist has no units, so nothing is bound there and the bench says so.
+// Bound into every clock gate cell, which the RTL and the flattened netlist
+// that the mutant check simulates both keep under its instance name. Only the
+// five unit gates (u_clock_gate of the correlator array, predictor, pilot
+// tracker, record output and register bank) take part here; the gates of the
+// register groups behind them have checkers of their own.
 module contrail_bht_gate_checker (
   input wire CLK,
   input wire GATE,
   input wire SCE
 );
 
+  localparam string unit_gates [5] = '{"u_correlator_array", "u_predictor", "u_pilot_tracker", "u_record_output", "u_register_bank"};
+
   int gate;
+  bit unit_gate;
 
   initial begin
-    gate = contrail_bht_check_pkg::gate_of($sformatf("%m"));
-    if (gate < 0)
+    unit_gate = 1'b0;
+    foreach (unit_gates[index])
+      if (contrail_bht_check_pkg::contains($sformatf("%m"), {unit_gates[index], ".u_clock_gate.u_cell"}))
+        unit_gate = 1'b1;
+    gate = unit_gate ? contrail_bht_check_pkg::gate_of($sformatf("%m")) : -1;
+    if (unit_gate && gate < 0)
       contrail_bht_check_pkg::bound_other++;
-    else
+    else if (unit_gate)
       contrail_bht_check_pkg::bound[gate]++;
   end
 
@@ -32,34 +40,10 @@ module contrail_bht_gate_checker (
 
 endmodule
 
-bind correlator_array contrail_bht_gate_checker gate_checker (
-  .CLK(u_clock_gate.clk),
-  .GATE(u_clock_gate.enable),
-  .SCE(u_clock_gate.test_enable)
-);
-
-bind predictor contrail_bht_gate_checker gate_checker (
-  .CLK(u_clock_gate.clk),
-  .GATE(u_clock_gate.enable),
-  .SCE(u_clock_gate.test_enable)
-);
-
-bind pilot_tracker contrail_bht_gate_checker gate_checker (
-  .CLK(u_clock_gate.clk),
-  .GATE(u_clock_gate.enable),
-  .SCE(u_clock_gate.test_enable)
-);
-
-bind record_output contrail_bht_gate_checker gate_checker (
-  .CLK(u_clock_gate.clk),
-  .GATE(u_clock_gate.enable),
-  .SCE(u_clock_gate.test_enable)
-);
-
-bind register_bank contrail_bht_gate_checker gate_checker (
-  .CLK(u_clock_gate.clk),
-  .GATE(u_clock_gate.enable),
-  .SCE(u_clock_gate.test_enable)
+bind sg13g2_slgcp_1 contrail_bht_gate_checker gate_checker (
+  .CLK(CLK),
+  .GATE(GATE),
+  .SCE(SCE)
 );
 
 // RESET VALUES
