@@ -48,6 +48,7 @@ module record_output (
   logic [2:0]         load_shifted;
   logic [3:0][127:0]  data_held;
   logic [3:0][127:0]  data_shifted;
+  logic               record_clk;
 
   // CLOCK GATE
   // Nothing here changes without an estimate, a record to place or a record on the
@@ -63,30 +64,41 @@ module record_output (
   );
 
   // RECORD ASSEMBLY
-  // the window start is the only field that an aborted estimate still carries
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       dwell_record_valid <= 1'b0;
-      dwell_record       <= 127'd0;
-      sequence_number    <= 8'd0;
     end else begin
       dwell_record_valid <= estimate_valid;
-      if (estimate_valid) begin
-        dwell_record    <= {estimate_phase,
-                            estimate_frequency,
-                            estimate_metric,
-                            estimate_window_start & {12{~estimate_aborted}},
-                            estimate_offset,
-                            error_count,
-                            lost_count,
-                            lost_count != 4'd0,
-                            estimate_armed,
-                            estimate_aborted,
-                            estimate_locked,
-                            sequence_number,
-                            dwell_entry};
-        sequence_number <= sequence_number + 8'd1;
-      end
+    end
+  end
+
+  clock_gate u_record_gate (
+    .clk         (gated_clk),
+    .enable      (estimate_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  // the window start is the only field that an aborted estimate still carries
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_record    <= 127'd0;
+      sequence_number <= 8'd0;
+    end else begin
+      dwell_record    <= {estimate_phase,
+                          estimate_frequency,
+                          estimate_metric,
+                          estimate_window_start & {12{~estimate_aborted}},
+                          estimate_offset,
+                          error_count,
+                          lost_count,
+                          lost_count != 4'd0,
+                          estimate_armed,
+                          estimate_aborted,
+                          estimate_locked,
+                          sequence_number,
+                          dwell_entry};
+      sequence_number <= sequence_number + 8'd1;
     end
   end
 
