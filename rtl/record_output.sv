@@ -46,9 +46,10 @@ module record_output (
   logic [127:0]       push_data;
   logic [3:0]         load_held;
   logic [2:0]         load_shifted;
-  logic [3:0][127:0]  data_held;
-  logic [3:0][127:0]  data_shifted;
   logic               record_clk;
+  logic [3:0]         entry_load;
+  logic [3:0][127:0]  entry_data;
+  logic [3:0]         entry_clk;
 
   // CLOCK GATE
   // Nothing here changes without an estimate, a record to place or a record on the
@@ -125,26 +126,46 @@ module record_output (
     assign load_shifted[index] = push & valid_shifted[index - 1] & ~valid_shifted[index];
   end
 
-  for (genvar index = 0; index < 4; index++) begin : g_held
-    assign data_held[index] = load_held[index] ? push_data : fifo_data[index];
-  end
-  for (genvar index = 0; index < 3; index++) begin : g_shifted
-    assign data_shifted[index] = load_shifted[index] ? push_data
-                               : (fifo_valid[index + 1] ? fifo_data[index + 1] : fifo_data[index]);
-  end
-  assign data_shifted[3] = fifo_data[3];
-
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_data  <= '0;
       fifo_valid <= 4'd0;
     end else if (pop) begin
-      fifo_data  <= data_shifted;
       fifo_valid <= valid_shifted | {1'b0, load_shifted};
     end else begin
-      fifo_data  <= data_held;
       fifo_valid <= fifo_valid | load_held;
     end
+  end
+
+  // ENTRY GATES
+  // An entry loads on a push into it, or on a handshake that shifts a valid
+  // record down into it. The valid entries are always the lowest ones, so an
+  // entry whose upper neighbour is valid can only take that neighbour's record.
+  for (genvar index = 0; index < 3; index++) begin : g_entry_load
+    assign entry_load[index] = pop ? (load_shifted[index] | fifo_valid[index + 1]) : load_held[index];
+    assign entry_data[index] = fifo_valid[index + 1] ? fifo_data[index + 1] : push_data;
+  end
+  assign entry_load[3] = ~pop & load_held[3];
+  assign entry_data[3] = push_data;
+
+  for (genvar index = 0; index < 4; index++) begin : g_entry
+    logic [127:0] record;
+
+    clock_gate u_entry_gate (
+      .clk         (gated_clk),
+      .enable      (entry_load[index] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[index])
+    );
+
+    always_ff @(posedge entry_clk[index] or negedge rst_n) begin
+      if (!rst_n) begin
+        record <= 128'd0;
+      end else begin
+        record <= entry_data[index];
+      end
+    end
+
+    assign fifo_data[index] = record;
   end
 
   // LOST RECORDS
