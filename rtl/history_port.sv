@@ -2,6 +2,7 @@
 module history_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // dwell record to store
   input  logic         dwell_record_valid,
@@ -41,6 +42,17 @@ module history_port (
   logic [63:0] phase_capture;
   logic [63:0] timing_capture;
   logic [63:0] read_bus;
+  logic        scan_clk;
+  logic        address_load;
+  logic        address_clk;
+  logic        write_data_load;
+  logic        write_data_clk;
+  logic        fill_load;
+  logic        fill_clk;
+  logic        phase_word_clk;
+  logic        timing_word_clk;
+  logic [63:0] phase_word;
+  logic [62:0] timing_word;
 
   // READBACK SCAN
   // The scan pauses while a dwell record is written, so that the fill count it
@@ -53,19 +65,31 @@ module history_port (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_active  <= 1'b0;
+      scan_active <= 1'b0;
+    end else if (readback_start) begin
+      scan_active <= 1'b1;
+    end else if (scan_step & (scan_left == 8'd0)) begin
+      scan_active <= 1'b0;
+    end
+  end
+
+  clock_gate u_scan_gate (
+    .clk         (clk),
+    .enable      (readback_start | scan_step | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk or negedge rst_n) begin
+    if (!rst_n) begin
       scan_address <= 8'd0;
       scan_left    <= 8'd0;
     end else if (readback_start) begin
-      scan_active  <= 1'b1;
       scan_address <= readback_address;
       scan_left    <= readback_last;
-    end else if (scan_step) begin
+    end else begin
       scan_address <= scan_address + 8'd1;
       scan_left    <= scan_left - 8'd1;
-      if (scan_left == 8'd0) begin
-        scan_active <= 1'b0;
-      end
     end
   end
 
@@ -73,37 +97,83 @@ module history_port (
   // a history write goes ahead of a readback read in the same cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_enable       <= 1'b0;
-      timing_enable      <= 1'b0;
-      history_write      <= 1'b0;
-      history_address    <= 8'd0;
-      history_write_data <= 64'd0;
-      timing_due         <= 1'b0;
-      fill               <= 9'd0;
+      phase_enable  <= 1'b0;
+      timing_enable <= 1'b0;
+      history_write <= 1'b0;
+      timing_due    <= 1'b0;
     end else begin
       timing_due <= dwell_record_valid;
       if (dwell_record_valid) begin
-        phase_enable       <= 1'b1;
-        timing_enable      <= 1'b0;
-        history_write      <= 1'b1;
-        history_address    <= dwell_record[15:8];
-        history_write_data <= dwell_record[126:63];
-        if (~fill[8]) begin
-          fill <= fill + 9'd1;
-        end
+        phase_enable  <= 1'b1;
+        timing_enable <= 1'b0;
+        history_write <= 1'b1;
       end else if (timing_due) begin
-        phase_enable       <= 1'b0;
-        timing_enable      <= 1'b1;
-        history_write      <= 1'b1;
-        history_write_data <= {1'b1, dwell_record[62:0]};
+        phase_enable  <= 1'b0;
+        timing_enable <= 1'b1;
+        history_write <= 1'b1;
       end else begin
-        phase_enable    <= read_issue;
-        timing_enable   <= read_issue;
-        history_write   <= 1'b0;
-        if (read_issue) begin
-          history_address <= scan_address;
-        end
+        phase_enable  <= read_issue;
+        timing_enable <= read_issue;
+        history_write <= 1'b0;
       end
+    end
+  end
+
+  // a read is issued only in a cycle without a write
+  assign address_load = dwell_record_valid | read_issue;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_address <= 8'd0;
+    end else if (dwell_record_valid) begin
+      history_address <= dwell_record[15:8];
+    end else begin
+      history_address <= scan_address;
+    end
+  end
+
+  // write data: phase word, then timing word
+  assign write_data_load = dwell_record_valid | timing_due;
+
+  clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (write_data_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_write_data <= 64'd0;
+    end else if (dwell_record_valid) begin
+      history_write_data <= dwell_record[126:63];
+    end else begin
+      history_write_data <= {1'b1, dwell_record[62:0]};
+    end
+  end
+
+  // FILL COUNT
+  assign fill_load = dwell_record_valid & ~fill[8];
+
+  clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill <= 9'd0;
+    end else begin
+      fill <= fill + 9'd1;
     end
   end
 
@@ -124,21 +194,49 @@ module history_port (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_flight     <= 4'd0;
-      readback_valid  <= 1'b0;
-      readback_record <= 127'd0;
+      read_flight    <= 4'd0;
+      readback_valid <= 1'b0;
     end else begin
       read_flight <= {read_flight[2:0], read_issue};
-      if (read_flight[2]) begin
-        readback_record[63:0] <= read_bus;
-      end
       if (read_flight[3]) begin
-        readback_record[126:64] <= read_bus[62:0];
-        readback_valid          <= 1'b1;
+        readback_valid <= 1'b1;
       end else if (readback_take) begin
         readback_valid <= 1'b0;
       end
     end
   end
+
+  // READBACK RECORD
+  clock_gate u_phase_word_gate (
+    .clk         (clk),
+    .enable      (read_flight[2] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (phase_word_clk)
+  );
+
+  always_ff @(posedge phase_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_word <= 64'd0;
+    end else begin
+      phase_word <= read_bus;
+    end
+  end
+
+  clock_gate u_timing_word_gate (
+    .clk         (clk),
+    .enable      (read_flight[3] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (timing_word_clk)
+  );
+
+  always_ff @(posedge timing_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_word <= 63'd0;
+    end else begin
+      timing_word <= read_bus[62:0];
+    end
+  end
+
+  assign readback_record = {timing_word, phase_word};
 
 endmodule
