@@ -2,6 +2,7 @@
 module config_parser (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // configuration stream
   input  logic [31:0] cfg_tdata,
@@ -49,30 +50,57 @@ module config_parser (
   logic        pop;
   logic        stall;
   logic        slot0_kept;
+  logic        slot0_take;
+  logic        slot0_clk;
+  logic        slot1_take;
+  logic        slot1_clk;
 
   assign accept = cfg_tvalid & cfg_tready;
 
   // slot 0 still holds a word after this cycle's pop
   assign slot0_kept = pop ? slot1_valid : slot0_valid;
 
+  assign slot0_take = accept & ~slot0_kept;
+  assign slot1_take = accept & slot0_kept;
+
+  clock_gate u_slot0_gate (
+    .clk         (clk),
+    .enable      (slot0_take | pop | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot0_clk)
+  );
+
+  always_ff @(posedge slot0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot0 <= 33'd0;
+    end else if (slot0_take) begin
+      slot0 <= {cfg_tlast, cfg_tdata};
+    end else begin
+      slot0 <= slot1;
+    end
+  end
+
+  clock_gate u_slot1_gate (
+    .clk         (clk),
+    .enable      (slot1_take | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot1_clk)
+  );
+
+  always_ff @(posedge slot1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot1 <= 33'd0;
+    end else begin
+      slot1 <= {cfg_tlast, cfg_tdata};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot0       <= 33'd0;
-      slot1       <= 33'd0;
       slot0_valid <= 1'b0;
       slot1_valid <= 1'b0;
       cfg_tready  <= 1'b0;
     end else begin
-      if (accept & ~slot0_kept) begin
-        slot0 <= {cfg_tlast, cfg_tdata};
-      end else if (pop) begin
-        slot0 <= slot1;
-      end
-
-      if (accept & slot0_kept) begin
-        slot1 <= {cfg_tlast, cfg_tdata};
-      end
-
       slot0_valid <= slot0_kept | accept;
       slot1_valid <= ~pop & slot1_valid | accept & slot0_kept;
 
@@ -111,6 +139,8 @@ module config_parser (
   logic       high_half;
   logic       final_word;
   logic       error;
+  logic       count_load;
+  logic       count_clk;
 
   assign stall = host_write_valid & ~host_write_grant | (phase == HEADER) & (command == READ_HISTORY) & readback_busy;
   assign pop   = slot0_valid & ~stall;
@@ -145,14 +175,12 @@ module config_parser (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase          <= HEADER;
-      words_left     <= 8'd0;
       register_index <= 3'd0;
       index_good     <= 1'b0;
       high_half      <= 1'b0;
     end else if (pop) begin
       case (phase)
         HEADER: begin
-          words_left     <= length;
           register_index <= word[2:0];
           index_good     <= word[15:0] <= 16'd5;
           high_half      <= 1'b0;
@@ -167,7 +195,6 @@ module config_parser (
           end
         end
         REGISTERS: begin
-          words_left     <= words_left - 8'd1;
           register_index <= register_index + 3'd1;
           index_good     <= index_good & (register_index != 3'd5);
           if (word_last) begin
@@ -177,8 +204,7 @@ module config_parser (
           end
         end
         ENTRIES: begin
-          words_left <= words_left - 8'd1;
-          high_half  <= ~high_half;
+          high_half <= ~high_half;
           if (word_last) begin
             phase <= HEADER;
           end else if (final_word) begin
@@ -194,6 +220,27 @@ module config_parser (
     end
   end
 
+  // WORD COUNT
+  // a discarded packet runs to its cfg_tlast, so the count stands still there
+  assign count_load = pop & (phase != DISCARD);
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_left <= 8'd0;
+    end else if (phase == HEADER) begin
+      words_left <= length;
+    end else begin
+      words_left <= words_left - 8'd1;
+    end
+  end
+
   // ERROR COUNT
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -204,47 +251,117 @@ module config_parser (
   end
 
   // REGISTER WRITE
+  logic register_load;
+  logic register_clk;
+
+  assign register_load = pop & (phase == REGISTERS);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       register_write_valid <= 1'b0;
+    end else begin
+      register_write_valid <= register_load & index_good;
+    end
+  end
+
+  clock_gate u_register_gate (
+    .clk         (clk),
+    .enable      (register_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (register_clk)
+  );
+
+  always_ff @(posedge register_clk or negedge rst_n) begin
+    if (!rst_n) begin
       register_write_index <= 3'd0;
       register_write_data  <= 32'd0;
     end else begin
-      register_write_valid <= pop & (phase == REGISTERS) & index_good;
-      if (pop & (phase == REGISTERS)) begin
-        register_write_index <= register_index;
-        register_write_data  <= word;
-      end
+      register_write_index <= register_index;
+      register_write_data  <= word;
     end
   end
 
   // RAM WRITE REQUEST
-  // the entry advances when the write is granted, since no word is taken while it waits
+  logic        header_pop;
+  logic        entry_load;
+  logic        entry_clk;
+  logic        data_low_load;
+  logic        data_low_clk;
+  logic [31:0] data_low;
+  logic        data_high_load;
+  logic        data_high_clk;
+  logic [31:0] data_high;
+
+  assign header_pop     = pop & (phase == HEADER);
+  assign entry_load     = header_pop | host_write_grant;
+  assign data_low_load  = pop & (phase == ENTRIES) & ~high_half;
+  assign data_high_load = pop & (phase == ENTRIES) & high_half;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_write_valid <= 1'b0;
       host_write_gain  <= 1'b0;
-      host_write_entry <= 8'd0;
-      host_write_data  <= 64'd0;
     end else begin
-      if (pop & (phase == HEADER)) begin
-        host_write_gain  <= command == WRITE_GAIN;
-        host_write_entry <= word[7:0];
-      end else if (host_write_grant) begin
-        host_write_entry <= host_write_entry + 8'd1;
+      if (header_pop) begin
+        host_write_gain <= command == WRITE_GAIN;
       end
 
-      if (pop & (phase == ENTRIES) & ~high_half) begin
-        host_write_data[31:0] <= word;
-      end
-
-      if (pop & (phase == ENTRIES) & high_half) begin
-        host_write_data[63:32] <= word;
-        host_write_valid       <= 1'b1;
+      if (data_high_load) begin
+        host_write_valid <= 1'b1;
       end else if (host_write_grant) begin
         host_write_valid <= 1'b0;
       end
     end
   end
+
+  // the entry advances when the write is granted, since no word is taken while it waits
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_write_entry <= 8'd0;
+    end else if (header_pop) begin
+      host_write_entry <= word[7:0];
+    end else begin
+      host_write_entry <= host_write_entry + 8'd1;
+    end
+  end
+
+  clock_gate u_data_low_gate (
+    .clk         (clk),
+    .enable      (data_low_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (data_low_clk)
+  );
+
+  always_ff @(posedge data_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_low <= 32'd0;
+    end else begin
+      data_low <= word;
+    end
+  end
+
+  clock_gate u_data_high_gate (
+    .clk         (clk),
+    .enable      (data_high_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (data_high_clk)
+  );
+
+  always_ff @(posedge data_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_high <= 32'd0;
+    end else begin
+      data_high <= word;
+    end
+  end
+
+  assign host_write_data = {data_high, data_low};
 
 endmodule
