@@ -29,6 +29,11 @@ module register_bank (
   logic gated_clk;
   logic clock_enable;
   logic length_full;
+  logic length_clk;
+  logic threshold_clk;
+  logic phase_clk;
+  logic frequency_clk;
+  logic rate_clk;
 
   // CLOCK GATE
   // Open in reset too, so that these registers clear at the first edge in a
@@ -45,39 +50,93 @@ module register_bank (
   // 0 and lengths above 256 stand for 256
   assign length_full = (register_write_data[8:0] == 9'd0) | (register_write_data[8] & (|register_write_data[7:0]));
 
-  // REGISTERS
+  // CONTROL
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      track_enable  <= 1'b0;
-      pilot_enable  <= 1'b0;
-      plan_length   <= 9'd1;
-      threshold     <= 17'd0;
-      nco_phase     <= 32'd0;
+      track_enable <= 1'b0;
+      pilot_enable <= 1'b0;
+    end else if (register_write_valid & (register_write_index == CONTROL)) begin
+      track_enable <= register_write_data[0];
+      pilot_enable <= register_write_data[1];
+    end
+  end
+
+  // PLAN LENGTH
+  clock_gate u_length_gate (
+    .clk         (gated_clk),
+    .enable      (register_write_valid & (register_write_index == PLAN_LENGTH) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_length <= 9'd1;
+    end else begin
+      plan_length <= length_full ? 9'd256 : register_write_data[8:0];
+    end
+  end
+
+  // THRESHOLD
+  clock_gate u_threshold_gate (
+    .clk         (gated_clk),
+    .enable      (register_write_valid & (register_write_index == THRESHOLD) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold <= 17'd0;
+    end else begin
+      threshold <= register_write_data[16:0];
+    end
+  end
+
+  // NCO WORDS
+  clock_gate u_phase_gate (
+    .clk         (gated_clk),
+    .enable      (register_write_valid & (register_write_index == NCO_PHASE) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nco_phase <= 32'd0;
+    end else begin
+      nco_phase <= register_write_data;
+    end
+  end
+
+  clock_gate u_frequency_gate (
+    .clk         (gated_clk),
+    .enable      (register_write_valid & (register_write_index == NCO_FREQUENCY) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (frequency_clk)
+  );
+
+  always_ff @(posedge frequency_clk or negedge rst_n) begin
+    if (!rst_n) begin
       nco_frequency <= 32'd0;
-      nco_rate      <= 32'd0;
-    end else if (register_write_valid) begin
-      case (register_write_index)
-        CONTROL: begin
-          track_enable <= register_write_data[0];
-          pilot_enable <= register_write_data[1];
-        end
-        PLAN_LENGTH: begin
-          plan_length <= length_full ? 9'd256 : register_write_data[8:0];
-        end
-        THRESHOLD: begin
-          threshold <= register_write_data[16:0];
-        end
-        NCO_PHASE: begin
-          nco_phase <= register_write_data;
-        end
-        NCO_FREQUENCY: begin
-          nco_frequency <= register_write_data;
-        end
-        // the parser passes no index above NCO_RATE
-        default: begin
-          nco_rate <= register_write_data;
-        end
-      endcase
+    end else begin
+      nco_frequency <= register_write_data;
+    end
+  end
+
+  // the parser passes no index above NCO_RATE
+  clock_gate u_rate_gate (
+    .clk         (gated_clk),
+    .enable      (register_write_valid & (register_write_index > NCO_FREQUENCY) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nco_rate <= 32'd0;
+    end else begin
+      nco_rate <= register_write_data;
     end
   end
 
