@@ -71,6 +71,12 @@ module predictor #(
   logic [8:0]  remainder_high;
   logic [8:0]  remainder_low;
   logic        preset_pending;
+  logic        divide_done;
+  logic        divide_load;
+  logic        next_load;
+  logic        divide_clk;
+  logic        next_clk;
+  logic        current_clk;
 
   logic        writeback_valid;
   logic        writeback_due;
@@ -96,6 +102,8 @@ module predictor #(
   logic [63:0] preset_gain;
   logic        preset_changed;
   logic        preset_valid;
+  logic        preset_state_clk;
+  logic        preset_gain_clk;
 
   logic [106:0] preset_words;
   logic [106:0] shadow_words;
@@ -104,6 +112,10 @@ module predictor #(
   logic         transfer_pending;
   logic         shadow_stale;
   logic         dwell_busy;
+  logic         shadow_load;
+  logic         dwell_load;
+  logic         shadow_clk;
+  logic         dwell_clk;
 
   logic        current_cancel;
   logic        host_hit_previous;
@@ -111,6 +123,8 @@ module predictor #(
   logic        host_state_next;
   logic        host_state_pipeline;
   logic        pipeline_busy;
+  logic        pipeline_clk;
+  logic        writeback_clk;
 
   logic                s1_valid;
   logic                s1_update;
@@ -196,41 +210,78 @@ module predictor #(
   assign remainder_high = reduce(remainder, {divisor, 1'b0});
   assign remainder_low  = reduce(remainder_high, {1'b0, divisor});
 
+  // The divide ends in step 4 unless a start restarts it in that cycle.
+  assign divide_done = divide_active & (divide_step == 3'd4) & ~track_start & ~tracked_start;
+  assign divide_load = ~track_start & (tracked_start | divide_active);
+  assign next_load   = track_start | divide_done;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_entry     <= 8'd0;
-      current_entry  <= 8'd0;
       divide_active  <= 1'b0;
-      divide_step    <= 3'd0;
-      remainder      <= 9'd0;
-      divisor        <= 17'd0;
       preset_pending <= 1'b0;
     end else begin
-      preset_pending <= 1'b0;
+      preset_pending <= next_load;
 
-      if (tracked_start) begin
-        current_entry <= next_entry;
-      end
-
-      if (track_start) begin
-        next_entry     <= 8'd0;
-        divide_active  <= 1'b0;
-        preset_pending <= 1'b1;
+      if (track_start | divide_done) begin
+        divide_active <= 1'b0;
       end else if (tracked_start) begin
         divide_active <= 1'b1;
-        divide_step   <= 3'd0;
-        remainder     <= {1'b0, next_entry} + 9'd1;
-        divisor       <= {plan_length, 8'd0};
-      end else if (divide_active) begin
-        remainder   <= remainder_low;
-        divisor     <= divisor >> 2;
-        divide_step <= divide_step + 3'd1;
-        if (divide_step == 3'd4) begin
-          divide_active  <= 1'b0;
-          next_entry     <= remainder_low[7:0];
-          preset_pending <= 1'b1;
-        end
       end
+    end
+  end
+
+  clock_gate u_divide_gate (
+    .clk         (gated_clk),
+    .enable      (divide_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_step <= 3'd0;
+      remainder   <= 9'd0;
+      divisor     <= 17'd0;
+    end else if (tracked_start) begin
+      divide_step <= 3'd0;
+      remainder   <= {1'b0, next_entry} + 9'd1;
+      divisor     <= {plan_length, 8'd0};
+    end else begin
+      divide_step <= divide_step + 3'd1;
+      remainder   <= remainder_low;
+      divisor     <= divisor >> 2;
+    end
+  end
+
+  clock_gate u_next_gate (
+    .clk         (gated_clk),
+    .enable      (next_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_entry <= 8'd0;
+    end else if (track_start) begin
+      next_entry <= 8'd0;
+    end else begin
+      next_entry <= remainder_low[7:0];
+    end
+  end
+
+  clock_gate u_current_gate (
+    .clk         (gated_clk),
+    .enable      (tracked_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_entry <= 8'd0;
+    end else begin
+      current_entry <= next_entry;
     end
   end
 
@@ -279,8 +330,6 @@ module predictor #(
       read_stage2    <= 1'b0;
       state_keep     <= 1'b0;
       gain_keep      <= 1'b0;
-      preset_state   <= 64'd0;
-      preset_gain    <= 64'd0;
       preset_changed <= 1'b0;
       preset_valid   <= 1'b0;
     end else begin
@@ -299,18 +348,6 @@ module predictor #(
         end
       end
 
-      if (state_hit) begin
-        preset_state <= state_write_data;
-      end else if (state_load) begin
-        preset_state <= state_capture;
-      end
-
-      if (gain_hit) begin
-        preset_gain <= host_write_data;
-      end else if (gain_load) begin
-        preset_gain <= gain_capture;
-      end
-
       preset_changed <= state_hit | gain_hit | state_load | gain_load;
 
       if (track_start) begin
@@ -318,6 +355,40 @@ module predictor #(
       end else if (read_stage2 & ~read_stage1 & ~preset_pending) begin
         preset_valid <= 1'b1;
       end
+    end
+  end
+
+  clock_gate u_preset_state_gate (
+    .clk         (gated_clk),
+    .enable      (state_hit | state_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (preset_state_clk)
+  );
+
+  always_ff @(posedge preset_state_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preset_state <= 64'd0;
+    end else if (state_hit) begin
+      preset_state <= state_write_data;
+    end else begin
+      preset_state <= state_capture;
+    end
+  end
+
+  clock_gate u_preset_gain_gate (
+    .clk         (gated_clk),
+    .enable      (gain_hit | gain_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (preset_gain_clk)
+  );
+
+  always_ff @(posedge preset_gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preset_gain <= 64'd0;
+    end else if (gain_hit) begin
+      preset_gain <= host_write_data;
+    end else begin
+      preset_gain <= gain_capture;
     end
   end
 
@@ -329,23 +400,46 @@ module predictor #(
   assign transfer_wanted = tracked_start | transfer_pending;
   assign dwell_busy      = estimate_valid | s1_valid | s2_valid | s3_valid;
 
+  assign shadow_load     = ~transfer_wanted & (preset_changed | shadow_stale);
+  assign dwell_load      = transfer_wanted & ~dwell_busy;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      shadow_words     <= 107'd0;
-      dwell_words      <= 107'd0;
       transfer_pending <= 1'b0;
       shadow_stale     <= 1'b0;
     end else begin
       transfer_pending <= transfer_wanted & dwell_busy;
       shadow_stale     <= transfer_wanted;
+    end
+  end
 
-      if (~transfer_wanted & (preset_changed | shadow_stale)) begin
-        shadow_words <= preset_words;
-      end
+  clock_gate u_shadow_gate (
+    .clk         (gated_clk),
+    .enable      (shadow_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
 
-      if (transfer_wanted & ~dwell_busy) begin
-        dwell_words <= shadow_words;
-      end
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_words <= 107'd0;
+    end else begin
+      shadow_words <= preset_words;
+    end
+  end
+
+  clock_gate u_dwell_gate (
+    .clk         (gated_clk),
+    .enable      (dwell_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (dwell_clk)
+  );
+
+  always_ff @(posedge dwell_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_words <= 107'd0;
+    end else begin
+      dwell_words <= shadow_words;
     end
   end
 
@@ -370,7 +464,6 @@ module predictor #(
     if (!rst_n) begin
       host_hit_previous <= 1'b0;
       current_cancel    <= 1'b0;
-      pipeline_entry    <= 8'd0;
       pipeline_cancel   <= 1'b0;
     end else begin
       host_hit_previous <= host_state_next;
@@ -382,11 +475,25 @@ module predictor #(
       end
 
       if (estimate_valid) begin
-        pipeline_entry  <= current_entry;
         pipeline_cancel <= current_cancel | host_state_current;
       end else if (pipeline_busy & host_state_pipeline) begin
         pipeline_cancel <= 1'b1;
       end
+    end
+  end
+
+  clock_gate u_pipeline_gate (
+    .clk         (gated_clk),
+    .enable      (estimate_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipeline_entry <= 8'd0;
+    end else begin
+      pipeline_entry <= current_entry;
     end
   end
 
@@ -507,14 +614,25 @@ module predictor #(
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       writeback_valid <= 1'b0;
-      writeback_data  <= 64'd0;
+    end else if (s4_valid) begin
+      writeback_valid <= 1'b1;
+    end else if (writeback_grant | pipeline_cancel) begin
+      writeback_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_writeback_gate (
+    .clk         (gated_clk),
+    .enable      (s4_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (writeback_clk)
+  );
+
+  always_ff @(posedge writeback_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writeback_data <= 64'd0;
     end else begin
-      if (s4_valid) begin
-        writeback_valid <= 1'b1;
-        writeback_data  <= {s4_window, s4_rate, s4_doppler, s4_phase + {s4_phase_advance, 4'd0}};
-      end else if (writeback_grant | pipeline_cancel) begin
-        writeback_valid <= 1'b0;
-      end
+      writeback_data <= {s4_window, s4_rate, s4_doppler, s4_phase + {s4_phase_advance, 4'd0}};
     end
   end
 
