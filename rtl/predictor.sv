@@ -164,7 +164,6 @@ module predictor #(
   logic [15:0]         s4_phase;
   logic [23:0]         s4_doppler;
   logic [11:0]         s4_window;
-  logic [11:0]         s4_rate;
   logic [11:0]         s4_phase_advance;
   logic [24:0]         doppler_next_sum;
   logic [23:0]         doppler_next;
@@ -598,19 +597,19 @@ module predictor #(
       s4_phase         <= 16'd0;
       s4_doppler       <= 24'd0;
       s4_window        <= 12'd0;
-      s4_rate          <= 12'd0;
       s4_phase_advance <= 12'd0;
     end else begin
       s4_valid         <= s3_valid;
       s4_phase         <= s3_phase;
       s4_doppler       <= doppler_next;
       s4_window        <= s3_window;
-      s4_rate          <= dwell_rate;
       s4_phase_advance <= s3_doppler[11:0] * dwell_gap[11:0];
     end
   end
 
   // WRITE-BACK
+  // The rate is taken from the dwell words, which cannot change from the
+  // estimate to the end of stage 3, so it is the one stage 4 would carry.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       writeback_valid <= 1'b0;
@@ -632,7 +631,7 @@ module predictor #(
     if (!rst_n) begin
       writeback_data <= 64'd0;
     end else begin
-      writeback_data <= {s4_window, s4_rate, s4_doppler, s4_phase + {s4_phase_advance, 4'd0}};
+      writeback_data <= {s4_window, dwell_rate, s4_doppler, s4_phase + {s4_phase_advance, 4'd0}};
     end
   end
 
