@@ -139,15 +139,12 @@ module predictor #(
   logic [15:0]         s2_phase_step;
   logic [23:0]         s2_doppler_step;
   logic [6:0]          s2_timing_step;
-  logic [20:0]         s2_rate_step;
   logic                s2_phase_carry;
   logic                s2_doppler_carry;
   logic                s2_timing_carry;
-  logic                s2_rate_carry;
   logic signed [25:0]  phase_product;
   logic signed [33:0]  doppler_product;
   logic signed [16:0]  timing_product;
-  logic signed [24:0]  rate_product;
 
   logic                s3_valid;
   logic [15:0]         s3_phase;
@@ -155,6 +152,9 @@ module predictor #(
   logic [11:0]         s3_window;
   logic [20:0]         s3_rate_step;
   logic                s3_rate_carry;
+  logic                rate_clk;
+  logic [11:0]         gap_operand;
+  logic signed [24:0]  gap_product;
   logic [24:0]         doppler_sum;
   logic [23:0]         doppler_updated;
   logic [13:0]         window_sum;
@@ -524,7 +524,6 @@ module predictor #(
   assign phase_product   = $signed({1'b0, dwell_phase_gain}) * s1_phase;
   assign doppler_product = $signed({1'b0, dwell_doppler_gain}) * s1_frequency;
   assign timing_product  = $signed({1'b0, dwell_timing_gain}) * s1_timing_error;
-  assign rate_product    = $signed(dwell_rate) * $signed({1'b0, dwell_gap});
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -533,22 +532,18 @@ module predictor #(
       s2_phase_step    <= 16'd0;
       s2_doppler_step  <= 24'd0;
       s2_timing_step   <= 7'd0;
-      s2_rate_step     <= 21'd0;
       s2_phase_carry   <= 1'b0;
       s2_doppler_carry <= 1'b0;
       s2_timing_carry  <= 1'b0;
-      s2_rate_carry    <= 1'b0;
     end else begin
       s2_valid         <= s1_valid;
       s2_update        <= s1_update;
       s2_phase_step    <= phase_product[25:10];
       s2_doppler_step  <= doppler_product[33:10];
       s2_timing_step   <= timing_product[16:10];
-      s2_rate_step     <= rate_product[24:4];
       s2_phase_carry   <= phase_product[9] & (~s1_phase[15] | (|phase_product[8:0]));
       s2_doppler_carry <= doppler_product[9] & (~s1_frequency[23] | (|doppler_product[8:0]));
       s2_timing_carry  <= timing_product[9] & (~s1_timing_error[6] | (|timing_product[8:0]));
-      s2_rate_carry    <= rate_product[3] & (~dwell_rate[11] | (|rate_product[2:0]));
     end
   end
 
@@ -574,15 +569,36 @@ module predictor #(
       s3_phase      <= 16'd0;
       s3_doppler    <= 24'd0;
       s3_window     <= 12'd0;
-      s3_rate_step  <= 21'd0;
-      s3_rate_carry <= 1'b0;
     end else begin
       s3_valid      <= s2_valid;
       s3_phase      <= s2_update ? dwell_phase + s2_phase_step + {15'd0, s2_phase_carry} : dwell_phase;
       s3_doppler    <= s2_update ? doppler_updated : dwell_doppler;
       s3_window     <= s2_update ? window_updated : dwell_window;
-      s3_rate_step  <= s2_rate_step;
-      s3_rate_carry <= s2_rate_carry;
+    end
+  end
+
+  // GAP PRODUCT
+  // One multiplier serves the rate step and, while s3_valid is high, the phase
+  // advance, whose low 12 bits ignore the operand's sign and gap bit 12. The rate
+  // step holds in those cycles, which is exact because the dwell words do not
+  // change from the estimate to the end of stage 3.
+  assign gap_operand = s3_valid ? s3_doppler[11:0] : dwell_rate;
+  assign gap_product = $signed(gap_operand) * $signed({1'b0, dwell_gap});
+
+  clock_gate u_rate_gate (
+    .clk         (gated_clk),
+    .enable      (~s3_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_rate_step  <= 21'd0;
+      s3_rate_carry <= 1'b0;
+    end else begin
+      s3_rate_step  <= gap_product[24:4];
+      s3_rate_carry <= gap_product[3] & (~dwell_rate[11] | (|gap_product[2:0]));
     end
   end
 
@@ -603,7 +619,7 @@ module predictor #(
       s4_phase         <= s3_phase;
       s4_doppler       <= doppler_next;
       s4_window        <= s3_window;
-      s4_phase_advance <= s3_doppler[11:0] * dwell_gap[11:0];
+      s4_phase_advance <= gap_product[11:0];
     end
   end
 
