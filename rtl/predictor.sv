@@ -155,6 +155,8 @@ module predictor #(
   logic                rate_clk;
   logic [11:0]         gap_operand;
   logic signed [24:0]  gap_product;
+  logic [15:0]         phase_step;
+  logic [23:0]         doppler_step;
   logic [24:0]         doppler_sum;
   logic [23:0]         doppler_updated;
   logic [13:0]         window_sum;
@@ -548,7 +550,10 @@ module predictor #(
   end
 
   // STAGE 3: UPDATE
-  assign doppler_sum     = {dwell_doppler[23], dwell_doppler} + {s2_doppler_step[23], s2_doppler_step} + {24'd0, s2_doppler_carry};
+  // A dwell without update adds zero, which leaves phase and Doppler as they are.
+  assign phase_step      = {16{s2_update}} & s2_phase_step;
+  assign doppler_step    = {24{s2_update}} & s2_doppler_step;
+  assign doppler_sum     = {dwell_doppler[23], dwell_doppler} + {doppler_step[23], doppler_step} + {24'd0, s2_update & s2_doppler_carry};
   assign doppler_updated = (doppler_sum[24] != doppler_sum[23]) ? {doppler_sum[24], {23{~doppler_sum[24]}}} : doppler_sum[23:0];
   assign window_sum      = {2'b00, dwell_window} + {{7{s2_timing_step[6]}}, s2_timing_step} + {13'd0, s2_timing_carry};
 
@@ -571,8 +576,8 @@ module predictor #(
       s3_window     <= 12'd0;
     end else begin
       s3_valid      <= s2_valid;
-      s3_phase      <= s2_update ? dwell_phase + s2_phase_step + {15'd0, s2_phase_carry} : dwell_phase;
-      s3_doppler    <= s2_update ? doppler_updated : dwell_doppler;
+      s3_phase      <= dwell_phase + phase_step + {15'd0, s2_update & s2_phase_carry};
+      s3_doppler    <= doppler_updated;
       s3_window     <= s2_update ? window_updated : dwell_window;
     end
   end
