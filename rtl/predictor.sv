@@ -129,7 +129,7 @@ module predictor #(
   logic                s1_valid;
   logic                s1_update;
   logic signed [15:0]  s1_phase;
-  logic signed [23:0]  s1_frequency;
+  logic signed [19:0]  s1_frequency;
   logic signed [6:0]   s1_timing_error;
   logic                phase_carry;
   logic                frequency_carry;
@@ -499,7 +499,9 @@ module predictor #(
   end
 
   // STAGE 1: ROUNDED RESIDUALS
-  // round half away from zero
+  // Rounding is half away from zero. The frequency residual is a 27-bit value
+  // sign-extended to 32 (below 2^26 in magnitude by its definition), so the
+  // rounded residual is kept in 20 bits and the Doppler product is narrower.
   assign phase_carry     = estimate_phase[15] & (~estimate_phase[31] | (|estimate_phase[14:0]));
   assign frequency_carry = estimate_frequency[7] & (~estimate_frequency[31] | (|estimate_frequency[6:0]));
 
@@ -508,13 +510,13 @@ module predictor #(
       s1_valid        <= 1'b0;
       s1_update       <= 1'b0;
       s1_phase        <= 16'sd0;
-      s1_frequency    <= 24'sd0;
+      s1_frequency    <= 20'sd0;
       s1_timing_error <= 7'sd0;
     end else begin
       s1_valid        <= estimate_valid;
       s1_update       <= estimate_locked;
       s1_phase        <= estimate_phase[31:16] + {15'd0, phase_carry};
-      s1_frequency    <= estimate_frequency[31:8] + {23'd0, frequency_carry};
+      s1_frequency    <= estimate_frequency[27:8] + {19'd0, frequency_carry};
       s1_timing_error <= {1'b0, estimate_offset} - HALF_OFFSETS;
     end
   end
@@ -544,7 +546,7 @@ module predictor #(
       s2_doppler_step  <= doppler_product[33:10];
       s2_timing_step   <= timing_product[16:10];
       s2_phase_carry   <= phase_product[9] & (~s1_phase[15] | (|phase_product[8:0]));
-      s2_doppler_carry <= doppler_product[9] & (~s1_frequency[23] | (|doppler_product[8:0]));
+      s2_doppler_carry <= doppler_product[9] & (~s1_frequency[19] | (|doppler_product[8:0]));
       s2_timing_carry  <= timing_product[9] & (~s1_timing_error[6] | (|timing_product[8:0]));
     end
   end
