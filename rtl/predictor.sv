@@ -71,6 +71,12 @@ module predictor #(
   logic [8:0]  remainder_high;
   logic [8:0]  remainder_low;
   logic        preset_pending;
+  logic        divide_done;
+  logic        divide_load;
+  logic        next_load;
+  logic        divide_clk;
+  logic        next_clk;
+  logic        current_clk;
 
   logic        writeback_valid;
   logic        writeback_due;
@@ -96,6 +102,8 @@ module predictor #(
   logic [63:0] preset_gain;
   logic        preset_changed;
   logic        preset_valid;
+  logic        preset_state_clk;
+  logic        preset_gain_clk;
 
   logic [106:0] preset_words;
   logic [106:0] shadow_words;
@@ -104,6 +112,10 @@ module predictor #(
   logic         transfer_pending;
   logic         shadow_stale;
   logic         dwell_busy;
+  logic         shadow_load;
+  logic         dwell_load;
+  logic         shadow_clk;
+  logic         dwell_clk;
 
   logic        current_cancel;
   logic        host_hit_previous;
@@ -111,11 +123,13 @@ module predictor #(
   logic        host_state_next;
   logic        host_state_pipeline;
   logic        pipeline_busy;
+  logic        pipeline_clk;
+  logic        writeback_clk;
 
   logic                s1_valid;
   logic                s1_update;
   logic signed [15:0]  s1_phase;
-  logic signed [23:0]  s1_frequency;
+  logic signed [19:0]  s1_frequency;
   logic signed [6:0]   s1_timing_error;
   logic                phase_carry;
   logic                frequency_carry;
@@ -125,15 +139,12 @@ module predictor #(
   logic [15:0]         s2_phase_step;
   logic [23:0]         s2_doppler_step;
   logic [6:0]          s2_timing_step;
-  logic [20:0]         s2_rate_step;
   logic                s2_phase_carry;
   logic                s2_doppler_carry;
   logic                s2_timing_carry;
-  logic                s2_rate_carry;
   logic signed [25:0]  phase_product;
   logic signed [33:0]  doppler_product;
   logic signed [16:0]  timing_product;
-  logic signed [24:0]  rate_product;
 
   logic                s3_valid;
   logic [15:0]         s3_phase;
@@ -141,6 +152,11 @@ module predictor #(
   logic [11:0]         s3_window;
   logic [20:0]         s3_rate_step;
   logic                s3_rate_carry;
+  logic                rate_clk;
+  logic [11:0]         gap_operand;
+  logic signed [24:0]  gap_product;
+  logic [15:0]         phase_step;
+  logic [23:0]         doppler_step;
   logic [24:0]         doppler_sum;
   logic [23:0]         doppler_updated;
   logic [13:0]         window_sum;
@@ -150,7 +166,6 @@ module predictor #(
   logic [15:0]         s4_phase;
   logic [23:0]         s4_doppler;
   logic [11:0]         s4_window;
-  logic [11:0]         s4_rate;
   logic [11:0]         s4_phase_advance;
   logic [24:0]         doppler_next_sum;
   logic [23:0]         doppler_next;
@@ -196,41 +211,78 @@ module predictor #(
   assign remainder_high = reduce(remainder, {divisor, 1'b0});
   assign remainder_low  = reduce(remainder_high, {1'b0, divisor});
 
+  // The divide ends in step 4 unless a start restarts it in that cycle.
+  assign divide_done = divide_active & (divide_step == 3'd4) & ~track_start & ~tracked_start;
+  assign divide_load = ~track_start & (tracked_start | divide_active);
+  assign next_load   = track_start | divide_done;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_entry     <= 8'd0;
-      current_entry  <= 8'd0;
       divide_active  <= 1'b0;
-      divide_step    <= 3'd0;
-      remainder      <= 9'd0;
-      divisor        <= 17'd0;
       preset_pending <= 1'b0;
     end else begin
-      preset_pending <= 1'b0;
+      preset_pending <= next_load;
 
-      if (tracked_start) begin
-        current_entry <= next_entry;
-      end
-
-      if (track_start) begin
-        next_entry     <= 8'd0;
-        divide_active  <= 1'b0;
-        preset_pending <= 1'b1;
+      if (track_start | divide_done) begin
+        divide_active <= 1'b0;
       end else if (tracked_start) begin
         divide_active <= 1'b1;
-        divide_step   <= 3'd0;
-        remainder     <= {1'b0, next_entry} + 9'd1;
-        divisor       <= {plan_length, 8'd0};
-      end else if (divide_active) begin
-        remainder   <= remainder_low;
-        divisor     <= divisor >> 2;
-        divide_step <= divide_step + 3'd1;
-        if (divide_step == 3'd4) begin
-          divide_active  <= 1'b0;
-          next_entry     <= remainder_low[7:0];
-          preset_pending <= 1'b1;
-        end
       end
+    end
+  end
+
+  clock_gate u_divide_gate (
+    .clk         (gated_clk),
+    .enable      (divide_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_step <= 3'd0;
+      remainder   <= 9'd0;
+      divisor     <= 17'd0;
+    end else if (tracked_start) begin
+      divide_step <= 3'd0;
+      remainder   <= {1'b0, next_entry} + 9'd1;
+      divisor     <= {plan_length, 8'd0};
+    end else begin
+      divide_step <= divide_step + 3'd1;
+      remainder   <= remainder_low;
+      divisor     <= divisor >> 2;
+    end
+  end
+
+  clock_gate u_next_gate (
+    .clk         (gated_clk),
+    .enable      (next_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_entry <= 8'd0;
+    end else if (track_start) begin
+      next_entry <= 8'd0;
+    end else begin
+      next_entry <= remainder_low[7:0];
+    end
+  end
+
+  clock_gate u_current_gate (
+    .clk         (gated_clk),
+    .enable      (tracked_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_entry <= 8'd0;
+    end else begin
+      current_entry <= next_entry;
     end
   end
 
@@ -279,8 +331,6 @@ module predictor #(
       read_stage2    <= 1'b0;
       state_keep     <= 1'b0;
       gain_keep      <= 1'b0;
-      preset_state   <= 64'd0;
-      preset_gain    <= 64'd0;
       preset_changed <= 1'b0;
       preset_valid   <= 1'b0;
     end else begin
@@ -299,18 +349,6 @@ module predictor #(
         end
       end
 
-      if (state_hit) begin
-        preset_state <= state_write_data;
-      end else if (state_load) begin
-        preset_state <= state_capture;
-      end
-
-      if (gain_hit) begin
-        preset_gain <= host_write_data;
-      end else if (gain_load) begin
-        preset_gain <= gain_capture;
-      end
-
       preset_changed <= state_hit | gain_hit | state_load | gain_load;
 
       if (track_start) begin
@@ -318,6 +356,40 @@ module predictor #(
       end else if (read_stage2 & ~read_stage1 & ~preset_pending) begin
         preset_valid <= 1'b1;
       end
+    end
+  end
+
+  clock_gate u_preset_state_gate (
+    .clk         (gated_clk),
+    .enable      (state_hit | state_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (preset_state_clk)
+  );
+
+  always_ff @(posedge preset_state_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preset_state <= 64'd0;
+    end else if (state_hit) begin
+      preset_state <= state_write_data;
+    end else begin
+      preset_state <= state_capture;
+    end
+  end
+
+  clock_gate u_preset_gain_gate (
+    .clk         (gated_clk),
+    .enable      (gain_hit | gain_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (preset_gain_clk)
+  );
+
+  always_ff @(posedge preset_gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preset_gain <= 64'd0;
+    end else if (gain_hit) begin
+      preset_gain <= host_write_data;
+    end else begin
+      preset_gain <= gain_capture;
     end
   end
 
@@ -329,23 +401,46 @@ module predictor #(
   assign transfer_wanted = tracked_start | transfer_pending;
   assign dwell_busy      = estimate_valid | s1_valid | s2_valid | s3_valid;
 
+  assign shadow_load     = ~transfer_wanted & (preset_changed | shadow_stale);
+  assign dwell_load      = transfer_wanted & ~dwell_busy;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      shadow_words     <= 107'd0;
-      dwell_words      <= 107'd0;
       transfer_pending <= 1'b0;
       shadow_stale     <= 1'b0;
     end else begin
       transfer_pending <= transfer_wanted & dwell_busy;
       shadow_stale     <= transfer_wanted;
+    end
+  end
 
-      if (~transfer_wanted & (preset_changed | shadow_stale)) begin
-        shadow_words <= preset_words;
-      end
+  clock_gate u_shadow_gate (
+    .clk         (gated_clk),
+    .enable      (shadow_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
 
-      if (transfer_wanted & ~dwell_busy) begin
-        dwell_words <= shadow_words;
-      end
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_words <= 107'd0;
+    end else begin
+      shadow_words <= preset_words;
+    end
+  end
+
+  clock_gate u_dwell_gate (
+    .clk         (gated_clk),
+    .enable      (dwell_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (dwell_clk)
+  );
+
+  always_ff @(posedge dwell_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_words <= 107'd0;
+    end else begin
+      dwell_words <= shadow_words;
     end
   end
 
@@ -370,7 +465,6 @@ module predictor #(
     if (!rst_n) begin
       host_hit_previous <= 1'b0;
       current_cancel    <= 1'b0;
-      pipeline_entry    <= 8'd0;
       pipeline_cancel   <= 1'b0;
     end else begin
       host_hit_previous <= host_state_next;
@@ -382,7 +476,6 @@ module predictor #(
       end
 
       if (estimate_valid) begin
-        pipeline_entry  <= current_entry;
         pipeline_cancel <= current_cancel | host_state_current;
       end else if (pipeline_busy & host_state_pipeline) begin
         pipeline_cancel <= 1'b1;
@@ -390,8 +483,25 @@ module predictor #(
     end
   end
 
+  clock_gate u_pipeline_gate (
+    .clk         (gated_clk),
+    .enable      (estimate_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipeline_entry <= 8'd0;
+    end else begin
+      pipeline_entry <= current_entry;
+    end
+  end
+
   // STAGE 1: ROUNDED RESIDUALS
-  // round half away from zero
+  // Rounding is half away from zero. The frequency residual is a 27-bit value
+  // sign-extended to 32 (below 2^26 in magnitude by its definition), so the
+  // rounded residual is kept in 20 bits and the Doppler product is narrower.
   assign phase_carry     = estimate_phase[15] & (~estimate_phase[31] | (|estimate_phase[14:0]));
   assign frequency_carry = estimate_frequency[7] & (~estimate_frequency[31] | (|estimate_frequency[6:0]));
 
@@ -400,13 +510,13 @@ module predictor #(
       s1_valid        <= 1'b0;
       s1_update       <= 1'b0;
       s1_phase        <= 16'sd0;
-      s1_frequency    <= 24'sd0;
+      s1_frequency    <= 20'sd0;
       s1_timing_error <= 7'sd0;
     end else begin
       s1_valid        <= estimate_valid;
       s1_update       <= estimate_locked;
       s1_phase        <= estimate_phase[31:16] + {15'd0, phase_carry};
-      s1_frequency    <= estimate_frequency[31:8] + {23'd0, frequency_carry};
+      s1_frequency    <= estimate_frequency[27:8] + {19'd0, frequency_carry};
       s1_timing_error <= {1'b0, estimate_offset} - HALF_OFFSETS;
     end
   end
@@ -418,7 +528,6 @@ module predictor #(
   assign phase_product   = $signed({1'b0, dwell_phase_gain}) * s1_phase;
   assign doppler_product = $signed({1'b0, dwell_doppler_gain}) * s1_frequency;
   assign timing_product  = $signed({1'b0, dwell_timing_gain}) * s1_timing_error;
-  assign rate_product    = $signed(dwell_rate) * $signed({1'b0, dwell_gap});
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -427,27 +536,26 @@ module predictor #(
       s2_phase_step    <= 16'd0;
       s2_doppler_step  <= 24'd0;
       s2_timing_step   <= 7'd0;
-      s2_rate_step     <= 21'd0;
       s2_phase_carry   <= 1'b0;
       s2_doppler_carry <= 1'b0;
       s2_timing_carry  <= 1'b0;
-      s2_rate_carry    <= 1'b0;
     end else begin
       s2_valid         <= s1_valid;
       s2_update        <= s1_update;
       s2_phase_step    <= phase_product[25:10];
       s2_doppler_step  <= doppler_product[33:10];
       s2_timing_step   <= timing_product[16:10];
-      s2_rate_step     <= rate_product[24:4];
       s2_phase_carry   <= phase_product[9] & (~s1_phase[15] | (|phase_product[8:0]));
-      s2_doppler_carry <= doppler_product[9] & (~s1_frequency[23] | (|doppler_product[8:0]));
+      s2_doppler_carry <= doppler_product[9] & (~s1_frequency[19] | (|doppler_product[8:0]));
       s2_timing_carry  <= timing_product[9] & (~s1_timing_error[6] | (|timing_product[8:0]));
-      s2_rate_carry    <= rate_product[3] & (~dwell_rate[11] | (|rate_product[2:0]));
     end
   end
 
   // STAGE 3: UPDATE
-  assign doppler_sum     = {dwell_doppler[23], dwell_doppler} + {s2_doppler_step[23], s2_doppler_step} + {24'd0, s2_doppler_carry};
+  // A dwell without update adds zero, which leaves phase and Doppler as they are.
+  assign phase_step      = {16{s2_update}} & s2_phase_step;
+  assign doppler_step    = {24{s2_update}} & s2_doppler_step;
+  assign doppler_sum     = {dwell_doppler[23], dwell_doppler} + {doppler_step[23], doppler_step} + {24'd0, s2_update & s2_doppler_carry};
   assign doppler_updated = (doppler_sum[24] != doppler_sum[23]) ? {doppler_sum[24], {23{~doppler_sum[24]}}} : doppler_sum[23:0];
   assign window_sum      = {2'b00, dwell_window} + {{7{s2_timing_step[6]}}, s2_timing_step} + {13'd0, s2_timing_carry};
 
@@ -468,15 +576,36 @@ module predictor #(
       s3_phase      <= 16'd0;
       s3_doppler    <= 24'd0;
       s3_window     <= 12'd0;
+    end else begin
+      s3_valid      <= s2_valid;
+      s3_phase      <= dwell_phase + phase_step + {15'd0, s2_update & s2_phase_carry};
+      s3_doppler    <= doppler_updated;
+      s3_window     <= s2_update ? window_updated : dwell_window;
+    end
+  end
+
+  // GAP PRODUCT
+  // One multiplier serves the rate step and, while s3_valid is high, the phase
+  // advance, whose low 12 bits ignore the operand's sign and gap bit 12. The rate
+  // step holds in those cycles, which is exact because the dwell words do not
+  // change from the estimate to the end of stage 3.
+  assign gap_operand = s3_valid ? s3_doppler[11:0] : dwell_rate;
+  assign gap_product = $signed(gap_operand) * $signed({1'b0, dwell_gap});
+
+  clock_gate u_rate_gate (
+    .clk         (gated_clk),
+    .enable      (~s3_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk or negedge rst_n) begin
+    if (!rst_n) begin
       s3_rate_step  <= 21'd0;
       s3_rate_carry <= 1'b0;
     end else begin
-      s3_valid      <= s2_valid;
-      s3_phase      <= s2_update ? dwell_phase + s2_phase_step + {15'd0, s2_phase_carry} : dwell_phase;
-      s3_doppler    <= s2_update ? doppler_updated : dwell_doppler;
-      s3_window     <= s2_update ? window_updated : dwell_window;
-      s3_rate_step  <= s2_rate_step;
-      s3_rate_carry <= s2_rate_carry;
+      s3_rate_step  <= gap_product[24:4];
+      s3_rate_carry <= gap_product[3] & (~dwell_rate[11] | (|gap_product[2:0]));
     end
   end
 
@@ -491,30 +620,41 @@ module predictor #(
       s4_phase         <= 16'd0;
       s4_doppler       <= 24'd0;
       s4_window        <= 12'd0;
-      s4_rate          <= 12'd0;
       s4_phase_advance <= 12'd0;
     end else begin
       s4_valid         <= s3_valid;
       s4_phase         <= s3_phase;
       s4_doppler       <= doppler_next;
       s4_window        <= s3_window;
-      s4_rate          <= dwell_rate;
-      s4_phase_advance <= s3_doppler[11:0] * dwell_gap[11:0];
+      s4_phase_advance <= gap_product[11:0];
     end
   end
 
   // WRITE-BACK
+  // The rate is taken from the dwell words, which cannot change from the
+  // estimate to the end of stage 3, so it is the one stage 4 would carry.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       writeback_valid <= 1'b0;
-      writeback_data  <= 64'd0;
+    end else if (s4_valid) begin
+      writeback_valid <= 1'b1;
+    end else if (writeback_grant | pipeline_cancel) begin
+      writeback_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_writeback_gate (
+    .clk         (gated_clk),
+    .enable      (s4_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (writeback_clk)
+  );
+
+  always_ff @(posedge writeback_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writeback_data <= 64'd0;
     end else begin
-      if (s4_valid) begin
-        writeback_valid <= 1'b1;
-        writeback_data  <= {s4_window, s4_rate, s4_doppler, s4_phase + {s4_phase_advance, 4'd0}};
-      end else if (writeback_grant | pipeline_cancel) begin
-        writeback_valid <= 1'b0;
-      end
+      writeback_data <= {s4_window, dwell_rate, s4_doppler, s4_phase + {s4_phase_advance, 4'd0}};
     end
   end
 
