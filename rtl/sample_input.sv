@@ -2,6 +2,7 @@
 module sample_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [19:0] smp_in_tdata,
   input  logic        smp_in_tvalid,
   input  logic        smp_in_tuser,
@@ -33,6 +34,8 @@ module sample_input (
 );
 
   logic expect_sample_one;
+  logic count_clk;
+  logic dwell_clk;
 
   // PORT DECODE
   // smp_in arrives late in the cycle, so these only steer selections at the NCO registers
@@ -56,22 +59,34 @@ module sample_input (
   end
 
   // SAMPLE COUNT
-  always_ff @(posedge clk or negedge rst_n) begin
+  // These gates take their enables straight from smp_in, which arrives late
+  // in the cycle, so they are left with the least setup margin of the unit.
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (smp_in_tvalid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_index <= '0;
       expect_sample_one <= 1'b0;
-    end else if (smp_in_tvalid) begin
+    end else begin
       expect_sample_one <= smp_in_tuser;
-      if (smp_in_tuser) begin
-        sample_index <= '0;
-      end else if (sample_index != 16'hffff) begin
-        sample_index <= sample_index + 16'd1;
-      end
+      sample_index <= smp_in_tuser ? 16'd0 : sample_index + {15'd0, ~&sample_index};
     end
   end
 
   // DWELL WORDS
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_dwell_gate (
+    .clk         (clk),
+    .enable      (start_now | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (dwell_clk)
+  );
+
+  always_ff @(posedge dwell_clk or negedge rst_n) begin
     if (!rst_n) begin
       dwell_tag <= 1'b0;
       dwell_tracked <= 1'b0;
@@ -82,7 +97,7 @@ module sample_input (
       dwell_sosf_index <= '0;
       dwell_pilot_format <= '0;
       dwell_pilot_gain <= '0;
-    end else if (start_now) begin
+    end else begin
       dwell_tag <= ~dwell_tag;
       dwell_tracked <= next_tracked;
       dwell_phase <= next_phase;
