@@ -2,6 +2,7 @@
 module derotator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        step_now,
   input  logic        start_now,
   input  logic        load_now,
@@ -33,6 +34,7 @@ module derotator (
   logic        middle_valid;
   logic        middle_start;
   logic [23:0] middle_data;
+  logic        output_clk;
 
   // NCO AND LOOKUP
   nco u_nco (
@@ -101,17 +103,28 @@ module derotator (
 
   // OUTPUT REGISTER
   // data and tuser hold their last values between samples
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (middle_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_out_tvalid <= 1'b0;
+    end else begin
+      smp_out_tvalid <= middle_valid;
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
       smp_out_tuser <= 1'b0;
       smp_out_tdata <= '0;
     end else begin
-      smp_out_tvalid <= middle_valid;
-      if (middle_valid) begin
-        smp_out_tuser <= middle_start;
-        smp_out_tdata <= middle_data;
-      end
+      smp_out_tuser <= middle_start;
+      smp_out_tdata <= middle_data;
     end
   end
 
