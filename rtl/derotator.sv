@@ -40,6 +40,7 @@ module derotator (
   nco u_nco (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .step_now         (step_now),
     .start_now        (start_now),
     .load_now         (load_now),

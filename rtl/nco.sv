@@ -2,6 +2,7 @@
 module nco (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        step_now,
   input  logic        start_now,
   input  logic        load_now,
@@ -22,6 +23,7 @@ module nco (
   logic [31:0] hold_sum;
   logic [31:0] start_sum;
   logic [31:0] step_sum;
+  logic        rate_clk;
 
   // CORRECTION
   // a correction from an earlier dwell fails the tag compare and adds nothing
@@ -51,16 +53,32 @@ module nco (
 
   assign table_address = phase[31:22];
 
-  // FREQUENCY AND RATE
+  // FREQUENCY
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frequency <= '0;
-      rate <= '0;
     end else if (load_now) begin
       frequency <= {preset_frequency, 20'd0};
-      rate <= preset_rate;
     end else if (step_now) begin
       frequency <= frequency + {{20{rate[31]}}, rate};
+    end
+  end
+
+  // RATE
+  // The enable is the late smp_in decode, so this gate has little setup margin.
+  // The accumulators above stay ungated to keep the correction loop short.
+  clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (load_now | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate <= '0;
+    end else begin
+      rate <= preset_rate;
     end
   end
 
