@@ -35,6 +35,11 @@ module pilot_tracker (
   logic [12:0]        gap;
   logic [5:0]         last_symbol;
   logic               pilot_now;
+  logic               first_load;
+  logic               first_clk;
+  logic               countdown_load;
+  logic               countdown_clk;
+  logic               sum_clk;
   logic [2:0]         event_product;
   logic [2:0]         event_sum;
   logic [2:0]         event_derotated;
@@ -221,24 +226,56 @@ module pilot_tracker (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
-      armed_tag <= 1'b0;
       waiting_first <= 1'b0;
-      first_index <= '0;
       symbol <= '0;
-      countdown <= '0;
     end else if (dwell_start) begin
       armed <= 1'b0;
     end else if (arm) begin
       armed <= 1'b1;
-      armed_tag <= dwell_tag;
       waiting_first <= 1'b1;
-      first_index <= {2'd0, estimate_window_start} + {8'd0, estimate_offset} + lead;
       symbol <= '0;
     end else if (pilot_now) begin
       waiting_first <= 1'b0;
       symbol <= (symbol == last_symbol) ? 6'd0 : symbol + 6'd1;
+    end
+  end
+
+  // first field index and tag, on an arm
+  assign first_load = arm & ~dwell_start;
+
+  clock_gate u_first_gate (
+    .clk         (gated_clk),
+    .enable      (first_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed_tag <= 1'b0;
+      first_index <= '0;
+    end else begin
+      armed_tag <= dwell_tag;
+      first_index <= {2'd0, estimate_window_start} + {8'd0, estimate_offset} + lead;
+    end
+  end
+
+  // countdown to the next field, on a pilot sample or a later valid sample
+  assign countdown_load = ~arm & (pilot_now | (armed & sample_valid & ~waiting_first & ~dwell_start));
+
+  clock_gate u_countdown_gate (
+    .clk         (gated_clk),
+    .enable      (countdown_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (countdown_clk)
+  );
+
+  always_ff @(posedge countdown_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      countdown <= '0;
+    end else if (pilot_now) begin
       countdown <= (symbol == last_symbol) ? gap : 13'd1;
-    end else if (armed && sample_valid && !waiting_first) begin
+    end else begin
       countdown <= countdown - 13'd1;
     end
   end
@@ -257,24 +294,33 @@ module pilot_tracker (
   end
 
   // FIELD SUM
+  clock_gate u_sum_gate (
+    .clk         (gated_clk),
+    .enable      (event_derotated[2] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_in_phase <= '0;
-      sum_quadrature <= '0;
       field_valid <= 1'b0;
       field_tag <= 1'b0;
     end else begin
       field_valid <= event_derotated[2] & event_derotated[0];
       field_tag <= armed_tag;
-      if (event_derotated[2]) begin
-        if (event_derotated[1]) begin
-          sum_in_phase <= 18'(signed'(derotated_in_phase));
-          sum_quadrature <= 18'(signed'(derotated_quadrature));
-        end else begin
-          sum_in_phase <= sum_in_phase + 18'(signed'(derotated_in_phase));
-          sum_quadrature <= sum_quadrature + 18'(signed'(derotated_quadrature));
-        end
-      end
+    end
+  end
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_in_phase <= '0;
+      sum_quadrature <= '0;
+    end else if (event_derotated[1]) begin
+      sum_in_phase <= 18'(signed'(derotated_in_phase));
+      sum_quadrature <= 18'(signed'(derotated_quadrature));
+    end else begin
+      sum_in_phase <= sum_in_phase + 18'(signed'(derotated_in_phase));
+      sum_quadrature <= sum_quadrature + 18'(signed'(derotated_quadrature));
     end
   end
 
