@@ -16,10 +16,12 @@ module complex_multiplier (
   logic signed [9:0]  quadrature;
   logic signed [11:0] cosine_value;
   logic signed [11:0] sine_value;
-  logic signed [21:0] in_phase_cosine;
-  logic signed [21:0] quadrature_sine;
-  logic signed [21:0] quadrature_cosine;
-  logic signed [21:0] in_phase_sine;
+  logic signed [10:0] sample_sum;
+  logic signed [12:0] cosine_minus_sine;
+  logic signed [12:0] negated_sum;
+  logic signed [22:0] cosine_product;
+  logic signed [22:0] in_phase_product;
+  logic signed [22:0] quadrature_product;
   logic signed [21:0] in_phase_sum;
   logic signed [21:0] quadrature_sum;
   logic               in_phase_round_up;
@@ -30,18 +32,23 @@ module complex_multiplier (
   assign cosine_value = cosine;
   assign sine_value = sine;
 
+  // PRE-ADDERS
+  // Three products instead of four: with k1 = c (xI + xQ), k2 = -xI (c + s) and
+  // k3 = xQ (c - s), the sums are xI c + xQ s = k1 - k3 and xQ c - xI s = k1 + k2.
+  assign sample_sum = 11'(in_phase) + 11'(quadrature);
+  assign cosine_minus_sine = 13'(cosine_value) - 13'(sine_value);
+  assign negated_sum = -(13'(cosine_value) + 13'(sine_value));
+
   // PRODUCTS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_phase_cosine <= '0;
-      quadrature_sine <= '0;
-      quadrature_cosine <= '0;
-      in_phase_sine <= '0;
+      cosine_product <= '0;
+      in_phase_product <= '0;
+      quadrature_product <= '0;
     end else begin
-      in_phase_cosine <= in_phase * cosine_value;
-      quadrature_sine <= quadrature * sine_value;
-      quadrature_cosine <= quadrature * cosine_value;
-      in_phase_sine <= in_phase * sine_value;
+      cosine_product <= cosine_value * sample_sum;
+      in_phase_product <= in_phase * negated_sum;
+      quadrature_product <= quadrature * cosine_minus_sine;
     end
   end
 
@@ -51,8 +58,8 @@ module complex_multiplier (
       in_phase_sum <= '0;
       quadrature_sum <= '0;
     end else begin
-      in_phase_sum <= in_phase_cosine + quadrature_sine;
-      quadrature_sum <= quadrature_cosine - in_phase_sine;
+      in_phase_sum <= 22'(cosine_product - quadrature_product);
+      quadrature_sum <= 22'(cosine_product + in_phase_product);
     end
   end
 
