@@ -24,6 +24,8 @@ module complex_multiplier (
   logic signed [22:0] quadrature_product;
   logic signed [21:0] in_phase_sum;
   logic signed [21:0] quadrature_sum;
+  logic [11:0]        in_phase_high;
+  logic [11:0]        quadrature_high;
   logic               in_phase_round_up;
   logic               quadrature_round_up;
 
@@ -53,28 +55,33 @@ module complex_multiplier (
   end
 
   // SUMS
+  // Only the top 12 bits and the rounding decision are registered.
+  // A half rounds up only for a positive sum, so ties go away from zero.
+  assign in_phase_sum = 22'(cosine_product - quadrature_product);
+  assign quadrature_sum = 22'(cosine_product + in_phase_product);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_phase_sum <= '0;
-      quadrature_sum <= '0;
+      in_phase_high <= '0;
+      quadrature_high <= '0;
+      in_phase_round_up <= 1'b0;
+      quadrature_round_up <= 1'b0;
     end else begin
-      in_phase_sum <= 22'(cosine_product - quadrature_product);
-      quadrature_sum <= 22'(cosine_product + in_phase_product);
+      in_phase_high <= in_phase_sum[21:10];
+      quadrature_high <= quadrature_sum[21:10];
+      in_phase_round_up <= in_phase_sum[9] & (~in_phase_sum[21] | (|in_phase_sum[8:0]));
+      quadrature_round_up <= quadrature_sum[9] & (~quadrature_sum[21] | (|quadrature_sum[8:0]));
     end
   end
 
   // ROUND
-  // a half rounds up only for a positive sum, so ties go away from zero
-  assign in_phase_round_up = in_phase_sum[9] & (~in_phase_sum[21] | (|in_phase_sum[8:0]));
-  assign quadrature_round_up = quadrature_sum[9] & (~quadrature_sum[21] | (|quadrature_sum[8:0]));
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_in_phase <= '0;
       result_quadrature <= '0;
     end else begin
-      result_in_phase <= in_phase_sum[21:10] + {11'd0, in_phase_round_up};
-      result_quadrature <= quadrature_sum[21:10] + {11'd0, quadrature_round_up};
+      result_in_phase <= in_phase_high + {11'd0, in_phase_round_up};
+      result_quadrature <= quadrature_high + {11'd0, quadrature_round_up};
     end
   end
 
