@@ -16,12 +16,16 @@ module complex_multiplier (
   logic signed [9:0]  quadrature;
   logic signed [11:0] cosine_value;
   logic signed [11:0] sine_value;
-  logic signed [21:0] in_phase_cosine;
-  logic signed [21:0] quadrature_sine;
-  logic signed [21:0] quadrature_cosine;
-  logic signed [21:0] in_phase_sine;
+  logic signed [10:0] sample_sum;
+  logic signed [12:0] cosine_minus_sine;
+  logic signed [12:0] negated_sum;
+  logic signed [22:0] cosine_product;
+  logic signed [22:0] in_phase_product;
+  logic signed [22:0] quadrature_product;
   logic signed [21:0] in_phase_sum;
   logic signed [21:0] quadrature_sum;
+  logic [11:0]        in_phase_high;
+  logic [11:0]        quadrature_high;
   logic               in_phase_round_up;
   logic               quadrature_round_up;
 
@@ -30,44 +34,54 @@ module complex_multiplier (
   assign cosine_value = cosine;
   assign sine_value = sine;
 
+  // PRE-ADDERS
+  // Three products instead of four: with k1 = c (xI + xQ), k2 = -xI (c + s) and
+  // k3 = xQ (c - s), the sums are xI c + xQ s = k1 - k3 and xQ c - xI s = k1 + k2.
+  assign sample_sum = 11'(in_phase) + 11'(quadrature);
+  assign cosine_minus_sine = 13'(cosine_value) - 13'(sine_value);
+  assign negated_sum = -(13'(cosine_value) + 13'(sine_value));
+
   // PRODUCTS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_phase_cosine <= '0;
-      quadrature_sine <= '0;
-      quadrature_cosine <= '0;
-      in_phase_sine <= '0;
+      cosine_product <= '0;
+      in_phase_product <= '0;
+      quadrature_product <= '0;
     end else begin
-      in_phase_cosine <= in_phase * cosine_value;
-      quadrature_sine <= quadrature * sine_value;
-      quadrature_cosine <= quadrature * cosine_value;
-      in_phase_sine <= in_phase * sine_value;
+      cosine_product <= cosine_value * sample_sum;
+      in_phase_product <= in_phase * negated_sum;
+      quadrature_product <= quadrature * cosine_minus_sine;
     end
   end
 
   // SUMS
+  // Only the top 12 bits and the rounding decision are registered.
+  // A half rounds up only for a positive sum, so ties go away from zero.
+  assign in_phase_sum = 22'(cosine_product - quadrature_product);
+  assign quadrature_sum = 22'(cosine_product + in_phase_product);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_phase_sum <= '0;
-      quadrature_sum <= '0;
+      in_phase_high <= '0;
+      quadrature_high <= '0;
+      in_phase_round_up <= 1'b0;
+      quadrature_round_up <= 1'b0;
     end else begin
-      in_phase_sum <= in_phase_cosine + quadrature_sine;
-      quadrature_sum <= quadrature_cosine - in_phase_sine;
+      in_phase_high <= in_phase_sum[21:10];
+      quadrature_high <= quadrature_sum[21:10];
+      in_phase_round_up <= in_phase_sum[9] & (~in_phase_sum[21] | (|in_phase_sum[8:0]));
+      quadrature_round_up <= quadrature_sum[9] & (~quadrature_sum[21] | (|quadrature_sum[8:0]));
     end
   end
 
   // ROUND
-  // a half rounds up only for a positive sum, so ties go away from zero
-  assign in_phase_round_up = in_phase_sum[9] & (~in_phase_sum[21] | (|in_phase_sum[8:0]));
-  assign quadrature_round_up = quadrature_sum[9] & (~quadrature_sum[21] | (|quadrature_sum[8:0]));
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_in_phase <= '0;
       result_quadrature <= '0;
     end else begin
-      result_in_phase <= in_phase_sum[21:10] + {11'd0, in_phase_round_up};
-      result_quadrature <= quadrature_sum[21:10] + {11'd0, quadrature_round_up};
+      result_in_phase <= in_phase_high + {11'd0, in_phase_round_up};
+      result_quadrature <= quadrature_high + {11'd0, quadrature_round_up};
     end
   end
 
