@@ -44,11 +44,11 @@ module correlator_array #(
   logic signed [15:0]     halved_in_phase;
   logic signed [15:0]     halved_quadrature;
 
-  // accumulator input: nothing, the component, or its negation
-  function automatic logic signed [16:0] term(input logic signed [11:0] component, input logic active, input logic negate);
+  // accumulator input: the component or its ones' complement, the carry-in completes the negation
+  function automatic logic signed [16:0] term(input logic signed [11:0] component, input logic negate);
     logic signed [16:0] extended;
     extended = {{5{component[11]}}, component};
-    term = {17{active}} & (extended ^ {17{negate}});
+    term = extended ^ {17{negate}};
   endfunction
 
   // halve with ties away from zero
@@ -113,6 +113,7 @@ module correlator_array #(
 
     logic active;
     logic restart;
+    logic accumulator_clk;
 
     if (offset == 0) begin : g_entry
       always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -154,22 +155,31 @@ module correlator_array #(
       end
     end
 
-    // the accumulator adds nothing between its chips, so it needs no enable;
-    // the first chip of a segment replaces the sum
+    // ACCUMULATORS
+    // The gate opens only on a chip. A segment-start flag always travels with a
+    // valid flag, so the first chip of a segment replaces the sum here and no
+    // other cycle needs the accumulator clocked.
     assign active = broadcast_valid[GROUP] & tap_valid[offset];
     assign restart = broadcast_valid[GROUP] & tap_first[offset];
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    clock_gate u_accumulator_gate (
+      .clk         (gated_clk),
+      .enable      (active | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (accumulator_clk)
+    );
+
+    always_ff @(posedge accumulator_clk or negedge rst_n) begin
       if (!rst_n) begin
         accumulator_in_phase[offset] <= '0;
         accumulator_quadrature[offset] <= '0;
       end else begin
         accumulator_in_phase[offset] <= ({17{~restart}} & accumulator_in_phase[offset])
-                                      + term(broadcast_in_phase[GROUP], active, tap_negate[offset])
-                                      + {16'd0, active & tap_negate[offset]};
+                                      + term(broadcast_in_phase[GROUP], tap_negate[offset])
+                                      + {16'd0, tap_negate[offset]};
         accumulator_quadrature[offset] <= ({17{~restart}} & accumulator_quadrature[offset])
-                                        + term(broadcast_quadrature[GROUP], active, tap_negate[offset])
-                                        + {16'd0, active & tap_negate[offset]};
+                                        + term(broadcast_quadrature[GROUP], tap_negate[offset])
+                                        + {16'd0, tap_negate[offset]};
       end
     end
 
