@@ -41,8 +41,6 @@ module correlator_array #(
   logic [NUM_OFFSETS-1:0] dump_select;
   logic signed [16:0]     selected_in_phase;
   logic signed [16:0]     selected_quadrature;
-  logic signed [15:0]     halved_in_phase;
-  logic signed [15:0]     halved_quadrature;
 
   // accumulator input: the component or its ones' complement, the carry-in completes the negation
   function automatic logic signed [16:0] term(input logic signed [11:0] component, input logic negate);
@@ -110,10 +108,18 @@ module correlator_array #(
   // register. Tap 0 is loaded on every cycle, the others shift on a valid sample.
   for (genvar offset = 0; offset < NUM_OFFSETS; offset++) begin : g_offset
     localparam int GROUP = offset / 8;
+    localparam int TURN = (offset / 2) % 4;
+    localparam bit SWAP = TURN % 2;                    // j or -j
+    localparam bit NEGATE_IN_PHASE = (TURN == 1) || (TURN == 2);
+    localparam bit NEGATE_QUADRATURE = TURN >= 2;
 
-    logic active;
-    logic restart;
-    logic accumulator_clk;
+    logic               active;
+    logic               restart;
+    logic               accumulator_clk;
+    logic signed [11:0] source_in_phase;
+    logic signed [11:0] source_quadrature;
+    logic               negate_in_phase;
+    logic               negate_quadrature;
 
     if (offset == 0) begin : g_entry
       always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -156,6 +162,15 @@ module correlator_array #(
     end
 
     // ACCUMULATORS
+    // Each offset sums its terms already turned back by j^(k[2:1]), the turn
+    // that the broadcast took out, so the dump needs no turn of its own. The
+    // halving rounds ties away from zero, so halve(-v) = -halve(v) and the
+    // order of turn and halving does not change the segment sum.
+    assign source_in_phase = SWAP ? broadcast_quadrature[GROUP] : broadcast_in_phase[GROUP];
+    assign source_quadrature = SWAP ? broadcast_in_phase[GROUP] : broadcast_quadrature[GROUP];
+    assign negate_in_phase = tap_negate[offset] ^ NEGATE_IN_PHASE;
+    assign negate_quadrature = tap_negate[offset] ^ NEGATE_QUADRATURE;
+
     // The gate opens only on a chip. A segment-start flag always travels with a
     // valid flag, so the first chip of a segment replaces the sum here and no
     // other cycle needs the accumulator clocked.
@@ -175,11 +190,11 @@ module correlator_array #(
         accumulator_quadrature[offset] <= '0;
       end else begin
         accumulator_in_phase[offset] <= ({17{~restart}} & accumulator_in_phase[offset])
-                                      + term(broadcast_in_phase[GROUP], tap_negate[offset])
-                                      + {16'd0, tap_negate[offset]};
+                                      + term(source_in_phase, negate_in_phase)
+                                      + {16'd0, negate_in_phase};
         accumulator_quadrature[offset] <= ({17{~restart}} & accumulator_quadrature[offset])
-                                        + term(broadcast_quadrature[GROUP], tap_negate[offset])
-                                        + {16'd0, tap_negate[offset]};
+                                        + term(source_quadrature, negate_quadrature)
+                                        + {16'd0, negate_quadrature};
       end
     end
 
@@ -210,20 +225,11 @@ module correlator_array #(
   assign dump_request = |dump_select;
 
   // SEGMENT SUM
-  // halve, then give back the turn j^(k[2:1]) that the broadcast took out for this offset
-  assign halved_in_phase = halve(selected_in_phase);
-  assign halved_quadrature = halve(selected_quadrature);
-
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_sum <= '0;
     end else begin
-      case (dump_offset[2:1])
-        2'd0: dump_sum <= {halved_quadrature, halved_in_phase};
-        2'd1: dump_sum <= {halved_in_phase, -halved_quadrature};
-        2'd2: dump_sum <= {-halved_quadrature, -halved_in_phase};
-        default: dump_sum <= {-halved_in_phase, halved_quadrature};
-      endcase
+      dump_sum <= {halve(selected_quadrature), halve(selected_in_phase)};
     end
   end
 
