@@ -30,6 +30,8 @@ module correlator_array #(
   logic signed [11:0]     turned_in_phase;
   logic signed [11:0]     turned_quadrature;
   logic [GROUPS-1:0]      broadcast_valid;
+  logic [GROUPS-1:0]      tap_load;
+  logic [GROUPS-1:0]      tap_clk;
   logic signed [11:0]     broadcast_in_phase [GROUPS];
   logic signed [11:0]     broadcast_quadrature [GROUPS];
   logic [NUM_OFFSETS-1:0] tap_valid;
@@ -101,6 +103,16 @@ module correlator_array #(
         broadcast_quadrature[group] <= turned_quadrature;
       end
     end
+
+    // tap gate of the group's shifting offsets
+    assign tap_load[group] = broadcast_valid[group] | dwell_start;
+
+    clock_gate u_tap_gate (
+      .clk         (gated_clk),
+      .enable      (tap_load[group] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (tap_clk[group])
+    );
   end
 
   // OFFSETS
@@ -141,7 +153,7 @@ module correlator_array #(
         end
       end
     end else begin : g_shift
-      always_ff @(posedge gated_clk or negedge rst_n) begin
+      always_ff @(posedge tap_clk[GROUP] or negedge rst_n) begin
         if (!rst_n) begin
           tap_valid[offset] <= 1'b0;
           tap_negate[offset] <= 1'b0;
@@ -152,7 +164,7 @@ module correlator_array #(
           tap_negate[offset] <= 1'b0;
           tap_first[offset] <= 1'b0;
           tap_last[offset] <= 1'b0;
-        end else if (broadcast_valid[GROUP]) begin
+        end else begin
           tap_valid[offset] <= tap_valid[offset-1];
           tap_negate[offset] <= tap_negate[offset-1];
           tap_first[offset] <= tap_first[offset-1];
