@@ -4,6 +4,7 @@ module peak_search #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        dwell_start,
   input  logic        final_valid,
   input  logic [5:0]  final_offset,
@@ -34,6 +35,8 @@ module peak_search #(
   logic [15:0]        segment_quadrature_magnitude;
   logic [16:0]        metric;
   logic               better;
+  logic               peak_load;
+  logic               peak_clk;
 
   assign difference_in_phase = final_difference[15:0];
   assign difference_quadrature = final_difference[31:16];
@@ -55,7 +58,16 @@ module peak_search #(
   // The CORDIC's quarter turn is applied here: a vector in the left half-plane
   // turns by -90 degrees (turn 01) or +90 degrees (turn 11), using the
   // magnitudes above for the negated component.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign peak_load = final_valid & better;
+
+  clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (peak_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_metric <= '0;
       peak_offset <= '0;
@@ -65,7 +77,7 @@ module peak_search #(
       segment_x <= '0;
       segment_y <= '0;
       segment_turn <= '0;
-    end else if (final_valid && better) begin
+    end else begin
       peak_metric <= metric;
       peak_offset <= final_offset;
       difference_turn <= {difference_quadrature[15], difference_in_phase[15]};
