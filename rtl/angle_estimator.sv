@@ -2,6 +2,7 @@
 module angle_estimator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        dwell_start,
   input  logic        dwell_tracked,
   input  logic [11:0] dwell_window_start,
@@ -41,6 +42,7 @@ module angle_estimator (
   logic               load_difference;
   logic               load_segment;
   logic               iterating;
+  logic               iteration_clk;
   logic [2:0]         shift_step;
   logic signed [19:0] source_x;
   logic signed [19:0] source_y;
@@ -62,11 +64,14 @@ module angle_estimator (
   logic [1:0]         angle_turn;
   logic [31:0]        angle_base;
   logic [31:0]        angle;
+  logic               angle_clk;
   logic               frequency_load;
+  logic               frequency_clk;
   logic [26:0]        frequency;
   logic               done;
   logic               search_pending;
   logic [11:0]        search_window_start;
+  logic               window_clk;
   logic               locked;
 
   // angle table: round(2^32 * atan(2^-i) / (2 * pi))
@@ -152,11 +157,18 @@ module angle_estimator (
   assign next_x = odd_positive ? middle_x + (middle_y >>> {shift_step, 1'b1}) : middle_x - (middle_y >>> {shift_step, 1'b1});
   assign next_y = odd_positive ? middle_y - (middle_x >>> {shift_step, 1'b1}) : middle_y + (middle_x >>> {shift_step, 1'b1});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_iteration_gate (
+    .clk         (clk),
+    .enable      (iterating | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (iteration_clk)
+  );
+
+  always_ff @(posedge iteration_clk or negedge rst_n) begin
     if (!rst_n) begin
       x <= '0;
       y <= '0;
-    end else if (iterating) begin
+    end else begin
       x <= next_x;
       y <= next_y;
     end
@@ -198,10 +210,17 @@ module angle_estimator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_angle_gate (
+    .clk         (clk),
+    .enable      (angle_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (angle_clk)
+  );
+
+  always_ff @(posedge angle_clk or negedge rst_n) begin
     if (!rst_n) begin
       angle <= '0;
-    end else if (angle_valid) begin
+    end else begin
       angle <= angle_base + signed_arctangent({angle_step, 1'b0}, angle_even_positive)
              + signed_arctangent({angle_step, 1'b1}, angle_odd_positive);
     end
@@ -211,10 +230,17 @@ module angle_estimator (
   // angle holds z_D in the cycle the second vector's first directions arrive
   assign frequency_load = angle_valid & angle_first & angle_second_vector;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_frequency_gate (
+    .clk         (clk),
+    .enable      (frequency_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (frequency_clk)
+  );
+
+  always_ff @(posedge frequency_clk or negedge rst_n) begin
     if (!rst_n) begin
       frequency <= '0;
-    end else if (frequency_load) begin
+    end else begin
       frequency <= 27'((47'(signed'(angle)) * FREQUENCY_SCALE + (angle[31] ? HALF_DOWN : HALF_UP)) >>> 20);
     end
   end
@@ -228,16 +254,29 @@ module angle_estimator (
     end
   end
 
-  // search_window_start keeps W of the searched dwell until the next dwell start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_pending <= 1'b0;
-      search_window_start <= '0;
     end else if (dwell_start) begin
       search_pending <= dwell_tracked;
-      search_window_start <= dwell_window_start;
     end else if (done) begin
       search_pending <= 1'b0;
+    end
+  end
+
+  // search_window_start keeps W of the searched dwell until the next dwell start
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (dwell_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_window_start <= '0;
+    end else begin
+      search_window_start <= dwell_window_start;
     end
   end
 
