@@ -2,6 +2,7 @@
 module sosf_reference (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        sample_valid,
   input  logic        dwell_start,
   input  logic [15:0] sample_index,
@@ -25,6 +26,8 @@ module sosf_reference (
   logic [4:0] position;
   logic       window_begins;
   logic       chip_now;
+  logic       symbol_load;
+  logic       symbol_clk;
   logic       chip_bit;
   logic [2:0] window_count;
   logic [2:0] window_position;
@@ -56,25 +59,41 @@ module sosf_reference (
   end
 
   // SYMBOL STATE
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign symbol_load = dwell_start | chip_now;
+
+  clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (symbol_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      odd_sample <= 1'b0;
       symbol <= '0;
       scrambler <= 9'h1ff;
       position <= '0;
     end else if (dwell_start) begin
       running <= 1'b0;
-      odd_sample <= 1'b0;
       symbol <= '0;
       scrambler <= 9'h1ff;
       position <= '0;
-    end else if (chip_now) begin
+    end else begin
       running <= (symbol != LAST_SYMBOL);
-      odd_sample <= 1'b1;
       symbol <= symbol + 9'd1;
       scrambler <= {scrambler[0] ^ scrambler[4], scrambler[8:1]};
       position <= (position == LAST_POSITION) ? 5'd0 : position + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      odd_sample <= 1'b0;
+    end else if (dwell_start) begin
+      odd_sample <= 1'b0;
+    end else if (chip_now) begin
+      odd_sample <= 1'b1;
     end else if (sample_valid) begin
       odd_sample <= 1'b0;
     end
