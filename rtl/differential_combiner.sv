@@ -49,10 +49,12 @@ module differential_combiner #(
   logic [5:0]         product_offset;
   logic [3:0]         product_segment;
   logic [31:0]        product_current;
-  logic signed [31:0] in_phase_in_phase;
-  logic signed [31:0] quadrature_quadrature;
-  logic signed [31:0] quadrature_in_phase;
-  logic signed [31:0] in_phase_quadrature;
+  logic signed [16:0] current_sum;
+  logic signed [16:0] previous_sum;
+  logic signed [16:0] previous_difference;
+  logic signed [32:0] common_product;
+  logic signed [32:0] real_product;
+  logic signed [32:0] imaginary_product;
   logic signed [31:0] real_sum;
   logic signed [31:0] imaginary_sum;
   logic               rounded_valid;
@@ -130,11 +132,15 @@ module differential_combiner #(
   assign difference_read_offset = read_offset;
 
   // PRODUCTS
-  // S(k, j) times the conjugate of S(k, j - 1)
+  // S(k, j) times the conjugate of S(k, j - 1) with three multipliers:
+  // bI (aI + aQ) - aQ (bI - bQ) and bI (aI + aQ) - aI (bI + bQ)
   assign current_in_phase = read_current[15:0];
   assign current_quadrature = read_current[31:16];
   assign previous_in_phase = previous_word[15:0];
   assign previous_quadrature = previous_word[31:16];
+  assign current_sum = current_in_phase + current_quadrature;
+  assign previous_sum = previous_in_phase + previous_quadrature;
+  assign previous_difference = previous_in_phase - previous_quadrature;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,25 +148,23 @@ module differential_combiner #(
       product_offset <= '0;
       product_segment <= '0;
       product_current <= '0;
-      in_phase_in_phase <= '0;
-      quadrature_quadrature <= '0;
-      quadrature_in_phase <= '0;
-      in_phase_quadrature <= '0;
+      common_product <= '0;
+      real_product <= '0;
+      imaginary_product <= '0;
     end else begin
       product_valid <= read_valid & ~dwell_start;
       product_offset <= read_offset;
       product_segment <= read_segment;
       product_current <= read_current;
-      in_phase_in_phase <= current_in_phase * previous_in_phase;
-      quadrature_quadrature <= current_quadrature * previous_quadrature;
-      quadrature_in_phase <= current_quadrature * previous_in_phase;
-      in_phase_quadrature <= current_in_phase * previous_quadrature;
+      common_product <= previous_in_phase * current_sum;
+      real_product <= current_quadrature * previous_difference;
+      imaginary_product <= current_in_phase * previous_sum;
     end
   end
 
   // ROUNDED PRODUCT
-  assign real_sum = in_phase_in_phase + quadrature_quadrature;
-  assign imaginary_sum = quadrature_in_phase - in_phase_quadrature;
+  assign real_sum = 32'(common_product - real_product);
+  assign imaginary_sum = 32'(common_product - imaginary_product);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
