@@ -32,9 +32,8 @@ module angle_estimator (
   localparam logic [2:0] LAST_STEP = 3'd7;
 
   // 19418 / 2^20 is 1/54; a negative product rounds its tie away from zero
-  localparam logic signed [46:0] FREQUENCY_SCALE = 47'sd19418;
-  localparam logic signed [46:0] HALF_UP = 47'sd524288;
-  localparam logic signed [46:0] HALF_DOWN = 47'sd524287;
+  localparam logic signed [31:0] HALF_UP = 32'sd524288;
+  localparam logic signed [31:0] HALF_DOWN = 32'sd524287;
 
   logic               busy;
   logic               second_vector;
@@ -66,8 +65,20 @@ module angle_estimator (
   logic [31:0]        angle;
   logic               angle_clk;
   logic               frequency_load;
+  logic               frequency_running;
+  logic [2:0]         frequency_step;
+  logic [2:0]         digit_index;
+  logic               digit_double;
+  logic               digit_negative;
+  logic               digit_zero;
+  logic signed [31:0] multiplicand;
+  logic signed [31:0] frequency_angle;
+  logic               multiplicand_clk;
+  logic signed [33:0] digit_operand;
+  logic signed [31:0] partial_in;
+  logic signed [33:0] partial_sum;
+  logic signed [31:0] frequency_sum;
   logic               frequency_clk;
-  logic [26:0]        frequency;
   logic               done;
   logic               search_pending;
   logic [11:0]        search_window_start;
@@ -230,18 +241,87 @@ module angle_estimator (
   // angle holds z_D in the cycle the second vector's first directions arrive
   assign frequency_load = angle_valid & angle_first & angle_second_vector;
 
-  clock_gate u_frequency_gate (
+  // The product z_D * 19418 is built over eight cycles, one radix-4 digit of
+  // the scale a cycle, lowest first, starting from the rounding constant. Each
+  // cycle drops the two bits that no later digit can change, so frequency_sum
+  // holds (z_D * 19418 + half) >>> 16 in the cycle the estimate is done.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frequency_running <= 1'b0;
+      frequency_step <= '0;
+    end else if (frequency_load) begin
+      frequency_running <= 1'b1;
+      frequency_step <= 3'd1;
+    end else if (frequency_running) begin
+      frequency_running <= (frequency_step != LAST_STEP);
+      frequency_step <= frequency_step + 3'd1;
+    end
+  end
+
+  // digits of 19418, lowest first: -2, -1, 2, -1, 0, -1, 1, 1
+  assign digit_index = frequency_load ? 3'd0 : frequency_step;
+
+  always_comb begin
+    digit_double = 1'b0;
+    digit_negative = 1'b0;
+    digit_zero = 1'b0;
+    case (digit_index)
+      3'd0: begin
+        digit_double = 1'b1;
+        digit_negative = 1'b1;
+      end
+      3'd1: digit_negative = 1'b1;
+      3'd2: digit_double = 1'b1;
+      3'd3: digit_negative = 1'b1;
+      3'd4: digit_zero = 1'b1;
+      3'd5: digit_negative = 1'b1;
+      default: ;
+    endcase
+  end
+
+  assign multiplicand = frequency_load ? signed'(angle) : frequency_angle;
+  assign partial_in = frequency_load ? (angle[31] ? HALF_DOWN : HALF_UP) : frequency_sum;
+
+  always_comb begin
+    if (digit_zero) begin
+      digit_operand = '0;
+    end else if (digit_double) begin
+      digit_operand = {multiplicand[31], multiplicand, 1'b0};
+    end else begin
+      digit_operand = {{2{multiplicand[31]}}, multiplicand};
+    end
+  end
+
+  assign partial_sum = {{2{partial_in[31]}}, partial_in} + (digit_operand ^ {34{digit_negative}})
+                     + {33'd0, digit_negative};
+
+  clock_gate u_multiplicand_gate (
     .clk         (clk),
     .enable      (frequency_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (multiplicand_clk)
+  );
+
+  always_ff @(posedge multiplicand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frequency_angle <= '0;
+    end else begin
+      frequency_angle <= signed'(angle);
+    end
+  end
+
+  clock_gate u_frequency_gate (
+    .clk         (clk),
+    .enable      (frequency_load | frequency_running | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (frequency_clk)
   );
 
   always_ff @(posedge frequency_clk or negedge rst_n) begin
     if (!rst_n) begin
-      frequency <= '0;
+      frequency_sum <= '0;
     end else begin
-      frequency <= 27'((47'(signed'(angle)) * FREQUENCY_SCALE + (angle[31] ? HALF_DOWN : HALF_UP)) >>> 20);
+      frequency_sum <= partial_sum[33:2];
     end
   end
 
@@ -290,7 +370,7 @@ module angle_estimator (
   assign estimate_offset = estimate_aborted ? 6'd0 : peak_offset;
   assign estimate_window_start = search_window_start;
   assign estimate_metric = estimate_aborted ? 17'd0 : peak_metric;
-  assign estimate_frequency = estimate_aborted ? 32'd0 : {{5{frequency[26]}}, frequency};
+  assign estimate_frequency = estimate_aborted ? 32'd0 : {{5{frequency_sum[30]}}, frequency_sum[30:4]};
   assign estimate_phase = estimate_aborted ? 32'd0 : {angle[31:29] - 3'd1, angle[28:0]};
 
 endmodule
