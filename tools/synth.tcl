@@ -35,7 +35,7 @@ foreach folder $includes {
 read_rtl -top $top {*}$options {*}$sources
 read_sdc -read_dir /opt/signoff constraints/contrail_bht_func.sdc
 
-synthesize -stages $results/stages
+synthesize -stages $results/stages -effort high
 
 # RESULTS
 write_netlist $results/synth.v
