@@ -138,7 +138,7 @@ $(BUILD)/final_%.spef: $(BUILD)/final.spef
 	grep -q '^\*C_UNIT 1 PF$$' $<
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(patsubst $*=%,%,$(filter $*=%,$(CAPACITANCE_SCALE))) PF/' $< > $@
 
-$(BUILD)/timing/%.txt: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) flow/timing.tcl scripts/clock_tree.tcl scripts/nco_slack.tcl constraints/contrail_bht_shift.sdc $(SDC)
+$(BUILD)/timing/%.txt: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) flow/timing.tcl scripts/clock_tree.tcl scripts/gate_timing.tcl scripts/nco_slack.tcl constraints/contrail_bht_shift.sdc $(SDC)
 	@mkdir -p $(BUILD)/timing
 	$(call layout_script,flow/timing.tcl,$(BUILD),timing/$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)))
 

@@ -51,11 +51,14 @@ Sizing parameter
 to 54. It was set from the first synthesis to bring the logic cell count
 nearest the planned 32,000. That synthesis gave 44,488 logic cells at K = 48
 and 39,931 at K = 32 (runs/first_synthesis.rst), about 280 cells an offset,
-so K is 32. Even at K = 32 the count is 25% above the plan, so the planned
-size is corrected to 40,000 logic cells (the ``logic_cells`` figure: the synthesized netlist's cells before
-scan insertion, buffers and ties aside). The locked ceiling of 64,000 cells is
-unchanged. K/2 below means ``K >> 1``, and the record bound K + 40 is 72
-cycles.
+so K is 32. Release 1.0 corrected the planned size to 40,000, as 39,931 was
+25% above the plan. Release 1.1 gates the holding registers and removes
+structure that the function does not need (runs/clock_gating.rst), and
+synthesizes to 34,474 logic cells at K = 32, 7.7% above 32,000, so the planned
+size is 32,000 again. The ``logic_cells`` figure counts the synthesized
+netlist's cells before scan insertion, buffers and ties aside. The locked
+ceiling of 64,000 cells is unchanged. K/2 below means ``K >> 1``, and the
+record bound K + 40 is 72 cycles.
 
 Data flow
 ---------
@@ -689,32 +692,246 @@ Clocks, reset and test
   synchronizer is bypassed so that ``rst_n`` controls every reset directly.
   ``scan_out`` is tied low in the RTL until stitching.
 * Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test
-  enable on ``scan_en``. Gated groups: correlator array (on during the search
-  window), pilot tracker, predictor, register bank, record FIFO. Every gate is
-  open in reset. The idle cycles in which two of the gates must be closed are
-  given below, with a reset cycle (the two release cycles included) counted as
-  activity for both.
-
-  .. list-table::
-     :header-rows: 1
-
-     * - gate
-       - active cycles
-       - closed in every cycle out of reset
-     * - correlator array
-       - from the first sample of a search window to the first valid sample
-         after its last one, or to the dwell start that ends the search
-       - more than 8 cycles after the last active cycle
-     * - predictor
-       - dwell starts and cycles with ``cfg_tvalid`` high; the end of a search
-         window (its last sample, or the dwell start that aborts it)
-       - more than 16 cycles after the last dwell start or cycle with
-         ``cfg_tvalid`` high, and more than 48 cycles after the last window end
+  enable on ``scan_en``. Five unit gates (correlator array, pilot tracker,
+  predictor, register bank, record output) and the register groups behind
+  them and elsewhere are listed under Clock gating below.
 * Sign-off modes: ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift``
   (``scan_en`` = 1, ``scan_mode`` = 1, ``rst_n`` = 1).
 * Chains end on a flip-flop that does not capture an SRAM output, so that
   ``scan_out`` holds no unknown value in ``func`` after reset, and never on
   the synchronizer, whose two flip-flops are not on a chain.
+
+Clock gating
+~~~~~~~~~~~~
+
+The kit's flip-flops have no enable pin, so every register that keeps its
+value in some cycles needs a hold multiplexer in front of it unless its clock
+is gated. Release 1.0 had five unit gates and 2,360 registers behind a hold
+multiplexer (synthesis of commit 34ff4a1). From release 1.1 every register
+group of 8 bits or more that loads under one condition has a clock gate of its
+own, and its registers load on every edge of their gated clock with no
+multiplexer.
+
+The gates are instantiated in the RTL through the ``clock_gate`` wrapper. We
+tried the synthesis tool's own gating on the release RTL first: it gated 239
+bits with 49 gates, in sets of about five bits, and left every register behind
+the five unit gates with its multiplexer (runs/clock_gating.rst). Gates in the
+RTL give each group one gate, an enable that the RTL names, and an idle
+behaviour that the testbench can check. The equivalence check compares the
+netlist with this RTL as before.
+
+Every gate is an ``sg13g2_slgcp_1``. Its enable is the group's load condition
+ORed with the inverted unit reset, so every gate is open in reset and a
+simulation that starts in reset clears the gated registers at the first edge.
+Its test enable is ``scan_en``, so every gate is open in scan shift and every
+register is clocked there. In capture (``scan_en`` low) a gate follows its
+enable, which comes from registers on the chains or from ports. A gate inside
+one of the five gated units takes that unit's gated clock, so it sits behind
+the unit gate.
+
+A group of under 8 bits keeps its hold multiplexer. A ``sg13g2_mux2_1`` is
+18.1 um2 and the gate 30.8 um2, so a gate saves area from two bits on. Each
+gate also starts a branch of the clock tree that must be buffered within the
+fanout limit of 8 and balanced against the rest, which costs up to one
+``sg13g2_buf_8`` (23.6 um2) and some skew margin. Below 8 bits the saving
+(under 145 um2 and the clock pin power of a few flip-flops) does not pay for
+that, so the threshold is 8 bits.
+
+Never gated:
+
+* the every-cycle datapath: registers that load on every clock anyway (sample
+  registers, the derotator and correlator pipelines, the CORDIC stage
+  registers, the update pipeline, the RAM capture registers);
+* the pass-through stages, which load on every clock and have no reset;
+* the NCO phase and frequency accumulators, whose one-cycle pilot-correction
+  loop is the design's known timing risk; the frequency-rate word behind them
+  is gated;
+* the reset synchronizer.
+
+The unit gates keep the enables and idle cycles of release 1.0. Two of them
+must be closed in the idle cycles given below, with a reset cycle (the two
+release cycles included) counted as activity for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - active cycles
+     - closed in every cycle out of reset
+   * - correlator array
+     - from the first sample of a search window to the first valid sample
+       after its last one, or to the dwell start that ends the search
+     - more than 8 cycles after the last active cycle
+   * - predictor
+     - dwell starts and cycles with ``cfg_tvalid`` high; the end of a search
+       window (its last sample, or the dwell start that aborts it)
+     - more than 16 cycles after the last dwell start or cycle with
+       ``cfg_tvalid`` high, and more than 48 cycles after the last window end
+
+The register groups below are gated. The enable is given in words with its RTL
+name. A group holds its value in every cycle in which its enable is low, and
+the last column says when that is. Instances inside a generate loop carry its
+block name (``g_offset[k]``, ``g_broadcast[g]``, ``g_entry[i]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit, gate
+     - registers (bits)
+     - enable
+     - idle
+   * - sample input, ``u_count_gate``
+     - ``sample_index``, ``expect_sample_one`` (17)
+     - a valid sample (``smp_in_tvalid``)
+     - every cycle with ``smp_in_tvalid`` low
+   * - sample input, ``u_dwell_gate``
+     - the dwell words ``dwell_*`` (131)
+     - a dwell start (``start_now``)
+     - every cycle without a valid sample with ``smp_in_tuser`` high
+   * - NCO, ``u_rate_gate``
+     - ``rate`` (32)
+     - sample 1 of a dwell (``load_now``)
+     - every cycle that does not carry sample 1 of a dwell
+   * - derotator, ``u_output_gate``
+     - ``smp_out_tdata``, ``smp_out_tuser`` (25)
+     - an output sample next cycle (``middle_valid``)
+     - every cycle after which ``smp_out_tvalid`` is low
+   * - SOSF reference, ``u_symbol_gate``
+     - ``running``, ``symbol``, ``scrambler``, ``position`` (24)
+     - a chip for offset 0 or a dwell start (``symbol_load``)
+     - every cycle without a chip and without a dwell start
+   * - correlator array, ``g_offset[k].u_accumulator_gate`` (32)
+     - both accumulators of offset k (34 each)
+     - a chip of offset k in the broadcast stage (``active``)
+     - every cycle without a chip of offset k
+   * - correlator array, ``g_broadcast[g].u_tap_gate`` (4)
+     - the chip flags of offsets 8g to 8g + 7, offset 0 aside (28 or 32)
+     - a sample in the group's broadcast register or a dwell start (``tap_load``)
+     - every cycle whose broadcast register holds no sample and that is no dwell start
+   * - peak search, ``u_peak_gate``
+     - best metric, offset, D and S words (91)
+     - a final word that beats the best so far, or offset 0 (``peak_load``)
+     - every cycle without such a final word
+   * - angle estimator, ``u_iteration_gate``
+     - CORDIC ``x``, ``y`` (40)
+     - CORDIC iterations (``iterating``)
+     - outside the 16 iteration cycles after a peak
+   * - angle estimator, ``u_angle_gate``
+     - ``angle`` (32)
+     - an iteration result (``angle_valid``)
+     - outside the iteration results
+   * - angle estimator, ``u_multiplicand_gate``
+     - ``frequency_angle`` (32)
+     - z_D ready (``frequency_load``)
+     - every cycle but one per search
+   * - angle estimator, ``u_frequency_gate``
+     - ``frequency_sum`` (32)
+     - the eight steps of the frequency product (``frequency_load | frequency_running``)
+     - from the estimate to the next search's ``frequency_load``
+   * - angle estimator, ``u_window_gate``
+     - ``search_window_start`` (12)
+     - a dwell start
+     - between dwell starts
+   * - pilot tracker, ``u_first_gate``
+     - ``first_index``, ``armed_tag`` (15)
+     - an arm outside a dwell-start cycle (``first_load``)
+     - every other cycle
+   * - pilot tracker, ``u_countdown_gate``
+     - ``countdown`` (13)
+     - a valid sample of an armed dwell from its first on-time pilot (``countdown_load``)
+     - while unarmed or waiting for the first field, and after a cycle without a valid sample
+   * - pilot tracker, ``u_sum_gate``
+     - both field sums (36)
+     - an on-time pilot sample on the derotated stream (``event_derotated[2]``)
+     - every other cycle
+   * - predictor, ``u_current_gate``
+     - ``current_entry`` (8)
+     - a tracked dwell start (``tracked_start``)
+     - between tracked dwell starts
+   * - predictor, ``u_divide_gate``
+     - entry divide ``divide_step``, ``remainder``, ``divisor`` (29)
+     - a tracked dwell start or the divide running (``divide_load``)
+     - outside the six cycles from a tracked dwell start
+   * - predictor, ``u_next_gate``
+     - ``next_entry`` (8)
+     - tracking start or the last divide step (``next_load``)
+     - every other cycle
+   * - predictor, ``u_preset_state_gate``, ``u_preset_gain_gate``
+     - ``preset_state``, ``preset_gain`` (64 each)
+     - a write to the next entry's word, or its preset read landing (``state_hit | state_load``, ``gain_hit | gain_load``)
+     - every other cycle
+   * - predictor, ``u_shadow_gate``
+     - ``shadow_words`` (107)
+     - a preset change while no transfer is wanted (``shadow_load``)
+     - from a tracked dwell start until its transfer, and while the preset is unchanged
+   * - predictor, ``u_dwell_gate``
+     - ``dwell_words`` (107)
+     - a transfer wanted while no estimate is in flight (``dwell_load``)
+     - every other cycle
+   * - predictor, ``u_pipeline_gate``
+     - ``pipeline_entry`` (8)
+     - an estimate (``estimate_valid``)
+     - every other cycle
+   * - predictor, ``u_writeback_gate``
+     - ``writeback_data`` (64)
+     - stage 4 of the update (``s4_valid``)
+     - every other cycle
+   * - predictor, ``u_rate_gate``
+     - ``s3_rate_step``, ``s3_rate_carry`` (22)
+     - stage 3 not valid (``~s3_valid``)
+     - the cycle three after an estimate, where the shared gap multiplier gives the phase advance
+   * - register bank, ``u_length_gate``, ``u_threshold_gate``, ``u_phase_gate``, ``u_frequency_gate``, ``u_rate_gate``
+     - ``plan_length`` (9), ``threshold`` (17), ``nco_phase``, ``nco_frequency``, ``nco_rate`` (32 each)
+     - a register write to that register's index
+     - every other cycle
+   * - configuration parser, ``u_slot0_gate``, ``u_slot1_gate``
+     - the two input slots (33 each)
+     - a word taken into the slot or consumed
+     - every cycle without a ``cfg`` handshake or a consumed word
+   * - configuration parser, ``u_count_gate``
+     - ``words_left`` (8)
+     - a word consumed outside a discarded packet
+     - while no word is consumed and through a discarded packet
+   * - configuration parser, ``u_register_gate``
+     - register write index and data (35)
+     - a register data word consumed
+     - every other cycle
+   * - configuration parser, ``u_entry_gate``, ``u_data_low_gate``, ``u_data_high_gate``
+     - ``host_write_entry`` (8), RAM write data halves (32 each)
+     - a header word or a grant, the first and the second data word of a RAM entry
+     - every other cycle
+   * - record output, ``u_record_gate``
+     - ``dwell_record``, ``sequence_number`` (135)
+     - an estimate (``estimate_valid``)
+     - every cycle without an estimate
+   * - record output, ``g_entry[i].u_entry_gate`` (4)
+     - FIFO entry i, entry 0 being ``rec_tdata`` (128 each)
+     - a push into entry i, or a handshake that shifts a record into it (``entry_load[i]``)
+     - every cycle without either
+   * - history port, ``u_scan_gate``
+     - readback scan address and count (16)
+     - a readback header taken or a scan step
+     - while no readback runs, and while a read is in flight or a record waits
+   * - history port, ``u_address_gate``, ``u_write_data_gate``
+     - ``history_address`` (8), ``history_write_data`` (64)
+     - a dwell record written or a readback read issued, a history write
+     - every other cycle
+   * - history port, ``u_fill_gate``
+     - ``fill`` (9)
+     - a dwell record written while fewer than 256 are held
+     - between dwell records and once 256 are held
+   * - history port, ``u_phase_word_gate``, ``u_timing_word_gate``
+     - the two readback words (64, 63)
+     - the phase or timing word of a readback read arriving
+     - every other cycle
+
+In the synthesized netlist of release 1.1, 113 registers keep a hold
+multiplexer: 58 bits of the two NCO accumulators, which are never gated, and
+55 single control bits and small fields of up to 7 bits. Three
+gates take their enable straight from the ``smp_in`` ports (``u_count_gate``,
+``u_dwell_gate``, ``u_rate_gate``), because the words they load are read in the
+next cycle. Their enables have the least setup margin of all gates (see the
+run records).
 
 Clock tree
 ~~~~~~~~~~
@@ -788,10 +1005,12 @@ The outline follows from a starting utilization of 52% (all instance area of
 the synthesized netlist, macros included, over the core area) and a width of
 1.5 times the height. The plan's estimate was 540,000 um2 of cells and
 565,255 um2 of macros, for a core of 2.13 mm2, about 1,786 x 1,190 um. The
-synthesized netlist at K = 32 holds 1,180,377 um2 of instances, macros
-included, so the core is 1,180,377 / 0.52 = 2.27 mm2, or 1,845 x 1,230 um at
-1.5:1. Snapped to rows and sites it is 1,842.72 x 1,228.50 um, which clears the
-1,719 um minimum width below by 124 um.
+synthesized netlist of release 1.1 at K = 32 holds 1,126,582 um2 of
+instances, macros included, so the core is 1,126,582 / 0.52 = 2.17 mm2, or
+1,802 x 1,202 um at 1.5:1. Snapped to rows and sites it is 1,802.88 x
+1,202.04 um, which clears the 1,719 um minimum width below by 84 um, so the
+width rule does not bind before 52%. Release 1.0's netlist (1,180,377 um2)
+gave 1,842.72 x 1,228.50 um.
 
 * South row, flush with the south and west core edges, MX so the pins face
   north: ``u_segment_ram`` and ``u_difference_ram``, 40 um apart. The

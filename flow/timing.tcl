@@ -40,6 +40,8 @@ foreach {side check} {max setup min hold} {
 # MEASUREMENTS
 source scripts/clock_tree.tcl
 measure_clock_tree clk $report_name.txt
+source scripts/gate_timing.tcl
+measure_clock_gates $report_name.gates.txt $report_name.txt
 if {$mode eq "func"} {
   source scripts/nco_slack.tcl
   measure_nco_slack u_derotator.u_nco $report_name.txt
