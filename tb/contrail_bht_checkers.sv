@@ -126,3 +126,897 @@ endmodule
 
 bind clock_gate contrail_bht_rtl_marker rtl_marker ();
 bind contrail_bht_tb contrail_bht_checker_marker checker_marker ();
+
+// REGISTER GROUP GATES
+// Every clock_gate apart from the five unit gates has a checker of its own
+// that reads the gate's enable at each edge of the unit's clock that the
+// row's words call idle. A gate behind a unit gate only counts the edges that
+// the unit gate lets through. These checkers are bound by module name, so the
+// mutant check's flattened netlist has none of them, as for the reset
+// checkers.
+package contrail_bht_group_gate_pkg;
+
+  string gates [$];
+  longint idle_cycles [$];
+
+  function automatic int enroll(string name);
+    gates.push_back(name);
+    idle_cycles.push_back(0);
+    return gates.size() - 1;
+  endfunction
+
+  // the unit's scope, above its *_gate_checks instance
+  function automatic string unit_of(string path);
+    string marker;
+    marker = "_gate_checks.";
+    for (int i = path.len() - marker.len(); i > 0; i--)
+      if (path.substr(i, i + marker.len() - 1) == marker)
+        for (int j = i; j > 0; j--)
+          if (path[j] == ".")
+            return path.substr(0, j - 1);
+    return path;
+  endfunction
+
+endpackage
+
+// A row that can only tell an idle cycle from later ones gets DELAY: idle
+// then describes the cycle DELAY edges back, and the enable of that cycle is
+// taken from the checker's own pipeline.
+module contrail_bht_idle_gate_check #(
+  parameter string GATE = "",
+  parameter int DELAY = 0
+) (
+  input wire clk,
+  input wire clock_on,
+  input wire rst_n,
+  input wire scan_en,
+  input wire enable,
+  input wire idle
+);
+
+  int gate;
+  string name;
+  bit due [DELAY + 1];
+  bit open [DELAY + 1];
+  int steady;
+  bit reset_seen;                        // the bench's first reset has been applied
+
+  initial begin
+    name = {contrail_bht_group_gate_pkg::unit_of($sformatf("%m")), ".", GATE};
+    gate = contrail_bht_group_gate_pkg::enroll(name);
+    steady = 0;
+    foreach (due[i]) begin
+      due[i] = 1'b0;
+      open[i] = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int i = DELAY; i > 0; i--) begin
+      due[i] = due[i - 1];
+      open[i] = open[i - 1];
+    end
+    due[0] = clock_on === 1'b1 && rst_n === 1'b1 && scan_en === 1'b0;
+    open[0] = enable !== 1'b0;
+    steady = (rst_n === 1'b1) ? steady + 1 : 0;
+    if (rst_n === 1'b0)
+      reset_seen = 1'b1;
+    if (reset_seen && due[DELAY] && steady > DELAY && idle === 1'b1) begin
+      contrail_bht_group_gate_pkg::idle_cycles[gate]++;
+      if (open[DELAY])
+        contrail_bht_check_pkg::faults.push_back(DELAY == 0
+          ? $sformatf("clock gate %s open in an idle cycle", name)
+          : $sformatf("clock gate %s open in an idle cycle, %0d cycle%s earlier", name, DELAY, DELAY > 1 ? "s" : ""));
+    end
+  end
+
+endmodule
+
+// ANGLE ESTIMATOR
+module contrail_bht_angle_gate_checks (
+  input wire       clk,
+  input wire       rst_n,
+  input wire       scan_en,
+  input wire       dwell_start,
+  input wire       peak_done,
+  input wire       estimate_valid,
+  input wire       estimate_aborted,
+  input wire       frequency_load,
+  input wire [4:0] enable                // iteration, angle, multiplicand, frequency, window
+);
+
+  int iteration_left;                    // iteration cycles after this one
+  bit iteration_previous;
+  bit segment_previous;
+  bit estimate_done;
+
+  wire search_load = peak_done & ~dwell_start;
+  wire iterating = search_load | (iteration_left > 0);
+
+  always @(posedge clk)
+    if (rst_n !== 1'b1) begin
+      iteration_left <= 0;
+      iteration_previous <= 1'b0;
+      segment_previous <= 1'b0;
+      estimate_done <= 1'b1;
+    end else begin
+      iteration_left <= dwell_start ? 0 : search_load ? 15 : (iteration_left > 0) ? iteration_left - 1 : 0;
+      iteration_previous <= iterating & ~dwell_start;
+      segment_previous <= (iteration_left == 8) & ~dwell_start;
+      if (frequency_load)
+        estimate_done <= 1'b0;
+      else if (estimate_valid & ~estimate_aborted)
+        estimate_done <= 1'b1;
+    end
+
+  contrail_bht_idle_gate_check #(.GATE("u_iteration_gate")) iteration (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[0]),
+    .idle(~iterating)
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_angle_gate")) angle (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[1]),
+    .idle(~iteration_previous)
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_multiplicand_gate")) multiplicand (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[2]),
+    .idle(~segment_previous)
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_frequency_gate")) frequency (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[3]),
+    .idle((estimate_done | estimate_valid & ~estimate_aborted) & ~frequency_load)
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_window_gate")) window (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[4]),
+    .idle(~dwell_start)
+  );
+
+endmodule
+
+bind angle_estimator contrail_bht_angle_gate_checks angle_gate_checks (
+  .clk(clk),
+  .rst_n(rst_n),
+  .scan_en(scan_en),
+  .dwell_start(dwell_start),
+  .peak_done(peak_done),
+  .estimate_valid(estimate_valid),
+  .estimate_aborted(estimate_aborted),
+  .frequency_load(frequency_load),
+  .enable({u_window_gate.enable, u_frequency_gate.enable, u_multiplicand_gate.enable, u_angle_gate.enable,
+           u_iteration_gate.enable})
+);
+
+// CONFIGURATION PARSER
+module contrail_bht_parser_gate_checks (
+  input wire       clk,
+  input wire       rst_n,
+  input wire       scan_en,
+  input wire       cfg_tvalid,
+  input wire       cfg_tready,
+  input wire       pop,
+  input wire [1:0] phase,
+  input wire       register_write_valid,
+  input wire [3:0] error_count,
+  input wire       host_write_valid,
+  input wire       host_write_grant,
+  input wire [6:0] enable                // slot 0, slot 1, count, register, entry, data low, data high
+);
+
+  localparam logic [1:0] HEADER = 2'd0;
+  localparam logic [1:0] ENTRIES = 2'd2;
+  localparam logic [1:0] DISCARD = 2'd3;
+
+  bit [3:0] error_count_previous;
+  bit host_write_valid_previous;
+
+  always @(posedge clk) begin
+    error_count_previous <= error_count;
+    host_write_valid_previous <= host_write_valid;
+  end
+
+  wire handshake = cfg_tvalid & cfg_tready;
+
+  contrail_bht_idle_gate_check #(.GATE("u_slot0_gate")) slot0 (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[0]),
+    .idle(~handshake & ~pop)
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_slot1_gate")) slot1 (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[1]),
+    .idle(~handshake)
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_count_gate")) count (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[2]),
+    .idle(~pop | (phase == DISCARD))
+  );
+
+  // a saturated error count no longer shows a bad register index
+  contrail_bht_idle_gate_check #(.GATE("u_register_gate"), .DELAY(1)) register_words (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[3]),
+    .idle(~register_write_valid & (error_count == error_count_previous) & (error_count_previous != 4'd15))
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_entry_gate")) entry (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[4]),
+    .idle(~host_write_grant & ~(pop & (phase == HEADER)))
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_data_low_gate")) data_low (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[5]),
+    .idle(host_write_valid & ~host_write_grant | (phase != ENTRIES))
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_data_high_gate"), .DELAY(1)) data_high (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[6]),
+    .idle(~(host_write_valid & ~host_write_valid_previous))
+  );
+
+endmodule
+
+bind config_parser contrail_bht_parser_gate_checks parser_gate_checks (
+  .clk(clk),
+  .rst_n(rst_n),
+  .scan_en(scan_en),
+  .cfg_tvalid(cfg_tvalid),
+  .cfg_tready(cfg_tready),
+  .pop(pop),
+  .phase(phase),
+  .register_write_valid(register_write_valid),
+  .error_count(error_count),
+  .host_write_valid(host_write_valid),
+  .host_write_grant(host_write_grant),
+  .enable({u_data_high_gate.enable, u_data_low_gate.enable, u_entry_gate.enable, u_register_gate.enable,
+           u_count_gate.enable, u_slot1_gate.enable, u_slot0_gate.enable})
+);
+
+// CORRELATOR ARRAY
+// The tap gates see a sample in the broadcast register only if the unit
+// gate let its edge through, so the loaded flag follows that gate.
+module contrail_bht_array_gate_checks #(
+  parameter int WIDTH = 32,
+  parameter int GROUPS = 4
+) (
+  input wire              clk,
+  input wire              rst_n,
+  input wire              scan_en,
+  input wire              clock_on,
+  input wire              dwell_start,
+  input wire              derotated_valid,
+  input wire [GROUPS-1:0] broadcast_valid,
+  input wire [WIDTH-1:0]  tap_valid,
+  input wire [GROUPS-1:0] tap_enable,
+  input wire [31:0]       accumulator_enable
+);
+
+  bit sample_loaded;
+
+  initial
+    if (WIDTH != 32)
+      $error("%m: accumulator gate checkers are bound for 32 offsets, the array has %0d", WIDTH);
+
+  always @(posedge clk)
+    if (rst_n !== 1'b1)
+      sample_loaded <= 1'b0;
+    else if (clock_on)
+      sample_loaded <= derotated_valid;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_tap
+    contrail_bht_idle_gate_check #(.GATE($sformatf("g_broadcast[%0d].u_tap_gate", group))) tap (
+      .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(tap_enable[group]),
+      .idle(~sample_loaded & ~dwell_start)
+    );
+  end
+
+  for (genvar offset = 0; offset < 32 && offset < WIDTH; offset++) begin : g_accumulator
+    contrail_bht_idle_gate_check #(.GATE($sformatf("g_offset[%0d].u_accumulator_gate", offset))) accumulator (
+      .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(accumulator_enable[offset]),
+      .idle(~(broadcast_valid[offset / 8] & tap_valid[offset]))
+    );
+  end
+
+endmodule
+
+bind correlator_array contrail_bht_array_gate_checks #(.WIDTH(NUM_OFFSETS), .GROUPS(GROUPS)) array_gate_checks (
+  .clk(clk),
+  .rst_n(rst_n),
+  .scan_en(scan_en),
+  .clock_on(u_clock_gate.enable | u_clock_gate.test_enable),
+  .dwell_start(dwell_start),
+  .derotated_valid(derotated_valid),
+  .broadcast_valid(broadcast_valid),
+  .tap_valid(tap_valid),
+  .tap_enable({g_broadcast[3].u_tap_gate.enable, g_broadcast[2].u_tap_gate.enable,
+               g_broadcast[1].u_tap_gate.enable, g_broadcast[0].u_tap_gate.enable}),
+  .accumulator_enable({g_offset[31].u_accumulator_gate.enable, g_offset[30].u_accumulator_gate.enable,
+                       g_offset[29].u_accumulator_gate.enable, g_offset[28].u_accumulator_gate.enable,
+                       g_offset[27].u_accumulator_gate.enable, g_offset[26].u_accumulator_gate.enable,
+                       g_offset[25].u_accumulator_gate.enable, g_offset[24].u_accumulator_gate.enable,
+                       g_offset[23].u_accumulator_gate.enable, g_offset[22].u_accumulator_gate.enable,
+                       g_offset[21].u_accumulator_gate.enable, g_offset[20].u_accumulator_gate.enable,
+                       g_offset[19].u_accumulator_gate.enable, g_offset[18].u_accumulator_gate.enable,
+                       g_offset[17].u_accumulator_gate.enable, g_offset[16].u_accumulator_gate.enable,
+                       g_offset[15].u_accumulator_gate.enable, g_offset[14].u_accumulator_gate.enable,
+                       g_offset[13].u_accumulator_gate.enable, g_offset[12].u_accumulator_gate.enable,
+                       g_offset[11].u_accumulator_gate.enable, g_offset[10].u_accumulator_gate.enable,
+                       g_offset[9].u_accumulator_gate.enable, g_offset[8].u_accumulator_gate.enable,
+                       g_offset[7].u_accumulator_gate.enable, g_offset[6].u_accumulator_gate.enable,
+                       g_offset[5].u_accumulator_gate.enable, g_offset[4].u_accumulator_gate.enable,
+                       g_offset[3].u_accumulator_gate.enable, g_offset[2].u_accumulator_gate.enable,
+                       g_offset[1].u_accumulator_gate.enable, g_offset[0].u_accumulator_gate.enable})
+);
+
+// DEROTATOR AND NCO
+module contrail_bht_derotator_gate_checks (
+  input wire clk,
+  input wire rst_n,
+  input wire scan_en,
+  input wire smp_out_tvalid,
+  input wire enable
+);
+
+  contrail_bht_idle_gate_check #(.GATE("u_output_gate"), .DELAY(1)) output_word (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable),
+    .idle(~smp_out_tvalid)
+  );
+
+endmodule
+
+bind derotator contrail_bht_derotator_gate_checks derotator_gate_checks (
+  .clk(clk),
+  .rst_n(rst_n),
+  .scan_en(scan_en),
+  .smp_out_tvalid(smp_out_tvalid),
+  .enable(u_output_gate.enable)
+);
+
+// sample 1 is the first valid sample after a dwell start
+module contrail_bht_nco_gate_checks (
+  input wire clk,
+  input wire rst_n,
+  input wire scan_en,
+  input wire step_now,
+  input wire start_now,
+  input wire enable
+);
+
+  bit after_start;
+
+  always @(posedge clk)
+    if (rst_n !== 1'b1)
+      after_start <= 1'b0;
+    else if (step_now)
+      after_start <= start_now;
+
+  contrail_bht_idle_gate_check #(.GATE("u_rate_gate")) rate (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable),
+    .idle(~(step_now & ~start_now & after_start))
+  );
+
+endmodule
+
+bind nco contrail_bht_nco_gate_checks nco_gate_checks (
+  .clk(clk),
+  .rst_n(rst_n),
+  .scan_en(scan_en),
+  .step_now(step_now),
+  .start_now(start_now),
+  .enable(u_rate_gate.enable)
+);
+
+// HISTORY PORT
+module contrail_bht_history_gate_checks (
+  input wire       clk,
+  input wire       rst_n,
+  input wire       scan_en,
+  input wire       dwell_record_valid,
+  input wire       readback_start,
+  input wire       readback_busy,
+  input wire       readback_valid,
+  input wire [3:0] read_flight,
+  input wire       phase_enable,
+  input wire       history_write,
+  input wire [8:0] fill,
+  input wire [5:0] enable                // scan, address, write data, fill, phase word, timing word
+);
+
+  bit [1:0] valid_previous;
+  bit [1:0] busy_previous;
+
+  always @(posedge clk) begin
+    valid_previous <= {valid_previous[0], readback_valid};
+    busy_previous <= {busy_previous[0], readback_busy};
+  end
+
+  contrail_bht_idle_gate_check #(.GATE("u_scan_gate")) scan (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[0]),
+    .idle(~readback_start & ~readback_busy | (read_flight != 4'd0) | readback_valid | dwell_record_valid)
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_address_gate"), .DELAY(1)) address (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[1]),
+    .idle(~phase_enable)
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_write_data_gate"), .DELAY(1)) write_data (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[2]),
+    .idle(~history_write)
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_fill_gate")) fill_count (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[3]),
+    .idle(~dwell_record_valid | fill[8])
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_phase_word_gate"), .DELAY(2)) phase_word (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[4]),
+    .idle(~(readback_valid & ~valid_previous[0]) | valid_previous[1] | ~busy_previous[1])
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_timing_word_gate"), .DELAY(1)) timing_word (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[5]),
+    .idle(~(readback_valid & ~valid_previous[0]) | valid_previous[0] | ~busy_previous[0])
+  );
+
+endmodule
+
+bind history_port contrail_bht_history_gate_checks history_gate_checks (
+  .clk(clk),
+  .rst_n(rst_n),
+  .scan_en(scan_en),
+  .dwell_record_valid(dwell_record_valid),
+  .readback_start(readback_start),
+  .readback_busy(readback_busy),
+  .readback_valid(readback_valid),
+  .read_flight(read_flight),
+  .phase_enable(phase_enable),
+  .history_write(history_write),
+  .fill(fill),
+  .enable({u_timing_word_gate.enable, u_phase_word_gate.enable, u_fill_gate.enable, u_write_data_gate.enable,
+           u_address_gate.enable, u_scan_gate.enable})
+);
+
+// PEAK SEARCH
+module contrail_bht_peak_gate_checks (
+  input wire        clk,
+  input wire        rst_n,
+  input wire        scan_en,
+  input wire        final_valid,
+  input wire [5:0]  final_offset,
+  input wire [31:0] final_difference,
+  input wire [16:0] peak_metric,
+  input wire        enable
+);
+
+  bit [15:0] in_phase;
+  bit [15:0] quadrature;
+  bit [16:0] metric;
+
+  always_comb begin
+    in_phase = final_difference[15] ? -final_difference[15:0] : final_difference[15:0];
+    quadrature = final_difference[31] ? -final_difference[31:16] : final_difference[31:16];
+    metric = {1'b0, in_phase} + {1'b0, quadrature};
+  end
+
+  contrail_bht_idle_gate_check #(.GATE("u_peak_gate")) peak (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable),
+    .idle(~final_valid | (final_offset != 6'd0) & (metric <= peak_metric))
+  );
+
+endmodule
+
+bind peak_search contrail_bht_peak_gate_checks peak_gate_checks (
+  .clk(clk),
+  .rst_n(rst_n),
+  .scan_en(scan_en),
+  .final_valid(final_valid),
+  .final_offset(final_offset),
+  .final_difference(final_difference),
+  .peak_metric(peak_metric),
+  .enable(u_peak_gate.enable)
+);
+
+// PILOT TRACKER
+module contrail_bht_pilot_gate_checks (
+  input wire        clk,
+  input wire        rst_n,
+  input wire        scan_en,
+  input wire        clock_on,
+  input wire        dwell_start,
+  input wire        sample_valid,
+  input wire [15:0] sample_index,
+  input wire        estimate_valid,
+  input wire        estimate_armed,
+  input wire        armed,
+  input wire        waiting_first,
+  input wire [13:0] first_index,
+  input wire        pilot_now,
+  input wire [2:0]  enable               // first, countdown, sum
+);
+
+  bit [2:0] pilot_previous;
+
+  always @(posedge clk)
+    pilot_previous <= (rst_n === 1'b1) ? {pilot_previous[1:0], pilot_now} : 3'd0;
+
+  wire arm = estimate_valid & estimate_armed;
+
+  contrail_bht_idle_gate_check #(.GATE("u_first_gate")) first (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[0]),
+    .idle(~(arm & ~dwell_start))
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_countdown_gate")) countdown (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[1]),
+    .idle(arm | dwell_start | ~armed | ~sample_valid | waiting_first & (sample_index != {2'd0, first_index}))
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_sum_gate")) sum (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[2]),
+    .idle(~pilot_previous[2])
+  );
+
+endmodule
+
+bind pilot_tracker contrail_bht_pilot_gate_checks pilot_gate_checks (
+  .clk(clk),
+  .rst_n(rst_n),
+  .scan_en(scan_en),
+  .clock_on(u_clock_gate.enable | u_clock_gate.test_enable),
+  .dwell_start(dwell_start),
+  .sample_valid(sample_valid),
+  .sample_index(sample_index),
+  .estimate_valid(estimate_valid),
+  .estimate_armed(estimate_armed),
+  .armed(armed),
+  .waiting_first(waiting_first),
+  .first_index(first_index),
+  .pilot_now(pilot_now),
+  .enable({u_sum_gate.enable, u_countdown_gate.enable, u_first_gate.enable})
+);
+
+// PREDICTOR
+// Spans after a tracked dwell start or an estimate are counted in cycles of
+// the free-running clock.
+module contrail_bht_predictor_gate_checks (
+  input wire       clk,
+  input wire       rst_n,
+  input wire       scan_en,
+  input wire       clock_on,
+  input wire       track_start,
+  input wire       dwell_start,
+  input wire       dwell_start_tracked,
+  input wire       estimate_valid,
+  input wire [7:0] next_entry,
+  input wire       state_enable,
+  input wire       state_write,
+  input wire [7:0] state_address,
+  input wire       gain_enable,
+  input wire       gain_write,
+  input wire [7:0] gain_address,
+  input wire       transfer_wanted,
+  input wire       preset_changed,
+  input wire [9:0] enable                // current, divide, next, preset state, preset gain, shadow,
+                                         // dwell, pipeline, write-back, rate
+);
+
+  bit [5:1] tracked_previous;
+  bit [4:1] estimate_previous;
+  bit [2:1] state_read_previous;
+  bit [2:1] gain_read_previous;
+  int estimate_age;
+  bit transfer_owed;
+  bit transfer_previous;
+
+  wire tracked_start = dwell_start & dwell_start_tracked;
+  wire state_read = state_enable & ~state_write;
+  wire gain_read = gain_enable & ~gain_write;
+  wire transfer_free = ~estimate_valid & (estimate_age >= 4);
+  wire dwell_due = (tracked_start | transfer_owed) & transfer_free;
+
+  always @(posedge clk)
+    if (rst_n !== 1'b1) begin
+      tracked_previous <= '0;
+      estimate_previous <= '0;
+      state_read_previous <= '0;
+      gain_read_previous <= '0;
+      estimate_age <= 1000;
+      transfer_owed <= 1'b0;
+      transfer_previous <= 1'b0;
+    end else begin
+      tracked_previous <= {tracked_previous[4:1], tracked_start};
+      estimate_previous <= {estimate_previous[3:1], estimate_valid};
+      state_read_previous <= {state_read_previous[1], state_read};
+      gain_read_previous <= {gain_read_previous[1], gain_read};
+      estimate_age <= estimate_valid ? 1 : (estimate_age < 1000) ? estimate_age + 1 : estimate_age;
+      transfer_owed <= (tracked_start | transfer_owed) & ~dwell_due;
+      if (clock_on)
+        transfer_previous <= transfer_wanted;
+    end
+
+  contrail_bht_idle_gate_check #(.GATE("u_current_gate")) current (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[0]),
+    .idle(~tracked_start)
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_divide_gate")) divide (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[1]),
+    .idle(~tracked_start & (tracked_previous == '0))
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_next_gate")) next (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[2]),
+    .idle(~track_start & ~(tracked_previous[5] & ~tracked_start))
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_preset_state_gate")) preset_state (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[3]),
+    .idle(~(state_enable & state_write & (state_address == next_entry)) & ~state_read_previous[2])
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_preset_gain_gate")) preset_gain (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[4]),
+    .idle(~(gain_enable & gain_write & (gain_address == next_entry)) & ~gain_read_previous[2])
+  );
+
+  // The idle column leaves out the cycle after a wanted transfer, in which
+  // the enable column reloads the shadow words from the preset registers.
+  contrail_bht_idle_gate_check #(.GATE("u_shadow_gate")) shadow (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[5]),
+    .idle(transfer_wanted | ~preset_changed & ~transfer_previous)
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_dwell_gate")) dwell (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[6]),
+    .idle(~dwell_due)
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_pipeline_gate")) pipeline (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[7]),
+    .idle(~estimate_valid)
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_writeback_gate")) writeback (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[8]),
+    .idle(~estimate_previous[4])
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_rate_gate")) rate (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[9]),
+    .idle(estimate_previous[3])
+  );
+
+endmodule
+
+bind predictor contrail_bht_predictor_gate_checks predictor_gate_checks (
+  .clk(clk),
+  .rst_n(rst_n),
+  .scan_en(scan_en),
+  .clock_on(u_clock_gate.enable | u_clock_gate.test_enable),
+  .track_start(track_start),
+  .dwell_start(dwell_start),
+  .dwell_start_tracked(dwell_start_tracked),
+  .estimate_valid(estimate_valid),
+  .next_entry(next_entry),
+  .state_enable(state_enable),
+  .state_write(state_write),
+  .state_address(state_address),
+  .gain_enable(gain_enable),
+  .gain_write(gain_write),
+  .gain_address(gain_address),
+  .transfer_wanted(transfer_wanted),
+  .preset_changed(preset_changed),
+  .enable({u_rate_gate.enable, u_writeback_gate.enable, u_pipeline_gate.enable, u_dwell_gate.enable,
+           u_shadow_gate.enable, u_preset_gain_gate.enable, u_preset_state_gate.enable, u_next_gate.enable,
+           u_divide_gate.enable, u_current_gate.enable})
+);
+
+// RECORD OUTPUT
+module contrail_bht_record_gate_checks (
+  input wire       clk,
+  input wire       rst_n,
+  input wire       scan_en,
+  input wire       clock_on,
+  input wire       estimate_valid,
+  input wire       dwell_record_valid,
+  input wire       readback_take,
+  input wire       rec_tvalid,
+  input wire       rec_tready,
+  input wire [3:0] fifo_valid,
+  input wire       record_enable,
+  input wire [3:0] entry_enable
+);
+
+  wire handshake = rec_tvalid & rec_tready;
+  wire push = dwell_record_valid & ~fifo_valid[3] | readback_take;
+
+  contrail_bht_idle_gate_check #(.GATE("u_record_gate")) record (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(record_enable),
+    .idle(~estimate_valid)
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("g_entry[0].u_entry_gate")) entry0 (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(entry_enable[0]),
+    .idle(rec_tvalid & ~rec_tready | ~rec_tvalid & ~dwell_record_valid & ~readback_take)
+  );
+
+  for (genvar index = 1; index < 3; index++) begin : g_middle
+    contrail_bht_idle_gate_check #(.GATE($sformatf("g_entry[%0d].u_entry_gate", index))) entry (
+      .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(entry_enable[index]),
+      .idle(~push & (~handshake | ~fifo_valid[index]))
+    );
+  end
+
+  contrail_bht_idle_gate_check #(.GATE("g_entry[3].u_entry_gate")) entry3 (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(entry_enable[3]),
+    .idle(handshake | ~push | fifo_valid[3] | ~fifo_valid[2])
+  );
+
+endmodule
+
+bind record_output contrail_bht_record_gate_checks record_gate_checks (
+  .clk(clk),
+  .rst_n(rst_n),
+  .scan_en(scan_en),
+  .clock_on(u_clock_gate.enable | u_clock_gate.test_enable),
+  .estimate_valid(estimate_valid),
+  .dwell_record_valid(dwell_record_valid),
+  .readback_take(readback_take),
+  .rec_tvalid(rec_tvalid),
+  .rec_tready(rec_tready),
+  .fifo_valid(fifo_valid),
+  .record_enable(u_record_gate.enable),
+  .entry_enable({g_entry[3].u_entry_gate.enable, g_entry[2].u_entry_gate.enable,
+                 g_entry[1].u_entry_gate.enable, g_entry[0].u_entry_gate.enable})
+);
+
+// REGISTER BANK
+module contrail_bht_register_gate_checks (
+  input wire       clk,
+  input wire       rst_n,
+  input wire       scan_en,
+  input wire       clock_on,
+  input wire       register_write_valid,
+  input wire [2:0] register_write_index,
+  input wire [4:0] enable                // plan length, threshold, phase, frequency, rate
+);
+
+  localparam string names [5] = '{"u_length_gate", "u_threshold_gate", "u_phase_gate", "u_frequency_gate", "u_rate_gate"};
+
+  for (genvar index = 0; index < 5; index++) begin : g_register
+    contrail_bht_idle_gate_check #(.GATE(names[index])) register_word (
+      .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[index]),
+      .idle(~(register_write_valid & (register_write_index == index + 1)))
+    );
+  end
+
+endmodule
+
+bind register_bank contrail_bht_register_gate_checks register_gate_checks (
+  .clk(clk),
+  .rst_n(rst_n),
+  .scan_en(scan_en),
+  .clock_on(u_clock_gate.enable | u_clock_gate.test_enable),
+  .register_write_valid(register_write_valid),
+  .register_write_index(register_write_index),
+  .enable({u_rate_gate.enable, u_frequency_gate.enable, u_phase_gate.enable, u_threshold_gate.enable,
+           u_length_gate.enable})
+);
+
+// SAMPLE INPUT
+module contrail_bht_sample_gate_checks (
+  input wire       clk,
+  input wire       rst_n,
+  input wire       scan_en,
+  input wire       smp_in_tvalid,
+  input wire       smp_in_tuser,
+  input wire [1:0] enable                // count, dwell
+);
+
+  contrail_bht_idle_gate_check #(.GATE("u_count_gate")) count (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[0]),
+    .idle(~smp_in_tvalid)
+  );
+
+  contrail_bht_idle_gate_check #(.GATE("u_dwell_gate")) dwell (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[1]),
+    .idle(~(smp_in_tvalid & smp_in_tuser))
+  );
+
+endmodule
+
+bind sample_input contrail_bht_sample_gate_checks sample_gate_checks (
+  .clk(clk),
+  .rst_n(rst_n),
+  .scan_en(scan_en),
+  .smp_in_tvalid(smp_in_tvalid),
+  .smp_in_tuser(smp_in_tuser),
+  .enable({u_dwell_gate.enable, u_count_gate.enable})
+);
+
+// SOSF REFERENCE
+// A chip shows as reference_valid three cycles later unless a dwell start
+// flushes it on the way.
+module contrail_bht_sosf_gate_checks (
+  input wire clk,
+  input wire rst_n,
+  input wire scan_en,
+  input wire dwell_start,
+  input wire reference_valid,
+  input wire enable
+);
+
+  bit [2:0] start_previous;
+
+  always @(posedge clk)
+    start_previous <= {start_previous[1:0], dwell_start};
+
+  contrail_bht_idle_gate_check #(.GATE("u_symbol_gate"), .DELAY(3)) symbol (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable),
+    .idle(~reference_valid & (start_previous == 3'd0))
+  );
+
+endmodule
+
+bind sosf_reference contrail_bht_sosf_gate_checks sosf_gate_checks (
+  .clk(clk),
+  .rst_n(rst_n),
+  .scan_en(scan_en),
+  .dwell_start(dwell_start),
+  .reference_valid(reference_valid),
+  .enable(u_symbol_gate.enable)
+);
+
+// SUMMARY
+// Printed when the run ends. The workload reaches every unit, so a gate that
+// never met an idle cycle there fails it.
+module contrail_bht_group_gate_summary;
+
+  final begin
+    string test_name;
+    int fewest;
+    int unchecked;
+    int gates;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    gates = contrail_bht_group_gate_pkg::gates.size();
+    if (gates == 0) begin
+      $display("RESULT %s: no register group gate checker bound, the design is a netlist", test_name);
+    end else begin
+      fewest = 0;
+      unchecked = 0;
+      foreach (contrail_bht_group_gate_pkg::idle_cycles[gate]) begin
+        if (contrail_bht_group_gate_pkg::idle_cycles[gate] < contrail_bht_group_gate_pkg::idle_cycles[fewest])
+          fewest = gate;
+        if (contrail_bht_group_gate_pkg::idle_cycles[gate] == 0)
+          unchecked++;
+        if ($test$plusargs("gate_idle_counts"))
+          $display("IDLE %s: %0d", contrail_bht_group_gate_pkg::gates[gate], contrail_bht_group_gate_pkg::idle_cycles[gate]);
+      end
+      $display("RESULT %s: %0d register group gates checked closed in their idle cycles, fewest %0d idle cycles (%s), %0d gates never idle",
+               test_name, gates, contrail_bht_group_gate_pkg::idle_cycles[fewest],
+               contrail_bht_group_gate_pkg::gates[fewest], unchecked);
+      // Verilator keeps exit code 0 after an $error here, so the run also
+      // prints a BENCH FAIL line.
+      if (gates != contrail_bht_check_pkg::rtl_gates - 5) begin
+        $display("BENCH FAIL %s: %0d register group gate checkers bound for %0d clock gates beside the five unit gates",
+                 test_name, gates, contrail_bht_check_pkg::rtl_gates - 5);
+        $error("register group gate checkers missing");
+      end
+      if (test_name == "workload" && unchecked > 0) begin
+        foreach (contrail_bht_group_gate_pkg::idle_cycles[gate])
+          if (contrail_bht_group_gate_pkg::idle_cycles[gate] == 0)
+            $display("BENCH FAIL %s: clock gate %s never met an idle cycle", test_name,
+                     contrail_bht_group_gate_pkg::gates[gate]);
+        $error("%0d register group gates never met an idle cycle in the workload", unchecked);
+      end
+    end
+  end
+
+endmodule
+
+bind contrail_bht_tb contrail_bht_group_gate_summary group_gate_summary ();
