@@ -137,9 +137,10 @@ scan-check-bad: $(BUILD)/placed.odb
 	done
 
 # BOUND CHECKERS
-# The extra bench binds checkers into the clock gate cells and two units. Its
+# The extra bench binds checkers into the clock gate cells and the units. Its
 # reset test must pass on the RTL and fail on each copy of the RTL that a
-# patch in tests/cases leaves with a register out of reset.
+# patch in tests/cases leaves with a register out of reset or a register
+# group's clock gate open in an idle cycle.
 CHECKER_BENCH := model/contrail_bht_model_pkg.sv tb/contrail_bht_tb.sv tb/contrail_bht_checkers.sv
 
 # $(1) RTL folder, $(2) log; leaves the exit code in status
@@ -153,20 +154,27 @@ endef
 checker-cases:
 	@mkdir -p $(CHECKS)/checkers
 	@$(call checker_run,.,$(CHECKS)/checkers/rtl.log); \
-	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(CHECKS)/checkers/rtl.log)" != "BENCH PASS" ]; then \
+	if [ $$status -ne 0 ] || [ "$$(grep -v '^RESULT ' $(CHECKS)/checkers/rtl.log | tail -n 1)" != "BENCH PASS" ]; then \
 	  echo "checker-cases: the reset test with the checkers fails on the RTL, see $(CHECKS)/checkers/rtl.log"; exit 1; \
-	fi; echo "rtl: $$(grep -m 1 '^RESULT reset' $(CHECKS)/checkers/rtl.log)"
-	@for case in tests/cases/reset_*.patch; do \
-	  if [ ! -e "$$case" ]; then echo "checker-cases: no case in tests/cases"; exit 1; fi; \
-	  copy=$(CHECKS)/checkers/$$(basename $$case .patch); \
-	  rm -rf $$copy; \
-	  mkdir -p $$copy; \
-	  cp -r --parents $(INCLUDE) $(RTL) $$copy/; \
-	  patch -s -p1 -d $$copy < $$case || { echo "$$case: does not apply"; exit 1; }; \
-	  $(call checker_run,$$copy,$$copy.log); \
-	  if [ $$status -ne 0 ] && grep -q 'not cleared in reset' $$copy.log; then \
-	    echo "$$case: caught, $$(grep -m 1 'not cleared in reset' $$copy.log)"; \
-	  else \
-	    echo "$$case: not caught (exit $$status, last line: $$(tail -n 1 $$copy.log))"; exit 1; \
-	  fi; \
+	fi; echo "rtl: $$(grep -m 1 '^RESULT reset' $(CHECKS)/checkers/rtl.log)"; \
+	echo "rtl: $$(grep -m 1 '^RESULT reset: .* register group gates' $(CHECKS)/checkers/rtl.log)"
+	@$(call checker_cases,reset,not cleared in reset)
+	@$(call checker_cases,gate,open in an idle cycle)
+
+# $(1) case prefix in tests/cases, $(2) the message that catches a case
+define checker_cases
+for case in tests/cases/$(1)_*.patch; do \
+  if [ ! -e "$$case" ]; then echo "checker-cases: no case in tests/cases"; exit 1; fi; \
+  copy=$(CHECKS)/checkers/$$(basename $$case .patch); \
+  rm -rf $$copy; \
+  mkdir -p $$copy; \
+  cp -r --parents $(INCLUDE) $(RTL) $$copy/; \
+  patch -s -p1 -d $$copy < $$case || { echo "$$case: does not apply"; exit 1; }; \
+  $(call checker_run,$$copy,$$copy.log); \
+  if [ $$status -ne 0 ] && grep -q '$(2)' $$copy.log; then \
+    echo "$$case: caught, $$(grep -m 1 '$(2)' $$copy.log)"; \
+  else \
+    echo "$$case: not caught (exit $$status, last line: $$(tail -n 1 $$copy.log))"; exit 1; \
+  fi; \
 	done
+endef
