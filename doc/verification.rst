@@ -5,7 +5,7 @@ We verify ``contrail_bht`` with one self-checking top-level testbench,
 ``contrail_bht_tb``, scoreboarded by a reference model. Both are written from
 the specification and the interface document. The bench drives and reads the
 ports of the instance ``dut`` only, apart from the checkers that a second
-build of it binds into the clock gates and two units (see Running the bench).
+build of it binds into the clock gates and the units (see Running the bench).
 
 The model is the package ``contrail_bht_model_pkg``
 (model/contrail_bht_model_pkg.sv). It is a cycle model driven with the inputs
@@ -31,8 +31,8 @@ The sign-off command builds the bench with Verilator and runs it once for each
 
 It builds the same bench a second time as an extra bench of the sign-off
 configuration, with tb/contrail_bht_checkers.sv added. That file binds checkers
-into the clock gate cells (``sg13g2_slgcp_1``), the correlator array and the
-pilot tracker. The design check allows no bind in the design's own bench,
+into the clock gate cells (``sg13g2_slgcp_1``) and into every unit that holds
+a register group clock gate. The design check allows no bind in the design's own bench,
 which is why the checkers have a build of their own. The extra bench runs every
 test with ``+gate_checks`` and counts in the coverage and mutant checks, but
 not at a release. A run with ``+gate_checks`` fails when the checker file is
@@ -42,9 +42,13 @@ The gate-level simulations of the sign-off command take the design's own bench
 with a flattened netlist, so neither the cells nor the units are there to bind
 to. The mutant check simulates a flattened netlist that keeps the clock gate
 cells by their instance names, so there only the clock gate checkers are
-bound. Every run says in its ``RESULT`` lines which checkers were bound. A run
-of the extra bench on the RTL fails unless every checker was bound, and unless
-both gates met idle cycles to check.
+bound, and the register group checkers are missing as well. Every run says in
+its ``RESULT`` lines which checkers were bound. A run of the extra bench on the
+RTL fails unless every checker was bound, and unless both unit gates met idle
+cycles to check. It also fails when a ``clock_gate`` other than the five unit
+gates has no checker, and the ``workload`` run fails when one of them met no
+idle cycle. The last two are judged when the run ends, so their ``RESULT`` and
+``BENCH FAIL`` lines follow the bench's own last line.
 
 A single run can be repeated from the command line that the sign-off log
 keeps beside each run. Every run prints ``BENCH PASS`` as its last line when
@@ -107,6 +111,19 @@ Checks in every cycle
 * In the extra bench, the chip flags of the correlator array and the phase
   error stages of the pilot tracker are 0 at every clock edge while the unit's
   reset is low.
+* In the extra bench, each of the 83 register group gates (every
+  ``clock_gate`` but the five unit gates) has its enable low at every clock
+  edge that the specification's row for the gate calls idle, with the unit out
+  of reset and ``scan_en`` low. The idle cycles are worked out from the unit's
+  ports and the signals that the row names, not from the enable itself where
+  the row allows it. A gate behind a unit gate counts only the edges that the
+  unit gate lets through. Where a row says when the registers change rather
+  than when they hold (the history port's address, write data and readback
+  words, the parser's register and high data words, the derotator's output
+  and the SOSF reference's symbol state), the checker keeps the enable and
+  judges the cycle one to three edges later. Each checker counts its idle
+  cycles. The run prints the number of gates checked and the fewest idle
+  cycles of any gate.
 * A watchdog ends a run that passes 400,000 cycles, and every wait for a word
   or a record has its own limit.
 
@@ -288,6 +305,15 @@ documents allow.
   count, which the documents do not define for a dropped record.
 * Words taken after a held READ_HISTORY header are applied when the header is
   released.
+* The register group gate checkers read four rows more narrowly than their
+  idle column states. The angle estimator's iteration gate is open in the
+  cycle of a dwell start that cuts a search short, so the idle span starts in
+  the cycle after it. The predictor's shadow gate also opens in the cycle after
+  a wanted transfer, as its enable column says. The correlator's tap gates
+  take "the cycle after ``derotated_valid`` was low" at the edges of the
+  array's gated clock, since the broadcast register loads only there. The
+  angle estimator's frequency gate is taken as idle from reset to the first
+  search as well, and not after an aborted search, where the product runs on.
 * A host write to the state word of the current dwell's entry at any time
   after its start cancels the write-back. A write to the next entry counts
   when its last data word is 20 or more cycles before the dwell start.
@@ -440,5 +466,21 @@ dwells and the record's handover cycle were each seen to fail:
    * - mutant clock_gate.sv:9 of the second draw, ``config_errors``
      - ``MISMATCH cycle 950: record handed over 30 cycles after the window's last sample, not 31``
 
-The patched copies were built with the simulator and run by hand. Their
+The register group gate checkers were seen to fail on these copies of rtl/,
+each with the ``reset`` run of the extra bench (``make checker-cases``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input
+     - first failure
+   * - tests/cases/gate_accumulator_open.patch
+     - ``MISMATCH cycle 185: clock gate contrail_bht_tb.dut.u_correlator_array.g_offset[5].u_accumulator_gate open in an idle cycle (cycle 184)``
+   * - tests/cases/gate_fifo_entry_open.patch
+     - ``MISMATCH cycle 1205: clock gate contrail_bht_tb.dut.u_record_output.g_entry[2].u_entry_gate open in an idle cycle (cycle 1204)``
+   * - tests/cases/gate_output_early.patch
+     - ``MISMATCH cycle 18: clock gate contrail_bht_tb.dut.u_derotator.u_output_gate open in an idle cycle, 1 cycle earlier (cycle 17)``
+
+The other patched copies were built with the simulator and run by hand. Their
 commands are not part of make ci.
