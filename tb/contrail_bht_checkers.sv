@@ -1000,8 +1000,8 @@ module contrail_bht_group_gate_summary;
       $display("RESULT %s: %0d register group gates checked closed in their idle cycles, fewest %0d idle cycles (%s), %0d gates never idle",
                test_name, gates, contrail_bht_group_gate_pkg::idle_cycles[fewest],
                contrail_bht_group_gate_pkg::gates[fewest], unchecked);
-      // Verilator keeps exit code 0 after an $error here, so the run also
-      // prints a BENCH FAIL line.
+      // An $error here leaves the exit code of a Verilator build at 0, so
+      // the run also prints a BENCH FAIL line.
       if (gates != contrail_bht_check_pkg::rtl_gates - 5) begin
         $display("BENCH FAIL %s: %0d register group gate checkers bound for %0d clock gates beside the five unit gates",
                  test_name, gates, contrail_bht_check_pkg::rtl_gates - 5);
