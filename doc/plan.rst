@@ -807,7 +807,8 @@ block name (``g_offset[k]``, ``g_broadcast[g]``, ``g_entry[i]``).
    * - correlator array, ``g_broadcast[g].u_tap_gate`` (4)
      - the chip flags of offsets 8g to 8g + 7, offset 0 aside (28 or 32)
      - a sample in the group's broadcast register or a dwell start (``tap_load``)
-     - every cycle whose broadcast register holds no sample and that is no dwell start
+     - every edge of the array's gated clock at which the broadcast register
+       holds no sample and that is no dwell start
    * - peak search, ``u_peak_gate``
      - best metric, offset, D and S words (91)
      - a final word that beats the best so far, or offset 0 (``peak_load``)
@@ -815,7 +816,8 @@ block name (``g_offset[k]``, ``g_broadcast[g]``, ``g_entry[i]``).
    * - angle estimator, ``u_iteration_gate``
      - CORDIC ``x``, ``y`` (40)
      - CORDIC iterations (``iterating``)
-     - outside the 16 iteration cycles after a peak
+     - outside the 16 iteration cycles after a peak; a dwell start ends the
+       span from the next cycle
    * - angle estimator, ``u_angle_gate``
      - ``angle`` (32)
      - an iteration result (``angle_valid``)
@@ -827,7 +829,8 @@ block name (``g_offset[k]``, ``g_broadcast[g]``, ``g_entry[i]``).
    * - angle estimator, ``u_frequency_gate``
      - ``frequency_sum`` (32)
      - the eight steps of the frequency product (``frequency_load | frequency_running``)
-     - from the estimate to the next search's ``frequency_load``
+     - from the estimate, or the end of the eight steps after an aborted
+       search, to the next search's ``frequency_load``
    * - angle estimator, ``u_window_gate``
      - ``search_window_start`` (12)
      - a dwell start
@@ -862,8 +865,10 @@ block name (``g_offset[k]``, ``g_broadcast[g]``, ``g_entry[i]``).
      - every other cycle
    * - predictor, ``u_shadow_gate``
      - ``shadow_words`` (107)
-     - a preset change while no transfer is wanted (``shadow_load``)
-     - from a tracked dwell start until its transfer, and while the preset is unchanged
+     - a preset change, or the cycle after a wanted transfer, while no
+       transfer is wanted (``shadow_load``)
+     - from a tracked dwell start until its transfer, and while the preset is
+       unchanged, except the cycle after a transfer
    * - predictor, ``u_dwell_gate``
      - ``dwell_words`` (107)
      - a transfer wanted while no estimate is in flight (``dwell_load``)
