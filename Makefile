@@ -117,10 +117,12 @@ $(BUILD)/final.gds: $(BUILD)/gds.md5
 
 # TIMING
 # parasitics of the routed and filled layout, then each mode and corner in a
-# session of its own
+# session of its own; capture is timed here but is no sign-off mode and has no
+# views
 MODES := func shift
+TIMING_MODES := $(MODES) capture
 CORNERS := slow fast
-TIMING := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/timing/$(mode)_$(corner).txt))
+TIMING := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS),$(BUILD)/timing/$(mode)_$(corner).txt))
 timing: $(TIMING)
 	python3 scripts/timing_summary.py $(BUILD)
 
@@ -138,7 +140,8 @@ $(BUILD)/final_%.spef: $(BUILD)/final.spef
 	grep -q '^\*C_UNIT 1 PF$$' $<
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(patsubst $*=%,%,$(filter $*=%,$(CAPACITANCE_SCALE))) PF/' $< > $@
 
-$(BUILD)/timing/%.txt: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) flow/timing.tcl scripts/clock_tree.tcl scripts/nco_slack.tcl constraints/contrail_bht_shift.sdc $(SDC)
+$(BUILD)/timing/%.txt: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) flow/timing.tcl scripts/clock_tree.tcl scripts/nco_slack.tcl \
+  constraints/contrail_bht_shift.sdc constraints/contrail_bht_capture.sdc $(SDC)
 	@mkdir -p $(BUILD)/timing
 	$(call layout_script,flow/timing.tcl,$(BUILD),timing/$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)))
 
@@ -288,13 +291,19 @@ paths: $(BUILD)/timing/func_slow.txt $(BUILD)/timing/func_fast.txt
 	  echo "tests/cases/path_table_truncated.rpt: not caught"; exit 1; \
 	fi; echo "tests/cases/path_table_truncated.rpt: caught, $$(tail -n 1 $(BUILD)/case_paths.txt)"
 
-# the bad input in tests/cases/timing_nco must fail the timing summary
+# each bad input in tests/cases must fail the timing summary on its figure:
+# the NCO loop's setup in timing_nco, removal in capture mode in timing_capture
+TIMING_CASES := timing_nco=nco_loop_setup_slack_ns timing_capture=removal_wns_ns
 check-timing-cases:
 	@mkdir -p $(BUILD)
-	@if python3 scripts/timing_summary.py tests/cases/timing_nco > $(BUILD)/case_timing.txt; then \
-	  echo "tests/cases/timing_nco: not caught"; exit 1; \
-	fi
-	@echo "tests/cases/timing_nco: caught, $$(grep '^FAIL nco_loop_setup_slack_ns' $(BUILD)/case_timing.txt)"
+	@for entry in $(TIMING_CASES); do \
+	  case=tests/cases/$${entry%%=*}; figure=$${entry#*=}; \
+	  if python3 scripts/timing_summary.py $$case > $(BUILD)/case_timing.txt \
+	    || ! grep -q "^FAIL $$figure " $(BUILD)/case_timing.txt; then \
+	    echo "$$case: not caught on $$figure"; exit 1; \
+	  fi; \
+	  echo "$$case: caught, $$(grep "^FAIL $$figure " $(BUILD)/case_timing.txt)"; \
+	done
 
 # TopMetal2 spacing (TM2.bR) with the chip's supply pairs drawn over the final
 # GDS; the bad pair geometry in tests/cases must fail

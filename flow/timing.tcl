@@ -25,6 +25,17 @@ foreach {side check} {max setup min hold} {
   puts $report [format "%s_wns_ns %.3f" $check [sta::worst_slack -$side]]
   puts $report [format "%s_tns_ns %.3f" $check [sta::total_negative_slack -$side]]
 }
+
+# recovery and removal of the clears, worst of each; a mode whose clears are
+# held by case analysis has none
+foreach {side check} {max recovery min removal} {
+  set paths [find_timing_paths -path_delay $side -path_group asynchronous -group_path_count 1]
+  if {[llength $paths]} {
+    puts $report [format "%s_wns_ns %.3f" $check [get_property [lindex $paths 0] slack]]
+  } else {
+    puts $report "${check}_wns_ns none"
+  }
+}
 close $report
 report_checks -path_delay max -format full_clock_expanded -group_path_count 5 > $report_name.setup.rpt
 report_checks -path_delay min -format full_clock_expanded -group_path_count 5 > $report_name.hold.rpt

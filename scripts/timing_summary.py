@@ -2,12 +2,14 @@ import argparse
 import sys
 from pathlib import Path
 
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 CORNERS = ("slow", "fast")
 SLACK = ("setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns")
 CLOCK = ("clock_insertion_min_ns", "clock_insertion_max_ns", "clock_skew_ns",
          "port_register_offset_ns", "port_register_spread_ns", "clock_slew_max_ns")
 NCO = ("nco_loop_setup_slack_ns", "nco_loop_hold_slack_ns")
+# capture is timed by our scripts alone, so its slack is judged here
+CAPTURE = ("setup_wns_ns", "hold_wns_ns", "recovery_wns_ns", "removal_wns_ns")
 OUTLINE = ("die_width_um", "die_height_um", "core_aspect", "cell_area_um2", "utilization_pct")
 
 
@@ -29,7 +31,8 @@ def number(figures, key, path):
 
 def main():
     parser = argparse.ArgumentParser(description="Timing, clock tree, NCO loop and outline figures of the "
-                                     "routed design: a table, and exit 1 on a missing figure or a negative NCO loop slack.")
+                                     "routed design: a table, and exit 1 on a missing figure, a negative NCO loop slack "
+                                     "or a negative slack in capture mode.")
     parser.add_argument("results", type=Path)
     arguments = parser.parse_args()
 
@@ -40,10 +43,11 @@ def main():
             for corner in CORNERS:
                 path = arguments.results / "timing" / ("%s_%s.txt" % (mode, corner))
                 figures = read_figures(path)
-                keys = SLACK + CLOCK + (NCO if mode == "func" else ())
+                judged = {"func": NCO, "capture": CAPTURE}.get(mode, ())
+                keys = SLACK + CLOCK + judged
                 values = {key: number(figures, key, path) for key in keys}
                 rows.append((mode, corner, values))
-                for key in NCO if mode == "func" else ():
+                for key in judged:
                     if values[key] < 0:
                         failed.append("%s at %s %s is %.3f ns" % (key, mode, corner, values[key]))
         outline_path = arguments.results / "outline.txt"
@@ -53,14 +57,16 @@ def main():
         print("FAIL %s" % error)
         return 1
 
-    print("%-6s %-5s %8s %9s %8s %9s %8s %8s %7s %8s %8s" % (
-        "mode", "corner", "setup", "setup_tns", "hold", "hold_tns", "insert", "skew", "port", "slew", "nco"))
+    print("%-7s %-5s %8s %9s %8s %9s %8s %8s %7s %8s %8s %8s %8s" % (
+        "mode", "corner", "setup", "setup_tns", "hold", "hold_tns", "insert", "skew", "port", "slew", "nco",
+        "recovery", "removal"))
     for mode, corner, values in rows:
-        nco = "%8.3f" % values["nco_loop_setup_slack_ns"] if mode == "func" else "%8s" % "-"
-        print("%-6s %-5s %8.3f %9.3f %8.3f %9.3f %8.3f %8.3f %7.3f %8.3f %s" % (
+        extra = ["%8.3f" % values[key] if key in values else "%8s" % "-"
+                 for key in ("nco_loop_setup_slack_ns", "recovery_wns_ns", "removal_wns_ns")]
+        print("%-7s %-5s %8.3f %9.3f %8.3f %9.3f %8.3f %8.3f %7.3f %8.3f %s" % (
             mode, corner, values["setup_wns_ns"], values["setup_tns_ns"], values["hold_wns_ns"],
             values["hold_tns_ns"], values["clock_insertion_max_ns"], values["clock_skew_ns"],
-            values["port_register_offset_ns"], values["clock_slew_max_ns"], nco))
+            values["port_register_offset_ns"], values["clock_slew_max_ns"], " ".join(extra)))
     print("outline %.2f x %.2f um, core aspect %.3f, cells %.0f um2, utilization %.1f%%" % (
         outline_values["die_width_um"], outline_values["die_height_um"], outline_values["core_aspect"],
         outline_values["cell_area_um2"], outline_values["utilization_pct"]))
