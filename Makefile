@@ -29,7 +29,7 @@ SDC := constraints/contrail_bht_func.sdc constraints/contrail_bht.sdc
 FLOW := flow/settings.tcl flow/libraries.tcl flow/queries.tcl flow/corners.tcl tools/layout_options.tcl
 
 .PHONY: all synth floorplan place cts global_route route final fill gds timing views signoff \
-  equivalence early paths check-floorplan check-timing-cases check-topmetal2 antenna-strict density power-sources gate-latencies picture ci clean FORCE
+  equivalence early paths check-floorplan check-test-enable check-timing-cases check-topmetal2 antenna-strict density power-sources gate-latencies picture ci clean FORCE
 
 all: gds
 
@@ -281,6 +281,24 @@ check-floorplan: $(BUILD)/placed.odb
 	  echo "$$case: caught, $$(grep "^FAIL $$check:" $(BUILD)/case.txt)"; \
 	done
 
+# TEST ENABLE OF THE CLOCK GATES
+# every clock gate's SCE comes from scan_en through buffers and inverter pairs,
+# in the placed netlist or, with TEST_ENABLE_STAGE=final, the final one; the
+# copy with one SCE moved by the sed script in tests/cases must fail
+TEST_ENABLE_STAGE ?= placed
+TEST_ENABLE_CASE := tests/cases/test_enable_scan_mode.sed
+check-test-enable: $(BUILD)/$(TEST_ENABLE_STAGE).odb
+	python3 scripts/check_test_enable.py $(BUILD)/$(TEST_ENABLE_STAGE).v
+	sed -f $(TEST_ENABLE_CASE) $(BUILD)/$(TEST_ENABLE_STAGE).v > $(BUILD)/case_test_enable.v
+	@if cmp -s $(BUILD)/$(TEST_ENABLE_STAGE).v $(BUILD)/case_test_enable.v; then \
+	  echo "$(TEST_ENABLE_CASE): changes nothing"; exit 1; \
+	fi
+	@python3 scripts/check_test_enable.py $(BUILD)/case_test_enable.v > $(BUILD)/case_test_enable.txt; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL test enable: ' $(BUILD)/case_test_enable.txt; then \
+	  echo "$(TEST_ENABLE_CASE): not caught (exit $$status)"; exit 1; \
+	fi; echo "$(TEST_ENABLE_CASE): caught, $$(head -n 1 $(BUILD)/case_test_enable.txt)"
+
 # the five worst setup paths of func at the slow corner and hold paths at the
 # fast one, as tables for the run records; the cut report in tests/cases must fail
 PATH_REPORTS := "setup, func, slow=$(BUILD)/timing/func_slow.paths_setup.rpt" "hold, func, fast=$(BUILD)/timing/func_fast.paths_hold.rpt"
@@ -378,6 +396,7 @@ signoff:
 	$(MAKE) paths check-views || status=1; \
 	$(MAKE) check-floorplan check-timing-cases check-topmetal2 antenna-strict check-fill density || status=1; \
 	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad checker-cases || status=1; \
+	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
 	$(MAKE) gate-latencies || status=1; \
 	exit $$status
 
@@ -400,6 +419,7 @@ ci:
 	$(call signoff_groups,$(SIGNOFF_CONFIG),lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants); count $$?; \
 	$(MAKE) check-floorplan; count $$?; \
 	$(MAKE) equivalence; count $$?; \
+	$(MAKE) check-test-enable; count $$?; \
 	$(MAKE) early; count $$?; \
 	$(MAKE) xcheck xcheck-bad; count $$?; \
 	$(MAKE) scan-check scan-check-bad; count $$?; \
