@@ -183,6 +183,135 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts "scan chain $chain: [llength $stripe] flip-flops"
 }
 
+# SPARE CELLS
+# Spares are added here, after the chains, so that no chain and no synthesis
+# count holds them. Every input goes to a tie cell of its own spare, so that an
+# ECO that takes one spare leaves the others' nets alone. The gates and ties
+# are dont_touch. The flip-flops are not, because the tree builder stops on a
+# dont_touch sink, and their clock is clk, so that no register is unclocked.
+proc overlaps_any {box boxes} {
+  lassign $box x0 y0 x1 y1
+  foreach other $boxes {
+    lassign $other ox0 oy0 ox1 oy1
+    if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} { return 1 }
+  }
+  return 0
+}
+
+set keep_outs [list [corridor_box]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  lassign {0 0 0 0} left bottom right top
+  if {[$inst getHalo] ne "NULL"} {
+    lassign [box_microns [$inst getHalo]] left bottom right top
+  }
+  lappend keep_outs [list [expr {$x0 - $left}] [expr {$y0 - $bottom}] [expr {$x1 + $right}] [expr {$y1 + $top}]]
+}
+foreach blockage [$block getBlockages] {
+  lappend keep_outs [box_microns [$blockage getBBox]]
+}
+
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set group_height [expr {4 * $row_height}]
+set clock_net [[$block findBTerm clk] getNet]
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+lassign $spare_grid columns rows
+set tile_width [expr {($core_x1 - $core_x0) / $columns}]
+set tile_height [expr {($core_y1 - $core_y0) / $rows}]
+set step 10.0
+set spare_report [open $results/spare_cells.txt w]
+puts $spare_report "region x_um y_um free_share cells"
+set spare_count 0
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set region "c${column}_r$row"
+    set tile_x0 [expr {$core_x0 + $column * $tile_width}]
+    set tile_y0 [expr {$core_y0 + $row * $tile_height}]
+    set center_x [expr {$tile_x0 + $tile_width / 2}]
+    set center_y [expr {$tile_y0 + $tile_height / 2}]
+
+    # the free spot nearest the region's center, for a whole group
+    set samples 0
+    set free 0
+    set best {}
+    set best_distance 1e18
+    for {set x $tile_x0} {$x + $spare_row_width <= $tile_x0 + $tile_width} {set x [expr {$x + $step}]} {
+      for {set y $tile_y0} {$y + $group_height <= $tile_y0 + $tile_height} {set y [expr {$y + $step}]} {
+        incr samples
+        set box [list $x $y [expr {$x + $spare_row_width}] [expr {$y + $group_height}]]
+        if {[overlaps_any $box $keep_outs] || [lindex $box 2] > $core_x1 || [lindex $box 3] > $core_y1} continue
+        incr free
+        set distance [expr {hypot($x + $spare_row_width / 2 - $center_x, $y + $group_height / 2 - $center_y)}]
+        if {$distance < $best_distance} {
+          set best [list $x $y]
+          set best_distance $distance
+        }
+      }
+    }
+    set share [expr {$samples ? double($free) / $samples : 0.0}]
+    if {$share < $spare_free_share} {
+      puts $spare_report [format "%s - - %.2f 0" $region $share]
+      continue
+    }
+
+    # the group in rows from that spot, each spare followed by its ties
+    lassign $best group_x0 group_y0
+    set group_x0 [expr {$core_x0 + round(($group_x0 - $core_x0) / $site_width) * $site_width}]
+    set group_y0 [expr {$core_y0 + round(($group_y0 - $core_y0) / $row_height) * $row_height}]
+    set x $group_x0
+    set y $group_y0
+    set cells 0
+    foreach {master_name count} $spare_cells {
+      set master [[ord::get_db] findMaster $master_name]
+      regexp {^sg13g2_(.*)_[0-9]+$} $master_name - kind
+      for {set index 0} {$index < $count} {incr index} {
+        set name "$spare_prefix${region}_${kind}_$index"
+        set spare [odb::dbInst_create $block $master $name]
+        set members [list $spare]
+        foreach pin [$spare getITerms] {
+          if {![$pin isInputSignal]} continue
+          set pin_name [[$pin getMTerm] getName]
+          if {$pin_name eq "CLK"} {
+            $pin connect $clock_net
+            continue
+          }
+          set level [expr {$pin_name eq "RESET_B" ? "high" : "low"}]
+          set tie_net [$block findNet ${name}_$level]
+          if {$tie_net eq "NULL"} {
+            lassign [dict get {high {sg13g2_tiehi L_HI} low {sg13g2_tielo L_LO}} $level] tie_master tie_pin
+            set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] ${name}_tie$level]
+            set tie_net [odb::dbNet_create $block ${name}_$level]
+            [$tie findITerm $tie_pin] connect $tie_net
+            lappend members $tie
+          }
+          $pin connect $tie_net
+        }
+        foreach member $members {
+          set width [microns [[$member getMaster] getWidth]]
+          if {$x + $width > $group_x0 + $spare_row_width} {
+            set x $group_x0
+            set y [expr {$y + $row_height}]
+          }
+          $member setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+          $member setPlacementStatus PLACED
+          set x [expr {$x + $width}]
+          if {$member ne $spare || ![string match sg13g2_sdf* $master_name]} {
+            set_dont_touch [get_cells [$member getName]]
+          }
+        }
+        incr cells
+      }
+    }
+    incr spare_count $cells
+    puts $spare_report [format "%s %.2f %.2f %.2f %d" $region $group_x0 $group_y0 $share $cells]
+  }
+}
+close $spare_report
+global_connect
+puts "spare cells: $spare_count"
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

@@ -42,6 +42,15 @@ set scan_chains 8
 set scan_band 20.0 ;# um of a chain's stripe run in one direction
 set port_buffer sg13g2_buf_2
 
+# SPARE CELLS
+# each region of a grid over the core takes one group of spares, if enough of
+# it lies clear of the macros, their halos and the corridor
+set spare_cells {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 sg13g2_mux2_1 2 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 2}
+set spare_grid {6 4} ;# columns and rows
+set spare_free_share 0.33 ;# of a region, clear of keep-outs
+set spare_row_width 40.0 ;# um of a group's row before the next one
+set spare_prefix spare_
+
 # CORNERS
 # Liberty name endings of the cells and of the macros at each corner
 set corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}

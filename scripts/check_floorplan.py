@@ -35,6 +35,8 @@ WEST_PORTS = ("cfg_", "smp_in_", "scan_", "clk", "rst_n")
 EAST_PORTS = ("smp_out_", "rec_")
 PLAIN_FLOPS = re.compile(r"^sg13g2_dfrbp")
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
+SPARE_PREFIX = "spare_"  # the layout's spare flip-flops sit on no chain
+TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
 SYNCHRONIZER = re.compile(r"^u_reset_synchronizer\W")
 SYNCHRONIZER_FIRST = re.compile(r"^u_reset_synchronizer\Wstage1\b")
 SCAN_CHAINS = 8
@@ -68,6 +70,22 @@ def read_lef_sizes(paths):
             if size:
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
     return sizes
+
+
+def read_lef_pins(paths):
+    """Signal pins of every cell: name to direction."""
+    pins = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            cell = pins.setdefault(match.group(1), {})
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", match.group(2), re.S | re.M):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                if direction and not (use and use.group(1) in ("POWER", "GROUND")):
+                    cell[pin.group(1)] = direction.group(1)
+    return pins
 
 
 def section(text, name):
@@ -202,6 +220,7 @@ def main():
     try:
         settings = read_settings(arguments.settings)
         sizes = read_lef_sizes(arguments.lef)
+        lef_pins = read_lef_pins(arguments.lef)
         start = Def(arguments.floorplan, sizes)
         placed = Def(arguments.placed, sizes)
         macros = find_macros(placed)
@@ -375,7 +394,8 @@ def main():
             seen += 1
         return None
 
-    scan_flops = {name for name, component in placed.components.items() if SCAN_FLOPS.match(component["master"])}
+    scan_flops = {name for name, component in placed.components.items()
+                  if SCAN_FLOPS.match(component["master"]) and not name.startswith(SPARE_PREFIX)}
     lengths = []
     problems = []
     visited = set()
@@ -399,8 +419,49 @@ def main():
         problems.append("%d scan flip-flops in no chain" % missing)
     if lengths and max(lengths) and (max(lengths) - min(lengths)) / max(lengths) > CHAIN_BALANCE:
         problems.append("lengths %d to %d" % (min(lengths), max(lengths)))
-    checks.report("chains", not problems, ", ".join(problems) if problems else "%d chains of %d to %d flip-flops" % (
-        SCAN_CHAINS, min(lengths), max(lengths)))
+    spares = sum(1 for name, component in placed.components.items()
+                 if SCAN_FLOPS.match(component["master"]) and name.startswith(SPARE_PREFIX))
+    checks.report("chains", not problems, ", ".join(problems) if problems else
+                  "%d chains of %d to %d flip-flops, %d spare flip-flops (%s*) left out" % (
+                      SCAN_CHAINS, min(lengths), max(lengths), spares, SPARE_PREFIX))
+
+    # SPARES
+    # every region's group holds the settings' mix, each input on a tie cell
+    # (a clock pin on clk), every output free; this also keeps the prefix
+    # that the chain checks leave out from hiding a chain flip-flop
+    mix = settings.get("spare_cells", "").split()
+    wanted = dict(zip(mix[0::2], (int(count) for count in mix[1::2])))
+    spares = {name: component["master"] for name, component in placed.components.items()
+              if name.startswith(SPARE_PREFIX)}
+    on_net = {}
+    net_driver = {}
+    for net, pins in placed.nets.items():
+        for inst, pin in pins:
+            on_net[(inst, pin)] = net
+            if inst == "PIN" or spares.get(inst, "").startswith(TIE_CELLS):
+                net_driver.setdefault(net, []).append(inst if inst == "PIN" else spares[inst])
+    groups = {}
+    problems = []
+    for name, master in sorted(spares.items()):
+        if master.startswith(TIE_CELLS):
+            continue
+        region = name[len(SPARE_PREFIX):].split("_")[:2]
+        kinds = groups.setdefault("_".join(region), {})
+        kinds[master] = kinds.get(master, 0) + 1
+        for pin, direction in lef_pins.get(master, {}).items():
+            net = on_net.get((name, pin))
+            if direction == "OUTPUT":
+                if net is not None:
+                    problems.append("%s %s drives %s" % (name, pin, net))
+                continue
+            wanted_driver = {"CLK": "PIN", "RESET_B": "sg13g2_tiehi"}.get(pin, "sg13g2_tielo")
+            if net is None or net_driver.get(net) != [wanted_driver] or (pin == "CLK" and ("PIN", "clk") not in placed.nets[net]):
+                problems.append("%s %s on %s, not on %s" % (name, pin, net, "clk" if pin == "CLK" else wanted_driver))
+    short = ["%s holds another mix" % region for region, kinds in sorted(groups.items()) if kinds != wanted]
+    if not wanted or not groups:
+        problems.append("no spare mix in the settings" if not wanted else "no spare cells")
+    checks.report("spares", not problems and not short, ", ".join((problems + short)[:5]) if problems or short else
+                  "%d regions of %d spares, inputs tied, outputs free" % (len(groups), sum(wanted.values())))
 
     # LAYERS
     supply_layers = {pin["layer"] for pin in placed.pins.values() if pin["supply"]}

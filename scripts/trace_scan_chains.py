@@ -8,6 +8,8 @@ PASS_CELLS = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 INVERTING_CELLS = re.compile(r"^sg13g2_inv")
 SCAN_DATA = "SCD"
 SCAN_ENABLE = "SCE"
+# the layout's spare flip-flops sit on no chain, with SCE tied low
+SPARE_PREFIX = "spare_"
 
 TOKEN = re.compile(r"""
     (?P<space>\s+|//[^\n]*|/\*.*?\*/)
@@ -191,7 +193,13 @@ class Netlist:
 
 
 def scan_flops(netlist):
-    return {name for name, (cell, pins, _) in netlist.instances.items() if SCAN_DATA in pins and SCAN_ENABLE in pins}
+    return {name for name, (cell, pins, _) in netlist.instances.items()
+            if SCAN_DATA in pins and SCAN_ENABLE in pins and not name.startswith(SPARE_PREFIX)}
+
+
+def spare_flops(netlist):
+    return sorted(name for name, (cell, pins, _) in netlist.instances.items()
+                  if SCAN_DATA in pins and name.startswith(SPARE_PREFIX))
 
 
 def destinations(netlist, net, flops, outputs):
@@ -335,8 +343,8 @@ def main():
             print("FAIL scan trace: %s" % fault)
         sys.exit(1)
     lengths = [len(chain["flops"]) for chain in traced]
-    print("PASS scan trace: %d chains of %d to %d flip-flops, %d in all" % (
-        len(traced), min(lengths), max(lengths), sum(lengths)))
+    print("PASS scan trace: %d chains of %d to %d flip-flops, %d in all, %d spare flip-flops (%s*) left out" % (
+        len(traced), min(lengths), max(lengths), sum(lengths), len(spare_flops(netlist)), SPARE_PREFIX))
 
 
 if __name__ == "__main__":
