@@ -312,10 +312,55 @@ close $spare_report
 global_connect
 puts "spare cells: $spare_count"
 
+# CLOCK GATES
+# each clock gate goes to the centroid of the clock pins it drives, so that its
+# tree starts in the middle of its registers
+proc load_centroid {net} {
+  set loads 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    set sum_x [expr {$sum_x + [microns $x]}]
+    set sum_y [expr {$sum_y + [microns $y]}]
+    incr loads
+  }
+  return [list $loads [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]]
+}
+
+proc centre_distance {inst x y} {
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  return [expr {abs(($x0 + $x1) / 2 - $x) + abs(($y0 + $y1) / 2 - $y)}]
+}
+
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate} continue
+  lassign [load_centroid [[$inst findITerm GCLK] getNet]] loads x y
+  set before [centre_distance $inst $x $y]
+  set width [microns [[$inst getMaster] getWidth]]
+  set height [microns [[$inst getMaster] getHeight]]
+  $inst setLocation [ord::microns_to_dbu [expr {$x - $width / 2}]] [ord::microns_to_dbu [expr {$y - $height / 2}]]
+  $inst setPlacementStatus PLACED
+  lappend clock_gates [list $inst $loads $before]
+}
+puts "clock gates at their loads' centroids: [llength $clock_gates]"
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# gate to centroid after legalization, in um along x plus y
+set gate_report [open $results/clock_gates.txt w]
+puts $gate_report "clock_gate loads before_um after_um"
+foreach entry $clock_gates {
+  lassign $entry inst loads before
+  lassign [load_centroid [[$inst findITerm GCLK] getNet]] - x y
+  puts $gate_report [format "%s %d %.1f %.1f" [$inst getName] $loads $before [centre_distance $inst $x $y]]
+}
+close $gate_report
 
 # CHECKS
 # the flow stops on an illegal placement, an open supply or a gap in the constraints

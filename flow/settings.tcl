@@ -41,6 +41,7 @@ set passthrough_density 40
 set scan_chains 8
 set scan_band 20.0 ;# um of a chain's stripe run in one direction
 set port_buffer sg13g2_buf_2
+set clock_gate sg13g2_slgcp_1
 
 # SPARE CELLS
 # each region of a grid over the core takes one group of spares, if enough of

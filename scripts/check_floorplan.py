@@ -37,6 +37,8 @@ PLAIN_FLOPS = re.compile(r"^sg13g2_dfrbp")
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
 SPARE_PREFIX = "spare_"  # the layout's spare flip-flops sit on no chain
 TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
+CLOCK_GATE = "sg13g2_slgcp_1"
+CLOCK_GATE_DISTANCE = 20.0  # um along x plus y, cell centres
 SYNCHRONIZER = re.compile(r"^u_reset_synchronizer\W")
 SYNCHRONIZER_FIRST = re.compile(r"^u_reset_synchronizer\Wstage1\b")
 SCAN_CHAINS = 8
@@ -424,6 +426,29 @@ def main():
     checks.report("chains", not problems, ", ".join(problems) if problems else
                   "%d chains of %d to %d flip-flops, %d spare flip-flops (%s*) left out" % (
                       SCAN_CHAINS, min(lengths), max(lengths), spares, SPARE_PREFIX))
+
+    # CLOCK GATES
+    # each gate sits at the centroid of the cells its clock output drives
+    gates = [name for name, component in placed.components.items() if component["master"] == CLOCK_GATE]
+    far = []
+    worst = 0.0
+    for net, pins in placed.nets.items():
+        gate = next((inst for inst, pin in pins if inst in gates and pin == "GCLK"), None)
+        if gate is None:
+            continue
+        centres = [placed.box(inst) for inst, pin in pins if inst != gate and inst in placed.components]
+        if not centres:
+            far.append("%s drives nothing" % gate)
+            continue
+        x = sum(box[0] + box[2] for box in centres) / (2 * len(centres))
+        y = sum(box[1] + box[3] for box in centres) / (2 * len(centres))
+        box = placed.box(gate)
+        distance = abs((box[0] + box[2]) / 2 - x) + abs((box[1] + box[3]) / 2 - y)
+        worst = max(worst, distance)
+        if distance > CLOCK_GATE_DISTANCE:
+            far.append("%s %.1f um" % (gate, distance))
+    checks.report("clock_gates", gates and not far, ", ".join(far[:5]) if far else
+                  "%d gates within %.1f um of their loads' centroid (limit %.0f)" % (len(gates), worst, CLOCK_GATE_DISTANCE))
 
     # SPARES
     # every region's group holds the settings' mix, each input on a tie cell
