@@ -56,13 +56,21 @@ set spare_prefix spare_
 # Liberty name endings of the cells and of the macros at each corner
 set corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
 
+# POWER FIGURE
+# the corner and mode of the sign-off command's power figure
+set power_corner typ_1p20V_25C
+set power_mode func
+
 # CLOCK TREE AND REPAIR
 set layout_threads 8
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set cluster_size 8 ;# the cells' fanout limit
 set macro_clock_buffer sg13g2_buf_8 ;# drives up to 250 um to an SRAM clock pin
 set max_skew 0.10
-set setup_margin 0.05
+# Extraction came out up to 0.44 ns under the global route's setup estimate
+# once the spares and the moved clock gates shifted the placement, so repair
+# keeps 0.15 ns in hand (0.05 before them).
+set setup_margin 0.15
 set hold_uncertainty 0.05 ;# the constraints' own
 set hold_margin 0.05
 set macro_hold_margin 0.10
