@@ -145,6 +145,33 @@ $(BUILD)/timing/%.txt: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef
 	@mkdir -p $(BUILD)/timing
 	$(call layout_script,flow/timing.tcl,$(BUILD),timing/$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)))
 
+# POWER WITH FILL
+# The bench's workload run on the final netlist at the first clock's period,
+# read in at the corner and mode of the sign-off command's power figure with
+# the parasitics of the filled layout, and shown by group beside the recorded
+# sign-off figure. The report with too few annotated pins in tests/cases must
+# fail.
+bench_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN) $(1))
+ifneq ($(wildcard $(DESIGN)),)
+BENCH_TOP := $(call bench_field,top)
+BENCH_FILES := $(call bench_field,files)
+BENCH_INCLUDE := $(call bench_field,inc)
+PERIOD := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN))
+endif
+WORKLOAD := +test=workload
+POWER := $(BUILD)/power
+.PHONY: power-fill
+
+$(POWER)/workload.vcd: $(BUILD)/final.odb
+	$(call workload_vcd,$(BUILD)/final.v,$(foreach folder,$(BENCH_INCLUDE),-I $(folder)) $(BENCH_FILES),$(BENCH_TOP),$(WORKLOAD) +period_ns=$(PERIOD),$@)
+
+power-fill: $(POWER)/workload.vcd $(BUILD)/final.spef flow/power.tcl
+	$(call layout_script,flow/power.tcl,$(BUILD),power/power,VCD=$(POWER)/workload.vcd VCD_SCOPE=$(BENCH_TOP)/dut)
+	python3 scripts/power_summary.py $(POWER) --signoff $(RUNS)/signoff.csv
+	@if python3 scripts/power_summary.py tests/cases/power_unannotated --signoff $(RUNS)/signoff.csv > $(POWER)/case.txt; then \
+	  echo "tests/cases/power_unannotated: not caught"; exit 1; \
+	fi; echo "tests/cases/power_unannotated: caught, $$(grep -m 1 '^FAIL' $(POWER)/case.txt)"
+
 # HAND-OFF VIEWS
 # abstract, a Liberty view for each corner, netlist, parasitics, plain
 # constraints for each mode and corner, the soft-bit pin order and the GDS
