@@ -411,15 +411,15 @@ picture: $(BUILD)/final.gds
 
 # SIGN-OFF
 # a clean rebuild to GDS, the sign-off command, then the flow's own figures
-# (timing of both modes at both corners, the clock tree, the NCO loop, the
-# outline, the worst paths), the views checks and the other own checks; every
-# part runs and any failure fails the whole
+# (timing of the three modes at both corners, the clock tree, the NCO loop,
+# the outline, power with fill, the worst paths), the views checks and the
+# other own checks; every part runs and any failure fails the whole
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) all views
 	@status=0; \
 	$(call signoff_full,$(SIGNOFF_CONFIG)) || status=1; \
-	$(MAKE) timing || status=1; \
+	$(MAKE) timing power-fill || status=1; \
 	$(MAKE) paths check-views || status=1; \
 	$(MAKE) check-floorplan check-timing-cases check-topmetal2 antenna-strict check-fill density || status=1; \
 	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad checker-cases || status=1; \
