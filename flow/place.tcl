@@ -326,10 +326,13 @@ proc load_centroid {net} {
     set sum_y [expr {$sum_y + [microns $y]}]
     incr loads
   }
+  if {!$loads} {
+    error "[$net getName] drives no clock pin"
+  }
   return [list $loads [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]]
 }
 
-proc centre_distance {inst x y} {
+proc center_distance {inst x y} {
   lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
   return [expr {abs(($x0 + $x1) / 2 - $x) + abs(($y0 + $y1) / 2 - $y)}]
 }
@@ -338,7 +341,7 @@ set clock_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate} continue
   lassign [load_centroid [[$inst findITerm GCLK] getNet]] loads x y
-  set before [centre_distance $inst $x $y]
+  set before [center_distance $inst $x $y]
   set width [microns [[$inst getMaster] getWidth]]
   set height [microns [[$inst getMaster] getHeight]]
   $inst setLocation [ord::microns_to_dbu [expr {$x - $width / 2}]] [ord::microns_to_dbu [expr {$y - $height / 2}]]
@@ -358,7 +361,7 @@ puts $gate_report "clock_gate loads before_um after_um"
 foreach entry $clock_gates {
   lassign $entry inst loads before
   lassign [load_centroid [[$inst findITerm GCLK] getNet]] - x y
-  puts $gate_report [format "%s %d %.1f %.1f" [$inst getName] $loads $before [centre_distance $inst $x $y]]
+  puts $gate_report [format "%s %d %.1f %.1f" [$inst getName] $loads $before [center_distance $inst $x $y]]
 }
 close $gate_report
 

@@ -38,7 +38,7 @@ SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
 SPARE_PREFIX = "spare_"  # the layout's spare flip-flops sit on no chain
 TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
 CLOCK_GATE = "sg13g2_slgcp_1"
-CLOCK_GATE_DISTANCE = 20.0  # um along x plus y, cell centres
+CLOCK_GATE_DISTANCE = 20.0  # um along x plus y, cell centers
 SYNCHRONIZER = re.compile(r"^u_reset_synchronizer\W")
 SYNCHRONIZER_FIRST = re.compile(r"^u_reset_synchronizer\Wstage1\b")
 SCAN_CHAINS = 8
@@ -436,12 +436,12 @@ def main():
         gate = next((inst for inst, pin in pins if inst in gates and pin == "GCLK"), None)
         if gate is None:
             continue
-        centres = [placed.box(inst) for inst, pin in pins if inst != gate and inst in placed.components]
-        if not centres:
+        centers = [placed.box(inst) for inst, pin in pins if inst != gate and inst in placed.components]
+        if not centers:
             far.append("%s drives nothing" % gate)
             continue
-        x = sum(box[0] + box[2] for box in centres) / (2 * len(centres))
-        y = sum(box[1] + box[3] for box in centres) / (2 * len(centres))
+        x = sum(box[0] + box[2] for box in centers) / (2 * len(centers))
+        y = sum(box[1] + box[3] for box in centers) / (2 * len(centers))
         box = placed.box(gate)
         distance = abs((box[0] + box[2]) / 2 - x) + abs((box[1] + box[3]) / 2 - y)
         worst = max(worst, distance)
