@@ -313,8 +313,9 @@ global_connect
 puts "spare cells: $spare_count"
 
 # CLOCK GATES
-# each clock gate goes to the centroid of the clock pins it drives, so that its
-# tree starts in the middle of its registers
+# Each clock gate goes to the centroid of the clock pins it drives, so that its
+# tree starts in the middle of its registers. A gate that clocks other gates
+# moves after them, to the centroid of their new places.
 proc load_centroid {net} {
   set loads 0
   set sum_x 0.0
@@ -338,15 +339,37 @@ proc center_distance {inst x y} {
 }
 
 set clock_gates {}
+set gate_before {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate} continue
+  lappend clock_gates $inst
   lassign [load_centroid [[$inst findITerm GCLK] getNet]] loads x y
-  set before [center_distance $inst $x $y]
-  set width [microns [[$inst getMaster] getWidth]]
-  set height [microns [[$inst getMaster] getHeight]]
-  $inst setLocation [ord::microns_to_dbu [expr {$x - $width / 2}]] [ord::microns_to_dbu [expr {$y - $height / 2}]]
-  $inst setPlacementStatus PLACED
-  lappend clock_gates [list $inst $loads $before]
+  dict set gate_before $inst [list $loads [center_distance $inst $x $y]]
+}
+
+set waiting $clock_gates
+while {[llength $waiting]} {
+  set ready {}
+  foreach inst $waiting {
+    set drives_waiting 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst && [lsearch -exact $waiting [$iterm getInst]] >= 0} {
+        set drives_waiting 1
+      }
+    }
+    if {!$drives_waiting} { lappend ready $inst }
+  }
+  if {![llength $ready]} {
+    error "clock gates that clock each other in a loop"
+  }
+  foreach inst $ready {
+    lassign [load_centroid [[$inst findITerm GCLK] getNet]] - x y
+    set width [microns [[$inst getMaster] getWidth]]
+    set height [microns [[$inst getMaster] getHeight]]
+    $inst setLocation [ord::microns_to_dbu [expr {$x - $width / 2}]] [ord::microns_to_dbu [expr {$y - $height / 2}]]
+    $inst setPlacementStatus PLACED
+  }
+  set waiting [lmap inst $waiting {expr {[lsearch -exact $ready $inst] >= 0 ? [continue] : $inst}}]
 }
 puts "clock gates at their loads' centroids: [llength $clock_gates]"
 
@@ -358,8 +381,8 @@ detailed_placement
 # gate to centroid after legalization, in um along x plus y
 set gate_report [open $results/clock_gates.txt w]
 puts $gate_report "clock_gate loads before_um after_um"
-foreach entry $clock_gates {
-  lassign $entry inst loads before
+foreach inst $clock_gates {
+  lassign [dict get $gate_before $inst] loads before
   lassign [load_centroid [[$inst findITerm GCLK] getNet]] - x y
   puts $gate_report [format "%s %d %.1f %.1f" [$inst getName] $loads $before [center_distance $inst $x $y]]
 }
