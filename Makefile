@@ -29,7 +29,7 @@ SDC := constraints/contrail_bht_func.sdc constraints/contrail_bht.sdc
 FLOW := flow/settings.tcl flow/libraries.tcl flow/queries.tcl flow/corners.tcl tools/layout_options.tcl
 
 .PHONY: all synth floorplan place cts global_route route final fill gds timing views signoff \
-  equivalence early paths check-floorplan check-timing-cases check-topmetal2 antenna-strict density power-sources gate-latencies picture ci clean FORCE
+  equivalence early paths check-floorplan check-test-enable check-timing-cases check-topmetal2 antenna-strict density power-sources gate-latencies picture ci clean FORCE
 
 all: gds
 
@@ -117,10 +117,12 @@ $(BUILD)/final.gds: $(BUILD)/gds.md5
 
 # TIMING
 # parasitics of the routed and filled layout, then each mode and corner in a
-# session of its own
+# session of its own; capture is timed here but is no sign-off mode and has no
+# views
 MODES := func shift
+TIMING_MODES := $(MODES) capture
 CORNERS := slow fast
-TIMING := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/timing/$(mode)_$(corner).txt))
+TIMING := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS),$(BUILD)/timing/$(mode)_$(corner).txt))
 timing: $(TIMING)
 	python3 scripts/timing_summary.py $(BUILD)
 
@@ -138,9 +140,37 @@ $(BUILD)/final_%.spef: $(BUILD)/final.spef
 	grep -q '^\*C_UNIT 1 PF$$' $<
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(patsubst $*=%,%,$(filter $*=%,$(CAPACITANCE_SCALE))) PF/' $< > $@
 
-$(BUILD)/timing/%.txt: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) flow/timing.tcl scripts/clock_tree.tcl scripts/gate_timing.tcl scripts/nco_slack.tcl constraints/contrail_bht_shift.sdc $(SDC)
+$(BUILD)/timing/%.txt: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) flow/timing.tcl scripts/clock_tree.tcl scripts/gate_timing.tcl \
+  scripts/nco_slack.tcl constraints/contrail_bht_shift.sdc constraints/contrail_bht_capture.sdc $(SDC)
 	@mkdir -p $(BUILD)/timing
 	$(call layout_script,flow/timing.tcl,$(BUILD),timing/$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)))
+
+# POWER WITH FILL
+# The bench's workload run on the final netlist at the first clock's period,
+# read in at the corner and mode of the sign-off command's power figure with
+# the parasitics of the filled layout, and shown by group beside the recorded
+# sign-off figure. The report with too few annotated pins in tests/cases must
+# fail.
+bench_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN) $(1))
+ifneq ($(wildcard $(DESIGN)),)
+BENCH_TOP := $(call bench_field,top)
+BENCH_FILES := $(call bench_field,files)
+BENCH_INCLUDE := $(call bench_field,inc)
+PERIOD := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN))
+endif
+WORKLOAD := +test=workload
+POWER := $(BUILD)/power
+.PHONY: power-fill
+
+$(POWER)/workload.vcd: $(BUILD)/final.odb
+	$(call workload_vcd,$(BUILD)/final.v,$(foreach folder,$(BENCH_INCLUDE),-I $(folder)) $(BENCH_FILES),$(BENCH_TOP),$(WORKLOAD) +period_ns=$(PERIOD),$@)
+
+power-fill: $(POWER)/workload.vcd $(BUILD)/final.spef flow/power.tcl
+	$(call layout_script,flow/power.tcl,$(BUILD),power/power,VCD=$(POWER)/workload.vcd VCD_SCOPE=$(BENCH_TOP)/dut)
+	python3 scripts/power_summary.py $(POWER) --signoff $(RUNS)/signoff.csv
+	@if python3 scripts/power_summary.py tests/cases/power_unannotated --signoff $(RUNS)/signoff.csv > $(POWER)/case.txt; then \
+	  echo "tests/cases/power_unannotated: not caught"; exit 1; \
+	fi; echo "tests/cases/power_unannotated: caught, $$(grep -m 1 '^FAIL' $(POWER)/case.txt)"
 
 # HAND-OFF VIEWS
 # abstract, a Liberty view for each corner, netlist, parasitics, plain
@@ -278,6 +308,24 @@ check-floorplan: $(BUILD)/placed.odb
 	  echo "$$case: caught, $$(grep "^FAIL $$check:" $(BUILD)/case.txt)"; \
 	done
 
+# TEST ENABLE OF THE CLOCK GATES
+# every clock gate's SCE comes from scan_en through buffers and inverter pairs,
+# in the placed netlist or, with TEST_ENABLE_STAGE=final, the final one; the
+# copy with one SCE moved by the sed script in tests/cases must fail
+TEST_ENABLE_STAGE ?= placed
+TEST_ENABLE_CASE := tests/cases/test_enable_scan_mode.sed
+check-test-enable: $(BUILD)/$(TEST_ENABLE_STAGE).odb
+	python3 scripts/check_test_enable.py $(BUILD)/$(TEST_ENABLE_STAGE).v
+	sed -f $(TEST_ENABLE_CASE) $(BUILD)/$(TEST_ENABLE_STAGE).v > $(BUILD)/case_test_enable.v
+	@if cmp -s $(BUILD)/$(TEST_ENABLE_STAGE).v $(BUILD)/case_test_enable.v; then \
+	  echo "$(TEST_ENABLE_CASE): changes nothing"; exit 1; \
+	fi
+	@python3 scripts/check_test_enable.py $(BUILD)/case_test_enable.v > $(BUILD)/case_test_enable.txt; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL test enable: ' $(BUILD)/case_test_enable.txt; then \
+	  echo "$(TEST_ENABLE_CASE): not caught (exit $$status)"; exit 1; \
+	fi; echo "$(TEST_ENABLE_CASE): caught, $$(head -n 1 $(BUILD)/case_test_enable.txt)"
+
 # the five worst setup paths of func at the slow corner and hold paths at the
 # fast one, as tables for the run records; the cut report in tests/cases must fail
 PATH_REPORTS := "setup, func, slow=$(BUILD)/timing/func_slow.paths_setup.rpt" "hold, func, fast=$(BUILD)/timing/func_fast.paths_hold.rpt"
@@ -288,13 +336,19 @@ paths: $(BUILD)/timing/func_slow.txt $(BUILD)/timing/func_fast.txt
 	  echo "tests/cases/path_table_truncated.rpt: not caught"; exit 1; \
 	fi; echo "tests/cases/path_table_truncated.rpt: caught, $$(tail -n 1 $(BUILD)/case_paths.txt)"
 
-# the bad input in tests/cases/timing_nco must fail the timing summary
+# each bad input in tests/cases must fail the timing summary on its figure:
+# the NCO loop's setup in timing_nco, removal in capture mode in timing_capture
+TIMING_CASES := timing_nco=nco_loop_setup_slack_ns timing_capture=removal_wns_ns
 check-timing-cases:
 	@mkdir -p $(BUILD)
-	@if python3 scripts/timing_summary.py tests/cases/timing_nco > $(BUILD)/case_timing.txt; then \
-	  echo "tests/cases/timing_nco: not caught"; exit 1; \
-	fi
-	@echo "tests/cases/timing_nco: caught, $$(grep '^FAIL nco_loop_setup_slack_ns' $(BUILD)/case_timing.txt)"
+	@for entry in $(TIMING_CASES); do \
+	  case=tests/cases/$${entry%%=*}; figure=$${entry#*=}; \
+	  if python3 scripts/timing_summary.py $$case > $(BUILD)/case_timing.txt \
+	    || ! grep -q "^FAIL $$figure " $(BUILD)/case_timing.txt; then \
+	    echo "$$case: not caught on $$figure"; exit 1; \
+	  fi; \
+	  echo "$$case: caught, $$(grep "^FAIL $$figure " $(BUILD)/case_timing.txt)"; \
+	done
 
 # TopMetal2 spacing (TM2.bR) with the chip's supply pairs drawn over the final
 # GDS; the bad pair geometry in tests/cases must fail
@@ -357,18 +411,19 @@ picture: $(BUILD)/final.gds
 
 # SIGN-OFF
 # a clean rebuild to GDS, the sign-off command, then the flow's own figures
-# (timing of both modes at both corners, the clock tree, the NCO loop, the
-# outline, the worst paths), the views checks and the other own checks; every
-# part runs and any failure fails the whole
+# (timing of the three modes at both corners, the clock tree, the NCO loop,
+# the outline, power with fill, the worst paths), the views checks and the
+# other own checks; every part runs and any failure fails the whole
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) all views
 	@status=0; \
 	$(call signoff_full,$(SIGNOFF_CONFIG)) || status=1; \
-	$(MAKE) timing || status=1; \
+	$(MAKE) timing power-fill || status=1; \
 	$(MAKE) paths check-views || status=1; \
 	$(MAKE) check-floorplan check-timing-cases check-topmetal2 antenna-strict check-fill density || status=1; \
 	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad checker-cases || status=1; \
+	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
 	$(MAKE) gate-latencies || status=1; \
 	exit $$status
 
@@ -391,6 +446,7 @@ ci:
 	$(call signoff_groups,$(SIGNOFF_CONFIG),lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants); count $$?; \
 	$(MAKE) check-floorplan; count $$?; \
 	$(MAKE) equivalence; count $$?; \
+	$(MAKE) check-test-enable; count $$?; \
 	$(MAKE) early; count $$?; \
 	$(MAKE) xcheck xcheck-bad; count $$?; \
 	$(MAKE) scan-check scan-check-bad; count $$?; \

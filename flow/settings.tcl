@@ -41,10 +41,25 @@ set passthrough_density 40
 set scan_chains 8
 set scan_band 20.0 ;# um of a chain's stripe run in one direction
 set port_buffer sg13g2_buf_2
+set clock_gate sg13g2_slgcp_1
+
+# SPARE CELLS
+# each region of a grid over the core takes one group of spares, if enough of
+# it lies clear of the macros, their halos and the corridor
+set spare_cells {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 sg13g2_mux2_1 2 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 2}
+set spare_grid {6 4} ;# columns and rows
+set spare_free_share 0.33 ;# of a region, clear of keep-outs
+set spare_row_width 40.0 ;# um of a group's row before the next one
+set spare_prefix spare_
 
 # CORNERS
 # Liberty name endings of the cells and of the macros at each corner
 set corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+
+# POWER FIGURE
+# the corner and mode of the sign-off command's power figure
+set power_corner typ_1p20V_25C
+set power_mode func
 
 # CLOCK TREE AND REPAIR
 set layout_threads 8
@@ -52,7 +67,10 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g
 set cluster_size 8 ;# the cells' fanout limit
 set macro_clock_buffer sg13g2_buf_8 ;# drives up to 250 um to an SRAM clock pin
 set max_skew 0.10
-set setup_margin 0.05
+# Extraction came out up to 0.44 ns under the global route's setup estimate
+# once the spares and the moved clock gates shifted the placement, so repair
+# keeps 0.15 ns in hand (0.05 before them).
+set setup_margin 0.15
 set hold_uncertainty 0.05 ;# the constraints' own
 set hold_margin 0.05
 set macro_hold_margin 0.10
