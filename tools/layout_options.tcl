@@ -2,8 +2,11 @@
 # flow/settings.tcl. Another router leaves them out.
 
 # CLOCK TREE
-# the tree builder spends skew on timing unless a limit bounds it
-set cts_options [list -max_skew $max_skew]
+# The tree builder spends skew on timing unless a limit bounds it. With the
+# clock gates of release 1.1 it built parts of the tree from inverters, which
+# the macro clock buffers' walk down the buffers of the tree does not pass, so
+# it is held to buffers.
+set cts_options [list -max_skew $max_skew -no_inverters]
 
 # ESTIMATES
 # The platform's per-layer values price clock wires 5 to 10% above extraction,
