@@ -97,29 +97,31 @@ xcheck-bad:
 	done
 
 # SCAN SHIFT SIMULATION
-# chain lengths come from tracing the netlist, and the simulation must see
-# each chain's pattern after exactly that many shifts
-scan-check: $(BUILD)/placed.odb
+# Chain lengths come from tracing the netlist, and the simulation must see
+# each chain's pattern after exactly that many shifts. CI runs it on the placed
+# netlist, make signoff with SCAN_STAGE=final on the final one.
+SCAN_STAGE ?= placed
+scan-check: $(BUILD)/$(SCAN_STAGE).odb
 	@mkdir -p $(CHECKS)/scan
-	python3 scripts/trace_scan_chains.py $(BUILD)/placed.v --arguments $(CHECKS)/scan/chains.f --list $(CHECKS)/scan/chains.txt
-	@printf '%s\n' $(MODEL_OPTIONS) $(BUILD)/placed.v $(SCAN_BENCH) > $(CHECKS)/scan/placed.f
-	@$(call simulate,$(CHECKS)/scan/placed.f $(CHECKS)/scan/chains.f,contrail_bht_scan_tb,$(CHECKS)/scan/placed.log); \
-	$(call show,$(CHECKS)/scan/placed.log); \
-	$(call passed,$(CHECKS)/scan/placed.log)
+	python3 scripts/trace_scan_chains.py $(BUILD)/$(SCAN_STAGE).v --arguments $(CHECKS)/scan/chains.f --list $(CHECKS)/scan/chains.txt
+	@printf '%s\n' $(MODEL_OPTIONS) $(BUILD)/$(SCAN_STAGE).v $(SCAN_BENCH) > $(CHECKS)/scan/$(SCAN_STAGE).f
+	@$(call simulate,$(CHECKS)/scan/$(SCAN_STAGE).f $(CHECKS)/scan/chains.f,contrail_bht_scan_tb,$(CHECKS)/scan/$(SCAN_STAGE).log); \
+	$(call show,$(CHECKS)/scan/$(SCAN_STAGE).log); \
+	$(call passed,$(CHECKS)/scan/$(SCAN_STAGE).log)
 
-# Each case is a copy of the placed netlist with chain links swapped or cut.
+# Each case is a copy of the same netlist with chain links swapped or cut.
 # Both the trace and the simulation, which keeps the good netlist's lengths,
 # must fail on it.
-scan-check-bad: $(BUILD)/placed.odb
+scan-check-bad: $(BUILD)/$(SCAN_STAGE).odb
 	@mkdir -p $(CHECKS)/scan
-	@python3 scripts/trace_scan_chains.py $(BUILD)/placed.v --arguments $(CHECKS)/scan/chains.f > $(CHECKS)/scan/trace.log \
+	@python3 scripts/trace_scan_chains.py $(BUILD)/$(SCAN_STAGE).v --arguments $(CHECKS)/scan/chains.f > $(CHECKS)/scan/trace.log \
 	  || { cat $(CHECKS)/scan/trace.log; echo "scan-check-bad: the good netlist does not trace"; exit 1; }
 	@for case in tests/cases/scan_*.txt; do \
 	  if [ ! -e "$$case" ]; then echo "scan-check-bad: no case in tests/cases"; exit 1; fi; \
 	  name=$$(basename $$case .txt); \
 	  copy=$(CHECKS)/scan/$$name; \
 	  echo "== scan check, $$case: $$(cat $$case)"; \
-	  python3 scripts/mutate_scan_chains.py $(BUILD)/placed.v $$case $$copy.v || exit 1; \
+	  python3 scripts/mutate_scan_chains.py $(BUILD)/$(SCAN_STAGE).v $$case $$copy.v || exit 1; \
 	  python3 scripts/trace_scan_chains.py $$copy.v > $$copy.trace.log; \
 	  status=$$?; \
 	  grep '^FAIL ' $$copy.trace.log; \
