@@ -422,7 +422,7 @@ signoff:
 	$(MAKE) timing power-fill || status=1; \
 	$(MAKE) paths check-views || status=1; \
 	$(MAKE) check-floorplan check-timing-cases check-topmetal2 antenna-strict check-fill density || status=1; \
-	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad checker-cases || status=1; \
+	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final checker-cases || status=1; \
 	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
 	$(MAKE) gate-latencies || status=1; \
 	exit $$status

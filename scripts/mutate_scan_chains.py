@@ -59,7 +59,8 @@ def main():
                 flops.append(members[position])
             spans = [scan_data_span(netlist, flop) for flop in flops]
             if kind == "swap":
-                texts = [netlist.text[start:end] for start, end in spans]
+                # an escaped name ends at a space, which the span leaves out
+                texts = [netlist.text[start:end] + (" " if netlist.text[start] == "\\" else "") for start, end in spans]
                 replacements += [(spans[0], texts[1]), (spans[1], texts[0])]
             else:
                 replacements.append((spans[0], "1'b0"))
