@@ -55,7 +55,11 @@ so K is 32. Release 1.0 corrected the planned size to 40,000, as 39,931 was
 25% above the plan. Release 1.1 gates the holding registers and removes
 structure that the function does not need (runs/clock_gating.rst), and
 synthesizes to 34,474 logic cells at K = 32, 7.7% above 32,000, so the planned
-size is 32,000 again. The ``logic_cells`` figure counts the synthesized
+size is 32,000 again. We hold the requirements' "about 32,000 standard cells"
+to the ``logic_cells`` figure within 10%, the tolerance of the sizing rule.
+The placed and routed netlist holds more cells: scan, the clock tree, port
+buffers, input diodes, hold and repair buffers, spare cells and ties bring it
+to 43,053 without fill cells (run 17). The ``logic_cells`` figure counts the synthesized
 netlist's cells before scan insertion, buffers and ties aside. The locked
 ceiling of 64,000 cells is unchanged. K/2 below means ``K >> 1``, and the
 record bound K + 40 is 72 cycles.
@@ -721,8 +725,12 @@ behaviour that the testbench can check. The equivalence check compares the
 netlist with this RTL as before.
 
 Every gate is an ``sg13g2_slgcp_1``. Its enable is the group's load condition
-ORed with the inverted unit reset, so every gate is open in reset and a
-simulation that starts in reset clears the gated registers at the first edge.
+ORed with the inverted unit reset, so every gate is open in reset. Every
+gated register has an asynchronous clear and is cleared at once, as every
+other register is. The open gate serves only a simulation that starts with
+the reset already asserted: it sees no falling edge of the reset, so the
+registers take their reset value at the first clock edge, which the gate must
+pass.
 Its test enable is ``scan_en``, so every gate is open in scan shift and every
 register is clocked there. In capture (``scan_en`` low) a gate follows its
 enable, which comes from registers on the chains or from ports. A gate inside
@@ -730,18 +738,25 @@ one of the five gated units takes that unit's gated clock, so it sits behind
 the unit gate.
 
 A group of under 8 bits keeps its hold multiplexer. A ``sg13g2_mux2_1`` is
-18.1 um2 and the gate 30.8 um2, so a gate saves area from two bits on. Each
-gate also starts a branch of the clock tree that must be buffered within the
-fanout limit of 8 and balanced against the rest, which costs up to one
-``sg13g2_buf_8`` (23.6 um2) and some skew margin. Below 8 bits the saving
-(under 145 um2 and the clock pin power of a few flip-flops) does not pay for
-that, so the threshold is 8 bits.
+18.1 um2 and the gate 30.8 um2. A gate of up to 8 registers drives them
+within the fanout limit without a buffer, so by area alone a gate pays from
+two bits on. The threshold is set by the clock tree instead: every gate is a
+branch that the tree builder must balance against the rest, and the gated
+netlist's tree already spreads its register arrivals about twice as wide as
+release 1.0's (runs/signoff_run17.rst). The groups of 2 to 7 bits in the
+design hold 35 bits in 10 groups (the parser's phase, index and error count,
+the lost-record count, the combiner's segment, the reference's window count,
+the CORDIC step counters, the pilot tracker's symbol, the register bank's
+enables). Gating them would save about 330 um2 of 715,000 um2 of cells and the
+clock power of 35 flip-flops, for 10 more branches, so they keep their
+multiplexers.
 
-Never gated:
+No gate of their own:
 
-* the every-cycle datapath: registers that load on every clock anyway (sample
-  registers, the derotator and correlator pipelines, the CORDIC stage
-  registers, the update pipeline, the RAM capture registers);
+* the every-cycle datapath, registers that load on every edge of their clock
+  (sample registers, the derotator and correlator pipelines, the CORDIC stage
+  registers, the update pipeline, the RAM capture registers); those inside one
+  of the five gated units stop when the unit gate closes;
 * the pass-through stages, which load on every clock and have no reset;
 * the NCO phase and frequency accumulators, whose one-cycle pilot-correction
   loop is the design's known timing risk; the frequency-rate word behind them
@@ -802,8 +817,10 @@ block name (``g_offset[k]``, ``g_broadcast[g]``, ``g_entry[i]``).
      - every cycle without a chip and without a dwell start
    * - correlator array, ``g_offset[k].u_accumulator_gate`` (32)
      - both accumulators of offset k (34 each)
-     - a chip of offset k in the broadcast stage (``active``)
-     - every cycle without a chip of offset k
+     - a valid sample in the group's broadcast register while offset k holds
+       a chip (``active``)
+     - every cycle whose broadcast register holds no valid sample, and every
+       cycle in which offset k holds no chip
    * - correlator array, ``g_broadcast[g].u_tap_gate`` (4)
      - the chip flags of offsets 8g to 8g + 7, offset 0 aside (28 or 32)
      - a sample in the group's broadcast register or a dwell start (``tap_load``)
