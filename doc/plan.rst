@@ -949,11 +949,16 @@ block name (``g_offset[k]``, ``g_broadcast[g]``, ``g_entry[i]``).
 
 In the synthesized netlist of release 1.1, 113 registers keep a hold
 multiplexer: 58 bits of the two NCO accumulators, which are never gated, and
-55 single control bits and small fields of up to 7 bits. Three
-gates take their enable straight from the ``smp_in`` ports (``u_count_gate``,
-``u_dwell_gate``, ``u_rate_gate``), because the words they load are read in the
-next cycle. Their enables have the least setup margin of all gates (see the
-run records).
+55 single control bits and small fields of up to 7 bits.
+
+Some enables come from input ports: ``u_count_gate``, ``u_dwell_gate`` and
+the NCO's ``u_rate_gate`` from ``smp_in``, because the words they load are
+read in the next cycle, and the record FIFO's entry gates from
+``rec_tready``. A gate's clock arrives about 0.5 to 1.2 ns before its
+registers' clock, so its enable has that much less time. In run 17 the
+latest enable is the peak search's, after its 17-bit metric compare
+(+0.142 ns at the slow corner, our timing with fill), then the FIFO entry
+gates (+0.664 ns) and the NCO rate gate (+0.981 ns).
 
 Clock tree
 ~~~~~~~~~~
