@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by readers
 who had no part in it and who looked for faults they could show with a
-concrete case. A second reading of the plan added five cases (rows 17 to 21).
+concrete case. A second reading of the plan added five cases (rows 17 to 21), and release
+1.1 was reviewed again (rows G1 to G5).
 Each row gives the failing case, its severity, the fix that went into the
 specification, and the bench run or flow run that covers it. Bench runs are
 named by their ``+test`` argument (doc/verification.rst).
@@ -164,3 +165,50 @@ apart from them.
      - low
      - Not removed. A placement region for the 72 history write and address registers south of the gap, 300 or 500 um wide, raised the overflow to 180 and 144 edges (282 and 190 tracks), since it drew their fan-in to one spot. The RTL stays frozen, so the write path is not pipelined. Row 11 stays open with the closing run's figures.
      - runs/runs.rst, runs 13 and 14; the closing sign-off run's record
+
+Release 1.1
+-----------
+
+Release 1.1 changed the architecture: 83 register groups got clock gates of
+their own and some units lost structure (Clock gating, in the specification).
+The changed plan was reviewed in the same way, by a reader who had no part in
+it and got only the requirements and the plan. The reader worked the outline,
+the sizing arithmetic, the library figures, setup and hold at the gates with
+port-timed enables, every group's enable and idle rule against the function,
+the nesting of group gates inside the unit gates, scan and reset, and found
+the five faults below. The specification was corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - The accumulator gate's enable read as "a chip of offset k", without the valid sample. With ``smp_in_tvalid`` low for one cycle inside a window, the 16 offsets holding a chip would load a stale term, and a checker written from the row would not see it.
+     - medium
+     - The row now says what the RTL already did: a valid sample in the group's broadcast register while offset k holds a chip. Its idle cycles include every cycle whose broadcast register holds no sample.
+     - ``review_correlator`` (gaps of 1 and 100 cycles inside the window) against the model; the extra bench's checker of every accumulator gate (Verification, Clock gate checkers)
+   * - G2
+     - The 8-bit threshold did not follow from its cost figures. A gate of up to 8 registers needs no buffer, so by area it pays from two bits, and the quoted 145 um2 was the gross figure for 8 bits.
+     - low
+     - The threshold is now reasoned from the clock tree: each gate is a branch to balance, and the 10 groups of 2 to 7 bits would save about 330 um2 for 10 more branches.
+     - runs/clock_gating.rst; run 17's clock tree figures (runs/signoff_run17.rst)
+   * - G3
+     - The plan said both that reset clears every register at once and that the gated registers clear at the first edge through the open gate.
+     - low
+     - Every gated register has an asynchronous clear. The open gate serves only a simulation that starts with the reset asserted, which sees no falling edge.
+     - the four-state reset check; the bound reset checkers and their bad inputs; the extra bench's check that every gate is open in reset
+   * - G4
+     - The list of registers never gated called the update pipeline and the RAM captures "every clock", but they sit behind the predictor's unit gate, which must be closed in its idle cycles.
+     - low
+     - Reworded: those registers get no gate of their own and stop with their unit gate.
+     - the unit gate checkers of the locked bench
+   * - G5
+     - The comparison of 34,474 logic cells with the requirements' "about 32,000 standard cells" had no stated basis. With port buffers, diodes and clock leaves the netlist is over 35,800 cells.
+     - low
+     - The specification holds "about 32,000" to the ``logic_cells`` figure within the sizing rule's 10% and gives the routed netlist's count beside it.
+     - runs/clock_gating.rst; the sign-off command's size check

@@ -90,6 +90,24 @@ module contrail_bht_pilot_reset_check (
 
 endmodule
 
+// The register bank's words sit behind gates that are open in reset, so a
+// word that lost its reset would still take a value at the first edge there,
+// only not 0.
+module contrail_bht_register_reset_check (
+  input wire        clk,
+  input wire        rst_n,
+  input wire [16:0] threshold,
+  input wire [31:0] nco_phase,
+  input wire [31:0] nco_frequency,
+  input wire [31:0] nco_rate
+);
+
+  always @(posedge clk)
+    if (rst_n === 1'b0 && {threshold, nco_phase, nco_frequency, nco_rate} !== '0)
+      contrail_bht_check_pkg::faults.push_back($sformatf("%m: registers not cleared in reset (NCO frequency %h)", nco_frequency));
+
+endmodule
+
 bind correlator_array contrail_bht_array_reset_check #(.WIDTH(NUM_OFFSETS)) array_reset_check (
   .clk(clk),
   .rst_n(rst_n),
@@ -111,6 +129,15 @@ bind pilot_tracker contrail_bht_pilot_reset_check pilot_reset_check (
   .error(error),
   .correction_valid(correction_valid),
   .correction(correction)
+);
+
+bind register_bank contrail_bht_register_reset_check register_reset_check (
+  .clk(clk),
+  .rst_n(rst_n),
+  .threshold(threshold),
+  .nco_phase(nco_phase),
+  .nco_frequency(nco_frequency),
+  .nco_rate(nco_rate)
 );
 
 // BUILD MARKERS
