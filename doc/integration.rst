@@ -2,18 +2,360 @@ Contrail-BHT integration notes
 ==============================
 
 These notes are for the owner of the demodulator top who places
-``contrail_bht``. Function and ports are described in *Contrail-BHT
-specification* and *Contrail-BHT interface*.
+``contrail_bht``. They describe release 1.1. Function and ports are described
+in *Contrail-BHT specification* and *Contrail-BHT interface*.
 
-The figures in these notes come from run 15, the closing layout, unless a
-sentence names another run. Run 15 is ``make signoff`` from an empty build
-folder at commit 02fd167. It gave SIGNOFF PASS, and all of our checks in it
-passed (record *Run 15: clock tree, fill and closing sign-off*). Timing
-figures are of two kinds, and each is marked. Sign-off figures come from the
-sign-off command, whose extraction does not see the metal fill. Our figures
-come from our extraction of the filled layout and the flow's timing script
-(``make timing``). The delivered parasitics, Liberty views and plain
+The figures in these notes come from run 17, the closing layout of release
+1.1, unless a sentence names another run. Release 1.0 has the layout of run
+15 (record *Release 1.0*), and its figures here are run 15's. Pins, Liberty
+arcs and constraints of release 1.0 were read from a rebuild of its commit
+34ff4a1 with its views.
+
+The sign-off command passed every check on run 17 but the record check. That
+check compares the figures with those recorded at the last release, which were
+still release 1.0's. It failed on six figures that release 1.1 changes on
+purpose (die, core and cell area, synthesized cells, wire length and power).
+All of our checks on run 17 passed, and each bad input failed its check.
+
+Timing figures are of two kinds, and each is marked. Sign-off figures come
+from the sign-off command, whose extraction does not see the metal fill. Our
+figures come from our extraction of the filled layout and the flow's timing
+script (``make timing``). The delivered parasitics, Liberty views and plain
 constraints are made from the same extraction.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 gates the clocks of the holding registers. Every register group
+of 8 bits or more that loads under one condition has a clock gate
+(``sg13g2_slgcp_1``) of its own and loads without a hold multiplexer. The
+block has 88 clock gates, the five unit gates of release 1.0 and 83 new ones,
+and 4,266 of its 5,550 registers sit behind at least one of them. The
+groups, their enables and their idle cycles are listed in *Contrail-BHT
+specification* (Clock gating). Some structure that the function does not need
+was cut at the same time, mainly in the complex multiplier, the correlator
+array, the differential combiner and the predictor (record *Clock gating of
+the holding registers*).
+
+Synthesis now gives 34,474 logic cells and 5,550 registers (release 1.0:
+39,931 and 5,619). The ports, their names, edges and layers are unchanged, and
+so is the protocol at every port. The testbench measures the same latencies as
+on release 1.0 (see Figures for the top). Release 1.1 also adds 270 spare
+cells (see Spare cells).
+
+For the chip, release 1.1 changes the outline, the position of the side pins,
+the Liberty arcs at most ports, the clock insertion delay and the power. Each
+is given below against release 1.0.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0, run 15
+     - release 1.1, run 17
+   * - die (um)
+     - 1,852.32 x 1,236.06
+     - 1,812.48 x 1,209.60
+   * - core (um)
+     - 1,842.72 x 1,228.50
+     - 1,802.88 x 1,202.04
+   * - die area (mm2)
+     - 2.290
+     - 2.192
+   * - placed cells, without fill cells
+     - 47,759
+     - 43,053
+   * - cell area (um2)
+     - 759,092
+     - 715,235
+   * - utilization of the core
+     - 58.5%
+     - 59.1%
+
+The core keeps its aspect ratio of 1.5, and the SRAM macros keep their area of
+565,255 um2. On run 17 the soft-bit corridor is 120 um wide from
+x = 1,644.00 um.
+
+Pin positions
+~~~~~~~~~~~~~
+
+We compared the PINS sections of the two final DEFs. Every pin keeps its edge,
+layer and order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - release 1.0
+     - release 1.1
+   * - west (x = 0)
+     - 77
+     - y from 462.42 to 590.10 um
+     - y from 449.40 to 577.08 um
+   * - east
+     - 156
+     - x = 1,852.32, y from 396.06 to 656.46 um
+     - x = 1,812.48, y from 383.04 to 643.44 um
+   * - south (y = 0)
+     - 196
+     - x = 1657.44 + 0.48 i um
+     - unchanged
+   * - north
+     - 196
+     - y = 1,236.06, x = 1657.44 + 0.48 i um
+     - y = 1,209.60, x unchanged
+
+Every west and east pin moved 13.02 um south, so the spacing of the pins on
+those edges is as before. The soft-bit pins keep their x positions, and the
+north ones move down with the north edge. The TopMetal1 supply straps keep their x positions
+(VDD at x = 79.8 + 100 k um, VSS at x = 29.8 + 100 k um, centres). The
+narrower die has 19 VDD straps and 18 VSS straps, because the VSS strap at
+x = 1,829.8 um of release 1.0 is gone.
+
+Liberty arcs
+~~~~~~~~~~~~
+
+We read the two releases' Liberty views at the conditions of the views check
+(see Liberty views against the flat block): the clock edge at ``clk`` at time
+zero, inputs with no driver and 20 fF on every output. Setup and hold are the
+larger of the rising and falling values. Clock-to-output is read from the
+late arc for the latest value and from the early arc for the earliest. The
+table gives the worst port of each group, in ns, and the largest change at
+any one port of the group, in ps. Our reading of the 1.1 views agrees with
+the timing of the same ports in the views check within 0.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group and arc
+     - slow, 1.0
+     - slow, 1.1
+     - fast, 1.0
+     - fast, 1.1
+     - largest change at a port, slow (ps)
+     - largest change at a port, fast (ps)
+   * - ``smp_in_``, setup
+     - 1.729
+     - 1.722
+     - 0.693
+     - 0.736
+     - -226
+     - -69
+   * - ``smp_in_``, hold
+     - 0.970
+     - 1.161
+     - 0.416
+     - 0.465
+     - +258
+     - +74
+   * - ``cfg_`` inputs, setup
+     - 0.988
+     - 0.697
+     - 0.343
+     - 0.282
+     - +608
+     - +230
+   * - ``cfg_`` inputs, hold
+     - 0.882
+     - 1.166
+     - 0.377
+     - 0.477
+     - +408
+     - +134
+   * - ``rec_tready``, setup
+     - 1.355
+     - 0.906
+     - 0.441
+     - 0.257
+     - -449
+     - -183
+   * - ``rec_tready``, hold
+     - 0.706
+     - 0.792
+     - 0.315
+     - 0.338
+     - +86
+     - +24
+   * - ``sb_in``, setup
+     - 0.214
+     - -0.194
+     - -0.026
+     - -0.171
+     - -1,076
+     - -337
+   * - ``sb_in``, hold
+     - 1.066
+     - 1.268
+     - 0.440
+     - 0.504
+     - +928
+     - +280
+   * - ``scan_in``, setup
+     - 0.009
+     - -0.220
+     - -0.081
+     - -0.153
+     - -315
+     - -84
+   * - ``scan_in``, hold
+     - 0.764
+     - 0.988
+     - 0.357
+     - 0.415
+     - +326
+     - +94
+   * - ``rst_n``, recovery
+     - -0.742
+     - 0.218
+     - -0.329
+     - 0.061
+     - +960
+     - +390
+   * - ``cfg_tready``, clock-to-output, latest
+     - 2.353
+     - 2.691
+     - 0.940
+     - 1.024
+     - +339
+     - +84
+   * - ``cfg_tready``, clock-to-output, earliest
+     - 2.278
+     - 2.599
+     - 0.914
+     - 0.992
+     - +321
+     - +78
+   * - ``smp_out_``, clock-to-output, latest
+     - 2.121
+     - 2.683
+     - 0.859
+     - 1.046
+     - +708
+     - +233
+   * - ``smp_out_``, clock-to-output, earliest
+     - 1.885
+     - 2.402
+     - 0.778
+     - 0.950
+     - +643
+     - +213
+   * - ``rec_`` outputs, clock-to-output, latest
+     - 2.579
+     - 3.083
+     - 1.016
+     - 1.188
+     - +770
+     - +239
+   * - ``rec_`` outputs, clock-to-output, earliest
+     - 1.944
+     - 2.099
+     - 0.812
+     - 0.868
+     - +759
+     - +242
+   * - ``sb_out``, clock-to-output, latest
+     - 2.570
+     - 3.200
+     - 1.007
+     - 1.203
+     - +915
+     - +293
+   * - ``sb_out``, clock-to-output, earliest
+     - 1.888
+     - 2.085
+     - 0.781
+     - 0.843
+     - +827
+     - +265
+   * - ``scan_out``, clock-to-output, latest
+     - 3.478
+     - 3.961
+     - 1.323
+     - 1.482
+     - -559
+     - -172
+   * - ``scan_out``, clock-to-output, earliest
+     - 2.490
+     - 2.392
+     - 0.993
+     - 0.938
+     - +462
+     - +144
+   * - ``clk``, clock tree path, late
+     - 1.366
+     - 1.647
+     - 0.607
+     - 0.683
+     - +281
+     - +76
+
+Most of the change comes from the clock. The views' clock tree path grew by
+281 ps at the slow corner and 76 ps at the fast one, and the mean clock arrival
+at the registers by 218 to 235 ps and 55 to 68 ps, by sign-off and by our
+timing (see Clock and reset). A later clock
+moves every clock-to-output later, every setup down and every hold up. If the
+chip delivers its clock to ``clk`` earlier by the growth of the mean arrival,
+as Clock and reset asks, most of the shift cancels.
+
+The rest varies by port. The largest changes are at ``sb_in[44]`` (setup
+1,076 ps lower and hold 928 ps higher at the slow corner), ``sb_out[66]`` and
+``rec_tvalid``. The chip's timer must therefore time the top again with the
+release 1.1 views. No port's budget in the specification changed, and every
+port meets it (see Timing at the ports).
+
+Clock, timing and power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0, run 15
+     - release 1.1, run 17
+   * - mean clock arrival, slow corner, sign-off (ns)
+     - 1.372
+     - 1.590
+   * - mean clock arrival, fast corner, sign-off (ns)
+     - 0.614
+     - 0.669
+   * - clock skew, sign-off, largest over the corners (ns)
+     - 0.119
+     - 0.231
+   * - clock skew, ours, slow corner (ns)
+     - 0.095
+     - 0.201
+   * - worst setup slack, ``func``, sign-off (ns)
+     - 0.322
+     - 0.357
+   * - worst hold slack, ``func``, sign-off (ns)
+     - 0.042
+     - 0.065
+   * - worst setup slack, ``func``, ours with fill, slow corner (ns)
+     - 0.155
+     - 0.142
+   * - worst hold slack, ``func``, ours with fill, fast corner (ns)
+     - 0.068
+     - 0.094
+   * - NCO loop setup slack, ours, slow corner (ns)
+     - 0.568
+     - 0.323
+   * - power on the workload, sign-off (mW)
+     - 32.29
+     - 25.30
+
+The skew doubled because the tree builder must balance the 88 gated branches
+against the rest of the tree. It balances their means well. On run 17 the
+mean late arrival at the slow corner of the 1,320 flip-flops behind no gate
+(the 36 spares included), the 1,740 behind one gate and the 2,526 behind two
+gates agree within 5 ps,
+but the spread of the arrivals is twice that of release 1.0.
+
+Power fell by 7.0 mW by sign-off, mostly in the sequential cells and the
+clock tree (see Figures for the top).
 
 Hand-off views
 --------------
@@ -31,7 +373,7 @@ Hand-off views
    * - ``contrail_bht.lef``
      - abstract: outline, 627 pins, supply pins VDD and VSS on TopMetal1, obstructions
    * - ``contrail_bht.v``
-     - final netlist, with the scan chains and the clock tree
+     - final netlist, with the scan chains, the clock gates, the clock tree and the spare cells
    * - ``contrail_bht_slow.spef``, ``contrail_bht_fast.spef``
      - parasitics of the filled layout, slow and fast corner
    * - ``contrail_bht_slow.lib``, ``contrail_bht_fast.lib``
@@ -43,10 +385,12 @@ Hand-off views
    * - ``sb_pin_order.csv``
      - the soft-bit bus pin order: bit, x position, south and north pin, layer
 
+Mode ``capture`` (see Test) is timed by our timing only, and no view holds it.
+
 Outline and pins
 ----------------
 
-The die is 1,852.32 x 1,236.06 um with the core 1,842.72 x 1,228.50 um inside
+The die is 1,812.48 x 1,209.60 um with the core 1,802.88 x 1,202.04 um inside
 it. Samples in, configuration, clock, reset and scan pins are on the west edge
 on Metal3. Samples out and records are on the east edge on Metal3. ``sb_in`` is
 on the south edge and ``sb_out`` on the north edge, both on Metal4, in the
@@ -54,7 +398,7 @@ decoder's bit order with bit 0 westmost. Bit ``i`` of both sits at the same x,
 ``1657.44 + 0.48 i`` um, inside the 120 um soft-bit corridor, so the bus can
 run straight across the block. The corridor holds no macro.
 
-The pins of the final layout of run 15, by edge and layer:
+The pins of the final layout of run 17, by edge and layer:
 
 .. list-table::
    :header-rows: 1
@@ -102,14 +446,16 @@ TopMetal1 straps. The block draws no TopMetal2.
 Because the lines are wider than 5 um and run side by side across the die,
 the kit's rule TM2.bR asks for 5 um between them. ``make check-topmetal2``
 draws the pairs over the final GDS and measures the closest wide lines. On
-run 15 they are 6.00 um apart over a 2,052.3 um run. A pair geometry with a
+run 17 they are 6.00 um apart over a 2,012.5 um run. A pair geometry with a
 2 um gap is its bad input and fails.
 
-The LEF abstract carries no antenna figures. Every input pin, ``clk``
+The LEF abstract gives the antenna figures of each signal pin: the metal and
+cut areas inside the block behind the pin, the diffusion area on its net and,
+for inputs, the gate area and the largest ratios. Every input pin, ``clk``
 included, has an antenna diode beside the first cell it drives, so a long wire
 of the chip's into a pin is protected inside the block. Every output pin is
 driven by a buffer inside the block, whose drain protects the chip's gates on
-that net. In the final netlist of run 15 each output pin's net holds only its
+that net. In the final netlist of run 17 each output pin's net holds only its
 buffer and the pin, the eight ``scan_out`` pins included.
 
 Clock and reset
@@ -119,31 +465,36 @@ Clock and reset
 at the block's registers, so the chip should deliver its clock to ``clk``
 earlier than to the top's registers by the block's insertion delay. In other
 words, the latency at ``clk`` should be the latency of the top's registers
-less the mean arrival below, about 1.37 ns at the slow corner and 0.6 ns at
-the fast one. The delivered constraints and Liberty views carry the exact
-arrivals (see Constraints for the chip), so the chip's timer can check the
-choice.
+less the mean arrival below, about 1.6 ns at the slow corner and 0.65 ns at
+the fast one. Changes from release 1.0 gives the growth since release 1.0.
+The delivered constraints and Liberty views carry the exact arrivals (see
+Constraints for the chip), so the chip's timer can check the choice.
 
 .. list-table::
    :header-rows: 1
 
-   * - mean clock arrival at the registers, run 15 (ns)
+   * - mean clock arrival at the registers, run 17 (ns)
      - slow corner
      - typical corner
      - fast corner
    * - sign-off, without fill
-     - 1.372
-     - 0.892
-     - 0.614
+     - 1.590
+     - 1.004
+     - 0.669
    * - our timing, with fill
-     - 1.366
+     - 1.601
      -
-     - 0.578
+     - 0.646
 
 The two rows come from different extractions, and our timing takes the mean
-over the middle of each register's early and late arrival. On the unfilled
-layout our timing gives 1.330 ns at the slow corner, so fill adds 36 ps
-there (see Timing with fill).
+over the middle of each register's early and late arrival. On run 15 fill
+added 36 ps to the mean arrival at the slow corner (see Timing with fill). We
+did not measure this again on run 17.
+
+Every clock gate is an ``sg13g2_slgcp_1``. At placement on run 17 each gate
+stood within 14.9 um of the centroid of its loads. The gates add no clock to
+the constraints. Our timing checks each gate's enable and the hold between
+gated and ungated registers (see Figures for the top).
 
 ``rst_n`` is asynchronous and is synchronized inside the block. It must be
 held low for at least 4 cycles.
@@ -155,7 +506,7 @@ The block meets the specification's port budgets in mode ``func``: inputs
 3.2 ns (samples), 2.9 ns (configuration), 3.6 ns (``rec_tready``) and 3.9 ns
 (``sb_in``), outputs 3.6 ns, all against 7.14 ns, with inputs driven by
 ``sg13g2_buf_4`` and outputs loaded with 20 fF. In mode ``shift`` every port
-has 8 ns against 20 ns. Every port has a buffer inside the block. On run 15
+has 8 ns against 20 ns. Every port has a buffer inside the block. On run 17
 these budgets are met at both corners, by sign-off and by our timing with
 fill (see Figures for the top).
 
@@ -180,7 +531,7 @@ Every port delay counts from the clock edge at ``clk``:
   gives back the clock path that the launching register shares with the
   reference register, which the flow credits
 
-On run 15 these figures are:
+On run 17 these figures are:
 
 .. list-table::
    :header-rows: 1
@@ -191,15 +542,15 @@ On run 15 these figures are:
      - early arrival (ns)
      - output credit (ps)
    * - slow
-     - ``u_record_output.fifo_data[84]``
-     - 1.435
-     - 1.298
-     - 41.9 to 136.6, in four groups of outputs
+     - ``u_differential_combiner.difference_write_data[26]``
+     - 1.681
+     - 1.521
+     - 42.8 to 124.9, in four groups of outputs
    * - fast
-     - ``u_correlator_array.accumulator_quadrature[12][4]``
-     - 0.607
-     - 0.549
-     - 18.4 on every output
+     - ``u_predictor.dwell_words[2]``
+     - 0.679
+     - 0.614
+     - 17.0 to 37.5, in three groups of outputs
 
 Because these arrivals differ by corner, each corner has its own file, to be
 read with that corner's Liberty and parasitics.
@@ -215,7 +566,7 @@ from the constraints and list ports by bus.
 the delivered netlist and parasitics with the kit's Liberty. Worst setup and
 hold must match the flow's timing, and the setup and hold slack of every port
 at both edges must match the flow's own session, within 1 ps. The flow's
-figures here are our timing of the filled layout of run 15:
+figures here are our timing of the filled layout of run 17:
 
 .. list-table::
    :header-rows: 1
@@ -229,38 +580,38 @@ figures here are our timing of the filled layout of run 15:
      - largest port slack difference (ps)
    * - func
      - slow
-     - 0.155
-     - 0.155
-     - 0.234
-     - 0.234
+     - 0.142
+     - 0.142
+     - 0.328
+     - 0.328
      - under 0.1
    * - func
      - fast
-     - 2.289
-     - 2.289
-     - 0.068
-     - 0.068
+     - 2.314
+     - 2.314
+     - 0.094
+     - 0.094
      - under 0.1
    * - shift
      - slow
-     - 8.628
-     - 8.628
-     - 0.234
-     - 0.234
+     - 8.383
+     - 8.383
+     - 0.332
+     - 0.332
      - under 0.1
    * - shift
      - fast
-     - 10.490
-     - 10.490
-     - 0.068
-     - 0.068
+     - 10.374
+     - 10.374
+     - 0.094
+     - 0.094
      - under 0.1
 
 The flow's figures are rounded to 1 ps in its timing summary. They are not the
 sign-off figures of Figures for the top, because sign-off extracts the
 parasitics afresh and without fill. With ``set_propagated_clock`` taken out of
 the func slow file (the bad input in tests/cases), worst setup reads
--0.755 ns and the check fails.
+-1.235 ns and the check fails.
 
 Liberty views against the flat block
 ------------------------------------
@@ -279,14 +630,14 @@ falling each.
 
 The views carry the block's derates in their setup, hold and clock tree arcs
 but give clock-to-output at nominal delay, with the early arcs within 3 ps of
-the late ones (2.3 ps at most on run 15). The chip's cell-delay derate of 5%
+the late ones (2.3 ps at most on run 17). The chip's cell-delay derate of 5%
 early and late, as the block's constraints set it, must therefore cover the
 block instance too. It changes only the delay arcs of the views. The check
 applies it to the views, and fails on a difference over 5 ps, on a port that
 has timing on one side only, or on a port that it cannot read.
 
 The flat side reads the delivered parasitics, so both sides include fill.
-Largest difference between the views and the flat block, in ps, on run 15:
+Largest difference between the views and the flat block, in ps, on run 17:
 
 .. list-table::
    :header-rows: 1
@@ -313,14 +664,14 @@ Largest difference between the views and the flat block, in ps, on run 15:
      -
    * - ``cfg_``
      - 35
-     - 2.2
-     - 1.7
      - under 0.1
      - under 0.1
-     - 0.7
+     - under 0.1
+     - under 0.1
+     - 0.4
      - 0.5
-     - 117.6
-     - 47.0
+     - 134.5
+     - 51.1
    * - ``smp_out_``
      - 26
      -
@@ -328,19 +679,19 @@ Largest difference between the views and the flat block, in ps, on run 15:
      -
      -
      - 0.8
-     - 0.5
-     - 106.0
-     - 42.9
+     - 0.7
+     - 134.6
+     - 52.3
    * - ``rec_``
      - 130
      - under 0.1
      - under 0.1
      - under 0.1
      - under 0.1
-     - 1.0
-     - 0.7
-     - 128.9
-     - 50.8
+     - 2.1
+     - 0.9
+     - 154.0
+     - 59.3
    * - ``sb_in``
      - 196
      - under 0.1
@@ -357,20 +708,20 @@ Largest difference between the views and the flat block, in ps, on run 15:
      -
      -
      -
-     - 2.2
-     - 0.8
-     - 128.9
-     - 50.5
+     - 2.1
+     - 0.9
+     - 160.0
+     - 60.1
    * - ``scan_``
      - 18
      - under 0.1
      - under 0.1
      - under 0.1
      - under 0.1
-     - 1.8
-     - 0.7
-     - 173.8
-     - 66.1
+     - 1.6
+     - 0.8
+     - 198.0
+     - 74.1
    * - ``rst_n``
      - 1
      - under 0.1
@@ -387,17 +738,17 @@ Notes on the table:
 * Clock-to-output is the larger of the late and early differences of a
   group.
 * Without the derate, the late clock-to-output of each view is about 5%
-  shorter than the flat block's and the early one about 5% longer. On 1.8 to
-  3.7 ns at the slow corner the largest difference of a group lies between
-  106.0 and 173.8 ps, and on 0.7 to 1.4 ns at the fast corner between 42.9 and
-  66.1 ps. It would hide that much setup and hold at the chip's registers.
-* With the derate, what remains is at most 2.2 ps. It lies in the views' own
+  shorter than the flat block's and the early one about 5% longer. On 2.1 to
+  4.0 ns at the slow corner the largest difference of a group lies between
+  134.5 and 198.0 ps, and on 0.8 to 1.5 ns at the fast corner between 51.1 and
+  74.1 ps. It would hide that much setup and hold at the chip's registers.
+* With the derate, what remains is at most 2.1 ps. It lies in the views' own
   table values and in the linear interpolation of their load tables at
   20 fF.
 * The view of ``rst_n`` has its recovery arc, which matches the flat block,
   and no removal arc, because the constraints set the hold of ``rst_n``
-  false. The flat block needs ``rst_n`` to rise no earlier than 0.939 ns
-  after the clock edge at the slow corner and 0.413 ns at the fast one.
+  false. The flat block needs ``rst_n`` to rise no earlier than 0.314 ns
+  after the clock edge at the slow corner and 0.148 ns at the fast one.
   Release is resynchronized inside the block, so the chip need not time it.
 * ``scan_en`` and ``scan_mode`` are constant in ``func`` and have no timing on
   either side. The views hold mode ``func`` only, so shift timing of the scan
@@ -405,12 +756,12 @@ Notes on the table:
 
 A copy of the slow view with the setup of ``sb_in[5]`` set to 1 ns at the
 table's first point (the bad input in tests/cases) fails the check by
-1,081.2 ps.
+1,929.0 ps.
 
 Figures for the top
 -------------------
 
-Timing on run 15, in ns. Sign-off is without fill and ours is with fill.
+Timing on run 17, in ns. Sign-off is without fill and ours is with fill.
 
 .. list-table::
    :header-rows: 1
@@ -419,84 +770,118 @@ Timing on run 15, in ns. Sign-off is without fill and ours is with fill.
      - slow corner
      - fast corner
    * - worst setup slack, ``func``, sign-off
-     - 0.322
-     - 2.283
+     - 0.357
+     - 2.309
    * - worst setup slack, ``func``, ours
-     - 0.155
-     - 2.289
+     - 0.142
+     - 2.314
    * - worst hold slack, ``func``, sign-off
-     - 0.235
-     - 0.042
+     - 0.271
+     - 0.065
    * - worst hold slack, ``func``, ours
-     - 0.234
-     - 0.068
+     - 0.328
+     - 0.094
    * - worst setup slack, ``shift``, sign-off
-     - 8.667
-     - 10.481
+     - 8.417
+     - 10.369
    * - worst setup slack, ``shift``, ours
-     - 8.628
-     - 10.490
+     - 8.383
+     - 10.374
    * - worst hold slack, ``shift``, sign-off
-     - 0.235
-     - 0.042
+     - 0.271
+     - 0.065
    * - worst hold slack, ``shift``, ours
-     - 0.234
-     - 0.068
+     - 0.332
+     - 0.094
    * - NCO loop setup slack, ours
-     - 0.568
-     - 2.430
+     - 0.323
+     - 2.314
    * - NCO loop hold slack, ours
-     - 0.493
-     - 0.176
+     - 0.395
+     - 0.137
+   * - clock gate enable setup slack, ours
+     - 0.142
+     - 2.373
+   * - clock gate enable hold slack, ours
+     - 0.890
+     - 0.313
+   * - hold between registers behind different gates or none, smallest, ours
+     - 0.343
+     - 0.094
    * - clock skew, ours (spread of the late arrivals)
-     - 0.095
-     - 0.073
+     - 0.201
+     - 0.111
    * - port registers against the mean arrival, largest, sign-off
-     - 0.082
-     - 0.081
+     - 0.069
+     - 0.055
    * - port registers against the mean arrival, largest, ours
-     - 0.054
-     - 0.046
+     - 0.067
+     - 0.044
 
-Sign-off's clock skew, the spread of the arrivals at all 5,627 clock pins
-(SRAM pins included), is 0.119 ns at its largest over the corners. Its port
-skew is at most 0.084 ns (at the typical corner), against its limit of 0.5 ns
-in ``func``. The worst hold path at the fast corner runs from
-``smp_in_tdata[12]`` through one buffer into ``u_sample_input``, so an input
-port is where the block's hold margin is smallest. It is met with the
-specification's minimum input delay of 0.
+Our worst setup path ends at the enable of the peak search's clock gate
+(``u_peak_search.u_peak_gate``), from ``u_differential_combiner``. Sign-off's
+worst setup path runs from ``smp_in_tvalid`` into the NCO phase accumulator,
+the one-cycle loop that the specification names as the design's timing risk.
+At the fast corner our smallest hold margin, 0.094 ns, is on a scan path from
+``u_predictor.gain_capture[32]`` into ``u_history_port``. The smallest at a
+port is 0.095 ns at ``sb_in[69]``, with the specification's minimum input
+delay of 0.
 
-The testbench measured on the final netlist of run 15 a pilot correction
+Sign-off's clock skew, the spread of the arrivals at all 5,594 clock pins
+(SRAM pins included), is 0.231 ns at its largest over the corners. Its port
+skew is at most 0.069 ns (at the slow corner), against its limit of 0.5 ns in
+``func``. Its clock slew is at most 74.1 ps at the typical corner, against
+150 ps.
+
+On run 17 the testbench measured on the final netlist a pilot correction
 latency of 17 cycles against the specification's bound of 21, and a
 pass-through latency of exactly 2 cycles, in each of the four workload runs.
 
-Power on the workload at the typical corner, from sign-off on run 15:
+Power on the workload at the typical corner, run 17, in mW:
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - mW
+     - sign-off, release 1.0 (run 15)
+     - sign-off, release 1.1 (run 17)
+     - ours with fill, release 1.1 (run 17)
    * - sequential cells
      - 19.34
+     - 14.36
+     - 9.88
    * - clock tree
      - 7.04
+     - 5.45
+     - 5.59
    * - combinational cells
      - 4.22
+     - 3.80
+     - 3.91
    * - SRAM macros
+     - 1.69
+     - 1.69
      - 1.69
    * - total
      - 32.29
+     - 25.30
+     - 21.08
 
-Of the total, 23.85 mW is internal, 8.43 mW switching and 0.01 mW leakage.
-The activity comes from a simulation without cell delays, so glitch power is
-left out. Sign-off's power uses its parasitics without fill. Fill adds 8.6%
-to the net capacitance (see Timing with fill), so the switching part could
-grow by up to about 0.7 mW. We have not run power with fill.
+By sign-off, 18.22 mW of the release 1.1 total is internal, 7.07 mW switching
+and 0.01 mW leakage. Our figure comes from ``make power-fill``, which
+simulates the workload on the final netlist and reads its activity with our
+extraction of the filled layout. Of it 13.62 mW is internal, 7.45 mW switching
+and 0.01 mW leakage. In both, the activity comes from a simulation without
+cell delays, so glitch power is left out.
 
-The static drop from sign-off on run 15 is 0.092% on VDD (1.1 mV, at
-``clkbuf_0_clk``) and 0.057% on VSS (0.68 mV). The analysis feeds the grid
-with ideal supplies at 219 points on VDD and 228 on VSS, where the chip's
+Our switching power is 0.38 mW above sign-off's, in the direction that fill
+moves it. Our sequential power is 4.48 mW below sign-off's, and we have not
+found the reason. Until we have, the chip's power budget should use the
+sign-off figure, the higher of the two.
+
+The static drop from sign-off on run 17 is 0.069% on VDD (0.83 mV, at
+``clkbuf_5_3_0_clk``) and 0.083% on VSS (0.99 mV). The analysis feeds the grid
+with ideal supplies at 218 points on VDD and 216 on VSS, where the chip's
 TopMetal2 lines cross the block's straps (see Outline and pins). This leaves
 nearly all of sign-off's limit of 3% per rail to the chip's grid.
 
@@ -538,8 +923,8 @@ the plain constraints and our timing all include fill. A DEF whose fill holds
 a polygon (the bad input in tests/cases) must fail the GDS step's reader,
 which ``make check-fill`` shows.
 
-The fill of run 15 is listed below, from the fill step's report and the GDS
-step's log. The clock keep-out removed 41,850 of the 551,639 metal shapes
+The fill of run 17 is listed below, from the fill step's report and the GDS
+step's log. The clock keep-out removed 49,012 of the 533,035 metal shapes
 that ``density_fill`` drew.
 
 .. list-table::
@@ -555,28 +940,28 @@ that ``density_fill`` drew.
      - 1,090
      - 7,630
    * - Metal1
-     - 52,602
-     - 340,396
+     - 50,350
+     - 329,938
    * - Metal2
-     - 104,279
-     - 455,428
+     - 100,343
+     - 444,047
    * - Metal3
-     - 83,952
-     - 400,902
+     - 81,358
+     - 391,582
    * - Metal4
-     - 101,659
-     - 648,697
+     - 92,836
+     - 591,770
    * - Metal5
-     - 155,422
-     - 910,921
+     - 148,361
+     - 872,202
    * - TopMetal1
-     - 11,875
-     - 593,750
+     - 10,775
+     - 538,750
 
 Densities
 ~~~~~~~~~
 
-The kit's density deck on the GDS of run 15, before fill (the merged GDS)
+The kit's density deck on the GDS of run 17, before fill (the merged GDS)
 and as delivered:
 
 .. list-table::
@@ -587,36 +972,36 @@ and as delivered:
      - with fill
      - kit's rule
    * - Activ
-     - 33.28%
-     - 36.43%
+     - 33.15%
+     - 36.44%
      - 35% to 55% (AFil.g, AFil.g1)
    * - GatPoly
-     - 21.79%
-     - 22.12%
+     - 21.62%
+     - 21.97%
      - at least 15% (GFil.g)
    * - Metal1
-     - 27.82%
-     - 42.68%
+     - 27.89%
+     - 42.93%
      - 35% to 60% (M1.j, M1.k)
    * - Metal2
-     - 16.16%
-     - 36.05%
+     - 16.27%
+     - 36.52%
      - 35% to 60% (Mn.j, Mn.k)
    * - Metal3
-     - 18.96%
-     - 36.47%
+     - 18.90%
+     - 36.76%
      - 35% to 60%
    * - Metal4
-     - 16.24%
-     - 44.58%
+     - 16.67%
+     - 43.67%
      - 35% to 60%
    * - Metal5
-     - 13.34%
-     - 53.12%
+     - 13.17%
+     - 52.95%
      - 35% to 60%
    * - TopMetal1
-     - 8.00%
-     - 33.93%
+     - 7.95%
+     - 32.53%
      - 25% to 70% (TM1.c, TM1.d)
    * - TopMetal2
      - 0.00%
@@ -628,8 +1013,8 @@ Without fill, the deck also marks the window rules of Metal2 to Metal5
 (M2Fil.h to M5Fil.h, 12 markers each) and the global rules of every layer
 but GatPoly. Every layer of the block reaches its density inside the block.
 
-The margins are small on three layers. Activ is 1.43 percentage points above
-its minimum, Metal2 1.05 and Metal3 1.47. Activ fill can go only where no cell
+The margins are small on three layers. Activ is 1.44 percentage points above
+its minimum, Metal2 1.52 and Metal3 1.76. Activ fill can go only where no cell
 or macro lies, and the clock keep-out takes metal fill away along every clock
 wire. A change that adds clock wire or cells could therefore bring one of
 these layers under its minimum, and ``make density`` must be run again on any
@@ -637,13 +1022,13 @@ new layout.
 
 ``make density`` runs the kit's density deck on the final GDS and fails on a
 layer of the block out of its range or on any marker but those of TopMetal2
-(TM2.c, Slt.i_TM2), which it lists. On run 15 it passed on the final GDS and
+(TM2.c, Slt.i_TM2), which it lists. On run 17 it passed on the final GDS and
 failed on the GDS before fill, as it must. The sign-off command leaves the
 density rules off, because TM2.c fails on the block alone. Its DRC and LVS
-ran on the filled GDS of run 15 and passed. We ran the sign-off command's DRC
+ran on the filled GDS of run 17 and passed. We ran the sign-off command's DRC
 with the density rules on only in the fill trial on run 10's layout, where it
 found no marker but TM2.c. ``make check-topmetal2`` and ``make antenna-strict``
-also pass on the filled GDS of run 15.
+also pass on the filled GDS of run 17.
 
 Timing with fill
 ~~~~~~~~~~~~~~~~
@@ -651,11 +1036,12 @@ Timing with fill
 Our extraction sees the fill in the database. The sign-off command's
 extraction does not see it, since it reads the routed DEF, which holds no
 fill. Its slack is therefore that of the block without fill. To measure what
-fill costs, we also extracted run 15's final database without fill, with the
-same extraction and corner scaling as the flow, and timed it with the flow's
-timing script at both corners in both modes. On the nominal parasitics the
-total net capacitance rose with fill from 400.6 to 434.9 pF (8.6%), by 5.4% on
-the median net and 14.9% at the 90th percentile.
+fill costs, we extracted run 15's final database without fill, with the same
+extraction and corner scaling as the flow, and timed it with the flow's timing
+script at both corners in both modes. On the nominal parasitics the total net
+capacitance rose with fill from 400.6 to 434.9 pF (8.6%), by 5.4% on the
+median net and 14.9% at the 90th percentile. We did not repeat this on run
+17, so the table below is of run 15 (release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -693,24 +1079,178 @@ the median net and 14.9% at the 90th percentile.
      - 0.069
      - 0.068
 
-Fill costs 95 ps of setup and adds 15 ps of skew at the slow corner. No slew,
-capacitance or fanout limit is broken with fill at either corner. The unfilled
-extraction was run by hand for these notes and is not part of the flow, so
-``make timing`` does not reproduce its column.
+On run 15 fill cost 95 ps of setup and added 15 ps of skew at the slow corner.
+On run 17 no slew, capacitance or fanout limit is broken with fill at either
+corner. The unfilled extraction was run by hand and is not part of the flow,
+so ``make timing`` does not reproduce its column. On run 17 sign-off's worst
+setup at the slow corner is 0.357 ns against our 0.142 ns, but the two come
+from different extractions, and their difference is not a measure of fill.
 
 Test
 ----
 
-Scan has 8 chains of 702 or 703 flip-flops from ``scan_in[i]`` to
+Scan has 8 chains of 693 or 694 flip-flops from ``scan_in[i]`` to
 ``scan_out[i]``, shifted with ``scan_en`` high and ``scan_mode`` high at up to
 50 MHz. ``scan_mode`` hands ``rst_n`` to every reset directly. The SRAMs are
 disabled while ``scan_en`` is high and their BIST ports are tied off, so the
 chip has no memory BIST path into this block.
 
-On run 15 the chain trace found 8 chains of 702 to 703 flip-flops, 5,617 in
-all, and a shift simulation saw every pattern bit at its scan output after
-1,470 shifts. Both read the placed netlist. The final netlist, with the clock
-tree and the repair buffers, was not simulated in shift. Its shift paths are
-covered by the ``shift`` timing above. The sign-off command's equivalence
+The test enable of each clock gate is ``scan_en``, so every gate is open in
+shift and every register on a chain is clocked. In capture (``scan_en`` low)
+a gate follows its enable. ``make check-test-enable`` traces the test enable
+of each gate in the final netlist back to its source. On run 17 all 88 gates
+take it from ``scan_en`` through buffers and inverter pairs. A netlist in
+which one gate takes it from ``scan_mode`` (the bad input in tests/cases)
+fails the check.
+
+On run 17 the chain trace and the shift simulation read the final netlist,
+with the clock tree, the clock gates and the repair buffers. The trace found
+8 chains of 693 to 694 flip-flops, 5,548 in all, and left out the 36 spare
+flip-flops, which are on no chain. The shift simulation saw every pattern bit
+at its scan output after 1,452 shifts. A chain cut at one flip-flop and two
+chains crossed (the bad inputs in tests/cases) failed both the trace and the
+simulation.
+
+Capture is timed in our timing as mode ``capture``: ``scan_en`` low,
+``scan_mode`` high, a 20 ns clock and 8 ns port budgets. With ``scan_mode``
+high, ``rst_n`` reaches every clear directly, so its release is timed by
+recovery and removal against ``clk``. On run 17, with fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode ``capture``, ours (ns)
+     - slow corner
+     - fast corner
+   * - worst setup slack
+     - 4.403
+     - 8.910
+   * - worst hold slack
+     - 0.328
+     - 0.094
+   * - worst recovery slack
+     - 4.403
+     - 8.910
+   * - worst removal slack
+     - 1.131
+     - 0.407
+
+The sign-off command times modes ``func`` and ``shift`` only. Its equivalence
 checks ran only with ``scan_en`` and ``scan_mode`` low and left the
 ``scan_out`` pins out.
+
+Spare cells
+-----------
+
+Release 1.1 holds 270 spare cells and 306 tie cells for them, for later
+changes in the metal layers. The placement stage adds them after global
+placement and after the scan chains are stitched, so that no chain and no
+synthesis count holds them.
+
+A grid of 6 columns by 4 rows divides the core into regions of about
+300.5 x 300.5 um, columns ``c0`` (west) to ``c5`` and rows ``r0`` (south) to
+``r3``. A region takes one group of 15 spares if at least a third of it is
+free of macros, halos, blockages and the soft-bit corridor. The 18 regions of
+rows ``r0`` to ``r2`` take a group each. Row ``r3`` lies under the north macro
+rows, with 6% to 7% of each region free, and takes none. Each group is placed
+at the free spot nearest its region's centre, in rows of up to 40 um, and
+detailed placement later moved some of its cells a little.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per region
+     - in all
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+     - 36
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - 36
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - 36
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 2
+     - 36
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - 2
+     - 36
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 2
+     - 36
+   * - ``sdfrbpq``
+     - ``sg13g2_sdfrbpq_1`` (scan flip-flop)
+     - 2
+     - 36
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 1
+     - 18
+
+A spare is named ``spare_cC_rR_KIND_N``, with ``N`` from 0 (for example
+``spare_c3_r1_mux2_1``). Each spare has tie cells of its own,
+``spare_cC_rR_KIND_N_tielow`` and, for a flip-flop, ``..._tiehigh``, on nets
+``..._low`` and ``..._high``. Every gate has one ``sg13g2_tielo`` and every
+flip-flop one ``sg13g2_tielo`` and one ``sg13g2_tiehi``. A change that takes
+one spare therefore leaves the others' nets alone.
+
+* Every input of a gate is tied low. Every output is left unconnected.
+* The flip-flops are clocked by ``clk`` from a leaf of the clock tree, with
+  ``RESET_B`` tied high (inactive) and ``D``, ``SCD`` and ``SCE`` tied low.
+  They are on no scan chain, and their outputs are unconnected.
+* The gates and ties are ``dont_touch``. The flip-flops are not, because the
+  tree builder stops at a ``dont_touch`` sink.
+
+The spare flip-flops are leaves of the clock tree, so they load it and draw
+clock power like any register. Sign-off's largest clock slew on run 17, at
+the typical corner, is at the clock pin of ``spare_c3_r2_sdfrbpq_1``.
+
+We checked the counts and places in the final DEF of run 17. Each group lies
+within the box below (x and y in um, lower left to upper right), at most
+54.2 x 22.7 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - ``c0``
+     - ``c1``
+     - ``c2``
+     - ``c3``
+     - ``c4``
+     - ``c5``
+   * - ``r2``
+     - 134.9 to 174.7, 744.7 to 756.0
+     - 431.0 to 480.0, 740.9 to 759.8
+     - 731.5 to 780.5, 740.9 to 759.8
+     - 1,031.0 to 1,080.0, 740.9 to 759.8
+     - 1,334.9 to 1,380.5, 740.9 to 759.8
+     - 1,591.7 to 1,644.0, 740.9 to 759.8
+   * - ``r1``
+     - 131.0 to 177.1, 442.3 to 461.2
+     - 428.6 to 480.5, 438.5 to 461.2
+     - 734.4 to 779.0, 442.3 to 457.4
+     - 1,032.5 to 1,085.8, 442.3 to 461.2
+     - 1,334.4 to 1,379.0, 438.5 to 461.2
+     - 1,591.7 to 1,638.2, 442.3 to 464.9
+   * - ``r0``
+     - 132.5 to 176.2, 162.5 to 177.7
+     - 428.6 to 477.6, 162.5 to 177.7
+     - 731.5 to 779.0, 162.5 to 181.4
+     - 1,030.1 to 1,081.4, 162.5 to 177.7
+     - 1,326.7 to 1,381.0, 162.5 to 181.4
+     - 1,597.0 to 1,637.3, 143.6 to 155.0
+
+The groups of column ``c5`` stand west of the soft-bit corridor, which starts
+at x = 1,644.0 um. The floorplan check on run 17 found 18 regions of 15
+spares, with every input tied and every output free. A copy with one input
+off its tie cell (the bad input in tests/cases) fails it.
