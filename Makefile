@@ -283,8 +283,10 @@ check-view-liberty: $(VIEW_FILES) scripts/liberty_port_timing.tcl scripts/port_t
 	fi; echo "tests/cases/view_liberty_arc.sed: caught, $$(grep -m 1 '^FAIL' $(LIBERTY_CHECK)/case_arc.compare.txt)"
 
 # CHECKS
-equivalence: $(BUILD)/placed.odb
-	$(call equivalence,$(shell realpath -m $(BUILD))/equivalence,$(TOP),$(abspath $(RTL)),$(LIBERTY),$(BUILD)/placed.v,$(BUILD)/stages,$(abspath $(INCLUDE)))
+# the placed netlist in CI, the final one with EQUIVALENCE_STAGE=final in make signoff
+EQUIVALENCE_STAGE ?= placed
+equivalence: $(BUILD)/$(EQUIVALENCE_STAGE).odb
+	$(call equivalence,$(shell realpath -m $(BUILD))/equivalence_$(EQUIVALENCE_STAGE),$(TOP),$(abspath $(RTL)),$(LIBERTY),$(BUILD)/$(EQUIVALENCE_STAGE).v,$(BUILD)/stages,$(abspath $(INCLUDE)))
 
 early: $(BUILD)/placed.odb
 	$(call early,$(SIGNOFF_CONFIG),$(BUILD)/placed.def)
@@ -424,6 +426,7 @@ signoff:
 	$(MAKE) check-floorplan check-timing-cases check-topmetal2 antenna-strict check-fill density || status=1; \
 	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final checker-cases || status=1; \
 	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
+	$(MAKE) equivalence EQUIVALENCE_STAGE=final || status=1; \
 	$(MAKE) gate-latencies || status=1; \
 	exit $$status
 
