@@ -159,7 +159,6 @@ sources.VDD = [
   ["TopMetal1", 779.80, 1042.00],
   ["TopMetal1", 779.80, 1142.00],
   ["TopMetal1", 815.60, 942.00],
-  ["TopMetal1", 815.60, 1042.00],
   ["TopMetal1", 815.60, 1142.00],
   ["TopMetal1", 879.80, 42.00],
   ["TopMetal1", 879.80, 142.00],
@@ -499,16 +498,4 @@ sources.VSS = [
   ["TopMetal1", 1729.80, 958.00],
   ["TopMetal1", 1729.80, 1058.00],
   ["TopMetal1", 1729.80, 1158.00],
-  ["TopMetal1", 1829.80, 58.00],
-  ["TopMetal1", 1829.80, 158.00],
-  ["TopMetal1", 1829.80, 258.00],
-  ["TopMetal1", 1829.80, 358.00],
-  ["TopMetal1", 1829.80, 458.00],
-  ["TopMetal1", 1829.80, 558.00],
-  ["TopMetal1", 1829.80, 658.00],
-  ["TopMetal1", 1829.80, 758.00],
-  ["TopMetal1", 1829.80, 858.00],
-  ["TopMetal1", 1829.80, 958.00],
-  ["TopMetal1", 1829.80, 1058.00],
-  ["TopMetal1", 1829.80, 1158.00],
 ]
