@@ -321,11 +321,9 @@ documents allow.
 Mutation check
 --------------
 
-We ran the sign-off mutant check with the default draw and with the second
-draw, with the bench and the extra bench as they stand::
-
-    signoff run signoff/contrail_bht.toml --only mutants --out build/verif/mutants_default
-    signoff run signoff/contrail_bht.toml --only mutants --seed 2 --out build/verif/mutants_seed2
+Release 1.1's RTL was put through the sign-off mutant check in run 17's
+sign-off run (default draw), with the bench and the extra bench as they
+stand. At a release only the design's own bench counts.
 
 .. list-table::
    :header-rows: 1
@@ -336,24 +334,47 @@ draw, with the bench and the extra bench as they stand::
      - control logic
      - by the design's own bench alone
      - survivors
-   * - default
+   * - default, release 1.1
+     - 27 of 30
+     - 20 of 20
+     - 27 of 30 and 19 of 20
+     - register_bank.sv:119, pilot_tracker.sv:454, config_parser.sv:150
+   * - default, release 1.0
      - 29 of 30
      - 20 of 20
      - 27 of 30 and 19 of 20
      - pilot_tracker.sv:408
-   * - second
+   * - second, release 1.0
      - 28 of 30
      - 20 of 20
      - 28 of 30 and 20 of 20
      - angle_estimator.sv:178, pilot_tracker.sv:383
 
-Mutants that the check's own proof replaced (config_parser.sv:214 in the
-default draw, register_bank.sv:46 and record_output.sv:56 in the second) and
-those it set aside by its RAM and scan rules (the test enable of clock_gate.sv:9
-and the memory enables of sram_2p_256x32.sv) are not counted. At a release only
-the design's own bench counts. The default draw then loses the three mutants
-that only the extra bench catches and stands at 27 of 30 and 19 of 20, above the
-bars of 26 of 30 and 14 of 20.
+The bars are 26 of 30 and 14 of 20. The check set aside three mutants by its
+RAM and scan rules. The second draw was not run on release 1.1.
+
+The mutant check simulates a flattened netlist, so the checkers that the
+extra bench binds into units (the reset checks and the 83 register group gate
+checks) are not there. Only the checker in the gate cells, which keeps the
+five unit gates' idle cycles, takes part. The three survivors of release 1.1:
+
+* register_bank.sv:119, ``nco_frequency`` never reset. The gate in front of it
+  is open in reset, so the word takes the write data at the first edge rather
+  than 0, and the bench never tracks a dwell after a reset without writing
+  the word again. The extra bench now checks that the register bank's
+  threshold and NCO words are clear in reset, and the bad input
+  tests/cases/reset_nco_frequency.patch fails that check in ``make
+  checker-cases``. The mutant check cannot see it, as above.
+* pilot_tracker.sv:454, bit 0 of the A[7] and A[8] term inverted. This is
+  release 1.0's pilot_tracker.sv:408, shown below to change no port.
+* config_parser.sv:150, ``phase == HEADER`` stuck at 1 in ``readback_start``.
+  A consumed data word whose command field reads READ_HISTORY would then start
+  a readback. No test of the locked bench sends such a word outside a header,
+  so the survivor stands. This is a gap of the bench that we cannot close,
+  since the bench is locked.
+
+The tables below are release 1.0's. Their line numbers are those of its RTL
+(commit dc5d19f).
 
 These mutants survived earlier runs and now fail a run:
 

@@ -172,3 +172,124 @@ after detailed routing. Area is cell area without fill.
      - 759,092
      - the layout of run 15; SIGNOFF PASS in both runs, nothing open
        (:doc:`release_1_0`)
+   * - 16 clock gates in the RTL, structure cuts
+     - GDS, whole sign-off
+     - 0.036 / 0 flow with fill, 0.230 sign-off
+     - 0.087 flow with fill, 0.037 sign-off
+     - 7 edges, 7 tracks
+     - 0
+     - 712,150
+     - every check passed but ``record``; setup with fill thin, so the repair
+       margin went up (:doc:`signoff_run17`)
+   * - 17 spare cells, gates at their registers' centroid, setup margin 0.15 ns
+     - GDS, whole sign-off
+     - 0.142 / 0 flow with fill, 0.357 sign-off
+     - 0.094 flow with fill, 0.065 sign-off
+     - 11 edges, 11 tracks
+     - 0
+     - 715,235
+     - every check passed but ``record``; recorded and carried on as release
+       1.1's layout (:doc:`signoff_run17`)
+   * - 18 inverters allowed in the clock tree
+     - GDS, sign-off subset
+     - 0.236 / 0 flow with fill, 0.399 sign-off
+     - 0.086 flow with fill, 0.010 sign-off
+     - 7 edges, 8 tracks
+     - 0
+     - 714,440
+     - sign-off hold fell to 0.010 ns and its skew rose to 0.266 ns; not
+       carried on (:doc:`signoff_run17`)
+
+Release 1.1
+-----------
+
+Release 1.1 gates the holding registers and cuts structure that the function
+does not need (:doc:`clock_gating`). Each run of this work adds a column to
+the table below. The release 1.0 column comes from its record
+(:doc:`release_1_0`, :doc:`signoff_run15`, the integration notes of release
+1.0). Sign-off figures are the sign-off command's, on its extraction without
+fill; "own" figures come from our extraction of the filled layout and our
+timing scripts (``make timing``). Synthesis figures are ``synth_counts.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - run 16
+     - run 17
+   * - logic cells at synthesis
+     - 39,931
+     - 34,474
+     - 34,474
+   * - registers at synthesis
+     - 5,619
+     - 5,550
+     - 5,550
+   * - cell area at synthesis (um2)
+     - 614,925
+     - 561,202
+     - 561,202
+   * - clock gates
+     - 5
+     - 88
+     - 88
+   * - final cell area, without fill (um2)
+     - 759,092
+     - 712,150
+     - 715,235
+   * - workload power, sign-off (mW)
+     - 32.29
+     - 24.74
+     - 25.30
+   * - of it sequential, clock, combinational, macros (mW)
+     - 19.34, 7.04, 4.22, 1.69
+     - 14.12, 5.14, 3.78, 1.69
+     - 14.36, 5.45, 3.80, 1.69
+   * - workload power, own with fill (mW)
+     - 26.02
+     - -
+     - 21.08
+   * - setup, func slow, sign-off / own with fill (ns)
+     - +0.322 / +0.155
+     - +0.230 / +0.036
+     - +0.357 / +0.142
+   * - hold, fast, sign-off / own with fill (ns)
+     - +0.042 / +0.068
+     - +0.037 / +0.087
+     - +0.065 / +0.094
+   * - NCO loop setup, slow / fast (ns, own with fill)
+     - +0.568 / +2.430
+     - +0.267 / +2.313
+     - +0.323 / +2.314
+   * - NCO loop hold, slow / fast (ns, own with fill)
+     - +0.493 / +0.176
+     - +0.478 / -
+     - +0.395 / +0.137
+   * - clock insertion, slow (ns, sign-off mean / own latest)
+     - 1.372 / 1.492
+     - 1.711 / 1.852
+     - 1.590 / 1.784
+   * - clock skew, slow (ns, sign-off / own)
+     - 0.119 / 0.095
+     - 0.186 / 0.168
+     - 0.231 / 0.201
+   * - port skew (ns, sign-off)
+     - 0.084
+     - 0.078
+     - 0.069
+   * - die area (um2)
+     - 2,289,579
+     - 2,192,376
+     - 2,192,376
+   * - global route over the reserved capacity
+     - 18 edges, 19 tracks
+     - 7 edges, 7 tracks
+     - 11 edges, 11 tracks
+   * - static drop, VDD (%)
+     - 0.092
+     - 0.084
+     - 0.083
+
+The release 1.0 own power figure is our power script run on a rebuild of the
+release commit. Run 16's own NCO hold at the fast corner was not kept.
