@@ -11,11 +11,11 @@ The figures in these notes come from run 17, the closing layout of release
 arcs and constraints of release 1.0 were read from a rebuild of its commit
 34ff4a1 with its views.
 
-The sign-off command passed every check on run 17 but the record check. That
-check compares the figures with those recorded at the last release, which were
-still release 1.0's. It failed on six figures that release 1.1 changes on
-purpose (die, core and cell area, synthesized cells, wire length and power).
-All of our checks on run 17 passed, and each bad input failed its check.
+Release 1.1 is the tree of commit 7c2382f. From a fresh clone of it, ``make
+signoff`` and the sign-off command's release run both gave SIGNOFF PASS with
+nothing open, and every own check passed (record *Release 1.1*). Its layout is
+run 17's, byte for byte. Release 1.0 is rebuilt by checking out commit
+34ff4a1.
 
 Timing figures are of two kinds, and each is marked. Sign-off figures come
 from the sign-off command, whose extraction does not see the metal fill. Our

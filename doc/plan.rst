@@ -1091,7 +1091,10 @@ RTL freeze
 
 The RTL was frozen at commit dc5d19f, the last commit that changed rtl/, after
 the first routed layout passed the whole sign-off. From then on an RTL change
-needs a reason from a report, a review or a failing test.
+needs a reason from a report, a review or a failing test. Release 1.1 changed
+the RTL for a reason from a report: release 1.0's synthesis held 2,360
+registers behind hold multiplexers and 39,931 logic cells against the plan's
+32,000 (runs/clock_gating.rst). Its RTL is that of commit 49b7295.
 
 Release 1.0
 -----------
@@ -1100,3 +1103,12 @@ Release 1.0 is the tree of commit 34ff4a1, with the RTL of commit dc5d19f. It
 was signed off from a fresh clone with an empty build folder (``make
 signoff`` and the sign-off command's release run, both SIGNOFF PASS with
 nothing open), and its views were built there (runs/release_1_0.rst).
+
+Release 1.1
+-----------
+
+Release 1.1 is the tree of commit 7c2382f, with the RTL of commit 49b7295. It
+was signed off from a fresh clone with an empty build folder (``make
+signoff`` and the sign-off command's release run, both SIGNOFF PASS with
+nothing open), and its views were built there (runs/release_1_1.rst). Release
+1.0 is rebuilt by checking out commit 34ff4a1.

@@ -199,6 +199,15 @@ after detailed routing. Area is cell area without fill.
      - 714,440
      - sign-off hold fell to 0.010 ns and its skew rose to 0.266 ns; not
        carried on (:doc:`signoff_run17`)
+   * - release 1.1, commit 7c2382f
+     - GDS, whole sign-off and release run, from a fresh clone
+     - 0.142 / 0 flow with fill, 0.357 sign-off
+     - 0.094 flow with fill, 0.065 sign-off
+     - 11 edges, 11 tracks
+     - 0
+     - 715,235
+     - the layout of run 17; SIGNOFF PASS in both runs, nothing open
+       (:doc:`release_1_1`)
 
 Release 1.1
 -----------
