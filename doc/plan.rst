@@ -523,7 +523,8 @@ Dwell boundaries
   flag. The pilot tracker stays idle and the predictor propagates without an
   update.
 * A dwell should be at least 16 valid samples long, which keeps every tracked
-  dwell start clear of the next two cases.
+  dwell start clear of the next case, unless it is a short dwell as described
+  below.
 * A tracked dwell start makes the predictor read the words of the entry that
   is then next. The read takes the RAM words of the seventh cycle after the
   start, and they are in the preset registers for a dwell that starts 10 or
@@ -533,9 +534,36 @@ Dwell boundaries
   flight, and takes the previous dwell's words or those of an earlier read
   that has landed since. Its NCO preset, window, SOSF index and gains, and the
   update written back to its own entry, all follow from those words.
-* Tracked dwell starts fewer than 6 cycles apart are outside this
-  specification, because the update of the earlier dwell can then be written
-  to the later dwell's entry.
+* A dwell start 1 to 5 cycles after a tracked dwell start (a glitch on
+  ``smp_in_tuser``, for example) ends that tracked dwell as a *short dwell*.
+  Its record is sent as for any aborted dwell, with the aborted flag and its
+  plan index, and it goes into the history. The predictor drops its update,
+  so its entry is not written and keeps the state it had before the short
+  dwell. The propagation over the revisit gap is not applied either. The
+  update is dropped because the predictor's update pipeline holds one dwell
+  at a time and can still hold the update of the dwell before.
+* A tracked dwell start 1 to 5 cycles after a tracked dwell start restarts
+  the same plan entry. The entry index does not advance again, and the new
+  dwell takes the same words as the short dwell (NCO preset, window start,
+  SOSF index, pilot format and gains). Its record carries the same plan index,
+  and its update is written to that entry as for any dwell. A host write to
+  the entry's state word that counts as after the short dwell's start also
+  counts as after the restart, so it cancels the restart's write-back too.
+  The next tracked dwell takes the following entry. The five cycles count
+  from the latest tracked start, so a chain of such starts keeps restarting
+  the same entry.
+* An untracked dwell start 1 to 5 cycles after a tracked dwell start ends
+  the short dwell in the same way. A tracked dwell start that follows within
+  5 cycles of that tracked start still restarts its entry.
+* A write that sets ``track_enable`` ends the divide, and with it these five
+  cycles, early. For a dwell start within 16 cycles of that write the order is
+  free (interface document, Registers). The earlier dwell's update is then
+  either dropped or written to its own entry, never to another one, because
+  the predictor also drops an estimate that arrives while its pipeline still
+  holds an update. Without such a write that second rule never acts alone.
+* The record format and the interface do not change. Short dwells are told
+  apart from long aborted dwells only by time: the host sees two records of
+  one plan index, the first with the aborted flag.
 * After reset, tracking is disabled. No RAM is read until configuration has set
   the tracking enable. The host must write every entry below ``PLAN_LENGTH``
   before it sets the enable, since reset does not clear a RAM.
