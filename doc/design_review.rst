@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, by readers
 who had no part in it and who looked for faults they could show with a
-concrete case. A second reading of the plan added five cases (rows 17 to 21), and release
-1.1 was reviewed again (rows G1 to G5).
+concrete case. A second reading of the plan added five cases (rows 17 to 21), release
+1.1 was reviewed again (rows G1 to G5), and so was the short-dwell change of
+release 1.2 (rows S1 to S9).
 Each row gives the failing case, its severity, the fix that went into the
 specification, and the bench run or flow run that covers it. Bench runs are
 named by their ``+test`` argument (doc/verification.rst).
@@ -212,3 +213,73 @@ the five faults below. The specification was corrected for each.
      - low
      - The specification holds "about 32,000" to the ``logic_cells`` figure within the sizing rule's 10% and gives the routed netlist's count beside it.
      - runs/clock_gating.rst; the sign-off command's size check
+
+Release 1.2
+-----------
+
+Release 1.2 specifies tracked dwell starts fewer than 6 cycles apart (short
+dwells, in the specification's Dwell boundaries) and builds the change from
+release 1.1's spare cells (Short dwells in metal). The changed specification
+was read before the ECO by a reader who had no part in it and got only the
+requirements, the specification and the interface document. The reader worked
+dwell starts 1 to 9 cycles apart, chains, untracked starts, aborts during the
+CORDIC, write-backs in flight, host writes, tracking enables, plan lengths of 1
+and 2, records and pilot corrections through the text, and checked each
+spare's function against the RTL terms. The reader found the rows below. Rows
+S1, S3, S4, S6 and S9 were cases that the text did not settle, where the RTL
+already does what the corrected text now says. Row S2 is left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - A tracked start after the previous dwell's last window sample but before its estimate. The text did not say that the search is still in progress then, so the estimate could be read as arriving 1 or 2 cycles after the start, inside the 5 cycles, where the change drops it and a full locked dwell would lose its update.
+     - high
+     - The text now says that the search runs until its estimate, the CORDIC included, that a start aborts it with the estimate in the start cycle, and that no later estimate follows. The RTL already clears the CORDIC at a dwell start.
+     - ``short_dwells`` against the model; the existing abort cases of ``review_predictor``
+   * - S2
+     - Tracked starts 6 to 9 cycles apart, with a plan of 2 entries: entry 0 starts in cycle 0, a start in cycle 7 takes entry 1 with entry 0's words, and its update, computed from entry 0's state, is written to entry 1, which stays wrong over later visits.
+     - high
+     - Not fixed in this release. The case is written down in Dwell boundaries as it stands. A fix needs a restart window of 9 cycles, or a held bit that drops the update of a dwell started on stale words, and changes to the divide's control, which this metal change does not make. Dwells of that length stay outside the 16-sample rule. Listed as open.
+     - none; listed in the README's open items
+   * - S3
+     - A chain whose first restart is exactly 5 cycles after the start: the text let the divide's last step set the next entry in the restart's cycle, so a third start 6 to 10 cycles after the first would take the next entry.
+     - high
+     - The text now says that a tracked start in the fifth cycle also starts the 5 cycles again. The RTL already ends the divide in its last step only without a start in that cycle.
+     - ``short_dwells`` (chains of three starts, restart in the fifth cycle)
+   * - S4
+     - A host gain write to the short dwell's entry 2 cycles after its start, then a restart: the text let the write reach the preset registers, so the restart would run with the new gain while its update used the old words.
+     - medium
+     - The text now says that the preset registers take no write and no read while the divide runs, so the write goes to the RAM only and the restart keeps the words that the short dwell started with.
+     - ``short_dwells``; interface collisions row
+   * - S5
+     - The interface document was unchanged, though what is seen at the ports changes: the entry index does not advance at a restart, and the collisions table had no row for short dwells or for host writes during the divide.
+     - medium
+     - Collisions rows for a short dwell and for a host write while the divide runs, and the PLAN_LENGTH text gives the exception.
+     - ``short_dwells``
+   * - S6
+     - "No estimate in flight" was not defined, so the dwell words of a start 6 cycles after the previous one could be read as moving before the previous dwell's update had read them.
+     - medium
+     - The text now gives the cycle: the first one from the start on with no estimate and no update in stages 1 to 3.
+     - ``short_dwells``; ``review_predictor`` (starts 6 to 9 cycles apart)
+   * - S7
+     - A tracked start after an untracked start inside the 5 cycles needs a write that sets ``track_enable`` in between, which ends the 5 cycles, so the sentence saying that it restarts the entry contradicted the enable rule.
+     - low
+     - Sentence removed. The enable rule stands.
+     - none needed
+   * - S8
+     - The text said that short dwells are told apart from long aborted dwells by time, but records carry no time, and with a plan of one entry every pair of records shares an index.
+     - low
+     - The text now says that a short dwell's record is an aborted record and cannot be told from a longer aborted dwell's.
+     - none needed
+   * - S9
+     - The change to ``current_cancel`` was described both as keeping its value and as an OR. They differ when the host writes the entry in the restart's cycle.
+     - low
+     - Both places now say OR, which is what the RTL and the spare gates do.
+     - the equivalence check of the ECO netlist against the RTL

@@ -230,7 +230,8 @@ word are tracked. For a dwell start within those 16 cycles the order is free:
 the dwell is either untracked, or tracked with entry 0. A write that clears
 ``track_enable`` takes effect at the next dwell start. A ``PLAN_LENGTH`` write
 takes effect at the next dwell start, and the entry index then advances as
-``(entry + 1) mod PLAN_LENGTH``.
+``(entry + 1) mod PLAN_LENGTH``, except at a tracked start 1 to 5 cycles after
+the previous tracked start, which keeps the entry (collisions below).
 
 Records
 -------
@@ -342,6 +343,10 @@ Collisions
      - It applies from the entry's next dwell. The current dwell keeps the words it started with.
    * - a dwell start during a search
      - The search is aborted and an aborted record is sent. See the specification's Dwell boundaries.
+   * - a dwell start 1 to 5 cycles after a tracked dwell start (a short dwell)
+     - The short dwell's aborted record is sent and goes into the history, and its entry is not written: no update and no propagation over the gap. If the new dwell is tracked it restarts the same entry, with the same preset words and the same plan index in its record, and the entry index advances only once for both. A host state write to that entry that counts as after the short dwell's start also cancels the restart's write-back.
+   * - a host write to the short dwell's entry while the entry index's divide runs (the 5 cycles after a tracked start)
+     - The write goes to the RAM only. A restart of that entry in those cycles keeps the words that the short dwell started with, and a state write cancels its write-back as above.
    * - a dwell start while a pilot correction is in flight
      - The correction is discarded.
    * - a pilot correction and a cycle without a valid sample

@@ -534,36 +534,60 @@ Dwell boundaries
   flight, and takes the previous dwell's words or those of an earlier read
   that has landed since. Its NCO preset, window, SOSF index and gains, and the
   update written back to its own entry, all follow from those words.
-* A dwell start 1 to 5 cycles after a tracked dwell start (a glitch on
-  ``smp_in_tuser``, for example) ends that tracked dwell as a *short dwell*.
-  Its record is sent as for any aborted dwell, with the aborted flag and its
-  plan index, and it goes into the history. The predictor drops its update,
-  so its entry is not written and keeps the state it had before the short
-  dwell. The propagation over the revisit gap is not applied either. The
-  update is dropped because the predictor's update pipeline holds one dwell
-  at a time and can still hold the update of the dwell before.
-* A tracked dwell start 1 to 5 cycles after a tracked dwell start restarts
-  the same plan entry. The entry index does not advance again, and the new
-  dwell takes the same words as the short dwell (NCO preset, window start,
-  SOSF index, pilot format and gains). Its record carries the same plan index,
-  and its update is written to that entry as for any dwell. A host write to
-  the entry's state word that counts as after the short dwell's start also
-  counts as after the restart, so it cancels the restart's write-back too.
-  The next tracked dwell takes the following entry. The five cycles count
-  from the latest tracked start, so a chain of such starts keeps restarting
-  the same entry.
-* An untracked dwell start 1 to 5 cycles after a tracked dwell start ends
-  the short dwell in the same way. A tracked dwell start that follows within
-  5 cycles of that tracked start still restarts its entry.
-* A write that sets ``track_enable`` ends the divide, and with it these five
+* A tracked dwell's search is in progress from its start until its estimate,
+  the CORDIC included. A dwell start while it is in progress aborts it, and the
+  aborted estimate goes to the predictor in the cycle of that start, even where
+  the CORDIC finishes in that cycle. No later estimate of that dwell follows.
+* A tracked dwell start runs the entry index's divide in the 5 cycles after it,
+  and the divide sets the next entry at the end of the fifth. A tracked start
+  in one of those 5 cycles, the fifth included, starts the 5 cycles again from
+  its own cycle.
+* A dwell start in one of those 5 cycles (a glitch on ``smp_in_tuser``, for
+  example) ends the tracked dwell as a *short dwell*. Its record is sent as for
+  any aborted dwell, with the aborted flag and its plan index, and it goes into
+  the history. The predictor drops its update, so its entry is not written and
+  keeps the state it had before the short dwell. The propagation over the
+  revisit gap is not applied either. The update is dropped because the
+  predictor's update pipeline holds one dwell at a time and can still hold the
+  update of the dwell before, whose estimate came at the short dwell's start.
+* A tracked dwell start in those 5 cycles restarts the same plan entry. The
+  entry index does not advance again, and the new dwell takes the same words as
+  the short dwell (NCO preset, window start, SOSF index, pilot format and
+  gains), because the preset registers take no write and no read while the
+  divide runs. Its record carries the same plan index, and its update is
+  written to that entry as for any dwell. A host state write to the entry that
+  counts as after the short dwell's start also counts as after the restart:
+  the cancel of the short dwell's write-back is ORed into the restart's, so it
+  cancels the restart's write-back too. A host write to either RAM of the entry
+  while the divide runs goes to the RAM only, and the restart keeps the words
+  it started with. The next tracked dwell takes the following entry. A chain of
+  such starts keeps restarting the same entry.
+* An untracked dwell start in those 5 cycles ends the short dwell in the same
+  way, and the entry index has advanced as for the short dwell alone.
+* A write that sets ``track_enable`` ends the divide, and with it these 5
   cycles, early. For a dwell start within 16 cycles of that write the order is
   free (interface document, Registers). The earlier dwell's update is then
-  either dropped or written to its own entry, never to another one, because
-  the predictor also drops an estimate that arrives while its pipeline still
-  holds an update. Without such a write that second rule never acts alone.
-* The record format and the interface do not change. Short dwells are told
-  apart from long aborted dwells only by time: the host sees two records of
-  one plan index, the first with the aborted flag.
+  either dropped or written to its own entry, never to another one, because the
+  predictor also drops an estimate that arrives while its pipeline still holds
+  an update. Without such a write the pipeline is always empty when an
+  estimate outside the 5 cycles arrives, so that second rule never acts alone.
+* The dwell words move from the shadow registers when no update reads them:
+  in the first cycle, from the start on, in which neither an estimate nor
+  stages 1 to 3 of an update are present. A tracked dwell that starts 6 or
+  more cycles after the previous tracked start therefore always finds the
+  earlier dwell's update computed from the earlier dwell's own words.
+* The record format and the interface do not change. A short dwell's record
+  is an aborted dwell's record, and the host cannot tell it from that of a
+  longer dwell that a start aborted.
+* A tracked dwell that starts 6 to 9 cycles after the previous tracked start
+  still takes the next entry's index with the previous dwell's words, as
+  above, and its update, computed from those words, is written to its own
+  entry. That entry then holds a state carried over from the previous entry's
+  words. This release leaves the case as it was, since the fix (a restart
+  window of 9 cycles, or dropping the update of a dwell that starts on stale
+  words) needs a held bit and changes to the divide's control that this
+  metal change does not make. Dwells of that length stay outside the rule of
+  16 valid samples above.
 * After reset, tracking is disabled. No RAM is read until configuration has set
   the tracking enable. The host must write every entry below ``PLAN_LENGTH``
   before it sets the enable, since reset does not clear a RAM.
@@ -1113,6 +1137,73 @@ at the gap and at the corridor's mouth, 6 in run 9, 8 in run 10 and 18 in
 run 15), though
 none is short of real tracks and detailed routing is clean
 (runs/backend_global_route.rst).
+
+Short dwells in metal
+---------------------
+
+Release 1.2 adds the short-dwell rules of Dwell boundaries as a metal-only
+change of release 1.1's layout, built from its spare cells. The RTL change is
+two terms in the predictor:
+
+* ``estimate_taken = estimate_valid & ~divide_active & ~pipeline_busy`` takes
+  the place of ``estimate_valid`` at the first pipeline stage's valid bit, at
+  the enable of the pipeline entry's clock gate (``u_pipeline_gate``) and at
+  the load of ``pipeline_cancel``. The clock gate of the whole predictor and
+  the transfer of the dwell words keep ``estimate_valid``, which only keeps
+  them open a cycle longer.
+* At a tracked start while the divide runs, which is a restart of the same
+  entry, ``divide_active & current_cancel`` is ORed into the value that
+  ``current_cancel`` takes, so a cancel of the short dwell carries over.
+
+In release 1.1's final netlist both terms already exist as nets, so each
+change is a few gates between existing nets. The enable OR of
+``u_pipeline_gate`` is shared with the record FIFO's clock gate, which must
+keep ``estimate_valid``, so the pipeline gate gets an OR of its own. All of them come from the spare
+group of region ``c3_r2`` (at 1,056, 741 um), which lies 60 to 110 um from
+every register and gate that they join.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+     - inputs
+     - output goes to
+   * - ``spare_c3_r2_mux2_0``
+     - ``estimate_valid & ~divide_active``
+     - A0 the estimate's OR gate, S ``divide_active``, A1 its own tie low
+     - A0 of ``spare_c3_r2_mux2_1``
+   * - ``spare_c3_r2_mux2_1``
+     - ``estimate_taken``
+     - A0 the first mux, S ``pipeline_busy`` (the existing OR of the five
+       stage valid bits), A1 its own tie low
+     - D of ``s1_valid``, ``spare_c3_r2_nor2_0`` and the two gates of
+       ``pipeline_cancel``'s next state that read the estimate
+   * - ``spare_c3_r2_nor2_0``
+     - ``~(estimate_taken | reset)``
+     - A the second mux, B the reset term of the old enable OR
+     - ``spare_c3_r2_inv_1``
+   * - ``spare_c3_r2_inv_1``
+     - the enable of ``u_pipeline_gate``
+     - the NOR gate
+     - GATE of ``u_pipeline_gate``
+   * - ``spare_c3_r2_a21oi_0``
+     - ``~(current_cancel & divide_active | next)``
+     - A1 ``current_cancel``, A2 ``divide_active``, B1 the net that fed
+       ``current_cancel``'s D (``next``)
+     - ``spare_c3_r2_inv_0``
+   * - ``spare_c3_r2_inv_0``
+     - the new next state of ``current_cancel``
+     - the AND-OR gate
+     - D of ``current_cancel``
+
+The old next state of ``current_cancel`` is
+``tracked_start ? (host_hit_previous | host_state_next) : (host_state_current | current_cancel)``,
+so ORing ``divide_active & current_cancel`` into it changes only the
+tracked-start arm, as the RTL does. Six spares are used and 264 stay, 9 of
+them in ``c3_r2``. No cell moves or changes size, the clock tree is not
+touched, and the tie cells of the four spares whose inputs are all taken stay in
+place without loads.
 
 RTL freeze
 ----------
