@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set results $::env(RESULTS)
-set_thread_count $layout_threads
+set_thread_count $threads
 
 read_db $results/final.odb
 

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set results $::env(RESULTS)
 set corner $::env(CORNER)
-set_thread_count $layout_threads
+set_thread_count $threads
 
 # ONE CORNER A SESSION
 # with several corners loaded, a view would take the slow corner's
