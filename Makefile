@@ -173,12 +173,17 @@ power-fill: $(POWER)/workload.vcd $(BUILD)/final.spef flow/power.tcl
 	fi; echo "tests/cases/power_unannotated: caught, $$(grep -m 1 '^FAIL' $(POWER)/case.txt)"
 
 # HAND-OFF VIEWS
-# abstract, a Liberty view for each corner, netlist, parasitics, plain
-# constraints for each mode and corner, the soft-bit pin order and the GDS
+# abstract, a Liberty view and plain constraints for each mode and corner,
+# netlist, parasitics, the soft-bit pin order and the GDS
 VIEWS := $(BUILD)/views
 VIEW_CASES := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
+case_mode = $(word 1,$(subst _, ,$(1)))
+case_corner = $(word 2,$(subst _, ,$(1)))
 VIEW_SDC := $(foreach case,$(VIEW_CASES),$(VIEWS)/contrail_bht_$(case).sdc)
-VIEW_FILES := $(VIEWS)/contrail_bht.lef $(foreach corner,$(CORNERS),$(VIEWS)/contrail_bht_$(corner).lib $(VIEWS)/contrail_bht_$(corner).spef) \
+# the func views keep the names of release 1.1
+library_name = $(if $(filter func_%,$(1)),contrail_bht_$(call case_corner,$(1)),contrail_bht_$(1))
+VIEW_LIBERTY := $(foreach case,$(VIEW_CASES),$(VIEWS)/$(call library_name,$(case)).lib)
+VIEW_FILES := $(VIEWS)/contrail_bht.lef $(VIEW_LIBERTY) $(foreach corner,$(CORNERS),$(VIEWS)/contrail_bht_$(corner).spef) \
   $(VIEWS)/contrail_bht.v $(VIEWS)/contrail_bht.gds $(VIEWS)/sb_pin_order.csv $(VIEW_SDC)
 views: $(VIEW_FILES)
 
@@ -190,12 +195,18 @@ $(VIEWS)/contrail_bht_undriven.sdc: constraints/contrail_bht.sdc
 	@mkdir -p $(VIEWS)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS)/contrail_bht_func_undriven.sdc: constraints/contrail_bht_func.sdc
+$(foreach mode,$(MODES),$(VIEWS)/contrail_bht_$(mode)_undriven.sdc): $(VIEWS)/contrail_bht_%_undriven.sdc: constraints/contrail_bht_%.sdc
 	@mkdir -p $(VIEWS)
 	sed 's|constraints/contrail_bht.sdc|$(VIEWS)/contrail_bht_undriven.sdc|' $< > $@
 
-$(VIEWS)/contrail_bht_%.lib: $(BUILD)/final_%.spef flow/timing_view.tcl $(VIEWS)/contrail_bht_func_undriven.sdc $(VIEWS)/contrail_bht_undriven.sdc
-	$(call layout_script,flow/timing_view.tcl,$(BUILD),views/timing_$*,CORNER=$*)
+# one view a session, named by mode and corner
+define liberty_view
+$(VIEWS)/$(call library_name,$(1)).lib: $(BUILD)/final_$(call case_corner,$(1)).spef flow/timing_view.tcl \
+  $(VIEWS)/contrail_bht_$(call case_mode,$(1))_undriven.sdc $(VIEWS)/contrail_bht_undriven.sdc
+	$$(call layout_script,flow/timing_view.tcl,$(BUILD),views/timing_$(1),MODE=$(call case_mode,$(1)) \
+	  CORNER=$(call case_corner,$(1)) LIBRARY=$(call library_name,$(1)))
+endef
+$(foreach case,$(VIEW_CASES),$(eval $(call liberty_view,$(case))))
 
 $(VIEWS)/contrail_bht_%.spef: $(BUILD)/final_%.spef
 	@mkdir -p $(VIEWS)
@@ -218,8 +229,6 @@ $(VIEWS)/sb_pin_order.csv: $(BUILD)/final.odb
 # timed on the final layout at one corner and written out again as plain SDC,
 # every port delay a number against clk.
 VIEW_TIMING := $(BUILD)/view_constraints
-case_mode = $(word 1,$(subst _, ,$(1)))
-case_corner = $(word 2,$(subst _, ,$(1)))
 $(VIEW_SDC): $(VIEWS)/contrail_bht_%.sdc: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) flow/view_constraints.tcl \
   flow/plain_sdc.py scripts/port_table.tcl constraints/contrail_bht_shift.sdc $(SDC)
 	@mkdir -p $(VIEWS) $(VIEW_TIMING)

@@ -1,6 +1,8 @@
 source flow/settings.tcl
 set results $::env(RESULTS)
+set mode $::env(MODE)
 set corner $::env(CORNER)
+set library $::env(LIBRARY)
 set_thread_count $threads
 
 # ONE CORNER A SESSION
@@ -14,8 +16,11 @@ foreach master $sram_masters {
 read_db $results/final.odb
 read_spef $results/final_$corner.spef
 
-# the chip's own drivers time the inputs, so the view counts none
+# ONE MODE A VIEW
+# the chip's own drivers time the inputs, so the view counts none; the mode's
+# constants are written into the arcs, and the chip loads the view of the mode
+# it times
 set ::clock_tree_built 1
-read_sdc $results/views/contrail_bht_func_undriven.sdc
+read_sdc $results/views/contrail_bht_${mode}_undriven.sdc
 
-write_timing_model -library_name contrail_bht_$corner $results/views/contrail_bht_$corner.lib
+write_timing_model -library_name $library $results/views/$library.lib
