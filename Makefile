@@ -263,33 +263,45 @@ check-view-constraints: $(VIEW_FILES) $(TIMING)
 # LIBERTY VIEWS AGAINST THE FLAT BLOCK
 # Setup and hold at every input and clock-to-output at every output, with the
 # chip's clock edge at clk, from the delivered netlist and parasitics and from
-# each corner's view on a top of its own, one corner a session. The views give
-# no hold arc for rst_n, whose hold the constraints set false, and scan_en and
-# scan_mode are held by case analysis. The view with one arc changed in
+# each view on a top of its own, one view a session. The flat block is held in
+# the view's mode by case analysis, and the view must show the same ports
+# untimed. The func views give no hold arc for rst_n, whose hold the
+# constraints set false. Each view with one arc changed by a sed script in
 # tests/cases must fail.
 LIBERTY_TOLERANCE := 0.005
 LIBERTY_CHECK := $(BUILD)/view_liberty
-LIBERTY_EXEMPT := --absent rst_n:hold --untimed scan_en --untimed scan_mode
-# $(1) corner, $(2) table name, $(3) flat or view, $(4) derate 1 or 0, $(5) view
-port_timing = $(call layout_script,scripts/liberty_port_timing.tcl,$(BUILD),view_liberty/$(2),CORNER=$(1) SIDE=$(3) DERATE=$(4) \
-  VIEW_LIBERTY=$(5) WRAPPER=$(LIBERTY_CHECK)/chip.v TABLE=$(LIBERTY_CHECK)/$(2).txt)
+LIBERTY_EXEMPT_func := --absent rst_n:hold --untimed scan_en --untimed scan_mode
+LIBERTY_EXEMPT_shift := --untimed scan_en --untimed scan_mode --untimed rst_n
+LIBERTY_CASES := tests/cases/view_liberty_arc.sed=func_slow tests/cases/view_liberty_shift_arc.sed=shift_fast
+# $(1) views by mode and corner, all of one mode, $(2) more options
+compare_liberty = python3 scripts/compare_liberty_views.py --folder $(LIBERTY_CHECK) --tolerance $(LIBERTY_TOLERANCE) \
+  $(LIBERTY_EXEMPT_$(call case_mode,$(firstword $(1)))) $(2) $(1)
+# $(1) mode and corner, $(2) table name, $(3) flat or view, $(4) derate 1 or 0, $(5) view
+port_timing = $(call layout_script,scripts/liberty_port_timing.tcl,$(BUILD),view_liberty/$(2),MODE=$(call case_mode,$(1)) \
+  CORNER=$(call case_corner,$(1)) SIDE=$(3) DERATE=$(4) VIEW_LIBERTY=$(5) WRAPPER=$(LIBERTY_CHECK)/chip.v TABLE=$(LIBERTY_CHECK)/$(2).txt)
 
-check-view-liberty: $(VIEW_FILES) scripts/liberty_port_timing.tcl scripts/port_table.tcl
+# $(1) sed script in tests/cases, $(2) mode and corner of the view it changes
+define liberty_case
+sed -f $(1) $(VIEWS)/$(call library_name,$(2)).lib > $(LIBERTY_CHECK)/$(basename $(notdir $(1))).lib
+@if cmp -s $(VIEWS)/$(call library_name,$(2)).lib $(LIBERTY_CHECK)/$(basename $(notdir $(1))).lib; then \
+  echo "$(1): changes nothing"; exit 1; \
+fi
+$(call port_timing,$(2),$(basename $(notdir $(1))),view,1,$(LIBERTY_CHECK)/$(basename $(notdir $(1))).lib)
+@if $(call compare_liberty,$(2),--view $(2)=$(LIBERTY_CHECK)/$(basename $(notdir $(1))).txt) \
+  > $(LIBERTY_CHECK)/$(basename $(notdir $(1))).compare.txt; then \
+  echo "$(1): not caught"; exit 1; \
+fi; echo "$(1): caught, $$(grep -m 1 '^FAIL' $(LIBERTY_CHECK)/$(basename $(notdir $(1))).compare.txt)"
+
+endef
+
+check-view-liberty: $(VIEW_FILES) scripts/liberty_port_timing.tcl scripts/port_table.tcl scripts/compare_liberty_views.py
 	@mkdir -p $(LIBERTY_CHECK)
 	python3 scripts/view_wrapper.py $(VIEWS)/contrail_bht.v --module contrail_bht --top contrail_bht_chip --output $(LIBERTY_CHECK)/chip.v
-	$(foreach corner,$(CORNERS),$(call port_timing,$(corner),$(corner)_flat,flat,1,none); \
-	  $(call port_timing,$(corner),$(corner)_view,view,1,$(VIEWS)/contrail_bht_$(corner).lib); \
-	  $(call port_timing,$(corner),$(corner)_view_as_written,view,0,$(VIEWS)/contrail_bht_$(corner).lib);)
-	python3 scripts/compare_liberty_views.py --folder $(LIBERTY_CHECK) --tolerance $(LIBERTY_TOLERANCE) $(LIBERTY_EXEMPT) $(CORNERS)
-	sed -f tests/cases/view_liberty_arc.sed $(VIEWS)/contrail_bht_slow.lib > $(LIBERTY_CHECK)/case_arc.lib
-	@if cmp -s $(VIEWS)/contrail_bht_slow.lib $(LIBERTY_CHECK)/case_arc.lib; then \
-	  echo "tests/cases/view_liberty_arc.sed: changes nothing"; exit 1; \
-	fi
-	$(call port_timing,slow,case_arc,view,1,$(LIBERTY_CHECK)/case_arc.lib)
-	@if python3 scripts/compare_liberty_views.py --folder $(LIBERTY_CHECK) --tolerance $(LIBERTY_TOLERANCE) $(LIBERTY_EXEMPT) \
-	  --view slow=$(LIBERTY_CHECK)/case_arc.txt slow > $(LIBERTY_CHECK)/case_arc.compare.txt; then \
-	  echo "tests/cases/view_liberty_arc.sed: not caught"; exit 1; \
-	fi; echo "tests/cases/view_liberty_arc.sed: caught, $$(grep -m 1 '^FAIL' $(LIBERTY_CHECK)/case_arc.compare.txt)"
+	$(foreach case,$(VIEW_CASES),$(call port_timing,$(case),$(case)_flat,flat,1,none); \
+	  $(call port_timing,$(case),$(case)_view,view,1,$(VIEWS)/$(call library_name,$(case)).lib); \
+	  $(call port_timing,$(case),$(case)_view_as_written,view,0,$(VIEWS)/$(call library_name,$(case)).lib);)
+	@status=0; $(foreach mode,$(MODES),$(call compare_liberty,$(filter $(mode)_%,$(VIEW_CASES))) || status=1; echo;) exit $$status
+	$(foreach entry,$(LIBERTY_CASES),$(call liberty_case,$(firstword $(subst =, ,$(entry))),$(lastword $(subst =, ,$(entry)))))
 
 # CHECKS
 # the placed netlist in CI, the final one with EQUIVALENCE_STAGE=final in make signoff

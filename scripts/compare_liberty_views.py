@@ -36,7 +36,7 @@ def group_of(port):
     return None
 
 
-def compare(corner, flat_file, view_file, absent, untimed):
+def compare(case, flat_file, view_file, absent, untimed):
     """Largest difference per group and check, in ns, with its port; and the failures."""
     failures, worst, counts = [], {}, {}
     flat, view = read_table(flat_file), read_table(view_file)
@@ -45,14 +45,14 @@ def compare(corner, flat_file, view_file, absent, untimed):
             continue
         group = group_of(port)
         if group is None:
-            failures.append(f"{corner} {port}: in no port group")
+            failures.append(f"{case} {port}: in no port group")
             continue
         counts[group] = counts.get(group, 0) + 1
         if port not in view:
-            failures.append(f"{corner} {port}: not read from the view")
+            failures.append(f"{case} {port}: not read from the view")
             continue
         if view[port][0] != direction:
-            failures.append(f"{corner} {port}: {direction} in the flat netlist, {view[port][0]} in the view")
+            failures.append(f"{case} {port}: {direction} in the flat netlist, {view[port][0]} in the view")
             continue
         checks = INPUT_CHECKS if direction == "input" else OUTPUT_CHECKS
         timed = False
@@ -60,7 +60,7 @@ def compare(corner, flat_file, view_file, absent, untimed):
             for edge in ("rise", "fall"):
                 key = f"{prefix}_{edge}"
                 if key not in values or key not in view[port][1]:
-                    failures.append(f"{corner} {port} {key}: missing")
+                    failures.append(f"{case} {port} {key}: missing")
                     continue
                 first, second = values[key], view[port][1][key]
                 if math.isinf(first) and math.isinf(second):
@@ -69,26 +69,26 @@ def compare(corner, flat_file, view_file, absent, untimed):
                     if (port, check) in absent and math.isinf(second):
                         continue
                     side = "view" if math.isinf(second) else "flat netlist"
-                    failures.append(f"{corner} {port} {check} {edge}: no timing in the {side}")
+                    failures.append(f"{case} {port} {check} {edge}: no timing in the {side}")
                     continue
                 timed = True
                 gap = abs(first - second)
                 if gap > worst.get((group, check), (-1.0, ""))[0]:
                     worst[(group, check)] = (gap, f"{port} {edge}")
         if not timed and port not in untimed:
-            failures.append(f"{corner} {port}: untimed on both sides")
+            failures.append(f"{case} {port}: untimed on both sides")
         if timed and port in untimed:
-            failures.append(f"{corner} {port}: listed as untimed, but timed")
+            failures.append(f"{case} {port}: listed as untimed, but timed")
     for port in sorted(set(view) - set(flat)):
-        failures.append(f"{corner} {port}: only in the view")
+        failures.append(f"{case} {port}: only in the view")
     return worst, counts, failures
 
 
-def print_table(title, corners, results, columns):
+def print_table(title, cases, results, columns):
     print(title)
-    print(f"{'group':<10} {'corner':<7} {'ports':>5}" + "".join(f" {column:>8}" for column in columns) + "  worst port")
-    for corner in corners:
-        worst, counts = results[corner]
+    print(f"{'group':<10} {'view':<10} {'ports':>5}" + "".join(f" {column:>8}" for column in columns) + "  worst port")
+    for case in cases:
+        worst, counts = results[case]
         for group in GROUPS:
             cells, largest = [], (-1.0, "-")
             for column in columns:
@@ -99,7 +99,7 @@ def print_table(title, corners, results, columns):
                         largest = (gap, f"{where} {column}")
                 else:
                     cells.append(f"{'-':>8}")
-            print(f"{group:<10} {corner:<7} {counts.get(group, 0):>5}" + " ".join([""] + cells) + f"  {largest[1]}")
+            print(f"{group:<10} {case:<10} {counts.get(group, 0):>5}" + " ".join([""] + cells) + f"  {largest[1]}")
 
 
 def main():
@@ -108,44 +108,44 @@ def main():
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
     parser.add_argument("--absent", action="append", default=[], help="PORT:CHECK that the views leave out")
     parser.add_argument("--untimed", action="append", default=[], help="a port with no timing in the views' mode")
-    parser.add_argument("--view", action="append", default=[], help="CORNER=TABLE in place of the view's own")
-    parser.add_argument("corners", nargs="+")
+    parser.add_argument("--view", action="append", default=[], help="CASE=TABLE in place of the view's own")
+    parser.add_argument("cases", nargs="+", help="mode and corner of each view, such as shift_fast")
     arguments = parser.parse_args()
     absent = {tuple(entry.split(":")) for entry in arguments.absent}
     views = dict(entry.split("=") for entry in arguments.view)
 
     judged, written, failures = {}, {}, []
-    for corner in arguments.corners:
-        flat_file = f"{arguments.folder}/{corner}_flat.txt"
+    for case in arguments.cases:
+        flat_file = f"{arguments.folder}/{case}_flat.txt"
         try:
-            worst, counts, found = compare(corner, flat_file, views.get(corner, f"{arguments.folder}/{corner}_view.txt"),
+            worst, counts, found = compare(case, flat_file, views.get(case, f"{arguments.folder}/{case}_view.txt"),
                                            absent, set(arguments.untimed))
-            judged[corner] = (worst, counts)
+            judged[case] = (worst, counts)
             failures.extend(found)
-            if corner not in views:
-                worst, counts, _ = compare(corner, flat_file, f"{arguments.folder}/{corner}_view_as_written.txt",
+            if case not in views:
+                worst, counts, _ = compare(case, flat_file, f"{arguments.folder}/{case}_view_as_written.txt",
                                            absent, set(arguments.untimed))
-                written[corner] = (worst, counts)
+                written[case] = (worst, counts)
         except (OSError, ValueError, Failure) as error:
-            failures.append(f"{corner}: {error}")
-    for corner, (worst, _) in judged.items():
+            failures.append(f"{case}: {error}")
+    for case, (worst, _) in judged.items():
         for (group, column), (gap, where) in sorted(worst.items()):
             if gap > arguments.tolerance:
-                failures.append(f"{corner} {group} {column}: {gap * 1000:.1f} ps at {where}")
+                failures.append(f"{case} {group} {column}: {gap * 1000:.1f} ps at {where}")
 
     print_table("largest difference, view with the chip's derate against the flat block (ps)",
-                [corner for corner in arguments.corners if corner in judged], judged, COLUMNS)
+                [case for case in arguments.cases if case in judged], judged, COLUMNS)
     if written:
         print()
         print_table("clock-to-output of the view as written, without a derate (ps, not judged)",
-                    [corner for corner in arguments.corners if corner in written], written, ("late", "early"))
+                    [case for case in arguments.cases if case in written], written, ("late", "early"))
     print(f"no arc in the views, as stated: {', '.join(':'.join(entry) for entry in sorted(absent)) or 'none'}")
     print(f"untimed in the views' mode: {', '.join(sorted(arguments.untimed)) or 'none'}")
     for failure in failures:
         print(f"FAIL liberty views: {failure}")
     if failures:
         return 1
-    print(f"PASS liberty views: {len(judged)} corners within {arguments.tolerance * 1000:.1f} ps")
+    print(f"PASS liberty views: {', '.join(judged)} within {arguments.tolerance * 1000:.1f} ps")
     return 0
 
 

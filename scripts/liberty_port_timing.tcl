@@ -3,6 +3,7 @@ source scripts/port_table.tcl
 set results $::env(RESULTS)
 set corner $::env(CORNER)
 set side $::env(SIDE)
+set mode $::env(MODE)
 set_thread_count $threads
 
 # ONE CORNER A SESSION
@@ -21,14 +22,24 @@ if {$side eq "flat"} {
   link_design contrail_bht_chip
 }
 
+# MODE
+# Period and constants of each mode's constraints. The constants are set on
+# the flat block only, because a view must carry its mode in its own arcs.
+set modes {
+  func {period 7.14 constants {scan_en 0 scan_mode 0}}
+  shift {period 20.0 constants {scan_en 1 scan_mode 1 rst_n 1}}
+}
+set period [dict get $modes $mode period]
+if {$side eq "flat"} {
+  dict for {port value} [dict get $modes $mode constants] {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 # CLOCK AT THE PIN
 # the chip's clock edge reaches clk at time zero, and every port counts from it
-create_clock -name clk -period 7.14 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [get_clocks clk]
-
-# MODE OF THE VIEWS
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
 
 # DERATES
 # The views carry the block's derates in their setup, hold and clock tree
