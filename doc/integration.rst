@@ -377,13 +377,23 @@ Hand-off views
    * - ``contrail_bht_slow.spef``, ``contrail_bht_fast.spef``
      - parasitics of the filled layout, slow and fast corner
    * - ``contrail_bht_slow.lib``, ``contrail_bht_fast.lib``
-     - timing views at 1.08 V 125 C and 1.32 V -40 C, each written in a session of its own from constraints without a driving cell, so that the fast view keeps its own clock-to-output times
+     - timing views of mode ``func`` at 1.08 V 125 C and 1.32 V -40 C
+   * - ``contrail_bht_shift_slow.lib``, ``contrail_bht_shift_fast.lib``
+     - timing views of mode ``shift`` at the same corners
    * - ``contrail_bht_func_slow.sdc``, ``contrail_bht_func_fast.sdc``
      - plain constraints of mode ``func`` at each corner, every port delay a number against ``clk``
    * - ``contrail_bht_shift_slow.sdc``, ``contrail_bht_shift_fast.sdc``
      - plain constraints of mode ``shift`` at each corner
    * - ``sb_pin_order.csv``
      - the soft-bit bus pin order: bit, x position, south and north pin, layer
+
+Each Liberty view holds one mode at one corner and is written in a session of
+its own, from that mode's constraints without a driving cell, so that the fast
+view keeps its own clock-to-output times. Every view describes the same cell,
+``contrail_bht``, and its library is named like its file (for example
+``contrail_bht_shift_fast``). The chip's timer should load the view of the mode
+and corner that it times. The func views keep the names of releases 1.0 and
+1.1.
 
 Mode ``capture`` (see Test) is timed by our timing only, and no view holds it.
 
@@ -616,17 +626,22 @@ the func slow file (the bad input in tests/cases), worst setup reads
 Liberty views against the flat block
 ------------------------------------
 
-The Liberty views are written one corner a session from the ``func``
-constraints without ``set_driving_cell``. ``make check-view-liberty`` times
-the block at its ports twice at each corner, one session each: flat, from the
-delivered netlist and parasitics, and through the view, on a top that holds
-the block as one instance. Both sessions see the chip's clock edge reach
-``clk`` at time zero, inputs with no driver, 20 fF on every output, the case
-analysis of ``func``, zero port delays against ``clk`` and no uncertainty. The
-chip's own clock latency at ``clk`` (see Clock and reset) moves launch and
-capture alike and drops out of every figure. Setup and hold of an input are
-read from its slack and clock-to-output from the output's arrival, rising and
-falling each.
+``make check-view-liberty`` times the block at its ports twice for each of
+the four views, one session each: flat, from the delivered netlist and
+parasitics, and through the view, on a top that holds the block as one
+instance. Both sessions see the chip's clock edge reach ``clk`` at time zero
+with the mode's period (7.14 ns in ``func``, 20 ns in ``shift``), inputs with
+no driver, 20 fF on every output, zero port delays against ``clk`` and no
+uncertainty. The chip's own clock latency at ``clk`` (see Clock and reset)
+moves launch and capture alike and drops out of every figure. Setup and hold
+of an input are read from its slack and clock-to-output from the output's
+arrival, rising and falling each.
+
+The flat block is held in the view's mode by the case analysis of that mode's
+constraints: ``scan_en`` and ``scan_mode`` low in ``func``, and ``scan_en``,
+``scan_mode`` and ``rst_n`` high in ``shift``. The view gets no case analysis,
+because it must carry its mode in its own arcs. A port that the mode leaves
+untimed must therefore have no arc in the view.
 
 The views carry the block's derates in their setup, hold and clock tree arcs
 but give clock-to-output at nominal delay, with the early arcs within 3 ps of
@@ -637,7 +652,8 @@ applies it to the views, and fails on a difference over 5 ps, on a port that
 has timing on one side only, or on a port that it cannot read.
 
 The flat side reads the delivered parasitics, so both sides include fill.
-Largest difference between the views and the flat block, in ps, on run 17:
+Largest difference between the func views and the flat block, in ps, on run
+17:
 
 .. list-table::
    :header-rows: 1
@@ -751,12 +767,139 @@ Notes on the table:
   after the clock edge at the slow corner and 0.148 ns at the fast one.
   Release is resynchronized inside the block, so the chip need not time it.
 * ``scan_en`` and ``scan_mode`` are constant in ``func`` and have no timing on
-  either side. The views hold mode ``func`` only, so shift timing of the scan
-  ports is in the shift constraints and not in the views.
+  either side.
 
-A copy of the slow view with the setup of ``sb_in[5]`` set to 1 ns at the
-table's first point (the bad input in tests/cases) fails the check by
-1,929.0 ps.
+Largest difference between the shift views and the flat block in ``shift``,
+in ps, on run 17, with the chip's derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+     - clock-to-output, slow
+     - clock-to-output, fast
+   * - ``smp_in_``
+     - 22
+     - under 0.1
+     - under 0.1
+     - under 0.1
+     - under 0.1
+     -
+     -
+   * - ``cfg_``
+     - 35
+     - under 0.1
+     - under 0.1
+     - under 0.1
+     - under 0.1
+     - 0.4
+     - 0.5
+   * - ``smp_out_``
+     - 26
+     -
+     -
+     -
+     -
+     - 0.8
+     - 0.7
+   * - ``rec_``
+     - 130
+     - under 0.1
+     - under 0.1
+     - under 0.1
+     - under 0.1
+     - 2.1
+     - 0.9
+   * - ``sb_in``
+     - 196
+     - under 0.1
+     - under 0.1
+     - under 0.1
+     - under 0.1
+     -
+     -
+   * - ``sb_out``
+     - 196
+     -
+     -
+     -
+     -
+     - 2.0
+     - 0.9
+   * - ``scan_``
+     - 18
+     - under 0.1
+     - under 0.1
+     - under 0.1
+     - under 0.1
+     - 1.6
+     - 0.8
+   * - ``rst_n``
+     - 1
+     - held high
+     - held high
+     - held high
+     - held high
+     -
+     -
+
+``scan_en``, ``scan_mode`` and ``rst_n`` are constant in ``shift`` and have
+no timing on either side. Without the derate, each group's largest
+clock-to-output difference is that of the func views within 0.1 ps.
+
+Each mode has a bad input in tests/cases, a copy of one of its views with
+one arc changed at the table's first point. Both fail the check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - view
+     - change
+     - result on run 17
+   * - ``view_liberty_arc.sed``
+     - ``contrail_bht_slow.lib``
+     - setup of ``sb_in[5]`` set to 1 ns
+     - fails by 1,929.0 ps at ``sb_in[5]``
+   * - ``view_liberty_shift_arc.sed``
+     - ``contrail_bht_shift_fast.lib``
+     - hold of ``scan_in[3]`` set to 0
+     - fails by 329.1 ps at ``scan_in[3]``
+
+Shift views against the func views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift views differ little from the func views. The kit's scan flip-flop
+(``sg13g2_sdfrbpq_1``) has its setup and hold arcs at ``D`` and at ``SCD``
+without a condition on ``SCE``, so the timer checks both inputs in either
+mode. Only the flip-flop's clock-to-Q arcs depend on ``SCE``. Both modes
+therefore time the same paths. Like the flat block in ``shift``, the shift
+views give setup and hold at every data input and the functional paths'
+minimum period (6.998 ns at the slow corner and 2.914 ns at the fast one),
+which does not bind at 20 ns.
+
+We timed each func view in place of the shift view of its corner, and each
+shift view in place of the func one, under the check's conditions. This was
+run by hand on run 17 and is not part of ``make check-views``. At the ports
+the two views of a corner differ by at most 0.8 ps at the slow corner and
+0.5 ps at the fast one (setup of ``rec_tready`` at both), and in one arc. The
+func views hold the recovery arc of ``rst_n``, which ``shift`` holds high, so
+the shift views have none. Every swap failed the check on ``rst_n`` alone,
+for example ``shift_slow rst_n setup rise: no timing in the flat netlist``.
+
+Two things follow:
+
+* A chip that times shift with the func views gets the same port timing
+  within 0.8 ps, plus a recovery check at ``rst_n`` that mode ``shift`` does
+  not ask for.
+* The check tells the two modes' views apart by ``rst_n`` only. A view written
+  in ``func`` with ``rst_n`` held high would pass as a shift view, with an
+  error under 1 ps.
 
 Figures for the top
 -------------------
