@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set results $::env(RESULTS)
 set report_name $results/power/workload
-set_thread_count $layout_threads
+set_thread_count $threads
 
 # TYPICAL CORNER
 # the extraction's nominal parasitics, fill included, serve the typical corner
