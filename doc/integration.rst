@@ -875,9 +875,13 @@ and 0.01 mW leakage. In both, the activity comes from a simulation without
 cell delays, so glitch power is left out.
 
 Our switching power is 0.38 mW above sign-off's, in the direction that fill
-moves it. Our sequential power is 4.48 mW below sign-off's, and we have not
-found the reason. Until we have, the chip's power budget should use the
-sign-off figure, the higher of the two.
+moves it. Our sequential power is 4.48 mW below sign-off's because the
+sign-off command adds each flip-flop pin's internal power table without a
+state in full on top of its state tables. In the kit's Liberty that table is
+the default for states that no other table covers, so sign-off counts the
+clock energy of every flip-flop about twice (run record *Power with fill
+against sign-off*). The block's workload power for the chip's budget is
+therefore 21.08 mW, and sign-off's 25.30 mW is a bound above it.
 
 The static drop from sign-off on run 17 is 0.069% on VDD (0.83 mV, at
 ``clkbuf_5_3_0_clk``) and 0.083% on VSS (0.99 mV). The analysis feeds the grid
