@@ -59,7 +59,8 @@
       "+test=readback",
       "+test=review_correlator",
       "+test=review_predictor",
-      "+test=review_pilot"
+      "+test=review_pilot",
+      "+test=short_dwells"
     ]
   },
   "spec": "doc/plan.rst",

@@ -200,6 +200,19 @@ Runs
        changes the output, and a one-cycle gap before every on-time sample of
        the second field.
      - 4, 6, 17
+   * - ``short_dwells``
+     - Six plan entries with distinct words and gains, each visited by full
+       dwells that lock with the carrier off the entry's words in phase and
+       frequency and the SOSF off K/2, so that every update moves each field.
+       Between the visits: tracked dwells cut 1 to 5 cycles after their start
+       (with samples or gaps in the cycles between) and restarted, a start 6
+       cycles on, chains of three and four starts each within five cycles of
+       the one before, short dwells ended while the update of the aborted
+       dwell before them is still in the predictor, a host write to the entry
+       during a short dwell, and restarts cut by a reset. Each entry is
+       visited again after every update, so its record and its samples from
+       sample 2 on show what the design wrote back.
+     -
 
 Stimulus
 --------
@@ -274,18 +287,33 @@ documents allow.
   least 20 cycles between a register write and its first use, keeps
   ``THRESHOLD`` writes and ``rec_tready`` changes out of the K + 40 cycles
   after a window, and keeps every dwell at 16 valid samples or more outside
-  the short dwells of ``review_predictor`` (the model reports a shorter one as a
-  stimulus fault, which the bench lets pass there only).
+  the short dwells of ``review_predictor`` and ``short_dwells`` (the model
+  reports a shorter one as a stimulus fault, which the bench lets pass only
+  for the tracked dwells of 6 to 9 samples of those runs, and a tracked dwell
+  ended 1 to 5 cycles after its start is not reported). The model also
+  reports a dwell start within 16 cycles after a write that sets
+  ``track_enable``, whose order is free.
 * The model takes a tracked dwell's words from the plan RAM at its start. The
   bench follows the predictor's preset registers as the specification's Dwell
   boundaries describe them, and at a tracked dwell start 6 to 9 cycles after
   the previous one it puts the words that the registers hold into the model.
-  A tracked dwell start fewer than 6 cycles after the previous one is a
-  stimulus fault. In a probe with tracked starts 2 to 5 cycles apart, the
-  write-back of the earlier dwell went to the later dwell's entry, which is why
-  the specification leaves that case out. The short dwells come with no host
-  write, so a host write to the preset registers while a read is in flight is
-  not checked.
+  The short dwells of ``review_predictor`` come with no host write, so a host
+  write to the preset registers while a read is in flight is not checked.
+* A tracked start 1 to 5 cycles after the latest tracked start restarts its
+  entry. The specification says that a tracked start reads the next entry,
+  but not whether the short dwell's own read still lands 10 cycles after its
+  start once a restart has come. The bench takes the read of the restart
+  only. It reports a tracked start 6 to 9 cycles after a restart, and a
+  restart while the read of an earlier start is still in flight, as stimulus
+  faults. In a probe with a restart 4 cycles after its short dwell and the
+  next tracked start 6 cycles after the restart, the design gave that dwell
+  the short dwell's words, not those of the short dwell's read.
+* An untracked dwell start within five cycles of a tracked one needs
+  ``track_enable`` cleared between the two starts. A register write takes
+  effect up to 8 cycles after its handshake, so no stimulus with a defined
+  order has such a start, and ``short_dwells`` has none. A tracked start
+  within five cycles after that would also need a write that sets
+  ``track_enable``, which ends the five cycles.
 * A dwell start within K + 40 cycles after the last sample of a window may
   find the back end still at work, and the specification leaves that cycle to
   the design. The record of such a window may therefore come out as the model
@@ -314,9 +342,19 @@ documents allow.
   array's gated clock, since the broadcast register loads only there. The
   angle estimator's frequency gate is taken as idle from reset to the first
   search as well, and not after an aborted search, where the product runs on.
+* The predictor's pipeline, write-back, rate and dwell gate rows speak of an
+  estimate. The checkers count only the estimates that the predictor takes.
+  They leave out an estimate that ends a short dwell, which arrives 1 to 5
+  cycles after a tracked start with no write that sets ``track_enable`` in
+  between, and such an estimate holds up a transfer of the dwell words in its
+  own cycle only. The table was written before short dwells were specified.
+  An estimate that the predictor drops because its pipeline is busy after a
+  tracking enable is not followed, since the bench keeps dwell starts clear of
+  such a write.
 * A host write to the state word of the current dwell's entry at any time
-  after its start cancels the write-back. A write to the next entry counts
-  when its last data word is 20 or more cycles before the dwell start.
+  after its start cancels the write-back, also the write-back of a restart of
+  that entry. A write to the next entry counts when its last data word is 20
+  or more cycles before the dwell start.
 
 Mutation check
 --------------
@@ -464,7 +502,8 @@ make every run fail. The ``workload`` run fails on it at its first dwell
 (``smp_out_tvalid low, sample 0 due``).
 
 The checks added for the clock gates, the reset values, the short tracked
-dwells and the record's handover cycle were each seen to fail:
+dwells, the short dwells of 1 to 5 cycles and the record's handover cycle
+were each seen to fail:
 
 .. list-table::
    :header-rows: 1
@@ -486,6 +525,26 @@ dwells and the record's handover cycle were each seen to fail:
      - ``MISMATCH cycle 84667: smp_out sample 2: expected I 266 Q -424 tuser 0, got I 397 Q 304 tuser 0``
    * - mutant clock_gate.sv:9 of the second draw, ``config_errors``
      - ``MISMATCH cycle 950: record handed over 30 cycles after the window's last sample, not 31``
+   * - release 1.1's rtl/predictor.sv, ``short_dwells``
+     - ``MISMATCH cycle 23580: smp_out sample 2: expected I 274 Q -224 tuser 0, got I 85 Q 343 tuser 0``
+   * - release 1.1's rtl/predictor.sv, ``short_dwells`` of the extra bench
+     - ``MISMATCH cycle 4262: clock gate contrail_bht_tb.dut.u_predictor.u_pipeline_gate open in an idle cycle (cycle 4261)``
+   * - the short-dwell fix without its dropped estimate, ``short_dwells``
+     - ``MISMATCH cycle 23580: smp_out sample 2: expected I 274 Q -224 tuser 0, got I 85 Q 343 tuser 0``
+   * - the short-dwell fix without its dropped estimate, ``short_dwells`` without the cases of an update in the pipeline
+     - ``MISMATCH cycle 24860: smp_out sample 2: expected I -173 Q -474 tuser 0, got I -334 Q -378 tuser 0``
+   * - the short-dwell fix without the restart's write-back cancel, ``short_dwells``
+     - ``MISMATCH cycle 30867: smp_out sample 2: expected I 477 Q -150 tuser 0, got I 495 Q -72 tuser 0``
+
+In the first row the update of entry 1's aborted dwell, still in the
+predictor when the short dwell of entry 2 ended, went to entry 2 (where the
+restart's write-back later replaced it), and entry 1 kept its old state
+(``01ceac00010649fd`` against the model's ``01ceac00009c9bdd``), which its
+next visit shows at sample 2. The stimulus checks of short dwells (a dwell
+under 16 samples outside the five cycles, a dwell start 10 cycles after a
+write that sets ``track_enable``, a restart with an earlier read in flight, a
+tracked start 7 cycles after a restart) were seen to fail once each in a probe
+run that is not kept.
 
 The register group gate checkers were seen to fail on these copies of rtl/,
 each with the ``reset`` run of the extra bench (``make checker-cases``):

@@ -17,6 +17,7 @@ plusargs = [
   "+test=review_correlator +gate_checks",
   "+test=review_predictor +gate_checks",
   "+test=review_pilot +gate_checks",
+  "+test=short_dwells +gate_checks",
 ]
 
 [files]

@@ -707,7 +707,9 @@ bind pilot_tracker contrail_bht_pilot_gate_checks pilot_gate_checks (
 
 // PREDICTOR
 // Spans after a tracked dwell start or an estimate are counted in cycles of
-// the free-running clock.
+// the free-running clock. An estimate 1 to 5 cycles after a tracked start ends
+// a short dwell and is dropped, unless a tracking enable has ended those five
+// cycles, so only the estimates taken count for the update pipeline.
 module contrail_bht_predictor_gate_checks (
   input wire       clk,
   input wire       rst_n,
@@ -731,6 +733,7 @@ module contrail_bht_predictor_gate_checks (
 );
 
   bit [5:1] tracked_previous;
+  bit [5:1] short_window;
   bit [4:1] estimate_previous;
   bit [2:1] state_read_previous;
   bit [2:1] gain_read_previous;
@@ -739,6 +742,7 @@ module contrail_bht_predictor_gate_checks (
   bit transfer_previous;
 
   wire tracked_start = dwell_start & dwell_start_tracked;
+  wire estimate_taken = estimate_valid & (short_window == '0);
   wire state_read = state_enable & ~state_write;
   wire gain_read = gain_enable & ~gain_write;
   wire transfer_free = ~estimate_valid & (estimate_age >= 4);
@@ -747,6 +751,7 @@ module contrail_bht_predictor_gate_checks (
   always @(posedge clk)
     if (rst_n !== 1'b1) begin
       tracked_previous <= '0;
+      short_window <= '0;
       estimate_previous <= '0;
       state_read_previous <= '0;
       gain_read_previous <= '0;
@@ -755,10 +760,11 @@ module contrail_bht_predictor_gate_checks (
       transfer_previous <= 1'b0;
     end else begin
       tracked_previous <= {tracked_previous[4:1], tracked_start};
-      estimate_previous <= {estimate_previous[3:1], estimate_valid};
+      short_window <= track_start ? '0 : {short_window[4:1], tracked_start};
+      estimate_previous <= {estimate_previous[3:1], estimate_taken};
       state_read_previous <= {state_read_previous[1], state_read};
       gain_read_previous <= {gain_read_previous[1], gain_read};
-      estimate_age <= estimate_valid ? 1 : (estimate_age < 1000) ? estimate_age + 1 : estimate_age;
+      estimate_age <= estimate_taken ? 1 : (estimate_age < 1000) ? estimate_age + 1 : estimate_age;
       transfer_owed <= (tracked_start | transfer_owed) & ~dwell_due;
       if (clock_on)
         transfer_previous <= transfer_wanted;
@@ -803,7 +809,7 @@ module contrail_bht_predictor_gate_checks (
 
   contrail_bht_idle_gate_check #(.GATE("u_pipeline_gate")) pipeline (
     .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[7]),
-    .idle(~estimate_valid)
+    .idle(~estimate_taken)
   );
 
   contrail_bht_idle_gate_check #(.GATE("u_writeback_gate")) writeback (
