@@ -86,6 +86,7 @@ module predictor #(
   logic        host_gain_grant;
   logic [7:0]  pipeline_entry;
   logic        pipeline_cancel;
+  logic        estimate_taken;
 
   logic        preset_stale;
   logic        state_hit;
@@ -461,6 +462,12 @@ module predictor #(
   assign host_state_pipeline = host_state_grant & (host_write_entry == pipeline_entry);
   assign pipeline_busy       = s1_valid | s2_valid | s3_valid | s4_valid | writeback_valid;
 
+  // An estimate within five cycles of its own tracked start ends a short dwell.
+  // It is dropped, since the pipeline holds one entry index and can still hold
+  // the update before it. The busy term matters only where a tracking enable
+  // has ended the divide early.
+  assign estimate_taken = estimate_valid & ~divide_active & ~pipeline_busy;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_hit_previous <= 1'b0;
@@ -469,13 +476,14 @@ module predictor #(
     end else begin
       host_hit_previous <= host_state_next;
 
+      // a restart of the same entry keeps the cancel of the dwell it restarts
       if (tracked_start) begin
-        current_cancel <= host_hit_previous | host_state_next;
+        current_cancel <= host_hit_previous | host_state_next | (divide_active & current_cancel);
       end else if (host_state_current) begin
         current_cancel <= 1'b1;
       end
 
-      if (estimate_valid) begin
+      if (estimate_taken) begin
         pipeline_cancel <= current_cancel | host_state_current;
       end else if (pipeline_busy & host_state_pipeline) begin
         pipeline_cancel <= 1'b1;
@@ -485,7 +493,7 @@ module predictor #(
 
   clock_gate u_pipeline_gate (
     .clk         (gated_clk),
-    .enable      (estimate_valid | ~rst_n),
+    .enable      (estimate_taken | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (pipeline_clk)
   );
@@ -513,7 +521,7 @@ module predictor #(
       s1_frequency    <= 20'sd0;
       s1_timing_error <= 7'sd0;
     end else begin
-      s1_valid        <= estimate_valid;
+      s1_valid        <= estimate_taken;
       s1_update       <= estimate_locked;
       s1_phase        <= estimate_phase[31:16] + {15'd0, phase_carry};
       s1_frequency    <= estimate_frequency[27:8] + {19'd0, frequency_carry};
