@@ -18,6 +18,10 @@ synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(2) '$(3)' $(4) > $(2)/synt
 layout_stage = RESULTS=$(2) LAYOUT_OPTIONS=tools/layout_options.tcl $(LAYOUT_TOOL) -exit flow/$(1).tcl > $(2)/$(1).log 2>&1 || $(call failed,$(2)/$(1).log); \
   if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(2)/$(1).log; then exit 1; fi
 
+# $(1) stage script anywhere, $(2) results folder, $(3) log name, $(4) environment
+layout_stage_script = RESULTS=$(2) LAYOUT_OPTIONS=tools/layout_options.tcl $(4) $(LAYOUT_TOOL) -exit $(1) > $(2)/$(3).log 2>&1 || $(call failed,$(2)/$(3).log); \
+  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(2)/$(3).log; then exit 1; fi
+
 # $(1) script, $(2) results folder, $(3) log name, $(4) environment
 layout_script = RESULTS=$(2) LAYOUT_OPTIONS=tools/layout_options.tcl $(4) $(LAYOUT_TOOL) -exit $(1) > $(2)/$(3).log 2>&1 || $(call failed,$(2)/$(3).log)
 
