@@ -4,7 +4,7 @@ set results $::env(RESULTS)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set report_name $results/timing/${mode}_$corner
-set_thread_count $layout_threads
+set_thread_count $threads
 
 # ONE MODE AT ONE CORNER
 lassign [dict get $corners $corner] cell_ending macro_ending
