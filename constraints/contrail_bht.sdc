@@ -12,3 +12,8 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 # the cell is named without its library, so that each corner's view takes its own
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
+
+# TRANSITION LIMITS
+# the specification's, one pair for every mode, since a net's edge is the same in each
+set_max_transition 0.64 [current_design]
+set_max_transition -clock_path 0.23 [get_clocks clk]

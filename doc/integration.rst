@@ -519,9 +519,19 @@ place every port budget at the clock arrival of the register nearest the mean
 follow the clock tree. The chip's timer can read neither. ``make views``
 therefore times each mode at each corner on the filled layout and writes its
 constraints out again as plain SDC. The files hold the clock, its uncertainty,
-the derates, the case analysis, drivers and loads, the port delays and the
-reset exceptions, each exception and constant with its reason. They source no
-file and name no path.
+the derates, the case analysis, the transition limits, drivers and loads, the
+port delays and the reset exceptions, each exception and constant with its
+reason. They source no file and name no path.
+
+Since the constraints hold a data limit of 0.64 ns (the specification's
+transition limits), the Liberty views written from them give each input the
+slew that the limit leaves at its pin. Written by ``make views`` on release
+1.1's layout with these constraints, they give 0.587 to 0.640 ns at the slow
+corner and 0.598 to 0.640 ns at the fast one, where release 1.1's own views
+gave about 2.5 ns. The views give ``clk`` 0.639 ns as well, since the view writer does
+not carry the clock limit to the port. The chip must still deliver the clock
+at ``clk`` within the clock limit of 0.23 ns, which our timing holds from the
+port on.
 
 Every port delay counts from the clock edge at ``clk``:
 

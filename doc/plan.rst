@@ -1003,9 +1003,48 @@ constraints are read again after the tree with
 propagated clocks, and timing is repaired at the slow and fast corners with a
 hold margin of 0.05 ns, 0.10 ns at the SRAM inputs. ``scan_en`` is left free
 during repair, so shift paths get their hold repair, and it has a buffer tree
-of its own. The constraints set no slew limit on clock paths, so clock slew is
-measured and reported (runs/backend_signoff.rst) but not held to a limit of
-ours.
+of its own. Every pin of the tree is held to the clock transition limit below.
+
+Transition limits
+~~~~~~~~~~~~~~~~~
+
+The constraints hold every pin of the clock tree to 0.23 ns and every other
+pin and port to 0.64 ns (``set_max_transition -clock_path`` on ``clk`` and
+``set_max_transition`` on the design). The limits are set once, in the
+constraints that both modes read, because a net's edge does not depend on the
+mode and the functional period is the one that binds. They come from the
+kit's Liberty at the slow and fast corners and from the period:
+
+* The standard cells are characterized for input slews from 0.0186 to
+  2.5074 ns, and every output has a ``max_transition`` of 2.5074 ns at both
+  corners. The delay tables step through 0.3294, 0.6408, 1.263 and 2.5074 ns,
+  and the setup and hold tables through 0.0186, 0.516, 1.263 and 2.5074 ns.
+* The SRAM inputs (clock, address, data, enables, masks) are characterized up
+  to 0.5952 ns at the slow corner and 0.38 ns at the fast one, which is also
+  their ``max_transition`` (1.0 ns on ``A_DLY`` and the BIST enable). Their
+  slews are measured between 30% and 70% of the supply, the cells' between 20%
+  and 80%. The timer compares the numbers as they stand, which overstates the
+  slew at a macro pin by about half.
+* Clock: the sign-off command allows 150 ps at the register clock pins at the
+  typical corner. Around that transition the tree's buffers
+  (``sg13g2_buf_4`` to ``sg13g2_buf_16``) rise 1.54 times slower at the slow
+  corner than at the typical one, so 150 ps becomes 0.23 ns at the slow
+  corner. That is 3.2% of the functional period and below
+  the SRAM clock pins' 0.38 ns at the fast corner. From a 0.1 ns edge to a
+  0.23 ns one, a scan flip-flop's clock-to-output grows by about 50 ps at the
+  slow corner.
+* Data: a tenth of the functional period is 0.714 ns, and we round it down to
+  the cells' table point of 0.6408 ns, so that no data slew falls into the
+  widely spaced upper part of the tables. At 0.64 ns a flip-flop's setup time
+  at the slow corner is 0.19 ns longer than at a sharp edge, about the setup
+  uncertainty. The SRAM inputs keep their tighter Liberty limits, which the
+  timer and the sign-off command apply on top.
+
+Our timing reads the slew at every pin of the clock tree, from ``clk`` through
+buffers, inverters, muxes and clock gates down to the register and macro clock
+pins, and at every other pin and port, in each mode at both corners, and
+``make timing`` fails on any pin over its limit. The SRAM pins' own Liberty
+limits are judged by the sign-off command, not by our timing.
 
 Port budgets
 ------------

@@ -172,7 +172,7 @@ def main():
     outputs = sorted(name for name, (direction, _) in ports.items() if direction == "output")
 
     # SORT THE COMMANDS
-    clock_lines, derate_lines, mode_lines, exception_lines = [], [], [], []
+    clock_lines, derate_lines, mode_lines, exception_lines, limit_lines = [], [], [], [], []
     drivers, loads = {}, {}
     delays = {"input": {}, "output": {}}
     period, uncertainty = None, {"setup": 0.0, "hold": 0.0}
@@ -242,6 +242,17 @@ def main():
             for name in names:
                 for side in sides:
                     delays[direction][(name, side)] = (clocks[0], float(rest[0]), reference)
+        elif command == "set_max_transition":
+            found, rest = options(arguments_left, {"-clock_path", "-data_path", "-rise", "-fall"}, set())
+            if rest[1] == "[current_design]":
+                target = rest[1]
+            else:
+                kind, names = objects(rest[1])
+                if kind != "clocks":
+                    raise Failure(f"a slew limit on {kind} is not written: {' '.join(words)}")
+                target = f"[get_clocks {' '.join(names)}]"
+            flags = [flag for flag in ("-clock_path", "-data_path", "-rise", "-fall") if flag in found]
+            limit_lines.append(" ".join(["set_max_transition"] + flags + [number(rest[0]), target]))
         elif command in ("set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path"):
             line = " ".join(words)
             line = re.sub(r"\[get_ports \{([^ }]+)\}\]", r"[get_ports \1]", line)
@@ -301,6 +312,8 @@ def main():
     ] + clock_lines + ["", "# DERATES"] + derate_lines
     if mode_lines:
         lines += ["", "# MODE"] + [line for _, group in sorted(mode_lines) for line in group]
+    if limit_lines:
+        lines += ["", "# TRANSITION LIMITS"] + limit_lines
     lines += ["", "# DRIVERS AND LOADS"]
     for key, names in drivers.items():
         found = dict(key)
