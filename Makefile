@@ -141,7 +141,7 @@ $(BUILD)/final_%.spef: $(BUILD)/final.spef
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(patsubst $*=%,%,$(filter $*=%,$(CAPACITANCE_SCALE))) PF/' $< > $@
 
 $(BUILD)/timing/%.txt: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) flow/timing.tcl scripts/clock_tree.tcl scripts/gate_timing.tcl \
-  scripts/nco_slack.tcl constraints/contrail_bht_shift.sdc constraints/contrail_bht_capture.sdc $(SDC)
+  scripts/nco_slack.tcl scripts/slew_limits.tcl constraints/contrail_bht_shift.sdc constraints/contrail_bht_capture.sdc $(SDC)
 	@mkdir -p $(BUILD)/timing
 	$(call layout_script,flow/timing.tcl,$(BUILD),timing/$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)))
 
@@ -339,8 +339,12 @@ paths: $(BUILD)/timing/func_slow.txt $(BUILD)/timing/func_fast.txt
 	fi; echo "tests/cases/path_table_truncated.rpt: caught, $$(tail -n 1 $(BUILD)/case_paths.txt)"
 
 # each bad input in tests/cases must fail the timing summary on its figure:
-# the NCO loop's setup in timing_nco, removal in capture mode in timing_capture
-TIMING_CASES := timing_nco=nco_loop_setup_slack_ns timing_capture=removal_wns_ns
+# the NCO loop's setup in timing_nco, removal in capture mode in timing_capture,
+# clock tree pins over the clock slew limit in timing_clock_slew, pins over the
+# data limit in timing_data_slew, and a clock slew over the limit that no pin
+# count shows in timing_slew_count
+TIMING_CASES := timing_nco=nco_loop_setup_slack_ns timing_capture=removal_wns_ns timing_clock_slew=clock_slew_over \
+  timing_data_slew=data_slew_over timing_slew_count=clock_slew_over
 check-timing-cases:
 	@mkdir -p $(BUILD)
 	@for entry in $(TIMING_CASES); do \
@@ -413,9 +417,10 @@ picture: $(BUILD)/final.gds
 
 # SIGN-OFF
 # a clean rebuild to GDS, the sign-off command, then the flow's own figures
-# (timing of the three modes at both corners, the clock tree, the NCO loop,
-# the outline, power with fill, the worst paths), the views checks and the
-# other own checks; every part runs and any failure fails the whole
+# (timing of the three modes at both corners, the clock tree and the slew
+# limits, the NCO loop, the outline, power with fill, the worst paths), the
+# views checks and the other own checks; every part runs and any failure fails
+# the whole
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) all views

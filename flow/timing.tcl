@@ -49,8 +49,13 @@ foreach {side check} {max setup min hold} {
 }
 
 # MEASUREMENTS
+# pins over a slew limit are listed in the .slew.txt file
 source scripts/clock_tree.tcl
-measure_clock_tree clk $report_name.txt
+source scripts/slew_limits.tcl
+set limits [constraint_slew_limits clk $report_name.sdc]
+close [open $report_name.slew.txt w]
+measure_clock_tree clk [dict get $limits clock] $report_name.txt $report_name.slew.txt
+measure_data_slew clk [dict get $limits data] $report_name.txt $report_name.slew.txt
 source scripts/gate_timing.tcl
 measure_clock_gates $report_name.gates.txt $report_name.txt
 if {$mode eq "func"} {

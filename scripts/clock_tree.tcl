@@ -1,5 +1,6 @@
 # pins of the clock tree, from the clock's source port through buffers,
-# inverters and clock gates down to the register and macro clock pins
+# inverters, muxes and clock gates down to the register and macro clock pins,
+# antenna diodes on its nets included
 proc clock_tree_pins {clock} {
   set block [ord::get_db_block]
   set port [get_name [lindex [get_property [get_clocks $clock] sources] 0]]
@@ -12,10 +13,8 @@ proc clock_tree_pins {clock} {
     dict set seen [$net getName] 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match sg13g2_antenna* $master]} continue
       lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)} $master]} continue
+      if {![$iterm isInputSignal] || ![passes_clock [get_cells [$inst getName]]]} continue
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend pins "[$inst getName]/[[$output getMTerm] getName]"
@@ -27,17 +26,27 @@ proc clock_tree_pins {clock} {
   return [lsort -unique $pins]
 }
 
+# the clock goes on through clock gates and every combinational cell, and
+# ends at registers, latches and macros
+proc passes_clock {cell} {
+  if {[get_property $cell is_clock_gate]} {
+    return 1
+  }
+  return [expr {![get_property $cell is_sequential] && ![get_property $cell is_memory]}]
+}
+
 proc is_flop {cell} {
   return [string match sg13g2_*df* [get_property $cell ref_name]]
 }
 
 # Insertion delay, skew of the port registers against the mean arrival at
-# all registers, macro clock offsets and the slew at every tree pin, appended
-# to a report as name and value lines. Times are in ns. Skew is the spread of
-# the late arrivals, as the tree builder and sign-off count it. The arrival
-# window, from the earliest early to the latest late arrival, also holds the
-# derates' spread of about 0.13 ns.
-proc measure_clock_tree {clock file} {
+# all registers, macro clock offsets and the slew at every tree pin against
+# the clock limit, appended to a report as name and value lines. Times are in
+# ns. Skew is the spread of the late arrivals, as the tree builder and
+# sign-off count it. The arrival window, from the earliest early to the latest
+# late arrival, also holds the derates' spread of about 0.13 ns. Each pin over
+# the limit is appended to the violations file.
+proc measure_clock_tree {clock limit file violations} {
   set latency {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {![is_flop [get_property $pin instance]]} continue
@@ -86,11 +95,16 @@ proc measure_clock_tree {clock file} {
 
   # slew at every pin of the tree
   set port [lindex [get_property [get_clocks $clock] sources] 0]
-  set slew [get_property $port slew_max]
-  set slew_pin [get_full_name $port]
+  set slews [list [get_full_name $port] [get_property $port slew_max]]
   set tree_pins [clock_tree_pins $clock]
   foreach name $tree_pins {
-    set value [get_property [get_pins $name] slew_max]
+    set pin [get_pins $name]
+    lappend slews [get_full_name $pin] [get_property $pin slew_max]
+  }
+  set slew 0.0
+  set over 0
+  set listing [open $violations a]
+  foreach {name value} $slews {
     if {$value eq ""} {
       error "no slew at clock tree pin $name"
     }
@@ -98,7 +112,12 @@ proc measure_clock_tree {clock file} {
       set slew $value
       set slew_pin $name
     }
+    if {$value > $limit} {
+      incr over
+      puts $listing [format "clock %s %.4f" $name $value]
+    }
   }
+  close $listing
 
   set report [open $file a]
   puts $report [format "clock_registers %d" [dict size $latency]]
@@ -119,5 +138,7 @@ proc measure_clock_tree {clock file} {
   puts $report [format "clock_tree_pins %d" [expr {[llength $tree_pins] + 1}]]
   puts $report [format "clock_slew_max_ns %.3f" $slew]
   puts $report "clock_slew_worst_pin $slew_pin"
+  puts $report [format "clock_slew_limit_ns %.3f" $limit]
+  puts $report [format "clock_slew_over %d" $over]
   close $report
 }

@@ -7,6 +7,8 @@ CORNERS = ("slow", "fast")
 SLACK = ("setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns")
 CLOCK = ("clock_insertion_min_ns", "clock_insertion_max_ns", "clock_skew_ns",
          "port_register_offset_ns", "port_register_spread_ns", "clock_slew_max_ns")
+# every mode and corner is held to the constraints' clock and data slew limits
+SLEW = ("clock_slew_limit_ns", "clock_slew_over", "data_slew_max_ns", "data_slew_limit_ns", "data_slew_over")
 NCO = ("nco_loop_setup_slack_ns", "nco_loop_hold_slack_ns")
 # capture is timed by our scripts alone, so its slack is judged here
 CAPTURE = ("setup_wns_ns", "hold_wns_ns", "recovery_wns_ns", "removal_wns_ns")
@@ -29,10 +31,23 @@ def number(figures, key, path):
     return float(figures[key])
 
 
+def slew_failures(mode, corner, figures, values):
+    failed = []
+    for kind in ("clock", "data"):
+        slew, limit, over = (values["%s_slew_%s" % (kind, key)] for key in ("max_ns", "limit_ns", "over"))
+        if over != int(over) or over < 0 or (over > 0 and slew < limit) or (over == 0 and slew > limit):
+            failed.append("%s_slew_over at %s %s is %s, with the worst slew %.3f ns against %.3f ns" % (
+                kind, mode, corner, figures["%s_slew_over" % kind], slew, limit))
+        elif over:
+            failed.append("%s_slew_over at %s %s is %d pins over %.3f ns, worst %.3f ns at %s" % (
+                kind, mode, corner, over, limit, slew, figures.get("%s_slew_worst_pin" % kind, "an unnamed pin")))
+    return failed
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Timing, clock tree, NCO loop and outline figures of the "
-                                     "routed design: a table, and exit 1 on a missing figure, a negative NCO loop slack "
-                                     "or a negative slack in capture mode.")
+    parser = argparse.ArgumentParser(description="Timing, clock tree, slew, NCO loop and outline figures of the "
+                                     "routed design: a table, and exit 1 on a missing figure, a pin over a slew limit, "
+                                     "a negative NCO loop slack or a negative slack in capture mode.")
     parser.add_argument("results", type=Path)
     arguments = parser.parse_args()
 
@@ -44,9 +59,10 @@ def main():
                 path = arguments.results / "timing" / ("%s_%s.txt" % (mode, corner))
                 figures = read_figures(path)
                 judged = {"func": NCO, "capture": CAPTURE}.get(mode, ())
-                keys = SLACK + CLOCK + judged
+                keys = SLACK + CLOCK + SLEW + judged
                 values = {key: number(figures, key, path) for key in keys}
                 rows.append((mode, corner, values))
+                failed += slew_failures(mode, corner, figures, values)
                 for key in judged:
                     if values[key] < 0:
                         failed.append("%s at %s %s is %.3f ns" % (key, mode, corner, values[key]))
@@ -57,20 +73,22 @@ def main():
         print("FAIL %s" % error)
         return 1
 
-    print("%-7s %-5s %8s %9s %8s %9s %8s %8s %7s %8s %8s %8s %8s" % (
-        "mode", "corner", "setup", "setup_tns", "hold", "hold_tns", "insert", "skew", "port", "slew", "nco",
-        "recovery", "removal"))
+    print("%-7s %-5s %8s %9s %8s %9s %8s %8s %7s %8s %6s %8s %6s %8s %8s %8s" % (
+        "mode", "corner", "setup", "setup_tns", "hold", "hold_tns", "insert", "skew", "port", "slew", "over",
+        "data", "over", "nco", "recovery", "removal"))
     for mode, corner, values in rows:
         extra = ["%8.3f" % values[key] if key in values else "%8s" % "-"
                  for key in ("nco_loop_setup_slack_ns", "recovery_wns_ns", "removal_wns_ns")]
-        print("%-7s %-5s %8.3f %9.3f %8.3f %9.3f %8.3f %8.3f %7.3f %8.3f %s" % (
+        print("%-7s %-5s %8.3f %9.3f %8.3f %9.3f %8.3f %8.3f %7.3f %8.3f %6d %8.3f %6d %s" % (
             mode, corner, values["setup_wns_ns"], values["setup_tns_ns"], values["hold_wns_ns"],
             values["hold_tns_ns"], values["clock_insertion_max_ns"], values["clock_skew_ns"],
-            values["port_register_offset_ns"], values["clock_slew_max_ns"], " ".join(extra)))
+            values["port_register_offset_ns"], values["clock_slew_max_ns"], values["clock_slew_over"],
+            values["data_slew_max_ns"], values["data_slew_over"], " ".join(extra)))
     print("outline %.2f x %.2f um, core aspect %.3f, cells %.0f um2, utilization %.1f%%" % (
         outline_values["die_width_um"], outline_values["die_height_um"], outline_values["core_aspect"],
         outline_values["cell_area_um2"], outline_values["utilization_pct"]))
-    print("the constraints set no slew limit on clock paths, so clock slew is reported, not judged")
+    limits = sorted({(values["clock_slew_limit_ns"], values["data_slew_limit_ns"]) for _, _, values in rows})
+    print("slew limits " + ", ".join("%.3f ns on the clock tree and %.3f ns elsewhere" % pair for pair in limits))
     for line in failed:
         print("FAIL %s" % line)
     return 1 if failed else 0
