@@ -28,7 +28,7 @@ endif
 SDC := constraints/contrail_bht_func.sdc constraints/contrail_bht.sdc
 FLOW := flow/settings.tcl flow/libraries.tcl flow/queries.tcl flow/corners.tcl tools/layout_options.tcl
 
-.PHONY: all synth floorplan place cts global_route route final fill gds timing views signoff \
+.PHONY: all synth floorplan place cts global_route route final fill gds timing slew-fixes views signoff \
   equivalence early paths check-floorplan check-test-enable check-timing-cases check-topmetal2 antenna-strict density power-sources gate-latencies picture ci clean FORCE
 
 all: gds
@@ -144,6 +144,18 @@ $(BUILD)/timing/%.txt: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef
   scripts/nco_slack.tcl scripts/slew_limits.tcl constraints/contrail_bht_shift.sdc constraints/contrail_bht_capture.sdc $(SDC)
 	@mkdir -p $(BUILD)/timing
 	$(call layout_script,flow/timing.tcl,$(BUILD),timing/$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)))
+
+# METAL-ONLY FIXES
+# Every net with a pin over a slew limit in a mode and corner, from the timing
+# session's list, with its driver, wire and slack, and an estimate of whether a
+# reroute or the spare buf_4 of its region could mend it
+SLEW_FIXES := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS),$(BUILD)/timing/$(mode)_$(corner).fixes.csv))
+.PHONY: slew-fixes
+slew-fixes: $(SLEW_FIXES)
+	@for report in $(SLEW_FIXES:.csv=.rpt); do echo $$(cat $$report); done
+
+$(BUILD)/timing/%.fixes.csv: $(BUILD)/timing/%.txt scripts/slew_fixes.tcl
+	$(call layout_script,scripts/slew_fixes.tcl,$(BUILD),timing/$*.fixes,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)))
 
 # POWER WITH FILL
 # The bench's workload run on the final netlist at the first clock's period,
