@@ -1027,12 +1027,11 @@ kit's Liberty at the slow and fast corners and from the period:
   slew at a macro pin by about half.
 * Clock: the sign-off command allows 150 ps at the register clock pins at the
   typical corner. Around that transition the tree's buffers
-  (``sg13g2_buf_4`` to ``sg13g2_buf_16``) rise 1.54 times slower at the slow
-  corner than at the typical one, so 150 ps becomes 0.23 ns at the slow
-  corner. That is 3.2% of the functional period and below
-  the SRAM clock pins' 0.38 ns at the fast corner. From a 0.1 ns edge to a
-  0.23 ns one, a scan flip-flop's clock-to-output grows by about 50 ps at the
-  slow corner.
+  (``sg13g2_buf_4`` to ``sg13g2_buf_16``) take 1.54 times as long to rise at
+  the slow corner as at the typical one, so 150 ps becomes 0.23 ns at the slow
+  corner. That is 3.2% of the functional period and below the SRAM clock
+  pins' 0.38 ns at the fast corner. From a 0.1 ns edge to a 0.23 ns one, a
+  scan flip-flop's clock-to-output grows by about 50 ps at the slow corner.
 * Data: a tenth of the functional period is 0.714 ns, and we round it down to
   the cells' table point of 0.6408 ns, so that no data slew falls into the
   widely spaced upper part of the tables. At 0.64 ns a flip-flop's setup time

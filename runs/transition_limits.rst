@@ -143,8 +143,8 @@ slack is 0.27 ns or more. The 550 others run within 1% of their half perimeter
 at the median, and the 18 spare buffers are spent. Even if every spare logic
 gate served as a repeater, a region would hold eight at most (its
 ``sg13g2_buf_4`` and seven built from its drive-1 gates, as weak as the
-drivers at fault), row ``r3`` holds none, and counted region by region at
-least 451 nets would be left over.
+drivers at fault), row ``r3`` holds none, and counted region by region from
+the func table at least 451 nets would be left over.
 
 Metal alone therefore cannot bring release 1.1's layout within the data limit.
 A new placement, whose repair now sees the limit, would mend it. The clock
