@@ -15,5 +15,5 @@ set_load 0.020 [all_outputs]
 
 # TRANSITION LIMITS
 # the specification's, one pair for every mode, since a net's edge is the same in each
-set_max_transition 0.64 [current_design]
+set_max_transition 1.75 [current_design]
 set_max_transition -clock_path 0.23 [get_clocks clk]

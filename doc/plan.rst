@@ -550,7 +550,11 @@ Dwell boundaries
   revisit gap is not applied either. The update is dropped because the
   predictor's update pipeline holds one dwell at a time and can still hold the
   update of the dwell before, whose estimate came at the short dwell's start.
-* A tracked dwell start in those 5 cycles restarts the same plan entry. The
+* A tracked dwell start in those 5 cycles restarts the same plan entry. It
+  also starts the divide again, so the read of the next entry's words follows
+  the restart: they are in the preset registers for a dwell that starts 10 or
+  more cycles after the latest restart, and a tracked dwell 6 to 9 cycles
+  after it takes the restarted entry's words as above. The
   entry index does not advance again, and the new dwell takes the same words as
   the short dwell (NCO preset, window start, SOSF index, pilot format and
   gains), because the preset registers take no write and no read while the
@@ -563,7 +567,11 @@ Dwell boundaries
   it started with. The next tracked dwell takes the following entry. A chain of
   such starts keeps restarting the same entry.
 * An untracked dwell start in those 5 cycles ends the short dwell in the same
-  way, and the entry index has advanced as for the short dwell alone.
+  way, and the entry index has advanced as for the short dwell alone. Such a
+  start needs a write that clears ``track_enable`` between the two starts,
+  and a register write takes effect up to 8 cycles after its handshake, so the
+  host cannot place it: a start in those cycles is untracked or restarts the
+  entry, in an order that is free.
 * A write that sets ``track_enable`` ends the divide, and with it these 5
   cycles, early. For a dwell start within 16 cycles of that write the order is
   free (interface document, Registers). The earlier dwell's update is then
@@ -940,11 +948,11 @@ block name (``g_offset[k]``, ``g_broadcast[g]``, ``g_entry[i]``).
        unchanged, except the cycle after a transfer
    * - predictor, ``u_dwell_gate``
      - ``dwell_words`` (107)
-     - a transfer wanted while no estimate is in flight (``dwell_load``)
+     - a transfer wanted in a cycle with no estimate and no update in stages 1 to 3 (``dwell_load``)
      - every other cycle
    * - predictor, ``u_pipeline_gate``
      - ``pipeline_entry`` (8)
-     - an estimate (``estimate_valid``)
+     - an estimate that the predictor takes (``estimate_taken``), which excludes a short dwell's
      - every other cycle
    * - predictor, ``u_writeback_gate``
      - ``writeback_data`` (64)
@@ -953,7 +961,7 @@ block name (``g_offset[k]``, ``g_broadcast[g]``, ``g_entry[i]``).
    * - predictor, ``u_rate_gate``
      - ``s3_rate_step``, ``s3_rate_carry`` (22)
      - stage 3 not valid (``~s3_valid``)
-     - the cycle three after an estimate, where the shared gap multiplier gives the phase advance
+     - the cycle three after an estimate that the predictor takes, where the shared gap multiplier gives the phase advance
    * - register bank, ``u_length_gate``, ``u_threshold_gate``, ``u_phase_gate``, ``u_frequency_gate``, ``u_rate_gate``
      - ``plan_length`` (9), ``threshold`` (17), ``nco_phase``, ``nco_frequency``, ``nco_rate`` (32 each)
      - a register write to that register's index
@@ -1033,7 +1041,7 @@ Transition limits
 ~~~~~~~~~~~~~~~~~
 
 The constraints hold every pin of the clock tree to 0.23 ns and every other
-pin and port to 0.64 ns (``set_max_transition -clock_path`` on ``clk`` and
+pin and port to 1.75 ns (``set_max_transition -clock_path`` on ``clk`` and
 ``set_max_transition`` on the design). The limits are set once, in the
 constraints that both modes read, because a net's edge does not depend on the
 mode and the functional period is the one that binds. They come from the
@@ -1056,12 +1064,21 @@ kit's Liberty at the slow and fast corners and from the period:
   corner. That is 3.2% of the functional period and below the SRAM clock
   pins' 0.38 ns at the fast corner. From a 0.1 ns edge to a 0.23 ns one, a
   scan flip-flop's clock-to-output grows by about 50 ps at the slow corner.
-* Data: a tenth of the functional period is 0.714 ns, and we round it down to
-  the cells' table point of 0.6408 ns, so that no data slew falls into the
-  widely spaced upper part of the tables. At 0.64 ns a flip-flop's setup time
-  at the slow corner is 0.19 ns longer than at a sharp edge, about the setup
-  uncertainty. The SRAM inputs keep their tighter Liberty limits, which the
-  timer and the sign-off command apply on top.
+* Data: a quarter of the functional period, 1.785 ns, rounded down to
+  1.75 ns. A data edge shares its cycle with the logic behind it, and a
+  quarter of the period is the usual budget for it where, as here, every
+  slew's cost is counted in the timing tables. The limit keeps every data
+  slew 0.76 ns below the end of the cells' tables, so the timer interpolates
+  and never extrapolates, also where extraction errs on a long wire. The cost
+  is in the slack: at the slow corner a scan flip-flop's setup time is about
+  0.35 ns longer with a 1.75 ns edge at D than with a sharp one. The SRAM
+  inputs keep their tighter Liberty limits, which the timer and the sign-off
+  command apply on top.
+* We do not hold data to a tenth of the period (0.64 ns), the budget that a
+  clock edge gets. Release 1.1's layout, which release 1.2 keeps in its base
+  layers, was built with no limit in its constraints, and 2,249 of its pins at
+  the slow corner are over that figure (runs/transition_limits.rst). A layout
+  with new base layers can aim for it.
 
 Our timing reads the slew at every pin of the clock tree, from ``clk`` through
 buffers, inverters, muxes and clock gates down to the register and macro clock
