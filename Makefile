@@ -99,13 +99,16 @@ $(BASE)/final.odb: $(BASE)/final.gds
 # the short-dwell change wired from spare cells into the base, rerouting only
 # the nets whose pins change
 $(BUILD)/final.md5: $(BASE)/final.odb FORCE
-	$(call stamp,$(BASE)/final.def eco/short_dwells.tcl eco/splice_def.py eco/load.tcl $(FLOW) $(SDC))
+	$(call stamp,$(BASE)/final.def eco/short_dwells.tcl eco/splice_def.py eco/restore.tcl $(FLOW) $(SDC))
 
+# the edits and the route, the nets that go back to the base's wiring, their
+# wiring put back, and a check that no other net differs from the base
+splice = python3 eco/splice_def.py --base $(BASE)/final.def --touched $(BUILD)/eco_nets.txt
 $(BUILD)/final.odb: $(BUILD)/final.md5
 	$(call layout_stage_script,eco/short_dwells.tcl,$(BUILD),eco,BASE=$(BASE))
-	python3 eco/splice_def.py --base $(BASE)/final.def --routed $(BUILD)/eco_routed.def --touched $(BUILD)/eco_nets.txt \
-	  --output $(BUILD)/eco_spliced.def --report $(BUILD)/eco_splice.txt
-	$(call layout_stage_script,eco/load.tcl,$(BUILD),eco_load)
+	$(splice) --routed $(BUILD)/eco_routed.def --restore $(BUILD)/eco_restore.txt --report $(BUILD)/eco_splice.txt
+	$(call layout_stage_script,eco/restore.tcl,$(BUILD),eco_restore)
+	$(splice) --routed $(BUILD)/final.def --moved $(BUILD)/eco_splice.txt --check --report $(BUILD)/eco_check.txt
 
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb

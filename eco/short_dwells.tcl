@@ -196,5 +196,6 @@ close $report
 puts "nets touched: [llength $touched]"
 global_route -end_incremental
 detailed_route -output_drc $results/eco_route_drc.rpt -verbose 1 -no_timing -skip_antennas -first_nets [lmap net $touched {$net getName}]
+write_db $results/eco_routed.odb
 write_def $results/eco_routed.def
 

@@ -32,13 +32,17 @@ def split_nets(path):
     return head, entries, order, tail
 
 
-# routing statements of a net, one a path or via
-def wiring(lines):
+# routing statements of a net in order, one a path or via
+def statements(lines):
     text = "".join(lines)
     if "+ ROUTED" not in text:
-        return set()
+        return []
     routed = text.split("+ ROUTED", 1)[1]
-    return {part.strip().rstrip(";").strip() for part in routed.replace("\n", " ").split(" NEW ")}
+    return [part.strip().rstrip(";").strip() for part in routed.replace("\n", " ").split(" NEW ")]
+
+
+def wiring(lines):
+    return set(statements(lines))
 
 
 def connections(lines):
@@ -75,12 +79,14 @@ def inside(point, regions):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Wiring of the touched nets from the routed DEF, of all others from the base")
+    parser = argparse.ArgumentParser(description="Nets of an ECO's routed DEF whose wiring goes back to the base's")
     parser.add_argument("--base", required=True)
     parser.add_argument("--routed", required=True)
     parser.add_argument("--touched", required=True, help="net names, the first word of each line")
-    parser.add_argument("--output", required=True)
+    parser.add_argument("--restore", help="output: the base wiring of each net to put back")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--moved", help="with --check: the report of the routed DEF, whose moved nets may differ")
+    parser.add_argument("--check", action="store_true", help="fail on any net outside the touched and moved ones that differs")
     parser.add_argument("--margin", type=int, default=5000, help="DEF units around the touched nets' wiring")
     args = parser.parse_args()
 
@@ -91,33 +97,7 @@ def main():
                 touched.add(line.split()[0])
 
     _, base_nets, _, _ = split_nets(args.base)
-    head, routed_nets, order, tail = split_nets(args.routed)
-
-    # A net that the router changed without need keeps its base wiring where
-    # every change lies away from the touched nets' new wiring (the router
-    # also mends old Metal1 loops at port pins, which the change does not ask
-    # for). Near the touched nets it counts as moved to make way.
-    regions = []
-    for name in touched & set(routed_nets):
-        regions += boxes(wiring(routed_nets[name]), args.margin)
-    restored, moved, kept = [], [], []
-    nets = []
-    for name in order:
-        lines = routed_nets[name]
-        if name in touched:
-            kept.append(name)
-        elif name not in base_nets:
-            raise SystemExit(f"FAIL splice: net {name} is new but not among the touched nets")
-        elif lines != base_nets[name]:
-            if connections(lines) != connections(base_nets[name]):
-                raise SystemExit(f"FAIL splice: net {name} changed its pins but is not among the touched nets")
-            changed = wiring(lines) ^ wiring(base_nets[name])
-            if not any(inside(point, regions) for point in points(changed)):
-                lines = base_nets[name]
-                restored.append(name)
-            else:
-                moved.append(name)
-        nets.append(lines)
+    _, routed_nets, order, _ = split_nets(args.routed)
     missing = touched - set(order)
     if missing:
         raise SystemExit(f"FAIL splice: touched nets not in the routed DEF: {' '.join(sorted(missing))}")
@@ -125,16 +105,58 @@ def main():
     if gone:
         raise SystemExit(f"FAIL splice: nets of the base missing from the routed DEF: {' '.join(sorted(gone))}")
 
-    with open(args.output, "w") as stream:
-        stream.writelines(head)
-        for lines in nets:
-            stream.writelines(lines)
-        stream.writelines(tail)
+    # A net that the router changed without need goes back to its base wiring
+    # where every change lies away from the touched nets' new wiring (the
+    # router also mends old Metal1 loops at port pins, which the change does
+    # not ask for). Near the touched nets it counts as moved to make way.
+    regions = []
+    for name in touched:
+        regions += boxes(wiring(routed_nets[name]), args.margin)
+    allowed = set()
+    if args.moved:
+        with open(args.moved) as stream:
+            for line in stream:
+                if line.startswith("moved "):
+                    allowed = set(line.split()[2:])
+    restored, moved = [], []
+    for name in order:
+        lines = routed_nets[name]
+        if name in touched:
+            continue
+        if name not in base_nets:
+            raise SystemExit(f"FAIL splice: net {name} is new but not among the touched nets")
+        if lines == base_nets[name]:
+            continue
+        if connections(lines) != connections(base_nets[name]):
+            raise SystemExit(f"FAIL splice: net {name} changed its pins but is not among the touched nets")
+        changed = wiring(lines) ^ wiring(base_nets[name])
+        if args.check:
+            if name not in allowed:
+                restored.append(name)
+        elif any(inside(point, regions) for point in points(changed)):
+            moved.append(name)
+        else:
+            restored.append(name)
+
+    if args.check:
+        with open(args.report, "w") as stream:
+            stream.write(f"differ {len(restored)} {' '.join(restored)}\n")
+        if restored:
+            print(f"FAIL splice: {len(restored)} nets differ from the base beyond the touched and moved ones: {' '.join(restored[:10])}")
+            return 1
+        print(f"splice: every net but the {len(touched)} touched and {len(allowed)} moved ones keeps the base wiring")
+        return 0
+
+    with open(args.restore, "w") as stream:
+        for name in restored:
+            stream.write(f"net {name}\n")
+            for statement in statements(base_nets[name]):
+                stream.write(f"path {statement}\n")
     with open(args.report, "w") as stream:
-        stream.write(f"touched {len(kept)}\n")
+        stream.write(f"touched {len(touched)}\n")
         stream.write(f"moved {len(moved)} {' '.join(moved)}\n")
         stream.write(f"restored {len(restored)} {' '.join(restored)}\n")
-    print(f"splice: {len(kept)} touched nets routed, {len(moved)} moved by the router "
+    print(f"splice: {len(touched)} touched nets routed, {len(moved)} moved by the router "
           f"({' '.join(moved) or 'none'}), {len(restored)} changed away from them and put back")
     return 0
 
