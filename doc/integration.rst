@@ -2,26 +2,164 @@ Contrail-BHT integration notes
 ==============================
 
 These notes are for the owner of the demodulator top who places
-``contrail_bht``. They describe release 1.1. Function and ports are described
-in *Contrail-BHT specification* and *Contrail-BHT interface*.
+``contrail_bht``. They describe release 1.2, which changes release 1.1 in the
+metal layers only. Function and ports are described in *Contrail-BHT
+specification* and *Contrail-BHT interface*.
 
-The figures in these notes come from run 17, the closing layout of release
-1.1, unless a sentence names another run. Release 1.0 has the layout of run
+Release 1.2's layout is release 1.1's, run 17, with six spare cells wired in
+and 20 nets routed again. Its figures equal run 17's where the change leaves
+them alone, and the sections after Changes from release 1.1 give run 17's
+figures unless a sentence names another run. Release 1.0 has the layout of run
 15 (record *Release 1.0*), and its figures here are run 15's. Pins, Liberty
 arcs and constraints of release 1.0 were read from a rebuild of its commit
 34ff4a1 with its views.
 
-Release 1.1 is the tree of commit 7c2382f. From a fresh clone of it, ``make
-signoff`` and the sign-off command's release run both gave SIGNOFF PASS with
-nothing open, and every own check passed (record *Release 1.1*). Its layout is
-run 17's, byte for byte. Release 1.0 is rebuilt by checking out commit
-34ff4a1.
+Release 1.1 is the tree of commit 7c2382f, signed off from a fresh clone
+(record *Release 1.1*). Release 1.2's ``make`` rebuilds it from that commit,
+byte for byte, as the start of the change. Release 1.0 is rebuilt by checking
+out commit 34ff4a1.
 
 Timing figures are of two kinds, and each is marked. Sign-off figures come
 from the sign-off command, whose extraction does not see the metal fill. Our
 figures come from our extraction of the filled layout and the flow's timing
 script (``make timing``). The delivered parasitics, Liberty views and plain
 constraints are made from the same extraction.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 settles dwell starts that come 1 to 5 cycles after a tracked dwell
+start, such as a glitch on ``smp_in_tuser`` (specification, Dwell boundaries).
+Release 1.1 left them outside its specification, and with the update of the
+dwell before still in the predictor's pipeline it wrote one plan entry's
+update into another entry, which stayed wrong over every later visit of that
+beam. In release 1.2 such a start ends the earlier dwell as a short dwell:
+
+* The short dwell's record is sent as an aborted record (aborted flag, its
+  plan index), and it goes into the history as before.
+* Its update is dropped. Its entry is not written, and the propagation over
+  the revisit gap is not applied.
+* A tracked start in those 5 cycles restarts the same entry, with the same
+  preset words and the same plan index, and the entry index advances only
+  once.
+
+The record format, the ports and the protocol at every port do not change.
+The host sees a short dwell as an aborted record followed by a record of the
+same plan index. Tracked starts 6 to 9 cycles apart behave as in release 1.1
+and stay listed as open (review row S2).
+
+Masks
+~~~~~
+
+The change is made from six spare cells placed in release 1.1, in region
+``c3_r2`` (two ``mux2``, one ``nor2``, one ``a21oi``, two ``inv``), wired in
+metal. No cell is added, removed, moved or resized, and the clock tree, the
+pins and the outline are those of release 1.1 (the sign-off command's frozen
+check: base layers, clock tree, pins, pin order and outline unchanged, 0
+cells added, removed, resized or moved). ``make check-metal-only`` compares
+the two final GDS files layer by layer, fill included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer (GDS)
+     - top-level shapes added / removed
+     - via or wire cells added / removed
+   * - Metal1 (8/0)
+     - 7 / 8
+     - 22 / 21
+   * - Metal1 fill (8/22)
+     - 2 / 1
+     - 0 / 0
+   * - Via1 (19/0)
+     - 0 / 0
+     - 22 / 21
+   * - Metal2 (10/0)
+     - 52 / 51
+     - 64 / 56
+   * - Metal2 fill (10/22)
+     - 58 / 59
+     - 0 / 0
+   * - Via2 (29/0)
+     - 0 / 0
+     - 42 / 35
+   * - Metal3 (30/0)
+     - 51 / 32
+     - 82 / 45
+   * - Metal3 fill (30/22)
+     - 141 / 123
+     - 0 / 0
+   * - Via3 (49/0)
+     - 0 / 0
+     - 40 / 10
+   * - Metal4 (50/0)
+     - 51 / 22
+     - 94 / 18
+   * - Metal4 fill (50/22)
+     - 500 / 489
+     - 0 / 0
+   * - Via4 (66/0)
+     - 0 / 0
+     - 54 / 8
+   * - Metal5 (67/0)
+     - 42 / 7
+     - 54 / 8
+   * - Metal5 fill (67/22)
+     - 545 / 498
+     - 0 / 0
+
+The masks of Metal1 to Metal5 and Via1 to Via4 change. Every other layer of
+the 42 in the files is unchanged, the front-end layers, their fill, TopVia1,
+TopMetal1 and its fill, the pin and text layers among them. The fill changes
+only where the new wires run, because the fill step runs again on the changed
+database.
+
+Spares used and left, from the final netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - used
+     - left
+   * - ``c3_r2``
+     - 6 (``mux2`` 0 and 1, ``nor2`` 0, ``a21oi`` 0, ``inv`` 0 and 1)
+     - 9
+   * - each of the other 17 regions
+     - 0
+     - 15
+   * - all
+     - 6
+     - 264
+
+The ties of the four spares whose inputs are all taken (``a21oi_0``,
+``inv_0``, ``inv_1``, ``nor2_0``) stay in place and drive nothing.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+The new gates sit between registers of the predictor, 60 to 110 um from the
+spares. Own timing with fill gives them at least 2.16 ns of setup at the slow
+corner and 0.29 ns of hold at the fast corner (enable of ``u_pipeline_gate``
++2.16 and +0.56 ns, ``s1_valid`` +2.52 and +0.44 ns, ``pipeline_cancel``
++2.24 and +0.30 ns, ``current_cancel`` +3.48 and +0.29 ns). Every other
+figure of our timing with fill is release 1.1's to the picosecond: setup
++0.142 ns, hold +0.094 ns, clock skew 0.201 ns, NCO loop +0.323 and +2.314 ns
+setup. The Liberty views and the plain SDC change only by the transition
+limits below, and the pins do not move. Power with fill is 21.08 mW, as in
+release 1.1. The sign-off figures are in the record *Release 1.2*.
+
+Constraints and views
+~~~~~~~~~~~~~~~~~~~~~
+
+* The constraints now set transition limits: 0.23 ns on the clock tree and
+  1.75 ns on every other pin and port (specification, Transition limits). The
+  layout meets both (0.175 and 1.604 ns worst, own with fill at the slow
+  corner). The plain SDC views carry the limits, and the Liberty views give
+  each input the slew that the data limit leaves at its pin.
+* ``make views`` also writes Liberty views of mode shift at both corners
+  (see Hand-off views), so that the chip can time scan shift with a view of
+  that mode.
 
 Changes from release 1.0
 ------------------------
@@ -533,14 +671,14 @@ the derates, the case analysis, the transition limits, drivers and loads, the
 port delays and the reset exceptions, each exception and constant with its
 reason. They source no file and name no path.
 
-Since the constraints hold a data limit of 0.64 ns (the specification's
+Since the constraints hold a data limit of 1.75 ns (the specification's
 transition limits), the Liberty views written from them give each input the
 slew that the limit leaves at its pin. Written by ``make views`` on release
-1.1's layout with these constraints, they give 0.587 to 0.640 ns at the slow
-corner and 0.598 to 0.640 ns at the fast one, where release 1.1's own views
-gave about 2.5 ns. The views give ``clk`` 0.639 ns as well, since the view writer does
-not carry the clock limit to the port. The chip must still deliver the clock
-at ``clk`` within the clock limit of 0.23 ns, which our timing holds from the
+1.2's layout, they give 1.697 to 1.750 ns at the slow corner and 1.708 to
+1.750 ns at the fast one, where release 1.1's own views gave about 2.5 ns.
+The views give ``clk`` such a figure as well, since the view writer does not
+carry the clock limit to the port. The chip must still deliver the clock at
+``clk`` within the clock limit of 0.23 ns, which our timing holds from the
 port on.
 
 Every port delay counts from the clock edge at ``clk``:
@@ -1366,6 +1504,9 @@ one spare therefore leaves the others' nets alone.
   They are on no scan chain, and their outputs are unconnected.
 * The gates and ties are ``dont_touch``. The flip-flops are not, because the
   tree builder stops at a ``dont_touch`` sink.
+
+Release 1.2 uses six of the spares, all in region ``c3_r2`` (see Changes from
+release 1.1), and leaves 264.
 
 The spare flip-flops are leaves of the clock tree, so they load it and draw
 clock power like any register. Sign-off's largest clock slew on run 17, at

@@ -1268,7 +1268,10 @@ the first routed layout passed the whole sign-off. From then on an RTL change
 needs a reason from a report, a review or a failing test. Release 1.1 changed
 the RTL for a reason from a report: release 1.0's synthesis held 2,360
 registers behind hold multiplexers and 39,931 logic cells against the plan's
-32,000 (runs/clock_gating.rst). Its RTL is that of commit 49b7295.
+32,000 (runs/clock_gating.rst). Its RTL is that of commit 49b7295. Release 1.2
+changed the predictor for a reason from a failing test: the bench's
+``short_dwells`` run fails on release 1.1's RTL, where entry 1's update is
+written to entry 2 (Short dwells in metal).
 
 Release 1.0
 -----------
@@ -1286,3 +1289,13 @@ was signed off from a fresh clone with an empty build folder (``make
 signoff`` and the sign-off command's release run, both SIGNOFF PASS with
 nothing open), and its views were built there (runs/release_1_1.rst). Release
 1.0 is rebuilt by checking out commit 34ff4a1.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the short-dwell rules of Dwell boundaries as a change of
+release 1.1's final layout in metal only (Short dwells in metal). ``make``
+rebuilds release 1.1's database from commit 7c2382f, which the checkout's
+history must hold, and applies the change as a scripted stage. Release 1.1 is
+rebuilt by checking out commit 7c2382f, and release 1.0 by checking out commit
+34ff4a1.

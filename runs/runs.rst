@@ -199,6 +199,15 @@ after detailed routing. Area is cell area without fill.
      - 714,440
      - sign-off hold fell to 0.010 ns and its skew rose to 0.266 ns; not
        carried on (:doc:`signoff_run17`)
+   * - 19 short dwells, metal-only change of run 17 from six spares
+     - GDS, whole sign-off
+     - 0.142 / 0 flow with fill, 0.356 sign-off
+     - 0.094 flow with fill, 0.065 sign-off
+     - no new global route (20 nets routed again in detail)
+     - 0
+     - 715,235
+     - SIGNOFF PASS with ``frozen``; release 1.2's layout
+       (:doc:`release_1_2`)
    * - release 1.1, commit 7c2382f
      - GDS, whole sign-off and release run, from a fresh clone
      - 0.142 / 0 flow with fill, 0.357 sign-off
@@ -302,3 +311,15 @@ timing scripts (``make timing``). Synthesis figures are ``synth_counts.txt``.
 
 The release 1.0 own power figure is our power script run on a rebuild of the
 release commit. Run 16's own NCO hold at the fast corner was not kept.
+
+Release 1.2
+-----------
+
+Release 1.2 changes run 17's layout in metal only (run 19). The ECO stage
+wires six spare cells of region ``c3_r2`` into the predictor and routes again
+only the nets whose pins change, and one neighbour that the router moved to
+make way. A first try rebuilt the database from the spliced DEF, which
+extracted the clock wires slower (own skew 0.255 ns, hold at the fast corner
++0.056 ns); the stage now keeps the database and gives untouched nets their
+wiring back in it, and every own figure equals run 17's. The release record,
+:doc:`release_1_2`, has the table against release 1.1.
