@@ -194,3 +194,40 @@ $(SIMULATOR) sim -f $(5:.vcd=.f) --top $(3) $(4) -vcd $(5) --threads 4 --build-t
   || $(call failed,$(5:.vcd=.log))
 tail -n 1 $(5:.vcd=.log) | grep -q '^BENCH PASS$$' || $(call failed,$(5:.vcd=.log))
 endef
+
+# BENCH BAD INPUTS
+# The design's own bench, as the sign-off command builds it but on the
+# simulator, must pass on the RTL and fail on each copy of the RTL that a
+# tests/cases/bench_*.patch makes. The patch's "Test:" line names the run.
+BENCH_FILES := model/contrail_bht_model_pkg.sv tb/contrail_bht_tb.sv
+
+# $(1) RTL folder, $(2) run, $(3) log; leaves the exit code in status
+define bench_run
+printf '%s\n' $(MODEL_OPTIONS) -I $(1)/rtl -I tb -I model $(addprefix $(1)/,$(RTL)) $(BENCH_FILES) > $(3:.log=.f); \
+$(SIMULATOR) sim -f $(3:.log=.f) --top contrail_bht_tb +test=$(2) --threads 4 --build-threads 4 > $(3) 2>&1; \
+status=$$?
+endef
+
+.PHONY: bench-cases
+bench-cases:
+	@mkdir -p $(CHECKS)/bench
+	@for case in tests/cases/bench_*.patch; do \
+	  if [ ! -e "$$case" ]; then echo "bench-cases: no case in tests/cases"; exit 1; fi; \
+	  run=$$(sed -n 's/^Test: //p' $$case); \
+	  if [ -z "$$run" ]; then echo "$$case: no Test: line"; exit 1; fi; \
+	  $(call bench_run,.,$$run,$(CHECKS)/bench/rtl_$$run.log); \
+	  if [ $$status -ne 0 ] || [ "$$(grep -v '^RESULT ' $(CHECKS)/bench/rtl_$$run.log | tail -n 1)" != "BENCH PASS" ]; then \
+	    echo "bench-cases: $$run fails on the RTL, see $(CHECKS)/bench/rtl_$$run.log"; exit 1; \
+	  fi; \
+	  copy=$(CHECKS)/bench/$$(basename $$case .patch); \
+	  rm -rf $$copy; \
+	  mkdir -p $$copy; \
+	  cp -r --parents $(INCLUDE) $(RTL) $$copy/; \
+	  patch -s -p1 -d $$copy < $$case || { echo "$$case: does not apply"; exit 1; }; \
+	  $(call bench_run,$$copy,$$run,$$copy.log); \
+	  if [ $$status -ne 0 ] && grep -q '^MISMATCH ' $$copy.log && grep -q '^BENCH FAIL ' $$copy.log; then \
+	    echo "$$case: caught by $$run, $$(grep -m 1 '^MISMATCH ' $$copy.log)"; \
+	  else \
+	    echo "$$case: not caught by $$run (exit $$status, last line: $$(tail -n 1 $$copy.log))"; exit 1; \
+	  fi; \
+	done
