@@ -424,7 +424,7 @@ signoff:
 	$(MAKE) timing power-fill || status=1; \
 	$(MAKE) paths check-views || status=1; \
 	$(MAKE) check-floorplan check-timing-cases check-topmetal2 antenna-strict check-fill density || status=1; \
-	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final checker-cases || status=1; \
+	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final checker-cases bench-cases || status=1; \
 	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
 	$(MAKE) equivalence EQUIVALENCE_STAGE=final || status=1; \
 	$(MAKE) gate-latencies || status=1; \
@@ -441,8 +441,8 @@ gate-latencies:
 
 # CONTINUOUS INTEGRATION
 # sources, bench, coverage and mutants, then the flow through placement and
-# its checks, the reset and scan simulations and the bound checkers' bad
-# inputs; every part runs and any failure fails the whole
+# its checks, the reset and scan simulations and the bad inputs of the bound
+# checkers and the bench; every part runs and any failure fails the whole
 ci:
 	@passed=0; failed=0; \
 	count() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
@@ -454,6 +454,7 @@ ci:
 	$(MAKE) xcheck xcheck-bad; count $$?; \
 	$(MAKE) scan-check scan-check-bad; count $$?; \
 	$(MAKE) checker-cases; count $$?; \
+	$(MAKE) bench-cases; count $$?; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
