@@ -424,7 +424,7 @@ signoff:
 	$(MAKE) timing power-fill || status=1; \
 	$(MAKE) paths check-views || status=1; \
 	$(MAKE) check-floorplan check-timing-cases check-topmetal2 antenna-strict check-fill density || status=1; \
-	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final checker-cases bench-cases || status=1; \
+	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final checker-cases bench-cases mutant-proofs || status=1; \
 	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
 	$(MAKE) equivalence EQUIVALENCE_STAGE=final || status=1; \
 	$(MAKE) gate-latencies || status=1; \
@@ -439,10 +439,53 @@ gate-latencies:
 	  echo "tests/cases/gate_latencies: not caught"; exit 1; \
 	fi; echo "tests/cases/gate_latencies: caught, $$(tail -n 1 $(BUILD)/gate_latencies_case.txt)"
 
+# MUTANT PROOFS
+# A survivor of the mutant check that no port can show is proved here: each
+# .sby job in tests/formal runs on a copy of the RTL and must pass, and each
+# tests/cases/proof_*.patch copy must fail the job that its "Proof:" line
+# names with a counterexample.
+FORMAL := $(CHECKS)/formal
+
+# $(1) job name, $(2) work folder; leaves the exit code in status
+define formal_run
+cp tests/formal/* $(2)/; \
+(cd $(2) && sby -f $(1).sby > $(1).log 2>&1); \
+status=$$?
+endef
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	@mkdir -p $(FORMAL)
+	@for job in tests/formal/*.sby; do \
+	  name=$$(basename $$job .sby); \
+	  work=$(FORMAL)/$$name; \
+	  rm -rf $$work; mkdir -p $$work; \
+	  cp -r --parents $(INCLUDE) $(RTL) $$work/; \
+	  $(call formal_run,$$name,$$work); \
+	  if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS' $$work/$$name.log; then \
+	    echo "$$job: not proved (exit $$status), see $$work/$$name.log"; exit 1; \
+	  fi; echo "$$job: $$(grep -m 1 'summary: successful proof' $$work/$$name.log | sed 's/.*summary: //')"; \
+	done
+	@for case in tests/cases/proof_*.patch; do \
+	  if [ ! -e "$$case" ]; then echo "mutant-proofs: no case in tests/cases"; exit 1; fi; \
+	  name=$$(sed -n 's/^Proof: //p' $$case); \
+	  work=$(FORMAL)/$$(basename $$case .patch); \
+	  rm -rf $$work; mkdir -p $$work; \
+	  cp -r --parents $(INCLUDE) $(RTL) $$work/; \
+	  patch -s -p1 -d $$work < $$case || { echo "$$case: does not apply"; exit 1; }; \
+	  $(call formal_run,$$name,$$work); \
+	  if [ $$status -ne 0 ] && grep -q 'DONE (FAIL' $$work/$$name.log; then \
+	    echo "$$case: caught, $$(grep -m 1 'failed assertion' $$work/$$name.log | sed 's/.*summary: *//')"; \
+	  else \
+	    echo "$$case: not caught (exit $$status, last line: $$(tail -n 1 $$work/$$name.log))"; exit 1; \
+	  fi; \
+	done
+
 # CONTINUOUS INTEGRATION
 # sources, bench, coverage and mutants, then the flow through placement and
-# its checks, the reset and scan simulations and the bad inputs of the bound
-# checkers and the bench; every part runs and any failure fails the whole
+# its checks, the reset and scan simulations, the bad inputs of the bound
+# checkers and the bench, and the mutant proofs; every part runs and any
+# failure fails the whole
 ci:
 	@passed=0; failed=0; \
 	count() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
@@ -455,6 +498,7 @@ ci:
 	$(MAKE) scan-check scan-check-bad; count $$?; \
 	$(MAKE) checker-cases; count $$?; \
 	$(MAKE) bench-cases; count $$?; \
+	$(MAKE) mutant-proofs; count $$?; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -1,0 +1,3 @@
+(* blackbox *)
+module formal_clock (output logic clk);
+endmodule
