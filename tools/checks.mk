@@ -231,3 +231,52 @@ bench-cases:
 	    echo "$$case: not caught by $$run (exit $$status, last line: $$(tail -n 1 $$copy.log))"; exit 1; \
 	  fi; \
 	done
+
+# MUTANT EQUIVALENCE
+# Each tests/cases/mutant_*.patch is a survivor of the mutant check written as
+# a change of the RTL. gatesyn synthesizes the changed copy, and eqcheck must
+# prove that netlist equal to the unchanged RTL at the ports, held in
+# functional mode as for the placed netlist. Only eqcheck's exit 0 passes; its
+# exit 2 (no answer) fails the target.
+MUTANTS := $(CHECKS)/mutants
+
+.PHONY: mutant-equivalence
+mutant-equivalence:
+	@mkdir -p $(MUTANTS)
+	@for case in tests/cases/mutant_*.patch; do \
+	  if [ ! -e "$$case" ]; then echo "mutant-equivalence: no case in tests/cases"; exit 1; fi; \
+	  name=$$(basename $$case .patch); \
+	  copy=$(MUTANTS)/$$name; \
+	  rm -rf $$copy; \
+	  mkdir -p $$copy/out; \
+	  cp -r --parents $(INCLUDE) $(RTL) $$copy/; \
+	  patch -s -p1 -d $$copy < $$case || { echo "$$case: does not apply"; exit 1; }; \
+	  SYNTH_THREADS=4 $(call synthesize,$(TOP),$$copy/out,$(INCLUDE),$(addprefix $$copy/,$(RTL))); \
+	  proof=$$(realpath -m $$copy/proof); \
+	  mkdir -p $$proof/in; \
+	  $(SYNTHESIS_TOOL) ref --top $(TOP) $(foreach lib,$(LIBERTY),--lib $(lib)) $(foreach folder,$(INCLUDE),-I $(abspath $(folder))) \
+	    --findings $$proof/in/findings.txt -o $$proof/in/ref.v $(abspath $(RTL)) > $$proof/ref.log 2>&1 || $(call failed,$$proof/ref.log); \
+	  cp $$copy/out/synth.v $$proof/in/mutant.v; \
+	  cp -r $$copy/out/stages $$proof/in/stages; \
+	  printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/mutant.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(TOP)'" \
+	    "verilog_design2_top: '$(TOP)'" \
+	    "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(LIBERTY),'$(lib)'))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['clk']" \
+	    "constants: {scan_en: 0, scan_mode: 0}" \
+	    "hints: ['in/stages']" \
+	    "threads: 4" \
+	    "budget_wall_s: 1800" \
+	    "report_json: report.json" \
+	    > $$proof/job.yaml; \
+	  (cd $$proof && $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.log 2>&1); \
+	  status=$$?; \
+	  echo "$$case: eqcheck exit $$status, $$(grep -m 1 'Verdict' $$proof/eqcheck.log | sed 's/.*Verdict: //' | cut -c 1-160)"; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done

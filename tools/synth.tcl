@@ -5,7 +5,13 @@ set sources [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-set_thread_count 8
+# SYNTH_THREADS caps the threads where runs share the machine; the netlist
+# does not depend on it
+if {[info exists ::env(SYNTH_THREADS)]} {
+  set_thread_count $::env(SYNTH_THREADS)
+} else {
+  set_thread_count 8
+}
 
 # LIBRARIES
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
