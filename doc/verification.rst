@@ -150,16 +150,23 @@ Runs
        and once at 7 cycles. A sample with a dwell start and a configuration word
        in the first cycle after each release. Samples before any dwell start.
        Tracking, counts, FIFO, history fill and parser cleared, plan RAMs kept.
+       Every register written away from its reset value before a reset and
+       used after it before any write: the NCO words by an untracked dwell,
+       THRESHOLD by a lock and PLAN_LENGTH by the entry of the next dwell.
      - R2
    * - ``config_errors``
      - Every malformed-packet outcome of the interface document (unknown
        command, unsuitable length, register index above 5 including a 16-bit
        index, ``cfg_tlast`` early and missing) and the error count in the next
-       records up to saturation.
+       records up to saturation. Data words whose command field reads
+       READ_HISTORY, as register data and in a discarded packet, sent once the
+       history holds records.
      -
    * - ``backpressure``
      - Seven and then 23 records against a FIFO of four with ``rec_tready``
-       low, dropped records, lost flag and saturating lost count, random
+       low, dropped records, lost flag and saturating lost count, one
+       handshake in each cycle from 3 before to 3 after the push of a record
+       into a FIFO that holds one, two or three records, random
        ``rec_tready`` with the hold rule.
      - 21
    * - ``readback``
@@ -275,7 +282,10 @@ documents allow.
   ``THRESHOLD`` writes and ``rec_tready`` changes out of the K + 40 cycles
   after a window, and keeps every dwell at 16 valid samples or more outside
   the short dwells of ``review_predictor`` (the model reports a shorter one as a
-  stimulus fault, which the bench lets pass there only).
+  stimulus fault, which the bench lets pass there only). The one exception is
+  the handshake around a record's push in ``backpressure``: the FIFO then holds
+  at most three records, so no record can be dropped, and the outcome does not
+  depend on the cycle.
 * The model takes a tracked dwell's words from the plan RAM at its start. The
   bench follows the predictor's preset registers as the specification's Dwell
   boundaries describe them, and at a tracked dwell start 6 to 9 cycles after
@@ -321,57 +331,194 @@ documents allow.
 Mutation check
 --------------
 
-Release 1.1's RTL was put through the sign-off mutant check in run 17's
-sign-off run (default draw), with the bench and the extra bench as they
-stand. At a release only the design's own bench counts.
+The sign-off mutant check counts the design's own bench at a release and the
+extra bench only outside one. For release 1.2 we ran it with the default draw
+and with ``--seed 2``, with the bench of release 1.2, on release 1.1's RTL (this
+tree) and on release 1.2's RTL (a copy of this tree with the predictor's
+short-dwell change applied)::
+
+    signoff run signoff/contrail_bht.toml --only bench,mutants --out build/so_mut
+    signoff run signoff/contrail_bht.toml --only bench,mutants --seed 2 --out build/so_mut_seed2
+
+The runs of release 1.2's RTL wrote ``so_mut_r12`` and ``so_mut_r12_seed2``,
+and the runs of release 1.1's RTL with release 1.1's bench, before the new
+steps, wrote ``so_mut_base`` and ``so_mut_base_seed2``. The bars are 26 of 30
+and 14 of 20.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 16 26 28
+   :widths: 22 11 11 18 38
 
-   * - draw
+   * - RTL, bench, draw (run)
      - all modules
      - control logic
      - by the design's own bench alone
      - survivors
-   * - default, release 1.1
+   * - 1.1, bench 1.2, default (``so_mut``)
+     - 28 of 30
+     - 20 of 20
+     - 28 of 30 and 19 of 20
+     - register_bank.sv:119, pilot_tracker.sv:454
+   * - 1.1, bench 1.2, second (``so_mut_seed2``)
+     - 28 of 30
+     - 20 of 20
+     - 27 of 30 and 20 of 20
+     - angle_estimator.sv:201, pilot_tracker.sv:429
+   * - 1.2, bench 1.2, default (``so_mut_r12``)
+     - 28 of 30
+     - 20 of 20
+     - 28 of 30 and 19 of 20
+     - register_bank.sv:119, pilot_tracker.sv:454
+   * - 1.2, bench 1.2, second (``so_mut_r12_seed2``)
+     - 28 of 30
+     - 20 of 20
+     - 27 of 30 and 20 of 20
+     - angle_estimator.sv:201, pilot_tracker.sv:429
+   * - 1.1, bench 1.1, default (``so_mut_base``)
      - 27 of 30
      - 20 of 20
      - 27 of 30 and 19 of 20
      - register_bank.sv:119, pilot_tracker.sv:454, config_parser.sv:150
-   * - default, release 1.0
+   * - 1.1, bench 1.1, second (``so_mut_base_seed2``)
+     - 28 of 30
+     - 19 of 20
+     - 27 of 30 and 19 of 20
+     - angle_estimator.sv:201, pilot_tracker.sv:429, record_output.sv:126
+   * - 1.0, default (release 1.0)
      - 29 of 30
      - 20 of 20
      - 27 of 30 and 19 of 20
      - pilot_tracker.sv:408
-   * - second, release 1.0
+   * - 1.0, second (release 1.0)
      - 28 of 30
      - 20 of 20
      - 28 of 30 and 20 of 20
      - angle_estimator.sv:178, pilot_tracker.sv:383
 
-The bars are 26 of 30 and 14 of 20. The check set aside three mutants by its
-RAM and scan rules. The second draw was not run on release 1.1.
+The default draw on release 1.1 with its own bench matches run 17's sign-off
+run. Release 1.2's change moves the predictor's lines by one to eight, and
+the control draw takes predictor.sv:481 (``tracked_start`` stuck at 1 in
+``current_cancel``, caught by ``review_predictor``) in place of
+sosf_reference.sv:41. The other mutants and verdicts are those of release
+1.1. In every run the check set aside three mutants of the default draw and
+one of the second by its RAM and scan rules, and it proved two of the second
+draw equivalent (register_bank.sv:51, and record_output.sv:160, a record
+entry that lost its reset behind a gate that the reset opens).
+
+One mutant of each draw is caught only by the extra bench, whose gate
+checkers see clock gate enables: predictor.sv:188 (189 in release 1.2),
+``track_start`` stuck at 1 in the predictor's unit gate enable, in the control
+draw of the default seed, and predictor.sv:648 (656), ``~rst_n`` inverted in
+the write-back gate's enable, in the second draw over all modules. Both only
+open a gate more often, the design's own bench passes on both, and the
+figures by the design's own bench alone stay one below the others there.
 
 The mutant check simulates a flattened netlist, so the checkers that the
 extra bench binds into units (the reset checks and the 83 register group gate
 checks) are not there. Only the checker in the gate cells, which keeps the
-five unit gates' idle cycles, takes part. The three survivors of release 1.1:
+five unit gates' idle cycles, takes part.
 
-* register_bank.sv:119, ``nco_frequency`` never reset. The gate in front of it
-  is open in reset, so the word takes the write data at the first edge rather
-  than 0, and the bench never tracks a dwell after a reset without writing
-  the word again. The extra bench now checks that the register bank's
-  threshold and NCO words are clear in reset, and the bad input
-  tests/cases/reset_nco_frequency.patch fails that check in ``make
-  checker-cases``. The mutant check cannot see it, as above.
-* pilot_tracker.sv:454, bit 0 of the A[7] and A[8] term inverted. This is
-  release 1.0's pilot_tracker.sv:408, shown below to change no port.
-* config_parser.sv:150, ``phase == HEADER`` stuck at 1 in ``readback_start``.
-  A consumed data word whose command field reads READ_HISTORY would then start
-  a readback. No test of the locked bench sends such a word outside a header,
-  so the survivor stands. This is a gap of the bench that we cannot close,
-  since the bench is locked.
+These survivors of release 1.1 now fail a run of the design's own bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 37 25
+
+   * - mutant
+     - what it breaks
+     - caught by
+   * - config_parser.sv:150, ``phase == HEADER`` stuck at 1 in ``readback_start`` (default draw)
+     - a data word whose command field reads READ_HISTORY starts a readback
+     - ``config_errors``, data words that read as a header
+   * - record_output.sv:126, ``valid_shifted[1]`` stuck at 0 in ``load_shifted`` (second draw)
+     - a record pushed into a FIFO of three in the cycle of a handshake is lost
+     - ``backpressure``, handshakes around a push
+
+The survivors that remain change no port:
+
+* pilot_tracker.sv:454 (default draw). The change is bit 0 of the
+  ``arctangent(9, late_positive[0])`` term inverted, the B input of the third
+  adder of the sum that starts on line 454 (the mutated netlist of the check
+  shows it). The term is odd in both signs, so the mutant takes 1 off the sum
+  whose bits 31:16 ``error`` loads. Release 1.0's pilot_tracker.sv:408 took 1
+  off the same sum, and the argument given for it below is now proved by a
+  tool (Proofs of the survivors).
+* register_bank.sv:119 (default draw), ``nco_frequency`` never reset, and
+  pilot_tracker.sv:429 (second draw), ``late_x_tenth`` never reset. Each
+  register sits behind a gate that is open while the reset is low, so it
+  takes its data at the first clock edge in reset, and every reset has such
+  an edge, since the reset synchronizer holds the block's reset for two edges
+  after ``rst_n`` rises. The data are 0 by then (the parser's write data, and
+  the tenth of an x that the reset cleared), and each register is read only by
+  registers that the same reset holds (``dwell_frequency`` of sample_input
+  through the predictor, and the pilot tracker's ``error``). Both are proved
+  below. The ``reset`` run now also checks every register word after a reset
+  at the ports against the model, and a copy of the RTL that keeps THRESHOLD
+  through a reset fails it (Bad inputs for the bench). The mutant
+  register_bank.sv:119 passes that step, as it must. The extra bench keeps
+  its check of the register bank's words at every edge in reset, which sees
+  the mutant on the RTL.
+* angle_estimator.sv:201 (second draw), ``iterating`` stuck at 1 in
+  ``angle_valid``. This is release 1.0's angle_estimator.sv:178, whose
+  argument is given below. The RTL around it has not changed since, and it
+  was not run through a prover.
+
+Proofs of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mutant-proofs`` runs three proofs with SymbiYosys, by k-induction with
+the Yices solver, one clock phase a step. Each unit runs from a reset with
+every input free and a reset again at any time, and the kit's clock gate is
+modelled as a latch and an AND gate (tests/formal). Each proof passed in
+about a second, and each fails on its bad input with a counterexample from
+reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - proof
+     - what it shows
+     - bad input, failing step
+   * - ``pilot_error_carry`` (depth 6)
+     - pilot_tracker.sv:454: in every reachable state of the pilot tracker,
+       the mutant's phase error sum and the design's agree in bits 31:16
+     - tests/cases/proof_pilot_offset.patch, step 1
+   * - ``register_frequency_reset`` (depth 8)
+     - register_bank.sv:119: behind the reset synchronizer and the parser, the
+       mutant's ``nco_frequency`` equals the design's whenever the block is
+       out of reset
+     - tests/cases/proof_frequency_gate_closed.patch, step 5
+   * - ``pilot_late_reset`` (depth 8)
+     - pilot_tracker.sv:429: behind the reset synchronizer, the mutant's
+       ``late_x_tenth`` equals the design's whenever the block is out of reset
+     - tests/cases/proof_tracker_gate_closed.patch, step 5
+
+The two reset proofs model the mutant's register beside the design's, on
+the same gated clock and data without the reset, as the mutant check builds
+it. Their bad inputs leave the gate closed in reset, so the register keeps its
+old value through a reset.
+
+For pilot_tracker.sv:454 the induction rests on the reachable low 16 bits
+of the stage angles. The early angle is a quarter turn plus or minus A[0], so
+its low 29 bits are 0, and each later stage adds three signed terms to its
+input or still holds 0 from reset. The sum's low 16 bits are then never 0,
+and taking 1 off never borrows into bit 16. The mutant differs from the RTL
+only in that term, so from the same reset it loads the same ``error`` at every
+edge, and every register and port follows the same values. The offset of the
+bad input makes the low bits 0 in the reset state.
+
+The equivalence checker did not decide the mutant, so ``make
+mutant-equivalence`` fails and stays out of make ci. The target synthesizes
+the mutated copy (tests/cases/mutant_pilot_tracker_454.patch) and compares
+that netlist with the RTL at the ports, held in functional mode as for the
+placed netlist. The checker gave no answer after 9 minutes, and again after
+41 minutes with the reset named (``rst_n`` low for 4 cycles). In both runs it
+found no relation between the registers under which the 16 next-state bits
+of ``error`` agree, since they agree only on values of ``late_angle`` that a
+run can reach. Its lines are kept with the tools (Tools, Notes). An
+earlier attempt on the A[8] term, taken for the mutant by mistake, also
+gave no answer, for the block and for the pilot tracker alone.
 
 The tables below are release 1.0's. Their line numbers are those of its RTL
 (commit dc5d19f).
@@ -505,3 +652,28 @@ each with the ``reset`` run of the extra bench (``make checker-cases``):
 
 The other patched copies were built with the simulator and run by hand. Their
 commands are not part of make ci.
+
+The steps added for release 1.2 were seen to fail on these copies of rtl/,
+each with the design's own bench and the run that its ``Test:`` line names
+(``make bench-cases``, which also runs them on the RTL):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input
+     - first failure
+   * - tests/cases/bench_parser_header_in_data.patch, ``config_errors``
+     - ``MISMATCH cycle 1062: unexpected readback record 80c3c010ab000000ffe47c720000082f``
+   * - tests/cases/bench_threshold_kept_in_reset.patch, ``reset``
+     - ``MISMATCH cycle 8218: dwell record: expected 7ff23e390000041780c3c01890010000, got 7ff23e390000041780c3c01890000000``
+   * - tests/cases/bench_fifo_push_lost_on_pop.patch, ``backpressure``
+     - ``MISMATCH cycle 25605: 1 dwell records and 0 readback records still due after 4000 cycles``
+
+The FIFO case is found only when the drain after its handshake runs out of
+time, about 4,000 cycles after the lost record. In a probe, a copy that keeps
+``nco_frequency`` through a reset failed the new ``reset`` step too (first
+there at cycle 7559), after an earlier step of the run had failed.
+
+The formal proofs of the survivors fail on their own bad inputs (Mutation
+check, Proofs of the survivors).
