@@ -505,7 +505,9 @@ Proofs of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make mutant-proofs`` runs three proofs with SymbiYosys, by k-induction with
-the Yices solver, one clock phase a step. Each unit runs from a reset with
+the Z3 solver, one clock phase a step. One of them covers the pilot tracker's
+32-bit error sum, and the installed Yices can pass a false property on wide
+sums, so every proof runs on Z3. Each unit runs from a reset with
 every input free and a reset again at any time, and the kit's clock gate is
 modelled as a latch and an AND gate (tests/formal). Each proof passed in
 about a second, and each fails on its bad input with a counterexample from
