@@ -44,3 +44,130 @@ Changes to the tests
   ``u_rate_gate`` count only the estimates that the predictor takes, as the
   specification's gate table now says.
 * Every other run and check of release 1.1 is unchanged.
+
+The change in metal
+-------------------
+
+``make`` rebuilds release 1.1's final database from commit 7c2382f (byte for
+byte run 17's DEF, netlist and GDS), and the ECO stage (``eco/``) wires six
+spares of region ``c3_r2`` into the predictor as the specification's table
+gives: two ``mux2`` for ``estimate_taken``, a ``nor2`` and an ``inv`` for the
+pipeline gate's own enable, an ``a21oi`` and an ``inv`` for the carried
+cancel. It moves 29 pins onto 6 new nets and 13 old ones, and only those 19
+nets lose their wiring. The router, held to them (``-first_nets``, no
+timing), still moved one neighbouring net (``_01085_``) to make way and
+reworked the Metal1 loops that release 1.1 left at 15 input diodes. Those 15
+nets get their release 1.1 wiring back, and a last check finds no other net
+that differs from release 1.1. The sign-off command's frozen check passes with
+0 cells added, removed, resized or moved and 20 nets rerouted.
+
+A first try rebuilt the final database from the spliced DEF. It extracted the
+clock wires slower than the database that the DEF was written from (own clock
+skew 0.255 against 0.201 ns, hold at the fast corner +0.056 against +0.094 ns),
+also on release 1.1's unchanged layout read back the same way. The stage now
+keeps the database throughout, and every own figure equals run 17's.
+
+``make check-metal-only`` compares the two final GDS files layer by layer,
+fill included: Metal1 to Metal5, their fill and Via1 to Via4 change, and the
+other 28 of the 42 layers in the files are unchanged. The GDS before its
+front-end fill fails the same comparison, and release 1.1's netlist fails the
+count of six spares in use. The integration notes give the table by layer and
+the spares by region.
+
+The new paths, own timing with fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - end point
+     - setup, slow (ns)
+     - hold, fast (ns)
+   * - enable of ``u_pipeline_gate``
+     - +2.16
+     - +0.56
+   * - ``s1_valid``
+     - +2.52
+     - +0.44
+   * - ``pipeline_cancel``
+     - +2.24
+     - +0.30
+   * - ``current_cancel``
+     - +3.48
+     - +0.29
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - tracked dwell starts 1 to 5 cycles apart
+     - outside the specification; ``short_dwells`` fails
+     - specified; ``short_dwells`` passes
+   * - logic cells at synthesis (this RTL)
+     - 34,474
+     - 34,458 (the layout keeps release 1.1's cells)
+   * - final cell area, without fill (um2)
+     - 715,235
+     - 715,235
+   * - spare cells used / left
+     - 0 / 270
+     - 6 / 264
+   * - setup, func slow, sign-off / own with fill (ns)
+     - +0.357 / +0.142
+     - +0.356 / +0.142
+   * - setup, shift slow, sign-off (ns)
+     - +8.417
+     - +8.416
+   * - hold, fast, sign-off / own with fill (ns)
+     - +0.065 / +0.094
+     - +0.065 / +0.094
+   * - NCO loop setup, slow / fast (ns, own with fill)
+     - +0.323 / +2.314
+     - +0.323 / +2.314
+   * - NCO loop hold, slow / fast (ns, own with fill)
+     - +0.395 / +0.137
+     - +0.395 / +0.137
+   * - scan capture, setup / hold / recovery / removal (ns, own, worst corner)
+     - +4.403 / +0.094 / +4.403 / +0.407
+     - +4.403 / +0.094 / +4.403 / +0.407
+   * - clock insertion, slow (ns, sign-off mean / own latest)
+     - 1.590 / 1.784
+     - 1.590 / 1.784
+   * - clock skew, slow (ns, sign-off / own)
+     - 0.231 / 0.201
+     - 0.232 / 0.201
+   * - port skew (ns, sign-off)
+     - 0.069
+     - 0.070
+   * - worst clock / data transition, slow (ns, own with fill)
+     - 0.174 / 1.604, no limit set
+     - 0.175 / 1.604, limits 0.23 / 1.75
+   * - workload power, sign-off / own with fill (mW)
+     - 25.30 / 21.08
+     - 25.30 / 21.08
+   * - static drop, VDD (%)
+     - 0.083
+     - 0.083
+   * - record, pilot and pass-through latency (cycles)
+     - 61, 17, 2
+     - 61, 17, 2
+   * - DRC, LVS, antennas, density with fill
+     - clean
+     - clean
+   * - scan trace, shift simulation, test enable on the final netlist
+     - pass
+     - pass
+   * - die (um)
+     - 1,812.48 x 1,209.60
+     - 1,812.48 x 1,209.60
+
+The new wires couple to their neighbours, clock wires among them, so a few
+figures move by under a picosecond: by sign-off, on its extraction without
+fill, the clock skew rose from 0.2311 to 0.2316 ns, the port skew from
+0.0694 to 0.0695 ns, and setup and hold fell by 0.2 and 0.1 ps. Our worst
+clock slew with fill reads 0.175 ns against 0.174 ns. Every other figure is
+release 1.1's to the picosecond.
