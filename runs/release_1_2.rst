@@ -43,6 +43,19 @@ Changes to the tests
 * The extra bench's checkers of ``u_pipeline_gate``, ``u_dwell_gate`` and
   ``u_rate_gate`` count only the estimates that the predictor takes, as the
   specification's gate table now says.
+* ``config_errors`` also sends data words whose command field reads
+  READ_HISTORY, as register data and inside a packet of an unknown command,
+  once the history holds records, and checks that no readback follows
+  (mutant config_parser.sv:150).
+* ``reset`` writes every register away from its reset value before a reset
+  and then uses each word at the ports against the model (an untracked
+  dwell's NCO words, a lock for THRESHOLD, the next entry for PLAN_LENGTH).
+* ``backpressure`` also makes one handshake in each cycle around a push into
+  a FIFO that holds one to three records (mutant record_output.sv:126).
+* ``make bench-cases`` runs the design's own bench on three patched copies of
+  the RTL, each of which must fail the run that its file names, and ``make
+  mutant-proofs`` proves three survivors with SymbiYosys and fails three
+  patched copies. Both run in ``make ci`` and ``make signoff``.
 * Every other run and check of release 1.1 is unchanged.
 
 The change in metal
