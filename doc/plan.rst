@@ -1293,8 +1293,11 @@ nothing open), and its views were built there (runs/release_1_1.rst). Release
 Release 1.2
 -----------
 
-Release 1.2 adds the short-dwell rules of Dwell boundaries as a change of
-release 1.1's final layout in metal only (Short dwells in metal). ``make``
+Release 1.2 is the tree of commit 33ee515. It adds the short-dwell rules of
+Dwell boundaries as a change of release 1.1's final layout in metal only
+(Short dwells in metal), and was signed off from a fresh clone (``make
+signoff`` and the sign-off command's release run, both SIGNOFF PASS with
+nothing open, the frozen check included; runs/release_1_2.rst). ``make``
 rebuilds release 1.1's database from commit 7c2382f, which the checkout's
 history must hold, and applies the change as a scripted stage. Release 1.1 is
 rebuilt by checking out commit 7c2382f, and release 1.0 by checking out commit

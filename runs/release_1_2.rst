@@ -1,10 +1,122 @@
 Release 1.2
 ===========
 
-Release 1.2 settles dwell starts that come 1 to 5 cycles after a tracked dwell
-start (specification, Dwell boundaries) and makes the change in metal only, on
-release 1.1's layout (run 17), from six of its spare cells (specification,
-Short dwells in metal). Its layout is run 19.
+Release 1.2 is the tree of commit 33ee515. It settles dwell starts that come
+1 to 5 cycles after a tracked dwell start (specification, Dwell boundaries)
+and makes the change in metal only, on release 1.1's layout (run 17), from six
+of its spare cells (specification, Short dwells in metal). Its layout is run
+19. It was built and signed off from a fresh clone of that commit, beside the
+project's lock, with its build folder a link to an empty folder, on 8 threads
+for the layout stages. The clone's history holds release 1.1's commit
+7c2382f, from which ``make`` rebuilt release 1.1's final database byte for
+byte, and its DEF, netlist and GDS equal run 19's.
+
+Commands
+--------
+
+In the clone, in this order::
+
+    make signoff
+    signoff run signoff/contrail_bht.toml --release
+    make views
+
+``make signoff`` took 26 min 4 s and exited 0. The release run took 5 min 29 s and exited 0. ``make views`` found every
+view already built by ``make signoff`` and exited 0.
+
+Sign-off
+--------
+
+``make signoff``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        12 of 12 items passed, 16 s
+    PASS  equiv        6 of 6 items passed, 68 s
+    PASS  frozen       5 of 5 items passed, 110 s
+    PASS  mutants      2 of 2 items passed, 138 s
+    PASS  rtl          7 of 7 items passed, 268 s
+    PASS  drc          3 of 3 items passed, 789 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS contrail_bht: 31 passed; not applicable: rebuilt, levels, faults
+
+``signoff run --release``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       5 of 5 items passed, 106 s
+    PASS  mutants      2 of 2 items passed, 107 s
+    PASS  drc          3 of 3 items passed, 323 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... die_area_um2=2.1924e+06 ... power_mw=25.3 period_ns=7.14 setup_slack_ns=0.35649 hold_slack_ns=0.064526 ...
+    SIGNOFF PASS contrail_bht: 31 passed; not applicable: rebuilt, levels, faults
+
+Nothing was open, and no pending list exists. The frozen check compared the
+final DEF with release 1.1's rebuilt one: base layers, clock tree, pins, pin
+order and outline unchanged, 0 cells added, removed, resized or moved, 20 nets
+rerouted. The record check compared the main figures with runs/signoff.csv,
+which still holds run 17's, and found each within 2%, so the file was not
+recorded again. At a release the mutant check counts the design's own bench
+alone: 28 of 30 caught (93.3%, bar 85%) and 19 of 20 in control logic (95%,
+bar 70%). Coverage by the design's own bench is 99.9% of lines and 99.5% of
+branches.
+
+Notes of the sign-off command
+-----------------------------
+
+* equiv and rtl: compared with ``scan_en`` and ``scan_mode`` low, scan
+  outputs not compared. Scan is checked by our scan trace and shift
+  simulation on the final netlist and by the test enable check, which passed.
+* rtl: 217 of 18,746 compare points (``u_derotator.u_complex_multiplier``)
+  rest on 20,000 random cycles. Our equivalence check of the final netlist
+  against the RTL, in ``make signoff``, proved every point (eqcheck:
+  EQUIVALENT, exit 0).
+* mutants: survivors register_bank.sv:119 and pilot_tracker.sv:454, both
+  proved to change no port by ``make mutant-proofs`` (SymbiYosys on Z3), which
+  passed in ``make signoff``. Five mutants of the whole draw and one of the
+  control draw were set aside by the command's own rule and redrawn.
+* crossings: mode shift was not searched, and Gray coding, pulse widths and
+  data stability are left to the bench. Its two crossings are the
+  asynchronous reset into the two stages of the reset synchronizer, which the
+  bench's reset runs and the four-state reset check cover. Nothing more was
+  done.
+* corners: the kit's extraction rules are nominal, scaled by 1.12 and 0.88.
+  Our own extraction uses the same scaling (``CAPACITANCE_SCALE`` in the
+  Makefile).
+* constrained: ``rst_n`` is timed by its maximum delay alone, as the
+  specification's constraints intend.
+* power: activity from a run without cell delays, so glitch power is left
+  out. Its figure counts the flip-flops' stateless internal power tables on
+  top of the state tables (runs/power_comparison.rst); our 21.08 mW with fill
+  is the better figure, and both are unchanged from release 1.1.
+* routing: the router's checker skips some LEF58_ENCLOSURE rules, and nets
+  with a non-default rule were held to the LEF's spacing. The kit's DRC deck
+  passed on the GDS.
+* ir: static, with ideal supplies at the chip's TopMetal2 crossings.
+* lvs and drc: the SRAM macros are black boxes, and density was not checked
+  by the command. ``make density`` ran the kit's density deck on the filled
+  GDS and passed on every layer of the block.
+
+Own checks
+----------
+
+Every own check in ``make signoff`` passed, and each bad input was caught:
+timing of func, shift and capture at both corners with both transition limits
+(worst 0.175 and 1.604 ns against 0.23 and 1.75 ns), power with fill, the
+views checks in both modes, floorplan, TopMetal2, strict antennas, fill,
+density, the metal-only layers and spares, the four-state reset check, scan
+trace and shift on the final netlist, the bound checkers, the bench's bad
+inputs, the mutant proofs, the test enable of every clock gate on the final
+netlist, equivalence of the final netlist with the RTL, and the gate-level
+latencies (pilot 17 cycles, pass-through 2, four runs). ``make ci`` passed
+from a fresh clone with an empty HOME (10 passed, 0 failed, 177 s).
+
+What is not run, or open
+------------------------
+
+* ``make mutant-equivalence`` is no part of ``make ci`` or ``make signoff``:
+  the equivalence checker gives no answer on mutant pilot_tracker.sv:454
+  after 41 minutes, so it fails as it stands.
+* Tracked starts 6 to 9 cycles apart behave as in release 1.1 (review row S2).
+* The clock spread of release 1.1 and review row 11 lie in the base layers
+  and stay open.
 
 The test that failed
 --------------------
