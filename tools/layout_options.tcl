@@ -13,3 +13,10 @@ set cts_options [list -max_skew $max_skew -no_inverters]
 # and unevenly, so a tree balanced on them came out 135 ps skewed once routed.
 # With the extraction rules loaded the estimates foretell extraction.
 set estimate_commands [list [list set_extraction_rules_file $platform/rcx_patterns.rules]]
+
+# ECO ROUTE
+# The ECO's touched nets are routed first and keep to their guides, without
+# timing and without the antenna cure at the end, so that the router moves as
+# few other wires as it can. The nets are named by the ECO stage.
+set eco_route_options [list -no_timing -skip_antennas]
+set eco_first_nets_option -first_nets
