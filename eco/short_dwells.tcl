@@ -195,7 +195,11 @@ foreach net $touched {
 close $report
 puts "nets touched: [llength $touched]"
 global_route -end_incremental
-detailed_route -output_drc $results/eco_route_drc.rpt -verbose 1 -no_timing -skip_antennas -first_nets [lmap net $touched {$net getName}]
+set route_options $eco_route_options
+if {$eco_first_nets_option ne ""} {
+  lappend route_options $eco_first_nets_option [lmap net $touched {$net getName}]
+}
+detailed_route -output_drc $results/eco_route_drc.rpt -verbose 1 {*}$route_options
 write_db $results/eco_routed.odb
 write_def $results/eco_routed.def
 

@@ -100,6 +100,8 @@ set gatpoly_fill_space 1.0
 # options that only the installed router takes, from the make include's hook
 set cts_options {}
 set estimate_commands {}
+set eco_route_options {}
+set eco_first_nets_option {}
 if {[info exists ::env(LAYOUT_OPTIONS)]} {
   source $::env(LAYOUT_OPTIONS)
 }
