@@ -178,11 +178,10 @@ byte run 17's DEF, netlist and GDS), and the ECO stage (``eco/``) wires six
 spares of region ``c3_r2`` into the predictor as the specification's table
 gives: two ``mux2`` for ``estimate_taken``, a ``nor2`` and an ``inv`` for the
 pipeline gate's own enable, an ``a21oi`` and an ``inv`` for the carried
-cancel. It moves 29 pins onto 6 new nets and 13 old ones, and only those 19
-nets lose their wiring. The router, held to them (``-first_nets``, no
-timing), still moved one neighbouring net (``_01085_``) to make way and
-reworked the Metal1 loops that release 1.1 left at 15 input diodes. Those 15
-nets get their release 1.1 wiring back, and a last check finds no other net
+cancel. It moves 22 pins onto 6 new nets and 13 old ones, and only those 19
+nets lose their wiring. The router, held to them, still moved one
+neighbouring net (``_01085_``) to make way and reworked the Metal1 loops that
+release 1.1 left at 15 input diodes. Those 15 nets get their release 1.1 wiring back, and a last check finds no other net
 that differs from release 1.1. The sign-off command's frozen check passes with
 0 cells added, removed, resized or moved and 20 nets rerouted.
 
