@@ -1293,7 +1293,7 @@ nothing open), and its views were built there (runs/release_1_1.rst). Release
 Release 1.2
 -----------
 
-Release 1.2 is the tree of commit 33ee515. It adds the short-dwell rules of
+Release 1.2 is the tree of commit a606a2e. It adds the short-dwell rules of
 Dwell boundaries as a change of release 1.1's final layout in metal only
 (Short dwells in metal), and was signed off from a fresh clone (``make
 signoff`` and the sign-off command's release run, both SIGNOFF PASS with

@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is the tree of commit 33ee515. It settles dwell starts that come
+Release 1.2 is the tree of commit a606a2e. It settles dwell starts that come
 1 to 5 cycles after a tracked dwell start (specification, Dwell boundaries)
 and makes the change in metal only, on release 1.1's layout (run 17), from six
 of its spare cells (specification, Short dwells in metal). Its layout is run
@@ -10,6 +10,11 @@ project's lock, with its build folder a link to an empty folder, on 8 threads
 for the layout stages. The clone's history holds release 1.1's commit
 7c2382f, from which ``make`` rebuilt release 1.1's final database byte for
 byte, and its DEF, netlist and GDS equal run 19's.
+
+Commit 33ee515 was signed off the same way first, with the same results and a
+byte-identical DEF and GDS. Commit a606a2e differs from it only in documents
+and in where the ECO stage takes the router's own options from (the router
+options hook in tools/, not the stage script), so the release is a606a2e.
 
 Commands
 --------
@@ -20,8 +25,9 @@ In the clone, in this order::
     signoff run signoff/contrail_bht.toml --release
     make views
 
-``make signoff`` took 26 min 4 s and exited 0. The release run took 5 min 29 s and exited 0. ``make views`` found every
-view already built by ``make signoff`` and exited 0.
+``make signoff`` took 26 min 37 s and exited 0, the release run 5 min 3 s and
+exited 0. ``make views`` found every view already built by ``make signoff``
+and exited 0.
 
 Sign-off
 --------
@@ -30,20 +36,20 @@ Sign-off
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  bench        12 of 12 items passed, 16 s
-    PASS  equiv        6 of 6 items passed, 68 s
-    PASS  frozen       5 of 5 items passed, 110 s
-    PASS  mutants      2 of 2 items passed, 138 s
-    PASS  rtl          7 of 7 items passed, 268 s
-    PASS  drc          3 of 3 items passed, 789 s
+    PASS  equiv        6 of 6 items passed, 72 s
+    PASS  frozen       5 of 5 items passed, 117 s
+    PASS  mutants      2 of 2 items passed, 139 s
+    PASS  rtl          7 of 7 items passed, 279 s
+    PASS  drc          3 of 3 items passed, 816 s
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS contrail_bht: 31 passed; not applicable: rebuilt, levels, faults
 
 ``signoff run --release``::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  frozen       5 of 5 items passed, 106 s
-    PASS  mutants      2 of 2 items passed, 107 s
-    PASS  drc          3 of 3 items passed, 323 s
+    PASS  frozen       5 of 5 items passed, 94 s
+    PASS  mutants      2 of 2 items passed, 110 s
+    PASS  drc          3 of 3 items passed, 298 s
     PASS  record       21 of 21 items passed, 0 s
     figures: ... die_area_um2=2.1924e+06 ... power_mw=25.3 period_ns=7.14 setup_slack_ns=0.35649 hold_slack_ns=0.064526 ...
     SIGNOFF PASS contrail_bht: 31 passed; not applicable: rebuilt, levels, faults
@@ -106,7 +112,8 @@ trace and shift on the final netlist, the bound checkers, the bench's bad
 inputs, the mutant proofs, the test enable of every clock gate on the final
 netlist, equivalence of the final netlist with the RTL, and the gate-level
 latencies (pilot 17 cycles, pass-through 2, four runs). ``make ci`` passed
-from a fresh clone with an empty HOME (10 passed, 0 failed, 177 s).
+from a fresh clone of commit a606a2e with an empty HOME (10 passed, 0
+failed, 181 s).
 
 What is not run, or open
 ------------------------
