@@ -347,6 +347,8 @@ Collisions
      - The short dwell's aborted record is sent and goes into the history, and its entry is not written: no update and no propagation over the gap. If the new dwell is tracked it restarts the same entry, with the same preset words and the same plan index in its record, and the entry index advances only once for both. A host state write to that entry that counts as after the short dwell's start also cancels the restart's write-back.
    * - a host write to the short dwell's entry while the entry index's divide runs (the 5 cycles after a tracked start)
      - The write goes to the RAM only. A restart of that entry in those cycles keeps the words that the short dwell started with, and a state write cancels its write-back as above.
+   * - a tracked dwell start 6 to 9 cycles after a tracked dwell start (a stale start, while the next entry's words are read)
+     - The dwell takes the next entry's index with the words that the preset registers still hold (those of an earlier entry), and its record carries that index. Its write-back is cancelled, so its entry keeps its state: no update and no propagation over the gap. A restart of that entry in the 5 cycles after the stale start keeps the cancel. The record format does not change, and the host cannot tell the dwell's record from any other.
    * - a dwell start while a pilot correction is in flight
      - The correction is discarded.
    * - a pilot correction and a cycle without a valid sample

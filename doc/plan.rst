@@ -529,11 +529,23 @@ Dwell boundaries
   is then next. The read takes the RAM words of the seventh cycle after the
   start, and they are in the preset registers for a dwell that starts 10 or
   more cycles after it. A tracked dwell takes the words that the preset
-  registers hold at its start. A tracked dwell that starts 6 to 9 cycles after
-  the previous tracked dwell start finds the read for its own entry still in
-  flight, and takes the previous dwell's words or those of an earlier read
-  that has landed since. Its NCO preset, window, SOSF index and gains, and the
-  update written back to its own entry, all follow from those words.
+  registers hold at its start. The read is *in flight* from the cycle in
+  which it is issued, the sixth after the start, through the ninth, when its
+  words move on from the preset registers to the shadow registers.
+* A tracked dwell that starts while a read is in flight (a *stale start*: 6 to
+  9 cycles after the previous tracked dwell start, or after the latest
+  restart in a chain) takes the next entry's index with the words that the
+  preset registers hold, which are the previous dwell's words or those of an
+  earlier read that has landed since. Its NCO preset, window, SOSF index and
+  gains follow from those words, and its record carries its own plan index.
+  Its write-back is cancelled, as for a dwell whose entry the host writes
+  after its start: its entry is not written and keeps the state it had, and
+  the propagation over the revisit gap is not applied. So no entry is ever
+  written with an update computed from another entry's words. A restart in
+  the 5 cycles after a stale start keeps the cancel (below). The read that a
+  write setting ``track_enable`` issues is in flight in the first to fourth
+  cycles after the write takes effect, and a tracked start then is cancelled
+  in the same way; such a start lies in the 16 cycles whose order is free.
 * A tracked dwell's search is in progress from its start until its estimate,
   the CORDIC included. A dwell start while it is in progress aborts it, and the
   aborted estimate goes to the predictor in the cycle of that start, even where
@@ -559,10 +571,12 @@ Dwell boundaries
   the short dwell (NCO preset, window start, SOSF index, pilot format and
   gains), because the preset registers take no write and no read while the
   divide runs. Its record carries the same plan index, and its update is
-  written to that entry as for any dwell. A host state write to the entry that
-  counts as after the short dwell's start also counts as after the restart:
-  the cancel of the short dwell's write-back is ORed into the restart's, so it
-  cancels the restart's write-back too. A host write to either RAM of the entry
+  written to that entry as for any dwell, unless the short dwell's write-back
+  was cancelled. A host state write to the entry that counts as after the
+  short dwell's start also counts as after the restart, and a short dwell that
+  was a stale start passes its cancel on too: the cancel of the short dwell's
+  write-back is ORed into the restart's, so it cancels the restart's
+  write-back too. A host write to either RAM of the entry
   while the divide runs goes to the RAM only, and the restart keeps the words
   it started with. The next tracked dwell takes the following entry. A chain of
   such starts keeps restarting the same entry.
@@ -583,19 +597,12 @@ Dwell boundaries
   in the first cycle, from the start on, in which neither an estimate nor
   stages 1 to 3 of an update are present. A tracked dwell that starts 6 or
   more cycles after the previous tracked start therefore always finds the
-  earlier dwell's update computed from the earlier dwell's own words.
+  earlier dwell's update computed from the earlier dwell's own words, and a
+  stale start's update is cancelled, so every update written to an entry
+  comes from that entry's own words, for any spacing of dwell starts.
 * The record format and the interface do not change. A short dwell's record
   is an aborted dwell's record, and the host cannot tell it from that of a
   longer dwell that a start aborted.
-* A tracked dwell that starts 6 to 9 cycles after the previous tracked start
-  still takes the next entry's index with the previous dwell's words, as
-  above, and its update, computed from those words, is written to its own
-  entry. That entry then holds a state carried over from the previous entry's
-  words. This release leaves the case as it was, since the fix (a restart
-  window of 9 cycles, or dropping the update of a dwell that starts on stale
-  words) needs a held bit and changes to the divide's control that this
-  metal change does not make. Dwells of that length stay outside the rule of
-  16 valid samples above.
 * After reset, tracking is disabled. No RAM is read until configuration has set
   the tracking enable. The host must write every entry below ``PLAN_LENGTH``
   before it sets the enable, since reset does not clear a RAM.
