@@ -227,7 +227,17 @@ CORDIC, write-backs in flight, host writes, tracking enables, plan lengths of 1
 and 2, records and pilot corrections through the text, and checked each
 spare's function against the RTL terms. The reader found the rows below. Rows
 S1, S3, S4, S6 and S9 were cases that the text did not settle, where the RTL
-already does what the corrected text now says. Row S2 is left open.
+already does what the corrected text now says. Row S2 was first left open.
+
+Row S2 was then closed by a third term (stale starts). A second reader, who
+also had no part in the text, read the changed Dwell boundaries, the Preset
+and Update sections and the interface's collisions and registers text, with
+the reference term beside it, before the ECO was redone. That reader worked
+starts 1 to 12 cycles apart, chains of stale starts and restarts, track
+enables, host state and gain writes, plan lengths of 1 and 2, untracked starts
+and aborts with an update in the pipeline through the text, and found rows S10
+to S19. The reader found the window of the text and the four stage bits to
+agree cycle for cycle, with the exception of row S14.
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +256,8 @@ already does what the corrected text now says. Row S2 is left open.
    * - S2
      - Tracked starts 6 to 9 cycles apart, with a plan of 2 entries: entry 0 starts in cycle 0, a start in cycle 7 takes entry 1 with entry 0's words, and its update, computed from entry 0's state, is written to entry 1, which stays wrong over later visits.
      - high
-     - Not fixed in this release. The case is written down in Dwell boundaries as it stands. A fix needs a restart window of 9 cycles, or a held bit that drops the update of a dwell started on stale words, and changes to the divide's control, which this metal change does not make. Dwells of that length stay outside the 16-sample rule. Listed as open.
-     - none; listed in the README's open items
+     - Such a start (a stale start, while the next entry's read is in flight) now has its write-back cancelled, and a restart keeps the cancel. The RTL adds ``read_in_flight`` to ``current_cancel``'s tracked-start arm, with ``read_stage3`` built from a spare flip-flop (Short dwells in metal). The first version of release 1.2 left this open.
+     - ``stale_dwells`` against the model
    * - S3
      - A chain whose first restart is exactly 5 cycles after the start: the text let the divide's last step set the next entry in the restart's cycle, so a third start 6 to 10 cycles after the first would take the next entry.
      - high
@@ -283,3 +293,53 @@ already does what the corrected text now says. Row S2 is left open.
      - low
      - Both places now say OR, which is what the RTL and the spare gates do.
      - the equivalence check of the ECO netlist against the RTL
+   * - S10
+     - The specification stated the stale-start cancel while Short dwells in metal, the release text and the RTL freeze still described the two-term change of six spares.
+     - high
+     - Short dwells in metal gives the third term, the new register and the eleven spares, and the RTL freeze names the failing test behind the change.
+     - none needed
+   * - S11
+     - A stale start at 6 to 9 cycles and a restart of it 4 or more cycles after the read was issued: the read lands in the preset registers during the stale start's divide, so the restart takes the NCO preset, window, SOSF index and gains of the stale start's own entry, while the text said a restart takes the short dwell's words.
+     - medium
+     - The text describes the restart of a stale start, whose preset words come from the landed read while its update would use the stale words, and says that it keeps the cancel. The interface's short-dwell row gives the exception.
+     - ``stale_dwells`` (restarts of stale starts)
+   * - S12
+     - The interface's row for a host write to the next entry before its dwell said the dwell starts with the new or the old word and writes back as usual, which is wrong for a stale start.
+     - medium
+     - The row refers to the stale start, whose words are the preset registers' and whose write-back is cancelled.
+     - none needed
+   * - S13
+     - Update and propagation said the state is written back unless the host wrote the entry, leaving out short dwells and stale starts.
+     - medium
+     - The sentence now names both, with a reference to Dwell boundaries.
+     - none needed
+   * - S14
+     - A write that sets ``track_enable`` 2 cycles after a tracked start ends its divide and issues a read in cycles 3 to 6, so starts 7 to 9 cycles after the tracked start are not stale, though the text defined a stale start by the 6 to 9 cycles alone.
+     - low
+     - A stale start is defined by the read in flight, and the text names the exception.
+     - none needed; such starts lie in the 16 cycles whose order is free
+   * - S15
+     - The interface's Registers text did not say that a dwell tracked while the read that the ``track_enable`` write issues is in flight is a stale start.
+     - low
+     - Registers now says so.
+     - none needed
+   * - S16
+     - A host state write to the next entry in cycle 7 reaches the preset registers, so a stale start in cycle 9 takes that state word with the old gain word, and with a plan of one entry the stale words are the entry's own, while the text said "an earlier entry".
+     - low
+     - The text gives both cases. The write-back is cancelled in each.
+     - none needed
+   * - S17
+     - The Preset section said the preset always equals the RAM content of the next entry, which is not so while the divide runs or a read is in flight.
+     - low
+     - The exception is now stated.
+     - none needed
+   * - S18
+     - The restart text said a tracked dwell 6 to 9 cycles after a restart takes the restarted entry's words, which is not so in a chain that begins with a stale start.
+     - low
+     - It now says such a dwell is a stale start and takes the words the preset registers hold.
+     - none needed
+   * - S19
+     - The full record FIFO row said the predictor update still happens, which reads as unconditional.
+     - low
+     - The row says that the update is written or cancelled as if the record had been sent.
+     - none needed

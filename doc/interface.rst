@@ -227,7 +227,9 @@ within 8 cycles after the handshake of its data word. A write to CONTROL that
 sets ``track_enable`` while it is clear makes entry 0 the next entry and reads
 its preset. Dwells that start 16 or more cycles after the handshake of that
 word are tracked. For a dwell start within those 16 cycles the order is free:
-the dwell is either untracked, or tracked with entry 0. A write that clears
+the dwell is either untracked, or tracked with entry 0, and a dwell tracked
+while that read is in flight is a stale start whose write-back is cancelled
+(collisions below). A write that clears
 ``track_enable`` takes effect at the next dwell start. A ``PLAN_LENGTH`` write
 takes effect at the next dwell start, and the entry index then advances as
 ``(entry + 1) mod PLAN_LENGTH``, except at a tracked start 1 to 5 cycles after
@@ -326,7 +328,7 @@ Collisions
    * - a dwell record and a readback record at the output
      - The dwell record goes first. A readback record already on ``rec_tdata`` completes its handshake first, so a dwell record waits at most one transfer.
    * - a dwell record and a full record FIFO (four records, counting the one on ``rec_tdata``)
-     - The new dwell record is dropped, also when a handshake happens in the same cycle. Its history entry and the predictor update still happen. The next dwell record accepted carries the lost flag and count, and the count restarts.
+     - The new dwell record is dropped, also when a handshake happens in the same cycle. Its history entry still happens, and the predictor's update is written or cancelled as if the record had been sent. The next dwell record accepted carries the lost flag and count, and the count restarts.
    * - a readback and ``rec_tready`` low
      - The readback waits. No readback record is ever dropped.
    * - a READ_HISTORY packet while a readback is in progress
@@ -338,17 +340,17 @@ Collisions
    * - a host write to the state word of the entry of the current dwell, after the dwell start
      - The dwell's write-back is cancelled, whether it was still due or the host write follows it. The host's value stands.
    * - a host write to the next entry before its dwell starts
-     - The preset registers take the written word, and the dwell starts with it, when the handshake of the entry's last data word is 16 or more cycles before the dwell start. Within those 16 cycles the order is free: either the dwell starts with the new word (and its update is written back as usual), or it starts with the old one and the write counts as after the start.
+     - The preset registers take the written word, and the dwell starts with it, when the handshake of the entry's last data word is 16 or more cycles before the dwell start. Within those 16 cycles the order is free: either the dwell starts with the new word (and its update is written back as usual), or it starts with the old one and the write counts as after the start. A stale start (below) takes the words that the preset registers hold, and its write-back is cancelled.
    * - a host write to the gain word of the current dwell's entry
      - It applies from the entry's next dwell. The current dwell keeps the words it started with.
    * - a dwell start during a search
      - The search is aborted and an aborted record is sent. See the specification's Dwell boundaries.
    * - a dwell start 1 to 5 cycles after a tracked dwell start (a short dwell)
-     - The short dwell's aborted record is sent and goes into the history, and its entry is not written: no update and no propagation over the gap. If the new dwell is tracked it restarts the same entry, with the same preset words and the same plan index in its record, and the entry index advances only once for both. A host state write to that entry that counts as after the short dwell's start also cancels the restart's write-back.
+     - The short dwell's aborted record is sent and goes into the history, and its entry is not written: no update and no propagation over the gap. If the new dwell is tracked it restarts the same entry, with the same preset words (except for a restart of a stale start, whose own read can land meanwhile) and the same plan index in its record, and the entry index advances only once for both. A host state write to that entry that counts as after the short dwell's start also cancels the restart's write-back.
    * - a host write to the short dwell's entry while the entry index's divide runs (the 5 cycles after a tracked start)
      - The write goes to the RAM only. A restart of that entry in those cycles keeps the words that the short dwell started with, and a state write cancels its write-back as above.
-   * - a tracked dwell start 6 to 9 cycles after a tracked dwell start (a stale start, while the next entry's words are read)
-     - The dwell takes the next entry's index with the words that the preset registers still hold (those of an earlier entry), and its record carries that index. Its write-back is cancelled, so its entry keeps its state: no update and no propagation over the gap. A restart of that entry in the 5 cycles after the stale start keeps the cancel. The record format does not change, and the host cannot tell the dwell's record from any other.
+   * - a tracked dwell start while the next entry's words are read (a stale start): 6 to 9 cycles after the latest tracked dwell start, a restart included, or 1 to 4 cycles after a write that sets ``track_enable`` takes effect
+     - The dwell takes the next entry's index with the words that the preset registers still hold (those of an earlier entry, or its own with a ``PLAN_LENGTH`` of 1, with any host write to the next entry that landed during the read), and its record carries that index. Its write-back is cancelled, so its entry keeps its state: no update and no propagation over the gap. A restart of that entry in the 5 cycles after the stale start keeps the cancel. The record format does not change, and the host cannot tell the dwell's record from any other.
    * - a dwell start while a pilot correction is in flight
      - The correction is discarded.
    * - a pilot correction and a cycle without a valid sample

@@ -474,8 +474,9 @@ The preset of an entry is read straight from its words:
 format for the dwell. The predictor holds the words of the *next* entry in
 preset registers. It reads them from the RAMs at each dwell start (and when
 tracking is enabled), and every later write to that entry, by the host or by an
-update, also writes the preset registers. The preset therefore always equals
-the RAM content of the next entry.
+update, also writes the preset registers. The preset therefore equals the RAM
+content of the next entry, except while the entry index's divide runs and
+while a read is in flight (Dwell boundaries).
 
 Update and propagation
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -499,7 +500,8 @@ The state is then carried over the revisit gap:
 
 ``{tim_n, rate_n, dop_n, ph_n}`` is written back to the entry, unless the host
 has written that entry's state word since the dwell started, in which case the
-write-back is cancelled and the host's value stands.
+write-back is cancelled and the host's value stands. A short dwell's update is
+dropped, and a stale start's write-back is cancelled (Dwell boundaries).
 
 Dwell boundaries
 ----------------
@@ -532,12 +534,15 @@ Dwell boundaries
   registers hold at its start. The read is *in flight* from the cycle in
   which it is issued, the sixth after the start, through the ninth, when its
   words move on from the preset registers to the shadow registers.
-* A tracked dwell that starts while a read is in flight (a *stale start*: 6 to
-  9 cycles after the previous tracked dwell start, or after the latest
-  restart in a chain) takes the next entry's index with the words that the
-  preset registers hold, which are the previous dwell's words or those of an
-  earlier read that has landed since. Its NCO preset, window, SOSF index and
-  gains follow from those words, and its record carries its own plan index.
+* A tracked dwell that starts while a read is in flight is a *stale start*.
+  That is 6 to 9 cycles after the latest tracked dwell start, a restart
+  included, unless a write that sets ``track_enable`` has issued a read since.
+  The dwell takes the next entry's index with the words that the preset
+  registers hold: the previous dwell's words or those of an earlier read that
+  has landed since (its own entry's with a ``PLAN_LENGTH`` of 1), with any host
+  write to the next entry that landed while the read was in flight. Its NCO
+  preset, window, SOSF index and gains follow from those words, and its record
+  carries its own plan index.
   Its write-back is cancelled, as for a dwell whose entry the host writes
   after its start: its entry is not written and keeps the state it had, and
   the propagation over the revisit gap is not applied. So no entry is ever
@@ -545,7 +550,9 @@ Dwell boundaries
   the 5 cycles after a stale start keeps the cancel (below). The read that a
   write setting ``track_enable`` issues is in flight in the first to fourth
   cycles after the write takes effect, and a tracked start then is cancelled
-  in the same way; such a start lies in the 16 cycles whose order is free.
+  in the same way. Such a start lies in the 16 cycles whose order is free,
+  and a start 6 to 9 cycles after a tracked start whose divide that write
+  ended is not stale when no read is in flight.
 * A tracked dwell's search is in progress from its start until its estimate,
   the CORDIC included. A dwell start while it is in progress aborts it, and the
   aborted estimate goes to the predictor in the cycle of that start, even where
@@ -566,7 +573,8 @@ Dwell boundaries
   also starts the divide again, so the read of the next entry's words follows
   the restart: they are in the preset registers for a dwell that starts 10 or
   more cycles after the latest restart, and a tracked dwell 6 to 9 cycles
-  after it takes the restarted entry's words as above. The
+  after it is a stale start and takes the words that the preset registers
+  hold. The
   entry index does not advance again, and the new dwell takes the same words as
   the short dwell (NCO preset, window start, SOSF index, pilot format and
   gains), because the preset registers take no write and no read while the
@@ -580,6 +588,12 @@ Dwell boundaries
   while the divide runs goes to the RAM only, and the restart keeps the words
   it started with. The next tracked dwell takes the following entry. A chain of
   such starts keeps restarting the same entry.
+* A stale start's own read can land while its divide runs, since it was
+  issued before the stale start. A restart of a stale start then takes the
+  NCO preset, window, SOSF index, pilot format and gains of that read (the
+  stale start's own entry), while the words its update would use stay those
+  the stale start took. The restart keeps the stale start's cancel, so its
+  entry is not written either way.
 * An untracked dwell start in those 5 cycles ends the short dwell in the same
   way, and the entry index has advanced as for the short dwell alone. Such a
   start needs a write that clears ``track_enable`` between the two starts,
@@ -1203,9 +1217,9 @@ none is short of real tracks and detailed routing is clean
 Short dwells in metal
 ---------------------
 
-Release 1.2 adds the short-dwell rules of Dwell boundaries as a metal-only
-change of release 1.1's layout, built from its spare cells. The RTL change is
-two terms in the predictor:
+Release 1.2 adds the short-dwell and stale-start rules of Dwell boundaries as
+a metal-only change of release 1.1's layout, built from its spare cells. The
+RTL change is three terms in the predictor:
 
 * ``estimate_taken = estimate_valid & ~divide_active & ~pipeline_busy`` takes
   the place of ``estimate_valid`` at the first pipeline stage's valid bit, at
@@ -1216,13 +1230,22 @@ two terms in the predictor:
 * At a tracked start while the divide runs, which is a restart of the same
   entry, ``divide_active & current_cancel`` is ORed into the value that
   ``current_cancel`` takes, so a cancel of the short dwell carries over.
+* At a tracked start while a read is in flight (a stale start),
+  ``read_in_flight = preset_pending | read_stage1 | read_stage2 | read_stage3``
+  is ORed into the value that ``current_cancel`` takes. ``read_stage3`` is
+  ``read_stage2`` one cycle later, the cycle in which the read's words pass
+  from the preset to the shadow registers. It is the only new register and is
+  clocked by the free clock, because the predictor's gate may close once
+  ``read_stage2`` falls.
 
-In release 1.1's final netlist both terms already exist as nets, so each
-change is a few gates between existing nets. The enable OR of
-``u_pipeline_gate`` is shared with the record FIFO's clock gate, which must
-keep ``estimate_valid``, so the pipeline gate gets an OR of its own. All of them come from the spare
-group of region ``c3_r2`` (at 1,056, 741 um), which lies 60 to 110 um from
-every register and gate that they join.
+In release 1.1's final netlist every term but ``read_stage3`` already exists as
+a net, and ``read_stage3`` comes from a spare scan flip-flop, which the clock
+tree already reaches. Its scan input and scan enable stay tied low, so it is on
+no scan chain. The enable OR of ``u_pipeline_gate`` is shared with the record
+FIFO's clock gate, which must keep ``estimate_valid``, so the pipeline gate
+gets an OR of its own. All the cells come from the spare group of region
+``c3_r2`` (at 1,056, 741 um), which lies 60 to 130 um from every register and
+gate that they join.
 
 .. list-table::
    :header-rows: 1
@@ -1249,23 +1272,47 @@ every register and gate that they join.
      - the enable of ``u_pipeline_gate``
      - the NOR gate
      - GATE of ``u_pipeline_gate``
+   * - ``spare_c3_r2_sdfrbpq_0``
+     - ``read_stage3``
+     - D ``read_stage2``, RESET_B the reset net of ``current_cancel``, CLK
+       its own leaf of the clock tree
+     - ``spare_c3_r2_o21ai_0``
+   * - ``spare_c3_r2_nor2_1``
+     - ``~(preset_pending | read_stage1)``
+     - A ``preset_pending``, B ``read_stage1``
+     - A1 of ``spare_c3_r2_a21oi_1``
+   * - ``spare_c3_r2_o21ai_0``
+     - ``~(read_stage2 | read_stage3)``
+     - A1 ``read_stage2``, A2 the flip-flop, B1 the flip-flop's former tie
+       high
+     - A2 of ``spare_c3_r2_a21oi_1``
+   * - ``spare_c3_r2_a21oi_1``
+     - ``tracked_start & read_in_flight``
+     - A1 and A2 the two NOR terms, B1 ``~tracked_start`` (the buffered NAND of
+       ``dwell_tracked`` and ``dwell_start`` that ``current_cancel``'s
+       next state already reads)
+     - ``spare_c3_r2_inv_0``
+   * - ``spare_c3_r2_inv_0``
+     - ``~(tracked_start & read_in_flight)``
+     - the AND-OR gate above
+     - B of ``spare_c3_r2_nand2_0``
    * - ``spare_c3_r2_a21oi_0``
      - ``~(current_cancel & divide_active | next)``
      - A1 ``current_cancel``, A2 ``divide_active``, B1 the net that fed
        ``current_cancel``'s D (``next``)
-     - ``spare_c3_r2_inv_0``
-   * - ``spare_c3_r2_inv_0``
+     - A of ``spare_c3_r2_nand2_0``
+   * - ``spare_c3_r2_nand2_0``
      - the new next state of ``current_cancel``
-     - the AND-OR gate
+     - the two gates above
      - D of ``current_cancel``
 
 The old next state of ``current_cancel`` is
 ``tracked_start ? (host_hit_previous | host_state_next) : (host_state_current | current_cancel)``,
-so ORing ``divide_active & current_cancel`` into it changes only the
-tracked-start arm, as the RTL does. Six spares are used and 264 stay, 9 of
-them in ``c3_r2``. No cell moves or changes size, the clock tree is not
-touched, and the tie cells of the four spares whose inputs are all taken stay in
-place without loads.
+so ORing ``divide_active & current_cancel`` and
+``tracked_start & read_in_flight`` into it changes only the tracked-start arm,
+as the RTL does. Eleven spares are used and 259 stay, 4 of them in ``c3_r2``.
+No cell moves or changes size, the clock tree is not touched, and the tie cells
+whose spares' inputs are all taken stay in place without loads.
 
 RTL freeze
 ----------
