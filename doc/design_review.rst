@@ -232,7 +232,9 @@ already does what the corrected text now says. Row S2 was first left open.
 Row S2 was then closed by a third term (stale starts). A second reader, who
 also had no part in the text, read the changed Dwell boundaries, the Preset
 and Update sections and the interface's collisions and registers text, with
-the reference term beside it, before the ECO was redone. That reader worked
+the reference term beside it, while the ECO was first tried. No finding
+changed the RTL or the gates, and the ECO was then rerun from the committed
+scripts for the release. That reader worked
 starts 1 to 12 cycles apart, chains of stale starts and restarts, track
 enables, host state and gain writes, plan lengths of 1 and 2, untracked starts
 and aborts with an update in the pipeline through the text, and found rows S10
