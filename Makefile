@@ -478,7 +478,7 @@ density: $(BUILD)/final.gds
 # the final netlist, where release 1.1's netlist must fail.
 METAL_LAYERS := $(foreach layer,1 2 3 4 5,--allow Metal$(layer).drawing --allow Metal$(layer).filler) \
   $(foreach layer,1 2 3 4,--allow Via$(layer).drawing)
-SPARES_USED := 6
+SPARES_USED := 11
 compare_layers = $(PYTHON_EXE) scripts/compare_gds_layers.py $(BASE)/final.gds $(1) --properties $(PLATFORM)/sg13g2.lyp $(METAL_LAYERS)
 .PHONY: check-metal-only
 check-metal-only: $(BUILD)/final.gds $(BASE)/final.gds

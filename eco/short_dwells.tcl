@@ -113,6 +113,25 @@ expect_net $hold_gate B $estimate_valid
 
 set cancel_next [[pin_of $current_cancel D] getNet]
 
+# ~tracked_start: the buffered NAND of dwell_tracked and dwell_start at A1 of
+# the AND-OR gate before current_cancel
+set cancel_next_gate [driver_of $cancel_next]
+expect_master $cancel_next_gate sg13g2_a21oi_1
+set tracked_start_n [[pin_of $cancel_next_gate A1] getNet]
+set tracked_buffer [driver_of $tracked_start_n]
+expect_master $tracked_buffer sg13g2_buf_1
+set tracked_nand [driver_of [[pin_of $tracked_buffer A] getNet]]
+expect_master $tracked_nand sg13g2_nand2_1
+expect_net $tracked_nand A [net_of u_sample_input.dwell_tracked]
+set start_copy [driver_of [[pin_of $tracked_nand B] getNet]]
+expect_master $start_copy sg13g2_inv_1
+set start_inverse [driver_of [[pin_of $start_copy A] getNet]]
+expect_master $start_inverse sg13g2_inv_1
+expect_net $start_inverse A [net_of u_sample_input.dwell_start]
+
+# the predictor's reset, as current_cancel takes it
+set predictor_reset [[pin_of $current_cancel RESET_B] getNet]
+
 # EDITS
 # Each edit moves a pin from its net to a new one, and every net whose pins
 # change loses its wire, so that only those nets are routed again.
@@ -163,17 +182,50 @@ move_pin [pin_of $enable_inverter A] $enable_inverse
 move_pin [pin_of $enable_inverter Y] $pipeline_enable
 move_pin [pin_of $pipeline_gate GATE] $pipeline_enable
 
-# current_cancel keeps its value at a restart: next | current_cancel & divide_active
+# current_cancel's next state: next | current_cancel & divide_active | stale,
+# with stale = tracked_start & read_in_flight
 set cancel_andor [spare a21oi_0]
-set cancel_inverter [spare inv_0]
 set cancel_next_n [new_net eco_cancel_next_n]
-set cancel_next_new [new_net eco_cancel_next]
 move_pin [pin_of $cancel_andor A1] [net_of u_predictor.current_cancel]
 move_pin [pin_of $cancel_andor A2] $divide_active
 move_pin [pin_of $cancel_andor B1] $cancel_next
 move_pin [pin_of $cancel_andor Y] $cancel_next_n
-move_pin [pin_of $cancel_inverter A] $cancel_next_n
-move_pin [pin_of $cancel_inverter Y] $cancel_next_new
+
+# read_stage3 = read_stage2 a cycle later, on the spare's free clock leaf and
+# the predictor's reset; its own tie-high is then free for the OR below
+set read_stage3 [spare sdfrbpq_0]
+set spare_high [[pin_of $read_stage3 RESET_B] getNet]
+set read_late [new_net eco_read_stage3]
+move_pin [pin_of $read_stage3 D] [net_of u_predictor.read_stage2]
+move_pin [pin_of $read_stage3 RESET_B] $predictor_reset
+move_pin [pin_of $read_stage3 Q] $read_late
+
+set early_nor [spare nor2_1]
+set late_nor [spare o21ai_0]
+set stale_gate [spare a21oi_1]
+set stale_inverter [spare inv_0]
+set cancel_nand [spare nand2_0]
+set read_early_n [new_net eco_read_early_n]
+set read_late_n [new_net eco_read_late_n]
+set stale_start [new_net eco_stale_start]
+set stale_start_n [new_net eco_stale_start_n]
+set cancel_next_new [new_net eco_cancel_next]
+move_pin [pin_of $early_nor A] [net_of u_predictor.preset_pending]
+move_pin [pin_of $early_nor B] [net_of u_predictor.read_stage1]
+move_pin [pin_of $early_nor Y] $read_early_n
+move_pin [pin_of $late_nor A1] [net_of u_predictor.read_stage2]
+move_pin [pin_of $late_nor A2] $read_late
+move_pin [pin_of $late_nor B1] $spare_high
+move_pin [pin_of $late_nor Y] $read_late_n
+move_pin [pin_of $stale_gate A1] $read_early_n
+move_pin [pin_of $stale_gate A2] $read_late_n
+move_pin [pin_of $stale_gate B1] $tracked_start_n
+move_pin [pin_of $stale_gate Y] $stale_start
+move_pin [pin_of $stale_inverter A] $stale_start
+move_pin [pin_of $stale_inverter Y] $stale_start_n
+move_pin [pin_of $cancel_nand A] $cancel_next_n
+move_pin [pin_of $cancel_nand B] $stale_start_n
+move_pin [pin_of $cancel_nand Y] $cancel_next_new
 move_pin [pin_of $current_cancel D] $cancel_next_new
 
 foreach inst $spares_used {
