@@ -95,6 +95,8 @@ module predictor #(
   logic        gain_load;
   logic        read_stage1;
   logic        read_stage2;
+  logic        read_stage3;
+  logic        read_in_flight;
   logic        state_keep;
   logic        gain_keep;
   logic [63:0] state_capture;
@@ -360,6 +362,19 @@ module predictor #(
     end
   end
 
+  // The read is in flight from its RAM edge until its words reach the shadow
+  // registers. This stage runs on the free clock, since the gate may close
+  // after read_stage2.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stage3 <= 1'b0;
+    end else begin
+      read_stage3 <= read_stage2;
+    end
+  end
+
+  assign read_in_flight = preset_pending | read_stage1 | read_stage2 | read_stage3;
+
   clock_gate u_preset_state_gate (
     .clk         (gated_clk),
     .enable      (state_hit | state_load | ~rst_n),
@@ -476,9 +491,12 @@ module predictor #(
     end else begin
       host_hit_previous <= host_state_next;
 
-      // a restart of the same entry keeps the cancel of the dwell it restarts
+      // a restart of the same entry keeps the cancel of the dwell it restarts,
+      // and a start while the next entry's read is in flight runs on words of
+      // an earlier entry, so its write-back is cancelled
       if (tracked_start) begin
-        current_cancel <= host_hit_previous | host_state_next | (divide_active & current_cancel);
+        current_cancel <= host_hit_previous | host_state_next | (divide_active & current_cancel)
+                          | read_in_flight;
       end else if (host_state_current) begin
         current_cancel <= 1'b1;
       end
