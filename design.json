@@ -60,7 +60,8 @@
       "+test=review_correlator",
       "+test=review_predictor",
       "+test=review_pilot",
-      "+test=short_dwells"
+      "+test=short_dwells",
+      "+test=stale_dwells"
     ]
   },
   "spec": "doc/plan.rst",

@@ -18,6 +18,7 @@ plusargs = [
   "+test=review_predictor +gate_checks",
   "+test=review_pilot +gate_checks",
   "+test=short_dwells +gate_checks",
+  "+test=stale_dwells +gate_checks",
 ]
 
 [files]
