@@ -71,7 +71,12 @@ These plusargs help with a diagnosis:
      - requires the bound checkers (set by the extra bench)
 
 The stimulus comes from the bench's own random generator, seeded from the run's
-name, so a run draws the same stimulus in every simulator.
+name, so that a run draws the same stimulus in every simulator. This does not
+fully hold. In a probe with Verilator, with a behavioural stand-in for the
+clock gate cell, ``workload`` ran 19,936 cycles against the simulator's 19,941
+and ``short_dwells`` 36,614 against 36,369 (both on the fixed predictor), so
+some draws come out in another order there. Every run tried passed in both,
+and the cause was not tracked down.
 
 Checks in every cycle
 ---------------------
@@ -220,6 +225,18 @@ Runs
        visited again after every update, so its record and its samples from
        sample 2 on show what the design wrote back.
      -
+   * - ``stale_dwells``
+     - Six plan entries visited by the same steered full dwells as in
+       ``short_dwells``. Between the visits: tracked starts 6, 7, 8 and 9
+       cycles after a normal start and after a restart, stale starts
+       restarted once or twice while the read before them is in flight, a
+       stale start after such a restart, two and three stale starts in a row,
+       and host state writes to the stale entry, before the chain or during
+       its full dwell. Every entry is visited after each chain, so the state
+       that the design kept shows in its record and its samples. The run
+       requires 22 stale starts, 9 restarts and the intended number of each
+       kind, and prints them.
+     -
 
 Stimulus
 --------
@@ -305,19 +322,29 @@ documents allow.
   on the cycle.
 * The model takes a tracked dwell's words from the plan RAM at its start. The
   bench follows the predictor's preset registers as the specification's Dwell
-  boundaries describe them, and at a tracked dwell start 6 to 9 cycles after
-  the previous one it puts the words that the registers hold into the model.
-  The short dwells of ``review_predictor`` come with no host write, so a host
-  write to the preset registers while a read is in flight is not checked.
+  boundaries describe them, and at a stale start (a tracked start 6 to 9
+  cycles after the latest tracked start, restart or not) it puts the words
+  that the registers hold into the model. The model cancels the write-back of
+  a stale start in the same way as for a host write after the start, and a
+  restart keeps that cancel. The host writes of ``stale_dwells`` and
+  ``review_predictor`` never reach the preset registers while a read is in
+  flight, so that case is not checked.
 * A tracked start 1 to 5 cycles after the latest tracked start restarts its
-  entry. The specification says that a tracked start reads the next entry,
-  but not whether the short dwell's own read still lands 10 cycles after its
-  start once a restart has come. The bench takes the read of the restart
-  only. It reports a tracked start 6 to 9 cycles after a restart, and a
-  restart while the read of an earlier start is still in flight, as stimulus
-  faults. In a probe with a restart 4 cycles after its short dwell and the
-  next tracked start 6 cycles after the restart, the design gave that dwell
-  the short dwell's words, not those of the short dwell's read.
+  entry. A restart reads the next entry again, so the read of the start that
+  it restarts is never issued, but a read issued before that start still
+  lands 10 cycles after its own start. The bench follows both, and runs a
+  stale start after a restart and a restart while an earlier read is in
+  flight. It reports a restart that comes after such a read has landed (10 to
+  14 cycles after the start before a stale short dwell) as a stimulus fault.
+  Dwell boundaries gives that restart the short dwell's words, since the
+  preset registers would take no read while the divide runs, and also the
+  words that the registers hold at its start, which the landed read has
+  replaced. The write-back is cancelled under either reading, and only the
+  dwell's NCO preset, window, SOSF index and gains differ. In a probe run of
+  ``stale_dwells`` on the fixed predictor, with three such chains added, the
+  design gave the restart the landed words: the model failed at the first
+  restart's sample 2 with the short dwell's words and passed with the
+  registers' words.
 * An untracked dwell start within five cycles of a tracked one needs
   ``track_enable`` cleared between the two starts. A register write takes
   effect up to 8 cycles after its handshake, so no stimulus with a defined
@@ -684,16 +711,31 @@ were each seen to fail:
      - ``MISMATCH cycle 24860: smp_out sample 2: expected I -173 Q -474 tuser 0, got I -334 Q -378 tuser 0``
    * - the short-dwell fix without the restart's write-back cancel, ``short_dwells``
      - ``MISMATCH cycle 30867: smp_out sample 2: expected I 477 Q -150 tuser 0, got I 495 Q -72 tuser 0``
+   * - release 1.2's rtl/predictor.sv, ``stale_dwells``
+     - ``MISMATCH cycle 8451: smp_out sample 2: expected I 93 Q 488 tuser 0, got I -485 Q -109 tuser 0``
 
 In the first row the update of entry 1's aborted dwell, still in the
 predictor when the short dwell of entry 2 ended, went to entry 2 (where the
 restart's write-back later replaced it), and entry 1 kept its old state
 (``01ceac00010649fd`` against the model's ``01ceac00009c9bdd``), which its
-next visit shows at sample 2. The stimulus checks of short dwells (a dwell
-under 16 samples outside the five cycles, a dwell start 10 cycles after a
-write that sets ``track_enable``, a restart with an earlier read in flight, a
-tracked start 7 cycles after a restart) were seen to fail once each in a probe
-run that is not kept.
+next visit shows at sample 2. In the last row the stale start at cycle 4257,
+6 cycles after entry 0's start, took entry 1 with entry 0's words
+(``014f6a0007f16150``) and locked. Release 1.2's predictor wrote its update
+(``016f6a0006582fc0``, which carries entry 0's rate) to entry 1, where the
+model keeps ``01a0d2fff56180bc``, and entry 1's next visit shows it at sample
+2. Against the changed model, release 1.2's predictor also fails
+``short_dwells`` and ``review_predictor``, whose stale starts are now
+cancelled. The stimulus checks of short dwells (a dwell under 16 samples
+outside the five cycles, a dwell start 10 cycles after a write that sets
+``track_enable``) were seen to fail once each in a probe run that is not
+kept, and the check of a restart after an earlier read has landed failed in
+the probe of Readings of the specification.
+
+With the stale start's write-back cancelled, the mutant predictor.sv:332 of
+the table no longer fails. In a probe on the fixed predictor it passed
+``review_predictor``, ``short_dwells`` and ``stale_dwells``, since the only
+updates that it changed were those of stale starts. It was not run through a
+prover.
 
 The register group gate checkers were seen to fail on these copies of rtl/,
 each with the ``reset`` run of the extra bench (``make checker-cases``):
@@ -714,9 +756,9 @@ each with the ``reset`` run of the extra bench (``make checker-cases``):
 The other patched copies were built with the simulator and run by hand. Their
 commands are not part of make ci.
 
-The steps added for release 1.2 were seen to fail on these copies of rtl/,
-each with the design's own bench and the run that its ``Test:`` line names
-(``make bench-cases``, which also runs them on the RTL):
+The steps added for release 1.2 and for the stale start were seen to fail on
+these copies of rtl/, each with the design's own bench and the run that its
+``Test:`` line names (``make bench-cases``, which also runs them on the RTL):
 
 .. list-table::
    :header-rows: 1
@@ -730,11 +772,16 @@ each with the design's own bench and the run that its ``Test:`` line names
      - ``MISMATCH cycle 8218: dwell record: expected 7ff23e390000041780c3c01890010000, got 7ff23e390000041780c3c01890000000``
    * - tests/cases/bench_fifo_push_lost_on_pop.patch, ``backpressure``
      - ``MISMATCH cycle 25605: 1 dwell records and 0 readback records still due after 4000 cycles``
+   * - tests/cases/bench_stale_window_short.patch, ``stale_dwells``
+     - ``MISMATCH cycle 23132: smp_out sample 2: expected I 4 Q -1 tuser 0, got I -1 Q 4 tuser 0``
 
 The FIFO case is found only when the drain after its handshake runs out of
-time, about 4,000 cycles after the lost record. In a probe, a copy that keeps
-``nco_frequency`` through a reset failed the new ``reset`` step too (first
-there at cycle 7559), after an earlier step of the run had failed.
+time, about 4,000 cycles after the lost record. The stale-window case ends
+the read's in-flight span a cycle early, so the stale start 9 cycles after
+entry 0's start (cycle 18948) writes its update to entry 1, whose next visit
+shows it. In a probe, a copy that keeps ``nco_frequency`` through a reset
+failed the new ``reset`` step too (first there at cycle 7559), after an
+earlier step of the run had failed.
 
 The formal proofs of the survivors fail on their own bad inputs (Mutation
 check, Proofs of the survivors).
