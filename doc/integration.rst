@@ -6,21 +6,23 @@ These notes are for the owner of the demodulator top who places
 metal layers only. Function and ports are described in *Contrail-BHT
 specification* and *Contrail-BHT interface*.
 
-Release 1.2's layout is release 1.1's, run 17, with six spare cells wired in
-and 20 nets routed again. Its figures equal run 17's where the change leaves
+Release 1.2's layout is release 1.1's, run 17, with eleven spare cells wired
+in and 41 nets routed again (run 20). Its figures equal run 17's where the change leaves
 them alone, and the sections after Changes from release 1.1 give run 17's
 figures unless a sentence names another run. Release 1.0 has the layout of run
 15 (record *Release 1.0*), and its figures here are run 15's. Pins, Liberty
 arcs and constraints of release 1.0 were read from a rebuild of its commit
 34ff4a1 with its views.
 
-Release 1.2 is the tree of commit a606a2e. From a fresh clone of it, ``make
-signoff`` and the sign-off command's release run both gave SIGNOFF PASS with
-nothing open, the frozen check included, and every own check passed (record
-*Release 1.2*). Release 1.1 is the tree of commit 7c2382f, signed off from a
-fresh clone (record *Release 1.1*). Release 1.2's ``make`` rebuilds it from that commit,
-byte for byte, as the start of the change. Release 1.0 is rebuilt by checking
-out commit 34ff4a1.
+Release 1.2 is the tree of commit RELEASE_COMMIT. From a fresh clone of it,
+``make signoff`` and the sign-off command's release run both gave SIGNOFF
+PASS with nothing open, the frozen check included, and every own check passed
+(record *Release 1.2*). An earlier tree of release 1.2, commit a606a2e, was
+signed off in the same way without the stale-start term, and is replaced by
+this one. Release 1.1 is the tree of commit 7c2382f, signed off from a fresh
+clone (record *Release 1.1*). Release 1.2's ``make`` rebuilds it from that
+commit, byte for byte, as the start of the change. Release 1.0 is rebuilt by
+checking out commit 34ff4a1.
 
 Timing figures are of two kinds, and each is marked. Sign-off figures come
 from the sign-off command, whose extraction does not see the metal fill. Our
@@ -46,17 +48,27 @@ beam. In release 1.2 such a start ends the earlier dwell as a short dwell:
   preset words and the same plan index, and the entry index advances only
   once.
 
+A tracked start 6 to 9 cycles after a tracked start (a stale start) comes
+while the next entry's words are still being read. Release 1.1 gave it the
+next entry's index with the earlier entry's words and wrote its update, made
+from those words, into its own entry, which then also stayed wrong. In release
+1.2 the stale start runs as before, but its write-back is cancelled, as for a
+dwell whose entry the host writes after its start, so its entry keeps its
+state. A restart of a stale start keeps the cancel. No entry is now written
+with an update made from another entry's words, for any spacing of dwell
+starts.
+
 The record format, the ports and the protocol at every port do not change.
 The host sees a short dwell as an aborted record followed by a record of the
-same plan index. Tracked starts 6 to 9 cycles apart behave as in release 1.1
-and stay listed as open (review row S2).
+same plan index, and a stale start as an ordinary record of the next plan
+index.
 
 Masks
 ~~~~~
 
-The change is made from six spare cells placed in release 1.1, in region
-``c3_r2`` (two ``mux2``, one ``nor2``, one ``a21oi``, two ``inv``), wired in
-metal. No cell is added, removed, moved or resized, and the clock tree, the
+The change is made from eleven spare cells placed in release 1.1, in region
+``c3_r2`` (two ``mux2``, two ``nor2``, two ``a21oi``, two ``inv``, one
+``o21ai``, one ``nand2`` and one scan flip-flop), wired in metal. No cell is added, removed, moved or resized, and the clock tree, the
 pins and the outline are those of release 1.1 (the sign-off command's frozen
 check: base layers, clock tree, pins, pin order and outline unchanged, 0
 cells added, removed, resized or moved). ``make check-metal-only`` compares
@@ -69,46 +81,46 @@ the two final GDS files layer by layer, fill included:
      - top-level shapes added / removed
      - via or wire cells added / removed
    * - Metal1 (8/0)
-     - 7 / 8
-     - 22 / 21
+     - 21 / 25
+     - 55 / 53
    * - Metal1 fill (8/22)
-     - 2 / 1
+     - 5 / 2
      - 0 / 0
    * - Via1 (19/0)
      - 0 / 0
-     - 22 / 21
+     - 55 / 53
    * - Metal2 (10/0)
-     - 52 / 51
-     - 64 / 56
+     - 117 / 124
+     - 156 / 134
    * - Metal2 fill (10/22)
-     - 58 / 59
+     - 177 / 165
      - 0 / 0
    * - Via2 (29/0)
      - 0 / 0
-     - 42 / 35
+     - 101 / 81
    * - Metal3 (30/0)
-     - 51 / 32
-     - 82 / 45
+     - 111 / 78
+     - 182 / 102
    * - Metal3 fill (30/22)
-     - 141 / 123
+     - 250 / 215
      - 0 / 0
    * - Via3 (49/0)
      - 0 / 0
-     - 40 / 10
+     - 81 / 21
    * - Metal4 (50/0)
-     - 51 / 22
-     - 94 / 18
+     - 105 / 28
+     - 189 / 29
    * - Metal4 fill (50/22)
-     - 500 / 489
+     - 767 / 802
      - 0 / 0
    * - Via4 (66/0)
      - 0 / 0
-     - 54 / 8
+     - 108 / 8
    * - Metal5 (67/0)
-     - 42 / 7
-     - 54 / 8
+     - 82 / 7
+     - 108 / 8
    * - Metal5 fill (67/22)
-     - 545 / 498
+     - 683 / 662
      - 0 / 0
 
 The masks of Metal1 to Metal5 and Via1 to Via4 change. Every other layer of
@@ -126,28 +138,34 @@ Spares used and left, from the final netlist:
      - used
      - left
    * - ``c3_r2``
-     - 6 (``mux2`` 0 and 1, ``nor2`` 0, ``a21oi`` 0, ``inv`` 0 and 1)
-     - 9
+     - 11 (``mux2`` 0 and 1, ``nor2`` 0 and 1, ``a21oi`` 0 and 1, ``inv`` 0
+       and 1, ``o21ai`` 0, ``nand2`` 0, ``sdfrbpq`` 0)
+     - 4
    * - each of the other 17 regions
      - 0
      - 15
    * - all
-     - 6
-     - 264
+     - 11
+     - 259
 
-The ties of the four spares whose inputs are all taken (``a21oi_0``,
-``inv_0``, ``inv_1``, ``nor2_0``) stay in place and drive nothing.
+The ties of the spares whose inputs are all taken stay in place and drive
+nothing. The flip-flop ``spare_c3_r2_sdfrbpq_0`` now holds ``read_stage3``. It
+takes the predictor's reset, keeps its own leaf of the clock tree, and its scan
+input and scan enable stay tied low, so it is on no scan chain and scan cannot
+test its two pins' faults. Its tie-high, freed from its reset pin, holds the
+``o21ai`` gate's third input high.
 
 Timing and power
 ~~~~~~~~~~~~~~~~
 
-The new gates sit between registers of the predictor, 60 to 110 um from the
-spares. Own timing with fill gives them at least 2.16 ns of setup at the slow
-corner and 0.29 ns of hold at the fast corner (enable of ``u_pipeline_gate``
-+2.16 and +0.56 ns, ``s1_valid`` +2.52 and +0.44 ns, ``pipeline_cancel``
-+2.24 and +0.30 ns, ``current_cancel`` +3.48 and +0.29 ns). Every other
-figure of our timing with fill is release 1.1's to the picosecond: setup
-+0.142 ns, hold +0.094 ns, clock skew 0.201 ns, NCO loop +0.323 and +2.314 ns
+The new gates sit between registers of the predictor, 60 to 130 um from the
+spares. Own timing with fill gives them at least 2.15 ns of setup at the slow
+corner and 0.23 ns of hold at the fast corner (enable of ``u_pipeline_gate``
++2.16 and +0.56 ns, ``s1_valid`` +2.52 and +0.45 ns, ``pipeline_cancel``
++2.24 and +0.30 ns, ``current_cancel`` +3.34 and +0.31 ns, ``read_stage3``
++5.69 and +0.23 ns, run 20). Every other figure of our timing with fill is
+release 1.1's to the picosecond: setup +0.142 ns, hold +0.094 ns, clock skew
+0.201 ns, NCO loop +0.323 and +2.314 ns
 setup. The Liberty views and the plain SDC change only by the transition
 limits below, and the pins do not move. Power with fill is 21.08 mW, as in
 release 1.1. The sign-off figures are in the record *Release 1.2*.
@@ -1508,8 +1526,8 @@ one spare therefore leaves the others' nets alone.
 * The gates and ties are ``dont_touch``. The flip-flops are not, because the
   tree builder stops at a ``dont_touch`` sink.
 
-Release 1.2 uses six of the spares, all in region ``c3_r2`` (see Changes from
-release 1.1), and leaves 264.
+Release 1.2 uses eleven of the spares, all in region ``c3_r2`` (see Changes
+from release 1.1), and leaves 259.
 
 The spare flip-flops are leaves of the clock tree, so they load it and draw
 clock power like any register. Sign-off's largest clock slew on run 17, at
