@@ -61,7 +61,8 @@
       "+test=review_predictor",
       "+test=review_pilot",
       "+test=short_dwells",
-      "+test=stale_dwells"
+      "+test=stale_dwells",
+      "+test=order_free_gain"
     ]
   },
   "spec": "doc/plan.rst",

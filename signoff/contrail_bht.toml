@@ -19,6 +19,7 @@ plusargs = [
   "+test=review_pilot +gate_checks",
   "+test=short_dwells +gate_checks",
   "+test=stale_dwells +gate_checks",
+  "+test=order_free_gain +gate_checks",
 ]
 
 [files]
