@@ -237,6 +237,17 @@ Runs
        requires 22 stale starts, 9 restarts and the intended number of each
        kind, and prints them.
      -
+   * - ``order_free_gain``
+     - Six plan entries visited by the same steered full dwells as in
+       ``short_dwells``. Four times, a gain write to the next entry that
+       changes its update gains and gap and keeps its SOSF index, format and
+       pilot gain, with its header handed over 4 cycles before the entry's
+       tracked start, so that the preset registers take it in the cycle
+       before the start. The start is cut 2, 3, 4 and 5 cycles on and
+       restarted as a full locked dwell, and every entry is visited after
+       each, so the restart's write-back shows at the entry's next visit.
+       The run requires 4 restarts.
+     -
 
 Stimulus
 --------
@@ -392,6 +403,16 @@ documents allow.
   after its start cancels the write-back, also the write-back of a restart of
   that entry. A write to the next entry counts when its last data word is 20
   or more cycles before the dwell start.
+* In ``order_free_gain`` the last data word of each gain write is handed
+  over 2 cycles before the entry's tracked start, within the 16 cycles whose
+  order is free. The restart 2 to 5 cycles on takes its pilot gain, SOSF
+  index and format from the new word, so we read it as a dwell that starts
+  with the new word: its update uses the new phase, Doppler and timing gains
+  and the new gap. The bench puts the new word into the model at the restart,
+  for this run only. The model takes a write at its handshake, so it holds
+  the new word there already, and the bench's step fixes the reading rather
+  than the outcome. The cut start has no update, and the run changes only the
+  gains and the gap, so its SOSF is the same under either word.
 
 Mutation check
 --------------
@@ -626,6 +647,9 @@ These mutants survived earlier runs and now fail a run:
    * - pilot_tracker.sv:174, 179 and 218 (second draw)
      - field positions of formats 3, 4 and 5, and a pilot symbol counted in a gap
      - ``review_pilot``, every format and gaps inside a field
+   * - predictor.sv:423 of the present default draw, ``shadow_stale`` stuck at 0
+     - a restart 2 to 5 cycles after a start whose gain word reached the preset registers in the cycle before it runs its update on the old gains and gap
+     - ``order_free_gain``
 
 The three survivors change no port in any cycle. The check's own proof did not
 decide them within its time limit, so we give ours, which are by reading the
@@ -774,6 +798,8 @@ these copies of rtl/, each with the design's own bench and the run that its
      - ``MISMATCH cycle 25605: 1 dwell records and 0 readback records still due after 4000 cycles``
    * - tests/cases/bench_stale_window_short.patch, ``stale_dwells``
      - ``MISMATCH cycle 23132: smp_out sample 2: expected I 4 Q -1 tuser 0, got I -1 Q 4 tuser 0``
+   * - tests/cases/bench_shadow_stale_stuck.patch, ``order_free_gain``
+     - ``MISMATCH cycle 9167: smp_out sample 2: expected I 436 Q -238 tuser 0, got I -319 Q 381 tuser 0``
 
 The FIFO case is found only when the drain after its handshake runs out of
 time, about 4,000 cycles after the lost record. The stale-window case ends
@@ -782,6 +808,22 @@ entry 0's start (cycle 18948) writes its update to entry 1, whose next visit
 shows it. In a probe, a copy that keeps ``nco_frequency`` through a reset
 failed the new ``reset`` step too (first there at cycle 7559), after an
 earlier step of the run had failed.
+
+The shadow-stale case is the mutant ``shadow_stale`` stuck at 0
+(predictor.sv:423 of the present default draw). Without the term the shadow
+registers do not take the preset words in the cycle after a transfer that
+blocked a preset change. At its first placement, a gain write to entry 1
+reached the preset registers in the cycle before the entry's start, and the
+restart 2 cycles on ran its update on the old gains and gap. Entry 1's next
+visit, six dwells later, shows the written-back state at sample 2. Each
+placement alone (restart 2, 3, 4 or 5 cycles on) also fails the copy, first
+at cycles 9167 to 9170. With the header handed over one cycle earlier, so
+that the preset registers take the write two cycles before the start, the
+copy passed the first placement: the start's own transfer then takes the new
+word from the shadow registers. The single placements and the earlier header
+were probe runs that are not kept. On the same copy the ten other runs of
+the design's bench pass, so among them ``order_free_gain`` alone catches
+the mutant. We did not run the extra bench on the copy.
 
 The formal proofs of the survivors fail on their own bad inputs (Mutation
 check, Proofs of the survivors).
