@@ -232,10 +232,13 @@ Runs
        restarted once or twice while the read before them is in flight, a
        stale start after such a restart, two and three stale starts in a row,
        and host state writes to the stale entry, before the chain or during
-       its full dwell. Every entry is visited after each chain, so the state
-       that the design kept shows in its record and its samples. The run
-       requires 22 stale starts, 9 restarts and the intended number of each
-       kind, and prints them.
+       its full dwell. Then stale starts at 6, 7, 8 and 9 cycles restarted 10
+       to 14 cycles after the start before them, when the read in flight at
+       the stale start has landed, once after an earlier restart, twice, and
+       before another stale start. Every entry is visited after each chain,
+       so the state that the design kept shows in its record and its samples.
+       The run requires 35 stale starts, 24 restarts, 13 of them after the
+       landed read, and the intended number of each kind, and prints them.
      -
 
 Stimulus
@@ -334,17 +337,16 @@ documents allow.
   it restarts is never issued, but a read issued before that start still
   lands 10 cycles after its own start. The bench follows both, and runs a
   stale start after a restart and a restart while an earlier read is in
-  flight. It reports a restart that comes after such a read has landed (10 to
-  14 cycles after the start before a stale short dwell) as a stimulus fault.
-  Dwell boundaries gives that restart the short dwell's words, since the
-  preset registers would take no read while the divide runs, and also the
-  words that the registers hold at its start, which the landed read has
-  replaced. The write-back is cancelled under either reading, and only the
-  dwell's NCO preset, window, SOSF index and gains differ. In a probe run of
-  ``stale_dwells`` on the fixed predictor, with three such chains added, the
-  design gave the restart the landed words: the model failed at the first
-  restart's sample 2 with the short dwell's words and passed with the
-  registers' words.
+  flight. A restart after such a read has landed (a restart of a stale start
+  10 to 14 cycles after the start before it) takes the NCO preset, window,
+  SOSF index, pilot format and gains of the landed read, the stale start's
+  own entry, as Dwell boundaries says, and the bench puts those words into
+  the model. The words that its update would use stay those the stale start
+  took, and the restart keeps the stale start's cancel, so its entry is not
+  written and the update's words do not show. In a probe that is not kept, a
+  bench that gave such a restart the stale start's words failed
+  ``stale_dwells`` on the fixed predictor at the first of them (cycle 82773,
+  sample 2).
 * An untracked dwell start within five cycles of a tracked one needs
   ``track_enable`` cleared between the two starts. A register write takes
   effect up to 8 cycles after its handshake, so no stimulus with a defined
@@ -728,14 +730,13 @@ model keeps ``01a0d2fff56180bc``, and entry 1's next visit shows it at sample
 cancelled. The stimulus checks of short dwells (a dwell under 16 samples
 outside the five cycles, a dwell start 10 cycles after a write that sets
 ``track_enable``) were seen to fail once each in a probe run that is not
-kept, and the check of a restart after an earlier read has landed failed in
-the probe of Readings of the specification.
+kept.
 
 With the stale start's write-back cancelled, the mutant predictor.sv:332 of
 the table no longer fails. In a probe on the fixed predictor it passed
-``review_predictor``, ``short_dwells`` and ``stale_dwells``, since the only
-updates that it changed were those of stale starts. It was not run through a
-prover.
+``review_predictor``, ``short_dwells`` and ``stale_dwells`` (also with the
+restarts after the landed read), since the only updates that it changed were
+those of stale starts. It was not run through a prover.
 
 The register group gate checkers were seen to fail on these copies of rtl/,
 each with the ``reset`` run of the extra bench (``make checker-cases``):
