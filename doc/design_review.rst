@@ -279,7 +279,7 @@ agree cycle for cycle, with the exception of row S14.
      - "No estimate in flight" was not defined, so the dwell words of a start 6 cycles after the previous one could be read as moving before the previous dwell's update had read them.
      - medium
      - The text now gives the cycle: the first one from the start on with no estimate and no update in stages 1 to 3.
-     - ``short_dwells``; ``review_predictor`` (starts 6 to 9 cycles apart)
+     - ``short_dwells``; ``review_predictor`` and ``stale_dwells`` (starts 6 to 9 cycles apart, in ``stale_dwells`` also after a restart and after another stale start)
    * - S7
      - A tracked start after an untracked start inside the 5 cycles needs a write that sets ``track_enable`` in between, which ends the 5 cycles, so the sentence saying that it restarts the entry contradicted the enable rule.
      - low
@@ -304,7 +304,7 @@ agree cycle for cycle, with the exception of row S14.
      - A stale start at 6 to 9 cycles and a restart of it 4 or more cycles after the read was issued: the read lands in the preset registers during the stale start's divide, so the restart takes the NCO preset, window, SOSF index and gains of the stale start's own entry, while the text said a restart takes the short dwell's words.
      - medium
      - The text describes the restart of a stale start, whose preset words come from the landed read while its update would use the stale words, and says that it keeps the cancel. The interface's short-dwell row gives the exception.
-     - ``stale_dwells`` (restarts of stale starts)
+     - ``stale_dwells`` (restarts of stale starts 10 to 14 cycles after the start before them, on the landed read's words, with the cancel kept)
    * - S12
      - The interface's row for a host write to the next entry before its dwell said the dwell starts with the new or the old word and writes back as usual, which is wrong for a stale start.
      - medium
