@@ -760,7 +760,8 @@ With the stale start's write-back cancelled, the mutant predictor.sv:332 of
 the table no longer fails. In a probe on the fixed predictor it passed
 ``review_predictor``, ``short_dwells`` and ``stale_dwells`` (also with the
 restarts after the landed read), since the only updates that it changed were
-those of stale starts. It was not run through a prover.
+those of stale starts. The run ``order_free_gain`` was added for it and
+catches it again (predictor.sv:423 in the mutant table and the bad inputs).
 
 The register group gate checkers were seen to fail on these copies of rtl/,
 each with the ``reset`` run of the extra bench (``make checker-cases``):
