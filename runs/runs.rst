@@ -206,6 +206,15 @@ after detailed routing. Area is cell area without fill.
      - no new global route (20 nets routed again in detail)
      - 0
      - 715,235
+     - SIGNOFF PASS with ``frozen``; release 1.2's first layout, replaced by
+       run 20 (:doc:`release_1_2`)
+   * - 20 stale starts, run 19's change and five more spares of run 17
+     - GDS, whole sign-off
+     - 0.142 / 0 flow with fill, 0.356 sign-off
+     - 0.094 flow with fill, 0.066 sign-off
+     - no new global route (41 nets routed again in detail)
+     - 0
+     - 715,235
      - SIGNOFF PASS with ``frozen``; release 1.2's layout
        (:doc:`release_1_2`)
    * - release 1.1, commit 7c2382f
@@ -321,5 +330,8 @@ only the nets whose pins change, and one neighbour that the router moved to
 make way. A first try rebuilt the database from the spliced DEF, which
 extracted the clock wires slower (own skew 0.255 ns, hold at the fast corner
 +0.056 ns); the stage now keeps the database and gives untouched nets their
-wiring back in it, and every own figure equals run 17's. The release record,
-:doc:`release_1_2`, has the table against release 1.1.
+wiring back in it, and every own figure equals run 17's. Run 20 adds the
+stale-start term from five more spares of the same region, a spare flip-flop
+among them, and routes 41 nets again, 35 whose pins change and 6 that the
+router moved beside them. The release record, :doc:`release_1_2`, has the
+table against release 1.1.
