@@ -244,8 +244,16 @@ Not run or not found
   it adds the unconditioned group is read from its per-instance figures, not
   from its source.
 * 0.19 mW of the flip-flops' internal difference (4%) is not explained by the
-  unconditioned groups. It grows with the registers' output toggle rates, and
-  we did not trace it further.
+  unconditioned groups of the clock pins. It grows with the registers' output
+  toggle rates. On release 1.2's layout (run 20) we ran our power step twice
+  more with a run-time copy of the typical Liberty whose flip-flops' ``D``,
+  ``SCD`` and ``SCE`` pins kept only their unconditioned groups, and then no
+  internal power groups at all. The first gave our figure to the microwatt
+  (8.352 mW of sequential internal power), the second 2.294 mW less. So those
+  pins carry 2.29 mW in our figure, and a double count of their unconditioned
+  groups would put 2.29 mW, not 0.19 mW, on top of it. The residual is not
+  from the data pins, and we did not trace it further. The probe scripts were
+  not kept.
 * Both engines take the states of a ``when`` as independent pins' duties.
   A flip-flop's D and Q are not independent, so the state weights are
   themselves an estimate on both sides.
