@@ -14,7 +14,7 @@ figures unless a sentence names another run. Release 1.0 has the layout of run
 arcs and constraints of release 1.0 were read from a rebuild of its commit
 34ff4a1 with its views.
 
-Release 1.2 is the tree of commit RELEASE_COMMIT. From a fresh clone of it,
+Release 1.2 is the tree of commit db0061f. From a fresh clone of it,
 ``make signoff`` and the sign-off command's release run both gave SIGNOFF
 PASS with nothing open, the frozen check included, and every own check passed
 (record *Release 1.2*). An earlier tree of release 1.2, commit a606a2e, was

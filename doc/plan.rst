@@ -1325,7 +1325,11 @@ registers behind hold multiplexers and 39,931 logic cells against the plan's
 32,000 (runs/clock_gating.rst). Its RTL is that of commit 49b7295. Release 1.2
 changed the predictor for a reason from a failing test: the bench's
 ``short_dwells`` run fails on release 1.1's RTL, where entry 1's update is
-written to entry 2 (Short dwells in metal).
+written to entry 2 (Short dwells in metal). It then changed the predictor
+again for a reason from a review and a failing test: review row S2, and the
+bench's ``stale_dwells`` run, which fails on the first RTL of release 1.2
+(commit a606a2e), where a stale start's update made from entry 0's words is
+written to entry 1.
 
 Release 1.0
 -----------
@@ -1347,12 +1351,14 @@ nothing open), and its views were built there (runs/release_1_1.rst). Release
 Release 1.2
 -----------
 
-Release 1.2 is the tree of commit a606a2e. It adds the short-dwell rules of
-Dwell boundaries as a change of release 1.1's final layout in metal only
-(Short dwells in metal), and was signed off from a fresh clone (``make
-signoff`` and the sign-off command's release run, both SIGNOFF PASS with
-nothing open, the frozen check included; runs/release_1_2.rst). ``make``
-rebuilds release 1.1's database from commit 7c2382f, which the checkout's
-history must hold, and applies the change as a scripted stage. Release 1.1 is
-rebuilt by checking out commit 7c2382f, and release 1.0 by checking out commit
-34ff4a1.
+Release 1.2 is the tree of commit db0061f. It adds the short-dwell and
+stale-start rules of Dwell boundaries as a change of release 1.1's final
+layout in metal only (Short dwells in metal), and was signed off from a fresh
+clone (``make signoff`` and the sign-off command's release run, both SIGNOFF
+PASS with nothing open, the frozen check included; runs/release_1_2.rst).
+An earlier tree of release 1.2, commit a606a2e, had the short-dwell rules
+alone and left review row S2 open; it was signed off in the same way and is
+replaced. ``make`` rebuilds release 1.1's database from commit 7c2382f, which
+the checkout's history must hold, and applies the change as a scripted stage.
+Release 1.1 is rebuilt by checking out commit 7c2382f, and release 1.0 by
+checking out commit 34ff4a1.
