@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.14,
-      "target_ns": 7.14
+      "period_ns": 6.667,
+      "target_ns": 6.667
     }
   ],
   "reset": {

@@ -14,6 +14,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # TRANSITION LIMITS
-# the specification's, one pair for every mode, since a net's edge is the same in each
-set_max_transition 1.75 [current_design]
+# the specification's, one pair for every mode, since a net's edge is the same in each;
+# 0.64 ns stays under the cells' 0.6408 ns table point and a tenth of the period
+set_max_transition 0.64 [current_design]
 set_max_transition -clock_path 0.23 [get_clocks clk]

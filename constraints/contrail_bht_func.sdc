@@ -1,5 +1,5 @@
 # CLOCK
-create_clock -name clk -period 7.14 [get_ports clk]
+create_clock -name clk -period 6.667 [get_ports clk]
 set_clock_uncertainty -setup 0.21 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -55,6 +55,6 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # RESET
 # rst_n is asynchronous and here reaches only the synchronizer's clear pins, so
 # assertion is bounded to one clock period, its input budget included
-set_max_delay 7.14 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 6.667 -ignore_clock_latency -from [get_ports rst_n]
 # release is resynchronized by the two synchronizer stages, so it needs no removal check
 set_false_path -hold -from [get_ports rst_n]
