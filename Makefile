@@ -74,41 +74,7 @@ $(eval $(call stage,cts,cts,$(BUILD)/placed.odb))
 $(eval $(call stage,global_route,global_route,$(BUILD)/cts.odb))
 $(eval $(call stage,route,detailed_route,$(BUILD)/global_route.odb))
 
-# RELEASE 1.1 BASE
-# Release 1.2 is a metal-only change of release 1.1's final database, which is
-# rebuilt from release 1.1's commit with that commit's own RTL, constraints and
-# scripts, in a tree of its own. The checkout's history must hold the commit.
-BASE_COMMIT := 7c2382f
-BASE_TREE := build/release_1_1
-BASE := $(BASE_TREE)/build/flow
-
-$(BASE_TREE).md5: FORCE
-	@mkdir -p build
-	@echo $(BASE_COMMIT) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(BASE)/final.gds: $(BASE_TREE).md5
-	rm -rf $(BASE_TREE)
-	mkdir -p $(BASE_TREE)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE)
-	$(MAKE) -C $(BASE_TREE) BUILD=build/flow DESIGN=design.json gds
-
-$(BASE)/final.odb: $(BASE)/final.gds
-
-# ECO
-# the short-dwell change wired from spare cells into the base, rerouting only
-# the nets whose pins change
-$(BUILD)/final.md5: $(BASE)/final.odb FORCE
-	$(call stamp,$(BASE)/final.def eco/short_dwells.tcl eco/splice_def.py eco/restore.tcl $(FLOW) $(SDC))
-
-# the edits and the route, the nets that go back to the base's wiring, their
-# wiring put back, and a check that no other net differs from the base
-splice = python3 eco/splice_def.py --base $(BASE)/final.def --touched $(BUILD)/eco_nets.txt
-$(BUILD)/final.odb: $(BUILD)/final.md5
-	$(call layout_stage_script,eco/short_dwells.tcl,$(BUILD),eco,BASE=$(BASE))
-	$(splice) --routed $(BUILD)/eco_routed.def --restore $(BUILD)/eco_restore.txt --report $(BUILD)/eco_splice.txt
-	$(call layout_stage_script,eco/restore.tcl,$(BUILD),eco_restore)
-	$(splice) --routed $(BUILD)/final.def --moved $(BUILD)/eco_splice.txt --check --report $(BUILD)/eco_check.txt
+$(eval $(call stage,final,finish,$(BUILD)/route.odb))
 
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
@@ -269,7 +235,7 @@ $(VIEWS)/contrail_bht.gds: $(BUILD)/final.gds
 
 $(VIEWS)/sb_pin_order.csv: $(BUILD)/final.odb
 	@mkdir -p $(VIEWS)
-	cp $(BASE)/sb_pin_order.csv $@
+	cp $(BUILD)/sb_pin_order.csv $@
 
 # The flow's constraints source the sign-off command's own Tcl library and place the port budgets
 # at a register's clock arrival, which the chip's timer can't read. Each mode is
@@ -360,7 +326,8 @@ early: $(BUILD)/placed.odb
 	$(call early,$(SIGNOFF_CONFIG),$(BUILD)/placed.def)
 
 # each bad input in tests/cases must fail the check named in its file name
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(foreach lef,$(LEF),--lef $(lef)) --floorplan $(BUILD)/floorplan.def
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(foreach lef,$(LEF),--lef $(lef)) --floorplan $(BUILD)/floorplan.def \
+  --pins-reference tests/cases/release_1_2_pins.csv
 check-floorplan: $(BUILD)/placed.odb
 	$(CHECK_FLOORPLAN) --settings flow/settings.tcl --placed $(BUILD)/placed.def
 	@for case in tests/cases/floorplan_*; do \
@@ -471,28 +438,6 @@ density: $(BUILD)/final.gds
 	  echo "$(BUILD)/merged.gds, before fill: not caught"; exit 1; \
 	fi; echo "$(BUILD)/merged.gds, before fill: caught, $$(tail -n 1 $(DENSITY)/case.txt | cut -c 1-120)"
 
-# METAL ONLY
-# The layers on which the final GDS differs from release 1.1's, fill included,
-# where only metal, vias and their fill may change; the GDS before its
-# front-end fill must fail. The spare cells in use and left, by region, from
-# the final netlist, where release 1.1's netlist must fail.
-METAL_LAYERS := $(foreach layer,1 2 3 4 5,--allow Metal$(layer).drawing --allow Metal$(layer).filler) \
-  $(foreach layer,1 2 3 4,--allow Via$(layer).drawing)
-SPARES_USED := 11
-compare_layers = $(PYTHON_EXE) scripts/compare_gds_layers.py $(BASE)/final.gds $(1) --properties $(PLATFORM)/sg13g2.lyp $(METAL_LAYERS)
-.PHONY: check-metal-only
-check-metal-only: $(BUILD)/final.gds $(BASE)/final.gds
-	$(call compare_layers,$(BUILD)/final.gds) > $(BUILD)/metal_layers.txt || { cat $(BUILD)/metal_layers.txt; exit 1; }
-	@cat $(BUILD)/metal_layers.txt
-	@if $(call compare_layers,$(BUILD)/merged.gds) > $(BUILD)/case_metal_layers.txt; then \
-	  echo "$(BUILD)/merged.gds, before front-end fill: not caught"; exit 1; \
-	fi; echo "$(BUILD)/merged.gds, before front-end fill: caught, $$(tail -n 1 $(BUILD)/case_metal_layers.txt)"
-	python3 scripts/spare_usage.py $(BUILD)/final.v --expect-used $(SPARES_USED) > $(BUILD)/spare_usage.txt || { cat $(BUILD)/spare_usage.txt; exit 1; }
-	@cat $(BUILD)/spare_usage.txt
-	@if python3 scripts/spare_usage.py $(BASE)/final.v --expect-used $(SPARES_USED) > $(BUILD)/case_spare_usage.txt; then \
-	  echo "$(BASE)/final.v, release 1.1: not caught"; exit 1; \
-	fi; echo "$(BASE)/final.v, release 1.1: caught, $$(tail -n 1 $(BUILD)/case_spare_usage.txt)"
-
 # the [power] sources at the end of the sign-off configuration, where the
 # chip's pairs cross the block's TopMetal1 straps
 power-sources: $(BUILD)/final.odb
@@ -518,7 +463,7 @@ signoff:
 	$(call signoff_full,$(SIGNOFF_CONFIG)) || status=1; \
 	$(MAKE) timing power-fill || status=1; \
 	$(MAKE) paths check-views || status=1; \
-	$(MAKE) check-floorplan check-timing-cases check-topmetal2 antenna-strict check-fill density check-metal-only || status=1; \
+	$(MAKE) check-floorplan check-timing-cases check-topmetal2 antenna-strict check-fill density || status=1; \
 	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final checker-cases bench-cases mutant-proofs || status=1; \
 	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
 	$(MAKE) equivalence EQUIVALENCE_STAGE=final || status=1; \

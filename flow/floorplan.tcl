@@ -21,21 +21,17 @@ foreach inst [$block getInsts] {
   set instance_area [expr {$instance_area + [$master getWidth] * [$master getHeight]}]
 }
 set instance_area [expr {$instance_area / [$block getDbUnitsPerMicron] ** 2}]
-foreach lib [[ord::get_db] getLibs] {
-  if {[set site [$lib findSite CoreSite]] ne "NULL"} break
-}
-set row_height [ord::dbu_to_microns [$site getHeight]]
-set site_width [ord::dbu_to_microns [$site getWidth]]
-set height [expr {sqrt($instance_area / $utilization / $aspect)}]
-set height [expr {round($height / $row_height) * $row_height}]
-set width [expr {round($height * $aspect / $site_width) * $site_width}]
+set width [lindex $core_size 0]
+set height [lindex $core_size 1]
+set starting_utilization [expr {$instance_area / ($width * $height)}]
 
 # WIDTH RULE
 # the north rows, their corridor-side halo and the narrowest corridor must fit
 set north_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
 set north_row [expr {2 * [ord::dbu_to_microns [$north_master getWidth]] + $north_gap}]
 set least_width [expr {$north_row + $corridor_halo + $corridor_min_width}]
-puts [format "core %.2f x %.2f um, instances %.0f um2, least width %.2f um" $width $height $instance_area $least_width]
+puts [format "core %.2f x %.2f um, instances %.0f um2, starting utilization %.4f, least width %.2f um" \
+  $width $height $instance_area $starting_utilization $least_width]
 if {$width < $least_width} {
   error [format "core width %.2f um is under the %.2f um that the north rows need" $width $least_width]
 }

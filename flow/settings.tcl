@@ -5,8 +5,12 @@ set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bis
 set threads 4
 
 # FLOORPLAN
+# The core is release 1.2's, so that the block fits its old slot. It came from
+# 52% utilization at a width of 1.5 times the height, which the floorplan check
+# still holds the netlist to.
 set utilization 0.52
 set aspect 1.5 ;# core width over height
+set core_size {1802.88 1202.04}
 set core_margin {3.78 3.78 4.8 4.8} ;# bottom top left right, one row and ten sites
 set track_pitch_x 0.48
 set track_pitch_y 0.42

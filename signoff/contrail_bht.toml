@@ -27,13 +27,6 @@ synth = "build/flow/synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# Release 1.2 changes release 1.1's final layout in metal only: spare cells
-# placed in release 1.1 are wired in, and only the nets whose pins change are
-# routed again. Release 1.1 is rebuilt from its commit by make.
-[frozen]
-start = "build/release_1_1/build/flow/final.def"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
