@@ -215,6 +215,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF right after the floorplan")
     parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--pins-reference", help="table of the pins that the block keeps, from scripts/pin_table.py")
     parser.add_argument("--row-height", type=float, default=3.78)
     parser.add_argument("--site-width", type=float, default=0.48)
     arguments = parser.parse_args()
@@ -350,6 +351,26 @@ def main():
             bad.append("%s at %.2f %.2f on %s" % (name, x, y, pin["layer"]))
     checks.report("pin sides", not bad and placed.pins, "%d of %d pins off their edge or layer%s" % (
         len(bad), len(placed.pins), ": " + ", ".join(bad[:5]) if bad else ""))
+    if arguments.pins_reference:
+        moved = []
+        with open(arguments.pins_reference) as table:
+            rows = [line.strip().split(",") for line in table if line.strip() and not line.startswith("#")]
+        if rows[:1] != [["pin", "layer", "x_um", "y_um"]] or any(len(row) != 4 for row in rows):
+            print("ERROR %s is not a pin table" % arguments.pins_reference)
+            return 2
+        kept = {row[0]: (row[1], float(row[2]), float(row[3])) for row in rows[1:]}
+        signal_pins = {name: pin for name, pin in placed.pins.items() if not pin["supply"]}
+        for name, (layer, x, y) in kept.items():
+            pin = signal_pins.get(name)
+            if pin is None or pin["placed"] is None:
+                moved.append("%s missing" % name)
+            elif pin["layer"] != layer or not near(pin["placed"][0], x, 0.001) or not near(pin["placed"][1], y, 0.001):
+                moved.append("%s at %.3f %.3f on %s, was %.3f %.3f on %s" % (
+                    name, pin["placed"][0], pin["placed"][1], pin["layer"], x, y, layer))
+        moved += ["%s is new" % name for name in signal_pins if name not in kept]
+        checks.report("release_pins", not moved and kept, "%d of %d pins moved, missing or new against %s%s" % (
+            len(moved), len(kept), arguments.pins_reference, ": " + ", ".join(moved[:5]) if moved else ""))
+
     bits = sorted(int(re.search(r"\[(\d+)\]", name).group(1)) for name in placed.pins if name.startswith("sb_in["))
     problems = []
     xs = []
