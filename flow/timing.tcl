@@ -48,6 +48,17 @@ foreach {side check} {max setup min hold} {
     -fields {input_pins fanout} -format full_clock_expanded -digits 3 > $report_name.paths_$check.rpt
 }
 
+# ENDPOINTS
+# every setup endpoint within 0.5 ns of failing, with its worst path's start,
+# for the path classes of the run records
+set endpoints [open $report_name.endpoints.csv w]
+puts $endpoints "slack_ns,startpoint,endpoint"
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.5] {
+  puts $endpoints [format "%.3f,%s,%s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $endpoints
+
 # MEASUREMENTS
 # pins over a slew limit are listed in the .slew.txt file
 source scripts/clock_tree.tcl
