@@ -234,7 +234,8 @@ Release 1.1 gates the holding registers and cuts structure that the function
 does not need (:doc:`clock_gating`). Each run of this work adds a column to
 the table below. The release 1.0 column comes from its record
 (:doc:`release_1_0`, :doc:`signoff_run15`, the integration notes of release
-1.0). Sign-off figures are the sign-off command's, on its extraction without
+1.0), and the release 1.2 column from its record (:doc:`release_1_2`).
+Sign-off figures are the sign-off command's, on its extraction without
 fill; "own" figures come from our extraction of the filled layout and our
 timing scripts (``make timing``). Synthesis figures are ``synth_counts.txt``.
 
@@ -245,77 +246,96 @@ timing scripts (``make timing``). Synthesis figures are ``synth_counts.txt``.
      - release 1.0
      - run 16
      - run 17
+     - release 1.2 (run 20)
    * - logic cells at synthesis
      - 39,931
      - 34,474
      - 34,474
+     - 34,559 (the layout keeps run 17's cells)
    * - registers at synthesis
      - 5,619
      - 5,550
      - 5,550
+     - 5,550 in the layout, and ``read_stage3`` on a spare flip-flop
    * - cell area at synthesis (um2)
      - 614,925
      - 561,202
      - 561,202
+     - 561,202 (run 17's netlist)
    * - clock gates
      - 5
+     - 88
      - 88
      - 88
    * - final cell area, without fill (um2)
      - 759,092
      - 712,150
      - 715,235
+     - 715,235
    * - workload power, sign-off (mW)
      - 32.29
      - 24.74
+     - 25.30
      - 25.30
    * - of it sequential, clock, combinational, macros (mW)
      - 19.34, 7.04, 4.22, 1.69
      - 14.12, 5.14, 3.78, 1.69
      - 14.36, 5.45, 3.80, 1.69
+     - as run 17
    * - workload power, own with fill (mW)
      - 26.02
      - -
+     - 21.08
      - 21.08
    * - setup, func slow, sign-off / own with fill (ns)
      - +0.322 / +0.155
      - +0.230 / +0.036
      - +0.357 / +0.142
+     - +0.356 / +0.142
    * - hold, fast, sign-off / own with fill (ns)
      - +0.042 / +0.068
      - +0.037 / +0.087
      - +0.065 / +0.094
+     - +0.066 / +0.094
    * - NCO loop setup, slow / fast (ns, own with fill)
      - +0.568 / +2.430
      - +0.267 / +2.313
+     - +0.323 / +2.314
      - +0.323 / +2.314
    * - NCO loop hold, slow / fast (ns, own with fill)
      - +0.493 / +0.176
      - +0.478 / -
      - +0.395 / +0.137
+     - +0.395 / +0.137
    * - clock insertion, slow (ns, sign-off mean / own latest)
      - 1.372 / 1.492
      - 1.711 / 1.852
+     - 1.590 / 1.784
      - 1.590 / 1.784
    * - clock skew, slow (ns, sign-off / own)
      - 0.119 / 0.095
      - 0.186 / 0.168
      - 0.231 / 0.201
+     - 0.232 / 0.201
    * - port skew (ns, sign-off)
      - 0.084
      - 0.078
      - 0.069
+     - 0.070
    * - die area (um2)
      - 2,289,579
+     - 2,192,376
      - 2,192,376
      - 2,192,376
    * - global route over the reserved capacity
      - 18 edges, 19 tracks
      - 7 edges, 7 tracks
      - 11 edges, 11 tracks
+     - run 17's (no new global route)
    * - static drop, VDD (%)
      - 0.092
      - 0.084
+     - 0.083
      - 0.083
 
 The release 1.0 own power figure is our power script run on a rebuild of the
