@@ -373,6 +373,27 @@ paths: $(BUILD)/timing/func_slow.txt $(BUILD)/timing/func_fast.txt
 	  echo "tests/cases/path_table_truncated.rpt: not caught"; exit 1; \
 	fi; echo "tests/cases/path_table_truncated.rpt: caught, $$(tail -n 1 $(BUILD)/case_paths.txt)"
 
+# RELEASE 1.2 AT THE NEW CLOCK
+# Release 1.2's layout, rebuilt from its commit with its own scripts (which
+# rebuild release 1.1 from commit 7c2382f first), timed by the present
+# constraints and timing script, and its setup endpoints sorted by path class.
+# The checkout's history must hold both commits.
+RELEASE_1_2_COMMIT := db0061f
+RELEASE_1_2 := build/release_1_2
+RELEASE_1_2_FLOW := $(RELEASE_1_2)/build/flow
+.PHONY: release-1-2-classes
+$(RELEASE_1_2_FLOW)/final_slow.spef:
+	rm -rf $(RELEASE_1_2)
+	mkdir -p $(RELEASE_1_2)
+	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2)
+	GIT_DIR=$(abspath .git) $(MAKE) -C $(RELEASE_1_2) BUILD=build/flow DESIGN=design.json gds build/flow/final_slow.spef build/flow/final_fast.spef
+
+release-1-2-classes: $(RELEASE_1_2_FLOW)/final_slow.spef flow/timing.tcl scripts/path_classes.py $(SDC)
+	@mkdir -p $(RELEASE_1_2_FLOW)/timing
+	$(foreach corner,$(CORNERS),$(call layout_script,flow/timing.tcl,$(RELEASE_1_2_FLOW),timing/func_$(corner),MODE=func CORNER=$(corner));)
+	python3 scripts/path_classes.py "release 1.2 at $(PERIOD) ns=$(RELEASE_1_2_FLOW)/timing/func_slow.endpoints.csv"
+	@cat $(RELEASE_1_2_FLOW)/timing/func_slow.txt
+
 # each bad input in tests/cases must fail the timing summary on its figure:
 # the NCO loop's setup in timing_nco, removal in capture mode in timing_capture,
 # clock tree pins over the clock slew limit in timing_clock_slew, pins over the

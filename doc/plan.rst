@@ -1062,11 +1062,12 @@ Transition limits
 ~~~~~~~~~~~~~~~~~
 
 The constraints hold every pin of the clock tree to 0.23 ns and every other
-pin and port to 1.75 ns (``set_max_transition -clock_path`` on ``clk`` and
+pin and port to 0.64 ns (``set_max_transition -clock_path`` on ``clk`` and
 ``set_max_transition`` on the design). The limits are set once, in the
 constraints that both modes read, because a net's edge does not depend on the
-mode and the functional period is the one that binds. They come from the
-kit's Liberty at the slow and fast corners and from the period:
+mode and the functional period is the one that binds. They are in the
+constraints before the first repair and hold through every stage. They come
+from the kit's Liberty at the slow and fast corners and from the period:
 
 * The standard cells are characterized for input slews from 0.0186 to
   2.5074 ns, and every output has a ``max_transition`` of 2.5074 ns at both
@@ -1082,24 +1083,21 @@ kit's Liberty at the slow and fast corners and from the period:
   typical corner. Around that transition the tree's buffers
   (``sg13g2_buf_4`` to ``sg13g2_buf_16``) take 1.54 times as long to rise at
   the slow corner as at the typical one, so 150 ps becomes 0.23 ns at the slow
-  corner. That is 3.2% of the functional period and below the SRAM clock
-  pins' 0.38 ns at the fast corner. From a 0.1 ns edge to a 0.23 ns one, a
-  scan flip-flop's clock-to-output grows by about 50 ps at the slow corner.
-* Data: a quarter of the functional period, 1.785 ns, rounded down to
-  1.75 ns. A data edge shares its cycle with the logic behind it, and a
-  quarter of the period is the usual budget for it where, as here, every
-  slew's cost is counted in the timing tables. The limit keeps every data
-  slew 0.76 ns below the end of the cells' tables, so the timer interpolates
-  and never extrapolates, also where extraction errs on a long wire. The cost
-  is in the slack: at the slow corner a scan flip-flop's setup time is about
-  0.35 ns longer with a 1.75 ns edge at D than with a sharp one. The SRAM
-  inputs keep their tighter Liberty limits, which the timer and the sign-off
-  command apply on top.
-* We do not hold data to a tenth of the period (0.64 ns), the budget that a
-  clock edge gets. Release 1.1's layout, which release 1.2 keeps in its base
-  layers, was built with no limit in its constraints, and 2,249 of its pins at
-  the slow corner are over that figure (runs/transition_limits.rst). A layout
-  with new base layers can aim for it.
+  corner. That is 3.4% of the 6.667 ns period and below the SRAM clock pins'
+  0.38 ns at the fast corner. From a 0.1 ns edge to a 0.23 ns one, a scan
+  flip-flop's clock-to-output grows by about 50 ps at the slow corner.
+* Data: 0.64 ns, just under the delay tables' 0.6408 ns point and under a
+  tenth of the 6.667 ns period (0.667 ns). Below that point every cell's delay
+  comes from the two lowest rows of its tables, where the cells were
+  characterized most densely. At the slow corner a scan flip-flop's setup time
+  is about 0.19 ns longer with a 0.64 ns edge at D than with a sharp one,
+  against about 0.35 ns with a 1.75 ns edge. Release 1.2 held
+  data to 1.75 ns, a quarter of its 7.14 ns period, because its base layers
+  came from release 1.1, which was built with no limit and had 2,249 pins at
+  the slow corner over 0.64 ns (runs/transition_limits.rst). Release 2.0 has
+  new base layers, and at the shorter period a slow edge is a larger share of
+  the cycle, so it takes the tighter limit. The SRAM inputs keep their tighter
+  Liberty limits, which the timer and the sign-off command apply on top.
 
 Our timing reads the slew at every pin of the clock tree, from ``clk`` through
 buffers, inverters, muxes and clock gates down to the register and macro clock
