@@ -381,14 +381,14 @@ paths: $(BUILD)/timing/func_slow.txt $(BUILD)/timing/func_fast.txt
 RELEASE_1_2_COMMIT := db0061f
 RELEASE_1_2 := build/release_1_2
 RELEASE_1_2_FLOW := $(RELEASE_1_2)/build/flow
-.PHONY: release-1-2-classes
+.PHONY: baseline-classes
 $(RELEASE_1_2_FLOW)/final_slow.spef:
 	rm -rf $(RELEASE_1_2)
 	mkdir -p $(RELEASE_1_2)
 	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2)
 	GIT_DIR=$(abspath .git) $(MAKE) -C $(RELEASE_1_2) BUILD=build/flow DESIGN=design.json gds build/flow/final_slow.spef build/flow/final_fast.spef
 
-release-1-2-classes: $(RELEASE_1_2_FLOW)/final_slow.spef flow/timing.tcl scripts/path_classes.py $(SDC)
+baseline-classes: $(RELEASE_1_2_FLOW)/final_slow.spef flow/timing.tcl scripts/path_classes.py $(SDC)
 	@mkdir -p $(RELEASE_1_2_FLOW)/timing
 	$(foreach corner,$(CORNERS),$(call layout_script,flow/timing.tcl,$(RELEASE_1_2_FLOW),timing/func_$(corner),MODE=func CORNER=$(corner));)
 	python3 scripts/path_classes.py "release 1.2 at $(PERIOD) ns=$(RELEASE_1_2_FLOW)/timing/func_slow.endpoints.csv"

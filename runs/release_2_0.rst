@@ -11,7 +11,7 @@ Release 1.2 at 6.667 ns
 -----------------------
 
 We timed release 1.2's own layout with the func clock at 6.667 ns, without
-placing or routing it again. ``make release-1-2-classes`` rebuilds release
+placing or routing it again. ``make baseline-classes`` rebuilds release
 1.2 from commit db0061f with that commit's scripts (release 1.1 from commit
 7c2382f, then its metal change), extracts it with fill, and times it with the
 present constraints and timing script (flow/timing.tcl), one corner a
