@@ -19,7 +19,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - the only clock, 140 MHz
+     - the only clock, 150 MHz (release 2.0; 140 MHz in releases 1.0 to 1.2)
    * - ``rst_n``
      - in
      - 1

@@ -2,13 +2,15 @@ Contrail-BHT specification
 ==========================
 
 Contrail-BHT tracks the beam-hopping superframe timing of a DVB-S2X Annex E
-terminal demodulator. It derotates the 140 Msample/s input stream with an NCO,
+terminal demodulator. It derotates the input stream, two samples a symbol, with an NCO,
 finds the start-of-superframe (SOSF) field of each dwell by correlation over a
 window of half-symbol offsets, tracks phase on the pilot fields of the dwell's
 format, and predicts timing, phase and Doppler for the next visit of each beam.
 It also carries the demapper-to-LDPC soft-bit bus across the die. The block is
-hardened flat as ``contrail_bht`` in IHP SG13G2 with one clock, ``clk``, at
-7.14 ns, and six SRAM macros.
+hardened flat as ``contrail_bht`` in IHP SG13G2 with one clock, ``clk``, and
+six SRAM macros. Release 2.0 runs at 150 MHz (6.667 ns), for carriers of up
+to 75 Mbaud. Releases 1.0 to 1.2 ran at 140 MHz (7.14 ns), and the function,
+the ports and the cycle behaviour at every port are the same in all of them.
 
 This document is the specification. The ports, registers, packets and records
 are specified in the interface document (doc/interface.rst), which also gives
@@ -133,8 +135,8 @@ The NCO holds three words:
 * rate ``R``, 32-bit signed, added to ``F`` at the fraction's scale, so that one
   rate LSB is ``2^-20`` of a frequency LSB per sample.
 
-One frequency LSB is 140e6 / 2^32 = 0.0326 Hz at 140 Msample/s, and one rate
-LSB is about 4.35 Hz/s, so a low-orbit Doppler rate of a few kHz/s needs a
+One frequency LSB is 150e6 / 2^32 = 0.0349 Hz at 150 Msample/s, and one rate
+LSB is about 5.0 Hz/s, so a low-orbit Doppler rate of a few kHz/s needs a
 rate word of about a thousand.
 
 The valid sample in cycle ``c`` is derotated by the phase ``P`` held in cycle
@@ -760,7 +762,7 @@ datapath and configuration, with the datapath first.
 Clocks, reset and test
 ----------------------
 
-* One clock, ``clk``: 7.14 ns in mode ``func``, 20 ns in mode ``shift``. Setup
+* One clock, ``clk``: 6.667 ns in mode ``func``, 20 ns in mode ``shift``. Setup
   uncertainty 0.21 ns, hold 0.05 ns and 5% on-chip variation in both modes.
 * ``rst_n`` is asynchronous and active low. It is asserted at once and released
   through ``reset_synchronizer`` (two stages). Its minimum length is 4 clock
