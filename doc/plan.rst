@@ -1214,12 +1214,11 @@ run 15), though
 none is short of real tracks and detailed routing is clean
 (runs/backend_global_route.rst).
 
-Short dwells in metal
----------------------
+Short dwells and stale starts
+----------------------------
 
-Release 1.2 adds the short-dwell and stale-start rules of Dwell boundaries as
-a metal-only change of release 1.1's layout, built from its spare cells. The
-RTL change is three terms in the predictor:
+The short-dwell and stale-start rules of Dwell boundaries are three terms in
+the predictor:
 
 * ``estimate_taken = estimate_valid & ~divide_active & ~pipeline_busy`` takes
   the place of ``estimate_valid`` at the first pipeline stage's valid bit, at
@@ -1234,85 +1233,14 @@ RTL change is three terms in the predictor:
   ``read_in_flight = preset_pending | read_stage1 | read_stage2 | read_stage3``
   is ORed into the value that ``current_cancel`` takes. ``read_stage3`` is
   ``read_stage2`` one cycle later, the cycle in which the read's words pass
-  from the preset to the shadow registers. It is the only new register and is
-  clocked by the free clock, because the predictor's gate may close once
-  ``read_stage2`` falls.
+  from the preset to the shadow registers. It is clocked by the free clock,
+  because the predictor's gate may close once ``read_stage2`` falls.
 
-In release 1.1's final netlist every term but ``read_stage3`` already exists as
-a net, and ``read_stage3`` comes from a spare scan flip-flop, which the clock
-tree already reaches. Its scan input and scan enable stay tied low, so it is on
-no scan chain. The enable OR of ``u_pipeline_gate`` is shared with the record
-FIFO's clock gate, which must keep ``estimate_valid``, so the pipeline gate
-gets an OR of its own. All the cells come from the spare group of region
-``c3_r2`` (at 1,056, 741 um), which lies 60 to 130 um from every register and
-gate that they join.
-
-.. list-table::
-   :header-rows: 1
-
-   * - spare
-     - function
-     - inputs
-     - output goes to
-   * - ``spare_c3_r2_mux2_0``
-     - ``estimate_valid & ~divide_active``
-     - A0 the estimate's OR gate, S ``divide_active``, A1 its own tie low
-     - A0 of ``spare_c3_r2_mux2_1``
-   * - ``spare_c3_r2_mux2_1``
-     - ``estimate_taken``
-     - A0 the first mux, S ``pipeline_busy`` (the existing OR of the five
-       stage valid bits), A1 its own tie low
-     - D of ``s1_valid``, ``spare_c3_r2_nor2_0`` and the two gates of
-       ``pipeline_cancel``'s next state that read the estimate
-   * - ``spare_c3_r2_nor2_0``
-     - ``~(estimate_taken | reset)``
-     - A the second mux, B the reset term of the old enable OR
-     - ``spare_c3_r2_inv_1``
-   * - ``spare_c3_r2_inv_1``
-     - the enable of ``u_pipeline_gate``
-     - the NOR gate
-     - GATE of ``u_pipeline_gate``
-   * - ``spare_c3_r2_sdfrbpq_0``
-     - ``read_stage3``
-     - D ``read_stage2``, RESET_B the reset net of ``current_cancel``, CLK
-       its own leaf of the clock tree
-     - ``spare_c3_r2_o21ai_0``
-   * - ``spare_c3_r2_nor2_1``
-     - ``~(preset_pending | read_stage1)``
-     - A ``preset_pending``, B ``read_stage1``
-     - A1 of ``spare_c3_r2_a21oi_1``
-   * - ``spare_c3_r2_o21ai_0``
-     - ``~(read_stage2 | read_stage3)``
-     - A1 ``read_stage2``, A2 the flip-flop, B1 the flip-flop's former tie
-       high
-     - A2 of ``spare_c3_r2_a21oi_1``
-   * - ``spare_c3_r2_a21oi_1``
-     - ``tracked_start & read_in_flight``
-     - A1 and A2 the two NOR terms, B1 ``~tracked_start`` (the buffered NAND of
-       ``dwell_tracked`` and ``dwell_start`` that ``current_cancel``'s
-       next state already reads)
-     - ``spare_c3_r2_inv_0``
-   * - ``spare_c3_r2_inv_0``
-     - ``~(tracked_start & read_in_flight)``
-     - the AND-OR gate above
-     - B of ``spare_c3_r2_nand2_0``
-   * - ``spare_c3_r2_a21oi_0``
-     - ``~(current_cancel & divide_active | next)``
-     - A1 ``current_cancel``, A2 ``divide_active``, B1 the net that fed
-       ``current_cancel``'s D (``next``)
-     - A of ``spare_c3_r2_nand2_0``
-   * - ``spare_c3_r2_nand2_0``
-     - the new next state of ``current_cancel``
-     - the two gates above
-     - D of ``current_cancel``
-
-The old next state of ``current_cancel`` is
-``tracked_start ? (host_hit_previous | host_state_next) : (host_state_current | current_cancel)``,
-so ORing ``divide_active & current_cancel`` and
-``tracked_start & read_in_flight`` into it changes only the tracked-start arm,
-as the RTL does. Eleven spares are used and 259 stay, 4 of them in ``c3_r2``.
-No cell moves or changes size, the clock tree is not touched, and the tie cells
-whose spares' inputs are all taken stay in place without loads.
+Release 1.2 made these terms in metal only, on release 1.1's layout, from
+eleven of its spare cells, and ``read_stage3`` was a spare flip-flop on no
+scan chain (runs/release_1_2.rst). From release 2.0 the terms are part of the
+synthesized netlist, and ``read_stage3`` is an ordinary register on a scan
+chain.
 
 RTL freeze
 ----------
@@ -1325,7 +1253,7 @@ registers behind hold multiplexers and 39,931 logic cells against the plan's
 32,000 (runs/clock_gating.rst). Its RTL is that of commit 49b7295. Release 1.2
 changed the predictor for a reason from a failing test: the bench's
 ``short_dwells`` run fails on release 1.1's RTL, where entry 1's update is
-written to entry 2 (Short dwells in metal). It then changed the predictor
+written to entry 2 (Short dwells and stale starts). It then changed the predictor
 again for a reason from a review and a failing test: review row S2, and the
 bench's ``stale_dwells`` run, which fails on the first RTL of release 1.2
 (commit a606a2e), where a stale start's update made from entry 0's words is
@@ -1353,7 +1281,7 @@ Release 1.2
 
 Release 1.2 is the tree of commit db0061f. It adds the short-dwell and
 stale-start rules of Dwell boundaries as a change of release 1.1's final
-layout in metal only (Short dwells in metal), and was signed off from a fresh
+layout in metal only (Short dwells and stale starts), and was signed off from a fresh
 clone (``make signoff`` and the sign-off command's release run, both SIGNOFF
 PASS with nothing open, the frozen check included; runs/release_1_2.rst).
 An earlier tree of release 1.2, commit a606a2e, had the short-dwell rules
