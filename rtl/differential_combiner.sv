@@ -31,7 +31,8 @@ module differential_combiner #(
 
   // Segment sums stay within 19,548 in magnitude, so a product term stays within
   // 1458 and nine of them within 13,122: the saturation of the specification never
-  // acts on Q or on D.
+  // acts on Q or on D. The same bound keeps each product of a sum or difference of
+  // components and a component within 31 bits.
   logic [3:0]         segment;
   logic               dump_valid;
   logic [5:0]         dump_stage_offset;
@@ -42,7 +43,6 @@ module differential_combiner #(
   logic [31:0]        read_current;
   logic [31:0]        previous_word;
   logic signed [15:0] current_in_phase;
-  logic signed [15:0] current_quadrature;
   logic signed [15:0] previous_in_phase;
   logic signed [15:0] previous_quadrature;
   logic               product_valid;
@@ -50,11 +50,11 @@ module differential_combiner #(
   logic [3:0]         product_segment;
   logic [31:0]        product_current;
   logic signed [16:0] current_sum;
-  logic signed [16:0] previous_sum;
+  logic signed [16:0] current_difference;
   logic signed [16:0] previous_difference;
-  logic signed [32:0] common_product;
-  logic signed [32:0] real_product;
-  logic signed [32:0] imaginary_product;
+  logic signed [30:0] common_product;
+  logic signed [30:0] real_product;
+  logic signed [30:0] imaginary_product;
   logic signed [31:0] real_sum;
   logic signed [31:0] imaginary_sum;
   logic               rounded_valid;
@@ -109,19 +109,25 @@ module differential_combiner #(
   assign segment_write_data = dump_sum;
 
   // READ CAPTURE
-  // RAM data go straight into registers
+  // RAM data go straight into registers. The current word's pre-adds are
+  // formed here from dump_sum, a cycle ahead of the multipliers, because the
+  // RAM word arrives too late for logic in front of its register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_offset <= '0;
       read_segment <= '0;
       read_current <= '0;
+      current_sum <= '0;
+      current_difference <= '0;
       previous_word <= '0;
     end else begin
       read_valid <= dump_valid & ~dwell_start;
       read_offset <= dump_stage_offset;
       read_segment <= dump_stage_segment;
       read_current <= dump_sum;
+      current_sum <= signed'(dump_sum[15:0]) + signed'(dump_sum[31:16]);
+      current_difference <= signed'(dump_sum[31:16]) - signed'(dump_sum[15:0]);
       previous_word <= segment_read_data;
     end
   end
@@ -133,13 +139,11 @@ module differential_combiner #(
 
   // PRODUCTS
   // S(k, j) times the conjugate of S(k, j - 1) with three multipliers:
-  // bI (aI + aQ) - aQ (bI - bQ) and bI (aI + aQ) - aI (bI + bQ)
+  // aI (bI - bQ) + bQ (aI + aQ) and aI (bI - bQ) + bI (aQ - aI), so that only
+  // one pre-add falls on the RAM word
   assign current_in_phase = read_current[15:0];
-  assign current_quadrature = read_current[31:16];
   assign previous_in_phase = previous_word[15:0];
   assign previous_quadrature = previous_word[31:16];
-  assign current_sum = current_in_phase + current_quadrature;
-  assign previous_sum = previous_in_phase + previous_quadrature;
   assign previous_difference = previous_in_phase - previous_quadrature;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -156,15 +160,15 @@ module differential_combiner #(
       product_offset <= read_offset;
       product_segment <= read_segment;
       product_current <= read_current;
-      common_product <= previous_in_phase * current_sum;
-      real_product <= current_quadrature * previous_difference;
-      imaginary_product <= current_in_phase * previous_sum;
+      common_product <= current_in_phase * previous_difference;
+      real_product <= previous_quadrature * current_sum;
+      imaginary_product <= previous_in_phase * current_difference;
     end
   end
 
   // ROUNDED PRODUCT
-  assign real_sum = 32'(common_product - real_product);
-  assign imaginary_sum = 32'(common_product - imaginary_product);
+  assign real_sum = 32'(common_product) + 32'(real_product);
+  assign imaginary_sum = 32'(common_product) + 32'(imaginary_product);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
