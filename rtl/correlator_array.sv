@@ -43,6 +43,8 @@ module correlator_array #(
   logic [NUM_OFFSETS-1:0] dump_select;
   logic signed [16:0]     selected_in_phase;
   logic signed [16:0]     selected_quadrature;
+  logic signed [16:0]     dump_in_phase;
+  logic signed [16:0]     dump_quadrature;
 
   // accumulator input: the component or its ones' complement, the carry-in completes the negation
   function automatic logic signed [16:0] term(input logic signed [11:0] component, input logic negate);
@@ -185,9 +187,11 @@ module correlator_array #(
 
     // The gate opens only on a chip. A segment-start flag always travels with a
     // valid flag, so the first chip of a segment replaces the sum here and no
-    // other cycle needs the accumulator clocked.
+    // other cycle needs the accumulator clocked. The restart leaves out
+    // broadcast_valid, which every clocked cycle has, to keep that register's
+    // fanout off the adders.
     assign active = broadcast_valid[GROUP] & tap_valid[offset];
-    assign restart = broadcast_valid[GROUP] & tap_first[offset];
+    assign restart = tap_first[offset];
 
     clock_gate u_accumulator_gate (
       .clk         (gated_clk),
@@ -237,12 +241,18 @@ module correlator_array #(
   assign dump_request = |dump_select;
 
   // SEGMENT SUM
+  // The selected sums are registered whole and halved after the register,
+  // because the halving's carry does not fit behind the dump mux.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      dump_sum <= '0;
+      dump_in_phase <= '0;
+      dump_quadrature <= '0;
     end else begin
-      dump_sum <= {halve(selected_quadrature), halve(selected_in_phase)};
+      dump_in_phase <= selected_in_phase;
+      dump_quadrature <= selected_quadrature;
     end
   end
+
+  assign dump_sum = {halve(dump_quadrature), halve(dump_in_phase)};
 
 endmodule
