@@ -49,7 +49,12 @@ module peak_search #(
   assign segment_in_phase_magnitude = segment_in_phase[15] ? -segment_in_phase : segment_in_phase;
   assign segment_quadrature_magnitude = segment_quadrature[15] ? -segment_quadrature : segment_quadrature;
 
-  assign metric = {1'b0, difference_in_phase_magnitude} + {1'b0, difference_quadrature_magnitude};
+  // The metric takes each magnitude as the ones' complement of a negative
+  // component plus a carry, so that both negations fold into one adder
+  // instead of two incrementers in front of it.
+  assign metric = {1'b0, difference_in_phase ^ {16{difference_in_phase[15]}}}
+                + {1'b0, difference_quadrature ^ {16{difference_quadrature[15]}}}
+                + {16'd0, difference_in_phase[15]} + {16'd0, difference_quadrature[15]};
 
   // offsets arrive in increasing order, so a strict compare keeps the lowest on a tie
   assign better = (final_offset == 6'd0) | (metric > peak_metric);
