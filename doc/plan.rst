@@ -1153,6 +1153,151 @@ and outputs carry 20 fF.
 In ``shift`` every port has 8 ns input and output budgets against the 20 ns
 clock.
 
+Timing at 150 MHz
+-----------------
+
+Release 2.0 closes the function of release 1.2 at 6.667 ns. At the slow
+corner a path between two scan flip-flops has the period less the 0.21 ns
+setup uncertainty, a clock-to-output of about 0.50 ns and a setup time of
+about 0.33 ns (0.19 ns more with a 0.64 ns edge at D), so about 5.6 ns are
+left for logic, wire and the clock tree's spread, with 5% on-chip variation
+on all of it. Release 1.2's layout, timed at 6.667 ns without being placed
+again, misses setup by 0.331 ns at 152 endpoints (runs/release_2_0.rst). Its
+worst paths are one-cycle products, CORDIC iterations and a gate enable of 24
+to 29 cell levels, and 5.8 to 6.4 ns of cells each. We sort the failing
+endpoints into the classes below, give each class its cause, and fix it
+there. Every fix keeps the cycle behaviour at every port, the latencies and
+the registers that a port or a latency table names.
+
+Synthesis runs at the new period with the effort of release 1.1 and the same
+register policy, so its estimate already shapes the adder and multiplier
+trees for 6.667 ns. We changed no other setting of synthesis, because the
+paths that failed were held up by the structure that the RTL writes, such as
+a pre-add in front of a multiplier, and not by a choice of the tool.
+
+Correlator array
+~~~~~~~~~~~~~~~~
+
+The dump select halved the one-hot AND-OR of the 17-bit sums and registered
+the 16-bit result, so the halving's carry chain followed the select tree
+(``dump_select`` to ``dump_sum``). The array now registers the two 17-bit
+selections (``dump_in_phase``, ``dump_quadrature``) and forms ``dump_sum``
+from them after the register, with the same value in the same cycle. An
+accumulator's restart was ``tap_first & broadcast_valid``, though an
+accumulator is clocked only in a cycle with ``broadcast_valid`` set. The
+restart is now ``tap_first`` alone, which takes ``broadcast_valid`` off the 34
+restart gates of each offset.
+
+Differential combiner
+~~~~~~~~~~~~~~~~~~~~~
+
+The product stage formed ``bI (aI + aQ)``, ``aQ (bI - bQ)`` and
+``aI (bI + bQ)``, with ``a`` the current segment word and ``b`` the previous
+one from the segment RAM, so every multiplier had a pre-add in front of it in
+the same cycle. The RAM word can take no logic in front of its capture
+register (``previous_word``), but the current word is a plain copy of
+``dump_sum`` (``read_current``). The stage now uses the three products
+``k1 = aI (bI - bQ)``, ``k2 = bQ (aI + aQ)`` and ``k3 = bI (aQ - aI)``, with
+
+* ``Re(a * conj(b)) = k1 + k2``;
+* ``Im(a * conj(b)) = k1 + k3``.
+
+The pre-adds ``aI + aQ`` and ``aQ - aI`` are registered from ``dump_sum``
+beside ``read_current``, so only ``bI - bQ`` stays behind the RAM word. The
+segment sums' bound of 19,548 keeps every product within 31 bits, and the
+products are 31 bits wide. The rounded product ``Q(a, b)`` is the same
+number, so nothing at a port changes.
+
+Clock gate enables
+~~~~~~~~~~~~~~~~~~
+
+A gate's clock arrives 0.5 to 1.2 ns before its registers' clock, so its
+enable has that much less time. The latest is the peak search's: the metric
+``|I| + |Q|`` of ``D``, a 17-bit compare with the best metric, and the gate's
+enable. The metric formed each magnitude with an incrementer in front of the
+adder. It now adds the ones' complements of the negative components and both
+carries in one adder. The registered magnitudes are unchanged.
+
+Pilot tracker
+~~~~~~~~~~~~~
+
+The phase error's CORDIC runs three iterations a stage, each a 20-bit add or
+subtract whose direction is the sign of the last. Stage 2 (``turn_x`` and
+``turn_y`` to ``early_x`` and ``early_y``) is the longest, about 5.45 ns of
+logic, and is the worst class of release 2.0. An iteration moved to another
+stage would overload it, since stages 1, 4 and 5 keep only 0.3 to 0.45 ns,
+and a fourth stage would add a cycle to the pilot correction. An 18-bit
+datapath, which the inputs' range allows, was bit-exact but no faster after
+layout. The stage therefore stays as it is and meets the period with the
+margin given in the record. The error stage (``late_positive`` to ``error``),
+which failed on release 1.2's layout, meets on the new placement without a
+change.
+
+SRAM reads and writes
+~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM output goes straight into a flip-flop at the macro's pins. The
+kit's Liberty gives, at a clock slew of about 0.19 ns and 5 fF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow corner (ns)
+     - fast corner (ns)
+   * - read data after the clock, single-port (``A_DOUT``)
+     - 5.11 to 5.23
+     - 1.90 to 1.93
+   * - read data after the clock, two-port (``A_DOUT``, ``B_DOUT``)
+     - 5.22 to 5.33
+     -
+   * - setup of address and write data
+     - -0.82 to -0.59
+     - -0.23 to -0.14
+   * - setup of the enables (``MEN``, ``WEN``, ``REN``)
+     - -0.08 to 0.45
+     - 0.00 to 0.20
+   * - hold of address and write data
+     - 0.70 to 0.94
+     - 0.25 to 0.34
+   * - hold of the enables
+     - 0.36 to 0.40
+     - 0.17 to 0.19
+
+A read therefore leaves about 0.8 ns at the slow corner for the capture
+register's setup, the wire and the clock's offset between the macro and the
+register. A macro clock taken earlier by some time gives the read that time,
+takes it from the inputs' setup, which has several ns to spare since the
+address and data setups are negative, and takes it off the inputs' hold,
+which needs delay buffers at every input. Release 1.2's history read failed
+at 6.667 ns (-0.130 ns to ``u_history_port.phase_capture[56]``), with the
+macro's clock and the register's arriving together (1.615 and 1.614 ns): the
+output took 5.549 ns under the load of its wire into the channel, against
+5.23 ns at 5 fF. The capture registers therefore stay at the pins, with the
+shortest wire that placement gives. The macro clock offsets of the final
+layout, and whether they help or cost a read, are in the record.
+
+NCO loop and other port paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The NCO loop's worst path starts at ``smp_in_tvalid`` and ends at a phase
+register. The NCO already forms its three phase sums (hold, start and step)
+ahead, so that the decode of ``smp_in`` only selects one of them, and the
+port's budget of 3.2 ns leaves the select 3.2 ns of the 6.667 ns cycle, less
+the uncertainty. On release 1.2's layout the phase registers' clock arrived
+early in the tree's spread, which took the rest. The port paths keep their
+budgets in ns, so they take a larger share of the shorter cycle. On the new
+placement and tree the loop meets without a change to the NCO.
+
+Other paths
+~~~~~~~~~~~
+
+The complex multiplier (from the sine table and the sample registers), the
+angle estimator's CORDIC and the predictor's steps failed on release 1.2's
+layout by up to 0.296 ns and meet on the new placement with no RTL change.
+The paths that the RTL does not change move by up to 0.35 ns from one layout
+to the next, so the record gives the classes of the final layout.
+
 Floorplan
 ---------
 
