@@ -100,6 +100,96 @@ foreach iterm $macro_clocks {
 set ::clock_tree_built 1
 read_sdc constraints/contrail_bht_func.sdc
 
+# BRANCH TRIM
+# The builder leaves whole branches early or late against the mean arrival:
+# the registers right behind a unit gate whose other loads are clock gates
+# come 40 to 100 ps early, and a few far branches late. A buffer whose
+# registers all lie on one side of the mean, by more than the trim on
+# average, is resized to the cell that brings them nearest the mean, within
+# the slew aim at its input and loads. Big branches go first.
+proc branch_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    } elseif {[string match sg13g2_buf* $master]} {
+      lappend pins {*}[branch_registers [[$inst findITerm X] getNet]]
+    } elseif {$master eq $::clock_gate} {
+      lappend pins {*}[branch_registers [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc worst_slew {inst} {
+  set slew [get_property [get_pins [$inst getName]/A] slew_max]
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+
+set branches {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $branch_cells [[$inst getMaster] getName]] < 0} continue
+  if {[string match macro_clock_buffer* [$inst getName]]} continue
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  set pins [branch_registers $output]
+  if {[llength $pins]} { lappend branches [list $inst [llength $pins] $pins] }
+}
+set branches [lsort -integer -decreasing -index 1 $branches]
+puts "clock buffers with registers: [llength $branches]"
+set all_registers [lmap pin [all_registers -clock clk -clock_pins] {
+  if {![string match sg13g2_sdf* [get_property [get_property $pin instance] ref_name]]} continue
+  set pin
+}]
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  set mean [mean_arrival $all_registers]
+  set changed 0
+  foreach branch $branches {
+    lassign $branch inst count pins
+    set offsets [lmap pin $pins { expr {[get_property $pin arrival_max_rise] - $mean} }]
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / $count}]
+    if {abs($offset) <= $branch_trim} continue
+    if {$offset > 0 && [tcl::mathfunc::min {*}$offsets] < 0} continue
+    if {$offset < 0 && [tcl::mathfunc::max {*}$offsets] > 0} continue
+    set name [$inst getName]
+    set original [[$inst getMaster] getName]
+    set best $original
+    set best_offset $offset
+    foreach cell $branch_cells {
+      if {$cell eq $original} continue
+      replace_cell $name $cell
+      set trial [expr {[mean_arrival $pins] - $mean}]
+      if {[worst_slew $inst] <= $branch_slew && abs($trial) < abs($best_offset)} {
+        set best $cell
+        set best_offset $trial
+      }
+    }
+    replace_cell $name $best
+    if {$best ne $original} {
+      incr changed
+      puts [format "branch %s of %d registers: %s to %s, %+.3f to %+.3f ns" $name $count $original $best $offset $best_offset]
+    }
+  }
+  puts [format "branch trim pass %d: mean %.3f ns, %d buffers resized" $pass $mean $changed]
+}
+
 # scan_en is left free here, so that the shift paths get hold repair too;
 # sign-off times each mode with its own case analysis
 unset_case_analysis [get_ports scan_en]

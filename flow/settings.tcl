@@ -66,11 +66,14 @@ set power_corner typ_1p20V_25C
 set power_mode func
 
 # CLOCK TREE AND REPAIR
-set layout_threads 8
+set layout_threads 4
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set cluster_size 8 ;# the cells' fanout limit
 set macro_clock_buffer sg13g2_buf_8 ;# drives up to 250 um to an SRAM clock pin
 set max_skew 0.10
+set branch_trim 0.04 ;# ns of a branch's mean arrival off the registers' mean
+set branch_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set branch_slew 0.20 ;# ns, aim at a resized buffer's input and loads
 # Extraction came out up to 0.44 ns under the global route's setup estimate
 # once the spares and the moved clock gates shifted the placement, so repair
 # keeps 0.15 ns in hand (0.05 before them).
