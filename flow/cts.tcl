@@ -101,12 +101,13 @@ set ::clock_tree_built 1
 read_sdc constraints/contrail_bht_func.sdc
 
 # BRANCH TRIM
-# The builder leaves whole branches early or late against the mean arrival:
-# the registers right behind a unit gate whose other loads are clock gates
-# come 40 to 100 ps early, and a few far branches late. A buffer whose
-# registers all lie on one side of the mean, by more than the trim on
-# average, is resized to the cell that brings them nearest the mean, within
-# the slew aim at its input and loads. Big branches go first.
+# The builder leaves the registers right behind a unit gate whose other loads
+# are clock gates 40 to 100 ps early, and the estimate here shows it as the
+# extraction does. A buffer whose registers all arrive before the mean, by
+# more than the trim on average, takes the cell size that brings them
+# nearest the mean, within the slew aim at its input and loads. Late branches
+# are left alone: the estimate prices long trunk wires at about half of
+# extraction, and a larger cell loads its parent's net. Big branches go first.
 proc branch_registers {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -165,9 +166,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
     lassign $branch inst count pins
     set offsets [lmap pin $pins { expr {[get_property $pin arrival_max_rise] - $mean} }]
     set offset [expr {[tcl::mathop::+ {*}$offsets] / $count}]
-    if {abs($offset) <= $branch_trim} continue
-    if {$offset > 0 && [tcl::mathfunc::min {*}$offsets] < 0} continue
-    if {$offset < 0 && [tcl::mathfunc::max {*}$offsets] > 0} continue
+    if {-$offset <= $branch_trim} continue
+    if {$offset >= 0 || [tcl::mathfunc::max {*}$offsets] > 0} continue
     set name [$inst getName]
     set original [[$inst getMaster] getName]
     set best $original

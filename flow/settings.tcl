@@ -71,7 +71,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g
 set cluster_size 8 ;# the cells' fanout limit
 set macro_clock_buffer sg13g2_buf_8 ;# drives up to 250 um to an SRAM clock pin
 set max_skew 0.10
-set branch_trim 0.04 ;# ns of a branch's mean arrival off the registers' mean
+set branch_trim 0.04 ;# ns of an early branch's mean arrival before the registers' mean
 set branch_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set branch_slew 0.20 ;# ns, aim at a resized buffer's input and loads
 # Extraction came out up to 0.44 ns under the global route's setup estimate
