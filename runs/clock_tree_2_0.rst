@@ -5,15 +5,16 @@ The release 2.0 flow at 6.667 ns, on release 1.2's RTL with its 88 clock
 gates, gave a clock skew of 0.165 ns by sign-off and 0.151 ns at the slow
 corner by our own timing with fill, against 0.119 ns in release 1.0. We
 traced the late arrival at every register clock pin through the tree, by
-gate, on the routed layout with our extraction and fill, and on the tree
-stage's database with its placement estimate. Both layouts were built in
-``build/flow`` from the same placed database, and every figure below is from
-them unless a run is named.
+gate, on the routed layout with our extraction and fill, with sign-off's
+parasitics, and with the tree stage's own placement estimate. Every layout
+below was built from the same placed database, and the tree and repair
+stages ran on 4 threads instead of 8, with results equal to the last digit.
 
 Where the skew came from
 ------------------------
 
-At the slow corner the 5,587 registers arrive between 1.570 and 1.721 ns,
+Before the change, at the slow corner on our extraction with fill, the 5,587
+registers arrive between 1.570 and 1.721 ns,
 with a mean of 1.647 ns. The groups sit close on average, and the spread
 lies in the tails:
 
@@ -104,19 +105,25 @@ The other findings:
   correlator, predictor and record output and two trunk buffers. This is
   shared by every register, so it adds 0.28 ns of insertion delay but no
   skew.
-* The tree stage's estimate puts registers 38 ps later than extraction on
-  average, 65 ps for those behind no gate and 26 ps for those behind two.
-  Per register the two correlate at 0.67 only, but by leaf the estimate's
-  tails foretell the extracted ones: leaves that it puts 60 ps or more early
-  come out 30 to 70 ps early, and those 40 ps or more late come out up to
-  70 ps late.
+* The tree stage's estimate, which the builder balances on, prices long
+  trunk wires at about half of what extraction gives: on the route to the
+  corridor, the 431 um wire from ``clkbuf_leaf_0_clk`` to
+  ``clkbuf_leaf_2_clk`` is 20 ps in the estimate and 46 ps on sign-off's
+  parasitics, and the next, routed with a detour of about 160 um in the
+  corridor, 18 against 37 ps. Cell delays agree within 5 ps. Against
+  sign-off's parasitics the estimate puts registers behind no gate 105 ps
+  early and those behind gates 81 to 83 ps early, so the ungated branches,
+  which have the longest trunks, come out late. By leaf the estimate's early
+  tail foretells the extracted one: leaves that it puts 60 ps or more early
+  come out 30 to 70 ps early.
 * The SRAM clock pins arrive 80 ps before the registers' mean. They do not
   count in the register skew, and we left them alone.
 
 Changes tried
 -------------
 
-Each was built from the same placed database and timed with fill.
+Each was built from the same placed database and timed with fill (func
+mode). The rows above the trims are without any trim.
 
 .. list-table::
    :header-rows: 1
@@ -163,47 +170,81 @@ Each was built from the same placed database and timed with fill.
      - 0.083
      - 1.724
      - 0.094
-   * - branch trim, 0.04 ns (kept)
+   * - branch trim both ways, 0.04 ns
      - 0.139
      - 0.073
      - 1.722
      - -0.159
-   * - branch trim, 0.03 ns
+   * - branch trim both ways, 0.03 ns
      - 0.173
      - 0.084
      - 1.740
      - -0.059
+   * - tree stage's own tree repair (``repair_clock_tree -no_timing``);
+       it undid its round
+     - 0.188
+     - 0.088
+     - 1.739
+     - -0.098
+   * - no rule on the clock nets, rule on all of them
+     - 0.160, 0.180
+     - 0.081, 0.087
+     - 1.730, 1.721
+     - 0.045, 0.010
+   * - a buffer at most every 200 or 300 um
+     - 0.254, 0.413
+     - 0.113, 0.133
+     - 4.107, 2.988
+     - -0.873, -0.134
+   * - early branches trimmed, 0.04 ns (kept)
+     - 0.152
+     - 0.073
+     - 1.739
+     - 0.055
+   * - the same, never past the mean
+     - 0.152
+     - 0.078
+     - 1.714
+     - -0.199
 
 The separate buffer for the direct registers evened out the five unit gates
 (the correlator's direct registers came within 18 ps of its sub-gates'), but
 the builder then balanced the rest of the tree worse, with 142 to 152 ps of
 its own skew against 111.5 ps, and the whole tree came out later. Building
 the gates' trees first gave each a slew near 50 ps and left the clock's tree
-to balance them at 158 ps. With the separate trees both lost.
+to balance them at 158 ps.
+
+The branch trim both ways gave the lowest own skew, 0.139 ns, but sign-off
+gave 0.160 ns and its setup fell to +0.021 ns. On sign-off's parasitics the
+correlator's offset 0 and 1 branches, whose leaves the trim had enlarged to
+``sg13g2_buf_16``, became the latest registers (1.73 ns), because the larger
+cells loaded their parent's net, and the corridor branch, which the estimate
+does not see as late, stayed late. We therefore trim early branches only.
+Setup after repair moves by up to 0.3 ns between runs that differ only in a
+few clock cells, so the setup column tells little about a change.
 
 What we changed
 ---------------
 
-The tree stage now trims branches after the SRAM clock buffers are in.
-Every tree buffer whose registers, through buffers and gates, all arrive on
-one side of the mean, and by more than 0.04 ns on average, takes the buffer
-size that brings that average nearest the mean, so long as the slew at its
-input and at its loads stays under 0.20 ns. The largest branches go first,
-and the trim runs twice on fresh estimates. In this build it resized 79
-buffers and then 21. The correlator array's direct registers now arrive
-from 1.595 ns, the register bank's from 1.614 ns, and the block from 1.583
-to 1.722 ns. The trim left the buffers of the late north pass-through branch
-as they were (none of them is in the log's list of resized buffers).
-
-The tree and repair stages now run on 4 threads instead of 8. Their results
-are the same to the last digit.
+The tree stage now trims early branches after the SRAM clock buffers are
+in. Every tree buffer whose registers, through buffers and gates, all arrive
+before the mean, by more than 0.04 ns on average, takes the cell size that
+brings that average nearest the mean, so long as the slew at its input and
+at its loads stays under 0.20 ns. The largest branches go first, and the
+trim runs twice on fresh estimates. In this build it resized 25 buffers and
+then 7, among them 16 leaves of the correlator array's direct registers
+(``sg13g2_buf_8`` or ``_4`` to ``_2`` or ``_4``). On our extraction the correlator's
+direct registers now arrive from 1.601 ns instead of 1.570 ns and the
+register bank's from 1.633 ns instead of 1.590 ns.
 
 Before and after
 ----------------
 
-Our figures are from ``make timing`` (func mode, with fill). Sign-off's are
-from ``signoff run signoff/contrail_bht.toml --only slack,clocks,electrical
--j 4`` on each layout, which does not see fill.
+Our figures are from ``make timing`` (func mode, with fill) in
+``build/base4`` (before) and ``build/flow`` (after). Sign-off's are from
+``signoff run signoff/contrail_bht.toml --only slack,clocks,electrical -j 4``
+on each layout in ``build/flow`` (``build/so_base``, ``build/so_clock``),
+which does not see fill.
 
 .. list-table::
    :header-rows: 1
@@ -213,70 +254,78 @@ from ``signoff run signoff/contrail_bht.toml --only slack,clocks,electrical
      - after
    * - sign-off ``clock_skew_ns``
      - 0.165
-     - 0.160
+     - 0.153
    * - sign-off ``clock_latency_ns``
      - 1.571
-     - 1.566
+     - 1.570
    * - sign-off ``port_skew_ns``
      - 0.098
-     - 0.096
+     - 0.083
    * - sign-off setup (ns)
      - +0.154
-     - +0.021
+     - +0.199
    * - sign-off hold (ns)
      - +0.045
-     - +0.042
-   * - sign-off clock slew (ps)
+     - +0.052
+   * - sign-off clock slew, typical (ps)
      - 117
-     - 133
+     - 134
    * - own skew, slow / fast (ns)
      - 0.151 / 0.074
-     - 0.139 / 0.073
+     - 0.152 / 0.073
    * - own insertion, slow / fast (ns)
      - 1.721 / 0.710
-     - 1.722 / 0.712
+     - 1.739 / 0.713
    * - own clock slew, slow / fast (ns)
      - 0.194 / 0.082
-     - 0.211 / 0.091
+     - 0.213 / 0.091
    * - own setup, slow / fast (ns)
      - -0.121 / +1.969
-     - -0.159 / +1.963
+     - +0.055 / +1.992
    * - own hold, slow / fast (ns)
      - +0.224 / +0.064
-     - +0.227 / +0.065
+     - +0.232 / +0.068
    * - own port registers against the mean, slow (ns)
      - 0.070
-     - 0.071
+     - 0.066
    * - tree stage setup, slow (ns)
      - +0.212
-     - +0.258
+     - +0.309
    * - global route setup, slow (ns)
      - +0.320
-     - +0.172
+     - +0.344
 
-Sign-off's clocks check passes on both layouts, and its electrical check
-now passes too. The two data pins over 0.64 ns before the change
-(``rebuffer3706/A``, ``load_slew9225/X``) were gone after it, which the
-trim did not aim at.
+Sign-off's clocks, slack and electrical checks pass on the layout after the
+change::
+
+    PASS  slack        36 of 36 items passed, 49 s
+    PASS  electrical   19 of 19 items passed, 49 s
+    PASS  clocks       10 of 10 items passed, 93 s
+    figures: period_ns=6.667 setup_slack_ns=0.19871 hold_slack_ns=0.05204
+
+Before it, electrical failed on two data pins over 0.64 ns
+(``rebuffer3706/A``, ``load_slew9225/X``), which are gone after it. The trim
+did not aim at them.
 
 Not met and not done
 --------------------
 
-* The target is not met. Sign-off's skew is 0.160 ns against a limit of
-  0.15 ns and release 1.0's 0.119 ns, and our own fell by 12 ps only.
-* Setup is worse. Sign-off's setup fell from +0.154 to +0.021 ns, and our
-  own at the slow corner from -0.121 to -0.159 ns. The worst paths in both
-  runs end in the differential combiner's ``common_product`` registers and
-  start at ``previous_word`` or ``read_current``, both behind no gate. The
-  trial runs show that setup after repair moves by up to 0.3 ns with any
-  change of the tree, so we cannot tell what part of the loss the trim
-  itself causes.
-* The trim is judged on the tree stage's estimate, whose leaf offsets are
-  about 1.7 times the extracted ones. A trim of 0.03 ns made the routed skew
-  worse (0.173 ns), so the result depends on the threshold and is not robust.
-* The late corridor branch and the history port's write words are not
-  fixed. A trunk of our own placed by query, and the unit gates' direct
-  registers behind a gate-like stage with the rest of the tree held, were
-  not tried.
+* The target is not met. Sign-off's skew is 0.153 ns against a limit of
+  0.15 ns and release 1.0's 0.119 ns, and our own skew did not move
+  (0.151 to 0.152 ns at the slow corner).
+* Our insertion delay at the slow corner rose by 18 ps (1.721 to 1.739 ns),
+  against the rule that it must not grow. Sign-off's latency did not move.
+* The latest registers are still the corridor branch behind
+  ``clkbuf_3_5_0_clk`` (pass-through ``north_stage`` registers, up to
+  1.737 ns on sign-off's parasitics) and, after the trim, six pilot tracker
+  registers behind ``clkbuf_3_0__f__00463_``, which the trim slowed past the
+  mean (``sg13g2_buf_8`` to ``_4``, -0.056 to +0.049 ns by the estimate).
+  A trim that never passes the mean gave the same own skew and worse setup,
+  so it was not kept.
+* The correlator's direct registers still arrive 52 ps before its sub-gates'
+  registers on average. Only their early leaves were trimmed.
+* The cause on the late side is the estimate's price of long trunk wires.
+  A trunk of our own placed by query, with short and even wires to the
+  corridor, and a better-priced estimate at the tree stage were not tried.
 * Only one placement was built. No other seed or placement was tried, and
   the typical corner was read only from sign-off.
