@@ -13,10 +13,9 @@ stages ran on 4 threads instead of 8, with results equal to the last digit.
 Where the skew came from
 ------------------------
 
-Before the change, at the slow corner on our extraction with fill, the 5,587
-registers arrive between 1.570 and 1.721 ns,
-with a mean of 1.647 ns. The groups sit close on average, and the spread
-lies in the tails:
+Before the change, at the slow corner on our extraction with fill, the
+5,587 registers arrive between 1.570 and 1.721 ns, with a mean of 1.647 ns.
+The groups sit close on average, and the spread lies in the tails:
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +205,21 @@ mode). The rows above the trims are without any trim.
      - 0.078
      - 1.714
      - -0.199
+   * - early branches trimmed on arrivals with the wire delays counted twice
+     - 0.151
+     - 0.080
+     - 1.729
+     - 0.031
+   * - the same, both ways
+     - 0.170
+     - 0.083
+     - 1.727
+     - -0.035
+   * - early trim with sink clusters of at most 60 or 100 um
+     - 0.190, 0.170
+     - 0.080, 0.089
+     - 2.136, 1.917
+     - -0.107, -0.073
 
 The separate buffer for the direct registers evened out the five unit gates
 (the correlator's direct registers came within 18 ps of its sub-gates'), but
@@ -220,8 +234,14 @@ correlator's offset 0 and 1 branches, whose leaves the trim had enlarged to
 ``sg13g2_buf_16``, became the latest registers (1.73 ns), because the larger
 cells loaded their parent's net, and the corridor branch, which the estimate
 does not see as late, stayed late. We therefore trim early branches only.
-Setup after repair moves by up to 0.3 ns between runs that differ only in a
-few clock cells, so the setup column tells little about a change.
+Counting the estimated wire delays between tree cells twice raised the
+correlation of the tree stage's arrivals with sign-off's from 0.76 to 0.86
+per register (with our extraction from 0.84 to 0.92), but a trim on those
+arrivals gave no better routed skew, and both ways it again slowed the pilot
+tracker's branch past the mean by a weaker mid-tree buffer
+(``clkbuf_3_0__f__00463_``). Runs that differ in a few clock cells move our
+skew by about 0.02 ns and setup after repair by up to 0.3 ns, so single runs
+in this table tell little apart at that scale.
 
 What we changed
 ---------------
@@ -326,6 +346,8 @@ Not met and not done
   registers on average. Only their early leaves were trimmed.
 * The cause on the late side is the estimate's price of long trunk wires.
   A trunk of our own placed by query, with short and even wires to the
-  corridor, and a better-priced estimate at the tree stage were not tried.
+  corridor, was not tried. The kept change's gain in sign-off skew (12 ps)
+  is within the spread between runs that we saw, so it is not shown to
+  last on another placement.
 * Only one placement was built. No other seed or placement was tried, and
   the typical corner was read only from sign-off.
