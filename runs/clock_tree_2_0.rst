@@ -108,8 +108,8 @@ The other findings:
   trunk wires at about half of what extraction gives: on the route to the
   corridor, the 431 um wire from ``clkbuf_leaf_0_clk`` to
   ``clkbuf_leaf_2_clk`` is 20 ps in the estimate and 46 ps on sign-off's
-  parasitics, and the next, routed with a detour of about 160 um in the
-  corridor, 18 against 37 ps. Cell delays agree within 5 ps. Against
+  parasitics, and the next, about 700 um into the corridor, 18 against
+  37 ps. Cell delays agree within 5 ps. Against
   sign-off's parasitics the estimate puts registers behind no gate 105 ps
   early and those behind gates 81 to 83 ps early, so the ungated branches,
   which have the longest trunks, come out late. By leaf the estimate's early
@@ -122,7 +122,7 @@ Changes tried
 -------------
 
 Each was built from the same placed database and timed with fill (func
-mode). The rows above the trims are without any trim.
+mode). Rows that do not name a trim are without one.
 
 .. list-table::
    :header-rows: 1
@@ -253,9 +253,9 @@ brings that average nearest the mean, so long as the slew at its input and
 at its loads stays under 0.20 ns. The largest branches go first, and the
 trim runs twice on fresh estimates. In this build it resized 25 buffers and
 then 7, among them 16 leaves of the correlator array's direct registers
-(``sg13g2_buf_8`` or ``_4`` to ``_2`` or ``_4``). On our extraction the correlator's
-direct registers now arrive from 1.601 ns instead of 1.570 ns and the
-register bank's from 1.633 ns instead of 1.590 ns.
+(``sg13g2_buf_8`` or ``_4`` to ``_2`` or ``_4``). On our extraction the
+correlator's direct registers now arrive from 1.601 ns instead of 1.570 ns
+and the register bank's from 1.633 ns instead of 1.590 ns.
 
 Before and after
 ----------------
@@ -344,9 +344,11 @@ Not met and not done
   so it was not kept.
 * The correlator's direct registers still arrive 52 ps before its sub-gates'
   registers on average. Only their early leaves were trimmed.
-* The cause on the late side is the estimate's price of long trunk wires.
-  A trunk of our own placed by query, with short and even wires to the
-  corridor, was not tried. The kept change's gain in sign-off skew (12 ps)
+* The estimate's price of long trunk wires explains the late side only in
+  part. With the wire delays counted twice the tree stage still puts the
+  corridor branch 11 ps before the mean, where sign-off's parasitics put it
+  40 ps after it, and we did not find the rest. A trunk of our own placed by
+  query, with short and even wires to the corridor, was not tried. The kept change's gain in sign-off skew (12 ps)
   is within the spread between runs that we saw, so it is not shown to
   last on another placement.
 * Only one placement was built. No other seed or placement was tried, and
