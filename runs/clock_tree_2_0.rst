@@ -8,7 +8,8 @@ traced the late arrival at every register clock pin through the tree, by
 gate, on the routed layout with our extraction and fill, with sign-off's
 parasitics, and with the tree stage's own placement estimate. Every layout
 below was built from the same placed database, and the tree and repair
-stages ran on 4 threads instead of 8, with results equal to the last digit.
+stages ran on 4 threads instead of 8, with the same timing figures to the
+last digit.
 
 Where the skew came from
 ------------------------
