@@ -28,7 +28,7 @@ endif
 SDC := constraints/contrail_bht_func.sdc constraints/contrail_bht.sdc
 FLOW := flow/settings.tcl flow/libraries.tcl flow/queries.tcl flow/corners.tcl tools/layout_options.tcl
 
-.PHONY: all synth floorplan place cts global_route route final fill gds timing slew-fixes views signoff \
+.PHONY: all synth floorplan place cts global_route route balance final fill gds timing slew-fixes views signoff \
   equivalence early paths check-floorplan check-test-enable check-timing-cases check-topmetal2 antenna-strict density power-sources gate-latencies picture ci clean FORCE
 
 all: gds
@@ -74,11 +74,13 @@ $(eval $(call stage,cts,cts,$(BUILD)/placed.odb))
 $(eval $(call stage,global_route,global_route,$(BUILD)/cts.odb))
 $(eval $(call stage,route,detailed_route,$(BUILD)/global_route.odb))
 
-$(eval $(call stage,final,finish,$(BUILD)/route.odb))
+$(eval $(call stage,balanced,clock_balance,$(BUILD)/route.odb))
+$(eval $(call stage,final,finish,$(BUILD)/balanced.odb))
 
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
+balance: $(BUILD)/balanced.odb
 final: $(BUILD)/final.odb
 fill: $(BUILD)/fill.odb
 

@@ -74,6 +74,12 @@ set max_skew 0.10
 set branch_trim 0.04 ;# ns of an early branch's mean arrival before the registers' mean
 set branch_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set branch_slew 0.20 ;# ns, aim at a resized buffer's input and loads
+set balance_rounds 2
+set balance_moves 80 ;# resizes a round
+set balance_candidates 40 ;# buffers tried for each resize
+set balance_window 0.10 ;# ns about the registers' mean arrival
+set balance_slew 0.20 ;# ns, on the routed wires without fill
+set balance_capacitance_scale 1.12 ;# the slow corner's, as in the timing
 # Extraction came out up to 0.44 ns under the global route's setup estimate
 # once the spares and the moved clock gates shifted the placement, so repair
 # keeps 0.15 ns in hand (0.05 before them).

@@ -1,0 +1,214 @@
+source flow/settings.tcl
+source flow/queries.tcl
+set results $::env(RESULTS)
+set_thread_count $layout_threads
+
+# The tree is balanced at the slow corner, where nearly all of its skew is,
+# on the routed wires as extraction prices them.
+lassign [dict get $corners slow] cell_ending macro_ending
+read_liberty $platform/lib/sg13g2_stdcell_$cell_ending.lib
+foreach master $sram_masters {
+  read_liberty $sram_kit/lib/${master}_$macro_ending.lib
+}
+read_db $results/route.odb
+set ::clock_tree_built 1
+read_sdc constraints/contrail_bht_func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# ROUTED PARASITICS
+# without fill, scaled to the slow corner as the timing's are
+proc read_routed_parasitics {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::results/$name.spef
+  set file [open $::results/$name.spef]
+  set text [read $file]
+  close $file
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::balance_capacitance_scale PF" text]} {
+    error "no capacitance unit line in $name.spef"
+  }
+  set file [open $::results/${name}_slow.spef w]
+  puts -nonewline $file $text
+  close $file
+  read_spef $::results/${name}_slow.spef
+}
+
+# CLOCK TREE
+# Each buffer of the register tree with the register clock pins below it,
+# through buffers and clock gates. The SRAMs' own clock buffers stay as the
+# tree stage left them.
+set register_pins {}
+proc branch_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*df* $master]} {
+      lappend found [llength $::register_pins]
+      lappend ::register_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    } elseif {[string match sg13g2_buf* $master]} {
+      set below [branch_registers [[$inst findITerm X] getNet]]
+      if {[llength $below] && ![string match macro_clock_buffer* [$inst getName]]} {
+        dict set ::branches [$inst getName] $below
+      }
+      lappend found {*}$below
+    } elseif {$master eq $::clock_gate} {
+      lappend found {*}[branch_registers [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  return $found
+}
+set branches {}
+branch_registers [$block findNet clk]
+puts "clock buffers with registers: [dict size $branches], register clock pins: [llength $register_pins]"
+
+proc arrivals {} {
+  return [lmap pin $::register_pins { get_property $pin arrival_max_rise }]
+}
+
+# Registers outside a window about the mean arrival at the start of a round
+# are priced by the square of their distance from it, so that moving a whole
+# late or early branch in counts, even where other leaves hold the extremes.
+proc tail_cost {times low high} {
+  set cost 0.0
+  foreach time $times {
+    if {$time > $high} {
+      set cost [expr {$cost + ($time - $high) ** 2}]
+    } elseif {$time < $low} {
+      set cost [expr {$cost + ($low - $time) ** 2}]
+    }
+  }
+  return $cost
+}
+
+proc spread {times} {
+  return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+
+proc load_slew {inst} {
+  set slew 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+
+proc worst_slew {inst} {
+  return [expr {max([get_property [get_pins [$inst getName]/A] slew_max], [load_slew $inst])}]
+}
+
+# BALANCE
+# One move resizes the tree buffer, among those above the registers outside
+# the window, that lowers the cost most without widening the spread, while
+# the slew at its input and loads stays within the aim or comes down towards
+# it.
+proc balance {round} {
+  set moves 0
+  set times [arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set low [expr {$mean - $::balance_window / 2}]
+  set high [expr {$mean + $::balance_window / 2}]
+  set cost [tail_cost $times $low $high]
+  puts [format "balance round %d: skew %.3f ns, mean %.3f ns, cost %.5f" $round [spread $times] $mean $cost]
+  while {$moves < $::balance_moves} {
+    set skew [spread $times]
+    set candidates {}
+    dict for {name registers} $::branches {
+      set weight [tail_cost [lmap register $registers { lindex $times $register }] $low $high]
+      if {$weight > 0} {
+        lappend candidates [list $name $weight]
+      }
+    }
+    set candidates [lrange [lsort -real -decreasing -index 1 $candidates] 0 $::balance_candidates-1]
+    set best ""
+    set best_cost $cost
+    foreach candidate $candidates {
+      set name [lindex $candidate 0]
+      set inst [$::block findInst $name]
+      set original [[$inst getMaster] getName]
+      set slew_before [worst_slew $inst]
+      foreach cell $::branch_cells {
+        if {$cell eq $original} continue
+        replace_cell $name $cell
+        set slew [worst_slew $inst]
+        if {$slew <= max($::balance_slew, $slew_before)} {
+          set trial [arrivals]
+          set trial_cost [tail_cost $trial $low $high]
+          if {$trial_cost < $best_cost * 0.999 && [spread $trial] <= $skew + 0.0005} {
+            set best [list $name $original $cell]
+            set best_cost $trial_cost
+          }
+        }
+      }
+      replace_cell $name $original
+    }
+    if {$best eq ""} break
+    lassign $best name original cell
+    replace_cell $name $cell
+    set times [arrivals]
+    set cost $best_cost
+    incr moves
+    puts [format "  %s %s to %s: skew %.3f ns, cost %.5f" $name $original $cell [spread $times] $cost]
+  }
+  return $moves
+}
+
+# SLEW
+# a tree buffer whose loads are over the aim takes the smallest size that
+# meets it
+proc mend_slew {} {
+  set changed 0
+  dict for {name registers} $::branches {
+    set inst [$::block findInst $name]
+    if {[load_slew $inst] <= $::balance_slew} continue
+    set original [[$inst getMaster] getName]
+    foreach cell $::branch_cells {
+      replace_cell $name $cell
+      if {[load_slew $inst] <= $::balance_slew} break
+    }
+    if {[load_slew $inst] > $::balance_slew} {
+      replace_cell $name $original
+    } else {
+      incr changed
+    }
+    puts [format "slew at %s: %s to %s, %.3f ns" $name $original [[$inst getMaster] getName] [load_slew $inst]]
+  }
+  return $changed
+}
+
+# ROUNDS
+# Each round resizes on fresh parasitics, legalizes, and routes the nets that
+# changed again.
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  read_routed_parasitics balance_$round
+  global_route -start_incremental
+  set moves [expr {[mend_slew] + [balance $round]}]
+  if {$moves} {
+    detailed_placement
+  }
+  global_route -end_incremental
+  if {!$moves} break
+  detailed_route -output_drc $results/balance_drc_$round.rpt -verbose 1
+}
+
+# CHECK
+read_routed_parasitics balance_check
+set times [arrivals]
+puts [format "balanced: skew %.3f ns, latest %.3f ns, earliest %.3f ns" \
+  [spread $times] [tcl::mathfunc::max {*}$times] [tcl::mathfunc::min {*}$times]]
+set antennas [check_antennas -report_file $results/balance_antennas.rpt]
+set report [open $results/balance_report.txt w]
+puts $report [format "clock_skew_ns %.3f" [spread $times]]
+puts $report "antenna_violations $antennas"
+close $report
+foreach name [glob -nocomplain $results/balance_*.spef] {
+  file delete $name
+}
+
+write_db $results/balanced.odb
+write_def $results/balanced.def
