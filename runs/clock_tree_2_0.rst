@@ -354,3 +354,160 @@ Not met and not done
   last on another placement.
 * Only one placement was built. No other seed or placement was tried, and
   the typical corner was read only from sign-off.
+
+Balance on the routed layout
+----------------------------
+
+On the present main (new RTL, so a new placement) the same flow gave a
+sign-off skew of 0.191 ns, and our own timing with fill 0.210 ns at the slow
+corner with 11 clock pins over 0.23 ns. The branch trim had been made on the
+tree stage's estimate, which did not foretell the routed tree on this
+placement, so we moved the balance after routing.
+
+Where the skew was on this layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We read the late arrival at every register clock pin on our extraction with
+fill and on sign-off's parasitics (``build/so_base``). Sign-off's arrivals
+are ours on its parasitics less 83 ps, within 2 ps at every register, so the
+shape agrees. The 1,352 ungated registers hold both ends:
+
+* Early are the NCO's frequency and phase words (from 1.554 ns by sign-off)
+  behind ``clkbuf_5_1__f_clk`` (``sg13g2_buf_1``) and ``clkbuf_leaf_24_clk``
+  (``sg13g2_buf_16``), and the four registers behind ``clkbuf_leaf_126_clk``.
+* Late are the corridor's pass-through registers (``south_stage`` and
+  ``north_stage``, up to 1.745 ns by sign-off) behind the trunk buffers
+  ``clkbuf_5_21_0_clk``, ``clkbuf_5_22_0_clk`` and ``clkbuf_5_23_0_clk``, all
+  ``sg13g2_buf_1`` driving 120 to 280 um, then ``sg13g2_buf_2`` leaves of
+  eight loads.
+* Of the 11 pins over 0.23 ns, eight are one net in the corridor:
+  ``clkbuf_6_19__f_clk`` (``sg13g2_buf_2``) drives seven leaves spread over
+  180 um (0.255 ns at their inputs). The other three are the port's own net.
+  The tree builder put the root buffer ``clkbuf_0_clk`` at the middle of the
+  core (858, 680 um), so the port's outside driver carries about 1,000 um of
+  wire (0.237 ns at the port, 0.247 ns at the root's input).
+
+The five unit gates' direct registers were no longer early here: the
+correlator array's arrive at 1.716 ns against 1.770 ns behind its sub-gates
+but within the body of the spread.
+
+What we changed
+~~~~~~~~~~~~~~~
+
+A clock balance stage now runs between detailed routing and the finish stage
+(``flow/clock_balance.tcl``, ``make balance``). It extracts the routed
+database without fill, scales the capacitance to the slow corner as the
+timing does, and works on the registers' late arrivals there:
+
+* Every tree buffer whose loads are over 0.20 ns takes the smallest size that
+  meets it. Here ``clkbuf_6_19__f_clk`` went to ``sg13g2_buf_4`` (0.142 ns)
+  and ``clkbuf_leaf_94_clk`` to ``sg13g2_buf_2``.
+* Registers outside a window of 0.10 ns about the mean are priced by the
+  square of their distance from it. Each move resizes the one tree buffer,
+  among the 40 above most of that cost, that lowers it most, so long as the
+  spread does not widen and the slew at the buffer's input and loads stays
+  within 0.20 ns. A cost over all the tail, rather than the two extremes,
+  lets a move bring in a whole late branch while other leaves still hold the
+  extremes. The first version judged only the extremes and stopped after a
+  few moves at 0.178 to 0.185 ns.
+* The cells are legalized, the changed nets routed again incrementally, the
+  layout extracted afresh, and a second round run on it.
+
+In this build the first round made 17 resizes and the second none. Among
+them the corridor's ``clkbuf_5_22_0_clk`` and ``clkbuf_5_23_0_clk`` went from
+``sg13g2_buf_1`` to ``_2``, the NCO's ``clkbuf_leaf_24_clk`` from ``_16`` to
+``_4``, and the west half's ``clkbuf_2_0_0_clk`` from ``_4`` to ``_2``. The
+stage took 14 to 44 s and left no routing or antenna violations.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Both layouts are main's present placement, built in ``build/flow`` with
+``make gds timing``. Our figures are func mode with fill (``build/timing_base``
+and ``build/timing_bal`` are the copies). Sign-off's are from ``signoff run
+signoff/contrail_bht.toml --only slack,clocks,electrical -j 4`` into
+``build/so_base`` and ``build/so_balance``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - sign-off ``clock_skew_ns``
+     - 0.191
+     - 0.158
+   * - sign-off ``clock_latency_ns``
+     - 1.652
+     - 1.654
+   * - sign-off ``port_skew_ns``
+     - 0.097
+     - 0.078
+   * - sign-off setup (ns)
+     - +0.300
+     - +0.300
+   * - sign-off hold (ns)
+     - +0.057
+     - +0.058
+   * - sign-off clock slew, typical (ps)
+     - 132
+     - 129
+   * - own skew, slow / fast (ns)
+     - 0.210 / 0.083
+     - 0.166 / 0.081
+   * - own insertion, slow / fast (ns)
+     - 1.854 / 0.730
+     - 1.826 / 0.730
+   * - own clock slew, slow / fast (ns)
+     - 0.255 / 0.102
+     - 0.247 / 0.102
+   * - own clock pins over 0.23 ns, slow / fast
+     - 11 / 0
+     - 3 / 0
+   * - own setup, slow / fast (ns)
+     - +0.131 / +1.925
+     - +0.131 / +1.925
+   * - own hold, slow / fast (ns)
+     - +0.217 / +0.065
+     - +0.193 / +0.066
+   * - own port registers against the mean, slow (ns)
+     - 0.107
+     - 0.081
+
+Sign-off's slack, clocks and electrical checks pass on both layouts. By
+sign-off the corridor's pass-through registers now arrive from 1.619 to
+1.713 ns (1.745 ns before) and the NCO's from 1.576 ns (1.554 ns before).
+
+Not met and not done
+~~~~~~~~~~~~~~~~~~~~
+
+* The target is not met. Sign-off's skew is 0.158 ns against 0.15 ns, and
+  our own 0.166 ns at the slow corner.
+* The ends that are left can't be moved by a resize. Earliest are the four
+  history port registers behind ``clkbuf_leaf_126_clk``, already an
+  ``sg13g2_buf_1`` (1.563 ns by sign-off, 40 ps before the next leaf). Latest
+  are registers behind two or three clock gates (the predictor's next and
+  current state gates, the register bank's phase and frequency gates) and the
+  record output gate's one direct register behind a chain of
+  ``sg13g2_buf_1``. A delay buffer ahead of an early leaf was not tried.
+* The port's net stays over the limit in our timing (0.247 ns at
+  ``clkbuf_0_clk/A``, 0.237 ns at the port), so ``make timing`` still fails
+  on three pins. A buffer on that net, beside the port or halfway to the
+  root, brought the slew down but made every register 150 ps later, and was
+  not kept. Moving the root towards the port at the tree stage was not tried.
+  Sign-off's electrical check passes, as it did before.
+* The stage balances on extraction without fill, and fill moves arrivals by
+  up to 50 ps unevenly. Our skew with fill (0.166 ns) is therefore above the
+  stage's own figure (0.178 ns before the last routing, 0.178 ns after it, on
+  its slower capacitance scale) by a different amount at each end, and the
+  west half, whose trunk buffer the stage made smaller, is the latest with
+  fill.
+* Hold at the slow corner fell from +0.217 to +0.193 ns. The fast corner,
+  where hold is closest, did not move, and it was not balanced separately.
+* The branch trim at the tree stage is still in place and ran before this
+  stage. Whether the balance alone does as well was not checked.
+* Only main's present placement was built. The method reads the routed tree
+  and not the placement, but it was not run on another placement or seed.
+  The loop's last edit (no routing after a round without moves) was rebuilt
+  and gave the same timing to the last digit, but sign-off ran on the build
+  before it.
