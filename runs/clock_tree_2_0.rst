@@ -417,7 +417,7 @@ In this build the first round made 17 resizes and the second none. Among
 them the corridor's ``clkbuf_5_22_0_clk`` and ``clkbuf_5_23_0_clk`` went from
 ``sg13g2_buf_1`` to ``_2``, the NCO's ``clkbuf_leaf_24_clk`` from ``_16`` to
 ``_4``, and the west half's ``clkbuf_2_0_0_clk`` from ``_4`` to ``_2``. The
-stage took 14 to 44 s and left no routing or antenna violations.
+stage took under a minute and left no routing or antenna violations.
 
 Before and after
 ~~~~~~~~~~~~~~~~
@@ -497,11 +497,10 @@ Not met and not done
   not kept. Moving the root towards the port at the tree stage was not tried.
   Sign-off's electrical check passes, as it did before.
 * The stage balances on extraction without fill, and fill moves arrivals by
-  up to 50 ps unevenly. Our skew with fill (0.166 ns) is therefore above the
-  stage's own figure (0.178 ns before the last routing, 0.178 ns after it, on
-  its slower capacitance scale) by a different amount at each end, and the
-  west half, whose trunk buffer the stage made smaller, is the latest with
-  fill.
+  up to 50 ps unevenly. The stage's own check gave 0.178 ns, our timing with
+  fill 0.166 ns and sign-off 0.158 ns, with different registers at the ends.
+  With fill the latest are in the west half, whose trunk buffer the stage
+  made smaller.
 * Hold at the slow corner fell from +0.217 to +0.193 ns. The fast corner,
   where hold is closest, did not move, and it was not balanced separately.
 * The branch trim at the tree stage is still in place and ran before this
