@@ -66,7 +66,7 @@ set power_corner typ_1p20V_25C
 set power_mode func
 
 # CLOCK TREE AND REPAIR
-set layout_threads 8
+set layout_threads 4
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set cluster_size 8 ;# the cells' fanout limit
 set macro_clock_buffer sg13g2_buf_8 ;# drives up to 250 um to an SRAM clock pin
