@@ -62,6 +62,27 @@ foreach inst [list $segment $difference $state $gain $history_phase $history_tim
 }
 cut_rows -halo_width_x $corridor_halo -halo_width_y $macro_halo
 
+# No rows in the gaps between the macros of a row, out to their halos. Their
+# rails would take a stacked via up to each TopMetal1 strap across the gap,
+# and each stack closes about ten of the gap's 17 vertical tracks a gcell,
+# which the history nets need. The soft blockages below keep logic out of the
+# gaps in any case.
+proc remove_gap_rows {west east} {
+  lassign [box_microns [$west getBBox]] - y0 x0 y1
+  set x1 [lindex [box_microns [$east getBBox]] 0]
+  set y0 [expr {$y0 - $::macro_halo}]
+  set y1 [expr {$y1 + $::macro_halo}]
+  foreach row [[ord::get_db_block] getRows] {
+    lassign [box_microns [$row getBBox]] row_x0 row_y0 row_x1 row_y1
+    if {$row_x0 >= $x0 && $row_x1 <= $x1 && $row_y0 >= $y0 && $row_y1 <= $y1} {
+      odb::dbRow_destroy $row
+    }
+  }
+}
+remove_gap_rows $segment $difference
+remove_gap_rows $state $gain
+remove_gap_rows $history_phase $history_timing
+
 # BLOCKAGES
 # soft blockages keep logic out of the gaps between the macros of a row,
 # which the routes and the shared history bus pass through
