@@ -68,6 +68,19 @@ create_blockage -region [list $corridor_x0 $core_y0 $corridor_x1 $core_y1] -max_
 # analysis, was buffered in synthesis
 buffer_ports
 
+# The soft-bit port buffers join their port's stage region. Outside it they
+# would stand on the corridor's flanks at any latitude, and one at the inner
+# row's latitude takes its bit across the row twice more.
+foreach {stage bus} {south_stage sb_in north_stage sb_out} {
+  set group [$block findGroup $stage]
+  foreach port [$block getBTerms] {
+    if {![string match "$bus\\\[*" [$port getName]]} continue
+    foreach iterm [[$port getNet] getITerms] {
+      $group addInst [$iterm getInst]
+    }
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
