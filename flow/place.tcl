@@ -62,6 +62,68 @@ register_region south_stage $corridor_x0 $core_y0 $corridor_x1 $split_y [matchin
 register_region north_stage $corridor_x0 $split_y $corridor_x1 $core_y1 [matching u_softbit_passthrough?north_stage*]
 create_blockage -region [list $corridor_x0 $core_y0 $corridor_x1 $core_y1] -max_density $passthrough_density
 
+# HISTORY WRITE REGISTERS
+# The write data and address registers go below the inner row's gap, spread
+# along the row in the order of their RAM pins, and hold their places through
+# global placement. Their nets then reach the channel through the gap. Left
+# to the placer they sit by the record output, and half their nets take the
+# corridor's mouth, which the soft-bit bus already fills.
+proc spread_below_gap {insts width depth} {
+  set block [ord::get_db_block]
+  lassign [north_macros] state gain
+  set gap_x [expr {([lindex [box_microns [$state getBBox]] 2] + [lindex [box_microns [$gain getBBox]] 0]) / 2}]
+  set x0 [expr {$gap_x - $width / 2}]
+  set x1 [expr {$gap_x + $width / 2}]
+  set y1 [inner_row_halo_y]
+  set rows {}
+  foreach row [$block getRows] {
+    lassign [box_microns [$row getBBox]] row_x0 row_y0 row_x1 row_y1
+    if {$row_y0 >= $y1 - $depth && $row_y1 <= $y1 + 0.005 && $row_x0 <= $x0 && $row_x1 >= $x1} {
+      lappend rows $row_y0
+    }
+  }
+  set rows [lsort -real -unique $rows]
+  if {![llength $rows]} {
+    error "no row spans x $x0 to $x1 below the inner row"
+  }
+  set core_x0 [lindex [core_box] 0]
+  set site [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+  set count [llength $insts]
+  set index 0
+  foreach inst $insts {
+    set x [expr {$x0 + ($x1 - $x0) * ($index + 0.5) / $count}]
+    set x [expr {$core_x0 + round(($x - $core_x0) / $site) * $site}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [lindex $rows [expr {$index % [llength $rows]}]]]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts [format "%d registers below the inner gap, x %.1f to %.1f um, %d rows" $count $x0 $x1 [llength $rows]]
+}
+
+# mean x of the RAM pins on a register's output
+proc ram_pin_x {inst} {
+  set sum 0.0
+  set pins 0
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] - x
+    set sum [expr {$sum + [microns $x]}]
+    incr pins
+  }
+  if {!$pins} {
+    error "[$inst getName] drives no RAM pin"
+  }
+  return [expr {$sum / $pins}]
+}
+
+set history_writers {}
+foreach inst [concat [matching u_history_port.history_write_data*] [matching u_history_port.history_address*]] {
+  lappend history_writers [list $inst [ram_pin_x $inst]]
+}
+set history_writers [lmap writer [lsort -real -index 1 $history_writers] {lindex $writer 0}]
+lassign $history_write_spread width depth
+spread_below_gap $history_writers $width $depth
+
 # PORT BUFFERS
 # a buffer at each port that switches, placed with the logic; the scan ports
 # get theirs once the chains reach them, and scan_en, held here by case
@@ -92,6 +154,9 @@ foreach blockage [$block getBlockages] {
 }
 foreach blockage $density_limits {
   odb::dbBlockage_destroy $blockage
+}
+foreach inst $history_writers {
+  $inst setPlacementStatus PLACED
 }
 
 # A buffer at a port that the chains reach only now, placed at its pin. An

@@ -46,6 +46,7 @@ set scan_chains 8
 set scan_band 20.0 ;# um of a chain's stripe run in one direction
 set port_buffer sg13g2_buf_2
 set clock_gate sg13g2_slgcp_1
+set history_write_spread {600 75} ;# um wide round the inner gap, and deep below the inner row
 
 # SPARE CELLS
 # each region of a grid over the core takes one group of spares, if enough of
