@@ -124,6 +124,26 @@ set history_writers [lmap writer [lsort -real -index 1 $history_writers] {lindex
 lassign $history_write_spread width depth
 spread_below_gap $history_writers $width $depth
 
+# STRAP COLUMNS
+# Every TopMetal1 strap takes a stacked via from each rail under it, which
+# closes the vertical tracks of about 4 um, so the gcells there keep 5 to 7 of
+# their 17. Global placement keeps cells out from under the straps, and the
+# pins that would need those tracks move beside them. The corridor has a
+# density limit of its own, which leaves the soft-bit stages no room for more.
+set strap_blockages {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
+      lassign [box_microns $wire] x0 y0 x1 y1
+      if {$y1 - $y0 < $x1 - $x0 || ($x1 > $corridor_x0 && $x0 < $corridor_x1)} continue
+      lappend strap_blockages [create_blockage -region [list $x0 $core_y0 $x1 $core_y1]]
+    }
+  }
+}
+puts "strap columns: [llength $strap_blockages]"
+
 # PORT BUFFERS
 # a buffer at each port that switches, placed with the logic; the scan ports
 # get theirs once the chains reach them, and scan_en, held here by case
@@ -147,12 +167,13 @@ foreach {stage bus} {south_stage sb_in north_stage sb_out} {
 global_placement -timing_driven -density $place_density
 
 # the legalizer takes a density limit over a region as closed, so the limits
-# go once the cells are spread; the densities are checked after legalization
+# go once the cells are spread, and with them the strap columns; the densities
+# are checked after legalization
 set density_limits {}
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} { lappend density_limits $blockage }
 }
-foreach blockage $density_limits {
+foreach blockage [concat $density_limits $strap_blockages] {
   odb::dbBlockage_destroy $blockage
 }
 foreach inst $history_writers {
