@@ -180,6 +180,30 @@ foreach inst $history_writers {
   $inst setPlacementStatus PLACED
 }
 
+# SIDE PORT BUFFERS
+# The buffer of each port on the west and east edges moves to its pin's
+# latitude at the edge. Placed with the logic, a buffer stood up to a few
+# hundred um above or below its pin, and the wires to the pins, packed at
+# four tracks, ran along the edge's last gcells and filled them.
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set side_buffers 0
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
+  lassign [box_microns [lindex [[lindex [$port getBPins] 0] getBoxes] 0]] x0 y0 x1 y1
+  if {$x0 > $core_x0 && $x1 < $core_x1} continue
+  set iterms [[$port getNet] getITerms]
+  if {[llength $iterms] != 1} continue
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+  set width [microns [[$buffer getMaster] getWidth]]
+  set x [expr {$x0 < $core_x0 ? $core_x0 : $core_x1 - $width}]
+  set y [expr {$core_y0 + round((($y0 + $y1) / 2 - $row_height / 2 - $core_y0) / $row_height) * $row_height}]
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  incr side_buffers
+}
+puts "side port buffers at their pins: $side_buffers"
+
 # A buffer at a port that the chains reach only now, placed at its pin. An
 # output's buffer drives the port alone: buffering the whole net would put the
 # last flip-flop's other loads behind it too, and one of them is the buffer of
