@@ -57,8 +57,22 @@ global_route -congestion_iterations 100 -congestion_report_file $results/congest
 # REPAIR
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# SLEW OF THE NEW NETS
+# The nets that the repairs make are routed only as their session ends, and
+# until then their estimates run straight across the macros. A scan net from
+# under the state RAM to the channel took 1,630 um through the gap, so the
+# slews are repaired once more on the routes. Hold repair also turns buffers
+# into delay cells, which then drive long wires, and repairing those slews
+# takes back some of the hold it gained, so hold is repaired again after.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/congestion_repaired.rpt

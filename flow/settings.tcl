@@ -82,6 +82,10 @@ set macro_hold_margin 0.10
 
 # ROUTING
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Our extraction at the slow corner put slews up to a quarter above the
+# global route's estimate (0.671 ns where repair aimed at 0.544 ns), so
+# repair keeps 25% of each limit in hand.
+set slew_margin 25 ;# percent
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10 ;# percent below the allowed ratios
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
