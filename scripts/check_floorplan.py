@@ -45,6 +45,9 @@ SCAN_CHAINS = 8
 CHAIN_BALANCE = 0.05
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_LO", "L_HI"}
 PASS_CELLS = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+HISTORY_WRITERS = re.compile(r"^u_history_port\.history_(write_data|address)\W")
+HISTORY_WRITER_COUNT = 72
+HISTORY_WRITER_SLACK = 10.0  # um that legalization may move a register out of its box
 
 
 class InputError(Exception):
@@ -545,6 +548,32 @@ def main():
             if density >= PASSTHROUGH_DENSITY:
                 problems.append("%s at %.1f%%" % (stage, density))
         checks.report("pass-through", not problems, ", ".join(problems) if problems else "both stages in their regions under 40%")
+
+    # HISTORY WRITE REGISTERS
+    # cell centres below the inner row's gap, in the box that the placement
+    # settings give
+    spread = settings.get("history_write_spread", "").split()
+    writers = [name for name, component in placed.components.items()
+               if HISTORY_WRITERS.match(name) and component["placed"] is not None]
+    if len(spread) != 2:
+        checks.report("history_writers", False, "no width and depth in history_write_spread")
+    else:
+        width, depth = float(spread[0]), float(spread[1])
+        gap_x = (boxes["u_state_ram"][2] + boxes["u_gain_ram"][0]) / 2
+        top = boxes["u_state_ram"][1] - MACRO_HALO
+        area = (gap_x - width / 2 - HISTORY_WRITER_SLACK, top - depth - HISTORY_WRITER_SLACK,
+                gap_x + width / 2 + HISTORY_WRITER_SLACK, top)
+        centers = {name: ((placed.box(name)[0] + placed.box(name)[2]) / 2, (placed.box(name)[1] + placed.box(name)[3]) / 2)
+                   for name in writers}
+        outside = [name for name, (x, y) in centers.items() if not (area[0] <= x <= area[2] and area[1] <= y <= area[3])]
+        problems = []
+        if len(writers) != HISTORY_WRITER_COUNT:
+            problems.append("%d registers, not %d" % (len(writers), HISTORY_WRITER_COUNT))
+        if outside:
+            problems.append("%d outside x %.1f to %.1f, y %.1f to %.1f, first %s at %.1f %.1f" % (
+                len(outside), area[0], area[2], area[1], area[3], outside[0], centers[outside[0]][0], centers[outside[0]][1]))
+        checks.report("history_writers", not problems, ", ".join(problems) if problems else
+                      "%d registers below the inner gap, x %.1f to %.1f um" % (len(writers), area[0], area[2]))
 
     print("%d failed" % checks.failed)
     return 1 if checks.failed else 0
