@@ -163,8 +163,10 @@ The last overflow edge in ``build/flow``::
     bbox = (1274.4000, 259.2000) - (1281.6000, 266.4000) on Layer -
 
 ``make check-floorplan`` passes on ``build/flow`` with 18 spare regions of 15
-spares, no spare on a chain, and every pin at release 1.2's place, and
-catches its five bad inputs.
+spares, no spare on a chain, every pin at release 1.2's place and the 72
+write registers below the gap (``history_writers``, a new check), and
+catches its six bad inputs, among them a write register moved away from the
+gap.
 
 What failed or stayed open
 --------------------------
@@ -183,7 +185,6 @@ What failed or stayed open
   three data pins over 0.64 ns and setup -0.116 ns, so it was not kept.
 * Clock skew at the slow corner rose from 0.151 to 0.196 ns with the new
   placement. The clock tree stage was not changed here.
-* No check of the new placement rules was added to the floorplan check.
 * Sign-off's setup slack fell while ours rose, as the table below shows.
   We have not traced which paths account for the difference.
 * Only sign-off's slack, electrical and routing groups were run, on the
