@@ -32,16 +32,17 @@ write data for bits with RAM pins east of about 440 um took the corridor.
 
 Four things filled the two ways.
 
-* The rows in the inner gap (two 30 um row pieces under the soft blockage)
-  gave rails, and every rail took a stacked via up to the TopMetal1 straps
-  at x 815.6 and 829.8 um. A stack closes the vertical tracks of about
-  4 um, so those gcells offered 7 tracks instead of 17. The same stacks
-  stand under every strap in the logic band, and five of the six first-route
-  overflow edges of ``build/base4`` were in such strap columns
-  (``capacity:5 usage:6`` at x 727.2, 324.0, 475.2 and 777.6 um).
+* The inner gap held row pieces 30 um wide under its soft blockage, and
+  every rail there took a stacked via up to the TopMetal1 straps at x 815.6
+  and 829.8 um. A stack closes the vertical tracks of about 4 um, so those
+  gcells offered 7 tracks instead of 17. The same stacks stand under every
+  strap in the logic band, and five of the six first-route overflow edges
+  of ``build/base4`` were in such strap columns (capacity 5 to 8, at x 727.2
+  twice, 324.0, 475.2 and 777.6 um).
 * The sb_out port buffers are not members of the north stage's region, so
-  the placer stood about 45 of them on the corridor's flanks at the inner
-  row's latitude, where each took its bit across the mouth twice more.
+  the placer stood them on the corridor's flanks (about 45 of them at the
+  inner row's latitude in one trial), where each took its bit across the
+  mouth twice more.
 * The corridor itself runs at 15 to 17 of 17 tracks a gcell column through
   the inner row's latitude, with the soft-bit wires alone taking about 80%.
   The strip east of the corridor stays almost empty, because the router
@@ -49,11 +50,15 @@ Four things filled the two ways.
 * The rec_tdata wires from their buffers to the pins ran along the east
   edge's last gcell column, which reached 28 to 31 of its 31 tracks.
 
-The two transition failures were long nets that repair never saw: repair
-works on estimates in which the nets made by the same repair session are
-not yet routed, so a hold buffer or a new inverter whose net went round a
-macro was estimated straight across it. One such scan net, from under the
-state RAM to the channel, took 1,630 um through the gap.
+In ``build/base4`` both pins over the transition limit sat on one net, a
+buf_1 by the corridor's mouth driving 560 um round the gain RAM to the
+channel. In our trials such nets came from two causes. Repair works on
+estimates in which the nets made by the same repair session are not yet
+routed, so a hold buffer or a new inverter whose net went round a macro was
+estimated straight across it (one scan net from under the state RAM to the
+channel took 1,630 um through the gap). Hold repair also turned buffers into
+delay cells that then drove long wires. Our extraction at the slow corner
+put such slews up to a quarter above the repair's estimates.
 
 Changes
 -------
@@ -100,7 +105,7 @@ Global route figures of the steps, from single runs to global route
      - strap columns, corridor mouth
    * - gap rows and port buffers
      - 3, 3
-     - strap columns, none at the mouth
+     - logic band, none at the mouth
    * - and the write registers below the gap
      - 2, 2
      - strap columns at x 1279.8 and 1379.8
@@ -115,7 +120,8 @@ Global route figures of the steps, from single runs to global route
      - strap column at x 1279.8
 
 Blocking the corridor's straps as well left the north stage's region 99%
-full, so the corridor is excluded.
+full, so the corridor is excluded. The trial builds were removed to free
+disk space, and their figures are the ones read from their logs at the time.
 
 Results
 -------
