@@ -62,24 +62,147 @@ register_region south_stage $corridor_x0 $core_y0 $corridor_x1 $split_y [matchin
 register_region north_stage $corridor_x0 $split_y $corridor_x1 $core_y1 [matching u_softbit_passthrough?north_stage*]
 create_blockage -region [list $corridor_x0 $core_y0 $corridor_x1 $core_y1] -max_density $passthrough_density
 
+# HISTORY WRITE REGISTERS
+# The write data and address registers go below the inner row's gap, spread
+# along the row in the order of their RAM pins, and hold their places through
+# global placement. Their nets then reach the channel through the gap. Left
+# to the placer they sit by the record output, and half their nets take the
+# corridor's mouth, which the soft-bit bus already fills.
+proc spread_below_gap {insts width depth} {
+  set block [ord::get_db_block]
+  lassign [north_macros] state gain
+  set gap_x [expr {([lindex [box_microns [$state getBBox]] 2] + [lindex [box_microns [$gain getBBox]] 0]) / 2}]
+  set x0 [expr {$gap_x - $width / 2}]
+  set x1 [expr {$gap_x + $width / 2}]
+  set y1 [inner_row_halo_y]
+  set rows {}
+  foreach row [$block getRows] {
+    lassign [box_microns [$row getBBox]] row_x0 row_y0 row_x1 row_y1
+    if {$row_y0 >= $y1 - $depth && $row_y1 <= $y1 + 0.005 && $row_x0 <= $x0 && $row_x1 >= $x1} {
+      lappend rows $row_y0
+    }
+  }
+  set rows [lsort -real -unique $rows]
+  if {![llength $rows]} {
+    error "no row spans x $x0 to $x1 below the inner row"
+  }
+  set core_x0 [lindex [core_box] 0]
+  set site [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+  set count [llength $insts]
+  set index 0
+  foreach inst $insts {
+    set x [expr {$x0 + ($x1 - $x0) * ($index + 0.5) / $count}]
+    set x [expr {$core_x0 + round(($x - $core_x0) / $site) * $site}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [lindex $rows [expr {$index % [llength $rows]}]]]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts [format "%d registers below the inner gap, x %.1f to %.1f um, %d rows" $count $x0 $x1 [llength $rows]]
+}
+
+# mean x of the RAM pins on a register's output
+proc ram_pin_x {inst} {
+  set sum 0.0
+  set pins 0
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] - x
+    set sum [expr {$sum + [microns $x]}]
+    incr pins
+  }
+  if {!$pins} {
+    error "[$inst getName] drives no RAM pin"
+  }
+  return [expr {$sum / $pins}]
+}
+
+set history_writers {}
+foreach inst [concat [matching u_history_port.history_write_data*] [matching u_history_port.history_address*]] {
+  lappend history_writers [list $inst [ram_pin_x $inst]]
+}
+set history_writers [lmap writer [lsort -real -index 1 $history_writers] {lindex $writer 0}]
+lassign $history_write_spread width depth
+spread_below_gap $history_writers $width $depth
+
+# STRAP COLUMNS
+# Every TopMetal1 strap takes a stacked via from each rail under it, which
+# closes the vertical tracks of about 4 um, so the gcells there keep 5 to 7 of
+# their 17. Global placement keeps cells out from under the straps, and the
+# pins that would need those tracks move beside them. The corridor has a
+# density limit of its own, which leaves the soft-bit stages no room for more.
+set strap_blockages {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
+      lassign [box_microns $wire] x0 y0 x1 y1
+      if {$y1 - $y0 < $x1 - $x0 || ($x1 > $corridor_x0 && $x0 < $corridor_x1)} continue
+      lappend strap_blockages [create_blockage -region [list $x0 $core_y0 $x1 $core_y1]]
+    }
+  }
+}
+puts "strap columns: [llength $strap_blockages]"
+
 # PORT BUFFERS
 # a buffer at each port that switches, placed with the logic; the scan ports
 # get theirs once the chains reach them, and scan_en, held here by case
 # analysis, was buffered in synthesis
 buffer_ports
 
+# The soft-bit port buffers join their port's stage region. Outside it they
+# would stand on the corridor's flanks at any latitude, and one at the inner
+# row's latitude takes its bit across the row twice more.
+foreach {stage bus} {south_stage sb_in north_stage sb_out} {
+  set group [$block findGroup $stage]
+  foreach port [$block getBTerms] {
+    if {![string match "$bus\\\[*" [$port getName]]} continue
+    foreach iterm [[$port getNet] getITerms] {
+      $group addInst [$iterm getInst]
+    }
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
 # the legalizer takes a density limit over a region as closed, so the limits
-# go once the cells are spread; the densities are checked after legalization
+# go once the cells are spread, and with them the strap columns; the densities
+# are checked after legalization
 set density_limits {}
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} { lappend density_limits $blockage }
 }
-foreach blockage $density_limits {
+foreach blockage [concat $density_limits $strap_blockages] {
   odb::dbBlockage_destroy $blockage
 }
+foreach inst $history_writers {
+  $inst setPlacementStatus PLACED
+}
+
+# SIDE PORT BUFFERS
+# The buffer of each port on the west and east edges moves to its pin's
+# latitude at the edge. Placed with the logic, a buffer stood up to a few
+# hundred um above or below its pin, and the wires to the pins, packed at
+# four tracks, ran along the edge's last gcells and filled them.
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set side_buffers 0
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
+  lassign [box_microns [lindex [[lindex [$port getBPins] 0] getBoxes] 0]] x0 y0 x1 y1
+  if {$x0 > $core_x0 && $x1 < $core_x1} continue
+  set iterms [[$port getNet] getITerms]
+  if {[llength $iterms] != 1} continue
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+  set width [microns [[$buffer getMaster] getWidth]]
+  set x [expr {$x0 < $core_x0 ? $core_x0 : $core_x1 - $width}]
+  set y [expr {$core_y0 + round((($y0 + $y1) / 2 - $row_height / 2 - $core_y0) / $row_height) * $row_height}]
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  incr side_buffers
+}
+puts "side port buffers at their pins: $side_buffers"
 
 # A buffer at a port that the chains reach only now, placed at its pin. An
 # output's buffer drives the port alone: buffering the whole net would put the
