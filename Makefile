@@ -75,7 +75,8 @@ $(eval $(call stage,global_route,global_route,$(BUILD)/cts.odb))
 $(eval $(call stage,route,detailed_route,$(BUILD)/global_route.odb))
 
 $(eval $(call stage,balanced,clock_balance,$(BUILD)/route.odb))
-$(eval $(call stage,final,finish,$(BUILD)/balanced.odb))
+$(eval $(call stage,repaired,routed_repair,$(BUILD)/balanced.odb))
+$(eval $(call stage,final,finish,$(BUILD)/repaired.odb))
 
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb

@@ -3,7 +3,7 @@ source flow/queries.tcl
 source flow/corners.tcl
 set results $::env(RESULTS)
 
-read_db $results/balanced.odb
+read_db $results/repaired.odb
 
 # FILL
 # plain fill cells only, as decap cells break the Metal1 spacing rules

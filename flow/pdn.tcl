@@ -36,7 +36,10 @@ set offset [expr {($row_height - $strap_width) / 2}]
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch $pitch -offset $offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $supply_strap_width -pitch $supply_strap_pitch \
   -offset [expr {$supply_strap_pitch / 4}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail's stack to a TopMetal1 strap is held to two columns of cuts, so
+# that it closes about one um of vertical tracks on Metal2 to Metal5 instead
+# of the strap's four; the drop leaves room for the fewer cuts.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_stack_columns
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # MACRO GRID

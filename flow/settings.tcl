@@ -36,6 +36,7 @@ set strap_width 1.0
 set strap_pitch 100.0
 set supply_strap_width 4.0
 set supply_strap_pitch 100.0
+set rail_stack_columns 2 ;# cuts across a rail's stacked via to TopMetal1
 set macro_strap_width 2.2
 
 # PLACEMENT
@@ -81,6 +82,10 @@ set balance_candidates 40 ;# buffers tried for each resize
 set balance_window 0.10 ;# ns about the registers' mean arrival
 set balance_slew 0.20 ;# ns, on the routed wires without fill
 set balance_capacitance_scale 1.12 ;# the slow corner's, as in the timing
+# The routed repair aims at 0.2 ns of setup on the routed wires, 0.08 ns for
+# the fill to come and the rest for the spread between extractions.
+set routed_setup_margin 0.35
+set routed_capacitance_scale {slow 1.12 fast 0.88}
 # Extraction came out up to 0.44 ns under the global route's setup estimate
 # once the spares and the moved clock gates shifted the placement, so repair
 # keeps 0.15 ns in hand (0.05 before them).
