@@ -415,6 +415,24 @@ check-timing-cases:
 	  echo "$$case: caught, $$(grep "^FAIL $$figure " $(BUILD)/case_timing.txt)"; \
 	done
 
+# RELEASE TARGETS
+# clock skew and power by sign-off, logic cells at synthesis and the global
+# route's overflow against their targets; a miss listed in signoff/pending is
+# open, not failed. The sign-off report with its power raised by the sed
+# script in tests/cases must fail.
+SIGNOFF_REPORT ?= build/signoff/contrail_bht/report.json
+release_targets = python3 scripts/release_targets.py --signoff-report $(1) --synth-counts $(BUILD)/synth_counts.txt \
+  --global-route-log $(BUILD)/global_route.log
+.PHONY: check-targets
+check-targets:
+	$(call release_targets,$(SIGNOFF_REPORT))
+	@mkdir -p $(BUILD)
+	sed -f tests/cases/targets_power.sed $(SIGNOFF_REPORT) > $(BUILD)/case_targets_report.json
+	@if $(call release_targets,$(BUILD)/case_targets_report.json) > $(BUILD)/case_targets.txt \
+	  || ! grep -q '^FAIL workload_power:' $(BUILD)/case_targets.txt; then \
+	  echo "tests/cases/targets_power.sed: not caught"; exit 1; \
+	fi; echo "tests/cases/targets_power.sed: caught, $$(grep -m 1 '^FAIL workload_power' $(BUILD)/case_targets.txt)"
+
 # TopMetal2 spacing (TM2.bR) with the chip's supply pairs drawn over the final
 # GDS; the bad pair geometry in tests/cases must fail
 CHIP_STRAPS := --pitch 100 --first 50 --width 10 --gap 6
@@ -487,7 +505,7 @@ signoff:
 	$(call signoff_full,$(SIGNOFF_CONFIG)) || status=1; \
 	$(MAKE) timing power-fill || status=1; \
 	$(MAKE) paths check-views || status=1; \
-	$(MAKE) check-floorplan check-timing-cases check-topmetal2 antenna-strict check-fill density || status=1; \
+	$(MAKE) check-floorplan check-timing-cases check-targets check-topmetal2 antenna-strict check-fill density || status=1; \
 	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final checker-cases bench-cases mutant-proofs || status=1; \
 	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
 	$(MAKE) equivalence EQUIVALENCE_STAGE=final || status=1; \

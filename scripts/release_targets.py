@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+"""Hold release 2.0's figures that the sign-off command does not bound to their targets."""
+import argparse
+import json
+import re
+import sys
+
+# name, where the figure comes from, and the most it may be
+TARGETS = [
+    ("clock_skew", "sign-off clock_skew_ns", 0.15),
+    ("workload_power", "sign-off power_mw", 27.9),
+    ("logic_cells", "synthesis logic_cells", 35200),
+    ("global_route_overflow", "global route gcell edges over the adjusted capacity", 0),
+]
+
+
+def read_pending(path):
+    pending = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                if line.strip() and not line.startswith("#"):
+                    key, _, reason = line.strip().partition(" ")
+                    pending[key] = reason.strip()
+    except FileNotFoundError:
+        pass
+    return pending
+
+
+def figures(arguments):
+    found = {}
+    with open(arguments.signoff_report) as handle:
+        report = json.load(handle)
+    for name, key in (("clock_skew", "clock_skew_ns"), ("workload_power", "power_mw")):
+        if key in report.get("figures", {}):
+            found[name] = float(report["figures"][key])
+    with open(arguments.synth_counts) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2 and words[0] == "logic_cells":
+                found["logic_cells"] = int(words[1])
+    with open(arguments.global_route_log) as handle:
+        overflow = re.findall(r"GRT-9038\] Overflow: (\d+) tracks on (\d+) gcell edges", handle.read())
+    if overflow:
+        found["global_route_overflow"] = int(overflow[-1][1])
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--signoff-report", required=True)
+    parser.add_argument("--synth-counts", required=True)
+    parser.add_argument("--global-route-log", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
+    arguments = parser.parse_args()
+
+    try:
+        found = figures(arguments)
+    except (OSError, ValueError) as error:
+        print("FAIL release targets: %s" % error)
+        return 1
+    pending = read_pending(arguments.pending)
+    failed = 0
+    for name, source, bound in TARGETS:
+        if name not in found:
+            print("FAIL %s: no figure (%s)" % (name, source))
+            failed += 1
+            continue
+        value = found[name]
+        text = "%s: %s is %g, at most %g" % (name, source, value, bound)
+        if value <= bound and "target_" + name in pending:
+            print("FAIL " + text + ", but signoff/pending still lists it")
+            failed += 1
+        elif value <= bound:
+            print("PASS " + text)
+        elif "target_" + name in pending:
+            print("OPEN " + text + " (signoff/pending: %s)" % pending["target_" + name])
+        else:
+            print("FAIL " + text)
+            failed += 1
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
