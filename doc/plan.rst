@@ -1060,6 +1060,40 @@ hold margin of 0.05 ns, 0.10 ns at the SRAM inputs. ``scan_en`` is left free
 during repair, so shift paths get their hold repair, and it has a buffer tree
 of its own. Every pin of the tree is held to the clock transition limit below.
 
+The 88 clock gates of release 1.1 doubled the spread of the register
+arrivals (0.231 ns by sign-off in release 1.2, against 0.119 ns in release
+1.0), and release 2.0 brings it back under 0.15 ns by sign-off. The tree
+builder balances the gated branches against the rest on average but leaves
+tails: the registers right behind a unit gate, whose other loads are clock
+gates, arrive 12 to 100 ps before those behind its sub-gates, and long trunk
+branches such as the corridor's arrive late, since the builder's estimate
+prices long trunk wires at about half of extraction (runs/clock_tree_2_0.rst).
+Two steps even them out:
+
+* At the tree stage, each tree buffer whose registers all arrive more than
+  0.04 ns before the mean takes the cell size that brings them nearest the
+  mean, within a 0.20 ns slew aim.
+* After detailed routing, a balance stage extracts the routed wires (without
+  fill, at the slow corner) and works on the registers outside a 0.10 ns
+  window about the mean arrival. It resizes tree buffers above them one move
+  at a time, and puts a buffer in front of a branch whose registers all
+  arrive early, sized to bring the branch to the mean, as long as no move
+  widens the spread and every slew stays within the aim. The changed cells
+  are legalized and their nets routed again, and a second round works on a
+  fresh extraction.
+
+Repair
+~~~~~~
+
+Repair keeps 25% of every slew limit in hand at global route, and after the
+first repair it repairs the slews again on the routes of the nets that it
+made, since until they are routed their estimates run straight across the
+macros. After the clock balance, a last repair works on the extraction of
+the routed wires at both corners: slews and setup by cell sizing alone, with
+0.35 ns of setup in hand for the fill to come (about 0.08 to 0.16 ns on the
+worst path) and the difference between extractions, then hold. The nets keep
+their wires, and the router only mends those whose pins moved.
+
 Transition limits
 ~~~~~~~~~~~~~~~~~
 
@@ -1303,7 +1337,10 @@ Floorplan
 
 The outline follows from a starting utilization of 52% (all instance area of
 the synthesized netlist, macros included, over the core area) and a width of
-1.5 times the height. The plan's estimate was 540,000 um2 of cells and
+1.5 times the height. From release 2.0 the core is fixed at release 1.2's
+1,802.88 x 1,202.04 um, so that the block fits its old slot, and the
+floorplan check holds the synthesized netlist to 52% of it within half a
+point (52.3% for release 2.0's netlist). The plan's estimate was 540,000 um2 of cells and
 565,255 um2 of macros, for a core of 2.13 mm2, about 1,786 x 1,190 um. The
 synthesized netlist of release 1.1 at K = 32 holds 1,126,582 um2 of
 instances, macros included, so the core is 1,126,582 / 0.52 = 2.17 mm2, or
@@ -1349,15 +1386,33 @@ gave 1,842.72 x 1,228.50 um.
   the chip's router no gate area on our pins, so the chip's wires up to them are
   not checked against our gates.
 
-Two parts of the floorplan fall short of the plan as first written. The 72
-history write data and address registers stay in the logic band, since
-forcing them into the 80 um channel cost 3 ns of setup, so more nets than the
-plan's 142 cross the inner row's gap. Global routing then ends a few gcell
-edges over the capacity that its layer adjustments reserve (14 edges in run 8,
-at the gap and at the corridor's mouth, 6 in run 9, 8 in run 10 and 18 in
-run 15), though
-none is short of real tracks and detailed routing is clean
-(runs/backend_global_route.rst).
+About 140 history nets (write data, address, the read bus and a few
+controls) have to cross the inner row's latitude wherever their registers
+stand, either through the inner row's 60 um gap or through the corridor,
+which the 196 soft-bit wires already fill to about 80%. Forcing the 72 write
+data and address registers into the 80 um channel cost 3 ns of setup in
+release 1.0, and release 1.2 left them in the logic band, where half their
+nets took the corridor's mouth. Release 2.0 sends them through the gap:
+
+* The 72 write data and address registers stand below the inner row's gap,
+  600 um wide and 75 um deep, in the order of their RAM pins, and hold their
+  places through global placement. The floorplan check holds them there.
+* The gaps between the macros of a row hold no placement rows, so no rail
+  there takes a stacked via up to a TopMetal1 strap. The gap keeps about 138
+  vertical tracks over its width.
+* Each rail's stacked via to a TopMetal1 strap has two columns of cuts, so it
+  closes about 1 um of vertical tracks on Metal2 to Metal5 instead of the
+  strap's 4 um. The drop stays far inside the 3% budget.
+* Global placement keeps cells from under the TopMetal1 straps outside the
+  corridor, where the stacks stand.
+* The sb_in and sb_out port buffers are members of their stage's region, and
+  the west and east port buffers move to their pin's latitude after global
+  placement, so that their wires no longer run along the edge's last gcells.
+
+Global routing of release 2.0 still ends with one or two gcell edges, one
+track each, over the capacity that its layer adjustments reserve, at the
+corridor's mouth (runs/placement_2_0.rst). None is short of real tracks, and
+detailed routing is clean.
 
 Short dwells and stale starts
 ----------------------------
