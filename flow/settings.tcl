@@ -62,6 +62,11 @@ set spare_prefix spare_
 # Liberty name endings of the cells and of the macros at each corner
 set corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
 
+# MACRO INPUT SLEWS
+# the SRAM inputs' Liberty limit (0.5952 ns slow, 0.38 ns fast) in the cells'
+# 20% to 80% terms (scripts/slew_limits.tcl)
+set macro_input_slew {slow 0.446 fast 0.285}
+
 # POWER FIGURE
 # the corner and mode of the sign-off command's power figure
 set power_corner typ_1p20V_25C

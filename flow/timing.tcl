@@ -67,6 +67,7 @@ set limits [constraint_slew_limits clk $report_name.sdc]
 close [open $report_name.slew.txt w]
 measure_clock_tree clk [dict get $limits clock] $report_name.txt $report_name.slew.txt
 measure_data_slew clk [dict get $limits data] $report_name.txt $report_name.slew.txt
+measure_macro_slew [dict get $macro_input_slew $corner] $report_name.txt $report_name.slew.txt
 source scripts/gate_timing.tcl
 measure_clock_gates $report_name.gates.txt $report_name.txt
 if {$mode eq "func"} {

@@ -68,3 +68,48 @@ proc measure_data_slew {clock limit file violations} {
   puts $report [format "data_slew_over %d" $over]
   close $report
 }
+
+# Worst slew at the macros' inputs, clock pins aside, against their Liberty
+# limit in the cells' terms: the SRAM views measure 30% to 70% with a slew
+# derate of 0.5, which is 0.8 of a full ramp, and the cells 20% to 80%, 0.6 of
+# one, so a macro's figure counts 0.75 of its value in the cells' terms.
+proc measure_macro_slew {limit file violations} {
+  set slew 0.0
+  set slew_pin ""
+  set pins 0
+  set over 0
+  set listing [open $violations a]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set object [get_pins $name]
+      if {[llength [get_property $object clocks]]} continue
+      set value [get_property $object slew_max]
+      if {$value eq ""} {
+        error "no slew at $name"
+      }
+      incr pins
+      if {$value > $slew} {
+        set slew $value
+        set slew_pin $name
+      }
+      if {$value > $limit} {
+        incr over
+        puts $listing [format "macro %s %.4f" $name $value]
+      }
+    }
+  }
+  close $listing
+  if {!$pins} {
+    error "no macro input pin"
+  }
+  set report [open $file a]
+  puts $report [format "macro_pins %d" $pins]
+  puts $report [format "macro_slew_max_ns %.3f" $slew]
+  puts $report "macro_slew_worst_pin $slew_pin"
+  puts $report [format "macro_slew_limit_ns %.3f" $limit]
+  puts $report [format "macro_slew_over %d" $over]
+  close $report
+}

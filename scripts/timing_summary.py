@@ -8,7 +8,8 @@ SLACK = ("setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns")
 CLOCK = ("clock_insertion_min_ns", "clock_insertion_max_ns", "clock_skew_ns",
          "port_register_offset_ns", "port_register_spread_ns", "clock_slew_max_ns")
 # every mode and corner is held to the constraints' clock and data slew limits
-SLEW = ("clock_slew_limit_ns", "clock_slew_over", "data_slew_max_ns", "data_slew_limit_ns", "data_slew_over")
+SLEW = ("clock_slew_limit_ns", "clock_slew_over", "data_slew_max_ns", "data_slew_limit_ns", "data_slew_over",
+        "macro_slew_max_ns", "macro_slew_limit_ns", "macro_slew_over")
 NCO = ("nco_loop_setup_slack_ns", "nco_loop_hold_slack_ns")
 # capture is timed by our scripts alone, so its slack is judged here
 CAPTURE = ("setup_wns_ns", "hold_wns_ns", "recovery_wns_ns", "removal_wns_ns")
@@ -33,7 +34,7 @@ def number(figures, key, path):
 
 def slew_failures(mode, corner, figures, values):
     failed = []
-    for kind in ("clock", "data"):
+    for kind in ("clock", "data", "macro"):
         slew, limit, over = (values["%s_slew_%s" % (kind, key)] for key in ("max_ns", "limit_ns", "over"))
         if over != int(over) or over < 0 or (over > 0 and slew < limit) or (over == 0 and slew > limit):
             failed.append("%s_slew_over at %s %s is %s, with the worst slew %.3f ns against %.3f ns" % (
