@@ -33,6 +33,7 @@ proc read_routed_parasitics {name} {
   puts -nonewline $file $text
   close $file
   read_spef $::results/${name}_slow.spef
+  set ::arrival_offsets {}
 }
 
 # CLOCK TREE
@@ -65,8 +66,16 @@ set branches {}
 branch_registers [$block findNet clk]
 puts "clock buffers with registers: [dict size $branches], register clock pins: [llength $register_pins]"
 
+# A pin put on a routed net has no node in its extracted parasitics, so
+# that its wire reads as nothing until the next extraction. The registers
+# behind an inserted buffer carry that wire's delay as an offset until then.
+set arrival_offsets {}
 proc arrivals {} {
-  return [lmap pin $::register_pins { get_property $pin arrival_max_rise }]
+  set times [lmap pin $::register_pins { get_property $pin arrival_max_rise }]
+  dict for {register offset} $::arrival_offsets {
+    lset times $register [expr {[lindex $times $register] + $offset}]
+  }
+  return $times
 }
 
 # Registers outside a window about the mean arrival at the start of a round
@@ -158,6 +167,96 @@ proc balance {round} {
   return $moves
 }
 
+# DELAY
+# A branch whose registers all arrive before the window gets a buffer in
+# front of its input, beside it, sized so that the branch's mean comes
+# nearest the registers' mean. Only the topmost such branch is delayed, and
+# a buffer that lowers no cost, widens the spread or breaks the slew aim is
+# taken out again.
+proc early_branches {times low} {
+  set early {}
+  dict for {name registers} $::branches {
+    set latest [tcl::mathfunc::max {*}[lmap register $registers { lindex $times $register }]]
+    if {$latest < $low} {
+      lappend early [list $name [llength $registers]]
+    }
+  }
+  set topmost {}
+  set taken {}
+  foreach branch [lsort -integer -decreasing -index 1 $early] {
+    set name [lindex $branch 0]
+    set registers [dict get $::branches $name]
+    if {[dict exists $taken [lindex $registers 0]]} continue
+    foreach register $registers {
+      dict set taken $register 1
+    }
+    lappend topmost $name
+  }
+  return $topmost
+}
+
+proc branch_mean {times registers} {
+  return [expr {[tcl::mathop::+ {*}[lmap register $registers { lindex $times $register }]] / [llength $registers]}]
+}
+
+proc insert_delays {round} {
+  set inserted 0
+  set times [arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set low [expr {$mean - $::balance_window / 2}]
+  set high [expr {$mean + $::balance_window / 2}]
+  set cost [tail_cost $times $low $high]
+  foreach name [early_branches $times $low] {
+    if {$inserted >= $::balance_delays} break
+    set registers [dict get $::branches $name]
+    set skew [spread $times]
+    set inst [$::block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set before [get_property [get_pins $name/A] arrival_max_rise]
+    lassign [$inst getLocation] x y
+    set buffer [get_full_name [insert_buffer -buffer_cell [lindex $::balance_delay_cells 0] \
+      -load_pins [get_pins $name/A] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name balance_delay_${round}_${inserted}_ -net_name balance_delay_net_${round}_${inserted}_]]
+    set offset [expr {$before - [get_property [get_pins $buffer/A] arrival_max_rise]}]
+    foreach register $registers {
+      dict set ::arrival_offsets $register $offset
+    }
+    set best ""
+    set best_distance 1e9
+    foreach cell $::balance_delay_cells {
+      replace_cell $buffer $cell
+      if {[worst_slew [$::block findInst $buffer]] > $::balance_slew} continue
+      set trial [arrivals]
+      if {[tail_cost $trial $low $high] >= $cost * 0.999 || [spread $trial] > $skew + 0.0005} continue
+      set distance [expr {abs([branch_mean $trial $registers] - $mean)}]
+      if {$distance < $best_distance} {
+        set best $cell
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      set output [[[$::block findInst $buffer] findITerm X] getNet]
+      delete_instance $buffer
+      disconnect_pin [$output getName] $name/A
+      delete_net [$output getName]
+      connect_pin [$input getName] $name/A
+      foreach register $registers {
+        dict unset ::arrival_offsets $register
+      }
+      puts [format "  no delay before %s" $name]
+      continue
+    }
+    replace_cell $buffer $best
+    dict set ::branches $buffer $registers
+    set times [arrivals]
+    set cost [tail_cost $times $low $high]
+    incr inserted
+    puts [format "  %s %s before %s, wire %.3f ns: branch mean %+.3f ns, skew %.3f ns, cost %.5f" \
+      $buffer $best $name $offset [expr {[branch_mean $times $registers] - $mean}] [spread $times] $cost]
+  }
+  return $inserted
+}
+
 # SLEW
 # a tree buffer whose loads are over the aim takes the smallest size that
 # meets it
@@ -187,7 +286,9 @@ proc mend_slew {} {
 for {set round 0} {$round < $balance_rounds} {incr round} {
   read_routed_parasitics balance_$round
   global_route -start_incremental
-  set moves [expr {[mend_slew] + [balance $round]}]
+  set moves [mend_slew]
+  incr moves [insert_delays $round]
+  incr moves [balance $round]
   if {$moves} {
     detailed_placement
   }
