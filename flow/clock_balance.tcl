@@ -66,9 +66,9 @@ set branches {}
 branch_registers [$block findNet clk]
 puts "clock buffers with registers: [dict size $branches], register clock pins: [llength $register_pins]"
 
-# A pin put on a routed net has no node in its extracted parasitics, so
-# that its wire reads as nothing until the next extraction. The registers
-# behind an inserted buffer carry that wire's delay as an offset until then.
+# A net that gains a pin loses its extracted parasitics to an estimate, and
+# a new net has none, until the next extraction. The registers behind an
+# inserted buffer carry the difference as an offset until then.
 set arrival_offsets {}
 proc arrivals {} {
   set times [lmap pin $::register_pins { get_property $pin arrival_max_rise }]
@@ -257,6 +257,96 @@ proc insert_delays {round} {
   return $inserted
 }
 
+# LATE LEAVES
+# A leaf whose registers all arrive after the window gets a parent of its
+# own: a buffer beside its parent, on the parent's input net, that drives
+# only this leaf, so that the leaf no longer waits for its siblings' load.
+# The parent's input net must have room for one more load under the fanout
+# limit. The leaf's registers carry its old wire's delay as an offset, since
+# the new net has no extracted wire yet.
+proc late_leaves {times high} {
+  set late {}
+  dict for {name registers} $::branches {
+    set earliest [tcl::mathfunc::min {*}[lmap register $registers { lindex $times $register }]]
+    if {$earliest <= $high} continue
+    set driver [[[$::block findInst $name] findITerm A] getNet]
+    set parent [[$driver getFirstOutput] getInst]
+    if {![string match sg13g2_buf* [[$parent getMaster] getName]]} continue
+    set loads 0
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads < 2} continue
+    set input_loads 0
+    foreach iterm [[[$parent findITerm A] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { incr input_loads }
+    }
+    if {$input_loads >= $::cluster_size} continue
+    lappend late [list $name [tail_cost [lmap register $registers { lindex $times $register }] 0 $high]]
+  }
+  return [lmap leaf [lsort -real -decreasing -index 1 $late] { lindex $leaf 0 }]
+}
+
+proc split_late {round} {
+  set split 0
+  set times [arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set low [expr {$mean - $::balance_window / 2}]
+  set high [expr {$mean + $::balance_window / 2}]
+  set cost [tail_cost $times $low $high]
+  foreach name [late_leaves $times $high] {
+    if {$split >= $::balance_delays} break
+    set registers [dict get $::branches $name]
+    set skew [spread $times]
+    set shared [[[$::block findInst $name] findITerm A] getNet]
+    set parent [[$shared getFirstOutput] getInst]
+    set input [[$parent findITerm A] getNet]
+    set wire [expr {[get_property [get_pins $name/A] arrival_max_rise] - [get_property [get_pins [$parent getName]/X] arrival_max_rise]}]
+    lassign [$parent getLocation] x y
+    set buffer [get_full_name [insert_buffer -buffer_cell [lindex $::balance_delay_cells 0] \
+      -load_pins [get_pins $name/A] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name balance_parent_${round}_${split}_ -net_name balance_parent_net_${round}_${split}_]]
+    disconnect_pin [$shared getName] $buffer/A
+    connect_pin [$input getName] $buffer/A
+    set offset [expr {$wire + [get_property [get_pins [$parent getName]/A] arrival_max_rise] \
+      - [get_property [get_pins $buffer/A] arrival_max_rise]}]
+    foreach register $registers {
+      dict set ::arrival_offsets $register $offset
+    }
+    set best ""
+    set best_cost $cost
+    foreach cell $::balance_delay_cells {
+      replace_cell $buffer $cell
+      if {[worst_slew [$::block findInst $buffer]] > $::balance_slew} continue
+      set trial [arrivals]
+      set trial_cost [tail_cost $trial $low $high]
+      if {$trial_cost < $best_cost * 0.999 && [spread $trial] <= $skew + 0.0005} {
+        set best $cell
+        set best_cost $trial_cost
+      }
+    }
+    if {$best eq ""} {
+      set output [[[$::block findInst $buffer] findITerm X] getNet]
+      delete_instance $buffer
+      disconnect_pin [$output getName] $name/A
+      delete_net [$output getName]
+      connect_pin [$shared getName] $name/A
+      foreach register $registers {
+        dict unset ::arrival_offsets $register
+      }
+      puts [format "  no parent of its own for %s" $name]
+      continue
+    }
+    replace_cell $buffer $best
+    set times [arrivals]
+    set cost $best_cost
+    incr split
+    puts [format "  %s %s beside %s for %s, wire %.3f ns: branch mean %+.3f ns, skew %.3f ns, cost %.5f" \
+      $buffer $best [$parent getName] $name $offset [expr {[branch_mean $times $registers] - $mean}] [spread $times] $cost]
+  }
+  return $split
+}
+
 # SLEW
 # a tree buffer whose loads are over the aim takes the smallest size that
 # meets it
@@ -288,6 +378,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   global_route -start_incremental
   set moves [mend_slew]
   incr moves [insert_delays $round]
+  incr moves [split_late $round]
   incr moves [balance $round]
   if {$moves} {
     detailed_placement

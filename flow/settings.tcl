@@ -79,7 +79,7 @@ set branch_slew 0.20 ;# ns, aim at a resized buffer's input and loads
 set balance_rounds 2
 set balance_moves 80 ;# resizes a round
 set balance_candidates 40 ;# buffers tried for each resize
-set balance_window 0.10 ;# ns about the registers' mean arrival
+set balance_window 0.08 ;# ns about the registers' mean arrival
 set balance_slew 0.20 ;# ns, on the routed wires without fill
 set balance_delays 20 ;# buffers inserted a round
 set balance_delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
