@@ -20,9 +20,9 @@ set block [ord::get_db_block]
 
 # ROUTED PARASITICS
 # without fill, scaled to the slow corner as the timing's are
-# The layer settings sourced above leave the via cuts at 0.002 ohms in the
-# database, where the technology LEF and sign-off give 20 ohms a cut (Via1 to
-# Via4), and long tree wires came out up to 40 ps early against sign-off.
+# The database holds 2 ohms a via cut and the layer settings sourced above
+# lower that to 0.002, where the technology LEF and sign-off give 20 ohms a
+# cut (Via1 to Via4), and long tree wires came out up to 40 ps early.
 # Each extraction here takes the cut resistances from the LEF, and the
 # database gets its own back afterwards.
 set cut_resistances {}
