@@ -510,3 +510,194 @@ Not met and not done
   The loop's last edit (no routing after a round without moves) was rebuilt
   and gave the same timing to the last digit, but sign-off ran on the build
   before it.
+
+Delay insertion in the balance stage
+------------------------------------
+
+On main's next placement the balance stage left a sign-off skew of
+0.187 ns (0.176 ns by its own check). Its resizes had stalled at both ends.
+An early leaf that is already ``sg13g2_buf_1`` can't be slowed, and a late
+leaf made larger loads its parent and delays its siblings. The early end was
+the pilot tracker's registers behind its unit gate (``turn_x`` and
+``turn_y`` behind ``clkbuf_leaf_4__00463_``) and the late end the history
+port's ``phase_capture`` registers in the channel between the north rows.
+
+What we changed
+~~~~~~~~~~~~~~~
+
+Each round of the stage now makes two kinds of move before its resizes:
+
+* A tree buffer whose registers all arrive before the window gets a buffer
+  in front of its input, placed beside it. The buffer takes the size whose
+  branch mean comes nearest the registers' mean, within the 0.20 ns slew aim
+  and without widening the spread, and is taken out again if no size lowers
+  the cost. Only the topmost early buffer of a branch is delayed.
+* A leaf whose registers all arrive after the window gets a parent of its
+  own, a buffer beside its old parent on the parent's input net, which
+  drives only that leaf. This is done only where the input net stays within
+  the fanout limit of 8, and on the same terms as a delay.
+
+The window about the mean is now 0.08 ns instead of 0.10 ns.
+
+A net that gains a pin loses its extracted wires to an estimate until the
+next extraction, so the registers behind a new buffer carry the difference
+in arrival as an offset until then. The round's extraction after routing
+then confirms or corrects the moves, and the second round works on it.
+
+The change that mattered most was in the extraction itself. Our databases
+hold 2 ohms a via cut, and the layer settings that the layout stages source
+lower that to 0.002 ohms for the rest of the stage, where the technology LEF
+and sign-off's extraction use 20 ohms a cut on Via1 to Via4 (22 on Cont, 4.0
+and 2.2 on the top vias). On sign-off's parasitics the tree net
+``clknet_leaf_11_clk`` has 1,591 ohms of wire against 829 in our timing's
+extraction, and the long tree wires in the north rows came out up to 40 ps
+later than the balance stage saw them. The stage had therefore delayed
+leaves there (``clkbuf_leaf_158_clk`` to ``clkbuf_leaf_163_clk``) that
+sign-off put near the mean, and they became the latest registers of the
+block, 0.079 ns after the mean. The stage now sets the LEF's cut resistances for each of its
+extractions and puts the database's back afterwards. Its own check then gave
+0.106 ns with a mean of 1.738 ns, against sign-off's 0.106 ns and 1.728 ns.
+
+In the kept build the first round inserted 18 delay buffers and 6 own
+parents, the second 2 and 7, with the resizes after each. The stage took
+under a minute and left no routing or antenna violations.
+
+Trials
+~~~~~~
+
+Each row was built in ``build/flow`` with ``make gds timing``, and sign-off
+was run on it as below. The stage started from the same routed layout in
+every row. Its first extraction gave the same spread (0.213 ns) in every row
+but the last, whose extraction differs. Our skew is func mode with fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - stage check (ns)
+     - our skew, slow / fast (ns)
+     - sign-off skew (ns)
+     - sign-off setup / hold (ns)
+   * - main
+     - 0.176
+     - 0.184 / 0.093
+     - 0.187
+     - +0.227 / +0.063
+   * - delay buffers, window 0.10 ns
+     - 0.102
+     - 0.125 / 0.080
+     - 0.147
+     - +0.213 / +0.063
+   * - with own parents, window 0.08 ns
+     - 0.108
+     - 0.114 / 0.077
+     - 0.135
+     - +0.216 / +0.072
+   * - the same within the fanout limit
+     - 0.109
+     - 0.114 / 0.077
+     - 0.135
+     - +0.216 / +0.067
+   * - delayed branches kept before the mean where a size allows
+     - 0.097
+     - 0.111 / 0.077
+     - 0.136
+     - +0.212 / +0.054
+   * - LEF cut resistances in the stage's extraction (kept)
+     - 0.106
+     - 0.137 / 0.065
+     - 0.106
+     - +0.219 / +0.061
+
+Without the fanout rule sign-off's electrical check failed on
+``clkbuf_5_2_0_clk/X``, which drove 9 loads against a limit of 8. Keeping
+the delayed branches before the mean did not move sign-off's skew and cost
+13 ps of hold, because the leaves in the north rows still took the smallest
+delay, so it was not kept.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Both are main's present placement built in ``build/flow`` with
+``make gds timing``. Sign-off's figures are from ``signoff run
+signoff/contrail_bht.toml --only slack,clocks,electrical -j 4`` into
+``build/so_base`` and ``build/so_t5``. Ours are func mode with fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - sign-off ``clock_skew_ns``
+     - 0.187
+     - 0.106
+   * - sign-off ``clock_latency_ns``
+     - 1.643
+     - 1.645
+   * - sign-off ``port_skew_ns``
+     - 0.098
+     - 0.046
+   * - sign-off setup (ns)
+     - +0.227
+     - +0.219
+   * - sign-off hold (ns)
+     - +0.063
+     - +0.061
+   * - sign-off clock slew, typical (ps)
+     - 124
+     - 121
+   * - stage check skew (ns)
+     - 0.176
+     - 0.106
+   * - own skew, slow / fast (ns)
+     - 0.184 / 0.093
+     - 0.137 / 0.065
+   * - own insertion, slow / fast (ns)
+     - 1.795 / 0.755
+     - 1.801 / 0.747
+   * - own clock slew, slow / fast (ns)
+     - 0.206 / 0.093
+     - 0.206 / 0.093
+   * - own setup, slow / fast (ns)
+     - +0.048 / +1.821
+     - +0.045 / +1.820
+   * - own hold, slow / fast (ns)
+     - +0.233 / +0.080
+     - +0.209 / +0.064
+
+Sign-off's slack, clocks and electrical checks pass on both layouts::
+
+    PASS  electrical   19 of 19 items passed, 50 s
+    PASS  slack        36 of 36 items passed, 50 s
+    PASS  clocks       10 of 10 items passed, 98 s
+    figures: period_ns=6.667 setup_slack_ns=0.219265 hold_slack_ns=0.061101
+
+On sign-off's slow parasitics the registers now arrive between 1.670 and
+1.780 ns about a mean of 1.728 ns, with 5 registers more than 0.05 ns before
+it and 2 after it. The earliest are still pilot tracker registers
+(``turn_x`` behind ``clkbuf_leaf_12__00463_``, 0.058 ns before the mean).
+
+Not met and not done
+~~~~~~~~~~~~~~~~~~~~
+
+* Setup at sign-off fell by 8 ps (+0.227 to +0.219 ns) and hold by 2 ps.
+  The worst setup path is now inside the pilot tracker (``turn_y[7]`` to
+  ``early_x[11]``), whose launch registers were early and are now delayed.
+* Our own timing with fill gives 0.137 ns at the slow corner, against
+  sign-off's 0.106 ns. Its extraction prices the cuts at the database's
+  2 ohms, which the stage leaves as they were. We did not change it, since
+  it lies outside the balance stage, and the same holds for the routed
+  repair stage, whose extraction prices them at 0.002 ohms.
+* Most delayed branches land up to 0.05 ns after the mean, because the
+  smallest delay that a buffer adds is about that large. Finer delays (a buffer
+  farther up with several early leaves, or a delay cell) were not tried.
+* Splitting a leaf's loads was not tried. An own parent was tried only
+  where the parent's input net has room under the fanout limit.
+* The stage's moves are confirmed by the next round's extraction, but a
+  move that extraction finds wrong is only resized, not taken out.
+* Only main's present placement was built, on 4 threads, and no other
+  placement or seed was tried. Rebuilds of the third trial and of the kept
+  change (after an edit to a comment) gave the same timing to the last
+  digit, and sign-off ran on the build before that edit. The trial folders
+  were removed after their figures were taken.
