@@ -20,8 +20,37 @@ set block [ord::get_db_block]
 
 # ROUTED PARASITICS
 # without fill, scaled to the slow corner as the timing's are
+# The database holds 2 ohms a via cut and the layer settings sourced above
+# lower that to 0.002, where the technology LEF and sign-off give 20 ohms a
+# cut (Via1 to Via4), and long tree wires came out up to 40 ps early.
+# Each extraction here takes the cut resistances from the LEF, and the
+# database gets its own back afterwards.
+set cut_resistances {}
+set lef [open $platform/lef/sg13g2_tech.lef]
+foreach line [split [read $lef] \n] {
+  if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} continue
+  if {[regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]
+      && [[$block getTech] findLayer $layer] ne "NULL"
+      && [[[$block getTech] findLayer $layer] getType] eq "CUT"} {
+    dict set cut_resistances $layer $ohms
+  }
+}
+close $lef
+if {![dict size $cut_resistances]} {
+  error "no cut resistance in the technology LEF"
+}
+
 proc read_routed_parasitics {name} {
+  set tech [$::block getTech]
+  set kept {}
+  dict for {layer ohms} $::cut_resistances {
+    dict set kept $layer [[$tech findLayer $layer] getResistance]
+    [$tech findLayer $layer] setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  dict for {layer ohms} $kept {
+    [$tech findLayer $layer] setResistance $ohms
+  }
   write_spef $::results/$name.spef
   set file [open $::results/$name.spef]
   set text [read $file]
@@ -33,6 +62,7 @@ proc read_routed_parasitics {name} {
   puts -nonewline $file $text
   close $file
   read_spef $::results/${name}_slow.spef
+  set ::arrival_offsets {}
 }
 
 # CLOCK TREE
@@ -65,8 +95,16 @@ set branches {}
 branch_registers [$block findNet clk]
 puts "clock buffers with registers: [dict size $branches], register clock pins: [llength $register_pins]"
 
+# A net that gains a pin loses its extracted parasitics to an estimate, and
+# a new net has none, until the next extraction. The registers behind an
+# inserted buffer carry the difference as an offset until then.
+set arrival_offsets {}
 proc arrivals {} {
-  return [lmap pin $::register_pins { get_property $pin arrival_max_rise }]
+  set times [lmap pin $::register_pins { get_property $pin arrival_max_rise }]
+  dict for {register offset} $::arrival_offsets {
+    lset times $register [expr {[lindex $times $register] + $offset}]
+  }
+  return $times
 }
 
 # Registers outside a window about the mean arrival at the start of a round
@@ -158,6 +196,186 @@ proc balance {round} {
   return $moves
 }
 
+# DELAY
+# A branch whose registers all arrive before the window gets a buffer in
+# front of its input, beside it, sized so that the branch's mean comes
+# nearest the registers' mean. Only the topmost such branch is delayed, and
+# a buffer that lowers no cost, widens the spread or breaks the slew aim is
+# taken out again.
+proc early_branches {times low} {
+  set early {}
+  dict for {name registers} $::branches {
+    set latest [tcl::mathfunc::max {*}[lmap register $registers { lindex $times $register }]]
+    if {$latest < $low} {
+      lappend early [list $name [llength $registers]]
+    }
+  }
+  set topmost {}
+  set taken {}
+  foreach branch [lsort -integer -decreasing -index 1 $early] {
+    set name [lindex $branch 0]
+    set registers [dict get $::branches $name]
+    if {[dict exists $taken [lindex $registers 0]]} continue
+    foreach register $registers {
+      dict set taken $register 1
+    }
+    lappend topmost $name
+  }
+  return $topmost
+}
+
+proc branch_mean {times registers} {
+  return [expr {[tcl::mathop::+ {*}[lmap register $registers { lindex $times $register }]] / [llength $registers]}]
+}
+
+proc insert_delays {round} {
+  set inserted 0
+  set times [arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set low [expr {$mean - $::balance_window / 2}]
+  set high [expr {$mean + $::balance_window / 2}]
+  set cost [tail_cost $times $low $high]
+  foreach name [early_branches $times $low] {
+    if {$inserted >= $::balance_delays} break
+    set registers [dict get $::branches $name]
+    set skew [spread $times]
+    set inst [$::block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set before [get_property [get_pins $name/A] arrival_max_rise]
+    lassign [$inst getLocation] x y
+    set buffer [get_full_name [insert_buffer -buffer_cell [lindex $::balance_delay_cells 0] \
+      -load_pins [get_pins $name/A] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name balance_delay_${round}_${inserted}_ -net_name balance_delay_net_${round}_${inserted}_]]
+    set offset [expr {$before - [get_property [get_pins $buffer/A] arrival_max_rise]}]
+    foreach register $registers {
+      dict set ::arrival_offsets $register $offset
+    }
+    set best ""
+    set best_distance 1e9
+    foreach cell $::balance_delay_cells {
+      replace_cell $buffer $cell
+      if {[worst_slew [$::block findInst $buffer]] > $::balance_slew} continue
+      set trial [arrivals]
+      if {[tail_cost $trial $low $high] >= $cost * 0.999 || [spread $trial] > $skew + 0.0005} continue
+      set distance [expr {abs([branch_mean $trial $registers] - $mean)}]
+      if {$distance < $best_distance} {
+        set best $cell
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      set output [[[$::block findInst $buffer] findITerm X] getNet]
+      delete_instance $buffer
+      disconnect_pin [$output getName] $name/A
+      delete_net [$output getName]
+      connect_pin [$input getName] $name/A
+      foreach register $registers {
+        dict unset ::arrival_offsets $register
+      }
+      puts [format "  no delay before %s" $name]
+      continue
+    }
+    replace_cell $buffer $best
+    dict set ::branches $buffer $registers
+    set times [arrivals]
+    set cost [tail_cost $times $low $high]
+    incr inserted
+    puts [format "  %s %s before %s, wire %.3f ns: branch mean %+.3f ns, skew %.3f ns, cost %.5f" \
+      $buffer $best $name $offset [expr {[branch_mean $times $registers] - $mean}] [spread $times] $cost]
+  }
+  return $inserted
+}
+
+# LATE LEAVES
+# A leaf whose registers all arrive after the window gets a parent of its
+# own: a buffer beside its parent, on the parent's input net, that drives
+# only this leaf, so that the leaf no longer waits for its siblings' load.
+# The parent's input net must have room for one more load under the fanout
+# limit. The leaf's registers carry its old wire's delay as an offset, since
+# the new net has no extracted wire yet.
+proc late_leaves {times high} {
+  set late {}
+  dict for {name registers} $::branches {
+    set earliest [tcl::mathfunc::min {*}[lmap register $registers { lindex $times $register }]]
+    if {$earliest <= $high} continue
+    set driver [[[$::block findInst $name] findITerm A] getNet]
+    set parent [[$driver getFirstOutput] getInst]
+    if {![string match sg13g2_buf* [[$parent getMaster] getName]]} continue
+    set loads 0
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads < 2} continue
+    set input_loads 0
+    foreach iterm [[[$parent findITerm A] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { incr input_loads }
+    }
+    if {$input_loads >= $::cluster_size} continue
+    lappend late [list $name [tail_cost [lmap register $registers { lindex $times $register }] 0 $high]]
+  }
+  return [lmap leaf [lsort -real -decreasing -index 1 $late] { lindex $leaf 0 }]
+}
+
+proc split_late {round} {
+  set split 0
+  set times [arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set low [expr {$mean - $::balance_window / 2}]
+  set high [expr {$mean + $::balance_window / 2}]
+  set cost [tail_cost $times $low $high]
+  foreach name [late_leaves $times $high] {
+    if {$split >= $::balance_delays} break
+    set registers [dict get $::branches $name]
+    set skew [spread $times]
+    set shared [[[$::block findInst $name] findITerm A] getNet]
+    set parent [[$shared getFirstOutput] getInst]
+    set input [[$parent findITerm A] getNet]
+    set wire [expr {[get_property [get_pins $name/A] arrival_max_rise] - [get_property [get_pins [$parent getName]/X] arrival_max_rise]}]
+    lassign [$parent getLocation] x y
+    set buffer [get_full_name [insert_buffer -buffer_cell [lindex $::balance_delay_cells 0] \
+      -load_pins [get_pins $name/A] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name balance_parent_${round}_${split}_ -net_name balance_parent_net_${round}_${split}_]]
+    disconnect_pin [$shared getName] $buffer/A
+    connect_pin [$input getName] $buffer/A
+    set offset [expr {$wire + [get_property [get_pins [$parent getName]/A] arrival_max_rise] \
+      - [get_property [get_pins $buffer/A] arrival_max_rise]}]
+    foreach register $registers {
+      dict set ::arrival_offsets $register $offset
+    }
+    set best ""
+    set best_cost $cost
+    foreach cell $::balance_delay_cells {
+      replace_cell $buffer $cell
+      if {[worst_slew [$::block findInst $buffer]] > $::balance_slew} continue
+      set trial [arrivals]
+      set trial_cost [tail_cost $trial $low $high]
+      if {$trial_cost < $best_cost * 0.999 && [spread $trial] <= $skew + 0.0005} {
+        set best $cell
+        set best_cost $trial_cost
+      }
+    }
+    if {$best eq ""} {
+      set output [[[$::block findInst $buffer] findITerm X] getNet]
+      delete_instance $buffer
+      disconnect_pin [$output getName] $name/A
+      delete_net [$output getName]
+      connect_pin [$shared getName] $name/A
+      foreach register $registers {
+        dict unset ::arrival_offsets $register
+      }
+      puts [format "  no parent of its own for %s" $name]
+      continue
+    }
+    replace_cell $buffer $best
+    set times [arrivals]
+    set cost $best_cost
+    incr split
+    puts [format "  %s %s beside %s for %s, wire %.3f ns: branch mean %+.3f ns, skew %.3f ns, cost %.5f" \
+      $buffer $best [$parent getName] $name $offset [expr {[branch_mean $times $registers] - $mean}] [spread $times] $cost]
+  }
+  return $split
+}
+
 # SLEW
 # a tree buffer whose loads are over the aim takes the smallest size that
 # meets it
@@ -187,7 +405,10 @@ proc mend_slew {} {
 for {set round 0} {$round < $balance_rounds} {incr round} {
   read_routed_parasitics balance_$round
   global_route -start_incremental
-  set moves [expr {[mend_slew] + [balance $round]}]
+  set moves [mend_slew]
+  incr moves [insert_delays $round]
+  incr moves [split_late $round]
+  incr moves [balance $round]
   if {$moves} {
     detailed_placement
   }
