@@ -20,37 +20,9 @@ set block [ord::get_db_block]
 
 # ROUTED PARASITICS
 # without fill, scaled to the slow corner as the timing's are
-# The database holds 2 ohms a via cut and the layer settings sourced above
-# lower that to 0.002, where the technology LEF and sign-off give 20 ohms a
-# cut (Via1 to Via4), and long tree wires came out up to 40 ps early.
-# Each extraction here takes the cut resistances from the LEF, and the
-# database gets its own back afterwards.
-set cut_resistances {}
-set lef [open $platform/lef/sg13g2_tech.lef]
-foreach line [split [read $lef] \n] {
-  if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} continue
-  if {[regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]
-      && [[$block getTech] findLayer $layer] ne "NULL"
-      && [[[$block getTech] findLayer $layer] getType] eq "CUT"} {
-    dict set cut_resistances $layer $ohms
-  }
-}
-close $lef
-if {![dict size $cut_resistances]} {
-  error "no cut resistance in the technology LEF"
-}
-
+# with the LEF's via cut resistances, as sign-off's extraction has them
 proc read_routed_parasitics {name} {
-  set tech [$::block getTech]
-  set kept {}
-  dict for {layer ohms} $::cut_resistances {
-    dict set kept $layer [[$tech findLayer $layer] getResistance]
-    [$tech findLayer $layer] setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  dict for {layer ohms} $kept {
-    [$tech findLayer $layer] setResistance $ohms
-  }
+  extract_with_lef_cuts $::platform/lef/sg13g2_tech.lef $::platform/rcx_patterns.rules
   write_spef $::results/$name.spef
   set file [open $::results/$name.spef]
   set text [read $file]

@@ -75,3 +75,40 @@ proc widen_macro_hold {} {
   set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::macro_hold_margin - $::hold_margin}] $pins
   puts "hold margin [format %.2f $::macro_hold_margin] ns at [llength $pins] macro clock pins"
 }
+
+# EXTRACTION
+# The database holds 2 ohms a via cut, and the platform's layer settings
+# lower that further, where the technology LEF and sign-off's extraction give
+# 20 ohms a cut (Via1 to Via4). Every extraction of ours takes the cut
+# resistances from the LEF, and the database gets its own back afterwards.
+proc lef_cut_resistances {lef_file} {
+  set tech [[ord::get_db_block] getTech]
+  set resistances {}
+  set layer ""
+  set stream [open $lef_file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} continue
+    if {[regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]
+        && [$tech findLayer $layer] ne "NULL" && [[$tech findLayer $layer] getType] eq "CUT"} {
+      dict set resistances $layer $ohms
+    }
+  }
+  close $stream
+  if {![dict size $resistances]} {
+    error "no cut resistance in $lef_file"
+  }
+  return $resistances
+}
+
+proc extract_with_lef_cuts {lef_file rules} {
+  set tech [[ord::get_db_block] getTech]
+  set kept {}
+  dict for {layer ohms} [lef_cut_resistances $lef_file] {
+    dict set kept $layer [[$tech findLayer $layer] getResistance]
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $rules
+  dict for {layer ohms} $kept {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}

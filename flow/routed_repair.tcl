@@ -15,11 +15,12 @@ set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 
 # ROUTED PARASITICS
-# Extraction of the routed wires, without fill, for each corner. Fill on the
+# Extraction of the routed wires, without fill, with the LEF's via cut
+# resistances, for each corner. Fill on the
 # finished layout adds about 0.08 ns to the worst setup path and little to
 # slews, so the setup margin below covers it.
 proc read_routed_parasitics {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  extract_with_lef_cuts $::platform/lef/sg13g2_tech.lef $::platform/rcx_patterns.rules
   write_spef $::results/$name.spef
   set file [open $::results/$name.spef]
   set text [read $file]
