@@ -135,9 +135,12 @@ The NCO holds three words:
 * rate ``R``, 32-bit signed, added to ``F`` at the fraction's scale, so that one
   rate LSB is ``2^-20`` of a frequency LSB per sample.
 
-One frequency LSB is 150e6 / 2^32 = 0.0349 Hz at 150 Msample/s, and one rate
-LSB is about 5.0 Hz/s, so a low-orbit Doppler rate of a few kHz/s needs a
-rate word of about a thousand.
+The NCO steps once a valid sample, so its scales follow the sample rate
+``fs``, not the clock. One frequency LSB is ``fs / 2^32`` and one rate LSB
+``fs^2 / 2^52`` per second: 0.0326 Hz and 4.35 Hz/s at 140 Msample/s, 0.0349 Hz
+and 5.0 Hz/s at 150 Msample/s (75 Mbaud at two samples a symbol, every cycle
+valid). A low-orbit Doppler rate of a few kHz/s needs a rate word of about a
+thousand.
 
 The valid sample in cycle ``c`` is derotated by the phase ``P`` held in cycle
 ``c``. At the end of each cycle the NCO updates as follows, in order of
@@ -434,7 +437,7 @@ The plan has ``PLAN_LENGTH`` entries (1 to 256). Each entry has a state word in
      - Doppler, frequency word bits 31:8 (signed)
    * - 51:40
      - ``rate``
-     - Doppler rate, ``R = sext(rate) * 2^12`` (signed, about 17.8 Hz/s a step)
+     - Doppler rate, ``R = sext(rate) * 2^12`` (signed, ``2^12 * fs^2 / 2^52`` a step: about 17.8 kHz/s at 140 Msample/s, 20.5 kHz/s at 150)
    * - 63:52
      - ``tim``
      - search window start, in samples from the dwell start (unsigned)
@@ -754,8 +757,9 @@ Segment and difference words hold I in bits 15:0 and Q in bits 31:16. Every
 macro output goes straight into a flip-flop placed at its pins. A_DLY and B_DLY
 are tied to 1, the BIST pins are tied off and the bit masks are all ones. The
 wrappers hold every memory enable low while ``scan_en`` is high. Read data
-arrive up to 5.46 ns after the clock at the slow corner, which leaves about
-1 ns to the capturing flip-flop. The two history macros share one address, one
+arrive 5.11 to 5.33 ns after the clock at the slow corner (at a 0.19 ns clock
+slew and 5 fF), which leaves about 0.8 ns of the 6.667 ns cycle to the
+capturing flip-flop (Timing at 150 MHz, SRAM reads and writes). The two history macros share one address, one
 write bus and one read bus. The single-port RAMs are shared between the
 datapath and configuration, with the datapath first.
 
@@ -784,6 +788,11 @@ Clocks, reset and test
   them and elsewhere are listed under Clock gating below.
 * Sign-off modes: ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift``
   (``scan_en`` = 1, ``scan_mode`` = 1, ``rst_n`` = 1).
+* Mode ``capture`` (``scan_en`` = 0, ``scan_mode`` = 1, 20 ns clock, 8 ns port
+  budgets) is the scan capture cycle: ``rst_n`` reaches every clear directly,
+  so its release is timed by recovery and removal against ``clk``. Our timing
+  holds it at both corners; the sign-off command times ``func`` and ``shift``
+  only.
 * Chains end on a flip-flop that does not capture an SRAM output, so that
   ``scan_out`` holds no unknown value in ``func`` after reset, and never on
   the synchronizer, whose two flip-flops are not on a chain.
@@ -1038,10 +1047,11 @@ Some enables come from input ports: ``u_count_gate``, ``u_dwell_gate`` and
 the NCO's ``u_rate_gate`` from ``smp_in``, because the words they load are
 read in the next cycle, and the record FIFO's entry gates from
 ``rec_tready``. A gate's clock arrives about 0.5 to 1.2 ns before its
-registers' clock, so its enable has that much less time. In run 17 the
-latest enable is the peak search's, after its 17-bit metric compare
-(+0.142 ns at the slow corner, our timing with fill), then the FIFO entry
-gates (+0.664 ns) and the NCO rate gate (+0.981 ns).
+registers' clock, so its enable has that much less time. In release 1.1 at
+7.14 ns (run 17) the latest enable was the peak search's, after its 17-bit
+metric compare (+0.142 ns at the slow corner, our timing with fill), then the
+FIFO entry gates (+0.664 ns) and the NCO rate gate (+0.981 ns). Release 2.0's
+figures at 6.667 ns are in its record (runs/release_2_0.rst).
 
 Clock tree
 ~~~~~~~~~~
@@ -1070,17 +1080,21 @@ branches such as the corridor's arrive late, since the builder's estimate
 prices long trunk wires at about half of extraction (runs/clock_tree_2_0.rst).
 Two steps even them out:
 
-* At the tree stage, each tree buffer whose registers all arrive more than
-  0.04 ns before the mean takes the cell size that brings them nearest the
-  mean, within a 0.20 ns slew aim.
+* At the tree stage, each tree buffer whose registers all arrive before the
+  mean, by more than 0.04 ns on average, takes the cell size that brings their
+  average nearest the mean, within a 0.20 ns slew aim.
 * After detailed routing, a balance stage extracts the routed wires (without
-  fill, at the slow corner) and works on the registers outside a 0.10 ns
-  window about the mean arrival. It resizes tree buffers above them one move
-  at a time, and puts a buffer in front of a branch whose registers all
-  arrive early, sized to bring the branch to the mean, as long as no move
-  widens the spread and every slew stays within the aim. The changed cells
-  are legalized and their nets routed again, and a second round works on a
-  fresh extraction.
+  fill, at the slow corner, with the LEF's via cut resistances, as sign-off's
+  extraction has them) and works in two rounds. It first upsizes any tree
+  buffer whose loads see more than 0.20 ns. It then puts a buffer in front of
+  each topmost branch whose registers all arrive before a 0.08 ns window about
+  the mean arrival, sized to bring the branch's mean nearest the registers'
+  mean, and gives a leaf whose registers all arrive after the window a parent
+  of its own beside its old one, where the parent's net stays within the
+  fanout limit of 8. Last it resizes tree buffers above the registers outside
+  the window, one move at a time. No move may widen the spread, and every
+  slew must stay within the aim or not grow. The changed cells are legalized
+  and their nets routed again before the next round's extraction.
 
 Repair
 ~~~~~~
@@ -1089,10 +1103,13 @@ Repair keeps 25% of every slew limit in hand at global route, and after the
 first repair it repairs the slews again on the routes of the nets that it
 made, since until they are routed their estimates run straight across the
 macros. After the clock balance, a last repair works on the extraction of
-the routed wires at both corners: slews and setup by cell sizing alone, with
-0.35 ns of setup in hand for the fill to come (about 0.08 to 0.16 ns on the
-worst path) and the difference between extractions, then hold. The nets keep
-their wires, and the router only mends those whose pins moved.
+the routed wires at both corners, with the LEF's via cut resistances: slews,
+then setup by cell sizing and pin swaps alone, with 0.35 ns of setup in hand
+for the fill to come (about 0.08 to 0.16 ns on the worst path) and the
+difference between extractions, then hold. Slew repair may add a few buffers
+and hold repair adds delay buffers (4 and 241 in release 2.0's layout), whose
+nets the router routes incrementally, with every other net keeping its
+wires.
 
 Transition limits
 ~~~~~~~~~~~~~~~~~
@@ -1107,14 +1124,19 @@ from the kit's Liberty at the slow and fast corners and from the period:
 
 * The standard cells are characterized for input slews from 0.0186 to
   2.5074 ns, and every output has a ``max_transition`` of 2.5074 ns at both
-  corners. The delay tables step through 0.3294, 0.6408, 1.263 and 2.5074 ns,
-  and the setup and hold tables through 0.0186, 0.516, 1.263 and 2.5074 ns.
+  corners. The delay tables step through 0.0186, 0.0966, 0.174, 0.3294,
+  0.6408, 1.263 and 2.5074 ns, and the setup and hold tables through 0.0186,
+  0.516, 1.263 and 2.5074 ns.
 * The SRAM inputs (clock, address, data, enables, masks) are characterized up
   to 0.5952 ns at the slow corner and 0.38 ns at the fast one, which is also
   their ``max_transition`` (1.0 ns on ``A_DLY`` and the BIST enable). Their
-  slews are measured between 30% and 70% of the supply, the cells' between 20%
-  and 80%. The timer compares the numbers as they stand, which overstates the
-  slew at a macro pin by about half.
+  slews are measured between 30% and 70% of the supply with a slew derate of
+  0.5, so a figure in their tables is 0.8 of a full ramp, and the cells' between
+  20% and 80%, 0.6 of a full ramp. The timer compares the numbers as they
+  stand, which lets through an edge a third slower than the macro's limit. Our
+  timing therefore holds the SRAM inputs to 0.75 of their limit in the cells'
+  terms, 0.446 ns at the slow corner and 0.285 ns at the fast one, and fails
+  on any pin over it.
 * Clock: the sign-off command allows 150 ps at the register clock pins at the
   typical corner. Around that transition the tree's buffers
   (``sg13g2_buf_4`` to ``sg13g2_buf_16``) take 1.54 times as long to rise at
@@ -1124,7 +1146,7 @@ from the kit's Liberty at the slow and fast corners and from the period:
   flip-flop's clock-to-output grows by about 50 ps at the slow corner.
 * Data: 0.64 ns, just under the delay tables' 0.6408 ns point and under a
   tenth of the 6.667 ns period (0.667 ns). Below that point every cell's delay
-  comes from the two lowest rows of its tables, where the cells were
+  comes from the five lowest rows of its tables, where the cells were
   characterized most densely. At the slow corner a scan flip-flop's setup time
   is about 0.19 ns longer with a 0.64 ns edge at D than with a sharp one,
   against about 0.35 ns with a 1.75 ns edge. Release 1.2 held
@@ -1260,7 +1282,7 @@ subtract whose direction is the sign of the last. Stage 2 (``turn_x`` and
 ``turn_y`` to ``early_x`` and ``early_y``) is the longest, about 5.45 ns of
 logic, and is the worst class of release 2.0. An iteration moved to another
 stage would overload it, since stages 1, 4 and 5 keep only 0.3 to 0.45 ns,
-and a fourth stage would add a cycle to the pilot correction. An 18-bit
+and a sixth stage would add a cycle to the pilot correction. An 18-bit
 datapath, which the inputs' range allows, was bit-exact but no faster after
 layout. The stage therefore stays as it is and meets the period with the
 margin given in the record. The error stage (``late_positive`` to ``error``),
@@ -1271,7 +1293,8 @@ SRAM reads and writes
 ~~~~~~~~~~~~~~~~~~~~~
 
 Every SRAM output goes straight into a flip-flop at the macro's pins. The
-kit's Liberty gives, at a clock slew of about 0.19 ns and 5 fF:
+kit's Liberty gives, at a clock and data slew of about 0.19 ns and 5 fF (at
+the 0.5952 ns edge of its tables the enables' setup reaches 0.80 ns):
 
 .. list-table::
    :header-rows: 1
@@ -1302,8 +1325,8 @@ A read therefore leaves about 0.8 ns at the slow corner for the capture
 register's setup, the wire and the clock's offset between the macro and the
 register. A macro clock taken earlier by some time gives the read that time,
 takes it from the inputs' setup, which has several ns to spare since the
-address and data setups are negative, and takes it off the inputs' hold,
-which needs delay buffers at every input. Release 1.2's history read failed
+address and data setups are negative, and adds it to the inputs' hold slack,
+so that fewer delay buffers are needed at the inputs. Release 1.2's history read failed
 at 6.667 ns (-0.130 ns to ``u_history_port.phase_capture[56]``), with the
 macro's clock and the register's arriving together (1.615 and 1.614 ns): the
 output took 5.549 ns under the load of its wire into the channel, against
@@ -1317,8 +1340,8 @@ NCO loop and other port paths
 The NCO loop's worst path starts at ``smp_in_tvalid`` and ends at a phase
 register. The NCO already forms its three phase sums (hold, start and step)
 ahead, so that the decode of ``smp_in`` only selects one of them, and the
-port's budget of 3.2 ns leaves the select 3.2 ns of the 6.667 ns cycle, less
-the uncertainty. On release 1.2's layout the phase registers' clock arrived
+port's budget of 3.2 ns leaves the select 3.467 ns of the 6.667 ns cycle, or
+3.257 ns less the uncertainty. On release 1.2's layout the phase registers' clock arrived
 early in the tree's spread, which took the rest. The port paths keep their
 budgets in ns, so they take a larger share of the shorter cycle. On the new
 placement and tree the loop meets without a change to the NCO.
@@ -1415,7 +1438,7 @@ corridor's mouth (runs/placement_2_0.rst). None is short of real tracks, and
 detailed routing is clean.
 
 Short dwells and stale starts
-----------------------------
+-----------------------------
 
 The short-dwell and stale-start rules of Dwell boundaries are three terms in
 the predictor:
