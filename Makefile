@@ -400,10 +400,11 @@ baseline-classes: $(RELEASE_1_2_FLOW)/final_slow.spef flow/timing.tcl scripts/pa
 # each bad input in tests/cases must fail the timing summary on its figure:
 # the NCO loop's setup in timing_nco, removal in capture mode in timing_capture,
 # clock tree pins over the clock slew limit in timing_clock_slew, pins over the
-# data limit in timing_data_slew, and a clock slew over the limit that no pin
-# count shows in timing_slew_count
+# data limit in timing_data_slew, a clock slew over the limit that no pin
+# count shows in timing_slew_count, and SRAM inputs over their limit in
+# timing_macro_slew
 TIMING_CASES := timing_nco=nco_loop_setup_slack_ns timing_capture=removal_wns_ns timing_clock_slew=clock_slew_over \
-  timing_data_slew=data_slew_over timing_slew_count=clock_slew_over
+  timing_data_slew=data_slew_over timing_slew_count=clock_slew_over timing_macro_slew=macro_slew_over
 check-timing-cases:
 	@mkdir -p $(BUILD)
 	@for entry in $(TIMING_CASES); do \
