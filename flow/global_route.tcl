@@ -52,6 +52,9 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # GLOBAL ROUTE
+# The router writes a congestion report only where an edge is over, so the
+# reports of an earlier run go first.
+file delete $results/congestion.rpt $results/congestion_repaired.rpt
 global_route -congestion_iterations 100 -congestion_report_file $results/congestion.rpt -verbose
 
 # REPAIR

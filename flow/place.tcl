@@ -124,6 +124,62 @@ set history_writers [lmap writer [lsort -real -index 1 $history_writers] {lindex
 lassign $history_write_spread width depth
 spread_below_gap $history_writers $width $depth
 
+# SOFT-BIT STAGES
+# Both stages stand in bit order across the corridor east of a lane along its
+# west edge, stage 2 in the rows below the north edge and stage 1 in the rows
+# below the inner row's halo, and hold their places through global placement.
+# Each bit then passes the gain RAM on one straight wire, and the lane keeps
+# the tracks that the nets from the channel take round the RAM's corner. Left
+# to the placer, stage 2 filled the rows beside the RAM and stacked the low
+# bits on the corridor's west edge, and its scan, clock and output wires took
+# those tracks at the corridor's mouth.
+proc stage_bit {inst} {
+  regexp {\[([0-9]+)\\?\]} [$inst getName] - bit
+  return $bit
+}
+
+proc stack_stage {insts x0 x1 y0 y1} {
+  set block [ord::get_db_block]
+  set site [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+  set core_x0 [lindex [core_box] 0]
+  set rows {}
+  foreach row [$block getRows] {
+    lassign [box_microns [$row getBBox]] row_x0 row_y0 row_x1 row_y1
+    if {$row_x0 <= $x0 && $row_x1 >= $x1 && $row_y0 >= $y0 - 0.005 && $row_y1 <= $y1 + 0.005} {
+      lappend rows [list $row_y0 [$row getOrient]]
+    }
+  }
+  set rows [lsort -real -decreasing -index 0 $rows]
+  set width [microns [[[lindex $insts 0] getMaster] getWidth]]
+  set slots [expr {int(($x1 - $x0) / $width)}]
+  set count [llength $insts]
+  set depth [expr {($count + $slots - 1) / $slots}]
+  if {[llength $rows] < $depth} {
+    error "[llength $rows] rows for $depth registers a slot in x $x0 to $x1, y $y0 to $y1"
+  }
+  set stagger [expr {int(($x1 - $x0 - $slots * $width) / $site)}]
+  set insts [lsort -integer -command {apply {{a b} {expr {[stage_bit $a] - [stage_bit $b]}}}} $insts]
+  set position 0
+  foreach inst $insts {
+    set slot [expr {$position / $depth}]
+    set level [expr {$position % $depth}]
+    lassign [lindex $rows [expr {$level * [llength $rows] / $depth}]] y orient
+    set x [expr {$x0 + $slot * $width + ($stagger ? $level % ($stagger + 1) : 0) * $site}]
+    set x [expr {$core_x0 + round(($x - $core_x0) / $site) * $site}]
+    $inst setOrient $orient
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+    incr position
+  }
+  puts [format "%d stage registers in %d slots of %d, x %.1f to %.1f, y %.1f to %.1f" $count $slots $depth $x0 $x1 $y0 $y1]
+}
+
+set stage_x0 [expr {$corridor_x0 + $corridor_lane}]
+set north_registers [matching u_softbit_passthrough?north_stage*]
+set south_registers [matching u_softbit_passthrough?south_stage*]
+stack_stage $north_registers $stage_x0 $corridor_x1 [expr {$core_y1 - $stage_depth}] $core_y1
+stack_stage $south_registers $stage_x0 $corridor_x1 [expr {$split_y - $stage_depth}] $split_y
+
 # STRAP COLUMNS
 # Every TopMetal1 strap takes a stacked via from each rail under it, which
 # closes the vertical tracks of about 4 um, so the gcells there keep 5 to 7 of
@@ -176,7 +232,7 @@ foreach blockage [$block getBlockages] {
 foreach blockage [concat $density_limits $strap_blockages] {
   odb::dbBlockage_destroy $blockage
 }
-foreach inst $history_writers {
+foreach inst [concat $history_writers $north_registers $south_registers] {
   $inst setPlacementStatus PLACED
 }
 

@@ -43,6 +43,8 @@ set macro_strap_width 2.2
 set signal_layers Metal1-Metal5
 set place_density 0.65
 set passthrough_density 40
+set corridor_lane 16.0 ;# um along the corridor's west edge kept free of the soft-bit stages
+set stage_depth 190.0 ;# um of rows that each soft-bit stage stands in
 set scan_chains 8
 set scan_band 20.0 ;# um of a chain's stripe run in one direction
 set port_buffer sg13g2_buf_2
