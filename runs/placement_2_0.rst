@@ -214,3 +214,134 @@ What failed or stayed open
    * - routing
      - PASS, 6 of 6
      - PASS, 6 of 6
+
+The last overflow at the corridor's mouth
+-----------------------------------------
+
+With the power grid of commit 399c808 the flow (commit 3aa305b) ended the
+first global route with 2 edges one track over, both in the gcell at x
+1656.0 to 1663.2 um, y 885.6 to 892.8 um, where the corridor meets the
+south edge of the gain RAM::
+
+    comment: capacity:17 usage:18 congestion:1
+    bbox = (1656.0000, 885.6000) - (1663.2000, 892.8000) on Layer -
+
+We counted the nets whose route guides cross each gcell row of the corridor
+and of the strip east of it. Beside the gain RAM (y 888 to 1007 um) the
+columns from x 1634 to 1720 um ran at 15 to 17 of 17 vertical tracks, the
+columns from 1728 to 1764 um at 10 to 14, and the strip east of the corridor
+at 1 to 9. At y 950 um 264 nets crossed the corridor:
+
+* 146 stage nets (stage 1 to stage 2) and 43 sb_out wires,
+* 24 wires of stage 2 itself (scan stitches and output buffer inputs, its
+  clock leaves and resets), which run beside the RAM because stage 2 stood
+  in every row from the inner row's halo up to the north edge,
+* 51 nets between the channel and the logic band (34 history read words,
+  the rest repair buffers and resets), all in the corridor's west columns,
+  since they turn round the RAM's corner.
+
+The placer also stacked the stage-2 registers of the low bits on the
+corridor's west edge (bits 0 to 34 at x 1654 to 1658 um, from y 869 to 1189
+um), so their stage nets ran up the same columns as the channel's nets. The
+router stops once every edge over its adjusted capacity still has real
+tracks free, so it never moved those nets into the lighter columns further
+east.
+
+Change
+~~~~~~
+
+Both stages are now placed by the flow before global placement, in bit
+order, and hold their places through it (commit fb514ec). Each stage fills
+six slots of 33 registers across the corridor from 16 um east of its west
+edge, stage 2 in the rows of the 190 um below the north edge and stage 1 in
+the 190 um below the inner row's halo. Each bit then passes the gain RAM on
+its one stage net, and no stage-2 wire runs beside the RAM. The regions, the
+40% limit and the pins are unchanged. Old congestion reports are removed
+before routing, because the router writes none when no edge is over.
+
+Two other trials did not clear the mouth. Keeping the stage regions 12 um
+off the corridor's west edge, with the placer free inside them, still ended
+with 2 edges at the same gcell (19.2 um overfilled the north region in
+global placement). Routing without timing weights gave 1 edge at the next
+gcell to the west.
+
+Results
+~~~~~~~
+
+Before is commit 3aa305b built in a clean checkout with ``make gds timing``
+(4 threads, removed afterwards), after is commit fb514ec in ``build/flow``.
+Own timing is from our extraction with fill, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - global route, last overflow line (edges, tracks)
+     - 2, 2
+     - 17, 17 (then 0, see below)
+   * - global route, final congestion table (edges over)
+     - 2
+     - 0
+   * - edges over after repair
+     - 1
+     - 0
+   * - detailed route violations
+     - 0
+     - 0
+   * - setup, func slow
+     - +0.048
+     - +0.072
+   * - hold, func fast
+     - +0.080
+     - +0.075
+   * - hold, func slow
+     - +0.233
+     - +0.251
+   * - data pins over 0.64 ns, slow corner (worst)
+     - 0 (0.590)
+     - 0 (0.640)
+   * - clock skew, slow
+     - 0.184
+     - 0.149
+   * - sign-off setup (all modes and corners)
+     - +0.227
+     - +0.238
+   * - sign-off hold (all modes and corners)
+     - +0.063
+     - +0.037
+
+Sign-off's slack group ran on both layouts (``signoff run
+signoff/contrail_bht.toml --only slack -j 4``, into ``build/so_base`` and,
+with clocks and electrical, into ``build/so_gr``). On the new layout clocks
+passed 10 of 10 and electrical 19 of 19.
+
+The router's log prints an overflow line before each extra round but none
+after the last one. In ``build/flow`` the third round starts at 17 edges and
+the fourth ends at none: the final congestion table reads 0 / 0 / 0, no
+congestion report is written and neither incremental route after repair
+finds overflow. A figure read from the last overflow line therefore reads 17
+edges here.
+
+What failed or stayed open
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Hold got worse, so the brief's rule that hold must not fall is not met.
+  Our fast corner fell from +0.080 to +0.075 ns (worst path the reset
+  synchronizer, stage1 to stage2) and sign-off's from +0.063 to +0.037 ns
+  (predictor to config parser and history port registers). No soft-bit path
+  is among the worst. The new placement moved the logic band as well, and
+  the hold repair keeps its 0.05 ns margin on our estimates only. We have not
+  traced why sign-off sees less.
+* The worst data slew rose from 0.590 ns to 0.640 ns, on rebuffer3779/A, at
+  the limit but not over it.
+* Setup at the end of placement fell to -0.348 ns (was -0.085) because the
+  stage nets now run 150 to 500 um between the two stacks. The later
+  repairs recover it (setup +0.072 ns at the end).
+* ``make check-floorplan`` fails its grid layers check (straps on Metal1,
+  Metal3, Metal5 and TopMetal1) on commit 3aa305b as well as here; the power
+  grid was not touched in this work. Its six bad inputs are all caught when
+  run on ``build/flow``.
+* No check of the new placement rule (bit order and slot of each stage
+  register) was written.
