@@ -327,8 +327,8 @@ edges here.
 What failed or stayed open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Hold got worse, so the brief's rule that hold must not fall is not met.
-  Our fast corner fell from +0.080 to +0.075 ns (worst path the reset
+* Hold got worse, which a layout change for routing must not cause, so
+  this change is not ready to merge as it stands. Our fast corner fell from +0.080 to +0.075 ns (worst path the reset
   synchronizer, stage1 to stage2) and sign-off's from +0.063 to +0.037 ns
   (predictor to config parser and history port registers). No soft-bit path
   is among the worst. The new placement moved the logic band as well, and
