@@ -345,3 +345,110 @@ agree cycle for cycle, with the exception of row S14.
      - low
      - The row says that the update is written or cancelled as if the record had been sent.
      - none needed
+
+Release 2.0
+-----------
+
+Release 2.0 closes release 1.2's function at 6.667 ns on new base layers. The
+changed specification (the opening and the NCO scale, Clocks, reset and test,
+Clock tree, Repair, Transition limits, Port budgets, Timing at 150 MHz,
+Floorplan, Short dwells and stale starts) was read by a reader who had no
+part in it and got the requirements, the specification, the release's
+targets, the RTL, the kit's Liberty and the run records. The reader worked a
+register-to-register path at 6.667 ns, each path class's cause and fix, the
+differential combiner's three products and their widths against the segment
+sums' bound, the SRAM read and input budgets from the Liberty, the
+transition limits against the tables and the period, the port budgets' share
+of the shorter cycle, and the clock tree, repair and floorplan steps through
+the text, and found the rows below. The reader found the path budget, the
+products' arithmetic (31-bit products, no saturation), the correlator, peak
+metric and short-dwell text against the RTL, the SRAM table, the limits'
+figures, release 1.2's failing classes, the port budgets and the floorplan's
+utilization consistent. The text was then corrected, and rows T1 to T4 also
+changed the flow or the records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - Clock tree said the spread comes back under 0.15 ns by sign-off, while the two rounds of the clock tree work then recorded gave 0.153 and 0.158 ns, and the layout of the time 0.187 ns.
+     - high
+     - The balance stage gained delay buffers in front of early branches, own parents for late leaves and the LEF's via cut resistances in its extraction; sign-off gives 0.106 ns on that layout, and the record gives the final figure.
+     - sign-off ``clocks`` and the release targets check (``make check-targets``); runs/clock_tree_2_0.rst
+   * - T2
+     - Clock tree described a buffer in front of early branches that the balance stage did not insert, left out its slew step, and stated the slew rule and the tree stage's trim rule other than the code runs them.
+     - medium
+     - The stage inserts such buffers now, and the text describes each step and rule as flow/cts.tcl and flow/clock_balance.tcl run them.
+     - the balance stage's log in every build
+   * - T3
+     - Timing at 150 MHz referred to the record for the final classes, the pilot tracker's margin, the macro clock offsets and the 18-bit trial, which the record did not hold.
+     - medium
+     - The release record gives the path classes of the final layout, the margins and the offsets.
+     - runs/release_2_0.rst
+   * - T4
+     - Floorplan said global routing ends one or two edges over at the corridor's mouth and cited a record that put its last edge under a strap at x 1,279.8 um; the target of no overflow was missed and not listed.
+     - medium
+     - The record's later sections give the edges of each layout; the miss stands in signoff/pending, with the release targets check reading it.
+     - ``make check-targets``; runs/placement_2_0.rst
+   * - T5
+     - Transition limits said the timer overstates the slew at a macro pin. The SRAM views measure 30% to 70% with a derate of 0.5 (0.8 of a full ramp) and the cells 20% to 80% (0.6), so a raw compare lets through edges a third slower than the macro's 0.5952 ns.
+     - medium
+     - Our timing holds the SRAM inputs to 0.446 ns slow and 0.285 ns fast in the cells' terms; release 2.0's worst are 0.327 and 0.126 ns.
+     - ``make timing`` (``macro_slew_over``) and its bad input tests/cases/timing_macro_slew
+   * - T6
+     - The NCO's frequency LSB was tied to the clock, though the NCO steps once a valid sample, and the predictor's rate field step read 17.8 Hz/s where it is 17.8 kHz/s at 140 Msample/s.
+     - medium
+     - Both scales are given as formulas in the sample rate, with their values at 140 and 150 Msample/s.
+     - none needed; the words are per sample
+   * - T7
+     - The delay tables' index was quoted from 0.3294 ns, and the text said that below 0.6408 ns a delay comes from the two lowest rows, where there are five.
+     - low
+     - The full index is given.
+     - none needed
+   * - T8
+     - SRAM reads and writes said an earlier macro clock takes time off the inputs' hold, where it adds to their hold slack, and gave the table's ranges without their data slew.
+     - low
+     - Corrected, with the data slew of the ranges and the enables' setup at the table's edge.
+     - none needed
+   * - T9
+     - The NCO loop text said the 3.2 ns budget leaves the select 3.2 ns; it leaves 3.467 ns, 3.257 ns after the uncertainty.
+     - low
+     - Corrected.
+     - NCO loop slack in ``make timing``
+   * - T10
+     - Repair said the last repair sizes cells alone and the nets keep their wires, while it adds slew and hold buffers.
+     - low
+     - The text says which steps add buffers and that the router routes their nets.
+     - the routed repair stage's log
+   * - T11
+     - Pilot tracker said a fourth stage would add a cycle, while the phase error already has five stages.
+     - low
+     - A sixth stage.
+     - none needed
+   * - T12
+     - Memories still gave read data up to 5.46 ns and about 1 ns left, against the new table's 5.33 ns and about 0.8 ns.
+     - low
+     - One figure, with its conditions, and a pointer to the table.
+     - none needed
+   * - T13
+     - Clock gating still ranked the gate enables of run 17 at 7.14 ns as if they were the present ones.
+     - low
+     - Named as release 1.1's; release 2.0's figures are in its record.
+     - ``make timing`` (gate enable slack)
+   * - T14
+     - Clocks, reset and test did not name mode ``capture``, which our timing holds at 20 ns.
+     - low
+     - Added, with its case analysis and budgets.
+     - ``make timing`` (capture at both corners) and tests/cases/timing_capture
+   * - T15
+     - The heading Short dwells and stale starts had an underline one character short.
+     - low
+     - Lengthened.
+     - none needed
+

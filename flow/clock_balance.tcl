@@ -367,9 +367,40 @@ proc mend_slew {} {
       incr changed
     }
     puts [format "slew at %s: %s to %s, %.3f ns" $name $original [[$inst getMaster] getName] [load_slew $inst]]
+    if {[load_slew $inst] > $::balance_slew} {
+      incr changed [split_long_loads $inst]
+    }
   }
   return $changed
 }
+
+# A net that no size of its driver brings within the aim spans too far: each
+# load over the aim, the farthest first, gets a repeater halfway along its
+# wire. The balance that follows evens out the delay that the repeater adds.
+proc split_long_loads {inst} {
+  set repeats 0
+  lassign [$inst getLocation] driver_x driver_y
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    lassign [$load getLocation] x y
+    lappend loads [list "[$load getName]/[[$iterm getMTerm] getName]" $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+  }
+  foreach load [lsort -real -decreasing -index 3 $loads] {
+    lassign $load pin x y
+    if {[get_property [get_pins $pin] slew_max] <= $::balance_slew} continue
+    set x [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]]
+    set y [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]
+    set count [incr ::repeaters]
+    insert_buffer -buffer_cell $::balance_repeater -load_pins [get_pins $pin] -location [list $x $y] \
+      -buffer_name balance_repeater_${count}_ -net_name balance_repeater_net_${count}_
+    incr repeats
+    puts [format "repeater for %s at %.1f %.1f um" $pin $x $y]
+  }
+  return $repeats
+}
+set repeaters 0
 
 # ROUNDS
 # Each round resizes on fresh parasitics, legalizes, and routes the nets that

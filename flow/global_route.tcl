@@ -56,6 +56,8 @@ foreach {layer adjustment} $layer_adjustments {
 # reports of an earlier run go first.
 file delete $results/congestion.rpt $results/congestion_repaired.rpt
 global_route -congestion_iterations 100 -congestion_report_file $results/congestion.rpt -verbose
+# a route that ends over the adjusted capacity says so before this line
+puts "global route ended: first route"
 
 # REPAIR
 estimate_parasitics -global_routing
@@ -65,6 +67,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+puts "global route ended: first repair"
 
 # SLEW OF THE NEW NETS
 # The nets that the repairs make are routed only as their session ends, and
@@ -79,6 +82,7 @@ repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/congestion_repaired.rpt
+puts "global route ended: second repair"
 
 # ANTENNAS
 repair_antennas $antenna_diode -ratio_margin $antenna_margin

@@ -52,6 +52,10 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $routed_setup_margin -sequence {size swap} -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+# hold buffers can drive long wires, so the slews are repaired once more, and
+# hold after that, since a larger cell is a faster one
+repair_design -slew_margin $slew_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $results/routed_repair_drc.rpt -verbose 1

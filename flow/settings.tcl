@@ -91,6 +91,7 @@ set balance_slew 0.20 ;# ns, on the routed wires without fill
 set balance_delays 20 ;# buffers inserted a round
 set balance_delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set balance_capacitance_scale 1.12 ;# the slow corner's, as in the timing
+set balance_repeater sg13g2_buf_8 ;# halfway along a tree wire that no driver size brings within the slew aim
 # The routed repair aims at 0.2 ns of setup on the routed wires, 0.08 ns for
 # the fill to come and the rest for the spread between extractions.
 set routed_setup_margin 0.35

@@ -165,8 +165,12 @@ class Def:
             match = re.match(r"\s*-\s+(\S+)", entry)
             if match:
                 self.nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
-        self.special_layers = {layer for layer, width in re.findall(r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)", section(text, "SPECIALNETS"))
-                               if int(width) > 0}
+        # the small patches that the grid adds beside narrow via stacks for
+        # the minimum area rules (SHAPE DRCFILL) are no straps
+        self.special_layers = {layer for layer, width, shape in
+                               re.findall(r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)(?:\s+\+\s+SHAPE\s+(\w+))?",
+                                          section(text, "SPECIALNETS"))
+                               if int(width) > 0 and shape != "DRCFILL"}
 
     def box(self, name):
         x, y, orientation = self.components[name]["placed"]

@@ -39,10 +39,15 @@ def figures(arguments):
             words = line.split()
             if len(words) == 2 and words[0] == "logic_cells":
                 found["logic_cells"] = int(words[1])
+    # Each route of the stage ends with a line of the flow's own; one that
+    # ends over the adjusted capacity prints GRT-9010 before it.
     with open(arguments.global_route_log) as handle:
-        overflow = re.findall(r"GRT-9038\] Overflow: (\d+) tracks on (\d+) gcell edges", handle.read())
-    if overflow:
-        found["global_route_overflow"] = int(overflow[-1][1])
+        text = handle.read()
+    routes = re.split(r"^global route ended: .*$", text, flags=re.M)
+    if len(routes) < 2:
+        raise ValueError("%s holds no finished global route" % arguments.global_route_log)
+    last = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity", routes[-2])
+    found["global_route_overflow"] = int(last[-1]) if last else 0
     return found
 
 
