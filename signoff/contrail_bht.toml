@@ -161,8 +161,6 @@ sources.VDD = [
   ["TopMetal1", 779.80, 942.00],
   ["TopMetal1", 779.80, 1042.00],
   ["TopMetal1", 779.80, 1142.00],
-  ["TopMetal1", 815.60, 942.00],
-  ["TopMetal1", 815.60, 1142.00],
   ["TopMetal1", 879.80, 42.00],
   ["TopMetal1", 879.80, 142.00],
   ["TopMetal1", 879.80, 242.00],
