@@ -379,7 +379,7 @@ changed the flow or the records.
    * - T1
      - Clock tree said the spread comes back under 0.15 ns by sign-off, while the two rounds of the clock tree work then recorded gave 0.153 and 0.158 ns, and the layout of the time 0.187 ns.
      - high
-     - The balance stage gained delay buffers in front of early branches, own parents for late leaves and the LEF's via cut resistances in its extraction; sign-off gives 0.106 ns on that layout, and the record gives the final figure.
+     - The balance stage gained delay buffers in front of early branches, own parents for late leaves, repeaters on long tree wires and the LEF's via cut resistances in its extraction; sign-off gives 0.134 ns on release 2.0's layout.
      - sign-off ``clocks`` and the release targets check (``make check-targets``); runs/clock_tree_2_0.rst
    * - T2
      - Clock tree described a buffer in front of early branches that the balance stage did not insert, left out its slew step, and stated the slew rule and the tree stage's trim rule other than the code runs them.
@@ -394,7 +394,7 @@ changed the flow or the records.
    * - T4
      - Floorplan said global routing ends one or two edges over at the corridor's mouth and cited a record that put its last edge under a strap at x 1,279.8 um; the target of no overflow was missed and not listed.
      - medium
-     - The record's later sections give the edges of each layout; the miss stands in signoff/pending, with the release targets check reading it.
+     - The soft-bit stage registers now stand in bit order across the corridor, so no north-stage wire runs beside the gain RAM; global routing of release 2.0 ends with no edge over, and the text and the record say so.
      - ``make check-targets``; runs/placement_2_0.rst
    * - T5
      - Transition limits said the timer overstates the slew at a macro pin. The SRAM views measure 30% to 70% with a derate of 0.5 (0.8 of a full ramp) and the cells 20% to 80% (0.6), so a raw compare lets through edges a third slower than the macro's 0.5952 ns.

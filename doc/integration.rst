@@ -2,33 +2,200 @@ Contrail-BHT integration notes
 ==============================
 
 These notes are for the owner of the demodulator top who places
-``contrail_bht``. They describe release 1.2, which changes release 1.1 in the
-metal layers only. Function and ports are described in *Contrail-BHT
-specification* and *Contrail-BHT interface*.
+``contrail_bht``. They describe release 2.0, a 150 MHz speed grade of release
+1.2 built on new base layers, and what changed for the chip since release
+1.2 (Changes from release 1.2). Function and ports are described in
+*Contrail-BHT specification* and *Contrail-BHT interface*.
 
-Release 1.2's layout is release 1.1's, run 17, with eleven spare cells wired
-in and 41 nets routed again (run 20). Its figures equal run 17's where the change leaves
-them alone, and the sections after Changes from release 1.1 give run 17's
-figures unless a sentence names another run. Release 1.0 has the layout of run
-15 (record *Release 1.0*), and its figures here are run 15's. Pins, Liberty
-arcs and constraints of release 1.0 were read from a rebuild of its commit
-34ff4a1 with its views.
-
-Release 1.2 is the tree of commit db0061f. From a fresh clone of it,
-``make signoff`` and the sign-off command's release run both gave SIGNOFF
-PASS with nothing open, the frozen check included, and every own check passed
-(record *Release 1.2*). An earlier tree of release 1.2, commit a606a2e, was
-signed off in the same way without the stale-start term, and is replaced by
-this one. Release 1.1 is the tree of commit 7c2382f, signed off from a fresh
-clone (record *Release 1.1*). Release 1.2's ``make`` rebuilds it from that
-commit, byte for byte, as the start of the change. Release 1.0 is rebuilt by
-checking out commit 34ff4a1.
+Release 2.0's layout is run 27 (record *Release 2.0*). The sections after the
+change sections were written for earlier releases and give the figures of
+the run they name (run 17 of release 1.1, or run 15 of release 1.0); where
+release 2.0 differs, Changes from release 1.2 gives its figure. Release 1.2
+is the tree of commit db0061f and is rebuilt by checking out that commit and
+running ``make signoff``, which rebuilds release 1.1 from commit 7c2382f
+first. Release 1.1 is the tree of commit 7c2382f and release 1.0 that of
+commit 34ff4a1.
 
 Timing figures are of two kinds, and each is marked. Sign-off figures come
 from the sign-off command, whose extraction does not see the metal fill. Our
 figures come from our extraction of the filled layout and the flow's timing
 script (``make timing``). The delivered parasitics, Liberty views and plain
 constraints are made from the same extraction.
+
+Changes from release 1.2
+------------------------
+
+Release 2.0 runs at 150 MHz (6.667 ns), for carriers of up to 75 Mbaud at two
+samples a symbol. Its function, ports, protocol at every port, modes and
+latencies are release 1.2's: the record leaves at K + 29 cycles, the pilot
+correction takes 17 cycles and the soft-bit bus 2. The RTL changes three
+units to meet the shorter cycle (specification, Timing at 150 MHz), and the
+testbench of release 1.2 passes on it unchanged.
+
+Masks
+~~~~~
+
+Every mask layer is new. The placement, clock tree, power grid vias and
+routing were built again, so no layer of release 1.2's GDS can be reused.
+Release 1.2's change in metal is part of the netlist now, and its spare
+flip-flop ``read_stage3`` is an ordinary register on a scan chain.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is release 1.2's, 1,812.48 x 1,209.60 um, with the core
+1,802.88 x 1,202.04 um. Every one of the 625 signal pins keeps its layer and
+position, which the floorplan check compares with a table read from release
+1.2's final DEF (``make check-floorplan``). No pin moved. The TopMetal1 supply
+straps keep their x positions, but the short TopMetal1 pieces that release
+1.2 had at x = 815.6 um in the gap between the state and gain RAMs are gone,
+since the gap holds no placement rows now.
+
+Clock
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0
+   * - period in ``func`` (ns)
+     - 7.14
+     - 6.667
+   * - mean clock arrival, slow / typical / fast, sign-off (ns)
+     - 1.590 / 1.004 / 0.669
+     - 1.775 / 1.127 / 0.755
+   * - clock skew, sign-off (ns)
+     - 0.232
+     - 0.134
+   * - port skew, sign-off (ns)
+     - 0.070
+     - 0.062
+   * - clock skew, ours with fill, slow / fast (ns)
+     - 0.201 / 0.111
+     - 0.143 / 0.117
+
+Our extraction of release 2.0 takes the LEF's 20 ohms a via cut, as
+sign-off's does, where release 1.2's took the database's 2 ohms, so our
+figures of the two releases come from different extractions.
+
+The tree is about 0.19 ns longer at the slow corner, since the balance stage
+puts delay buffers in front of early branches and repeaters on long trunk
+wires. The chip should deliver its clock to ``clk`` earlier by the block's
+mean arrival, as before (see Clock and reset). Scan shift stays at 50 MHz.
+
+Liberty arcs
+~~~~~~~~~~~~
+
+We read release 1.2's and release 2.0's func views at the conditions of the
+views check, as for Changes from release 1.0 below: the clock edge at ``clk``
+at time zero, inputs with no driver, 20 fF on every output. Setup is the
+period less the required time, so that it is comparable at both periods. The
+table gives the worst port of each group in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group and arc
+     - slow, 1.2
+     - slow, 2.0
+     - fast, 1.2
+     - fast, 2.0
+   * - ``smp_in_``, setup
+     - 1.722
+     - 0.635
+     - 0.736
+     - -0.016
+   * - ``cfg_``, setup
+     - 0.697
+     - 0.419
+     - 0.282
+     - -0.248
+   * - ``rec_tready``, setup
+     - 0.906
+     - 0.226
+     - 0.257
+     - -0.271
+   * - ``sb_in``, setup
+     - -0.194
+     - -1.248
+     - -0.171
+     - -0.854
+   * - ``rst_n``, setup (recovery at the synchronizer)
+     - 0.218
+     - -1.451
+     - 0.061
+     - -0.924
+   * - ``smp_in_``, hold
+     - 1.161
+     - 1.351
+     - 0.465
+     - 0.612
+   * - ``sb_in``, hold
+     - 1.268
+     - 1.540
+     - 0.504
+     - 0.656
+   * - ``smp_out_``, clock to output, latest
+     - 2.817
+     - 3.057
+     - 1.098
+     - 1.266
+   * - ``rec_``, clock to output, latest
+     - 3.237
+     - 3.242
+     - 1.248
+     - 1.293
+   * - ``sb_out``, clock to output, latest
+     - 3.360
+     - 2.691
+     - 1.264
+     - 1.111
+   * - ``scan_out``, clock to output, latest
+     - 4.159
+     - 3.654
+     - 1.556
+     - 1.473
+
+Most of the change in setup comes from the input slew: the views give each
+input the slew that the constraints' data limit leaves at its pin, which is
+now at most 0.64 ns where release 1.2's views took up to 1.75 ns. The longer
+tree moves hold and clock-to-output later by about the growth of the mean
+arrival. Every port meets the specification's budget at both corners by
+sign-off and by our timing. The chip's timer must time the top again with
+the release 2.0 views, which ``make views`` writes in both modes at both
+corners, at the new period.
+
+Transitions
+~~~~~~~~~~~
+
+The constraints hold every data pin and port to 0.64 ns at every corner, no
+longer to 1.75 ns, and the clock tree to 0.23 ns as before (specification,
+Transition limits). Our timing with fill gives at most 0.570 ns on data pins
+and 0.203 ns on the tree at the slow corner, and our timing also holds the
+SRAM inputs to 0.446 ns (0.327 ns worst). The plain SDC views carry the
+limits.
+
+Power
+~~~~~
+
+The workload's power is 26.05 mW by sign-off at 150 MHz (25.30 mW for
+release 1.2 at 140 MHz), against a budget of 27.9 mW, the same energy a
+sample as release 1.1's 26.0 mW at 140 MHz. Of it 14.79 mW are sequential,
+4.89 mW clock, 4.56 mW combinational and 1.81 mW the SRAMs. Our figure with
+fill is 21.48 mW (21.08 mW for release 1.2). The static drop is 0.43% on VDD
+(5.2 mV) by sign-off, up from 0.083%, since each rail's stacked via to a
+TopMetal1 strap now has two columns of cuts, and stays far inside 3%.
+
+Scan chains
+~~~~~~~~~~~
+
+The 8 chains were stitched again and hold 697 or 698 flip-flops each (693 or
+694 in release 1.2), with ``read_stage3`` and the new registers of the RTL
+changes on them. The 36 spare flip-flops stay off every chain. The chain
+trace and the shift simulation passed on the final netlist (record *Release
+2.0*), and the scan ports, their order and the shift protocol are unchanged.
 
 Changes from release 1.1
 ------------------------

@@ -1278,14 +1278,16 @@ Pilot tracker
 ~~~~~~~~~~~~~
 
 The phase error's CORDIC runs three iterations a stage, each a 20-bit add or
-subtract whose direction is the sign of the last. Stage 2 (``turn_x`` and
-``turn_y`` to ``early_x`` and ``early_y``) is the longest, about 5.45 ns of
-logic, and is the worst class of release 2.0. An iteration moved to another
+subtract whose direction is the sign of the last. Stages 2 and 3 (``turn_x``
+and ``turn_y`` to ``early_x`` and ``early_y``, and on to ``middle_x`` and
+``middle_y``) are the longest, about 5.45 ns of cells with their derate, and
+hold the worst paths of release 2.0 (+0.039 ns at stage 3 and +0.130 ns at
+stage 2, own timing with fill at the slow corner). An iteration moved to another
 stage would overload it, since stages 1, 4 and 5 keep only 0.3 to 0.45 ns,
 and a sixth stage would add a cycle to the pilot correction. An 18-bit
 datapath, which the inputs' range allows, was bit-exact but no faster after
-layout. The stage therefore stays as it is and meets the period with the
-margin given in the record. The error stage (``late_positive`` to ``error``),
+layout. The stages therefore stay as they are and meet the period with the
+margins above. The error stage (``late_positive`` to ``error``),
 which failed on release 1.2's layout, meets on the new placement without a
 change.
 
@@ -1331,8 +1333,10 @@ at 6.667 ns (-0.130 ns to ``u_history_port.phase_capture[56]``), with the
 macro's clock and the register's arriving together (1.615 and 1.614 ns): the
 output took 5.549 ns under the load of its wire into the channel, against
 5.23 ns at 5 fF. The capture registers therefore stay at the pins, with the
-shortest wire that placement gives. The macro clock offsets of the final
-layout, and whether they help or cost a read, are in the record.
+shortest wire that placement gives. In release 2.0's layout the macro clock
+pins arrive 0.023 ns before to 0.073 ns after the registers' mean at the
+slow corner and the worst read has +0.210 ns, so no useful skew is added at
+the macros.
 
 NCO loop and other port paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1353,7 +1357,9 @@ The complex multiplier (from the sine table and the sample registers), the
 angle estimator's CORDIC and the predictor's steps failed on release 1.2's
 layout by up to 0.296 ns and meet on the new placement with no RTL change.
 The paths that the RTL does not change move by up to 0.35 ns from one layout
-to the next, so the record gives the classes of the final layout.
+to the next. The classes of release 2.0's layout are in its record
+(runs/release_2_0.rst): no endpoint fails, and the worst of each class lies
+between +0.039 ns (pilot tracker) and +0.239 ns (NCO loop and ports).
 
 Floorplan
 ---------
@@ -1425,17 +1431,23 @@ nets took the corridor's mouth. Release 2.0 sends them through the gap:
   vertical tracks over its width.
 * Each rail's stacked via to a TopMetal1 strap has two columns of cuts, so it
   closes about 1 um of vertical tracks on Metal2 to Metal5 instead of the
-  strap's 4 um. The drop stays far inside the 3% budget.
+  strap's 4 um. The static drop rose from 0.083% to 0.43% (5.2 mV) with
+  the fewer cuts, far inside the 3% budget.
 * Global placement keeps cells from under the TopMetal1 straps outside the
   corridor, where the stacks stand.
 * The sb_in and sb_out port buffers are members of their stage's region, and
   the west and east port buffers move to their pin's latitude after global
   placement, so that their wires no longer run along the edge's last gcells.
 
-Global routing of release 2.0 still ends with one or two gcell edges, one
-track each, over the capacity that its layer adjustments reserve, at the
-corridor's mouth (runs/placement_2_0.rst). None is short of real tracks, and
-detailed routing is clean.
+* The soft-bit stage registers stand in bit order across the corridor's
+  full width, the north stage in the 190 um below the north edge and the
+  south stage in the 190 um below the inner row's halo, and hold their places
+  through global placement. Each bit then passes the gain RAM on one stage
+  net, and no north-stage wire runs beside the RAM.
+
+With these, global routing of release 2.0 ends with no gcell edge over the
+capacity that its layer adjustments reserve, and detailed routing is clean
+(runs/placement_2_0.rst).
 
 Short dwells and stale starts
 -----------------------------
@@ -1480,7 +1492,10 @@ written to entry 2 (Short dwells and stale starts). It then changed the predicto
 again for a reason from a review and a failing test: review row S2, and the
 bench's ``stale_dwells`` run, which fails on the first RTL of release 1.2
 (commit a606a2e), where a stale start's update made from entry 0's words is
-written to entry 1.
+written to entry 1. Release 2.0 changed the correlator array, the differential
+combiner and the peak search for a reason from a report: the path classes of
+release 1.2's layout at 6.667 ns (runs/release_2_0.rst). Its changes keep the
+cycle behaviour at every port, and the locked bench and model pass unchanged.
 
 Release 1.0
 -----------
@@ -1509,7 +1524,16 @@ clone (``make signoff`` and the sign-off command's release run, both SIGNOFF
 PASS with nothing open, the frozen check included; runs/release_1_2.rst).
 An earlier tree of release 1.2, commit a606a2e, had the short-dwell rules
 alone and left review row S2 open; it was signed off in the same way and is
-replaced. ``make`` rebuilds release 1.1's database from commit 7c2382f, which
-the checkout's history must hold, and applies the change as a scripted stage.
-Release 1.1 is rebuilt by checking out commit 7c2382f, and release 1.0 by
-checking out commit 34ff4a1.
+replaced. Release 1.2 is rebuilt by checking out commit db0061f and running
+``make signoff`` there: its ``make`` rebuilds release 1.1's database from
+commit 7c2382f, which the checkout's history must hold, and applies the
+change as a scripted stage (``eco/`` of that tree).
+
+Release 2.0
+-----------
+
+Release 2.0 is the 150 MHz speed grade of release 1.2, on new base layers:
+the same function, ports, modes and cycle behaviour at every port, closed at
+6.667 ns inside release 1.2's outline and pins (Timing at 150 MHz,
+runs/release_2_0.rst). Release 1.1 is rebuilt by checking out commit 7c2382f,
+and release 1.0 by checking out commit 34ff4a1.

@@ -85,3 +85,100 @@ pre-added ``current_sum`` and the segment RAM's capture register
 ``previous_word`` meet in one multiplier. By sign-off, without fill, it gave
 +0.154 ns setup, +0.045 ns hold, a clock skew of 0.165 ns and 2 data pins
 over 0.64 ns. That layout is the starting point of the changes below.
+
+Changes
+-------
+
+RTL, each change keeping the cycle behaviour at every port (specification,
+Timing at 150 MHz):
+
+* ``differential_combiner``: the current word's two pre-adds are registered
+  from ``dump_sum`` beside ``read_current``, and the three products are
+  ``aI (bI - bQ)``, ``bQ (aI + aQ)`` and ``bI (aQ - aI)``, 31 bits wide, so
+  only one pre-add stays behind the segment RAM's capture register. 34
+  registers more, 6 fewer product bits.
+* ``correlator_array``: the dump select registers its two 17-bit selections
+  and halves them after the register; an accumulator's restart no longer
+  takes ``broadcast_valid``, which drops it from 34 gates of each offset.
+* ``peak_search``: the metric adds the ones' complements of the negative
+  components and both carries in one adder.
+
+Synthesis then gives 34,699 logic cells and 5,584 registers (34,910 and
+5,551 for release 1.2's RTL at 6.667 ns). The locked testbench and model pass
+unchanged, and the mutant draw moved only line numbers.
+
+Flow, each step from a report or a measurement (runs/clock_tree_2_0.rst,
+runs/placement_2_0.rst):
+
+* the core fixed at release 1.2's, and a floorplan check of every pin
+  against release 1.2's;
+* the history write registers held below the inner row's gap, no rows in the
+  macro gaps, no cells under the TopMetal1 straps in global placement, the
+  port buffers by their pins and stages, and the soft-bit stage registers in
+  bit order across the corridor;
+* each rail's stack to TopMetal1 held to two columns of cuts;
+* repair with 25% of each slew limit in hand and a second slew pass on the
+  routes;
+* the clock tree's trim of early branches, and a balance stage on the routed
+  wires with delays, own parents, repeaters and resizes;
+* a last repair on the routed wires' extraction;
+* our extraction with the LEF's via cut resistances.
+
+Path classes
+------------
+
+Func at the slow corner, own timing with fill, setup endpoints under 0.3 ns
+by class (the first class that matches, as above). Release 1.2's layout
+comes from its own extraction (the database's 2 ohms a via cut), release
+2.0's from ours with the LEF's 20 ohms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.2 at 6.667 ns, worst (ns)
+     - endpoints under 0.3 ns
+     - release 2.0, worst (ns)
+     - endpoints under 0.3 ns
+   * - clock gate enables
+     - -0.331
+     - 3
+     - +0.117
+     - 2
+   * - SRAM reads and writes
+     - -0.130
+     - 53
+     - +0.210
+     - 11
+   * - NCO loop and other port paths
+     - -0.150
+     - 17
+     - +0.239
+     - 3
+   * - pilot tracker
+     - -0.264
+     - 112
+     - +0.039
+     - 50
+   * - correlator array
+     - -0.239
+     - 86
+     - +0.159
+     - 4
+   * - the rest
+     - -0.296
+     - 161
+     - +0.149
+     - 41
+   * - total
+     - -0.331
+     - 432
+     - +0.039
+     - 111
+
+No endpoint of release 2.0 fails. Its worst path is the pilot tracker's
+CORDIC, ``early_x[19]`` to ``middle_x[17]``, +0.039 ns; the stage from
+``turn_x`` and ``turn_y`` is within 0.01 ns of it. The SRAM clock pins arrive
+0.023 ns before to 0.073 ns after the registers' mean at the slow corner, and
+the worst read, ``u_history_phase_ram`` to ``phase_capture[47]``, has
++0.210 ns, so no useful skew was added at the macros.

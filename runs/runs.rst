@@ -226,6 +226,65 @@ after detailed routing. Area is cell area without fill.
      - 715,235
      - the layout of run 17; SIGNOFF PASS in both runs, nothing open
        (:doc:`release_1_1`)
+   * - 21 release 1.2's layout at 6.667 ns
+     - timing only, layout not rebuilt (``make baseline-classes``)
+     - -0.331 / -15.92 flow with fill
+     - 0.094 flow with fill
+     - run 17's
+     - -
+     - 715,235
+     - 152 setup endpoints fail, sorted by path class in :doc:`release_2_0`
+   * - 22 new base layers, release 1.2's RTL at 6.667 ns
+     - GDS, sign-off subset
+     - -0.121 / -0.255 flow with fill, 0.154 sign-off
+     - 0.064 flow with fill, 0.045 sign-off
+     - 6 edges, 6 tracks
+     - 0
+     - 728,505
+     - four products of the differential combiner fail; skew 0.165 ns by
+       sign-off, two data pins over 0.64 ns (:doc:`release_2_0`)
+   * - 23 RTL for 150 MHz (combiner, correlator, peak search)
+     - GDS, sign-off subset
+     - 0.111 / 0 flow with fill, 0.298 sign-off
+     - 0.064 flow with fill, 0.054 sign-off
+     - -
+     - 0
+     - 735,520
+     - the pilot tracker's CORDIC stage 2 is the worst class; own skew
+       0.237 ns, clock pins over 0.23 ns
+   * - 24 tree trim, routed balance, history writers below the gap
+     - GDS, sign-off subset
+     - -0.062 / -0.095 flow with fill, 0.097 sign-off
+     - 0.057 flow with fill, 0.026 sign-off
+     - 2 edges, 2 tracks
+     - 0
+     - 733,854
+     - skew 0.175 ns by sign-off, three data pins over 0.64 ns
+       (:doc:`clock_tree_2_0`, :doc:`placement_2_0`)
+   * - 25 narrower rail stacks, routed repair
+     - GDS, sign-off subset
+     - 0.048 / 0 flow with fill, 0.227 sign-off
+     - 0.080 flow with fill, 0.063 sign-off
+     - 2 edges, 2 tracks
+     - 0
+     - 735,409
+     - no pin over a slew limit; skew 0.187 ns by sign-off
+   * - 26 delays in the balance, LEF via resistance in our extraction
+     - GDS, sign-off subset
+     - 0.016 / 0 flow with fill, 0.203 sign-off
+     - 0.067 flow with fill, 0.070 sign-off
+     - 2 edges, 2 tracks
+     - 0
+     - 736,209
+     - skew 0.106 ns by sign-off, power 27.01 mW (:doc:`clock_tree_2_0`)
+   * - 27 stage registers in bit order, tree repeaters
+     - GDS, whole sign-off
+     - 0.039 / 0 flow with fill, 0.263 sign-off
+     - 0.061 flow with fill, 0.057 sign-off
+     - 0 edges
+     - 0
+     - 734,504
+     - release 2.0's layout; every target met (:doc:`release_2_0`)
 
 Release 1.1
 -----------
@@ -355,3 +414,15 @@ stale-start term from five more spares of the same region, a spare flip-flop
 among them, and routes 41 nets again, 35 whose pins change and 6 that the
 router moved beside them. The release record, :doc:`release_1_2`, has the
 table against release 1.1.
+
+Release 2.0
+-----------
+
+Release 2.0 builds new base layers at 6.667 ns from release 1.2's RTL with
+the changes of runs 23 to 27. Run 21 times release 1.2's own layout at the
+new clock and gives the path classes that the RTL changes answer; run 22 is
+the same RTL on new base layers. Runs 24 to 27 close the clock tree's spread,
+the global route and the slews (:doc:`clock_tree_2_0`,
+:doc:`placement_2_0`). The release record, :doc:`release_2_0`, has the table
+against release 1.2.
+
