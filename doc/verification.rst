@@ -416,6 +416,29 @@ documents allow.
   than the outcome. The cut start has no update, and the run changes only the
   gains and the gap, so its SOSF is the same under either word.
 
+Release 2.0
+-----------
+
+Release 2.0 changes the correlator array, the differential combiner and the
+peak search for timing at 6.667 ns, and keeps the cycle behaviour at every
+port. The bench, its included files and the model are release 1.2's, locked
+(``signoff lock`` compares them), and every run passes on the new RTL at the
+new period, in the design's own bench and in the extra bench with its
+checkers. The bad inputs of tests/cases that patch the correlator array
+(``reset_tap_valid.patch``, ``gate_accumulator_open.patch``) were moved to
+the changed lines and plant the same faults, and every bad input is still
+caught.
+
+We ran the mutant check on the RTL before and after the changes, default
+draw. The draw holds the same mutants with the same verdicts, and only the
+line numbers of the changed files move (correlator_array.sv 231, 232 and 194
+to 235, 236 and 198, differential_combiner.sv 191 to 195, peak_search.sv 114
+to 119). The default draw catches 28 of 30 and 20 of 20 (own bench 93.3% and
+95.0%) and the second draw (``--seed 2``) 28 of 30 and 20 of 20 (own bench
+90.0% and 100%), with the survivors of release 1.2. Coverage by the own bench
+is 99.9% of lines and 99.5% of branches. Our equivalence check proves the
+placed and the final netlist equal to the new RTL.
+
 Mutation check
 --------------
 

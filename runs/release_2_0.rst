@@ -182,3 +182,102 @@ CORDIC, ``early_x[19]`` to ``middle_x[17]``, +0.039 ns; the stage from
 0.023 ns before to 0.073 ns after the registers' mean at the slow corner, and
 the worst read, ``u_history_phase_ram`` to ``phase_capture[47]``, has
 +0.210 ns, so no useful skew was added at the macros.
+
+Before and after
+----------------
+
+Release 1.2 is run 20 (runs/release_1_2.rst) at 7.14 ns; release 2.0 is run
+27 at 6.667 ns. Sign-off figures are the sign-off command's, without fill;
+own figures are our timing with fill, release 1.2's from its own extraction
+(2 ohms a via cut) and release 2.0's from ours with the LEF's 20 ohms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (run 20)
+     - release 2.0 (run 27)
+   * - clock period, func (ns)
+     - 7.14
+     - 6.667
+   * - logic cells / registers at synthesis
+     - 34,559 / 5,550
+     - 34,699 / 5,584
+   * - all cells at synthesis, sign-off's ``synth_cells``
+     - 35,058
+     - 35,839
+   * - final cell area, without fill (um2)
+     - 715,235
+     - 734,504
+   * - setup, func slow, sign-off / own with fill (ns)
+     - +0.356 / +0.142
+     - +0.263 / +0.039
+   * - setup, shift slow, sign-off (ns)
+     - +8.416
+     - +8.808
+   * - hold, fast, sign-off / own with fill (ns)
+     - +0.066 / +0.094
+     - +0.057 / +0.061
+   * - NCO loop setup, slow / fast (ns, own with fill)
+     - +0.323 / +2.314
+     - +0.239 / +1.987
+   * - NCO loop hold, slow / fast (ns, own with fill)
+     - +0.395 / +0.137
+     - +0.442 / +0.148
+   * - scan capture setup / hold / recovery / removal (ns, own, worst corner)
+     - +4.403 / +0.094 / +4.403 / +0.407
+     - +5.680 / +0.061 / +6.321 / +0.113
+   * - clock insertion, slow (ns, sign-off mean / own latest)
+     - 1.590 / 1.784
+     - 1.775 / 1.979
+   * - clock skew, slow (ns, sign-off / own)
+     - 0.232 / 0.201
+     - 0.134 / 0.143
+   * - clock skew, fast (ns, own)
+     - 0.111
+     - 0.117
+   * - port skew (ns, sign-off)
+     - 0.070
+     - 0.062
+   * - worst clock / data transition, slow (ns, own with fill)
+     - 0.175 / 1.604, limits 0.23 / 1.75
+     - 0.203 / 0.570, limits 0.23 / 0.64
+   * - data pins over 0.64 ns, slow
+     - 2,249
+     - 0
+   * - global route over the reserved capacity
+     - 11 edges, 11 tracks (run 17)
+     - 0
+   * - workload power, sign-off / own with fill (mW)
+     - 25.30 / 21.08
+     - 26.05 / 21.48
+   * - of it sequential, clock, combinational, macros (mW, sign-off)
+     - 14.36, 5.45, 3.80, 1.69 (run 17)
+     - 14.79, 4.89, 4.56, 1.81
+   * - static drop, VDD (%)
+     - 0.083
+     - 0.43
+   * - record, pilot and pass-through latency (cycles)
+     - 61, 17, 2
+     - 61, 17, 2
+   * - coverage, lines / branches
+     - 99.9% / 99.5%
+     - 99.9% / 99.5%
+   * - mutants, default draw, all / control (own bench)
+     - 93.3% / 95.0%
+     - 93.3% / 95.0%
+   * - mutants, second draw (``--seed 2``), all / control (own bench)
+     - 90.0% / 100%
+     - 90.0% / 100%
+   * - scan chains
+     - 8 of 693 or 694, ``read_stage3`` on none
+     - 8 of 697 or 698, ``read_stage3`` on one
+   * - die (um)
+     - 1,812.48 x 1,209.60
+     - 1,812.48 x 1,209.60, every pin in place
+
+Power grows by 3% at 7% more clock: the sequential and combinational parts
+grow with the rate, and the clock tree's part falls from 5.45 to 4.89 mW on
+the new tree. We did not trace the clock tree's part further. At the same
+energy a sample as release 1.1's 26.0 mW at 140 MHz, the budget at 150 MHz
+is 27.9 mW.
