@@ -7,7 +7,10 @@ These notes are for the owner of the demodulator top who places
 1.2 (Changes from release 1.2). Function and ports are described in
 *Contrail-BHT specification* and *Contrail-BHT interface*.
 
-Release 2.0's layout is run 27 (record *Release 2.0*). The sections after the
+Release 2.0 is the tree of commit 80bbaff. From a fresh clone of it,
+``make signoff`` and the sign-off command's release run both gave SIGNOFF
+PASS with nothing open, and every own check passed. Its layout is run 27
+(record *Release 2.0*). The sections after the
 change sections were written for earlier releases and give the figures of
 the run they name (run 17 of release 1.1, or run 15 of release 1.0); where
 release 2.0 differs, Changes from release 1.2 gives its figure. Release 1.2

@@ -1532,8 +1532,12 @@ change as a scripted stage (``eco/`` of that tree).
 Release 2.0
 -----------
 
-Release 2.0 is the 150 MHz speed grade of release 1.2, on new base layers:
+Release 2.0 is the tree of commit 80bbaff, the 150 MHz speed grade of
+release 1.2, on new base layers:
 the same function, ports, modes and cycle behaviour at every port, closed at
 6.667 ns inside release 1.2's outline and pins (Timing at 150 MHz,
-runs/release_2_0.rst). Release 1.1 is rebuilt by checking out commit 7c2382f,
-and release 1.0 by checking out commit 34ff4a1.
+runs/release_2_0.rst). It was signed off from a fresh clone with an empty
+build folder (``make signoff`` and the sign-off command's release run, both
+SIGNOFF PASS with nothing open), and its views were built there. Release 1.1
+is rebuilt by checking out commit 7c2382f, and release 1.0 by checking out
+commit 34ff4a1.

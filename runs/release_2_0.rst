@@ -281,3 +281,120 @@ grow with the rate, and the clock tree's part falls from 5.45 to 4.89 mW on
 the new tree. We did not trace the clock tree's part further. At the same
 energy a sample as release 1.1's 26.0 mW at 140 MHz, the budget at 150 MHz
 is 27.9 mW.
+
+Commands
+--------
+
+Release 2.0 is the tree of commit 80bbaff. It was built and signed off from
+a fresh clone of that commit, beside the project's lock, with its build
+folder a link to an empty folder, on 4 threads for the layout stages. In the
+clone, in this order::
+
+    make signoff
+    signoff run signoff/contrail_bht.toml --release
+    make views
+
+``make signoff`` took 24 min 5 s and exited 0, the release run 4 min 31 s
+and exited 0, and ``make views`` found every view already built and exited
+0. The clone's final DEF and GDS equal run 27's byte for byte. Before it, a
+whole ``signoff run signoff/contrail_bht.toml --record`` on run 27 wrote
+runs/signoff.csv (12 min 42 s, SIGNOFF PASS).
+
+Sign-off
+--------
+
+``make signoff``::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        14 of 14 items passed, 14 s
+    PASS  slack        36 of 36 items passed, 38 s
+    PASS  clocks       10 of 10 items passed, 77 s
+    PASS  gatesim      22 of 22 items passed, 131 s
+    PASS  mutants      2 of 2 items passed, 160 s
+    PASS  rtl          7 of 7 items passed, 246 s
+    PASS  drc          3 of 3 items passed, 754 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS contrail_bht: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run --release``::
+
+    PASS  mutants      2 of 2 items passed, 128 s
+    PASS  drc          3 of 3 items passed, 267 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... synth_cells=35839 ... power_mw=26.047 period_ns=6.667 setup_slack_ns=0.2627 hold_slack_ns=0.05717 ...
+    SIGNOFF PASS contrail_bht: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Nothing was open and no pending list exists. The configuration has no
+``[frozen]`` table, since every layer is new. At a release the mutant check
+counts the design's own bench alone: 28 of 30 caught (93.3%, bar 85%) and 19
+of 20 in control logic (95%, bar 70%), with the survivors of release 1.2
+(register_bank.sv:119, pilot_tracker.sv:454, and predictor.sv:191 in control
+logic, which the extra bench's gate checkers catch). The second draw
+(``--seed 2``, run on run 27's RTL) caught 28 of 30 and 20 of 20, by the own
+bench 90.0% and 100%. Coverage by the own bench is 99.9% of lines and 99.5%
+of branches.
+
+Notes of the sign-off command, and what was done about each:
+
+* equiv and rtl: compared with ``scan_en`` and ``scan_mode`` low, scan
+  outputs not compared. Scan is checked by our scan trace and shift
+  simulation on the final netlist (8 chains of 697 to 698 flip-flops, 5,582
+  in all, every pattern bit seen after 1,460 shifts) and by the test enable
+  check (88 gates from ``scan_en``), which passed.
+* rtl: 212 of 18,848 compare points (``u_derotator.u_complex_multiplier``)
+  rest on 20,000 random cycles, in each of the record run, ``make signoff``
+  and the release run. Release 1.2's runs left 217 (the same unit) and 326
+  (``u_angle_estimator.angle``). Our equivalence check of the final netlist
+  against the RTL, in ``make signoff``, proved every point (EQUIVALENT,
+  exit 0).
+* mutants: the survivors are proved to change no port by
+  ``make mutant-proofs``, which passed in ``make signoff``. Five mutants of
+  the whole draw and one of the control draw were set aside by the command's
+  own rule and redrawn.
+* crossings: mode shift was not searched, and Gray coding, pulse widths and
+  data stability are left to the bench. Its crossings are the asynchronous
+  reset into the reset synchronizer, which the bench's reset runs and the
+  four-state reset check cover.
+* corners: the kit's extraction rules are nominal, scaled by 1.12 and 0.88,
+  as our own extraction does.
+* constrained: ``rst_n`` is timed by its maximum delay alone (6.667 ns).
+* power: activity from a run without cell delays, so glitch power is left
+  out, and the flip-flops' stateless internal power tables are counted on top
+  of the state tables (runs/power_comparison.rst); ours with fill is
+  21.48 mW.
+* routing: the router's checker skips some LEF58_ENCLOSURE rules, and nets
+  with a non-default rule were held to the LEF's spacing. The kit's DRC deck
+  passed on the GDS.
+* ir: static, with ideal supplies at the chip's TopMetal2 crossings; 0.43%
+  (5.2 mV) on VDD.
+* lvs and drc: the SRAM macros are black boxes, and density was not checked
+  by the command. ``make density`` ran the kit's density deck on the filled
+  GDS and passed on every layer of the block.
+
+Own checks
+----------
+
+Every own check in ``make signoff`` passed, and each bad input was caught:
+timing of func, shift and capture at both corners with the transition limits
+and the SRAM input limit, the release targets (clock skew 0.134 ns, power
+26.05 mW, 34,699 logic cells, no global route edge over), power with fill
+(21.48 mW), the views checks in both modes, floorplan (every pin at release
+1.2's place, the history writers below the gap), TopMetal2, strict antennas,
+fill, density, the four-state reset check, scan trace and shift on the final
+netlist, the bound checkers, the bench's bad inputs, the mutant proofs, the
+test enable of every clock gate on the final netlist, equivalence of the
+final netlist with the RTL, and the gate-level latencies (pilot 17 cycles,
+pass-through 2, four runs).
+
+What is not run, or open
+------------------------
+
+* ``make mutant-equivalence`` is no part of ``make ci`` or ``make signoff``:
+  the equivalence checker gives no answer on mutant pilot_tracker.sv:454.
+* Host writes that reach the preset registers while a read is in flight are
+  not driven by the bench (doc/verification.rst).
+* The pilot tracker's CORDIC stage 3 is the worst path, +0.039 ns own with
+  fill, and paths that the RTL does not change moved by up to 0.35 ns between
+  layouts during this work, so a small change elsewhere can take that margin.
+* The clock tree's share of power fell from 5.45 to 4.89 mW; we did not trace
+  why.
