@@ -345,3 +345,17 @@ What failed or stayed open
   run on ``build/flow``.
 * No check of the new placement rule (bit order and slot of each stage
   register) was written.
+
+After the merge
+~~~~~~~~~~~~~~~
+
+The stage placement went into run 27 with the clock balance's repeaters and
+a last hold repair after the slew repair on the routed wires
+(runs/release_2_0.rst). There hold is +0.061 ns at the fast corner by our
+timing with fill and +0.057 ns by sign-off, so the hold loss above is no
+longer a fault; no data pin is over 0.64 ns (0.570 ns worst); global routing
+ends with no edge over, which the release targets check reads from the
+flow's own end-of-route lines rather than the router's last overflow line;
+and the grid layers check passes, since it now takes the grid's DRC patches
+beside the narrowed rail stacks (Metal3, ``SHAPE DRCFILL``) for no straps.
+No check of the stage registers' bit order was written.
