@@ -701,3 +701,40 @@ Not met and not done
   change (after an edit to a comment) gave the same timing to the last
   digit, and sign-off ran on the build before that edit. The trial folders
   were removed after their figures were taken.
+
+After the merge
+~~~~~~~~~~~~~~~
+
+Our extraction, the balance stage and the routed repair now all take the
+LEF's 20 ohms a via cut (``extract_with_lef_cuts`` in flow/queries.tcl), so
+our skew with fill reads beside sign-off's. On the next placement, with the
+soft-bit stage registers in bit order (runs/placement_2_0.rst), the trunk
+net of ``clkbuf_leaf_0_clk`` reached three unit gates and a trunk buffer
+1,350 um apart, and no size of its driver brought it under the 0.20 ns slew
+aim (0.284 ns at the record output's gate with fill). The balance stage now
+gives each load of such a net that stays over the aim a repeater
+(``sg13g2_buf_8``) halfway along its wire, and balances the delay that the
+repeaters add in the same round. On run 27, release 2.0's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 27
+   * - sign-off ``clock_skew_ns`` / latency / port skew (ns)
+     - 0.134 / 1.775 / 0.062
+   * - sign-off setup / hold (ns)
+     - +0.263 / +0.057
+   * - own skew, slow / fast (ns, with fill)
+     - 0.143 / 0.117
+   * - own insertion, slow / fast, latest (ns)
+     - 1.979 / 0.875
+   * - own clock slew, slow / fast (ns)
+     - 0.203 / 0.099
+   * - own setup, slow / hold, fast (ns)
+     - +0.039 / +0.061
+
+The skew is under the target of 0.15 ns but above the 0.106 ns of the
+placement before, since the repeaters' branches arrive later than the stage's
+delays could match within its two rounds. The aim of release 1.0's 0.119 ns
+is not reached on run 27.
