@@ -1443,7 +1443,9 @@ nets took the corridor's mouth. Release 2.0 sends them through the gap:
   full width, the north stage in the 190 um below the north edge and the
   south stage in the 190 um below the inner row's halo, and hold their places
   through global placement. Each bit then passes the gain RAM on one stage
-  net, and no north-stage wire runs beside the RAM.
+  net, and no north-stage wire runs beside the RAM. The floorplan check
+  (``stage_order``) holds both stages in bit order: bit 0 at the top of the
+  westmost column, each column of one cell width filled downwards.
 
 With these, global routing of release 2.0 ends with no gcell edge over the
 capacity that its layer adjustments reserve, and detailed routing is clean

@@ -358,4 +358,8 @@ ends with no edge over, which the release targets check reads from the
 flow's own end-of-route lines rather than the router's last overflow line;
 and the grid layers check passes, since it now takes the grid's DRC patches
 beside the narrowed rail stacks (Metal3, ``SHAPE DRCFILL``) for no straps.
-No check of the stage registers' bit order was written.
+A check of the stage registers' bit order (``stage_order`` in ``make
+check-floorplan``) was added after release 2.0, with a bad input that moves
+bit 0 of the north stage into the last column. On run 27's placed layout it
+passes (each stage 196 bits in 6 columns in bit order) and catches the bad
+input; read on run 27's final DEF, the order still holds.

@@ -48,6 +48,8 @@ PASS_CELLS = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 HISTORY_WRITERS = re.compile(r"^u_history_port\.history_(write_data|address)\W")
 HISTORY_WRITER_COUNT = 72
 HISTORY_WRITER_SLACK = 10.0  # um that legalization may move a register out of its box
+STAGES = ("south_stage", "north_stage")
+STAGE_BITS = 196  # soft bits across the pass-through
 
 
 class InputError(Exception):
@@ -578,6 +580,36 @@ def main():
                 len(outside), area[0], area[2], area[1], area[3], outside[0], centers[outside[0]][0], centers[outside[0]][1]))
         checks.report("history_writers", not problems, ", ".join(problems) if problems else
                       "%d registers below the inner gap, x %.1f to %.1f um" % (len(writers), area[0], area[2]))
+
+    # SOFT-BIT STAGE ORDER
+    # each stage stands in columns across the corridor, bit 0 at the top of the
+    # westmost column and each column filled downwards, so that every bit
+    # passes the gain RAM on one straight wire (flow/place.tcl); a column is a
+    # cell width, which the stagger inside it stays under
+    problems = []
+    columns = {}
+    for stage in STAGES:
+        pattern = re.compile(r"^u_softbit_passthrough\.%s\\?\[(\d+)\\?\]" % stage)
+        bits = {int(match.group(1)): name for name, match in
+                ((name, pattern.match(name)) for name, component in placed.components.items()
+                 if component["placed"] is not None) if match}
+        if sorted(bits) != list(range(STAGE_BITS)):
+            problems.append("%s has %d placed bits, not 0 to %d" % (stage, len(bits), STAGE_BITS - 1))
+            continue
+        width = placed.components[bits[0]]["size"][0]
+        west = min(placed.box(name)[0] for name in bits.values())
+        keys = [(int((placed.box(bits[bit])[0] - west) / width + 1e-6), -placed.box(bits[bit])[1])
+                for bit in range(STAGE_BITS)]
+        breaks = [bit for bit in range(1, STAGE_BITS) if keys[bit] <= keys[bit - 1]]
+        columns[stage] = keys[-1][0] + 1
+        if breaks:
+            bit = breaks[0]
+            problems.append("%s: %d bits out of order, first bit %d at %.2f %.2f after bit %d at %.2f %.2f" % (
+                stage, len(breaks), bit, placed.box(bits[bit])[0], placed.box(bits[bit])[1],
+                bit - 1, placed.box(bits[bit - 1])[0], placed.box(bits[bit - 1])[1]))
+    checks.report("stage_order", not problems, ", ".join(problems) if problems else
+                  ", ".join("%s %d bits in %d columns in bit order" % (stage, STAGE_BITS, columns[stage])
+                            for stage in STAGES))
 
     print("%d failed" % checks.failed)
     return 1 if checks.failed else 0
