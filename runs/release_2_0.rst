@@ -278,9 +278,41 @@ own figures are our timing with fill, release 1.2's from its own extraction
 
 Power grows by 3% at 7% more clock: the sequential and combinational parts
 grow with the rate, and the clock tree's part falls from 5.45 to 4.89 mW on
-the new tree. We did not trace the clock tree's part further. At the same
-energy a sample as release 1.1's 26.0 mW at 140 MHz, the budget at 150 MHz
-is 27.9 mW.
+the new tree. At the same energy a sample as release 1.1's 26.0 mW at
+140 MHz, the budget at 150 MHz is 27.9 mW.
+
+The clock tree's part was traced after the release from the sign-off
+command's per-instance power tables (``power/instances.tsv``) of run 20 and of
+the release run of run 27's layout, with ``scripts/clock_power_split.py``,
+which sums the tree buffers (``clkbuf*``, ``balance*``) apart for the free
+tree and for the branches behind a clock gate in each final netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree buffers, internal / switching power (mW, sign-off)
+     - release 1.2 (run 20, 140 MHz)
+     - release 2.0 (run 27, 150 MHz)
+   * - free tree
+     - 239 buffers, 1.831 / 2.240
+     - 230 buffers, 1.153 / 2.256
+   * - behind a clock gate
+     - 779 buffers, 0.498 / 0.646
+     - 803 buffers, 0.495 / 0.719
+   * - all
+     - 1,018 buffers, 2.329 / 2.885
+     - 1,033 buffers, 1.648 / 2.975
+
+The fall is in the internal power of the free tree's buffers. Its leaves
+are smaller: 156 ``sg13g2_buf_2``, 38 ``sg13g2_buf_4`` and 21
+``sg13g2_buf_8`` in release 2.0, against 2, 120 and 88 in release 1.2, and a
+smaller buffer spends less internal energy a transition (3.0 uW a
+``sg13g2_buf_2`` leaf against 5.2 uW a ``sg13g2_buf_4`` and 10.4 uW a
+``sg13g2_buf_8`` in release 1.2). The tree builder chose those sizes: the
+branch trim resized 21 of its 993 buffers (``cts.log``). The switching power of
+the free tree stayed at 2.24 to 2.26 mW at 7% more clock, so the capacitance
+that it switches fell by about 6%. Why the builder took smaller leaves on
+the new placement was not traced.
 
 Commands
 --------
@@ -396,5 +428,6 @@ What is not run, or open
 * The pilot tracker's CORDIC stage 3 is the worst path, +0.039 ns own with
   fill, and paths that the RTL does not change moved by up to 0.35 ns between
   layouts during this work, so a small change elsewhere can take that margin.
-* The clock tree's share of power fell from 5.45 to 4.89 mW; we did not trace
-  why.
+* The clock tree's share of power fell from 5.45 to 4.89 mW, in the internal
+  power of the free tree's smaller leaf buffers (see Before and after); why
+  the tree builder took smaller leaves on the new placement was not traced.
