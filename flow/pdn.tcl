@@ -19,7 +19,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # (78 nA/um2) and with the chip's TopMetal2 pairs feeding every 100 um:
 # - Metal1 rail, 0.44 um at 0.135 ohm/sq, a VDD rail every 7.56 um fed every
 #   100 um by TopMetal1: 0.59 uA/um x 0.31 ohm/um x 100^2 / 8 = 0.2 mV
-# - via stack to TopMetal1, 20 ohm a cut, about 9 cuts a level: 59 uA x 10 ohm = 0.6 mV
+# - via stack to TopMetal1, two cuts a level ($rail_stack_columns), 20 ohm a cut
+#   on Via1 to Via4 and 4 ohm on TopVia1: 59 uA x 42 ohm = 2.5 mV
 # - TopMetal1 strap, 4 um at 0.021 ohm/sq, 7.8 uA/um over 100 um between
 #   feeds: 7.8 uA/um x 5.3 mohm/um x 100^2 / 8 = 0.05 mV
 # - Metal5 straps tie the TopMetal1 straps together and carry the macros
