@@ -332,6 +332,15 @@ and exited 0, and ``make views`` found every view already built and exited
 whole ``signoff run signoff/contrail_bht.toml --record`` on run 27 wrote
 runs/signoff.csv (12 min 42 s, SIGNOFF PASS).
 
+After the release, commit 3641e22 added the floorplan check ``stage_order``
+and scripts/clock_power_split.py and corrected the drop budget's comment in
+flow/pdn.tcl. ``make signoff`` on that tree, from an emptied build folder,
+took 23 min 58 s and exited 0: SIGNOFF PASS with 30 checks, every own check
+passed and every bad input caught, ``stage_order``'s among them. Its final
+DEF and GDS equal run 27's byte for byte, and its ``rtl`` note again left 212
+of 18,848 compare points in ``u_derotator.u_complex_multiplier`` to random
+cycles.
+
 Sign-off
 --------
 
