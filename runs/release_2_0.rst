@@ -384,7 +384,8 @@ Notes of the sign-off command, and what was done about each:
   check (88 gates from ``scan_en``), which passed.
 * rtl: 212 of 18,848 compare points (``u_derotator.u_complex_multiplier``)
   rest on 20,000 random cycles, in each of the record run, ``make signoff``
-  and the release run. Release 1.2's runs left 217 (the same unit) and 326
+  and the release run, and again in the later ``make signoff`` on commit
+  3641e22. Release 1.2's runs left 217 (the same unit) and 326
   (``u_angle_estimator.angle``). Our equivalence check of the final netlist
   against the RTL, in ``make signoff``, proved every point (EQUIVALENT,
   exit 0).
