@@ -1364,92 +1364,276 @@ between +0.039 ns (pilot tracker) and +0.239 ns (NCO loop and ports).
 Floorplan
 ---------
 
-The outline follows from a starting utilization of 52% (all instance area of
-the synthesized netlist, macros included, over the core area) and a width of
-1.5 times the height. From release 2.0 the core is fixed at release 1.2's
-1,802.88 x 1,202.04 um, so that the block fits its old slot, and the
-floorplan check holds the synthesized netlist to 52% of it within half a
-point (52.3% for release 2.0's netlist). The plan's estimate was 540,000 um2 of cells and
-565,255 um2 of macros, for a core of 2.13 mm2, about 1,786 x 1,190 um. The
-synthesized netlist of release 1.1 at K = 32 holds 1,126,582 um2 of
-instances, macros included, so the core is 1,126,582 / 0.52 = 2.17 mm2, or
-1,802 x 1,202 um at 1.5:1. Snapped to rows and sites it is 1,802.88 x
-1,202.04 um, which clears the 1,719 um minimum width below by 84 um, so the
-width rule does not bind before 52%. Release 1.0's netlist (1,180,377 um2)
-gave 1,842.72 x 1,228.50 um.
+From release 3.0 the outline follows from 60% utilization (all instance area
+of the synthesized netlist, macros included, over the core area) at a width of
+1.5 times the height. The synthesized netlist holds 1,133,944 um2 of
+instances, 565,255 um2 of them in the six macros, so the core is
+1,133,944 / 0.60 = 1,889,907 um2, or 1,683.7 x 1,122.5 um. Snapped to rows
+(3.78 um) and sites (0.48 um) it is 1,683.84 x 1,122.66 um (297 rows), at
+59.99% and a width over height of 1.4999. With the margins of one row and ten
+sites the die is 1,693.44 x 1,130.22 um, 1,913,960 um2, against 2,192,376 um2
+in release 2.0 (12.7% less). The floorplan script computes the outline from
+the netlist in the same way, and the floorplan check holds it to 60% within
+half a point and to 1.5 within 0.01.
 
-* South row, flush with the south and west core edges, MX so the pins face
-  north: ``u_segment_ram`` and ``u_difference_ram``, 40 um apart. The
-  correlator array and back end sit above them.
-* North inner row, R0 so the pins face south: ``u_state_ram`` and
-  ``u_gain_ram``, 60 um apart. The predictor sits below them.
-* North outer row, flush with the north edge, R0: ``u_history_phase_ram`` and
-  ``u_history_timing_ram``, 60 um apart. Their pins face an 80 um channel
-  between the two north rows, which holds only their interface registers. The
-  shared history bus leaves the channel through the 60 um gap of the inner row.
-* Soft-bit corridor: a macro-free strip east of the north rows and their halo,
-  running the full height, 120 um wide where the outline allows and never under
-  80 um. The sb_in and sb_out pins sit at the same x in it. Stage 1 is placed in
-  the corridor south of the inner north row, stage 2 from the north edge down to
-  the inner row's south halo, at under 40% density.
-* The north rows, their gaps and halos and the minimum corridor need a core at
-  least 1,719 um wide. The floorplan script stops if the outline is narrower.
-* Logic band between the rows, west to east: sample input and derotator with the
-  pilot tracker beside the NCO, correlator array over the south row, back end,
-  predictor under the north rows, control, record output at the east edge.
-* Halos of 20 um around macros (10 um on the corridor side), with soft placement
-  blockages over the gaps between macros.
-* Power: Metal1 rails, Metal5 horizontal straps, TopMetal1 vertical straps as the
-  block's supply pins, and a macro grid with at least two Metal5 straps across
-  each supply pin band of every SRAM. The chip feeds the block from TopMetal2
-  straps running east-west every 100 um, in pairs of 10 um lines 6 um apart so
-  that the kit's 5 um space for wide lines (TM2.bR) holds. The drop analysis
-  feeds the grid only at those crossings. The block draws no TopMetal2.
+Release 2.0's arrangement does not fit. Its north rows hold two 784.48 um
+macros side by side, 60 um apart, and with the 10 um halo and the narrowest
+corridor of 80 um they need a core of 2 x 784.48 + 60 + 10 + 80 = 1,719 um,
+35 um more than the new core. Splitting each north row around a corridor in
+the middle needs 2 x 784.48 + 2 x 10 + 94.08 = 1,683.0 um, which leaves 0.8
+um and a corridor too narrow for its stages. Two single-port macros can
+therefore never stand side by side across the core, while a single-port and
+a two-port macro can (784.48 + 702.83 + 40 = 1,527 um). We placed the four
+single-port macros as a stack of four levels, in two pairs that face each
+other across a channel, and compared two places for the stack.
+
+Macro arrangements
+~~~~~~~~~~~~~~~~~~
+
+Both arrangements keep release 2.0's south row: ``u_segment_ram`` and
+``u_difference_ram``, MX so the pins face north, flush with the south and
+west core edges, 40 um apart, 1,445.66 um long. Both stack the four
+single-port macros from the north edge down as follows (height 675.12 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, north to south
+     - macro
+     - orientation, pins
+     - below it
+   * - 1, flush with the north edge
+     - ``u_history_phase_ram``
+     - R0, pins south
+     - history channel, 80 um
+   * - 2
+     - ``u_history_timing_ram``
+     - MX, pins north
+     - 20 um between the backs, no rows
+   * - 3
+     - ``u_state_ram``
+     - R0, pins south
+     - predictor channel, 100 um
+   * - 4
+     - ``u_gain_ram``
+     - MX, pins north
+     - 20 um halo, then the logic band
+
+The history channel holds only the two history macros' interface registers,
+as the 80 um channel of release 2.0 did, under a density limit of 40%. The
+predictor channel holds the predictor's RAM interface registers and as much
+of the predictor as fits. Each channel is open at one end only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A, stack at the north-east, beside the corridor
+     - B, stack at the north-west (chosen)
+   * - stack x, core coordinates
+     - 661.18 to 1,445.66 um, east edge above the difference RAM's
+     - 0 to 784.48 um, flush with the west edge
+   * - width floor
+     - 1,445.66 + 10 + 80 = 1,535.7 um, plus the east strip
+     - the same
+   * - height floor
+     - 136.97 + 20 + 129.4 (77 west pins at 1.68 um) + 20 + 675.12 = 981.5 um
+     - the same
+   * - channel mouths
+     - west, at x 641 um; the east ends meet the corridor's halo
+     - east, at x 804.5 um, into the largest logic region
+   * - corridor beside macros
+     - 675 um of stack and 137 um of the south row
+     - 137 um of the south row only
+   * - logic area clear of halos, corridor and channels
+     - 967,900 um2
+     - 967,900 um2
+   * - band between the south row and the stack
+     - 270.6 um high at x 0 to 1,456 um
+     - 270.6 um high at x 0 to 1,456 um
+   * - history read bus, channel to the record output
+     - 850 um, out of the channel's east end across the corridor
+     - 1,490 um, out of the mouth
+   * - history write bus, estimate registers to the channel
+     - 1,230 um
+     - 1,070 um
+   * - predictor channel to the NCO, the register bank and the back end
+     - 720, 860 and 890 um
+     - 880, 1,020 and 720 um
+   * - soft-bit bus, sb_in to stage 1, stage 1 to stage 2, stage 2 to sb_out
+     - 330, 700 and 95 um
+     - 330, 700 and 95 um
+
+The two share the outline, the density and the soft-bit wires. Wire lengths
+are Manhattan, between the centres of the units involved. We chose B for three
+reasons:
+
+* Its corridor passes no macro but the difference RAM, at the south edge, and
+  no channel opens into it. In A the stack's 675 um flank and both channels'
+  east ends meet the corridor, and the history channel's end (y 924 to 1,004
+  um) opens into stage 2's region (y 933 to 1,123 um). Release 2.0's last
+  global-route overflow was at the corridor's mouth beside the gain RAM
+  (runs/placement_2_0.rst).
+* Both channels open east into the largest logic region (452,800 um2), where
+  the predictor, the back end and the history port meet. A's channels open
+  west, and their east ends lead only into the corridor.
+* B's longer wires cost no cycle. Its longest, the history read bus at 1,490
+  um, takes about 0.8 ns of the 6.667 ns cycle (Wire delay below), and every
+  one of these paths runs between registers.
+
+Densities
+~~~~~~~~~
+
+The logic areas of arrangement B, in core coordinates, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - extent (um)
+     - um2
+   * - band over the south row, under the stack
+     - x 0 to 1,455.84, y 156.97 to 427.54
+     - 393,900
+   * - north-east region, east of the stack
+     - x 804.48 to 1,455.84, y 427.54 to 1,122.66
+     - 452,800
+   * - east strip, east of the corridor
+     - x 1,575.84 to 1,683.84, full height
+     - 121,200
+   * - predictor channel
+     - x 0 to 784.48, 100 um
+     - 78,400
+   * - history channel, at most 40%
+     - x 0 to 784.48, 80 um
+     - 62,800
+   * - corridor, at most 40%
+     - x 1,455.84 to 1,575.84, full height
+     - 134,700
+
+Release 2.0's placed netlist holds 734,504 um2 of cells. About 21,500 um2 of
+them stand in the corridor (the stage registers and their port buffers) and
+about 8,000 um2 in the history channel, so about 705,000 um2 go into the
+first four areas, 1,046,300 um2, at 67% on average. Release 2.0 placed the
+same cells at about 54%, so the global placement density rises from 0.65 to
+0.72 to leave the placer room to spread.
+
+Logic band
+~~~~~~~~~~
+
+From the west pins to the east pins, the units stand as follows.
+
+* The sample input, the derotator with its NCO and sine table, and the pilot
+  tracker beside the NCO sit in the band at the west pins (x 0 to 500 um).
+* The correlator array sits over the south row, whose write port (segment
+  RAM, port A) it drives through the dump multiplexer.
+* The differential combiner sits at the pins of both south-row RAMs, where
+  it reads the segment RAM (port B) and reads and writes the difference RAM
+  (ports A and B). The peak search and angle estimator follow to the east, at
+  x 1,000 to 1,450 um.
+* The predictor sits in the predictor channel and at its mouth (x 800 to
+  1,000 um, y 450 to 670 um), between the state and gain RAMs that it reads,
+  the back end's estimates to its south-east and the configuration path to its
+  south-west. The register bank and configuration parser sit at the west pins.
+* The history port sits in the history channel and at its mouth. The record
+  output sits in the east strip at the east pins.
+
+History bus
+~~~~~~~~~~~
+
+The history channel takes about 142 nets (the shared 64-bit write bus,
+address and controls, and the 64-bit read bus) out through its east mouth,
+which is 80 um high: 190 horizontal tracks on each of Metal3 and Metal5 at
+0.42 um, 95 and 161 of them after the global route's adjustments (0.5 and
+0.15), so the bus takes 55% of the mouth. No gap funnels it, so the 72 write
+data and address registers are left to timing-driven placement, and the
+floorplan check holds them east of the stack and north of the band, within
+reach of the mouth.
+
+Soft-bit corridor
+~~~~~~~~~~~~~~~~~
+
+The corridor is the macro-free strip from the difference RAM's 10 um halo,
+x 1,455.84 to 1,575.84 um, 120 um wide over the full height. Beside the south
+row it passes the difference RAM's east end; north of y 157 um it has logic
+on both sides. The 196 sb_in and sb_out pins sit in it at the same x, 0.48
+um apart (196 x 0.96 = 188 um exceeds the corridor), centred: x 1,468.8 to
+1,562.4 um. At any latitude each bit crosses on exactly one wire (the D wire
+below its register, the Q wire above it), so 196 vertical wires cross every
+latitude. The corridor has 250 vertical tracks on each of Metal2 and Metal4,
+87 and 212 after the adjustments (0.65 and 0.15), 299 in all, so the bus
+takes 66% of them. Stage 1 stands in the 190 um below the stack's south halo
+(y 237.5 to 427.5 um), stage 2 in the 190 um below the north edge, both in
+bit order and under 40% density. The wires run 330 um from sb_in to stage 1,
+700 um between the stages and 95 um from stage 2 to sb_out.
+
+Wire delay
+~~~~~~~~~~
+
+The platform's signal wire has 2.07 ohm and 0.173 fF an um, so a 400 um
+section driven by an ``sg13g2_buf_4`` takes about 0.2 ns at the slow corner,
+about 0.55 ns a millimetre with repeaters. The longest register-to-register
+wire above, the history read bus at 1,490 um, takes about 0.8 ns of the
+6.667 ns cycle. The sb_in path has 6.667 - 3.9 - 0.21 = 2.56 ns for the port
+buffer, 330 um of wire and setup. The sb_out path has 6.667 - 3.6 - 0.21 =
+2.86 ns for the clock-to-output, 95 um of wire and the port buffer.
+
+Pins
+~~~~
+
+Every signal pin keeps release 2.0's edge, layer and order, and the pins are
+spread on the new edges by release 2.0's rule:
+
+* West (Metal3): configuration, clock, reset, samples in and scan ports, in
+  release 2.0's order north to south at 1.68 um (four Metal3 tracks),
+  centred on the band between the south row's halo and the stack's halo.
+* East (Metal3): samples out and records, in the same way, on the same
+  centre.
+* South and north (Metal4): sb_in and sb_out, bit 0 westmost, at the same x,
+  centred in the corridor.
+
+The floorplan check compares every pin's edge, layer and rank along its edge
+with release 2.0's.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 2.0's structure on the new outline: Metal1 rails,
+Metal5 straps of 1 um every 98.28 um (26 rows), TopMetal1 straps of 4 um every
+100 um as the block's supply pins, and a macro grid of 2.2 um Metal5 straps
+over each SRAM with at least two straps across each supply band. The
+TopMetal1 straps stand at x = 29.8 + 100 n um (VSS) and 79.8 + 100 n um (VDD)
+on the die, 17 of each. The chip's TopMetal2 pairs run east-west every 100
+um, 10 um lines 6 um apart (the kit's TM2.bR asks for 5 um), centred at y =
+50 + 100 n um, so 11 pairs cross the block, with VDD at y = 42 + 100 n and VSS
+at 58 + 100 n. Every TopMetal1 strap is fed at each of the 11 crossings, 187
+feeds a net. The static drop scales with the power density, which rises by
+the area's ratio (2,167,134 / 1,889,907 = 1.15), from 0.43% (5.2 mV at 26.05
+mW) in release 2.0 to about 0.5% (6 mV), against 3%. Each rail's stacked via
+to a TopMetal1 strap keeps two columns of cuts.
+
+Other rules
+~~~~~~~~~~~
+
+* Halos of 20 um round every macro, 10 um on the corridor side of the
+  difference RAM, each also a hard placement blockage. The 40 um gap of the
+  south row and the 20 um between the stack's backs hold no rows.
 * Signals on Metal1 to Metal5. Pins on Metal3 (west, east) and Metal4 (south,
   north).
 * Every port has a buffer, put in before global placement so that the placer
-  spreads them with the logic. The scan ports get theirs at their pins once the
-  chains are stitched.
+  spreads them with the logic. The scan ports get theirs at their pins once
+  the chains are stitched. The sb_in and sb_out buffers join their stage's
+  region, and the west and east buffers move to their pin's latitude.
 * Every input, the clock included, has an antenna diode (``sg13g2_antennanp``)
-  beside the cell it drives, put in before global routing. The abstract gives
-  the chip's router no gate area on our pins, so the chip's wires up to them are
-  not checked against our gates.
-
-About 140 history nets (write data, address, the read bus and a few
-controls) have to cross the inner row's latitude wherever their registers
-stand, either through the inner row's 60 um gap or through the corridor,
-which the 196 soft-bit wires already fill to about 80%. Forcing the 72 write
-data and address registers into the 80 um channel cost 3 ns of setup in
-release 1.0, and release 1.2 left them in the logic band, where half their
-nets took the corridor's mouth. Release 2.0 sends them through the gap:
-
-* The 72 write data and address registers stand below the inner row's gap,
-  600 um wide and 75 um deep, in the order of their RAM pins, and hold their
-  places through global placement. The floorplan check holds them there.
-* The gaps between the macros of a row hold no placement rows, so no rail
-  there takes a stacked via up to a TopMetal1 strap. The gap keeps about 138
-  vertical tracks over its width.
-* Each rail's stacked via to a TopMetal1 strap has two columns of cuts, so it
-  closes about 1 um of vertical tracks on Metal2 to Metal5 instead of the
-  strap's 4 um. The static drop rose from 0.083% to 0.43% (5.2 mV) with
-  the fewer cuts, far inside the 3% budget.
+  beside the cell it drives, put in before global routing.
 * Global placement keeps cells from under the TopMetal1 straps outside the
-  corridor, where the stacks stand.
-* The sb_in and sb_out port buffers are members of their stage's region, and
-  the west and east port buffers move to their pin's latitude after global
-  placement, so that their wires no longer run along the edge's last gcells.
+  corridor, where each rail takes a stacked via.
+* Spare cells stand in 18 of the 24 regions of a 6 x 4 grid, 15 cells each.
+* Each clock gate stands at the centroid of the registers it clocks.
 
-* The soft-bit stage registers stand in bit order across the corridor's
-  full width, the north stage in the 190 um below the north edge and the
-  south stage in the 190 um below the inner row's halo, and hold their places
-  through global placement. Each bit then passes the gain RAM on one stage
-  net, and no north-stage wire runs beside the RAM. The floorplan check
-  (``stage_order``) holds both stages in bit order: bit 0 at the top of the
-  westmost column, each column of one cell width filled downwards.
-
-With these, global routing of release 2.0 ends with no gcell edge over the
-capacity that its layer adjustments reserve, and detailed routing is clean
-(runs/placement_2_0.rst).
+Release 2.0 and the earlier releases used two north rows of two single-port
+macros each, with the history bus leaving through the inner row's gap, on a
+core of 1,802.88 x 1,202.04 um (runs/release_2_0.rst).
 
 Short dwells and stale starts
 -----------------------------
