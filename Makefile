@@ -330,7 +330,7 @@ early: $(BUILD)/placed.odb
 
 # each bad input in tests/cases must fail the check named in its file name
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(foreach lef,$(LEF),--lef $(lef)) --floorplan $(BUILD)/floorplan.def \
-  --pins-reference tests/cases/release_1_2_pins.csv
+  --pins-reference tests/cases/release_2_0_pins.csv
 check-floorplan: $(BUILD)/placed.odb
 	$(CHECK_FLOORPLAN) --settings flow/settings.tcl --placed $(BUILD)/placed.def
 	@for case in tests/cases/floorplan_*; do \

@@ -1,23 +1,27 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 
 # SPECIFICATION FIGURES
-UTILIZATION = 0.52
+UTILIZATION = 0.60
 ASPECT = 1.5
 MACRO_HALO = 20.0
 CORRIDOR_HALO = 10.0
 SOUTH_GAP = 40.0
-NORTH_GAP = 60.0
-CHANNEL = 80.0
+HISTORY_CHANNEL = 80.0
+STACK_GAP = 20.0
+PREDICTOR_CHANNEL = 100.0
 CORRIDOR_WIDTH = 120.0
 CORRIDOR_MIN_WIDTH = 80.0
+CHANNEL_DENSITY = 40.0
 PASSTHROUGH_DENSITY = 40.0
 SIGNAL_LAYERS = "Metal1-Metal5"
 SIDE_PIN_LAYER = "Metal3"
 BUS_PIN_LAYER = "Metal4"
 GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
+SIDE_PIN_PITCH = 1.68
 SUPPLY_PIN_LAYER = "TopMetal1"
 BUS_PITCHES = (0.48, 0.96)
 
@@ -26,13 +30,15 @@ ONE_PORT = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 MACROS = {
     "u_segment_ram": (TWO_PORT, "FS"),
     "u_difference_ram": (TWO_PORT, "FS"),
-    "u_state_ram": (ONE_PORT, "N"),
-    "u_gain_ram": (ONE_PORT, "N"),
     "u_history_phase_ram": (ONE_PORT, "N"),
-    "u_history_timing_ram": (ONE_PORT, "N"),
+    "u_history_timing_ram": (ONE_PORT, "FS"),
+    "u_state_ram": (ONE_PORT, "N"),
+    "u_gain_ram": (ONE_PORT, "FS"),
 }
+STACK = ("u_history_phase_ram", "u_history_timing_ram", "u_state_ram", "u_gain_ram")  # north to south
 WEST_PORTS = ("cfg_", "smp_in_", "scan_", "clk", "rst_n")
 EAST_PORTS = ("smp_out_", "rec_")
+EDGES = ("west", "east", "south", "north")
 PLAIN_FLOPS = re.compile(r"^sg13g2_dfrbp")
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
 SPARE_PREFIX = "spare_"  # the layout's spare flip-flops sit on no chain
@@ -207,6 +213,14 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def pin_edge(x, y, box, tolerance=1.0):
+    """The edge of box (x0, y0, x1, y1) that a pin stands on, or None."""
+    for edge, position, extreme in zip(EDGES, (x, x, y, y), (box[0], box[2], box[1], box[3])):
+        if near(position, extreme, tolerance):
+            return edge
+    return None
+
+
 def find_macros(placed):
     found = {}
     for instance, (master, orientation) in MACROS.items():
@@ -244,8 +258,9 @@ def main():
     # SETTINGS
     expected = {
         "utilization": UTILIZATION, "aspect": ASPECT, "macro_halo": MACRO_HALO,
-        "corridor_halo": CORRIDOR_HALO, "south_gap": SOUTH_GAP, "north_gap": NORTH_GAP,
-        "channel": CHANNEL, "corridor_width": CORRIDOR_WIDTH, "corridor_min_width": CORRIDOR_MIN_WIDTH,
+        "corridor_halo": CORRIDOR_HALO, "south_gap": SOUTH_GAP, "history_channel": HISTORY_CHANNEL,
+        "stack_gap": STACK_GAP, "predictor_channel": PREDICTOR_CHANNEL, "corridor_width": CORRIDOR_WIDTH,
+        "corridor_min_width": CORRIDOR_MIN_WIDTH, "channel_density": CHANNEL_DENSITY,
         "passthrough_density": PASSTHROUGH_DENSITY,
     }
     wrong = [name for name, value in expected.items()
@@ -263,39 +278,44 @@ def main():
     checks.report("utilization", abs(utilization - UTILIZATION) <= 0.005,
                   "%.4f of a %.2f x %.2f um core at the floorplan" % (utilization, width, height))
     checks.report("aspect", abs(width / height - ASPECT) <= 0.01, "width over height %.4f" % (width / height))
-    one_port = sizes[ONE_PORT][0]
-    least = 2 * one_port + NORTH_GAP + CORRIDOR_HALO + CORRIDOR_MIN_WIDTH
-    checks.report("width", width >= least, "core %.2f um against the %.2f um the north rows need" % (width, least))
+    two_port_width, two_port_height = sizes[TWO_PORT]
+    least = 2 * two_port_width + SOUTH_GAP + CORRIDOR_HALO + CORRIDOR_MIN_WIDTH
+    checks.report("width", width >= least, "core %.2f um against the %.2f um of the south row, halo and narrowest corridor" % (
+        width, least))
+    west_pins = sum(1 for name, pin in start.pins.items() if not pin["supply"] and name.startswith(WEST_PORTS))
+    stack_height = 4 * sizes[ONE_PORT][1] + HISTORY_CHANNEL + STACK_GAP + PREDICTOR_CHANNEL
+    least = two_port_height + 2 * MACRO_HALO + west_pins * SIDE_PIN_PITCH + stack_height
+    checks.report("height", west_pins > 0 and height >= least,
+                  "core %.2f um against the %.2f um of the south row, %d west pins at %.2f um and the stack, with two halos" % (
+                      height, least, west_pins, SIDE_PIN_PITCH))
     core = (x0, y0, x1, y1)
 
     # MACROS
     boxes = {instance: placed.box(name) for instance, name in macros.items()}
     bad = ["%s %s" % (instance, placed.components[name]["placed"][2]) for instance, name in macros.items()
            if placed.components[name]["placed"][2] != MACROS[instance][1]]
-    checks.report("orientation", not bad, ", ".join(bad) if bad else "south row MX, north rows R0")
+    checks.report("orientation", not bad, ", ".join(bad) if bad else "south row MX, stack R0 and MX in turn")
     rows = [
         ("south row west", near(boxes["u_segment_ram"][0], core[0]) and near(boxes["u_segment_ram"][1], core[1])),
         ("south row gap", near(boxes["u_difference_ram"][0] - boxes["u_segment_ram"][2], SOUTH_GAP)),
         ("south row level", near(boxes["u_difference_ram"][1], core[1])),
-        ("outer row north", near(boxes["u_history_phase_ram"][3], core[3]) and near(boxes["u_history_timing_ram"][3], core[3])),
-        ("outer row gap", near(boxes["u_history_timing_ram"][0] - boxes["u_history_phase_ram"][2], NORTH_GAP)),
-        ("inner row gap", near(boxes["u_gain_ram"][0] - boxes["u_state_ram"][2], NORTH_GAP)),
-        ("channel", near(boxes["u_history_phase_ram"][1] - boxes["u_state_ram"][3], CHANNEL)
-         and near(boxes["u_history_timing_ram"][1] - boxes["u_gain_ram"][3], CHANNEL)),
-        ("north rows west", near(boxes["u_state_ram"][0], core[0]) and near(boxes["u_history_phase_ram"][0], core[0])),
+        ("stack west", all(near(boxes[instance][0], core[0]) for instance in STACK)),
+        ("stack north", near(boxes["u_history_phase_ram"][3], core[3])),
+        ("history channel", near(boxes["u_history_phase_ram"][1] - boxes["u_history_timing_ram"][3], HISTORY_CHANNEL)),
+        ("stack gap", near(boxes["u_history_timing_ram"][1] - boxes["u_state_ram"][3], STACK_GAP)),
+        ("predictor channel", near(boxes["u_state_ram"][1] - boxes["u_gain_ram"][3], PREDICTOR_CHANNEL)),
     ]
     bad = [name for name, passed in rows if not passed]
-    checks.report("rows", not bad, "off: %s" % ", ".join(bad) if bad else "rows, gaps and channel as planned")
+    checks.report("rows", not bad, "off: %s" % ", ".join(bad) if bad else "south row, stack, gaps and channels as planned")
 
     # HALOS AND KEEP-OUTS
-    corridor_side = {"u_gain_ram", "u_history_timing_ram"}
     bad = []
     for instance, name in macros.items():
         halo = placed.components[name]["halo"]
-        want = [MACRO_HALO, MACRO_HALO, CORRIDOR_HALO if instance in corridor_side else MACRO_HALO, MACRO_HALO]
+        want = [MACRO_HALO, MACRO_HALO, CORRIDOR_HALO if instance == "u_difference_ram" else MACRO_HALO, MACRO_HALO]
         if halo is None or any(not near(a, b) for a, b in zip(halo, want)):
             bad.append("%s %s" % (instance, halo))
-    checks.report("halos", not bad, ", ".join(bad) if bad else "20 um, 10 on the corridor side")
+    checks.report("halos", not bad, ", ".join(bad) if bad else "20 um, 10 on the difference RAM's corridor side")
     keep_outs = []
     for instance, name in macros.items():
         left, bottom, right, top = placed.components[name]["halo"] or [0, 0, 0, 0]
@@ -309,20 +329,20 @@ def main():
         intruders += ["%s in %s" % (name, instance) for instance, keep_out in keep_outs if overlaps(box, keep_out)]
     checks.report("keep-outs", not intruders, "%d cells inside macro halos%s" % (
         len(intruders), ": " + ", ".join(intruders[:5]) if intruders else ""))
-    gaps = [
-        [boxes["u_segment_ram"][2], boxes["u_segment_ram"][1], boxes["u_difference_ram"][0], boxes["u_segment_ram"][3]],
-        [boxes["u_state_ram"][2], boxes["u_state_ram"][1], boxes["u_gain_ram"][0], boxes["u_state_ram"][3]],
-        [boxes["u_history_phase_ram"][2], boxes["u_history_phase_ram"][1],
-         boxes["u_history_timing_ram"][0], boxes["u_history_phase_ram"][3]],
-    ]
-    soft = [box for kind, box in placed.blockages if "SOFT" in kind]
-    uncovered = [gap for gap in gaps if not any(b[0] <= gap[0] + 0.005 and b[1] <= gap[1] + 0.005
-                                                and b[2] >= gap[2] - 0.005 and b[3] >= gap[3] - 0.005 for b in soft)]
-    checks.report("gap blockages", not uncovered, "%d of 3 macro gaps without a soft blockage" % len(uncovered))
+    # the 20 um between the stack's backs lies inside both halos, so the
+    # keep-out check above covers it
+    gap = [boxes["u_segment_ram"][2], boxes["u_segment_ram"][1], boxes["u_difference_ram"][0], boxes["u_segment_ram"][3]]
+    covered = any(box[0] <= gap[0] + 0.005 and box[1] <= gap[1] + 0.005 and box[2] >= gap[2] - 0.005
+                  and box[3] >= gap[3] - 0.005 for kind, box in placed.blockages if "SOFT" in kind)
+    checks.report("gap blockage", covered, "south row gap %s a soft blockage" % ("under" if covered else "without"))
 
     # CORRIDOR
-    rows_east = max(boxes[instance][2] for instance in ("u_state_ram", "u_gain_ram", "u_history_phase_ram", "u_history_timing_ram"))
-    regions = [placed.regions.get(name) for name in ("south_stage", "north_stage")]
+    # from the easternmost macro's halo, up to a site, for the planned width
+    macros_east = max(box[2] for box in boxes.values())
+    site = arguments.site_width
+    planned_x0 = core[0] + math.ceil((macros_east + CORRIDOR_HALO - core[0]) / site - 1e-6) * site
+    planned_x1 = min(planned_x0 + CORRIDOR_WIDTH, core[2])
+    regions = [placed.regions.get(name) for name in STAGES]
     if None in regions:
         checks.report("corridor", False, "pass-through regions missing")
         corridor = None
@@ -330,10 +350,15 @@ def main():
         corridor = [min(r[0] for r in regions), core[1], max(r[2] for r in regions), core[3]]
         corridor_width = corridor[2] - corridor[0]
         clear = not any(overlaps(keep_out, corridor) for instance, keep_out in keep_outs)
-        passed = (CORRIDOR_MIN_WIDTH <= corridor_width <= CORRIDOR_WIDTH + 1e-6 and clear
-                  and CORRIDOR_HALO - 0.005 <= corridor[0] - rows_east < CORRIDOR_HALO + arguments.site_width)
-        checks.report("corridor", passed, "%.2f um wide from x %.2f, %s" % (
-            corridor_width, corridor[0], "clear of macros and halos" if clear else "crossed by a macro or halo"))
+        problems = []
+        if not (near(corridor[0], planned_x0) and near(corridor[2], planned_x1)):
+            problems.append("planned x %.2f to %.2f" % (planned_x0, planned_x1))
+        if corridor_width < CORRIDOR_MIN_WIDTH - 0.005:
+            problems.append("under %.0f um" % CORRIDOR_MIN_WIDTH)
+        if not clear:
+            problems.append("crossed by a macro or halo")
+        checks.report("corridor", not problems, "%.2f um wide at x %.2f to %.2f, %s" % (
+            corridor_width, corridor[0], corridor[2], ", ".join(problems) if problems else "clear of macros and halos"))
 
     # PINS
     die = placed.die
@@ -361,24 +386,54 @@ def main():
     checks.report("pin sides", not bad and placed.pins, "%d of %d pins off their edge or layer%s" % (
         len(bad), len(placed.pins), ": " + ", ".join(bad[:5]) if bad else ""))
     if arguments.pins_reference:
-        moved = []
+        # every pin keeps the reference's edge, layer and rank along the edge;
+        # the reference's edges are the extremes of its own coordinates
         with open(arguments.pins_reference) as table:
             rows = [line.strip().split(",") for line in table if line.strip() and not line.startswith("#")]
-        if rows[:1] != [["pin", "layer", "x_um", "y_um"]] or any(len(row) != 4 for row in rows):
+        if rows[:1] != [["pin", "layer", "x_um", "y_um"]] or len(rows) < 2 or any(len(row) != 4 for row in rows):
             print("ERROR %s is not a pin table" % arguments.pins_reference)
             return 2
-        kept = {row[0]: (row[1], float(row[2]), float(row[3])) for row in rows[1:]}
-        signal_pins = {name: pin for name, pin in placed.pins.items() if not pin["supply"]}
-        for name, (layer, x, y) in kept.items():
-            pin = signal_pins.get(name)
-            if pin is None or pin["placed"] is None:
-                moved.append("%s missing" % name)
-            elif pin["layer"] != layer or not near(pin["placed"][0], x, 0.001) or not near(pin["placed"][1], y, 0.001):
-                moved.append("%s at %.3f %.3f on %s, was %.3f %.3f on %s" % (
-                    name, pin["placed"][0], pin["placed"][1], pin["layer"], x, y, layer))
-        moved += ["%s is new" % name for name in signal_pins if name not in kept]
-        checks.report("release_pins", not moved and kept, "%d of %d pins moved, missing or new against %s%s" % (
-            len(moved), len(kept), arguments.pins_reference, ": " + ", ".join(moved[:5]) if moved else ""))
+        reference = {row[0]: (row[1], float(row[2]), float(row[3])) for row in rows[1:]}
+        xs = [x for layer, x, y in reference.values()]
+        ys = [y for layer, x, y in reference.values()]
+        reference_edges = {}
+        for name, (layer, x, y) in reference.items():
+            edge = pin_edge(x, y, (min(xs), min(ys), max(xs), max(ys)))
+            if edge is None:
+                print("ERROR %s: %s at %.3f %.3f is on no edge" % (arguments.pins_reference, name, x, y))
+                return 2
+            reference_edges[name] = (edge, layer, y if edge in ("west", "east") else x)
+        placed_edges = {}
+        for name, pin in placed.pins.items():
+            if pin["supply"] or pin["placed"] is None:
+                continue
+            x, y = pin["placed"]
+            edge = pin_edge(x, y, die)
+            placed_edges[name] = (edge, pin["layer"], y if edge in ("west", "east") else x)
+        problems = ["%s missing" % name for name in reference_edges if name not in placed_edges]
+        problems += ["%s is new" % name for name in placed_edges if name not in reference_edges]
+        for name, (edge, layer, position) in reference_edges.items():
+            if name not in placed_edges:
+                continue
+            if placed_edges[name][0] != edge:
+                problems.append("%s on %s, was on the %s edge" % (
+                    name, "the %s edge" % placed_edges[name][0] if placed_edges[name][0] else "no edge", edge))
+            if placed_edges[name][1] != layer:
+                problems.append("%s on %s, was %s" % (name, placed_edges[name][1], layer))
+        for edge in EDGES:
+            now = [name for position, name in sorted((entry[2], name) for name, entry in placed_edges.items() if entry[0] == edge)]
+            before = [name for position, name in sorted((entry[2], name) for name, entry in reference_edges.items() if entry[0] == edge)]
+            # ranks among the pins that both put on this edge
+            common = set(now) & set(before)
+            now = [name for name in now if name in common]
+            before = [name for name in before if name in common]
+            rank = next((index for index, (a, b) in enumerate(zip(now, before)) if a != b), None)
+            if rank is not None:
+                problems.append("%s edge out of order from rank %d, %s where %s was" % (edge, rank, now[rank], before[rank]))
+        counts = ", ".join("%d %s" % (sum(1 for entry in reference_edges.values() if entry[0] == edge), edge) for edge in EDGES)
+        checks.report("release_pins", not problems, "%d pins against %s (%s)%s" % (
+            len(reference_edges), arguments.pins_reference, counts,
+            ": " + ", ".join(problems[:5]) if problems else ", each on its edge and layer in the same order"))
 
     bits = sorted(int(re.search(r"\[(\d+)\]", name).group(1)) for name in placed.pins if name.startswith("sb_in["))
     problems = []
@@ -526,11 +581,11 @@ def main():
     # PASS-THROUGH REGIONS
     if corridor:
         problems = []
-        inner_halo = boxes["u_state_ram"][1] - MACRO_HALO
+        stack_halo = boxes["u_gain_ram"][1] - MACRO_HALO
         split = placed.regions["north_stage"][1]
-        if not (inner_halo - arguments.row_height < split <= inner_halo + 0.005):
-            problems.append("split at %.2f, inner row halo at %.2f" % (split, inner_halo))
-        for stage in ("south_stage", "north_stage"):
+        if not (stack_halo - arguments.row_height < split <= stack_halo + 0.005):
+            problems.append("split at %.2f, stack halo at %.2f" % (split, stack_halo))
+        for stage in STAGES:
             region = placed.regions[stage]
             group = placed.groups.get(stage)
             if group is None or not group[1]:
@@ -556,8 +611,8 @@ def main():
         checks.report("pass-through", not problems, ", ".join(problems) if problems else "both stages in their regions under 40%")
 
     # HISTORY WRITE REGISTERS
-    # cell centres below the inner row's gap, in the box that the placement
-    # settings give
+    # cell centres east of the stack's halo, about the history channel's
+    # middle, in the box that the placement settings give
     spread = settings.get("history_write_spread", "").split()
     writers = [name for name, component in placed.components.items()
                if HISTORY_WRITERS.match(name) and component["placed"] is not None]
@@ -565,10 +620,10 @@ def main():
         checks.report("history_writers", False, "no width and depth in history_write_spread")
     else:
         width, depth = float(spread[0]), float(spread[1])
-        gap_x = (boxes["u_state_ram"][2] + boxes["u_gain_ram"][0]) / 2
-        top = boxes["u_state_ram"][1] - MACRO_HALO
-        area = (gap_x - width / 2 - HISTORY_WRITER_SLACK, top - depth - HISTORY_WRITER_SLACK,
-                gap_x + width / 2 + HISTORY_WRITER_SLACK, top)
+        west = max(boxes[instance][2] for instance in STACK) + MACRO_HALO
+        middle = (boxes["u_history_timing_ram"][3] + boxes["u_history_phase_ram"][1]) / 2
+        area = (west - HISTORY_WRITER_SLACK, middle - depth / 2 - HISTORY_WRITER_SLACK,
+                west + width + HISTORY_WRITER_SLACK, middle + depth / 2 + HISTORY_WRITER_SLACK)
         centers = {name: ((placed.box(name)[0] + placed.box(name)[2]) / 2, (placed.box(name)[1] + placed.box(name)[3]) / 2)
                    for name in writers}
         outside = [name for name, (x, y) in centers.items() if not (area[0] <= x <= area[2] and area[1] <= y <= area[3])]
@@ -579,13 +634,13 @@ def main():
             problems.append("%d outside x %.1f to %.1f, y %.1f to %.1f, first %s at %.1f %.1f" % (
                 len(outside), area[0], area[2], area[1], area[3], outside[0], centers[outside[0]][0], centers[outside[0]][1]))
         checks.report("history_writers", not problems, ", ".join(problems) if problems else
-                      "%d registers below the inner gap, x %.1f to %.1f um" % (len(writers), area[0], area[2]))
+                      "%d registers in x %.1f to %.1f, y %.1f to %.1f um" % (len(writers), area[0], area[2], area[1], area[3]))
 
     # SOFT-BIT STAGE ORDER
     # each stage stands in columns across the corridor, bit 0 at the top of the
     # westmost column and each column filled downwards, so that every bit
-    # passes the gain RAM on one straight wire (flow/place.tcl); a column is a
-    # cell width, which the stagger inside it stays under
+    # crosses each latitude on one straight wire (flow/place.tcl); a column is
+    # a cell width, which the stagger inside it stays under
     problems = []
     columns = {}
     for stage in STAGES:

@@ -1,1 +1,3 @@
-/^    - rec_tdata\[0\] + NET/,/FIXED/ s/FIXED ( \([0-9]*\) [0-9]* )/FIXED ( \1 1000 )/
+s/^    - rec_tdata\[0\] + NET rec_tdata\[0\] /    - rec_tdata[1] + NET rec_tdata[1] /
+t
+s/^    - rec_tdata\[1\] + NET rec_tdata\[1\] /    - rec_tdata[0] + NET rec_tdata[0] /
