@@ -29,9 +29,74 @@ foreach iterm $macro_clocks {
 }
 puts "macro clock pins off the tree: [llength $macro_clocks]"
 
+# CHANNEL CLOCK BUFFERS
+# The tree builder clusters sinks by distance, blind to the macros between
+# them, so a branch that served registers in a channel of the stack and
+# others below its macro ran round the stack's end on twice the wire it was
+# priced at, and its registers came 0.3 ns late. Where a clock net has
+# loads both inside a channel and elsewhere, the loads in each half of the
+# channel move to a buffer of their own at that half's mouth. The tree
+# builder keeps these buffers, as they are dont_touch, and builds a tree
+# below each of them inside the channel.
+set channel_buffers {}
+set count 0
+set clock_nets [list [$block findNet clk]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate} {
+    lappend clock_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+foreach net $clock_nets {
+  set groups {}
+  set outside 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] - x y
+    set x [microns $x]
+    set y [microns $y]
+    set key ""
+    foreach channel [stack_channels] side {history predictor} {
+      lassign $channel x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set key [list $side [expr {$x < ($x0 + $x1) / 2 ? "west" : "east"}]]
+      }
+    }
+    if {$key eq ""} {
+      incr outside
+    } else {
+      dict lappend groups $key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[dict size $groups] + ($outside > 0) < 2} continue
+  dict for {key pins} $groups {
+    lassign $key side half
+    lassign [lindex [stack_channels] [expr {$side eq "history" ? 0 : 1}]] x0 y0 x1 y1
+    set x [expr {$half eq "west" ? $x0 - $macro_halo - 2 : $x1 + $macro_halo + 2}]
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pins] \
+      -location [list $x [expr {($y0 + $y1) / 2}]] \
+      -buffer_name channel_clock_buffer_$count -net_name channel_clock_net_$count
+    incr count
+    puts [format "%s: %d loads in the %s half of the %s channel to a buffer at its mouth" \
+      [$net getName] [llength $pins] $half $side]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match channel_clock_buffer_* [$inst getName]]} {
+    lappend channel_buffers [$inst getName]
+  }
+}
+puts "channel clock buffers: [llength $channel_buffers]"
+if {[llength $channel_buffers]} {
+  detailed_placement
+  set_dont_touch [get_cells $channel_buffers]
+}
+
 # CLOCK TREE
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cluster_size {*}$cts_options
+if {[llength $channel_buffers]} {
+  unset_dont_touch [get_cells $channel_buffers]
+}
 
 # Leaf buffers of the ungated register tree whose input net has room for one
 # more load. The walk from the clock net passes buffers only, never a clock

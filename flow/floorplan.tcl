@@ -21,19 +21,44 @@ foreach inst [$block getInsts] {
   set instance_area [expr {$instance_area + [$master getWidth] * [$master getHeight]}]
 }
 set instance_area [expr {$instance_area / [$block getDbUnitsPerMicron] ** 2}]
-set width [lindex $core_size 0]
-set height [lindex $core_size 1]
+
+# CORE SIZE FROM UTILIZATION
+# height in whole rows and width in whole sites, as near the aspect as they go
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite CoreSite]
+  if {$site ne "NULL"} break
+}
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set core_area [expr {$instance_area / $utilization}]
+set height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set width [expr {round($aspect * $height / $site_width) * $site_width}]
 set starting_utilization [expr {$instance_area / ($width * $height)}]
 
-# WIDTH RULE
-# the north rows, their corridor-side halo and the narrowest corridor must fit
-set north_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
-set north_row [expr {2 * [ord::dbu_to_microns [$north_master getWidth]] + $north_gap}]
-set least_width [expr {$north_row + $corridor_halo + $corridor_min_width}]
-puts [format "core %.2f x %.2f um, instances %.0f um2, starting utilization %.4f, least width %.2f um" \
-  $width $height $instance_area $starting_utilization $least_width]
-if {$width < $least_width} {
-  error [format "core width %.2f um is under the %.2f um that the north rows need" $width $least_width]
+# FLOORS
+# the south row with the narrowest corridor across the width, and the south
+# row, the west pin column and the stack of four single-port macros across
+# the height
+set one_port [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
+set two_port [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
+set one_port_height [ord::dbu_to_microns [$one_port getHeight]]
+set two_port_width [ord::dbu_to_microns [$two_port getWidth]]
+set two_port_height [ord::dbu_to_microns [$two_port getHeight]]
+set west_pins 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[regexp {^(cfg_|smp_in_|scan_|clk$|rst_n$)} [$bterm getName]]} { incr west_pins }
+}
+set least_width [expr {2 * $two_port_width + $south_gap + $corridor_halo + $corridor_min_width}]
+set stack_height [expr {4 * $one_port_height + $history_channel + $stack_gap + $predictor_channel}]
+set least_height [expr {$two_port_height + 2 * $macro_halo + $west_pins * $side_pin_pitch + $stack_height}]
+puts [format "core %.2f x %.2f um, instances %.0f um2, starting utilization %.4f, least %.2f x %.2f um" \
+  $width $height $instance_area $starting_utilization $least_width $least_height]
+if {abs($starting_utilization - $utilization) > 0.005 || abs($width / $height - $aspect) > 0.01} {
+  error [format "core %.2f x %.2f um misses the utilization or the aspect" $width $height]
+}
+if {$width < $least_width || $height < $least_height} {
+  error [format "core %.2f x %.2f um is under the %.2f x %.2f um that the macros need" \
+    $width $height $least_width $least_height]
 }
 
 # ROWS AND TRACKS

@@ -81,7 +81,13 @@ add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -pitch $macro_
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
+file delete $results/pdn_failed_vias.rpt
 pdngen -failed_via_report $results/pdn_failed_vias.rpt
+
+# a via stack that the grid could not place leaves a rail fed from fewer straps
+if {[file exists $results/pdn_failed_vias.rpt] && [file size $results/pdn_failed_vias.rpt] > 0} {
+  error "vias of the grid failed, see $results/pdn_failed_vias.rpt"
+}
 
 # STRAPS OVER THE BANDS
 # count the Metal5 straps of the right net that lie across each placed band

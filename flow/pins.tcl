@@ -33,10 +33,10 @@ proc place_column {names x center layer size} {
 }
 
 # WEST AND EAST
-# both columns face the logic band between the south row and the inner north row
+# both columns are centred on the logic band between the south row and the stack
 set segment [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist u_segment_ram?u_macro]
 set band_y0 [expr {[lindex [box_microns [$segment getBBox]] 3] + $macro_halo}]
-set band_y1 [inner_row_halo_y]
+set band_y1 [stack_halo_y]
 set band_center [expr {($band_y0 + $band_y1) / 2.0}]
 set west [ports_matching {cfg_* clk rst_n smp_in_* scan_*}]
 set east [ports_matching {smp_out_* rec_*}]

@@ -53,51 +53,53 @@ proc matching {pattern} {
   return $found
 }
 
-# stage 1 sits in the corridor south of the inner north row, stage 2 from the
-# north edge down to that row's south halo; both stay under the density limit
+# stage 1 sits in the corridor south of the stack's latitude, stage 2 from the
+# north edge down to the stack's south halo; both stay under the density limit
 # so that the 196 wires of each stage keep their tracks
 lassign [corridor_box] corridor_x0 core_y0 corridor_x1 core_y1
-set split_y [inner_row_halo_y]
+set split_y [stack_halo_y]
 register_region south_stage $corridor_x0 $core_y0 $corridor_x1 $split_y [matching u_softbit_passthrough?south_stage*]
 register_region north_stage $corridor_x0 $split_y $corridor_x1 $core_y1 [matching u_softbit_passthrough?north_stage*]
 create_blockage -region [list $corridor_x0 $core_y0 $corridor_x1 $core_y1] -max_density $passthrough_density
 
 # HISTORY WRITE REGISTERS
-# The write data and address registers go below the inner row's gap, spread
-# along the row in the order of their RAM pins, and hold their places through
-# global placement. Their nets then reach the channel through the gap. Left
-# to the placer they sit by the record output, and half their nets take the
-# corridor's mouth, which the soft-bit bus already fills.
-proc spread_below_gap {insts width depth} {
+# The write data and address registers stand at the history channel's mouth,
+# east of the stack, in the order of their RAM pins from west to east, and
+# hold their places through global placement, so that their nets enter the
+# channel straight.
+proc spread_at_mouth {insts width depth} {
   set block [ord::get_db_block]
-  lassign [north_macros] state gain
-  set gap_x [expr {([lindex [box_microns [$state getBBox]] 2] + [lindex [box_microns [$gain getBBox]] 0]) / 2}]
-  set x0 [expr {$gap_x - $width / 2}]
-  set x1 [expr {$gap_x + $width / 2}]
-  set y1 [inner_row_halo_y]
+  lassign [north_macros] state gain history_phase history_timing
+  set x0 [expr {[lindex [box_microns [$history_timing getBBox]] 2] + $::macro_halo}]
+  set x1 [expr {$x0 + $width}]
+  set middle [expr {([lindex [box_microns [$history_timing getBBox]] 3] + [lindex [box_microns [$history_phase getBBox]] 1]) / 2}]
+  set y0 [expr {$middle - $depth / 2}]
+  set y1 [expr {$middle + $depth / 2}]
   set rows {}
   foreach row [$block getRows] {
     lassign [box_microns [$row getBBox]] row_x0 row_y0 row_x1 row_y1
-    if {$row_y0 >= $y1 - $depth && $row_y1 <= $y1 + 0.005 && $row_x0 <= $x0 && $row_x1 >= $x1} {
+    if {$row_y0 >= $y0 && $row_y1 <= $y1 && $row_x0 <= $x0 && $row_x1 >= $x1} {
       lappend rows $row_y0
     }
   }
   set rows [lsort -real -unique $rows]
   if {![llength $rows]} {
-    error "no row spans x $x0 to $x1 below the inner row"
+    error "no row spans x $x0 to $x1 at the history channel's mouth"
   }
   set core_x0 [lindex [core_box] 0]
   set site [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
   set count [llength $insts]
+  set columns [expr {($count + [llength $rows] - 1) / [llength $rows]}]
   set index 0
   foreach inst $insts {
-    set x [expr {$x0 + ($x1 - $x0) * ($index + 0.5) / $count}]
+    set column [expr {$index / [llength $rows]}]
+    set x [expr {$x0 + ($x1 - $x0) * ($column + 0.5) / $columns}]
     set x [expr {$core_x0 + round(($x - $core_x0) / $site) * $site}]
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [lindex $rows [expr {$index % [llength $rows]}]]]
     $inst setPlacementStatus FIRM
     incr index
   }
-  puts [format "%d registers below the inner gap, x %.1f to %.1f um, %d rows" $count $x0 $x1 [llength $rows]]
+  puts [format "%d registers at the history channel's mouth, x %.1f to %.1f um, %d rows" $count $x0 $x1 [llength $rows]]
 }
 
 # mean x of the RAM pins on a register's output
@@ -122,17 +124,17 @@ foreach inst [concat [matching u_history_port.history_write_data*] [matching u_h
 }
 set history_writers [lmap writer [lsort -real -index 1 $history_writers] {lindex $writer 0}]
 lassign $history_write_spread width depth
-spread_below_gap $history_writers $width $depth
+spread_at_mouth $history_writers $width $depth
 
 # SOFT-BIT STAGES
 # Both stages stand in bit order across the corridor east of a lane along its
 # west edge, stage 2 in the rows below the north edge and stage 1 in the rows
-# below the inner row's halo, and hold their places through global placement.
-# Each bit then passes the gain RAM on one straight wire, and the lane keeps
-# the tracks that the nets from the channel take round the RAM's corner. Left
-# to the placer, stage 2 filled the rows beside the RAM and stacked the low
-# bits on the corridor's west edge, and its scan, clock and output wires took
-# those tracks at the corridor's mouth.
+# below the stack's halo latitude, and hold their places through global
+# placement. Each bit then runs on one straight wire between the stages, and
+# the lane keeps tracks along the corridor's west edge for the logic beside
+# it. Left to the placer in release 2.0, stage 2 stacked the low bits on the
+# corridor's west edge, and its scan, clock and output wires filled the
+# tracks there.
 proc stage_bit {inst} {
   regexp {\[([0-9]+)\\?\]} [$inst getName] - bit
   return $bit
@@ -207,8 +209,8 @@ puts "strap columns: [llength $strap_blockages]"
 buffer_ports
 
 # The soft-bit port buffers join their port's stage region. Outside it they
-# would stand on the corridor's flanks at any latitude, and one at the inner
-# row's latitude takes its bit across the row twice more.
+# would stand on the corridor's flanks at any latitude, and take their bits
+# along the corridor twice more.
 foreach {stage bus} {south_stage sb_in north_stage sb_out} {
   set group [$block findGroup $stage]
   foreach port [$block getBTerms] {

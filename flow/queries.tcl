@@ -28,15 +28,16 @@ proc north_macros {} {
   return [lmap name {u_state_ram u_gain_ram u_history_phase_ram u_history_timing_ram} {find_macro $master $name?u_macro}]
 }
 
-# corridor: full-height strip east of the north rows and their corridor-side halo
+# corridor: full-height strip east of every macro and its corridor-side halo
 proc corridor_box {} {
   lassign [core_box] core_x0 core_y0 core_x1 core_y1
-  set rows_east 0
-  foreach inst [north_macros] {
-    set rows_east [expr {max($rows_east, [lindex [box_microns [$inst getBBox]] 2])}]
+  set macros_east 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macros_east [expr {max($macros_east, [lindex [box_microns [$inst getBBox]] 2])}]
   }
   set site [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]]
-  set x0 [expr {$core_x0 + ceil(($rows_east + $::corridor_halo - $core_x0) / $site) * $site}]
+  set x0 [expr {$core_x0 + ceil(($macros_east + $::corridor_halo - $core_x0) / $site) * $site}]
   set x1 [expr {min($x0 + $::corridor_width, $core_x1)}]
   if {$x1 - $x0 < $::corridor_min_width} {
     error "corridor of [expr {$x1 - $x0}] um is under $::corridor_min_width um"
@@ -44,9 +45,9 @@ proc corridor_box {} {
   return [list $x0 $core_y0 $x1 $core_y1]
 }
 
-# latitude of the inner north row's south halo, down to a row edge
-proc inner_row_halo_y {} {
-  set inst [find_macro RM_IHPSG13_1P_256x64_c2_bm_bist u_state_ram?u_macro]
+# latitude of the stack's south halo, below the gain RAM, down to a row edge
+proc stack_halo_y {} {
+  set inst [find_macro RM_IHPSG13_1P_256x64_c2_bm_bist u_gain_ram?u_macro]
   set row [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
   set core_y0 [lindex [core_box] 1]
   set y [expr {[lindex [box_microns [$inst getBBox]] 1] - $::macro_halo}]
@@ -111,4 +112,15 @@ proc extract_with_lef_cuts {lef_file rules} {
   dict for {layer ohms} $kept {
     [$tech findLayer $layer] setResistance $ohms
   }
+}
+
+# the channels between the facing macros of the stack, as x0 y0 x1 y1
+proc stack_channels {} {
+  lassign [north_macros] state gain history_phase history_timing
+  lassign [box_microns [$history_timing getBBox]] x0 - x1 history_y0
+  set history_y1 [lindex [box_microns [$history_phase getBBox]] 1]
+  set history_y0 [lindex [box_microns [$history_timing getBBox]] 3]
+  set predictor_y0 [lindex [box_microns [$gain getBBox]] 3]
+  set predictor_y1 [lindex [box_microns [$state getBBox]] 1]
+  return [list [list $x0 $history_y0 $x1 $history_y1] [list $x0 $predictor_y0 $x1 $predictor_y1]]
 }

@@ -5,12 +5,11 @@ set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bis
 set threads 4
 
 # FLOORPLAN
-# The core is release 1.2's, so that the block fits its old slot. It came from
-# 52% utilization at a width of 1.5 times the height, which the floorplan check
-# still holds the netlist to.
-set utilization 0.52
+# The core follows from the synthesized netlist: 60% utilization (every
+# instance, macros included, over the core) at a width of 1.5 times the height,
+# snapped to rows and sites.
+set utilization 0.60
 set aspect 1.5 ;# core width over height
-set core_size {1802.88 1202.04}
 set core_margin {3.78 3.78 4.8 4.8} ;# bottom top left right, one row and ten sites
 set track_pitch_x 0.48
 set track_pitch_y 0.42
@@ -19,8 +18,9 @@ set track_pitch_y 0.42
 set macro_halo 20
 set corridor_halo 10
 set south_gap 40
-set north_gap 60
-set channel 80
+set history_channel 80
+set stack_gap 20 ;# between the backs of the history and predictor pairs
+set predictor_channel 120
 set corridor_width 120
 set corridor_min_width 80
 set channel_density 40
@@ -41,7 +41,7 @@ set macro_strap_width 2.2
 
 # PLACEMENT
 set signal_layers Metal1-Metal5
-set place_density 0.65
+set place_density 0.72
 set passthrough_density 40
 set corridor_lane 16.0 ;# um along the corridor's west edge kept free of the soft-bit stages
 set stage_depth 190.0 ;# um of rows that each soft-bit stage stands in
@@ -49,14 +49,14 @@ set scan_chains 8
 set scan_band 20.0 ;# um of a chain's stripe run in one direction
 set port_buffer sg13g2_buf_2
 set clock_gate sg13g2_slgcp_1
-set history_write_spread {600 75} ;# um wide round the inner gap, and deep below the inner row
+set history_write_spread {150 150} ;# um east of the stack's halo, and high about the history channel's middle
 
 # SPARE CELLS
 # each region of a grid over the core takes one group of spares, if enough of
 # it lies clear of the macros, their halos and the corridor
 set spare_cells {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 sg13g2_mux2_1 2 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 2}
 set spare_grid {6 4} ;# columns and rows
-set spare_free_share 0.33 ;# of a region, clear of keep-outs
+set spare_free_share 0.30 ;# of a region, clear of keep-outs; the south-east one is 31% free
 set spare_row_width 40.0 ;# um of a group's row before the next one
 set spare_prefix spare_
 
