@@ -29,17 +29,58 @@ foreach iterm $macro_clocks {
 }
 puts "macro clock pins off the tree: [llength $macro_clocks]"
 
-# CHANNEL CLOCK BUFFERS
+# REGION CLOCK BUFFERS
 # The tree builder clusters sinks by distance, blind to the macros between
-# them, so a branch that served registers in a channel of the stack and
-# others below its macro ran round the stack's end on twice the wire it was
-# priced at, and its registers came 0.3 ns late. Where a clock net has
-# loads both inside a channel and elsewhere, the loads in each half of the
-# channel move to a buffer of their own at that half's mouth. The tree
-# builder keeps these buffers, as they are dont_touch, and builds a tree
-# below each of them inside the channel.
-set channel_buffers {}
+# them. A branch that served registers in a channel of the stack and others
+# below its macro, or registers on both sides of the stack, ran round it on
+# up to twice the wire it was priced at, and its registers came 0.3 ns late.
+# The core is therefore cut into regions: the band below the stack, the
+# areas west and east of it, and each half of each channel. Two regions are
+# apart where no path that only turns once joins them clear of the stack:
+# west and east, the band and a channel, and the two channels. Where a
+# clock net's driver and loads span two regions that are apart, the loads
+# of every region other than the driver's move to a buffer of their own:
+# at the mouth for a half channel, spread over its height, and at the
+# stack's nearer lower corner otherwise, which every region reaches. The
+# tree builder keeps these buffers, as they are dont_touch, and builds a
+# tree below each of them.
+lassign [north_macros] state gain history_phase history_timing
+lassign [box_microns [$gain getBBox]] stack_x0 stack_y0 stack_x1 -
+proc clock_region {x y} {
+  foreach channel [stack_channels] side {history predictor} {
+    lassign $channel x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return [list $side [expr {$x < ($x0 + $x1) / 2 ? "west" : "east"}]]
+    }
+  }
+  if {$y < $::stack_y0 - $::macro_halo} { return band }
+  if {$x < ($::stack_x0 + $::stack_x1) / 2} { return west }
+  return east
+}
+
+proc region_buffer_place {region x y index} {
+  if {[llength $region] == 2} {
+    lassign $region side half
+    lassign [lindex [stack_channels] [expr {$side eq "history" ? 0 : 1}]] x0 y0 x1 y1
+    set x [expr {$half eq "west" ? $x0 - $::macro_halo - 2 : $x1 + $::macro_halo + 2}]
+    set y [expr {$y0 + $::macro_halo + ($y1 - $y0 - 2 * $::macro_halo) * fmod($index * 0.382, 1.0)}]
+    return [list $x $y]
+  }
+  set y [expr {$::stack_y0 - $::macro_halo / 2}]
+  if {$region eq "west" || ($region eq "band" && $x < ($::stack_x0 + $::stack_x1) / 2)} {
+    return [list [expr {min($x, $::stack_x0 - $::macro_halo - 2)}] $y]
+  }
+  return [list [expr {max($x, $::stack_x1 + $::macro_halo + 2)}] $y]
+}
+
+proc regions_apart {a b} {
+  set kinds [lsort [list [lindex $a 0] [lindex $b 0]]]
+  return [expr {$kinds eq {east west} || $kinds in {{band history} {band predictor} {history predictor}}}]
+}
+
+set region_buffers {}
 set count 0
+set region_count {}
 set clock_nets [list [$block findNet clk]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $clock_gate} {
@@ -47,55 +88,58 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net $clock_nets {
+  set driver band
   set groups {}
-  set outside 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
     lassign [$iterm getAvgXY] - x y
-    set x [microns $x]
-    set y [microns $y]
-    set key ""
-    foreach channel [stack_channels] side {history predictor} {
-      lassign $channel x0 y0 x1 y1
-      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-        set key [list $side [expr {$x < ($x0 + $x1) / 2 ? "west" : "east"}]]
-      }
+    set region [clock_region [microns $x] [microns $y]]
+    if {[$iterm isOutputSignal]} {
+      set driver $region
+      continue
     }
-    if {$key eq ""} {
-      incr outside
-    } else {
-      dict lappend groups $key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    dict lappend groups $region "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set regions [lsort -unique [concat [list $driver] [dict keys $groups]]]
+  set apart 0
+  foreach a $regions {
+    foreach b $regions {
+      if {[regions_apart $a $b]} { set apart 1 }
     }
   }
-  if {[dict size $groups] + ($outside > 0) < 2} continue
-  dict for {key pins} $groups {
-    lassign $key side half
-    lassign [lindex [stack_channels] [expr {$side eq "history" ? 0 : 1}]] x0 y0 x1 y1
-    set x [expr {$half eq "west" ? $x0 - $macro_halo - 2 : $x1 + $macro_halo + 2}]
+  if {!$apart} continue
+  dict for {region pins} $groups {
+    if {$region eq $driver} continue
+    set sum_x 0.0
+    foreach pin $pins {
+      lassign [[$block findITerm $pin] getAvgXY] - x
+      set sum_x [expr {$sum_x + [microns $x]}]
+    }
+    dict incr region_count $region
+    lassign [region_buffer_place $region [expr {$sum_x / [llength $pins]}] 0 [dict get $region_count $region]] x y
     insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pins] \
-      -location [list $x [expr {($y0 + $y1) / 2}]] \
-      -buffer_name channel_clock_buffer_$count -net_name channel_clock_net_$count
+      -location [list $x $y] \
+      -buffer_name region_clock_buffer_$count -net_name region_clock_net_$count
     incr count
-    puts [format "%s: %d loads in the %s half of the %s channel to a buffer at its mouth" \
-      [$net getName] [llength $pins] $half $side]
+    puts [format "%s: %d loads in region %s to a buffer at %.1f %.1f" [$net getName] [llength $pins] $region $x $y]
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match channel_clock_buffer_* [$inst getName]]} {
-    lappend channel_buffers [$inst getName]
+  if {[string match region_clock_buffer_* [$inst getName]]} {
+    lappend region_buffers [$inst getName]
   }
 }
-puts "channel clock buffers: [llength $channel_buffers]"
-if {[llength $channel_buffers]} {
+puts "region clock buffers: [llength $region_buffers]"
+if {[llength $region_buffers]} {
   detailed_placement
-  set_dont_touch [get_cells $channel_buffers]
+  set_dont_touch [get_cells $region_buffers]
 }
 
 # CLOCK TREE
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cluster_size {*}$cts_options
-if {[llength $channel_buffers]} {
-  unset_dont_touch [get_cells $channel_buffers]
+if {[llength $region_buffers]} {
+  unset_dont_touch [get_cells $region_buffers]
 }
 
 # Leaf buffers of the ungated register tree whose input net has room for one

@@ -23,25 +23,27 @@ proc snap {value pitch} {
 }
 
 # pins of one edge, centred on a latitude and listed north to south
-proc place_column {names x center layer size} {
-  set y [expr {$center + ([llength $names] - 1) * $::side_pin_pitch / 2.0}]
+proc place_column {names x center layer size pitch} {
+  set y [expr {$center + ([llength $names] - 1) * $pitch / 2.0}]
   foreach name $names {
     place_pin -pin_name $name -layer $layer -location [list $x [snap $y $::track_pitch_y]] \
       -pin_size $size -force_to_die_boundary
-    set y [expr {$y - $::side_pin_pitch}]
+    set y [expr {$y - $pitch}]
   }
 }
 
 # WEST AND EAST
-# both columns are centred on the logic band between the south row and the stack
+# Both columns are centred on the logic band between the south row and the
+# stack. The east edge has no macro, so its pins stand twice as far apart,
+# one to a row or so, and their buffers stand in line with them.
 set segment [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist u_segment_ram?u_macro]
 set band_y0 [expr {[lindex [box_microns [$segment getBBox]] 3] + $macro_halo}]
 set band_y1 [stack_halo_y]
 set band_center [expr {($band_y0 + $band_y1) / 2.0}]
 set west [ports_matching {cfg_* clk rst_n smp_in_* scan_*}]
 set east [ports_matching {smp_out_* rec_*}]
-place_column $west $die_x0 $band_center $side_pin_layer {0.8 0.2}
-place_column $east $die_x1 $band_center $side_pin_layer {0.8 0.2}
+place_column $west $die_x0 $band_center $side_pin_layer {0.8 0.2} $side_pin_pitch
+place_column $east $die_x1 $band_center $side_pin_layer {0.8 0.2} $east_pin_pitch
 
 # SOFT-BIT BUS
 # sb_in on the south edge and sb_out on the north edge share each x inside the

@@ -222,7 +222,7 @@ foreach {stage bus} {south_stage sb_in north_stage sb_out} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # the legalizer takes a density limit over a region as closed, so the limits
 # go once the cells are spread, and with them the strap columns; the densities
@@ -519,6 +519,71 @@ proc center_distance {inst x y} {
   return [expr {abs(($x0 + $x1) / 2 - $x) + abs(($y0 + $y1) / 2 - $y)}]
 }
 
+# A gate whose registers stand on both sides of a macro or the corridor has
+# its centroid inside them. It goes to the nearest point outside them
+# instead, 1 um clear.
+set gate_keep_outs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  lassign [box_microns [$inst getHalo]] left bottom right top
+  lappend gate_keep_outs [list [expr {$x0 - $left}] [expr {$y0 - $bottom}] [expr {$x1 + $right}] [expr {$y1 + $top}]]
+}
+foreach stage {south_stage north_stage} {
+  foreach box [[$block findRegion $stage] getBoundaries] {
+    lappend gate_keep_outs [box_microns $box]
+  }
+}
+
+proc outside_gate_keep_outs {x y} {
+  foreach box $::gate_keep_outs {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x0 - 1}] $y] [list [expr {$x1 + 1}] $y] [list $x [expr {$y0 - 1}]] [list $x [expr {$y1 + 1}]]]
+    set moves [lsort -real -index 0 [lmap move $moves {
+      list [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}] {*}$move
+    }]]
+    return [lrange [lindex $moves 0] 1 2]
+  }
+  return [list $x $y]
+}
+
+# the nearest place in a row, on the sites' grid, that no gate placed
+# before takes
+set gate_sites {}
+proc gate_site {x y width} {
+  set best {}
+  set best_distance 1e18
+  foreach row [[ord::get_db_block] getRows] {
+    lassign [box_microns [$row getBBox]] row_x0 row_y0 row_x1 row_y1
+    if {$row_x1 - $row_x0 < $width} continue
+    set site [microns [[$row getSite] getWidth]]
+    set column [expr {round((min(max($x, $row_x0), $row_x1 - $width) - $row_x0) / $site)}]
+    set last [expr {int(($row_x1 - $width - $row_x0) / $site + 1e-6)}]
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+      set candidate [expr {$column + $step}]
+      if {$candidate < 0 || $candidate > $last} continue
+      set site_x [expr {$row_x0 + $candidate * $site}]
+      set taken 0
+      foreach placed $::gate_sites {
+        lassign $placed placed_x placed_y placed_x1
+        if {abs($placed_y - $row_y0) < 0.005 && $site_x < $placed_x1 && $placed_x < $site_x + $width} { set taken 1 }
+      }
+      if {$taken} continue
+      set distance [expr {abs($site_x - $x) + abs($row_y0 - $y)}]
+      if {$distance < $best_distance} {
+        set best [list $site_x $row_y0 [$row getOrient]]
+        set best_distance $distance
+      }
+      break
+    }
+  }
+  if {![llength $best]} {
+    error "no row site for a clock gate near $x $y"
+  }
+  return $best
+}
+
 set clock_gates {}
 set gate_before {}
 foreach inst [$block getInsts] {
@@ -545,19 +610,27 @@ while {[llength $waiting]} {
   }
   foreach inst $ready {
     lassign [load_centroid [[$inst findITerm GCLK] getNet]] - x y
+    lassign [outside_gate_keep_outs $x $y] x y
     set width [microns [[$inst getMaster] getWidth]]
     set height [microns [[$inst getMaster] getHeight]]
-    $inst setLocation [ord::microns_to_dbu [expr {$x - $width / 2}]] [ord::microns_to_dbu [expr {$y - $height / 2}]]
-    $inst setPlacementStatus PLACED
+    lassign [gate_site [expr {$x - $width / 2}] [expr {$y - $height / 2}] $width] x y orient
+    $inst setOrient $orient
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+    lappend ::gate_sites [list $x $y [expr {$x + $width}]]
   }
   set waiting [lmap inst $waiting {expr {[lsearch -exact $ready $inst] >= 0 ? [continue] : $inst}}]
 }
 puts "clock gates at their loads' centroids: [llength $clock_gates]"
 
 # REPAIR AND LEGALIZATION
+# the gates hold their places while the cells round them are legalized
 estimate_parasitics -placement
 repair_design
 detailed_placement
+foreach inst $clock_gates {
+  $inst setPlacementStatus PLACED
+}
 
 # gate to centroid after legalization, in um along x plus y
 set gate_report [open $results/clock_gates.txt w]

@@ -29,6 +29,7 @@ set channel_density 40
 set side_pin_layer Metal3
 set bus_pin_layer Metal4
 set side_pin_pitch 1.68 ;# four Metal3 tracks
+set east_pin_pitch 3.36 ;# eight Metal3 tracks
 
 # POWER
 set rail_width 0.44
@@ -41,7 +42,7 @@ set macro_strap_width 2.2
 
 # PLACEMENT
 set signal_layers Metal1-Metal5
-set place_density 0.72
+set place_density 0.70
 set passthrough_density 40
 set corridor_lane 16.0 ;# um along the corridor's west edge kept free of the soft-bit stages
 set stage_depth 190.0 ;# um of rows that each soft-bit stage stands in
