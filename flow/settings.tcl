@@ -98,9 +98,10 @@ set balance_repeater sg13g2_buf_8 ;# halfway along a tree wire that no driver si
 set routed_setup_margin 0.35
 set routed_capacitance_scale {slow 1.12 fast 0.88}
 # Extraction came out up to 0.44 ns under the global route's setup estimate
-# once the spares and the moved clock gates shifted the placement, so repair
-# keeps 0.15 ns in hand (0.05 before them).
-set setup_margin 0.15
+# once the spares and the moved clock gates shifted the placement, and about
+# 0.2 ns under it on the NCO and pilot paths in the smaller outline, so
+# repair keeps 0.35 ns in hand (0.15 in release 2.0, 0.05 before that).
+set setup_margin 0.35
 set hold_uncertainty 0.05 ;# the constraints' own
 set hold_margin 0.05
 set macro_hold_margin 0.10
