@@ -417,22 +417,27 @@ check-timing-cases:
 	done
 
 # RELEASE TARGETS
-# clock skew and power by sign-off, logic cells at synthesis and the global
-# route's overflow against their targets; a miss listed in signoff/pending is
-# open, not failed. The sign-off report with its power raised by the sed
-# script in tests/cases must fail.
+# clock skew and power by sign-off, logic cells at synthesis, the global
+# route's overflow and the die area against their targets; a miss listed in
+# signoff/pending is open, not failed. The sign-off report with its power
+# raised by the sed script in tests/cases, and release 2.0's outline in
+# tests/cases, must fail.
 SIGNOFF_REPORT ?= build/signoff/contrail_bht/report.json
 release_targets = python3 scripts/release_targets.py --signoff-report $(1) --synth-counts $(BUILD)/synth_counts.txt \
-  --global-route-log $(BUILD)/global_route.log
+  --global-route-log $(BUILD)/global_route.log --outline $(2)
 .PHONY: check-targets
 check-targets:
-	$(call release_targets,$(SIGNOFF_REPORT))
+	$(call release_targets,$(SIGNOFF_REPORT),$(BUILD)/outline.txt)
 	@mkdir -p $(BUILD)
 	sed -f tests/cases/targets_power.sed $(SIGNOFF_REPORT) > $(BUILD)/case_targets_report.json
-	@if $(call release_targets,$(BUILD)/case_targets_report.json) > $(BUILD)/case_targets.txt \
+	@if $(call release_targets,$(BUILD)/case_targets_report.json,$(BUILD)/outline.txt) > $(BUILD)/case_targets.txt \
 	  || ! grep -q '^FAIL workload_power:' $(BUILD)/case_targets.txt; then \
 	  echo "tests/cases/targets_power.sed: not caught"; exit 1; \
 	fi; echo "tests/cases/targets_power.sed: caught, $$(grep -m 1 '^FAIL workload_power' $(BUILD)/case_targets.txt)"
+	@if $(call release_targets,$(SIGNOFF_REPORT),tests/cases/targets_outline.txt) > $(BUILD)/case_targets_outline.txt \
+	  || ! grep -q '^FAIL die_area:' $(BUILD)/case_targets_outline.txt; then \
+	  echo "tests/cases/targets_outline.txt: not caught"; exit 1; \
+	fi; echo "tests/cases/targets_outline.txt: caught, $$(grep -m 1 '^FAIL die_area' $(BUILD)/case_targets_outline.txt)"
 
 # TopMetal2 spacing (TM2.bR) with the chip's supply pairs drawn over the final
 # GDS; the bad pair geometry in tests/cases must fail

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold release 2.0's figures that the sign-off command does not bound to their targets."""
+"""Hold the release's figures that the sign-off command does not bound to their targets."""
 import argparse
 import json
 import re
@@ -11,6 +11,7 @@ TARGETS = [
     ("workload_power", "sign-off power_mw", 27.9),
     ("logic_cells", "synthesis logic_cells", 35200),
     ("global_route_overflow", "global route gcell edges over the adjusted capacity", 0),
+    ("die_area", "die area in um2 from the outline report", 1930000),
 ]
 
 
@@ -48,6 +49,14 @@ def figures(arguments):
         raise ValueError("%s holds no finished global route" % arguments.global_route_log)
     last = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity", routes[-2])
     found["global_route_overflow"] = int(last[-1]) if last else 0
+    outline = {}
+    with open(arguments.outline) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2 and words[0] in ("die_width_um", "die_height_um"):
+                outline[words[0]] = float(words[1])
+    if len(outline) == 2:
+        found["die_area"] = round(outline["die_width_um"] * outline["die_height_um"])
     return found
 
 
@@ -56,6 +65,7 @@ def main():
     parser.add_argument("--signoff-report", required=True)
     parser.add_argument("--synth-counts", required=True)
     parser.add_argument("--global-route-log", required=True)
+    parser.add_argument("--outline", required=True, help="outline report of the extraction stage")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
