@@ -36,19 +36,22 @@ set width [expr {round($aspect * $height / $site_width) * $site_width}]
 set starting_utilization [expr {$instance_area / ($width * $height)}]
 
 # FLOORS
-# the south row with the narrowest corridor across the width, and the south
-# row, the west pin column and the stack of four single-port macros across
-# the height
+# the south row with the narrowest corridor (80 um, or the soft-bit pins at
+# one track if wider) across the width, and the south row, the west pin
+# column and the stack of four single-port macros across the height
 set one_port [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
 set two_port [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
 set one_port_height [ord::dbu_to_microns [$one_port getHeight]]
 set two_port_width [ord::dbu_to_microns [$two_port getWidth]]
 set two_port_height [ord::dbu_to_microns [$two_port getHeight]]
 set west_pins 0
+set bus_pins 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[regexp {^(cfg_|smp_in_|scan_|clk$|rst_n$)} [$bterm getName]]} { incr west_pins }
+  if {[string match {sb_in*} [$bterm getName]]} { incr bus_pins }
 }
-set least_width [expr {2 * $two_port_width + $south_gap + $corridor_halo + $corridor_min_width}]
+set corridor_least [expr {max($corridor_min_width, $bus_pins * $track_pitch_x)}]
+set least_width [expr {2 * $two_port_width + $south_gap + $corridor_halo + $corridor_least}]
 set stack_height [expr {4 * $one_port_height + $history_channel + $stack_gap + $predictor_channel}]
 set least_height [expr {$two_port_height + 2 * $macro_halo + $west_pins * $side_pin_pitch + $stack_height}]
 puts [format "core %.2f x %.2f um, instances %.0f um2, starting utilization %.4f, least %.2f x %.2f um" \
