@@ -76,7 +76,6 @@ sources.VDD = [
   ["TopMetal1", 79.80, 842.00],
   ["TopMetal1", 79.80, 942.00],
   ["TopMetal1", 79.80, 1042.00],
-  ["TopMetal1", 79.80, 1142.00],
   ["TopMetal1", 179.80, 42.00],
   ["TopMetal1", 179.80, 142.00],
   ["TopMetal1", 179.80, 242.00],
@@ -88,7 +87,6 @@ sources.VDD = [
   ["TopMetal1", 179.80, 842.00],
   ["TopMetal1", 179.80, 942.00],
   ["TopMetal1", 179.80, 1042.00],
-  ["TopMetal1", 179.80, 1142.00],
   ["TopMetal1", 279.80, 42.00],
   ["TopMetal1", 279.80, 142.00],
   ["TopMetal1", 279.80, 242.00],
@@ -100,7 +98,6 @@ sources.VDD = [
   ["TopMetal1", 279.80, 842.00],
   ["TopMetal1", 279.80, 942.00],
   ["TopMetal1", 279.80, 1042.00],
-  ["TopMetal1", 279.80, 1142.00],
   ["TopMetal1", 379.80, 42.00],
   ["TopMetal1", 379.80, 142.00],
   ["TopMetal1", 379.80, 242.00],
@@ -112,7 +109,6 @@ sources.VDD = [
   ["TopMetal1", 379.80, 842.00],
   ["TopMetal1", 379.80, 942.00],
   ["TopMetal1", 379.80, 1042.00],
-  ["TopMetal1", 379.80, 1142.00],
   ["TopMetal1", 479.80, 42.00],
   ["TopMetal1", 479.80, 142.00],
   ["TopMetal1", 479.80, 242.00],
@@ -124,7 +120,6 @@ sources.VDD = [
   ["TopMetal1", 479.80, 842.00],
   ["TopMetal1", 479.80, 942.00],
   ["TopMetal1", 479.80, 1042.00],
-  ["TopMetal1", 479.80, 1142.00],
   ["TopMetal1", 579.80, 42.00],
   ["TopMetal1", 579.80, 142.00],
   ["TopMetal1", 579.80, 242.00],
@@ -136,7 +131,6 @@ sources.VDD = [
   ["TopMetal1", 579.80, 842.00],
   ["TopMetal1", 579.80, 942.00],
   ["TopMetal1", 579.80, 1042.00],
-  ["TopMetal1", 579.80, 1142.00],
   ["TopMetal1", 679.80, 42.00],
   ["TopMetal1", 679.80, 142.00],
   ["TopMetal1", 679.80, 242.00],
@@ -148,7 +142,6 @@ sources.VDD = [
   ["TopMetal1", 679.80, 842.00],
   ["TopMetal1", 679.80, 942.00],
   ["TopMetal1", 679.80, 1042.00],
-  ["TopMetal1", 679.80, 1142.00],
   ["TopMetal1", 779.80, 42.00],
   ["TopMetal1", 779.80, 142.00],
   ["TopMetal1", 779.80, 242.00],
@@ -160,7 +153,6 @@ sources.VDD = [
   ["TopMetal1", 779.80, 842.00],
   ["TopMetal1", 779.80, 942.00],
   ["TopMetal1", 779.80, 1042.00],
-  ["TopMetal1", 779.80, 1142.00],
   ["TopMetal1", 879.80, 42.00],
   ["TopMetal1", 879.80, 142.00],
   ["TopMetal1", 879.80, 242.00],
@@ -172,7 +164,6 @@ sources.VDD = [
   ["TopMetal1", 879.80, 842.00],
   ["TopMetal1", 879.80, 942.00],
   ["TopMetal1", 879.80, 1042.00],
-  ["TopMetal1", 879.80, 1142.00],
   ["TopMetal1", 979.80, 42.00],
   ["TopMetal1", 979.80, 142.00],
   ["TopMetal1", 979.80, 242.00],
@@ -184,7 +175,6 @@ sources.VDD = [
   ["TopMetal1", 979.80, 842.00],
   ["TopMetal1", 979.80, 942.00],
   ["TopMetal1", 979.80, 1042.00],
-  ["TopMetal1", 979.80, 1142.00],
   ["TopMetal1", 1079.80, 42.00],
   ["TopMetal1", 1079.80, 142.00],
   ["TopMetal1", 1079.80, 242.00],
@@ -196,7 +186,6 @@ sources.VDD = [
   ["TopMetal1", 1079.80, 842.00],
   ["TopMetal1", 1079.80, 942.00],
   ["TopMetal1", 1079.80, 1042.00],
-  ["TopMetal1", 1079.80, 1142.00],
   ["TopMetal1", 1179.80, 42.00],
   ["TopMetal1", 1179.80, 142.00],
   ["TopMetal1", 1179.80, 242.00],
@@ -208,7 +197,6 @@ sources.VDD = [
   ["TopMetal1", 1179.80, 842.00],
   ["TopMetal1", 1179.80, 942.00],
   ["TopMetal1", 1179.80, 1042.00],
-  ["TopMetal1", 1179.80, 1142.00],
   ["TopMetal1", 1279.80, 42.00],
   ["TopMetal1", 1279.80, 142.00],
   ["TopMetal1", 1279.80, 242.00],
@@ -220,7 +208,6 @@ sources.VDD = [
   ["TopMetal1", 1279.80, 842.00],
   ["TopMetal1", 1279.80, 942.00],
   ["TopMetal1", 1279.80, 1042.00],
-  ["TopMetal1", 1279.80, 1142.00],
   ["TopMetal1", 1379.80, 42.00],
   ["TopMetal1", 1379.80, 142.00],
   ["TopMetal1", 1379.80, 242.00],
@@ -232,7 +219,6 @@ sources.VDD = [
   ["TopMetal1", 1379.80, 842.00],
   ["TopMetal1", 1379.80, 942.00],
   ["TopMetal1", 1379.80, 1042.00],
-  ["TopMetal1", 1379.80, 1142.00],
   ["TopMetal1", 1479.80, 42.00],
   ["TopMetal1", 1479.80, 142.00],
   ["TopMetal1", 1479.80, 242.00],
@@ -244,7 +230,6 @@ sources.VDD = [
   ["TopMetal1", 1479.80, 842.00],
   ["TopMetal1", 1479.80, 942.00],
   ["TopMetal1", 1479.80, 1042.00],
-  ["TopMetal1", 1479.80, 1142.00],
   ["TopMetal1", 1579.80, 42.00],
   ["TopMetal1", 1579.80, 142.00],
   ["TopMetal1", 1579.80, 242.00],
@@ -256,7 +241,6 @@ sources.VDD = [
   ["TopMetal1", 1579.80, 842.00],
   ["TopMetal1", 1579.80, 942.00],
   ["TopMetal1", 1579.80, 1042.00],
-  ["TopMetal1", 1579.80, 1142.00],
   ["TopMetal1", 1679.80, 42.00],
   ["TopMetal1", 1679.80, 142.00],
   ["TopMetal1", 1679.80, 242.00],
@@ -268,19 +252,6 @@ sources.VDD = [
   ["TopMetal1", 1679.80, 842.00],
   ["TopMetal1", 1679.80, 942.00],
   ["TopMetal1", 1679.80, 1042.00],
-  ["TopMetal1", 1679.80, 1142.00],
-  ["TopMetal1", 1779.80, 42.00],
-  ["TopMetal1", 1779.80, 142.00],
-  ["TopMetal1", 1779.80, 242.00],
-  ["TopMetal1", 1779.80, 342.00],
-  ["TopMetal1", 1779.80, 442.00],
-  ["TopMetal1", 1779.80, 542.00],
-  ["TopMetal1", 1779.80, 642.00],
-  ["TopMetal1", 1779.80, 742.00],
-  ["TopMetal1", 1779.80, 842.00],
-  ["TopMetal1", 1779.80, 942.00],
-  ["TopMetal1", 1779.80, 1042.00],
-  ["TopMetal1", 1779.80, 1142.00],
 ]
 sources.VSS = [
   ["TopMetal1", 29.80, 58.00],
@@ -294,7 +265,6 @@ sources.VSS = [
   ["TopMetal1", 29.80, 858.00],
   ["TopMetal1", 29.80, 958.00],
   ["TopMetal1", 29.80, 1058.00],
-  ["TopMetal1", 29.80, 1158.00],
   ["TopMetal1", 129.80, 58.00],
   ["TopMetal1", 129.80, 158.00],
   ["TopMetal1", 129.80, 258.00],
@@ -306,7 +276,6 @@ sources.VSS = [
   ["TopMetal1", 129.80, 858.00],
   ["TopMetal1", 129.80, 958.00],
   ["TopMetal1", 129.80, 1058.00],
-  ["TopMetal1", 129.80, 1158.00],
   ["TopMetal1", 229.80, 58.00],
   ["TopMetal1", 229.80, 158.00],
   ["TopMetal1", 229.80, 258.00],
@@ -318,7 +287,6 @@ sources.VSS = [
   ["TopMetal1", 229.80, 858.00],
   ["TopMetal1", 229.80, 958.00],
   ["TopMetal1", 229.80, 1058.00],
-  ["TopMetal1", 229.80, 1158.00],
   ["TopMetal1", 329.80, 58.00],
   ["TopMetal1", 329.80, 158.00],
   ["TopMetal1", 329.80, 258.00],
@@ -330,7 +298,6 @@ sources.VSS = [
   ["TopMetal1", 329.80, 858.00],
   ["TopMetal1", 329.80, 958.00],
   ["TopMetal1", 329.80, 1058.00],
-  ["TopMetal1", 329.80, 1158.00],
   ["TopMetal1", 429.80, 58.00],
   ["TopMetal1", 429.80, 158.00],
   ["TopMetal1", 429.80, 258.00],
@@ -342,7 +309,6 @@ sources.VSS = [
   ["TopMetal1", 429.80, 858.00],
   ["TopMetal1", 429.80, 958.00],
   ["TopMetal1", 429.80, 1058.00],
-  ["TopMetal1", 429.80, 1158.00],
   ["TopMetal1", 529.80, 58.00],
   ["TopMetal1", 529.80, 158.00],
   ["TopMetal1", 529.80, 258.00],
@@ -354,7 +320,6 @@ sources.VSS = [
   ["TopMetal1", 529.80, 858.00],
   ["TopMetal1", 529.80, 958.00],
   ["TopMetal1", 529.80, 1058.00],
-  ["TopMetal1", 529.80, 1158.00],
   ["TopMetal1", 629.80, 58.00],
   ["TopMetal1", 629.80, 158.00],
   ["TopMetal1", 629.80, 258.00],
@@ -366,7 +331,6 @@ sources.VSS = [
   ["TopMetal1", 629.80, 858.00],
   ["TopMetal1", 629.80, 958.00],
   ["TopMetal1", 629.80, 1058.00],
-  ["TopMetal1", 629.80, 1158.00],
   ["TopMetal1", 729.80, 58.00],
   ["TopMetal1", 729.80, 158.00],
   ["TopMetal1", 729.80, 258.00],
@@ -378,7 +342,6 @@ sources.VSS = [
   ["TopMetal1", 729.80, 858.00],
   ["TopMetal1", 729.80, 958.00],
   ["TopMetal1", 729.80, 1058.00],
-  ["TopMetal1", 729.80, 1158.00],
   ["TopMetal1", 829.80, 58.00],
   ["TopMetal1", 829.80, 158.00],
   ["TopMetal1", 829.80, 258.00],
@@ -390,7 +353,6 @@ sources.VSS = [
   ["TopMetal1", 829.80, 858.00],
   ["TopMetal1", 829.80, 958.00],
   ["TopMetal1", 829.80, 1058.00],
-  ["TopMetal1", 829.80, 1158.00],
   ["TopMetal1", 929.80, 58.00],
   ["TopMetal1", 929.80, 158.00],
   ["TopMetal1", 929.80, 258.00],
@@ -402,7 +364,6 @@ sources.VSS = [
   ["TopMetal1", 929.80, 858.00],
   ["TopMetal1", 929.80, 958.00],
   ["TopMetal1", 929.80, 1058.00],
-  ["TopMetal1", 929.80, 1158.00],
   ["TopMetal1", 1029.80, 58.00],
   ["TopMetal1", 1029.80, 158.00],
   ["TopMetal1", 1029.80, 258.00],
@@ -414,7 +375,6 @@ sources.VSS = [
   ["TopMetal1", 1029.80, 858.00],
   ["TopMetal1", 1029.80, 958.00],
   ["TopMetal1", 1029.80, 1058.00],
-  ["TopMetal1", 1029.80, 1158.00],
   ["TopMetal1", 1129.80, 58.00],
   ["TopMetal1", 1129.80, 158.00],
   ["TopMetal1", 1129.80, 258.00],
@@ -426,7 +386,6 @@ sources.VSS = [
   ["TopMetal1", 1129.80, 858.00],
   ["TopMetal1", 1129.80, 958.00],
   ["TopMetal1", 1129.80, 1058.00],
-  ["TopMetal1", 1129.80, 1158.00],
   ["TopMetal1", 1229.80, 58.00],
   ["TopMetal1", 1229.80, 158.00],
   ["TopMetal1", 1229.80, 258.00],
@@ -438,7 +397,6 @@ sources.VSS = [
   ["TopMetal1", 1229.80, 858.00],
   ["TopMetal1", 1229.80, 958.00],
   ["TopMetal1", 1229.80, 1058.00],
-  ["TopMetal1", 1229.80, 1158.00],
   ["TopMetal1", 1329.80, 58.00],
   ["TopMetal1", 1329.80, 158.00],
   ["TopMetal1", 1329.80, 258.00],
@@ -450,7 +408,6 @@ sources.VSS = [
   ["TopMetal1", 1329.80, 858.00],
   ["TopMetal1", 1329.80, 958.00],
   ["TopMetal1", 1329.80, 1058.00],
-  ["TopMetal1", 1329.80, 1158.00],
   ["TopMetal1", 1429.80, 58.00],
   ["TopMetal1", 1429.80, 158.00],
   ["TopMetal1", 1429.80, 258.00],
@@ -462,7 +419,6 @@ sources.VSS = [
   ["TopMetal1", 1429.80, 858.00],
   ["TopMetal1", 1429.80, 958.00],
   ["TopMetal1", 1429.80, 1058.00],
-  ["TopMetal1", 1429.80, 1158.00],
   ["TopMetal1", 1529.80, 58.00],
   ["TopMetal1", 1529.80, 158.00],
   ["TopMetal1", 1529.80, 258.00],
@@ -474,7 +430,6 @@ sources.VSS = [
   ["TopMetal1", 1529.80, 858.00],
   ["TopMetal1", 1529.80, 958.00],
   ["TopMetal1", 1529.80, 1058.00],
-  ["TopMetal1", 1529.80, 1158.00],
   ["TopMetal1", 1629.80, 58.00],
   ["TopMetal1", 1629.80, 158.00],
   ["TopMetal1", 1629.80, 258.00],
@@ -486,17 +441,4 @@ sources.VSS = [
   ["TopMetal1", 1629.80, 858.00],
   ["TopMetal1", 1629.80, 958.00],
   ["TopMetal1", 1629.80, 1058.00],
-  ["TopMetal1", 1629.80, 1158.00],
-  ["TopMetal1", 1729.80, 58.00],
-  ["TopMetal1", 1729.80, 158.00],
-  ["TopMetal1", 1729.80, 258.00],
-  ["TopMetal1", 1729.80, 358.00],
-  ["TopMetal1", 1729.80, 458.00],
-  ["TopMetal1", 1729.80, 558.00],
-  ["TopMetal1", 1729.80, 658.00],
-  ["TopMetal1", 1729.80, 758.00],
-  ["TopMetal1", 1729.80, 858.00],
-  ["TopMetal1", 1729.80, 958.00],
-  ["TopMetal1", 1729.80, 1058.00],
-  ["TopMetal1", 1729.80, 1158.00],
 ]
