@@ -12,7 +12,7 @@ CORRIDOR_HALO = 10.0
 SOUTH_GAP = 40.0
 HISTORY_CHANNEL = 80.0
 STACK_GAP = 20.0
-PREDICTOR_CHANNEL = 100.0
+PREDICTOR_CHANNEL = 120.0
 CORRIDOR_WIDTH = 120.0
 CORRIDOR_MIN_WIDTH = 80.0
 CHANNEL_DENSITY = 40.0
@@ -22,6 +22,8 @@ SIDE_PIN_LAYER = "Metal3"
 BUS_PIN_LAYER = "Metal4"
 GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 SIDE_PIN_PITCH = 1.68
+EAST_PIN_PITCH = 3.36
+PIN_SNAP = 0.42  # Metal3 track pitch that the pin latitudes are rounded to
 SUPPLY_PIN_LAYER = "TopMetal1"
 BUS_PITCHES = (0.48, 0.96)
 
@@ -45,6 +47,7 @@ SPARE_PREFIX = "spare_"  # the layout's spare flip-flops sit on no chain
 TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
 CLOCK_GATE = "sg13g2_slgcp_1"
 CLOCK_GATE_DISTANCE = 20.0  # um along x plus y, cell centers
+CLOCK_GATE_CLEARANCE = 1.0  # um outside a keep-out that holds the centroid
 SYNCHRONIZER = re.compile(r"^u_reset_synchronizer\W")
 SYNCHRONIZER_FIRST = re.compile(r"^u_reset_synchronizer\Wstage1\b")
 SCAN_CHAINS = 8
@@ -56,6 +59,7 @@ HISTORY_WRITER_COUNT = 72
 HISTORY_WRITER_SLACK = 10.0  # um that legalization may move a register out of its box
 STAGES = ("south_stage", "north_stage")
 STAGE_BITS = 196  # soft bits across the pass-through
+SPARE_REGIONS = 18  # groups on the 6 x 4 grid, as in release 2.0
 
 
 class InputError(Exception):
@@ -99,6 +103,23 @@ def read_lef_pins(paths):
                 if direction and not (use and use.group(1) in ("POWER", "GROUND")):
                     cell[pin.group(1)] = direction.group(1)
     return pins
+
+
+def read_lef_pin_centers(paths):
+    """Each pin's mean rectangle centre in its cell's own frame, by cell and pin."""
+    centers = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            cell = centers.setdefault(match.group(1), {})
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", match.group(2), re.S | re.M):
+                rects = [[float(value) for value in rect] for rect in
+                         re.findall(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", pin.group(2))]
+                if rects:
+                    cell[pin.group(1)] = (sum(rect[0] + rect[2] for rect in rects) / (2 * len(rects)),
+                                          sum(rect[1] + rect[3] for rect in rects) / (2 * len(rects)))
+    return centers
 
 
 def section(text, name):
@@ -187,6 +208,18 @@ class Def:
             width, height = height, width
         return [x, y, x + width, y + height]
 
+    def pin_position(self, name, pin, centers):
+        """A cell pin's mean position on the die, or None without its shape."""
+        component = self.components[name]
+        offset = centers.get(component["master"], {}).get(pin)
+        if offset is None or component["placed"] is None or component["placed"][2] not in ("N", "S", "FN", "FS"):
+            return None
+        x, y, orientation = component["placed"]
+        width, height = component["size"]
+        px = width - offset[0] if orientation in ("S", "FN") else offset[0]
+        py = height - offset[1] if orientation in ("S", "FS") else offset[1]
+        return x + px, y + py
+
     def core(self, row_height):
         if not self.rows:
             raise InputError("no rows")
@@ -247,6 +280,7 @@ def main():
         settings = read_settings(arguments.settings)
         sizes = read_lef_sizes(arguments.lef)
         lef_pins = read_lef_pins(arguments.lef)
+        pin_centers = read_lef_pin_centers(arguments.lef)
         start = Def(arguments.floorplan, sizes)
         placed = Def(arguments.placed, sizes)
         macros = find_macros(placed)
@@ -261,7 +295,8 @@ def main():
         "corridor_halo": CORRIDOR_HALO, "south_gap": SOUTH_GAP, "history_channel": HISTORY_CHANNEL,
         "stack_gap": STACK_GAP, "predictor_channel": PREDICTOR_CHANNEL, "corridor_width": CORRIDOR_WIDTH,
         "corridor_min_width": CORRIDOR_MIN_WIDTH, "channel_density": CHANNEL_DENSITY,
-        "passthrough_density": PASSTHROUGH_DENSITY,
+        "passthrough_density": PASSTHROUGH_DENSITY, "side_pin_pitch": SIDE_PIN_PITCH,
+        "east_pin_pitch": EAST_PIN_PITCH,
     }
     wrong = [name for name, value in expected.items()
              if name not in settings or not near(float(settings[name]), value, 1e-9)]
@@ -279,9 +314,13 @@ def main():
                   "%.4f of a %.2f x %.2f um core at the floorplan" % (utilization, width, height))
     checks.report("aspect", abs(width / height - ASPECT) <= 0.01, "width over height %.4f" % (width / height))
     two_port_width, two_port_height = sizes[TWO_PORT]
-    least = 2 * two_port_width + SOUTH_GAP + CORRIDOR_HALO + CORRIDOR_MIN_WIDTH
-    checks.report("width", width >= least, "core %.2f um against the %.2f um of the south row, halo and narrowest corridor" % (
-        width, least))
+    # the narrowest corridor still takes every soft-bit pin at one Metal4 track
+    bus_bits = sum(1 for name in start.pins if name.startswith("sb_in["))
+    narrowest = max(CORRIDOR_MIN_WIDTH, bus_bits * BUS_PITCHES[0])
+    least = 2 * two_port_width + SOUTH_GAP + CORRIDOR_HALO + narrowest
+    checks.report("width", bus_bits > 0 and width >= least,
+                  "core %.2f um against the %.2f um of the south row, halo and narrowest corridor (%.2f um, %d soft-bit pins)" % (
+                      width, least, narrowest, bus_bits))
     west_pins = sum(1 for name, pin in start.pins.items() if not pin["supply"] and name.startswith(WEST_PORTS))
     stack_height = 4 * sizes[ONE_PORT][1] + HISTORY_CHANNEL + STACK_GAP + PREDICTOR_CHANNEL
     least = two_port_height + 2 * MACRO_HALO + west_pins * SIDE_PIN_PITCH + stack_height
@@ -295,18 +334,27 @@ def main():
     bad = ["%s %s" % (instance, placed.components[name]["placed"][2]) for instance, name in macros.items()
            if placed.components[name]["placed"][2] != MACROS[instance][1]]
     checks.report("orientation", not bad, ", ".join(bad) if bad else "south row MX, stack R0 and MX in turn")
+
+    # the corridor starts east of the easternmost macro's halo, up to a site,
+    # and the stack stands centred between the west edge and the corridor
+    macros_east = max(box[2] for box in boxes.values())
+    site = arguments.site_width
+    planned_x0 = core[0] + math.ceil((macros_east + CORRIDOR_HALO - core[0]) / site - 1e-6) * site
+    planned_x1 = min(planned_x0 + CORRIDOR_WIDTH, core[2])
+    stack_x0 = core[0] + math.floor((planned_x0 - core[0] - sizes[ONE_PORT][0]) / 2 / site + 0.5) * site
     rows = [
         ("south row west", near(boxes["u_segment_ram"][0], core[0]) and near(boxes["u_segment_ram"][1], core[1])),
         ("south row gap", near(boxes["u_difference_ram"][0] - boxes["u_segment_ram"][2], SOUTH_GAP)),
         ("south row level", near(boxes["u_difference_ram"][1], core[1])),
-        ("stack west", all(near(boxes[instance][0], core[0]) for instance in STACK)),
+        ("stack x", all(near(boxes[instance][0], stack_x0) for instance in STACK)),
         ("stack north", near(boxes["u_history_phase_ram"][3], core[3])),
         ("history channel", near(boxes["u_history_phase_ram"][1] - boxes["u_history_timing_ram"][3], HISTORY_CHANNEL)),
         ("stack gap", near(boxes["u_history_timing_ram"][1] - boxes["u_state_ram"][3], STACK_GAP)),
         ("predictor channel", near(boxes["u_state_ram"][1] - boxes["u_gain_ram"][3], PREDICTOR_CHANNEL)),
     ]
     bad = [name for name, passed in rows if not passed]
-    checks.report("rows", not bad, "off: %s" % ", ".join(bad) if bad else "south row, stack, gaps and channels as planned")
+    checks.report("rows", not bad, "off: %s" % ", ".join(bad) if bad else
+                  "south row, stack at x %.2f, gaps and channels as planned" % stack_x0)
 
     # HALOS AND KEEP-OUTS
     bad = []
@@ -337,11 +385,6 @@ def main():
     checks.report("gap blockage", covered, "south row gap %s a soft blockage" % ("under" if covered else "without"))
 
     # CORRIDOR
-    # from the easternmost macro's halo, up to a site, for the planned width
-    macros_east = max(box[2] for box in boxes.values())
-    site = arguments.site_width
-    planned_x0 = core[0] + math.ceil((macros_east + CORRIDOR_HALO - core[0]) / site - 1e-6) * site
-    planned_x1 = min(planned_x0 + CORRIDOR_WIDTH, core[2])
     regions = [placed.regions.get(name) for name in STAGES]
     if None in regions:
         checks.report("corridor", False, "pass-through regions missing")
@@ -435,6 +478,25 @@ def main():
             len(reference_edges), arguments.pins_reference, counts,
             ": " + ", ".join(problems[:5]) if problems else ", each on its edge and layer in the same order"))
 
+    # PIN PITCH
+    # each side's pins stand at its own pitch, give or take the track snap of
+    # each latitude
+    problems = []
+    spacing = []
+    for edge, prefixes, pitch in (("west", WEST_PORTS, SIDE_PIN_PITCH), ("east", EAST_PORTS, EAST_PIN_PITCH)):
+        ys = sorted(pin["placed"][1] for name, pin in placed.pins.items()
+                    if not pin["supply"] and pin["placed"] is not None and name.startswith(prefixes))
+        steps = [b - a for a, b in zip(ys, ys[1:])]
+        if not steps:
+            problems.append("%d %s pins" % (len(ys), edge))
+            continue
+        off = [step for step in steps if abs(step - pitch) > PIN_SNAP + 0.005]
+        if off:
+            problems.append("%d of %d %s steps off %.2f um, first %.2f" % (len(off), len(steps), edge, pitch, off[0]))
+        spacing.append("%d %s pins %.2f to %.2f um apart" % (len(ys), edge, min(steps), max(steps)))
+    checks.report("pin_pitch", not problems, ", ".join(problems) if problems else
+                  "%s (%.2f and %.2f within %.2f)" % (", ".join(spacing), SIDE_PIN_PITCH, EAST_PIN_PITCH, PIN_SNAP))
+
     bits = sorted(int(re.search(r"\[(\d+)\]", name).group(1)) for name in placed.pins if name.startswith("sb_in["))
     problems = []
     xs = []
@@ -513,27 +575,54 @@ def main():
                       SCAN_CHAINS, min(lengths), max(lengths), spares, SPARE_PREFIX))
 
     # CLOCK GATES
-    # each gate sits at the centroid of the cells its clock output drives
+    # Each gate sits at the centroid of the clock pins its output drives.
+    # Where that centroid falls inside a macro with its halo or inside a
+    # pass-through region, the target is the nearest point 1 um outside that
+    # box, as the placement moves the gate. Only the first box that holds the
+    # centroid counts, in the placement's order (macros, then the regions).
+    gate_keep_outs = []
+    for name, component in placed.components.items():
+        if name in macros.values():
+            left, bottom, right, top = component["halo"] or [0, 0, 0, 0]
+            box = placed.box(name)
+            gate_keep_outs.append([box[0] - left, box[1] - bottom, box[2] + right, box[3] + top])
+    gate_keep_outs += [placed.regions[stage] for stage in STAGES if stage in placed.regions]
+
+    def gate_target(x, y):
+        for x0, y0, x1, y1 in gate_keep_outs:
+            if x0 < x < x1 and y0 < y < y1:
+                moves = [(x0 - CLOCK_GATE_CLEARANCE, y), (x1 + CLOCK_GATE_CLEARANCE, y),
+                         (x, y0 - CLOCK_GATE_CLEARANCE), (x, y1 + CLOCK_GATE_CLEARANCE)]
+                return min(moves, key=lambda move: abs(move[0] - x) + abs(move[1] - y)), True
+        return (x, y), False
+
     gates = [name for name, component in placed.components.items() if component["master"] == CLOCK_GATE]
     far = []
     worst = 0.0
+    moved = 0
+    if len(gate_keep_outs) != len(macros) + len(STAGES):
+        far.append("pass-through regions missing")
     for net, pins in placed.nets.items():
         gate = next((inst for inst, pin in pins if inst in gates and pin == "GCLK"), None)
         if gate is None:
             continue
-        centers = [placed.box(inst) for inst, pin in pins if inst != gate and inst in placed.components]
-        if not centers:
-            far.append("%s drives nothing" % gate)
+        loads = [(inst, pin) for inst, pin in pins if inst != gate and inst in placed.components]
+        positions = [placed.pin_position(inst, pin, pin_centers) for inst, pin in loads]
+        if not loads or None in positions:
+            far.append("%s drives %s" % (gate, "nothing" if not loads else "a pin of no known place"))
             continue
-        x = sum(box[0] + box[2] for box in centers) / (2 * len(centers))
-        y = sum(box[1] + box[3] for box in centers) / (2 * len(centers))
+        x = sum(position[0] for position in positions) / len(positions)
+        y = sum(position[1] for position in positions) / len(positions)
+        (x, y), outside = gate_target(x, y)
+        moved += outside
         box = placed.box(gate)
         distance = abs((box[0] + box[2]) / 2 - x) + abs((box[1] + box[3]) / 2 - y)
         worst = max(worst, distance)
         if distance > CLOCK_GATE_DISTANCE:
-            far.append("%s %.1f um" % (gate, distance))
-    checks.report("clock_gates", gates and not far, ", ".join(far[:5]) if far else
-                  "%d gates within %.1f um of their loads' centroid (limit %.0f)" % (len(gates), worst, CLOCK_GATE_DISTANCE))
+            far.append("%s %.1f um from %.1f %.1f" % (gate, distance, x, y))
+    checks.report("clock_gates", gates and not far, ", ".join(far[:5]) + ", worst %.1f um" % worst if far else
+                  "%d gates within %.1f um of their targets (limit %.0f), %d of them moved out of a macro or region" % (
+                      len(gates), worst, CLOCK_GATE_DISTANCE, moved))
 
     # SPARES
     # every region's group holds the settings' mix, each input on a tie cell
@@ -570,6 +659,8 @@ def main():
     short = ["%s holds another mix" % region for region, kinds in sorted(groups.items()) if kinds != wanted]
     if not wanted or not groups:
         problems.append("no spare mix in the settings" if not wanted else "no spare cells")
+    if len(groups) != SPARE_REGIONS:
+        problems.append("%d regions, not %d" % (len(groups), SPARE_REGIONS))
     checks.report("spares", not problems and not short, ", ".join((problems + short)[:5]) if problems or short else
                   "%d regions of %d spares, inputs tied, outputs free" % (len(groups), sum(wanted.values())))
 
@@ -582,9 +673,11 @@ def main():
     if corridor:
         problems = []
         stack_halo = boxes["u_gain_ram"][1] - MACRO_HALO
+        planned_split = core[1] + math.floor((stack_halo - core[1]) / arguments.row_height + 1e-6) * arguments.row_height
         split = placed.regions["north_stage"][1]
-        if not (stack_halo - arguments.row_height < split <= stack_halo + 0.005):
-            problems.append("split at %.2f, stack halo at %.2f" % (split, stack_halo))
+        if not (near(split, planned_split) and near(placed.regions["south_stage"][3], split)):
+            problems.append("split at %.2f and %.2f, planned at %.2f below the stack halo at %.2f" % (
+                placed.regions["south_stage"][3], split, planned_split, stack_halo))
         for stage in STAGES:
             region = placed.regions[stage]
             group = placed.groups.get(stage)

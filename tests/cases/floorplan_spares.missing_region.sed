@@ -1,0 +1,3 @@
+/^COMPONENTS /,/^END COMPONENTS/{
+/^    - spare_c5_r3_/d
+}
