@@ -1057,7 +1057,23 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is built within the kit's fanout limit of 8 at every level (clusters
-of 8) with a skew bound of 0.10 ns. Its estimates come from the extraction
+of 8) with a skew bound of 0.10 ns.
+
+The tree builder clusters sinks by distance and does not see the macros
+between them, and release 3.0's stack stands in the middle of the north
+half. The core is therefore cut into regions before the tree is built: the
+band below the stack, the areas west and east of it, and each half of each
+channel. Two regions are apart where no path with one bend joins them clear
+of the stack: west and east, the band and either channel, and the two
+channels. Where a clock net's driver and loads lie in two regions that are
+apart, the loads of each region other than the driver's move to a
+``sg13g2_buf_8`` of their own: at the channel's mouth for a half channel,
+several at one mouth spread over its height, and at the stack's nearer lower
+corner for the others, which every region reaches. The builder keeps these
+buffers (they are dont_touch while it runs) and builds a tree below each.
+Without them, branches ran round the stack on twice the wire they were
+priced at, and the spread of the register arrivals was 0.39 ns by our
+timing (runs/floorplan_3_0.rst). Its estimates come from the extraction
 rules, so the skew it balances on is the skew that extraction later shows.
 The tree builder would hang the SRAM clock pins on a tree of their own, so
 they are taken off the clock net while it is built. Each then gets an
@@ -1370,30 +1386,35 @@ of the synthesized netlist, macros included, over the core area) at a width of
 instances, 565,255 um2 of them in the six macros, so the core is
 1,133,944 / 0.60 = 1,889,907 um2, or 1,683.7 x 1,122.5 um. Snapped to rows
 (3.78 um) and sites (0.48 um) it is 1,683.84 x 1,122.66 um (297 rows), at
-59.99% and a width over height of 1.4999. With the margins of one row and ten
+59.99% and a width over height of 1.4999. With margins of one row and ten
 sites the die is 1,693.44 x 1,130.22 um, 1,913,960 um2, against 2,192,376 um2
 in release 2.0 (12.7% less). The floorplan script computes the outline from
-the netlist in the same way, and the floorplan check holds it to 60% within
-half a point and to 1.5 within 0.01.
+the netlist in the same way and stops if it misses 60% by more than half a
+point or 1.5 by more than 0.01. Releases 1.0 to 2.0 were sized at the
+requirements' starting utilization of 52%; 60% is release 3.0's own target,
+to give the chip area back.
+
+Coordinates below are on the die, in um. The core runs from (4.8, 3.78) to
+(1,688.64, 1,126.44).
 
 Release 2.0's arrangement does not fit. Its north rows hold two 784.48 um
 macros side by side, 60 um apart, and with the 10 um halo and the narrowest
 corridor of 80 um they need a core of 2 x 784.48 + 60 + 10 + 80 = 1,719 um,
-35 um more than the new core. Splitting each north row around a corridor in
-the middle needs 2 x 784.48 + 2 x 10 + 94.08 = 1,683.0 um, which leaves 0.8
-um and a corridor too narrow for its stages. Two single-port macros can
-therefore never stand side by side across the core, while a single-port and
-a two-port macro can (784.48 + 702.83 + 40 = 1,527 um). We placed the four
-single-port macros as a stack of four levels, in two pairs that face each
-other across a channel, and compared two places for the stack.
+35 um more than the new core. Splitting each north row round a corridor in
+the middle needs 2 x 784.48 + 2 x 10 + 94.08 = 1,683.0 um for a corridor
+just wide enough for the 196 soft-bit pins at one track, which leaves 0.8 um
+to spare. Two single-port macros therefore never stand side by side, while a
+single-port and a two-port macro can (784.48 + 702.83 + 40 = 1,527 um). The
+four single-port macros stand in one stack of four levels, two pairs that
+each face a channel.
 
 Macro arrangements
 ~~~~~~~~~~~~~~~~~~
 
-Both arrangements keep release 2.0's south row: ``u_segment_ram`` and
+Every arrangement keeps release 2.0's south row: ``u_segment_ram`` and
 ``u_difference_ram``, MX so the pins face north, flush with the south and
-west core edges, 40 um apart, 1,445.66 um long. Both stack the four
-single-port macros from the north edge down as follows (height 675.12 um).
+west core edges, 40 um apart, x 4.8 to 1,450.46. The stack runs from the
+north edge down as follows, 695.12 um high.
 
 .. list-table::
    :header-rows: 1
@@ -1413,159 +1434,190 @@ single-port macros from the north edge down as follows (height 675.12 um).
    * - 3
      - ``u_state_ram``
      - R0, pins south
-     - predictor channel, 100 um
+     - predictor channel, 120 um
    * - 4
      - ``u_gain_ram``
      - MX, pins north
-     - 20 um halo, then the logic band
+     - 20 um halo, then the band
 
-The history channel holds only the two history macros' interface registers,
-as the 80 um channel of release 2.0 did, under a density limit of 40%. The
-predictor channel holds the predictor's RAM interface registers and as much
-of the predictor as fits. Each channel is open at one end only.
+The history channel holds the history macros' interface registers under a
+density limit of 40%, as release 2.0's channel did. The predictor channel
+holds the predictor's RAM interface registers and as much of the predictor
+as fits. Every halo is 20 um and a hard placement blockage, so the channels
+keep 40 and 80 um of rows.
+
+We compared three places for the stack. A and B were written before any
+layout run, with the predictor channel at 100 um. C came from the global
+routes and clock trees of B (runs/floorplan_3_0.rst).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - A, stack at the north-east, beside the corridor
-     - B, stack at the north-west (chosen)
-   * - stack x, core coordinates
-     - 661.18 to 1,445.66 um, east edge above the difference RAM's
-     - 0 to 784.48 um, flush with the west edge
+     - A, at the north-east, beside the corridor
+     - B, at the north-west, flush with the west edge
+     - C, centred between the west edge and the corridor (chosen)
+   * - stack x
+     - 666.0 to 1,450.5
+     - 4.8 to 789.3
+     - 340.3 to 1,124.8
+   * - channel mouths
+     - west only; the east ends meet the corridor's halo
+     - east only
+     - both ends
+   * - corridor beside macros
+     - 695 um of stack and 137 um of the south row
+     - 137 um of the south row
+     - 137 um of the south row
    * - width floor
-     - 1,445.66 + 10 + 80 = 1,535.7 um, plus the east strip
+     - 1,445.66 + 10 + 94.08 = 1,549.7 um
+     - the same
      - the same
    * - height floor
-     - 136.97 + 20 + 129.4 (77 west pins at 1.68 um) + 20 + 675.12 = 981.5 um
+     - 136.97 + 2 x 20 + 77 x 1.68 (west pins) + 695.12 = 1,001.5 um
      - the same
-   * - channel mouths
-     - west, at x 641 um; the east ends meet the corridor's halo
-     - east, at x 804.5 um, into the largest logic region
-   * - corridor beside macros
-     - 675 um of stack and 137 um of the south row
-     - 137 um of the south row only
-   * - logic area clear of halos, corridor and channels
-     - 967,900 um2
-     - 967,900 um2
-   * - band between the south row and the stack
-     - 270.6 um high at x 0 to 1,456 um
-     - 270.6 um high at x 0 to 1,456 um
-   * - history read bus, channel to the record output
+     - the same
+   * - logic area clear of halos, channels and corridor
+     - 951,900 um2
+     - 951,900 um2
+     - 937,500 um2, with a halo on both sides of the stack
+   * - history read bus, bit 0's pin to the record output
      - 850 um, out of the channel's east end across the corridor
-     - 1,490 um, out of the mouth
-   * - history write bus, estimate registers to the channel
-     - 1,230 um
-     - 1,070 um
-   * - predictor channel to the NCO, the register bank and the back end
-     - 720, 860 and 890 um
-     - 880, 1,020 and 720 um
-   * - soft-bit bus, sb_in to stage 1, stage 1 to stage 2, stage 2 to sb_out
+     - 2,290 um
+     - 1,350 um
+   * - predictor channel's nearer mouth to the NCO and to the register bank
+     - 720 and 860 um
+     - 880 and 1,020 um
+     - 380 and 530 um
+   * - soft-bit bus, sb_in to stage 1, between the stages, stage 2 to sb_out
      - 330, 700 and 95 um
-     - 330, 700 and 95 um
+     - the same
+     - 310, 720 and 100 um
+   * - outcome
+     - not run
+     - runs 28 and 29: global route 359 edges over at the predictor channel's
+       mouth, then 6; clock skew 0.66 ns
+     - runs 30 to 33: no edge over, skew 0.124 ns own with fill
 
-The two share the outline, the density and the soft-bit wires. Wire lengths
-are Manhattan, between the centres of the units involved. We chose B for three
-reasons:
+Wire lengths are Manhattan, between the units' centres or the named pins,
+with the NCO and the register bank at the west pins as the paper plans put
+them.
+Paper plan B was chosen first because its corridor passes no macro but the
+difference RAM, and A's would have 695 um of stack and both channels' east
+ends beside it, the history channel's end opening into stage 2's region.
+B's channels open at one end only, and that decided against it:
 
-* Its corridor passes no macro but the difference RAM, at the south edge, and
-  no channel opens into it. In A the stack's 675 um flank and both channels'
-  east ends meet the corridor, and the history channel's end (y 924 to 1,004
-  um) opens into stage 2's region (y 933 to 1,123 um). Release 2.0's last
-  global-route overflow was at the corridor's mouth beside the gain RAM
-  (runs/placement_2_0.rst).
-* Both channels open east into the largest logic region (452,800 um2), where
-  the predictor, the back end and the history port meet. A's channels open
-  west, and their east ends lead only into the corridor.
-* B's longer wires cost no cycle. Its longest, the history read bus at 1,490
-  um, takes about 0.8 ns of the 6.667 ns cycle (Wire delay below), and every
-  one of these paths runs between registers.
+* Every net between a channel and the logic below the stack runs round the
+  stack's one open end. With the predictor pair facing each other (run 28),
+  359 gcell edges ended over the reserved capacity, at the predictor
+  channel's mouth. With the state RAM facing the band instead (run 29), 6
+  edges stayed over, at the stack's south-east corner.
+* The tree builder clusters clock sinks by distance and cannot see the
+  macros. Sinks in a channel and below its macro shared branches that ran
+  round the stack's end, and run 29's skew was 0.66 ns.
+
+C keeps B's corridor and opens both ends of both channels, and the tree is
+cut into regions that the stack separates (Clock tree). Its predictor
+channel grew to 120 um, which ended the last overflow inside it at the east
+mouth (run 30).
 
 Densities
 ~~~~~~~~~
 
-The logic areas of arrangement B, in core coordinates, are:
+The logic areas of arrangement C, and the density that run 33 placed in
+them (cells without fill, by centre):
 
 .. list-table::
    :header-rows: 1
 
    * - area
-     - extent (um)
+     - extent
      - um2
+     - density
    * - band over the south row, under the stack
-     - x 0 to 1,455.84, y 156.97 to 427.54
-     - 393,900
-   * - north-east region, east of the stack
-     - x 804.48 to 1,455.84, y 427.54 to 1,122.66
-     - 452,800
+     - x 4.8 to 1,460.6, y 160.8 to 411.3
+     - 364,790
+     - 68.6%
+   * - west of the stack
+     - x 4.8 to 320.3, y 411.3 to 1,126.4
+     - 225,630
+     - 67.2%
+   * - east of the stack
+     - x 1,144.8 to 1,460.6, y 411.3 to 1,126.4
+     - 225,860
+     - 68.4%
    * - east strip, east of the corridor
-     - x 1,575.84 to 1,683.84, full height
-     - 121,200
-   * - predictor channel
-     - x 0 to 784.48, 100 um
-     - 78,400
-   * - history channel, at most 40%
-     - x 0 to 784.48, 80 um
-     - 62,800
-   * - corridor, at most 40%
-     - x 1,455.84 to 1,575.84, full height
-     - 134,700
+     - x 1,580.6 to 1,688.6, full height
+     - 121,250
+     - 69.4%
+   * - predictor channel rows
+     - 80 um of its 120
+     - 62,760
+     - 74.8%
+   * - history channel rows, at most 40%
+     - 40 um of its 80
+     - 31,380
+     - 36.0%
+   * - corridor
+     - x 1,460.6 to 1,580.6, full height
+     - 134,720
+     - 22.9%
 
-Release 2.0's placed netlist holds 734,504 um2 of cells. About 21,500 um2 of
-them stand in the corridor (the stage registers and their port buffers) and
-about 8,000 um2 in the history channel, so about 705,000 um2 go into the
-first four areas, 1,046,300 um2, at 67% on average. Release 2.0 placed the
-same cells at about 54%, so the global placement density rises from 0.65 to
-0.72 to leave the placer room to spread.
+Over the core clear of macros, halos and the corridor, the cells stand at
+67.7%, against 53.1% in release 2.0. Global placement is routability-driven
+at a target density of 0.70, which swells the cells where its routes crowd.
 
 Logic band
 ~~~~~~~~~~
 
-From the west pins to the east pins, the units stand as follows.
+Run 33 placed the units as follows, west to east.
 
-* The sample input, the derotator with its NCO and sine table, and the pilot
-  tracker beside the NCO sit in the band at the west pins (x 0 to 500 um).
-* The correlator array sits over the south row, whose write port (segment
-  RAM, port A) it drives through the dump multiplexer.
-* The differential combiner sits at the pins of both south-row RAMs, where
-  it reads the segment RAM (port B) and reads and writes the difference RAM
-  (ports A and B). The peak search and angle estimator follow to the east, at
-  x 1,000 to 1,450 um.
-* The predictor sits in the predictor channel and at its mouth (x 800 to
-  1,000 um, y 450 to 670 um), between the state and gain RAMs that it reads,
-  the back end's estimates to its south-east and the configuration path to its
-  south-west. The register bank and configuration parser sit at the west pins.
-* The history port sits in the history channel and at its mouth. The record
-  output sits in the east strip at the east pins.
+* The correlator array stands in the west area and the band's west end, over
+  the segment RAM whose write port its dump multiplexer drives.
+* The sample input, the derotator and the configuration parser spread over
+  the band, with the differential combiner at the pins of both south-row
+  RAMs.
+* The predictor fills its channel and its east mouth. The history port
+  stands in its channel and at its east mouth, with the 72 write data and
+  address registers at that mouth in the order of their RAM pins.
+* The register bank, the peak search and the angle estimator stand east of
+  the stack, and the pilot tracker beside the corridor at the band's latitude.
+* The record output fills the east strip, at the east pins.
+
+The placer chose these places by timing. The pilot tracker stands far from
+the NCO that its correction updates, and the NCO loop still has +0.293 ns
+at the slow corner.
 
 History bus
 ~~~~~~~~~~~
 
 The history channel takes about 142 nets (the shared 64-bit write bus,
-address and controls, and the 64-bit read bus) out through its east mouth,
-which is 80 um high: 190 horizontal tracks on each of Metal3 and Metal5 at
-0.42 um, 95 and 161 of them after the global route's adjustments (0.5 and
-0.15), so the bus takes 55% of the mouth. No gap funnels it, so the 72 write
-data and address registers are left to timing-driven placement, and the
-floorplan check holds them east of the stack and north of the band, within
-reach of the mouth.
+address and controls, and the 64-bit read bus) out of both mouths. Each is 80
+um high: 190 horizontal tracks on each of Metal3 and Metal5 at 0.42 um, 95 and
+161 after the global route's adjustments (0.5 and 0.15), so even one mouth
+alone takes the bus at 55%. The write data and address registers stand at the
+east mouth, x 1,144.8 to 1,294.8, 150 um high about the channel's middle,
+and hold their places through global placement. The floorplan check holds
+them there.
 
 Soft-bit corridor
 ~~~~~~~~~~~~~~~~~
 
 The corridor is the macro-free strip from the difference RAM's 10 um halo,
-x 1,455.84 to 1,575.84 um, 120 um wide over the full height. Beside the south
-row it passes the difference RAM's east end; north of y 157 um it has logic
-on both sides. The 196 sb_in and sb_out pins sit in it at the same x, 0.48
-um apart (196 x 0.96 = 188 um exceeds the corridor), centred: x 1,468.8 to
-1,562.4 um. At any latitude each bit crosses on exactly one wire (the D wire
-below its register, the Q wire above it), so 196 vertical wires cross every
-latitude. The corridor has 250 vertical tracks on each of Metal2 and Metal4,
-87 and 212 after the adjustments (0.65 and 0.15), 299 in all, so the bus
-takes 66% of them. Stage 1 stands in the 190 um below the stack's south halo
-(y 237.5 to 427.5 um), stage 2 in the 190 um below the north edge, both in
-bit order and under 40% density. The wires run 330 um from sb_in to stage 1,
-700 um between the stages and 95 um from stage 2 to sb_out.
+x 1,460.64 to 1,580.64, 120 um wide over the full height. It passes the
+difference RAM's east end and has logic on both sides above it. The 196
+sb_in and sb_out pins sit in it at the same x, 0.48 um apart (196 x 0.96 =
+188 um exceeds the corridor), centred: x 1,474.1 to 1,567.7. Each bit
+crosses every latitude on exactly one wire (the D wire below its register,
+the Q wire above it), so 196 vertical wires cross every latitude. They run
+in the 104 um east of a 16 um lane along the corridor's west edge, which
+the stages leave to the logic beside it: 14.4 gcell columns of 17 tracks
+after the adjustments (0.65 on Metal2, 0.15 on Metal4), 245 tracks, less
+about 8 for the supply stacks, so the bus takes about 83% of them. Stage 1
+stands in the 190 um below the stack's halo latitude (y 218.2 to 408.2),
+stage 2 in the 190 um below the north edge, both in bit order and under 40%
+density. The wires run about 310 um from sb_in to stage 1, 720 um between
+the stages and 100 um from stage 2 to sb_out.
 
 Wire delay
 ~~~~~~~~~~
@@ -1573,22 +1625,25 @@ Wire delay
 The platform's signal wire has 2.07 ohm and 0.173 fF an um, so a 400 um
 section driven by an ``sg13g2_buf_4`` takes about 0.2 ns at the slow corner,
 about 0.55 ns a millimetre with repeaters. The longest register-to-register
-wire above, the history read bus at 1,490 um, takes about 0.8 ns of the
-6.667 ns cycle. The sb_in path has 6.667 - 3.9 - 0.21 = 2.56 ns for the port
-buffer, 330 um of wire and setup. The sb_out path has 6.667 - 3.6 - 0.21 =
-2.86 ns for the clock-to-output, 95 um of wire and the port buffer.
+wire above, the history read bus from bit 0's pin at 1,350 um, takes about
+0.75 ns of the 6.667 ns cycle. The sb_in path has 6.667 - 3.9 - 0.21 =
+2.56 ns for the port buffer, 310 um of wire and setup. The sb_out path has
+6.667 - 3.6 - 0.21 = 2.86 ns for the clock-to-output, 100 um of wire and the
+port buffer. Both budgets count from the mean clock arrival.
 
 Pins
 ~~~~
 
-Every signal pin keeps release 2.0's edge, layer and order, and the pins are
-spread on the new edges by release 2.0's rule:
+Every signal pin keeps release 2.0's edge, layer and order, and the pins
+are spread on the new edges by these rules:
 
 * West (Metal3): configuration, clock, reset, samples in and scan ports, in
   release 2.0's order north to south at 1.68 um (four Metal3 tracks),
   centred on the band between the south row's halo and the stack's halo.
-* East (Metal3): samples out and records, in the same way, on the same
-  centre.
+* East (Metal3): samples out and records, in the same order, at 3.36 um
+  (eight tracks) on the same centre. The east edge has no macro, and at 1.68
+  um the port buffers, which stand at their pins' latitude, stacked two or
+  three to a row and the wires to them ran along the edge's last gcells.
 * South and north (Metal4): sb_in and sb_out, bit 0 westmost, at the same x,
   centred in the corridor.
 
@@ -1602,15 +1657,15 @@ The grid keeps release 2.0's structure on the new outline: Metal1 rails,
 Metal5 straps of 1 um every 98.28 um (26 rows), TopMetal1 straps of 4 um every
 100 um as the block's supply pins, and a macro grid of 2.2 um Metal5 straps
 over each SRAM with at least two straps across each supply band. The
-TopMetal1 straps stand at x = 29.8 + 100 n um (VSS) and 79.8 + 100 n um (VDD)
-on the die, 17 of each. The chip's TopMetal2 pairs run east-west every 100
-um, 10 um lines 6 um apart (the kit's TM2.bR asks for 5 um), centred at y =
-50 + 100 n um, so 11 pairs cross the block, with VDD at y = 42 + 100 n and VSS
-at 58 + 100 n. Every TopMetal1 strap is fed at each of the 11 crossings, 187
-feeds a net. The static drop scales with the power density, which rises by
-the area's ratio (2,167,134 / 1,889,907 = 1.15), from 0.43% (5.2 mV at 26.05
-mW) in release 2.0 to about 0.5% (6 mV), against 3%. Each rail's stacked via
-to a TopMetal1 strap keeps two columns of cuts.
+TopMetal1 straps stand at x = 29.8 + 100 n (VSS) and 79.8 + 100 n (VDD), 17
+of each. The chip's TopMetal2 pairs run east-west every 100 um, 10 um lines
+6 um apart (the kit's TM2.bR asks for 5 um), centred at y = 50 + 100 n, so 11
+pairs cross the block, with VDD at y = 42 + 100 n and VSS at 58 + 100 n.
+Every TopMetal1 strap is fed at each of the 11 crossings, 187 feeds a net
+(``make power-sources``). The drop estimate scaled release 2.0's 0.43% by
+the power density (area ratio 1.15) to about 0.5%, against 3%. Each rail's
+stacked via to a TopMetal1 strap keeps two columns of cuts, and the grid
+stage fails if any via stack cannot be placed.
 
 Other rules
 ~~~~~~~~~~~
@@ -1628,8 +1683,12 @@ Other rules
   beside the cell it drives, put in before global routing.
 * Global placement keeps cells from under the TopMetal1 straps outside the
   corridor, where each rail takes a stacked via.
-* Spare cells stand in 18 of the 24 regions of a 6 x 4 grid, 15 cells each.
-* Each clock gate stands at the centroid of the registers it clocks.
+* Spare cells stand in 18 regions of a 6 x 4 grid, 15 cells each, in every
+  region that is at least 30% clear of keep-outs (the south-east one is 31%,
+  and the six over the stack's upper three levels are 7 to 22%).
+* Each clock gate stands at the centroid of the registers it clocks, or,
+  where that lies inside a macro with its halo or inside the corridor, at the
+  nearest point outside, on the nearest free site.
 
 Release 2.0 and the earlier releases used two north rows of two single-port
 macros each, with the history bus leaving through the inner row's gap, on a
