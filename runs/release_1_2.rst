@@ -81,8 +81,8 @@ Notes of the sign-off command
   simulation on the final netlist and by the test enable check, which passed.
 * rtl: 217 of 18,749 compare points (``u_derotator.u_complex_multiplier``)
   rest on 20,000 random cycles. Our equivalence check of the final netlist
-  against the RTL, in ``make signoff``, proved every point (eqcheck:
-  EQUIVALENT, exit 0).
+  against the RTL, in ``make signoff``, proved every point (EQUIVALENT,
+  exit 0).
 * mutants: survivors register_bank.sv:119 and pilot_tracker.sv:454, both
   proved to change no port by ``make mutant-proofs`` (SymbiYosys on Z3), which
   passed in ``make signoff``. Five mutants of the whole draw and one of the

@@ -385,10 +385,12 @@ Notes of the sign-off command, and what was done about each:
 * rtl: 212 of 18,848 compare points (``u_derotator.u_complex_multiplier``)
   rest on 20,000 random cycles, in each of the record run, ``make signoff``
   and the release run, and again in the later ``make signoff`` on commit
-  3641e22. Release 1.2's runs left 217 (the same unit) and 326
-  (``u_angle_estimator.angle``). Our equivalence check of the final netlist
-  against the RTL, in ``make signoff``, proved every point (EQUIVALENT,
-  exit 0).
+  3641e22. A later clean rebuild of commit 4009fb1 left 317 of 18,848, in
+  ``u_angle_estimator.angle``, so release 2.0's layout has given 212 to 317
+  points in those two units. Release 1.2's runs left 217
+  (``u_derotator.u_complex_multiplier``) and 326 (``u_angle_estimator.angle``).
+  Our equivalence check of the final netlist against the RTL, in ``make
+  signoff``, proved every point (EQUIVALENT, exit 0).
 * mutants: the survivors are proved to change no port by
   ``make mutant-proofs``, which passed in ``make signoff``. Five mutants of
   the whole draw and one of the control draw were set aside by the command's
