@@ -452,3 +452,94 @@ changed the flow or the records.
      - Lengthened.
      - none needed
 
+
+Release 3.0
+-----------
+
+Release 3.0 puts the block on a core at 60% utilization, where release 2.0's
+north rows no longer fit, so the Floorplan section was written anew before
+any layout run. A reader who had no part in it got the requirements and
+that section, with the macros' LEFs, the platform's technology files and the
+synthesized netlist's figures, and worked the outline, the floors, the
+stack, the channel and corridor tracks, the pin spread, the grid against
+TM2.bR and the worst wires at 6.667 ns through it (rows F1 to F6). The
+layout runs then replaced the chosen arrangement (runs/floorplan_3_0.rst),
+and a second reader, also with no part in it, read the section as built,
+with the region clock buffers of Clock tree and the layout's own files
+(rows F7 to F12). The first reader found the outline, the stack's
+coordinates and pin directions, the history mouth's tracks, the areas, the
+soft-bit budgets, the pin counts, the grid's spacing and feeds, and the drop
+estimate right; the second found the outline and floors, the stack's
+coordinates, orientations and centring, the mouth and corridor tracks, the
+stages, the pin spread, the grid's spacing and feeds, the region pairs and
+the spares right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - The channel areas counted their halos. The predictor channel held 47,069 um2 of rows, not 78,400, and the four logic areas came to 69.5%, not 67%. The placer's minimum feasible density was 0.7222 against a target of 0.72.
+     - medium
+     - Densities recounted from rows. Predictor channel 120 um (80 um of rows), routability-driven global placement.
+     - run 33: the densities that the specification lists; global route with no edge over
+   * - F2
+     - The 196 soft-bit wires run in the 104 um east of the stages' 16 um lane, 245 tracks less about 8 for the supply stacks, so they take 83% of the tracks, not 66%.
+     - low
+     - Figure corrected; the lane kept.
+     - run 33: global route with no edge over, none in the corridor
+   * - F3
+     - The pin step stops when 196 x 0.48 = 94.08 um do not fit the corridor, so the width floor is 1,549.74 um, not 1,535.7 um. The split north row was rejected for the wrong reason.
+     - low
+     - The floorplan script and check take the larger of 80 um and 94.08 um. The reason is now the 0.8 um left over.
+     - floorplan script's floor line; floorplan check ``width``
+   * - F4
+     - The history read bus was measured from the channel's mouth. From bit 0's pin at x 10.6 um of the RAM it runs 2,290 um to the record output, about 1.26 ns.
+     - low
+     - Named by the pin. Arrangement C brings it to about 1,350 um.
+     - run 33: setup of the SRAM class (+0.171 ns), worst history read +0.500 ns
+   * - F5
+     - The rail under the stack, 0.4 um from the gain RAM's halo, lost its via stacks under eight VDD straps (failed-via report).
+     - low
+     - The grid stage fails on any via stack that it could not place. The centred stack's last rail clears the halo.
+     - power grid stage (no failed vias in run 33); sign-off ``grid`` and ``ir``
+   * - F6
+     - The requirements give a starting utilization of 52%; the plan sets 60%.
+     - medium
+     - None in the design: 60% is release 3.0's own target, to give the chip area back. Releases 1.0 to 2.0 keep 52%, and the specification says so.
+     - floorplan check ``utilization``; release targets check ``die_area``
+   * - F7
+     - Each SRAM clock buffer hangs on the nearest leaf by distance. For the state and gain RAMs that leaf stands below the stack, and their clock nets run 1,070 and 979 um round its west end: slew 0.198 ns at ``u_state_ram`` ``A_CLK`` against 0.23 ns, macro clock offset up to 0.150 ns.
+     - medium
+     - None in release 3.0. A leaf from the pin's own region stands 420 to 460 um away in the channel, since the channel's registers hang on gated clocks. That layout missed other targets (one edge over at global route, or a skew of 0.147 ns by sign-off), so run 33 keeps the nearest leaf, within every limit.
+     - timing summary (clock slew at every tree pin); sign-off ``clocks`` and ``electrical``
+   * - F8
+     - The target density of 0.70 lies under the placer's minimum feasible density of 0.7126 (GPL-1004), and its overflow ends at 0.0996 (GPL-1010). The strap columns' blockages go before legalization, which leaves 4,321 cells under the straps.
+     - medium
+     - The specification states both. The placer spreads to its limit and stops under its 0.10 overflow; a target of 0.72 or 0.73 ended with 1 or 5 edges over.
+     - run 33: global route with no edge over
+   * - F9
+     - The density table matched no stage of the run: the placed DEF gives 65.8% overall.
+     - low
+     - Table named as the final layout's, without fill, by cell centre.
+     - the table in the specification
+   * - F10
+     - Port wires run far beyond the averages: sb_in[0] 407 um, stage 2 to sb_out[97] 190 um, and the record output's registers stand at y 586 to 1,092 um, up to 1,017 um from rec_tdata.
+     - low
+     - Worst wires and their share of the output budget stated. The paths keep over 0.5 ns.
+     - run 33: port budgets met by sign-off ``slack`` and our timing
+   * - F11
+     - The history read bus row mixed bases: A's 850 um is shorter than the 904 um of x alone.
+     - low
+     - All three on one basis, bit 0's pin to the record output's registers.
+     - none needed
+   * - F12
+     - The drop estimate scaled by the area ratio (1.15) rather than the cell density (1.27), and left out the block's share of the 3%.
+     - low
+     - The sign-off figure (0.245%) is quoted, with the share that the chip may take.
+     - sign-off ``ir``

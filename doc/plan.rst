@@ -1481,10 +1481,10 @@ routes and clock trees of B (runs/floorplan_3_0.rst).
      - 951,900 um2
      - 951,900 um2
      - 937,500 um2, with a halo on both sides of the stack
-   * - history read bus, bit 0's pin to the record output
-     - 850 um, out of the channel's east end across the corridor
-     - 2,290 um
-     - 1,350 um
+   * - history read bus, bit 0's pin to the record output's registers
+     - 1,020 um
+     - 1,680 um
+     - 1,340 um
    * - predictor channel's nearer mouth to the NCO and to the register bank
      - 720 and 860 um
      - 880 and 1,020 um
@@ -1524,8 +1524,8 @@ mouth (run 30).
 Densities
 ~~~~~~~~~
 
-The logic areas of arrangement C, and the density that run 33 placed in
-them (cells without fill, by centre):
+The logic areas of arrangement C, and the density of run 33's final layout
+in them (``final.def``, cells without fill, counted by centre):
 
 .. list-table::
    :header-rows: 1
@@ -1564,8 +1564,13 @@ them (cells without fill, by centre):
      - 22.9%
 
 Over the core clear of macros, halos and the corridor, the cells stand at
-67.7%, against 53.1% in release 2.0. Global placement is routability-driven
-at a target density of 0.70, which swells the cells where its routes crowd.
+67.7%, against 53.1% in release 2.0 (65.8% in run 33's placed DEF, before
+the tree and the repairs). Global placement is routability-driven, which
+swells the cells where its routes crowd, at a target density of 0.70. The
+placer finds 0.7126 the least density that its free area allows (GPL-1004),
+so it spreads the cells as far as it can and stops with an overflow of
+0.0996, under the 0.10 at which it ends. Targets of 0.72 and 0.73 left 1 and
+5 gcell edges over at global route.
 
 Logic band
 ~~~~~~~~~~
@@ -1582,7 +1587,8 @@ Run 33 placed the units as follows, west to east.
   address registers at that mouth in the order of their RAM pins.
 * The register bank, the peak search and the angle estimator stand east of
   the stack, and the pilot tracker beside the corridor at the band's latitude.
-* The record output fills the east strip, at the east pins.
+* The record output fills the east strip north of the east pins, at y 586 to
+  1,092 um, where the rec_tdata pins end at y 457 um.
 
 The placer chose these places by timing. The pilot tracker stands far from
 the NCO that its correction updates, and the NCO loop still has +0.293 ns
@@ -1625,11 +1631,16 @@ Wire delay
 The platform's signal wire has 2.07 ohm and 0.173 fF an um, so a 400 um
 section driven by an ``sg13g2_buf_4`` takes about 0.2 ns at the slow corner,
 about 0.55 ns a millimetre with repeaters. The longest register-to-register
-wire above, the history read bus from bit 0's pin at 1,350 um, takes about
+wire above, the history read bus from bit 0's pin at 1,340 um, takes about
 0.75 ns of the 6.667 ns cycle. The sb_in path has 6.667 - 3.9 - 0.21 =
-2.56 ns for the port buffer, 310 um of wire and setup. The sb_out path has
-6.667 - 3.6 - 0.21 = 2.86 ns for the clock-to-output, 100 um of wire and the
-port buffer. Both budgets count from the mean clock arrival.
+2.56 ns for the port buffer, the wire and setup; its worst wire, sb_in[0] to
+stage 1, is 407 um. The sb_out path has 6.667 - 3.6 - 0.21 = 2.86 ns for the
+clock-to-output, the wire and the port buffer; its worst wire, stage 2 to
+sb_out[97], is 190 um. The longest output wires of run 33 run from the record
+output's registers to rec_tdata[127] (1,017 um) and from the derotator to
+smp_out_tdata[14] (1,067 um), about 0.6 ns of the 2.86 ns. Every budget
+counts from the mean clock arrival, and every port path of run 33 keeps over
+0.5 ns.
 
 Pins
 ~~~~
@@ -1662,10 +1673,12 @@ of each. The chip's TopMetal2 pairs run east-west every 100 um, 10 um lines
 6 um apart (the kit's TM2.bR asks for 5 um), centred at y = 50 + 100 n, so 11
 pairs cross the block, with VDD at y = 42 + 100 n and VSS at 58 + 100 n.
 Every TopMetal1 strap is fed at each of the 11 crossings, 187 feeds a net
-(``make power-sources``). The drop estimate scaled release 2.0's 0.43% by
-the power density (area ratio 1.15) to about 0.5%, against 3%. Each rail's
-stacked via to a TopMetal1 strap keeps two columns of cuts, and the grid
-stage fails if any via stack cannot be placed.
+(``make power-sources``). Scaled from release 2.0's 0.43% by the cell
+density (1.27) the drop would be about 0.55%; the sign-off command gives
+run 33 0.245% (2.9 mV on VDD) with the feeds at the crossings. The chip's own
+drop to the crossings adds to the block's, so the chip keeps its part within
+the remaining 2.75%. Each rail's stacked via to a TopMetal1 strap keeps two
+columns of cuts, and the grid stage fails if any via stack cannot be placed.
 
 Other rules
 ~~~~~~~~~~~
@@ -1682,7 +1695,9 @@ Other rules
 * Every input, the clock included, has an antenna diode (``sg13g2_antennanp``)
   beside the cell it drives, put in before global routing.
 * Global placement keeps cells from under the TopMetal1 straps outside the
-  corridor, where each rail takes a stacked via.
+  corridor, where each rail takes a stacked via. The blockages go before
+  legalization, which puts some cells back under them (4,321 in run 33's
+  placement).
 * Spare cells stand in 18 regions of a 6 x 4 grid, 15 cells each, in every
   region that is at least 30% clear of keep-outs (the south-east one is 31%,
   and the six over the stack's upper three levels are 7 to 22%).
