@@ -89,7 +89,7 @@ fill: $(BUILD)/fill.odb
 # metal fill in a copy of the final database, Metal1 to TopMetal1, from the
 # platform's rules as flow/settings.tcl changes them
 $(BUILD)/fill.md5: $(BUILD)/final.odb FORCE
-	$(call stamp,$(BUILD)/final.odb flow/fill.tcl scripts/fill_rules.py $(PLATFORM)/fill.json $(FLOW))
+	$(call stamp,$(BUILD)/final.odb flow/fill.tcl scripts/fill_rules.py scripts/gap_fill.py $(PLATFORM)/fill.json $(FLOW))
 
 $(BUILD)/fill.odb: $(BUILD)/fill.md5
 	$(call layout_stage,fill,$(BUILD))

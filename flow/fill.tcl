@@ -79,6 +79,51 @@ foreach fill [$block getFills] {
 }
 puts "fill shapes off the clock wires: $removed"
 
+# GAP FILL
+# The fill's shapes come in a few sizes on a grid, and on Metal2 and Metal3
+# they left the block under the kit's 35% (32.2 and 33.7%), where the wires
+# of the denser core leave narrow, uneven gaps. On those layers the gaps that
+# stay free of metal, macros and the clock keep-outs by the fill space are
+# filled instead as they lie, cut into squares of gap_fill_pitch um, with
+# every part under the kit's 1 um fill width left out (scripts/gap_fill.py).
+foreach fill [$block getFills] {
+  if {[[$fill getTechLayer] getName] in $gap_fill_layers} {
+    odb::dbFill_destroy $fill
+  }
+}
+write_def $results/fill_base.def
+set keepout_file [open $results/fill_keepouts.txt w]
+dict for {key boxes} $keepouts {
+  set layer [lindex [split $key ,] 0]
+  if {$layer ni $gap_fill_layers} continue
+  foreach box $boxes {
+    puts $keepout_file "$layer $box"
+  }
+}
+close $keepout_file
+set lef_files [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+foreach master $sram_masters {
+  lappend lef_files $sram_kit/lef/$master.lef
+}
+exec klayout -b -r scripts/gap_fill.py -rd def_file=$results/final.def -rd fill_file=$results/fill_base.def \
+  -rd tech_file=$platform/sg13g2.lyt -rd lef_files=$lef_files -rd layers=$gap_fill_layers \
+  -rd keepouts=$results/fill_keepouts.txt -rd core_box=[core_box] -rd space=$metal_fill_space \
+  -rd width=$gap_fill_width -rd pitch=$gap_fill_pitch -rd out_file=$results/gap_fill.txt > $results/gap_fill.log 2>@1
+puts [exec grep "^gap fill" $results/gap_fill.log]
+set tech [[ord::get_db] getTech]
+set stream [open $results/gap_fill.txt]
+set added 0
+while {[gets $stream line] >= 0} {
+  lassign $line layer x0 y0 x1 y1
+  odb::dbFill_create $block 0 0 [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  incr added
+}
+close $stream
+if {!$added} {
+  error "no gap fill on $gap_fill_layers"
+}
+puts "gap fill shapes: $added"
+
 # FILL PER LAYER
 set area [dict create]
 set shapes [dict create]
