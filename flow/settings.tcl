@@ -126,7 +126,7 @@ set metal_fill_space 0.42 ;# to wires and to other fill
 set metal_fill_sizes {5.0 2.0 2.0 1.0 1.0 1.0} ;# long and short side, largest first
 set gap_fill_layers {Metal2 Metal3}
 set gap_fill_width 1.0 ;# the kit's least fill width
-set gap_fill_pitch 10.0 ;# um, the grid that cuts the gap fill into pieces
+set gap_fill_pitch 5.0 ;# um, the grid that cuts the gap fill into pieces under the kit's 5 um most
 set clock_fill_space 0.45 ;# beside a clock wire, on its own layer
 set front_end_fill_margin 1.1 ;# from the die edge
 set activ_fill_tile {4.6 4.6}

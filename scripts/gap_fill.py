@@ -99,18 +99,39 @@ for name in layers:
         sys.exit(1)
     blocked = metal.sized(gap) + macros.sized(gap) + placed.get(name, pya.Region()).sized(gap) + keep.get(name, pya.Region())
     free = (core.sized(-gap) - blocked) & squares
-    fill = free.sized(-half).sized(half) & free
-    fill.merge()
-    count = 0
-    area = 0.0
-    for polygon in fill.each():
+    opened = free.sized(-half).sized(half) & free
+
+    # rectangles of at least the width each way; a piece that still breaks
+    # the width or the space (a step between its rectangles) is left out
+    pieces = pya.Region()
+    for polygon in opened.each():
         for part in polygon.decompose_trapezoids(pya.Polygon.TD_htrapezoids):
             bbox = part.bbox()
-            if part.area() != bbox.area():
-                continue
+            if part.area() == bbox.area() and bbox.width() >= 2 * half and bbox.height() >= 2 * half:
+                pieces.insert(bbox)
+    pieces.merge()
+    faults = pieces.width_check(2 * half).polygons() + pieces.space_check(gap).polygons()
+    bad = pieces.interacting(faults)
+    pieces = pieces - bad
+
+    # a piece left out gives its largest rectangle, if that keeps the space
+    rescued = pya.Region()
+    for polygon in bad.each():
+        parts = [part.bbox() for part in polygon.decompose_trapezoids(pya.Polygon.TD_htrapezoids)]
+        best = max(parts, key=lambda box: box.area() if box.width() >= 2 * half and box.height() >= 2 * half else 0)
+        if best.width() >= 2 * half and best.height() >= 2 * half:
+            rescued.insert(best)
+    rescued = rescued - rescued.interacting((rescued + pieces).space_check(gap).polygons())
+    pieces = pieces + rescued
+    count = 0
+    area = 0.0
+    for polygon in pieces.each():
+        for part in polygon.decompose_trapezoids(pya.Polygon.TD_htrapezoids):
+            bbox = part.bbox()
             out.write("%s %d %d %d %d\n" % (name, round(bbox.left / scale), round(bbox.bottom / scale),
                                             round(bbox.right / scale), round(bbox.top / scale)))
             count += 1
             area += bbox.area() * dbu * dbu
-    print("gap fill %s: %d rectangles, %.0f um2" % (name, count, area))
+    print("gap fill %s: %d rectangles, %.0f um2; of %d pieces that broke the width or the space, %d kept their largest rectangle"
+          % (name, count, area, bad.count(), rescued.count()))
 out.close()
