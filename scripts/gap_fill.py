@@ -123,6 +123,15 @@ for name in layers:
             rescued.insert(best)
     rescued = rescued - rescued.interacting((rescued + pieces).space_check(gap).polygons())
     pieces = pieces + rescued
+
+    # rectangles that meet only at a corner make one shape with no width
+    # there, which the checks above pass; such a shape falls apart when it
+    # shrinks by one database unit, and is left out
+    kissing = pya.Region()
+    for polygon in pieces.each():
+        if pya.Region(polygon).sized(-1).count() > 1:
+            kissing.insert(polygon)
+    pieces = pieces - kissing
     count = 0
     area = 0.0
     for polygon in pieces.each():
@@ -132,6 +141,6 @@ for name in layers:
                                             round(bbox.right / scale), round(bbox.top / scale)))
             count += 1
             area += bbox.area() * dbu * dbu
-    print("gap fill %s: %d rectangles, %.0f um2; of %d pieces that broke the width or the space, %d kept their largest rectangle"
-          % (name, count, area, bad.count(), rescued.count()))
+    print("gap fill %s: %d rectangles, %.0f um2; of %d pieces that broke the width or the space, %d kept their largest "
+          "rectangle; %d met another only at a corner" % (name, count, area, bad.count(), rescued.count(), kissing.count()))
 out.close()
