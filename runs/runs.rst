@@ -285,6 +285,54 @@ after detailed routing. Area is cell area without fill.
      - 0
      - 734,504
      - release 2.0's layout; every target met (:doc:`release_2_0`)
+   * - 28 release 3.0 core, paper plan B (stack at the north-west)
+     - global route
+     - -0.255 / -0.487 flow
+     - 0.071 flow
+     - 359 edges, 422 tracks
+     - -
+     - 755,059
+     - the predictor channel's one mouth overflows (:doc:`floorplan_3_0`)
+   * - 29 B with the state RAM facing the band
+     - timing with fill
+     - -0.119 / -1.248 flow with fill
+     - 0.100 flow with fill
+     - 6 edges, 10 tracks
+     - 0
+     - 755,502
+     - clock spread 0.660 ns round the stack's end (:doc:`floorplan_3_0`)
+   * - 30 arrangement C, the stack centred, channels open at both ends
+     - timing with fill
+     - 0.117 / 0 flow with fill
+     - 0.052 flow with fill
+     - 0
+     - 0
+     - 740,783
+     - clock spread 0.253 ns, 0.393 ns with a 20 um gap between the backs
+   * - 31 channel clock buffers
+     - timing with fill
+     - 0.042 / 0 flow with fill
+     - 0.040 flow with fill
+     - 1 edge, 1 track
+     - not kept
+     - 749,146
+     - clock spread 0.116 ns
+   * - 32 region clock buffers, gates outside macros, east pins, routability
+     - timing with fill
+     - -0.041 / -0.155 flow with fill
+     - 0.082 flow with fill
+     - 1 edge, 1 track
+     - not kept
+     - 745,666
+     - NCO and pilot paths 0.2 ns under their global-route estimate
+   * - 33 0.35 ns of setup in hand before routing, gap fill
+     - GDS, whole sign-off
+     - 0.156 / 0 flow with fill, 0.274 sign-off
+     - 0.072 flow with fill, 0.069 sign-off
+     - 0
+     - 0
+     - 743,146
+     - release 3.0's layout (:doc:`release_3_0`)
 
 Release 1.1
 -----------
@@ -426,3 +474,12 @@ the global route and the slews (:doc:`clock_tree_2_0`,
 :doc:`placement_2_0`). The release record, :doc:`release_2_0`, has the table
 against release 1.2.
 
+Release 3.0
+-----------
+
+Release 3.0 puts release 2.0's netlist on a core at 60% utilization, 12.7%
+less die area. Runs 28 to 30 found the place of the stack of single-port
+macros, runs 31 and 32 the clock tree round it, and run 33 the setup margin
+and the metal fill (:doc:`floorplan_3_0`). The release record,
+:doc:`release_3_0`, has the table against release 2.0. Runs 29 to 32 stopped
+at our timing with fill and were not taken to a GDS.
