@@ -502,7 +502,7 @@ the spares right.
      - The history read bus was measured from the channel's mouth. From bit 0's pin at x 10.6 um of the RAM it runs 2,290 um to the record output, about 1.26 ns.
      - low
      - Named by the pin. Arrangement C brings it to about 1,350 um.
-     - run 33: setup of the SRAM class, worst +0.256 ns (a gain RAM read); every history read over +0.3 ns
+     - run 33: setup of the SRAM class, worst +0.255 ns (a gain RAM read); every history read over +0.3 ns
    * - F5
      - The rail under the stack, 0.4 um from the gain RAM's halo, lost its via stacks under eight VDD straps (failed-via report).
      - low

@@ -2,28 +2,224 @@ Contrail-BHT integration notes
 ==============================
 
 These notes are for the owner of the demodulator top who places
-``contrail_bht``. They describe release 2.0, a 150 MHz speed grade of release
-1.2 built on new base layers, and what changed for the chip since release
-1.2 (Changes from release 1.2). Function and ports are described in
-*Contrail-BHT specification* and *Contrail-BHT interface*.
+``contrail_bht``. They describe release 3.0, release 2.0's 150 MHz block in
+12.7% less area, and what changed for the chip since release 2.0 (Changes
+from release 2.0). Function and ports are described in *Contrail-BHT
+specification* and *Contrail-BHT interface*.
 
-Release 2.0 is the tree of commit 80bbaff. From a fresh clone of it,
-``make signoff`` and the sign-off command's release run both gave SIGNOFF
-PASS with nothing open, and every own check passed. Its layout is run 27
-(record *Release 2.0*). The sections after the
-change sections were written for earlier releases and give the figures of
-the run they name (run 17 of release 1.1, or run 15 of release 1.0); where
-release 2.0 differs, Changes from release 1.2 gives its figure. Release 1.2
-is the tree of commit db0061f and is rebuilt by checking out that commit and
-running ``make signoff``, which rebuilds release 1.1 from commit 7c2382f
-first. Release 1.1 is the tree of commit 7c2382f and release 1.0 that of
-commit 34ff4a1.
+Release 3.0's layout is run 33 (record *Release 3.0*). The sections after
+the change sections were written for earlier releases and give the figures
+of the run they name (run 27 of release 2.0, run 17 of release 1.1, or run 15
+of release 1.0); where release 3.0 differs, Changes from release 2.0 gives
+its figure. Release 2.0 is the tree of commit 80bbaff, release 1.2 that of
+commit db0061f, release 1.1 that of commit 7c2382f and release 1.0 that of
+commit 34ff4a1; each is rebuilt by checking out its commit and running
+``make signoff`` there (release 1.2's rebuilds release 1.1 from commit
+7c2382f first, which the checkout's history must hold).
 
 Timing figures are of two kinds, and each is marked. Sign-off figures come
 from the sign-off command, whose extraction does not see the metal fill. Our
 figures come from our extraction of the filled layout and the flow's timing
 script (``make timing``). The delivered parasitics, Liberty views and plain
 constraints are made from the same extraction.
+
+Changes from release 2.0
+------------------------
+
+Release 3.0 gives area back to the chip. Its RTL, function, ports, protocol
+at every port, modes, clock (150 MHz, 6.667 ns in ``func``, 50 MHz in
+``shift``) and latencies are release 2.0's: the record leaves at K + 29
+cycles, the pilot correction takes 17 cycles and the soft-bit bus 2. The
+synthesized netlist is release 2.0's; the floorplan, placement, clock tree,
+routing, fill and every view are new.
+
+Masks
+~~~~~
+
+Every mask layer is new, and no layer of release 2.0's GDS can be reused.
+The outline, the macros' places, the power grid, the placement, the routing
+and the fill all moved.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 1,693.44 x 1,130.22 um (1,913,960 um2, 12.7% less than release
+2.0's 1,812.48 x 1,209.60 um), with the core 1,683.84 x 1,122.66 um inside
+margins of 4.8 um east and west and 3.78 um north and south. Every one of the
+625 signal pins keeps release 2.0's edge, layer and order along its edge,
+which the floorplan check compares with release 2.0's table
+(``make check-floorplan``). Their positions move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge, layer
+     - pins
+     - pitch (um)
+     - first and last, north to south or west to east (um)
+   * - west, Metal3
+     - 77: ``cfg_``, ``clk``, ``rst_n``, ``smp_in_``, ``scan_``
+     - 1.68
+     - y 348.18 (``cfg_tdata[0]``) to 220.50 (``scan_out[7]``)
+   * - east, Metal3
+     - 156: ``smp_out_``, ``rec_``
+     - 3.36
+     - y 544.74 (``smp_out_tdata[0]``) to 23.94 (``rec_tvalid``)
+   * - south, Metal4
+     - 196: ``sb_in``, bit 0 westmost
+     - 0.48
+     - x 1,474.08 to 1,567.68
+   * - north, Metal4
+     - 196: ``sb_out``, at the x of the same bit of ``sb_in``
+     - 0.48
+     - x 1,474.08 to 1,567.68
+
+Every pin's position is in runs/pins_3_0.csv, written from the final DEF by
+scripts/pin_table.py, and in the delivered LEF; ``sb_pin_order.csv`` in the
+views gives the soft-bit bus's bit order and x positions.
+
+Supply straps
+~~~~~~~~~~~~~
+
+The block's supply pins are 4 um TopMetal1 straps running north-south over
+the full height, at x = 29.8 + 100 n um (VSS, n = 0 to 16) and x = 79.8 +
+100 n um (VDD, n = 0 to 16) on the die, 17 of each. The block draws no
+TopMetal2. The chip's TopMetal2 supply pairs must cross the block east-west
+every 100 um, 10 um lines 6 um apart (the kit's TM2.bR asks for 5 um between
+wide lines), centred at y = 50 + 100 n um for n = 0 to 10, with VDD at
+y = 42 + 100 n and VSS at y = 58 + 100 n: 11 pairs, where release 2.0 took
+12. The chip joins its pairs to the straps at each crossing; the sign-off drop of
+0.25% (2.9 mV on VDD) counts only those 187 feeds a net, and the chip's
+own drop to them adds to it, so the chip keeps its part within the remaining
+2.75% of the 3% budget.
+
+Clock
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 3.0
+   * - period in ``func`` (ns)
+     - 6.667
+     - 6.667
+   * - mean clock arrival, slow / typical / fast, sign-off (ns)
+     - 1.775 / 1.127 / 0.755
+     - 1.907 / 1.217 / 0.820
+   * - clock skew, sign-off (ns)
+     - 0.134
+     - 0.118
+   * - port skew, sign-off (ns)
+     - 0.062
+     - 0.043
+   * - clock skew, ours with fill, slow / fast (ns)
+     - 0.143 / 0.117
+     - 0.124 / 0.099
+
+The tree is about 0.13 ns longer at the slow corner: it has a buffer by
+region round the stack of single-port RAMs (specification, Clock tree). The
+chip should deliver its clock to ``clk`` earlier by the block's mean
+arrival, as before.
+
+Liberty arcs
+~~~~~~~~~~~~
+
+We read release 2.0's and release 3.0's func views as for the earlier
+releases: the clock edge at ``clk`` at time zero, inputs with no driver,
+20 fF on every output, setup as the period less the required time. The
+table gives the worst port of each group in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group and arc
+     - slow, 2.0
+     - slow, 3.0
+     - fast, 2.0
+     - fast, 3.0
+   * - ``smp_in_``, setup
+     - 0.635
+     - 0.431
+     - -0.016
+     - -0.122
+   * - ``cfg_``, setup
+     - 0.419
+     - 0.246
+     - -0.248
+     - -0.322
+   * - ``rec_tready``, setup
+     - 0.226
+     - 0.104
+     - -0.271
+     - -0.310
+   * - ``sb_in``, setup
+     - -1.248
+     - -1.392
+     - -0.854
+     - -0.917
+   * - ``rst_n``, setup (recovery at the synchronizer)
+     - -1.451
+     - -1.762
+     - -0.924
+     - -1.021
+   * - ``smp_in_``, hold
+     - 1.351
+     - 1.356
+     - 0.612
+     - 0.590
+   * - ``sb_in``, hold
+     - 1.540
+     - 1.533
+     - 0.656
+     - 0.672
+   * - ``smp_out_``, clock to output, latest
+     - 3.057
+     - 3.418
+     - 1.266
+     - 1.363
+   * - ``rec_``, clock to output, latest
+     - 3.242
+     - 3.653
+     - 1.293
+     - 1.450
+   * - ``sb_out``, clock to output, latest
+     - 2.691
+     - 2.922
+     - 1.111
+     - 1.210
+   * - ``scan_out``, clock to output, latest
+     - 3.654
+     - 3.716
+     - 1.473
+     - 1.511
+
+The views give each input its own arc, and the new placement moves the
+registers behind the ports: the record output now stands north of the east
+pins, so ``rec_`` clock-to-output grows, and the sample input and the
+configuration parser spread over the band. Every port meets the
+specification's budget at both corners by sign-off and by our timing. The
+chip's timer must time the top again with the release 3.0 views, which
+``make views`` writes in both modes at both corners.
+
+Power
+~~~~~
+
+The workload's power is 27.74 mW by sign-off at 150 MHz (26.05 mW for
+release 2.0), against a budget of 27.9 mW. Of it 14.90 mW are sequential,
+5.63 mW clock, 5.40 mW combinational and 1.81 mW the SRAMs. Our figure with
+fill is 23.20 mW (21.48 mW for release 2.0). The clock tree round the stack
+and the larger cells of the setup repair take the difference
+(runs/release_3_0.rst).
+
+Scan chains
+~~~~~~~~~~~
+
+The 8 chains were stitched again by location and hold 697 or 698 flip-flops
+each, as in release 2.0; the 36 spare flip-flops stay off every chain. The
+chain trace and the shift simulation passed on the final netlist, and the
+scan ports, their order and the shift protocol are unchanged.
 
 Changes from release 1.2
 ------------------------

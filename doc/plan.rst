@@ -1705,6 +1705,23 @@ Other rules
   where that lies inside a macro with its halo or inside the corridor, at the
   nearest point outside, on the nearest free site.
 
+Metal fill
+~~~~~~~~~~
+
+The kit asks for 35 to 60% of every metal layer over the block. The fill
+stage's shapes (5 x 2, 2 x 1 and 1 x 1 um on a grid, 0.42 um from wires and
+from each other, none beside or over a clock wire) brought release 2.0 to
+35.1% on Metal2, but on the denser core of release 3.0 they reach only 32.2%
+on Metal2 and 33.7% on Metal3, since the wires leave narrower and more uneven
+gaps. On those two layers a gap fill takes their place: what stays free of
+metal, macros and the clock keep-outs by 0.42 um is filled as it lies, cut
+into squares of 4.58 um by slots of 0.42 um (the kit's fill is at most 5 um
+wide), as rectangles at least 1 um each way (the kit's least fill width). A
+piece whose rectangles form a step under 1 um wide or a notch under 0.42 um
+is left out, or keeps only its largest rectangle if that keeps the space.
+Run 33 then has 35.8% on Metal2 and 39.0% on Metal3, and our setup with fill
+falls from +0.169 to +0.156 ns.
+
 Release 2.0 and the earlier releases used two north rows of two single-port
 macros each, with the history bus leaving through the inner row's gap, on a
 core of 1,802.88 x 1,202.04 um (runs/release_2_0.rst).
