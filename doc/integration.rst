@@ -7,7 +7,10 @@ These notes are for the owner of the demodulator top who places
 from release 2.0). Function and ports are described in *Contrail-BHT
 specification* and *Contrail-BHT interface*.
 
-Release 3.0's layout is run 33 (record *Release 3.0*). The sections after
+Release 3.0 is the tree of commit adc7723. From a fresh clone of it, ``make
+signoff`` and the sign-off command's release run both gave SIGNOFF PASS with
+nothing open, and every own check passed. Its layout is run 33 (record
+*Release 3.0*). The sections after
 the change sections were written for earlier releases and give the figures
 of the run they name (run 27 of release 2.0, run 17 of release 1.1, or run 15
 of release 1.0); where release 3.0 differs, Changes from release 2.0 gives
@@ -209,7 +212,7 @@ Power
 The workload's power is 27.74 mW by sign-off at 150 MHz (26.05 mW for
 release 2.0), against a budget of 27.9 mW. Of it 14.90 mW are sequential,
 5.63 mW clock, 5.40 mW combinational and 1.81 mW the SRAMs. Our figure with
-fill is 23.20 mW (21.48 mW for release 2.0). The clock tree round the stack
+fill is 23.26 mW (21.48 mW for release 2.0). The clock tree round the stack
 and the larger cells of the setup repair take the difference
 (runs/release_3_0.rst).
 

@@ -8,9 +8,11 @@ window of half-symbol offsets, tracks phase on the pilot fields of the dwell's
 format, and predicts timing, phase and Doppler for the next visit of each beam.
 It also carries the demapper-to-LDPC soft-bit bus across the die. The block is
 hardened flat as ``contrail_bht`` in IHP SG13G2 with one clock, ``clk``, and
-six SRAM macros. Release 2.0 runs at 150 MHz (6.667 ns), for carriers of up
-to 75 Mbaud. Releases 1.0 to 1.2 ran at 140 MHz (7.14 ns), and the function,
-the ports and the cycle behaviour at every port are the same in all of them.
+six SRAM macros. Releases 2.0 and 3.0 run at 150 MHz (6.667 ns), for
+carriers of up to 75 Mbaud, and release 3.0 holds release 2.0's netlist in
+12.7% less area. Releases 1.0 to 1.2 ran at 140 MHz (7.14 ns), and the
+function, the ports and the cycle behaviour at every port are the same in
+all of them.
 
 This document is the specification. The ports, registers, packets and records
 are specified in the interface document (doc/interface.rst), which also gives
@@ -1818,3 +1820,15 @@ build folder (``make signoff`` and the sign-off command's release run, both
 SIGNOFF PASS with nothing open), and its views were built there. Release 1.1
 is rebuilt by checking out commit 7c2382f, and release 1.0 by checking out
 commit 34ff4a1.
+
+Release 3.0
+-----------
+
+Release 3.0 is the tree of commit adc7723: release 2.0's RTL, function,
+ports, modes, clock and cycle behaviour at every port, on a core at 60%
+utilization in an outline of 1,693.44 x 1,130.22 um, 12.7% less die area
+(Floorplan, runs/release_3_0.rst). It was signed off from a fresh clone with
+an empty build folder (``make signoff`` and the sign-off command's release
+run, both SIGNOFF PASS with nothing open), and its views were built there.
+Release 2.0 is rebuilt by checking out commit 80bbaff.
+

@@ -1,7 +1,8 @@
 Release 3.0
 ===========
 
-Release 3.0 gives the chip area back: release 2.0's netlist, function,
+Release 3.0 is the tree of commit adc7723. It gives the chip area back:
+release 2.0's netlist, function,
 ports, modes, clock and cycle behaviour at every port, on a core at 60%
 utilization in a new outline, 1,693.44 x 1,130.22 um, 12.7% less die area
 than release 2.0. The RTL does not change. The floorplan, the clock tree
@@ -120,7 +121,7 @@ come from the whole sign-off run on run 33's layout.
      - 0
    * - workload power, sign-off / own with fill (mW), at most 27.9
      - 26.05 / 21.48
-     - 27.74 / 23.20
+     - 27.74 / 23.26
    * - of it sequential, clock, combinational, macros (mW, sign-off)
      - 14.79, 4.89, 4.56, 1.81
      - 14.90, 5.63, 5.40, 1.81
@@ -240,3 +241,29 @@ each:
 * power: the activity comes from a simulation without cell delays, so glitch
   power is left out.
 * constrained: ``rst_n`` is timed by its set_max_delay alone.
+* second mutant draw (``signoff run --only mutants --seed 2`` on run 33's
+  tree): 90.0% of all and 100% of control logic by the design's own bench,
+  the survivors angle_estimator.sv:201 and pilot_tracker.sv:429, as in
+  release 2.0, since the RTL and the bench are release 2.0's.
+
+Commands
+--------
+
+Release 3.0 is the tree of commit adc7723. It was built and signed off from
+a fresh clone of that commit, beside the project's lock, with its build
+folder a link to an empty folder, on 4 threads for the layout stages. In the
+clone, in this order::
+
+    make signoff
+    signoff run signoff/contrail_bht.toml --release
+    make views
+
+``make signoff`` took 21 min 39 s and exited 0: SIGNOFF PASS with 30
+checks, nothing open, every own check passed and every bad input caught.
+The release run took 4 min 24 s and gave SIGNOFF PASS, and ``make views``
+found every view already built and exited 0. The clone's final DEF and GDS
+equal run 33's byte for byte. Before it, a whole ``signoff run
+signoff/contrail_bht.toml --record`` on run 33 wrote runs/signoff.csv (9 min
+45 s, SIGNOFF PASS). Our power with fill on the clone's workload run is
+23.26 mW.
+
