@@ -6,7 +6,10 @@ Release 3.0 puts release 2.0's netlist on a core at 60% utilization,
 side (specification, Floorplan). These runs took the paper plan through
 placement, global route and, from run 29, the whole flow to our timing with
 fill, on 4 threads. Each picture shows the run's cells and macros without
-wires (``scripts/def_picture.tcl``, made small by ``scripts/shrink_png.py``).
+wires (``scripts/def_picture.tcl``, made small by ``scripts/shrink_png.py``). Runs 31
+and 32 changed the clock tree, the gates' places, the east pins and the
+repairs on run 30's macro arrangement, and their pictures, which look like
+run 33's, were not kept.
 
 .. list-table::
    :header-rows: 1
