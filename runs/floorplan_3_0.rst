@@ -6,10 +6,10 @@ Release 3.0 puts release 2.0's netlist on a core at 60% utilization,
 side (specification, Floorplan). These runs took the paper plan through
 placement, global route and, from run 29, the whole flow to our timing with
 fill, on 4 threads. Each picture shows the run's cells and macros without
-wires (``scripts/def_picture.tcl``, made small by ``scripts/shrink_png.py``). Runs 31
-and 32 changed the clock tree, the gates' places, the east pins and the
-repairs on run 30's macro arrangement, and their pictures, which look like
-run 33's, were not kept.
+wires (``scripts/def_picture.tcl``, made small by ``scripts/shrink_png.py``).
+The pictures of runs 31 and 32 were drawn later, from rebuilds of their
+commits (8a0ef33 and 22a29c2) on 4 threads, whose global route and own
+timing with fill gave the figures in the table below again.
 
 .. list-table::
    :header-rows: 1
@@ -134,6 +134,15 @@ nearest free site outside (the gates had been legalized up to 62 um away),
 spread the east pins to 3.36 um, where port buffers at 1.68 um stacked
 along the edge's last gcells, and made global placement routability-driven
 at 0.70, which ended the last edges over in a trial of run 31's flow.
+
+.. image:: floorplan_3_0_run31.png
+   :width: 500
+
+Run 31, above, and run 32, below: run 32's east pins stand 3.36 um apart and
+take twice the length of the east edge that run 31's took at 1.68 um.
+
+.. image:: floorplan_3_0_run32.png
+   :width: 500
 
 Both left one edge over by one track, each time at another corner of the
 stack, and run 32 missed setup by 0.041 ns on the NCO's phase to the sine

@@ -314,7 +314,7 @@ after detailed routing. Area is cell area without fill.
      - 0.042 / 0 flow with fill
      - 0.040 flow with fill
      - 1 edge, 1 track
-     - not kept
+     - 0, in a later rebuild
      - 749,146
      - clock spread 0.116 ns
    * - 32 region clock buffers, gates outside macros, east pins, routability
@@ -322,7 +322,7 @@ after detailed routing. Area is cell area without fill.
      - -0.041 / -0.155 flow with fill
      - 0.082 flow with fill
      - 1 edge, 1 track
-     - not kept
+     - 0, in a later rebuild
      - 745,666
      - NCO and pilot paths 0.2 ns under their global-route estimate
    * - 33 0.35 ns of setup in hand before routing, gap fill
