@@ -25,6 +25,10 @@ layout_stage_script = RESULTS=$(2) LAYOUT_OPTIONS=tools/layout_options.tcl $(4) 
 # $(1) script, $(2) results folder, $(3) log name, $(4) environment
 layout_script = RESULTS=$(2) LAYOUT_OPTIONS=tools/layout_options.tcl $(4) $(LAYOUT_TOOL) -exit $(1) > $(2)/$(3).log 2>&1 || $(call failed,$(2)/$(3).log)
 
+# $(1) global route stage log, $(2) file with the last route's gcell edges over
+# the adjusted capacity
+route_overflow = python3 tools/route_overflow.py $(1) > $(2) || { rm -f $(2); exit 1; }
+
 # GDS
 # $(1) DEF, $(2) KLayout technology, $(3) LEF files, $(4) cell layouts, $(5) GDS
 merge_gds = $(VIEWER_GDS) -zz -rd def_file=$(1) -rd tech_file=$(2) -rd 'lef_files=$(3)' -rd 'gds_files=$(4)' \
