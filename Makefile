@@ -260,9 +260,8 @@ $(VIEW_SDC): $(VIEWS)/contrail_bht_%.sdc: $(foreach corner,$(CORNERS),$(BUILD)/f
 # A name that matches nothing fails too. The SDC with its clock left ideal in
 # tests/cases must fail.
 VIEW_SDC_TOLERANCE := 0.001
-check_view_sdc = $(call layout_script,flow/view_constraints_check.tcl,$(BUILD),view_constraints/$(2),MODE=$(call case_mode,$(1)) \
-  CORNER=$(call case_corner,$(1)) VIEW_SDC=$(3) TABLE=$(VIEW_TIMING)/$(2).txt); \
-  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(VIEW_TIMING)/$(2).log; then exit 1; fi
+check_view_sdc = $(call layout_stage_script,flow/view_constraints_check.tcl,$(BUILD),view_constraints/$(2),MODE=$(call case_mode,$(1)) \
+  CORNER=$(call case_corner,$(1)) VIEW_SDC=$(3) TABLE=$(VIEW_TIMING)/$(2).txt)
 .PHONY: check-views check-view-constraints check-view-liberty
 check-views: check-view-constraints check-view-liberty
 
@@ -328,19 +327,30 @@ equivalence: $(BUILD)/$(EQUIVALENCE_STAGE).odb
 early: $(BUILD)/placed.odb
 	$(call early,$(SIGNOFF_CONFIG),$(BUILD)/placed.def)
 
-# each bad input in tests/cases must fail the check named in its file name
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(foreach lef,$(LEF),--lef $(lef)) --floorplan $(BUILD)/floorplan.def \
+# each bad input in tests/cases must fail the check named in its file name:
+# a .start.sed script edits the DEF right after the floorplan, another .sed
+# script the placed DEF, and a .tcl file overrides the flow settings
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(foreach lef,$(LEF),--lef $(lef)) \
   --pins-reference tests/cases/release_2_0_pins.csv
 check-floorplan: $(BUILD)/placed.odb
-	$(CHECK_FLOORPLAN) --settings flow/settings.tcl --placed $(BUILD)/placed.def
+	@$(CHECK_FLOORPLAN) --settings flow/settings.tcl --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def \
+	  > $(BUILD)/floorplan_check.txt; status=$$?; cat $(BUILD)/floorplan_check.txt; exit $$status
+	@for name in $$(sed -n 's/^PASS \([a-z_]*\):.*/\1/p' $(BUILD)/floorplan_check.txt); do \
+	  ls tests/cases/floorplan_$$name.* > /dev/null 2>&1 || { echo "the $$name check has no bad input in tests/cases"; exit 1; }; \
+	done
 	@for case in tests/cases/floorplan_*; do \
 	  check=$$(basename $$case | sed 's/^floorplan_//; s/\..*$$//'); \
-	  if [ "$${case##*.}" = sed ]; then \
+	  case $$case in \
+	  *.start.sed) \
+	    sed -f $$case $(BUILD)/floorplan.def > $(BUILD)/case_start.def; \
+	    $(CHECK_FLOORPLAN) --settings flow/settings.tcl --floorplan $(BUILD)/case_start.def --placed $(BUILD)/placed.def > $(BUILD)/case.txt;; \
+	  *.sed) \
 	    sed -f $$case $(BUILD)/placed.def > $(BUILD)/case.def; \
-	    $(CHECK_FLOORPLAN) --settings flow/settings.tcl --placed $(BUILD)/case.def > $(BUILD)/case.txt; \
-	  else \
-	    $(CHECK_FLOORPLAN) --settings flow/settings.tcl --settings $$case --placed $(BUILD)/placed.def > $(BUILD)/case.txt; \
-	  fi; \
+	    $(CHECK_FLOORPLAN) --settings flow/settings.tcl --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/case.def > $(BUILD)/case.txt;; \
+	  *.tcl) \
+	    $(CHECK_FLOORPLAN) --settings flow/settings.tcl --settings $$case --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def > $(BUILD)/case.txt;; \
+	  *) echo "$$case: no kind of bad input"; exit 1;; \
+	  esac; \
 	  status=$$?; \
 	  if [ $$status -ne 1 ] || ! grep -q "^FAIL $$check:" $(BUILD)/case.txt; then \
 	    echo "$$case: not caught by the $$check check (exit $$status)"; exit 1; \
@@ -419,25 +429,38 @@ check-timing-cases:
 # RELEASE TARGETS
 # clock skew and power by sign-off, logic cells at synthesis, the global
 # route's overflow and the die area against their targets; a miss listed in
-# signoff/pending is open, not failed. The sign-off report with its power
-# raised by the sed script in tests/cases, and release 2.0's outline in
-# tests/cases, must fail.
+# signoff/pending is open, not failed. Each bad input in tests/cases, named
+# targets_FIGURE, replaces one input and must fail that figure: a .sed script
+# edits the sign-off report, and a .outline, .synth or .route file stands for
+# the outline report, the synthesis counts or the global route's figure.
 SIGNOFF_REPORT ?= build/signoff/contrail_bht/report.json
-release_targets = python3 scripts/release_targets.py --signoff-report $(1) --synth-counts $(BUILD)/synth_counts.txt \
-  --global-route-log $(BUILD)/global_route.log --outline $(2)
+release_targets = python3 scripts/release_targets.py --signoff-report $(1) --outline $(2) --synth-counts $(3) \
+  --route-overflow $(4)
+$(BUILD)/route_overflow.txt: $(BUILD)/global_route.odb
+	$(call route_overflow,$(BUILD)/global_route.log,$@)
 .PHONY: check-targets
-check-targets:
-	$(call release_targets,$(SIGNOFF_REPORT),$(BUILD)/outline.txt)
-	@mkdir -p $(BUILD)
-	sed -f tests/cases/targets_power.sed $(SIGNOFF_REPORT) > $(BUILD)/case_targets_report.json
-	@if $(call release_targets,$(BUILD)/case_targets_report.json,$(BUILD)/outline.txt) > $(BUILD)/case_targets.txt \
-	  || ! grep -q '^FAIL workload_power:' $(BUILD)/case_targets.txt; then \
-	  echo "tests/cases/targets_power.sed: not caught"; exit 1; \
-	fi; echo "tests/cases/targets_power.sed: caught, $$(grep -m 1 '^FAIL workload_power' $(BUILD)/case_targets.txt)"
-	@if $(call release_targets,$(SIGNOFF_REPORT),tests/cases/targets_outline.txt) > $(BUILD)/case_targets_outline.txt \
-	  || ! grep -q '^FAIL die_area:' $(BUILD)/case_targets_outline.txt; then \
-	  echo "tests/cases/targets_outline.txt: not caught"; exit 1; \
-	fi; echo "tests/cases/targets_outline.txt: caught, $$(grep -m 1 '^FAIL die_area' $(BUILD)/case_targets_outline.txt)"
+check-targets: $(BUILD)/route_overflow.txt
+	@$(call release_targets,$(SIGNOFF_REPORT),$(BUILD)/outline.txt,$(BUILD)/synth_counts.txt,$<) \
+	  > $(BUILD)/targets.txt; status=$$?; cat $(BUILD)/targets.txt; exit $$status
+	@for case in tests/cases/targets_*; do \
+	  figure=$$(basename $$case | sed 's/^targets_//; s/\..*$$//'); \
+	  report=$(SIGNOFF_REPORT); outline=$(BUILD)/outline.txt; synth=$(BUILD)/synth_counts.txt; route=$<; \
+	  case $$case in \
+	  *.sed) sed -f $$case $(SIGNOFF_REPORT) > $(BUILD)/case_targets_report.json; report=$(BUILD)/case_targets_report.json;; \
+	  *.outline) outline=$$case;; \
+	  *.synth) synth=$$case;; \
+	  *.route) route=$$case;; \
+	  *) echo "$$case: no kind of bad input"; exit 1;; \
+	  esac; \
+	  if $(call release_targets,$$report,$$outline,$$synth,$$route) > $(BUILD)/case_targets.txt \
+	    || ! grep -q "^FAIL $$figure:" $(BUILD)/case_targets.txt; then \
+	    echo "$$case: not caught on $$figure"; exit 1; \
+	  fi; \
+	  echo "$$case: caught, $$(grep -m 1 "^FAIL $$figure:" $(BUILD)/case_targets.txt)"; \
+	done
+	@for name in $$(sed -n 's/^PASS \([a-z_]*\):.*/\1/p' $(BUILD)/targets.txt); do \
+	  ls tests/cases/targets_$$name.* > /dev/null 2>&1 || { echo "the $$name target has no bad input in tests/cases"; exit 1; }; \
+	done
 
 # TopMetal2 spacing (TM2.bR) with the chip's supply pairs drawn over the final
 # GDS; the bad pair geometry in tests/cases must fail

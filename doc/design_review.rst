@@ -519,7 +519,7 @@ the spares right.
      - None in release 3.0. A leaf from the pin's own region stands 420 to 460 um away in the channel, since the channel's registers hang on gated clocks. That layout missed other targets (one edge over at global route, or a skew of 0.147 ns by sign-off), so run 33 keeps the nearest leaf, within every limit.
      - timing summary (clock slew at every tree pin); sign-off ``clocks`` and ``electrical``
    * - F8
-     - The target density of 0.70 lies under the placer's minimum feasible density of 0.7126 (GPL-1004), and its overflow ends at 0.0996 (GPL-1010). The strap columns' blockages go before legalization, which leaves 4,321 cells under the straps.
+     - The target density of 0.70 lies under the placer's minimum feasible density of 0.7126, by its own report, and its overflow ends at 0.0996. The strap columns' blockages go before legalization, which leaves 4,321 cells under the straps.
      - medium
      - The specification states both. The placer spreads to its limit and stops under its 0.10 overflow; a target of 0.72 or 0.73 ended with 1 or 5 edges over.
      - run 33: global route with no edge over

@@ -1569,7 +1569,7 @@ Over the core clear of macros, halos and the corridor, the cells stand at
 67.7%, against 53.1% in release 2.0 (65.8% in run 33's placed DEF, before
 the tree and the repairs). Global placement is routability-driven, which
 swells the cells where its routes crowd, at a target density of 0.70. The
-placer finds 0.7126 the least density that its free area allows (GPL-1004),
+placer finds 0.7126 the least density that its free area allows,
 so it spreads the cells as far as it can and stops with an overflow of
 0.0996, under the 0.10 at which it ends. Targets of 0.72 and 0.73 left 1 and
 5 gcell edges over at global route.

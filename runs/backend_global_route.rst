@@ -3,10 +3,9 @@ Global route overflow
 
 With the layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 on
 Metal4 and Metal5, the global router ends every run with a few gcell edges
-one or two tracks over the adjusted capacity, and none short of real tracks::
-
-    [INFO GRT-9038] Overflow: 12 tracks on 11 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9010] 11 gcell edges exceed the adjusted capacity by 12 tracks; all have free tracks.
+one or two tracks over the adjusted capacity, and none short of real tracks:
+in the run recorded here, 11 gcell edges over by 12 tracks in all, each with
+free real tracks (the log lines are in tools/excerpts).
 
 Where and why
 -------------

@@ -375,14 +375,14 @@ def main():
             continue
         box = placed.box(name)
         intruders += ["%s in %s" % (name, instance) for instance, keep_out in keep_outs if overlaps(box, keep_out)]
-    checks.report("keep-outs", not intruders, "%d cells inside macro halos%s" % (
+    checks.report("keep_outs", not intruders, "%d cells inside macro halos%s" % (
         len(intruders), ": " + ", ".join(intruders[:5]) if intruders else ""))
     # the 20 um between the stack's backs lies inside both halos, so the
     # keep-out check above covers it
     gap = [boxes["u_segment_ram"][2], boxes["u_segment_ram"][1], boxes["u_difference_ram"][0], boxes["u_segment_ram"][3]]
     covered = any(box[0] <= gap[0] + 0.005 and box[1] <= gap[1] + 0.005 and box[2] >= gap[2] - 0.005
                   and box[3] >= gap[3] - 0.005 for kind, box in placed.blockages if "SOFT" in kind)
-    checks.report("gap blockage", covered, "south row gap %s a soft blockage" % ("under" if covered else "without"))
+    checks.report("gap_blockage", covered, "south row gap %s a soft blockage" % ("under" if covered else "without"))
 
     # CORRIDOR
     regions = [placed.regions.get(name) for name in STAGES]
@@ -426,7 +426,7 @@ def main():
             continue
         if not side or pin["layer"] != layer:
             bad.append("%s at %.2f %.2f on %s" % (name, x, y, pin["layer"]))
-    checks.report("pin sides", not bad and placed.pins, "%d of %d pins off their edge or layer%s" % (
+    checks.report("pin_sides", not bad and placed.pins, "%d of %d pins off their edge or layer%s" % (
         len(bad), len(placed.pins), ": " + ", ".join(bad[:5]) if bad else ""))
     if arguments.pins_reference:
         # every pin keeps the reference's edge, layer and rank along the edge;
@@ -512,14 +512,14 @@ def main():
         problems.append("steps %s" % sorted(steps))
     if corridor and xs and (min(xs) < corridor[0] or max(xs) > corridor[2]):
         problems.append("pins outside the corridor")
-    checks.report("bus order", len(bits) == 196 and not problems,
+    checks.report("bus_order", len(bits) == 196 and not problems,
                   "%d bits, %s" % (len(bits), ", ".join(problems) if problems else "aligned, bit 0 westmost, in the corridor"))
 
     # SCAN
     plain = [name for name, component in placed.components.items()
              if PLAIN_FLOPS.match(component["master"]) and not SYNCHRONIZER.match(name)]
     scan = sum(1 for component in placed.components.values() if SCAN_FLOPS.match(component["master"]))
-    checks.report("scan flops", not plain and scan > 0, "%d scan flip-flops, %d plain ones outside the synchronizer%s" % (
+    checks.report("scan_flops", not plain and scan > 0, "%d scan flip-flops, %d plain ones outside the synchronizer%s" % (
         scan, len(plain), ": " + ", ".join(plain[:5]) if plain else ""))
 
     # CHAINS
@@ -666,7 +666,7 @@ def main():
 
     # LAYERS
     supply_layers = {pin["layer"] for pin in placed.pins.values() if pin["supply"]}
-    checks.report("grid layers", placed.special_layers == GRID_LAYERS and supply_layers == {SUPPLY_PIN_LAYER},
+    checks.report("grid_layers", placed.special_layers == GRID_LAYERS and supply_layers == {SUPPLY_PIN_LAYER},
                   "straps on %s, supply pins on %s" % (", ".join(sorted(placed.special_layers)), ", ".join(sorted(supply_layers))))
 
     # PASS-THROUGH REGIONS
@@ -701,7 +701,7 @@ def main():
             print("      %s density %.1f%%" % (stage, density))
             if density >= PASSTHROUGH_DENSITY:
                 problems.append("%s at %.1f%%" % (stage, density))
-        checks.report("pass-through", not problems, ", ".join(problems) if problems else "both stages in their regions under 40%")
+        checks.report("pass_through", not problems, ", ".join(problems) if problems else "both stages in their regions under 40%")
 
     # HISTORY WRITE REGISTERS
     # cell centres east of the stack's halo, about the history channel's

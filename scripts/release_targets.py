@@ -2,7 +2,6 @@
 """Hold the release's figures that the sign-off command does not bound to their targets."""
 import argparse
 import json
-import re
 import sys
 
 # name, where the figure comes from, and the most it may be
@@ -40,15 +39,13 @@ def figures(arguments):
             words = line.split()
             if len(words) == 2 and words[0] == "logic_cells":
                 found["logic_cells"] = int(words[1])
-    # Each route of the stage ends with a line of the flow's own; one that
-    # ends over the adjusted capacity prints GRT-9010 before it.
-    with open(arguments.global_route_log) as handle:
-        text = handle.read()
-    routes = re.split(r"^global route ended: .*$", text, flags=re.M)
-    if len(routes) < 2:
-        raise ValueError("%s holds no finished global route" % arguments.global_route_log)
-    last = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity", routes[-2])
-    found["global_route_overflow"] = int(last[-1]) if last else 0
+    # the last global route's gcell edges over the adjusted capacity, as the
+    # tools' reader of the router's log writes them
+    with open(arguments.route_overflow) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2 and words[0] == "global_route_overflow":
+                found["global_route_overflow"] = int(words[1])
     outline = {}
     with open(arguments.outline) as handle:
         for line in handle:
@@ -64,7 +61,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff-report", required=True)
     parser.add_argument("--synth-counts", required=True)
-    parser.add_argument("--global-route-log", required=True)
+    parser.add_argument("--route-overflow", required=True, help="global_route_overflow N, from the global route's log")
     parser.add_argument("--outline", required=True, help="outline report of the extraction stage")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()

@@ -1,0 +1,1 @@
+/^    - PLACEMENT + SOFT RECT /d

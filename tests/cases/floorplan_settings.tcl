@@ -1,0 +1,1 @@
+set predictor_channel 100
