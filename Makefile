@@ -184,9 +184,13 @@ $(POWER)/workload.vcd: $(BUILD)/final.odb
 power-fill: $(POWER)/workload.vcd $(BUILD)/final.spef flow/power.tcl
 	$(call layout_script,flow/power.tcl,$(BUILD),power/power,VCD=$(POWER)/workload.vcd VCD_SCOPE=$(BENCH_TOP)/dut)
 	python3 scripts/power_summary.py $(POWER) --signoff $(RUNS)/signoff.csv
-	@if python3 scripts/power_summary.py tests/cases/power_unannotated --signoff $(RUNS)/signoff.csv > $(POWER)/case.txt; then \
-	  echo "tests/cases/power_unannotated: not caught"; exit 1; \
-	fi; echo "tests/cases/power_unannotated: caught, $$(grep -m 1 '^FAIL' $(POWER)/case.txt)"
+	@for entry in power_unannotated="activity on" power_groups="the groups add up"; do \
+	  case=tests/cases/$${entry%%=*}; fault=$${entry#*=}; \
+	  if python3 scripts/power_summary.py $$case --signoff $(RUNS)/signoff.csv > $(POWER)/case.txt \
+	    || ! grep -q "^FAIL power: $$fault" $(POWER)/case.txt; then \
+	    echo "$$case: not caught"; exit 1; \
+	  fi; echo "$$case: caught, $$(grep -m 1 '^FAIL' $(POWER)/case.txt)"; \
+	done
 
 # HAND-OFF VIEWS
 # abstract, a Liberty view and plain constraints for each mode and corner,
@@ -413,7 +417,8 @@ baseline-classes: $(RELEASE_1_2_FLOW)/final_slow.spef flow/timing.tcl scripts/pa
 # data limit in timing_data_slew, a clock slew over the limit that no pin
 # count shows in timing_slew_count, and SRAM inputs over their limit in
 # timing_macro_slew
-TIMING_CASES := timing_nco=nco_loop_setup_slack_ns timing_capture=removal_wns_ns timing_clock_slew=clock_slew_over \
+TIMING_CASES := timing_nco=nco_loop_setup_slack_ns timing_nco_hold=nco_loop_hold_slack_ns timing_capture=removal_wns_ns \
+  timing_capture_setup=setup_wns_ns timing_capture_hold=hold_wns_ns timing_capture_recovery=recovery_wns_ns timing_clock_slew=clock_slew_over \
   timing_data_slew=data_slew_over timing_slew_count=clock_slew_over timing_macro_slew=macro_slew_over
 check-timing-cases:
 	@mkdir -p $(BUILD)
@@ -542,13 +547,17 @@ signoff:
 	exit $$status
 
 # pilot and pass-through latencies of the bench on the final netlist, read
-# from the sign-off run's gate simulations; the bad case must fail
+# from the sign-off run's gate simulations; each bad case must fail its latency
 GATE_LOGS ?= build/signoff/contrail_bht/gatesim/final
 gate-latencies:
 	python3 scripts/gate_latencies.py $(GATE_LOGS)
-	@if python3 scripts/gate_latencies.py tests/cases/gate_latencies > $(BUILD)/gate_latencies_case.txt; then \
-	  echo "tests/cases/gate_latencies: not caught"; exit 1; \
-	fi; echo "tests/cases/gate_latencies: caught, $$(tail -n 1 $(BUILD)/gate_latencies_case.txt)"
+	@for entry in gate_latencies_pilot=pilot gate_latencies_passthrough=pass-through; do \
+	  case=tests/cases/$${entry%%=*}; figure=$${entry#*=}; \
+	  if python3 scripts/gate_latencies.py $$case > $(BUILD)/gate_latencies_case.txt \
+	    || ! grep -q "^FAIL $$figure latency" $(BUILD)/gate_latencies_case.txt; then \
+	    echo "$$case: not caught on the $$figure latency"; exit 1; \
+	  fi; echo "$$case: caught, $$(grep -m 1 "^FAIL $$figure latency" $(BUILD)/gate_latencies_case.txt)"; \
+	done
 
 # MUTANT PROOFS
 # A survivor of the mutant check that no port can show is proved here: each

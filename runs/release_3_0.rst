@@ -276,7 +276,10 @@ own checks. In release 3.0's tree, 15 of the floorplan check's 24 checks
 blockage, corridor, pin sides, bus order, scan flip-flops, chains, grid
 layers and pass-through) and three of the release targets check's five
 (clock skew, logic cells, global route overflow) had no bad input that they
-were seen to fail on. Each now has one in tests/cases, and both make targets
+were seen to fail on, nor had four of our timing check's judged figures (NCO
+loop hold; capture setup, hold and recovery), the pass-through latency of
+the gate-level latency check, or the power check's sum of its groups. Each
+now has one in tests/cases, and the floorplan and release targets checks
 fail when a check that passes has none. Cases on the floorplan's own DEF
 (``.start.sed``) change the rows or the cells before placement: the flip-flops
 swapped for their scan twins put the utilization at 64.3%, and rows cut or
@@ -284,6 +287,7 @@ narrowed fail the aspect (1.573), the width (1,536.00 um) and the height
 (982.80 um). The checks whose names had spaces now use underscores
 (``keep_outs``, ``gap_blockage``, ``pin_sides``, ``bus_order``,
 ``scan_flops``, ``grid_layers``, ``pass_through``). On run 33's placement
-every check passes and every bad input is caught (``make check-floorplan``
-and ``make check-targets``).
+every check passes and every bad input is caught (``make check-floorplan``,
+``make check-targets``, ``make check-timing-cases``, ``make gate-latencies``
+and ``make power-fill``).
 
