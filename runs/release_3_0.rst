@@ -291,3 +291,11 @@ every check passes and every bad input is caught (``make check-floorplan``,
 ``make check-targets``, ``make check-timing-cases``, ``make gate-latencies``
 and ``make power-fill``).
 
+``make signoff`` on a fresh clone of commit b691208, which holds these
+cases, took 23 min 24 s and gave SIGNOFF PASS (30 checks) with every own
+check passed and every bad input caught; its final DEF and GDS equal run
+33's byte for byte, and its ``rtl`` note again left 214 of 18,848 compare
+points (``u_derotator.u_complex_multiplier``) to random cycles. ``.ci/run`` on
+a fresh clone of that commit with an empty HOME gave "ci: 10 passed, 0
+failed" in 3 min 20 s.
+
