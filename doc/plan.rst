@@ -1055,6 +1055,112 @@ metric compare (+0.142 ns at the slow corner, our timing with fill), then the
 FIFO entry gates (+0.664 ns) and the NCO rate gate (+0.981 ns). Release 2.0's
 figures at 6.667 ns are in its record (runs/release_2_0.rst).
 
+Workload power
+~~~~~~~~~~~~~~
+
+Release 3.0 draws 27.74 mW on the bench's workload by the sign-off command
+(run 33), against a budget of 27.9 mW at 150 MHz. Its instance table splits
+the figure as follows (runs/release_3_1.rst has the analysis by unit and by
+gate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (run 33, sign-off)
+     - cells
+     - mW
+   * - flip-flops
+     - 5,620
+     - 14.90
+   * - clock tree buffers, with their wires
+     - 1,110
+     - 5.33
+   * - combinational logic, repair and port buffers included
+     - 88,039
+     - 5.55
+   * - SRAM macros
+     - 6
+     - 1.81
+   * - clock gates
+     - 88
+     - 0.15
+
+A flip-flop that takes every clock edge costs about 5 uW even when its data
+hold, and about 10 to 12 uW when they toggle. One whose gate is mostly
+closed costs about 1 uW. Four groups take every edge and hold in most of
+them:
+
+* the differential combiner's five pipeline stages (433 bits, 2.47 mW), which
+  load on every edge although a dump passes them in 9.6% of the workload's
+  cycles;
+* the pilot tracker's five CORDIC stages and its correction output (306 bits,
+  about 1.6 mW), behind the unit gate, which follows ``armed`` and is open in
+  96.7% of cycles while a pilot field passes the stages in 0.08% of them;
+* the history port's two RAM capture registers (128 bits, 0.82 mW), which
+  load on every edge while a readback read arrives in none of the
+  workload's cycles;
+* the NCO's frequency accumulator (52 bits, 0.30 mW), which stays ungated
+  with the phase accumulator, since both sit on the pilot correction loop.
+
+The pass-through stages (392 bits, 4.38 mW) and the derotator's pipeline
+(2.25 mW) load on every edge by design, and their data change on most edges.
+
+Release 3.1 changes the following, in this order. Each saving is an estimate
+from run 33's instance table and activity, before any layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - registers
+     - estimated saving
+     - cycle behaviour that it must keep
+   * - a gate for each stage of the differential combiner, enabled by the
+       valid flag of the stage before (``dump_request``, ``dump_valid``,
+       ``read_valid``, ``product_valid``, ``rounded_valid``)
+     - 433 bits in 5 groups; the valid flags stay on the free clock
+     - 2.1 mW of flip-flops and some of the leaf buffers under them
+     - a stage's data registers hold the same value as in release 3.0 in every
+       cycle in which its valid flag is high; nothing reads them otherwise but
+       the RAM address pins while the RAM is disabled
+   * - a gate for each CORDIC stage and the correction output of the pilot
+       tracker, behind the unit gate, enabled by the valid flag of the stage
+       before (``field_valid`` to ``error_valid``)
+     - 306 bits in 6 groups; the valid flags stay on the unit gate's clock
+     - 1.5 mW
+     - as above; ``correction`` and ``correction_tag`` are read by the NCO only
+       with ``correction_valid``
+   * - a gate for each history capture register, the phase word's enabled two
+       cycles after a readback read is issued (``read_flight[1]``) and the
+       timing word's a cycle later (``read_flight[2]``)
+     - 128 bits in 2 groups
+     - 0.8 mW
+     - each capture register holds, in the cycle that the readback record
+       takes it, the RAM word that release 3.0 held then; a history write after
+       the read changes a RAM's outputs only after that cycle
+   * - a clock buffer in each SRAM clock pin's own region, with at most 300 um
+       of routed clock wire to the pin
+     - the six macros' 8 clock pins
+     - small; the aim is the clock slew at ``u_state_ram`` and ``u_gain_ram``
+       (review row F7)
+     - none at the ports
+   * - the repair's setup in hand, set from the gap measured between the
+       global route's estimate and the extraction, not more
+     - repair buffers (1.92 mW of rebuffers in run 33)
+     - up to a few tenths of a mW, after layout
+     - none at the ports
+
+Every new gate follows the rules above: its enable ORed with the inverted
+unit reset, so that it is open in reset, and ``scan_en`` as its test enable.
+The stage gates of the pilot tracker take the unit gate's clock. The valid
+flags stay where they are, so the latencies, the dwell-start kills and the
+tag compare are those of release 3.0. The NCO accumulators, the pass-through,
+the derotator pipeline and the correlator's broadcast registers keep their
+clocks.
+
+The changes sum to about 4.4 mW of the 27.74, and the target is 25.1 mW by
+sign-off, a tenth of the budget in hand.
+
 Clock tree
 ~~~~~~~~~~
 
