@@ -232,6 +232,122 @@ bench-cases:
 	  fi; \
 	done
 
+# LOCKSTEP AGAINST RELEASE 3.0
+# Release 3.1 adds finer clock gates, and every output port must keep its
+# exact cycle behaviour. The wrapper in tests/lockstep stands in for the design
+# under the design's own bench and drives two copies with the same inputs: the
+# working tree's RTL, its top renamed contrail_bht_work, and release 3.0's RTL
+# from git archive of commit adc7723, built from that commit's own design.json
+# with every module renamed with the prefix release_3_0_. The kit's models of
+# the clock gate cell and the SRAMs serve both. The wrapper compares every
+# output port of the two at every clock edge once the bench's first reset is
+# applied. Every run of the bench's list runs, at most three side by side on 4
+# threads each, and each must end in BENCH PASS with cycles compared and no
+# mismatch. The release's commit must be in the history: a clone without it
+# fails here and is never skipped.
+LOCKSTEP_RELEASE := adc7723
+LOCKSTEP_PREFIX := release_3_0_
+LOCKSTEP_WRAPPER := tests/lockstep/contrail_bht_lockstep.sv
+LOCKSTEP_JOBS := 3
+LOCKSTEP := $(CHECKS)/lockstep
+
+# $(1) folder, $(2) a patch on the working tree's copy or nothing; writes
+# $(1)/lockstep.f
+define lockstep_sources
+git cat-file -e $(LOCKSTEP_RELEASE)^{commit} 2>/dev/null || { \
+  echo "lockstep: FAIL, commit $(LOCKSTEP_RELEASE) (release 3.0) is not in this clone's history; fetch the whole history (git fetch --unshallow) and run again"; exit 1; }; \
+rm -rf $(1); \
+mkdir -p $(1)/work $(1)/release; \
+cp -r --parents $(INCLUDE) $(RTL) $(1)/work/; \
+$(if $(2),patch -s -p1 -d $(1)/work < $(2) || { echo "$(2): does not apply"; exit 1; };) \
+git archive $(LOCKSTEP_RELEASE) rtl design.json | tar -x -C $(1)/release \
+  || { echo "lockstep: FAIL, git archive $(LOCKSTEP_RELEASE) rtl design.json"; exit 1; }; \
+release_files=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1)/release/design.json files); \
+release_include=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1)/release/design.json inc); \
+echo "lockstep: release 3.0 is $$(git rev-parse $(LOCKSTEP_RELEASE)^{commit}) with $$(echo $$release_files | wc -w) files;" \
+  "the working tree's copy$(if $(2), with $(2),) has $(words $(RTL)), and its rtl folder differs from the release's in $$(diff -rq $(1)/release/rtl $(1)/work/rtl | wc -l) files"; \
+sed -i -E 's/^(\s*module\s+)$(TOP)\b/\1$(TOP)_work/' $(addprefix $(1)/work/,$(RTL)); \
+[ "$$(cat $(addprefix $(1)/work/,$(RTL)) | grep -cE '^\s*module\s+$(TOP)_work\b')" -eq 1 ] \
+  || { echo "lockstep: FAIL, the working tree's RTL has no single module $(TOP)"; exit 1; }; \
+modules=$$(cd $(1)/release && sed -n -E 's/^\s*module\s+(\w+).*/\1/p' $$release_files | sort -u | paste -s -d '|'); \
+[ -n "$$modules" ] || { echo "lockstep: FAIL, no module in release 3.0's RTL"; exit 1; }; \
+(cd $(1)/release && sed -i -E "s/\b($$modules)\b/$(LOCKSTEP_PREFIX)\1/g" $$release_files); \
+if (cd $(1)/release && grep -hE '^\s*module\s+' $$release_files | grep -vE '^\s*module\s+$(LOCKSTEP_PREFIX)'); then \
+  echo "lockstep: FAIL, modules of release 3.0 left without the prefix"; exit 1; fi; \
+printf '%s\n' $(MODEL_OPTIONS) \
+  $(foreach folder,$(INCLUDE),-I $(1)/work/$(folder)) $(addprefix $(1)/work/,$(RTL)) \
+  $$(for folder in $$release_include; do echo "-I $(1)/release/$$folder"; done) \
+  $$(for file in $$release_files; do echo "$(1)/release/$$file"; done) \
+  $(LOCKSTEP_WRAPPER) $(foreach folder,$(BENCH_INCLUDE),-I $(folder)) $(BENCH_FILES) > $(1)/lockstep.f
+endef
+
+# $(1) folder with lockstep.f, $(2) plusargs, one run each; at most
+# $(LOCKSTEP_JOBS) runs side by side, each leaves RUN.log and RUN.exit
+define lockstep_runs
+printf '%s\n' $(2) | xargs -P $(LOCKSTEP_JOBS) -I {} sh -c ' \
+  name=$$(echo "$$2" | sed "s/^+test=//; s/[^A-Za-z0-9_]/_/g"); \
+  start=$$(date +%s%N); \
+  $(SIMULATOR) sim -f $$1/lockstep.f --top $(BENCH_TOP) "$$2" --threads 4 --build-threads 4 > $$1/$$name.log 2>&1; \
+  status=$$?; \
+  echo $$status > $$1/$$name.exit; \
+  echo "$(SIMULATOR) sim -f $$1/lockstep.f --top $(BENCH_TOP) $$2 --threads 4 --build-threads 4: exit $$status after $$(( ($$(date +%s%N) - start) / 1000000 )) ms"' \
+  sh $(1) {}
+endef
+
+# the first line of a run's summary, and its count of compared cycles
+lockstep_summary = grep -m 1 '^LOCKSTEP [^ ]*: [0-9]* cycles compared' $(1)
+lockstep_cycles = $(call lockstep_summary,$(1)) | sed 's/^LOCKSTEP [^ ]*: \([0-9]*\) cycles compared.*/\1/'
+
+# $(1) plusargs of the runs; every run must exit 0, end in BENCH PASS and
+# compare at least one cycle without a mismatch
+define lockstep
+mkdir -p $(LOCKSTEP); \
+$(call lockstep_sources,$(LOCKSTEP)/rtl,); \
+$(call lockstep_runs,$(LOCKSTEP)/rtl,$(1)); \
+failed=0; \
+for run in $(1); do \
+  name=$$(echo "$$run" | sed 's/^+test=//; s/[^A-Za-z0-9_]/_/g'); \
+  log=$(LOCKSTEP)/rtl/$$name.log; \
+  status=$$(cat $(LOCKSTEP)/rtl/$$name.exit 2>/dev/null || echo none); \
+  last=$$(grep -v -e '^RESULT ' -e '^LOCKSTEP ' $$log | tail -n 1); \
+  cycles=$$($(call lockstep_cycles,$$log)); \
+  if [ "$$status" = 0 ] && [ "$$last" = "BENCH PASS" ] && [ "$${cycles:-0}" -gt 0 ] \
+    && $(call lockstep_summary,$$log) | grep -q ', 0 mismatches$$' && ! grep -q 'LOCKSTEP MISMATCH' $$log; then \
+    echo "$$name: BENCH PASS, $$($(call lockstep_summary,$$log) | sed 's/^LOCKSTEP [^ ]*: //')"; \
+  else \
+    failed=$$((failed + 1)); \
+    echo "$$name: FAIL (exit $$status, $$(grep -m 1 '^BENCH ' $$log || echo no BENCH line)), $$($(call lockstep_summary,$$log) | sed 's/^LOCKSTEP [^ ]*: //')"; \
+    grep -m 3 'LOCKSTEP' $$log | grep -v '^LOCKSTEP [^ ]*: [0-9]* cycles'; \
+  fi; \
+done; \
+if [ $$failed -ne 0 ]; then echo "lockstep: FAIL, $$failed of $(words $(1)) runs, see $(LOCKSTEP)/rtl"; exit 1; fi; \
+echo "lockstep: PASS, $(words $(1)) runs equal to release 3.0 at every output port"
+endef
+
+# each tests/cases/lockstep_*.patch changes a copy of the working tree's RTL,
+# which must fail the run that its "Test:" line names with a mismatch
+define lockstep_cases
+mkdir -p $(LOCKSTEP); \
+for case in tests/cases/lockstep_*.patch; do \
+  if [ ! -e "$$case" ]; then echo "lockstep-bad: no case in tests/cases"; exit 1; fi; \
+  run=$$(sed -n 's/^Test: //p' $$case); \
+  if [ -z "$$run" ]; then echo "$$case: no Test: line"; exit 1; fi; \
+  copy=$(LOCKSTEP)/$$(basename $$case .patch); \
+  $(call lockstep_sources,$$copy,$$case); \
+  $(call lockstep_runs,$$copy,+test=$$run); \
+  log=$$copy/$$run.log; \
+  status=$$(cat $$copy/$$run.exit 2>/dev/null || echo none); \
+  if [ "$$status" != 0 ] && grep -q 'LOCKSTEP MISMATCH' $$log \
+    && $(call lockstep_summary,$$log) | grep -qv ', 0 mismatches$$'; then \
+    echo "$$case: caught by $$run, $$(grep -m 1 'LOCKSTEP MISMATCH' $$log | sed 's/^.*LOCKSTEP MISMATCH [^ ]*: //')"; \
+    grep '^LOCKSTEP ' $$log | sed 's/^LOCKSTEP [^ ]*: /  /'; \
+    echo "  bench: $$(grep -v -e '^RESULT ' -e '^LOCKSTEP ' -e '^ERROR: ' -e '^ *Time: ' $$log | grep -m 1 -e '^MISMATCH ' -e '^BENCH ')"; \
+  else \
+    echo "$$case: not caught by $$run (exit $$status, $$($(call lockstep_summary,$$log)))"; exit 1; \
+  fi; \
+done
+endef
+
 # MUTANT EQUIVALENCE
 # Each tests/cases/mutant_*.patch is a survivor of the mutant check written as
 # a change of the RTL. gatesyn synthesizes the changed copy, and eqcheck must
