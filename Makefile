@@ -172,6 +172,7 @@ ifneq ($(wildcard $(DESIGN)),)
 BENCH_TOP := $(call bench_field,top)
 BENCH_FILES := $(call bench_field,files)
 BENCH_INCLUDE := $(call bench_field,inc)
+BENCH_PLUSARGS := $(call bench_field,plusargs)
 PERIOD := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN))
 endif
 WORKLOAD := +test=workload
@@ -526,6 +527,19 @@ picture: $(BUILD)/final.gds
 	@size=$$(stat -c %s $(RUNS)/contrail_bht.png); \
 	if [ $$size -ge 204800 ]; then echo "picture of $$size bytes is over 200 KB"; exit 1; fi
 
+# LOCKSTEP
+# The working tree's RTL beside release 3.0's under the design's own bench, on
+# every run of its list, with every output port compared at every clock edge
+# after the first reset (tools/checks.mk); each planted difference in
+# tests/cases must fail it. Both need release 3.0's commit in the history, so
+# they run in make signoff and not in make ci.
+.PHONY: lockstep lockstep-bad
+lockstep:
+	@$(call lockstep,$(BENCH_PLUSARGS))
+
+lockstep-bad:
+	@$(call lockstep_cases)
+
 # SIGN-OFF
 # a clean rebuild to GDS, the sign-off command, then the flow's own figures
 # (timing of the three modes at both corners, the clock tree and the slew
@@ -540,7 +554,7 @@ signoff:
 	$(MAKE) timing power-fill || status=1; \
 	$(MAKE) paths check-views || status=1; \
 	$(MAKE) check-floorplan check-timing-cases check-targets check-topmetal2 antenna-strict check-fill density || status=1; \
-	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final checker-cases bench-cases mutant-proofs || status=1; \
+	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final checker-cases bench-cases lockstep lockstep-bad mutant-proofs || status=1; \
 	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
 	$(MAKE) equivalence EQUIVALENCE_STAGE=final || status=1; \
 	$(MAKE) gate-latencies || status=1; \

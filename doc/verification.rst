@@ -439,6 +439,72 @@ to 119). The default draw catches 28 of 30 and 20 of 20 (own bench 93.3% and
 is 99.9% of lines and 99.5% of branches. Our equivalence check proves the
 placed and the final netlist equal to the new RTL.
 
+Lockstep against release 3.0
+----------------------------
+
+Release 3.1 adds finer clock gates and must keep the cycle behaviour of
+every output port. ``make lockstep`` builds the design's own bench, locked and
+unchanged, around tests/lockstep/contrail_bht_lockstep.sv, a module
+``contrail_bht`` with the design's ports that holds two copies of the design:
+the working tree's RTL, whose top a copy in build/checks/lockstep renames
+``contrail_bht_work``, and release 3.0's RTL, written there by ``git archive``
+of commit adc7723 and built from that commit's design.json with every module
+renamed ``release_3_0_...``. Both take the same inputs in every cycle and the
+kit's models of the clock gate cell and the SRAMs. The bench sees the working
+tree's outputs.
+
+At every rising and every falling clock edge from the first edge after the
+bench first drives ``rst_n`` low (cycle 0, and cycle 6 in ``reset``), the
+wrapper compares the two copies' eight output ports, all 360 bits, with
+``!==``, so an X or Z on one side only is a mismatch. Its cycle numbers are
+the bench's. The first ten mismatches are reported with ``$error`` (``LOCKSTEP
+MISMATCH``, with the port, the cycle, the edge and both values), and every run
+ends with a ``LOCKSTEP`` line of compared cycles and mismatches. Every run of
+design.json's list runs, three at a time on 4 threads each, and each must exit
+0, end in ``BENCH PASS`` and compare at least one cycle without a mismatch.
+The target fails with a message, and never skips, when the clone lacks commit
+adc7723, so it runs in ``make signoff`` and not in ``make ci``.
+
+With the RTL still equal to release 3.0's, every run passed (cycles compared,
+each at both edges): ``workload`` 19,940, ``reset`` 9,049, ``config_errors``
+2,878, ``backpressure`` 26,586, ``readback`` 17,275, ``review_correlator``
+62,761, ``review_predictor`` 87,358, ``review_pilot`` 74,466,
+``short_dwells`` 36,368, ``stale_dwells`` 141,915 and ``order_free_gain``
+26,692. The eleven runs took 4 s.
+
+``make lockstep-bad`` applies each tests/cases/lockstep_*.patch to a copy of
+the working tree's RTL and must see the run that its ``Test:`` line names fail
+with a mismatch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - planted difference
+     - first mismatch
+   * - tests/cases/lockstep_first_sample_lsb.patch, ``workload``: bit 0 of
+       ``smp_out_tdata`` inverted on a dwell's first sample when both its
+       parts are negative
+     - ``smp_out_tdata at cycle 2719, falling edge: working tree fe7ff9,
+       release 3.0 fe7ff8``, and again at cycle 14173 (4 mismatches). The
+       bench fails too (``MISMATCH cycle 2719: smp_out sample 0``).
+   * - tests/cases/lockstep_readback_late.patch, ``readback``: the readback
+       record with 0x3400 in bits 79:64 enters the FIFO one cycle late
+     - ``rec_tdata at cycle 15862, falling edge: working tree
+       80000000000233010000000000000000, release 3.0
+       80000000000234000000000000000000``. Every readback after it moves a
+       cycle (408 cycles differ). The bench passes, since it bounds a
+       readback record's handover only.
+
+The lockstep sees only what the bench drives. ``scan_en`` and ``scan_mode``
+stay low in every run, so the clock gates' test enable and the scan path are
+not compared, and ``scan_out`` is a constant 0 in both copies. It compares the
+ports, not the registers, so a difference that no run carries to a port is not
+seen, and a port that is X in both copies at once counts as equal. Cycles
+before the first reset are not compared (cycles 0 to 5 of ``reset``), nor is
+the rising edge after the bench's last cycle. Only the default
+``NUM_OFFSETS`` of 32 is built.
+
 Mutation check
 --------------
 
