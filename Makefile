@@ -193,6 +193,86 @@ power-fill: $(POWER)/workload.vcd $(BUILD)/final.spef flow/power.tcl
 	  fi; echo "$$case: caught, $$(grep -m 1 '^FAIL' $(POWER)/case.txt)"; \
 	done
 
+# POWER BREAKDOWN
+# The sign-off command's power of each instance by group, unit, clock gate,
+# free register and clock tree part, with the cost of the repairs, from its
+# build folder and the final netlist. Each bad input in tests/cases must fail
+# on its fault: a power_breakdown_*.instances.sed or .activity.sed script
+# edits a copy of that file, and a folder stands for a whole sign-off folder.
+SIGNOFF_DIR ?= build/signoff/contrail_bht
+FINAL_NETLIST ?= $(BUILD)/final.v
+PLACED_NETLIST ?= $(BUILD)/placed.v
+BREAKDOWN := build/power_breakdown
+BREAKDOWN_FAULTS := truncated="not in the table" absent="not in the netlist" cell="in the table and" \
+  unparsed="unparsed line" column="missing column" sum="groups add up to" gate="no activity for" missing="missing file"
+power_breakdown = python3 scripts/power_breakdown.py $(1) --netlist $(FINAL_NETLIST) --placed $(PLACED_NETLIST) \
+  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(BREAKDOWN)
+	@$(call power_breakdown,$(SIGNOFF_DIR)) > $(BREAKDOWN)/breakdown.rst; status=$$?; \
+	cat $(BREAKDOWN)/breakdown.rst; exit $$status
+	@for case in tests/cases/power_breakdown_*; do \
+	  name=$$(basename $$case); fault=$${name#power_breakdown_}; fault=$${fault%%.*}; \
+	  folder=$(BREAKDOWN)/$${name%.sed}; rm -rf $$folder; \
+	  case $$name in \
+	  *.instances.sed) mkdir -p $$folder/power $$folder/activity; \
+	    sed -f $$case $(SIGNOFF_DIR)/power/instances.tsv > $$folder/power/instances.tsv; \
+	    ln -s $(abspath $(SIGNOFF_DIR))/activity/activity.tcl $$folder/activity/activity.tcl;; \
+	  *.activity.sed) mkdir -p $$folder/power $$folder/activity; \
+	    ln -s $(abspath $(SIGNOFF_DIR))/power/instances.tsv $$folder/power/instances.tsv; \
+	    sed -f $$case $(SIGNOFF_DIR)/activity/activity.tcl > $$folder/activity/activity.tcl;; \
+	  *.*) echo "$$case: no kind of bad input"; exit 1;; \
+	  *) folder=$$case;; \
+	  esac; \
+	  expected=""; \
+	  for entry in $(BREAKDOWN_FAULTS); do \
+	    if [ "$${entry%%=*}" = "$$fault" ]; then expected=$${entry#*=}; fi; \
+	  done; \
+	  if [ -z "$$expected" ]; then echo "$$case: no fault named $$fault"; exit 1; fi; \
+	  $(call power_breakdown,$$folder) > $(BREAKDOWN)/case.txt; status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL power breakdown: .*$$expected" $(BREAKDOWN)/case.txt; then \
+	    echo "$$case: not caught (exit $$status), $$(tail -n 1 $(BREAKDOWN)/case.txt)"; exit 1; \
+	  fi; \
+	  echo "$$case: caught, $$(grep -m 1 '^FAIL' $(BREAKDOWN)/case.txt)"; \
+	done
+
+# SETUP GAP
+# Setup slack at the slow corner by endpoint class: the global route stage's
+# estimate and the routed wires' extraction before the routed repair, each
+# computed again from its stage's database, since the stages report only the
+# worst path of each group, against the sign-off command's extracted slack
+# and our own timing with fill. The databases are read, not rebuilt. Each
+# tests/cases/setup_gap_*.csv stands for our own table and must fail, and so
+# must the power breakdown's sign-off folder without files.
+GAP := build/setup_gap
+GAP_FAULTS := unparsed="unparsed line" absent="has no setup slack"
+setup_gap = python3 scripts/setup_gap.py $(1) --estimate $(GAP)/global_route.csv --routed $(GAP)/balanced.csv --own $(2)
+.PHONY: setup-gap
+setup-gap:
+	@mkdir -p $(GAP)
+	$(call layout_script,scripts/setup_endpoints.tcl,$(GAP),global_route,DATABASE=$(BUILD)/global_route.odb NAME=global_route \
+	  PARASITICS=global_route)
+	$(call layout_script,scripts/setup_endpoints.tcl,$(GAP),balanced,DATABASE=$(BUILD)/balanced.odb NAME=balanced PARASITICS=routed)
+	@$(call setup_gap,$(SIGNOFF_DIR),$(BUILD)/timing/func_slow.endpoints.csv) > $(GAP)/gap.rst; status=$$?; \
+	cat $(GAP)/gap.rst; exit $$status
+	@for entry in $(GAP_FAULTS) missing="missing file"; do \
+	  fault=$${entry%%=*}; expected=$${entry#*=}; \
+	  if [ $$fault = missing ]; then \
+	    case=tests/cases/power_breakdown_missing; $(call setup_gap,$$case,$(BUILD)/timing/func_slow.endpoints.csv) > $(GAP)/case.txt; \
+	  else \
+	    case=tests/cases/setup_gap_$$fault.csv; $(call setup_gap,$(SIGNOFF_DIR),$$case) > $(GAP)/case.txt; \
+	  fi; status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL setup gap: .*$$expected" $(GAP)/case.txt; then \
+	    echo "$$case: not caught (exit $$status), $$(tail -n 1 $(GAP)/case.txt)"; exit 1; \
+	  fi; \
+	  echo "$$case: caught, $$(grep -m 1 '^FAIL' $(GAP)/case.txt)"; \
+	done
+	@for case in tests/cases/setup_gap_*; do \
+	  fault=$$(basename $$case .csv); fault=$${fault#setup_gap_}; \
+	  echo " $(GAP_FAULTS) " | grep -q " $$fault=" || { echo "$$case: no fault named $$fault"; exit 1; }; \
+	done
+
 # HAND-OFF VIEWS
 # abstract, a Liberty view and plain constraints for each mode and corner,
 # netlist, parasitics, the soft-bit pin order and the GDS

@@ -1,0 +1,2 @@
+# the switching column renamed
+1s/\tswitching_w\t/\tswitching\t/

@@ -1,0 +1,2 @@
+# the last rows of the table cut off
+90001,$d

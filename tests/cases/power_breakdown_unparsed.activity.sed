@@ -1,0 +1,2 @@
+# a pin with its rate alone
+100s/ {\([^ ]*\) [^ ]*}$/ {\1}/

@@ -1,0 +1,2 @@
+# a row without its total
+2000s/\t[^\t]*$//
