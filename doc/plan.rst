@@ -1094,8 +1094,11 @@ them:
   load on every edge although a dump passes them in 9.6% of the workload's
   cycles;
 * the pilot tracker's five CORDIC stages and its correction output (306 bits,
-  about 1.6 mW), behind the unit gate, which follows ``armed`` and is open in
-  96.7% of cycles while a pilot field passes the stages in 0.08% of them;
+  about 1.6 mW), behind the unit gate, which is open in 96.7% of cycles while
+  a pilot field passes the stages in 0.08% of them. ``armed`` holds the gate
+  open in 66.0% of cycles, and the first-symbol flag ``event_product[1]``
+  (``symbol`` equal to 0, which is where the count rests while the tracker is
+  idle) in most of the rest;
 * the history port's two RAM capture registers (128 bits, 0.82 mW), which
   load on every edge while a readback read arrives in none of the
   workload's cycles;
@@ -1130,6 +1133,14 @@ from run 33's instance table and activity, before any layout.
      - 1.5 mW
      - as above; ``correction`` and ``correction_tag`` are read by the NCO only
        with ``correction_valid``
+   * - the pilot tracker's first and last symbol flags (``event_product[1:0]``)
+       loaded low outside a pilot sample, since they are read only with the
+       pilot flag
+     - the unit gate's registers, about 70 bits that stay on its clock
+     - about 0.3 mW of flip-flops and leaf buffers, from 30 points less of
+       the unit gate's open time
+     - the field sum and ``field_valid`` take the flags only with
+       ``event_derotated[2]``, whose value is unchanged
    * - a gate for each history capture register, the phase word's enabled two
        cycles after a readback read is issued (``read_flight[1]``) and the
        timing word's a cycle later (``read_flight[2]``)
@@ -1158,8 +1169,10 @@ tag compare are those of release 3.0. The NCO accumulators, the pass-through,
 the derotator pipeline and the correlator's broadcast registers keep their
 clocks.
 
-The changes sum to about 4.4 mW of the 27.74, and the target is 25.1 mW by
-sign-off, a tenth of the budget in hand.
+The changes sum to about 4.7 mW of the 27.74, and the target is 25.1 mW by
+sign-off, a tenth of the budget in hand. The analysis (runs/power_analysis_3_0.rst)
+reads up to 5.7 mW from the same changes, with each leaf buffer's power shared
+out over its registers.
 
 Clock tree
 ~~~~~~~~~~
