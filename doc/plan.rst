@@ -848,9 +848,12 @@ multiplexers.
 No gate of their own:
 
 * the every-cycle datapath, registers that load on every edge of their clock
-  (sample registers, the derotator and correlator pipelines, the CORDIC stage
-  registers, the update pipeline, the RAM capture registers); those inside one
-  of the five gated units stop when the unit gate closes;
+  (sample registers, the derotator and correlator pipelines, the predictor's
+  update pipeline and its RAM capture registers); those inside one of the
+  five gated units stop when the unit gate closes. Up to release 3.0 this
+  list also held the differential combiner's stages, the pilot tracker's
+  CORDIC stages and the history capture registers, which release 3.1 gates
+  (Workload power);
 * the pass-through stages, which load on every clock and have no reset;
 * the NCO phase and frequency accumulators, whose one-cycle pilot-correction
   loop is the design's known timing risk; the frequency-rate word behind them
@@ -946,6 +949,17 @@ block name (``g_offset[k]``, ``g_broadcast[g]``, ``g_entry[i]``).
      - ``search_window_start`` (12)
      - a dwell start
      - between dwell starts
+   * - differential combiner, ``u_dump_gate``
+     - ``dump_stage_offset``, ``dump_stage_segment`` (10)
+     - a dump requested (``dump_request``)
+     - every cycle without a dump request
+   * - differential combiner, ``u_read_gate``, ``u_product_gate``,
+       ``u_rounded_gate``, ``u_update_gate``
+     - the data registers of the read, product, rounding and update stages
+       (108, 135, 106, 74)
+     - a dump in the stage before (``dump_valid``, ``read_valid``,
+       ``product_valid``, ``rounded_valid``)
+     - every cycle in which the stage before holds no dump
    * - pilot tracker, ``u_first_gate``
      - ``first_index``, ``armed_tag`` (15)
      - an arm outside a dwell-start cycle (``first_load``)
@@ -958,6 +972,14 @@ block name (``g_offset[k]``, ``g_broadcast[g]``, ``g_entry[i]``).
      - both field sums (36)
      - an on-time pilot sample on the derotated stream (``event_derotated[2]``)
      - every other cycle
+   * - pilot tracker, ``u_turn_gate``, ``u_early_gate``, ``u_middle_gate``,
+       ``u_late_gate``, ``u_error_gate``, ``u_correction_gate``
+     - the data and tag registers of the five CORDIC stages and of the
+       correction output (44, 76, 76, 66, 17, 27)
+     - a field result in the stage before (``field_valid``, ``turn_valid``,
+       ``early_valid``, ``middle_valid``, ``late_valid``, ``error_valid``)
+     - every edge of the unit's gated clock at which the stage before holds
+       no field result
    * - predictor, ``u_current_gate``
      - ``current_entry`` (8)
      - a tracked dwell start (``tracked_start``)
@@ -1036,6 +1058,11 @@ block name (``g_offset[k]``, ``g_broadcast[g]``, ``g_entry[i]``).
      - ``fill`` (9)
      - a dwell record written while fewer than 256 are held
      - between dwell records and once 256 are held
+   * - history port, ``u_phase_capture_gate``, ``u_timing_capture_gate``
+     - the two RAM capture registers (64 each)
+     - the second and the third cycle after a readback read is issued
+       (``read_flight[1]``, ``read_flight[2]``)
+     - every other cycle
    * - history port, ``u_phase_word_gate``, ``u_timing_word_gate``
      - the two readback words (64, 63)
      - the phase or timing word of a readback read arriving

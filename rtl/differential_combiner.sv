@@ -4,6 +4,7 @@ module differential_combiner #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        dwell_start,
   input  logic        dump_request,
   input  logic [5:0]  dump_offset,
@@ -66,6 +67,11 @@ module differential_combiner #(
   logic [31:0]        difference_word;
   logic               update_valid;
   logic [3:0]         update_segment;
+  logic               dump_clk;
+  logic               read_clk;
+  logic               product_clk;
+  logic               rounded_clk;
+  logic               update_clk;
 
   // round a product sum by 2^19, ties away from zero
   function automatic logic signed [15:0] round_product(input logic signed [31:0] value);
@@ -95,10 +101,55 @@ module differential_combiner #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_valid <= 1'b0;
+    end else begin
+      dump_valid <= dump_request & ~dwell_start;
+    end
+  end
+
+  // STAGE CLOCK GATES
+  // Each stage's data registers load only when the stage before holds a dump,
+  // and nothing reads them while their own valid flag is low. The gates are
+  // open in reset, as the unit gates are.
+  clock_gate u_dump_gate (
+    .clk         (clk),
+    .enable      (dump_request | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (dump_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (dump_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (read_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  clock_gate u_rounded_gate (
+    .clk         (clk),
+    .enable      (product_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rounded_clk)
+  );
+
+  clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (rounded_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge dump_clk or negedge rst_n) begin
+    if (!rst_n) begin
       dump_stage_offset <= '0;
       dump_stage_segment <= '0;
     end else begin
-      dump_valid <= dump_request & ~dwell_start;
       dump_stage_offset <= dump_offset;
       dump_stage_segment <= segment;
     end
@@ -115,6 +166,13 @@ module differential_combiner #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
+    end else begin
+      read_valid <= dump_valid & ~dwell_start;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_offset <= '0;
       read_segment <= '0;
       read_current <= '0;
@@ -122,7 +180,6 @@ module differential_combiner #(
       current_difference <= '0;
       previous_word <= '0;
     end else begin
-      read_valid <= dump_valid & ~dwell_start;
       read_offset <= dump_stage_offset;
       read_segment <= dump_stage_segment;
       read_current <= dump_sum;
@@ -149,6 +206,13 @@ module differential_combiner #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
+    end else begin
+      product_valid <= read_valid & ~dwell_start;
+    end
+  end
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
       product_offset <= '0;
       product_segment <= '0;
       product_current <= '0;
@@ -156,7 +220,6 @@ module differential_combiner #(
       real_product <= '0;
       imaginary_product <= '0;
     end else begin
-      product_valid <= read_valid & ~dwell_start;
       product_offset <= read_offset;
       product_segment <= read_segment;
       product_current <= read_current;
@@ -173,6 +236,13 @@ module differential_combiner #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rounded_valid <= 1'b0;
+    end else begin
+      rounded_valid <= product_valid & ~dwell_start;
+    end
+  end
+
+  always_ff @(posedge rounded_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rounded_offset <= '0;
       rounded_segment <= '0;
       rounded_current <= '0;
@@ -180,7 +250,6 @@ module differential_combiner #(
       rounded_quadrature <= '0;
       difference_word <= '0;
     end else begin
-      rounded_valid <= product_valid & ~dwell_start;
       rounded_offset <= product_offset;
       rounded_segment <= product_segment;
       rounded_current <= product_current;
@@ -195,12 +264,18 @@ module differential_combiner #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
+    end else begin
+      update_valid <= rounded_valid & ~dwell_start;
+    end
+  end
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
       update_segment <= '0;
       final_offset <= '0;
       final_segment <= '0;
       difference_write_data <= '0;
     end else begin
-      update_valid <= rounded_valid & ~dwell_start;
       update_segment <= rounded_segment;
       final_offset <= rounded_offset;
       final_segment <= rounded_current;

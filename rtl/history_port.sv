@@ -51,6 +51,8 @@ module history_port (
   logic        fill_clk;
   logic        phase_word_clk;
   logic        timing_word_clk;
+  logic        phase_capture_clk;
+  logic        timing_capture_clk;
   logic [63:0] phase_word;
   logic [62:0] timing_word;
 
@@ -178,13 +180,36 @@ module history_port (
   end
 
   // READ DATA
-  // captured at the macro pins on every cycle, since the outputs hold between reads
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The RAM outputs hold between reads, so each capture register loads only in
+  // the cycle whose word the readback record takes: the phase word two cycles
+  // after the read is issued and the timing word a cycle later, before a
+  // history write that follows the read can change that RAM's outputs.
+  clock_gate u_phase_capture_gate (
+    .clk         (clk),
+    .enable      (read_flight[1] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (phase_capture_clk)
+  );
+
+  always_ff @(posedge phase_capture_clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_capture  <= 64'd0;
+      phase_capture <= 64'd0;
+    end else begin
+      phase_capture <= phase_read_data;
+    end
+  end
+
+  clock_gate u_timing_capture_gate (
+    .clk         (clk),
+    .enable      (read_flight[2] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (timing_capture_clk)
+  );
+
+  always_ff @(posedge timing_capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
       timing_capture <= 64'd0;
     end else begin
-      phase_capture  <= phase_read_data;
       timing_capture <= timing_read_data;
     end
   end

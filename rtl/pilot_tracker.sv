@@ -98,6 +98,12 @@ module pilot_tracker (
   logic               error_tag;
   logic signed [15:0] error;
   logic signed [10:0] gain;
+  logic               turn_clk;
+  logic               early_clk;
+  logic               middle_clk;
+  logic               late_clk;
+  logic               error_clk;
+  logic               correction_clk;
 
   // angle table: round(2^32 * atan(2^-i) / (2 * pi))
   function automatic logic [31:0] arctangent(input int index, input logic positive);
@@ -281,13 +287,15 @@ module pilot_tracker (
   end
 
   // ALIGNMENT WITH THE DEROTATED SAMPLE
+  // The first and last symbol flags are read only with the pilot flag, and
+  // are kept low without it so that they do not hold the unit gate open.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_product <= '0;
       event_sum <= '0;
       event_derotated <= '0;
     end else begin
-      event_product <= {pilot_now, symbol == 6'd0, symbol == last_symbol};
+      event_product <= {pilot_now, pilot_now & (symbol == 6'd0), pilot_now & (symbol == last_symbol)};
       event_sum <= event_product;
       event_derotated <= event_sum;
     end
@@ -352,13 +360,26 @@ module pilot_tracker (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       turn_valid <= 1'b0;
+    end else begin
+      turn_valid <= field_valid;
+    end
+  end
+
+  clock_gate u_turn_gate (
+    .clk         (gated_clk),
+    .enable      (field_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (turn_clk)
+  );
+
+  always_ff @(posedge turn_clk or negedge rst_n) begin
+    if (!rst_n) begin
       turn_tag <= 1'b0;
       turn_stage <= '0;
       turn_positive <= 1'b0;
       turn_x <= '0;
       turn_y <= '0;
     end else begin
-      turn_valid <= field_valid;
       turn_tag <= field_tag;
       turn_stage <= turn;
       turn_positive <= first_positive;
@@ -384,13 +405,26 @@ module pilot_tracker (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       early_valid <= 1'b0;
+    end else begin
+      early_valid <= turn_valid;
+    end
+  end
+
+  clock_gate u_early_gate (
+    .clk         (gated_clk),
+    .enable      (turn_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (early_clk)
+  );
+
+  always_ff @(posedge early_clk or negedge rst_n) begin
+    if (!rst_n) begin
       early_tag <= 1'b0;
       early_positive <= '0;
       early_x <= '0;
       early_y <= '0;
       early_angle <= '0;
     end else begin
-      early_valid <= turn_valid;
       early_tag <= turn_tag;
       early_positive <= second_positive;
       early_x <= second_x;
@@ -406,13 +440,26 @@ module pilot_tracker (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       middle_valid <= 1'b0;
+    end else begin
+      middle_valid <= early_valid;
+    end
+  end
+
+  clock_gate u_middle_gate (
+    .clk         (gated_clk),
+    .enable      (early_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (middle_clk)
+  );
+
+  always_ff @(posedge middle_clk or negedge rst_n) begin
+    if (!rst_n) begin
       middle_tag <= 1'b0;
       middle_positive <= '0;
       middle_x <= '0;
       middle_y <= '0;
       middle_angle <= '0;
     end else begin
-      middle_valid <= early_valid;
       middle_tag <= early_tag;
       middle_positive <= third_positive;
       middle_x <= third_x;
@@ -429,13 +476,26 @@ module pilot_tracker (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       late_valid <= 1'b0;
+    end else begin
+      late_valid <= middle_valid;
+    end
+  end
+
+  clock_gate u_late_gate (
+    .clk         (gated_clk),
+    .enable      (middle_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (late_clk)
+  );
+
+  always_ff @(posedge late_clk or negedge rst_n) begin
+    if (!rst_n) begin
       late_tag <= 1'b0;
       late_positive <= '0;
       late_x_tenth <= '0;
       late_y <= '0;
       late_angle <= '0;
     end else begin
-      late_valid <= middle_valid;
       late_tag <= middle_tag;
       late_positive <= fourth_positive;
       late_x_tenth <= fourth_x_tenth;
@@ -457,10 +517,23 @@ module pilot_tracker (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_valid <= 1'b0;
+    end else begin
+      error_valid <= late_valid;
+    end
+  end
+
+  clock_gate u_error_gate (
+    .clk         (gated_clk),
+    .enable      (late_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n) begin
       error_tag <= 1'b0;
       error <= '0;
     end else begin
-      error_valid <= late_valid;
       error_tag <= late_tag;
       if (last_positive) begin
         error <= 16'((error_base + arctangent(11, 1'b1)) >> 16);
@@ -477,10 +550,23 @@ module pilot_tracker (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       correction_valid <= 1'b0;
+    end else begin
+      correction_valid <= error_valid & ~dwell_start;
+    end
+  end
+
+  clock_gate u_correction_gate (
+    .clk         (gated_clk),
+    .enable      (error_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (correction_clk)
+  );
+
+  always_ff @(posedge correction_clk or negedge rst_n) begin
+    if (!rst_n) begin
       correction_tag <= 1'b0;
       correction <= '0;
     end else begin
-      correction_valid <= error_valid & ~dwell_start;
       correction_tag <= error_tag;
       correction <= 26'(error * gain);
     end
