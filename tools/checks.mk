@@ -141,42 +141,58 @@ scan-check-bad: $(BUILD)/$(SCAN_STAGE).odb
 # BOUND CHECKERS
 # The extra bench binds checkers into the clock gate cells and the units. Its
 # reset test must pass on the RTL and fail on each copy of the RTL that a
-# patch in tests/cases leaves with a register out of reset or a register
-# group's clock gate open in an idle cycle.
+# patch in tests/cases leaves with a register out of reset, a register
+# group's clock gate open in an idle cycle, or a gated stage's registers
+# stale while its valid flag is high. A case whose fault the reset test does
+# not reach names another test in a "Test:" line, which must then pass on the
+# RTL as well.
 CHECKER_BENCH := model/contrail_bht_model_pkg.sv tb/contrail_bht_tb.sv tb/contrail_bht_checkers.sv
 
-# $(1) RTL folder, $(2) log; leaves the exit code in status
+# $(1) RTL folder, $(2) log, $(3) test; leaves the exit code in status
 define checker_run
 printf '%s\n' $(MODEL_OPTIONS) -I $(1)/rtl -I tb -I model $(addprefix $(1)/,$(RTL)) $(CHECKER_BENCH) > $(2:.log=.f); \
-$(SIMULATOR) sim -f $(2:.log=.f) --top contrail_bht_tb +test=reset +gate_checks --threads 4 --build-threads 4 > $(2) 2>&1; \
+$(SIMULATOR) sim -f $(2:.log=.f) --top contrail_bht_tb +test=$(3) +gate_checks --threads 4 --build-threads 4 > $(2) 2>&1; \
 status=$$?
 endef
+
+# $(1) log; the bench's last line, before the summaries that follow it
+bench_passed = [ $$status -eq 0 ] && [ "$$(grep -v '^RESULT ' $(1) | tail -n 1)" = "BENCH PASS" ]
 
 .PHONY: checker-cases
 checker-cases:
 	@mkdir -p $(CHECKS)/checkers
-	@$(call checker_run,.,$(CHECKS)/checkers/rtl.log); \
-	if [ $$status -ne 0 ] || [ "$$(grep -v '^RESULT ' $(CHECKS)/checkers/rtl.log | tail -n 1)" != "BENCH PASS" ]; then \
+	@$(call checker_run,.,$(CHECKS)/checkers/rtl.log,reset); \
+	if ! $(call bench_passed,$(CHECKS)/checkers/rtl.log); then \
 	  echo "checker-cases: the reset test with the checkers fails on the RTL, see $(CHECKS)/checkers/rtl.log"; exit 1; \
 	fi; echo "rtl: $$(grep -m 1 '^RESULT reset' $(CHECKS)/checkers/rtl.log)"; \
-	echo "rtl: $$(grep -m 1 '^RESULT reset: .* register group gates' $(CHECKS)/checkers/rtl.log)"
+	echo "rtl: $$(grep -m 1 '^RESULT reset: .* register group gates' $(CHECKS)/checkers/rtl.log)"; \
+	echo "rtl: $$(grep -m 1 '^RESULT reset: .* gated stages' $(CHECKS)/checkers/rtl.log)"
 	@$(call checker_cases,reset,not cleared in reset)
 	@$(call checker_cases,gate,open in an idle cycle)
+	@$(call checker_cases,stale,gated register stale)
 
 # $(1) case prefix in tests/cases, $(2) the message that catches a case
 define checker_cases
 for case in tests/cases/$(1)_*.patch; do \
   if [ ! -e "$$case" ]; then echo "checker-cases: no case in tests/cases"; exit 1; fi; \
+  run=$$(sed -n 's/^Test: //p' $$case); \
+  if [ -z "$$run" ]; then run=reset; fi; \
+  if [ $$run != reset ]; then \
+    $(call checker_run,.,$(CHECKS)/checkers/rtl_$$run.log,$$run); \
+    if ! $(call bench_passed,$(CHECKS)/checkers/rtl_$$run.log); then \
+      echo "checker-cases: $$run with the checkers fails on the RTL, see $(CHECKS)/checkers/rtl_$$run.log"; exit 1; \
+    fi; \
+  fi; \
   copy=$(CHECKS)/checkers/$$(basename $$case .patch); \
   rm -rf $$copy; \
   mkdir -p $$copy; \
   cp -r --parents $(INCLUDE) $(RTL) $$copy/; \
   patch -s -p1 -d $$copy < $$case || { echo "$$case: does not apply"; exit 1; }; \
-  $(call checker_run,$$copy,$$copy.log); \
+  $(call checker_run,$$copy,$$copy.log,$$run); \
   if [ $$status -ne 0 ] && grep -q '$(2)' $$copy.log; then \
-    echo "$$case: caught, $$(grep -m 1 '$(2)' $$copy.log)"; \
+    echo "$$case: caught by $$run, $$(grep -m 1 '$(2)' $$copy.log)"; \
   else \
-    echo "$$case: not caught (exit $$status, last line: $$(tail -n 1 $$copy.log))"; exit 1; \
+    echo "$$case: not caught by $$run (exit $$status, last line: $$(tail -n 1 $$copy.log))"; exit 1; \
   fi; \
 	done
 endef
