@@ -116,7 +116,7 @@ Checks in every cycle
 * In the extra bench, the chip flags of the correlator array and the phase
   error stages of the pilot tracker are 0 at every clock edge while the unit's
   reset is low.
-* In the extra bench, each of the 83 register group gates (every
+* In the extra bench, each of the 96 register group gates (every
   ``clock_gate`` but the five unit gates) has its enable low at every clock
   edge that the specification's row for the gate calls idle, with the unit out
   of reset and ``scan_en`` low. The idle cycles are worked out from the unit's
@@ -129,8 +129,104 @@ Checks in every cycle
   judges the cycle one to three edges later. Each checker counts its idle
   cycles. The run prints the number of gates checked and the fewest idle
   cycles of any gate.
+* In the extra bench, the registers of each of the 13 stages gated in
+  release 3.1 equal an ungated copy of them in every cycle in which the
+  stage's valid flag is high (Gated stages below).
 * A watchdog ends a run that passes 400,000 cycles, and every wait for a word
   or a record has its own limit.
+
+Gated stages
+~~~~~~~~~~~~
+
+Release 3.1 gates the five stages of the differential combiner, the five
+CORDIC stages and the correction output of the pilot tracker, and the two RAM
+capture registers of the history port (the specification's Workload power).
+Each of these 13 gates has an idle checker like the other register group
+gates. We work out its idle cycles from the unit's inputs and the stage before
+it, in the checker's own registers, and not from the gate's enable.
+
+Each also has a check of the property that the gating relies on. Shadow
+registers in the checker load the stage's D at every edge of the unit's
+clock, as the ungated stage of release 3.0 did. In every cycle in which the
+stage's valid flag is high, the stage's registers must equal them, or the run
+fails with ``gated register stale``. The D words are the RTL's own
+expressions, written into the bind statements, so a change of a stage's
+arithmetic needs the same change there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - gates
+     - idle, as the checker finds it
+     - compared while
+   * - differential combiner, ``u_dump_gate``, ``u_read_gate``,
+       ``u_product_gate``, ``u_rounded_gate``, ``u_update_gate``
+     - every cycle in which the stage before holds no dump (for the dump
+       stage, a cycle without ``dump_request``). The checker follows each
+       dump from ``dump_request`` down the stages and drops it at a dwell
+       start, as the valid flags do.
+     - ``dump_valid`` to ``update_valid``
+   * - pilot tracker, ``u_turn_gate``, ``u_early_gate``, ``u_middle_gate``,
+       ``u_late_gate``, ``u_error_gate``, ``u_correction_gate``
+     - every edge of the unit's gated clock at which the stage before holds
+       no field result. The checker follows each result from the on-time
+       sample of the field's last pilot symbol through the three alignment
+       stages and the field sums.
+     - ``turn_valid`` to ``correction_valid``
+   * - history port, ``u_phase_capture_gate``, ``u_timing_capture_gate``
+     - every cycle but the one after a read of the phase RAM, or the second
+       one after a read of the timing RAM (an enable with ``history_write``
+       low). These are the cycles two and three after the read is issued.
+     - ``read_flight[2]`` and ``read_flight[3]``, when the readback words
+       take the captures
+
+With ``+gate_idle_counts`` a run also prints each gate's idle cycles and
+each stage's compared cycles. We ran all eleven runs of the extra bench this
+way on the RTL of release 3.1, in the simulator of ``make checker-cases``.
+Within a group the counts differ by at most 40 cycles, since the later
+stages lose the dumps and reads that a dwell start or a reset cuts short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - idle cycles, ``workload``
+     - compared, ``workload``
+     - idle cycles, other runs
+     - compared, other runs
+   * - combiner stages
+     - 18,012 of 19,941
+     - 1,920
+     - 1,912 to 77,269
+     - 960 to 64,640
+   * - pilot stages
+     - 19,257
+     - 16
+     - 1,558 (``reset``), 39,566 (``review_predictor``), 70,996
+       (``review_pilot``), none in the seven others
+     - 7 (``review_predictor``), 40 (``review_pilot``, 39 at the correction
+       output), none in the eight others
+   * - history captures
+     - 19,932
+     - none
+     - 2,869 to 141,909
+     - 750 (``readback``), 77 (``review_correlator``), 8 and 7 (``reset``),
+       3 (``config_errors``), none in the six others
+
+No new gate went without idle cycles in every run. The pilot stages are
+reached only where a tracked dwell has pilot fields, and the pilot tracker's
+unit gate stays closed through the seven runs without one, so those runs
+check nothing there. The captures are compared only in the four runs with a
+readback, and the workload has none, as the specification's Workload power
+says. The ``reset`` run, which ``make checker-cases`` uses, has no pilot field
+in the CORDIC stages, so the pilot cases name ``workload`` in a ``Test:``
+line.
+
+Before the stage checkers were written, the ``reset`` run of the extra bench
+on the RTL of release 3.1 failed with ``BENCH FAIL reset: 83 register group
+gate checkers bound for 96 clock gates beside the five unit gates``, so a
+gate without a checker is caught. The check compares counts, not names.
 
 Runs
 ----
@@ -591,9 +687,9 @@ open a gate more often, the design's own bench passes on both, and the
 figures by the design's own bench alone stay one below the others there.
 
 The mutant check simulates a flattened netlist, so the checkers that the
-extra bench binds into units (the reset checks and the 83 register group gate
-checks) are not there. Only the checker in the gate cells, which keeps the
-five unit gates' idle cycles, takes part.
+extra bench binds into units (the reset checks, the 96 register group gate
+checks and the stage compares) are not there. Only the checker in the gate
+cells, which keeps the five unit gates' idle cycles, takes part.
 
 These survivors of release 1.1 now fail a run of the design's own bench:
 
@@ -803,7 +899,7 @@ were each seen to fail:
    * - bad input
      - first failure
    * - tests/cases/reset_late_x_tenth.patch on a copy of rtl/, ``reset`` of the extra bench
-     - ``MISMATCH cycle 7403: ...u_pilot_tracker.pilot_reset_check: phase error stages not cleared in reset (late x 005)``
+     - ``MISMATCH cycle 7: ...u_pilot_tracker.pilot_reset_check: phase error stages not cleared in reset (late x xxx)``
    * - tests/cases/reset_tap_valid.patch on a copy of rtl/, ``reset`` of the extra bench
      - ``MISMATCH cycle 475: ...u_correlator_array.array_reset_check: chip flags not cleared in reset (valid aaaaaaaa)``
    * - mutant correlator_array.sv:62 of the default draw, ``config_errors`` of the extra bench
@@ -852,8 +948,10 @@ restarts after the landed read), since the only updates that it changed were
 those of stale starts. The run ``order_free_gain`` was added for it and
 catches it again (predictor.sv:423 in the mutant table and the bad inputs).
 
-The register group gate checkers were seen to fail on these copies of rtl/,
-each with the ``reset`` run of the extra bench (``make checker-cases``):
+The register group gate checkers and the stage compares were seen to fail on
+these copies of rtl/, each with the ``reset`` run of the extra bench or the
+run that its ``Test:`` line names (``make checker-cases``, which also runs
+that run on the RTL):
 
 .. list-table::
    :header-rows: 1
@@ -867,6 +965,35 @@ each with the ``reset`` run of the extra bench (``make checker-cases``):
      - ``MISMATCH cycle 1205: clock gate contrail_bht_tb.dut.u_record_output.g_entry[2].u_entry_gate open in an idle cycle (cycle 1204)``
    * - tests/cases/gate_output_early.patch
      - ``MISMATCH cycle 18: clock gate contrail_bht_tb.dut.u_derotator.u_output_gate open in an idle cycle, 1 cycle earlier (cycle 17)``
+   * - tests/cases/gate_product_early.patch
+     - ``MISMATCH cycle 240: clock gate contrail_bht_tb.dut.u_differential_combiner.u_product_gate open in an idle cycle (cycle 239)``
+   * - tests/cases/gate_timing_capture_early.patch
+     - ``MISMATCH cycle 4147: clock gate contrail_bht_tb.dut.u_history_port.u_timing_capture_gate open in an idle cycle (cycle 4146)``
+   * - tests/cases/gate_error_early.patch, ``workload``
+     - ``MISMATCH cycle 1894: clock gate contrail_bht_tb.dut.u_pilot_tracker.u_error_gate open in an idle cycle (cycle 1893)``
+   * - tests/cases/stale_update_segment_zero.patch
+     - ``MISMATCH cycle 244: gated register stale: contrail_bht_tb.dut.u_differential_combiner.u_update_gate registers hold 0000000000000000000, an ungated copy 000058602c8xxxxxxxx (cycle 243)``
+   * - tests/cases/stale_phase_capture_late.patch
+     - ``MISMATCH cycle 4148: gated register stale: contrail_bht_tb.dut.u_history_port.u_phase_capture_gate registers hold 0000000000000000, an ungated copy ffe47c720000082f (cycle 4147)``
+   * - tests/cases/stale_turn_late.patch, ``workload``
+     - ``MISMATCH cycle 1892: gated register stale: contrail_bht_tb.dut.u_pilot_tracker.u_turn_gate registers hold 00000000000, an ungated copy b01918ffef8 (cycle 1891)``
+
+The three new gate cases open a gate in an idle cycle as well as in its own,
+so the stage's registers still load when they must and no compare fails. The
+update case keeps its gate closed for a dump of segment 0 and never opens it
+in an idle cycle, and all 25 failures before the run stops are compares. The
+other two stale cases gate a stage with the wrong valid flag, so their gates
+are also seen open in idle cycles, and the bench's own checks fail as well
+(readback records in the phase capture case, output samples in the turn
+case).
+
+The reset patch of the pilot tracker was moved to the gated late stage of
+release 3.1 and keeps its fault. It fails at cycle 7, the first reset, where
+the simulator's registers still hold X. No pilot field reaches the late stage
+in the ``reset`` run, so the register never holds another value there, and a
+two-state simulator would not see the fault in that run. In ``make
+checker-cases`` tests/cases/reset_tap_valid.patch now fails at cycle 7 too
+(``valid xxxxxxxX``), and not at the cycle in its row above.
 
 The other patched copies were built with the simulator and run by hand. Their
 commands are not part of make ci.

@@ -172,6 +172,16 @@ package contrail_bht_group_gate_pkg;
     return gates.size() - 1;
   endfunction
 
+  // gated stages compared with an ungated copy
+  string stages [$];
+  longint compared [$];
+
+  function automatic int enroll_stage(string name);
+    stages.push_back(name);
+    compared.push_back(0);
+    return stages.size() - 1;
+  endfunction
+
   // the unit's scope, above its *_gate_checks instance
   function automatic string unit_of(string path);
     string marker;
@@ -235,6 +245,61 @@ module contrail_bht_idle_gate_check #(
           ? $sformatf("clock gate %s open in an idle cycle", name)
           : $sformatf("clock gate %s open in an idle cycle, %0d cycle%s earlier", name, DELAY, DELAY > 1 ? "s" : ""));
     end
+  end
+
+endmodule
+
+// GATED STAGES
+// The stage gates of the combiner, the pilot tracker's CORDIC and the history
+// capture get a second check beside the idle one. Shadow registers load the
+// stage's D at every edge of the unit's clock, as the ungated stage did, and
+// whenever the stage's valid flag is high its registers must equal them. The
+// D words are the RTL's own expressions, written into the bind, so a change of
+// a stage's arithmetic needs the same change there.
+module contrail_bht_stage_gate_check #(
+  parameter string GATE = "",
+  parameter int WIDTH = 1
+) (
+  input wire             clk,
+  input wire             clock_on,
+  input wire             rst_n,
+  input wire             scan_en,
+  input wire             enable,
+  input wire             idle,
+  input wire             valid,
+  input wire [WIDTH-1:0] next,
+  input wire [WIDTH-1:0] held
+);
+
+  int stage;
+  string name;
+  logic [WIDTH-1:0] shadow;
+  bit reset_seen;
+
+  initial begin
+    name = {contrail_bht_group_gate_pkg::unit_of($sformatf("%m")), ".", GATE};
+    stage = contrail_bht_group_gate_pkg::enroll_stage(name);
+    shadow = '0;
+    reset_seen = 1'b0;
+  end
+
+  contrail_bht_idle_gate_check #(.GATE(GATE)) idle_check (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(enable), .idle(idle)
+  );
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen = 1'b1;
+    if (reset_seen && rst_n === 1'b1 && scan_en === 1'b0 && valid === 1'b1) begin
+      contrail_bht_group_gate_pkg::compared[stage]++;
+      if (held !== shadow)
+        contrail_bht_check_pkg::faults.push_back($sformatf("gated register stale: %s registers hold %h, an ungated copy %h",
+                                                           name, held, shadow));
+    end
+    if (rst_n !== 1'b1)
+      shadow = '0;
+    else if (clock_on === 1'b1)
+      shadow = next;
   end
 
 endmodule
@@ -534,29 +599,140 @@ bind nco contrail_bht_nco_gate_checks nco_gate_checks (
   .enable(u_rate_gate.enable)
 );
 
+// DIFFERENTIAL COMBINER
+// The checker follows each dump down the five stages in its own registers,
+// from dump_request and the dwell starts that drop it on the way.
+module contrail_bht_combiner_gate_checks (
+  input wire         clk,
+  input wire         rst_n,
+  input wire         scan_en,
+  input wire         dwell_start,
+  input wire         dump_request,
+  input wire [4:0]   enable,               // dump, read, product, rounded, update
+  input wire [4:0]   valid,
+  input wire [9:0]   dump_next,
+  input wire [9:0]   dump_held,
+  input wire [107:0] read_next,
+  input wire [107:0] read_held,
+  input wire [134:0] product_next,
+  input wire [134:0] product_held,
+  input wire [105:0] rounded_next,
+  input wire [105:0] rounded_held,
+  input wire [73:0]  update_next,
+  input wire [73:0]  update_held
+);
+
+  bit [3:0] holding;                       // dump, read, product, rounded stage
+
+  always @(posedge clk)
+    if (rst_n !== 1'b1)
+      holding <= '0;
+    else
+      holding <= {holding[2:0], dump_request} & {4{~dwell_start}};
+
+  contrail_bht_stage_gate_check #(.GATE("u_dump_gate"), .WIDTH(10)) dump (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[0]),
+    .idle(~dump_request), .valid(valid[0]), .next(dump_next), .held(dump_held)
+  );
+
+  contrail_bht_stage_gate_check #(.GATE("u_read_gate"), .WIDTH(108)) read (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[1]),
+    .idle(~holding[0]), .valid(valid[1]), .next(read_next), .held(read_held)
+  );
+
+  contrail_bht_stage_gate_check #(.GATE("u_product_gate"), .WIDTH(135)) product (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[2]),
+    .idle(~holding[1]), .valid(valid[2]), .next(product_next), .held(product_held)
+  );
+
+  contrail_bht_stage_gate_check #(.GATE("u_rounded_gate"), .WIDTH(106)) rounded (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[3]),
+    .idle(~holding[2]), .valid(valid[3]), .next(rounded_next), .held(rounded_held)
+  );
+
+  contrail_bht_stage_gate_check #(.GATE("u_update_gate"), .WIDTH(74)) update (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[4]),
+    .idle(~holding[3]), .valid(valid[4]), .next(update_next), .held(update_held)
+  );
+
+endmodule
+
+// The pre-adds and products are widened as the RTL's assignments widen them.
+bind differential_combiner contrail_bht_combiner_gate_checks combiner_gate_checks (
+  .clk(clk),
+  .rst_n(rst_n),
+  .scan_en(scan_en),
+  .dwell_start(dwell_start),
+  .dump_request(dump_request),
+  .enable({u_update_gate.enable, u_rounded_gate.enable, u_product_gate.enable, u_read_gate.enable,
+           u_dump_gate.enable}),
+  .valid({update_valid, rounded_valid, product_valid, read_valid, dump_valid}),
+  .dump_next({dump_offset, segment}),
+  .dump_held({dump_stage_offset, dump_stage_segment}),
+  .read_next({dump_stage_offset, dump_stage_segment, dump_sum,
+              {dump_sum[15], dump_sum[15:0]} + {dump_sum[31], dump_sum[31:16]},
+              {dump_sum[31], dump_sum[31:16]} - {dump_sum[15], dump_sum[15:0]},
+              segment_read_data}),
+  .read_held({read_offset, read_segment, read_current, current_sum, current_difference, previous_word}),
+  .product_next({read_offset, read_segment, read_current,
+                 31'(current_in_phase) * 31'(previous_difference),
+                 31'(previous_quadrature) * 31'(current_sum),
+                 31'(previous_in_phase) * 31'(current_difference)}),
+  .product_held({product_offset, product_segment, product_current, common_product, real_product, imaginary_product}),
+  .rounded_next({product_offset, product_segment, product_current, round_product(real_sum),
+                 round_product(imaginary_sum), difference_read_data}),
+  .rounded_held({rounded_offset, rounded_segment, rounded_current, rounded_in_phase, rounded_quadrature,
+                 difference_word}),
+  .update_next({rounded_segment, rounded_offset, rounded_current,
+                (rounded_segment == 4'd1) ? {rounded_quadrature, rounded_in_phase}
+                                          : {difference_word[31:16] + rounded_quadrature,
+                                             difference_word[15:0] + rounded_in_phase}}),
+  .update_held({update_segment, final_offset, final_segment, difference_write_data})
+);
+
 // HISTORY PORT
 module contrail_bht_history_gate_checks (
-  input wire       clk,
-  input wire       rst_n,
-  input wire       scan_en,
-  input wire       dwell_record_valid,
-  input wire       readback_start,
-  input wire       readback_busy,
-  input wire       readback_valid,
-  input wire [3:0] read_flight,
-  input wire       phase_enable,
-  input wire       history_write,
-  input wire [8:0] fill,
-  input wire [5:0] enable                // scan, address, write data, fill, phase word, timing word
+  input wire        clk,
+  input wire        rst_n,
+  input wire        scan_en,
+  input wire        dwell_record_valid,
+  input wire        readback_start,
+  input wire        readback_busy,
+  input wire        readback_valid,
+  input wire [3:0]  read_flight,
+  input wire        phase_enable,
+  input wire        timing_enable,
+  input wire        history_write,
+  input wire [8:0]  fill,
+  input wire [63:0] phase_read_data,
+  input wire [63:0] timing_read_data,
+  input wire [63:0] phase_capture,
+  input wire [63:0] timing_capture,
+  input wire [7:0]  enable               // scan, address, write data, fill, phase word, timing word,
+                                         // phase capture, timing capture
 );
 
   bit [1:0] valid_previous;
   bit [1:0] busy_previous;
+  bit       phase_read_previous;
+  bit [1:0] timing_read_previous;
 
   always @(posedge clk) begin
     valid_previous <= {valid_previous[0], readback_valid};
     busy_previous <= {busy_previous[0], readback_busy};
   end
+
+  // A RAM read is an enable without a write. Its word is at the RAM's
+  // outputs from the edge that ends it, so the phase word is taken in the
+  // cycle after the read and the timing word a cycle later.
+  always @(posedge clk)
+    if (rst_n !== 1'b1) begin
+      phase_read_previous <= 1'b0;
+      timing_read_previous <= '0;
+    end else begin
+      phase_read_previous <= phase_enable & ~history_write;
+      timing_read_previous <= {timing_read_previous[0], timing_enable & ~history_write};
+    end
 
   contrail_bht_idle_gate_check #(.GATE("u_scan_gate")) scan (
     .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[0]),
@@ -588,6 +764,17 @@ module contrail_bht_history_gate_checks (
     .idle(~(readback_valid & ~valid_previous[0]) | valid_previous[0] | ~busy_previous[0])
   );
 
+  // the readback words load from the captures with read_flight[2] and [3]
+  contrail_bht_stage_gate_check #(.GATE("u_phase_capture_gate"), .WIDTH(64)) phase_capture_word (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[6]),
+    .idle(~phase_read_previous), .valid(read_flight[2]), .next(phase_read_data), .held(phase_capture)
+  );
+
+  contrail_bht_stage_gate_check #(.GATE("u_timing_capture_gate"), .WIDTH(64)) timing_capture_word (
+    .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[7]),
+    .idle(~timing_read_previous[1]), .valid(read_flight[3]), .next(timing_read_data), .held(timing_capture)
+  );
+
 endmodule
 
 bind history_port contrail_bht_history_gate_checks history_gate_checks (
@@ -600,10 +787,16 @@ bind history_port contrail_bht_history_gate_checks history_gate_checks (
   .readback_valid(readback_valid),
   .read_flight(read_flight),
   .phase_enable(phase_enable),
+  .timing_enable(timing_enable),
   .history_write(history_write),
   .fill(fill),
-  .enable({u_timing_word_gate.enable, u_phase_word_gate.enable, u_fill_gate.enable, u_write_data_gate.enable,
-           u_address_gate.enable, u_scan_gate.enable})
+  .phase_read_data(phase_read_data),
+  .timing_read_data(timing_read_data),
+  .phase_capture(phase_capture),
+  .timing_capture(timing_capture),
+  .enable({u_timing_capture_gate.enable, u_phase_capture_gate.enable, u_timing_word_gate.enable,
+           u_phase_word_gate.enable, u_fill_gate.enable, u_write_data_gate.enable, u_address_gate.enable,
+           u_scan_gate.enable})
 );
 
 // PEAK SEARCH
@@ -661,13 +854,40 @@ module contrail_bht_pilot_gate_checks (
   input wire        waiting_first,
   input wire [13:0] first_index,
   input wire        pilot_now,
-  input wire [2:0]  enable               // first, countdown, sum
+  input wire [5:0]  symbol,
+  input wire [5:0]  last_symbol,
+  input wire [2:0]  enable,              // first, countdown, sum
+  input wire [5:0]  stage_enable,        // turn, early, middle, late, error, correction
+  input wire [5:0]  stage_valid,
+  input wire [43:0] turn_next,
+  input wire [43:0] turn_held,
+  input wire [75:0] early_next,
+  input wire [75:0] early_held,
+  input wire [75:0] middle_next,
+  input wire [75:0] middle_held,
+  input wire [65:0] late_next,
+  input wire [65:0] late_held,
+  input wire [16:0] error_next,
+  input wire [16:0] error_held,
+  input wire [26:0] correction_next,
+  input wire [26:0] correction_held
 );
 
   bit [2:0] pilot_previous;
+  bit [8:0] field_flight;
 
   always @(posedge clk)
     pilot_previous <= (rst_n === 1'b1) ? {pilot_previous[1:0], pilot_now} : 3'd0;
+
+  // A field's result is followed from the on-time sample of its last pilot
+  // symbol through the three alignment stages and the field sums to the
+  // CORDIC stages. A dwell start drops it only at the correction output,
+  // after the last gate.
+  always @(posedge clk)
+    if (rst_n !== 1'b1)
+      field_flight <= '0;
+    else if (clock_on)
+      field_flight <= {field_flight[7:0], pilot_now & (symbol == last_symbol)};
 
   wire arm = estimate_valid & estimate_armed;
 
@@ -686,6 +906,36 @@ module contrail_bht_pilot_gate_checks (
     .idle(~pilot_previous[2])
   );
 
+  contrail_bht_stage_gate_check #(.GATE("u_turn_gate"), .WIDTH(44)) turn (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(stage_enable[0]),
+    .idle(~field_flight[3]), .valid(stage_valid[0]), .next(turn_next), .held(turn_held)
+  );
+
+  contrail_bht_stage_gate_check #(.GATE("u_early_gate"), .WIDTH(76)) early (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(stage_enable[1]),
+    .idle(~field_flight[4]), .valid(stage_valid[1]), .next(early_next), .held(early_held)
+  );
+
+  contrail_bht_stage_gate_check #(.GATE("u_middle_gate"), .WIDTH(76)) middle (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(stage_enable[2]),
+    .idle(~field_flight[5]), .valid(stage_valid[2]), .next(middle_next), .held(middle_held)
+  );
+
+  contrail_bht_stage_gate_check #(.GATE("u_late_gate"), .WIDTH(66)) late (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(stage_enable[3]),
+    .idle(~field_flight[6]), .valid(stage_valid[3]), .next(late_next), .held(late_held)
+  );
+
+  contrail_bht_stage_gate_check #(.GATE("u_error_gate"), .WIDTH(17)) error (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(stage_enable[4]),
+    .idle(~field_flight[7]), .valid(stage_valid[4]), .next(error_next), .held(error_held)
+  );
+
+  contrail_bht_stage_gate_check #(.GATE("u_correction_gate"), .WIDTH(27)) correction (
+    .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(stage_enable[5]),
+    .idle(~field_flight[8]), .valid(stage_valid[5]), .next(correction_next), .held(correction_held)
+  );
+
 endmodule
 
 bind pilot_tracker contrail_bht_pilot_gate_checks pilot_gate_checks (
@@ -702,7 +952,28 @@ bind pilot_tracker contrail_bht_pilot_gate_checks pilot_gate_checks (
   .waiting_first(waiting_first),
   .first_index(first_index),
   .pilot_now(pilot_now),
-  .enable({u_sum_gate.enable, u_countdown_gate.enable, u_first_gate.enable})
+  .symbol(symbol),
+  .last_symbol(last_symbol),
+  .enable({u_sum_gate.enable, u_countdown_gate.enable, u_first_gate.enable}),
+  .stage_enable({u_correction_gate.enable, u_error_gate.enable, u_late_gate.enable, u_middle_gate.enable,
+                 u_early_gate.enable, u_turn_gate.enable}),
+  .stage_valid({correction_valid, error_valid, late_valid, middle_valid, early_valid, turn_valid}),
+  .turn_next({field_tag, turn, first_positive, first_x, first_y}),
+  .turn_held({turn_tag, turn_stage, turn_positive, turn_x, turn_y}),
+  .early_next({turn_tag, second_positive, second_x, second_y, turn_angle + arctangent(0, turn_positive)}),
+  .early_held({early_tag, early_positive, early_x, early_y, early_angle}),
+  .middle_next({early_tag, third_positive, third_x, third_y,
+                early_angle + arctangent(1, early_positive[2]) + arctangent(2, early_positive[1])
+                + arctangent(3, early_positive[0])}),
+  .middle_held({middle_tag, middle_positive, middle_x, middle_y, middle_angle}),
+  .late_next({middle_tag, fourth_positive, fourth_x_tenth, fourth_y,
+              middle_angle + arctangent(4, middle_positive[2]) + arctangent(5, middle_positive[1])
+              + arctangent(6, middle_positive[0])}),
+  .late_held({late_tag, late_positive, late_x_tenth, late_y, late_angle}),
+  .error_next({late_tag, 16'((error_base + arctangent(11, last_positive)) >> 16)}),
+  .error_held({error_tag, error}),
+  .correction_next({error_tag, 26'(error * gain)}),
+  .correction_held({correction_tag, correction})
 );
 
 // PREDICTOR
@@ -1008,6 +1279,31 @@ bind sosf_reference contrail_bht_sosf_gate_checks sosf_gate_checks (
 // never met an idle cycle there fails it.
 module contrail_bht_group_gate_summary;
 
+  // A stage whose valid flag never rose in the run was not compared, which
+  // the line says. The history captures see no readback in the workload.
+  function automatic void report_stages(string test_name);
+    int fewest;
+    string never;
+
+    fewest = 0;
+    never = "";
+    foreach (contrail_bht_group_gate_pkg::compared[stage]) begin
+      if (contrail_bht_group_gate_pkg::compared[stage] < contrail_bht_group_gate_pkg::compared[fewest])
+        fewest = stage;
+      if (contrail_bht_group_gate_pkg::compared[stage] == 0)
+        never = {never, " ", contrail_bht_group_gate_pkg::stages[stage]};
+      if ($test$plusargs("gate_idle_counts"))
+        $display("COMPARED %s: %0d", contrail_bht_group_gate_pkg::stages[stage],
+                 contrail_bht_group_gate_pkg::compared[stage]);
+    end
+    if (contrail_bht_group_gate_pkg::stages.size() == 0)
+      $display("RESULT %s: no gated stage compared with an ungated copy", test_name);
+    else
+      $display("RESULT %s: %0d gated stages compared with an ungated copy while valid, fewest %0d cycles (%s), never compared:%s",
+               test_name, contrail_bht_group_gate_pkg::stages.size(), contrail_bht_group_gate_pkg::compared[fewest],
+               contrail_bht_group_gate_pkg::stages[fewest], never == "" ? " none" : never);
+  endfunction
+
   final begin
     string test_name;
     int fewest;
@@ -1040,6 +1336,7 @@ module contrail_bht_group_gate_summary;
                  test_name, gates, contrail_bht_check_pkg::rtl_gates - 5);
         $error("register group gate checkers missing");
       end
+      report_stages(test_name);
       if (test_name == "workload" && unchecked > 0) begin
         foreach (contrail_bht_group_gate_pkg::idle_cycles[gate])
           if (contrail_bht_group_gate_pkg::idle_cycles[gate] == 0)
