@@ -39,8 +39,8 @@ module pilot_late_reset (
   );
 
   // MUTANT REGISTER
-  // pilot_tracker.sv:429 without its reset: the same gated clock and data
-  always_ff @(posedge u_tracker.gated_clk)
+  // late_x_tenth without its reset (pilot_tracker.sv:495): the same stage clock and data
+  always_ff @(posedge u_tracker.late_clk)
     mutant_x_tenth <= u_tracker.fourth_x_tenth;
 
   // RESET
