@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by readers
 who had no part in it and who looked for faults they could show with a
 concrete case. A second reading of the plan added five cases (rows 17 to 21), release
-1.1 was reviewed again (rows G1 to G5), and so was the short-dwell change of
-release 1.2 (rows S1 to S9).
+1.1 was reviewed again (rows G1 to G5), and so were the short-dwell change of
+release 1.2 (rows S1 to S9), release 3.0's floorplan (rows F1 to F12) and
+release 3.1's power plan (rows P1 to P5).
 Each row gives the failing case, its severity, the fix that went into the
 specification, and the bench run or flow run that covers it. Bench runs are
 named by their ``+test`` argument (doc/verification.rst).
@@ -543,3 +544,52 @@ the spares right.
      - low
      - The sign-off figure (0.245%) is quoted, with the share that the chip may take.
      - sign-off ``ir``
+
+Release 3.1
+-----------
+
+Release 3.1 gates the register groups that held in most of their clock
+edges (specification, Workload power). A reader who had no part in the plan
+got the requirements, the plan with the Clock gating rules, release 3.0's
+RTL and the RTL change, and worked a pilot field at each stage gate's
+opening and closing, a dwell start at each stage of the pilot and combiner
+pipelines, a configuration write while a gate is closed, readback reads with
+history writes right after them, scan shift and capture, and every reset
+through it. Its simulations ran the bench's runs and random runs with
+resets, shift and capture phases in lockstep with release 3.0's RTL. The
+functional runs showed no mismatch. The faults are rows P1 to P5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - A readback leaves the phase RAM's output at a word, and a reset follows. The RAM outputs hold through the reset, so release 3.0's capture registers load that word again in the first cycle after it, while release 3.1's stay 0 until the next read. An RTL simulation that then raises ``scan_en`` for two edges, which opens every gate, loads ``phase_word`` from the capture register and the FIFO's entry 0 from the readback record, so ``rec_tdata`` differs from release 3.0's until the next record.
+     - high
+     - None in the RTL. In the netlist a shift edge loads every register from its chain, and the chains are stitched by location for each layout, so no release keeps another's ports in a scan phase. The specification states that the ports keep release 3.0's cycle behaviour in functional mode from a reset on, and that the state after a scan phase is defined only after the next reset. A one-bit register that opens both capture gates once after each reset removes this case alone and was left out, since P2 remains.
+     - ``make lockstep`` (functional, from reset); ``make scan-check`` (trace and shift on the final netlist)
+   * - P2
+     - A window's last dump has passed and the combiner's valid flags are low. Release 3.1's ``final_offset`` holds 31 where release 3.0's has reloaded 0 from the idle stages. Three edges with ``scan_en`` high open ``u_peak_gate``, so ``peak_offset`` takes 31 against 0, and the next dwell record differs in its offset field. In a capture cycle with a closed gate a register keeps its shifted-in bit where release 3.0 loaded its input.
+     - high
+     - As P1: the specification states the decision. A clock-gated register cannot keep release 3.0's capture response, and the scan patterns are made for each netlist.
+     - as P1
+   * - P3
+     - With the RTL change alone the project's own checks fail: the gate checker count (83 checkers for 96 gates), the reset case for ``late_x_tenth``, which no longer applies, and the mutant proof ``pilot_late_reset``, which ends undecided because its mutant register still takes the unit's gated clock.
+     - medium
+     - Idle checkers and a compare with an ungated copy for each of the 13 new gates; the reset case moved to the late stage; the mutant register clocked by ``u_tracker.late_clk``.
+     - ``make checker-cases``, ``make mutant-proofs``
+   * - P4
+     - The tightest path classes now cross gated branches: the pilot CORDIC path from ``early_x`` to ``middle_x`` (release 3.0's worst, +0.156 ns) launches behind ``u_early_gate`` and captures behind ``u_middle_gate``, and the RAM reads into ``previous_word``, ``difference_word`` and the history captures capture behind new gates while the macro clock pins stay on the free tree. Release 1.2 missed a RAM read by 0.130 ns when the two clocks arrived together.
+     - medium
+     - Each gate stands beside its registers (Other rules). The pilot and SRAM read classes must keep positive slack at both corners after the tree and on the routed layout, else the pilot's early and middle stages stay on the unit gate's clock.
+     - our timing's path classes at global route and on the final layout; sign-off ``slack``
+   * - P5
+     - The plan said that nothing but the RAM address pins reads an idle combiner stage, and that a history write changes a RAM's outputs after the capture cycle. ``difference_write_data`` also drives the difference RAM's data pins, the ``final_*`` words feed the peak search's compare, and a write never changes a RAM's outputs.
+     - low
+     - Plan corrected.
+     - none needed

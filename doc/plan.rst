@@ -1152,7 +1152,8 @@ from run 33's instance table and activity, before any layout.
      - 2.1 mW of flip-flops and some of the leaf buffers under them
      - a stage's data registers hold the same value as in release 3.0 in every
        cycle in which its valid flag is high; nothing reads them otherwise but
-       the RAM address pins while the RAM is disabled
+       the RAM address and data pins while the RAM is disabled, and the peak
+       search's compare, which ``final_valid`` masks
    * - a gate for each CORDIC stage and the correction output of the pilot
        tracker, behind the unit gate, enabled by the valid flag of the stage
        before (``field_valid`` to ``error_valid``)
@@ -1174,8 +1175,9 @@ from run 33's instance table and activity, before any layout.
      - 128 bits in 2 groups
      - 0.8 mW
      - each capture register holds, in the cycle that the readback record
-       takes it, the RAM word that release 3.0 held then; a history write after
-       the read changes a RAM's outputs only after that cycle
+       takes it, the RAM word that release 3.0 held then; a RAM's outputs
+       change only on an enabled read, never on a write, and hold through a
+       reset
    * - a clock buffer in each SRAM clock pin's own region, with at most 300 um
        of routed clock wire to the pin
      - the six macros' 8 clock pins
@@ -1195,6 +1197,15 @@ flags stay where they are, so the latencies, the dwell-start kills and the
 tag compare are those of release 3.0. The NCO accumulators, the pass-through,
 the derotator pipeline and the correlator's broadcast registers keep their
 clocks.
+
+The ports keep release 3.0's cycle behaviour in functional mode from a reset
+on, which our lockstep simulation checks on every run of the bench. A scan
+phase is different in every release: the chains are stitched by location for
+each layout, so their order and the values that a capture cycle loads are the
+netlist's own. A gated register keeps its shifted-in bit in a capture cycle in
+which its gate is closed, where release 3.0 loaded its input. The functional
+state after a scan phase is therefore defined only after the next reset
+(review rows P1 and P2).
 
 The changes sum to about 4.7 mW of the 27.74, and the target is 25.1 mW by
 sign-off, a tenth of the budget in hand. The analysis (runs/power_analysis_3_0.rst)
