@@ -224,9 +224,12 @@ each:
   not compared. Scan is checked by our scan trace and shift simulation on the
   final netlist (8 chains of 697 to 698 flip-flops, 5,582 in all) and by the
   test enable check, which passed. The ``rtl`` check left 214 of 18,848
-  compare points (``u_derotator.u_complex_multiplier``) to random cycles;
-  our equivalence check of the final netlist against the RTL proved every
-  point (EQUIVALENT, exit 0).
+  compare points (``u_derotator.u_complex_multiplier``) to random cycles in
+  this run; our equivalence check of the final netlist against the RTL
+  proved every point (EQUIVALENT, exit 0). The count moves between runs of
+  the same layout: a later clean rebuild of commit a2c43eb left 312 points in
+  ``u_angle_estimator.angle``, so release 3.0's runs range from 214 to 312,
+  in either unit.
 * mutants: the survivors register_bank.sv:119 and pilot_tracker.sv:454 are
   proved to change no port by ``make mutant-proofs``.
 * crossings: the shift mode was not searched, since it only shifts the
@@ -294,7 +297,7 @@ and ``make power-fill``).
 ``make signoff`` on a fresh clone of commit b691208, which holds these
 cases, took 23 min 24 s and gave SIGNOFF PASS (30 checks) with every own
 check passed and every bad input caught; its final DEF and GDS equal run
-33's byte for byte, and its ``rtl`` note again left 214 of 18,848 compare
+33's byte for byte, and its ``rtl`` note left 214 of 18,848 compare
 points (``u_derotator.u_complex_multiplier``) to random cycles. ``.ci/run`` on
 a fresh clone of that commit with an empty HOME gave "ci: 10 passed, 0
 failed" in 3 min 20 s.
