@@ -142,6 +142,7 @@ if {[llength $region_buffers]} {
   unset_dont_touch [get_cells $region_buffers]
 }
 
+# MACRO CLOCK PINS ON THE TREE
 # Leaf buffers of the ungated register tree whose input net has room for one
 # more load. The walk from the clock net passes buffers only, never a clock
 # gate or an inverter.
@@ -171,37 +172,108 @@ proc leaf_buffers {clock_net} {
   return $leaves
 }
 
-# Each macro clock pin gets a buffer of its own on the input net of the
-# nearest leaf buffer, at the registers' level of the tree. The buffer stands
-# beside that leaf, so its net only gains one input, and it drives the wire to
-# the macro's pin alone. Placed at the pin, it had put up to 250 um of wire on
-# the leaf's net and made every register below it 50 ps late.
+# The point in front of a macro clock pin, just clear of its macro's halo,
+# and the part of the core that the pin faces: its channel with both mouths,
+# or the band below the stack.
+proc pin_front {iterm} {
+  lassign [$iterm getAvgXY] - x y
+  set x [microns $x]
+  set y [microns $y]
+  lassign [box_microns [[$iterm getInst] getBBox]] - y0 - y1
+  set step [expr {$::macro_halo + 4}]
+  if {abs($y - $y0) < abs($y - $y1)} {
+    return [list $x [expr {$y0 - $step}]]
+  }
+  return [list $x [expr {$y1 + $step}]]
+}
+
+proc facing_area {iterm} {
+  lassign [pin_front $iterm] x y
+  foreach channel [stack_channels] {
+    lassign $channel x0 y0 x1 y1
+    if {$y > $y0 && $y < $y1} {
+      return [list [expr {$x0 - $::macro_halo}] $y0 [expr {$x1 + $::macro_halo}] $y1]
+    }
+  }
+  lassign [core_box] core_x0 core_y0 core_x1
+  set band_y1 [expr {$::stack_y0 - $::macro_halo}]
+  if {$y >= $band_y1} {
+    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] faces neither a channel nor the band"
+  }
+  return [list $core_x0 $core_y0 $core_x1 $band_y1]
+}
+
+# Each macro clock pin gets a buffer of its own, fed from the nearest leaf
+# buffer in the part of the core that the pin faces. The nearest leaf by
+# distance alone stood below the stack for the predictor pair, and their
+# clock wires ran about 1,000 um round it. Where the leaf is within reach,
+# the pin's buffer stands beside it on the leaf's input net, so that the pin's
+# clock passes as many buffers as the registers' and the leaf's net gains one
+# input only. Placed at the pin, that buffer had put up to 250 um of wire on
+# the leaf's net and made every register below it 50 ps late. A pin beyond
+# reach gets its buffer in front of it instead, driven by a feed buffer that
+# stands beside the leaf's own driver, on that driver's input net. The feed
+# makes up for the level it starts higher up. One feed serves every such pin
+# behind the same driver.
 set leaves [leaf_buffers $clock_net]
 set count 0
+set feeds {}
 foreach iterm $macro_clocks {
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   lassign [$iterm getAvgXY] - pin_x pin_y
+  lassign [facing_area $iterm] x0 y0 x1 y1
   set best ""
   set best_distance 1e18
   foreach leaf $leaves {
     lassign $leaf inst net x y
+    lassign [[$inst findITerm A] getAvgXY] - input_x input_y
+    set input_x [microns $input_x]
+    set input_y [microns $input_y]
+    if {$input_x < $x0 || $input_x > $x1 || $input_y < $y0 || $input_y > $y1} continue
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
   }
-  lassign $best leaf_inst parent leaf_x leaf_y
-  $iterm connect $parent
-  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pin_name] \
-    -location [list [microns $leaf_x] [microns $leaf_y]] \
-    -buffer_name macro_clock_buffer_$count -net_name macro_clock_net_$count
-  incr count
-  if {[llength [$parent getITerms]] > $cluster_size} {
-    set leaves [lsearch -all -inline -not -index 1 $leaves $parent]
+  if {$best eq ""} {
+    error "no leaf buffer with room in front of $pin_name"
   }
-  puts [format "%s from %s, beside %s, %.0f um away" $pin_name [$parent getName] \
-    [$leaf_inst getName] [microns $best_distance]]
+  lassign $best leaf_inst parent leaf_x leaf_y
+  set distance [microns $best_distance]
+  if {$distance <= $macro_clock_reach} {
+    set source $parent
+    set location [list [microns $leaf_x] [microns $leaf_y]]
+  } else {
+    set upper [[$parent getFirstOutput] getInst]
+    set source [[$upper findITerm A] getNet]
+    if {![string match sg13g2_buf* [[$upper getMaster] getName]] || [llength [$source getITerms]] > $cluster_size} {
+      error "no room for a feed to $pin_name above [$leaf_inst getName]"
+    }
+    set location [pin_front $iterm]
+  }
+  $iterm connect $source
+  set buffer [get_full_name [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pin_name] \
+    -location $location -buffer_name macro_clock_buffer_$count -net_name macro_clock_net_$count]]
+  incr count
+  if {$distance > $macro_clock_reach} {
+    dict lappend feeds [$upper getName] $buffer/A
+  }
+  set leaves [lmap leaf $leaves {
+    if {[llength [[lindex $leaf 1] getITerms]] > $cluster_size} continue
+    set leaf
+  }]
+  puts [format "%s from %s, %s %s, %.0f um away" $pin_name [$source getName] \
+    [expr {$distance <= $macro_clock_reach ? "beside" : "fed from above"}] [$leaf_inst getName] $distance]
+}
+
+set count 0
+dict for {upper pins} $feeds {
+  lassign [[$block findInst $upper] getLocation] x y
+  set feed [get_full_name [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pins] \
+    -location [list [microns $x] [microns $y]] -buffer_name macro_clock_feed_$count -net_name macro_clock_feed_net_$count]]
+  incr count
+  puts "$feed beside $upper drives [join $pins {, }]"
 }
 
 # CONSTRAINTS BEHIND THE TREE

@@ -80,6 +80,7 @@ set layout_threads 4
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set cluster_size 8 ;# the cells' fanout limit
 set macro_clock_buffer sg13g2_buf_8 ;# drives up to 250 um to an SRAM clock pin
+set macro_clock_reach 200 ;# um from a leaf to an SRAM clock pin, beyond which its buffer stands at the pin
 set max_skew 0.10
 set branch_trim 0.04 ;# ns of an early branch's mean arrival before the registers' mean
 set branch_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
