@@ -496,11 +496,13 @@ baseline-classes: $(RELEASE_1_2_FLOW)/final_slow.spef flow/timing.tcl scripts/pa
 # the NCO loop's setup in timing_nco, removal in capture mode in timing_capture,
 # clock tree pins over the clock slew limit in timing_clock_slew, pins over the
 # data limit in timing_data_slew, a clock slew over the limit that no pin
-# count shows in timing_slew_count, and SRAM inputs over their limit in
-# timing_macro_slew
+# count shows in timing_slew_count, SRAM inputs over their limit in
+# timing_macro_slew, and an SRAM clock pin missing from one mode and corner
+# in timing_macro_clock_pin
 TIMING_CASES := timing_nco=nco_loop_setup_slack_ns timing_nco_hold=nco_loop_hold_slack_ns timing_capture=removal_wns_ns \
   timing_capture_setup=setup_wns_ns timing_capture_hold=hold_wns_ns timing_capture_recovery=recovery_wns_ns timing_clock_slew=clock_slew_over \
-  timing_data_slew=data_slew_over timing_slew_count=clock_slew_over timing_macro_slew=macro_slew_over
+  timing_data_slew=data_slew_over timing_slew_count=clock_slew_over timing_macro_slew=macro_slew_over \
+  timing_macro_clock_pin=macro_clock_pin
 check-timing-cases:
 	@mkdir -p $(BUILD)
 	@for entry in $(TIMING_CASES); do \

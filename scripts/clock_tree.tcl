@@ -40,7 +40,8 @@ proc is_flop {cell} {
 }
 
 # Insertion delay, skew of the port registers against the mean arrival at
-# all registers, macro clock offsets and the slew at every tree pin against
+# all registers, macro clock offsets, the slew and offset of each macro clock
+# pin (one macro_clock_pin line a pin) and the slew at every tree pin against
 # the clock limit, appended to a report as name and value lines. Times are in
 # ns. Skew is the spread of the late arrivals, as the tree builder and
 # sign-off count it. The arrival window, from the earliest early to the latest
@@ -86,11 +87,14 @@ proc measure_clock_tree {clock limit file violations} {
     error "no port register of $clock found"
   }
 
-  # macro clock pins against the registers' mean
+  # macro clock pins against the registers' mean, with their slew
   set macro_offsets {}
+  set macro_pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {![string match RM_* [get_property [get_property $pin instance] ref_name]]} continue
-    lappend macro_offsets [expr {[get_property $pin arrival_max_rise] - $mean}]
+    set macro_offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    lappend macro_offsets $macro_offset
+    lappend macro_pins [list [get_full_name $pin] [get_property $pin slew_max] $macro_offset]
   }
 
   # slew at every pin of the tree
@@ -134,6 +138,9 @@ proc measure_clock_tree {clock limit file violations} {
   if {[llength $macro_offsets]} {
     puts $report [format "macro_clock_offset_min_ns %.3f" [tcl::mathfunc::min {*}$macro_offsets]]
     puts $report [format "macro_clock_offset_max_ns %.3f" [tcl::mathfunc::max {*}$macro_offsets]]
+  }
+  foreach entry [lsort -index 0 $macro_pins] {
+    puts $report [format "macro_clock_pin %s %.3f %+.3f" {*}$entry]
   }
   puts $report [format "clock_tree_pins %d" [expr {[llength $tree_pins] + 1}]]
   puts $report [format "clock_slew_max_ns %.3f" $slew]

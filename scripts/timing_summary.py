@@ -14,14 +14,22 @@ NCO = ("nco_loop_setup_slack_ns", "nco_loop_hold_slack_ns")
 # capture is timed by our scripts alone, so its slack is judged here
 CAPTURE = ("setup_wns_ns", "hold_wns_ns", "recovery_wns_ns", "removal_wns_ns")
 OUTLINE = ("die_width_um", "die_height_um", "core_aspect", "cell_area_um2", "utilization_pct")
+# one line a macro clock pin: pin, slew and arrival against the registers' mean, in ns
+MACRO_CLOCK_PIN = "macro_clock_pin"
 
 
 def read_figures(path):
-    figures = {}
+    figures = {MACRO_CLOCK_PIN: {}}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split(None, 1)
         if len(words) != 2:
             raise ValueError("%s:%d: unparsed line %r" % (path, number, line))
+        if words[0] == MACRO_CLOCK_PIN:
+            fields = words[1].split()
+            if len(fields) != 3:
+                raise ValueError("%s:%d: unparsed line %r" % (path, number, line))
+            figures[MACRO_CLOCK_PIN][fields[0]] = (float(fields[1]), float(fields[2]))
+            continue
         figures[words[0]] = words[1]
     return figures
 
@@ -47,13 +55,15 @@ def slew_failures(mode, corner, figures, values):
 
 def main():
     parser = argparse.ArgumentParser(description="Timing, clock tree, slew, NCO loop and outline figures of the "
-                                     "routed design: a table, and exit 1 on a missing figure, a pin over a slew limit, "
+                                     "routed design: a table, the slew of each SRAM clock pin at both corners, and exit 1 on "
+                                     "a missing figure, a pin over a slew limit, "
                                      "a negative NCO loop slack or a negative slack in capture mode.")
     parser.add_argument("results", type=Path)
     arguments = parser.parse_args()
 
     failed = []
     rows = []
+    macro_pins = {}
     try:
         for mode in MODES:
             for corner in CORNERS:
@@ -62,6 +72,9 @@ def main():
                 judged = {"func": NCO, "capture": CAPTURE}.get(mode, ())
                 keys = SLACK + CLOCK + SLEW + judged
                 values = {key: number(figures, key, path) for key in keys}
+                if not figures[MACRO_CLOCK_PIN]:
+                    raise ValueError("%s: no %s" % (path, MACRO_CLOCK_PIN))
+                macro_pins[(mode, corner)] = figures[MACRO_CLOCK_PIN]
                 rows.append((mode, corner, values))
                 failed += slew_failures(mode, corner, figures, values)
                 for key in judged:
@@ -90,6 +103,16 @@ def main():
         outline_values["cell_area_um2"], outline_values["utilization_pct"]))
     limits = sorted({(values["clock_slew_limit_ns"], values["data_slew_limit_ns"]) for _, _, values in rows})
     print("slew limits " + ", ".join("%.3f ns on the clock tree and %.3f ns elsewhere" % pair for pair in limits))
+
+    print()
+    print("%-36s %10s %10s %12s %12s" % ("SRAM clock pin, func", "slew slow", "slew fast", "offset slow", "offset fast"))
+    pins = sorted(set().union(*(set(table) for table in macro_pins.values())))
+    for pin in pins:
+        if any(pin not in table for table in macro_pins.values()):
+            failed.append("macro_clock_pin %s is missing from some modes and corners" % pin)
+            continue
+        slow, fast = macro_pins[("func", "slow")][pin], macro_pins[("func", "fast")][pin]
+        print("%-36s %10.3f %10.3f %+12.3f %+12.3f" % (pin, slow[0], fast[0], slow[1], fast[1]))
     for line in failed:
         print("FAIL %s" % line)
     return 1 if failed else 0
