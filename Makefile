@@ -29,7 +29,7 @@ SDC := constraints/contrail_bht_func.sdc constraints/contrail_bht.sdc
 FLOW := flow/settings.tcl flow/libraries.tcl flow/queries.tcl flow/corners.tcl tools/layout_options.tcl
 
 .PHONY: all synth floorplan place cts global_route route balance final fill gds timing slew-fixes views signoff \
-  equivalence early paths check-floorplan check-test-enable check-timing-cases check-topmetal2 antenna-strict density power-sources gate-latencies picture ci clean FORCE
+  equivalence early paths check-floorplan check-test-enable check-timing-cases check-sram-clocks check-topmetal2 antenna-strict density power-sources gate-latencies picture ci clean FORCE
 
 all: gds
 
@@ -492,6 +492,45 @@ baseline-classes: $(RELEASE_1_2_FLOW)/final_slow.spef flow/timing.tcl scripts/pa
 	python3 scripts/path_classes.py "release 1.2 at $(PERIOD) ns=$(RELEASE_1_2_FLOW)/timing/func_slow.endpoints.csv"
 	@cat $(RELEASE_1_2_FLOW)/timing/func_slow.txt
 
+# SRAM CLOCK WIRES
+# Every SRAM clock pin of the final DEF must take its clock from a buffer fed
+# from clk through buffers alone, over at most 300 um of routed wire from that
+# buffer. Release 3.0's layout, rebuilt from its commit, must fail on its
+# predictor pair's clock wires round the stack, and the final DEF with the
+# state RAM's clock pin moved onto a clock gate's output by the sed script in
+# tests/cases must fail on its driver. The checkout's history must hold the
+# commit.
+RELEASE_3_0_COMMIT := adc7723
+RELEASE_3_0 := build/release_3_0
+RELEASE_3_0_FLOW := $(RELEASE_3_0)/build/flow
+SRAM_CLOCK_WIRE := 300
+SRAM_CLOCK_CASE := tests/cases/sram_clocks_gated.sed
+CHECK_SRAM_CLOCKS = python3 scripts/check_sram_clocks.py --lef $(PLATFORM)/lef/sg13g2_tech.lef $(foreach lef,$(LEF),--lef $(lef)) \
+  --clock clk --limit $(SRAM_CLOCK_WIRE)
+
+$(RELEASE_3_0_FLOW)/final.def:
+	rm -rf $(RELEASE_3_0)
+	mkdir -p $(RELEASE_3_0)
+	git archive $(RELEASE_3_0_COMMIT) | tar -x -C $(RELEASE_3_0)
+	$(MAKE) -C $(RELEASE_3_0) BUILD=build/flow DESIGN=design.json build/flow/final.odb
+
+$(BUILD)/final.def: $(BUILD)/final.odb ;
+
+check-sram-clocks: $(BUILD)/final.def $(RELEASE_3_0_FLOW)/final.def scripts/check_sram_clocks.py
+	@$(CHECK_SRAM_CLOCKS) $(BUILD)/final.def > $(BUILD)/sram_clocks.txt; status=$$?; cat $(BUILD)/sram_clocks.txt; exit $$status
+	@if $(CHECK_SRAM_CLOCKS) $(RELEASE_3_0_FLOW)/final.def > $(BUILD)/case_sram_clocks_3_0.txt \
+	  || ! grep -q '^FAIL sram clocks: .* over $(SRAM_CLOCK_WIRE) um$$' $(BUILD)/case_sram_clocks_3_0.txt; then \
+	  echo "release 3.0, $(RELEASE_3_0_FLOW)/final.def: not caught"; cat $(BUILD)/case_sram_clocks_3_0.txt; exit 1; \
+	fi; grep '^FAIL' $(BUILD)/case_sram_clocks_3_0.txt | sed 's/^/release 3.0: caught, /'
+	sed -f $(SRAM_CLOCK_CASE) $(BUILD)/final.def > $(BUILD)/case_sram_clocks.def
+	@if cmp -s $(BUILD)/final.def $(BUILD)/case_sram_clocks.def; then \
+	  echo "$(SRAM_CLOCK_CASE): changes nothing"; exit 1; \
+	fi
+	@if $(CHECK_SRAM_CLOCKS) $(BUILD)/case_sram_clocks.def > $(BUILD)/case_sram_clocks.txt \
+	  || ! grep -q '^FAIL sram clocks: .* not a clock buffer' $(BUILD)/case_sram_clocks.txt; then \
+	  echo "$(SRAM_CLOCK_CASE): not caught"; exit 1; \
+	fi; echo "$(SRAM_CLOCK_CASE): caught, $$(grep -m 1 'not a clock buffer' $(BUILD)/case_sram_clocks.txt)"
+
 # each bad input in tests/cases must fail the timing summary on its figure:
 # the NCO loop's setup in timing_nco, removal in capture mode in timing_capture,
 # clock tree pins over the clock slew limit in timing_clock_slew, pins over the
@@ -635,7 +674,7 @@ signoff:
 	$(call signoff_full,$(SIGNOFF_CONFIG)) || status=1; \
 	$(MAKE) timing power-fill || status=1; \
 	$(MAKE) paths check-views || status=1; \
-	$(MAKE) check-floorplan check-timing-cases check-targets check-topmetal2 antenna-strict check-fill density || status=1; \
+	$(MAKE) check-floorplan check-timing-cases check-sram-clocks check-targets check-topmetal2 antenna-strict check-fill density || status=1; \
 	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final checker-cases bench-cases lockstep lockstep-bad mutant-proofs || status=1; \
 	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
 	$(MAKE) equivalence EQUIVALENCE_STAGE=final || status=1; \
