@@ -7,7 +7,7 @@ import sys
 # name, where the figure comes from, and the most it may be
 TARGETS = [
     ("clock_skew", "sign-off clock_skew_ns", 0.15),
-    ("workload_power", "sign-off power_mw", 27.9),
+    ("workload_power", "sign-off power_mw", 25.1),
     ("logic_cells", "synthesis logic_cells", 35200),
     ("global_route_overflow", "global route gcell edges over the adjusted capacity", 0),
     ("die_area", "die area in um2 from the outline report", 1930000),
