@@ -7,6 +7,8 @@ import re
 import sys
 from pathlib import Path
 
+from rst_table import table
+
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 SUM_TOLERANCE = 0.001  # of the total
 SMALL = 5e-6  # W, rows below this are summed
@@ -318,26 +320,6 @@ def stem_of(name):
     if unit_of(name) == "top level":
         base = re.sub(r"\d+", "N", base)
     return base
-
-
-# TABLES
-def table(title, header, rows, note=None):
-    print(title)
-    print("-" * len(title))
-    print()
-    if note:
-        print(note)
-        print()
-    text = [[str(cell) for cell in row] for row in [header] + rows]
-    widths = [max(len(row[column]) for row in text) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    print(rule)
-    print("  ".join(cell.ljust(width) for cell, width in zip(text[0], widths)).rstrip())
-    print(rule)
-    for row in text[1:]:
-        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-    print(rule)
-    print()
 
 
 def mw(watts):
