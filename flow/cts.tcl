@@ -136,8 +136,23 @@ if {[llength $region_buffers]} {
 }
 
 # CLOCK TREE
+# The tree builder moves clock gates as it moves its own buffers, blind to
+# the macros. It took a history capture gate 400 um from the middle of its
+# registers into the predictor channel, and its trunk ran 2,000 um round
+# the stack. The gates keep the places that placement gave them, at their
+# loads' centroids, for which the regions above were worked out.
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate} {
+    lappend clock_gates $inst
+    $inst setPlacementStatus FIRM
+  }
+}
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cluster_size {*}$cts_options
+foreach inst $clock_gates {
+  $inst setPlacementStatus PLACED
+}
 if {[llength $region_buffers]} {
   unset_dont_touch [get_cells $region_buffers]
 }
