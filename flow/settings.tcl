@@ -112,6 +112,7 @@ set macro_hold_margin 0.10
 
 # ROUTING
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set final_metal2_adjustment 0.6 ;# for the last incremental route
 # Our extraction at the slow corner put slews up to a quarter above the
 # global route's estimate (0.671 ns where repair aimed at 0.544 ns), so
 # repair keeps 25% of each limit in hand.
