@@ -1228,12 +1228,27 @@ channels. Where a clock net's driver and loads lie in two regions that are
 apart, the loads of each region other than the driver's move to a
 ``sg13g2_buf_8`` of their own: at the channel's mouth for a half channel,
 several at one mouth spread over its height, and at the stack's nearer lower
-corner for the others, which every region reaches. The builder keeps these
+corner for the others, which every region reaches. Where the driver stands
+in the band, as the clock port does, a half channel's buffer also stands at
+the lower corner on its side, so that all of the net's buffers, and with
+them the builder's cells at the top of the tree, stay in the band. At the
+mouths they had drawn those cells into the predictor channel, from where a
+trunk of 1,823 um ran round the stack. The builder keeps these
 buffers (they are dont_touch while it runs) and builds a tree below each.
 Without them, branches ran round the stack on twice the wire they were
 priced at, and the spread of the register arrivals was 0.39 ns by our
 timing (runs/floorplan_3_0.rst). Its estimates come from the extraction
 rules, so the skew it balances on is the skew that extraction later shows.
+
+The builder also moves clock gates as it places its own buffers. In release
+3.1 it took a history capture gate 400 um from its registers into the
+predictor channel, and the gate's trunk ran 2,000 um round the stack, so the
+gates are held at their placed sites, their loads' centroids, while the tree
+is built.
+With the gates held, release 3.1's routed arrivals still came 0.18 ns
+later on average than the tree stage's estimate, and their spread 0.1 ns
+wider, most of it on the root tree's trunks of 1,300 to 1,800 um.
+
 The tree builder would hang the SRAM clock pins on a tree of their own, so
 they are taken off the clock net while it is built. Each then gets an
 ``sg13g2_buf_8`` of its own on the input net of the nearest leaf buffer of the
@@ -1260,7 +1275,7 @@ Two steps even them out:
   average nearest the mean, within a 0.20 ns slew aim.
 * After detailed routing, a balance stage extracts the routed wires (without
   fill, at the slow corner, with the LEF's via cut resistances, as sign-off's
-  extraction has them) and works in two rounds. It first upsizes any tree
+  extraction has them) and works in six rounds. It first upsizes any tree
   buffer whose loads see more than 0.20 ns. It then puts a buffer in front of
   each topmost branch whose registers all arrive before a 0.08 ns window about
   the mean arrival, sized to bring the branch's mean nearest the registers'
@@ -1269,7 +1284,15 @@ Two steps even them out:
   fanout limit of 8. Last it resizes tree buffers above the registers outside
   the window, one move at a time. No move may widen the spread, and every
   slew must stay within the aim or not grow. The changed cells are legalized
-  and their nets routed again before the next round's extraction.
+  and their nets routed again before the next round's extraction. Each
+  round's moves change the routes that the next round starts from. On
+  release 3.1's first tree with held clock gates, two rounds left 0.165 ns
+  and six 0.112 ns.
+
+The metal fill comes after the balance, which does not see it, and adds up
+to 0.02 ns to the spread of release 3.1's arrivals. A uniform rise of
+the capacitance would not stand for it, since the fill loads the tree's
+branches unevenly.
 
 Repair
 ~~~~~~
