@@ -1228,12 +1228,7 @@ channels. Where a clock net's driver and loads lie in two regions that are
 apart, the loads of each region other than the driver's move to a
 ``sg13g2_buf_8`` of their own: at the channel's mouth for a half channel,
 several at one mouth spread over its height, and at the stack's nearer lower
-corner for the others, which every region reaches. Where the driver stands
-in the band, as the clock port does, a half channel's buffer also stands at
-the lower corner on its side, so that all of the net's buffers, and with
-them the builder's cells at the top of the tree, stay in the band. At the
-mouths they had drawn those cells into the predictor channel, from where a
-trunk of 1,823 um ran round the stack. The builder keeps these
+corner for the others, which every region reaches. The builder keeps these
 buffers (they are dont_touch while it runs) and builds a tree below each.
 Without them, branches ran round the stack on twice the wire they were
 priced at, and the spread of the register arrivals was 0.39 ns by our
@@ -1308,6 +1303,20 @@ difference between extractions, then hold. Slew repair may add a few buffers
 and hold repair adds delay buffers (4 and 241 in release 2.0's layout), whose
 nets the router routes incrementally, with every other net keeping its
 wires.
+
+Global route reserves 65% of Metal2's tracks for the cells' pins, which
+speeds detailed routing. Its last incremental route, after the second slew
+repair, reserves 60%: in release 3.1 the reserve had left one gcell edge
+beside the stack's east side a track over, on nets that climb to the
+predictor channel's mouth, while every edge had free tracks.
+
+The repairs keep 0.35 ns of setup in hand at the tree and global route
+stages. We measured the gap that it covers on release 3.0's run 33
+(runs/power_analysis_3_0.rst, setup gap): from the global route's estimate to
+the routed wires before the routed repair, the NCO's phase to the sine table
+lost up to 0.335 ns and the pilot tracker up to 0.299 ns. The margin stays
+at 0.35 ns, the least that covers those two classes. Setup repair after
+placement cost 14,225 um2 and about 1.0 mW by sign-off in run 33.
 
 Transition limits
 ~~~~~~~~~~~~~~~~~
