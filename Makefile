@@ -672,8 +672,8 @@ signoff:
 	$(MAKE) all synth views
 	@status=0; \
 	$(call signoff_full,$(SIGNOFF_CONFIG)) || status=1; \
-	$(MAKE) timing power-fill || status=1; \
-	$(MAKE) paths check-views || status=1; \
+	$(MAKE) timing power-fill power-breakdown || status=1; \
+	$(MAKE) paths setup-gap check-views || status=1; \
 	$(MAKE) check-floorplan check-timing-cases check-sram-clocks check-targets check-topmetal2 antenna-strict check-fill density || status=1; \
 	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final checker-cases bench-cases lockstep lockstep-bad mutant-proofs || status=1; \
 	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \

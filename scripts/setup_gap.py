@@ -92,8 +92,6 @@ def gap_cells(members, estimate, extracted, margin):
     return cells
 
 
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("signoff", type=Path, help="sign-off build folder")
@@ -110,6 +108,8 @@ def main():
         routed = read_endpoints(arguments.routed)
         own = read_endpoints(arguments.own)
         signoff_table, signoff, recovery = read_signoff(arguments.signoff)
+        # the clears' recovery checks are no setup paths
+        own = {name: value for name, value in own.items() if name not in recovery}
         for name in own:
             if name not in signoff:
                 raise InputError("%s of %s has no setup slack in %s" % (name, arguments.own, signoff_table))
