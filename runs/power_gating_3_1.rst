@@ -8,8 +8,10 @@ output, and the history port's two RAM capture registers, 13 gates over 867
 bits, and it keeps the pilot tracker's symbol flags low outside a pilot
 sample so that they no longer hold its unit gate open. Runs 34 to 36 took
 this RTL through release 3.0's flow, outline, pins, macro placement and
-power grid. Every run's floorplan check passed, and every run had no
-global-route edge over the reserved capacity and a DRC count of 0.
+power grid. Every run's floorplan check passed. The global route's
+overflow and the router's DRC count of runs 34 and 35 were not kept; run
+36's global route ended with 3 gcell edges over the reserved capacity, all
+with free tracks, and its router DRC count was 0.
 
 Run 34, the stage gates
 -----------------------

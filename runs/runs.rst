@@ -333,6 +333,38 @@ after detailed routing. Area is cell area without fill.
      - 0
      - 743,146
      - release 3.0's layout (:doc:`release_3_0`)
+   * - 34 release 3.1's 13 stage gates on release 3.0's flow
+     - GDS, our timing and power with fill
+     - 0.097 / 0 flow with fill
+     - 0.068 flow with fill
+     - not kept
+     - not kept
+     - 747,359
+     - own power 18.93 mW, skew 0.218 ns (:doc:`power_gating_3_1`)
+   * - 35 the pilot tracker's symbol flags
+     - GDS, sign-off power and clocks
+     - 0.010 / 0 flow with fill
+     - 0.095 flow with fill
+     - not kept
+     - not kept
+     - 754,669
+     - 22.25 mW, skew 0.169 ns by sign-off (:doc:`power_gating_3_1`)
+   * - 36 SRAM clocks in their own regions
+     - GDS, whole sign-off
+     - 0.103 / 0 flow with fill, 0.273 sign-off
+     - 0.101 flow with fill, 0.090 sign-off
+     - 3
+     - 0
+     - 750,957
+     - 21.99 mW, skew 0.155 ns by sign-off (:doc:`power_gating_3_1`, :doc:`sram_clocks_3_1`)
+   * - 37 gates held in the tree, six balance rounds, last route's Metal2 reserve
+     - GDS, whole sign-off
+     - 0.163 / 0 flow with fill, 0.238 sign-off
+     - 0.064 flow with fill, 0.064 sign-off
+     - 0
+     - 0
+     - 758,367
+     - release 3.1's layout, 23.05 mW, skew 0.109 ns by sign-off (:doc:`clock_skew_3_1`, :doc:`release_3_1`)
 
 Release 1.1
 -----------
@@ -483,3 +515,15 @@ macros, runs 31 and 32 the clock tree round it, and run 33 the setup margin
 and the metal fill (:doc:`floorplan_3_0`). The release record,
 :doc:`release_3_0`, has the table against release 2.0. Runs 29 to 32 stopped
 at our timing with fill and were not taken to a GDS.
+
+Release 3.1
+-----------
+
+Release 3.1 gates the register groups that held in most of their clock
+edges and gives the SRAM clocks buffers in their own regions, in release
+3.0's outline. Runs 34 to 36 took the new RTL through release 3.0's flow
+(:doc:`power_gating_3_1`, :doc:`sram_clocks_3_1`), and run 37 closed the
+clock skew and the global route (:doc:`clock_skew_3_1`). The trials that
+ran on runs 34 to 37 are in those records. The global route's overflow
+and the router's DRC count of runs 34 and 35 were not kept. The
+release record, :doc:`release_3_1`, has the table against release 3.0.
