@@ -517,8 +517,8 @@ the spares right.
    * - F7
      - Each SRAM clock buffer hangs on the nearest leaf by distance. For the state and gain RAMs that leaf stands below the stack, and their clock nets run 1,070 and 979 um round its west end: slew 0.198 ns at ``u_state_ram`` ``A_CLK`` against 0.23 ns, macro clock offset up to 0.150 ns.
      - medium
-     - None in release 3.0. A leaf from the pin's own region stands 420 to 460 um away in the channel, since the channel's registers hang on gated clocks. That layout missed other targets (one edge over at global route, or a skew of 0.147 ns by sign-off), so run 33 keeps the nearest leaf, within every limit.
-     - timing summary (clock slew at every tree pin); sign-off ``clocks`` and ``electrical``
+     - None in release 3.0. A leaf from the pin's own region stands 420 to 460 um away in the channel, since the channel's registers hang on gated clocks. That layout missed other targets (one edge over at global route, or a skew of 0.147 ns by sign-off), so run 33 keeps the nearest leaf, within every limit. Release 3.1 feeds each pin from a leaf of the region that it faces, and a pin far from that leaf from a buffer in front of it on a feed one level up: 33 um of wire and 0.042 ns of slew in run 37.
+     - timing summary (clock slew at every tree pin); sign-off ``clocks`` and ``electrical``; ``make check-sram-clocks``, which release 3.0's layout fails
    * - F8
      - The target density of 0.70 lies under the placer's minimum feasible density of 0.7126, by its own report, and its overflow ends at 0.0996. The strap columns' blockages go before legalization, which leaves 4,321 cells under the straps.
      - medium

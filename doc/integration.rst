@@ -2,29 +2,194 @@ Contrail-BHT integration notes
 ==============================
 
 These notes are for the owner of the demodulator top who places
-``contrail_bht``. They describe release 3.0, release 2.0's 150 MHz block in
-12.7% less area, and what changed for the chip since release 2.0 (Changes
-from release 2.0). Function and ports are described in *Contrail-BHT
-specification* and *Contrail-BHT interface*.
+``contrail_bht``. They describe release 3.1, release 3.0's block in the same
+outline with 4.7 mW less workload power, and what changed for the chip since
+release 3.0 (Changes from release 3.0) and before. Function and ports are
+described in *Contrail-BHT specification* and *Contrail-BHT interface*.
 
-Release 3.0 is the tree of commit adc7723. From a fresh clone of it, ``make
+Release 3.1 is the tree of commit 0ca3839. From a fresh clone of it, ``make
 signoff`` and the sign-off command's release run both gave SIGNOFF PASS with
-nothing open, and every own check passed. Its layout is run 33 (record
-*Release 3.0*). The sections after
-the change sections were written for earlier releases and give the figures
-of the run they name (run 27 of release 2.0, run 17 of release 1.1, or run 15
-of release 1.0); where release 3.0 differs, Changes from release 2.0 gives
-its figure. Release 2.0 is the tree of commit 80bbaff, release 1.2 that of
-commit db0061f, release 1.1 that of commit 7c2382f and release 1.0 that of
-commit 34ff4a1; each is rebuilt by checking out its commit and running
-``make signoff`` there (release 1.2's rebuilds release 1.1 from commit
-7c2382f first, which the checkout's history must hold).
+nothing open, and every own check passed. Its layout is run 37 (record
+*Release 3.1*). The sections after the change sections were written for
+earlier releases and give the figures of the run they name (run 33 of
+release 3.0, run 27 of release 2.0, run 17 of release 1.1, or run 15 of
+release 1.0); where release 3.1 differs, Changes from release 3.0 gives its
+figure. Release 3.0 is the tree of commit adc7723, release 2.0 that of
+commit 80bbaff, release 1.2 that of commit db0061f, release 1.1 that of
+commit 7c2382f and release 1.0 that of commit 34ff4a1; each is rebuilt by
+checking out its commit and running ``make signoff`` there (release 1.2's
+rebuilds release 1.1 from commit 7c2382f first, which the checkout's history
+must hold).
 
 Timing figures are of two kinds, and each is marked. Sign-off figures come
 from the sign-off command, whose extraction does not see the metal fill. Our
 figures come from our extraction of the filled layout and the flow's timing
 script (``make timing``). The delivered parasitics, Liberty views and plain
 constraints are made from the same extraction.
+
+Changes from release 3.0
+------------------------
+
+Release 3.1 gives power back. Its function, ports, protocol at every port,
+modes, clock (150 MHz, 6.667 ns in ``func``, 50 MHz in ``shift``) and
+latencies are release 3.0's: the record leaves at K + 29 cycles, the pilot
+correction takes 17 cycles and the soft-bit bus 2. The RTL gates 13 more
+register groups (specification, Workload power), so the netlist, placement,
+clock tree, routing, fill and every view are new.
+
+Masks
+~~~~~
+
+Every mask layer is new: the cells, their wiring and the fill all moved. The
+outline, the pins, the macros' places and orientations and the power grid
+are release 3.0's, so the block's frame, its supply straps and its pin
+shapes are the same.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is release 3.0's, 1,693.44 x 1,130.22 um (1,913,960 um2), and every
+one of the 625 signal pins keeps release 3.0's position, edge and layer
+(runs/pins_3_0.csv, and the delivered LEF). The floorplan check compares
+them with release 2.0's edges, layers and order and passes. The supply
+straps and the TopMetal2 crossings that the chip must provide are those of
+release 3.0 (Changes from release 2.0, Supply straps), and the sign-off drop at them is 0.30%
+(3.6 mV on VDD).
+
+Clock
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0
+     - release 3.1
+   * - period in ``func`` (ns)
+     - 6.667
+     - 6.667
+   * - mean clock arrival, slow / typical / fast, sign-off (ns)
+     - 1.907 / 1.217 / 0.820
+     - 2.202 / 1.411 / 0.961
+   * - clock skew, sign-off (ns)
+     - 0.118
+     - 0.109
+   * - port skew, sign-off (ns)
+     - 0.043
+     - 0.062
+   * - clock skew, ours with fill, slow / fast (ns)
+     - 0.124 / 0.099
+     - 0.128 / 0.088
+
+The tree is about 0.3 ns longer at the slow corner: the new gates add
+branches, and the balance stage adds delay buffers to bring the early ones
+to the rest (specification, Clock tree). The chip should deliver its clock
+to ``clk`` earlier by the block's mean arrival, as before, and must time the
+top again with release 3.1's views, which ``make views`` writes in both modes
+at both corners.
+
+Liberty arcs
+~~~~~~~~~~~~
+
+We read release 3.0's and release 3.1's func views as for the earlier
+releases: the clock edge at ``clk`` at time zero, inputs with no driver,
+20 fF on every output, setup as the period less the required time. The
+table gives the worst port of each group in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group and arc
+     - slow, 3.0
+     - slow, 3.1
+     - fast, 3.0
+     - fast, 3.1
+   * - ``smp_in_``, setup
+     - 0.431
+     - 0.168
+     - -0.122
+     - -0.204
+   * - ``cfg_``, setup
+     - 0.246
+     - -0.363
+     - -0.322
+     - -0.567
+   * - ``rec_tready``, setup
+     - 0.104
+     - -0.283
+     - -0.310
+     - -0.474
+   * - ``sb_in``, setup
+     - -1.392
+     - -1.512
+     - -0.917
+     - -0.961
+   * - ``rst_n``, setup (recovery at the synchronizer)
+     - -1.762
+     - -1.951
+     - -1.021
+     - -1.152
+   * - ``smp_in_``, hold
+     - 1.356
+     - 1.563
+     - 0.590
+     - 0.741
+   * - ``sb_in``, hold
+     - 1.533
+     - 1.886
+     - 0.672
+     - 0.825
+   * - ``smp_out_``, clock to output, latest
+     - 3.418
+     - 3.660
+     - 1.363
+     - 1.477
+   * - ``rec_``, clock to output, latest
+     - 3.653
+     - 4.135
+     - 1.450
+     - 1.649
+   * - ``sb_out``, clock to output, latest
+     - 2.922
+     - 3.511
+     - 1.210
+     - 1.436
+   * - ``scan_out``, clock to output, latest
+     - 3.716
+     - 4.085
+     - 1.511
+     - 1.684
+
+The arcs count from the clock port, so they move with the tree's insertion,
+which grows by 0.29 ns at the slow corner and 0.14 ns at the fast one: the
+inputs need their data earlier and the outputs come later by about that
+much, and the ports whose registers moved in the new placement (the record
+output, the soft-bit stages) by up to 0.5 ns more. Measured from the mean
+clock arrival at the registers, as the specification's budgets are, every
+port meets its budget at both corners by sign-off and by our timing.
+
+Power
+~~~~~
+
+The workload's power is 23.05 mW by sign-off at 150 MHz (27.74 mW for
+release 3.0), against a budget of 27.9 mW, so the chip may plan 4.85 mW of
+margin. Of it 10.45 mW are flip-flops, 5.15 mW the clock tree and its gates, 5.63 mW
+combinational logic and repair buffers and 1.81 mW the SRAMs. Our figure
+with fill is 20.31 mW (23.26 mW for release 3.0). The static drop is 0.30%
+by sign-off. Leakage is unchanged at 0.011 mW.
+
+Scan chains
+~~~~~~~~~~~
+
+The 8 chains were stitched again by location and hold 697 or 698 flip-flops
+each, as in release 3.0; the 36 spare flip-flops stay off every chain. The
+chain trace and the shift simulation passed on the final netlist, and the
+scan ports, their order and the shift protocol are unchanged. The new gates
+take ``scan_en`` as their test enable, so every register is clocked in
+shift. A capture cycle loads a gated register only when its gate's enable
+is high, so the capture responses, like the chain order, are this netlist's
+own: patterns must be made again for release 3.1, and the functional state
+after a scan phase is defined only after a reset.
 
 Changes from release 2.0
 ------------------------

@@ -8,11 +8,12 @@ window of half-symbol offsets, tracks phase on the pilot fields of the dwell's
 format, and predicts timing, phase and Doppler for the next visit of each beam.
 It also carries the demapper-to-LDPC soft-bit bus across the die. The block is
 hardened flat as ``contrail_bht`` in IHP SG13G2 with one clock, ``clk``, and
-six SRAM macros. Releases 2.0 and 3.0 run at 150 MHz (6.667 ns), for
-carriers of up to 75 Mbaud, and release 3.0 holds release 2.0's netlist in
-12.7% less area. Releases 1.0 to 1.2 ran at 140 MHz (7.14 ns), and the
-function, the ports and the cycle behaviour at every port are the same in
-all of them.
+six SRAM macros. Releases 2.0 to 3.1 run at 150 MHz (6.667 ns), for
+carriers of up to 75 Mbaud. Release 3.0 holds release 2.0's netlist in
+12.7% less area, and release 3.1 gates more registers in release 3.0's
+outline for 4.7 mW less workload power. Releases 1.0 to 1.2 ran at 140 MHz
+(7.14 ns), and the function, the ports and the cycle behaviour at every port
+are the same in all of them.
 
 This document is the specification. The ports, registers, packets and records
 are specified in the interface document (doc/interface.rst), which also gives
@@ -2021,3 +2022,15 @@ an empty build folder (``make signoff`` and the sign-off command's release
 run, both SIGNOFF PASS with nothing open), and its views were built there.
 Release 2.0 is rebuilt by checking out commit 80bbaff.
 
+Release 3.1
+-----------
+
+Release 3.1 is the tree of commit 0ca3839: release 3.0's function, ports,
+modes, clock, outline, pins, macro arrangement and power grid, with the
+register groups of Workload power gated and every SRAM clock pin fed from a
+buffer in its own region (Clock tree). Run 37 draws 23.05 mW on the workload
+by sign-off, against release 3.0's 27.74 mW and the target of 25.1 mW, with
+a clock skew of 0.109 ns (runs/release_3_1.rst). It was signed off from a
+fresh clone with an empty build folder (``make signoff`` and the sign-off
+command's release run, both SIGNOFF PASS with nothing open), and its views
+were built there. Release 3.0 is rebuilt by checking out commit adc7723.

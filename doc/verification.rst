@@ -627,6 +627,16 @@ and 14 of 20.
      - control logic
      - by the design's own bench alone
      - survivors
+   * - 3.1, default (run 37's sign-off)
+     - 28 of 30
+     - 20 of 20
+     - 28 of 30 and 19 of 20
+     - register_bank.sv:119, pilot_tracker.sv:514
+   * - 3.1, second (``so_mut2``)
+     - 29 of 30
+     - 20 of 20
+     - 28 of 30 and 20 of 20
+     - angle_estimator.sv:201
    * - 1.1, bench 1.2, default (``so_mut``)
      - 28 of 30
      - 20 of 20
@@ -667,6 +677,14 @@ and 14 of 20.
      - 20 of 20
      - 28 of 30 and 20 of 20
      - angle_estimator.sv:178, pilot_tracker.sv:383
+
+Release 3.1's rows come from the whole sign-off run on run 37 and from
+``signoff run signoff/contrail_bht.toml --only mutants --seed 2 --out
+build/so_mut2`` on the same tree. Its stage gates move the phase error sum
+from pilot_tracker.sv:454 to 514; the survivors are release 3.0's, and the
+mutants that the draws put on the three changed units were all caught. The
+second draw's survivor pilot_tracker.sv:429 of earlier releases is not drawn
+again.
 
 The default draw on release 1.1 with its own bench matches run 17's sign-off
 run. Release 1.2's change moves the predictor's lines by one to eight, and
