@@ -522,7 +522,7 @@ the spares right.
    * - F8
      - The target density of 0.70 lies under the placer's minimum feasible density of 0.7126, by its own report, and its overflow ends at 0.0996. The strap columns' blockages go before legalization, which leaves 4,321 cells under the straps.
      - medium
-     - The specification states both. The placer spreads to its limit and stops under its 0.10 overflow; a target of 0.72 or 0.73 ended with 1 or 5 edges over.
+     - The specification states both. The placer spreads to its limit and stops under its 0.10 overflow; a target of 0.72 or 0.73 ended with 1 or 5 edges over. Release 3.1's netlist gives 0.7134, and 0.72 again ended with 2 edges over, so the target stays 0.70.
      - run 33: global route with no edge over
    * - F9
      - The density table matched no stage of the run: the placed DEF gives 65.8% overall.

@@ -1762,7 +1762,9 @@ swells the cells where its routes crowd, at a target density of 0.70. The
 placer finds 0.7126 the least density that its free area allows,
 so it spreads the cells as far as it can and stops with an overflow of
 0.0996, under the 0.10 at which it ends. Targets of 0.72 and 0.73 left 1 and
-5 gcell edges over at global route.
+5 gcell edges over at global route. Release 3.1's netlist raises the least
+density to 0.7134, and the target stays 0.70, since 0.72 again left 2 edges
+over (runs/power_gating_3_1.rst).
 
 Logic band
 ~~~~~~~~~~
