@@ -183,7 +183,11 @@ arithmetic needs the same change there.
 
 With ``+gate_idle_counts`` a run also prints each gate's idle cycles and
 each stage's compared cycles. We ran all eleven runs of the extra bench this
-way on the RTL of release 3.1, in the simulator of ``make checker-cases``.
+way, in the simulator of ``make checker-cases``, on release 3.1's stage gates
+before the pilot tracker's symbol flags changed, and ran the four runs with
+pilot fields or a reset again on release 3.1's RTL; the pilot row gives the
+second, since the flags let the unit gate, whose open edges alone count, close
+more often. The other rows did not change.
 Within a group the counts differ by at most 40 cycles, since the later
 stages lose the dumps and reads that a dwell start or a reset cuts short.
 
@@ -201,9 +205,9 @@ stages lose the dumps and reads that a dwell start or a reset cuts short.
      - 1,912 to 77,269
      - 960 to 64,640
    * - pilot stages
-     - 19,257
+     - 13,153
      - 16
-     - 1,558 (``reset``), 39,566 (``review_predictor``), 70,996
+     - 1,310 (``reset``), 22,024 (``review_predictor``), 59,049
        (``review_pilot``), none in the seven others
      - 7 (``review_predictor``), 40 (``review_pilot``, 39 at the correction
        output), none in the eight others
