@@ -187,7 +187,7 @@ way, in the simulator of ``make checker-cases``, on release 3.1's stage gates
 before the pilot tracker's symbol flags changed, and ran the four runs with
 pilot fields or a reset again on release 3.1's RTL; the pilot row gives the
 second, since the flags let the unit gate, whose open edges alone count, close
-more often. The other rows did not change.
+more often. The workload's combiner and capture counts did not change.
 Within a group the counts differ by at most 40 cycles, since the later
 stages lose the dumps and reads that a dwell start or a reset cuts short.
 
