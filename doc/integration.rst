@@ -43,7 +43,8 @@ Masks
 Every mask layer is new: the cells, their wiring and the fill all moved. The
 outline, the pins, the macros' places and orientations and the power grid
 are release 3.0's, so the block's frame, its supply straps and its pin
-shapes are the same.
+shapes are the same: the final DEFs of the two releases hold the same die
+area, pins, macro placements and special nets line for line.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

@@ -190,6 +190,10 @@ scripts (``make timing``, ``make power-fill``). Both are of run 37.
      - 8 of 697 or 698
      - 8 of 697 or 698, trace and shift pass on the final netlist
 
+Run 37's final DEF holds run 33's die area, its 627 pins, its six macro
+placements and its special nets (the power grid) line for line; we compared
+those sections of the two DEFs.
+
 Power falls by 4.70 mW by sign-off and 2.95 mW by our figure with fill,
 which counts the flip-flops' clock energy about half as high
 (:doc:`power_comparison`). The registers give 4.45 mW and the clock tree
