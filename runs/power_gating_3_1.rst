@@ -1,5 +1,5 @@
 Release 3.1's gates on release 3.0's layout
-==========================================
+===========================================
 
 Release 3.1 gates the register groups that took every clock edge and held
 in most of them (specification, Workload power): the differential
