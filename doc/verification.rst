@@ -807,12 +807,15 @@ bad input makes the low bits 0 in the reset state.
 
 The equivalence checker did not decide the mutant, so ``make
 mutant-equivalence`` fails and stays out of make ci. The target synthesizes
-the mutated copy (tests/cases/mutant_pilot_tracker_454.patch) and compares
-that netlist with the RTL at the ports, held in functional mode as for the
-placed netlist. The checker gave no answer after 9 minutes, and again after
-41 minutes with the reset named (``rst_n`` low for 4 cycles). In both runs it
-found no relation between the registers under which the 16 next-state bits
-of ``error`` agree, since they agree only on values of ``late_angle`` that a
+the mutated copy (tests/cases/mutant_pilot_tracker_514.patch, which release
+3.1's stage gates moved from line 454) and compares that netlist with the
+RTL at the ports, held in functional mode as for the placed netlist. On
+release 3.0's RTL the checker gave no answer after 9 minutes, and again
+after 41 minutes with the reset named (``rst_n`` low for 4 cycles). On
+release 3.1's RTL it gave no answer after 6 minutes 46 seconds; the run with
+the reset named was not repeated there. In every run it found no relation
+between the registers under which the 16 next-state bits of ``error``
+agree, since they agree only on values of ``late_angle`` that a
 run can reach. Its lines are kept with the tools (Tools, Notes). An
 earlier attempt on the A[8] term, taken for the mutant by mistake, also
 gave no answer, for the block and for the pilot tracker alone.

@@ -277,7 +277,10 @@ runs/signoff.csv. The notes, and what was done about each:
   the RTL proves every point.
 * mutants: the survivors register_bank.sv:119 and pilot_tracker.sv:514 are
   proved to change no port by ``make mutant-proofs``; the second is release
-  3.0's pilot_tracker.sv:454, moved by the stage gates. The second draw
+  3.0's pilot_tracker.sv:454, moved by the stage gates. After the release,
+  ``make mutant-equivalence`` on release 3.1's RTL gave no answer on it
+  after 6 min 46 s, as on release 3.0's, so the formal proof stands alone
+  there (doc/verification.rst). The second draw
   (``--seed 2``) leaves angle_estimator.sv:201, as in release 3.0. No
   mutant of the new gates' enables survives; the gate checkers' bad inputs
   open each kind of new gate in an idle cycle and are caught.
