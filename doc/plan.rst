@@ -1948,6 +1948,213 @@ scan chain (runs/release_1_2.rst). From release 2.0 the terms are part of the
 synthesized netlist, and ``read_stage3`` is an ordinary register on a scan
 chain.
 
+Contrail-BHT-512
+----------------
+
+Contrail-BHT-512 is a derivative for beam-hopping plans of up to 512 entries,
+with a history of the last 512 dwells, one whole cycle of the longest plan.
+It is the same RTL with the parameter ``PLAN_DEPTH`` set to 512 by its own
+top, ``contrail_bht_512``, which holds ``contrail_bht`` with that parameter
+and nothing else. ``PLAN_DEPTH`` is 256 by default, which is release 3.1's
+``contrail_bht``. The derivative keeps release 3.1's ports and widths, the
+32-bit configuration words and 128-bit records, K = 32, the 6.667 ns clock,
+the modes, the record latency of K + 29 cycles, the pilot correction of 17
+cycles and the pass-through of exactly two. It is hardened as a block of its
+own, with its own outline, layout, views and sign-off configuration
+(``signoff/contrail_bht_512.toml``).
+
+Everything in this specification holds for the derivative with 256 read as
+512 where it counts plan entries, history entries or their addresses, except
+where this section states otherwise.
+
+Memories of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - read at the slow corner
+   * - ``u_state_ram``, ``u_gain_ram``, ``u_history_phase_ram``, ``u_history_timing_ram``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 6.42 ns clock to ``A_DOUT``
+   * - ``u_segment_ram``, ``u_difference_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist, as in release 3.1
+     - 702.83 x 136.97
+     - 5.33 ns
+
+The four single-port macros sit behind the wrapper ``sram_1p_x64``, whose
+``DEPTH`` parameter picks the 256x64 or the 512x64 macro. Their word maps do
+not change. The macros take 792,943 um2 against release 3.1's 565,255 um2.
+
+Two-cycle reads
+~~~~~~~~~~~~~~~
+
+A 512x64 read takes 6.42 ns from the clock to ``A_DOUT`` at the slow corner
+(the kit's Liberty, at its smallest clock slew and load), against 6.667 ns
+less 0.21 ns of uncertainty and the capturing flip-flop's setup. It cannot be
+captured at the next edge. In the derivative a read of any of the four
+macros at edge ``E`` is therefore captured at edge ``E + 2``:
+
+* Nothing accesses that macro at edge ``E + 1``. The read data stay on
+  ``A_DOUT`` until the next access, so they are stable at ``E + 2``.
+* The macro's capture register (``u_predictor.state_capture``,
+  ``u_predictor.gain_capture``, ``u_history_port.phase_capture``,
+  ``u_history_port.timing_capture``, 64 bits each) loads only at ``E + 2``
+  of a read, behind a clock gate of its own.
+* An access at ``E + 2`` is allowed. It changes ``A_DOUT`` only after the
+  edge, which the hold check of the same path covers.
+
+The constraints give the paths from the four macros to the 256 capture
+registers two cycles for setup and one for hold, in every mode. The bound
+checkers assert, for each macro, that its capture register loads only at the
+second edge after a read and that no access lands at the edge between, and a
+planted access at that edge is caught (Verification, in the verification
+document). In ``contrail_bht`` every read is captured at the next edge, as in
+release 3.1, and the constraints have no such exception.
+
+Predictor reads. The preset read is issued in the sixth cycle after a tracked
+start, as in release 3.1. In the derivative the write-back and the host's
+state and gain writes wait in the cycle after a read, so the macro is idle at
+``E + 1``, and ``cfg_tready`` is low while a host write waits, as for any
+other wait. The words land in the preset registers one cycle later than in
+release 3.1, and the read is in flight from the sixth through the tenth cycle
+after the start. The windows of Dwell boundaries therefore grow by one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - ``contrail_bht``
+     - ``contrail_bht_512``
+   * - preset words ready for a dwell that starts this many cycles after the latest tracked start, or later
+     - 10
+     - 11
+   * - stale start, cycles after the latest tracked start
+     - 6 to 9
+     - 6 to 10
+   * - stale start, cycles after a write that sets ``track_enable`` takes effect
+     - 1 to 4
+     - 1 to 5
+   * - a host write or write-back that lands on the next entry during a read replaces the read's word, when it lands at
+     - ``E + 1`` or ``E + 2``
+     - ``E + 2`` or ``E + 3`` (nothing lands at ``E + 1``)
+
+The 16-cycle windows whose order is free (after a write that sets
+``track_enable``, and a host write to the next entry before its dwell)
+do not change. The write takes effect at most 8 cycles after its handshake,
+and the read is then in flight for at most 5 cycles, so 16 cycles still
+cover it.
+
+History reads. A readback read at edge ``E`` is captured into both capture
+registers at ``E + 2``. A dwell record's history write whose first word would
+reach the RAMs at ``E + 1`` waits one cycle, and its second word follows it
+as before. The history write still goes before any later readback read, and
+a readback read still returns the new word of an address written before it.
+Each readback record takes one cycle more than in release 3.1, so a readback
+of ``n`` records on an idle output takes ``n`` cycles longer.
+
+Interface of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Plan entries, history addresses and sequence numbers are 9 bits wide. The
+ninth bits go where the formats have room for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - ``contrail_bht``
+     - ``contrail_bht_512``
+     - what gives way, and why
+   * - ``WRITE_STATE`` and ``WRITE_GAIN`` first entry
+     - header bits 7:0
+     - header bits 8:0
+     - nothing: bits 15:8 were ignored. Entries wrap from 511 to 0.
+   * - ``READ_HISTORY`` start and count - 1
+     - header bits 7:0 and 15:8
+     - bit 8 of the start in header bit 16, bit 8 of count - 1 in header bit 17
+     - the length field of a ``READ_HISTORY``, which must be 0, is 6 bits (23:18). The address field is full, and the command has no data words, so the two low length bits carry no information. The packet stays one word and its timing stays release 3.1's.
+   * - ``PLAN_LENGTH``
+     - bits 8:0, 1 to 256 (0 and values above 256 read as 256)
+     - bits 9:0, 1 to 512 (0 and values above 512 read as 512)
+     - nothing: register bits above 8 were ignored
+   * - dwell record plan entry
+     - bits 7:0
+     - bits 7:0, bit 8 in record bit 93
+     - the two top bits of the frequency residual ``f`` (record bits 94:93)
+   * - dwell record sequence number
+     - bits 15:8, wraps at 256
+     - bits 15:8, bit 8 in record bit 94, wraps at 512
+     - as above
+   * - readback record address
+     - bits 71:64 (the sequence number)
+     - bits 71:64, bit 8 in readback bit 31
+     - follows from the dwell record, since the history stores record bits 126:63 and 62:0
+
+The frequency residual ``f = round(z_D * 19418, 20)`` has a magnitude below
+``2^31 * 19418 / 2^20``, under ``2^26``, so bits 31:26 of its 32-bit field
+are copies of its sign. The derivative keeps ``f`` in record bits 92:63
+(sign-extended from bit 92) and the host sign-extends from there. The
+history, which stores record bits 126:63 and 62:0 unchanged, then holds the
+ninth bits without a change of its words. For an aborted dwell the record's
+bits 16, 18, 28 to 92 and 95 to 126 are 0, and bits 94:93 still carry the
+ninth bits. The history address of a dwell record is its 9-bit sequence
+number. A ``READ_HISTORY`` whose length bits 23:18 are not all 0 is
+malformed. In ``contrail_bht`` every field stays release 3.1's.
+
+The fill count of the history counts to 512. A readback of addresses ``a``
+to ``a + n - 1`` runs modulo 512, and ``n`` is 1 to 512.
+
+Size
+~~~~
+
+The deeper plan adds a ninth bit to the entry index, its divide, the entry
+registers of the predictor and the host write address, the history address
+and scan counters, the sequence number and the fill count, and a tenth bit
+to ``PLAN_LENGTH``. The two-cycle reads add a stage to each read pipeline and
+the capture gates. We estimate about 250 logic cells over release 3.1's
+35,116, under the target of 36,000 (``runs/release_4_0.rst`` gives the
+count).
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows from 60% utilization by release 3.1's measure at a width
+of 1.5 times the height. With about 580,000 um2 of standard cells and
+792,943 um2 of macros the core is about 1,853 x 1,235 um, and the die with
+release 3.1's margins about 1,862 x 1,243 um, under the specification's
+2,320,000 um2. The stack of release 3.1 does not fit this height: four
+levels of 191.34 um with their channels are 985 um, and the south row, its
+halo and the west pins need 306 um more. At this width two single-port
+macros stand side by side beside the soft-bit corridor
+(2 x 784.48 + 60 + 10 + 80 = 1,719 um of 1,853 um), so the derivative takes
+release 2.0's arrangement: the south row of release 3.1, a north outer row
+of the history macros flush with the north edge with their pins south into
+the history channel, and a north inner row of the state and gain RAMs with
+their pins south to the predictor, the history bus leaving the channel
+through the inner row's gap. The floorplan script checks every figure and
+stops where one is missed.
+
+Clock tree and power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree follows release 3.1's rules (Clock tree): regions that the macro
+rows separate get trees of their own, each SRAM clock pin takes a buffer in
+the region it faces with at most 300 um of routed clock wire, the clock gates
+keep their placed sites, and the balance has at most release 3.1's six
+rounds. The regions follow the derivative's rows: the history channel, the
+band under the inner row, the band over the south row and the corridor.
+
+The workload is release 3.1's, and it reads each RAM once a dwell, so the
+deeper macros add little access power. The die is 21% larger, which adds
+clock and signal wire. We expect about 0.5 mW more than release 3.1's
+23.05 mW by sign-off, under the target of 25.1 mW; ``runs/release_4_0.rst``
+gives the figures by group and unit.
+
 RTL freeze
 ----------
 
