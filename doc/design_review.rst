@@ -593,3 +593,89 @@ functional runs showed no mismatch. The faults are rows P1 to P5.
      - low
      - Plan corrected.
      - none needed
+
+Contrail-BHT-512
+----------------
+
+The derivative (specification, Contrail-BHT-512) changes the memories, the
+read timing, the interface and the floorplan, so its plan was reviewed
+before the RTL. A first reading of the plan found rows D1 to D5, which were
+fixed before the plan was written down in full. A reader with no part in the
+plan then got the requirements, the plan and release 3.1's RTL, worked the
+two-cycle read against host writes, write-backs, readbacks and
+``track_enable`` writes at each edge around it, stale starts and restarts at
+the new windows, ``PLAN_LENGTH`` of 512, 1 and 0, the entry divide at 255 to
+256 and 511 to 0, readbacks across those addresses, the ninth bits of every
+record and packet, scan shift and capture, and the outline and macro rows at
+60%. It simulated release 3.1's predictor and history port alone to confirm
+R1 and R3. Its faults are rows R1 to R7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - A host write to the next entry in the cycle after the preset read fails on release 3.1's RTL, which does not change in this release. Its run, the gate simulations and the mutant check (every run must pass) would then fail, and ``contrail_bht`` could not pass.
+     - high
+     - Such a case stays in on both configurations, as a listed miss of ``contrail_bht`` and an erratum of release 3.1; the derivative gets the fix.
+     - the gap cases in a run of their own on both configurations
+   * - D2
+     - A two-cycle exception written ``-from`` the macros' ``A_DOUT`` pins matches no path, so all 256 capture endpoints are timed in one cycle, a 6.48 ns read against about 6.13 ns required.
+     - medium
+     - Exceptions from the macro instances to the capture registers in every mode that times them, their coverage shown in the timing reports; an assertion in the bound checkers, since the sign-off bench cannot reach inside the design.
+     - our timing's exception report; the planted access caught by the bound checkers in CI
+   * - D3
+     - With the bench and model free to change, a change of ``contrail_bht`` that bench and model follow passes CI on both configurations.
+     - medium
+     - CI compares a committed fingerprint of ``contrail_bht``'s synthesized netlist; ``make signoff`` runs release 3.1's bench and model, the lockstep and the equivalence check against release 3.1's RTL.
+     - ``make check-fingerprint`` with a changed netlist as its bad input
+   * - D4
+     - Timing at 6.667 ns in func, shift and capture cannot hold, since the shift mode's port budgets of 8 ns exceed a 6.667 ns period.
+     - medium
+     - func at 6.667 ns, shift and capture at 20 ns, as in release 3.1.
+     - our timing in three modes
+   * - D5
+     - The plan claimed no free bit in the state and gain packets, but WRITE_STATE and WRITE_GAIN ignore address bits 15:8.
+     - medium
+     - Only the records' plan entry and sequence number and READ_HISTORY's start and count lack a bit.
+     - packets and records with the ninth bits set, against the model
+   * - R1
+     - A tracked start in cycle 0, a write that clears ``track_enable`` and one that sets it, taking effect in cycle 6: the divide's read of the next entry is at the end of cycle 6 (edge E) and the read of entry 0 at the end of cycle 7 (E + 1). The first read's capture at E + 2 samples ``A_DOUT`` while it changes, and the two-cycle exception hides it from timing.
+     - medium
+     - Every access of the state and gain RAMs waits in the cycle after a read, the read that a ``track_enable`` write issues included; it then replaces the read before it. The stale window after such a write is 2 to 6 cycles where its read waited.
+     - the gap run: ``track_enable`` cleared and set with its read in each cycle around a divide's read, bound checkers on
+   * - R2
+     - The plan let a history write that would reach the RAMs at E + 1 of a readback read wait a cycle. With two dwell records two cycles apart the delayed second word is taken from the next record, or collides with its first word.
+     - medium
+     - No readback read is issued in a cycle with an estimate, which comes one cycle before its dwell record, so no history write reaches E + 1 and the writes keep release 3.1's timing.
+     - ``readback`` with dwell records around every read cycle, read back against the model; bound checkers
+   * - R3
+     - Two dwell records in consecutive cycles (a dwell start on two consecutive valid samples while a search is pending) write the first record's first word, then the second's first word, then the second's second word: the first record's history entry keeps an old timing word. This is in release 3.1.
+     - medium
+     - None in this release: release 3.1's RTL does not change, and one RTL serves both configurations. The specification and interface document state the behaviour for both, and it is listed among the open items.
+     - none; listed as open
+   * - R4
+     - The plan put the readback record's address at bits 71:64, where the plan entry stands; the sequence number is at bits 79:72.
+     - medium
+     - Address at bits 79:72 with its ninth bit in bit 31, plan entry at 71:64 with its ninth bit in bit 30.
+     - ``readback`` checks every readback record's fields, with starts at 255 and 511
+   * - R5
+     - The plan's size target of 36,000 logic cells is stated nowhere else, and release 3.1 holds to 35,200 (about 32,000 within 10%); 35,116 + 250 misses that.
+     - medium
+     - The specification states the derivative's planned size of 36,000 with its reason (the outline keeps 2% of cell area in hand for the deeper plan).
+     - the release targets check on the derivative's synthesis
+   * - R6
+     - With 9-bit counters the divide gives 0 for next entry 511 and a ``PLAN_LENGTH`` of 3 (should be 2), in 502 of 262,144 pairs, and the fill count never reaches 512, so address 511 never counts as written.
+     - low
+     - Dividend, ``PLAN_LENGTH`` and fill count of 10 bits; the divide's first step can subtract.
+     - ``review_predictor`` with ``PLAN_LENGTH`` changed at next entries 255 and 511; ``readback`` of 511 to 0 after 511, 512 and 513 records
+   * - R7
+     - The width check used an 80 um corridor; review row F3 set its minimum at 94.08 um, so the rows need 1,733.04 um, not 1,719 um.
+     - low
+     - 1,733 um quoted; it fits the core of about 1,853 um.
+     - the floorplan check's width

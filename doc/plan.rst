@@ -2017,10 +2017,13 @@ document). In ``contrail_bht`` every read is captured at the next edge, as in
 release 3.1, and the constraints have no such exception.
 
 Predictor reads. The preset read is issued in the sixth cycle after a tracked
-start, as in release 3.1. In the derivative the write-back and the host's
-state and gain writes wait in the cycle after a read, so the macro is idle at
-``E + 1``, and ``cfg_tready`` is low while a host write waits, as for any
-other wait. The words land in the preset registers one cycle later than in
+start, as in release 3.1. In the derivative every access of the state and
+gain RAMs waits in the cycle after a read, so the macro is idle at ``E + 1``:
+the write-back, the host's state and gain writes, and the read that a write
+setting ``track_enable`` issues. ``cfg_tready`` is low while a host write
+waits, as for any other wait. A read that waited still replaces the read
+before it, whose words it overwrites in the preset registers one cycle
+later. The words land in the preset registers one cycle later than in
 release 3.1, and the read is in flight from the sixth through the tenth cycle
 after the start. The windows of Dwell boundaries therefore grow by one cycle:
 
@@ -2038,24 +2041,36 @@ after the start. The windows of Dwell boundaries therefore grow by one cycle:
      - 6 to 10
    * - stale start, cycles after a write that sets ``track_enable`` takes effect
      - 1 to 4
-     - 1 to 5
+     - 1 to 5, or 2 to 6 where its read waited
    * - a host write or write-back that lands on the next entry during a read replaces the read's word, when it lands at
      - ``E + 1`` or ``E + 2``
      - ``E + 2`` or ``E + 3`` (nothing lands at ``E + 1``)
 
 The 16-cycle windows whose order is free (after a write that sets
 ``track_enable``, and a host write to the next entry before its dwell)
-do not change. The write takes effect at most 8 cycles after its handshake,
-and the read is then in flight for at most 5 cycles, so 16 cycles still
-cover it.
+do not change. A host write waits at most 3 cycles for the RAM (2 in
+release 3.1), so a register write takes effect at most 6 cycles after its
+handshake, and the read that it issues is in flight until the eleventh
+cycle after the handshake at the latest.
 
 History reads. A readback read at edge ``E`` is captured into both capture
-registers at ``E + 2``. A dwell record's history write whose first word would
-reach the RAMs at ``E + 1`` waits one cycle, and its second word follows it
-as before. The history write still goes before any later readback read, and
-a readback read still returns the new word of an address written before it.
-Each readback record takes one cycle more than in release 3.1, so a readback
-of ``n`` records on an idle output takes ``n`` cycles longer.
+registers at ``E + 2``. A dwell record reaches the history port one cycle
+after its estimate, and its first word reaches the RAMs one cycle later. So
+the derivative issues no readback read in a cycle with an estimate, and no
+history write lands at ``E + 1``. The writes keep release 3.1's timing. The
+history write still goes before any later readback read, and a readback
+read still returns the new word of an address written before it. Each
+readback record takes one cycle more than in release 3.1 (7 cycles on an
+idle output instead of 6).
+
+Two dwell records in consecutive cycles come from a dwell start on two
+consecutive valid samples while a search is pending. Release 3.1 then writes
+the second record's first word in the cycle that the first record's second
+word needed, so the first record's history entry keeps an old timing word
+(review row R3). The derivative keeps this behaviour, since a fix needs a
+63-bit holding register in the one RTL of both configurations and release
+3.1's RTL does not change in this release. The interface document states
+it for both.
 
 Interface of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2090,9 +2105,9 @@ ninth bits go where the formats have room for them:
      - bits 15:8, wraps at 256
      - bits 15:8, bit 8 in record bit 94, wraps at 512
      - as above
-   * - readback record address
-     - bits 71:64 (the sequence number)
-     - bits 71:64, bit 8 in readback bit 31
+   * - readback record address (the sequence number) and plan entry
+     - bits 79:72 and 71:64
+     - bits 79:72 with bit 8 in readback bit 31, and 71:64 with bit 8 in readback bit 30
      - follows from the dwell record, since the history stores record bits 126:63 and 62:0
 
 The frequency residual ``f = round(z_D * 19418, 20)`` has a magnitude below
@@ -2112,13 +2127,17 @@ to ``a + n - 1`` runs modulo 512, and ``n`` is 1 to 512.
 Size
 ~~~~
 
-The deeper plan adds a ninth bit to the entry index, its divide, the entry
-registers of the predictor and the host write address, the history address
-and scan counters, the sequence number and the fill count, and a tenth bit
-to ``PLAN_LENGTH``. The two-cycle reads add a stage to each read pipeline and
-the capture gates. We estimate about 250 logic cells over release 3.1's
-35,116, under the target of 36,000 (``runs/release_4_0.rst`` gives the
-count).
+The deeper plan adds a ninth bit to the entry index, the entry registers of
+the predictor and the host write address, the history address and scan
+counters and the sequence number, and a tenth bit to ``PLAN_LENGTH``, the
+divide's dividend (the entry plus one reaches 512) and the fill count, which
+must reach 512. The divide's first step can now subtract (entry 511 with a
+length of 1 or 512). The two-cycle reads add a stage to each read pipeline
+and the capture gates. We estimate about 250 logic cells over release 3.1's
+35,116. The derivative's planned size is therefore 36,000 logic cells, not
+the 35,200 that release 3.1 holds to (about 32,000 within 10%): the
+outline of the specification's limits keeps 2% of the cell area in hand for
+it, and nothing is padded or cut (``runs/release_4_0.rst`` gives the count).
 
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2127,11 +2146,14 @@ The outline follows from 60% utilization by release 3.1's measure at a width
 of 1.5 times the height. With about 580,000 um2 of standard cells and
 792,943 um2 of macros the core is about 1,853 x 1,235 um, and the die with
 release 3.1's margins about 1,862 x 1,243 um, under the specification's
-2,320,000 um2. The stack of release 3.1 does not fit this height: four
+2,320,000 um2. Above about 582,000 um2 of cells the core takes a 328th row
+and the die passes the limit, so the outline has about 0.3% of cell area in
+hand. The stack of release 3.1 does not fit this height: four
 levels of 191.34 um with their channels are 985 um, and the south row, its
 halo and the west pins need 306 um more. At this width two single-port
-macros stand side by side beside the soft-bit corridor
-(2 x 784.48 + 60 + 10 + 80 = 1,719 um of 1,853 um), so the derivative takes
+macros stand side by side beside the soft-bit corridor at its narrowest
+(2 x 784.48 + 60 + 10 + 94.08 = 1,733 um of 1,853 um, the corridor just wide
+enough for the 196 soft-bit pins at one track), so the derivative takes
 release 2.0's arrangement: the south row of release 3.1, a north outer row
 of the history macros flush with the north edge with their pins south into
 the history channel, and a north inner row of the state and gain RAMs with
