@@ -351,9 +351,58 @@ Collisions
      - The write goes to the RAM only. A restart of that entry in those cycles keeps the words that the short dwell started with, and a state write cancels its write-back as above.
    * - a tracked dwell start while the next entry's words are read (a stale start): 6 to 9 cycles after the latest tracked dwell start, a restart included, or 1 to 4 cycles after a write that sets ``track_enable`` takes effect
      - The dwell takes the next entry's index with the words that the preset registers still hold (those of an earlier entry, or its own with a ``PLAN_LENGTH`` of 1, with any host write to the next entry that landed during the read), and its record carries that index. Its write-back is cancelled, so its entry keeps its state: no update and no propagation over the gap. A restart of that entry in the 5 cycles after the stale start keeps the cancel. The record format does not change, and the host cannot tell the dwell's record from any other.
+   * - two dwell records in consecutive cycles (a dwell start on two consecutive valid samples while a search is pending)
+     - Both records are sent, and both history entries are counted as written. The second record's first word is written in the cycle that the first record's second word needed, so the first record's history entry keeps the timing word that its address held before (bits 126:64 of its readback record). This holds for ``contrail_bht`` and ``contrail_bht_512`` alike (design review row R3).
    * - a dwell start while a pilot correction is in flight
      - The correction is discarded.
    * - a pilot correction and a cycle without a valid sample
      - The correction is added to the phase in that cycle, without the frequency step.
    * - a pilot correction and the preset load at sample 1
      - The correction is discarded; the preset stands.
+
+Contrail-BHT-512
+----------------
+
+``contrail_bht_512`` has the ports of ``contrail_bht`` and everything above,
+with the differences below. Plan entries, history addresses and sequence
+numbers are 9 bits wide, and the history holds the last 512 dwell records.
+
+.. list-table:: Packets, registers and records
+   :header-rows: 1
+
+   * - item
+     - ``contrail_bht_512``
+   * - WRITE_STATE, WRITE_GAIN
+     - first plan entry in header bits 8:0; consecutive entries wrap from 511 to 0
+   * - READ_HISTORY
+     - start address bits 7:0 in header bits 7:0 and bit 8 in header bit 16; count - 1 bits 7:0 in header bits 15:8 and bit 8 in header bit 17; header bits 23:18 must be 0, else the packet is malformed (unknown length: nothing is applied); addresses run modulo 512, count 1 to 512
+   * - PLAN_LENGTH
+     - bits 9:0, 1 to 512; 0 and values above 512 read as 512
+   * - dwell record
+     - plan entry bits 7:0 in bits 7:0 and bit 8 in bit 93; sequence number bits 7:0 in bits 15:8 and bit 8 in bit 94, wrapping at 512; frequency residual ``f`` in bits 92:63, sign-extended from bit 92; for an aborted dwell bits 16, 18, 28 to 92 and 95 to 126 are 0
+   * - readback record
+     - address (the sequence number) in bits 79:72 and bit 31; plan entry in bits 71:64 and bit 30; a record for each written address ``a`` to ``a + n - 1`` modulo 512
+
+The fields of ``f`` above bit 92 hold no information in ``contrail_bht``
+either, since ``|f|`` stays below ``2^26``.
+
+Timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The state, gain and history RAMs take two cycles to read. The rows below
+replace the rows of the same requests above. Everything else keeps the
+timing given above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome in ``contrail_bht_512``
+   * - a write to CONTROL that sets ``track_enable``
+     - Dwells that start 16 or more cycles after the handshake of its data word are tracked, as in ``contrail_bht``; within those 16 cycles the order is free in the same way.
+   * - a configuration write or a write-back and a preset read on ``u_state_ram`` or ``u_gain_ram``
+     - The read goes first, and every other access of that RAM, a second preset read included, waits in the cycle after it. ``cfg_tready`` is low while a configuration write waits. A host write or write-back to the next entry that lands in the second or third cycle after the read replaces the read's word, so the preset holds the written word, as in ``contrail_bht``.
+   * - a tracked dwell start while the next entry's words are read (a stale start)
+     - 6 to 10 cycles after the latest tracked dwell start, a restart included, or 1 to 5 cycles after a write that sets ``track_enable`` takes effect (2 to 6 where its read waited for an earlier read). Outcome as in ``contrail_bht``. A tracked dwell that starts 11 or more cycles after the latest tracked start takes the next entry's words.
+   * - a history write and a readback read on the history RAMs
+     - No readback read is issued in the cycle before a dwell record reaches the history, so the history write goes first, as in ``contrail_bht``. A readback record leaves every 7 cycles on an idle output (6 in ``contrail_bht``).
