@@ -516,6 +516,185 @@ documents allow.
   than the outcome. The cut start has no update, and the run changes only the
   gains and the gap, so its SOSF is the same under either word.
 
+Changes for the 512-entry derivative
+------------------------------------
+
+One bench and one model serve ``contrail_bht`` and ``contrail_bht_512``. The
+derivative's design file gives the define ``CONTRAIL_BHT_512`` in its bench
+entry, and design.json gives none. With the define the bench instantiates
+``contrail_bht_512`` as ``dut``, and the model package sets its depth
+(``PLAN_DEPTH``) to 512, with the derivative's packet and record formats and
+read windows. No parameter is overridden.
+
+The model and the bench changed as follows. Every run and check of release
+3.1's bench is kept, and in ``contrail_bht`` each old run draws the same
+stimulus as before except where a step was added.
+
+* Plan RAMs, history, fill count, sequence numbers and the bench's
+  per-record flags have ``PLAN_DEPTH`` entries. In the derivative the entry
+  and sequence number carry their ninth bits in record bits 93 and 94
+  (readback bits 30 and 31), the frequency residual fills bits 92:63, an
+  aborted record keeps bits 94:93, ``WRITE_STATE`` and ``WRITE_GAIN`` take
+  header bits 8:0, ``READ_HISTORY`` takes header bits 16 and 17 and is
+  malformed when any of bits 23:18 is set, and ``PLAN_LENGTH`` is 10 bits.
+* The read windows of the specification's two-cycle reads: a tracked start
+  finds the next entry's words 11 cycles after the latest tracked start
+  (10 in ``contrail_bht``), a start 6 to 10 cycles on is stale (6 to 9),
+  and the read of a tracking enable is in flight for 5 cycles (4).
+* The bench follows the read that a tracking enable issues, as it follows
+  the read of a tracked start, and the model can take a tracking enable at
+  a cycle that the bench gives (see ``read_collisions``).
+* Every run prints ``FIGURE plan_entry N``, the largest plan entry in the
+  dwell records handed over in that run.
+* ``config_errors`` sends ``READ_HISTORY`` headers with bit 18, bit 23 and
+  bit 17 set, and one with bit 16 set. The first two are malformed in both
+  configurations. The last two are malformed in ``contrail_bht`` and read
+  all 257 addresses from 0, or one address from 257, in the derivative.
+* ``readback`` writes ``PLAN_DEPTH`` + 10 records before the history wraps,
+  and reads it back whole, from 250 to 259 and across the last address to
+  0. The derivative also reads 300 to 319, 505 to 4 and 200 to 499.
+* ``review_predictor`` row 9 loads every entry, the two on each side of the
+  wrap by a packet that wraps from the last entry to 0. It runs three
+  rounds, with ``PLAN_LENGTH`` 0, then the depth written out, then a value
+  above it (511 or 1,023), and a locked dwell checks the prediction at
+  entries 255, 256 and the last and at entry 0 after every wrap. The pairs
+  of short tracked dwells cover spacings 6 to 10 in the derivative.
+* ``stale_dwells`` adds seven chains in the derivative with stale starts 10
+  cycles on and restarts after the landed read, so that it still has 13
+  restarts after a landed read.
+* ``read_collisions`` is new. It drives a state or gain write to the next
+  entry whose last word is handed over 4 cycles before to 14 cycles after
+  the start whose read takes that entry; the entry's next dwell must show
+  the new word. With ``PLAN_LENGTH`` 1 it sets ``track_enable`` again late
+  in a locked dwell, the handshake moving from 8 cycles before to 56
+  cycles after the window's last sample, so that the enable's read of
+  entry 0 meets the dwell's write-back; the next dwell must show the
+  update. It reads back 100 addresses three times while tracked dwells of
+  16 to 38 samples write the addresses after them. Last, it sets
+  ``track_enable`` and starts a dwell 1 to 16 cycles after the handshake.
+  Since the design chooses the cycle at which the write takes effect, a
+  try before each checked start runs the same steps with every word zero
+  and ``rec_tready`` low and notes whether the start left a record. The
+  run requires the first tracked start within 9 cycles of the handshake
+  and every later start tracked. Each checked start is then taken as its
+  try found it: untracked, stale with the preset words and index 0 and a
+  cancelled write-back during the enable's read, or tracked with entry 0's
+  words. Visits of both entries show what each start wrote back.
+
+The host writes, write-backs and readback reads of ``read_collisions`` move
+across every cycle of a read's flight, so each lands at ``E + 1``,
+``E + 2`` and ``E + 3`` of some read whatever the design's own latency, but
+the bench cannot tell from the ports which try met which cycle.
+
+``read_collisions`` fails on release 3.1's RTL. The tries find the start 3
+cycles after the handshake tracked and the starts 4, 5 and 6 cycles after
+it untracked, and every later one tracked::
+
+    MISMATCH cycle 118915: start at cycle 107855, 4 cycles after the handshake of a tracking enable (cycle 107851): expected tracked, as the start 3 cycles after it, but untracked (no record when the next start cut it)
+
+The same holds for 5 and 6 cycles (starts at cycles 108762 and 109670). In
+the checked starts that follow, the start 3 cycles after the handshake ran
+as a stale start with entry 1's words, index 0 and no write-back, the
+starts 4 to 6 cycles after it ran on the register words with no record,
+and the starts from 7 cycles on took entry 0's words. That reads as an
+enable taking effect 2 cycles after the handshake, with its read landed by
+the seventh. The specification's Dwell boundaries tracks every start once the
+enable has taken effect, and cancels the write-back of those in the first
+to fourth cycles after it. Release 3.1's RTL leaves the second to fourth of
+those cycles untracked, so we count it as a fault of the RTL against the
+specification, not of the specification. The case stays in for both
+configurations, and the run ends with ``BENCH FAIL`` until the RTL or the
+specification changes. The host-write, write-back and readback steps
+before it pass.
+
+Measured with ``signoff run signoff/contrail_bht.toml --only design,bench``
+on ``contrail_bht`` (Verilator), the twelve runs took 4.1 s of simulation
+together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - ``plan_entry``
+     - result
+   * - ``workload``
+     - 19,936
+     - 2
+     - pass
+   * - ``reset``
+     - 9,056
+     - 1
+     - pass
+   * - ``config_errors``
+     - 2,983
+     - 2
+     - pass
+   * - ``backpressure``
+     - 26,587
+     - 1
+     - pass
+   * - ``readback``
+     - 17,345
+     - 1
+     - pass
+   * - ``review_correlator``
+     - 62,762
+     - 1
+     - pass
+   * - ``review_predictor``
+     - 97,473
+     - 255
+     - pass
+   * - ``review_pilot``
+     - 74,467
+     - 6
+     - pass
+   * - ``short_dwells``
+     - 36,614
+     - 5
+     - pass
+   * - ``stale_dwells``
+     - 141,820
+     - 5
+     - pass
+   * - ``order_free_gain``
+     - 26,693
+     - 5
+     - pass
+   * - ``read_collisions``
+     - 162,311
+     - 2
+     - fails, as above
+
+The derivative's runs wait for its RTL. The bench and model were built with
+the define against a stand-in top that holds ``contrail_bht``, which only
+shows that they compile: the runs fail there, as they must. The extra bench
+of the sign-off configuration does not list ``read_collisions``, and the
+bound checkers were not run on it or with the define.
+
+The new checks were seen to fail on these copies of rtl/ (``make
+bench-cases`` runs the first two; the third names ``read_collisions``,
+which fails on the RTL, so it was run by hand with the same build):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input
+     - first failure
+   * - tests/cases/bench_plan_length_above_depth.patch, ``review_predictor``
+     - ``MISMATCH cycle 93823: smp_out sample 2: expected I 253 Q -432 tuser 0, got I -361 Q -346 tuser 0``
+   * - tests/cases/bench_read_history_length_bits.patch, ``config_errors``
+     - ``MISMATCH cycle 1086: unexpected readback record 80c3c010ab000000ffe47c720000082f``
+   * - tests/cases/collision_read_keeps_old_word.patch, ``read_collisions``
+     - ``MISMATCH cycle 13441: smp_out sample 2: expected I 460 Q -211 tuser 0, got I 200 Q -465 tuser 0``
+
+The last is the first state write that lands during a read, in the
+host-write step, long before the RTL's own failure. No bad input was made
+for the readback step, the starts after a tracking enable, the ninth bits
+or the wrap of the history address, and none for the derivative's RTL.
+
 Release 2.0
 -----------
 
