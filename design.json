@@ -4,7 +4,7 @@
     "rtl/reset_synchronizer.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_2p_256x32.sv",
-    "rtl/sram_1p_256x64.sv",
+    "rtl/sram_1p_x64.sv",
     "rtl/softbit_passthrough.sv",
     "rtl/sample_input.sv",
     "rtl/sine_table.sv",

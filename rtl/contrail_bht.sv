@@ -270,7 +270,7 @@ module contrail_bht #(
     .*
   );
 
-  sram_1p_256x64 u_state_ram (
+  sram_1p_x64 u_state_ram (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (state_enable),
@@ -280,7 +280,7 @@ module contrail_bht #(
     .read_data  (state_read_data)
   );
 
-  sram_1p_256x64 u_gain_ram (
+  sram_1p_x64 u_gain_ram (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (gain_enable),
@@ -301,7 +301,7 @@ module contrail_bht #(
     .*
   );
 
-  sram_1p_256x64 u_history_phase_ram (
+  sram_1p_x64 u_history_phase_ram (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (phase_enable),
@@ -311,7 +311,7 @@ module contrail_bht #(
     .read_data  (phase_read_data)
   );
 
-  sram_1p_256x64 u_history_timing_ram (
+  sram_1p_x64 u_history_timing_ram (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (timing_enable),
