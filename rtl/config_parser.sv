@@ -1,5 +1,7 @@
 // Configuration packet parser with a two-word skid buffer behind a registered ready.
-module config_parser (
+module config_parser #(
+  parameter int PLAN_DEPTH = 256
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -18,14 +20,14 @@ module config_parser (
   // state and gain RAM writes
   output logic        host_write_valid,
   output logic        host_write_gain,
-  output logic [7:0]  host_write_entry,
+  output logic [$clog2(PLAN_DEPTH)-1:0] host_write_entry,
   output logic [63:0] host_write_data,
   input  logic        host_write_grant,
 
   // history readback
   output logic        readback_start,
-  output logic [7:0]  readback_address,
-  output logic [7:0]  readback_last,
+  output logic [$clog2(PLAN_DEPTH)-1:0] readback_address,
+  output logic [$clog2(PLAN_DEPTH)-1:0] readback_last,
   input  logic        readback_busy,
 
   output logic [3:0]  error_count
@@ -40,6 +42,8 @@ module config_parser (
   localparam logic [1:0] REGISTERS = 2'd1;
   localparam logic [1:0] ENTRIES   = 2'd2;
   localparam logic [1:0] DISCARD   = 2'd3;
+
+  localparam int ENTRY_BITS = $clog2(PLAN_DEPTH);
 
   // SKID BUFFER
   logic [32:0] slot0;
@@ -126,7 +130,7 @@ module config_parser (
       WRITE_REGISTER: length_good = length != 8'd0;
       WRITE_STATE:    length_good = (length != 8'd0) & ~length[0];
       WRITE_GAIN:     length_good = (length != 8'd0) & ~length[0];
-      READ_HISTORY:   length_good = length == 8'd0;
+      READ_HISTORY:   length_good = (PLAN_DEPTH > 256) ? (length[7:2] == 6'd0) : (length == 8'd0);
       default:        length_good = 1'b0;
     endcase
   end
@@ -148,8 +152,14 @@ module config_parser (
   assign final_word = words_left == 8'd1;
 
   assign readback_start   = pop & (phase == HEADER) & (command == READ_HISTORY) & length_good;
-  assign readback_address = word[7:0];
-  assign readback_last    = word[15:8];
+  // a deep plan's ninth address bits take the two low length bits
+  if (PLAN_DEPTH > 256) begin : g_ninth_bits
+    assign readback_address = {word[16], word[7:0]};
+    assign readback_last    = {word[17], word[15:8]};
+  end else begin : g_eight_bits
+    assign readback_address = word[7:0];
+    assign readback_last    = word[15:8];
+  end
 
   // malformed packet found on this word
   always_comb begin
@@ -324,11 +334,11 @@ module config_parser (
 
   always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
-      host_write_entry <= 8'd0;
+      host_write_entry <= '0;
     end else if (header_pop) begin
-      host_write_entry <= word[7:0];
+      host_write_entry <= word[ENTRY_BITS-1:0];
     end else begin
-      host_write_entry <= host_write_entry + 8'd1;
+      host_write_entry <= host_write_entry + ENTRY_BITS'(1);
     end
   end
 

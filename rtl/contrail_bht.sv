@@ -1,6 +1,7 @@
 // Beam-hopping superframe timing tracker with derotator, SOSF correlator, pilot tracker, predictor and soft-bit pass-through.
 module contrail_bht #(
-  parameter int NUM_OFFSETS = 32
+  parameter int NUM_OFFSETS = 32,
+  parameter int PLAN_DEPTH  = 256
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -36,6 +37,14 @@ module contrail_bht #(
   input  logic [7:0]     scan_in,
   output logic [7:0]     scan_out
 );
+
+  localparam int ENTRY_BITS  = $clog2(PLAN_DEPTH);
+  localparam int LENGTH_BITS = ENTRY_BITS + 1;
+
+  // the packet and record fields are defined for these two depths only
+  if (PLAN_DEPTH != 256 && PLAN_DEPTH != 512) begin : g_depth_check
+    $error("PLAN_DEPTH must be 256 or 512");
+  end
 
   logic reset_n;
 
@@ -121,22 +130,22 @@ module contrail_bht #(
   logic        track_enable;
   logic        pilot_enable;
   logic        track_start;
-  logic [8:0]  plan_length;
+  logic [LENGTH_BITS-1:0] plan_length;
   logic [16:0] threshold;
   logic [31:0] nco_phase;
   logic [31:0] nco_frequency;
   logic [31:0] nco_rate;
   logic        host_write_valid;
   logic        host_write_gain;
-  logic [7:0]  host_write_entry;
+  logic [ENTRY_BITS-1:0] host_write_entry;
   logic [63:0] host_write_data;
   logic        host_write_grant;
   logic        readback_start;
-  logic [7:0]  readback_address;
-  logic [7:0]  readback_last;
+  logic [ENTRY_BITS-1:0] readback_address;
+  logic [ENTRY_BITS-1:0] readback_last;
   logic        readback_busy;
   logic [3:0]  error_count;
-  logic [7:0]  dwell_entry;
+  logic [ENTRY_BITS-1:0] dwell_entry;
   logic        dwell_record_valid;
   logic [126:0] dwell_record;
   logic        readback_valid;
@@ -147,18 +156,18 @@ module contrail_bht #(
   // MEMORY NETS
   logic        state_enable;
   logic        state_write;
-  logic [7:0]  state_address;
+  logic [ENTRY_BITS-1:0] state_address;
   logic [63:0] state_write_data;
   logic [63:0] state_read_data;
   logic        gain_enable;
   logic        gain_write;
-  logic [7:0]  gain_address;
+  logic [ENTRY_BITS-1:0] gain_address;
   logic [63:0] gain_write_data;
   logic [63:0] gain_read_data;
   logic        phase_enable;
   logic        timing_enable;
   logic        history_write;
-  logic [7:0]  history_address;
+  logic [ENTRY_BITS-1:0] history_address;
   logic [63:0] history_write_data;
   logic [63:0] phase_read_data;
   logic [63:0] timing_read_data;
@@ -251,26 +260,33 @@ module contrail_bht #(
   );
 
   // CONFIGURATION AND REGISTERS
-  config_parser u_config_parser (
+  config_parser #(
+    .PLAN_DEPTH (PLAN_DEPTH)
+  ) u_config_parser (
     .rst_n (reset_n),
     .*
   );
 
-  register_bank u_register_bank (
+  register_bank #(
+    .PLAN_DEPTH (PLAN_DEPTH)
+  ) u_register_bank (
     .rst_n (reset_n),
     .*
   );
 
   // PREDICTOR
   predictor #(
-    .NUM_OFFSETS (NUM_OFFSETS)
+    .NUM_OFFSETS (NUM_OFFSETS),
+    .PLAN_DEPTH  (PLAN_DEPTH)
   ) u_predictor (
     .rst_n               (reset_n),
     .dwell_start_tracked (dwell_tracked),
     .*
   );
 
-  sram_1p_x64 u_state_ram (
+  sram_1p_x64 #(
+    .DEPTH (PLAN_DEPTH)
+  ) u_state_ram (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (state_enable),
@@ -280,7 +296,9 @@ module contrail_bht #(
     .read_data  (state_read_data)
   );
 
-  sram_1p_x64 u_gain_ram (
+  sram_1p_x64 #(
+    .DEPTH (PLAN_DEPTH)
+  ) u_gain_ram (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (gain_enable),
@@ -291,17 +309,23 @@ module contrail_bht #(
   );
 
   // RECORDS AND HISTORY
-  record_output u_record_output (
+  record_output #(
+    .PLAN_DEPTH (PLAN_DEPTH)
+  ) u_record_output (
     .rst_n (reset_n),
     .*
   );
 
-  history_port u_history_port (
+  history_port #(
+    .PLAN_DEPTH (PLAN_DEPTH)
+  ) u_history_port (
     .rst_n (reset_n),
     .*
   );
 
-  sram_1p_x64 u_history_phase_ram (
+  sram_1p_x64 #(
+    .DEPTH (PLAN_DEPTH)
+  ) u_history_phase_ram (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (phase_enable),
@@ -311,7 +335,9 @@ module contrail_bht #(
     .read_data  (phase_read_data)
   );
 
-  sram_1p_x64 u_history_timing_ram (
+  sram_1p_x64 #(
+    .DEPTH (PLAN_DEPTH)
+  ) u_history_timing_ram (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (timing_enable),

@@ -1,5 +1,7 @@
 // Dwell history in two single-port RAMs on one address and write bus, with the packet readback.
-module history_port (
+module history_port #(
+  parameter int PLAN_DEPTH = 256
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -10,8 +12,8 @@ module history_port (
 
   // readback request
   input  logic         readback_start,
-  input  logic [7:0]   readback_address,
-  input  logic [7:0]   readback_last,
+  input  logic [$clog2(PLAN_DEPTH)-1:0] readback_address,
+  input  logic [$clog2(PLAN_DEPTH)-1:0] readback_last,
   output logic         readback_busy,
 
   // readback records to the output
@@ -24,17 +26,20 @@ module history_port (
   output logic         phase_enable,
   output logic         timing_enable,
   output logic         history_write,
-  output logic [7:0]   history_address,
+  output logic [$clog2(PLAN_DEPTH)-1:0] history_address,
   output logic [63:0]  history_write_data,
   input  logic [63:0]  phase_read_data,
   input  logic [63:0]  timing_read_data
 );
 
+  localparam int ENTRY_BITS = $clog2(PLAN_DEPTH);
+
   logic        timing_due;
-  logic [8:0]  fill;
+  logic [ENTRY_BITS:0] fill;
   logic        scan_active;
-  logic [7:0]  scan_address;
-  logic [7:0]  scan_left;
+  logic [ENTRY_BITS-1:0] scan_address;
+  logic [ENTRY_BITS-1:0] scan_left;
+  logic [ENTRY_BITS-1:0] record_address;
   logic [3:0]  read_flight;
   logic        scan_step;
   logic        written;
@@ -59,7 +64,7 @@ module history_port (
   // READBACK SCAN
   // The scan pauses while a dwell record is written, so that the fill count it
   // tests already holds that record. One read is in flight at a time.
-  assign written    = fill[8] | (scan_address < fill[7:0]);
+  assign written    = fill[ENTRY_BITS] | (scan_address < fill[ENTRY_BITS-1:0]);
   assign scan_step  = scan_active & ~dwell_record_valid & ~timing_due & (read_flight == 4'd0) & ~readback_valid;
   assign read_issue = scan_step & written;
 
@@ -70,7 +75,7 @@ module history_port (
       scan_active <= 1'b0;
     end else if (readback_start) begin
       scan_active <= 1'b1;
-    end else if (scan_step & (scan_left == 8'd0)) begin
+    end else if (scan_step & (scan_left == '0)) begin
       scan_active <= 1'b0;
     end
   end
@@ -84,14 +89,14 @@ module history_port (
 
   always_ff @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_address <= 8'd0;
-      scan_left    <= 8'd0;
+      scan_address <= '0;
+      scan_left    <= '0;
     end else if (readback_start) begin
       scan_address <= readback_address;
       scan_left    <= readback_last;
     end else begin
-      scan_address <= scan_address + 8'd1;
-      scan_left    <= scan_left - 8'd1;
+      scan_address <= scan_address + ENTRY_BITS'(1);
+      scan_left    <= scan_left - ENTRY_BITS'(1);
     end
   end
 
@@ -121,6 +126,14 @@ module history_port (
     end
   end
 
+  // the history address is the record's sequence number, whose ninth bit a
+  // deep plan keeps in record bit 94
+  if (PLAN_DEPTH > 256) begin : g_ninth_bit
+    assign record_address = {dwell_record[94], dwell_record[15:8]};
+  end else begin : g_eight_bits
+    assign record_address = dwell_record[15:8];
+  end
+
   // a read is issued only in a cycle without a write
   assign address_load = dwell_record_valid | read_issue;
 
@@ -133,9 +146,9 @@ module history_port (
 
   always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
-      history_address <= 8'd0;
+      history_address <= '0;
     end else if (dwell_record_valid) begin
-      history_address <= dwell_record[15:8];
+      history_address <= record_address;
     end else begin
       history_address <= scan_address;
     end
@@ -162,7 +175,7 @@ module history_port (
   end
 
   // FILL COUNT
-  assign fill_load = dwell_record_valid & ~fill[8];
+  assign fill_load = dwell_record_valid & ~fill[ENTRY_BITS];
 
   clock_gate u_fill_gate (
     .clk         (clk),
@@ -173,9 +186,9 @@ module history_port (
 
   always_ff @(posedge fill_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill <= 9'd0;
+      fill <= '0;
     end else begin
-      fill <= fill + 9'd1;
+      fill <= fill + (ENTRY_BITS + 1)'(1);
     end
   end
 

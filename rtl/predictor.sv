@@ -1,6 +1,7 @@
 // Plan entry predictor: next-entry presets, dwell state update and propagation, state and gain RAM access.
 module predictor #(
-  parameter int NUM_OFFSETS = 48
+  parameter int NUM_OFFSETS = 48,
+  parameter int PLAN_DEPTH  = 256
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -9,7 +10,7 @@ module predictor #(
   // register bank
   input  logic        track_enable,
   input  logic        track_start,
-  input  logic [8:0]  plan_length,
+  input  logic [$clog2(PLAN_DEPTH):0] plan_length,
   input  logic [31:0] nco_phase,
   input  logic [31:0] nco_frequency,
   input  logic [31:0] nco_rate,
@@ -17,7 +18,7 @@ module predictor #(
   // host writes
   input  logic        host_write_valid,
   input  logic        host_write_gain,
-  input  logic [7:0]  host_write_entry,
+  input  logic [$clog2(PLAN_DEPTH)-1:0] host_write_entry,
   input  logic [63:0] host_write_data,
   output logic        host_write_grant,
 
@@ -39,37 +40,39 @@ module predictor #(
   output logic [7:0]  next_sosf_index,
   output logic [2:0]  next_pilot_format,
   output logic [9:0]  next_pilot_gain,
-  output logic [7:0]  dwell_entry,
+  output logic [$clog2(PLAN_DEPTH)-1:0] dwell_entry,
 
   // state RAM
   output logic        state_enable,
   output logic        state_write,
-  output logic [7:0]  state_address,
+  output logic [$clog2(PLAN_DEPTH)-1:0] state_address,
   output logic [63:0] state_write_data,
   input  logic [63:0] state_read_data,
 
   // gain RAM
   output logic        gain_enable,
   output logic        gain_write,
-  output logic [7:0]  gain_address,
+  output logic [$clog2(PLAN_DEPTH)-1:0] gain_address,
   output logic [63:0] gain_write_data,
   input  logic [63:0] gain_read_data
 );
 
   localparam logic [6:0] HALF_OFFSETS = 7'(NUM_OFFSETS / 2);
+  localparam int ENTRY_BITS  = $clog2(PLAN_DEPTH);
+  localparam int LENGTH_BITS = ENTRY_BITS + 1;
 
   logic        gated_clk;
   logic        active;
   logic        tracked_start;
 
-  logic [7:0]  next_entry;
-  logic [7:0]  current_entry;
-  logic        divide_active;
-  logic [2:0]  divide_step;
-  logic [8:0]  remainder;
-  logic [16:0] divisor;
-  logic [8:0]  remainder_high;
-  logic [8:0]  remainder_low;
+  logic [ENTRY_BITS-1:0]  next_entry;
+  logic [ENTRY_BITS-1:0]  current_entry;
+  logic                   divide_active;
+  logic [2:0]             divide_step;
+  logic [LENGTH_BITS-1:0] remainder;
+  logic [LENGTH_BITS+7:0] divisor;
+  logic [LENGTH_BITS-1:0] remainder_high;
+  logic [LENGTH_BITS-1:0] remainder_low;
   logic        preset_pending;
   logic        divide_done;
   logic        divide_load;
@@ -84,7 +87,7 @@ module predictor #(
   logic [63:0] writeback_data;
   logic        host_state_grant;
   logic        host_gain_grant;
-  logic [7:0]  pipeline_entry;
+  logic [ENTRY_BITS-1:0] pipeline_entry;
   logic        pipeline_cancel;
   logic        estimate_taken;
 
@@ -201,11 +204,12 @@ module predictor #(
 
   // NEXT ENTRY
   // Remainder of (entry + 1) by the plan length, two quotient bits per cycle from
-  // the length shifted by 9 down to 0. The first step never subtracts, since the
-  // entry plus one is at most 256.
-  function automatic logic [8:0] reduce(input logic [8:0] value, input logic [17:0] multiple);
-    if ((multiple[17:9] == 9'd0) && (value >= multiple[8:0])) begin
-      reduce = value - multiple[8:0];
+  // the length shifted by 9 down to 0. The first step subtracts only where a
+  // shorter length was written while a high entry stood (511 with a length of 1).
+  function automatic logic [LENGTH_BITS-1:0] reduce(input logic [LENGTH_BITS-1:0] value,
+                                                    input logic [LENGTH_BITS+8:0] multiple);
+    if ((multiple[LENGTH_BITS+8:LENGTH_BITS] == '0) && (value >= multiple[LENGTH_BITS-1:0])) begin
+      reduce = value - multiple[LENGTH_BITS-1:0];
     end else begin
       reduce = value;
     end
@@ -244,11 +248,11 @@ module predictor #(
   always_ff @(posedge divide_clk or negedge rst_n) begin
     if (!rst_n) begin
       divide_step <= 3'd0;
-      remainder   <= 9'd0;
-      divisor     <= 17'd0;
+      remainder   <= '0;
+      divisor     <= '0;
     end else if (tracked_start) begin
       divide_step <= 3'd0;
-      remainder   <= {1'b0, next_entry} + 9'd1;
+      remainder   <= {1'b0, next_entry} + LENGTH_BITS'(1);
       divisor     <= {plan_length, 8'd0};
     end else begin
       divide_step <= divide_step + 3'd1;
@@ -266,11 +270,11 @@ module predictor #(
 
   always_ff @(posedge next_clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_entry <= 8'd0;
+      next_entry <= '0;
     end else if (track_start) begin
-      next_entry <= 8'd0;
+      next_entry <= '0;
     end else begin
-      next_entry <= remainder_low[7:0];
+      next_entry <= remainder_low[ENTRY_BITS-1:0];
     end
   end
 
@@ -283,7 +287,7 @@ module predictor #(
 
   always_ff @(posedge current_clk or negedge rst_n) begin
     if (!rst_n) begin
-      current_entry <= 8'd0;
+      current_entry <= '0;
     end else begin
       current_entry <= next_entry;
     end
@@ -518,7 +522,7 @@ module predictor #(
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pipeline_entry <= 8'd0;
+      pipeline_entry <= '0;
     end else begin
       pipeline_entry <= current_entry;
     end

@@ -1,5 +1,7 @@
 // Dwell record assembly and the four-record output FIFO, with readback records at low priority.
-module record_output (
+module record_output #(
+  parameter int PLAN_DEPTH = 256
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -14,7 +16,7 @@ module record_output (
   input  logic [16:0]  estimate_metric,
   input  logic [31:0]  estimate_frequency,
   input  logic [31:0]  estimate_phase,
-  input  logic [7:0]   dwell_entry,
+  input  logic [$clog2(PLAN_DEPTH)-1:0] dwell_entry,
   input  logic [3:0]   error_count,
 
   // dwell record to the history
@@ -33,9 +35,12 @@ module record_output (
   input  logic         rec_tready
 );
 
+  localparam int ENTRY_BITS = $clog2(PLAN_DEPTH);
+
   logic               gated_clk;
   logic               active;
-  logic [7:0]         sequence_number;
+  logic [ENTRY_BITS-1:0] sequence_number;
+  logic [31:0]        frequency_field;
   logic [3:0]         lost_count;
   logic [3:0][127:0]  fifo_data;
   logic [3:0]         fifo_valid;
@@ -80,14 +85,22 @@ module record_output (
     .gated_clk   (record_clk)
   );
 
+  // A deep plan's ninth entry and sequence bits take the top two bits of the
+  // frequency residual, which are copies of its sign.
+  if (PLAN_DEPTH > 256) begin : g_ninth_bits
+    assign frequency_field = {sequence_number[8], dwell_entry[8], estimate_frequency[29:0]};
+  end else begin : g_eight_bits
+    assign frequency_field = estimate_frequency;
+  end
+
   // the window start is the only field that an aborted estimate still carries
   always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       dwell_record    <= 127'd0;
-      sequence_number <= 8'd0;
+      sequence_number <= '0;
     end else begin
       dwell_record    <= {estimate_phase,
-                          estimate_frequency,
+                          frequency_field,
                           estimate_metric,
                           estimate_window_start & {12{~estimate_aborted}},
                           estimate_offset,
@@ -97,9 +110,9 @@ module record_output (
                           estimate_armed,
                           estimate_aborted,
                           estimate_locked,
-                          sequence_number,
-                          dwell_entry};
-      sequence_number <= sequence_number + 8'd1;
+                          sequence_number[7:0],
+                          dwell_entry[7:0]};
+      sequence_number <= sequence_number + ENTRY_BITS'(1);
     end
   end
 

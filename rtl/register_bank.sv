@@ -1,5 +1,7 @@
 // Configuration registers written by the packet parser.
-module register_bank (
+module register_bank #(
+  parameter int PLAN_DEPTH = 256
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -13,7 +15,7 @@ module register_bank (
   output logic        track_enable,
   output logic        pilot_enable,
   output logic        track_start,
-  output logic [8:0]  plan_length,
+  output logic [$clog2(PLAN_DEPTH):0] plan_length,
   output logic [16:0] threshold,
   output logic [31:0] nco_phase,
   output logic [31:0] nco_frequency,
@@ -25,6 +27,8 @@ module register_bank (
   localparam logic [2:0] THRESHOLD     = 3'd2;
   localparam logic [2:0] NCO_PHASE     = 3'd3;
   localparam logic [2:0] NCO_FREQUENCY = 3'd4;
+
+  localparam int LENGTH_BITS = $clog2(PLAN_DEPTH) + 1;
 
   logic gated_clk;
   logic clock_enable;
@@ -47,8 +51,9 @@ module register_bank (
     .gated_clk   (gated_clk)
   );
 
-  // 0 and lengths above 256 stand for 256
-  assign length_full = (register_write_data[8:0] == 9'd0) | (register_write_data[8] & (|register_write_data[7:0]));
+  // 0 and lengths above the plan depth stand for the depth
+  assign length_full = (register_write_data[LENGTH_BITS-1:0] == '0)
+                     | (register_write_data[LENGTH_BITS-1] & (|register_write_data[LENGTH_BITS-2:0]));
 
   // CONTROL
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -71,9 +76,9 @@ module register_bank (
 
   always_ff @(posedge length_clk or negedge rst_n) begin
     if (!rst_n) begin
-      plan_length <= 9'd1;
+      plan_length <= LENGTH_BITS'(1);
     end else begin
-      plan_length <= length_full ? 9'd256 : register_write_data[8:0];
+      plan_length <= length_full ? LENGTH_BITS'(PLAN_DEPTH) : register_write_data[LENGTH_BITS-1:0];
     end
   end
 
