@@ -6,7 +6,8 @@ module history_port #(
   input  logic         rst_n,
   input  logic         scan_en,
 
-  // dwell record to store
+  // dwell record to store, one cycle after its estimate
+  input  logic         estimate_valid,
   input  logic         dwell_record_valid,
   input  logic [126:0] dwell_record,
 
@@ -34,13 +35,17 @@ module history_port #(
 
   localparam int ENTRY_BITS = $clog2(PLAN_DEPTH);
 
+  // 512-word macros take two cycles to read, and a readback record one more
+  localparam int READ_CYCLES = (PLAN_DEPTH > 256) ? 2 : 1;
+  localparam int FLIGHT_LAST = READ_CYCLES + 2;
+
   logic        timing_due;
   logic [ENTRY_BITS:0] fill;
   logic        scan_active;
   logic [ENTRY_BITS-1:0] scan_address;
   logic [ENTRY_BITS-1:0] scan_left;
   logic [ENTRY_BITS-1:0] record_address;
-  logic [3:0]  read_flight;
+  logic [FLIGHT_LAST:0] read_flight;
   logic        scan_step;
   logic        written;
   logic        read_issue;
@@ -63,12 +68,15 @@ module history_port #(
 
   // READBACK SCAN
   // The scan pauses while a dwell record is written, so that the fill count it
-  // tests already holds that record. One read is in flight at a time.
+  // tests already holds that record. One read is in flight at a time. With
+  // two-cycle reads it also pauses in the cycle of an estimate, since the first
+  // word of its record would otherwise reach the RAMs at the edge after the read.
   assign written    = fill[ENTRY_BITS] | (scan_address < fill[ENTRY_BITS-1:0]);
-  assign scan_step  = scan_active & ~dwell_record_valid & ~timing_due & (read_flight == 4'd0) & ~readback_valid;
+  assign scan_step  = scan_active & ~dwell_record_valid & ~timing_due & (read_flight == '0) & ~readback_valid
+                    & ~((PLAN_DEPTH > 256) & estimate_valid);
   assign read_issue = scan_step & written;
 
-  assign readback_busy = scan_active | (read_flight != 4'd0) | readback_valid | readback_held;
+  assign readback_busy = scan_active | (read_flight != '0) | readback_valid | readback_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,10 +204,11 @@ module history_port #(
   // The RAM outputs hold between reads, so each capture register loads only in
   // the cycle whose word the readback record takes: the phase word two cycles
   // after the read is issued and the timing word a cycle later, before a
-  // history write that follows the read can change that RAM's outputs.
+  // history write that follows the read can change that RAM's outputs. With
+  // two-cycle reads both load three cycles after the read is issued.
   clock_gate u_phase_capture_gate (
     .clk         (clk),
-    .enable      (read_flight[1] | ~rst_n),
+    .enable      (read_flight[READ_CYCLES] | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (phase_capture_clk)
   );
@@ -228,15 +237,15 @@ module history_port #(
   end
 
   // shared read bus: phase word, then timing word
-  assign read_bus = read_flight[3] ? timing_capture : phase_capture;
+  assign read_bus = read_flight[FLIGHT_LAST] ? timing_capture : phase_capture;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_flight    <= 4'd0;
+      read_flight    <= '0;
       readback_valid <= 1'b0;
     end else begin
-      read_flight <= {read_flight[2:0], read_issue};
-      if (read_flight[3]) begin
+      read_flight <= {read_flight[FLIGHT_LAST-1:0], read_issue};
+      if (read_flight[FLIGHT_LAST]) begin
         readback_valid <= 1'b1;
       end else if (readback_take) begin
         readback_valid <= 1'b0;
@@ -247,7 +256,7 @@ module history_port #(
   // READBACK RECORD
   clock_gate u_phase_word_gate (
     .clk         (clk),
-    .enable      (read_flight[2] | ~rst_n),
+    .enable      (read_flight[FLIGHT_LAST-1] | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (phase_word_clk)
   );
@@ -262,7 +271,7 @@ module history_port #(
 
   clock_gate u_timing_word_gate (
     .clk         (clk),
-    .enable      (read_flight[3] | ~rst_n),
+    .enable      (read_flight[FLIGHT_LAST] | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (timing_word_clk)
   );

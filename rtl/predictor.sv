@@ -73,13 +73,16 @@ module predictor #(
   logic [LENGTH_BITS+7:0] divisor;
   logic [LENGTH_BITS-1:0] remainder_high;
   logic [LENGTH_BITS-1:0] remainder_low;
-  logic        preset_pending;
-  logic        divide_done;
-  logic        divide_load;
-  logic        next_load;
-  logic        divide_clk;
-  logic        next_clk;
-  logic        current_clk;
+  logic                   preset_pending;
+  logic                   read_request;  // preset read at the next edge
+  logic                   read_hold;     // no write granted
+  logic                   capture_due;   // capture edge at the end of the next cycle
+  logic                   divide_done;
+  logic                   divide_load;
+  logic                   next_load;
+  logic                   divide_clk;
+  logic                   next_clk;
+  logic                   current_clk;
 
   logic        writeback_valid;
   logic        writeback_due;
@@ -192,7 +195,7 @@ module predictor #(
   // The gate is open in reset so that the registers clear at the first edge in a
   // simulation that starts in reset, where the reset has no falling edge.
   assign active = dwell_start | estimate_valid | host_write_valid | track_start
-                | preset_pending | divide_active | read_stage1 | read_stage2 | preset_changed
+                | read_hold | divide_active | read_stage1 | read_stage2 | preset_changed
                 | shadow_stale | transfer_pending | host_hit_previous | pipeline_busy | ~rst_n;
 
   clock_gate u_clock_gate (
@@ -228,7 +231,7 @@ module predictor #(
       divide_active  <= 1'b0;
       preset_pending <= 1'b0;
     end else begin
-      preset_pending <= next_load;
+      preset_pending <= read_request;
 
       if (track_start | divide_done) begin
         divide_active <= 1'b0;
@@ -296,9 +299,9 @@ module predictor #(
   // RAM ARBITRATION
   // preset read first, then the write-back, then the host
   assign writeback_due    = writeback_valid & ~pipeline_cancel;
-  assign writeback_grant  = writeback_due & ~preset_pending;
-  assign host_state_grant = host_write_valid & ~host_write_gain & ~preset_pending & ~writeback_due;
-  assign host_gain_grant  = host_write_valid & host_write_gain & ~preset_pending;
+  assign writeback_grant  = writeback_due & ~read_hold;
+  assign host_state_grant = host_write_valid & ~host_write_gain & ~read_hold & ~writeback_due;
+  assign host_gain_grant  = host_write_valid & host_write_gain & ~read_hold;
   assign host_write_grant = host_state_grant | host_gain_grant;
 
   assign state_enable     = preset_pending | writeback_grant | host_state_grant;
@@ -313,7 +316,8 @@ module predictor #(
 
   // PRESET REGISTERS
   // A write to the next entry updates the preset at its RAM edge. A read loads two
-  // cycles after its RAM edge, so a write that hits the entry meanwhile drops the read.
+  // cycles after its RAM edge, three with two-cycle reads, so a write that hits the
+  // entry meanwhile drops the read.
   assign preset_stale = track_start | tracked_start | divide_active | preset_pending;
   assign state_hit    = ~preset_stale & (writeback_grant & (pipeline_entry == next_entry)
                                        | host_state_grant & (host_write_entry == next_entry));
@@ -321,14 +325,75 @@ module predictor #(
   assign state_load   = read_stage2 & state_keep & ~state_hit;
   assign gain_load    = read_stage2 & gain_keep & ~gain_hit;
 
-  // RAM outputs captured at the macro pins
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_capture <= 64'd0;
-      gain_capture  <= 64'd0;
-    end else begin
-      state_capture <= state_read_data;
-      gain_capture  <= gain_read_data;
+  // RAM READS
+  // A 512-word macro takes longer than a cycle to read, so the constraints give
+  // the paths from it to its capture register two cycles. The words are captured
+  // only at the second edge after the read, and the RAMs take no access at the
+  // edge between. A read asked for at that edge, by a tracking start just after
+  // the divide's read, waits a cycle and then replaces that read's words.
+  if (PLAN_DEPTH > 256) begin : g_two_cycle
+    logic read_wait;
+    logic read_deferred;
+    logic state_capture_clk;
+    logic gain_capture_clk;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_wait     <= 1'b0;
+        read_deferred <= 1'b0;
+      end else begin
+        read_wait     <= preset_pending;
+        read_deferred <= next_load & preset_pending;
+      end
+    end
+
+    assign read_request = next_load & ~preset_pending | read_deferred;
+    assign read_hold    = preset_pending | read_wait;
+    assign capture_due  = read_wait;
+
+    clock_gate u_state_capture_gate (
+      .clk         (gated_clk),
+      .enable      (read_stage1 | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (state_capture_clk)
+    );
+
+    always_ff @(posedge state_capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state_capture <= 64'd0;
+      end else begin
+        state_capture <= state_read_data;
+      end
+    end
+
+    clock_gate u_gain_capture_gate (
+      .clk         (gated_clk),
+      .enable      (read_stage1 | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (gain_capture_clk)
+    );
+
+    always_ff @(posedge gain_capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gain_capture <= 64'd0;
+      end else begin
+        gain_capture <= gain_read_data;
+      end
+    end
+  end else begin : g_one_cycle
+    assign read_request = next_load;
+    assign read_hold    = preset_pending;
+    assign capture_due  = preset_pending;
+
+    // RAM outputs captured at the macro pins
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state_capture <= 64'd0;
+        gain_capture  <= 64'd0;
+      end else begin
+        state_capture <= state_read_data;
+        gain_capture  <= gain_read_data;
+      end
     end
   end
 
@@ -341,7 +406,7 @@ module predictor #(
       preset_changed <= 1'b0;
       preset_valid   <= 1'b0;
     end else begin
-      read_stage1 <= preset_pending;
+      read_stage1 <= capture_due;
       read_stage2 <= read_stage1;
 
       if (preset_pending) begin
@@ -360,7 +425,7 @@ module predictor #(
 
       if (track_start) begin
         preset_valid <= 1'b0;
-      end else if (read_stage2 & ~read_stage1 & ~preset_pending) begin
+      end else if (read_stage2 & ~read_stage1 & ~read_hold) begin
         preset_valid <= 1'b1;
       end
     end
@@ -377,7 +442,7 @@ module predictor #(
     end
   end
 
-  assign read_in_flight = preset_pending | read_stage1 | read_stage2 | read_stage3;
+  assign read_in_flight = read_hold | read_stage1 | read_stage2 | read_stage3;
 
   clock_gate u_preset_state_gate (
     .clk         (gated_clk),
