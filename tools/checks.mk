@@ -248,21 +248,23 @@ bench-cases:
 	  fi; \
 	done
 
-# LOCKSTEP AGAINST RELEASE 3.0
-# Release 3.1 adds finer clock gates, and every output port must keep its
-# exact cycle behaviour. The wrapper in tests/lockstep stands in for the design
-# under the design's own bench and drives two copies with the same inputs: the
-# working tree's RTL, its top renamed contrail_bht_work, and release 3.0's RTL
-# from git archive of commit adc7723, built from that commit's own design.json
-# with every module renamed with the prefix release_3_0_. The kit's models of
+# LOCKSTEP AGAINST RELEASE 3.1
+# Release 3.1's configuration contrail_bht must keep its exact cycle behaviour
+# at every output port while the RTL grows a derivative. The wrapper in
+# tests/lockstep stands in for the design under the design's own bench and
+# drives two copies with the same inputs: the working tree's RTL, its top
+# renamed contrail_bht_work, and release 3.1's RTL from git archive of commit
+# 0ca3839, built from that commit's own design.json with every module renamed
+# with the prefix release_3_1_. The kit's models of
 # the clock gate cell and the SRAMs serve both. The wrapper compares every
 # output port of the two at every clock edge once the bench's first reset is
 # applied. Every run of the bench's list runs, at most three side by side on 4
 # threads each, and each must end in BENCH PASS with cycles compared and no
 # mismatch. The release's commit must be in the history: a clone without it
 # fails here and is never skipped.
-LOCKSTEP_RELEASE := adc7723
-LOCKSTEP_PREFIX := release_3_0_
+LOCKSTEP_RELEASE := 0ca3839
+LOCKSTEP_NAME := release 3.1
+LOCKSTEP_PREFIX := release_3_1_
 LOCKSTEP_WRAPPER := tests/lockstep/contrail_bht_lockstep.sv
 LOCKSTEP_JOBS := 3
 LOCKSTEP := $(CHECKS)/lockstep
@@ -271,7 +273,7 @@ LOCKSTEP := $(CHECKS)/lockstep
 # $(1)/lockstep.f
 define lockstep_sources
 git cat-file -e $(LOCKSTEP_RELEASE)^{commit} 2>/dev/null || { \
-  echo "lockstep: FAIL, commit $(LOCKSTEP_RELEASE) (release 3.0) is not in this clone's history; fetch the whole history (git fetch --unshallow) and run again"; exit 1; }; \
+  echo "lockstep: FAIL, commit $(LOCKSTEP_RELEASE) ($(LOCKSTEP_NAME)) is not in this clone's history; fetch the whole history (git fetch --unshallow) and run again"; exit 1; }; \
 rm -rf $(1); \
 mkdir -p $(1)/work $(1)/release; \
 cp -r --parents $(INCLUDE) $(RTL) $(1)/work/; \
@@ -280,16 +282,16 @@ git archive $(LOCKSTEP_RELEASE) rtl design.json | tar -x -C $(1)/release \
   || { echo "lockstep: FAIL, git archive $(LOCKSTEP_RELEASE) rtl design.json"; exit 1; }; \
 release_files=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1)/release/design.json files); \
 release_include=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1)/release/design.json inc); \
-echo "lockstep: release 3.0 is $$(git rev-parse $(LOCKSTEP_RELEASE)^{commit}) with $$(echo $$release_files | wc -w) files;" \
+echo "lockstep: $(LOCKSTEP_NAME) is $$(git rev-parse $(LOCKSTEP_RELEASE)^{commit}) with $$(echo $$release_files | wc -w) files;" \
   "the working tree's copy$(if $(2), with $(2),) has $(words $(RTL)), and its rtl folder differs from the release's in $$(diff -rq $(1)/release/rtl $(1)/work/rtl | wc -l) files"; \
 sed -i -E 's/^(\s*module\s+)$(TOP)\b/\1$(TOP)_work/' $(addprefix $(1)/work/,$(RTL)); \
 [ "$$(cat $(addprefix $(1)/work/,$(RTL)) | grep -cE '^\s*module\s+$(TOP)_work\b')" -eq 1 ] \
   || { echo "lockstep: FAIL, the working tree's RTL has no single module $(TOP)"; exit 1; }; \
 modules=$$(cd $(1)/release && sed -n -E 's/^\s*module\s+(\w+).*/\1/p' $$release_files | sort -u | paste -s -d '|'); \
-[ -n "$$modules" ] || { echo "lockstep: FAIL, no module in release 3.0's RTL"; exit 1; }; \
+[ -n "$$modules" ] || { echo "lockstep: FAIL, no module in $(LOCKSTEP_NAME)'s RTL"; exit 1; }; \
 (cd $(1)/release && sed -i -E "s/\b($$modules)\b/$(LOCKSTEP_PREFIX)\1/g" $$release_files); \
 if (cd $(1)/release && grep -hE '^\s*module\s+' $$release_files | grep -vE '^\s*module\s+$(LOCKSTEP_PREFIX)'); then \
-  echo "lockstep: FAIL, modules of release 3.0 left without the prefix"; exit 1; fi; \
+  echo "lockstep: FAIL, modules of $(LOCKSTEP_NAME) left without the prefix"; exit 1; fi; \
 printf '%s\n' $(MODEL_OPTIONS) \
   $(foreach folder,$(INCLUDE),-I $(1)/work/$(folder)) $(addprefix $(1)/work/,$(RTL)) \
   $$(for folder in $$release_include; do echo "-I $(1)/release/$$folder"; done) \
@@ -337,7 +339,7 @@ for run in $(1); do \
   fi; \
 done; \
 if [ $$failed -ne 0 ]; then echo "lockstep: FAIL, $$failed of $(words $(1)) runs, see $(LOCKSTEP)/rtl"; exit 1; fi; \
-echo "lockstep: PASS, $(words $(1)) runs equal to release 3.0 at every output port"
+echo "lockstep: PASS, $(words $(1)) runs equal to $(LOCKSTEP_NAME) at every output port"
 endef
 
 # each tests/cases/lockstep_*.patch changes a copy of the working tree's RTL,
