@@ -649,11 +649,11 @@ picture: $(BUILD)/final.gds
 	if [ $$size -ge 204800 ]; then echo "picture of $$size bytes is over 200 KB"; exit 1; fi
 
 # LOCKSTEP
-# The working tree's RTL beside release 3.0's under the design's own bench, on
-# every run of its list, with every output port compared at every clock edge
-# after the first reset (tools/checks.mk); each planted difference in
-# tests/cases must fail it. Both need release 3.0's commit in the history, so
-# they run in make signoff and not in make ci.
+# The working tree's RTL beside release 3.1's (commit 0ca3839) under the
+# design's own bench, on every run of its list, with every output port
+# compared at every clock edge after the first reset (tools/checks.mk); each
+# planted difference in tests/cases must fail it. Both need release 3.1's
+# commit in the history, so they run in make signoff and not in make ci.
 .PHONY: lockstep lockstep-bad
 lockstep:
 	@$(call lockstep,$(BENCH_PLUSARGS))

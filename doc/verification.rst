@@ -539,19 +539,21 @@ to 119). The default draw catches 28 of 30 and 20 of 20 (own bench 93.3% and
 is 99.9% of lines and 99.5% of branches. Our equivalence check proves the
 placed and the final netlist equal to the new RTL.
 
-Lockstep against release 3.0
+Lockstep against release 3.1
 ----------------------------
 
-Release 3.1 adds finer clock gates and must keep the cycle behaviour of
-every output port. ``make lockstep`` builds the design's own bench, locked and
-unchanged, around tests/lockstep/contrail_bht_lockstep.sv, a module
-``contrail_bht`` with the design's ports that holds two copies of the design:
-the working tree's RTL, whose top a copy in build/checks/lockstep renames
-``contrail_bht_work``, and release 3.0's RTL, written there by ``git archive``
-of commit adc7723 and built from that commit's design.json with every module
-renamed ``release_3_0_...``. Both take the same inputs in every cycle and the
-kit's models of the clock gate cell and the SRAMs. The bench sees the working
-tree's outputs.
+The configuration ``contrail_bht`` must keep release 3.1's cycle behaviour at
+every output port while the RTL takes the derivative ``contrail_bht_512``.
+``make lockstep`` builds the design's own bench around
+tests/lockstep/contrail_bht_lockstep.sv, a module ``contrail_bht`` with the
+design's ports that holds two copies of the design: the working tree's RTL,
+whose top a copy in build/checks/lockstep renames ``contrail_bht_work``, and
+release 3.1's RTL, written there by ``git archive`` of commit 0ca3839 and
+built from that commit's design.json with every module renamed
+``release_3_1_...``. Both take the same inputs in every cycle and the kit's
+models of the clock gate cell and the SRAMs. The bench sees the working
+tree's outputs. Until release 3.1 the other copy was release 3.0's (commit
+adc7723), with the same cycles compared on every run.
 
 At every rising and every falling clock edge from the first edge after the
 bench first drives ``rst_n`` low (cycle 0, and cycle 6 in ``reset``), the
@@ -563,14 +565,14 @@ ends with a ``LOCKSTEP`` line of compared cycles and mismatches. Every run of
 design.json's list runs, three at a time on 4 threads each, and each must exit
 0, end in ``BENCH PASS`` and compare at least one cycle without a mismatch.
 The target fails with a message, and never skips, when the clone lacks commit
-adc7723, so it runs in ``make signoff`` and not in ``make ci``.
+0ca3839, so it runs in ``make signoff`` and not in ``make ci``.
 
-With the RTL still equal to release 3.0's, every run passed (cycles compared,
-each at both edges): ``workload`` 19,940, ``reset`` 9,049, ``config_errors``
-2,878, ``backpressure`` 26,586, ``readback`` 17,275, ``review_correlator``
-62,761, ``review_predictor`` 87,358, ``review_pilot`` 74,466,
-``short_dwells`` 36,368, ``stale_dwells`` 141,915 and ``order_free_gain``
-26,692. The eleven runs took 4 s.
+With the working tree's RTL equal to release 3.1's, every run passed (cycles
+compared, each at both edges): ``workload`` 19,940, ``reset`` 9,049,
+``config_errors`` 2,878, ``backpressure`` 26,586, ``readback`` 17,275,
+``review_correlator`` 62,761, ``review_predictor`` 87,358, ``review_pilot``
+74,466, ``short_dwells`` 36,368, ``stale_dwells`` 141,915 and
+``order_free_gain`` 26,692. The eleven runs took 4.5 to 5.7 s.
 
 ``make lockstep-bad`` applies each tests/cases/lockstep_*.patch to a copy of
 the working tree's RTL and must see the run that its ``Test:`` line names fail
@@ -586,15 +588,17 @@ with a mismatch:
        ``smp_out_tdata`` inverted on a dwell's first sample when both its
        parts are negative
      - ``smp_out_tdata at cycle 2719, falling edge: working tree fe7ff9,
-       release 3.0 fe7ff8``, and again at cycle 14173 (4 mismatches). The
+       release 3.1 fe7ff8``, and again at cycle 14173 (4 mismatches). The
        bench fails too (``MISMATCH cycle 2719: smp_out sample 0``).
    * - tests/cases/lockstep_readback_late.patch, ``readback``: the readback
        record with 0x3400 in bits 79:64 enters the FIFO one cycle late
      - ``rec_tdata at cycle 15862, falling edge: working tree
-       80000000000233010000000000000000, release 3.0
+       80000000000233010000000000000000, release 3.1
        80000000000234000000000000000000``. Every readback after it moves a
        cycle (408 cycles differ). The bench passes, since it bounds a
        readback record's handover only.
+
+The two cases took 1.7 to 2.2 s.
 
 The lockstep sees only what the bench drives. ``scan_en`` and ``scan_mode``
 stay low in every run, so the clock gates' test enable and the scan path are

@@ -1,8 +1,8 @@
 // Lockstep wrapper: stands in for contrail_bht under the design's own bench
 // (make lockstep, tools/checks.mk). It drives the working tree's RTL, whose top
-// a build copy renames contrail_bht_work, and release 3.0's RTL (commit
-// adc7723), every module of which a build copy renames with the prefix
-// release_3_0_, with the same inputs. Its outputs come from the working tree's
+// a build copy renames contrail_bht_work, and release 3.1's RTL (commit
+// 0ca3839), every module of which a build copy renames with the prefix
+// release_3_1_, with the same inputs. Its outputs come from the working tree's
 // copy. At every rising and falling clock edge from the first edge after the
 // bench's first reset (rst_n seen low), every bit of every output port of the
 // two copies is compared with !==, so an X or Z on one side only is a
@@ -91,8 +91,8 @@ module contrail_bht #(
     .scan_out       (work_scan_out)
   );
 
-  // RELEASE 3.0
-  release_3_0_contrail_bht #(
+  // RELEASE 3.1
+  release_3_1_contrail_bht #(
     .NUM_OFFSETS (NUM_OFFSETS)
   ) u_release (
     .clk            (clk),
@@ -171,7 +171,7 @@ module contrail_bht #(
       first_mismatch_port = `"port`"; \
     end \
     if (mismatches <= REPORTED) \
-      $error("LOCKSTEP MISMATCH %s: %s at cycle %0d, %s edge: working tree %h, release 3.0 %h", \
+      $error("LOCKSTEP MISMATCH %s: %s at cycle %0d, %s edge: working tree %h, release 3.1 %h", \
              test_name, `"port`", at_cycle, edge_name, work_``port, release_``port); \
   end
 
