@@ -648,6 +648,42 @@ picture: $(BUILD)/final.gds
 	@size=$$(stat -c %s $(RUNS)/contrail_bht.png); \
 	if [ $$size -ge 204800 ]; then echo "picture of $$size bytes is over 200 KB"; exit 1; fi
 
+# NETLIST FINGERPRINT
+# The synthesized netlist's cell counts by type and a structural hash of its
+# connectivity that reads no net name and no instance name that the
+# synthesizer invents (scripts/netlist_fingerprint.py), against release 3.1's
+# in tests/netlist/contrail_bht.fingerprint; any difference fails, and the
+# changed cell counts are printed. The md5 of the netlist is shown, not
+# compared. The same netlist with every invented name renumbered by
+# tests/netlist/renumbered.sed must pass, and each tests/cases/fingerprint_*.sed
+# copy must fail on what its name says: fingerprint_cell on cell counts,
+# fingerprint_structure on the structure.
+FINGERPRINT := tests/netlist/contrail_bht.fingerprint
+FINGERPRINT_CHECK := $(CHECKS)/fingerprint
+netlist_fingerprint = python3 scripts/netlist_fingerprint.py $(1) --reference $(FINGERPRINT)
+.PHONY: check-fingerprint
+check-fingerprint: $(BUILD)/synth.v
+	@mkdir -p $(FINGERPRINT_CHECK)
+	@$(call netlist_fingerprint,$(BUILD)/synth.v) --output $(FINGERPRINT_CHECK)/synth.fingerprint > $(FINGERPRINT_CHECK)/synth.txt; \
+	status=$$?; cat $(FINGERPRINT_CHECK)/synth.txt; exit $$status
+	@sed -f tests/netlist/renumbered.sed $(BUILD)/synth.v > $(FINGERPRINT_CHECK)/renumbered.v
+	@if cmp -s $(BUILD)/synth.v $(FINGERPRINT_CHECK)/renumbered.v; then echo "tests/netlist/renumbered.sed: changes nothing"; exit 1; fi
+	@$(call netlist_fingerprint,$(FINGERPRINT_CHECK)/renumbered.v) > $(FINGERPRINT_CHECK)/renumbered.txt \
+	  || { cat $(FINGERPRINT_CHECK)/renumbered.txt; echo "tests/netlist/renumbered.sed: the renumbered netlist fails"; exit 1; }; \
+	echo "tests/netlist/renumbered.sed: passes, $$(tail -n 1 $(FINGERPRINT_CHECK)/renumbered.txt | sed 's/^PASS fingerprint: //; s/ equal .*//')"
+	@for case in tests/cases/fingerprint_*.sed; do \
+	  if [ ! -e "$$case" ]; then echo "check-fingerprint: no case in tests/cases"; exit 1; fi; \
+	  fault=$$(basename $$case .sed); fault=$${fault#fingerprint_}; \
+	  copy=$(FINGERPRINT_CHECK)/$$(basename $$case .sed); \
+	  sed -f $$case $(BUILD)/synth.v > $$copy.v; \
+	  if cmp -s $(BUILD)/synth.v $$copy.v; then echo "$$case: changes nothing"; exit 1; fi; \
+	  $(call netlist_fingerprint,$$copy.v) > $$copy.txt; status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL fingerprint: $$fault " $$copy.txt; then \
+	    echo "$$case: not caught on $$fault (exit $$status), $$(tail -n 1 $$copy.txt)"; exit 1; \
+	  fi; \
+	  echo "$$case: caught, $$(grep '^FAIL fingerprint: ' $$copy.txt | sed '$$d; s/^FAIL fingerprint: //' | paste -s -d ';' | sed 's/;/; /g')"; \
+	done
+
 # LOCKSTEP
 # The working tree's RTL beside release 3.1's (commit 0ca3839) under the
 # design's own bench, on every run of its list, with every output port
@@ -676,6 +712,7 @@ signoff:
 	$(MAKE) paths setup-gap check-views || status=1; \
 	$(MAKE) check-floorplan check-timing-cases check-sram-clocks check-targets check-topmetal2 antenna-strict check-fill density || status=1; \
 	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final checker-cases bench-cases lockstep lockstep-bad mutant-proofs || status=1; \
+	$(MAKE) check-fingerprint || status=1; \
 	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
 	$(MAKE) equivalence EQUIVALENCE_STAGE=final || status=1; \
 	$(MAKE) gate-latencies || status=1; \
@@ -737,14 +774,15 @@ mutant-proofs:
 	done
 
 # CONTINUOUS INTEGRATION
-# sources, bench, coverage and mutants, then the flow through placement and
-# its checks, the reset and scan simulations, the bad inputs of the bound
-# checkers and the bench, and the mutant proofs; every part runs and any
-# failure fails the whole
+# sources, bench, coverage and mutants, the netlist fingerprint against
+# release 3.1's, then the flow through placement and its checks, the reset
+# and scan simulations, the bad inputs of the bound checkers and the bench,
+# and the mutant proofs; every part runs and any failure fails the whole
 ci:
 	@passed=0; failed=0; \
 	count() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
 	$(call signoff_groups,$(SIGNOFF_CONFIG),lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants); count $$?; \
+	$(MAKE) check-fingerprint; count $$?; \
 	$(MAKE) check-floorplan; count $$?; \
 	$(MAKE) equivalence; count $$?; \
 	$(MAKE) check-test-enable; count $$?; \
