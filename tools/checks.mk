@@ -414,3 +414,19 @@ mutant-equivalence:
 	  echo "$$case: eqcheck exit $$status, $$(grep -m 1 'Verdict' $$proof/eqcheck.log | sed 's/.*Verdict: //' | cut -c 1-160)"; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# EQUIVALENCE WITH RELEASE 3.1, BAD INPUT
+# A copy of the working tree's RTL with the patch $(2) is the reference of the
+# equivalence job (tools.mk) against the netlist $(3) with its stages $(4),
+# and eqcheck must end with exit 1, not equivalent; no answer (exit 2) is not
+# caught. $(1) working folder (real path)
+define equivalence_case
+rm -rf $(1)
+mkdir -p $(1)/rtl_copy
+cp -r --parents $(INCLUDE) $(RTL) $(1)/rtl_copy/
+patch -s -p1 -d $(1)/rtl_copy < $(2)
+$(call equivalence_job,$(1)/proof,$(TOP),$(addprefix $(1)/rtl_copy/,$(RTL)),$(LIBERTY),$(3),$(4),$(addprefix $(1)/rtl_copy/,$(INCLUDE)))
+@start=$$(date +%s); cd $(1)/proof && $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+if [ $$status -ne 1 ]; then echo "$(2): not caught (eqcheck exit $$status), $$(tail -n 1 eqcheck.log)"; exit 1; fi; \
+echo "$(2): caught, eqcheck exit 1 after $$(( $$(date +%s) - start )) s, $$(grep -m 1 'Found difference for PO' eqcheck.log | sed 's/.*\[eqcheck\] //')"
+endef

@@ -58,8 +58,9 @@ signoff_groups = $(SIGNOFF_TOOL) run $(1) --only $(2)
 # refuses inputs in its working folder and paths through links, so it runs in
 # the real folder.
 # $(1) working folder (real path), $(2) top, $(3) sources, $(4) Liberty files,
-# $(5) placed netlist, $(6) synthesis stages, $(7) include folders
-define equivalence
+# $(5) placed netlist, $(6) synthesis stages, $(7) include folders; the job
+# alone, which equivalence runs and make equivalence-3-1's bad input too
+define equivalence_job
 rm -rf $(1)
 mkdir -p $(1)/in
 $(SYNTHESIS_TOOL) ref --top $(2) $(foreach lib,$(4),--lib $(lib)) $(foreach folder,$(7),-I $(folder)) --remove-port scan_out \
@@ -83,6 +84,11 @@ printf '%s\n' \
   "budget_wall_s: 3600" \
   "report_json: report.json" \
   > $(1)/job.yaml
+endef
+
+# the same arguments; only exit 0 passes
+define equivalence
+$(call equivalence_job,$(1),$(2),$(3),$(4),$(5),$(6),$(7))
 cd $(1) && $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.log 2>&1 || $(call failed,eqcheck.log)
 tail -n 3 $(1)/eqcheck.log
 endef
