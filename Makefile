@@ -697,6 +697,32 @@ lockstep:
 lockstep-bad:
 	@$(call lockstep_cases)
 
+# RELEASE 3.1
+# Release 3.1's tree, from git archive of commit 0ca3839, synthesized by its
+# own make synth with the stages; the checkout's history must hold the commit.
+RELEASE_3_1_COMMIT := 0ca3839
+RELEASE_3_1 := build/release_3_1
+RELEASE_3_1_FLOW := $(RELEASE_3_1)/build/flow
+$(RELEASE_3_1_FLOW)/synth.v:
+	rm -rf $(RELEASE_3_1)
+	mkdir -p $(RELEASE_3_1)
+	git archive $(RELEASE_3_1_COMMIT) | tar -x -C $(RELEASE_3_1)
+	SYNTH_THREADS=4 $(MAKE) -C $(RELEASE_3_1) BUILD=build/flow DESIGN=design.json build/flow/synth.v
+
+# EQUIVALENCE WITH RELEASE 3.1
+# eqcheck proves release 3.1's synthesized netlist equal to the working tree's
+# RTL as reference, with the job of the placed netlist's check (tools/tools.mk:
+# scan_out off both, scan_en and scan_mode held low, the netlist's synthesis
+# stages as hints); only exit 0 passes. With the working tree's RTL changed by
+# one lockstep patch as reference, eqcheck must end in exit 1, not
+# equivalent. Not in make ci, since it needs the history.
+EQUIVALENCE_3_1 := $(shell realpath -m $(CHECKS))/equivalence_3_1
+EQUIVALENCE_3_1_CASE := tests/cases/lockstep_first_sample_lsb.patch
+.PHONY: equivalence-3-1
+equivalence-3-1: $(RELEASE_3_1_FLOW)/synth.v
+	$(call equivalence,$(EQUIVALENCE_3_1)/rtl,$(TOP),$(abspath $(RTL)),$(LIBERTY),$(RELEASE_3_1_FLOW)/synth.v,$(RELEASE_3_1_FLOW)/stages,$(abspath $(INCLUDE)))
+	$(call equivalence_case,$(EQUIVALENCE_3_1)/case,$(EQUIVALENCE_3_1_CASE),$(RELEASE_3_1_FLOW)/synth.v,$(RELEASE_3_1_FLOW)/stages)
+
 # SIGN-OFF
 # a clean rebuild to GDS, the sign-off command, then the flow's own figures
 # (timing of the three modes at both corners, the clock tree and the slew
@@ -715,6 +741,7 @@ signoff:
 	$(MAKE) check-fingerprint || status=1; \
 	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
 	$(MAKE) equivalence EQUIVALENCE_STAGE=final || status=1; \
+	$(MAKE) equivalence-3-1 || status=1; \
 	$(MAKE) gate-latencies || status=1; \
 	exit $$status
 
