@@ -430,3 +430,154 @@ $(call equivalence_job,$(1)/proof,$(TOP),$(addprefix $(1)/rtl_copy/,$(RTL)),$(LI
 if [ $$status -ne 1 ]; then echo "$(2): not caught (eqcheck exit $$status), $$(tail -n 1 eqcheck.log)"; exit 1; fi; \
 echo "$(2): caught, eqcheck exit 1 after $$(( $$(date +%s) - start )) s, $$(grep -m 1 'Found difference for PO' eqcheck.log | sed 's/.*\[eqcheck\] //')"
 endef
+
+# RELEASE 3.1'S BENCH
+# Release 3.1's bench, model and design.json, written by git archive of
+# commit 0ca3839, run unchanged on the working tree's RTL and on a netlist:
+# every run of that design.json's plusargs list, with +period_ns of its first
+# clock added last as the sign-off command adds it, and the release's tree as
+# the working folder. The RTL runs in Verilator with the options of the
+# sign-off command's bench build (Verilator's own --binary in place of its
+# make step) and the kit's models of the clock gate cell and the SRAMs, where
+# the sign-off command writes its clock gate model from the Liberty; each run
+# takes +verilator+seed+1 first, as there. A netlist runs in poppy with the
+# kit's cell models, as the workload activity does: Verilator on the kit's
+# flip-flop models put sb_out a cycle early on the synthesized netlist, and
+# the sign-off command's own gate-level runs take cells written from the
+# Liberty. A run passes on exit 0 with BENCH PASS as the bench's last line and
+# no BENCH FAIL or %Error. The release's commit must be in the history.
+RELEASE_BENCH_COMMIT := 0ca3839
+RELEASE_BENCH_NAME := release 3.1
+RELEASE_BENCH := $(CHECKS)/release_3_1_bench
+RELEASE_BENCH_JOBS := 4
+VERILATOR ?= verilator
+VERILATOR_BENCH := $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 4
+VERILATOR_MODELS := $(filter-out +define+FUNCTIONAL -nospecify,$(MODEL_OPTIONS))
+
+# $(1) design.json, $(2) keys: the entry, a list one item a line
+release_field = python3 -c 'import functools, json, sys; value = functools.reduce(lambda value, key: value[int(key)] if isinstance(value, list) else value[key], sys.argv[2:], json.load(open(sys.argv[1]))); print("\n".join(value) if isinstance(value, list) else value)' $(1) $(2)
+
+# $(1) folder (real path); writes $(1)/release with release 3.1's bench, model
+# and design.json, and $(1)/plusargs.txt with its runs, one a line
+define release_bench_sources
+git cat-file -e $(RELEASE_BENCH_COMMIT)^{commit} 2>/dev/null || { \
+  echo "release bench: FAIL, commit $(RELEASE_BENCH_COMMIT) ($(RELEASE_BENCH_NAME)) is not in this clone's history; fetch the whole history (git fetch --unshallow) and run again"; exit 1; }; \
+rm -rf $(1); \
+mkdir -p $(1)/release; \
+git archive $(RELEASE_BENCH_COMMIT) tb model design.json | tar -x -C $(1)/release \
+  || { echo "release bench: FAIL, git archive $(RELEASE_BENCH_COMMIT) tb model design.json"; exit 1; }; \
+$(call release_field,$(1)/release/design.json,bench plusargs) > $(1)/plusargs.txt \
+  || { echo "release bench: FAIL, no bench plusargs in $(RELEASE_BENCH_NAME)'s design.json"; exit 1; }
+endef
+
+# $(1) folder with the release's tree, $(2) RTL files, $(3) include folders
+# (real paths); builds $(1)/rtl/obj/bench
+define release_bench_verilate
+mkdir -p $(1)/rtl; \
+(cd $(1)/release && $(VERILATOR_BENCH) --Mdir $(1)/rtl/obj -o bench \
+  --top-module $$($(call release_field,design.json,bench top)) $(VERILATOR_MODELS) \
+  $$(for bench_inc in $$($(call release_field,design.json,bench inc)); do echo "-I$(1)/release/$$bench_inc"; done) \
+  $(foreach folder,$(3),-I$(folder)) $(2) $$($(call release_field,design.json,bench files))) > $(1)/rtl/build.log 2>&1 \
+  || { echo "release bench: FAIL, Verilator does not build $(RELEASE_BENCH_NAME)'s bench on $(1), see $(1)/rtl/build.log"; \
+    grep -m 3 '%Error' $(1)/rtl/build.log; exit 1; }
+endef
+
+# $(1) folder with the release's tree, $(2) netlist (real path); writes
+# $(1)/netlist/run.f with the kit's models, the netlist and the release's bench
+define release_bench_netlist
+mkdir -p $(1)/netlist; \
+printf '%s\n' $(MODEL_OPTIONS) $(2) \
+  $$(for bench_inc in $$($(call release_field,$(1)/release/design.json,bench inc)); do echo "-I $(1)/release/$$bench_inc"; done) \
+  $$(for bench_file in $$($(call release_field,$(1)/release/design.json,bench files)); do echo "$(1)/release/$$bench_file"; done) \
+  > $(1)/netlist/run.f
+endef
+
+# $(1) folder with the release's tree, $(2) rtl or netlist, $(3) plusargs file,
+# $(4) runs side by side; each run leaves NAME.log and NAME.exit (exit code
+# and milliseconds) in $(1)/$(2), named as the sign-off command names it
+define release_bench_runs
+period=$$($(call release_field,$(1)/release/design.json,clocks 0 period_ns)); \
+top=$$($(call release_field,$(1)/release/design.json,bench top)); \
+case $(2) in \
+rtl) command="$(1)/rtl/obj/bench +verilator+seed+1";; \
+*) command="$(SIMULATOR) sim -f $(1)/netlist/run.f --top $$top --threads 4 --build-threads 4";; \
+esac; \
+xargs -d '\n' -P $(4) -I {} sh -c ' \
+  name=$$(echo "$$3" | sed "s/^+//; s/ +/,/g"); \
+  start=$$(date +%s%N); \
+  (cd "$$1/release" && $$2 $$3 +period_ns=$$4) > "$$1/$$5/$$name.log" 2>&1; \
+  echo "$$? $$(( ($$(date +%s%N) - start) / 1000000 ))" > "$$1/$$5/$$name.exit"' \
+  sh $(1) "$$command" {} $$period $(2) < $(3)
+endef
+
+# the bench's last line, without the summaries and the simulator's report
+release_bench_last = grep -v -E '^(RESULT |FIGURE |- (Verilator|S i m u l a t i o n|.*: Verilog ))' $(1) | tail -n 1
+
+# $(1) folder, $(2) rtl or netlist; a line a run; fails unless every run
+# passed
+define release_bench_verdicts
+failed=0; \
+while IFS= read -r entry; do \
+  name=$$(echo "$$entry" | sed 's/^+//; s/ +/,/g'); \
+  log=$(1)/$(2)/$$name.log; \
+  read -r status ms 2>/dev/null < $(1)/$(2)/$$name.exit || status=none; \
+  last=$$($(call release_bench_last,$$log)); \
+  if [ "$$status" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e '^BENCH FAIL' -e '%Error' $$log; then \
+    echo "$(2) $$name: BENCH PASS in $$ms ms"; \
+  else \
+    failed=$$((failed + 1)); \
+    echo "$(2) $$name: FAIL (exit $$status, $$(grep -m 1 -e '^BENCH FAIL' -e '%Error' $$log || echo "last line $$last"))"; \
+    grep -m 3 '^MISMATCH ' $$log; \
+  fi; \
+done < $(1)/plusargs.txt; \
+if [ $$failed -ne 0 ]; then echo "release bench: FAIL, $$failed of $$(wc -l < $(1)/plusargs.txt) runs on the $(2), see $(1)/$(2)"; exit 1; fi; \
+echo "release bench: PASS, $$(wc -l < $(1)/plusargs.txt) runs of $(RELEASE_BENCH_NAME)'s bench on the $(2)"
+endef
+
+# $(1) netlist or nothing; every run of the release's list on the working
+# tree's RTL and, when named, on the netlist
+define release_bench
+folder=$$(realpath -m $(RELEASE_BENCH))/working_tree; \
+$(call release_bench_sources,$$folder); \
+echo "release bench: $(RELEASE_BENCH_NAME) is $$(git rev-parse $(RELEASE_BENCH_COMMIT)^{commit}), $$(wc -l < $$folder/plusargs.txt) runs at" \
+  "$$($(call release_field,$$folder/release/design.json,clocks 0 period_ns)) ns; its tb and model differ from the working tree's in" \
+  "$$(diff -rq $$folder/release/tb tb | wc -l) and $$(diff -rq $$folder/release/model model | wc -l) files"; \
+start=$$(date +%s); \
+$(call release_bench_verilate,$$folder,$(abspath $(RTL)),$(abspath $(INCLUDE))); \
+echo "release bench: Verilator built the bench on the working tree's RTL in $$(( $$(date +%s) - start )) s"; \
+$(call release_bench_runs,$$folder,rtl,$$folder/plusargs.txt,$(RELEASE_BENCH_JOBS)); \
+status=0; \
+( $(call release_bench_verdicts,$$folder,rtl) ) || status=1; \
+$(if $(1),$(call release_bench_netlist,$$folder,$(abspath $(1))); \
+$(call release_bench_runs,$$folder,netlist,$$folder/plusargs.txt,1); \
+( $(call release_bench_verdicts,$$folder,netlist) ) || status=1;) \
+exit $$status
+endef
+
+# each tests/cases/release_bench_*.patch changes a copy of the working tree's
+# RTL, on which the run that its "Test:" line names must fail with the bench's
+# own MISMATCH and BENCH FAIL
+define release_bench_cases
+for case in tests/cases/release_bench_*.patch; do \
+  if [ ! -e "$$case" ]; then echo "release-3-1-bench: no case in tests/cases"; exit 1; fi; \
+  run=$$(sed -n 's/^Test: //p' $$case); \
+  if [ -z "$$run" ]; then echo "$$case: no Test: line"; exit 1; fi; \
+  folder=$$(realpath -m $(RELEASE_BENCH))/$$(basename $$case .patch); \
+  $(call release_bench_sources,$$folder); \
+  grep -qx -- "+test=$$run" $$folder/plusargs.txt || { echo "$$case: $$run is no run of $(RELEASE_BENCH_NAME)'s bench"; exit 1; }; \
+  echo "+test=$$run" > $$folder/case.txt; \
+  mkdir -p $$folder/copy; \
+  cp -r --parents $(INCLUDE) $(RTL) $$folder/copy/; \
+  patch -s -p1 -d $$folder/copy < $$case || { echo "$$case: does not apply"; exit 1; }; \
+  $(call release_bench_verilate,$$folder,$(addprefix $$folder/copy/,$(RTL)),$(addprefix $$folder/copy/,$(INCLUDE))); \
+  $(call release_bench_runs,$$folder,rtl,$$folder/case.txt,1); \
+  log=$$folder/rtl/test=$$run.log; \
+  read -r status ms 2>/dev/null < $$folder/rtl/test=$$run.exit || status=none; \
+  if [ "$$status" != 0 ] && grep -q '^MISMATCH ' $$log && grep -q '^BENCH FAIL' $$log; then \
+    echo "$$case: caught by $$run on the RTL, $$(grep -m 1 '^MISMATCH ' $$log), $$(grep -m 1 '^BENCH FAIL' $$log)"; \
+  else \
+    echo "$$case: not caught by $$run (exit $$status, last line $$($(call release_bench_last,$$log)))"; exit 1; \
+  fi; \
+done
+endef
