@@ -723,12 +723,26 @@ equivalence-3-1: $(RELEASE_3_1_FLOW)/synth.v
 	$(call equivalence,$(EQUIVALENCE_3_1)/rtl,$(TOP),$(abspath $(RTL)),$(LIBERTY),$(RELEASE_3_1_FLOW)/synth.v,$(RELEASE_3_1_FLOW)/stages,$(abspath $(INCLUDE)))
 	$(call equivalence_case,$(EQUIVALENCE_3_1)/case,$(EQUIVALENCE_3_1_CASE),$(RELEASE_3_1_FLOW)/synth.v,$(RELEASE_3_1_FLOW)/stages)
 
+# RELEASE 3.1'S BENCH
+# Release 3.1's bench, model and design.json (git archive of commit 0ca3839)
+# run unchanged, every run of that design.json's list, on the working tree's
+# RTL in Verilator as the sign-off command's bench runs, and on the final
+# netlist with the kit's cell models (tools/checks.mk); each must end in BENCH
+# PASS. Each tests/cases/release_bench_*.patch copy of the RTL must fail the
+# run that its "Test:" line names. Not in make ci: it needs the history and
+# the final netlist.
+.PHONY: release-3-1-bench
+release-3-1-bench: $(BUILD)/final.odb
+	@$(call release_bench,$(BUILD)/final.v)
+	@$(call release_bench_cases)
+
 # SIGN-OFF
 # a clean rebuild to GDS, the sign-off command, then the flow's own figures
 # (timing of the three modes at both corners, the clock tree and the slew
 # limits, the NCO loop, the outline, power with fill, the worst paths), the
-# views checks and the other own checks; every part runs and any failure fails
-# the whole
+# views checks and the other own checks, with those that hold contrail_bht to
+# release 3.1 (lockstep, netlist fingerprint, release 3.1's bench, equivalence
+# with its RTL); every part runs and any failure fails the whole
 signoff:
 	rm -rf build/*
 	$(MAKE) all synth views
@@ -739,6 +753,7 @@ signoff:
 	$(MAKE) check-floorplan check-timing-cases check-sram-clocks check-targets check-topmetal2 antenna-strict check-fill density || status=1; \
 	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final checker-cases bench-cases lockstep lockstep-bad mutant-proofs || status=1; \
 	$(MAKE) check-fingerprint || status=1; \
+	$(MAKE) release-3-1-bench || status=1; \
 	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
 	$(MAKE) equivalence EQUIVALENCE_STAGE=final || status=1; \
 	$(MAKE) equivalence-3-1 || status=1; \
