@@ -648,12 +648,48 @@ picture: $(BUILD)/final.gds
 	@size=$$(stat -c %s $(RUNS)/contrail_bht.png); \
 	if [ $$size -ge 204800 ]; then echo "picture of $$size bytes is over 200 KB"; exit 1; fi
 
+# NETLIST FINGERPRINT
+# The synthesized netlist's cell counts by type and a structural hash of its
+# connectivity that reads no net name and no instance name that the
+# synthesizer invents (scripts/netlist_fingerprint.py), against release 3.1's
+# in tests/netlist/contrail_bht.fingerprint; any difference fails, and the
+# changed cell counts are printed. The md5 of the netlist is shown, not
+# compared. The same netlist with every invented name renumbered by
+# tests/netlist/renumbered.sed must pass, and each tests/cases/fingerprint_*.sed
+# copy must fail on what its name says: fingerprint_cell on cell counts,
+# fingerprint_structure on the structure.
+FINGERPRINT := tests/netlist/contrail_bht.fingerprint
+FINGERPRINT_CHECK := $(CHECKS)/fingerprint
+netlist_fingerprint = python3 scripts/netlist_fingerprint.py $(1) --reference $(FINGERPRINT)
+.PHONY: check-fingerprint
+check-fingerprint: $(BUILD)/synth.v
+	@mkdir -p $(FINGERPRINT_CHECK)
+	@$(call netlist_fingerprint,$(BUILD)/synth.v) --output $(FINGERPRINT_CHECK)/synth.fingerprint > $(FINGERPRINT_CHECK)/synth.txt; \
+	status=$$?; cat $(FINGERPRINT_CHECK)/synth.txt; exit $$status
+	@sed -f tests/netlist/renumbered.sed $(BUILD)/synth.v > $(FINGERPRINT_CHECK)/renumbered.v
+	@if cmp -s $(BUILD)/synth.v $(FINGERPRINT_CHECK)/renumbered.v; then echo "tests/netlist/renumbered.sed: changes nothing"; exit 1; fi
+	@$(call netlist_fingerprint,$(FINGERPRINT_CHECK)/renumbered.v) > $(FINGERPRINT_CHECK)/renumbered.txt \
+	  || { cat $(FINGERPRINT_CHECK)/renumbered.txt; echo "tests/netlist/renumbered.sed: the renumbered netlist fails"; exit 1; }; \
+	echo "tests/netlist/renumbered.sed: passes, $$(tail -n 1 $(FINGERPRINT_CHECK)/renumbered.txt | sed 's/^PASS fingerprint: //; s/ equal .*//')"
+	@for case in tests/cases/fingerprint_*.sed; do \
+	  if [ ! -e "$$case" ]; then echo "check-fingerprint: no case in tests/cases"; exit 1; fi; \
+	  fault=$$(basename $$case .sed); fault=$${fault#fingerprint_}; \
+	  copy=$(FINGERPRINT_CHECK)/$$(basename $$case .sed); \
+	  sed -f $$case $(BUILD)/synth.v > $$copy.v; \
+	  if cmp -s $(BUILD)/synth.v $$copy.v; then echo "$$case: changes nothing"; exit 1; fi; \
+	  $(call netlist_fingerprint,$$copy.v) > $$copy.txt; status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL fingerprint: $$fault " $$copy.txt; then \
+	    echo "$$case: not caught on $$fault (exit $$status), $$(tail -n 1 $$copy.txt)"; exit 1; \
+	  fi; \
+	  echo "$$case: caught, $$(grep '^FAIL fingerprint: ' $$copy.txt | sed '$$d; s/^FAIL fingerprint: //' | paste -s -d ';' | sed 's/;/; /g')"; \
+	done
+
 # LOCKSTEP
-# The working tree's RTL beside release 3.0's under the design's own bench, on
-# every run of its list, with every output port compared at every clock edge
-# after the first reset (tools/checks.mk); each planted difference in
-# tests/cases must fail it. Both need release 3.0's commit in the history, so
-# they run in make signoff and not in make ci.
+# The working tree's RTL beside release 3.1's (commit 0ca3839) under the
+# design's own bench, on every run of its list, with every output port
+# compared at every clock edge after the first reset (tools/checks.mk); each
+# planted difference in tests/cases must fail it. Both need release 3.1's
+# commit in the history, so they run in make signoff and not in make ci.
 .PHONY: lockstep lockstep-bad
 lockstep:
 	@$(call lockstep,$(BENCH_PLUSARGS))
@@ -661,12 +697,52 @@ lockstep:
 lockstep-bad:
 	@$(call lockstep_cases)
 
+# RELEASE 3.1
+# Release 3.1's tree, from git archive of commit 0ca3839, synthesized by its
+# own make synth with the stages; the checkout's history must hold the commit.
+RELEASE_3_1_COMMIT := 0ca3839
+RELEASE_3_1 := build/release_3_1
+RELEASE_3_1_FLOW := $(RELEASE_3_1)/build/flow
+$(RELEASE_3_1_FLOW)/synth.v:
+	rm -rf $(RELEASE_3_1)
+	mkdir -p $(RELEASE_3_1)
+	git archive $(RELEASE_3_1_COMMIT) | tar -x -C $(RELEASE_3_1)
+	SYNTH_THREADS=4 $(MAKE) -C $(RELEASE_3_1) BUILD=build/flow DESIGN=design.json build/flow/synth.v
+
+# EQUIVALENCE WITH RELEASE 3.1
+# eqcheck proves release 3.1's synthesized netlist equal to the working tree's
+# RTL as reference, with the job of the placed netlist's check (tools/tools.mk:
+# scan_out off both, scan_en and scan_mode held low, the netlist's synthesis
+# stages as hints); only exit 0 passes. With the working tree's RTL changed by
+# one lockstep patch as reference, eqcheck must end in exit 1, not
+# equivalent. Not in make ci, since it needs the history.
+EQUIVALENCE_3_1 := $(shell realpath -m $(CHECKS))/equivalence_3_1
+EQUIVALENCE_3_1_CASE := tests/cases/lockstep_first_sample_lsb.patch
+.PHONY: equivalence-3-1
+equivalence-3-1: $(RELEASE_3_1_FLOW)/synth.v
+	$(call equivalence,$(EQUIVALENCE_3_1)/rtl,$(TOP),$(abspath $(RTL)),$(LIBERTY),$(RELEASE_3_1_FLOW)/synth.v,$(RELEASE_3_1_FLOW)/stages,$(abspath $(INCLUDE)))
+	$(call equivalence_case,$(EQUIVALENCE_3_1)/case,$(EQUIVALENCE_3_1_CASE),$(RELEASE_3_1_FLOW)/synth.v,$(RELEASE_3_1_FLOW)/stages)
+
+# RELEASE 3.1'S BENCH
+# Release 3.1's bench, model and design.json (git archive of commit 0ca3839)
+# run unchanged, every run of that design.json's list, on the working tree's
+# RTL in Verilator as the sign-off command's bench runs, and on the final
+# netlist with the kit's cell models (tools/checks.mk); each must end in BENCH
+# PASS. Each tests/cases/release_bench_*.patch copy of the RTL must fail the
+# run that its "Test:" line names. Not in make ci: it needs the history and
+# the final netlist.
+.PHONY: release-3-1-bench
+release-3-1-bench: $(BUILD)/final.odb
+	@$(call release_bench,$(BUILD)/final.v)
+	@$(call release_bench_cases)
+
 # SIGN-OFF
 # a clean rebuild to GDS, the sign-off command, then the flow's own figures
 # (timing of the three modes at both corners, the clock tree and the slew
 # limits, the NCO loop, the outline, power with fill, the worst paths), the
-# views checks and the other own checks; every part runs and any failure fails
-# the whole
+# views checks and the other own checks, with those that hold contrail_bht to
+# release 3.1 (lockstep, netlist fingerprint, release 3.1's bench, equivalence
+# with its RTL); every part runs and any failure fails the whole
 signoff:
 	rm -rf build/*
 	$(MAKE) all synth views
@@ -676,8 +752,11 @@ signoff:
 	$(MAKE) paths setup-gap check-views || status=1; \
 	$(MAKE) check-floorplan check-timing-cases check-sram-clocks check-targets check-topmetal2 antenna-strict check-fill density || status=1; \
 	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final checker-cases bench-cases lockstep lockstep-bad mutant-proofs || status=1; \
+	$(MAKE) check-fingerprint || status=1; \
+	$(MAKE) release-3-1-bench || status=1; \
 	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
 	$(MAKE) equivalence EQUIVALENCE_STAGE=final || status=1; \
+	$(MAKE) equivalence-3-1 || status=1; \
 	$(MAKE) gate-latencies || status=1; \
 	exit $$status
 
@@ -737,14 +816,15 @@ mutant-proofs:
 	done
 
 # CONTINUOUS INTEGRATION
-# sources, bench, coverage and mutants, then the flow through placement and
-# its checks, the reset and scan simulations, the bad inputs of the bound
-# checkers and the bench, and the mutant proofs; every part runs and any
-# failure fails the whole
+# sources, bench, coverage and mutants, the netlist fingerprint against
+# release 3.1's, then the flow through placement and its checks, the reset
+# and scan simulations, the bad inputs of the bound checkers and the bench,
+# and the mutant proofs; every part runs and any failure fails the whole
 ci:
 	@passed=0; failed=0; \
 	count() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
 	$(call signoff_groups,$(SIGNOFF_CONFIG),lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants); count $$?; \
+	$(MAKE) check-fingerprint; count $$?; \
 	$(MAKE) check-floorplan; count $$?; \
 	$(MAKE) equivalence; count $$?; \
 	$(MAKE) check-test-enable; count $$?; \

@@ -718,19 +718,21 @@ to 119). The default draw catches 28 of 30 and 20 of 20 (own bench 93.3% and
 is 99.9% of lines and 99.5% of branches. Our equivalence check proves the
 placed and the final netlist equal to the new RTL.
 
-Lockstep against release 3.0
+Lockstep against release 3.1
 ----------------------------
 
-Release 3.1 adds finer clock gates and must keep the cycle behaviour of
-every output port. ``make lockstep`` builds the design's own bench, locked and
-unchanged, around tests/lockstep/contrail_bht_lockstep.sv, a module
-``contrail_bht`` with the design's ports that holds two copies of the design:
-the working tree's RTL, whose top a copy in build/checks/lockstep renames
-``contrail_bht_work``, and release 3.0's RTL, written there by ``git archive``
-of commit adc7723 and built from that commit's design.json with every module
-renamed ``release_3_0_...``. Both take the same inputs in every cycle and the
-kit's models of the clock gate cell and the SRAMs. The bench sees the working
-tree's outputs.
+The configuration ``contrail_bht`` must keep release 3.1's cycle behaviour at
+every output port while the RTL takes the derivative ``contrail_bht_512``.
+``make lockstep`` builds the design's own bench around
+tests/lockstep/contrail_bht_lockstep.sv, a module ``contrail_bht`` with the
+design's ports that holds two copies of the design: the working tree's RTL,
+whose top a copy in build/checks/lockstep renames ``contrail_bht_work``, and
+release 3.1's RTL, written there by ``git archive`` of commit 0ca3839 and
+built from that commit's design.json with every module renamed
+``release_3_1_...``. Both take the same inputs in every cycle and the kit's
+models of the clock gate cell and the SRAMs. The bench sees the working
+tree's outputs. Until release 3.1 the other copy was release 3.0's (commit
+adc7723), with the same cycles compared on every run.
 
 At every rising and every falling clock edge from the first edge after the
 bench first drives ``rst_n`` low (cycle 0, and cycle 6 in ``reset``), the
@@ -742,14 +744,14 @@ ends with a ``LOCKSTEP`` line of compared cycles and mismatches. Every run of
 design.json's list runs, three at a time on 4 threads each, and each must exit
 0, end in ``BENCH PASS`` and compare at least one cycle without a mismatch.
 The target fails with a message, and never skips, when the clone lacks commit
-adc7723, so it runs in ``make signoff`` and not in ``make ci``.
+0ca3839, so it runs in ``make signoff`` and not in ``make ci``.
 
-With the RTL still equal to release 3.0's, every run passed (cycles compared,
-each at both edges): ``workload`` 19,940, ``reset`` 9,049, ``config_errors``
-2,878, ``backpressure`` 26,586, ``readback`` 17,275, ``review_correlator``
-62,761, ``review_predictor`` 87,358, ``review_pilot`` 74,466,
-``short_dwells`` 36,368, ``stale_dwells`` 141,915 and ``order_free_gain``
-26,692. The eleven runs took 4 s.
+With the working tree's RTL equal to release 3.1's, every run passed (cycles
+compared, each at both edges): ``workload`` 19,940, ``reset`` 9,049,
+``config_errors`` 2,878, ``backpressure`` 26,586, ``readback`` 17,275,
+``review_correlator`` 62,761, ``review_predictor`` 87,358, ``review_pilot``
+74,466, ``short_dwells`` 36,368, ``stale_dwells`` 141,915 and
+``order_free_gain`` 26,692. The eleven runs took 4.5 to 5.7 s.
 
 ``make lockstep-bad`` applies each tests/cases/lockstep_*.patch to a copy of
 the working tree's RTL and must see the run that its ``Test:`` line names fail
@@ -765,15 +767,17 @@ with a mismatch:
        ``smp_out_tdata`` inverted on a dwell's first sample when both its
        parts are negative
      - ``smp_out_tdata at cycle 2719, falling edge: working tree fe7ff9,
-       release 3.0 fe7ff8``, and again at cycle 14173 (4 mismatches). The
+       release 3.1 fe7ff8``, and again at cycle 14173 (4 mismatches). The
        bench fails too (``MISMATCH cycle 2719: smp_out sample 0``).
    * - tests/cases/lockstep_readback_late.patch, ``readback``: the readback
        record with 0x3400 in bits 79:64 enters the FIFO one cycle late
      - ``rec_tdata at cycle 15862, falling edge: working tree
-       80000000000233010000000000000000, release 3.0
+       80000000000233010000000000000000, release 3.1
        80000000000234000000000000000000``. Every readback after it moves a
        cycle (408 cycles differ). The bench passes, since it bounds a
        readback record's handover only.
+
+The two cases took 1.7 to 2.2 s.
 
 The lockstep sees only what the bench drives. ``scan_en`` and ``scan_mode``
 stay low in every run, so the clock gates' test enable and the scan path are
@@ -783,6 +787,68 @@ seen, and a port that is X in both copies at once counts as equal. Cycles
 before the first reset are not compared (cycles 0 to 5 of ``reset``), nor is
 the rising edge after the bench's last cycle. Only the default
 ``NUM_OFFSETS`` of 32 is built.
+
+Release 3.1's configuration
+---------------------------
+
+The RTL, bench and model now change for the derivative ``contrail_bht_512``,
+and ``contrail_bht`` must stay release 3.1's (commit 0ca3839). Beside the
+lockstep above, three checks show it. ``check-fingerprint`` runs in ``make
+ci`` and ``make signoff``; the others need the commit in the history and run
+in ``make signoff`` only. The results are those of the tree that added them,
+whose RTL equals release 3.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - target
+     - what it compares
+     - bad input
+     - result
+   * - ``check-fingerprint``
+     - build/flow/synth.v against tests/netlist/contrail_bht.fingerprint,
+       which scripts/netlist_fingerprint.py wrote from release 3.1's
+       synthesis: the cell count of each type and a structural hash of the
+       connectivity. The hash reads no net name and no instance name that
+       gatesyn invents. It refines labels, in the manner of Weisfeiler and
+       Lehman, from the cell types and pins, the port bits and the
+       registers, clock gates and macros named in the RTL. The netlist's md5
+       is shown and not compared. The same netlist with every invented name
+       renumbered (tests/netlist/renumbered.sed) must pass.
+     - tests/cases/fingerprint_cell.sed (one NAND2 made a NOR2) and
+       fingerprint_structure.sed (one register's D pin moved onto
+       ``rec_tready``)
+     - pass: 35,852 cells of 49 types, and the same md5. The cell case fails
+       on two counts and the structure, the connection case on the structure
+       alone. 9 s
+   * - ``release-3-1-bench``
+     - release 3.1's tb, model and design.json, taken by ``git archive``,
+       every run of its list. The runs use the working tree's RTL in
+       Verilator with the sign-off command's bench options, and
+       build/flow/final.v in poppy with the kit's cell models. Each run must
+       end in ``BENCH PASS``.
+     - tests/cases/release_bench_record_locked.patch: the locked flag of the
+       record with sequence number 5 inverted
+     - 11 of 11 runs pass on each. The case fails ``workload`` with a
+       dwell record mismatch at cycle 17839. 35 s
+   * - ``equivalence-3-1``
+     - eqcheck proves release 3.1's RTL, synthesized in its own tree
+       (build/release_3_1), equal to the working tree's RTL as reference.
+       It uses the placed netlist's job: ``scan_out`` off both, ``scan_en``
+       and ``scan_mode`` low. Only exit 0 passes.
+     - the working tree's RTL with tests/cases/lockstep_first_sample_lsb.patch,
+       which must end in exit 1
+     - EQUIVALENT (exit 0). The case ends in exit 1 on ``smp_out_tdata[0]``.
+       28 s, and 33 s more for the release's synthesis
+
+gatesyn wrote the same netlist, byte for byte, in four syntheses of release
+3.1's RTL, in the working tree, in two ``git archive`` copies and in
+build/release_3_1. Verilator does not run a netlist on the kit's cell
+models: on the synthesized netlist ``sb_out`` came out a cycle early in
+every run. The netlist therefore runs in poppy, as the workload activity
+does. The RTL runs in Verilator with the kit's model of the clock gate cell,
+where the sign-off command writes its own from the Liberty.
 
 Mutation check
 --------------
