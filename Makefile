@@ -710,11 +710,11 @@ $(RELEASE_3_1_FLOW)/synth.v:
 	SYNTH_THREADS=4 $(MAKE) -C $(RELEASE_3_1) BUILD=build/flow DESIGN=design.json build/flow/synth.v
 
 # EQUIVALENCE WITH RELEASE 3.1
-# eqcheck proves release 3.1's synthesized netlist equal to the working tree's
+# the equivalence checker proves release 3.1's synthesized netlist equal to the working tree's
 # RTL as reference, with the job of the placed netlist's check (tools/tools.mk:
 # scan_out off both, scan_en and scan_mode held low, the netlist's synthesis
 # stages as hints); only exit 0 passes. With the working tree's RTL changed by
-# one lockstep patch as reference, eqcheck must end in exit 1, not
+# one lockstep patch as reference, the equivalence checker must end in exit 1, not
 # equivalent. Not in make ci, since it needs the history.
 EQUIVALENCE_3_1 := $(shell realpath -m $(CHECKS))/equivalence_3_1
 EQUIVALENCE_3_1_CASE := tests/cases/lockstep_first_sample_lsb.patch

@@ -811,29 +811,33 @@ whose RTL equals release 3.1's.
        which scripts/netlist_fingerprint.py wrote from release 3.1's
        synthesis: the cell count of each type and a structural hash of the
        connectivity. The hash reads no net name and no instance name that
-       gatesyn invents. It refines labels, in the manner of Weisfeiler and
+       the synthesizer invents. It refines labels, in the manner of Weisfeiler and
        Lehman, from the cell types and pins, the port bits and the
-       registers, clock gates and macros named in the RTL. The netlist's md5
+       registers and clock gates named in the RTL. A macro starts from its
+       cell type alone, since its name holds its wrapper's generate branch.
+       The netlist's md5
        is shown and not compared. The same netlist with every invented name
        renumbered (tests/netlist/renumbered.sed) must pass.
      - tests/cases/fingerprint_cell.sed (one NAND2 made a NOR2) and
        fingerprint_structure.sed (one register's D pin moved onto
        ``rec_tready``)
-     - pass: 35,852 cells of 49 types, and the same md5. The cell case fails
+     - pass: 35,852 cells of 49 types and release 3.1's structure. The md5
+       differs, since the four single-port macros' names gain the wrapper's
+       generate branch (``u_state_ram.g_256.u_macro``). The cell case fails
        on two counts and the structure, the connection case on the structure
        alone. 9 s
    * - ``release-3-1-bench``
      - release 3.1's tb, model and design.json, taken by ``git archive``,
        every run of its list. The runs use the working tree's RTL in
        Verilator with the sign-off command's bench options, and
-       build/flow/final.v in poppy with the kit's cell models. Each run must
+       build/flow/final.v in the simulator with the kit's cell models. Each run must
        end in ``BENCH PASS``.
      - tests/cases/release_bench_record_locked.patch: the locked flag of the
        record with sequence number 5 inverted
      - 11 of 11 runs pass on each. The case fails ``workload`` with a
        dwell record mismatch at cycle 17839. 35 s
    * - ``equivalence-3-1``
-     - eqcheck proves release 3.1's RTL, synthesized in its own tree
+     - the equivalence checker proves release 3.1's RTL, synthesized in its own tree
        (build/release_3_1), equal to the working tree's RTL as reference.
        It uses the placed netlist's job: ``scan_out`` off both, ``scan_en``
        and ``scan_mode`` low. Only exit 0 passes.
@@ -842,11 +846,11 @@ whose RTL equals release 3.1's.
      - EQUIVALENT (exit 0). The case ends in exit 1 on ``smp_out_tdata[0]``.
        28 s, and 33 s more for the release's synthesis
 
-gatesyn wrote the same netlist, byte for byte, in four syntheses of release
+The synthesizer wrote the same netlist, byte for byte, in four syntheses of release
 3.1's RTL, in the working tree, in two ``git archive`` copies and in
 build/release_3_1. Verilator does not run a netlist on the kit's cell
 models: on the synthesized netlist ``sb_out`` came out a cycle early in
-every run. The netlist therefore runs in poppy, as the workload activity
+every run. The netlist therefore runs in the simulator, as the workload activity
 does. The RTL runs in Verilator with the kit's model of the clock gate cell,
 where the sign-off command writes its own from the Liberty.
 

@@ -6,7 +6,9 @@ of the connectivity. The hash does not read the names of nets, nor the names
 of instances that the synthesizer invents (``_12345_``): it refines labels in
 the manner of Weisfeiler and Lehman over the graph of instances and net bits.
 An instance starts from its cell type, and from its own name only where the
-name comes from the RTL (registers, clock gate cells, macros); a net bit starts
+name comes from the RTL and names a kit cell (registers, clock gate cells). A
+macro starts from its cell type alone, since its name holds the generate
+branch of its wrapper, and its pins tell it from the others; a net bit starts
 from its port's name and bit, or from its constant, or from nothing. In each
 round an instance takes the labels of the net bits on its pins, by pin, and a
 net bit the labels of the instance pins on it. The rounds stop when a round
@@ -30,7 +32,8 @@ import re
 import struct
 import sys
 
-VERSION = 1
+VERSION = 2
+KIT_CELL = "sg13g2_"
 INVENTED = r"_\d+_"
 MAX_ROUNDS = 400
 
@@ -285,7 +288,7 @@ def structure(module, invented):
     net_pins = collections.defaultdict(list)
     anchored = 0
     for cell, name, pins in module.instances:
-        anchor = not cell.startswith("$") and not pattern.fullmatch(name)
+        anchor = cell.startswith(KIT_CELL) and not pattern.fullmatch(name)
         anchored += anchor
         index = len(instance_label)
         instance_label.append(word(f"cell:{cell}" + (f"|name:{name}" if anchor else "")))
