@@ -334,6 +334,7 @@ module predictor #(
   if (PLAN_DEPTH > 256) begin : g_two_cycle
     logic read_wait;
     logic read_deferred;
+    logic enable_read;
     logic state_capture_clk;
     logic gain_capture_clk;
 
@@ -346,6 +347,21 @@ module predictor #(
         read_deferred <= next_load & preset_pending;
       end
     end
+
+    // A dwell that starts while a tracking enable's read is in flight is
+    // tracked as a stale start, as the specification has it. Release 3.1
+    // leaves such a dwell untracked until the read lands.
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        enable_read <= 1'b0;
+      end else if (track_start) begin
+        enable_read <= 1'b1;
+      end else if (read_stage2 & ~read_stage1 & ~read_hold) begin
+        enable_read <= 1'b0;
+      end
+    end
+
+    assign next_tracked = track_enable & (preset_valid | enable_read);
 
     assign read_request = next_load & ~preset_pending | read_deferred;
     assign read_hold    = preset_pending | read_wait;
@@ -381,6 +397,7 @@ module predictor #(
       end
     end
   end else begin : g_one_cycle
+    assign next_tracked = track_enable & preset_valid;
     assign read_request = next_load;
     assign read_hold    = preset_pending;
     assign capture_due  = preset_pending;
@@ -754,7 +771,6 @@ module predictor #(
   end
 
   // NEXT DWELL WORDS
-  assign next_tracked      = track_enable & preset_valid;
   assign next_phase        = next_tracked ? {preset_state[15:0], 16'd0} : nco_phase;
   assign next_frequency    = next_tracked ? {preset_state[39:16], 8'd0} : nco_frequency;
   assign next_rate         = next_tracked ? {{8{preset_state[51]}}, preset_state[51:40], 12'd0} : nco_rate;
