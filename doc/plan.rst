@@ -112,7 +112,7 @@ for each dwell.
      - ``softbit_passthrough``
      - 196-bit soft-bit bus, two register stages
    * - wrappers
-     - ``sram_2p_256x32``, ``sram_1p_256x64``, ``clock_gate``, ``reset_synchronizer``
+     - ``sram_2p_256x32``, ``sram_1p_x64``, ``clock_gate``, ``reset_synchronizer``
      - kit macros and cells
 
 Sample input
