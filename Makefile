@@ -1,18 +1,41 @@
+# CONFIGURATION
+# Release 3.1's contrail_bht by default. CONFIG=contrail_bht_512 builds the
+# derivative with 512-entry single-port memories from its own design
+# description, settings (flow/contrail_bht_512_settings.tcl), constraints and
+# build folder.
+CONFIG ?= contrail_bht
+export CONFIG
+ifeq ($(CONFIG),contrail_bht)
+DESIGN ?= design.json
+BUILD ?= build/flow
+CONFIG_SETTINGS :=
+else
+DESIGN ?= designs/$(CONFIG).json
+BUILD ?= build/flow_$(patsubst contrail_bht_%,%,$(CONFIG))
+CONFIG_SETTINGS := flow/$(CONFIG)_settings.tcl
+endif
+SIGNOFF_CONFIG ?= signoff/$(CONFIG).toml
+SIGNOFF_DIR ?= build/signoff/$(CONFIG)
+
 include tools/tools.mk
 include tools/checks.mk
+
+# the included files hold targets of their own, and plain make builds the GDS
+.DEFAULT_GOAL := all
 
 # a step that fails leaves no result behind
 .DELETE_ON_ERROR:
 
-DESIGN ?= design.json
-BUILD ?= build/flow
 RUNS ?= runs
-SIGNOFF_CONFIG ?= signoff/contrail_bht.toml
+
+# the last value that the settings give a name, the configuration's own first
+setting = $(shell sed -n 's/^set $(1) \([^ ;]*\).*/\1/p' flow/settings.tcl $(CONFIG_SETTINGS) | tail -n 1)
+ARRANGEMENT := $(call setting,macro_arrangement)
+MACRO_SCRIPT := $(call setting,macro_script)
 
 # KIT
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(SRAM_KIT)/lib/$(sram)_slow_1p08V_125C.lib)
 LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_KIT)/lef/$(sram).lef)
 
@@ -23,10 +46,15 @@ ifneq ($(wildcard $(DESIGN)),)
 TOP := $(call design_field,top)
 RTL := $(call design_field,files)
 INCLUDE := $(call design_field,inc)
+SRAMS := $(call design_field,macros)
 endif
 
-SDC := constraints/contrail_bht_func.sdc constraints/contrail_bht.sdc
-FLOW := flow/settings.tcl flow/libraries.tcl flow/queries.tcl flow/corners.tcl tools/layout_options.tcl
+# a derivative's constraints source release 3.1's functional ones
+FUNC_SDC := constraints/$(CONFIG)_func.sdc
+SDC := $(FUNC_SDC) $(filter-out $(FUNC_SDC),constraints/contrail_bht_func.sdc) constraints/contrail_bht.sdc
+MODE_SDC = constraints/$(CONFIG)_$(1).sdc $(filter-out constraints/$(CONFIG)_$(1).sdc,constraints/contrail_bht_$(1).sdc)
+FLOW := flow/settings.tcl flow/libraries.tcl flow/queries.tcl flow/corners.tcl tools/layout_options.tcl \
+  flow/arrangement_$(ARRANGEMENT).tcl $(CONFIG_SETTINGS)
 
 .PHONY: all synth floorplan place cts global_route route balance final fill gds timing slew-fixes views signoff \
   equivalence early paths check-floorplan check-test-enable check-timing-cases check-sram-clocks check-topmetal2 antenna-strict density power-sources gate-latencies picture ci clean FORCE
@@ -65,7 +93,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).md5
 endef
 
 $(eval $(call stage,floorplan,floorplan,$(BUILD)/synth.v))
-$(eval $(call stage,macros,macros,$(BUILD)/floorplan.odb))
+$(eval $(call stage,macros,$(MACRO_SCRIPT),$(BUILD)/floorplan.odb))
 $(eval $(call stage,pins,pins,$(BUILD)/macros.odb))
 $(eval $(call stage,scan,scan_swap,$(BUILD)/pins.odb))
 $(eval $(call stage,pdn,pdn,$(BUILD)/scan.odb))
@@ -145,7 +173,7 @@ $(BUILD)/final_%.spef: $(BUILD)/final.spef
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(patsubst $*=%,%,$(filter $*=%,$(CAPACITANCE_SCALE))) PF/' $< > $@
 
 $(BUILD)/timing/%.txt: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) flow/timing.tcl scripts/clock_tree.tcl scripts/gate_timing.tcl \
-  scripts/nco_slack.tcl scripts/slew_limits.tcl constraints/contrail_bht_shift.sdc constraints/contrail_bht_capture.sdc $(SDC)
+  scripts/nco_slack.tcl scripts/slew_limits.tcl $(call MODE_SDC,shift) $(call MODE_SDC,capture) $(SDC)
 	@mkdir -p $(BUILD)/timing
 	$(call layout_script,flow/timing.tcl,$(BUILD),timing/$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)))
 
@@ -199,7 +227,6 @@ power-fill: $(POWER)/workload.vcd $(BUILD)/final.spef flow/power.tcl
 # build folder and the final netlist. Each bad input in tests/cases must fail
 # on its fault: a power_breakdown_*.instances.sed or .activity.sed script
 # edits a copy of that file, and a folder stands for a whole sign-off folder.
-SIGNOFF_DIR ?= build/signoff/contrail_bht
 FINAL_NETLIST ?= $(BUILD)/final.v
 PLACED_NETLIST ?= $(BUILD)/placed.v
 BREAKDOWN := build/power_breakdown
@@ -280,44 +307,48 @@ VIEWS := $(BUILD)/views
 VIEW_CASES := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
 case_mode = $(word 1,$(subst _, ,$(1)))
 case_corner = $(word 2,$(subst _, ,$(1)))
-VIEW_SDC := $(foreach case,$(VIEW_CASES),$(VIEWS)/contrail_bht_$(case).sdc)
+VIEW_SDC := $(foreach case,$(VIEW_CASES),$(VIEWS)/$(TOP)_$(case).sdc)
 # the func views keep the names of release 1.1
-library_name = $(if $(filter func_%,$(1)),contrail_bht_$(call case_corner,$(1)),contrail_bht_$(1))
+library_name = $(if $(filter func_%,$(1)),$(TOP)_$(call case_corner,$(1)),$(TOP)_$(1))
 VIEW_LIBERTY := $(foreach case,$(VIEW_CASES),$(VIEWS)/$(call library_name,$(case)).lib)
-VIEW_FILES := $(VIEWS)/contrail_bht.lef $(VIEW_LIBERTY) $(foreach corner,$(CORNERS),$(VIEWS)/contrail_bht_$(corner).spef) \
-  $(VIEWS)/contrail_bht.v $(VIEWS)/contrail_bht.gds $(VIEWS)/sb_pin_order.csv $(VIEW_SDC)
+VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEW_LIBERTY) $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) \
+  $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).gds $(VIEWS)/sb_pin_order.csv $(VIEW_SDC)
 views: $(VIEW_FILES)
 
-$(VIEWS)/contrail_bht.lef: $(BUILD)/final.odb flow/abstract.tcl
+$(VIEWS)/$(TOP).lef: $(BUILD)/final.odb flow/abstract.tcl
 	@mkdir -p $(VIEWS)
 	$(call layout_script,flow/abstract.tcl,$(BUILD),views/abstract)
 
-$(VIEWS)/contrail_bht_undriven.sdc: constraints/contrail_bht.sdc
+$(VIEWS)/$(TOP)_undriven.sdc: constraints/contrail_bht.sdc
 	@mkdir -p $(VIEWS)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(foreach mode,$(MODES),$(VIEWS)/contrail_bht_$(mode)_undriven.sdc): $(VIEWS)/contrail_bht_%_undriven.sdc: constraints/contrail_bht_%.sdc
+# a derivative's mode constraints take release 3.1's in place of the line
+# that sources them
+$(foreach mode,$(MODES),$(VIEWS)/$(TOP)_$(mode)_undriven.sdc): $(VIEWS)/$(TOP)_%_undriven.sdc: \
+  constraints/$(CONFIG)_%.sdc constraints/contrail_bht_%.sdc
 	@mkdir -p $(VIEWS)
-	sed 's|constraints/contrail_bht.sdc|$(VIEWS)/contrail_bht_undriven.sdc|' $< > $@
+	sed -e '/^source constraints\/contrail_bht_$*.sdc$$/{r constraints/contrail_bht_$*.sdc' -e 'd}' $< \
+	  | sed 's|constraints/contrail_bht.sdc|$(VIEWS)/$(TOP)_undriven.sdc|' > $@
 
 # one view a session, named by mode and corner
 define liberty_view
 $(VIEWS)/$(call library_name,$(1)).lib: $(BUILD)/final_$(call case_corner,$(1)).spef flow/timing_view.tcl \
-  $(VIEWS)/contrail_bht_$(call case_mode,$(1))_undriven.sdc $(VIEWS)/contrail_bht_undriven.sdc
+  $(VIEWS)/$(TOP)_$(call case_mode,$(1))_undriven.sdc $(VIEWS)/$(TOP)_undriven.sdc
 	$$(call layout_script,flow/timing_view.tcl,$(BUILD),views/timing_$(1),MODE=$(call case_mode,$(1)) \
 	  CORNER=$(call case_corner,$(1)) LIBRARY=$(call library_name,$(1)))
 endef
 $(foreach case,$(VIEW_CASES),$(eval $(call liberty_view,$(case))))
 
-$(VIEWS)/contrail_bht_%.spef: $(BUILD)/final_%.spef
+$(VIEWS)/$(TOP)_%.spef: $(BUILD)/final_%.spef
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/contrail_bht.v: $(BUILD)/final.odb
+$(VIEWS)/$(TOP).v: $(BUILD)/final.odb
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.v $@
 
-$(VIEWS)/contrail_bht.gds: $(BUILD)/final.gds
+$(VIEWS)/$(TOP).gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -330,12 +361,12 @@ $(VIEWS)/sb_pin_order.csv: $(BUILD)/final.odb
 # timed on the final layout at one corner and written out again as plain SDC,
 # every port delay a number against clk.
 VIEW_TIMING := $(BUILD)/view_constraints
-$(VIEW_SDC): $(VIEWS)/contrail_bht_%.sdc: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) flow/view_constraints.tcl \
-  flow/plain_sdc.py scripts/port_table.tcl constraints/contrail_bht_shift.sdc $(SDC)
+$(VIEW_SDC): $(VIEWS)/$(TOP)_%.sdc: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) flow/view_constraints.tcl \
+  flow/plain_sdc.py scripts/port_table.tcl $(call MODE_SDC,shift) $(SDC)
 	@mkdir -p $(VIEWS) $(VIEW_TIMING)
 	$(call layout_script,flow/view_constraints.tcl,$(BUILD),view_constraints/$*,MODE=$(call case_mode,$*) CORNER=$(call case_corner,$*))
 	python3 flow/plain_sdc.py --raw $(VIEW_TIMING)/$*.raw.sdc --reference $(VIEW_TIMING)/$*.reference.txt \
-	  --ports $(VIEW_TIMING)/$*.ports.txt --source constraints/contrail_bht_$(call case_mode,$*).sdc --source constraints/contrail_bht.sdc \
+	  --ports $(VIEW_TIMING)/$*.ports.txt $(foreach file,$(call MODE_SDC,$(call case_mode,$*)) constraints/contrail_bht.sdc,--source $(file)) \
 	  --mode $(call case_mode,$*) --corner $(call case_corner,$*) --output $@
 
 # DELIVERED CONSTRAINTS CHECK
@@ -351,9 +382,9 @@ check_view_sdc = $(call layout_stage_script,flow/view_constraints_check.tcl,$(BU
 check-views: check-view-constraints check-view-liberty
 
 check-view-constraints: $(VIEW_FILES) $(TIMING)
-	$(foreach case,$(VIEW_CASES),$(call check_view_sdc,$(case),$(case).check,$(VIEWS)/contrail_bht_$(case).sdc);)
+	$(foreach case,$(VIEW_CASES),$(call check_view_sdc,$(case),$(case).check,$(VIEWS)/$(TOP)_$(case).sdc);)
 	python3 scripts/compare_view_constraints.py --build $(BUILD) --tolerance $(VIEW_SDC_TOLERANCE) $(VIEW_CASES)
-	sed -f tests/cases/view_constraints_ideal_clock.sed $(VIEWS)/contrail_bht_func_slow.sdc > $(VIEW_TIMING)/case_ideal_clock.sdc
+	sed -f tests/cases/view_constraints_ideal_clock.sed $(VIEWS)/$(TOP)_func_slow.sdc > $(VIEW_TIMING)/case_ideal_clock.sdc
 	$(call check_view_sdc,func_slow,case_ideal_clock,$(VIEW_TIMING)/case_ideal_clock.sdc)
 	@if python3 scripts/compare_view_constraints.py --build $(BUILD) --tolerance $(VIEW_SDC_TOLERANCE) \
 	  --delivered $(VIEW_TIMING)/case_ideal_clock.txt func_slow > $(VIEW_TIMING)/case_ideal_clock.compare.txt; then \
@@ -396,7 +427,7 @@ endef
 
 check-view-liberty: $(VIEW_FILES) scripts/liberty_port_timing.tcl scripts/port_table.tcl scripts/compare_liberty_views.py
 	@mkdir -p $(LIBERTY_CHECK)
-	python3 scripts/view_wrapper.py $(VIEWS)/contrail_bht.v --module contrail_bht --top contrail_bht_chip --output $(LIBERTY_CHECK)/chip.v
+	python3 scripts/view_wrapper.py $(VIEWS)/$(TOP).v --module $(TOP) --top $(TOP)_chip --output $(LIBERTY_CHECK)/chip.v
 	$(foreach case,$(VIEW_CASES),$(call port_timing,$(case),$(case)_flat,flat,1,none); \
 	  $(call port_timing,$(case),$(case)_view,view,1,$(VIEWS)/$(call library_name,$(case)).lib); \
 	  $(call port_timing,$(case),$(case)_view_as_written,view,0,$(VIEWS)/$(call library_name,$(case)).lib);)
@@ -560,7 +591,7 @@ check-timing-cases:
 # targets_FIGURE, replaces one input and must fail that figure: a .sed script
 # edits the sign-off report, and a .outline, .synth or .route file stands for
 # the outline report, the synthesis counts or the global route's figure.
-SIGNOFF_REPORT ?= build/signoff/contrail_bht/report.json
+SIGNOFF_REPORT ?= $(SIGNOFF_DIR)/report.json
 release_targets = python3 scripts/release_targets.py --signoff-report $(1) --outline $(2) --synth-counts $(3) \
   --route-overflow $(4)
 $(BUILD)/route_overflow.txt: $(BUILD)/global_route.odb
@@ -644,8 +675,8 @@ power-sources: $(BUILD)/final.odb
 
 picture: $(BUILD)/final.gds
 	@mkdir -p $(RUNS)
-	$(call picture,$<,$(BUILD)/picture.png,$(RUNS)/contrail_bht.png)
-	@size=$$(stat -c %s $(RUNS)/contrail_bht.png); \
+	$(call picture,$<,$(BUILD)/picture.png,$(RUNS)/$(TOP).png)
+	@size=$$(stat -c %s $(RUNS)/$(TOP).png); \
 	if [ $$size -ge 204800 ]; then echo "picture of $$size bytes is over 200 KB"; exit 1; fi
 
 # LOCKSTEP
@@ -683,7 +714,7 @@ signoff:
 
 # pilot and pass-through latencies of the bench on the final netlist, read
 # from the sign-off run's gate simulations; each bad case must fail its latency
-GATE_LOGS ?= build/signoff/contrail_bht/gatesim/final
+GATE_LOGS ?= $(SIGNOFF_DIR)/gatesim/final
 gate-latencies:
 	python3 scripts/gate_latencies.py $(GATE_LOGS)
 	@for entry in gate_latencies_pilot=pilot gate_latencies_passthrough=pass-through; do \

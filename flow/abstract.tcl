@@ -6,4 +6,4 @@ read_db $results/final.odb
 
 # ABSTRACT
 # pins, obstructions of the used layers and the supply pins, for the chip's router
-write_abstract_lef $results/views/contrail_bht.lef
+write_abstract_lef $results/views/$top_module.lef

@@ -12,7 +12,7 @@ foreach master $sram_masters {
 }
 read_db $results/route.odb
 set ::clock_tree_built 1
-read_sdc constraints/contrail_bht_func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use

@@ -4,7 +4,7 @@ source flow/corners.tcl
 set results $::env(RESULTS)
 
 read_db $results/placed.odb
-read_sdc constraints/contrail_bht_func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 foreach command $estimate_commands {
   {*}$command
@@ -44,39 +44,7 @@ puts "macro clock pins off the tree: [llength $macro_clocks]"
 # stack's nearer lower corner otherwise, which every region reaches. The
 # tree builder keeps these buffers, as they are dont_touch, and builds a
 # tree below each of them.
-lassign [north_macros] state gain history_phase history_timing
-lassign [box_microns [$gain getBBox]] stack_x0 stack_y0 stack_x1 -
-proc clock_region {x y} {
-  foreach channel [stack_channels] side {history predictor} {
-    lassign $channel x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      return [list $side [expr {$x < ($x0 + $x1) / 2 ? "west" : "east"}]]
-    }
-  }
-  if {$y < $::stack_y0 - $::macro_halo} { return band }
-  if {$x < ($::stack_x0 + $::stack_x1) / 2} { return west }
-  return east
-}
-
-proc region_buffer_place {region x y index} {
-  if {[llength $region] == 2} {
-    lassign $region side half
-    lassign [lindex [stack_channels] [expr {$side eq "history" ? 0 : 1}]] x0 y0 x1 y1
-    set x [expr {$half eq "west" ? $x0 - $::macro_halo - 2 : $x1 + $::macro_halo + 2}]
-    set y [expr {$y0 + $::macro_halo + ($y1 - $y0 - 2 * $::macro_halo) * fmod($index * 0.382, 1.0)}]
-    return [list $x $y]
-  }
-  set y [expr {$::stack_y0 - $::macro_halo / 2}]
-  if {$region eq "west" || ($region eq "band" && $x < ($::stack_x0 + $::stack_x1) / 2)} {
-    return [list [expr {min($x, $::stack_x0 - $::macro_halo - 2)}] $y]
-  }
-  return [list [expr {max($x, $::stack_x1 + $::macro_halo + 2)}] $y]
-}
-
-proc regions_apart {a b} {
-  set kinds [lsort [list [lindex $a 0] [lindex $b 0]]]
-  return [expr {$kinds eq {east west} || $kinds in {{band history} {band predictor} {history predictor}}}]
-}
+clock_regions_setup
 
 set region_buffers {}
 set count 0
@@ -202,22 +170,6 @@ proc pin_front {iterm} {
   return [list $x [expr {$y1 + $step}]]
 }
 
-proc facing_area {iterm} {
-  lassign [pin_front $iterm] x y
-  foreach channel [stack_channels] {
-    lassign $channel x0 y0 x1 y1
-    if {$y > $y0 && $y < $y1} {
-      return [list [expr {$x0 - $::macro_halo}] $y0 [expr {$x1 + $::macro_halo}] $y1]
-    }
-  }
-  lassign [core_box] core_x0 core_y0 core_x1
-  set band_y1 [expr {$::stack_y0 - $::macro_halo}]
-  if {$y >= $band_y1} {
-    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] faces neither a channel nor the band"
-  }
-  return [list $core_x0 $core_y0 $core_x1 $band_y1]
-}
-
 # Each macro clock pin gets a buffer of its own, fed from the nearest leaf
 # buffer in the part of the core that the pin faces. The nearest leaf by
 # distance alone stood below the stack for the predictor pair, and their
@@ -294,7 +246,7 @@ dict for {upper pins} $feeds {
 # CONSTRAINTS BEHIND THE TREE
 # port budgets now count from the mean arrival at the registers
 set ::clock_tree_built 1
-read_sdc constraints/contrail_bht_func.sdc
+read_sdc $func_sdc
 
 # BRANCH TRIM
 # The builder leaves the registers right behind a unit gate whose other loads

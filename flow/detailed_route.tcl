@@ -5,7 +5,7 @@ set results $::env(RESULTS)
 
 read_db $results/global_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/contrail_bht_func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 

@@ -9,8 +9,8 @@ foreach master $sram_masters {
   read_lef $sram_kit/lef/$master.lef
 }
 read_verilog $results/synth.v
-link_design contrail_bht
-read_sdc constraints/contrail_bht_func.sdc
+link_design $top_module
+read_sdc $func_sdc
 
 # CORE SIZE
 # every instance counts, macros included, as initialize_floorplan counts utilization
@@ -36,11 +36,13 @@ set width [expr {round($aspect * $height / $site_width) * $site_width}]
 set starting_utilization [expr {$instance_area / ($width * $height)}]
 
 # FLOORS
-# the south row with the narrowest corridor (80 um, or the soft-bit pins at
+# The widest row with the narrowest corridor (80 um, or the soft-bit pins at
 # one track if wider) across the width, and the south row, the west pin
-# column and the stack of four single-port macros across the height
-set one_port [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
-set two_port [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
+# column and the single-port macros across the height: a stack of four, or
+# two north rows with the history channel between them.
+set one_port [[ord::get_db] findMaster $one_port_master]
+set two_port [[ord::get_db] findMaster $two_port_master]
+set one_port_width [ord::dbu_to_microns [$one_port getWidth]]
 set one_port_height [ord::dbu_to_microns [$one_port getHeight]]
 set two_port_width [ord::dbu_to_microns [$two_port getWidth]]
 set two_port_height [ord::dbu_to_microns [$two_port getHeight]]
@@ -52,8 +54,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 set corridor_least [expr {max($corridor_min_width, $bus_pins * $track_pitch_x)}]
 set least_width [expr {2 * $two_port_width + $south_gap + $corridor_halo + $corridor_least}]
-set stack_height [expr {4 * $one_port_height + $history_channel + $stack_gap + $predictor_channel}]
-set least_height [expr {$two_port_height + 2 * $macro_halo + $west_pins * $side_pin_pitch + $stack_height}]
+if {$macro_arrangement eq "stack"} {
+  set north_height [expr {4 * $one_port_height + $history_channel + $stack_gap + $predictor_channel}]
+} else {
+  set least_width [expr {max($least_width, 2 * $one_port_width + $north_gap + $corridor_halo + $corridor_least)}]
+  set north_height [expr {2 * $one_port_height + $history_channel}]
+}
+set least_height [expr {$two_port_height + 2 * $macro_halo + $west_pins * $side_pin_pitch + $north_height}]
 puts [format "core %.2f x %.2f um, instances %.0f um2, starting utilization %.4f, least %.2f x %.2f um" \
   $width $height $instance_area $starting_utilization $least_width $least_height]
 if {abs($starting_utilization - $utilization) > 0.005 || abs($width / $height - $aspect) > 0.01} {

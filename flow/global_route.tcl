@@ -5,7 +5,7 @@ set results $::env(RESULTS)
 
 read_db $results/cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/contrail_bht_func.sdc
+read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 foreach command $estimate_commands {

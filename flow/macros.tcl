@@ -6,8 +6,8 @@ read_db $results/floorplan.odb
 set block [ord::get_db_block]
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 
-set segment [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist u_segment_ram?u_macro]
-set difference [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist u_difference_ram?u_macro]
+set segment [find_macro $two_port_master u_segment_ram?u_macro]
+set difference [find_macro $two_port_master u_difference_ram?u_macro]
 lassign [north_macros] state gain history_phase history_timing
 
 proc width_of {inst} { return [microns [[$inst getMaster] getWidth]] }
@@ -95,7 +95,7 @@ create_blockage -region [list $stack_x $history_channel_y0 [lindex [box_microns 
   -max_density $channel_density
 
 puts "corridor [corridor_box]"
-puts "stack halo at y [stack_halo_y]"
+puts "stack halo at y [north_halo_y]"
 
 write_db $results/macros.odb
 write_def $results/macros.def

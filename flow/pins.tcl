@@ -36,9 +36,9 @@ proc place_column {names x center layer size pitch} {
 # Both columns are centred on the logic band between the south row and the
 # stack. The east edge has no macro, so its pins stand twice as far apart,
 # one to a row or so, and their buffers stand in line with them.
-set segment [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist u_segment_ram?u_macro]
+set segment [find_macro $two_port_master u_segment_ram?u_macro]
 set band_y0 [expr {[lindex [box_microns [$segment getBBox]] 3] + $macro_halo}]
-set band_y1 [stack_halo_y]
+set band_y1 [north_halo_y]
 set band_center [expr {($band_y0 + $band_y1) / 2.0}]
 set west [ports_matching {cfg_* clk rst_n smp_in_* scan_*}]
 set east [ports_matching {smp_out_* rec_*}]

@@ -4,7 +4,7 @@ source flow/libraries.tcl
 set results $::env(RESULTS)
 
 read_db $results/pdn.odb
-read_sdc constraints/contrail_bht_func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
@@ -57,7 +57,7 @@ proc matching {pattern} {
 # north edge down to the stack's south halo; both stay under the density limit
 # so that the 196 wires of each stage keep their tracks
 lassign [corridor_box] corridor_x0 core_y0 corridor_x1 core_y1
-set split_y [stack_halo_y]
+set split_y [north_halo_y]
 register_region south_stage $corridor_x0 $core_y0 $corridor_x1 $split_y [matching u_softbit_passthrough?south_stage*]
 register_region north_stage $corridor_x0 $split_y $corridor_x1 $core_y1 [matching u_softbit_passthrough?north_stage*]
 create_blockage -region [list $corridor_x0 $core_y0 $corridor_x1 $core_y1] -max_density $passthrough_density
@@ -67,41 +67,6 @@ create_blockage -region [list $corridor_x0 $core_y0 $corridor_x1 $core_y1] -max_
 # east of the stack, in the order of their RAM pins from west to east, and
 # hold their places through global placement, so that their nets enter the
 # channel straight.
-proc spread_at_mouth {insts width depth} {
-  set block [ord::get_db_block]
-  lassign [north_macros] state gain history_phase history_timing
-  set x0 [expr {[lindex [box_microns [$history_timing getBBox]] 2] + $::macro_halo}]
-  set x1 [expr {$x0 + $width}]
-  set middle [expr {([lindex [box_microns [$history_timing getBBox]] 3] + [lindex [box_microns [$history_phase getBBox]] 1]) / 2}]
-  set y0 [expr {$middle - $depth / 2}]
-  set y1 [expr {$middle + $depth / 2}]
-  set rows {}
-  foreach row [$block getRows] {
-    lassign [box_microns [$row getBBox]] row_x0 row_y0 row_x1 row_y1
-    if {$row_y0 >= $y0 && $row_y1 <= $y1 && $row_x0 <= $x0 && $row_x1 >= $x1} {
-      lappend rows $row_y0
-    }
-  }
-  set rows [lsort -real -unique $rows]
-  if {![llength $rows]} {
-    error "no row spans x $x0 to $x1 at the history channel's mouth"
-  }
-  set core_x0 [lindex [core_box] 0]
-  set site [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
-  set count [llength $insts]
-  set columns [expr {($count + [llength $rows] - 1) / [llength $rows]}]
-  set index 0
-  foreach inst $insts {
-    set column [expr {$index / [llength $rows]}]
-    set x [expr {$x0 + ($x1 - $x0) * ($column + 0.5) / $columns}]
-    set x [expr {$core_x0 + round(($x - $core_x0) / $site) * $site}]
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [lindex $rows [expr {$index % [llength $rows]}]]]
-    $inst setPlacementStatus FIRM
-    incr index
-  }
-  puts [format "%d registers at the history channel's mouth, x %.1f to %.1f um, %d rows" $count $x0 $x1 [llength $rows]]
-}
-
 # mean x of the RAM pins on a register's output
 proc ram_pin_x {inst} {
   set sum 0.0
@@ -124,7 +89,7 @@ foreach inst [concat [matching u_history_port.history_write_data*] [matching u_h
 }
 set history_writers [lmap writer [lsort -real -index 1 $history_writers] {lindex $writer 0}]
 lassign $history_write_spread width depth
-spread_at_mouth $history_writers $width $depth
+spread_history_writers $history_writers $width $depth
 
 # SOFT-BIT STAGES
 # Both stages stand in bit order across the corridor east of a lane along its

@@ -12,7 +12,7 @@ foreach master $sram_masters {
 read_db $results/final.odb
 read_spef $results/final.spef
 set ::clock_tree_built 1
-read_sdc constraints/contrail_bht_$power_mode.sdc
+read_sdc constraints/${config}_$power_mode.sdc
 
 # WORKLOAD ACTIVITY
 read_vcd -scope $::env(VCD_SCOPE) $::env(VCD)

@@ -24,7 +24,7 @@ proc core_box {} {
 }
 
 proc north_macros {} {
-  set master RM_IHPSG13_1P_256x64_c2_bm_bist
+  set master $::one_port_master
   return [lmap name {u_state_ram u_gain_ram u_history_phase_ram u_history_timing_ram} {find_macro $master $name?u_macro}]
 }
 
@@ -43,15 +43,6 @@ proc corridor_box {} {
     error "corridor of [expr {$x1 - $x0}] um is under $::corridor_min_width um"
   }
   return [list $x0 $core_y0 $x1 $core_y1]
-}
-
-# latitude of the stack's south halo, below the gain RAM, down to a row edge
-proc stack_halo_y {} {
-  set inst [find_macro RM_IHPSG13_1P_256x64_c2_bm_bist u_gain_ram?u_macro]
-  set row [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
-  set core_y0 [lindex [core_box] 1]
-  set y [expr {[lindex [box_microns [$inst getBBox]] 1] - $::macro_halo}]
-  return [expr {$core_y0 + floor(($y - $core_y0) / $row) * $row}]
 }
 
 # worst and total negative slack of each corner, in ns
@@ -114,13 +105,6 @@ proc extract_with_lef_cuts {lef_file rules} {
   }
 }
 
-# the channels between the facing macros of the stack, as x0 y0 x1 y1
-proc stack_channels {} {
-  lassign [north_macros] state gain history_phase history_timing
-  lassign [box_microns [$history_timing getBBox]] x0 - x1 history_y0
-  set history_y1 [lindex [box_microns [$history_phase getBBox]] 1]
-  set history_y0 [lindex [box_microns [$history_timing getBBox]] 3]
-  set predictor_y0 [lindex [box_microns [$gain getBBox]] 3]
-  set predictor_y1 [lindex [box_microns [$state getBBox]] 1]
-  return [list [list $x0 $history_y0 $x1 $history_y1] [list $x0 $predictor_y0 $x1 $predictor_y1]]
-}
+# ARRANGEMENT
+# what depends on where the single-port macros stand
+source flow/arrangement_$macro_arrangement.tcl

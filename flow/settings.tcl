@@ -1,7 +1,19 @@
+# CONFIGURATION
+# release 3.1's block unless CONFIG names another; a derivative's own
+# settings file, sourced at the end, changes what differs
+set config contrail_bht
+if {[info exists ::env(CONFIG)]} {
+  set config $::env(CONFIG)
+}
+set top_module contrail_bht
+set func_sdc constraints/contrail_bht_func.sdc
+
 # LIBRARIES
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set two_port_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set one_port_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_masters [list $two_port_master $one_port_master]
 set threads 4
 
 # FLOORPLAN
@@ -15,6 +27,9 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 
 # MACROS
+# the four single-port macros in one stack (flow/arrangement_stack.tcl)
+set macro_arrangement stack
+set macro_script macros
 set macro_halo 20
 set corridor_halo 10
 set south_gap 40
@@ -138,6 +153,11 @@ set activ_fill_tile {4.6 4.6}
 set activ_fill_space 1.0
 set gatpoly_fill_tile {5.0 1.4}
 set gatpoly_fill_space 1.0
+
+# DERIVATIVE
+if {$config ne "contrail_bht"} {
+  source flow/${config}_settings.tcl
+}
 
 # ROUTER OPTIONS
 # options that only the installed router takes, from the make include's hook

@@ -15,7 +15,7 @@ foreach master $sram_masters {
 read_db $results/final.odb
 read_spef $results/final_$corner.spef
 set ::clock_tree_built 1
-read_sdc constraints/contrail_bht_$mode.sdc
+read_sdc constraints/${config}_$mode.sdc
 
 # SLACK
 set report [open $report_name.txt w]

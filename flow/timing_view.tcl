@@ -21,6 +21,6 @@ read_spef $results/final_$corner.spef
 # constants are written into the arcs, and the chip loads the view of the mode
 # it times
 set ::clock_tree_built 1
-read_sdc $results/views/contrail_bht_${mode}_undriven.sdc
+read_sdc $results/views/${top_module}_${mode}_undriven.sdc
 
 write_timing_model -library_name $library $results/views/$library.lib

@@ -13,9 +13,9 @@ read_liberty $platform/lib/sg13g2_stdcell_$cell_ending.lib
 foreach master $sram_masters {
   read_liberty $sram_kit/lib/${master}_$macro_ending.lib
 }
-read_verilog $results/views/contrail_bht.v
-link_design contrail_bht
-read_spef $results/views/contrail_bht_$corner.spef
+read_verilog $results/views/$top_module.v
+link_design $top_module
+read_spef $results/views/${top_module}_$corner.spef
 read_sdc $constraints
 
 # PORT TIMING

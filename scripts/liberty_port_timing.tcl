@@ -13,13 +13,13 @@ if {$side eq "flat"} {
   foreach master $sram_masters {
     read_liberty $sram_kit/lib/${master}_$macro_ending.lib
   }
-  read_verilog $results/views/contrail_bht.v
-  link_design contrail_bht
-  read_spef $results/views/contrail_bht_$corner.spef
+  read_verilog $results/views/$top_module.v
+  link_design $top_module
+  read_spef $results/views/${top_module}_$corner.spef
 } else {
   read_liberty $::env(VIEW_LIBERTY)
   read_verilog $::env(WRAPPER)
-  link_design contrail_bht_chip
+  link_design ${top_module}_chip
 }
 
 # MODE

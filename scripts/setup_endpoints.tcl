@@ -9,7 +9,7 @@ set results $::env(RESULTS)
 
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
-read_sdc constraints/contrail_bht_func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 foreach command $estimate_commands {
   {*}$command
