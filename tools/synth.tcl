@@ -13,14 +13,29 @@ if {[info exists ::env(SYNTH_THREADS)]} {
   set_thread_count 8
 }
 
+# CONFIGURATION
+# make passes the configuration's SRAM masters and functional constraints;
+# without them the script builds release 3.1's contrail_bht
+set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+if {[info exists ::env(SYNTH_MACROS)]} {
+  set macros $::env(SYNTH_MACROS)
+}
+set constraints constraints/contrail_bht_func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+  set constraints $::env(SYNTH_SDC)
+}
+
 # LIBRARIES
+# the cells first, since the first Liberty sets the time unit
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+foreach macro $macros {
+  read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+}
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-read_lef $sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+foreach macro $macros {
+  read_lef $sram/lef/$macro.lef
+}
 
 # scan flip-flops come in by swap after the floorplan; the clock gates
 # stay as instantiated, and the rest is kept out as in the kit's flow
@@ -39,7 +54,7 @@ foreach folder $includes {
   lappend options -include $folder
 }
 read_rtl -top $top {*}$options {*}$sources
-read_sdc -read_dir /opt/signoff constraints/contrail_bht_func.sdc
+read_sdc -read_dir /opt/signoff $constraints
 
 synthesize -stages $results/stages -effort high
 

@@ -9,8 +9,9 @@ VIEWER_GDS ?= klayout
 failed = { tail -n 20 $(1); exit 1; }
 
 # SYNTHESIS
-# $(1) top, $(2) results folder, $(3) include folders, $(4) sources
-synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(2) '$(3)' $(4) > $(2)/synth.log 2>&1 || $(call failed,$(2)/synth.log)
+# $(1) top, $(2) results folder, $(3) include folders, $(4) sources; the
+# configuration's SRAMS and FUNC_SDC come from the Makefile
+synthesize = SYNTH_MACROS='$(SRAMS)' SYNTH_SDC=$(FUNC_SDC) $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(2) '$(3)' $(4) > $(2)/synth.log 2>&1 || $(call failed,$(2)/synth.log)
 
 # LAYOUT
 # $(1) stage script in flow/, $(2) results folder; a constraint that matches
