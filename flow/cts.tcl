@@ -56,7 +56,12 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net $clock_nets {
+  # a port drives clk, from the band's latitude on the west edge
   set driver band
+  foreach bterm [$net getBTerms] {
+    lassign [box_microns [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]] x0 y0 x1 y1
+    set driver [clock_region [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
   set groups {}
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} continue
@@ -214,7 +219,9 @@ foreach iterm $macro_clocks {
   } else {
     set upper [[$parent getFirstOutput] getInst]
     set source [[$upper findITerm A] getNet]
-    if {![string match sg13g2_buf* [[$upper getMaster] getName]] || [llength [$source getITerms]] > $cluster_size} {
+    # the pins already waiting for a feed behind this driver take one load together
+    set waiting [expr {[dict exists $feeds [$upper getName]] ? [llength [dict get $feeds [$upper getName]]] : 0}]
+    if {![string match sg13g2_buf* [[$upper getMaster] getName]] || [llength [$source getITerms]] - $waiting > $cluster_size} {
       error "no room for a feed to $pin_name above [$leaf_inst getName]"
     }
     set location [pin_front $iterm]
