@@ -52,6 +52,8 @@ endif
 # a derivative's constraints source release 3.1's functional ones
 FUNC_SDC := constraints/$(CONFIG)_func.sdc
 SDC := $(FUNC_SDC) $(filter-out $(FUNC_SDC),constraints/contrail_bht_func.sdc) constraints/contrail_bht.sdc
+# a configuration whose constraints hold two-cycle reads
+TWO_CYCLE := $(shell grep -l '^set_multicycle_path' $(FUNC_SDC) 2>/dev/null)
 MODE_SDC = constraints/$(CONFIG)_$(1).sdc $(filter-out constraints/$(CONFIG)_$(1).sdc,constraints/contrail_bht_$(1).sdc)
 FLOW := flow/settings.tcl flow/libraries.tcl flow/queries.tcl flow/corners.tcl tools/layout_options.tcl \
   flow/arrangement_$(ARRANGEMENT).tcl $(CONFIG_SETTINGS)
@@ -157,6 +159,8 @@ CORNERS := slow fast
 TIMING := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS),$(BUILD)/timing/$(mode)_$(corner).txt))
 timing: $(TIMING)
 	python3 scripts/timing_summary.py $(BUILD)
+	python3 scripts/path_classes.py $(foreach corner,$(CORNERS),"func, $(corner)=$(BUILD)/timing/func_$(corner).endpoints.csv") \
+	  $(if $(TWO_CYCLE),$(foreach corner,$(CORNERS),--two-cycle $(BUILD)/timing/func_$(corner).two_cycle.csv))
 
 $(BUILD)/extract.md5: $(BUILD)/fill.odb FORCE
 	$(call stamp,$(BUILD)/fill.def flow/extract.tcl scripts/outline.tcl $(FLOW))
@@ -173,7 +177,7 @@ $(BUILD)/final_%.spef: $(BUILD)/final.spef
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(patsubst $*=%,%,$(filter $*=%,$(CAPACITANCE_SCALE))) PF/' $< > $@
 
 $(BUILD)/timing/%.txt: $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) flow/timing.tcl scripts/clock_tree.tcl scripts/gate_timing.tcl \
-  scripts/nco_slack.tcl scripts/slew_limits.tcl $(call MODE_SDC,shift) $(call MODE_SDC,capture) $(SDC)
+  scripts/two_cycle_reads.tcl scripts/nco_slack.tcl scripts/slew_limits.tcl $(call MODE_SDC,shift) $(call MODE_SDC,capture) $(SDC)
 	@mkdir -p $(BUILD)/timing
 	$(call layout_script,flow/timing.tcl,$(BUILD),timing/$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)))
 
@@ -568,11 +572,13 @@ check-sram-clocks: $(BUILD)/final.def $(RELEASE_3_0_FLOW)/final.def scripts/chec
 # data limit in timing_data_slew, a clock slew over the limit that no pin
 # count shows in timing_slew_count, SRAM inputs over their limit in
 # timing_macro_slew, and an SRAM clock pin missing from one mode and corner
-# in timing_macro_clock_pin
+# in timing_macro_clock_pin, a two-cycle exception that misses a capture
+# register in timing_two_cycle, and one that reaches another endpoint in
+# timing_two_cycle_outside
 TIMING_CASES := timing_nco=nco_loop_setup_slack_ns timing_nco_hold=nco_loop_hold_slack_ns timing_capture=removal_wns_ns \
   timing_capture_setup=setup_wns_ns timing_capture_hold=hold_wns_ns timing_capture_recovery=recovery_wns_ns timing_clock_slew=clock_slew_over \
   timing_data_slew=data_slew_over timing_slew_count=clock_slew_over timing_macro_slew=macro_slew_over \
-  timing_macro_clock_pin=macro_clock_pin
+  timing_macro_clock_pin=macro_clock_pin timing_two_cycle=two_cycle_setup_endpoints timing_two_cycle_outside=two_cycle_outside
 check-timing-cases:
 	@mkdir -p $(BUILD)
 	@for entry in $(TIMING_CASES); do \

@@ -74,3 +74,15 @@ if {$mode eq "func"} {
   source scripts/nco_slack.tcl
   measure_nco_slack u_derotator.u_nco $report_name.txt
 }
+
+# TWO-CYCLE READS
+# a derivative's constraints name the macros and capture registers of their
+# two-cycle exceptions
+if {[info exists two_cycle_macros]} {
+  source scripts/two_cycle_reads.tcl
+  measure_two_cycle_reads $two_cycle_macros $two_cycle_captures $report_name.txt $report_name.two_cycle.csv
+} else {
+  set report [open $report_name.txt a]
+  puts $report "two_cycle_reads none"
+  close $report
+}

@@ -5,7 +5,10 @@ import csv
 import re
 import sys
 
-# first match wins, in this order
+TWO_CYCLE = "two-cycle SRAM reads"
+
+# first match wins, in this order, after the two-cycle reads where the
+# constraints have them
 CLASSES = [
     ("clock gate enables", lambda start, end: re.search(r"gate\.u_cell/GATE$", end)),
     ("SRAM reads and writes", lambda start, end: "u_macro/" in start or "u_macro/" in end),
@@ -17,7 +20,9 @@ CLASSES = [
 ]
 
 
-def classify(start, end):
+def classify(start, end, two_cycle=()):
+    if end in two_cycle:
+        return TWO_CYCLE
     for name, test in CLASSES:
         if test(start, end):
             return name
@@ -33,12 +38,34 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("endpoints", nargs="+", help="LABEL=FILE, an endpoints table of the timing session")
     parser.add_argument("--limit", type=float, default=0.0, help="count endpoints under this slack in ns")
+    parser.add_argument("--two-cycle", action="append", default=[],
+                        help="the timing session's two-cycle endpoints, one for each endpoints table in turn")
     args = parser.parse_args()
+    if args.two_cycle and len(args.two_cycle) != len(args.endpoints):
+        print("FAIL %d two-cycle tables for %d endpoints tables" % (len(args.two_cycle), len(args.endpoints)))
+        return 1
 
     status = 0
-    for entry in args.endpoints:
+    for index, entry in enumerate(args.endpoints):
         label, _, path = entry.partition("=")
         rows = {}
+        two_cycle = {}
+        if args.two_cycle:
+            with open(args.two_cycle[index]) as table:
+                reader = csv.reader(table)
+                header = next(reader, None)
+                if header != ["endpoint", "setup_slack_ns", "hold_slack_ns"]:
+                    print(f"FAIL {args.two_cycle[index]}: header {header}")
+                    return 1
+                for number, row in enumerate(reader, start=2):
+                    try:
+                        two_cycle[row[0]] = float(row[1])
+                    except (IndexError, ValueError):
+                        print(f"FAIL {args.two_cycle[index]}:{number}: unparsed line {','.join(row)}")
+                        return 1
+            if not two_cycle:
+                print(f"FAIL {args.two_cycle[index]}: no two-cycle endpoint")
+                return 1
         with open(path) as table:
             reader = csv.reader(table)
             header = next(reader, None)
@@ -56,7 +83,7 @@ def main():
                     return 1
                 if slack >= args.limit:
                     continue
-                name = classify(row[1], row[2])
+                name = classify(row[1], row[2], two_cycle)
                 worst, count, units, example = rows.get(name, (slack, 0, set(), (row[1], row[2])))
                 if slack <= worst:
                     worst, example = slack, (row[1], row[2])
@@ -69,6 +96,11 @@ def main():
         print(f"Setup endpoints under {args.limit:+.3f} ns by class, first matching class.")
         print()
         print(f"{'class':32} {'worst (ns)':>10} {'endpoints':>9}  worst path")
+        if two_cycle:
+            worst = min(two_cycle.values())
+            example = min(two_cycle, key=two_cycle.get)
+            count = rows.get(TWO_CYCLE, (0, 0))[1]
+            print(f"{TWO_CYCLE:32} {worst:>+10.3f} {count:>9}  {example} (worst of {len(two_cycle)})")
         for name, _ in CLASSES:
             if name not in rows:
                 print(f"{name:32} {'-':>10} {0:>9}")

@@ -14,6 +14,11 @@ NCO = ("nco_loop_setup_slack_ns", "nco_loop_hold_slack_ns")
 # capture is timed by our scripts alone, so its slack is judged here
 CAPTURE = ("setup_wns_ns", "hold_wns_ns", "recovery_wns_ns", "removal_wns_ns")
 OUTLINE = ("die_width_um", "die_height_um", "core_aspect", "cell_area_um2", "utilization_pct")
+# coverage of the two-cycle read exceptions, where the constraints have them
+TWO_CYCLE = ("two_cycle_capture_pins", "two_cycle_setup_endpoints", "two_cycle_hold_endpoints", "two_cycle_one_cycle",
+             "two_cycle_late_hold", "two_cycle_stray", "two_cycle_missing", "two_cycle_outside")
+# the scan flip-flops' data inputs are not timed while they shift
+TWO_CYCLE_UNTIMED = ("shift",)
 # one line a macro clock pin: pin, slew and arrival against the registers' mean, in ns
 MACRO_CLOCK_PIN = "macro_clock_pin"
 
@@ -53,6 +58,24 @@ def slew_failures(mode, corner, figures, values):
     return failed
 
 
+def two_cycle_failures(mode, corner, counts):
+    """Each exception covers every capture register's data input and nothing else, in a mode that times them."""
+    failed = []
+    pins = counts["two_cycle_capture_pins"]
+    if pins <= 0:
+        failed.append("two_cycle_capture_pins at %s %s is %d" % (mode, corner, pins))
+    timed = mode not in TWO_CYCLE_UNTIMED
+    for key in ("two_cycle_setup_endpoints", "two_cycle_hold_endpoints"):
+        if counts[key] != (pins if timed else 0):
+            failed.append("%s at %s %s is %d of %d capture pins" % (key, mode, corner, counts[key], pins))
+    for key in ("two_cycle_one_cycle", "two_cycle_late_hold", "two_cycle_stray", "two_cycle_outside"):
+        if counts[key] != 0:
+            failed.append("%s at %s %s is %d" % (key, mode, corner, counts[key]))
+    if timed and counts["two_cycle_missing"] != 0:
+        failed.append("two_cycle_missing at %s %s is %d" % (mode, corner, counts["two_cycle_missing"]))
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser(description="Timing, clock tree, slew, NCO loop and outline figures of the "
                                      "routed design: a table, the slew of each SRAM clock pin at both corners, and exit 1 on "
@@ -63,6 +86,7 @@ def main():
 
     failed = []
     rows = []
+    two_cycle = []
     macro_pins = {}
     try:
         for mode in MODES:
@@ -75,6 +99,11 @@ def main():
                 if not figures[MACRO_CLOCK_PIN]:
                     raise ValueError("%s: no %s" % (path, MACRO_CLOCK_PIN))
                 macro_pins[(mode, corner)] = figures[MACRO_CLOCK_PIN]
+                if figures.get("two_cycle_reads") != "none":
+                    counts = {key: number(figures, key, path) for key in TWO_CYCLE}
+                    slacks = [figures.get(key, "none") for key in ("two_cycle_setup_slack_ns", "two_cycle_hold_slack_ns")]
+                    two_cycle.append((mode, corner, counts, slacks))
+                    failed += two_cycle_failures(mode, corner, counts)
                 rows.append((mode, corner, values))
                 failed += slew_failures(mode, corner, figures, values)
                 for key in judged:
@@ -113,6 +142,17 @@ def main():
             continue
         slow, fast = macro_pins[("func", "slow")][pin], macro_pins[("func", "fast")][pin]
         print("%-36s %10.3f %10.3f %+12.3f %+12.3f" % (pin, slow[0], fast[0], slow[1], fast[1]))
+    if two_cycle:
+        if len(two_cycle) != len(rows):
+            failed.append("two_cycle_reads figures in %d of %d modes and corners" % (len(two_cycle), len(rows)))
+        print()
+        print("%-22s %8s %8s %8s %8s %8s %12s %12s" % ("two-cycle reads", "captures", "setup", "hold", "stray",
+                                                    "outside", "setup slack", "hold slack"))
+        for mode, corner, counts, slacks in two_cycle:
+            print("%-22s %8d %8d %8d %8d %8d %12s %12s" % (
+                "%s %s" % (mode, corner), counts["two_cycle_capture_pins"], counts["two_cycle_setup_endpoints"],
+                counts["two_cycle_hold_endpoints"], counts["two_cycle_stray"], counts["two_cycle_outside"],
+                slacks[0], slacks[1]))
     for line in failed:
         print("FAIL %s" % line)
     return 1 if failed else 0
