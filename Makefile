@@ -33,12 +33,6 @@ setting = $(shell sed -n 's/^set $(1) \([^ ;]*\).*/\1/p' flow/settings.tcl $(CON
 ARRANGEMENT := $(call setting,macro_arrangement)
 MACRO_SCRIPT := $(call setting,macro_script)
 
-# KIT
-PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(SRAM_KIT)/lib/$(sram)_slow_1p08V_125C.lib)
-LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_KIT)/lef/$(sram).lef)
-
 # DESIGN
 # top and sources come from the design description
 design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN) $(1))
@@ -48,6 +42,12 @@ RTL := $(call design_field,files)
 INCLUDE := $(call design_field,inc)
 SRAMS := $(call design_field,macros)
 endif
+
+# KIT
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(SRAM_KIT)/lib/$(sram)_slow_1p08V_125C.lib)
+LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_KIT)/lef/$(sram).lef)
 
 # a derivative's constraints source release 3.1's functional ones
 FUNC_SDC := constraints/$(CONFIG)_func.sdc
@@ -449,26 +449,32 @@ early: $(BUILD)/placed.odb
 
 # each bad input in tests/cases must fail the check named in its file name:
 # a .start.sed script edits the DEF right after the floorplan, another .sed
-# script the placed DEF, and a .tcl file overrides the flow settings
+# script the placed DEF, and a .tcl file overrides the flow settings. A
+# derivative's own cases stand in tests/cases/CONFIG, for the rules of its
+# arrangement; a check that it shares with contrail_bht keeps the bad input
+# that contrail_bht's check runs.
+FLOORPLAN_SETTINGS := --settings flow/settings.tcl $(foreach file,$(CONFIG_SETTINGS),--settings $(file))
+FLOORPLAN_CASES := $(if $(CONFIG_SETTINGS),tests/cases/$(CONFIG),tests/cases)
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(foreach lef,$(LEF),--lef $(lef)) \
   --pins-reference tests/cases/release_2_0_pins.csv
 check-floorplan: $(BUILD)/placed.odb
-	@$(CHECK_FLOORPLAN) --settings flow/settings.tcl --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def \
+	@$(CHECK_FLOORPLAN) $(FLOORPLAN_SETTINGS) --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def \
 	  > $(BUILD)/floorplan_check.txt; status=$$?; cat $(BUILD)/floorplan_check.txt; exit $$status
 	@for name in $$(sed -n 's/^PASS \([a-z_]*\):.*/\1/p' $(BUILD)/floorplan_check.txt); do \
-	  ls tests/cases/floorplan_$$name.* > /dev/null 2>&1 || { echo "the $$name check has no bad input in tests/cases"; exit 1; }; \
+	  ls $(FLOORPLAN_CASES)/floorplan_$$name.* tests/cases/floorplan_$$name.* > /dev/null 2>&1 \
+	    || { echo "the $$name check has no bad input in $(FLOORPLAN_CASES)"; exit 1; }; \
 	done
-	@for case in tests/cases/floorplan_*; do \
+	@for case in $(FLOORPLAN_CASES)/floorplan_*; do \
 	  check=$$(basename $$case | sed 's/^floorplan_//; s/\..*$$//'); \
 	  case $$case in \
 	  *.start.sed) \
 	    sed -f $$case $(BUILD)/floorplan.def > $(BUILD)/case_start.def; \
-	    $(CHECK_FLOORPLAN) --settings flow/settings.tcl --floorplan $(BUILD)/case_start.def --placed $(BUILD)/placed.def > $(BUILD)/case.txt;; \
+	    $(CHECK_FLOORPLAN) $(FLOORPLAN_SETTINGS) --floorplan $(BUILD)/case_start.def --placed $(BUILD)/placed.def > $(BUILD)/case.txt;; \
 	  *.sed) \
 	    sed -f $$case $(BUILD)/placed.def > $(BUILD)/case.def; \
-	    $(CHECK_FLOORPLAN) --settings flow/settings.tcl --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/case.def > $(BUILD)/case.txt;; \
+	    $(CHECK_FLOORPLAN) $(FLOORPLAN_SETTINGS) --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/case.def > $(BUILD)/case.txt;; \
 	  *.tcl) \
-	    $(CHECK_FLOORPLAN) --settings flow/settings.tcl --settings $$case --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def > $(BUILD)/case.txt;; \
+	    $(CHECK_FLOORPLAN) $(FLOORPLAN_SETTINGS) --settings $$case --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def > $(BUILD)/case.txt;; \
 	  *) echo "$$case: no kind of bad input"; exit 1;; \
 	  esac; \
 	  status=$$?; \
@@ -716,6 +722,22 @@ signoff:
 	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
 	$(MAKE) equivalence EQUIVALENCE_STAGE=final || status=1; \
 	$(MAKE) gate-latencies || status=1; \
+	$(MAKE) signoff-derivative || status=1; \
+	exit $$status
+
+# The derivative after contrail_bht, never beside it: its GDS and views, the
+# sign-off command on its own configuration, then its own timing, power and
+# layout checks and the equivalence of its final netlist.
+DERIVATIVE := contrail_bht_512
+.PHONY: signoff-derivative
+signoff-derivative:
+	$(MAKE) CONFIG=$(DERIVATIVE) all synth views
+	@status=0; \
+	$(call signoff_full,signoff/$(DERIVATIVE).toml) || status=1; \
+	$(MAKE) CONFIG=$(DERIVATIVE) timing power-fill || status=1; \
+	$(MAKE) CONFIG=$(DERIVATIVE) check-views check-floorplan check-sram-clocks check-topmetal2 antenna-strict check-fill density || status=1; \
+	$(MAKE) CONFIG=$(DERIVATIVE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
+	$(MAKE) CONFIG=$(DERIVATIVE) equivalence EQUIVALENCE_STAGE=final || status=1; \
 	exit $$status
 
 # pilot and pass-through latencies of the bench on the final netlist, read
@@ -776,8 +798,9 @@ mutant-proofs:
 # CONTINUOUS INTEGRATION
 # sources, bench, coverage and mutants, then the flow through placement and
 # its checks, the reset and scan simulations, the bad inputs of the bound
-# checkers and the bench, and the mutant proofs; every part runs and any
-# failure fails the whole
+# checkers and the bench, the mutant proofs, and the derivative through
+# placement with its floorplan, equivalence, test enable and early sign-off;
+# every part runs and any failure fails the whole
 ci:
 	@passed=0; failed=0; \
 	count() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
@@ -791,6 +814,10 @@ ci:
 	$(MAKE) checker-cases; count $$?; \
 	$(MAKE) bench-cases; count $$?; \
 	$(MAKE) mutant-proofs; count $$?; \
+	$(MAKE) CONFIG=$(DERIVATIVE) check-floorplan; count $$?; \
+	$(MAKE) CONFIG=$(DERIVATIVE) equivalence; count $$?; \
+	$(MAKE) CONFIG=$(DERIVATIVE) check-test-enable; count $$?; \
+	$(MAKE) CONFIG=$(DERIVATIVE) early; count $$?; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -5,6 +5,9 @@ set one_port_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_masters [list $two_port_master $one_port_master]
 set threads 8
 
+# FLOORPLAN
+set die_area_limit 2320000 ;# um2, the specification's
+
 # MACROS
 # Two north rows of two single-port macros beside the corridor, as in release
 # 2.0 (flow/arrangement_rows.tcl). The 512x64 macros stand 72.56 um taller

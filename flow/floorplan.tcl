@@ -71,8 +71,16 @@ if {$width < $least_width || $height < $least_height} {
     $width $height $least_width $least_height]
 }
 
-# ROWS AND TRACKS
+# DIE
 lassign $core_margin bottom top left right
+set die_area [expr {($left + $width + $right) * ($bottom + $height + $top)}]
+puts [format "die %.2f x %.2f um, %.0f um2 against %.0f um2" \
+  [expr {$left + $width + $right}] [expr {$bottom + $height + $top}] $die_area $die_area_limit]
+if {$die_area > $die_area_limit} {
+  error [format "die of %.0f um2 is over the %.0f um2 limit" $die_area $die_area_limit]
+}
+
+# ROWS AND TRACKS
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 [expr {$left + $width + $right}] [expr {$bottom + $height + $top}]] \
   -core_area [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]

@@ -23,6 +23,7 @@ set threads 4
 set utilization 0.60
 set aspect 1.5 ;# core width over height
 set core_margin {3.78 3.78 4.8 4.8} ;# bottom top left right, one row and ten sites
+set die_area_limit 2300000 ;# um2, the specification's
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 

@@ -13,6 +13,7 @@ SOUTH_GAP = 40.0
 HISTORY_CHANNEL = 80.0
 STACK_GAP = 20.0
 PREDICTOR_CHANNEL = 120.0
+NORTH_GAP = 60.0  # between the macros of a north row
 CORRIDOR_WIDTH = 120.0
 CORRIDOR_MIN_WIDTH = 80.0
 CHANNEL_DENSITY = 40.0
@@ -27,17 +28,21 @@ PIN_SNAP = 0.42  # Metal3 track pitch that the pin latitudes are rounded to
 SUPPLY_PIN_LAYER = "TopMetal1"
 BUS_PITCHES = (0.48, 0.96)
 
+# The single-port master comes from the settings. Release 3.1 stacks its four
+# single-port macros; the derivative sets them in two north rows.
 TWO_PORT = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-ONE_PORT = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-MACROS = {
-    "u_segment_ram": (TWO_PORT, "FS"),
-    "u_difference_ram": (TWO_PORT, "FS"),
-    "u_history_phase_ram": (ONE_PORT, "N"),
-    "u_history_timing_ram": (ONE_PORT, "FS"),
-    "u_state_ram": (ONE_PORT, "N"),
-    "u_gain_ram": (ONE_PORT, "FS"),
+ORIENTATIONS = {
+    "stack": {"u_segment_ram": "FS", "u_difference_ram": "FS", "u_history_phase_ram": "N",
+              "u_history_timing_ram": "FS", "u_state_ram": "N", "u_gain_ram": "FS"},
+    "rows": {"u_segment_ram": "FS", "u_difference_ram": "FS", "u_history_phase_ram": "N",
+             "u_history_timing_ram": "N", "u_state_ram": "N", "u_gain_ram": "N"},
 }
 STACK = ("u_history_phase_ram", "u_history_timing_ram", "u_state_ram", "u_gain_ram")  # north to south
+# macros whose east halo is the corridor's, and the rows' gaps under soft blockages, west macro first
+NARROW_HALOS = {"stack": ("u_difference_ram",), "rows": ("u_gain_ram", "u_history_timing_ram")}
+GAPS = {"stack": (("u_segment_ram", "u_difference_ram"),),
+        "rows": (("u_segment_ram", "u_difference_ram"), ("u_state_ram", "u_gain_ram"),
+                 ("u_history_phase_ram", "u_history_timing_ram"))}
 WEST_PORTS = ("cfg_", "smp_in_", "scan_", "clk", "rst_n")
 EAST_PORTS = ("smp_out_", "rec_")
 EDGES = ("west", "east", "south", "north")
@@ -59,7 +64,9 @@ HISTORY_WRITER_COUNT = 72
 HISTORY_WRITER_SLACK = 10.0  # um that legalization may move a register out of its box
 STAGES = ("south_stage", "north_stage")
 STAGE_BITS = 196  # soft bits across the pass-through
-SPARE_REGIONS = 18  # groups on the 6 x 4 grid, as in release 2.0
+# groups on the 6 x 4 grid: 18 as in release 2.0 for the stack, and as the
+# derivative's first placement (run 38) found for the rows
+SPARE_REGIONS = {"stack": 18, "rows": 18}
 
 
 class InputError(Exception):
@@ -254,9 +261,9 @@ def pin_edge(x, y, box, tolerance=1.0):
     return None
 
 
-def find_macros(placed):
+def find_macros(placed, macros):
     found = {}
-    for instance, (master, orientation) in MACROS.items():
+    for instance, (master, orientation) in macros.items():
         names = [name for name, component in placed.components.items()
                  if component["master"] == master and re.match(re.escape(instance) + r"\Wu_macro$", name)]
         if len(names) != 1:
@@ -283,7 +290,15 @@ def main():
         pin_centers = read_lef_pin_centers(arguments.lef)
         start = Def(arguments.floorplan, sizes)
         placed = Def(arguments.placed, sizes)
-        macros = find_macros(placed)
+        arrangement = settings.get("macro_arrangement", "stack")
+        if arrangement not in ORIENTATIONS:
+            raise InputError("macro_arrangement %s is neither the stack nor the rows" % arrangement)
+        one_port = settings.get("one_port_master")
+        if one_port not in sizes:
+            raise InputError("one_port_master %s has no LEF size" % one_port)
+        MACROS = {instance: (TWO_PORT if instance in ("u_segment_ram", "u_difference_ram") else one_port, orientation)
+                  for instance, orientation in ORIENTATIONS[arrangement].items()}
+        macros = find_macros(placed, MACROS)
     except (OSError, InputError) as error:
         print("ERROR %s" % error)
         return 2
@@ -293,11 +308,15 @@ def main():
     expected = {
         "utilization": UTILIZATION, "aspect": ASPECT, "macro_halo": MACRO_HALO,
         "corridor_halo": CORRIDOR_HALO, "south_gap": SOUTH_GAP, "history_channel": HISTORY_CHANNEL,
-        "stack_gap": STACK_GAP, "predictor_channel": PREDICTOR_CHANNEL, "corridor_width": CORRIDOR_WIDTH,
+        "corridor_width": CORRIDOR_WIDTH,
         "corridor_min_width": CORRIDOR_MIN_WIDTH, "channel_density": CHANNEL_DENSITY,
         "passthrough_density": PASSTHROUGH_DENSITY, "side_pin_pitch": SIDE_PIN_PITCH,
         "east_pin_pitch": EAST_PIN_PITCH,
     }
+    if arrangement == "stack":
+        expected.update({"stack_gap": STACK_GAP, "predictor_channel": PREDICTOR_CHANNEL})
+    else:
+        expected.update({"north_gap": NORTH_GAP})
     wrong = [name for name, value in expected.items()
              if name not in settings or not near(float(settings[name]), value, 1e-9)]
     checks.report("settings", not wrong, "wrong or missing: %s" % ", ".join(wrong) if wrong else "floorplan figures as specified")
@@ -318,22 +337,30 @@ def main():
     bus_bits = sum(1 for name in start.pins if name.startswith("sb_in["))
     narrowest = max(CORRIDOR_MIN_WIDTH, bus_bits * BUS_PITCHES[0])
     least = 2 * two_port_width + SOUTH_GAP + CORRIDOR_HALO + narrowest
+    widest = "the south row"
+    if arrangement == "rows" and 2 * sizes[one_port][0] + NORTH_GAP + CORRIDOR_HALO + narrowest > least:
+        least = 2 * sizes[one_port][0] + NORTH_GAP + CORRIDOR_HALO + narrowest
+        widest = "a north row"
     checks.report("width", bus_bits > 0 and width >= least,
-                  "core %.2f um against the %.2f um of the south row, halo and narrowest corridor (%.2f um, %d soft-bit pins)" % (
-                      width, least, narrowest, bus_bits))
+                  "core %.2f um against the %.2f um of %s, halo and narrowest corridor (%.2f um, %d soft-bit pins)" % (
+                      width, least, widest, narrowest, bus_bits))
     west_pins = sum(1 for name, pin in start.pins.items() if not pin["supply"] and name.startswith(WEST_PORTS))
-    stack_height = 4 * sizes[ONE_PORT][1] + HISTORY_CHANNEL + STACK_GAP + PREDICTOR_CHANNEL
-    least = two_port_height + 2 * MACRO_HALO + west_pins * SIDE_PIN_PITCH + stack_height
+    if arrangement == "stack":
+        north_height = 4 * sizes[one_port][1] + HISTORY_CHANNEL + STACK_GAP + PREDICTOR_CHANNEL
+    else:
+        north_height = 2 * sizes[one_port][1] + HISTORY_CHANNEL
+    least = two_port_height + 2 * MACRO_HALO + west_pins * SIDE_PIN_PITCH + north_height
     checks.report("height", west_pins > 0 and height >= least,
-                  "core %.2f um against the %.2f um of the south row, %d west pins at %.2f um and the stack, with two halos" % (
-                      height, least, west_pins, SIDE_PIN_PITCH))
+                  "core %.2f um against the %.2f um of the south row, %d west pins at %.2f um and the %s, with two halos" % (
+                      height, least, west_pins, SIDE_PIN_PITCH, "stack" if arrangement == "stack" else "north rows"))
     core = (x0, y0, x1, y1)
 
     # MACROS
     boxes = {instance: placed.box(name) for instance, name in macros.items()}
     bad = ["%s %s" % (instance, placed.components[name]["placed"][2]) for instance, name in macros.items()
            if placed.components[name]["placed"][2] != MACROS[instance][1]]
-    checks.report("orientation", not bad, ", ".join(bad) if bad else "south row MX, stack R0 and MX in turn")
+    checks.report("orientation", not bad, ", ".join(bad) if bad else "south row MX, %s" % (
+        "stack R0 and MX in turn" if arrangement == "stack" else "north rows R0"))
 
     # the corridor starts east of the easternmost macro's halo, up to a site,
     # and the stack stands centred between the west edge and the corridor
@@ -341,29 +368,43 @@ def main():
     site = arguments.site_width
     planned_x0 = core[0] + math.ceil((macros_east + CORRIDOR_HALO - core[0]) / site - 1e-6) * site
     planned_x1 = min(planned_x0 + CORRIDOR_WIDTH, core[2])
-    stack_x0 = core[0] + math.floor((planned_x0 - core[0] - sizes[ONE_PORT][0]) / 2 / site + 0.5) * site
     rows = [
         ("south row west", near(boxes["u_segment_ram"][0], core[0]) and near(boxes["u_segment_ram"][1], core[1])),
         ("south row gap", near(boxes["u_difference_ram"][0] - boxes["u_segment_ram"][2], SOUTH_GAP)),
         ("south row level", near(boxes["u_difference_ram"][1], core[1])),
-        ("stack x", all(near(boxes[instance][0], stack_x0) for instance in STACK)),
-        ("stack north", near(boxes["u_history_phase_ram"][3], core[3])),
-        ("history channel", near(boxes["u_history_phase_ram"][1] - boxes["u_history_timing_ram"][3], HISTORY_CHANNEL)),
-        ("stack gap", near(boxes["u_history_timing_ram"][1] - boxes["u_state_ram"][3], STACK_GAP)),
-        ("predictor channel", near(boxes["u_state_ram"][1] - boxes["u_gain_ram"][3], PREDICTOR_CHANNEL)),
     ]
+    if arrangement == "stack":
+        stack_x0 = core[0] + math.floor((planned_x0 - core[0] - sizes[one_port][0]) / 2 / site + 0.5) * site
+        rows += [
+            ("stack x", all(near(boxes[instance][0], stack_x0) for instance in STACK)),
+            ("stack north", near(boxes["u_history_phase_ram"][3], core[3])),
+            ("history channel", near(boxes["u_history_phase_ram"][1] - boxes["u_history_timing_ram"][3], HISTORY_CHANNEL)),
+            ("stack gap", near(boxes["u_history_timing_ram"][1] - boxes["u_state_ram"][3], STACK_GAP)),
+            ("predictor channel", near(boxes["u_state_ram"][1] - boxes["u_gain_ram"][3], PREDICTOR_CHANNEL)),
+        ]
+        placed_as = "south row, stack at x %.2f, gaps and channels as planned" % stack_x0
+    else:
+        rows += [
+            ("north rows west", near(boxes["u_history_phase_ram"][0], core[0]) and near(boxes["u_state_ram"][0], core[0])),
+            ("outer row north", near(boxes["u_history_phase_ram"][3], core[3]) and near(boxes["u_history_timing_ram"][3], core[3])),
+            ("outer row gap", near(boxes["u_history_timing_ram"][0] - boxes["u_history_phase_ram"][2], NORTH_GAP)),
+            ("history channel", near(boxes["u_history_phase_ram"][1] - boxes["u_state_ram"][3], HISTORY_CHANNEL)
+             and near(boxes["u_history_timing_ram"][1] - boxes["u_gain_ram"][3], HISTORY_CHANNEL)),
+            ("inner row gap", near(boxes["u_gain_ram"][0] - boxes["u_state_ram"][2], NORTH_GAP)),
+        ]
+        placed_as = "south row, north rows flush west and north, gaps and history channel as planned"
     bad = [name for name, passed in rows if not passed]
-    checks.report("rows", not bad, "off: %s" % ", ".join(bad) if bad else
-                  "south row, stack at x %.2f, gaps and channels as planned" % stack_x0)
+    checks.report("rows", not bad, "off: %s" % ", ".join(bad) if bad else placed_as)
 
     # HALOS AND KEEP-OUTS
     bad = []
     for instance, name in macros.items():
         halo = placed.components[name]["halo"]
-        want = [MACRO_HALO, MACRO_HALO, CORRIDOR_HALO if instance == "u_difference_ram" else MACRO_HALO, MACRO_HALO]
+        want = [MACRO_HALO, MACRO_HALO, CORRIDOR_HALO if instance in NARROW_HALOS[arrangement] else MACRO_HALO, MACRO_HALO]
         if halo is None or any(not near(a, b) for a, b in zip(halo, want)):
             bad.append("%s %s" % (instance, halo))
-    checks.report("halos", not bad, ", ".join(bad) if bad else "20 um, 10 on the difference RAM's corridor side")
+    checks.report("halos", not bad, ", ".join(bad) if bad else "20 um, 10 on the corridor side of %s" % (
+        " and ".join(NARROW_HALOS[arrangement])))
     keep_outs = []
     for instance, name in macros.items():
         left, bottom, right, top = placed.components[name]["halo"] or [0, 0, 0, 0]
@@ -379,10 +420,14 @@ def main():
         len(intruders), ": " + ", ".join(intruders[:5]) if intruders else ""))
     # the 20 um between the stack's backs lies inside both halos, so the
     # keep-out check above covers it
-    gap = [boxes["u_segment_ram"][2], boxes["u_segment_ram"][1], boxes["u_difference_ram"][0], boxes["u_segment_ram"][3]]
-    covered = any(box[0] <= gap[0] + 0.005 and box[1] <= gap[1] + 0.005 and box[2] >= gap[2] - 0.005
-                  and box[3] >= gap[3] - 0.005 for kind, box in placed.blockages if "SOFT" in kind)
-    checks.report("gap_blockage", covered, "south row gap %s a soft blockage" % ("under" if covered else "without"))
+    bare = []
+    for west, east in GAPS[arrangement]:
+        gap = [boxes[west][2], boxes[west][1], boxes[east][0], boxes[west][3]]
+        if not any(box[0] <= gap[0] + 0.005 and box[1] <= gap[1] + 0.005 and box[2] >= gap[2] - 0.005
+                   and box[3] >= gap[3] - 0.005 for kind, box in placed.blockages if "SOFT" in kind):
+            bare.append("%s to %s" % (west, east))
+    checks.report("gap_blockage", not bare, "gaps without a soft blockage: %s" % ", ".join(bare) if bare else
+                  "%d gap%s under a soft blockage" % (len(GAPS[arrangement]), "s" if len(GAPS[arrangement]) > 1 else ""))
 
     # CORRIDOR
     regions = [placed.regions.get(name) for name in STAGES]
@@ -659,8 +704,8 @@ def main():
     short = ["%s holds another mix" % region for region, kinds in sorted(groups.items()) if kinds != wanted]
     if not wanted or not groups:
         problems.append("no spare mix in the settings" if not wanted else "no spare cells")
-    if len(groups) != SPARE_REGIONS:
-        problems.append("%d regions, not %d" % (len(groups), SPARE_REGIONS))
+    if len(groups) != SPARE_REGIONS[arrangement]:
+        problems.append("%d regions, not %d" % (len(groups), SPARE_REGIONS[arrangement]))
     checks.report("spares", not problems and not short, ", ".join((problems + short)[:5]) if problems or short else
                   "%d regions of %d spares, inputs tied, outputs free" % (len(groups), sum(wanted.values())))
 
@@ -713,10 +758,18 @@ def main():
         checks.report("history_writers", False, "no width and depth in history_write_spread")
     else:
         width, depth = float(spread[0]), float(spread[1])
-        west = max(boxes[instance][2] for instance in STACK) + MACRO_HALO
-        middle = (boxes["u_history_timing_ram"][3] + boxes["u_history_phase_ram"][1]) / 2
-        area = (west - HISTORY_WRITER_SLACK, middle - depth / 2 - HISTORY_WRITER_SLACK,
-                west + width + HISTORY_WRITER_SLACK, middle + depth / 2 + HISTORY_WRITER_SLACK)
+        if arrangement == "stack":
+            # east of the stack's halo, about the history channel's middle
+            west = max(boxes[instance][2] for instance in STACK) + MACRO_HALO
+            middle = (boxes["u_history_timing_ram"][3] + boxes["u_history_phase_ram"][1]) / 2
+            box = (west, middle - depth / 2, west + width, middle + depth / 2)
+        else:
+            # about the inner row's gap, below the inner row's halo
+            gap_x = (boxes["u_state_ram"][2] + boxes["u_gain_ram"][0]) / 2
+            top = boxes["u_state_ram"][1] - MACRO_HALO
+            box = (gap_x - width / 2, top - depth, gap_x + width / 2, top)
+        area = (box[0] - HISTORY_WRITER_SLACK, box[1] - HISTORY_WRITER_SLACK,
+                box[2] + HISTORY_WRITER_SLACK, box[3] + HISTORY_WRITER_SLACK)
         centers = {name: ((placed.box(name)[0] + placed.box(name)[2]) / 2, (placed.box(name)[1] + placed.box(name)[3]) / 2)
                    for name in writers}
         outside = [name for name, (x, y) in centers.items() if not (area[0] <= x <= area[2] and area[1] <= y <= area[3])]
