@@ -729,9 +729,10 @@ def main():
             if group is None or not group[1]:
                 problems.append("%s has no group" % stage)
                 continue
+            # a cell edge on the core's edge may differ by a rounding error
             outside = [name for name in group[1] if name in placed.components
-                       and not (region[0] <= placed.box(name)[0] and placed.box(name)[2] <= region[2]
-                                and region[1] <= placed.box(name)[1] and placed.box(name)[3] <= region[3])]
+                       and not (region[0] - 0.005 <= placed.box(name)[0] and placed.box(name)[2] <= region[2] + 0.005
+                                and region[1] - 0.005 <= placed.box(name)[1] and placed.box(name)[3] <= region[3] + 0.005)]
             if outside:
                 problems.append("%d of %s outside" % (len(outside), stage))
             area = 0.0
