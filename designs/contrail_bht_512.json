@@ -65,7 +65,8 @@
       "+test=review_pilot",
       "+test=short_dwells",
       "+test=stale_dwells",
-      "+test=order_free_gain"
+      "+test=order_free_gain",
+      "+test=read_collisions"
     ]
   },
   "spec": "doc/plan.rst",
