@@ -1,6 +1,7 @@
 // Plan entry predictor: next-entry presets, dwell state update and propagation, state and gain RAM access.
 module predictor #(
-  parameter int NUM_OFFSETS = 48
+  parameter int NUM_OFFSETS = 48,
+  parameter int PLAN_DEPTH  = 256
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -9,7 +10,7 @@ module predictor #(
   // register bank
   input  logic        track_enable,
   input  logic        track_start,
-  input  logic [8:0]  plan_length,
+  input  logic [$clog2(PLAN_DEPTH):0] plan_length,
   input  logic [31:0] nco_phase,
   input  logic [31:0] nco_frequency,
   input  logic [31:0] nco_rate,
@@ -17,7 +18,7 @@ module predictor #(
   // host writes
   input  logic        host_write_valid,
   input  logic        host_write_gain,
-  input  logic [7:0]  host_write_entry,
+  input  logic [$clog2(PLAN_DEPTH)-1:0] host_write_entry,
   input  logic [63:0] host_write_data,
   output logic        host_write_grant,
 
@@ -39,44 +40,49 @@ module predictor #(
   output logic [7:0]  next_sosf_index,
   output logic [2:0]  next_pilot_format,
   output logic [9:0]  next_pilot_gain,
-  output logic [7:0]  dwell_entry,
+  output logic [$clog2(PLAN_DEPTH)-1:0] dwell_entry,
 
   // state RAM
   output logic        state_enable,
   output logic        state_write,
-  output logic [7:0]  state_address,
+  output logic [$clog2(PLAN_DEPTH)-1:0] state_address,
   output logic [63:0] state_write_data,
   input  logic [63:0] state_read_data,
 
   // gain RAM
   output logic        gain_enable,
   output logic        gain_write,
-  output logic [7:0]  gain_address,
+  output logic [$clog2(PLAN_DEPTH)-1:0] gain_address,
   output logic [63:0] gain_write_data,
   input  logic [63:0] gain_read_data
 );
 
   localparam logic [6:0] HALF_OFFSETS = 7'(NUM_OFFSETS / 2);
+  localparam int ENTRY_BITS  = $clog2(PLAN_DEPTH);
+  localparam int LENGTH_BITS = ENTRY_BITS + 1;
 
   logic        gated_clk;
   logic        active;
   logic        tracked_start;
 
-  logic [7:0]  next_entry;
-  logic [7:0]  current_entry;
-  logic        divide_active;
-  logic [2:0]  divide_step;
-  logic [8:0]  remainder;
-  logic [16:0] divisor;
-  logic [8:0]  remainder_high;
-  logic [8:0]  remainder_low;
-  logic        preset_pending;
-  logic        divide_done;
-  logic        divide_load;
-  logic        next_load;
-  logic        divide_clk;
-  logic        next_clk;
-  logic        current_clk;
+  logic [ENTRY_BITS-1:0]  next_entry;
+  logic [ENTRY_BITS-1:0]  current_entry;
+  logic                   divide_active;
+  logic [2:0]             divide_step;
+  logic [LENGTH_BITS-1:0] remainder;
+  logic [LENGTH_BITS+7:0] divisor;
+  logic [LENGTH_BITS-1:0] remainder_high;
+  logic [LENGTH_BITS-1:0] remainder_low;
+  logic                   preset_pending;
+  logic                   read_request;  // preset read at the next edge
+  logic                   read_hold;     // no write granted
+  logic                   capture_due;   // capture edge at the end of the next cycle
+  logic                   divide_done;
+  logic                   divide_load;
+  logic                   next_load;
+  logic                   divide_clk;
+  logic                   next_clk;
+  logic                   current_clk;
 
   logic        writeback_valid;
   logic        writeback_due;
@@ -84,7 +90,7 @@ module predictor #(
   logic [63:0] writeback_data;
   logic        host_state_grant;
   logic        host_gain_grant;
-  logic [7:0]  pipeline_entry;
+  logic [ENTRY_BITS-1:0] pipeline_entry;
   logic        pipeline_cancel;
   logic        estimate_taken;
 
@@ -189,7 +195,7 @@ module predictor #(
   // The gate is open in reset so that the registers clear at the first edge in a
   // simulation that starts in reset, where the reset has no falling edge.
   assign active = dwell_start | estimate_valid | host_write_valid | track_start
-                | preset_pending | divide_active | read_stage1 | read_stage2 | preset_changed
+                | read_hold | divide_active | read_stage1 | read_stage2 | preset_changed
                 | shadow_stale | transfer_pending | host_hit_previous | pipeline_busy | ~rst_n;
 
   clock_gate u_clock_gate (
@@ -201,11 +207,12 @@ module predictor #(
 
   // NEXT ENTRY
   // Remainder of (entry + 1) by the plan length, two quotient bits per cycle from
-  // the length shifted by 9 down to 0. The first step never subtracts, since the
-  // entry plus one is at most 256.
-  function automatic logic [8:0] reduce(input logic [8:0] value, input logic [17:0] multiple);
-    if ((multiple[17:9] == 9'd0) && (value >= multiple[8:0])) begin
-      reduce = value - multiple[8:0];
+  // the length shifted by 9 down to 0. The first step subtracts only where a
+  // shorter length was written while a high entry stood (511 with a length of 1).
+  function automatic logic [LENGTH_BITS-1:0] reduce(input logic [LENGTH_BITS-1:0] value,
+                                                    input logic [LENGTH_BITS+8:0] multiple);
+    if ((multiple[LENGTH_BITS+8:LENGTH_BITS] == '0) && (value >= multiple[LENGTH_BITS-1:0])) begin
+      reduce = value - multiple[LENGTH_BITS-1:0];
     end else begin
       reduce = value;
     end
@@ -224,7 +231,7 @@ module predictor #(
       divide_active  <= 1'b0;
       preset_pending <= 1'b0;
     end else begin
-      preset_pending <= next_load;
+      preset_pending <= read_request;
 
       if (track_start | divide_done) begin
         divide_active <= 1'b0;
@@ -244,11 +251,11 @@ module predictor #(
   always_ff @(posedge divide_clk or negedge rst_n) begin
     if (!rst_n) begin
       divide_step <= 3'd0;
-      remainder   <= 9'd0;
-      divisor     <= 17'd0;
+      remainder   <= '0;
+      divisor     <= '0;
     end else if (tracked_start) begin
       divide_step <= 3'd0;
-      remainder   <= {1'b0, next_entry} + 9'd1;
+      remainder   <= {1'b0, next_entry} + LENGTH_BITS'(1);
       divisor     <= {plan_length, 8'd0};
     end else begin
       divide_step <= divide_step + 3'd1;
@@ -266,11 +273,11 @@ module predictor #(
 
   always_ff @(posedge next_clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_entry <= 8'd0;
+      next_entry <= '0;
     end else if (track_start) begin
-      next_entry <= 8'd0;
+      next_entry <= '0;
     end else begin
-      next_entry <= remainder_low[7:0];
+      next_entry <= remainder_low[ENTRY_BITS-1:0];
     end
   end
 
@@ -283,7 +290,7 @@ module predictor #(
 
   always_ff @(posedge current_clk or negedge rst_n) begin
     if (!rst_n) begin
-      current_entry <= 8'd0;
+      current_entry <= '0;
     end else begin
       current_entry <= next_entry;
     end
@@ -292,9 +299,9 @@ module predictor #(
   // RAM ARBITRATION
   // preset read first, then the write-back, then the host
   assign writeback_due    = writeback_valid & ~pipeline_cancel;
-  assign writeback_grant  = writeback_due & ~preset_pending;
-  assign host_state_grant = host_write_valid & ~host_write_gain & ~preset_pending & ~writeback_due;
-  assign host_gain_grant  = host_write_valid & host_write_gain & ~preset_pending;
+  assign writeback_grant  = writeback_due & ~read_hold;
+  assign host_state_grant = host_write_valid & ~host_write_gain & ~read_hold & ~writeback_due;
+  assign host_gain_grant  = host_write_valid & host_write_gain & ~read_hold;
   assign host_write_grant = host_state_grant | host_gain_grant;
 
   assign state_enable     = preset_pending | writeback_grant | host_state_grant;
@@ -309,7 +316,8 @@ module predictor #(
 
   // PRESET REGISTERS
   // A write to the next entry updates the preset at its RAM edge. A read loads two
-  // cycles after its RAM edge, so a write that hits the entry meanwhile drops the read.
+  // cycles after its RAM edge, three with two-cycle reads, so a write that hits the
+  // entry meanwhile drops the read.
   assign preset_stale = track_start | tracked_start | divide_active | preset_pending;
   assign state_hit    = ~preset_stale & (writeback_grant & (pipeline_entry == next_entry)
                                        | host_state_grant & (host_write_entry == next_entry));
@@ -317,14 +325,75 @@ module predictor #(
   assign state_load   = read_stage2 & state_keep & ~state_hit;
   assign gain_load    = read_stage2 & gain_keep & ~gain_hit;
 
-  // RAM outputs captured at the macro pins
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_capture <= 64'd0;
-      gain_capture  <= 64'd0;
-    end else begin
-      state_capture <= state_read_data;
-      gain_capture  <= gain_read_data;
+  // RAM READS
+  // A 512-word macro takes longer than a cycle to read, so the constraints give
+  // the paths from it to its capture register two cycles. The words are captured
+  // only at the second edge after the read, and the RAMs take no access at the
+  // edge between. A read asked for at that edge, by a tracking start just after
+  // the divide's read, waits a cycle and then replaces that read's words.
+  if (PLAN_DEPTH > 256) begin : g_two_cycle
+    logic read_wait;
+    logic read_deferred;
+    logic state_capture_clk;
+    logic gain_capture_clk;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_wait     <= 1'b0;
+        read_deferred <= 1'b0;
+      end else begin
+        read_wait     <= preset_pending;
+        read_deferred <= next_load & preset_pending;
+      end
+    end
+
+    assign read_request = next_load & ~preset_pending | read_deferred;
+    assign read_hold    = preset_pending | read_wait;
+    assign capture_due  = read_wait;
+
+    clock_gate u_state_capture_gate (
+      .clk         (gated_clk),
+      .enable      (read_stage1 | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (state_capture_clk)
+    );
+
+    always_ff @(posedge state_capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state_capture <= 64'd0;
+      end else begin
+        state_capture <= state_read_data;
+      end
+    end
+
+    clock_gate u_gain_capture_gate (
+      .clk         (gated_clk),
+      .enable      (read_stage1 | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (gain_capture_clk)
+    );
+
+    always_ff @(posedge gain_capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gain_capture <= 64'd0;
+      end else begin
+        gain_capture <= gain_read_data;
+      end
+    end
+  end else begin : g_one_cycle
+    assign read_request = next_load;
+    assign read_hold    = preset_pending;
+    assign capture_due  = preset_pending;
+
+    // RAM outputs captured at the macro pins
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state_capture <= 64'd0;
+        gain_capture  <= 64'd0;
+      end else begin
+        state_capture <= state_read_data;
+        gain_capture  <= gain_read_data;
+      end
     end
   end
 
@@ -337,7 +406,7 @@ module predictor #(
       preset_changed <= 1'b0;
       preset_valid   <= 1'b0;
     end else begin
-      read_stage1 <= preset_pending;
+      read_stage1 <= capture_due;
       read_stage2 <= read_stage1;
 
       if (preset_pending) begin
@@ -356,7 +425,7 @@ module predictor #(
 
       if (track_start) begin
         preset_valid <= 1'b0;
-      end else if (read_stage2 & ~read_stage1 & ~preset_pending) begin
+      end else if (read_stage2 & ~read_stage1 & ~read_hold) begin
         preset_valid <= 1'b1;
       end
     end
@@ -373,7 +442,7 @@ module predictor #(
     end
   end
 
-  assign read_in_flight = preset_pending | read_stage1 | read_stage2 | read_stage3;
+  assign read_in_flight = read_hold | read_stage1 | read_stage2 | read_stage3;
 
   clock_gate u_preset_state_gate (
     .clk         (gated_clk),
@@ -518,7 +587,7 @@ module predictor #(
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pipeline_entry <= 8'd0;
+      pipeline_entry <= '0;
     end else begin
       pipeline_entry <= current_entry;
     end

@@ -248,21 +248,23 @@ bench-cases:
 	  fi; \
 	done
 
-# LOCKSTEP AGAINST RELEASE 3.0
-# Release 3.1 adds finer clock gates, and every output port must keep its
-# exact cycle behaviour. The wrapper in tests/lockstep stands in for the design
-# under the design's own bench and drives two copies with the same inputs: the
-# working tree's RTL, its top renamed contrail_bht_work, and release 3.0's RTL
-# from git archive of commit adc7723, built from that commit's own design.json
-# with every module renamed with the prefix release_3_0_. The kit's models of
+# LOCKSTEP AGAINST RELEASE 3.1
+# Release 3.1's configuration contrail_bht must keep its exact cycle behaviour
+# at every output port while the RTL grows a derivative. The wrapper in
+# tests/lockstep stands in for the design under the design's own bench and
+# drives two copies with the same inputs: the working tree's RTL, its top
+# renamed contrail_bht_work, and release 3.1's RTL from git archive of commit
+# 0ca3839, built from that commit's own design.json with every module renamed
+# with the prefix release_3_1_. The kit's models of
 # the clock gate cell and the SRAMs serve both. The wrapper compares every
 # output port of the two at every clock edge once the bench's first reset is
 # applied. Every run of the bench's list runs, at most three side by side on 4
 # threads each, and each must end in BENCH PASS with cycles compared and no
 # mismatch. The release's commit must be in the history: a clone without it
 # fails here and is never skipped.
-LOCKSTEP_RELEASE := adc7723
-LOCKSTEP_PREFIX := release_3_0_
+LOCKSTEP_RELEASE := 0ca3839
+LOCKSTEP_NAME := release 3.1
+LOCKSTEP_PREFIX := release_3_1_
 LOCKSTEP_WRAPPER := tests/lockstep/contrail_bht_lockstep.sv
 LOCKSTEP_JOBS := 3
 LOCKSTEP := $(CHECKS)/lockstep
@@ -271,7 +273,7 @@ LOCKSTEP := $(CHECKS)/lockstep
 # $(1)/lockstep.f
 define lockstep_sources
 git cat-file -e $(LOCKSTEP_RELEASE)^{commit} 2>/dev/null || { \
-  echo "lockstep: FAIL, commit $(LOCKSTEP_RELEASE) (release 3.0) is not in this clone's history; fetch the whole history (git fetch --unshallow) and run again"; exit 1; }; \
+  echo "lockstep: FAIL, commit $(LOCKSTEP_RELEASE) ($(LOCKSTEP_NAME)) is not in this clone's history; fetch the whole history (git fetch --unshallow) and run again"; exit 1; }; \
 rm -rf $(1); \
 mkdir -p $(1)/work $(1)/release; \
 cp -r --parents $(INCLUDE) $(RTL) $(1)/work/; \
@@ -280,16 +282,16 @@ git archive $(LOCKSTEP_RELEASE) rtl design.json | tar -x -C $(1)/release \
   || { echo "lockstep: FAIL, git archive $(LOCKSTEP_RELEASE) rtl design.json"; exit 1; }; \
 release_files=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1)/release/design.json files); \
 release_include=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1)/release/design.json inc); \
-echo "lockstep: release 3.0 is $$(git rev-parse $(LOCKSTEP_RELEASE)^{commit}) with $$(echo $$release_files | wc -w) files;" \
+echo "lockstep: $(LOCKSTEP_NAME) is $$(git rev-parse $(LOCKSTEP_RELEASE)^{commit}) with $$(echo $$release_files | wc -w) files;" \
   "the working tree's copy$(if $(2), with $(2),) has $(words $(RTL)), and its rtl folder differs from the release's in $$(diff -rq $(1)/release/rtl $(1)/work/rtl | wc -l) files"; \
 sed -i -E 's/^(\s*module\s+)$(TOP)\b/\1$(TOP)_work/' $(addprefix $(1)/work/,$(RTL)); \
 [ "$$(cat $(addprefix $(1)/work/,$(RTL)) | grep -cE '^\s*module\s+$(TOP)_work\b')" -eq 1 ] \
   || { echo "lockstep: FAIL, the working tree's RTL has no single module $(TOP)"; exit 1; }; \
 modules=$$(cd $(1)/release && sed -n -E 's/^\s*module\s+(\w+).*/\1/p' $$release_files | sort -u | paste -s -d '|'); \
-[ -n "$$modules" ] || { echo "lockstep: FAIL, no module in release 3.0's RTL"; exit 1; }; \
+[ -n "$$modules" ] || { echo "lockstep: FAIL, no module in $(LOCKSTEP_NAME)'s RTL"; exit 1; }; \
 (cd $(1)/release && sed -i -E "s/\b($$modules)\b/$(LOCKSTEP_PREFIX)\1/g" $$release_files); \
 if (cd $(1)/release && grep -hE '^\s*module\s+' $$release_files | grep -vE '^\s*module\s+$(LOCKSTEP_PREFIX)'); then \
-  echo "lockstep: FAIL, modules of release 3.0 left without the prefix"; exit 1; fi; \
+  echo "lockstep: FAIL, modules of $(LOCKSTEP_NAME) left without the prefix"; exit 1; fi; \
 printf '%s\n' $(MODEL_OPTIONS) \
   $(foreach folder,$(INCLUDE),-I $(1)/work/$(folder)) $(addprefix $(1)/work/,$(RTL)) \
   $$(for folder in $$release_include; do echo "-I $(1)/release/$$folder"; done) \
@@ -337,7 +339,7 @@ for run in $(1); do \
   fi; \
 done; \
 if [ $$failed -ne 0 ]; then echo "lockstep: FAIL, $$failed of $(words $(1)) runs, see $(LOCKSTEP)/rtl"; exit 1; fi; \
-echo "lockstep: PASS, $(words $(1)) runs equal to release 3.0 at every output port"
+echo "lockstep: PASS, $(words $(1)) runs equal to $(LOCKSTEP_NAME) at every output port"
 endef
 
 # each tests/cases/lockstep_*.patch changes a copy of the working tree's RTL,
@@ -412,3 +414,170 @@ mutant-equivalence:
 	  echo "$$case: eqcheck exit $$status, $$(grep -m 1 'Verdict' $$proof/eqcheck.log | sed 's/.*Verdict: //' | cut -c 1-160)"; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# EQUIVALENCE WITH RELEASE 3.1, BAD INPUT
+# A copy of the working tree's RTL with the patch $(2) is the reference of the
+# equivalence job (tools.mk) against the netlist $(3) with its stages $(4),
+# and eqcheck must end with exit 1, not equivalent; no answer (exit 2) is not
+# caught. $(1) working folder (real path)
+define equivalence_case
+rm -rf $(1)
+mkdir -p $(1)/rtl_copy
+cp -r --parents $(INCLUDE) $(RTL) $(1)/rtl_copy/
+patch -s -p1 -d $(1)/rtl_copy < $(2)
+$(call equivalence_job,$(1)/proof,$(TOP),$(addprefix $(1)/rtl_copy/,$(RTL)),$(LIBERTY),$(3),$(4),$(addprefix $(1)/rtl_copy/,$(INCLUDE)))
+@start=$$(date +%s); cd $(1)/proof && $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+if [ $$status -ne 1 ]; then echo "$(2): not caught (eqcheck exit $$status), $$(tail -n 1 eqcheck.log)"; exit 1; fi; \
+echo "$(2): caught, eqcheck exit 1 after $$(( $$(date +%s) - start )) s, $$(grep -m 1 'Found difference for PO' eqcheck.log | sed 's/.*\[eqcheck\] //')"
+endef
+
+# RELEASE 3.1'S BENCH
+# Release 3.1's bench, model and design.json, written by git archive of
+# commit 0ca3839, run unchanged on the working tree's RTL and on a netlist:
+# every run of that design.json's plusargs list, with +period_ns of its first
+# clock added last as the sign-off command adds it, and the release's tree as
+# the working folder. The RTL runs in Verilator with the options of the
+# sign-off command's bench build (Verilator's own --binary in place of its
+# make step) and the kit's models of the clock gate cell and the SRAMs, where
+# the sign-off command writes its clock gate model from the Liberty; each run
+# takes +verilator+seed+1 first, as there. A netlist runs in poppy with the
+# kit's cell models, as the workload activity does: Verilator on the kit's
+# flip-flop models put sb_out a cycle early on the synthesized netlist, and
+# the sign-off command's own gate-level runs take cells written from the
+# Liberty. A run passes on exit 0 with BENCH PASS as the bench's last line and
+# no BENCH FAIL or %Error. The release's commit must be in the history.
+RELEASE_BENCH_COMMIT := 0ca3839
+RELEASE_BENCH_NAME := release 3.1
+RELEASE_BENCH := $(CHECKS)/release_3_1_bench
+RELEASE_BENCH_JOBS := 4
+VERILATOR ?= verilator
+VERILATOR_BENCH := $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 4
+VERILATOR_MODELS := $(filter-out +define+FUNCTIONAL -nospecify,$(MODEL_OPTIONS))
+
+# $(1) design.json, $(2) keys: the entry, a list one item a line
+release_field = python3 -c 'import functools, json, sys; value = functools.reduce(lambda value, key: value[int(key)] if isinstance(value, list) else value[key], sys.argv[2:], json.load(open(sys.argv[1]))); print("\n".join(value) if isinstance(value, list) else value)' $(1) $(2)
+
+# $(1) folder (real path); writes $(1)/release with release 3.1's bench, model
+# and design.json, and $(1)/plusargs.txt with its runs, one a line
+define release_bench_sources
+git cat-file -e $(RELEASE_BENCH_COMMIT)^{commit} 2>/dev/null || { \
+  echo "release bench: FAIL, commit $(RELEASE_BENCH_COMMIT) ($(RELEASE_BENCH_NAME)) is not in this clone's history; fetch the whole history (git fetch --unshallow) and run again"; exit 1; }; \
+rm -rf $(1); \
+mkdir -p $(1)/release; \
+git archive $(RELEASE_BENCH_COMMIT) tb model design.json | tar -x -C $(1)/release \
+  || { echo "release bench: FAIL, git archive $(RELEASE_BENCH_COMMIT) tb model design.json"; exit 1; }; \
+$(call release_field,$(1)/release/design.json,bench plusargs) > $(1)/plusargs.txt \
+  || { echo "release bench: FAIL, no bench plusargs in $(RELEASE_BENCH_NAME)'s design.json"; exit 1; }
+endef
+
+# $(1) folder with the release's tree, $(2) RTL files, $(3) include folders
+# (real paths); builds $(1)/rtl/obj/bench
+define release_bench_verilate
+mkdir -p $(1)/rtl; \
+(cd $(1)/release && $(VERILATOR_BENCH) --Mdir $(1)/rtl/obj -o bench \
+  --top-module $$($(call release_field,design.json,bench top)) $(VERILATOR_MODELS) \
+  $$(for bench_inc in $$($(call release_field,design.json,bench inc)); do echo "-I$(1)/release/$$bench_inc"; done) \
+  $(foreach folder,$(3),-I$(folder)) $(2) $$($(call release_field,design.json,bench files))) > $(1)/rtl/build.log 2>&1 \
+  || { echo "release bench: FAIL, Verilator does not build $(RELEASE_BENCH_NAME)'s bench on $(1), see $(1)/rtl/build.log"; \
+    grep -m 3 '%Error' $(1)/rtl/build.log; exit 1; }
+endef
+
+# $(1) folder with the release's tree, $(2) netlist (real path); writes
+# $(1)/netlist/run.f with the kit's models, the netlist and the release's bench
+define release_bench_netlist
+mkdir -p $(1)/netlist; \
+printf '%s\n' $(MODEL_OPTIONS) $(2) \
+  $$(for bench_inc in $$($(call release_field,$(1)/release/design.json,bench inc)); do echo "-I $(1)/release/$$bench_inc"; done) \
+  $$(for bench_file in $$($(call release_field,$(1)/release/design.json,bench files)); do echo "$(1)/release/$$bench_file"; done) \
+  > $(1)/netlist/run.f
+endef
+
+# $(1) folder with the release's tree, $(2) rtl or netlist, $(3) plusargs file,
+# $(4) runs side by side; each run leaves NAME.log and NAME.exit (exit code
+# and milliseconds) in $(1)/$(2), named as the sign-off command names it
+define release_bench_runs
+period=$$($(call release_field,$(1)/release/design.json,clocks 0 period_ns)); \
+top=$$($(call release_field,$(1)/release/design.json,bench top)); \
+case $(2) in \
+rtl) command="$(1)/rtl/obj/bench +verilator+seed+1";; \
+*) command="$(SIMULATOR) sim -f $(1)/netlist/run.f --top $$top --threads 4 --build-threads 4";; \
+esac; \
+xargs -d '\n' -P $(4) -I {} sh -c ' \
+  name=$$(echo "$$3" | sed "s/^+//; s/ +/,/g"); \
+  start=$$(date +%s%N); \
+  (cd "$$1/release" && $$2 $$3 +period_ns=$$4) > "$$1/$$5/$$name.log" 2>&1; \
+  echo "$$? $$(( ($$(date +%s%N) - start) / 1000000 ))" > "$$1/$$5/$$name.exit"' \
+  sh $(1) "$$command" {} $$period $(2) < $(3)
+endef
+
+# the bench's last line, without the summaries and the simulator's report
+release_bench_last = grep -v -E '^(RESULT |FIGURE |- (Verilator|S i m u l a t i o n|.*: Verilog ))' $(1) | tail -n 1
+
+# $(1) folder, $(2) rtl or netlist; a line a run; fails unless every run
+# passed
+define release_bench_verdicts
+failed=0; \
+while IFS= read -r entry; do \
+  name=$$(echo "$$entry" | sed 's/^+//; s/ +/,/g'); \
+  log=$(1)/$(2)/$$name.log; \
+  read -r status ms 2>/dev/null < $(1)/$(2)/$$name.exit || status=none; \
+  last=$$($(call release_bench_last,$$log)); \
+  if [ "$$status" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e '^BENCH FAIL' -e '%Error' $$log; then \
+    echo "$(2) $$name: BENCH PASS in $$ms ms"; \
+  else \
+    failed=$$((failed + 1)); \
+    echo "$(2) $$name: FAIL (exit $$status, $$(grep -m 1 -e '^BENCH FAIL' -e '%Error' $$log || echo "last line $$last"))"; \
+    grep -m 3 '^MISMATCH ' $$log; \
+  fi; \
+done < $(1)/plusargs.txt; \
+if [ $$failed -ne 0 ]; then echo "release bench: FAIL, $$failed of $$(wc -l < $(1)/plusargs.txt) runs on the $(2), see $(1)/$(2)"; exit 1; fi; \
+echo "release bench: PASS, $$(wc -l < $(1)/plusargs.txt) runs of $(RELEASE_BENCH_NAME)'s bench on the $(2)"
+endef
+
+# $(1) netlist or nothing; every run of the release's list on the working
+# tree's RTL and, when named, on the netlist
+define release_bench
+folder=$$(realpath -m $(RELEASE_BENCH))/working_tree; \
+$(call release_bench_sources,$$folder); \
+echo "release bench: $(RELEASE_BENCH_NAME) is $$(git rev-parse $(RELEASE_BENCH_COMMIT)^{commit}), $$(wc -l < $$folder/plusargs.txt) runs at" \
+  "$$($(call release_field,$$folder/release/design.json,clocks 0 period_ns)) ns; its tb and model differ from the working tree's in" \
+  "$$(diff -rq $$folder/release/tb tb | wc -l) and $$(diff -rq $$folder/release/model model | wc -l) files"; \
+start=$$(date +%s); \
+$(call release_bench_verilate,$$folder,$(abspath $(RTL)),$(abspath $(INCLUDE))); \
+echo "release bench: Verilator built the bench on the working tree's RTL in $$(( $$(date +%s) - start )) s"; \
+$(call release_bench_runs,$$folder,rtl,$$folder/plusargs.txt,$(RELEASE_BENCH_JOBS)); \
+status=0; \
+( $(call release_bench_verdicts,$$folder,rtl) ) || status=1; \
+$(if $(1),$(call release_bench_netlist,$$folder,$(abspath $(1))); \
+$(call release_bench_runs,$$folder,netlist,$$folder/plusargs.txt,1); \
+( $(call release_bench_verdicts,$$folder,netlist) ) || status=1;) \
+exit $$status
+endef
+
+# each tests/cases/release_bench_*.patch changes a copy of the working tree's
+# RTL, on which the run that its "Test:" line names must fail with the bench's
+# own MISMATCH and BENCH FAIL
+define release_bench_cases
+for case in tests/cases/release_bench_*.patch; do \
+  if [ ! -e "$$case" ]; then echo "release-3-1-bench: no case in tests/cases"; exit 1; fi; \
+  run=$$(sed -n 's/^Test: //p' $$case); \
+  if [ -z "$$run" ]; then echo "$$case: no Test: line"; exit 1; fi; \
+  folder=$$(realpath -m $(RELEASE_BENCH))/$$(basename $$case .patch); \
+  $(call release_bench_sources,$$folder); \
+  grep -qx -- "+test=$$run" $$folder/plusargs.txt || { echo "$$case: $$run is no run of $(RELEASE_BENCH_NAME)'s bench"; exit 1; }; \
+  echo "+test=$$run" > $$folder/case.txt; \
+  mkdir -p $$folder/copy; \
+  cp -r --parents $(INCLUDE) $(RTL) $$folder/copy/; \
+  patch -s -p1 -d $$folder/copy < $$case || { echo "$$case: does not apply"; exit 1; }; \
+  $(call release_bench_verilate,$$folder,$(addprefix $$folder/copy/,$(RTL)),$(addprefix $$folder/copy/,$(INCLUDE))); \
+  $(call release_bench_runs,$$folder,rtl,$$folder/case.txt,1); \
+  log=$$folder/rtl/test=$$run.log; \
+  read -r status ms 2>/dev/null < $$folder/rtl/test=$$run.exit || status=none; \
+  if [ "$$status" != 0 ] && grep -q '^MISMATCH ' $$log && grep -q '^BENCH FAIL' $$log; then \
+    echo "$$case: caught by $$run on the RTL, $$(grep -m 1 '^MISMATCH ' $$log), $$(grep -m 1 '^BENCH FAIL' $$log)"; \
+  else \
+    echo "$$case: not caught by $$run (exit $$status, last line $$($(call release_bench_last,$$log)))"; exit 1; \
+  fi; \
+done
+endef
