@@ -4,7 +4,7 @@
     "rtl/reset_synchronizer.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_2p_256x32.sv",
-    "rtl/sram_1p_512x64.sv",
+    "rtl/sram_1p_x64.sv",
     "rtl/softbit_passthrough.sv",
     "rtl/sample_input.sv",
     "rtl/sine_table.sv",
@@ -22,6 +22,7 @@
     "rtl/config_parser.sv",
     "rtl/record_output.sv",
     "rtl/history_port.sv",
+    "rtl/contrail_bht.sv",
     "rtl/contrail_bht_512.sv"
   ],
   "inc": [
