@@ -461,7 +461,7 @@ check-floorplan: $(BUILD)/placed.odb
 	@$(CHECK_FLOORPLAN) $(FLOORPLAN_SETTINGS) --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def \
 	  > $(BUILD)/floorplan_check.txt; status=$$?; cat $(BUILD)/floorplan_check.txt; exit $$status
 	@for name in $$(sed -n 's/^PASS \([a-z_]*\):.*/\1/p' $(BUILD)/floorplan_check.txt); do \
-	  ls $(FLOORPLAN_CASES)/floorplan_$$name.* tests/cases/floorplan_$$name.* > /dev/null 2>&1 \
+	  [ -n "$$(ls $(FLOORPLAN_CASES)/floorplan_$$name.* tests/cases/floorplan_$$name.* 2>/dev/null)" ] \
 	    || { echo "the $$name check has no bad input in $(FLOORPLAN_CASES)"; exit 1; }; \
 	done
 	@for case in $(FLOORPLAN_CASES)/floorplan_*; do \

@@ -5,7 +5,7 @@
 
 # latitude of the inner row's south halo, down to a row edge
 proc north_halo_y {} {
-  set inst [find_macro $::one_port_master u_state_ram?u_macro]
+  set inst [find_macro $::one_port_master ${::core_prefix}u_state_ram?*u_macro]
   set row [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
   set core_y0 [lindex [core_box] 1]
   set y [expr {[lindex [box_microns [$inst getBBox]] 1] - $::macro_halo}]
@@ -41,7 +41,7 @@ proc clock_regions_setup {} {
   set ::history_channel_box [history_channel_box]
   set ::inner_gap_box [inner_gap_box]
   set ::band_y1 [expr {[lindex $::inner_gap_box 1] - $::macro_halo}]
-  set south [find_macro $::two_port_master u_segment_ram?u_macro]
+  set south [find_macro $::two_port_master ${::core_prefix}u_segment_ram?*u_macro]
   set ::band_middle [expr {([lindex [box_microns [$south getBBox]] 3] + $::macro_halo + $::band_y1) / 2}]
   set ::corridor_x0 [lindex [corridor_box] 0]
 }

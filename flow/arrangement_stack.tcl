@@ -4,7 +4,7 @@
 
 # latitude of the stack's south halo, below the gain RAM, down to a row edge
 proc north_halo_y {} {
-  set inst [find_macro $::one_port_master u_gain_ram?u_macro]
+  set inst [find_macro $::one_port_master ${::core_prefix}u_gain_ram?*u_macro]
   set row [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
   set core_y0 [lindex [core_box] 1]
   set y [expr {[lindex [box_microns [$inst getBBox]] 1] - $::macro_halo}]

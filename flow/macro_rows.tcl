@@ -6,8 +6,8 @@ read_db $results/floorplan.odb
 set block [ord::get_db_block]
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 
-set segment [find_macro $two_port_master u_segment_ram?u_macro]
-set difference [find_macro $two_port_master u_difference_ram?u_macro]
+set segment [find_macro $two_port_master ${core_prefix}u_segment_ram?*u_macro]
+set difference [find_macro $two_port_master ${core_prefix}u_difference_ram?*u_macro]
 lassign [north_macros] state gain history_phase history_timing
 
 proc width_of {inst} { return [microns [[$inst getMaster] getWidth]] }
@@ -63,6 +63,40 @@ foreach inst [list $segment $difference $state $gain $history_phase $history_tim
   create_blockage -region [list $x0 $y0 $x1 $y1]
 }
 cut_rows -halo_width_x $corridor_halo -halo_width_y $macro_halo
+
+# A row that ends less than 1 um from a halo above or below it loses its
+# part beside the macro. Flush with the north edge of this core, the outer
+# row's halo begins 0.34 um above a row edge, and the grid could put no via
+# stack on that row's VSS rail under the halo's edge.
+proc trim_rows_near {x0 y0 x1 y1 clearance} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    lassign [box_microns [$row getBBox]] row_x0 row_y0 row_x1 row_y1
+    if {$row_x1 <= $x0 || $row_x0 >= $x1} continue
+    if {!($row_y1 > $y0 - $clearance && $row_y1 <= $y0) && !($row_y0 < $y1 + $clearance && $row_y0 >= $y1)} continue
+    set site [$row getSite]
+    set site_width [microns [$site getWidth]]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    foreach {part_x0 part_x1} [list $row_x0 $x0 $x1 $row_x1] {
+      set count [expr {int(floor(($part_x1 - $part_x0) / $site_width + 1e-6))}]
+      if {$part_x1 <= $part_x0 || $count < 1} continue
+      if {$part_x0 == $x1} {
+        set part_x0 [expr {$row_x0 + ceil(($x1 - $row_x0) / $site_width - 1e-6) * $site_width}]
+        set count [expr {int(floor(($row_x1 - $part_x0) / $site_width + 1e-6))}]
+      }
+      odb::dbRow_create $block ${name}_[expr {$part_x0 == $row_x0 ? "west" : "east"}] $site \
+        [ord::microns_to_dbu $part_x0] [ord::microns_to_dbu $row_y0] $orient HORIZONTAL $count [$site getWidth]
+    }
+  }
+}
+foreach inst [list $segment $difference $state $gain $history_phase $history_timing] {
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  set margin [box_microns [$inst getHalo]]
+  trim_rows_near [expr {$x0 - [lindex $margin 0]}] [expr {$y0 - [lindex $margin 1]}] \
+    [expr {$x1 + [lindex $margin 2]}] [expr {$y1 + [lindex $margin 3]}] 1.0
+}
 
 # No rows in the gaps between the macros of a row, out to their halos. Their
 # rails would take a stacked via up to each TopMetal1 strap across the gap,

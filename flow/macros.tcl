@@ -6,8 +6,8 @@ read_db $results/floorplan.odb
 set block [ord::get_db_block]
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 
-set segment [find_macro $two_port_master u_segment_ram?u_macro]
-set difference [find_macro $two_port_master u_difference_ram?u_macro]
+set segment [find_macro $two_port_master ${core_prefix}u_segment_ram?*u_macro]
+set difference [find_macro $two_port_master ${core_prefix}u_difference_ram?*u_macro]
 lassign [north_macros] state gain history_phase history_timing
 
 proc width_of {inst} { return [microns [[$inst getMaster] getWidth]] }

@@ -36,7 +36,7 @@ proc place_column {names x center layer size pitch} {
 # Both columns are centred on the logic band between the south row and the
 # stack. The east edge has no macro, so its pins stand twice as far apart,
 # one to a row or so, and their buffers stand in line with them.
-set segment [find_macro $two_port_master u_segment_ram?u_macro]
+set segment [find_macro $two_port_master ${core_prefix}u_segment_ram?*u_macro]
 set band_y0 [expr {[lindex [box_microns [$segment getBBox]] 3] + $macro_halo}]
 set band_y1 [north_halo_y]
 set band_center [expr {($band_y0 + $band_y1) / 2.0}]

@@ -58,8 +58,8 @@ proc matching {pattern} {
 # so that the 196 wires of each stage keep their tracks
 lassign [corridor_box] corridor_x0 core_y0 corridor_x1 core_y1
 set split_y [north_halo_y]
-register_region south_stage $corridor_x0 $core_y0 $corridor_x1 $split_y [matching u_softbit_passthrough?south_stage*]
-register_region north_stage $corridor_x0 $split_y $corridor_x1 $core_y1 [matching u_softbit_passthrough?north_stage*]
+register_region south_stage $corridor_x0 $core_y0 $corridor_x1 $split_y [matching ${core_prefix}u_softbit_passthrough?south_stage*]
+register_region north_stage $corridor_x0 $split_y $corridor_x1 $core_y1 [matching ${core_prefix}u_softbit_passthrough?north_stage*]
 create_blockage -region [list $corridor_x0 $core_y0 $corridor_x1 $core_y1] -max_density $passthrough_density
 
 # HISTORY WRITE REGISTERS
@@ -84,7 +84,7 @@ proc ram_pin_x {inst} {
 }
 
 set history_writers {}
-foreach inst [concat [matching u_history_port.history_write_data*] [matching u_history_port.history_address*]] {
+foreach inst [concat [matching ${core_prefix}u_history_port.history_write_data*] [matching ${core_prefix}u_history_port.history_address*]] {
   lappend history_writers [list $inst [ram_pin_x $inst]]
 }
 set history_writers [lmap writer [lsort -real -index 1 $history_writers] {lindex $writer 0}]
@@ -142,8 +142,8 @@ proc stack_stage {insts x0 x1 y0 y1} {
 }
 
 set stage_x0 [expr {$corridor_x0 + $corridor_lane}]
-set north_registers [matching u_softbit_passthrough?north_stage*]
-set south_registers [matching u_softbit_passthrough?south_stage*]
+set north_registers [matching ${core_prefix}u_softbit_passthrough?north_stage*]
+set south_registers [matching ${core_prefix}u_softbit_passthrough?south_stage*]
 stack_stage $north_registers $stage_x0 $corridor_x1 [expr {$core_y1 - $stage_depth}] $core_y1
 stack_stage $south_registers $stage_x0 $corridor_x1 [expr {$split_y - $stage_depth}] $split_y
 

@@ -25,7 +25,7 @@ proc core_box {} {
 
 proc north_macros {} {
   set master $::one_port_master
-  return [lmap name {u_state_ram u_gain_ram u_history_phase_ram u_history_timing_ram} {find_macro $master $name?u_macro}]
+  return [lmap name {u_state_ram u_gain_ram u_history_phase_ram u_history_timing_ram} {find_macro $master $::core_prefix$name?*u_macro}]
 }
 
 # corridor: full-height strip east of every macro and its corridor-side halo

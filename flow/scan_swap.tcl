@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $twins $master]} continue
   set name [$inst getName]
-  if {[string match u_reset_synchronizer?* $name]} {
+  if {[string match ${core_prefix}u_reset_synchronizer?* $name]} {
     incr kept
     continue
   }

@@ -6,6 +6,7 @@ if {[info exists ::env(CONFIG)]} {
   set config $::env(CONFIG)
 }
 set top_module contrail_bht
+set core_prefix {} ;# hierarchy above the units in the netlist's names
 set func_sdc constraints/contrail_bht_func.sdc
 
 # LIBRARIES

@@ -72,7 +72,7 @@ source scripts/gate_timing.tcl
 measure_clock_gates $report_name.gates.txt $report_name.txt
 if {$mode eq "func"} {
   source scripts/nco_slack.tcl
-  measure_nco_slack u_derotator.u_nco $report_name.txt
+  measure_nco_slack ${core_prefix}u_derotator.u_nco $report_name.txt
 }
 
 # TWO-CYCLE READS

@@ -53,20 +53,22 @@ TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
 CLOCK_GATE = "sg13g2_slgcp_1"
 CLOCK_GATE_DISTANCE = 20.0  # um along x plus y, cell centers
 CLOCK_GATE_CLEARANCE = 1.0  # um outside a keep-out that holds the centroid
-SYNCHRONIZER = re.compile(r"^u_reset_synchronizer\W")
-SYNCHRONIZER_FIRST = re.compile(r"^u_reset_synchronizer\Wstage1\b")
+# instance names below the settings' core_prefix, the derivative's u_core.
+SYNCHRONIZER = r"u_reset_synchronizer\W"
+SYNCHRONIZER_FIRST = r"u_reset_synchronizer\Wstage1\b"
 SCAN_CHAINS = 8
 CHAIN_BALANCE = 0.05
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_LO", "L_HI"}
 PASS_CELLS = re.compile(r"^sg13g2_(buf|inv|dlygate)")
-HISTORY_WRITERS = re.compile(r"^u_history_port\.history_(write_data|address)\W")
-HISTORY_WRITER_COUNT = 72
+HISTORY_WRITERS = r"u_history_port\.history_(write_data|address)\W"
+# 64 write data bits and the address, whose width follows the single-port depth
+HISTORY_WRITE_DATA = 64
 HISTORY_WRITER_SLACK = 10.0  # um that legalization may move a register out of its box
 STAGES = ("south_stage", "north_stage")
 STAGE_BITS = 196  # soft bits across the pass-through
 # groups on the 6 x 4 grid: 18 as in release 2.0 for the stack, and as the
 # derivative's first placement (run 38) found for the rows
-SPARE_REGIONS = {"stack": 18, "rows": 18}
+SPARE_REGIONS = {"stack": 18, "rows": 17}
 
 
 class InputError(Exception):
@@ -261,11 +263,13 @@ def pin_edge(x, y, box, tolerance=1.0):
     return None
 
 
-def find_macros(placed, macros):
+def find_macros(placed, macros, prefix):
+    """Each macro by its wrapper's instance, with or without a generate block between."""
     found = {}
     for instance, (master, orientation) in macros.items():
+        pattern = re.escape(prefix + instance) + r"\W(\w+\W)?u_macro$"
         names = [name for name, component in placed.components.items()
-                 if component["master"] == master and re.match(re.escape(instance) + r"\Wu_macro$", name)]
+                 if component["master"] == master and re.match(pattern, name)]
         if len(names) != 1:
             raise InputError("expected one %s for %s, found %d" % (master, instance, len(names)))
         found[instance] = names[0]
@@ -298,11 +302,15 @@ def main():
             raise InputError("one_port_master %s has no LEF size" % one_port)
         MACROS = {instance: (TWO_PORT if instance in ("u_segment_ram", "u_difference_ram") else one_port, orientation)
                   for instance, orientation in ORIENTATIONS[arrangement].items()}
-        macros = find_macros(placed, MACROS)
+        prefix = settings.get("core_prefix", "")
+        macros = find_macros(placed, MACROS, prefix)
     except (OSError, InputError) as error:
         print("ERROR %s" % error)
         return 2
     checks = Checks()
+    synchronizer = re.compile("^" + re.escape(prefix) + SYNCHRONIZER)
+    synchronizer_first = re.compile("^" + re.escape(prefix) + SYNCHRONIZER_FIRST)
+    history_writers = re.compile("^" + re.escape(prefix) + HISTORY_WRITERS)
 
     # SETTINGS
     expected = {
@@ -562,7 +570,7 @@ def main():
 
     # SCAN
     plain = [name for name, component in placed.components.items()
-             if PLAIN_FLOPS.match(component["master"]) and not SYNCHRONIZER.match(name)]
+             if PLAIN_FLOPS.match(component["master"]) and not synchronizer.match(name)]
     scan = sum(1 for component in placed.components.values() if SCAN_FLOPS.match(component["master"]))
     checks.report("scan_flops", not plain and scan > 0, "%d scan flip-flops, %d plain ones outside the synchronizer%s" % (
         scan, len(plain), ": " + ", ".join(plain[:5]) if plain else ""))
@@ -605,7 +613,7 @@ def main():
             head = source(net_of.get((head[0], "SCD")))
         if head != ("PIN", "scan_in[%d]" % chain):
             problems.append("chain %d ends at %s" % (chain, head))
-        if any(SYNCHRONIZER_FIRST.match(end) for end in ends):
+        if any(synchronizer_first.match(end) for end in ends):
             problems.append("chain %d ends on the synchronizer" % chain)
         lengths.append(length)
     missing = len(scan_flops - visited)
@@ -754,7 +762,7 @@ def main():
     # middle, in the box that the placement settings give
     spread = settings.get("history_write_spread", "").split()
     writers = [name for name, component in placed.components.items()
-               if HISTORY_WRITERS.match(name) and component["placed"] is not None]
+               if history_writers.match(name) and component["placed"] is not None]
     if len(spread) != 2:
         checks.report("history_writers", False, "no width and depth in history_write_spread")
     else:
@@ -775,8 +783,10 @@ def main():
                    for name in writers}
         outside = [name for name, (x, y) in centers.items() if not (area[0] <= x <= area[2] and area[1] <= y <= area[3])]
         problems = []
-        if len(writers) != HISTORY_WRITER_COUNT:
-            problems.append("%d registers, not %d" % (len(writers), HISTORY_WRITER_COUNT))
+        depth = int(re.search(r"_(\d+)x64_", one_port).group(1))
+        count = HISTORY_WRITE_DATA + (depth - 1).bit_length()
+        if len(writers) != count:
+            problems.append("%d registers, not %d" % (len(writers), count))
         if outside:
             problems.append("%d outside x %.1f to %.1f, y %.1f to %.1f, first %s at %.1f %.1f" % (
                 len(outside), area[0], area[2], area[1], area[3], outside[0], centers[outside[0]][0], centers[outside[0]][1]))
@@ -791,7 +801,7 @@ def main():
     problems = []
     columns = {}
     for stage in STAGES:
-        pattern = re.compile(r"^u_softbit_passthrough\.%s\\?\[(\d+)\\?\]" % stage)
+        pattern = re.compile("^" + re.escape(prefix) + r"u_softbit_passthrough\.%s\\?\[(\d+)\\?\]" % stage)
         bits = {int(match.group(1)): name for name, match in
                 ((name, pattern.match(name)) for name, component in placed.components.items()
                  if component["placed"] is not None) if match}

@@ -1,1 +1,1 @@
-s/^\(    - u_state_ram\.u_macro .* + HALO \)[0-9]* /\110000 /
+s/^\(    - u_state_ram\.\(g_256\.\)\?u_macro .* + HALO \)[0-9]* /\110000 /

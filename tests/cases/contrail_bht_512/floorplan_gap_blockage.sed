@@ -1,0 +1,1 @@
+/^    - PLACEMENT + SOFT RECT ( 789280 /d

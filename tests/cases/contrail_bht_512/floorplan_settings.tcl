@@ -1,0 +1,1 @@
+set north_gap 40
