@@ -73,11 +73,16 @@ proc regions_apart {a b} {
   return [expr {[lsort [list $a $b]] in {{history inner_band} {history south_band}}}]
 }
 
+# The channel holds few registers on the free clock, and the tree builder
+# may give them no leaf buffer of their own. A pin that faces the channel
+# therefore takes its feed from a leaf in the channel or in the inner band,
+# whose clock reaches it through the inner gap; its own buffer stands in
+# front of it in the channel.
 proc facing_area {iterm} {
   lassign [pin_front $iterm] x y
   lassign $::history_channel_box x0 y0 x1 y1
   if {$y > $y0 && $y < $y1} {
-    return [list $x0 $y0 [expr {$x1 + $::corridor_halo}] $y1]
+    return [list $x0 $::band_middle [expr {$x1 + $::corridor_halo}] $y1]
   }
   lassign [core_box] core_x0 core_y0 core_x1
   if {$y >= $::band_y1} {
