@@ -31,6 +31,7 @@ RUNS ?= runs
 # the last value that the settings give a name, the configuration's own first
 setting = $(shell sed -n 's/^set $(1) \([^ ;]*\).*/\1/p' flow/settings.tcl $(CONFIG_SETTINGS) | tail -n 1)
 ARRANGEMENT := $(call setting,macro_arrangement)
+CORE_PREFIX := $(call setting,core_prefix)
 MACRO_SCRIPT := $(call setting,macro_script)
 
 # DESIGN
@@ -160,7 +161,8 @@ TIMING := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS),$(BUILD)/ti
 timing: $(TIMING)
 	python3 scripts/timing_summary.py $(BUILD)
 	python3 scripts/path_classes.py $(foreach corner,$(CORNERS),"func, $(corner)=$(BUILD)/timing/func_$(corner).endpoints.csv") \
-	  $(if $(TWO_CYCLE),$(foreach corner,$(CORNERS),--two-cycle $(BUILD)/timing/func_$(corner).two_cycle.csv))
+	  $(if $(TWO_CYCLE),$(foreach corner,$(CORNERS),--two-cycle $(BUILD)/timing/func_$(corner).two_cycle.csv)) \
+	  $(if $(CORE_PREFIX),--prefix $(CORE_PREFIX))
 
 $(BUILD)/extract.md5: $(BUILD)/fill.odb FORCE
 	$(call stamp,$(BUILD)/fill.def flow/extract.tcl scripts/outline.tcl $(FLOW))

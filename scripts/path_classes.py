@@ -38,6 +38,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("endpoints", nargs="+", help="LABEL=FILE, an endpoints table of the timing session")
     parser.add_argument("--limit", type=float, default=0.0, help="count endpoints under this slack in ns")
+    parser.add_argument("--prefix", default="", help="hierarchy above the units in the names, the derivative's u_core.")
     parser.add_argument("--two-cycle", action="append", default=[],
                         help="the timing session's two-cycle endpoints, one for each endpoints table in turn")
     args = parser.parse_args()
@@ -83,7 +84,9 @@ def main():
                     return 1
                 if slack >= args.limit:
                     continue
-                name = classify(row[1], row[2], two_cycle)
+                start, end = (pin[len(args.prefix):] if pin.startswith(args.prefix) else pin for pin in row[1:3])
+                name = classify(start, end, {pin[len(args.prefix):] if pin.startswith(args.prefix) else pin
+                                             for pin in two_cycle})
                 worst, count, units, example = rows.get(name, (slack, 0, set(), (row[1], row[2])))
                 if slack <= worst:
                     worst, example = slack, (row[1], row[2])
