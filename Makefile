@@ -610,6 +610,9 @@ release_targets = python3 scripts/release_targets.py --signoff-report $(1) --out
   --route-overflow $(4)
 $(BUILD)/route_overflow.txt: $(BUILD)/global_route.odb
 	$(call route_overflow,$(BUILD)/global_route.log,$@)
+# a last route that is incremental over an overflow gives no count, and run
+# 38's log excerpt must fail so
+ROUTE_OVERFLOW_CASE := tools/excerpts/global_route_incremental.txt
 .PHONY: check-targets
 check-targets: $(BUILD)/route_overflow.txt
 	@$(call release_targets,$(SIGNOFF_REPORT),$(BUILD)/outline.txt,$(BUILD)/synth_counts.txt,$<) \
@@ -633,6 +636,10 @@ check-targets: $(BUILD)/route_overflow.txt
 	@for name in $$(sed -n 's/^PASS \([a-z_]*\):.*/\1/p' $(BUILD)/targets.txt); do \
 	  ls tests/cases/targets_$$name.* > /dev/null 2>&1 || { echo "the $$name target has no bad input in tests/cases"; exit 1; }; \
 	done
+	@if python3 tools/route_overflow.py $(ROUTE_OVERFLOW_CASE) > $(BUILD)/case_route_overflow.txt 2>&1 \
+	  || ! grep -q 'incremental over an overflow' $(BUILD)/case_route_overflow.txt; then \
+	  echo "$(ROUTE_OVERFLOW_CASE): not caught, $$(cat $(BUILD)/case_route_overflow.txt)"; exit 1; \
+	fi; echo "$(ROUTE_OVERFLOW_CASE): caught, $$(cat $(BUILD)/case_route_overflow.txt)"
 
 # TopMetal2 spacing (TM2.bR) with the chip's supply pairs drawn over the final
 # GDS; the bad pair geometry in tests/cases must fail
