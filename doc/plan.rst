@@ -2161,6 +2161,33 @@ their pins south to the predictor, the history bus leaving the channel
 through the inner row's gap. The floorplan script checks every figure and
 stops where one is missed.
 
+The rows stand flush with the west edge, as in release 2.0, the phase RAM
+west of the timing RAM and the state RAM west of the gain RAM, all R0, with
+60 um gaps that hold no rows and a soft blockage. The data flow sets the
+rest:
+
+* The predictor reads the state and gain RAMs and fills the band under the
+  inner row, which faces it.
+* The history channel holds the history macros' interface registers under a
+  density limit of 40%. Their 73 write data and address registers stand below
+  the inner row's gap, 600 um wide and 75 um deep, in the order of their RAM
+  pins, so that the history bus reaches the channel through the gap.
+* The NCO and the register bank stay at the west pins, which are centred on
+  the band between the south row's halo and the inner row's halo.
+* The corridor runs east of the rows' 10 um halo, 120 um wide, with stage 1
+  below the inner row's halo latitude and stage 2 above it. The record output
+  keeps an east strip of about 89 um.
+* The tree has four regions, and the channel is apart from both bands. The
+  channel holds few registers on the free clock, so its SRAM clock pins take
+  their feed from a leaf in the channel or the band's upper half through the
+  inner gap, each with its own buffer in front of it in the channel.
+
+Run 38 gave a core of 1,848.48 x 1,232.28 um at 59.99% and a die of 1,858.08
+x 1,239.84 um (2,303,722 um2). Its global route left 109 gcell edges a track
+over the reserved capacity after the first repair, about the inner gap and
+along the west edge beside the state RAM, so the arrangement is not yet
+final (run record Floorplan of contrail_bht_512).
+
 Clock tree and power of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -365,6 +365,15 @@ after detailed routing. Area is cell area without fill.
      - 0
      - 758,367
      - release 3.1's layout, 23.05 mW, skew 0.109 ns by sign-off (:doc:`clock_skew_3_1`, :doc:`release_3_1`)
+   * - 38 contrail_bht_512, north rows (derivative)
+     - global route
+     - 0.100 / 0 flow
+     - 0.081 flow
+     - 109 edges, 109 tracks after the first repair; the last route started over 27 tracks and gave no count
+     - -
+     - 753,402 at global route
+     - first layout of the derivative, 2,303,722 um2 die; vertical overflow at the inner gap and the west
+       edge (:doc:`floorplan_512`)
 
 Release 1.1
 -----------
@@ -527,3 +536,13 @@ clock skew and the global route (:doc:`clock_skew_3_1`). The trials that
 ran on runs 34 to 37 are in those records. The global route's overflow
 and the router's DRC count of runs 34 and 35 were not kept. The
 release record, :doc:`release_3_1`, has the table against release 3.0.
+
+Contrail-BHT-512
+----------------
+
+The derivative contrail_bht_512 shares the flow with ``make
+CONFIG=contrail_bht_512``, on 8 threads. Run 38 took its first netlist
+through release 2.0's arrangement of two north rows to global route, where
+it stopped (:doc:`floorplan_512`). Its area is that of the global route's
+database, since the later stages were not reached.
+
