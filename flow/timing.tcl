@@ -15,7 +15,7 @@ foreach master $sram_masters {
 read_db $results/final.odb
 read_spef $results/final_$corner.spef
 set ::clock_tree_built 1
-read_sdc constraints/contrail_bht_$mode.sdc
+read_sdc constraints/${config}_$mode.sdc
 
 # SLACK
 set report [open $report_name.txt w]
@@ -72,5 +72,17 @@ source scripts/gate_timing.tcl
 measure_clock_gates $report_name.gates.txt $report_name.txt
 if {$mode eq "func"} {
   source scripts/nco_slack.tcl
-  measure_nco_slack u_derotator.u_nco $report_name.txt
+  measure_nco_slack ${core_prefix}u_derotator.u_nco $report_name.txt
+}
+
+# TWO-CYCLE READS
+# a derivative's constraints name the macros and capture registers of their
+# two-cycle exceptions
+if {[info exists two_cycle_macros]} {
+  source scripts/two_cycle_reads.tcl
+  measure_two_cycle_reads $two_cycle_macros $two_cycle_captures $report_name.txt $report_name.two_cycle.csv
+} else {
+  set report [open $report_name.txt a]
+  puts $report "two_cycle_reads none"
+  close $report
 }
