@@ -22,7 +22,6 @@
     "rtl/config_parser.sv",
     "rtl/record_output.sv",
     "rtl/history_port.sv",
-    "rtl/contrail_bht.sv",
     "rtl/contrail_bht_512.sv"
   ],
   "inc": [
