@@ -1,0 +1,14 @@
+source constraints/contrail_bht_func.sdc
+
+# TWO-CYCLE READS
+# The 512x64 macros give read data 6.42 ns after their clock at the slow
+# corner, against 6.457 ns that the cycle leaves after the uncertainty. The
+# RTL captures each read of these four macros at the second edge after it
+# and accesses none of them at the edge between; the bound checkers assert
+# this in every run of the bench. Every mode takes the same exception.
+set two_cycle_macros [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *]
+set two_cycle_captures [get_cells {u_predictor.state_capture* u_predictor.gain_capture* u_history_port.phase_capture* u_history_port.timing_capture*}]
+# setup at the second edge after the read
+set_multicycle_path -setup 2 -from $two_cycle_macros -to $two_cycle_captures
+# hold back at the read's own edge, where the next read can start no sooner
+set_multicycle_path -hold 1 -from $two_cycle_macros -to $two_cycle_captures
