@@ -1,9 +1,11 @@
 include = "signoff/contrail_bht_512.limits.toml"
 design = "designs/contrail_bht_512.json"
 
-# The same testbench with its checkers bound into the clock gate cells and
-# two units, which the design check does not allow in the main bench. It runs
-# every test with +gate_checks, so a build without the checkers fails.
+# The same testbench with its checkers bound into the clock gate cells, the
+# units and the RAM wrappers, which the design check does not allow in the
+# main bench. It runs every test with +gate_checks, so a build without the
+# checkers fails. read_collisions is listed here and not for contrail_bht,
+# whose release 3.1 RTL fails it.
 [[extra_bench]]
 top = "contrail_bht_tb"
 files = ["model/contrail_bht_model_pkg.sv", "tb/contrail_bht_tb.sv", "tb/contrail_bht_checkers.sv"]
@@ -21,6 +23,7 @@ plusargs = [
   "+test=short_dwells +gate_checks",
   "+test=stale_dwells +gate_checks",
   "+test=order_free_gain +gate_checks",
+  "+test=read_collisions +gate_checks",
 ]
 
 [files]

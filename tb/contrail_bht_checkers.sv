@@ -691,7 +691,9 @@ bind differential_combiner contrail_bht_combiner_gate_checks combiner_gate_check
 );
 
 // HISTORY PORT
-module contrail_bht_history_gate_checks (
+module contrail_bht_history_gate_checks #(
+  parameter int PLAN_DEPTH = 256
+) (
   input wire        clk,
   input wire        rst_n,
   input wire        scan_en,
@@ -699,11 +701,11 @@ module contrail_bht_history_gate_checks (
   input wire        readback_start,
   input wire        readback_busy,
   input wire        readback_valid,
-  input wire [3:0]  read_flight,
+  input wire [(PLAN_DEPTH > 256) ? 4 : 3:0] read_flight,
   input wire        phase_enable,
   input wire        timing_enable,
   input wire        history_write,
-  input wire [8:0]  fill,
+  input wire [$clog2(PLAN_DEPTH):0] fill,
   input wire [63:0] phase_read_data,
   input wire [63:0] timing_read_data,
   input wire [63:0] phase_capture,
@@ -712,9 +714,12 @@ module contrail_bht_history_gate_checks (
                                          // phase capture, timing capture
 );
 
+  localparam int ENTRY_BITS = $clog2(PLAN_DEPTH);
+  localparam int READ_EDGES = (PLAN_DEPTH > 256) ? 2 : 1;
+
   bit [1:0] valid_previous;
   bit [1:0] busy_previous;
-  bit       phase_read_previous;
+  bit [1:0] phase_read_previous;
   bit [1:0] timing_read_previous;
 
   always @(posedge clk) begin
@@ -724,19 +729,20 @@ module contrail_bht_history_gate_checks (
 
   // A RAM read is an enable without a write. Its word is at the RAM's
   // outputs from the edge that ends it, so the phase word is taken in the
-  // cycle after the read and the timing word a cycle later.
+  // cycle after the read and the timing word a cycle later. A 512-word read
+  // takes both in the second cycle after it.
   always @(posedge clk)
     if (rst_n !== 1'b1) begin
-      phase_read_previous <= 1'b0;
+      phase_read_previous <= '0;
       timing_read_previous <= '0;
     end else begin
-      phase_read_previous <= phase_enable & ~history_write;
+      phase_read_previous <= {phase_read_previous[0], phase_enable & ~history_write};
       timing_read_previous <= {timing_read_previous[0], timing_enable & ~history_write};
     end
 
   contrail_bht_idle_gate_check #(.GATE("u_scan_gate")) scan (
     .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[0]),
-    .idle(~readback_start & ~readback_busy | (read_flight != 4'd0) | readback_valid | dwell_record_valid)
+    .idle(~readback_start & ~readback_busy | (read_flight != '0) | readback_valid | dwell_record_valid)
   );
 
   contrail_bht_idle_gate_check #(.GATE("u_address_gate"), .DELAY(1)) address (
@@ -751,7 +757,7 @@ module contrail_bht_history_gate_checks (
 
   contrail_bht_idle_gate_check #(.GATE("u_fill_gate")) fill_count (
     .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[3]),
-    .idle(~dwell_record_valid | fill[8])
+    .idle(~dwell_record_valid | fill[ENTRY_BITS])
   );
 
   contrail_bht_idle_gate_check #(.GATE("u_phase_word_gate"), .DELAY(2)) phase_word (
@@ -764,20 +770,22 @@ module contrail_bht_history_gate_checks (
     .idle(~(readback_valid & ~valid_previous[0]) | valid_previous[0] | ~busy_previous[0])
   );
 
-  // the readback words load from the captures with read_flight[2] and [3]
+  // the readback words load from the captures with the last two flight stages
   contrail_bht_stage_gate_check #(.GATE("u_phase_capture_gate"), .WIDTH(64)) phase_capture_word (
     .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[6]),
-    .idle(~phase_read_previous), .valid(read_flight[2]), .next(phase_read_data), .held(phase_capture)
+    .idle(~phase_read_previous[READ_EDGES - 1]), .valid(read_flight[READ_EDGES + 1]), .next(phase_read_data),
+    .held(phase_capture)
   );
 
   contrail_bht_stage_gate_check #(.GATE("u_timing_capture_gate"), .WIDTH(64)) timing_capture_word (
     .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[7]),
-    .idle(~timing_read_previous[1]), .valid(read_flight[3]), .next(timing_read_data), .held(timing_capture)
+    .idle(~timing_read_previous[1]), .valid(read_flight[READ_EDGES + 2]), .next(timing_read_data),
+    .held(timing_capture)
   );
 
 endmodule
 
-bind history_port contrail_bht_history_gate_checks history_gate_checks (
+bind history_port contrail_bht_history_gate_checks #(.PLAN_DEPTH(PLAN_DEPTH)) history_gate_checks (
   .clk(clk),
   .rst_n(rst_n),
   .scan_en(scan_en),
@@ -981,7 +989,9 @@ bind pilot_tracker contrail_bht_pilot_gate_checks pilot_gate_checks (
 // the free-running clock. An estimate 1 to 5 cycles after a tracked start ends
 // a short dwell and is dropped, unless a tracking enable has ended those five
 // cycles, so only the estimates taken count for the update pipeline.
-module contrail_bht_predictor_gate_checks (
+module contrail_bht_predictor_gate_checks #(
+  parameter int PLAN_DEPTH = 256
+) (
   input wire       clk,
   input wire       rst_n,
   input wire       scan_en,
@@ -990,13 +1000,13 @@ module contrail_bht_predictor_gate_checks (
   input wire       dwell_start,
   input wire       dwell_start_tracked,
   input wire       estimate_valid,
-  input wire [7:0] next_entry,
+  input wire [$clog2(PLAN_DEPTH)-1:0] next_entry,
   input wire       state_enable,
   input wire       state_write,
-  input wire [7:0] state_address,
+  input wire [$clog2(PLAN_DEPTH)-1:0] state_address,
   input wire       gain_enable,
   input wire       gain_write,
-  input wire [7:0] gain_address,
+  input wire [$clog2(PLAN_DEPTH)-1:0] gain_address,
   input wire       transfer_wanted,
   input wire       preset_changed,
   input wire [9:0] enable                // current, divide, next, preset state, preset gain, shadow,
@@ -1006,11 +1016,14 @@ module contrail_bht_predictor_gate_checks (
   bit [5:1] tracked_previous;
   bit [5:1] short_window;
   bit [4:1] estimate_previous;
-  bit [2:1] state_read_previous;
-  bit [2:1] gain_read_previous;
+  bit [3:1] state_read_previous;
+  bit [3:1] gain_read_previous;
   int estimate_age;
   bit transfer_owed;
   bit transfer_previous;
+
+  // a 512-word read reaches the preset registers an edge later
+  localparam int PRESET_EDGE = (PLAN_DEPTH > 256) ? 3 : 2;
 
   wire tracked_start = dwell_start & dwell_start_tracked;
   wire estimate_taken = estimate_valid & (short_window == '0);
@@ -1033,8 +1046,8 @@ module contrail_bht_predictor_gate_checks (
       tracked_previous <= {tracked_previous[4:1], tracked_start};
       short_window <= track_start ? '0 : {short_window[4:1], tracked_start};
       estimate_previous <= {estimate_previous[3:1], estimate_taken};
-      state_read_previous <= {state_read_previous[1], state_read};
-      gain_read_previous <= {gain_read_previous[1], gain_read};
+      state_read_previous <= {state_read_previous[2:1], state_read};
+      gain_read_previous <= {gain_read_previous[2:1], gain_read};
       estimate_age <= estimate_taken ? 1 : (estimate_age < 1000) ? estimate_age + 1 : estimate_age;
       transfer_owed <= (tracked_start | transfer_owed) & ~dwell_due;
       if (clock_on)
@@ -1058,12 +1071,12 @@ module contrail_bht_predictor_gate_checks (
 
   contrail_bht_idle_gate_check #(.GATE("u_preset_state_gate")) preset_state (
     .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[3]),
-    .idle(~(state_enable & state_write & (state_address == next_entry)) & ~state_read_previous[2])
+    .idle(~(state_enable & state_write & (state_address == next_entry)) & ~state_read_previous[PRESET_EDGE])
   );
 
   contrail_bht_idle_gate_check #(.GATE("u_preset_gain_gate")) preset_gain (
     .clk(clk), .clock_on(clock_on), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[4]),
-    .idle(~(gain_enable & gain_write & (gain_address == next_entry)) & ~gain_read_previous[2])
+    .idle(~(gain_enable & gain_write & (gain_address == next_entry)) & ~gain_read_previous[PRESET_EDGE])
   );
 
   // The idle column leaves out the cycle after a wanted transfer, in which
@@ -1095,7 +1108,7 @@ module contrail_bht_predictor_gate_checks (
 
 endmodule
 
-bind predictor contrail_bht_predictor_gate_checks predictor_gate_checks (
+bind predictor contrail_bht_predictor_gate_checks #(.PLAN_DEPTH(PLAN_DEPTH)) predictor_gate_checks (
   .clk(clk),
   .rst_n(rst_n),
   .scan_en(scan_en),
@@ -1117,6 +1130,199 @@ bind predictor contrail_bht_predictor_gate_checks predictor_gate_checks (
            u_shadow_gate.enable, u_preset_gain_gate.enable, u_preset_state_gate.enable, u_next_gate.enable,
            u_divide_gate.enable, u_current_gate.enable})
 );
+
+// RAM READS AND CAPTURES
+// A 512-word read at edge E is captured at E + 2, and its macro takes no
+// access at E + 1. One checker sits in each sram_1p_x64 and judges each edge
+// half a cycle later, when the capture gates' checkers have noted whether
+// their register loaded at it. Release 3.1's configuration is held to its own
+// capture edges: E + 1 for the history phase word and E + 2 for the timing
+// word, which also leaves its macro idle at E + 1. Its predictor captures load
+// at every edge of the unit's clock and have no gate to check.
+package contrail_bht_read_check_pkg;
+
+  localparam int MACROS = 4;
+  localparam string rams [MACROS] = '{"u_state_ram", "u_gain_ram", "u_history_phase_ram", "u_history_timing_ram"};
+  localparam string captures [MACROS] = '{"u_state_capture_gate", "u_gain_capture_gate", "u_phase_capture_gate",
+                                          "u_timing_capture_gate"};
+
+  int ram_bound [MACROS];
+  int capture_bound [MACROS];
+  int depth [MACROS];
+  int capture_gate [MACROS] = '{-1, -1, -1, -1};      // index among the register group gates, or -1
+  realtime clock_time [MACROS];                       // last rising edge of the capture gate's clock
+  realtime load_time [MACROS];                        // last edge that passed the capture gate
+  longint reads [MACROS];
+  longint between [MACROS];                           // reads whose next edge was checked for an access
+
+  function automatic int macro_of(string path, string names [MACROS]);
+    foreach (names[macro])
+      if (contrail_bht_check_pkg::contains(path, {".", names[macro], "."}))
+        return macro;
+    return -1;
+  endfunction
+
+endpackage
+
+module contrail_bht_capture_gate_mark (
+  input wire clk,
+  input wire enable,
+  input wire test_enable
+);
+
+  int macro;
+  string name;
+
+  // the predictor's capture gates come with the two-cycle reads and need an
+  // idle checker of their own beside the group gates
+  initial begin
+    macro = contrail_bht_read_check_pkg::macro_of($sformatf("%m"), contrail_bht_read_check_pkg::captures);
+    if (macro >= 0) begin
+      contrail_bht_read_check_pkg::capture_bound[macro]++;
+      name = $sformatf("%m");
+      name = name.substr(0, name.len() - 1 - ".capture_gate_mark".len());
+      if (macro < 2)
+        contrail_bht_read_check_pkg::capture_gate[macro] = contrail_bht_group_gate_pkg::enroll(name);
+    end
+  end
+
+  always @(posedge clk)
+    if (macro >= 0) begin
+      contrail_bht_read_check_pkg::clock_time[macro] = $realtime;
+      if (enable !== 1'b0 || test_enable !== 1'b0)
+        contrail_bht_read_check_pkg::load_time[macro] = $realtime;
+    end
+
+endmodule
+
+bind clock_gate contrail_bht_capture_gate_mark capture_gate_mark (
+  .clk(clk),
+  .enable(enable),
+  .test_enable(test_enable)
+);
+
+module contrail_bht_read_capture_check #(
+  parameter int DEPTH = 256
+) (
+  input wire clk,
+  input wire scan_en,
+  input wire memory_enable,
+  input wire write
+);
+
+  int macro;
+  int capture_edge;
+  realtime edge_time;
+  bit access;
+  bit read;
+  bit [2:1] read_before;                 // a read 1 or 2 edges back
+  int steady;                            // edges since the bench last held the block in reset
+  bit reset_seen;                        // the bench's first reset has been applied
+
+  initial begin
+    macro = contrail_bht_read_check_pkg::macro_of($sformatf("%m"), contrail_bht_read_check_pkg::rams);
+    capture_edge = (DEPTH > 256 || macro == 3) ? 2 : 1;
+    read_before = '0;
+    steady = 0;
+    reset_seen = 1'b0;
+    if (macro >= 0) begin
+      contrail_bht_read_check_pkg::ram_bound[macro]++;
+      contrail_bht_read_check_pkg::depth[macro] = DEPTH;
+    end
+  end
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
+    access = memory_enable === 1'b1 && scan_en === 1'b0;
+    read = access && write !== 1'b1;
+    steady = (contrail_bht_check_pkg::open_due || scan_en !== 1'b0) ? 0 : steady + 1;
+    if (contrail_bht_check_pkg::open_due)
+      reset_seen = 1'b1;
+  end
+
+  // each edge is judged at the falling edge after it
+  always @(negedge clk) begin
+    bit loaded;
+    bit clocked;
+    int gate;
+    if (macro >= 0 && reset_seen && steady > 4) begin
+      loaded = contrail_bht_read_check_pkg::load_time[macro] == edge_time;
+      clocked = contrail_bht_read_check_pkg::clock_time[macro] == edge_time;
+      gate = contrail_bht_read_check_pkg::capture_gate[macro];
+      if (read)
+        contrail_bht_read_check_pkg::reads[macro]++;
+      if (capture_edge == 2 && read_before[1]) begin
+        contrail_bht_read_check_pkg::between[macro]++;
+        if (access)
+          contrail_bht_check_pkg::faults.push_back($sformatf("%m: %s accessed (%s) at the edge between a read and its capture",
+                                                             contrail_bht_read_check_pkg::rams[macro], write === 1'b1 ? "write" : "read"));
+      end
+      if (contrail_bht_read_check_pkg::capture_bound[macro] > 0) begin
+        if (loaded && !read_before[capture_edge])
+          contrail_bht_check_pkg::faults.push_back($sformatf("%m: capture register of %s loaded at an edge that is not the %s after a read",
+                                                             contrail_bht_read_check_pkg::rams[macro], capture_edge == 2 ? "second" : "first"));
+        if (!loaded && read_before[capture_edge])
+          contrail_bht_check_pkg::faults.push_back($sformatf("%m: read of %s not captured at the %s edge after it",
+                                                             contrail_bht_read_check_pkg::rams[macro], capture_edge == 2 ? "second" : "first"));
+        if (gate >= 0 && clocked && !read_before[capture_edge])
+          contrail_bht_group_gate_pkg::idle_cycles[gate]++;
+      end
+    end
+    read_before = (macro >= 0 && reset_seen && steady > 0) ? {read_before[1], read} : '0;
+  end
+
+endmodule
+
+bind sram_1p_x64 contrail_bht_read_capture_check #(.DEPTH(DEPTH)) read_capture_check (
+  .clk(clk),
+  .scan_en(scan_en),
+  .memory_enable(memory_enable),
+  .write(write)
+);
+
+// Printed when the run ends. In an RTL build every wrapper and every capture
+// gate of the configuration must carry its checker.
+module contrail_bht_read_capture_summary;
+
+  final begin
+    string test_name;
+    string counts;
+    int expected;
+    bit wrong;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (contrail_bht_check_pkg::rtl_gates == 0) begin
+      $display("RESULT %s: no RAM wrapper in this build, reads and captures not checked", test_name);
+    end else begin
+      counts = "";
+      wrong = 1'b0;
+      for (int macro = 0; macro < contrail_bht_read_check_pkg::MACROS; macro++) begin
+        expected = (macro < 2 && contrail_bht_read_check_pkg::depth[macro] <= 256) ? 0 : 1;
+        if (contrail_bht_read_check_pkg::ram_bound[macro] != 1 || contrail_bht_read_check_pkg::capture_bound[macro] != expected)
+          wrong = 1'b1;
+        counts = {counts, $sformatf(" %s %0d words, %0d reads, %0d edges after a read%s;", contrail_bht_read_check_pkg::rams[macro],
+                                    contrail_bht_read_check_pkg::depth[macro], contrail_bht_read_check_pkg::reads[macro],
+                                    contrail_bht_read_check_pkg::between[macro],
+                                    expected == 0 ? ", no capture gate" : "")};
+      end
+      $display("RESULT %s: reads and captures checked:%s", test_name, counts);
+      // An $error here leaves the exit code of a Verilator build at 0, so
+      // the run also prints a BENCH FAIL line.
+      if (wrong) begin
+        $display("BENCH FAIL %s: read checkers bound %0d, %0d, %0d and %0d times to the wrappers, capture checkers %0d, %0d, %0d and %0d times",
+                 test_name, contrail_bht_read_check_pkg::ram_bound[0], contrail_bht_read_check_pkg::ram_bound[1],
+                 contrail_bht_read_check_pkg::ram_bound[2], contrail_bht_read_check_pkg::ram_bound[3],
+                 contrail_bht_read_check_pkg::capture_bound[0], contrail_bht_read_check_pkg::capture_bound[1],
+                 contrail_bht_read_check_pkg::capture_bound[2], contrail_bht_read_check_pkg::capture_bound[3]);
+        $error("read and capture checkers missing");
+      end
+    end
+  end
+
+endmodule
+
+bind contrail_bht_tb contrail_bht_read_capture_summary read_capture_summary ();
 
 // RECORD OUTPUT
 module contrail_bht_record_gate_checks (
