@@ -22,6 +22,18 @@ MODEL_OPTIONS := +define+FUNCTIONAL -nospecify \
   -v $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   -v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   -v $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+# the bench runs take the configuration's macros and defines from its design
+# description as well
+DESIGN_MACROS := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(DESIGN))
+BENCH_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"].get("defines", [])))' $(DESIGN))
+BENCH_OPTIONS := $(MODEL_OPTIONS) \
+  $(foreach macro,$(DESIGN_MACROS),$(if $(findstring /$(macro).v,$(MODEL_OPTIONS)),,-v $(SRAM_MODELS)/$(macro).v)) \
+  $(addprefix +define+,$(BENCH_DEFINES))
+
+# a derivative keeps its logs apart and its own cases in tests/cases/CONFIG
+CONFIG_SUFFIX := $(patsubst contrail_bht%,%,$(CONFIG))
+CONFIG_CASES := $(if $(CONFIG_SUFFIX),tests/cases/$(CONFIG))
+
 XCHECK_BENCH := tests/xcheck/ram_port_probe.sv tests/xcheck/contrail_bht_xcheck_tb.sv
 SCAN_BENCH := tests/scan/contrail_bht_scan_tb.sv
 
@@ -139,18 +151,21 @@ scan-check-bad: $(BUILD)/$(SCAN_STAGE).odb
 	done
 
 # BOUND CHECKERS
-# The extra bench binds checkers into the clock gate cells and the units. Its
-# reset test must pass on the RTL and fail on each copy of the RTL that a
-# patch in tests/cases leaves with a register out of reset, a register
-# group's clock gate open in an idle cycle, or a gated stage's registers
-# stale while its valid flag is high. A case whose fault the reset test does
-# not reach names another test in a "Test:" line, which must then pass on the
-# RTL as well.
+# The extra bench binds checkers into the clock gate cells, the units and the
+# RAM wrappers. Its reset test must pass on the RTL and fail on each copy of
+# the RTL that a patch in tests/cases leaves with a register out of reset, a
+# register group's clock gate open in an idle cycle, or a gated stage's
+# registers stale while its valid flag is high. The derivative runs these
+# cases too, and its own in tests/cases/contrail_bht_512, which access a
+# 512x64 macro between a read and its capture or capture a read at the wrong
+# edge. A case whose fault the reset test does not reach names another test
+# in a "Test:" line, which must then pass on the RTL as well.
 CHECKER_BENCH := model/contrail_bht_model_pkg.sv tb/contrail_bht_tb.sv tb/contrail_bht_checkers.sv
+CHECKER_LOGS := $(CHECKS)/checkers$(CONFIG_SUFFIX)
 
 # $(1) RTL folder, $(2) log, $(3) test; leaves the exit code in status
 define checker_run
-printf '%s\n' $(MODEL_OPTIONS) -I $(1)/rtl -I tb -I model $(addprefix $(1)/,$(RTL)) $(CHECKER_BENCH) > $(2:.log=.f); \
+printf '%s\n' $(BENCH_OPTIONS) -I $(1)/rtl -I tb -I model $(addprefix $(1)/,$(RTL)) $(CHECKER_BENCH) > $(2:.log=.f); \
 $(SIMULATOR) sim -f $(2:.log=.f) --top contrail_bht_tb +test=$(3) +gate_checks --threads 4 --build-threads 4 > $(2) 2>&1; \
 status=$$?
 endef
@@ -160,30 +175,36 @@ bench_passed = [ $$status -eq 0 ] && [ "$$(grep -v '^RESULT ' $(1) | tail -n 1)"
 
 .PHONY: checker-cases
 checker-cases:
-	@mkdir -p $(CHECKS)/checkers
-	@$(call checker_run,.,$(CHECKS)/checkers/rtl.log,reset); \
-	if ! $(call bench_passed,$(CHECKS)/checkers/rtl.log); then \
-	  echo "checker-cases: the reset test with the checkers fails on the RTL, see $(CHECKS)/checkers/rtl.log"; exit 1; \
-	fi; echo "rtl: $$(grep -m 1 '^RESULT reset' $(CHECKS)/checkers/rtl.log)"; \
-	echo "rtl: $$(grep -m 1 '^RESULT reset: .* register group gates' $(CHECKS)/checkers/rtl.log)"; \
-	echo "rtl: $$(grep -m 1 '^RESULT reset: .* gated stages' $(CHECKS)/checkers/rtl.log)"
-	@$(call checker_cases,reset,not cleared in reset)
-	@$(call checker_cases,gate,open in an idle cycle)
-	@$(call checker_cases,stale,gated register stale)
+	@mkdir -p $(CHECKER_LOGS)
+	@echo "checker-cases: $(CONFIG)"
+	@$(call checker_run,.,$(CHECKER_LOGS)/rtl.log,reset); \
+	if ! $(call bench_passed,$(CHECKER_LOGS)/rtl.log); then \
+	  echo "checker-cases: the reset test with the checkers fails on the RTL, see $(CHECKER_LOGS)/rtl.log"; exit 1; \
+	fi; echo "rtl: $$(grep -m 1 '^RESULT reset' $(CHECKER_LOGS)/rtl.log)"; \
+	echo "rtl: $$(grep -m 1 '^RESULT reset: .* register group gates' $(CHECKER_LOGS)/rtl.log)"; \
+	echo "rtl: $$(grep -m 1 '^RESULT reset: .* gated stages' $(CHECKER_LOGS)/rtl.log)"; \
+	echo "rtl: $$(grep -m 1 '^RESULT reset: reads and captures' $(CHECKER_LOGS)/rtl.log)"
+	@$(call checker_cases,tests/cases/reset,not cleared in reset)
+	@$(call checker_cases,tests/cases/gate,open in an idle cycle)
+	@$(call checker_cases,tests/cases/stale,gated register stale)
+ifneq ($(CONFIG_CASES),)
+	@$(call checker_cases,$(CONFIG_CASES)/access,between a read and its capture)
+	@$(call checker_cases,$(CONFIG_CASES)/capture,loaded at an edge that is not)
+endif
 
-# $(1) case prefix in tests/cases, $(2) the message that catches a case
+# $(1) case path and prefix, $(2) the message that catches a case
 define checker_cases
-for case in tests/cases/$(1)_*.patch; do \
-  if [ ! -e "$$case" ]; then echo "checker-cases: no case in tests/cases"; exit 1; fi; \
+for case in $(1)_*.patch; do \
+  if [ ! -e "$$case" ]; then echo "checker-cases: no case $(1)_*.patch"; exit 1; fi; \
   run=$$(sed -n 's/^Test: //p' $$case); \
   if [ -z "$$run" ]; then run=reset; fi; \
   if [ $$run != reset ]; then \
-    $(call checker_run,.,$(CHECKS)/checkers/rtl_$$run.log,$$run); \
-    if ! $(call bench_passed,$(CHECKS)/checkers/rtl_$$run.log); then \
-      echo "checker-cases: $$run with the checkers fails on the RTL, see $(CHECKS)/checkers/rtl_$$run.log"; exit 1; \
+    $(call checker_run,.,$(CHECKER_LOGS)/rtl_$$run.log,$$run); \
+    if ! $(call bench_passed,$(CHECKER_LOGS)/rtl_$$run.log); then \
+      echo "checker-cases: $$run with the checkers fails on the RTL, see $(CHECKER_LOGS)/rtl_$$run.log"; exit 1; \
     fi; \
   fi; \
-  copy=$(CHECKS)/checkers/$$(basename $$case .patch); \
+  copy=$(CHECKER_LOGS)/$$(basename $$case .patch); \
   rm -rf $$copy; \
   mkdir -p $$copy; \
   cp -r --parents $(INCLUDE) $(RTL) $$copy/; \
@@ -214,39 +235,53 @@ endef
 # BENCH BAD INPUTS
 # The design's own bench, as the sign-off command builds it but on the
 # simulator, must pass on the RTL and fail on each copy of the RTL that a
-# tests/cases/bench_*.patch makes. The patch's "Test:" line names the run.
+# tests/cases/bench_*.patch makes, in either configuration. The patch's
+# "Test:" line names the run. The collision_*.patch cases name
+# read_collisions, which fails on release 3.1's RTL, so make collision-cases
+# runs them on the derivative alone.
 BENCH_FILES := model/contrail_bht_model_pkg.sv tb/contrail_bht_tb.sv
+BENCH_LOGS := $(CHECKS)/bench$(CONFIG_SUFFIX)
 
 # $(1) RTL folder, $(2) run, $(3) log; leaves the exit code in status
 define bench_run
-printf '%s\n' $(MODEL_OPTIONS) -I $(1)/rtl -I tb -I model $(addprefix $(1)/,$(RTL)) $(BENCH_FILES) > $(3:.log=.f); \
+printf '%s\n' $(BENCH_OPTIONS) -I $(1)/rtl -I tb -I model $(addprefix $(1)/,$(RTL)) $(BENCH_FILES) > $(3:.log=.f); \
 $(SIMULATOR) sim -f $(3:.log=.f) --top contrail_bht_tb +test=$(2) --threads 4 --build-threads 4 > $(3) 2>&1; \
 status=$$?
 endef
 
-.PHONY: bench-cases
+.PHONY: bench-cases collision-cases
 bench-cases:
-	@mkdir -p $(CHECKS)/bench
-	@for case in tests/cases/bench_*.patch; do \
-	  if [ ! -e "$$case" ]; then echo "bench-cases: no case in tests/cases"; exit 1; fi; \
-	  run=$$(sed -n 's/^Test: //p' $$case); \
-	  if [ -z "$$run" ]; then echo "$$case: no Test: line"; exit 1; fi; \
-	  $(call bench_run,.,$$run,$(CHECKS)/bench/rtl_$$run.log); \
-	  if [ $$status -ne 0 ] || [ "$$(grep -v '^RESULT ' $(CHECKS)/bench/rtl_$$run.log | tail -n 1)" != "BENCH PASS" ]; then \
-	    echo "bench-cases: $$run fails on the RTL, see $(CHECKS)/bench/rtl_$$run.log"; exit 1; \
-	  fi; \
-	  copy=$(CHECKS)/bench/$$(basename $$case .patch); \
-	  rm -rf $$copy; \
-	  mkdir -p $$copy; \
-	  cp -r --parents $(INCLUDE) $(RTL) $$copy/; \
-	  patch -s -p1 -d $$copy < $$case || { echo "$$case: does not apply"; exit 1; }; \
-	  $(call bench_run,$$copy,$$run,$$copy.log); \
-	  if [ $$status -ne 0 ] && grep -q '^MISMATCH ' $$copy.log && grep -q '^BENCH FAIL ' $$copy.log; then \
-	    echo "$$case: caught by $$run, $$(grep -m 1 '^MISMATCH ' $$copy.log)"; \
-	  else \
-	    echo "$$case: not caught by $$run (exit $$status, last line: $$(tail -n 1 $$copy.log))"; exit 1; \
-	  fi; \
-	done
+	@echo "bench-cases: $(CONFIG)"
+	@$(call bench_cases,tests/cases/bench)
+
+collision-cases:
+	@echo "collision-cases: $(CONFIG)"
+	@$(call bench_cases,tests/cases/collision)
+
+# $(1) case path and prefix
+define bench_cases
+mkdir -p $(BENCH_LOGS); \
+for case in $(1)_*.patch; do \
+  if [ ! -e "$$case" ]; then echo "no case $(1)_*.patch"; exit 1; fi; \
+  run=$$(sed -n 's/^Test: //p' $$case); \
+  if [ -z "$$run" ]; then echo "$$case: no Test: line"; exit 1; fi; \
+  $(call bench_run,.,$$run,$(BENCH_LOGS)/rtl_$$run.log); \
+  if [ $$status -ne 0 ] || [ "$$(grep -v '^RESULT ' $(BENCH_LOGS)/rtl_$$run.log | tail -n 1)" != "BENCH PASS" ]; then \
+    echo "$$run fails on the $(CONFIG) RTL, so $$case cannot be judged, see $(BENCH_LOGS)/rtl_$$run.log"; exit 1; \
+  fi; \
+  copy=$(BENCH_LOGS)/$$(basename $$case .patch); \
+  rm -rf $$copy; \
+  mkdir -p $$copy; \
+  cp -r --parents $(INCLUDE) $(RTL) $$copy/; \
+  patch -s -p1 -d $$copy < $$case || { echo "$$case: does not apply"; exit 1; }; \
+  $(call bench_run,$$copy,$$run,$$copy.log); \
+  if [ $$status -ne 0 ] && grep -q '^MISMATCH ' $$copy.log && grep -q '^BENCH FAIL ' $$copy.log; then \
+    echo "$$case: caught by $$run, $$(grep -m 1 '^MISMATCH ' $$copy.log)"; \
+  else \
+    echo "$$case: not caught by $$run (exit $$status, last line: $$(tail -n 1 $$copy.log))"; exit 1; \
+  fi; \
+done
+endef
 
 # LOCKSTEP AGAINST RELEASE 3.1
 # Release 3.1's configuration contrail_bht must keep its exact cycle behaviour
