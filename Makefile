@@ -1,13 +1,26 @@
+# CONFIGURATION
+# Release 3.1's contrail_bht by default. CONFIG=contrail_bht_512 takes the
+# derivative with 512-entry single-port memories from its own design
+# description, sign-off configuration and build folder.
+CONFIG ?= contrail_bht
+export CONFIG
+ifeq ($(CONFIG),contrail_bht)
+DESIGN ?= design.json
+BUILD ?= build/flow
+else
+DESIGN ?= designs/$(CONFIG).json
+BUILD ?= build/flow_$(patsubst contrail_bht_%,%,$(CONFIG))
+endif
+SIGNOFF_CONFIG ?= signoff/$(CONFIG).toml
+DERIVATIVE := contrail_bht_512
+
 include tools/tools.mk
 include tools/checks.mk
 
 # a step that fails leaves no result behind
 .DELETE_ON_ERROR:
 
-DESIGN ?= design.json
-BUILD ?= build/flow
 RUNS ?= runs
-SIGNOFF_CONFIG ?= signoff/contrail_bht.toml
 
 # KIT
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -742,7 +755,8 @@ release-3-1-bench: $(BUILD)/final.odb
 # limits, the NCO loop, the outline, power with fill, the worst paths), the
 # views checks and the other own checks, with those that hold contrail_bht to
 # release 3.1 (lockstep, netlist fingerprint, release 3.1's bench, equivalence
-# with its RTL); every part runs and any failure fails the whole
+# with its RTL) and the derivative's bad inputs of the bound checkers and the
+# bench; every part runs and any failure fails the whole
 signoff:
 	rm -rf build/*
 	$(MAKE) all synth views
@@ -752,6 +766,7 @@ signoff:
 	$(MAKE) paths setup-gap check-views || status=1; \
 	$(MAKE) check-floorplan check-timing-cases check-sram-clocks check-targets check-topmetal2 antenna-strict check-fill density || status=1; \
 	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final checker-cases bench-cases lockstep lockstep-bad mutant-proofs || status=1; \
+	$(MAKE) CONFIG=$(DERIVATIVE) checker-cases bench-cases collision-cases || status=1; \
 	$(MAKE) check-fingerprint || status=1; \
 	$(MAKE) release-3-1-bench || status=1; \
 	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
@@ -818,8 +833,9 @@ mutant-proofs:
 # CONTINUOUS INTEGRATION
 # sources, bench, coverage and mutants, the netlist fingerprint against
 # release 3.1's, then the flow through placement and its checks, the reset
-# and scan simulations, the bad inputs of the bound checkers and the bench,
-# and the mutant proofs; every part runs and any failure fails the whole
+# and scan simulations, the bad inputs of the bound checkers and the bench
+# in both configurations, and the mutant proofs; every part runs and any
+# failure fails the whole
 ci:
 	@passed=0; failed=0; \
 	count() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
@@ -833,6 +849,8 @@ ci:
 	$(MAKE) scan-check scan-check-bad; count $$?; \
 	$(MAKE) checker-cases; count $$?; \
 	$(MAKE) bench-cases; count $$?; \
+	$(MAKE) CONFIG=$(DERIVATIVE) checker-cases; count $$?; \
+	$(MAKE) CONFIG=$(DERIVATIVE) bench-cases collision-cases; count $$?; \
 	$(MAKE) mutant-proofs; count $$?; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
