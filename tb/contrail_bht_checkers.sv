@@ -1172,6 +1172,7 @@ module contrail_bht_capture_gate_mark (
 
   int macro;
   string name;
+  string suffix = ".capture_gate_mark";
 
   // the predictor's capture gates come with the two-cycle reads and need an
   // idle checker of their own beside the group gates
@@ -1180,7 +1181,7 @@ module contrail_bht_capture_gate_mark (
     if (macro >= 0) begin
       contrail_bht_read_check_pkg::capture_bound[macro]++;
       name = $sformatf("%m");
-      name = name.substr(0, name.len() - 1 - ".capture_gate_mark".len());
+      name = name.substr(0, name.len() - 1 - suffix.len());
       if (macro < 2)
         contrail_bht_read_check_pkg::capture_gate[macro] = contrail_bht_group_gate_pkg::enroll(name);
     end
@@ -1287,6 +1288,7 @@ module contrail_bht_read_capture_summary;
   final begin
     string test_name;
     string counts;
+    string gate_note;
     int expected;
     bit wrong;
 
@@ -1301,10 +1303,10 @@ module contrail_bht_read_capture_summary;
         expected = (macro < 2 && contrail_bht_read_check_pkg::depth[macro] <= 256) ? 0 : 1;
         if (contrail_bht_read_check_pkg::ram_bound[macro] != 1 || contrail_bht_read_check_pkg::capture_bound[macro] != expected)
           wrong = 1'b1;
+        gate_note = (expected == 0) ? ", no capture gate" : "";
         counts = {counts, $sformatf(" %s %0d words, %0d reads, %0d edges after a read%s;", contrail_bht_read_check_pkg::rams[macro],
                                     contrail_bht_read_check_pkg::depth[macro], contrail_bht_read_check_pkg::reads[macro],
-                                    contrail_bht_read_check_pkg::between[macro],
-                                    expected == 0 ? ", no capture gate" : "")};
+                                    contrail_bht_read_check_pkg::between[macro], gate_note)};
       end
       $display("RESULT %s: reads and captures checked:%s", test_name, counts);
       // An $error here leaves the exit code of a Verilator build at 0, so
