@@ -31,8 +31,9 @@ The sign-off command builds the bench with Verilator and runs it once for each
 
 It builds the same bench a second time as an extra bench of the sign-off
 configuration, with tb/contrail_bht_checkers.sv added. That file binds checkers
-into the clock gate cells (``sg13g2_slgcp_1``) and into every unit that holds
-a register group clock gate. The design check allows no bind in the design's own bench,
+into the clock gate cells (``sg13g2_slgcp_1``), into every unit that holds
+a register group clock gate and into the RAM wrappers (Two-cycle read
+checkers). The design check allows no bind in the design's own bench,
 which is why the checkers have a build of their own. The extra bench runs every
 test with ``+gate_checks`` and counts in the coverage and mutant checks, but
 not at a release. A run with ``+gate_checks`` fails when the checker file is
@@ -667,15 +668,148 @@ together:
      - 2
      - fails, as above
 
-The derivative's runs wait for its RTL. The bench and model were built with
-the define against a stand-in top that holds ``contrail_bht``, which only
-shows that they compile: the runs fail there, as they must. The extra bench
-of the sign-off configuration does not list ``read_collisions``, and the
-bound checkers were not run on it or with the define.
+On ``contrail_bht_512`` all twelve runs pass. Measured with ``signoff run
+signoff/contrail_bht_512.toml --only lock,design,bench`` (Verilator), they
+took 7.2 s of simulation together. The design check of that run fails only on
+the derivative's layout settings file, which the layout work adds later.
 
-The new checks were seen to fail on these copies of rtl/ (``make
-bench-cases`` runs the first two; the third names ``read_collisions``,
-which fails on the RTL, so it was run by hand with the same build):
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - ``plan_entry``
+   * - ``workload``
+     - 19,936
+     - 2
+   * - ``reset``
+     - 9,058
+     - 1
+   * - ``config_errors``
+     - 3,148
+     - 2
+   * - ``backpressure``
+     - 26,587
+     - 1
+   * - ``readback``
+     - 27,186
+     - 1
+   * - ``review_correlator``
+     - 62,839
+     - 1
+   * - ``review_predictor``
+     - 145,512
+     - 511
+   * - ``review_pilot``
+     - 74,467
+     - 6
+   * - ``short_dwells``
+     - 36,614
+     - 5
+   * - ``stale_dwells``
+     - 176,202
+     - 5
+   * - ``order_free_gain``
+     - 26,693
+     - 5
+   * - ``read_collisions``
+     - 164,269
+     - 2
+
+The extra bench of the derivative's sign-off configuration runs the same
+twelve, ``read_collisions`` included, with ``+gate_checks``. The extra bench
+of ``contrail_bht`` keeps its eleven.
+
+``make bench-cases`` runs every tests/cases/bench_*.patch in both
+configurations (``CONFIG=contrail_bht_512`` for the derivative, with the
+define and the 512x64 macro model). ``make collision-cases`` runs
+tests/cases/collision_*.patch in the same way, after ``read_collisions`` has
+passed on the RTL, so it serves the derivative only and fails with that
+reason on ``contrail_bht``. ``make ci`` and ``make signoff`` run the
+derivative's ``checker-cases``, ``bench-cases`` and ``collision-cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input, configuration
+     - first failure
+   * - tests/cases/bench_plan_length_above_depth.patch, ``contrail_bht``
+     - ``MISMATCH cycle 93823: smp_out sample 2: expected I 253 Q -432 tuser 0, got I -361 Q -346 tuser 0``
+   * - the same, ``contrail_bht_512``
+     - ``MISMATCH cycle 140262: smp_out sample 2: expected I -297 Q -403 tuser 0, got I -346 Q 361 tuser 0``
+   * - tests/cases/bench_read_history_length_bits.patch, ``contrail_bht``
+     - ``MISMATCH cycle 1086: unexpected readback record 80c3c010ab000000ffe47c720000082f``
+   * - the same, ``contrail_bht_512``
+     - ``MISMATCH cycle 1096: unexpected readback record 80c3c010ab000000ffe47c720000082f``
+   * - tests/cases/collision_read_keeps_old_word.patch, ``contrail_bht_512``
+     - ``MISMATCH cycle 13434: smp_out sample 2: expected I -118 Q 326 tuser 0, got I -329 Q -108 tuser 0``
+
+The collision case fails at the first state write that lands during a read,
+in the host-write step. The other five bench cases fail the derivative in
+the same runs as ``contrail_bht`` (stale window at cycle 150621, the others
+within two cycles of their rows above). The RTL for the derivative had moved
+the lines that four bench cases, one stage case and release 3.1's bench case
+change, so they no longer applied. Each was moved onto the present line with
+the same fault. The bench and stage cases are caught again on
+``contrail_bht`` at the cycles of their rows. Release 3.1's bench case was
+not run again (``make release-3-1-bench`` needs the final netlist). No bad input was made for the readback step, the starts after a
+tracking enable, the ninth bits or the wrap of the history address.
+
+Two-cycle read checkers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The extra bench binds a checker into each ``sram_1p_x64`` and a mark into
+each capture gate (``u_state_capture_gate``, ``u_gain_capture_gate``,
+``u_phase_capture_gate``, ``u_timing_capture_gate``). The mark notes each
+edge of the gate's input clock at which its enable or test enable is high,
+which is an edge at which the capture register loads. The wrapper's checker
+takes an access at each edge from the macro's enable, and a read from an
+access without a write. It judges each edge at the falling edge after it,
+once every mark has noted that edge, from the fifth edge after the bench's
+reset. The wrapper's ``DEPTH`` sets the capture edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - macro
+     - capture edge after a read at ``E``
+     - asserted
+   * - four macros, ``DEPTH`` 512
+     - ``E + 2``
+     - the capture loads at ``E + 2`` of every read and at no other edge, and the macro takes no access at ``E + 1``
+   * - ``u_history_phase_ram``, ``DEPTH`` 256
+     - ``E + 1``
+     - the capture loads at ``E + 1`` of every read and at no other edge
+   * - ``u_history_timing_ram``, ``DEPTH`` 256
+     - ``E + 2``
+     - as for ``DEPTH`` 512
+   * - ``u_state_ram``, ``u_gain_ram``, ``DEPTH`` 256
+     - ``E + 1``
+     - nothing. Release 3.1's captures have no gate of their own and load at every edge of the predictor's clock.
+
+So in ``contrail_bht`` the checker holds release 3.1's own capture edges. The
+history port takes the timing word a cycle after the phase word there, as
+Gated stages above describes, which is why the timing row differs from the
+specification's one-cycle reads. The run ends with a ``RESULT`` line of reads
+and checked edges for each macro, and it fails when a wrapper or a capture
+gate of the configuration has no checker. The two predictor capture gates of
+the derivative also count among the register group gates (98 in the
+derivative, 96 in ``contrail_bht``).
+
+The extra bench needed more for the derivative. Its preset gate checks had
+release 3.1's read latency and failed every run there. The predictor's and
+the history port's gate checks now take the plan depth, so the preset gates'
+idle edge, the history captures' idle edges and the flight stages that their
+compares use move by one cycle in the derivative. All twelve runs of the
+derivative's extra bench and the eleven of ``contrail_bht``'s pass in the
+simulator of ``make checker-cases``.
+
+``make checker-cases CONFIG=contrail_bht_512`` runs every case of
+``contrail_bht`` on the derivative, and each is caught by the same message
+(the stage case of the phase capture at cycle 4149). It then runs the
+derivative's own cases in tests/cases/contrail_bht_512:
 
 .. list-table::
    :header-rows: 1
@@ -683,17 +817,80 @@ which fails on the RTL, so it was run by hand with the same build):
 
    * - bad input
      - first failure
-   * - tests/cases/bench_plan_length_above_depth.patch, ``review_predictor``
-     - ``MISMATCH cycle 93823: smp_out sample 2: expected I 253 Q -432 tuser 0, got I -361 Q -346 tuser 0``
-   * - tests/cases/bench_read_history_length_bits.patch, ``config_errors``
-     - ``MISMATCH cycle 1086: unexpected readback record 80c3c010ab000000ffe47c720000082f``
-   * - tests/cases/collision_read_keeps_old_word.patch, ``read_collisions``
-     - ``MISMATCH cycle 13441: smp_out sample 2: expected I 460 Q -211 tuser 0, got I 200 Q -465 tuser 0``
+   * - access_predictor_after_read.patch: write-back and host writes granted at ``E + 1``, ``read_collisions``
+     - ``MISMATCH cycle 12746: contrail_bht_tb.dut.u_state_ram.read_capture_check: u_state_ram accessed (write) at the edge between a read and its capture (cycle 12745)``
+   * - access_history_after_read.patch: a readback read in the cycle of an estimate, ``read_collisions``
+     - ``MISMATCH cycle 103212: contrail_bht_tb.dut.u_history_phase_ram.read_capture_check: u_history_phase_ram accessed (write) at the edge between a read and its capture (cycle 103211)``
+   * - capture_state_early.patch: the state capture gate opened at ``E + 1``, ``reset``
+     - ``MISMATCH cycle 160: contrail_bht_tb.dut.u_state_ram.read_capture_check: capture register of u_state_ram loaded at an edge that is not the second after a read (cycle 159)``
 
-The last is the first state write that lands during a read, in the
-host-write step, long before the RTL's own failure. No bad input was made
-for the readback step, the starts after a tracking enable, the ninth bits
-or the wrap of the history address, and none for the derivative's RTL.
+The history case passes ``readback``, which design review row R2 names for
+this collision: that run issues no readback read in the cycle of an
+estimate even when the RTL allows it. Only ``read_collisions`` meets the
+collision. No case was made for the gain capture or the history captures
+loading at a wrong edge, and in ``contrail_bht`` the new checker has no bad
+input of its own beyond the existing capture cases, which its gate checks
+catch first.
+
+Coverage and mutants of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran ``signoff run signoff/contrail_bht_512.toml --only coverage,mutants``
+with the default draw (``--out build/so512_mut``) and with ``--seed 2``
+(``build/so512_mut2``), on this tree with the checkers above. Both pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 16 16 26
+
+   * - draw (run)
+     - lines
+     - branches
+     - all modules
+     - control logic
+     - survivors
+   * - default (``so512_mut``)
+     - 99.9%, 1,634 of 1,636
+     - 99.5%, 792 of 796
+     - 28 of 30, two set aside
+     - 19 of 20, one set aside
+     - register_bank.sv:124, pilot_tracker.sv:514, predictor.sv:364
+   * - second (``so512_mut2``)
+     - 99.9%, 1,634 of 1,636
+     - 99.5%, 792 of 796
+     - 29 of 30, one proved equivalent
+     - 20 of 20, one set aside
+     - angle_estimator.sv:201
+
+The lines not reached are predictor.sv:678 and 679, with branches at
+predictor.sv:671, 678 and 727 and reset_synchronizer.sv:23. The design's own
+bench alone catches 93.3% and 90.0% (default) and 93.3% and 100% (second).
+
+Three survivors are those of release 3.1 on moved lines:
+register_bank.sv:124 (``nco_frequency`` never reset, release 3.1's line 119)
+and pilot_tracker.sv:514, whose proofs are in Proofs of the survivors, and
+angle_estimator.sv:201, whose argument is given with release 1.0's line 178.
+No test was written for them.
+
+predictor.sv:364, ``preset_valid | enable_read`` stuck at 1 in
+``next_tracked``, is new with the derivative. Once a write that sets
+``track_enable`` has taken effect, one of the two terms is high: the write's
+first cycle sets ``enable_read`` and clears ``preset_valid``, and the landed
+read clears the first and sets the second. Both are low with
+``track_enable`` high only in the cycle in which the first such write after a
+reset takes effect. By our reading of the RTL, which was not run, a dwell
+that starts in that cycle is untracked in the design and tracked in the
+mutant, on the preset registers' reset words with its write-back kept. No run starts a dwell there, since ``read_collisions``
+places its starts after a tracking enable long after the bench's reset. That
+cycle lies in the 16 cycles after the handshake whose order the interface
+document leaves free, and we found no reading of Dwell boundaries that fixes
+the outcome there, so no test has been written yet. The survivor stays
+open.
+
+On ``contrail_bht`` the same command (``--out build/so256_mut``) gives no
+figures. Both checks end in an error, since ``read_collisions`` fails on
+release 3.1's RTL (``MISMATCH cycle 118915``, as above) and each check needs
+every run to pass first. That is the listed miss of the run.
 
 Release 2.0
 -----------
