@@ -794,7 +794,8 @@ release-3-1-bench: $(BUILD)/final.odb
 # limits, the NCO loop, the outline, power with fill, the worst paths), the
 # views checks and the other own checks, with those that hold contrail_bht to
 # release 3.1 (lockstep, netlist fingerprint, release 3.1's bench, equivalence
-# with its RTL); every part runs and any failure fails the whole
+# with its RTL) and the derivative's bad inputs of the bound checkers and the
+# bench; every part runs and any failure fails the whole
 signoff:
 	rm -rf build/*
 	$(MAKE) all synth views
@@ -804,6 +805,7 @@ signoff:
 	$(MAKE) paths setup-gap check-views || status=1; \
 	$(MAKE) check-floorplan check-timing-cases check-sram-clocks check-targets check-topmetal2 antenna-strict check-fill density || status=1; \
 	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final checker-cases bench-cases lockstep lockstep-bad mutant-proofs || status=1; \
+	$(MAKE) CONFIG=$(DERIVATIVE) checker-cases bench-cases collision-cases || status=1; \
 	$(MAKE) check-fingerprint || status=1; \
 	$(MAKE) release-3-1-bench || status=1; \
 	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
@@ -886,9 +888,10 @@ mutant-proofs:
 # CONTINUOUS INTEGRATION
 # sources, bench, coverage and mutants, the netlist fingerprint against
 # release 3.1's, then the flow through placement and its checks, the reset
-# and scan simulations, the bad inputs of the bound checkers and the bench,
-# the mutant proofs, and the derivative through placement with its floorplan,
-# equivalence, test enable and early sign-off; every part runs and any
+# and scan simulations, the bad inputs of the bound checkers and the bench
+# in both configurations, the mutant proofs, and the derivative through
+# placement with its floorplan, equivalence, test enable and early sign-off;
+# every part runs and any
 # failure fails the whole
 ci:
 	@passed=0; failed=0; \
@@ -903,6 +906,8 @@ ci:
 	$(MAKE) scan-check scan-check-bad; count $$?; \
 	$(MAKE) checker-cases; count $$?; \
 	$(MAKE) bench-cases; count $$?; \
+	$(MAKE) CONFIG=$(DERIVATIVE) checker-cases; count $$?; \
+	$(MAKE) CONFIG=$(DERIVATIVE) bench-cases collision-cases; count $$?; \
 	$(MAKE) mutant-proofs; count $$?; \
 	$(MAKE) CONFIG=$(DERIVATIVE) check-floorplan; count $$?; \
 	$(MAKE) CONFIG=$(DERIVATIVE) equivalence; count $$?; \
