@@ -886,17 +886,18 @@ mutant-proofs:
 	done
 
 # CONTINUOUS INTEGRATION
-# sources, bench, coverage and mutants, the netlist fingerprint against
-# release 3.1's, then the flow through placement and its checks, the reset
-# and scan simulations, the bad inputs of the bound checkers and the bench
-# in both configurations, the mutant proofs, and the derivative through
-# placement with its floorplan, equivalence, test enable and early sign-off;
-# every part runs and any
-# failure fails the whole
+# sources, bench, coverage and mutants of both configurations, the netlist
+# fingerprint against release 3.1's, then the flow through placement and its
+# checks, the reset and scan simulations, the bad inputs of the bound checkers
+# and the bench in both configurations, the mutant proofs, and the derivative
+# through placement with its floorplan, equivalence, test enable, early
+# sign-off, reset and scan simulations; every part runs and any failure fails
+# the whole
 ci:
 	@passed=0; failed=0; \
 	count() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
 	$(call signoff_groups,$(SIGNOFF_CONFIG),lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants); count $$?; \
+	$(call signoff_groups,signoff/$(DERIVATIVE).toml,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants); count $$?; \
 	$(MAKE) check-fingerprint; count $$?; \
 	$(MAKE) check-floorplan; count $$?; \
 	$(MAKE) equivalence; count $$?; \
@@ -913,6 +914,8 @@ ci:
 	$(MAKE) CONFIG=$(DERIVATIVE) equivalence; count $$?; \
 	$(MAKE) CONFIG=$(DERIVATIVE) check-test-enable; count $$?; \
 	$(MAKE) CONFIG=$(DERIVATIVE) early; count $$?; \
+	$(MAKE) CONFIG=$(DERIVATIVE) xcheck xcheck-bad; count $$?; \
+	$(MAKE) CONFIG=$(DERIVATIVE) scan-check scan-check-bad; count $$?; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
