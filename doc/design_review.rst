@@ -653,7 +653,7 @@ R1 and R3. Its faults are rows R1 to R7.
      - The plan let a history write that would reach the RAMs at E + 1 of a readback read wait a cycle. With two dwell records two cycles apart the delayed second word is taken from the next record, or collides with its first word.
      - medium
      - No readback read is issued in a cycle with an estimate, which comes one cycle before its dwell record, so no history write reaches E + 1 and the writes keep release 3.1's timing.
-     - ``readback`` with dwell records around every read cycle, read back against the model; bound checkers
+     - ``read_collisions`` (readbacks while tracked dwells write the addresses after them), read back against the model; the bound checkers' planted readback read in an estimate's cycle
    * - R3
      - Two dwell records in consecutive cycles (a dwell start on two consecutive valid samples while a search is pending) write the first record's first word, then the second's first word, then the second's second word: the first record's history entry keeps an old timing word. This is in release 3.1.
      - medium

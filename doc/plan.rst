@@ -2013,8 +2013,10 @@ registers two cycles for setup and one for hold, in every mode. The bound
 checkers assert, for each macro, that its capture register loads only at the
 second edge after a read and that no access lands at the edge between, and a
 planted access at that edge is caught (Verification, in the verification
-document). In ``contrail_bht`` every read is captured at the next edge, as in
-release 3.1, and the constraints have no such exception.
+document). In ``contrail_bht`` the reads keep release 3.1's capture edges:
+the predictor's captures and the history phase word load at the next edge,
+the history timing word at the second, and the constraints have no
+exception.
 
 Predictor reads. The preset read is issued in the sixth cycle after a tracked
 start, as in release 3.1. In the derivative every access of the state and
