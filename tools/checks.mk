@@ -59,12 +59,12 @@ show = grep -v -e ': record ' -e ': warning: ' $(1)
 # FOUR-STATE RESET SIMULATION
 # $(1) level, $(2) design files and options
 define xcheck_level
-( mkdir -p $(CHECKS)/xcheck; \
+( mkdir -p $(CHECKS)/xcheck$(CONFIG_SUFFIX); \
   echo "== four-state reset check, $(1)"; \
-  printf '%s\n' $(MODEL_OPTIONS) $(2) $(XCHECK_BENCH) > $(CHECKS)/xcheck/$(1).f; \
-  $(call simulate,$(CHECKS)/xcheck/$(1).f,contrail_bht_xcheck_tb,$(CHECKS)/xcheck/$(1).log); \
-  $(call show,$(CHECKS)/xcheck/$(1).log); \
-  $(call passed,$(CHECKS)/xcheck/$(1).log) )
+  printf '%s\n' $(BENCH_OPTIONS) $(2) $(XCHECK_BENCH) > $(CHECKS)/xcheck$(CONFIG_SUFFIX)/$(1).f; \
+  $(call simulate,$(CHECKS)/xcheck$(CONFIG_SUFFIX)/$(1).f,contrail_bht_xcheck_tb,$(CHECKS)/xcheck$(CONFIG_SUFFIX)/$(1).log); \
+  $(call show,$(CHECKS)/xcheck$(CONFIG_SUFFIX)/$(1).log); \
+  $(call passed,$(CHECKS)/xcheck$(CONFIG_SUFFIX)/$(1).log) )
 endef
 
 xcheck-rtl:
@@ -82,22 +82,22 @@ xcheck: $(BUILD)/synth.v $(BUILD)/placed.odb
 	$(call xcheck_level,rtl,$(foreach folder,$(INCLUDE),-I $(folder)) $(RTL)) || status=1; \
 	$(call xcheck_level,synth,$(BUILD)/synth.v) || status=1; \
 	$(call xcheck_level,placed,$(BUILD)/placed.v) || status=1; \
-	if [ $$status -ne 0 ]; then echo "xcheck: FAIL, see $(CHECKS)/xcheck"; fi; \
+	if [ $$status -ne 0 ]; then echo "xcheck: FAIL, see $(CHECKS)/xcheck$(CONFIG_SUFFIX)"; fi; \
 	exit $$status
 
 # each patch is applied to a copy of the RTL, which must fail the check
 xcheck-bad:
-	@mkdir -p $(CHECKS)/xcheck
+	@mkdir -p $(CHECKS)/xcheck$(CONFIG_SUFFIX)
 	@for case in tests/cases/xcheck_*.patch; do \
 	  if [ ! -e "$$case" ]; then echo "xcheck-bad: no case in tests/cases"; exit 1; fi; \
 	  name=$$(basename $$case .patch); \
-	  copy=$(CHECKS)/xcheck/$$name; \
+	  copy=$(CHECKS)/xcheck$(CONFIG_SUFFIX)/$$name; \
 	  rm -rf $$copy; \
 	  mkdir -p $$copy; \
 	  cp -r --parents $(INCLUDE) $(RTL) $$copy/; \
 	  patch -s -p1 -d $$copy < $$case || { echo "$$case: does not apply"; exit 1; }; \
 	  echo "== four-state reset check, $$case"; \
-	  printf '%s\n' $(MODEL_OPTIONS) $(foreach folder,$(INCLUDE),-I $$copy/$(folder)) $(addprefix $$copy/,$(RTL)) \
+	  printf '%s\n' $(BENCH_OPTIONS) $(foreach folder,$(INCLUDE),-I $$copy/$(folder)) $(addprefix $$copy/,$(RTL)) \
 	    $(XCHECK_BENCH) > $$copy.f; \
 	  $(call simulate,$$copy.f,contrail_bht_xcheck_tb,$$copy.log); \
 	  grep -E '^cycle [0-9]+: ' $$copy.log | grep -v ': record ' | head -n 5; \
@@ -114,24 +114,24 @@ xcheck-bad:
 # netlist, make signoff with SCAN_STAGE=final on the final one.
 SCAN_STAGE ?= placed
 scan-check: $(BUILD)/$(SCAN_STAGE).odb
-	@mkdir -p $(CHECKS)/scan
-	python3 scripts/trace_scan_chains.py $(BUILD)/$(SCAN_STAGE).v --arguments $(CHECKS)/scan/chains.f --list $(CHECKS)/scan/chains.txt
-	@printf '%s\n' $(MODEL_OPTIONS) $(BUILD)/$(SCAN_STAGE).v $(SCAN_BENCH) > $(CHECKS)/scan/$(SCAN_STAGE).f
-	@$(call simulate,$(CHECKS)/scan/$(SCAN_STAGE).f $(CHECKS)/scan/chains.f,contrail_bht_scan_tb,$(CHECKS)/scan/$(SCAN_STAGE).log); \
-	$(call show,$(CHECKS)/scan/$(SCAN_STAGE).log); \
-	$(call passed,$(CHECKS)/scan/$(SCAN_STAGE).log)
+	@mkdir -p $(CHECKS)/scan$(CONFIG_SUFFIX)
+	python3 scripts/trace_scan_chains.py $(BUILD)/$(SCAN_STAGE).v --arguments $(CHECKS)/scan$(CONFIG_SUFFIX)/chains.f --list $(CHECKS)/scan$(CONFIG_SUFFIX)/chains.txt
+	@printf '%s\n' $(BENCH_OPTIONS) $(BUILD)/$(SCAN_STAGE).v $(SCAN_BENCH) > $(CHECKS)/scan$(CONFIG_SUFFIX)/$(SCAN_STAGE).f
+	@$(call simulate,$(CHECKS)/scan$(CONFIG_SUFFIX)/$(SCAN_STAGE).f $(CHECKS)/scan$(CONFIG_SUFFIX)/chains.f,contrail_bht_scan_tb,$(CHECKS)/scan$(CONFIG_SUFFIX)/$(SCAN_STAGE).log); \
+	$(call show,$(CHECKS)/scan$(CONFIG_SUFFIX)/$(SCAN_STAGE).log); \
+	$(call passed,$(CHECKS)/scan$(CONFIG_SUFFIX)/$(SCAN_STAGE).log)
 
 # Each case is a copy of the same netlist with chain links swapped or cut.
 # Both the trace and the simulation, which keeps the good netlist's lengths,
 # must fail on it.
 scan-check-bad: $(BUILD)/$(SCAN_STAGE).odb
-	@mkdir -p $(CHECKS)/scan
-	@python3 scripts/trace_scan_chains.py $(BUILD)/$(SCAN_STAGE).v --arguments $(CHECKS)/scan/chains.f > $(CHECKS)/scan/trace.log \
-	  || { cat $(CHECKS)/scan/trace.log; echo "scan-check-bad: the good netlist does not trace"; exit 1; }
+	@mkdir -p $(CHECKS)/scan$(CONFIG_SUFFIX)
+	@python3 scripts/trace_scan_chains.py $(BUILD)/$(SCAN_STAGE).v --arguments $(CHECKS)/scan$(CONFIG_SUFFIX)/chains.f > $(CHECKS)/scan$(CONFIG_SUFFIX)/trace.log \
+	  || { cat $(CHECKS)/scan$(CONFIG_SUFFIX)/trace.log; echo "scan-check-bad: the good netlist does not trace"; exit 1; }
 	@for case in tests/cases/scan_*.txt; do \
 	  if [ ! -e "$$case" ]; then echo "scan-check-bad: no case in tests/cases"; exit 1; fi; \
 	  name=$$(basename $$case .txt); \
-	  copy=$(CHECKS)/scan/$$name; \
+	  copy=$(CHECKS)/scan$(CONFIG_SUFFIX)/$$name; \
 	  echo "== scan check, $$case: $$(cat $$case)"; \
 	  python3 scripts/mutate_scan_chains.py $(BUILD)/$(SCAN_STAGE).v $$case $$copy.v || exit 1; \
 	  python3 scripts/trace_scan_chains.py $$copy.v > $$copy.trace.log; \
@@ -140,8 +140,8 @@ scan-check-bad: $(BUILD)/$(SCAN_STAGE).odb
 	  if [ $$status -ne 1 ] || ! grep -q '^FAIL scan trace' $$copy.trace.log; then \
 	    echo "$$case: not caught by the trace (exit $$status)"; exit 1; \
 	  fi; \
-	  printf '%s\n' $(MODEL_OPTIONS) $$copy.v $(SCAN_BENCH) > $$copy.f; \
-	  $(call simulate,$$copy.f $(CHECKS)/scan/chains.f,contrail_bht_scan_tb,$$copy.log); \
+	  printf '%s\n' $(BENCH_OPTIONS) $$copy.v $(SCAN_BENCH) > $$copy.f; \
+	  $(call simulate,$$copy.f $(CHECKS)/scan$(CONFIG_SUFFIX)/chains.f,contrail_bht_scan_tb,$$copy.log); \
 	  grep -E '^ +[0-9]+ ' $$copy.log; \
 	  if $(call caught,$$copy.log); then \
 	    echo "$$case: caught by the trace and by the simulation, $$(tail -n 1 $$copy.log)"; \
