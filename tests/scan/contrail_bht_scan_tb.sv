@@ -35,7 +35,11 @@ module contrail_bht_scan_tb;
   logic [7:0]   scan_in;
   wire  [7:0]   scan_out;
 
+`ifdef CONTRAIL_BHT_512
+  contrail_bht_512 dut (
+`else
   contrail_bht dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .smp_in_tdata   (smp_in_tdata),

@@ -52,7 +52,11 @@ module contrail_bht_xcheck_tb;
   logic [7:0]   scan_in;
   wire  [7:0]   scan_out;
 
+`ifdef CONTRAIL_BHT_512
+  contrail_bht_512 dut (
+`else
   contrail_bht dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .smp_in_tdata   (smp_in_tdata),
@@ -78,7 +82,11 @@ module contrail_bht_xcheck_tb;
 
   // RAM PROBES
   // bound by macro type, so that the RTL and the netlists share the bench
+`ifdef CONTRAIL_BHT_512
+  bind RM_IHPSG13_1P_512x64_c2_bm_bist ram_port_probe #(.WIDTH(64), .DEPTH(512)) u_probe (
+`else
   bind RM_IHPSG13_1P_256x64_c2_bm_bist ram_port_probe #(.WIDTH(64)) u_probe (
+`endif
     .clk        (A_CLK),
     .enable     (A_MEN),
     .write      (A_WEN),

@@ -7,7 +7,7 @@ module ram_port_probe #(
   input logic             enable,
   input logic             write,
   input logic             read,
-  input logic [7:0]       address,
+  input logic [$clog2(DEPTH)-1:0] address,
   input logic [WIDTH-1:0] write_data,
   input logic [WIDTH-1:0] words [DEPTH]
 );
