@@ -751,15 +751,23 @@ lockstep-bad:
 
 # RELEASE 3.1
 # Release 3.1's tree, from git archive of commit 0ca3839, synthesized by its
-# own make synth with the stages; the checkout's history must hold the commit.
+# own make synth with the stages, and taken on to its final GDS by its own
+# make; the checkout's history must hold the commit.
 RELEASE_3_1_COMMIT := 0ca3839
 RELEASE_3_1 := build/release_3_1
 RELEASE_3_1_FLOW := $(RELEASE_3_1)/build/flow
 $(RELEASE_3_1_FLOW)/synth.v:
+	@git cat-file -e $(RELEASE_3_1_COMMIT)^{commit} 2>/dev/null || { \
+	  echo "release 3.1: commit $(RELEASE_3_1_COMMIT) is not in this clone's history; fetch the whole history and run again"; exit 1; }
 	rm -rf $(RELEASE_3_1)
 	mkdir -p $(RELEASE_3_1)
 	git archive $(RELEASE_3_1_COMMIT) | tar -x -C $(RELEASE_3_1)
 	SYNTH_THREADS=4 $(MAKE) -C $(RELEASE_3_1) BUILD=build/flow DESIGN=design.json build/flow/synth.v
+
+$(RELEASE_3_1_FLOW)/final.gds: $(RELEASE_3_1_FLOW)/synth.v
+	SYNTH_THREADS=4 $(MAKE) -C $(RELEASE_3_1) BUILD=build/flow DESIGN=design.json build/flow/final.gds
+
+$(RELEASE_3_1_FLOW)/final.def: $(RELEASE_3_1_FLOW)/final.gds ;
 
 # EQUIVALENCE WITH RELEASE 3.1
 # the equivalence checker proves release 3.1's synthesized netlist equal to the working tree's
