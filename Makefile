@@ -796,13 +796,54 @@ release-3-1-bench: $(BUILD)/final.odb
 	@$(call release_bench,$(BUILD)/final.v)
 	@$(call release_bench_cases)
 
+# RELEASE 3.1'S LAYOUT
+# Release 3.1's final GDS and DEF, built in its own tree, against the working
+# tree's. Every layer's XOR must be empty, with the same layers, texts and top
+# cell in both, and the final DEFs must be equal line for line once the four
+# single-port macros lose the wrapper's generate branch from their names. The
+# copy of the working GDS with one TopMetal1 strap moved by the script in
+# tests/cases must fail on that layer, and the DEF with one cell flipped by the
+# sed script there on that cell's line. Not in make ci, since it needs the
+# history. The bad inputs run when the comparison fails too.
+RELEASE_3_1_LAYOUT := $(CHECKS)/release_3_1_layout
+RELEASE_3_1_NAMES := .g_256.u_macro=.u_macro
+RELEASE_3_1_MACROS := 4
+LAYOUT_CASE := tests/cases/release_layout_moved_strap.py
+LAYOUT_DEF_CASE := tests/cases/release_layout_flipped_cell.sed
+compare_gds = $(PYTHON_EXE) scripts/compare_gds.py --layers $(PLATFORM)/sg13g2.lyp --threads 4 \
+  "release 3.1=$(RELEASE_3_1_FLOW)/final.gds" "$(1)"
+compare_def = python3 scripts/compare_def.py --map $(RELEASE_3_1_NAMES) --mapped $(RELEASE_3_1_MACROS) $(RELEASE_3_1_FLOW)/final.def $(1)
+.PHONY: check-release-3-1-layout
+check-release-3-1-layout: $(RELEASE_3_1_FLOW)/final.def $(BUILD)/final.gds $(BUILD)/final.def scripts/compare_gds.py scripts/compare_def.py
+	@[ "$(CONFIG)" = contrail_bht ] || { echo "check-release-3-1-layout: release 3.1's layout is contrail_bht's, not $(CONFIG)'s"; exit 1; }
+	@mkdir -p $(RELEASE_3_1_LAYOUT)
+	@rm -f $(RELEASE_3_1_LAYOUT)/status
+	@status=0; \
+	$(call compare_gds,working tree=$(BUILD)/final.gds) > $(RELEASE_3_1_LAYOUT)/gds.txt || status=1; \
+	cat $(RELEASE_3_1_LAYOUT)/gds.txt; echo; \
+	$(call compare_def,$(BUILD)/final.def) > $(RELEASE_3_1_LAYOUT)/def.txt || status=1; \
+	cat $(RELEASE_3_1_LAYOUT)/def.txt; echo; echo $$status > $(RELEASE_3_1_LAYOUT)/status
+	$(PYTHON_EXE) $(LAYOUT_CASE) $(BUILD)/final.gds $(RELEASE_3_1_LAYOUT)/case.gds
+	@if $(call compare_gds,moved strap=$(RELEASE_3_1_LAYOUT)/case.gds) > $(RELEASE_3_1_LAYOUT)/case_gds.txt \
+	  || ! grep -q '^FAIL layout: TopMetal1[.a-z]* (126/0): the XOR holds [0-9]* polygon' $(RELEASE_3_1_LAYOUT)/case_gds.txt; then \
+	  echo "$(LAYOUT_CASE): not caught, $$(tail -n 1 $(RELEASE_3_1_LAYOUT)/case_gds.txt)"; exit 1; \
+	fi; echo "$(LAYOUT_CASE): caught, $$(grep -m 1 '^FAIL layout: TopMetal1' $(RELEASE_3_1_LAYOUT)/case_gds.txt)"
+	sed -f $(LAYOUT_DEF_CASE) $(BUILD)/final.def > $(RELEASE_3_1_LAYOUT)/case.def
+	@line=$$(cmp $(BUILD)/final.def $(RELEASE_3_1_LAYOUT)/case.def | sed -n 's/.*, line \([0-9]*\)$$/\1/p'); \
+	if [ -z "$$line" ]; then echo "$(LAYOUT_DEF_CASE): changes nothing"; exit 1; fi; \
+	if $(call compare_def,$(RELEASE_3_1_LAYOUT)/case.def) > $(RELEASE_3_1_LAYOUT)/case_def.txt \
+	  || ! grep -q "^FAIL def: first difference at line $$line, under 'COMPONENTS " $(RELEASE_3_1_LAYOUT)/case_def.txt; then \
+	  echo "$(LAYOUT_DEF_CASE): not caught, $$(tail -n 1 $(RELEASE_3_1_LAYOUT)/case_def.txt)"; exit 1; \
+	fi; echo "$(LAYOUT_DEF_CASE): caught, $$(grep -m 1 '^FAIL def: first' $(RELEASE_3_1_LAYOUT)/case_def.txt)"
+	@[ "$$(cat $(RELEASE_3_1_LAYOUT)/status)" = 0 ] || { echo "check-release-3-1-layout: FAIL, see $(RELEASE_3_1_LAYOUT)"; exit 1; }
+
 # SIGN-OFF
 # a clean rebuild to GDS, the sign-off command, then the flow's own figures
 # (timing of the three modes at both corners, the clock tree and the slew
 # limits, the NCO loop, the outline, power with fill, the worst paths), the
 # views checks and the other own checks, with those that hold contrail_bht to
 # release 3.1 (lockstep, netlist fingerprint, release 3.1's bench, equivalence
-# with its RTL); every part runs and any failure fails the whole
+# with its RTL, its layout); every part runs and any failure fails the whole
 signoff:
 	rm -rf build/*
 	$(MAKE) all synth views
@@ -817,6 +858,7 @@ signoff:
 	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
 	$(MAKE) equivalence EQUIVALENCE_STAGE=final || status=1; \
 	$(MAKE) equivalence-3-1 || status=1; \
+	$(MAKE) check-release-3-1-layout || status=1; \
 	$(MAKE) gate-latencies || status=1; \
 	$(MAKE) signoff-derivative || status=1; \
 	exit $$status
