@@ -793,7 +793,7 @@ Release 3.1's configuration
 
 The RTL, bench and model now change for the derivative ``contrail_bht_512``,
 and ``contrail_bht`` must stay release 3.1's (commit 0ca3839). Beside the
-lockstep above, three checks show it. ``check-fingerprint`` runs in ``make
+lockstep above, four checks show it. ``check-fingerprint`` runs in ``make
 ci`` and ``make signoff``; the others need the commit in the history and run
 in ``make signoff`` only. The results are those of the tree that added them,
 whose RTL equals release 3.1's.
@@ -845,6 +845,22 @@ whose RTL equals release 3.1's.
        which must end in exit 1
      - EQUIVALENT (exit 0). The case ends in exit 1 on ``smp_out_tdata[0]``.
        28 s, and 33 s more for the release's synthesis
+   * - ``check-release-3-1-layout``
+     - release 3.1's final GDS and DEF, built on from its synthesis by the
+       release's own make in build/release_3_1, against build/flow's.
+       scripts/compare_gds.py XORs every layer in KLayout's Python and needs
+       the same top cell and layers, an empty XOR on each and the same
+       texts. The final DEFs must be equal line for line once
+       ``.g_256.u_macro`` is mapped back to ``.u_macro``, and the map must
+       meet exactly the four single-port macros.
+     - tests/cases/release_layout_moved_strap.py (the working GDS with one
+       TopMetal1 strap moved 2 um east and north) and
+       release_layout_flipped_cell.sed (one flip-flop of the final DEF
+       flipped)
+     - pass: 42 layers, every XOR empty and every text equal, and the DEFs
+       identical once mapped (914,048 lines). The strap case fails on
+       ``TopMetal1.drawing``, the DEF case at its line. 113 s, and 391 s
+       more for the release's layout
 
 The synthesizer wrote the same netlist, byte for byte, in four syntheses of release
 3.1's RTL, in the working tree, in two ``git archive`` copies and in
@@ -853,6 +869,44 @@ models: on the synthesized netlist ``sb_out`` came out a cycle early in
 every run. The netlist therefore runs in the simulator, as the workload activity
 does. The RTL runs in Verilator with the kit's model of the clock gate cell,
 where the sign-off command writes its own from the Liberty.
+
+We ran ``make check-release-3-1-layout`` with both layouts built from an
+empty build folder, one after the other, at 4 threads on a machine that other
+jobs shared. The working tree's ``make gds`` took 361 s, and release 3.1's
+tree 35 s for synthesis and 356 s on to its GDS. The report gives every
+layer's shape count in each file, its XOR and its texts. Some of its lines::
+
+                                          shapes                                  texts
+  layer                  GDS         release 3.1   working tree      XOR    release 3.1   working tree  one only
+  Metal1.drawing         8/0             3408603        3408603        0              0              0         0
+  Metal2.drawing         10/0            1723387        1723387        0              0              0         0
+  TEXT.drawing           63/0                  0              0        0        1095970        1095970         0
+  TopMetal1.drawing      126/0              4181           4181        0              0              0         0
+
+  PASS layout: top cell contrail_bht, the same 42 layers, every layer's XOR empty and every text equal
+
+The two GDS files still differ in bytes, through the instance names that the
+DEF reader keeps as a property, which no XOR reads. 828 of the 439,294
+instances in the top cell carry other names: the four macros and 824 tie
+cells that the layout flow named after them. The DEF map changes the same 828
+names on 2,137 lines. The thirteen stage DEFs from floorplan to fill,
+compared by hand with scripts/compare_def.py, are identical as well. The
+rebuilt release holds 47,074 cells besides the six SRAMs and the fill cells,
+the count of placed cells that the release record gives for run 37. That is
+the only figure of run 37 we compared, since its GDS is not kept.
+
+The moved strap fails with ``TopMetal1.drawing (126/0): the XOR holds 1
+polygon within (1679.800, 5.560) to (1683.800, 1129.070) um``. The strap is
+drawn twice in the top cell, as a path and as a box, so only the moved copy's
+part outside the other one shows. For the same reason the XOR would not see a
+shape removed where an equal one remains, since it compares merged
+geometry. The flipped flip-flop fails at line 86493
+(``spare_c0_r0_sdfrbpq_0``, N to FN).
+
+The check lists the instance names without judging them, and does not compare
+shape properties or the sizes and orientations of texts. Both layouts come from the tools installed now, so a change of
+those tools would move both alike. ``make signoff`` has not yet been run with
+the check in it.
 
 Mutation check
 --------------
