@@ -1,6 +1,5 @@
 # LIBRARIES
 set top_module contrail_bht_512
-set core_prefix u_core. ;# contrail_bht's instance in the derivative's top
 set func_sdc constraints/contrail_bht_512_func.sdc
 set one_port_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_masters [list $two_port_master $one_port_master]

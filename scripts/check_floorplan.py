@@ -53,7 +53,7 @@ TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
 CLOCK_GATE = "sg13g2_slgcp_1"
 CLOCK_GATE_DISTANCE = 20.0  # um along x plus y, cell centers
 CLOCK_GATE_CLEARANCE = 1.0  # um outside a keep-out that holds the centroid
-# instance names below the settings' core_prefix, the derivative's u_core.
+# instance names below the settings' core_prefix
 SYNCHRONIZER = r"u_reset_synchronizer\W"
 SYNCHRONIZER_FIRST = r"u_reset_synchronizer\Wstage1\b"
 SCAN_CHAINS = 8

@@ -38,7 +38,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("endpoints", nargs="+", help="LABEL=FILE, an endpoints table of the timing session")
     parser.add_argument("--limit", type=float, default=0.0, help="count endpoints under this slack in ns")
-    parser.add_argument("--prefix", default="", help="hierarchy above the units in the names, the derivative's u_core.")
+    parser.add_argument("--prefix", default="", help="hierarchy above the units in the names")
     parser.add_argument("--two-cycle", action="append", default=[],
                         help="the timing session's two-cycle endpoints, one for each endpoints table in turn")
     args = parser.parse_args()

@@ -49,7 +49,7 @@ sdc = ["constraints/contrail_bht_512_shift.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core.u_reset_synchronizer.stage1", "u_core.u_reset_synchronizer.stage2"]
+to = ["u_reset_synchronizer.stage1", "u_reset_synchronizer.stage2"]
 modes = ["func"]
 reason = "asynchronous reset, released through the two-stage reset synchronizer"
 

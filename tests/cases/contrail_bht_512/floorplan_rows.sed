@@ -1,1 +1,1 @@
-s/^\(    - u_core\.u_gain_ram\.g_512\.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( \)[0-9]*/\1829280/
+s/^\(    - u_gain_ram\.g_512\.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( \)[0-9]*/\1829280/
