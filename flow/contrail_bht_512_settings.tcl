@@ -14,7 +14,8 @@ set die_area_limit 2320000 ;# um2, the specification's
 # than the 256x64, and a stack of four no longer fits the height.
 set macro_arrangement rows
 set macro_script macro_rows
-set north_gap 60 ;# between the macros of a north row
+set north_gap 80.16 ;# between the macros of a north row, 167 sites
+set west_channel 20.16 ;# between the west core edge and the north rows, 42 sites, one halo
 
 # PLACEMENT
 set history_write_spread {600 75} ;# um wide about the inner row's gap, and deep below the inner row

@@ -20,19 +20,21 @@ set x [expr {$core_x0 + [width_of $segment] + $south_gap}]
 place_macro -macro_name [$difference getName] -location [list $x $core_y0] -orientation MX -exact
 
 # NORTH OUTER ROW
-# flush with the north and west edges, pins facing south into the history
-# channel; the phase RAM west, the timing RAM east, as in release 2.0
+# flush with the north edge, pins facing south into the history channel; the
+# phase RAM west, the timing RAM east, as in release 2.0. A west channel
+# between the rows and the west edge opens the history channel's west end.
+set rows_x0 [expr {$core_x0 + $west_channel}]
 set outer_y [expr {$core_y1 - [height_of $history_phase]}]
-place_macro -macro_name [$history_phase getName] -location [list $core_x0 $outer_y] -orientation R0 -exact
-set x [expr {$core_x0 + [width_of $history_phase] + $north_gap}]
+place_macro -macro_name [$history_phase getName] -location [list $rows_x0 $outer_y] -orientation R0 -exact
+set x [expr {$rows_x0 + [width_of $history_phase] + $north_gap}]
 place_macro -macro_name [$history_timing getName] -location [list $x $outer_y] -orientation R0 -exact
 
 # NORTH INNER ROW
 # one channel below the outer row, its back to the channel and its pins
 # facing south to the predictor in the band
 set inner_y [expr {$outer_y - $history_channel - [height_of $state]}]
-place_macro -macro_name [$state getName] -location [list $core_x0 $inner_y] -orientation R0 -exact
-set x [expr {$core_x0 + [width_of $state] + $north_gap}]
+place_macro -macro_name [$state getName] -location [list $rows_x0 $inner_y] -orientation R0 -exact
+set x [expr {$rows_x0 + [width_of $state] + $north_gap}]
 place_macro -macro_name [$gain getName] -location [list $x $inner_y] -orientation R0 -exact
 
 foreach inst [list $segment $difference $state $gain $history_phase $history_timing] {

@@ -13,7 +13,8 @@ SOUTH_GAP = 40.0
 HISTORY_CHANNEL = 80.0
 STACK_GAP = 20.0
 PREDICTOR_CHANNEL = 120.0
-NORTH_GAP = 60.0  # between the macros of a north row
+NORTH_GAP = 80.16  # between the macros of a north row
+WEST_CHANNEL = 20.16  # between the west core edge and the north rows
 CORRIDOR_WIDTH = 120.0
 CORRIDOR_MIN_WIDTH = 80.0
 CHANNEL_DENSITY = 40.0
@@ -324,7 +325,7 @@ def main():
     if arrangement == "stack":
         expected.update({"stack_gap": STACK_GAP, "predictor_channel": PREDICTOR_CHANNEL})
     else:
-        expected.update({"north_gap": NORTH_GAP})
+        expected.update({"north_gap": NORTH_GAP, "west_channel": WEST_CHANNEL})
     wrong = [name for name, value in expected.items()
              if name not in settings or not near(float(settings[name]), value, 1e-9)]
     checks.report("settings", not wrong, "wrong or missing: %s" % ", ".join(wrong) if wrong else "floorplan figures as specified")
@@ -346,8 +347,8 @@ def main():
     narrowest = max(CORRIDOR_MIN_WIDTH, bus_bits * BUS_PITCHES[0])
     least = 2 * two_port_width + SOUTH_GAP + CORRIDOR_HALO + narrowest
     widest = "the south row"
-    if arrangement == "rows" and 2 * sizes[one_port][0] + NORTH_GAP + CORRIDOR_HALO + narrowest > least:
-        least = 2 * sizes[one_port][0] + NORTH_GAP + CORRIDOR_HALO + narrowest
+    if arrangement == "rows" and WEST_CHANNEL + 2 * sizes[one_port][0] + NORTH_GAP + CORRIDOR_HALO + narrowest > least:
+        least = WEST_CHANNEL + 2 * sizes[one_port][0] + NORTH_GAP + CORRIDOR_HALO + narrowest
         widest = "a north row"
     checks.report("width", bus_bits > 0 and width >= least,
                   "core %.2f um against the %.2f um of %s, halo and narrowest corridor (%.2f um, %d soft-bit pins)" % (
@@ -393,14 +394,15 @@ def main():
         placed_as = "south row, stack at x %.2f, gaps and channels as planned" % stack_x0
     else:
         rows += [
-            ("north rows west", near(boxes["u_history_phase_ram"][0], core[0]) and near(boxes["u_state_ram"][0], core[0])),
+            ("north rows west", near(boxes["u_history_phase_ram"][0], core[0] + WEST_CHANNEL)
+             and near(boxes["u_state_ram"][0], core[0] + WEST_CHANNEL)),
             ("outer row north", near(boxes["u_history_phase_ram"][3], core[3]) and near(boxes["u_history_timing_ram"][3], core[3])),
             ("outer row gap", near(boxes["u_history_timing_ram"][0] - boxes["u_history_phase_ram"][2], NORTH_GAP)),
             ("history channel", near(boxes["u_history_phase_ram"][1] - boxes["u_state_ram"][3], HISTORY_CHANNEL)
              and near(boxes["u_history_timing_ram"][1] - boxes["u_gain_ram"][3], HISTORY_CHANNEL)),
             ("inner row gap", near(boxes["u_gain_ram"][0] - boxes["u_state_ram"][2], NORTH_GAP)),
         ]
-        placed_as = "south row, north rows flush west and north, gaps and history channel as planned"
+        placed_as = "south row, north rows beside the west channel and flush north, gaps and history channel as planned"
     bad = [name for name, passed in rows if not passed]
     checks.report("rows", not bad, "off: %s" % ", ".join(bad) if bad else placed_as)
 
