@@ -402,6 +402,18 @@ proc split_long_loads {inst} {
 }
 set repeaters 0
 
+# signal and clock nets with two pins or more and no detailed wires
+proc unwired_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr count }
+  }
+  puts "nets without detailed wires: $count"
+  return $count
+}
+
 # ROUNDS
 # Each round resizes on fresh parasitics, legalizes, and routes the nets that
 # changed again.
@@ -416,7 +428,14 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     detailed_placement
   }
   global_route -end_incremental
-  if {!$moves} break
+  # A trial that is taken back still leaves its net without detailed wires, so
+  # a round without moves routes those nets before the loop stops.
+  if {!$moves} {
+    if {[unwired_nets]} {
+      detailed_route -output_drc $results/balance_drc_$round.rpt -verbose 1
+    }
+    break
+  }
   detailed_route -output_drc $results/balance_drc_$round.rpt -verbose 1
 }
 
