@@ -17,8 +17,6 @@ OUTLINE = ("die_width_um", "die_height_um", "core_aspect", "cell_area_um2", "uti
 # coverage of the two-cycle read exceptions, where the constraints have them
 TWO_CYCLE = ("two_cycle_capture_pins", "two_cycle_setup_endpoints", "two_cycle_hold_endpoints", "two_cycle_one_cycle",
              "two_cycle_late_hold", "two_cycle_stray", "two_cycle_missing", "two_cycle_outside")
-# the scan flip-flops' data inputs are not timed while they shift
-TWO_CYCLE_UNTIMED = ("shift",)
 # one line a macro clock pin: pin, slew and arrival against the registers' mean, in ns
 MACRO_CLOCK_PIN = "macro_clock_pin"
 
@@ -59,19 +57,18 @@ def slew_failures(mode, corner, figures, values):
 
 
 def two_cycle_failures(mode, corner, counts):
-    """Each exception covers every capture register's data input and nothing else, in a mode that times them."""
+    """Each exception covers every capture register's data input and nothing else, in every mode."""
     failed = []
     pins = counts["two_cycle_capture_pins"]
     if pins <= 0:
         failed.append("two_cycle_capture_pins at %s %s is %d" % (mode, corner, pins))
-    timed = mode not in TWO_CYCLE_UNTIMED
     for key in ("two_cycle_setup_endpoints", "two_cycle_hold_endpoints"):
-        if counts[key] != (pins if timed else 0):
+        if counts[key] != pins:
             failed.append("%s at %s %s is %d of %d capture pins" % (key, mode, corner, counts[key], pins))
     for key in ("two_cycle_one_cycle", "two_cycle_late_hold", "two_cycle_stray", "two_cycle_outside"):
         if counts[key] != 0:
             failed.append("%s at %s %s is %d" % (key, mode, corner, counts[key]))
-    if timed and counts["two_cycle_missing"] != 0:
+    if counts["two_cycle_missing"] != 0:
         failed.append("two_cycle_missing at %s %s is %d" % (mode, corner, counts["two_cycle_missing"]))
     return failed
 
