@@ -542,12 +542,14 @@ baseline-classes: $(RELEASE_1_2_FLOW)/final_slow.spef flow/timing.tcl scripts/pa
 # predictor pair's clock wires round the stack, and the final DEF with the
 # state RAM's clock pin moved onto a clock gate's output by the sed script in
 # tests/cases must fail on its driver. The checkout's history must hold the
-# commit.
+# commit. A derivative takes its own sed script from tests/cases/CONFIG, for
+# its macro names, and has no release 3.0 layout, whose macros it lacks.
 RELEASE_3_0_COMMIT := adc7723
 RELEASE_3_0 := build/release_3_0
 RELEASE_3_0_FLOW := $(RELEASE_3_0)/build/flow
 SRAM_CLOCK_WIRE := 300
-SRAM_CLOCK_CASE := tests/cases/sram_clocks_gated.sed
+SRAM_CLOCK_CASE := $(firstword $(wildcard tests/cases/$(CONFIG)/sram_clocks_gated.sed) tests/cases/sram_clocks_gated.sed)
+SRAM_CLOCK_RELEASE_3_0 := $(if $(CONFIG_SETTINGS),,$(RELEASE_3_0_FLOW)/final.def)
 CHECK_SRAM_CLOCKS = python3 scripts/check_sram_clocks.py --lef $(PLATFORM)/lef/sg13g2_tech.lef $(foreach lef,$(LEF),--lef $(lef)) \
   --clock clk --limit $(SRAM_CLOCK_WIRE)
 
@@ -559,12 +561,13 @@ $(RELEASE_3_0_FLOW)/final.def:
 
 $(BUILD)/final.def: $(BUILD)/final.odb ;
 
-check-sram-clocks: $(BUILD)/final.def $(RELEASE_3_0_FLOW)/final.def scripts/check_sram_clocks.py
+check-sram-clocks: $(BUILD)/final.def $(SRAM_CLOCK_RELEASE_3_0) scripts/check_sram_clocks.py
 	@$(CHECK_SRAM_CLOCKS) $(BUILD)/final.def > $(BUILD)/sram_clocks.txt; status=$$?; cat $(BUILD)/sram_clocks.txt; exit $$status
-	@if $(CHECK_SRAM_CLOCKS) $(RELEASE_3_0_FLOW)/final.def > $(BUILD)/case_sram_clocks_3_0.txt \
+	@if [ -z "$(SRAM_CLOCK_RELEASE_3_0)" ]; then echo "release 3.0's layout: not a case of $(CONFIG)"; \
+	elif $(CHECK_SRAM_CLOCKS) $(RELEASE_3_0_FLOW)/final.def > $(BUILD)/case_sram_clocks_3_0.txt \
 	  || ! grep -q '^FAIL sram clocks: .* over $(SRAM_CLOCK_WIRE) um$$' $(BUILD)/case_sram_clocks_3_0.txt; then \
 	  echo "release 3.0, $(RELEASE_3_0_FLOW)/final.def: not caught"; cat $(BUILD)/case_sram_clocks_3_0.txt; exit 1; \
-	fi; grep '^FAIL' $(BUILD)/case_sram_clocks_3_0.txt | sed 's/^/release 3.0: caught, /'
+	else grep '^FAIL' $(BUILD)/case_sram_clocks_3_0.txt | sed 's/^/release 3.0: caught, /'; fi
 	sed -f $(SRAM_CLOCK_CASE) $(BUILD)/final.def > $(BUILD)/case_sram_clocks.def
 	@if cmp -s $(BUILD)/final.def $(BUILD)/case_sram_clocks.def; then \
 	  echo "$(SRAM_CLOCK_CASE): changes nothing"; exit 1; \
