@@ -202,10 +202,10 @@ endef
 # for the power figure. The simulator dumps every level, the bench's too, and
 # the dump of the final netlist is about 1.2 GB.
 # $(1) netlist, $(2) bench files and options, $(3) bench top, $(4) plusargs,
-# $(5) VCD
+# $(5) VCD, $(6) the bench's macro names to define, if any
 define workload_vcd
 mkdir -p $(dir $(5))
-printf '%s\n' $(MODEL_OPTIONS) $(1) $(2) > $(5:.vcd=.f)
+printf '%s\n' $(MODEL_OPTIONS) $(addprefix +define+,$(6)) $(1) $(2) > $(5:.vcd=.f)
 $(SIMULATOR) sim -f $(5:.vcd=.f) --top $(3) $(4) -vcd $(5) --threads 4 --build-threads 4 > $(5:.vcd=.log) 2>&1 \
   || $(call failed,$(5:.vcd=.log))
 tail -n 1 $(5:.vcd=.log) | grep -q '^BENCH PASS$$' || $(call failed,$(5:.vcd=.log))
