@@ -207,6 +207,7 @@ BENCH_TOP := $(call bench_field,top)
 BENCH_FILES := $(call bench_field,files)
 BENCH_INCLUDE := $(call bench_field,inc)
 BENCH_PLUSARGS := $(call bench_field,plusargs)
+BENCH_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"].get("defines", [])))' $(DESIGN))
 PERIOD := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN))
 endif
 WORKLOAD := +test=workload
@@ -214,7 +215,7 @@ POWER := $(BUILD)/power
 .PHONY: power-fill
 
 $(POWER)/workload.vcd: $(BUILD)/final.odb
-	$(call workload_vcd,$(BUILD)/final.v,$(foreach folder,$(BENCH_INCLUDE),-I $(folder)) $(BENCH_FILES),$(BENCH_TOP),$(WORKLOAD) +period_ns=$(PERIOD),$@)
+	$(call workload_vcd,$(BUILD)/final.v,$(foreach folder,$(BENCH_INCLUDE),-I $(folder)) $(BENCH_FILES),$(BENCH_TOP),$(WORKLOAD) +period_ns=$(PERIOD),$@,$(BENCH_DEFINES))
 
 power-fill: $(POWER)/workload.vcd $(BUILD)/final.spef flow/power.tcl
 	$(call layout_script,flow/power.tcl,$(BUILD),power/power,VCD=$(POWER)/workload.vcd VCD_SCOPE=$(BENCH_TOP)/dut)
