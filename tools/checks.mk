@@ -13,13 +13,14 @@ SIMULATOR ?= poppy
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-# kit models, SRAMs in their functional form; every level runs from X
-# without specify blocks
+# kit models, SRAMs in their functional form, the derivative's 512x64 too;
+# every level runs from X without specify blocks
 MODEL_OPTIONS := +define+FUNCTIONAL -nospecify \
   -v $(CELL_MODELS)/sg13g2_udp.v \
   -v $(CELL_MODELS)/sg13g2_stdcell.v \
   -v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   -v $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  -v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   -v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   -v $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 XCHECK_BENCH := tests/xcheck/ram_port_probe.sv tests/xcheck/contrail_bht_xcheck_tb.sv
