@@ -66,3 +66,451 @@ reason = "scan chains are swapped in and stitched by the layout flow"
 # the final DEF.
 [power]
 mode = "func"
+sources.VDD = [
+  ["TopMetal1", 79.80, 42.00],
+  ["TopMetal1", 79.80, 142.00],
+  ["TopMetal1", 79.80, 242.00],
+  ["TopMetal1", 79.80, 342.00],
+  ["TopMetal1", 79.80, 442.00],
+  ["TopMetal1", 79.80, 542.00],
+  ["TopMetal1", 79.80, 642.00],
+  ["TopMetal1", 79.80, 742.00],
+  ["TopMetal1", 79.80, 842.00],
+  ["TopMetal1", 79.80, 942.00],
+  ["TopMetal1", 79.80, 1042.00],
+  ["TopMetal1", 79.80, 1142.00],
+  ["TopMetal1", 179.80, 42.00],
+  ["TopMetal1", 179.80, 142.00],
+  ["TopMetal1", 179.80, 242.00],
+  ["TopMetal1", 179.80, 342.00],
+  ["TopMetal1", 179.80, 442.00],
+  ["TopMetal1", 179.80, 542.00],
+  ["TopMetal1", 179.80, 642.00],
+  ["TopMetal1", 179.80, 742.00],
+  ["TopMetal1", 179.80, 842.00],
+  ["TopMetal1", 179.80, 942.00],
+  ["TopMetal1", 179.80, 1042.00],
+  ["TopMetal1", 179.80, 1142.00],
+  ["TopMetal1", 279.80, 42.00],
+  ["TopMetal1", 279.80, 142.00],
+  ["TopMetal1", 279.80, 242.00],
+  ["TopMetal1", 279.80, 342.00],
+  ["TopMetal1", 279.80, 442.00],
+  ["TopMetal1", 279.80, 542.00],
+  ["TopMetal1", 279.80, 642.00],
+  ["TopMetal1", 279.80, 742.00],
+  ["TopMetal1", 279.80, 842.00],
+  ["TopMetal1", 279.80, 942.00],
+  ["TopMetal1", 279.80, 1042.00],
+  ["TopMetal1", 279.80, 1142.00],
+  ["TopMetal1", 379.80, 42.00],
+  ["TopMetal1", 379.80, 142.00],
+  ["TopMetal1", 379.80, 242.00],
+  ["TopMetal1", 379.80, 342.00],
+  ["TopMetal1", 379.80, 442.00],
+  ["TopMetal1", 379.80, 542.00],
+  ["TopMetal1", 379.80, 642.00],
+  ["TopMetal1", 379.80, 742.00],
+  ["TopMetal1", 379.80, 842.00],
+  ["TopMetal1", 379.80, 942.00],
+  ["TopMetal1", 379.80, 1042.00],
+  ["TopMetal1", 379.80, 1142.00],
+  ["TopMetal1", 479.80, 42.00],
+  ["TopMetal1", 479.80, 142.00],
+  ["TopMetal1", 479.80, 242.00],
+  ["TopMetal1", 479.80, 342.00],
+  ["TopMetal1", 479.80, 442.00],
+  ["TopMetal1", 479.80, 542.00],
+  ["TopMetal1", 479.80, 642.00],
+  ["TopMetal1", 479.80, 742.00],
+  ["TopMetal1", 479.80, 842.00],
+  ["TopMetal1", 479.80, 942.00],
+  ["TopMetal1", 479.80, 1042.00],
+  ["TopMetal1", 479.80, 1142.00],
+  ["TopMetal1", 579.80, 42.00],
+  ["TopMetal1", 579.80, 142.00],
+  ["TopMetal1", 579.80, 242.00],
+  ["TopMetal1", 579.80, 342.00],
+  ["TopMetal1", 579.80, 442.00],
+  ["TopMetal1", 579.80, 542.00],
+  ["TopMetal1", 579.80, 642.00],
+  ["TopMetal1", 579.80, 742.00],
+  ["TopMetal1", 579.80, 842.00],
+  ["TopMetal1", 579.80, 942.00],
+  ["TopMetal1", 579.80, 1042.00],
+  ["TopMetal1", 579.80, 1142.00],
+  ["TopMetal1", 679.80, 42.00],
+  ["TopMetal1", 679.80, 142.00],
+  ["TopMetal1", 679.80, 242.00],
+  ["TopMetal1", 679.80, 342.00],
+  ["TopMetal1", 679.80, 442.00],
+  ["TopMetal1", 679.80, 542.00],
+  ["TopMetal1", 679.80, 642.00],
+  ["TopMetal1", 679.80, 742.00],
+  ["TopMetal1", 679.80, 842.00],
+  ["TopMetal1", 679.80, 942.00],
+  ["TopMetal1", 679.80, 1042.00],
+  ["TopMetal1", 679.80, 1142.00],
+  ["TopMetal1", 779.80, 42.00],
+  ["TopMetal1", 779.80, 142.00],
+  ["TopMetal1", 779.80, 242.00],
+  ["TopMetal1", 779.80, 342.00],
+  ["TopMetal1", 779.80, 442.00],
+  ["TopMetal1", 779.80, 542.00],
+  ["TopMetal1", 779.80, 642.00],
+  ["TopMetal1", 779.80, 742.00],
+  ["TopMetal1", 779.80, 842.00],
+  ["TopMetal1", 779.80, 942.00],
+  ["TopMetal1", 779.80, 1042.00],
+  ["TopMetal1", 779.80, 1142.00],
+  ["TopMetal1", 879.80, 42.00],
+  ["TopMetal1", 879.80, 142.00],
+  ["TopMetal1", 879.80, 242.00],
+  ["TopMetal1", 879.80, 342.00],
+  ["TopMetal1", 879.80, 442.00],
+  ["TopMetal1", 879.80, 542.00],
+  ["TopMetal1", 879.80, 642.00],
+  ["TopMetal1", 879.80, 742.00],
+  ["TopMetal1", 879.80, 842.00],
+  ["TopMetal1", 879.80, 942.00],
+  ["TopMetal1", 879.80, 1042.00],
+  ["TopMetal1", 879.80, 1142.00],
+  ["TopMetal1", 979.80, 42.00],
+  ["TopMetal1", 979.80, 142.00],
+  ["TopMetal1", 979.80, 242.00],
+  ["TopMetal1", 979.80, 342.00],
+  ["TopMetal1", 979.80, 442.00],
+  ["TopMetal1", 979.80, 542.00],
+  ["TopMetal1", 979.80, 642.00],
+  ["TopMetal1", 979.80, 742.00],
+  ["TopMetal1", 979.80, 842.00],
+  ["TopMetal1", 979.80, 942.00],
+  ["TopMetal1", 979.80, 1042.00],
+  ["TopMetal1", 979.80, 1142.00],
+  ["TopMetal1", 1079.80, 42.00],
+  ["TopMetal1", 1079.80, 142.00],
+  ["TopMetal1", 1079.80, 242.00],
+  ["TopMetal1", 1079.80, 342.00],
+  ["TopMetal1", 1079.80, 442.00],
+  ["TopMetal1", 1079.80, 542.00],
+  ["TopMetal1", 1079.80, 642.00],
+  ["TopMetal1", 1079.80, 742.00],
+  ["TopMetal1", 1079.80, 842.00],
+  ["TopMetal1", 1079.80, 942.00],
+  ["TopMetal1", 1079.80, 1042.00],
+  ["TopMetal1", 1079.80, 1142.00],
+  ["TopMetal1", 1179.80, 42.00],
+  ["TopMetal1", 1179.80, 142.00],
+  ["TopMetal1", 1179.80, 242.00],
+  ["TopMetal1", 1179.80, 342.00],
+  ["TopMetal1", 1179.80, 442.00],
+  ["TopMetal1", 1179.80, 542.00],
+  ["TopMetal1", 1179.80, 642.00],
+  ["TopMetal1", 1179.80, 742.00],
+  ["TopMetal1", 1179.80, 842.00],
+  ["TopMetal1", 1179.80, 942.00],
+  ["TopMetal1", 1179.80, 1042.00],
+  ["TopMetal1", 1179.80, 1142.00],
+  ["TopMetal1", 1279.80, 42.00],
+  ["TopMetal1", 1279.80, 142.00],
+  ["TopMetal1", 1279.80, 242.00],
+  ["TopMetal1", 1279.80, 342.00],
+  ["TopMetal1", 1279.80, 442.00],
+  ["TopMetal1", 1279.80, 542.00],
+  ["TopMetal1", 1279.80, 642.00],
+  ["TopMetal1", 1279.80, 742.00],
+  ["TopMetal1", 1279.80, 842.00],
+  ["TopMetal1", 1279.80, 942.00],
+  ["TopMetal1", 1279.80, 1042.00],
+  ["TopMetal1", 1279.80, 1142.00],
+  ["TopMetal1", 1379.80, 42.00],
+  ["TopMetal1", 1379.80, 142.00],
+  ["TopMetal1", 1379.80, 242.00],
+  ["TopMetal1", 1379.80, 342.00],
+  ["TopMetal1", 1379.80, 442.00],
+  ["TopMetal1", 1379.80, 542.00],
+  ["TopMetal1", 1379.80, 642.00],
+  ["TopMetal1", 1379.80, 742.00],
+  ["TopMetal1", 1379.80, 842.00],
+  ["TopMetal1", 1379.80, 942.00],
+  ["TopMetal1", 1379.80, 1042.00],
+  ["TopMetal1", 1379.80, 1142.00],
+  ["TopMetal1", 1479.80, 42.00],
+  ["TopMetal1", 1479.80, 142.00],
+  ["TopMetal1", 1479.80, 242.00],
+  ["TopMetal1", 1479.80, 342.00],
+  ["TopMetal1", 1479.80, 442.00],
+  ["TopMetal1", 1479.80, 542.00],
+  ["TopMetal1", 1479.80, 642.00],
+  ["TopMetal1", 1479.80, 742.00],
+  ["TopMetal1", 1479.80, 842.00],
+  ["TopMetal1", 1479.80, 942.00],
+  ["TopMetal1", 1479.80, 1042.00],
+  ["TopMetal1", 1479.80, 1142.00],
+  ["TopMetal1", 1579.80, 42.00],
+  ["TopMetal1", 1579.80, 142.00],
+  ["TopMetal1", 1579.80, 242.00],
+  ["TopMetal1", 1579.80, 342.00],
+  ["TopMetal1", 1579.80, 442.00],
+  ["TopMetal1", 1579.80, 542.00],
+  ["TopMetal1", 1579.80, 642.00],
+  ["TopMetal1", 1579.80, 742.00],
+  ["TopMetal1", 1579.80, 842.00],
+  ["TopMetal1", 1579.80, 942.00],
+  ["TopMetal1", 1579.80, 1042.00],
+  ["TopMetal1", 1579.80, 1142.00],
+  ["TopMetal1", 1679.80, 42.00],
+  ["TopMetal1", 1679.80, 142.00],
+  ["TopMetal1", 1679.80, 242.00],
+  ["TopMetal1", 1679.80, 342.00],
+  ["TopMetal1", 1679.80, 442.00],
+  ["TopMetal1", 1679.80, 542.00],
+  ["TopMetal1", 1679.80, 642.00],
+  ["TopMetal1", 1679.80, 742.00],
+  ["TopMetal1", 1679.80, 842.00],
+  ["TopMetal1", 1679.80, 942.00],
+  ["TopMetal1", 1679.80, 1042.00],
+  ["TopMetal1", 1679.80, 1142.00],
+  ["TopMetal1", 1779.80, 42.00],
+  ["TopMetal1", 1779.80, 142.00],
+  ["TopMetal1", 1779.80, 242.00],
+  ["TopMetal1", 1779.80, 342.00],
+  ["TopMetal1", 1779.80, 442.00],
+  ["TopMetal1", 1779.80, 542.00],
+  ["TopMetal1", 1779.80, 642.00],
+  ["TopMetal1", 1779.80, 742.00],
+  ["TopMetal1", 1779.80, 842.00],
+  ["TopMetal1", 1779.80, 942.00],
+  ["TopMetal1", 1779.80, 1042.00],
+  ["TopMetal1", 1779.80, 1142.00],
+]
+sources.VSS = [
+  ["TopMetal1", 29.80, 58.00],
+  ["TopMetal1", 29.80, 158.00],
+  ["TopMetal1", 29.80, 258.00],
+  ["TopMetal1", 29.80, 358.00],
+  ["TopMetal1", 29.80, 458.00],
+  ["TopMetal1", 29.80, 558.00],
+  ["TopMetal1", 29.80, 658.00],
+  ["TopMetal1", 29.80, 758.00],
+  ["TopMetal1", 29.80, 858.00],
+  ["TopMetal1", 29.80, 958.00],
+  ["TopMetal1", 29.80, 1058.00],
+  ["TopMetal1", 29.80, 1158.00],
+  ["TopMetal1", 129.80, 58.00],
+  ["TopMetal1", 129.80, 158.00],
+  ["TopMetal1", 129.80, 258.00],
+  ["TopMetal1", 129.80, 358.00],
+  ["TopMetal1", 129.80, 458.00],
+  ["TopMetal1", 129.80, 558.00],
+  ["TopMetal1", 129.80, 658.00],
+  ["TopMetal1", 129.80, 758.00],
+  ["TopMetal1", 129.80, 858.00],
+  ["TopMetal1", 129.80, 958.00],
+  ["TopMetal1", 129.80, 1058.00],
+  ["TopMetal1", 129.80, 1158.00],
+  ["TopMetal1", 229.80, 58.00],
+  ["TopMetal1", 229.80, 158.00],
+  ["TopMetal1", 229.80, 258.00],
+  ["TopMetal1", 229.80, 358.00],
+  ["TopMetal1", 229.80, 458.00],
+  ["TopMetal1", 229.80, 558.00],
+  ["TopMetal1", 229.80, 658.00],
+  ["TopMetal1", 229.80, 758.00],
+  ["TopMetal1", 229.80, 858.00],
+  ["TopMetal1", 229.80, 958.00],
+  ["TopMetal1", 229.80, 1058.00],
+  ["TopMetal1", 229.80, 1158.00],
+  ["TopMetal1", 329.80, 58.00],
+  ["TopMetal1", 329.80, 158.00],
+  ["TopMetal1", 329.80, 258.00],
+  ["TopMetal1", 329.80, 358.00],
+  ["TopMetal1", 329.80, 458.00],
+  ["TopMetal1", 329.80, 558.00],
+  ["TopMetal1", 329.80, 658.00],
+  ["TopMetal1", 329.80, 758.00],
+  ["TopMetal1", 329.80, 858.00],
+  ["TopMetal1", 329.80, 958.00],
+  ["TopMetal1", 329.80, 1058.00],
+  ["TopMetal1", 329.80, 1158.00],
+  ["TopMetal1", 429.80, 58.00],
+  ["TopMetal1", 429.80, 158.00],
+  ["TopMetal1", 429.80, 258.00],
+  ["TopMetal1", 429.80, 358.00],
+  ["TopMetal1", 429.80, 458.00],
+  ["TopMetal1", 429.80, 558.00],
+  ["TopMetal1", 429.80, 658.00],
+  ["TopMetal1", 429.80, 758.00],
+  ["TopMetal1", 429.80, 858.00],
+  ["TopMetal1", 429.80, 958.00],
+  ["TopMetal1", 429.80, 1058.00],
+  ["TopMetal1", 429.80, 1158.00],
+  ["TopMetal1", 529.80, 58.00],
+  ["TopMetal1", 529.80, 158.00],
+  ["TopMetal1", 529.80, 258.00],
+  ["TopMetal1", 529.80, 358.00],
+  ["TopMetal1", 529.80, 458.00],
+  ["TopMetal1", 529.80, 558.00],
+  ["TopMetal1", 529.80, 658.00],
+  ["TopMetal1", 529.80, 758.00],
+  ["TopMetal1", 529.80, 858.00],
+  ["TopMetal1", 529.80, 958.00],
+  ["TopMetal1", 529.80, 1058.00],
+  ["TopMetal1", 529.80, 1158.00],
+  ["TopMetal1", 629.80, 58.00],
+  ["TopMetal1", 629.80, 158.00],
+  ["TopMetal1", 629.80, 258.00],
+  ["TopMetal1", 629.80, 358.00],
+  ["TopMetal1", 629.80, 458.00],
+  ["TopMetal1", 629.80, 558.00],
+  ["TopMetal1", 629.80, 658.00],
+  ["TopMetal1", 629.80, 758.00],
+  ["TopMetal1", 629.80, 858.00],
+  ["TopMetal1", 629.80, 958.00],
+  ["TopMetal1", 629.80, 1058.00],
+  ["TopMetal1", 629.80, 1158.00],
+  ["TopMetal1", 729.80, 58.00],
+  ["TopMetal1", 729.80, 158.00],
+  ["TopMetal1", 729.80, 258.00],
+  ["TopMetal1", 729.80, 358.00],
+  ["TopMetal1", 729.80, 458.00],
+  ["TopMetal1", 729.80, 558.00],
+  ["TopMetal1", 729.80, 658.00],
+  ["TopMetal1", 729.80, 758.00],
+  ["TopMetal1", 729.80, 858.00],
+  ["TopMetal1", 729.80, 958.00],
+  ["TopMetal1", 729.80, 1058.00],
+  ["TopMetal1", 729.80, 1158.00],
+  ["TopMetal1", 829.80, 58.00],
+  ["TopMetal1", 829.80, 158.00],
+  ["TopMetal1", 829.80, 258.00],
+  ["TopMetal1", 829.80, 358.00],
+  ["TopMetal1", 829.80, 458.00],
+  ["TopMetal1", 829.80, 558.00],
+  ["TopMetal1", 829.80, 658.00],
+  ["TopMetal1", 829.80, 758.00],
+  ["TopMetal1", 829.80, 858.00],
+  ["TopMetal1", 829.80, 958.00],
+  ["TopMetal1", 829.80, 1058.00],
+  ["TopMetal1", 829.80, 1158.00],
+  ["TopMetal1", 929.80, 58.00],
+  ["TopMetal1", 929.80, 158.00],
+  ["TopMetal1", 929.80, 258.00],
+  ["TopMetal1", 929.80, 358.00],
+  ["TopMetal1", 929.80, 458.00],
+  ["TopMetal1", 929.80, 558.00],
+  ["TopMetal1", 929.80, 658.00],
+  ["TopMetal1", 929.80, 758.00],
+  ["TopMetal1", 929.80, 858.00],
+  ["TopMetal1", 929.80, 958.00],
+  ["TopMetal1", 929.80, 1058.00],
+  ["TopMetal1", 929.80, 1158.00],
+  ["TopMetal1", 1029.80, 58.00],
+  ["TopMetal1", 1029.80, 158.00],
+  ["TopMetal1", 1029.80, 258.00],
+  ["TopMetal1", 1029.80, 358.00],
+  ["TopMetal1", 1029.80, 458.00],
+  ["TopMetal1", 1029.80, 558.00],
+  ["TopMetal1", 1029.80, 658.00],
+  ["TopMetal1", 1029.80, 758.00],
+  ["TopMetal1", 1029.80, 858.00],
+  ["TopMetal1", 1029.80, 958.00],
+  ["TopMetal1", 1029.80, 1058.00],
+  ["TopMetal1", 1029.80, 1158.00],
+  ["TopMetal1", 1129.80, 58.00],
+  ["TopMetal1", 1129.80, 158.00],
+  ["TopMetal1", 1129.80, 258.00],
+  ["TopMetal1", 1129.80, 358.00],
+  ["TopMetal1", 1129.80, 458.00],
+  ["TopMetal1", 1129.80, 558.00],
+  ["TopMetal1", 1129.80, 658.00],
+  ["TopMetal1", 1129.80, 758.00],
+  ["TopMetal1", 1129.80, 858.00],
+  ["TopMetal1", 1129.80, 958.00],
+  ["TopMetal1", 1129.80, 1058.00],
+  ["TopMetal1", 1129.80, 1158.00],
+  ["TopMetal1", 1229.80, 58.00],
+  ["TopMetal1", 1229.80, 158.00],
+  ["TopMetal1", 1229.80, 258.00],
+  ["TopMetal1", 1229.80, 358.00],
+  ["TopMetal1", 1229.80, 458.00],
+  ["TopMetal1", 1229.80, 558.00],
+  ["TopMetal1", 1229.80, 658.00],
+  ["TopMetal1", 1229.80, 758.00],
+  ["TopMetal1", 1229.80, 858.00],
+  ["TopMetal1", 1229.80, 958.00],
+  ["TopMetal1", 1229.80, 1058.00],
+  ["TopMetal1", 1229.80, 1158.00],
+  ["TopMetal1", 1329.80, 58.00],
+  ["TopMetal1", 1329.80, 158.00],
+  ["TopMetal1", 1329.80, 258.00],
+  ["TopMetal1", 1329.80, 358.00],
+  ["TopMetal1", 1329.80, 458.00],
+  ["TopMetal1", 1329.80, 558.00],
+  ["TopMetal1", 1329.80, 658.00],
+  ["TopMetal1", 1329.80, 758.00],
+  ["TopMetal1", 1329.80, 858.00],
+  ["TopMetal1", 1329.80, 958.00],
+  ["TopMetal1", 1329.80, 1058.00],
+  ["TopMetal1", 1329.80, 1158.00],
+  ["TopMetal1", 1429.80, 58.00],
+  ["TopMetal1", 1429.80, 158.00],
+  ["TopMetal1", 1429.80, 258.00],
+  ["TopMetal1", 1429.80, 358.00],
+  ["TopMetal1", 1429.80, 458.00],
+  ["TopMetal1", 1429.80, 558.00],
+  ["TopMetal1", 1429.80, 658.00],
+  ["TopMetal1", 1429.80, 758.00],
+  ["TopMetal1", 1429.80, 858.00],
+  ["TopMetal1", 1429.80, 958.00],
+  ["TopMetal1", 1429.80, 1058.00],
+  ["TopMetal1", 1429.80, 1158.00],
+  ["TopMetal1", 1529.80, 58.00],
+  ["TopMetal1", 1529.80, 158.00],
+  ["TopMetal1", 1529.80, 258.00],
+  ["TopMetal1", 1529.80, 358.00],
+  ["TopMetal1", 1529.80, 458.00],
+  ["TopMetal1", 1529.80, 558.00],
+  ["TopMetal1", 1529.80, 658.00],
+  ["TopMetal1", 1529.80, 758.00],
+  ["TopMetal1", 1529.80, 858.00],
+  ["TopMetal1", 1529.80, 958.00],
+  ["TopMetal1", 1529.80, 1058.00],
+  ["TopMetal1", 1529.80, 1158.00],
+  ["TopMetal1", 1629.80, 58.00],
+  ["TopMetal1", 1629.80, 158.00],
+  ["TopMetal1", 1629.80, 258.00],
+  ["TopMetal1", 1629.80, 358.00],
+  ["TopMetal1", 1629.80, 458.00],
+  ["TopMetal1", 1629.80, 558.00],
+  ["TopMetal1", 1629.80, 658.00],
+  ["TopMetal1", 1629.80, 758.00],
+  ["TopMetal1", 1629.80, 858.00],
+  ["TopMetal1", 1629.80, 958.00],
+  ["TopMetal1", 1629.80, 1058.00],
+  ["TopMetal1", 1629.80, 1158.00],
+  ["TopMetal1", 1729.80, 58.00],
+  ["TopMetal1", 1729.80, 158.00],
+  ["TopMetal1", 1729.80, 258.00],
+  ["TopMetal1", 1729.80, 358.00],
+  ["TopMetal1", 1729.80, 458.00],
+  ["TopMetal1", 1729.80, 558.00],
+  ["TopMetal1", 1729.80, 658.00],
+  ["TopMetal1", 1729.80, 758.00],
+  ["TopMetal1", 1729.80, 858.00],
+  ["TopMetal1", 1729.80, 958.00],
+  ["TopMetal1", 1729.80, 1058.00],
+  ["TopMetal1", 1729.80, 1158.00],
+  ["TopMetal1", 1829.80, 58.00],
+  ["TopMetal1", 1829.80, 158.00],
+  ["TopMetal1", 1829.80, 258.00],
+  ["TopMetal1", 1829.80, 358.00],
+  ["TopMetal1", 1829.80, 458.00],
+  ["TopMetal1", 1829.80, 558.00],
+  ["TopMetal1", 1829.80, 658.00],
+  ["TopMetal1", 1829.80, 758.00],
+  ["TopMetal1", 1829.80, 858.00],
+  ["TopMetal1", 1829.80, 958.00],
+  ["TopMetal1", 1829.80, 1058.00],
+  ["TopMetal1", 1829.80, 1158.00],
+]
