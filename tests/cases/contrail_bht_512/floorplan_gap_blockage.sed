@@ -1,1 +1,1 @@
-/^    - PLACEMENT + SOFT RECT ( 789280 /d
+/^    - PLACEMENT + SOFT RECT ( [0-9]* 773380 /d
