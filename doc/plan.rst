@@ -2152,8 +2152,9 @@ hand. The stack of release 3.1 does not fit this height: four
 levels of 191.34 um with their channels are 985 um, and the south row, its
 halo and the west pins need 306 um more. At this width two single-port
 macros stand side by side beside the soft-bit corridor at its narrowest
-(2 x 784.48 + 60 + 10 + 94.08 = 1,733 um of 1,853 um, the corridor just wide
-enough for the 196 soft-bit pins at one track), so the derivative takes
+(20.16 + 2 x 784.48 + 80.16 + 10 + 94.08 = 1,773 um of 1,853 um, with the
+west channel and gap below and the corridor just wide enough for the 196
+soft-bit pins at one track), so the derivative takes
 release 2.0's arrangement: the south row of release 3.1, a north outer row
 of the history macros flush with the north edge with their pins south into
 the history channel, and a north inner row of the state and gain RAMs with
@@ -2161,10 +2162,16 @@ their pins south to the predictor, the history bus leaving the channel
 through the inner row's gap. The floorplan script checks every figure and
 stops where one is missed.
 
-The rows stand flush with the west edge, as in release 2.0, the phase RAM
-west of the timing RAM and the state RAM west of the gain RAM, all R0, with
-60 um gaps that hold no rows and a soft blockage. The data flow sets the
-rest:
+The phase RAM stands west of the timing RAM and the state RAM west of the
+gain RAM, all R0, as in release 2.0. Both rows start 20.16 um (42 sites)
+east of the west core edge and have 80.16 um gaps (167 sites) that hold no
+rows and a soft blockage. No upright layer crosses a macro, so every net
+between the history channel and the band takes the inner gap, the west
+channel or the corridor. About 140 nets must cross (the write bus, the
+address, the read bus and the controls), and a gap of 80 um gives them 11
+gcell columns of up to 17 tracks after the layer adjustments, where 60 um
+gave 8. The west channel opens the channel's west end for the nets of the
+macros' west ends. The data flow sets the rest:
 
 * The predictor reads the state and gain RAMs and fills the band under the
   inner row, which faces it.
@@ -2175,18 +2182,20 @@ rest:
 * The NCO and the register bank stay at the west pins, which are centred on
   the band between the south row's halo and the inner row's halo.
 * The corridor runs east of the rows' 10 um halo, 120 um wide, with stage 1
-  below the inner row's halo latitude and stage 2 above it. The record output
-  keeps an east strip of about 89 um.
+  below the inner row's halo latitude and stage 2 above it. The east strip
+  beyond it is 48.96 um wide.
 * The tree has four regions, and the channel is apart from both bands. The
   channel holds few registers on the free clock, so its SRAM clock pins take
   their feed from a leaf in the channel or the band's upper half through the
   inner gap, each with its own buffer in front of it in the channel.
 
 Run 38 gave a core of 1,848.48 x 1,232.28 um at 59.99% and a die of 1,858.08
-x 1,239.84 um (2,303,722 um2). Its global route left 109 gcell edges a track
-over the reserved capacity after the first repair, about the inner gap and
-along the west edge beside the state RAM, so the arrangement is not yet
-final (run record Floorplan of contrail_bht_512).
+x 1,239.84 um (2,303,722 um2). Its rows stood flush with the west edge with
+60 um gaps, and its global route left 109 gcell edges a track over the
+reserved capacity after the first repair, about the inner gap and along the
+west edge beside the state RAM (run record Floorplan of contrail_bht_512).
+Run 39, with the west channel and the wider gaps on the same outline, left
+no edge over at any route (run record Layout of contrail_bht_512).
 
 Clock tree and power of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
