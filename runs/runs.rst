@@ -374,6 +374,23 @@ after detailed routing. Area is cell area without fill.
      - 753,402 at global route
      - first layout of the derivative, 2,303,722 um2 die; vertical overflow at the inner gap and the west
        edge (:doc:`floorplan_512`)
+   * - 39 contrail_bht_512, west channel 20.16 um, north gaps 80.16 um
+     - GDS, sign-off slack and electrical
+     - 0.302 / 0 flow, 0.232 / 0 flow with fill, 0.416 sign-off
+     - 0.059 flow, 0.080 flow with fill, 0.079 sign-off
+     - 0
+     - 0
+     - 745,067
+     - the derivative's layout; skew 0.132 ns and 18.22 mW own with fill, the whole sign-off not run
+       (:doc:`layout_512`)
+   * - 40 contrail_bht_512, run 38's rows on run 39's netlist (control)
+     - global route
+     - -0.041 / -0.041
+     - 0.059
+     - 32 edges, 32 tracks after the first repair, in the corridor beside the history channel's east mouth
+     - -
+     - 746,546 at global route
+     - the rows alone leave overflow on the new netlist; not carried on (:doc:`layout_512`)
 
 Release 1.1
 -----------
@@ -544,5 +561,8 @@ The derivative contrail_bht_512 shares the flow with ``make
 CONFIG=contrail_bht_512``, on 8 threads. Run 38 took its first netlist
 through release 2.0's arrangement of two north rows to global route, where
 it stopped (:doc:`floorplan_512`). Its area is that of the global route's
-database, since the later stages were not reached.
+database, since the later stages were not reached. Run 39 opened a west
+channel and widened the north rows' gaps, which left no edge over, and went
+on to the GDS and the sign-off command's slack and electrical groups. Run
+40 kept run 38's rows on run 39's netlist as a control (:doc:`layout_512`).
 
