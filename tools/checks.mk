@@ -13,13 +13,14 @@ SIMULATOR ?= poppy
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-# kit models, SRAMs in their functional form; every level runs from X
-# without specify blocks
+# kit models, SRAMs in their functional form, the derivative's 512x64 too;
+# every level runs from X without specify blocks
 MODEL_OPTIONS := +define+FUNCTIONAL -nospecify \
   -v $(CELL_MODELS)/sg13g2_udp.v \
   -v $(CELL_MODELS)/sg13g2_stdcell.v \
   -v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   -v $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  -v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   -v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   -v $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 # the bench runs take the configuration's macros and defines from its design
@@ -223,10 +224,10 @@ endef
 # for the power figure. The simulator dumps every level, the bench's too, and
 # the dump of the final netlist is about 1.2 GB.
 # $(1) netlist, $(2) bench files and options, $(3) bench top, $(4) plusargs,
-# $(5) VCD
+# $(5) VCD, $(6) the bench's macro names to define, if any
 define workload_vcd
 mkdir -p $(dir $(5))
-printf '%s\n' $(MODEL_OPTIONS) $(1) $(2) > $(5:.vcd=.f)
+printf '%s\n' $(MODEL_OPTIONS) $(addprefix +define+,$(6)) $(1) $(2) > $(5:.vcd=.f)
 $(SIMULATOR) sim -f $(5:.vcd=.f) --top $(3) $(4) -vcd $(5) --threads 4 --build-threads 4 > $(5:.vcd=.log) 2>&1 \
   || $(call failed,$(5:.vcd=.log))
 tail -n 1 $(5:.vcd=.log) | grep -q '^BENCH PASS$$' || $(call failed,$(5:.vcd=.log))
