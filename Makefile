@@ -320,7 +320,11 @@ library_name = $(if $(filter func_%,$(1)),$(TOP)_$(call case_corner,$(1)),$(TOP)
 VIEW_LIBERTY := $(foreach case,$(VIEW_CASES),$(VIEWS)/$(call library_name,$(case)).lib)
 VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEW_LIBERTY) $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) \
   $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).gds $(VIEWS)/sb_pin_order.csv $(VIEW_SDC)
+# release 3.1's views, and with no configuration named the derivative's too
 views: $(VIEW_FILES)
+ifeq ($(origin CONFIG),file)
+	$(MAKE) CONFIG=$(DERIVATIVE) views
+endif
 
 $(VIEWS)/$(TOP).lef: $(BUILD)/final.odb flow/abstract.tcl
 	@mkdir -p $(VIEWS)
