@@ -104,12 +104,18 @@ def read_reference(file_name):
 
 
 # SOURCE COMMENTS
-def source_comment(sources, command, target):
-    """The comment lines right above the source command that names target, and its place."""
+def source_comment(sources, command, target, kind=None):
+    """The comment lines right above the source command that names target, and its place.
+
+    A multicycle path whose objects the source takes from Tcl variables is
+    found by its kind and count (-setup 2) on a line that names a variable.
+    """
     for number_of_file, file_name in enumerate(sources):
         lines = open(file_name).read().splitlines()
         for index, line in enumerate(lines):
-            if line.startswith(command + " ") and re.search(rf"\b{re.escape(target)}\b", line):
+            named = re.search(rf"\b{re.escape(target)}\b", line)
+            by_variable = kind and f" {kind} " in line + " " and " $" in line
+            if line.startswith(command + " ") and (named or by_variable):
                 comment = []
                 above = index - 1
                 while above >= 0 and lines[above].startswith("#"):
@@ -257,10 +263,13 @@ def main():
             line = " ".join(words)
             line = re.sub(r"\[get_ports \{([^ }]+)\}\]", r"[get_ports \1]", line)
             line = re.sub(r"(-from|-to|-through) (\[get_ports \S+\]) ([\d.]+)$", r"\3 \1 \2", line)
-            target = re.search(r"-(?:from|to|through) \[get_\w+ \{?([^ }\]]+)", line)
+            target = re.search(r"-(?:from|to|through) \[(?:list \[)?get_\w+ \{?([^ }\]]+)", line)
             if not target:
                 raise Failure(f"exception without an object: {line}")
-            comment, place = source_comment(arguments.source, command, target.group(1))
+            flag = re.search(r" (-setup|-hold) ", line)
+            count = re.search(r" (\d+)$", line)
+            kind = flag and count and f"{flag.group(1)} {count.group(1)}"
+            comment, place = source_comment(arguments.source, command, target.group(1), kind)
             exception_lines.append((place, comment + [re.sub(r"([\d]+\.\d+)", lambda found: number(found.group(1)), line)]))
         else:
             raise Failure(f"command not understood: {' '.join(words)}")
