@@ -2,6 +2,7 @@ name,figure,value
 contrail_bht,bench_offsets,32
 contrail_bht,bench_passthrough_latency_cycles,2
 contrail_bht,bench_pilot_latency_cycles,17
+contrail_bht,bench_plan_entry,2
 contrail_bht,bench_record_latency_cycles,61
 contrail_bht,bench_sample_rate,1
 contrail_bht,cell_area_um2,758367
