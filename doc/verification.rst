@@ -604,9 +604,12 @@ enable has taken effect, and cancels the write-back of those in the first
 to fourth cycles after it. Release 3.1's RTL leaves the second to fourth of
 those cycles untracked, so we count it as a fault of the RTL against the
 specification, not of the specification. The case stays in for both
-configurations, and the run ends with ``BENCH FAIL`` until the RTL or the
-specification changes. The host-write, write-back and readback steps
-before it pass.
+configurations. It is an erratum of release 3.1, whose RTL does not change
+in release 4.0: ``contrail_bht``'s run ends with ``BENCH FAIL``, and the run
+with the checks that it takes down (coverage, mutants and the gate
+simulations of that run) stands on tb/pending. The derivative tracks such a
+start as a stale start, and its run passes. The host-write, write-back and
+readback steps before it pass on both.
 
 Measured with ``signoff run signoff/contrail_bht.toml --only design,bench``
 on ``contrail_bht`` (Verilator), the twelve runs took 4.1 s of simulation
