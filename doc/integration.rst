@@ -27,6 +27,105 @@ figures come from our extraction of the filled layout and the flow's timing
 script (``make timing``). The delivered parasitics, Liberty views and plain
 constraints are made from the same extraction.
 
+Contrail-BHT-512
+----------------
+
+``contrail_bht_512`` is a second block, released with release 4.0, for chips
+whose beam-hopping plans have up to 512 entries and that keep a history of
+the last 512 dwells. It has the ports, pin names, clock, modes, port
+budgets and latencies of ``contrail_bht`` (record at K + 29 cycles, pilot
+correction 17, soft-bit bus exactly 2), and it is delivered as its own set
+of views under its own name (``make CONFIG=contrail_bht_512 views``, or
+``make views`` for both blocks). Its single-port memories are the kit's
+RM_IHPSG13_1P_512x64_c2_bm_bist, read in two cycles. Its layout is run 39
+(record *Release 4.0*).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 1,858.08 x 1,239.84 um (2,303,722 um2, 20.4% more than
+``contrail_bht``). Every signal pin keeps ``contrail_bht``'s edge, layer
+and order, spread over the new edges by the same rule: samples and
+configuration on the west edge and samples out and records on the east edge
+on Metal3, the soft-bit bus south in and north out on Metal4 at matching x
+in the corridor (``contrail_bht_512`` views, ``sb_pin_order.csv``). The
+block's supply pins are TopMetal1 straps at release 3.1's pitch over the
+new width, fed where the chip's TopMetal2 pairs cross them (216 points on
+VDD and 228 on VSS); the static drop is 0.54% by sign-off.
+
+Views
+~~~~~
+
+The views carry the block's name: ``contrail_bht_512.lef``,
+``contrail_bht_512_slow.lib`` and ``_fast.lib`` (func),
+``contrail_bht_512_shift_slow.lib`` and ``_shift_fast.lib``, plain SDC by
+mode and corner, the netlist ``contrail_bht_512.v``, SPEF at both corners
+and the GDS. The two-cycle exceptions stay inside the block: the plain SDC
+keeps them for timing the block alone, and the Liberty views hold no such
+path.
+
+Power and scan
+~~~~~~~~~~~~~~
+
+The workload's power is 21.02 mW by sign-off at 150 MHz (``contrail_bht``
+23.05 mW), 18.22 mW by our extraction with fill. The 8 scan chains hold 699
+or 700 flip-flops each, and the 34 spare flip-flops stay off every chain;
+trace and shift pass on the netlist.
+
+Software changes
+~~~~~~~~~~~~~~~~
+
+The chip's software must know these differences from ``contrail_bht``
+(interface document, Contrail-BHT-512):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``contrail_bht_512``
+   * - WRITE_STATE, WRITE_GAIN
+     - first plan entry in header bits 8:0, entries 0 to 511
+   * - READ_HISTORY
+     - ninth bits of the start in header bit 16 and of count - 1 in header bit 17; header bits 23:18 must be 0
+   * - PLAN_LENGTH
+     - bits 9:0, 1 to 512 (0 and values above 512 read as 512)
+   * - dwell record
+     - plan entry bit 8 in bit 93, sequence number bit 8 in bit 94, frequency residual in bits 92:63 sign-extended from bit 92
+   * - readback record
+     - address bit 8 in bit 31, plan entry bit 8 in bit 30, addresses modulo 512
+   * - timing
+     - stale starts 6 to 10 cycles after a tracked start and 1 to 5 after a tracking enable; a readback record every 7 cycles on an idle output
+
+Software that reads the frequency residual of ``contrail_bht`` as a 32-bit
+field still reads it correctly from ``contrail_bht_512`` if it sign-extends
+from bit 92 first; no value of the residual needs bits 94:93.
+
+Two-cycle reads
+~~~~~~~~~~~~~~~
+
+The paths from the four 512x64 macros to their capture registers have two
+cycles of setup and one of hold in the delivered constraints, in every mode.
+They lie inside the block, so the chip's timing sees them only through the
+Liberty views, which hold no such path.
+
+Errata of release 3.1
+---------------------
+
+These hold for ``contrail_bht`` of releases 3.1 and 4.0, whose RTL did not
+change:
+
+* A dwell that starts while the read that a tracking enable issues is in
+  flight (about 4 to 6 cycles after the enable's handshake) is left
+  untracked, where the specification tracks it as a stale start. The
+  interface document leaves the order free for a dwell that starts within
+  16 cycles of that handshake, so software that keeps its dwell starts out
+  of those cycles is not affected. ``contrail_bht_512`` tracks such a start
+  as a stale start.
+* Two dwell records in consecutive cycles (a dwell start on two
+  consecutive valid samples while a search is pending) leave the first
+  record's history entry with the timing word that its address held
+  before. ``contrail_bht_512`` keeps this behaviour.
+
 Changes from release 3.0
 ------------------------
 
