@@ -541,7 +541,17 @@ stimulus as before except where a step was added.
 * The read windows of the specification's two-cycle reads: a tracked start
   finds the next entry's words 11 cycles after the latest tracked start
   (10 in ``contrail_bht``), a start 6 to 10 cycles on is stale (6 to 9),
-  and the read of a tracking enable is in flight for 5 cycles (4).
+  and the read of a tracking enable is in flight for 5 cycles (4). In the
+  derivative a tracking enable that takes effect in the cycle of the
+  divide's read, the sixth after the latest tracked start, has its read
+  wait a cycle (design review row R1). The model then keeps the stale span
+  after a measured enable one cycle longer, 6 cycles from the first cycle
+  that the enable counts, which it takes as the first cycle after the write
+  took effect. That first cycle is stale by the divide's read and the other
+  five by the enable's, and the bench lands the enable's read a cycle
+  later. No run reaches this window. The span serves only starts after a
+  measured enable, and no step places an enable's effect on a divide's
+  read, so the model's window is not exercised and has no bad input.
 * The bench follows the read that a tracking enable issues, as it follows
   the read of a tracked start, and the model can take a tracking enable at
   a cycle that the bench gives (see ``read_collisions``).
@@ -581,6 +591,8 @@ stimulus as before except where a step was added.
   try found it: untracked, stale with the preset words and index 0 and a
   cancelled write-back during the enable's read, or tracked with entry 0's
   words. Visits of both entries show what each start wrote back.
+* ``read_collisions`` ends with the first tracking enable after a reset
+  (below).
 
 The host writes, write-backs and readback reads of ``read_collisions`` move
 across every cycle of a read's flight, so each lands at ``E + 1``,
@@ -611,9 +623,12 @@ simulations of that run) stands on tb/pending. The derivative tracks such a
 start as a stale start, and its run passes. The host-write, write-back and
 readback steps before it pass on both.
 
-Measured with ``signoff run signoff/contrail_bht.toml --only design,bench``
-on ``contrail_bht`` (Verilator), the twelve runs took 4.1 s of simulation
-together:
+Measured with ``signoff run signoff/contrail_bht.toml --only design,bench -j 4``
+on ``contrail_bht`` (Verilator, ``--out build/so256_bench``, with the
+first-enable step), the eleven runs that pass took 4.9 s of simulation
+together. ``read_collisions`` stops on its ``$error`` and prints no time.
+Its first mismatch is still the one above, and the first-enable step adds
+none:
 
 .. list-table::
    :header-rows: 1
@@ -667,14 +682,15 @@ together:
      - 5
      - pass
    * - ``read_collisions``
-     - 162,311
+     - 212,481
      - 2
      - fails, as above
 
 On ``contrail_bht_512`` all twelve runs pass. Measured with ``signoff run
-signoff/contrail_bht_512.toml --only lock,design,bench`` (Verilator), they
-took 7.2 s of simulation together. The design check of that run fails only on
-the derivative's layout settings file, which the layout work adds later.
+signoff/contrail_bht_512.toml --only lock,design,bench -j 4`` (Verilator,
+``--out build/so512_bench``, with the first-enable step), they took 7.0 s of
+simulation together, against the 40 s that the sign-off command allows. The
+lock, design and bench checks of that run pass.
 
 .. list-table::
    :header-rows: 1
@@ -716,7 +732,7 @@ the derivative's layout settings file, which the layout work adds later.
      - 26,693
      - 5
    * - ``read_collisions``
-     - 164,269
+     - 214,408
      - 2
 
 The extra bench of the derivative's sign-off configuration runs the same
@@ -747,17 +763,84 @@ derivative's ``checker-cases``, ``bench-cases`` and ``collision-cases``.
      - ``MISMATCH cycle 1096: unexpected readback record 80c3c010ab000000ffe47c720000082f``
    * - tests/cases/collision_read_keeps_old_word.patch, ``contrail_bht_512``
      - ``MISMATCH cycle 13434: smp_out sample 2: expected I -118 Q 326 tuser 0, got I -329 Q -108 tuser 0``
+   * - tests/cases/collision_reset_words_written_back.patch, ``contrail_bht_512``
+     - ``MISMATCH cycle 179187: smp_out sample 2: expected I -184 Q -471 tuser 0, got I 329 Q -385 tuser 0``
 
-The collision case fails at the first state write that lands during a read,
-in the host-write step. The other five bench cases fail the derivative in
-the same runs as ``contrail_bht`` (stale window at cycle 150621, the others
+The first collision case fails at the first state write that lands during
+a read, in the host-write step. The second keeps the write-back of a stale
+start whose preset registers hold all-zero state words, and fails in the
+first-enable step at entry 0's visit after the stale start at offset 4.
+The other five bench cases fail the derivative in the same runs as
+``contrail_bht`` (stale window at cycle 150621, the others
 within two cycles of their rows above). The RTL for the derivative had moved
 the lines that four bench cases, one stage case and release 3.1's bench case
 change, so they no longer applied. Each was moved onto the present line with
 the same fault. The bench and stage cases are caught again on
 ``contrail_bht`` at the cycles of their rows. Release 3.1's bench case was
 not run again (``make release-3-1-bench`` needs the final netlist). No bad input was made for the readback step, the starts after a
-tracking enable, the ninth bits or the wrap of the history address.
+later tracking enable, the ninth bits or the wrap of the history address.
+
+First tracking enable after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until the read of the first tracking enable after a reset lands, the preset
+registers hold their reset words, which are no entry's. A start while that
+read is in flight is stale and takes those words, so its write-back must be
+cancelled. The step checks the specification's invariant that no entry is
+ever written with an update computed from other words than its own, in
+whichever order the design takes.
+
+For each offset from 0 to 16 cycles after the enable's handshake (0 being
+the handshake's own cycle) the step runs a try and then the checked start,
+each from a reset:
+
+* The plan of two entries is written before the reset, which keeps the
+  RAMs. A host write to entry 0 after the reset would also load the preset
+  registers.
+* After the reset come ``PLAN_LENGTH``, ``THRESHOLD``, the NCO registers and
+  the write that sets ``track_enable``, with the start placed at the offset.
+* The try's state words and NCO registers have zero NCO fields and a window
+  start of 2, so the samples do not depend on the outcome, and
+  ``rec_tready`` is low. Its record tells the outcome: none (untracked),
+  unlocked with index 0 (stale, since SOSF index 0 of the reset words
+  misses entry 0's index 0x5D), or locked (tracked with entry 0's words).
+* The checked start takes the real plan and runs a locked dwell on the words
+  that the try found. The model is told the outcome. Two steered dwells
+  follow, so that both entries are visited and their samples from sample 2
+  on and their records show what each holds.
+
+The bench clears its copy of the preset registers at reset, as reset clears
+every register. The run prints the outcome of each offset. A start in the
+handshake's own cycle must be untracked, and a try whose record is not a
+whole dwell of entry 0 fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - RTL
+     - offsets 0 to 16 (u untracked, s stale, t tracked)
+     - result
+   * - ``contrail_bht_512``
+     - ``uuuussssttttttttt``
+     - pass
+   * - ``contrail_bht`` (release 3.1)
+     - ``uuuuuuutttttttttt``
+     - the step passes, the run fails on the erratum above
+   * - ``contrail_bht_512`` with the mutant predictor.sv:364
+     - ``uuusssssttttttttt``
+     - pass, so the mutant survives (Coverage and mutants of the derivative)
+   * - ``contrail_bht_512`` with tests/cases/collision_reset_words_written_back.patch
+     - ``uuuussssttttttttt``
+     - fails, see the bad inputs below
+
+We read these in the simulator of ``make collision-cases``. Release 3.1 has
+no stale start after a first enable, since it leaves every start during the
+enable's read untracked, and each of its tracked starts then writes an
+update from entry 0's own words, which the invariant allows.
+
+The step adds 50,168 cycles to ``read_collisions`` in the derivative
+(215,453 against 165,285 in that simulator) and 50,146 in ``contrail_bht``.
 
 Two-cycle read checkers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -838,9 +921,11 @@ catch first.
 Coverage and mutants of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We ran ``signoff run signoff/contrail_bht_512.toml --only coverage,mutants``
+We ran ``signoff run signoff/contrail_bht_512.toml --only coverage,mutants -j 4``
 with the default draw (``--out build/so512_mut``) and with ``--seed 2``
-(``build/so512_mut2``), on this tree with the checkers above. Both pass.
+(``build/so512_mut2``), on the tree with the first-enable step and the
+model's R1 window (commit c309691). Both pass, with the same figures as the earlier
+runs without the step.
 
 .. list-table::
    :header-rows: 1
@@ -868,6 +953,7 @@ with the default draw (``--out build/so512_mut``) and with ``--seed 2``
 The lines not reached are predictor.sv:678 and 679, with branches at
 predictor.sv:671, 678 and 727 and reset_synchronizer.sv:23. The design's own
 bench alone catches 93.3% and 90.0% (default) and 93.3% and 100% (second).
+Coverage took 37 s and 40 s, the mutants 156 s and 134 s.
 
 Three survivors are those of release 3.1 on moved lines:
 register_bank.sv:124 (``nco_frequency`` never reset, release 3.1's line 119)
@@ -876,19 +962,33 @@ angle_estimator.sv:201, whose argument is given with release 1.0's line 178.
 No test was written for them.
 
 predictor.sv:364, ``preset_valid | enable_read`` stuck at 1 in
-``next_tracked``, is new with the derivative. Once a write that sets
-``track_enable`` has taken effect, one of the two terms is high: the write's
-first cycle sets ``enable_read`` and clears ``preset_valid``, and the landed
-read clears the first and sets the second. Both are low with
-``track_enable`` high only in the cycle in which the first such write after a
-reset takes effect. By our reading of the RTL, which was not run, a dwell
-that starts in that cycle is untracked in the design and tracked in the
-mutant, on the preset registers' reset words with its write-back kept. No run starts a dwell there, since ``read_collisions``
-places its starts after a tracking enable long after the bench's reset. That
-cycle lies in the 16 cycles after the handshake whose order the interface
-document leaves free, and we found no reading of Dwell boundaries that fixes
-the outcome there, so no test has been written yet. The survivor stays
-open.
+``next_tracked``, is new with the derivative and is still not caught. Both
+terms are low with ``track_enable`` high only in the cycle in which the first
+write that sets ``track_enable`` after a reset takes effect, and the
+first-enable step above starts a dwell there. Our earlier reading of the RTL,
+that such a start would keep its write-back, was wrong. The design decides
+whether a start is tracked one cycle before the start reaches the predictor,
+and by then the enable's read is in flight. In the mutant the start at
+offset 3 therefore runs as a stale start in every respect that the ports
+show: index 0 on the reset words, its write-back cancelled and entry 1 next.
+Entry 0 kept its written words at its next visit, so the invariant holds and
+the step passes (the third row of its table).
+
+The mutant changes only the outcome of that one start, untracked in the
+design and stale in the mutant. The interface document lets a start within
+16 cycles of the handshake be either, so no test of the interface can tell
+them apart. The specification's read windows, read strictly, would. They
+make a start stale 1 to 5 cycles after the write takes effect and track
+every start after that cycle. The mutant's five stale starts (offsets 3 to
+7) fit that, as do the design's after a later enable (offsets 3 to 7 in
+the step before). The design's four after a first enable (offsets 4 to 7,
+with offset 8 tracked on entry 0's words) fit no cycle of taking effect. A
+check that held the window to five cycles would therefore fail the RTL and
+pass the mutant, so we have not written one. We list this as an open
+question of the specification rather than a fault. If the first start after
+a first enable may not be left untracked, the RTL has a one-cycle form of
+release 3.1's erratum, and the strict window is the test that kills the
+mutant. Until then the survivor stays open.
 
 On ``contrail_bht`` the same command (``--out build/so256_mut``) gives no
 figures. Both checks end in an error, since ``read_collisions`` fails on
