@@ -612,10 +612,11 @@ check-timing-cases:
 # signoff/pending is open, not failed. Each bad input in tests/cases, named
 # targets_FIGURE, replaces one input and must fail that figure: a .sed script
 # edits the sign-off report, and a .outline, .synth or .route file stands for
-# the outline report, the synthesis counts or the global route's figure.
+# the outline report, the synthesis counts or the global route's figure. A
+# derivative's own case of the same name in tests/cases/CONFIG replaces it.
 SIGNOFF_REPORT ?= $(SIGNOFF_DIR)/report.json
 release_targets = python3 scripts/release_targets.py --signoff-report $(1) --outline $(2) --synth-counts $(3) \
-  --route-overflow $(4)
+  --route-overflow $(4) --block $(CONFIG)
 $(BUILD)/route_overflow.txt: $(BUILD)/global_route.odb
 	$(call route_overflow,$(BUILD)/global_route.log,$@)
 # a last route that is incremental over an overflow gives no count, and run
@@ -626,6 +627,7 @@ check-targets: $(BUILD)/route_overflow.txt
 	@$(call release_targets,$(SIGNOFF_REPORT),$(BUILD)/outline.txt,$(BUILD)/synth_counts.txt,$<) \
 	  > $(BUILD)/targets.txt; status=$$?; cat $(BUILD)/targets.txt; exit $$status
 	@for case in tests/cases/targets_*; do \
+	  if [ -n "$(CONFIG_CASES)" ] && [ -e $(CONFIG_CASES)/$$(basename $$case) ]; then case=$(CONFIG_CASES)/$$(basename $$case); fi; \
 	  figure=$$(basename $$case | sed 's/^targets_//; s/\..*$$//'); \
 	  report=$(SIGNOFF_REPORT); outline=$(BUILD)/outline.txt; synth=$(BUILD)/synth_counts.txt; route=$<; \
 	  case $$case in \
@@ -874,18 +876,21 @@ signoff:
 	exit $$status
 
 # The derivative after contrail_bht, never beside it: its GDS and views, the
-# sign-off command on its own configuration, then its own timing, power and
-# layout checks and the equivalence of its final netlist.
+# sign-off command on its own configuration, then its own timing, power,
+# layout, release target, reset, scan and latency checks and the equivalence
+# of its final netlist.
 DERIVATIVE := contrail_bht_512
 .PHONY: signoff-derivative
 signoff-derivative:
 	$(MAKE) CONFIG=$(DERIVATIVE) all synth views
 	@status=0; \
 	$(call signoff_full,signoff/$(DERIVATIVE).toml) || status=1; \
-	$(MAKE) CONFIG=$(DERIVATIVE) timing power-fill || status=1; \
-	$(MAKE) CONFIG=$(DERIVATIVE) check-views check-floorplan check-sram-clocks check-topmetal2 antenna-strict check-fill density || status=1; \
+	$(MAKE) CONFIG=$(DERIVATIVE) timing power-fill power-breakdown paths || status=1; \
+	$(MAKE) CONFIG=$(DERIVATIVE) check-views check-floorplan check-sram-clocks check-targets check-topmetal2 antenna-strict check-fill density || status=1; \
+	$(MAKE) CONFIG=$(DERIVATIVE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final || status=1; \
 	$(MAKE) CONFIG=$(DERIVATIVE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
 	$(MAKE) CONFIG=$(DERIVATIVE) equivalence EQUIVALENCE_STAGE=final || status=1; \
+	$(MAKE) CONFIG=$(DERIVATIVE) gate-latencies || status=1; \
 	exit $$status
 
 # pilot and pass-through latencies of the bench on the final netlist, read

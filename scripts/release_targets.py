@@ -13,6 +13,12 @@ TARGETS = [
     ("die_area", "die area in um2 from the outline report", 1930000),
 ]
 
+# the derivative's own size and die (specification, Contrail-BHT-512)
+BLOCK_BOUNDS = {
+    "contrail_bht": {},
+    "contrail_bht_512": {"logic_cells": 36000, "die_area": 2320000},
+}
+
 
 def read_pending(path):
     pending = {}
@@ -64,7 +70,9 @@ def main():
     parser.add_argument("--route-overflow", required=True, help="global_route_overflow N, from the global route's log")
     parser.add_argument("--outline", required=True, help="outline report of the extraction stage")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--block", default="contrail_bht", choices=sorted(BLOCK_BOUNDS))
     arguments = parser.parse_args()
+    bounds = BLOCK_BOUNDS[arguments.block]
 
     try:
         found = figures(arguments)
@@ -74,6 +82,7 @@ def main():
     pending = read_pending(arguments.pending)
     failed = 0
     for name, source, bound in TARGETS:
+        bound = bounds.get(name, bound)
         if name not in found:
             print("FAIL %s: no figure (%s)" % (name, source))
             failed += 1
