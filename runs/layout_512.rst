@@ -306,11 +306,13 @@ Other results on run 39:
 Not run or not met
 ------------------
 
-* The whole sign-off, and with it the clock skew, workload power and IR
-  drop by sign-off, DRC, LVS and the routing check, were not run on run 39.
-  Our own skew with fill is 0.132 ns at the slow corner.
-* The equivalence of the final netlist, the hand-off views and ``make ci``
-  were not run.
+* Later, a whole sign-off of run 39 (``signoff run
+  signoff/contrail_bht_512.toml``) passed every check but the record, which
+  had no row of the derivative yet: skew 0.118 ns, workload power 21.02 mW,
+  IR drop 0.54%, DRC, LVS and routing clean, setup +0.416 ns and hold
+  +0.079 ns. The equivalence of the final netlist (EQUIVALENT, exit 0), the
+  hand-off views and their checks were run after it, and are in
+  :doc:`release_4_0`.
 * ``make power-fill`` prints release 3.1's sign-off figure (23.05 mW, from
   runs/signoff.csv) beside the derivative's own, since that table holds no
   row of the derivative yet.

@@ -375,14 +375,14 @@ after detailed routing. Area is cell area without fill.
      - first layout of the derivative, 2,303,722 um2 die; vertical overflow at the inner gap and the west
        edge (:doc:`floorplan_512`)
    * - 39 contrail_bht_512, west channel 20.16 um, north gaps 80.16 um
-     - GDS, sign-off slack and electrical
+     - GDS, whole sign-off
      - 0.302 / 0 flow, 0.232 / 0 flow with fill, 0.416 sign-off
      - 0.059 flow, 0.080 flow with fill, 0.079 sign-off
      - 0
      - 0
      - 745,067
-     - the derivative's layout; skew 0.132 ns and 18.22 mW own with fill, the whole sign-off not run
-       (:doc:`layout_512`)
+     - the derivative's layout of release 4.0; 21.02 mW, skew 0.118 ns and IR drop 0.54% by sign-off,
+       18.22 mW and skew 0.132 ns own with fill (:doc:`layout_512`, :doc:`release_4_0`)
    * - 40 contrail_bht_512, run 38's rows on run 39's netlist (control)
      - global route
      - -0.041 / -0.041
@@ -563,6 +563,8 @@ through release 2.0's arrangement of two north rows to global route, where
 it stopped (:doc:`floorplan_512`). Its area is that of the global route's
 database, since the later stages were not reached. Run 39 opened a west
 channel and widened the north rows' gaps, which left no edge over, and went
-on to the GDS and the sign-off command's slack and electrical groups. Run
-40 kept run 38's rows on run 39's netlist as a control (:doc:`layout_512`).
+on to the GDS, whose whole sign-off passed every check but the record,
+which the derivative's first ``--record`` run then wrote. Run 40 kept run
+38's rows on run 39's netlist as a control (:doc:`layout_512`). The release
+record, :doc:`release_4_0`, compares the derivative with release 3.1.
 
