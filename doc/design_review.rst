@@ -648,7 +648,7 @@ R1 and R3. Its faults are rows R1 to R7.
      - A tracked start in cycle 0, a write that clears ``track_enable`` and one that sets it, taking effect in cycle 6: the divide's read of the next entry is at the end of cycle 6 (edge E) and the read of entry 0 at the end of cycle 7 (E + 1). The first read's capture at E + 2 samples ``A_DOUT`` while it changes, and the two-cycle exception hides it from timing.
      - medium
      - Every access of the state and gain RAMs waits in the cycle after a read, the read that a ``track_enable`` write issues included; it then replaces the read before it. The stale window after such a write is 2 to 6 cycles where its read waited.
-     - the gap run: ``track_enable`` cleared and set with its read in each cycle around a divide's read, bound checkers on
+     - the bound checkers in every run, which fail on any access at the edge between; the model holds the 2 to 6 window, but no bench step yet places a tracking enable's effect on a divide's read (open)
    * - R2
      - The plan let a history write that would reach the RAMs at E + 1 of a readback read wait a cycle. With two dwell records two cycles apart the delayed second word is taken from the next record, or collides with its first word.
      - medium
