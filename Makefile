@@ -219,10 +219,10 @@ $(POWER)/workload.vcd: $(BUILD)/final.odb
 
 power-fill: $(POWER)/workload.vcd $(BUILD)/final.spef flow/power.tcl
 	$(call layout_script,flow/power.tcl,$(BUILD),power/power,VCD=$(POWER)/workload.vcd VCD_SCOPE=$(BENCH_TOP)/dut)
-	python3 scripts/power_summary.py $(POWER) --signoff $(RUNS)/signoff.csv
+	python3 scripts/power_summary.py $(POWER) --signoff $(RUNS)/signoff.csv --block $(CONFIG)
 	@for entry in power_unannotated="activity on" power_groups="the groups add up"; do \
 	  case=tests/cases/$${entry%%=*}; fault=$${entry#*=}; \
-	  if python3 scripts/power_summary.py $$case --signoff $(RUNS)/signoff.csv > $(POWER)/case.txt \
+	  if python3 scripts/power_summary.py $$case --signoff $(RUNS)/signoff.csv --block $(CONFIG) > $(POWER)/case.txt \
 	    || ! grep -q "^FAIL power: $$fault" $(POWER)/case.txt; then \
 	    echo "$$case: not caught"; exit 1; \
 	  fi; echo "$$case: caught, $$(grep -m 1 '^FAIL' $(POWER)/case.txt)"; \

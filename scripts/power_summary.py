@@ -43,12 +43,12 @@ def read_annotation(path):
     return counts
 
 
-def read_signoff(path):
+def read_signoff(path, block):
     with open(path) as handle:
         for row in csv.DictReader(handle):
-            if row["figure"] == "power_mw":
+            if row["name"] == block and row["figure"] == "power_mw":
                 return float(row["value"])
-    raise InputError("%s: no power_mw" % path)
+    raise InputError("%s: no power_mw of %s" % (path, block))
 
 
 def main():
@@ -57,12 +57,13 @@ def main():
                                      "groups that do not add up, or too few pins with an activity of their own.")
     parser.add_argument("folder", type=Path, help="holds workload.json and workload.annotation.txt")
     parser.add_argument("--signoff", type=Path, required=True, help="the recorded sign-off figures (CSV)")
+    parser.add_argument("--block", default="contrail_bht", help="the block whose recorded figure is shown")
     arguments = parser.parse_args()
 
     try:
         table = read_power(arguments.folder / "workload.json")
         counts = read_annotation(arguments.folder / "workload.annotation.txt")
-        signoff = read_signoff(arguments.signoff)
+        signoff = read_signoff(arguments.signoff, arguments.block)
     except (OSError, InputError) as error:
         print("FAIL power: %s" % error)
         return 1
