@@ -79,7 +79,8 @@ Against release 3.1
 -------------------
 
 Sign-off figures are the sign-off command's (whole runs, extraction without
-fill). Own figures come from our extraction of the filled layout and our
+fill). The clock wire is the routed length of the final DEF's nets marked
+``USE CLOCK`` (``scripts/clock_wire.py``). Own figures come from our extraction of the filled layout and our
 timing (``make timing``). The derivative's power by group and unit is from
 ``make CONFIG=contrail_bht_512 power-breakdown`` on its sign-off run, release
 3.1's from the same target on its rebuilt sign-off.
@@ -111,9 +112,9 @@ timing (``make timing``). The derivative's power by group and unit is from
    * - workload power, own with fill
      - 18.22 mW
      - 20.31 mW
-   * - clock tree: buffers, power by sign-off, balance rounds that moved
-     - 1,187 buffers, 3.63 mW, 4 of 6
-     - 1,477 buffers, 4.98 mW, 6 of 6
+   * - clock tree: buffers, routed wire of the clock nets, power by sign-off, balance rounds that moved
+     - 1,187 buffers, 174,569 um on 1,291 nets, 3.63 mW, 4 of 6
+     - 1,477 buffers, 194,490 um on 1,579 nets, 4.98 mW, 6 of 6
    * - clock skew, sign-off and own with fill (slow, fast)
      - 0.118 ns; 0.132 and 0.079 ns
      - 0.109 ns; 0.128 and 0.088 ns
