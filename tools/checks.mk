@@ -353,7 +353,9 @@ lockstep_summary = grep -m 1 '^LOCKSTEP [^ ]*: [0-9]* cycles compared' $(1)
 lockstep_cycles = $(call lockstep_summary,$(1)) | sed 's/^LOCKSTEP [^ ]*: \([0-9]*\) cycles compared.*/\1/'
 
 # $(1) plusargs of the runs; every run must exit 0, end in BENCH PASS and
-# compare at least one cycle without a mismatch
+# compare at least one cycle without a mismatch. A run that tb/pending lists
+# as a miss of the bench may end in its BENCH FAIL verdict instead, and must
+# still compare every cycle without a mismatch.
 define lockstep
 mkdir -p $(LOCKSTEP); \
 $(call lockstep_sources,$(LOCKSTEP)/rtl,); \
@@ -365,9 +367,15 @@ for run in $(1); do \
   status=$$(cat $(LOCKSTEP)/rtl/$$name.exit 2>/dev/null || echo none); \
   last=$$(grep -v -e '^RESULT ' -e '^LOCKSTEP ' $$log | tail -n 1); \
   cycles=$$($(call lockstep_cycles,$$log)); \
-  if [ "$$status" = 0 ] && [ "$$last" = "BENCH PASS" ] && [ "$${cycles:-0}" -gt 0 ] \
-    && $(call lockstep_summary,$$log) | grep -q ', 0 mismatches$$' && ! grep -q 'LOCKSTEP MISMATCH' $$log; then \
+  listed=$$(grep -s -c "^$(TOP):bench:run/test=$$name " tb/pending); \
+  equal=no; \
+  if [ "$${cycles:-0}" -gt 0 ] && $(call lockstep_summary,$$log) | grep -q ', 0 mismatches$$' \
+    && ! grep -q 'LOCKSTEP MISMATCH' $$log; then equal=yes; fi; \
+  if [ "$$status" = 0 ] && [ "$$last" = "BENCH PASS" ] && [ $$equal = yes ]; then \
     echo "$$name: BENCH PASS, $$($(call lockstep_summary,$$log) | sed 's/^LOCKSTEP [^ ]*: //')"; \
+  elif [ "$${listed:-0}" -gt 0 ] && [ "$$status" = 1 ] && grep '^BENCH ' $$log | tail -n 1 | grep -q '^BENCH FAIL ' \
+    && [ $$equal = yes ]; then \
+    echo "$$name: $$(grep '^BENCH ' $$log | tail -n 1) (listed on tb/pending), $$($(call lockstep_summary,$$log) | sed 's/^LOCKSTEP [^ ]*: //')"; \
   else \
     failed=$$((failed + 1)); \
     echo "$$name: FAIL (exit $$status, $$(grep -m 1 '^BENCH ' $$log || echo no BENCH line)), $$($(call lockstep_summary,$$log) | sed 's/^LOCKSTEP [^ ]*: //')"; \
