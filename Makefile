@@ -786,12 +786,20 @@ $(RELEASE_3_1_FLOW)/final.def: $(RELEASE_3_1_FLOW)/final.gds ;
 # stages as hints); only exit 0 passes. With the working tree's RTL changed by
 # one lockstep patch as reference, the equivalence checker must end in exit 1, not
 # equivalent. Not in make ci, since it needs the history.
+# Release 3.1's four single-port macros take the names that the wrapper's
+# generate branch gives them now (u_state_ram.g_256.u_macro), so that the
+# checker pairs every macro by name; the map must meet exactly four.
 EQUIVALENCE_3_1 := $(shell realpath -m $(CHECKS))/equivalence_3_1
 EQUIVALENCE_3_1_CASE := tests/cases/lockstep_first_sample_lsb.patch
+EQUIVALENCE_3_1_NETLIST := $(EQUIVALENCE_3_1)/release_3_1_synth.v
 .PHONY: equivalence-3-1
 equivalence-3-1: $(RELEASE_3_1_FLOW)/synth.v
-	$(call equivalence,$(EQUIVALENCE_3_1)/rtl,$(TOP),$(abspath $(RTL)),$(LIBERTY),$(RELEASE_3_1_FLOW)/synth.v,$(RELEASE_3_1_FLOW)/stages,$(abspath $(INCLUDE)))
-	$(call equivalence_case,$(EQUIVALENCE_3_1)/case,$(EQUIVALENCE_3_1_CASE),$(RELEASE_3_1_FLOW)/synth.v,$(RELEASE_3_1_FLOW)/stages)
+	@mkdir -p $(EQUIVALENCE_3_1)
+	sed -E 's/^(  RM_IHPSG13_1P_256x64_c2_bm_bist \\u_[a-z_]+_ram)\.u_macro /\1.g_256.u_macro /' $< > $(EQUIVALENCE_3_1_NETLIST)
+	@[ "$$(grep -c '^  RM_IHPSG13_1P_256x64_c2_bm_bist .*\.g_256\.u_macro ' $(EQUIVALENCE_3_1_NETLIST))" -eq 4 ] \
+	  || { echo "equivalence-3-1: FAIL, the macro name map does not meet exactly four macros"; exit 1; }
+	$(call equivalence,$(EQUIVALENCE_3_1)/rtl,$(TOP),$(abspath $(RTL)),$(LIBERTY),$(EQUIVALENCE_3_1_NETLIST),$(RELEASE_3_1_FLOW)/stages,$(abspath $(INCLUDE)))
+	$(call equivalence_case,$(EQUIVALENCE_3_1)/case,$(EQUIVALENCE_3_1_CASE),$(EQUIVALENCE_3_1_NETLIST),$(RELEASE_3_1_FLOW)/stages)
 
 # RELEASE 3.1'S BENCH
 # Release 3.1's bench, model and design.json (git archive of commit 0ca3839)
