@@ -1043,6 +1043,9 @@ MISMATCH``, with the port, the cycle, the edge and both values), and every run
 ends with a ``LOCKSTEP`` line of compared cycles and mismatches. Every run of
 design.json's list runs, three at a time on 4 threads each, and each must exit
 0, end in ``BENCH PASS`` and compare at least one cycle without a mismatch.
+A run that tb/pending lists as a miss of the bench (``read_collisions``, the
+erratum of release 3.1) may end in its ``BENCH FAIL`` verdict instead, and
+must still compare every cycle without a mismatch.
 The target fails with a message, and never skips, when the clone lacks commit
 0ca3839, so it runs in ``make signoff`` and not in ``make ci``.
 
@@ -1051,7 +1054,12 @@ compared, each at both edges): ``workload`` 19,940, ``reset`` 9,049,
 ``config_errors`` 2,878, ``backpressure`` 26,586, ``readback`` 17,275,
 ``review_correlator`` 62,761, ``review_predictor`` 87,358, ``review_pilot``
 74,466, ``short_dwells`` 36,368, ``stale_dwells`` 141,915 and
-``order_free_gain`` 26,692. The eleven runs took 4.5 to 5.7 s.
+``order_free_gain`` 26,692. The eleven runs took 4.5 to 5.7 s. On the tree
+of release 4.0, whose RTL carries the derivative, all twelve runs are equal
+to release 3.1's at every port: the eleven with the same cycles (``config_errors``
+2,982, ``readback`` 17,344 and ``review_predictor`` 97,472 after their new
+steps) and ``read_collisions`` over 213,418 cycles, which ends in ``BENCH
+FAIL`` on both RTLs alike.
 
 ``make lockstep-bad`` applies each tests/cases/lockstep_*.patch to a copy of
 the working tree's RTL and must see the run that its ``Test:`` line names fail
@@ -1140,11 +1148,17 @@ whose RTL equals release 3.1's.
      - the equivalence checker proves release 3.1's RTL, synthesized in its own tree
        (build/release_3_1), equal to the working tree's RTL as reference.
        It uses the placed netlist's job: ``scan_out`` off both, ``scan_en``
-       and ``scan_mode`` low. Only exit 0 passes.
+       and ``scan_mode`` low. The four single-port macros of release 3.1's
+       netlist first take the names of the wrapper's generate branch
+       (``u_state_ram.g_256.u_macro``), and the map must meet exactly four,
+       so that every macro pairs by name. Only exit 0 passes.
      - the working tree's RTL with tests/cases/lockstep_first_sample_lsb.patch,
        which must end in exit 1
      - EQUIVALENT (exit 0). The case ends in exit 1 on ``smp_out_tdata[0]``.
-       28 s, and 33 s more for the release's synthesis
+       28 s, and 33 s more for the release's synthesis. Without the name map
+       the proof still passed, but the case ended undecided (exit 2, a
+       difference under a guessed pairing of the unpaired macros), so the
+       map is part of the check
    * - ``check-release-3-1-layout``
      - release 3.1's final GDS and DEF, built on from its synthesis by the
        release's own make in build/release_3_1, against build/flow's.
