@@ -2,19 +2,28 @@ Contrail-BHT integration notes
 ==============================
 
 These notes are for the owner of the demodulator top who places
-``contrail_bht``. They describe release 3.1, release 3.0's block in the same
-outline with 4.7 mW less workload power, and what changed for the chip since
-release 3.0 (Changes from release 3.0) and before. Function and ports are
-described in *Contrail-BHT specification* and *Contrail-BHT interface*.
+``contrail_bht`` or ``contrail_bht_512``. They describe release 4.0, which
+holds both blocks: ``contrail_bht`` is release 3.1's block with release
+3.1's layout, and ``contrail_bht_512`` is its derivative for plans of up to
+512 entries (Contrail-BHT-512). What changed for the chip since release 3.0
+and before is in the change sections. Function and ports are described in
+*Contrail-BHT specification* and *Contrail-BHT interface*.
 
-Release 3.1 is the tree of commit 0ca3839. From a fresh clone of it, ``make
-signoff`` and the sign-off command's release run both gave SIGNOFF PASS with
-nothing open, and every own check passed. Its layout is run 37 (record
-*Release 3.1*). The sections after the change sections were written for
-earlier releases and give the figures of the run they name (run 33 of
-release 3.0, run 27 of release 2.0, run 17 of release 1.1, or run 15 of
-release 1.0); where release 3.1 differs, Changes from release 3.0 gives its
-figure. Release 3.0 is the tree of commit adc7723, release 2.0 that of
+Release 4.0 is the tree of commit 0d5472d. From a fresh clone of it with an
+empty build folder, ``make signoff`` gave SIGNOFF PASS for
+``contrail_bht_512``, with every own check passing, and the sign-off
+command's release run on it passed. ``contrail_bht`` stands open on the rows
+of tb/pending alone, the erratum of release 3.1 (Errata of release 3.1), and
+every own check passed on it. Its layout is release 3.1's (every GDS layer's
+XOR with release 3.1's rebuilt layout is empty), and its netlist keeps
+release 3.1's cells and connections, with four macro instances renamed by
+their wrapper's generate branch. Release 3.1 is the tree of
+commit 0ca3839, whose sign-off passed with nothing open. Its layout is run
+37 (record *Release 3.1*). The sections after the change sections were
+written for earlier releases and give the figures of the run they name (run
+33 of release 3.0, run 27 of release 2.0, run 17 of release 1.1, or run 15
+of release 1.0); where release 3.1 differs, Changes from release 3.0 gives
+its figure. Release 3.0 is the tree of commit adc7723, release 2.0 that of
 commit 80bbaff, release 1.2 that of commit db0061f, release 1.1 that of
 commit 7c2382f and release 1.0 that of commit 34ff4a1; each is rebuilt by
 checking out its commit and running ``make signoff`` there (release 1.2's

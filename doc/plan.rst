@@ -2303,3 +2303,23 @@ a clock skew of 0.109 ns (runs/release_3_1.rst). It was signed off from a
 fresh clone with an empty build folder (``make signoff`` and the sign-off
 command's release run, both SIGNOFF PASS with nothing open), and its views
 were built there. Release 3.0 is rebuilt by checking out commit adc7723.
+
+Release 4.0
+-----------
+
+Release 4.0 is the tree of commit 0d5472d. It holds two blocks of one RTL.
+``contrail_bht`` is release 3.1's block: its synthesized netlist keeps
+release 3.1's cells and connections, its layout rebuilds to release 3.1's
+(every GDS layer's XOR empty), and release 3.1's bench and model pass on it
+unchanged. ``contrail_bht_512`` is the derivative of Contrail-BHT-512, run
+39, which draws 21.02 mW on the workload by sign-off at a clock skew of
+0.118 ns in a die of 2,303,722 um2 (runs/release_4_0.rst). The new bench run
+``read_collisions`` fails on ``contrail_bht``, an erratum of release 3.1
+whose RTL does not change in this release, so ``contrail_bht`` stands open
+on that run and the checks that it takes down, and ``contrail_bht_512``
+carries the fix. Release 4.0 was signed off from a fresh clone with an
+empty build folder: ``make signoff`` gave SIGNOFF PASS for
+``contrail_bht_512`` and SIGNOFF OPEN on those rows alone for
+``contrail_bht``, every own check passed for both, the sign-off command's
+release run passed on ``contrail_bht_512``, and both sets of views were
+built there. Release 3.1 is rebuilt by checking out commit 0ca3839.

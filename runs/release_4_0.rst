@@ -152,7 +152,8 @@ timing (``make timing``). The derivative's power by group and unit is from
      - clean; Metal2 37.96% and Metal3 40.83% with fill
      - clean; Metal2 35.8% and Metal3 38.7%
    * - coverage and mutants (default draw), design's own bench
-     - lines 99.9%, branches 99.5%; 93.3% and 95.0%
+     - lines 99.9%, branches 99.5%; 93.3% and 90.0% by the design's own bench (93.3% and 95.0% with
+       the bound checkers' bench), second draw 93.3% and 100%
      - 99.9%, 99.5%; 93.3% and 95.0% in release 3.1, not measured now (below)
 
 Power by group, sign-off (mW):
@@ -284,3 +285,43 @@ Errata of release 3.1
 * Two dwell records in consecutive cycles leave the first record's history
   entry with an old timing word (review row R3). Both configurations keep
   this behaviour, which the interface document now states.
+
+Sign-off notes
+--------------
+
+Release 4.0 is the tree of commit 0d5472d. We cloned it with an empty build
+folder beside the specification's limits and ran ``make signoff`` (62 min 46
+s, exit 0), then ``signoff run signoff/contrail_bht_512.toml --release``
+and ``make views``.
+
+* ``contrail_bht``: SIGNOFF OPEN (26 checks passed; bench, coverage, mutants
+  and gate simulation open on the rows of tb/pending alone), every own check
+  passed, among them the lockstep with release 3.1's RTL (12 runs equal at
+  every port), release 3.1's bench, the equivalence with release 3.1's RTL,
+  the netlist fingerprint and the layout against release 3.1's rebuilt one
+  (every layer's XOR empty). Its release run allows nothing open and was
+  not run.
+* ``contrail_bht_512``: SIGNOFF PASS (30 checks), every own check passed,
+  and its final DEF and GDS are byte-identical to run 39's. The figures
+  equal run 39's record in runs/signoff.csv.
+
+What the sign-off command's notes leave out, and what we did about each:
+
+* Its check of the final netlist against the RTL leaves 213 of 18,904
+  compare points to random cycles, in the complex multiplier; our
+  equivalence check proves the whole final netlist of each block (exit 0).
+* Its exception check does not prove the multicycle paths of the two-cycle
+  reads; the bound checkers assert them in every run of the extra bench,
+  and the planted accesses are caught (``make CONFIG=contrail_bht_512
+  checker-cases``, in CI and in ``make signoff``).
+* Its power comes from a run without cell delays, so glitch power is left
+  out; ours with fill uses the same activity.
+* Its DRC and LVS take the macros as black boxes, and its DRC leaves density
+  out; our density check on the filled GDS passed.
+* Its crossing check does not search shift mode, which only shifts the
+  chains; our scan simulation shifts every chain on the final netlist.
+* Mutants: register_bank.sv:124 and pilot_tracker.sv:514 survive and are
+  proved to change no port (``make mutant-proofs``); predictor.sv:364
+  survives in the control draw, in an order that the interface document
+  leaves free (doc/verification.rst); angle_estimator.sv:201 survives the
+  second draw as in earlier releases.
