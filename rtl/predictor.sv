@@ -334,7 +334,6 @@ module predictor #(
   if (PLAN_DEPTH > 256) begin : g_two_cycle
     logic read_wait;
     logic read_deferred;
-    logic enable_read;
     logic state_capture_clk;
     logic gain_capture_clk;
 
@@ -348,20 +347,10 @@ module predictor #(
       end
     end
 
-    // A dwell that starts while a tracking enable's read is in flight is
-    // tracked as a stale start, as the specification has it. Release 3.1
-    // leaves such a dwell untracked until the read lands.
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        enable_read <= 1'b0;
-      end else if (track_start) begin
-        enable_read <= 1'b1;
-      end else if (read_stage2 & ~read_stage1 & ~read_hold) begin
-        enable_read <= 1'b0;
-      end
-    end
-
-    assign next_tracked = track_enable & (preset_valid | enable_read);
+    // Every start is tracked once the enable is set, the first after a reset
+    // included: a start while the enable's read is in flight is a stale start.
+    // Release 3.1 leaves such a start untracked until the read lands.
+    assign next_tracked = track_enable;
 
     assign read_request = next_load & ~preset_pending | read_deferred;
     assign read_hold    = preset_pending | read_wait;
