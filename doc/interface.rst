@@ -352,7 +352,7 @@ Collisions
    * - a tracked dwell start while the next entry's words are read (a stale start): 6 to 9 cycles after the latest tracked dwell start, a restart included, or 1 to 4 cycles after a write that sets ``track_enable`` takes effect
      - The dwell takes the next entry's index with the words that the preset registers still hold (those of an earlier entry, or its own with a ``PLAN_LENGTH`` of 1, with any host write to the next entry that landed during the read), and its record carries that index. Its write-back is cancelled, so its entry keeps its state: no update and no propagation over the gap. A restart of that entry in the 5 cycles after the stale start keeps the cancel. The record format does not change, and the host cannot tell the dwell's record from any other.
    * - two dwell records in consecutive cycles (a dwell start on two consecutive valid samples while a search is pending)
-     - Both records are sent, and both history entries are counted as written. The second record's first word is written in the cycle that the first record's second word needed, so the first record's history entry keeps the timing word that its address held before (bits 126:64 of its readback record). This holds for ``contrail_bht`` and ``contrail_bht_512`` alike (design review row R3).
+     - Both records are sent, and both history entries are counted as written. The second record's first word is written in the cycle that the first record's second word needed, so the first record's history entry keeps the timing word that its address held before (bits 126:64 of its readback record). In a chain of such records (starts on three or more consecutive valid samples) every record but the last keeps its address's old timing word in this way. This holds for ``contrail_bht`` and ``contrail_bht_512`` alike (design review row R3).
    * - a dwell start while a pilot correction is in flight
      - The correction is discarded.
    * - a pilot correction and a cycle without a valid sample
