@@ -302,6 +302,12 @@ proc split_late {round} {
     set shared [[[$::block findInst $name] findITerm A] getNet]
     set parent [[$shared getFirstOutput] getInst]
     set input [[$parent findITerm A] getNet]
+    # an earlier split of this round may have taken the parent net's last room
+    set input_loads 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isInputSignal]} { incr input_loads }
+    }
+    if {$input_loads >= $::cluster_size} continue
     set wire [expr {[get_property [get_pins $name/A] arrival_max_rise] - [get_property [get_pins [$parent getName]/X] arrival_max_rise]}]
     lassign [$parent getLocation] x y
     set buffer [get_full_name [insert_buffer -buffer_cell [lindex $::balance_delay_cells 0] \

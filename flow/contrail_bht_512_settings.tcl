@@ -22,3 +22,4 @@ set history_write_spread {600 75} ;# um wide about the inner row's gap, and deep
 
 # CLOCK TREE AND REPAIR
 set layout_threads 8
+set remove_buffer_chains 1

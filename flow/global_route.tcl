@@ -88,6 +88,40 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $results/congestion_repaired.rpt
 puts "global route ended: second repair"
 
+# BUFFER CHAINS
+# The repair can leave a buffer whose only load is another buffer on a path
+# that it could not close, each stage a tenth of a nanosecond of delay. Such
+# links on the paths within the setup margin go after the repairs.
+if {$remove_buffer_chains} {
+  estimate_parasitics -global_routing
+  set chain_links {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {$inst eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+      set output [[$inst findITerm X] getNet]
+      if {[$output getSigType] ne "SIGNAL" || [llength [$output getBTerms]]} continue
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+      }
+      if {[llength $loads] != 1} continue
+      set load [lindex $loads 0]
+      if {![string match sg13g2_buf_* [[$load getMaster] getName]] && ![string match sg13g2_inv_* [[$load getMaster] getName]]} continue
+      lappend chain_links [$inst getName]
+    }
+  }
+  set chain_links [lsort -unique $chain_links]
+  puts "buffer chain links: [llength $chain_links]"
+  if {[llength $chain_links]} {
+    global_route -start_incremental
+    remove_buffers {*}$chain_links
+    detailed_placement
+    global_route -end_incremental
+    puts "global route ended: chain links removed"
+  }
+}
+
 # ANTENNAS
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement -verbose

@@ -123,6 +123,7 @@ set routed_capacitance_scale {slow 1.12 fast 0.88}
 # 0.2 ns under it on the NCO and pilot paths in the smaller outline, so
 # repair keeps 0.35 ns in hand (0.15 in release 2.0, 0.05 before that).
 set setup_margin 0.35
+set remove_buffer_chains 0 ;# release 3.1's route keeps them
 set hold_uncertainty 0.05 ;# the constraints' own
 set hold_margin 0.05
 set macro_hold_margin 0.10
