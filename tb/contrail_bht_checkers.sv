@@ -1256,7 +1256,7 @@ module contrail_bht_read_capture_check #(
         contrail_bht_read_check_pkg::between[macro]++;
         if (access)
           contrail_bht_check_pkg::faults.push_back($sformatf("%m: %s accessed (%s) at the edge between a read and its capture",
-                                                             contrail_bht_read_check_pkg::rams[macro], write === 1'b1 ? "write" : "read"));
+                                                             contrail_bht_read_check_pkg::rams[macro], read ? "read" : "write"));
       end
       if (contrail_bht_read_check_pkg::capture_bound[macro] > 0) begin
         if (loaded && !read_before[capture_edge])
