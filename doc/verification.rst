@@ -70,6 +70,11 @@ These plusargs help with a diagnosis:
      - prints every port and the model's NCO words in cycles A to B
    * - ``+gate_checks``
      - requires the bound checkers (set by the extra bench)
+   * - ``+only_step=enable_on_divide_read``
+     - with ``+test=read_collisions``, runs only the step of the derivative's
+       review row R1 (Tracking enable on the divide's read), so that it can
+       be seen on an RTL that fails an earlier step. No run of design.json
+       gives it.
 
 The stimulus comes from the bench's own random generator, seeded from the run's
 name, so that a run draws the same stimulus in every simulator. This does not
@@ -280,7 +285,9 @@ Runs
        address, READ_HISTORY packets while a readback runs, a readback issued
        60 cycles before to 80 cycles after the SOSF end of a dwell with its
        SOSF at offset 0 (record latency checked), the history after 266
-       records. Prints ``record_latency_cycles``.
+       records. Last, chains of two and three dwell records in consecutive
+       cycles over addresses that hold older locked records, read back
+       (Records in consecutive cycles). Prints ``record_latency_cycles``.
      - 3, R1
    * - ``review_correlator``
      - Two dwells after reset with SOSF at offsets 10 and 30; gaps of 1 and 100
@@ -482,6 +489,23 @@ documents allow.
   does not read an address while a record for it is being formed.
 * The history word of a dropped record is compared without its lost flag and
   count, which the documents do not define for a dropped record.
+* Two dwell records in consecutive cycles are taken as two records that the
+  model forms in consecutive cycles. The earlier one's history entry then
+  keeps the timing word that its address held before (record bits 62:0),
+  with the lost-field mask of the record that wrote that word. Only aborted
+  records can follow each other so closely in the model, since it forms an
+  aborted record in the cycle of the dwell start that cuts the search and a
+  whole record in the cycle of the window's last sample. A readback of an
+  address whose timing word no record has written since the bench began is
+  a stimulus fault, because the RAM holds no known word there. In a probe
+  that is not kept, chains at addresses never written before failed with
+  ``MISMATCH cycle 775: stimulus: readback of history address 0, whose
+  timing word no record has written``.
+* Where the bench gives the model a measured delay for writes to
+  ``CONTROL`` (``read_collisions``), a write that clears ``track_enable``
+  is taken to count after the same delay as one that sets it. The tries
+  measure the set only, so this is a reading of the interface document,
+  which gives one bound for every register write.
 * Words taken after a held READ_HISTORY header are applied when the header is
   released.
 * The register group gate checkers read four rows more narrowly than their
@@ -549,9 +573,9 @@ stimulus as before except where a step was added.
   that the enable counts, which it takes as the first cycle after the write
   took effect. That first cycle is stale by the divide's read and the other
   five by the enable's, and the bench lands the enable's read a cycle
-  later. No run reaches this window. The span serves only starts after a
-  measured enable, and no step places an enable's effect on a divide's
-  read, so the model's window is not exercised and has no bad input.
+  later. The span serves only starts after a measured enable. The last
+  step of ``read_collisions`` reaches it (Tracking enable on the divide's
+  read).
 * The bench follows the read that a tracking enable issues, as it follows
   the read of a tracked start, and the model can take a tracking enable at
   a cycle that the bench gives (see ``read_collisions``).
@@ -581,18 +605,67 @@ stimulus as before except where a step was added.
   cycles after the window's last sample, so that the enable's read of
   entry 0 meets the dwell's write-back; the next dwell must show the
   update. It reads back 100 addresses three times while tracked dwells of
-  16 to 38 samples write the addresses after them. Last, it sets
-  ``track_enable`` and starts a dwell 1 to 16 cycles after the handshake.
+  16 to 38 samples write the addresses after them. Then it sets
+  ``track_enable`` and starts a dwell 0 to 16 cycles after the handshake.
   Since the design chooses the cycle at which the write takes effect, a
-  try before each checked start runs the same steps with every word zero
-  and ``rec_tready`` low and notes whether the start left a record. The
-  run requires the first tracked start within 9 cycles of the handshake
-  and every later start tracked. Each checked start is then taken as its
-  try found it: untracked, stale with the preset words and index 0 and a
-  cancelled write-back during the enable's read, or tracked with entry 0's
-  words. Visits of both entries show what each start wrote back.
-* ``read_collisions`` ends with the first tracking enable after a reset
-  (below).
+  try before each checked start runs the same steps on state words with
+  zero NCO fields and a window start of 2, NCO registers of zero and
+  ``rec_tready`` low. Its full dwell carries entry 0's SOSF index, so its
+  record tells the outcome: none (untracked), unlocked with index 0 (stale
+  on entry 1's words, which the preset registers hold) or locked (tracked
+  with entry 0's words). The run requires the first start that is not
+  untracked 1 to 9 cycles after the handshake and every later start
+  tracked or stale, and it holds the outcomes to the stale window (below).
+  Each checked start is then taken as its try found it: untracked, stale
+  with the preset words and index 0 and a cancelled write-back during the
+  enable's read, or tracked with entry 0's words. Visits of both entries
+  show what each start wrote back.
+* ``read_collisions`` then runs the first tracking enable after a reset,
+  and ends with the case of the derivative's review row R1 (both below).
+
+The starts after a write that sets ``track_enable`` are held to the
+stale window of the specification's read-window table. With no other
+read in flight, they must be some untracked starts, then exactly 5 stale
+ones (4 in ``contrail_bht``), then tracked ones, over the offsets 0 to 16
+from the handshake. A pattern that breaks this fails the run with, for
+example, ``read_collisions: starts 0 to 16 cycles after the handshake of
+the first tracking enable after a reset give uuuussssttttttttt, not
+untracked starts, then exactly 5 stale ones and then tracked ones``. The
+tries see which words a start takes, not whether its write-back is
+cancelled. The checked starts and the visits after them show that. The
+window is the specification's, which is stricter than the interface
+document's 16 cycles of free order. Both enables give
+``uuusssssttttttttt`` on the derivative.
+
+The steps for the derivative's review rows R1 and R3 and the stale window
+changed the bench and the model as follows:
+
+* Model: a dwell record in the cycle after another leaves the earlier
+  record's history entry with its address's old timing word, and a
+  readback of a timing word that no record has written is a stimulus
+  fault.
+* Model: with a measured delay, a write that clears ``track_enable`` counts
+  after that delay too. The model notes an enable that takes effect in the
+  cycle of the divide's read in both configurations (its read waits in the
+  derivative only), and it can say what a start in the present cycle
+  would be.
+* Bench: where a tracked start falls in the first cycle that an enable
+  counts, the enable's read is followed first, so that the start's own read
+  stays the latest one in the bench's copy of the preset registers and the
+  start stays the latest tracked start. Before, the copy ended with the
+  enable's words. No run used that copy there, and every run kept its
+  result.
+* Bench: the later enable's tries run a full dwell with entry 0's SOSF
+  index, so that they tell stale from tracked starts, and take offsets 0
+  to 16. Each checked start takes its delay from its own try, as in the
+  first-enable step: one cycle after the start where the try found it
+  untracked, the start's own cycle where stale, and none where tracked.
+  Both steps hold their outcomes to the stale window.
+* Bench: ``readback`` ends with the chains of records in consecutive cycles,
+  and ``read_collisions`` ends with the step of row R1, which
+  ``+only_step=enable_on_divide_read`` runs alone.
+* Bound checkers: the access at the edge between a read and its capture is
+  named from the write flag at that edge (Two-cycle read checkers).
 
 The host writes, write-backs and readback reads of ``read_collisions`` move
 across every cycle of a read's flight, so each lands at ``E + 1``,
@@ -600,14 +673,19 @@ across every cycle of a read's flight, so each lands at ``E + 1``,
 the bench cannot tell from the ports which try met which cycle.
 
 ``read_collisions`` fails on release 3.1's RTL. The tries find the start 3
-cycles after the handshake tracked and the starts 4, 5 and 6 cycles after
-it untracked, and every later one tracked::
+cycles after the handshake stale and the starts 4, 5 and 6 cycles after
+it untracked, and every later one tracked (``uuusuuutttttttttt``)::
 
-    MISMATCH cycle 118915: start at cycle 107855, 4 cycles after the handshake of a tracking enable (cycle 107851): expected tracked, as the start 3 cycles after it, but untracked (no record when the next start cut it)
+    MISMATCH cycle 129881: start at cycle 111125, 4 cycles after the handshake of a tracking enable (cycle 111121): expected tracked, as the start 3 cycles after it, but untracked (no record)
 
-The same holds for 5 and 6 cycles (starts at cycles 108762 and 109670). In
-the checked starts that follow, the start 3 cycles after the handshake ran
-as a stale start with entry 1's words, index 0 and no write-back, the
+The same holds for 5 and 6 cycles (starts at cycles 112624 and 114124),
+and the stale window fails at the same cycle (``starts 0 to 16 cycles
+after the handshake of a later tracking enable give uuusuuutttttttttt``).
+The first enable after a reset gives ``uuuuuuutttttttttt`` and fails the
+stale window at cycle 225535. The step of review row R1 then fails at
+cycle 250780, where the run stops at its 25th mismatch (Tracking enable on
+the divide's read). In the checked starts that follow the tries, the start
+3 cycles after the handshake ran as a stale start with entry 1's words, index 0 and no write-back, the
 starts 4 to 6 cycles after it ran on the register words with no record,
 and the starts from 7 cycles on took entry 0's words. That reads as an
 enable taking effect 2 cycles after the handshake, with its read landed by
@@ -623,12 +701,11 @@ simulations of that run) stands on tb/pending. The derivative tracks such a
 start as a stale start, and its run passes. The host-write, write-back and
 readback steps before it pass on both.
 
-Measured with ``signoff run signoff/contrail_bht.toml --only design,bench -j 4``
-on ``contrail_bht`` (Verilator, ``--out build/so256_bench``, with the
-first-enable step), the eleven runs that pass took 4.9 s of simulation
-together. ``read_collisions`` stops on its ``$error`` and prints no time.
-Its first mismatch is still the one above, and the first-enable step adds
-none:
+Measured with ``signoff run signoff/contrail_bht.toml --only design,bench -j 4
+--out build/final256`` (Verilator), the eleven runs that pass took 4.0 s of
+simulation together. ``read_collisions`` stops at its 25th mismatch
+(cycle 250799) and prints no cycle count or figure. Its first mismatch is
+the one above:
 
 .. list-table::
    :header-rows: 1
@@ -654,7 +731,7 @@ none:
      - 1
      - pass
    * - ``readback``
-     - 17,345
+     - 23,789
      - 1
      - pass
    * - ``review_correlator``
@@ -682,15 +759,15 @@ none:
      - 5
      - pass
    * - ``read_collisions``
-     - 212,481
-     - 2
+     - stopped at 250,799
+     -
      - fails, as above
 
 On ``contrail_bht_512`` all twelve runs pass. Measured with ``signoff run
-signoff/contrail_bht_512.toml --only lock,design,bench -j 4`` (Verilator,
-``--out build/so512_bench``, with the first-enable step), they took 7.0 s of
-simulation together, against the 40 s that the sign-off command allows. The
-lock, design and bench checks of that run pass.
+signoff/contrail_bht_512.toml --only design,bench -j 4 --out
+build/final512`` (Verilator), they took 6.7 s of simulation together,
+against the 40 s that the sign-off command allows. The design and bench
+checks of that run pass. The lock check was not run.
 
 .. list-table::
    :header-rows: 1
@@ -711,7 +788,7 @@ lock, design and bench checks of that run pass.
      - 26,587
      - 1
    * - ``readback``
-     - 27,186
+     - 33,637
      - 1
    * - ``review_correlator``
      - 62,839
@@ -732,8 +809,19 @@ lock, design and bench checks of that run pass.
      - 26,693
      - 5
    * - ``read_collisions``
-     - 214,408
+     - 275,127
      - 2
+
+Against the runs of commit 94e7df1, before the steps for review rows R1
+and R3 and the stale window (``--out build/base512`` and
+``build/base256``, same command),
+``readback`` grew by 6,451 cycles in the derivative and 6,444 in
+``contrail_bht``, and the derivative's ``read_collisions`` by 60,721. Of
+these, 13,263 are the later enable's tries and checked starts with the
+handshake's own cycle and a full dwell in each try (the tree before the
+step of row R1, ``--out build/step3_512``), and 47,458 the step of row R1.
+Every other run kept its cycle count. ``read_collisions`` now stands at
+69% of the bench's watchdog of 400,000 cycles.
 
 The extra bench of the derivative's sign-off configuration runs the same
 twelve, ``read_collisions`` included, with ``+gate_checks``. The extra bench
@@ -761,24 +849,47 @@ derivative's ``checker-cases``, ``bench-cases`` and ``collision-cases``.
      - ``MISMATCH cycle 1086: unexpected readback record 80c3c010ab000000ffe47c720000082f``
    * - the same, ``contrail_bht_512``
      - ``MISMATCH cycle 1096: unexpected readback record 80c3c010ab000000ffe47c720000082f``
+   * - tests/cases/bench_history_both_words.patch, ``contrail_bht``
+     - ``MISMATCH cycle 23650: readback record: expected 80c3c008300100000000000000000000, got 80000000000200000000000000000000``
+   * - the same, ``contrail_bht_512``
+     - ``MISMATCH cycle 33492: readback record: expected 80c3c008300100000000000000000000, got 80000000000200000000000000000000``
    * - tests/cases/collision_read_keeps_old_word.patch, ``contrail_bht_512``
      - ``MISMATCH cycle 13434: smp_out sample 2: expected I -118 Q 326 tuser 0, got I -329 Q -108 tuser 0``
    * - tests/cases/collision_reset_words_written_back.patch, ``contrail_bht_512``
-     - ``MISMATCH cycle 179187: smp_out sample 2: expected I -184 Q -471 tuser 0, got I 329 Q -385 tuser 0``
+     - ``MISMATCH cycle 189499: smp_out sample 2: expected I 416 Q -264 tuser 0, got I 429 Q 243 tuser 0``
+   * - tests/cases/collision_enable_start_untracked.patch, ``contrail_bht_512``
+     - ``MISMATCH cycle 130918: read_collisions: starts 0 to 16 cycles after the handshake of a later tracking enable give uuuussssttttttttt, not untracked starts, then exactly 5 stale ones and then tracked ones``
+   * - tests/cases/collision_first_enable_untracked.patch, ``contrail_bht_512``
+     - ``MISMATCH cycle 228603: read_collisions: starts 0 to 16 cycles after the handshake of the first tracking enable after a reset give uuuussssttttttttt, not untracked starts, then exactly 5 stale ones and then tracked ones``
+   * - tests/cases/collision_enable_read_not_waiting.patch, ``contrail_bht_512``
+     - ``MISMATCH cycle 262185: smp_out sample 2: expected I -487 Q 115 tuser 0, got I -382 Q -323 tuser 0``
 
 The first collision case fails at the first state write that lands during
 a read, in the host-write step. The second keeps the write-back of a stale
 start whose preset registers hold all-zero state words, and fails in the
-first-enable step at entry 0's visit after the stale start at offset 4.
-The other five bench cases fail the derivative in the same runs as
+first-enable step. The third leaves a start untracked in the cycle in which
+any tracking enable takes effect in the predictor, and only the stale
+window of the later enable's tries catches it: the old check of those
+tries, that every start after the first tracked one is tracked, passes.
+The fourth puts back the derivative's earlier ``next_tracked``, and only
+the stale window of the first enable catches it (First tracking enable
+after a reset). The fifth lets the enable's read go at the edge after the
+divide's read, and fails in the step of row R1 (Tracking enable on the
+divide's read). The history case writes both words of a record that
+another follows in the next cycle, and fails at the first chain's first
+address (Records in consecutive cycles). The collision cases were run by
+``make CONFIG=contrail_bht_512 collision-cases`` and the history case by
+``make bench-cases`` in both configurations, on the final tree.
+The other bench cases fail the derivative in the same runs as
 ``contrail_bht`` (stale window at cycle 150621, the others
 within two cycles of their rows above). The RTL for the derivative had moved
 the lines that four bench cases, one stage case and release 3.1's bench case
 change, so they no longer applied. Each was moved onto the present line with
 the same fault. The bench and stage cases are caught again on
 ``contrail_bht`` at the cycles of their rows. Release 3.1's bench case was
-not run again (``make release-3-1-bench`` needs the final netlist). No bad input was made for the readback step, the starts after a
-later tracking enable, the ninth bits or the wrap of the history address.
+not run again (``make release-3-1-bench`` needs the final netlist). No bad
+input was made for the derivative's longer readbacks in ``readback``, the
+ninth bits or the wrap of the history address.
 
 First tracking enable after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -812,35 +923,200 @@ each from a reset:
 The bench clears its copy of the preset registers at reset, as reset clears
 every register. The run prints the outcome of each offset. A start in the
 handshake's own cycle must be untracked, and a try whose record is not a
-whole dwell of entry 0 fails the run.
+whole dwell of entry 0 fails the run. The outcomes must also fit the stale
+window (Changes for the 512-entry derivative): some untracked starts, then
+exactly 5 stale ones (4 in ``contrail_bht``), then tracked ones. The
+invariant alone let a design leave the first start after the enable
+untracked, which the specification's window does not.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 36 30
+   :widths: 34 30 36
 
    * - RTL
      - offsets 0 to 16 (u untracked, s stale, t tracked)
      - result
    * - ``contrail_bht_512``
-     - ``uuuussssttttttttt``
+     - ``uuusssssttttttttt``
      - pass
    * - ``contrail_bht`` (release 3.1)
      - ``uuuuuuutttttttttt``
-     - the step passes, the run fails on the erratum above
-   * - ``contrail_bht_512`` with the mutant predictor.sv:364
-     - ``uuusssssttttttttt``
-     - pass, so the mutant survives (Coverage and mutants of the derivative)
-   * - ``contrail_bht_512`` with tests/cases/collision_reset_words_written_back.patch
+     - fails the stale window at cycle 225535, part of the erratum above
+   * - ``contrail_bht_512`` with tests/cases/collision_first_enable_untracked.patch (the derivative's earlier ``next_tracked``)
      - ``uuuussssttttttttt``
-     - fails, see the bad inputs below
+     - fails the stale window at cycle 228603, and nothing else in the run
+   * - ``contrail_bht_512`` with the mutant predictor.sv:364
+     - none
+     - the mutant's expression, ``preset_valid | enable_read`` in ``next_tracked``, is gone from the RTL. Its form with the term stuck at 1 is the present RTL of the first row.
+   * - ``contrail_bht_512`` with tests/cases/collision_reset_words_written_back.patch
+     - not printed
+     - fails in the step at cycle 189499, before it prints its outcomes (bad inputs above)
 
-We read these in the simulator of ``make collision-cases``. Release 3.1 has
-no stale start after a first enable, since it leaves every start during the
-enable's read untracked, and each of its tracked starts then writes an
-update from entry 0's own words, which the invariant allows.
+The first two rows come from the sign-off bench runs (``--out
+build/final512`` and ``build/final256``), the others from ``make
+CONFIG=contrail_bht_512 collision-cases``. Release 3.1 has no stale start
+after a first enable, since it leaves every start during the enable's read
+untracked, and each of its tracked starts then writes an update from entry
+0's own words. The invariant allows that. The stale window does not.
 
 The step adds 50,168 cycles to ``read_collisions`` in the derivative
 (215,453 against 165,285 in that simulator) and 50,146 in ``contrail_bht``.
+
+Tracking enable on the divide's read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last step of ``read_collisions`` runs the case of the derivative's
+design review row R1. A tracked start in cycle 0 runs the entry index's
+divide, whose read of the next entry is issued in cycle 6 (edge ``E``). A
+write that sets ``track_enable`` and takes effect in cycle 6 issues its read
+of entry 0 at ``E + 1``. In the derivative that read waits a cycle and
+replaces the divide's read, and the stale window runs 2 to 6 cycles after
+the write takes effect. In ``contrail_bht`` the enable's read does not
+wait, and the window stays 1 to 4 cycles. The step runs as follows:
+
+* Tries like those of the later enable find the first start after a clear
+  and a set of ``track_enable``, sent back to back while tracking is off,
+  that leaves a record. Both configurations give 3 cycles after the set's
+  handshake.
+* A plan of three entries is loaded and every entry visited. Entry 1 has
+  zero Doppler, rate and Doppler gain, so that the propagation of its
+  aborted dwell leaves its state word unchanged. The specification lets
+  that update be dropped or written when a start follows within 16 cycles
+  of an enable that ended the divide, and both then leave the same word.
+* For each handshake of the set from 2 cycles before the tracked start of
+  entry 1 to 6 cycles after it, with the clear 2 cycles earlier, a probe
+  start 12 cycles after the tracked start cuts its dwell. For any latency
+  of 1 to 9 cycles from the handshake to the first cycle that the write
+  counts, one of these handshakes puts the write's effect in cycle 6. At
+  the handshake that does so by the measured latency (4 cycles after the
+  tracked start), the probe moves through cycles 7 to 13.
+* The model takes the measured latency for both writes and says what each
+  probe is. A stale probe runs a locked dwell on the words that the preset
+  registers hold, with index 0 and a cancelled write-back, and a tracked
+  one on entry 0's words. Visits of all three entries follow, which show
+  what each start wrote back, and end with entry 1 next.
+* The run prints a line for each try and requires exactly 7 tries with the
+  enable in the cycle of the divide's read.
+
+The probes of those 7 tries, as the model has them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe, cycles after the tracked start
+     - ``contrail_bht_512``
+     - ``contrail_bht``
+   * - 7 to 9
+     - stale on entry 1's words (the tracked start's own)
+     - stale on entry 1's words
+   * - 10
+     - stale on entry 1's words
+     - stale on entry 2's words (the divide's read)
+   * - 11 and 12
+     - stale on entry 2's words
+     - tracked on entry 0's words
+   * - 13
+     - tracked on entry 0's words
+     - tracked on entry 0's words
+
+A design whose enable read did not wait would track the probe in cycle 12
+on entry 0's words in the derivative, and a capture that sampled the
+enable's read would put entry 0's words into the probes in cycles 11 and
+12. Both show from sample 2 on.
+
+On ``contrail_bht_512`` the step passes in the whole run (``--out
+build/final512``: 8 probes stale, 7 tracked, none untracked, 7 tries on the
+divide's read) and alone (48,004 cycles). The derivative's extra bench runs
+it with the bound checkers, which saw 762 reads of each predictor RAM in
+``read_collisions`` and no access at the edge between a read and its
+capture (``make CONFIG=contrail_bht_512 checker-cases``, whose RTL run of
+``read_collisions`` took 276,321 cycles).
+
+On ``contrail_bht`` the step cannot pass, since release 3.1's erratum
+leaves starts in the enable's read untracked. We ran it alone with the
+sign-off build and the command line of its log, with
+``+only_step=enable_on_divide_read`` added (log
+build/final256/only_step.log). The probes in cycle 12 for the handshakes
+from 2 cycles before the tracked start to 3 after it run tracked and
+pass, and the probe in cycle 7 at the handshake 4 cycles after it runs
+stale on entry 1's words and passes. The probe in cycle 8, 2 cycles after
+the write takes effect, fails::
+
+    MISMATCH cycle 25354: smp_out sample 2: expected I 478 Q -154 tuser 0, got I 499 Q 56 tuser 0
+
+Its samples show other NCO words than entry 1's and it leaves no record,
+which reads as the erratum's untracked start. From then on the model and
+the design take different entries and every later try fails, so the
+probes in cycles 9 to 13 and the handshakes 5 and 6 cycles after the
+start are not seen on ``contrail_bht``. The whole run fails at the same
+try (cycle 250780) after the earlier failures of the erratum.
+
+tests/cases/collision_enable_read_not_waiting.patch lets the enable's read
+go at ``E + 1``. ``make CONFIG=contrail_bht_512 collision-cases`` catches
+it at the probe in cycle 11 (cycle 262185), where the model has entry 2's
+words and the copy entry 0's. The same copy in the extra bench, run by
+hand in the simulator of ``make checker-cases``, fails at the first try on
+the divide's read with ``MISMATCH cycle 250967:
+contrail_bht_tb.dut.u_state_ram.read_capture_check: u_state_ram accessed
+(read) at the edge between a read and its capture (cycle 250966)``.
+
+The step does not reach these:
+
+* probes other than in cycle 12 at the handshakes that the measured latency
+  does not put on the divide's read;
+* a design whose clear and set take effect after different delays, which
+  would fail the step rather than run the case;
+* a host write or write-back on the waited read's edges. The aborted
+  dwell's write-back to entry 1 follows the probe start and is not placed
+  on a read;
+* a restart of the probe, or a second enable, in the window.
+
+Records in consecutive cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface document's Collisions give two dwell records in consecutive
+cycles both a history entry, but the second record's first word takes the
+cycle that the first record's second word needed. The first entry then
+keeps the timing word that its address held before, and in a chain every
+record but the last does so (the derivative's design review row R3). This
+holds for both configurations. The model follows it (Readings of the
+specification), and ``readback`` ends with a step that reaches it:
+
+* After a reset, locked full dwells write addresses 0 to 6.
+* After a second reset, which keeps the RAMs and clears the fill count, a
+  tracked dwell of 20 samples is cut by a start, and that start by another
+  in the next cycle, whose full dwell then restarts the entry. This is a
+  chain of two records. The same with two one-sample dwells gives a chain
+  of three.
+* The fill count must be 7, and a readback of addresses 0 to 6 is checked
+  against the model. Addresses 0, 3 and 4 must hold an aborted record's
+  phase word with the older locked record's timing word, and the other
+  four the new records whole.
+
+Both configurations pass (``--out build/final512`` and ``build/final256``).
+In a probe that is not kept, the model without the rule failed the
+derivative's ``readback`` at addresses 0, 3 and 4 and nowhere else, the
+first with ``MISMATCH cycle 33492: readback record: expected
+80000000000200000000000000000000, got 80c3c008300100000000000000000000``,
+so the RTL keeps the old timing words as the interface document says.
+
+tests/cases/bench_history_both_words.patch holds the displaced timing word
+in a register and writes it in the next cycle without a history write.
+``make bench-cases`` catches it in both configurations at address 0
+(cycles 23650 and 33492) and again at address 4. Address 3 stays old in
+the copy, because its single register takes the second record's word in
+a chain of three.
+
+The step does not reach these:
+
+* starts on consecutive valid samples with cycles without a valid sample
+  between them. The model applies the rule only where the records fall in
+  consecutive cycles;
+* a record formed at a window's end, or a late start's aborted form of it,
+  next to another record, since the model does not form such a record in
+  the design's cycle;
+* chains of four or more, a dropped record in a chain, and a readback while
+  a chain writes.
 
 Two-cycle read checkers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -918,6 +1194,12 @@ loading at a wrong edge, and in ``contrail_bht`` the new checker has no bad
 input of its own beyond the existing capture cases, which its gate checks
 catch first.
 
+The message names the access a read or a write from the macro's write flag
+at the edge that it judges. It used to take the flag of the cycle after that
+edge, so the enable's read at ``E + 1`` of the copy in Tracking enable on
+the divide's read was named a write. The verdicts did not change, and the
+three cases above still name their accesses writes, which they are.
+
 Coverage and mutants of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -962,38 +1244,35 @@ angle_estimator.sv:201, whose argument is given with release 1.0's line 178.
 No test was written for them.
 
 predictor.sv:364, ``preset_valid | enable_read`` stuck at 1 in
-``next_tracked``, is new with the derivative and is still not caught. Both
-terms are low with ``track_enable`` high only in the cycle in which the first
-write that sets ``track_enable`` after a reset takes effect, and the
-first-enable step above starts a dwell there. Our earlier reading of the RTL,
-that such a start would keep its write-back, was wrong. The design decides
-whether a start is tracked one cycle before the start reaches the predictor,
-and by then the enable's read is in flight. In the mutant the start at
-offset 3 therefore runs as a stale start in every respect that the ports
-show: index 0 on the reset words, its write-back cancelled and entry 1 next.
-Entry 0 kept its written words at its next visit, so the invariant holds and
-the step passes (the third row of its table).
+``next_tracked``, survived these draws. Both terms are low with
+``track_enable`` high only in the cycle in which the first write that sets
+``track_enable`` after a reset takes effect, and the first-enable step
+starts a dwell there. The design decides whether a start is tracked one
+cycle before the start reaches the predictor, and by then the enable's read
+is in flight. In the mutant the start at offset 3 therefore ran as a stale
+start in every respect that the ports show, and entry 0 kept its written
+words, so the invariant held and the step passed. The RTL of these draws
+left that start untracked (``uuuussssttttttttt``) and the mutant made it
+stale (``uuusssssttttttttt``). The interface document's 16 cycles of free
+order allow both. The specification's read windows do not: they make a
+start stale 1 to 5 cycles after the write takes effect and track every
+start after that cycle.
 
-The mutant changes only the outcome of that one start, untracked in the
-design and stale in the mutant. The interface document lets a start within
-16 cycles of the handshake be either, so no test of the interface can tell
-them apart. The specification's read windows, read strictly, would. They
-make a start stale 1 to 5 cycles after the write takes effect and track
-every start after that cycle. The mutant's five stale starts (offsets 3 to
-7) fit that, as do the design's after a later enable (offsets 3 to 7 in
-the step before). The design's four after a first enable (offsets 4 to 7,
-with offset 8 tracked on entry 0's words) fit no cycle of taking effect. A
-check that held the window to five cycles would therefore fail the RTL and
-pass the mutant, so we have not written one. We list this as an open
-question of the specification rather than a fault. If the first start after
-a first enable may not be left untracked, the RTL has a one-cycle form of
-release 3.1's erratum, and the strict window is the test that kills the
-mutant. Until then the survivor stays open.
+The RTL has since taken the mutant's form (``next_tracked`` is
+``track_enable``), so the expression is gone from the RTL and the mutant
+can no longer be drawn there. The first-enable step now holds the
+outcomes to the specification's window, which tells the two forms apart:
+the present RTL passes with ``uuusssssttttttttt``, and the earlier form,
+kept as tests/cases/collision_first_enable_untracked.patch, fails with
+``uuuussssttttttttt`` (First tracking enable after a reset). We have not
+run the mutant check again since the RTL changed, so the draws and
+survivors of the present RTL are not known.
 
-On ``contrail_bht`` the same command (``--out build/so256_mut``) gives no
-figures. Both checks end in an error, since ``read_collisions`` fails on
-release 3.1's RTL (``MISMATCH cycle 118915``, as above) and each check needs
-every run to pass first. That is the listed miss of the run.
+On ``contrail_bht`` the same command (``--out build/so256_mut``) gave no
+figures. Both checks ended in an error, since ``read_collisions`` fails on
+release 3.1's RTL (then at ``MISMATCH cycle 118915``, now at cycle 129881)
+and each check needs every run to pass first. That is the listed miss of
+the run.
 
 Release 2.0
 -----------
