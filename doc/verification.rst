@@ -767,7 +767,9 @@ On ``contrail_bht_512`` all twelve runs pass. Measured with ``signoff run
 signoff/contrail_bht_512.toml --only design,bench -j 4 --out
 build/final512`` (Verilator), they took 6.7 s of simulation together,
 against the 40 s that the sign-off command allows. The design and bench
-checks of that run pass. The lock check was not run.
+checks of that run pass, and the lock check, run apart (``--only lock
+--out build/lock512``, and ``build/lock256`` for ``contrail_bht``), passes
+on both configurations.
 
 .. list-table::
    :header-rows: 1
