@@ -2048,6 +2048,16 @@ after the start. The windows of Dwell boundaries therefore grow by one cycle:
      - ``E + 1`` or ``E + 2``
      - ``E + 2`` or ``E + 3`` (nothing lands at ``E + 1``)
 
+The derivative tracks every dwell start once ``track_enable`` is set, so a
+start while the read of that write is in flight is a stale start, and the
+stale window after the write is five cycles long, as the table gives. This
+holds for the first write that sets ``track_enable`` after a reset too,
+whose stale starts take the preset registers' reset words and are cancelled.
+Release 3.1 leaves a start during that read untracked until the read lands
+(Errata of release 3.1, in the integration notes), and the first RTL of the
+derivative (run 39) left the start in the first cycle after a first
+enable's effect untracked, so that its window held four cycles.
+
 The 16-cycle windows whose order is free (after a write that sets
 ``track_enable``, and a host write to the next entry before its dwell)
 do not change. A host write waits at most 3 cycles for the RAM (2 in
