@@ -648,7 +648,7 @@ R1 and R3. Its faults are rows R1 to R7.
      - A tracked start in cycle 0, a write that clears ``track_enable`` and one that sets it, taking effect in cycle 6: the divide's read of the next entry is at the end of cycle 6 (edge E) and the read of entry 0 at the end of cycle 7 (E + 1). The first read's capture at E + 2 samples ``A_DOUT`` while it changes, and the two-cycle exception hides it from timing.
      - medium
      - Every access of the state and gain RAMs waits in the cycle after a read, the read that a ``track_enable`` write issues included; it then replaces the read before it. The stale window after such a write is 2 to 6 cycles where its read waited.
-     - the bound checkers in every run, which fail on any access at the edge between; the model holds the 2 to 6 window, but no bench step yet places a tracking enable's effect on a divide's read (open)
+     - ``read_collisions`` places a tracking enable's effect on the divide's read and probes the window (verification document, Tracking enable on the divide's read); the bound checkers in every run fail on any access at the edge between
    * - R2
      - The plan let a history write that would reach the RAMs at E + 1 of a readback read wait a cycle. With two dwell records two cycles apart the delayed second word is taken from the next record, or collides with its first word.
      - medium
@@ -658,7 +658,7 @@ R1 and R3. Its faults are rows R1 to R7.
      - Two dwell records in consecutive cycles (a dwell start on two consecutive valid samples while a search is pending) write the first record's first word, then the second's first word, then the second's second word: the first record's history entry keeps an old timing word. This is in release 3.1.
      - medium
      - None in this release: release 3.1's RTL does not change, and one RTL serves both configurations. The specification and interface document state the behaviour for both, and it is listed among the open items.
-     - none; listed as open
+     - ``readback`` writes chains of two and three records in consecutive cycles and reads them back against the model, which follows the stated behaviour (verification document, Records in consecutive cycles)
    * - R4
      - The plan put the readback record's address at bits 71:64, where the plan entry stands; the sequence number is at bits 79:72.
      - medium

@@ -1207,9 +1207,9 @@ Coverage and mutants of the derivative
 
 We ran ``signoff run signoff/contrail_bht_512.toml --only coverage,mutants -j 4``
 with the default draw (``--out build/so512_mut``) and with ``--seed 2``
-(``build/so512_mut2``), on the tree with the first-enable step and the
-model's R1 window (commit c309691). Both pass, with the same figures as the earlier
-runs without the step.
+(``build/so512_mut2``) on the present RTL, in which every start is tracked
+once ``track_enable`` is set (commit e2d8a71), and the present bench with
+the steps for review rows R1 and R3 and the strict stale window. Both pass.
 
 .. list-table::
    :header-rows: 1
@@ -1222,53 +1222,45 @@ runs without the step.
      - control logic
      - survivors
    * - default (``so512_mut``)
-     - 99.9%, 1,634 of 1,636
-     - 99.5%, 792 of 796
+     - 99.9%, 1,627 of 1,629
+     - 99.5%, 788 of 792
      - 28 of 30, two set aside
-     - 19 of 20, one set aside
-     - register_bank.sv:124, pilot_tracker.sv:514, predictor.sv:364
+     - 20 of 20, one set aside
+     - register_bank.sv:124, pilot_tracker.sv:514
    * - second (``so512_mut2``)
-     - 99.9%, 1,634 of 1,636
-     - 99.5%, 792 of 796
+     - 99.9%, 1,627 of 1,629
+     - 99.5%, 788 of 792
      - 29 of 30, one proved equivalent
      - 20 of 20, one set aside
      - angle_estimator.sv:201
 
-The lines not reached are predictor.sv:678 and 679, with branches at
-predictor.sv:671, 678 and 727 and reset_synchronizer.sv:23. The design's own
-bench alone catches 93.3% and 90.0% (default) and 93.3% and 100% (second).
-Coverage took 37 s and 40 s, the mutants 156 s and 134 s.
+The lines not reached are predictor.sv:667 and 668, with branches at
+predictor.sv:660, 667 and 716 and reset_synchronizer.sv:23, the lines of
+the earlier RTL less the eleven that the fix took out. The design's own
+bench alone catches 93.3% and 95.0% (default) and 93.3% and 100% (second).
+Coverage took 34 s and 36 s, the mutants 140 s and 128 s.
 
-Three survivors are those of release 3.1 on moved lines:
+The survivors are those of release 3.1 on moved lines:
 register_bank.sv:124 (``nco_frequency`` never reset, release 3.1's line 119)
 and pilot_tracker.sv:514, whose proofs are in Proofs of the survivors, and
 angle_estimator.sv:201, whose argument is given with release 1.0's line 178.
 No test was written for them.
 
-predictor.sv:364, ``preset_valid | enable_read`` stuck at 1 in
-``next_tracked``, survived these draws. Both terms are low with
-``track_enable`` high only in the cycle in which the first write that sets
-``track_enable`` after a reset takes effect, and the first-enable step
-starts a dwell there. The design decides whether a start is tracked one
-cycle before the start reaches the predictor, and by then the enable's read
-is in flight. In the mutant the start at offset 3 therefore ran as a stale
-start in every respect that the ports show, and entry 0 kept its written
-words, so the invariant held and the step passed. The RTL of these draws
-left that start untracked (``uuuussssttttttttt``) and the mutant made it
-stale (``uuusssssttttttttt``). The interface document's 16 cycles of free
-order allow both. The specification's read windows do not: they make a
-start stale 1 to 5 cycles after the write takes effect and track every
-start after that cycle.
-
-The RTL has since taken the mutant's form (``next_tracked`` is
-``track_enable``), so the expression is gone from the RTL and the mutant
-can no longer be drawn there. The first-enable step now holds the
-outcomes to the specification's window, which tells the two forms apart:
-the present RTL passes with ``uuusssssttttttttt``, and the earlier form,
-kept as tests/cases/collision_first_enable_untracked.patch, fails with
-``uuuussssttttttttt`` (First tracking enable after a reset). We have not
-run the mutant check again since the RTL changed, so the draws and
-survivors of the present RTL are not known.
+Before the fix the default draw also left predictor.sv:364,
+``preset_valid | enable_read`` stuck at 1 in ``next_tracked``. Both terms
+were low with ``track_enable`` high only in the cycle in which the first
+write that sets ``track_enable`` after a reset takes effect. A start then
+was left untracked (``uuuussssttttttttt`` in the first-enable step) and the
+mutant made it stale (``uuusssssttttttttt``). The interface document's 16
+cycles of free order allow both, and the step then held only the
+invariant, so the mutant survived. The specification's read windows allow
+only the mutant's outcome: a start 1 to 5 cycles after the write takes
+effect is stale, and every start once the enable is set is tracked. We
+therefore counted the earlier RTL's outcome a fault, fixed the RTL (its
+``next_tracked`` is now ``track_enable``, so the expression is gone), and
+made the first-enable step hold the outcomes to the window's length. The
+earlier form, kept as tests/cases/collision_first_enable_untracked.patch,
+fails that check (First tracking enable after a reset).
 
 On ``contrail_bht`` the same command (``--out build/so256_mut``) gave no
 figures. Both checks ended in an error, since ``read_collisions`` fails on

@@ -381,8 +381,8 @@ after detailed routing. Area is cell area without fill.
      - 0
      - 0
      - 745,067
-     - the derivative's layout of release 4.0; 21.02 mW, skew 0.118 ns and IR drop 0.54% by sign-off,
-       18.22 mW and skew 0.132 ns own with fill (:doc:`layout_512`, :doc:`release_4_0`)
+     - the derivative's first layout, superseded by run 43; 21.02 mW, skew 0.118 ns and IR drop 0.54% by
+       sign-off, 18.22 mW and skew 0.132 ns own with fill (:doc:`layout_512`)
    * - 40 contrail_bht_512, run 38's rows on run 39's netlist (control)
      - global route
      - -0.041 / -0.041
@@ -391,6 +391,33 @@ after detailed routing. Area is cell area without fill.
      - -
      - 746,546 at global route
      - the rows alone leave overflow on the new netlist; not carried on (:doc:`layout_512`)
+   * - 41 contrail_bht_512, every start tracked once the enable is set (new netlist)
+     - GDS, whole sign-off
+     - -0.240 / -4.594 flow at global route, -0.022 / 0 flow with fill, +0.040 sign-off
+     - 0.058 flow, 0.078 sign-off
+     - 0
+     - 0
+     - not kept
+     - the first-enable fix moved synthesis (35,283 logic cells); an NCO path from smp_in_tvalid
+       behind a chain of single-load buffers, and a tree buffer with 9 loads after two balance
+       splits under one parent: sign-off electrical failed (:doc:`first_enable_512`)
+   * - 42 contrail_bht_512, balance checks the parent's room, chain links taken at the first repair
+     - GDS
+     - -0.240 / -4.594 flow at global route
+     - 0.058 flow
+     - 0
+     - -
+     - not kept
+     - the links are made by the second repair, so none was found at the first;
+       balance skew 0.119 ns (:doc:`first_enable_512`)
+   * - 43 contrail_bht_512, chain links taken after the second repair
+     - GDS, whole sign-off
+     - -0.057 / -0.289 flow at global route, +0.060 / 0 flow with fill, +0.240 sign-off
+     - 0.079 flow with fill, 0.078 sign-off
+     - 0
+     - 0
+     - SIGNOFF_CELL_AREA
+     - the derivative's layout of release 4.0; SIGNOFF_SUMMARY (:doc:`first_enable_512`, :doc:`release_4_0`)
 
 Release 1.1
 -----------
