@@ -46,7 +46,7 @@ budgets and latencies of ``contrail_bht`` (record at K + 29 cycles, pilot
 correction 17, soft-bit bus exactly 2), and it is delivered as its own set
 of views under its own name (``make CONFIG=contrail_bht_512 views``, or
 ``make views`` for both blocks). Its single-port memories are the kit's
-RM_IHPSG13_1P_512x64_c2_bm_bist, read in two cycles. Its layout is run 39
+RM_IHPSG13_1P_512x64_c2_bm_bist, read in two cycles. Its layout is run 43
 (record *Release 4.0*).
 
 Outline and pins
@@ -60,7 +60,7 @@ on Metal3, the soft-bit bus south in and north out on Metal4 at matching x
 in the corridor (``contrail_bht_512`` views, ``sb_pin_order.csv``). The
 block's supply pins are TopMetal1 straps at release 3.1's pitch over the
 new width, fed where the chip's TopMetal2 pairs cross them (216 points on
-VDD and 228 on VSS); the static drop is 0.54% by sign-off.
+VDD and 228 on VSS); the static drop is 0.50% by sign-off.
 
 Views
 ~~~~~
@@ -76,8 +76,8 @@ path.
 Power and scan
 ~~~~~~~~~~~~~~
 
-The workload's power is 21.02 mW by sign-off at 150 MHz (``contrail_bht``
-23.05 mW), 18.22 mW by our extraction with fill. The 8 scan chains hold 699
+The workload's power is 21.23 mW by sign-off at 150 MHz (``contrail_bht``
+23.05 mW), 18.45 mW by our extraction with fill. The 8 scan chains hold 699
 or 700 flip-flops each, and the 34 spare flip-flops stay off every chain;
 trace and shift pass on the netlist.
 

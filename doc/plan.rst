@@ -2322,8 +2322,8 @@ Release 4.0 is the tree of commit 0d5472d. It holds two blocks of one RTL.
 release 3.1's cells and connections, its layout rebuilds to release 3.1's
 (every GDS layer's XOR empty), and release 3.1's bench and model pass on it
 unchanged. ``contrail_bht_512`` is the derivative of Contrail-BHT-512, run
-39, which draws 21.02 mW on the workload by sign-off at a clock skew of
-0.118 ns in a die of 2,303,722 um2 (runs/release_4_0.rst). The new bench run
+43, which draws 21.23 mW on the workload by sign-off at a clock skew of
+0.112 ns in a die of 2,303,722 um2 (runs/release_4_0.rst). The new bench run
 ``read_collisions`` fails on ``contrail_bht``, an erratum of release 3.1
 whose RTL does not change in this release, so ``contrail_bht`` stands open
 on that run and the checks that it takes down, and ``contrail_bht_512``

@@ -1330,9 +1330,10 @@ compared, each at both edges): ``workload`` 19,940, ``reset`` 9,049,
 ``order_free_gain`` 26,692. The eleven runs took 4.5 to 5.7 s. On the tree
 of release 4.0, whose RTL carries the derivative, all twelve runs are equal
 to release 3.1's at every port: the eleven with the same cycles (``config_errors``
-2,982, ``readback`` 17,344 and ``review_predictor`` 97,472 after their new
-steps) and ``read_collisions`` over 213,418 cycles, which ends in ``BENCH
-FAIL`` on both RTLs alike.
+2,982, ``readback`` 23,788 and ``review_predictor`` 97,472 after their new
+steps) and ``read_collisions`` over 251,899 cycles, which ends in ``BENCH
+FAIL`` on both RTLs alike at the bench's limit of mismatches (``make
+lockstep`` on the tree with the steps for review rows R1 and R3).
 
 ``make lockstep-bad`` applies each tests/cases/lockstep_*.patch to a copy of
 the working tree's RTL and must see the run that its ``Test:`` line names fail

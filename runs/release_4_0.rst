@@ -5,8 +5,9 @@ Release 4.0 holds two configurations of one RTL. ``contrail_bht`` is
 release 3.1's block, rebuilt to release 3.1's layout. ``contrail_bht_512``
 is a derivative for beam-hopping plans of up to 512 entries, with a history
 of the last 512 dwells, on the kit's single-port 512x64 memories
-(specification, Contrail-BHT-512). Its layout is run 39
-(:doc:`layout_512`, after :doc:`floorplan_512`). Release 3.1's figures come
+(specification, Contrail-BHT-512). Its layout is run 43
+(:doc:`first_enable_512`), on the floorplan of run 39 (:doc:`layout_512`,
+after :doc:`floorplan_512`). Release 3.1's figures come
 from a whole sign-off of ``contrail_bht`` rebuilt in a clone of commit
 04100fd, which equal run 37's.
 
@@ -57,6 +58,8 @@ at 150,102 um2 and two 256x32 at 96,267 um2), 1,366,507 um2 in all. The
 core is 1,848.48 x 1,232.28 um (326 rows) at 59.99% and a width over height
 of 1.500, and the die 1,858.08 x 1,239.84 um, 2,303,722 um2 against the
 specification's 2,320,000 um2 and release 3.1's 1,913,960 um2 (20.4% more).
+Run 43's netlist, after the first-enable fix, holds 573,545 um2 of standard
+cells and gives the same core and die.
 
 Release 3.1's stack of four single-port levels would need 985 um of the
 core's height for the macros and their channels, and the south row, its
@@ -89,7 +92,7 @@ timing (``make timing``). The derivative's power by group and unit is from
    :header-rows: 1
 
    * - figure
-     - ``contrail_bht_512``, run 39
+     - ``contrail_bht_512``, run 43
      - ``contrail_bht``, release 3.1 (run 37, rebuilt)
    * - die (um) and area
      - 1,858.08 x 1,239.84, 2,303,722 um2
@@ -98,61 +101,61 @@ timing (``make timing``). The derivative's power by group and unit is from
      - four 512x64 and two 256x32, 792,943 um2
      - four 256x64 and two 256x32, 565,255 um2
    * - logic cells at synthesis (the specification's count) and sign-off's ``synth_cells``
-     - 34,886 and 36,209
+     - 35,283 and 36,023
      - 35,116 and 35,846
    * - placed cells without fill, cell area
-     - 46,625, 745,067 um2
+     - 46,769, 749,990 um2
      - 47,074, 758,367 um2
    * - routed wire, sign-off
-     - 2,560,915 um, 334,767 vias
+     - 2,553,397 um, 334,579 vias
      - 2,485,628 um
    * - workload power, sign-off
-     - 21.02 mW
+     - 21.23 mW
      - 23.05 mW
    * - workload power, own with fill
-     - 18.22 mW
+     - 18.45 mW
      - 20.31 mW
    * - clock tree: buffers, routed wire of the clock nets, power by sign-off, balance rounds that moved
-     - 1,187 buffers, 174,569 um on 1,291 nets, 3.63 mW, 4 of 6
+     - 1,228 buffers, 175,058 um on 1,332 nets, 3.67 mW, 6 of 6
      - 1,477 buffers, 194,490 um on 1,579 nets, 4.98 mW, 6 of 6
    * - clock skew, sign-off and own with fill (slow, fast)
-     - 0.118 ns; 0.132 and 0.079 ns
+     - 0.112 ns; 0.140 and 0.069 ns
      - 0.109 ns; 0.128 and 0.088 ns
    * - setup, func at 6.667 ns, sign-off and own with fill
-     - +0.416 ns; +0.232 ns
+     - +0.240 ns; +0.060 ns
      - +0.238 ns; +0.163 ns
    * - hold at the fast corner, sign-off and own with fill
-     - +0.079 ns; +0.080 ns
+     - +0.078 ns; +0.079 ns
      - +0.064 ns; +0.064 ns
    * - NCO loop setup, own with fill, slow and fast
-     - +0.364 and +2.027 ns
+     - +0.288 and +2.024 ns
      - +0.254 and +1.962 ns
    * - two-cycle reads, own with fill (256 endpoints)
-     - setup +5.299 and +10.229 ns, hold +5.977 and +2.179 ns (slow, fast)
+     - setup +5.038 and +10.150 ns, hold +5.967 and +2.142 ns (slow, fast)
      - none
    * - shift (20 ns), own with fill
-     - setup +8.897 ns, hold +0.080 ns
+     - setup +8.713 ns, hold +0.079 ns
      - setup +8.837 ns, hold +0.064 ns
    * - capture (20 ns), own with fill
-     - setup +6.018, hold +0.040, recovery +6.261, removal +0.040 ns
+     - setup +5.877, hold +0.079, recovery +6.071, removal +0.084 ns
      - setup +6.160, hold +0.050, recovery +6.352, removal +0.050 ns
    * - transitions, own with fill, worst data and clock pin
-     - 0.541 and 0.202 ns, no pin over
+     - 0.596 and 0.214 ns, no pin over
      - 0.599 and 0.206 ns, no pin over
    * - SRAM clock wire, longest
-     - 140.9 um (the difference RAM)
+     - 154.2 um (the gain RAM)
      - 98.4 um
    * - global-route edges over the reserved capacity
      - 0
      - 0
    * - static IR drop, sign-off
-     - 0.54%
+     - 0.50%
      - 0.30%
    * - DRC, LVS, antennas, density, TopMetal2 spacing
-     - clean; Metal2 37.96% and Metal3 40.83% with fill
+     - clean; Metal2 37.93% and Metal3 40.56% with fill
      - clean; Metal2 35.8% and Metal3 38.7%
    * - coverage and mutants (default draw), design's own bench
-     - lines 99.9%, branches 99.5%; 93.3% and 90.0% by the design's own bench (93.3% and 95.0% with
+     - lines 99.9%, branches 99.5%; 93.3% and 95.0% by the design's own bench (93.3% and 100% with
        the bound checkers' bench), second draw 93.3% and 100%
      - 99.9%, 99.5%; 93.3% and 95.0% in release 3.1, not measured now (below)
 
@@ -165,36 +168,38 @@ Power by group, sign-off (mW):
      - ``contrail_bht_512``
      - ``contrail_bht``
    * - registers
-     - 10.50
+     - 10.59
      - 10.45
    * - clock gates
      - 0.17
      - 0.17
    * - clock tree buffers
-     - 3.63
+     - 3.67
      - 4.98
    * - combinational logic
-     - 2.09
+     - 2.13
      - 2.16
    * - repair and port buffers (hold buffers among them)
-     - 2.78 (0.32)
+     - 2.82 (0.22)
      - 3.48 (0.86)
    * - macros
      - 1.84
      - 1.81
    * - total
-     - 21.02
+     - 21.23
      - 23.05
 
 By unit, the top level, which holds the repair and port buffers and the
-free tree, falls from 9.71 to 8.03 mW, the pilot tracker from 0.51 to 0.32
-mW and the correlator array from 2.40 to 2.25 mW with their gated tree
-buffers, and the pass-through rises from 4.34 to 4.45 mW. Every other unit
+free tree, falls from 9.71 to 8.06 mW, the pilot tracker from 0.51 to 0.40
+mW and the correlator array from 2.40 to 2.24 mW with their gated tree
+buffers, and the pass-through rises from 4.34 to 4.53 mW. Every other unit
 moves by under 0.1 mW. The four deeper RAMs take 0.094, 0.090, 0.057 and
 0.057 mW (0.088, 0.085, 0.050 and 0.050). The derivative's tree is smaller
 because its macros stand in two rows beside the band rather than in a stack
-across it: no branch runs round a stack, the balance moved in four rounds
-instead of six, and the hold repair added 699 fewer buffers.
+across it: no branch runs round a stack, and the hold repair added fewer
+buffers (0.22 against 0.86 mW). Run 39, on the netlist before the
+first-enable fix, drew 21.02 mW with 1,187 tree buffers and needed four
+balance rounds; run 43 used all six.
 
 Setup endpoints under 0.3 ns at the slow corner by class, own timing with
 fill (``scripts/path_classes.py``, the two-cycle reads apart):
@@ -206,28 +211,28 @@ fill (``scripts/path_classes.py``, the two-cycle reads apart):
      - ``contrail_bht_512``, worst (ns), endpoints
      - ``contrail_bht``, worst (ns), endpoints
    * - two-cycle SRAM reads
-     - +5.299, 0
+     - +5.038, 0
      - none
    * - clock gate enables
-     - +0.236, 1
+     - +0.079, 1
      - +0.281, 1
    * - SRAM reads and writes
      - none under 0.3, 0
      - +0.207, 29
    * - NCO loop and other port paths
-     - none under 0.3, 0
+     - +0.180, 20
      - +0.254, 7
    * - pilot tracker
-     - +0.232, 21
+     - +0.060, 38
      - +0.178, 34
    * - correlator array
-     - none under 0.3, 0
+     - +0.127, 5
      - none under 0.3, 0
    * - the rest
-     - +0.236, 13
+     - +0.126, 41
      - +0.163, 34
    * - total
-     - +0.232, 35
+     - +0.060, 105
      - +0.163, 105
 
 Size
@@ -238,11 +243,13 @@ predictor (next, current and pipeline entry), its divide's remainder and
 divisor, ``PLAN_LENGTH``, the host write entry, the history port's fill
 count, address and scan counters and the record output's sequence number
 (12 registers); one stage of the history port's read pipeline; two
-registers and two capture clock gates of the predictor's two-cycle reads;
-and one register for a tracking enable's read. With the two-cycle
-exceptions in its constraints the synthesis needs fewer gates on the read
-paths, and the logic cells fall by 230 against release 3.1, within the
-spread that we saw between syntheses of units that did not change.
+registers and two capture clock gates of the predictor's two-cycle reads.
+Run 39's RTL also had one register for a tracking enable's read, which the
+first-enable fix took out. Run 39's netlist had 230 logic cells fewer than
+release 3.1's, and run 43's has 167 more (35,283): the fix moved one
+register and a few gates, and synthesis restructured the rest, the NCO
+among it, by about 400 cells. We read both as the spread between syntheses
+of units that did not change, not as a cost of the function.
 
 Release 3.1's configuration
 ---------------------------
@@ -307,8 +314,8 @@ and ``make views``.
 
 What the sign-off command's notes leave out, and what we did about each:
 
-* Its check of the final netlist against the RTL leaves 213 of 18,904
-  compare points to random cycles, in the complex multiplier; our
+* Its check of the final netlist against the RTL leaves 213 of 18,898
+  compare points (run 43) to random cycles, in the complex multiplier; our
   equivalence check proves the whole final netlist of each block (exit 0).
 * Its exception check does not prove the multicycle paths of the two-cycle
   reads; the bound checkers assert them in every run of the extra bench,
@@ -321,7 +328,7 @@ What the sign-off command's notes leave out, and what we did about each:
 * Its crossing check does not search shift mode, which only shifts the
   chains; our scan simulation shifts every chain on the final netlist.
 * Mutants: register_bank.sv:124 and pilot_tracker.sv:514 survive and are
-  proved to change no port (``make mutant-proofs``); predictor.sv:364
-  survives in the control draw, in an order that the interface document
-  leaves free (doc/verification.rst); angle_estimator.sv:201 survives the
-  second draw as in earlier releases.
+  proved to change no port (``make mutant-proofs``); angle_estimator.sv:201
+  survives the second draw as in earlier releases. predictor.sv:364, which
+  survived on run 39's RTL, showed the first-enable fault that run 43's RTL
+  fixes, and its expression is gone (doc/verification.rst).
