@@ -9,7 +9,7 @@ holds both blocks: ``contrail_bht`` is release 3.1's block with release
 and before is in the change sections. Function and ports are described in
 *Contrail-BHT specification* and *Contrail-BHT interface*.
 
-Release 4.0 is the tree of commit 0d5472d. From a fresh clone of it with an
+Release 4.0 is the tree of commit 617ac78. From a fresh clone of it with an
 empty build folder, ``make signoff`` gave SIGNOFF PASS for
 ``contrail_bht_512``, with every own check passing, and the sign-off
 command's release run on it passed. ``contrail_bht`` stands open on the rows

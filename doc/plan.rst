@@ -2317,7 +2317,7 @@ were built there. Release 3.0 is rebuilt by checking out commit adc7723.
 Release 4.0
 -----------
 
-Release 4.0 is the tree of commit 0d5472d. It holds two blocks of one RTL.
+Release 4.0 is the tree of commit 617ac78. It holds two blocks of one RTL.
 ``contrail_bht`` is release 3.1's block: its synthesized netlist keeps
 release 3.1's cells and connections, its layout rebuilds to release 3.1's
 (every GDS layer's XOR empty), and release 3.1's bench and model pass on it
@@ -2332,4 +2332,6 @@ empty build folder: ``make signoff`` gave SIGNOFF PASS for
 ``contrail_bht_512`` and SIGNOFF OPEN on those rows alone for
 ``contrail_bht``, every own check passed for both, the sign-off command's
 release run passed on ``contrail_bht_512``, and both sets of views were
-built there. Release 3.1 is rebuilt by checking out commit 0ca3839.
+built there. An earlier candidate, commit 0d5472d (run 39), left the
+derivative's first start after a first tracking enable untracked and is
+superseded. Release 3.1 is rebuilt by checking out commit 0ca3839.

@@ -296,10 +296,10 @@ Errata of release 3.1
 Sign-off notes
 --------------
 
-Release 4.0 is the tree of commit 0d5472d. We cloned it with an empty build
-folder beside the specification's limits and ran ``make signoff`` (62 min 46
-s, exit 0), then ``signoff run signoff/contrail_bht_512.toml --release``
-and ``make views``.
+Release 4.0 is the tree of commit 617ac78. We cloned it with an empty build
+folder beside the specification's limits and ran ``make signoff`` (60 min 56
+s, exit 0), then ``signoff run signoff/contrail_bht_512.toml --release`` and
+looked at the views that ``make signoff`` builds.
 
 * ``contrail_bht``: SIGNOFF OPEN (26 checks passed; bench, coverage, mutants
   and gate simulation open on the rows of tb/pending alone), every own check
@@ -309,8 +309,14 @@ and ``make views``.
   (every layer's XOR empty). Its release run allows nothing open and was
   not run.
 * ``contrail_bht_512``: SIGNOFF PASS (30 checks), every own check passed,
-  and its final DEF and GDS are byte-identical to run 39's. The figures
-  equal run 39's record in runs/signoff.csv.
+  and its final DEF and GDS are byte-identical to run 43's. The figures
+  equal run 43's record in runs/signoff.csv. The release run gave SIGNOFF
+  PASS (30 checks) in 8 min 57 s.
+
+An earlier candidate, commit 0d5472d, was signed off in the same way (62
+min 46 s, SIGNOFF PASS for the derivative at run 39, its release run
+passed). Its derivative left the first start after a first tracking enable
+untracked (:doc:`first_enable_512`), and it is superseded by this tree.
 
 What the sign-off command's notes leave out, and what we did about each:
 

@@ -416,8 +416,9 @@ after detailed routing. Area is cell area without fill.
      - 0.079 flow with fill, 0.078 sign-off
      - 0
      - 0
-     - SIGNOFF_CELL_AREA
-     - the derivative's layout of release 4.0; SIGNOFF_SUMMARY (:doc:`first_enable_512`, :doc:`release_4_0`)
+     - 749,988
+     - the derivative's layout of release 4.0; 21.23 mW, skew 0.112 ns and IR drop 0.50% by sign-off,
+       18.45 mW and skew 0.140 ns own with fill (:doc:`first_enable_512`, :doc:`release_4_0`)
 
 Release 1.1
 -----------
