@@ -19,7 +19,7 @@
   logic [9:0]  sample_quadrature;
   logic [15:0] sample_index;
   logic        dwell_start;
-  logic        dwell_tag;
+  logic [3:0]  dwell_tag;
   logic        dwell_tracked;
   logic [31:0] dwell_phase;
   logic [31:0] dwell_frequency;
@@ -33,7 +33,7 @@
   logic [11:0] derotated_quadrature;
   logic [25:0] correction;
   logic        correction_valid;
-  logic        correction_tag;
+  logic [3:0]  correction_tag;
   logic        reference_valid;
   logic        reference_negate;
   logic        reference_first;
@@ -130,7 +130,8 @@
   logic        timing_enable;
   logic        history_write;
   logic [ENTRY_BITS-1:0] history_address;
-  logic [63:0] history_write_data;
+  logic [63:0] phase_write_data;
+  logic [63:0] timing_write_data;
   logic [63:0] phase_read_data;
   logic [63:0] timing_read_data;
 
@@ -293,7 +294,7 @@
     .enable     (phase_enable),
     .write      (history_write),
     .address    (history_address),
-    .write_data (history_write_data),
+    .write_data (phase_write_data),
     .read_data  (phase_read_data)
   );
 
@@ -305,7 +306,7 @@
     .enable     (timing_enable),
     .write      (history_write),
     .address    (history_address),
-    .write_data (history_write_data),
+    .write_data (timing_write_data),
     .read_data  (timing_read_data)
   );
 

@@ -1,4 +1,4 @@
-// Dwell history in two single-port RAMs on one address and write bus, with the packet readback.
+// Dwell history in two single-port RAMs on one address, with the packet readback.
 module history_port #(
   parameter int PLAN_DEPTH = 256
 ) (
@@ -23,12 +23,13 @@ module history_port #(
   output logic         readback_valid,
   output logic [126:0] readback_record,
 
-  // history RAMs, shared address and write bus
+  // history RAMs, shared address
   output logic         phase_enable,
   output logic         timing_enable,
   output logic         history_write,
   output logic [$clog2(PLAN_DEPTH)-1:0] history_address,
-  output logic [63:0]  history_write_data,
+  output logic [63:0]  phase_write_data,
+  output logic [63:0]  timing_write_data,
   input  logic [63:0]  phase_read_data,
   input  logic [63:0]  timing_read_data
 );
@@ -39,7 +40,6 @@ module history_port #(
   localparam int READ_CYCLES = (PLAN_DEPTH > 256) ? 2 : 1;
   localparam int FLIGHT_LAST = READ_CYCLES + 2;
 
-  logic        timing_due;
   logic [ENTRY_BITS:0] fill;
   logic        scan_active;
   logic [ENTRY_BITS-1:0] scan_address;
@@ -69,10 +69,10 @@ module history_port #(
   // READBACK SCAN
   // The scan pauses while a dwell record is written, so that the fill count it
   // tests already holds that record. One read is in flight at a time. With
-  // two-cycle reads it also pauses in the cycle of an estimate, since the first
-  // word of its record would otherwise reach the RAMs at the edge after the read.
+  // two-cycle reads it also pauses in the cycle of an estimate, since its
+  // record would otherwise reach the RAMs at the edge after the read.
   assign written    = fill[ENTRY_BITS] | (scan_address < fill[ENTRY_BITS-1:0]);
-  assign scan_step  = scan_active & ~dwell_record_valid & ~timing_due & (read_flight == '0) & ~readback_valid
+  assign scan_step  = scan_active & ~dwell_record_valid & (read_flight == '0) & ~readback_valid
                     & ~((PLAN_DEPTH > 256) & estimate_valid);
   assign read_issue = scan_step & written;
 
@@ -109,21 +109,17 @@ module history_port #(
   end
 
   // RAM REQUEST
-  // a history write goes ahead of a readback read in the same cycle
+  // A record writes both words in one cycle, so that records formed in
+  // consecutive cycles each keep both. A history write goes ahead of a readback
+  // read in the same cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_enable  <= 1'b0;
       timing_enable <= 1'b0;
       history_write <= 1'b0;
-      timing_due    <= 1'b0;
     end else begin
-      timing_due <= dwell_record_valid;
       if (dwell_record_valid) begin
         phase_enable  <= 1'b1;
-        timing_enable <= 1'b0;
-        history_write <= 1'b1;
-      end else if (timing_due) begin
-        phase_enable  <= 1'b0;
         timing_enable <= 1'b1;
         history_write <= 1'b1;
       end else begin
@@ -162,8 +158,8 @@ module history_port #(
     end
   end
 
-  // write data: phase word, then timing word
-  assign write_data_load = dwell_record_valid | timing_due;
+  // write data of both RAMs
+  assign write_data_load = dwell_record_valid;
 
   clock_gate u_write_data_gate (
     .clk         (clk),
@@ -174,11 +170,11 @@ module history_port #(
 
   always_ff @(posedge write_data_clk or negedge rst_n) begin
     if (!rst_n) begin
-      history_write_data <= 64'd0;
-    end else if (dwell_record_valid) begin
-      history_write_data <= dwell_record[126:63];
+      phase_write_data  <= 64'd0;
+      timing_write_data <= 64'd0;
     end else begin
-      history_write_data <= {1'b1, dwell_record[62:0]};
+      phase_write_data  <= dwell_record[126:63];
+      timing_write_data <= {1'b1, dwell_record[62:0]};
     end
   end
 
@@ -201,11 +197,11 @@ module history_port #(
   end
 
   // READ DATA
-  // The RAM outputs hold between reads, so each capture register loads only in
-  // the cycle whose word the readback record takes: the phase word two cycles
-  // after the read is issued and the timing word a cycle later, before a
-  // history write that follows the read can change that RAM's outputs. With
-  // two-cycle reads both load three cycles after the read is issued.
+  // The RAM outputs hold between reads, since a write leaves the read enable
+  // low, so each capture register loads only in the cycle whose word the
+  // readback record takes: the phase word two cycles after the read is issued
+  // and the timing word a cycle later. With two-cycle reads both load three
+  // cycles after the read is issued.
   clock_gate u_phase_capture_gate (
     .clk         (clk),
     .enable      (read_flight[READ_CYCLES] | ~rst_n),

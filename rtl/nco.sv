@@ -11,8 +11,8 @@ module nco (
   input  logic [31:0] preset_rate,
   input  logic [25:0] correction,
   input  logic        correction_valid,
-  input  logic        correction_tag,
-  input  logic        dwell_tag,
+  input  logic [3:0]  correction_tag,
+  input  logic [3:0]  dwell_tag,
   output logic [9:0]  table_address
 );
 

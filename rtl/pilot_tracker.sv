@@ -4,7 +4,7 @@ module pilot_tracker (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        dwell_start,
-  input  logic        dwell_tag,
+  input  logic [3:0]  dwell_tag,
   input  logic [2:0]  dwell_pilot_format,
   input  logic [9:0]  dwell_pilot_gain,
   input  logic        sample_valid,
@@ -17,7 +17,7 @@ module pilot_tracker (
   input  logic [11:0] estimate_window_start,
   output logic [25:0] correction,
   output logic        correction_valid,
-  output logic        correction_tag
+  output logic [3:0]  correction_tag
 );
 
   // A field sums at most 36 samples of at most 1448, so the 18-bit sums and their
@@ -26,7 +26,7 @@ module pilot_tracker (
   logic               gated_clk;
   logic               arm;
   logic               armed;
-  logic               armed_tag;
+  logic [3:0]         armed_tag;
   logic               waiting_first;
   logic [13:0]        first_index;
   logic [5:0]         symbol;
@@ -46,7 +46,7 @@ module pilot_tracker (
   logic signed [17:0] sum_in_phase;
   logic signed [17:0] sum_quadrature;
   logic               field_valid;
-  logic               field_tag;
+  logic [3:0]         field_tag;
   logic signed [15:0] rounded_in_phase;
   logic signed [15:0] rounded_quadrature;
   logic signed [19:0] scaled_in_phase;
@@ -58,7 +58,7 @@ module pilot_tracker (
   logic signed [19:0] first_x;
   logic signed [19:0] first_y;
   logic               turn_valid;
-  logic               turn_tag;
+  logic [3:0]         turn_tag;
   logic [1:0]         turn_stage;
   logic               turn_positive;
   logic signed [19:0] turn_x;
@@ -68,7 +68,7 @@ module pilot_tracker (
   logic signed [19:0] second_y;
   logic [31:0]        turn_angle;
   logic               early_valid;
-  logic               early_tag;
+  logic [3:0]         early_tag;
   logic [2:0]         early_positive;
   logic signed [19:0] early_x;
   logic signed [19:0] early_y;
@@ -77,7 +77,7 @@ module pilot_tracker (
   logic signed [19:0] third_x;
   logic signed [19:0] third_y;
   logic               middle_valid;
-  logic               middle_tag;
+  logic [3:0]         middle_tag;
   logic [2:0]         middle_positive;
   logic signed [19:0] middle_x;
   logic signed [19:0] middle_y;
@@ -86,7 +86,7 @@ module pilot_tracker (
   logic signed [9:0]  fourth_x_tenth;
   logic signed [19:0] fourth_y;
   logic               late_valid;
-  logic               late_tag;
+  logic [3:0]         late_tag;
   logic [2:0]         late_positive;
   logic signed [9:0]  late_x_tenth;
   logic signed [19:0] late_y;
@@ -95,7 +95,7 @@ module pilot_tracker (
   logic               last_positive;
   logic [31:0]        error_base;
   logic               error_valid;
-  logic               error_tag;
+  logic [3:0]         error_tag;
   logic signed [15:0] error;
   logic signed [10:0] gain;
   logic               turn_clk;
@@ -258,7 +258,7 @@ module pilot_tracker (
 
   always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
-      armed_tag <= 1'b0;
+      armed_tag <= '0;
       first_index <= '0;
     end else begin
       armed_tag <= dwell_tag;
@@ -312,7 +312,7 @@ module pilot_tracker (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       field_valid <= 1'b0;
-      field_tag <= 1'b0;
+      field_tag <= '0;
     end else begin
       field_valid <= event_derotated[2] & event_derotated[0];
       field_tag <= armed_tag;
@@ -374,7 +374,7 @@ module pilot_tracker (
 
   always_ff @(posedge turn_clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn_tag <= 1'b0;
+      turn_tag <= '0;
       turn_stage <= '0;
       turn_positive <= 1'b0;
       turn_x <= '0;
@@ -419,7 +419,7 @@ module pilot_tracker (
 
   always_ff @(posedge early_clk or negedge rst_n) begin
     if (!rst_n) begin
-      early_tag <= 1'b0;
+      early_tag <= '0;
       early_positive <= '0;
       early_x <= '0;
       early_y <= '0;
@@ -454,7 +454,7 @@ module pilot_tracker (
 
   always_ff @(posedge middle_clk or negedge rst_n) begin
     if (!rst_n) begin
-      middle_tag <= 1'b0;
+      middle_tag <= '0;
       middle_positive <= '0;
       middle_x <= '0;
       middle_y <= '0;
@@ -490,7 +490,7 @@ module pilot_tracker (
 
   always_ff @(posedge late_clk or negedge rst_n) begin
     if (!rst_n) begin
-      late_tag <= 1'b0;
+      late_tag <= '0;
       late_positive <= '0;
       late_x_tenth <= '0;
       late_y <= '0;
@@ -531,7 +531,7 @@ module pilot_tracker (
 
   always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_tag <= 1'b0;
+      error_tag <= '0;
       error <= '0;
     end else begin
       error_tag <= late_tag;
@@ -564,7 +564,7 @@ module pilot_tracker (
 
   always_ff @(posedge correction_clk or negedge rst_n) begin
     if (!rst_n) begin
-      correction_tag <= 1'b0;
+      correction_tag <= '0;
       correction <= '0;
     end else begin
       correction_tag <= error_tag;

@@ -23,6 +23,7 @@ module predictor #(
   output logic        host_write_grant,
 
   // dwell events
+  input  logic        start_now,
   input  logic        dwell_start,
   input  logic        dwell_start_tracked,
   input  logic        estimate_valid,
@@ -110,7 +111,6 @@ module predictor #(
   logic [63:0] preset_state;
   logic [63:0] preset_gain;
   logic        preset_changed;
-  logic        preset_valid;
   logic        preset_state_clk;
   logic        preset_gain_clk;
 
@@ -317,13 +317,20 @@ module predictor #(
   // PRESET REGISTERS
   // A write to the next entry updates the preset at its RAM edge. A read loads two
   // cycles after its RAM edge, three with two-cycle reads, so a write that hits the
-  // entry meanwhile drops the read.
-  assign preset_stale = track_start | tracked_start | divide_active | preset_pending;
+  // entry meanwhile drops the read. A write granted in the cycle of a tracked start
+  // at the port lands at the edge where the dwell takes its words, so it counts as
+  // after the start and goes to the RAM only.
+  assign preset_stale = track_start | start_now & next_tracked | tracked_start | divide_active | preset_pending;
   assign state_hit    = ~preset_stale & (writeback_grant & (pipeline_entry == next_entry)
                                        | host_state_grant & (host_write_entry == next_entry));
   assign gain_hit     = ~preset_stale & host_gain_grant & (host_write_entry == next_entry);
   assign state_load   = read_stage2 & state_keep & ~state_hit;
   assign gain_load    = read_stage2 & gain_keep & ~gain_hit;
+
+  // TRACKING
+  // Every start is tracked once the enable is set, the first after a reset
+  // included: a start while the enable's read is in flight is a stale start.
+  assign next_tracked = track_enable;
 
   // RAM READS
   // A 512-word macro takes longer than a cycle to read, so the constraints give
@@ -346,11 +353,6 @@ module predictor #(
         read_deferred <= next_load & preset_pending;
       end
     end
-
-    // Every start is tracked once the enable is set, the first after a reset
-    // included: a start while the enable's read is in flight is a stale start.
-    // Release 3.1 leaves such a start untracked until the read lands.
-    assign next_tracked = track_enable;
 
     assign read_request = next_load & ~preset_pending | read_deferred;
     assign read_hold    = preset_pending | read_wait;
@@ -386,7 +388,6 @@ module predictor #(
       end
     end
   end else begin : g_one_cycle
-    assign next_tracked = track_enable & preset_valid;
     assign read_request = next_load;
     assign read_hold    = preset_pending;
     assign capture_due  = preset_pending;
@@ -410,7 +411,6 @@ module predictor #(
       state_keep     <= 1'b0;
       gain_keep      <= 1'b0;
       preset_changed <= 1'b0;
-      preset_valid   <= 1'b0;
     end else begin
       read_stage1 <= capture_due;
       read_stage2 <= read_stage1;
@@ -428,12 +428,6 @@ module predictor #(
       end
 
       preset_changed <= state_hit | gain_hit | state_load | gain_load;
-
-      if (track_start) begin
-        preset_valid <= 1'b0;
-      end else if (read_stage2 & ~read_stage1 & ~read_hold) begin
-        preset_valid <= 1'b1;
-      end
     end
   end
 

@@ -42,6 +42,7 @@ module record_output #(
   logic [ENTRY_BITS-1:0] sequence_number;
   logic [31:0]        frequency_field;
   logic [3:0]         lost_count;
+  logic [3:0]         lost_next;
   logic [3:0][127:0]  fifo_data;
   logic [3:0]         fifo_valid;
   logic               pop;
@@ -105,8 +106,8 @@ module record_output #(
                           estimate_window_start & {12{~estimate_aborted}},
                           estimate_offset,
                           error_count,
-                          lost_count,
-                          lost_count != 4'd0,
+                          lost_next,
+                          lost_next != 4'd0,
                           estimate_armed,
                           estimate_aborted,
                           estimate_locked,
@@ -182,15 +183,24 @@ module record_output #(
   end
 
   // LOST RECORDS
+  // A record assembled in the cycle in which the one before it meets the FIFO
+  // takes the count with that record's outcome.
+  always_comb begin
+    lost_next = lost_count;
+    if (dwell_record_valid) begin
+      if (~fifo_valid[3]) begin
+        lost_next = 4'd0;
+      end else if (lost_count != 4'd15) begin
+        lost_next = lost_count + 4'd1;
+      end
+    end
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_count <= 4'd0;
-    end else if (dwell_record_valid) begin
-      if (~fifo_valid[3]) begin
-        lost_count <= 4'd0;
-      end else if (lost_count != 4'd15) begin
-        lost_count <= lost_count + 4'd1;
-      end
+    end else begin
+      lost_count <= lost_next;
     end
   end
 

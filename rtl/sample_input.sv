@@ -22,7 +22,7 @@ module sample_input (
   output logic [9:0]  sample_quadrature,
   output logic [15:0] sample_index,
   output logic        dwell_start,
-  output logic        dwell_tag,
+  output logic [3:0]  dwell_tag,
   output logic        dwell_tracked,
   output logic [31:0] dwell_phase,
   output logic [31:0] dwell_frequency,
@@ -79,6 +79,8 @@ module sample_input (
   end
 
   // DWELL WORDS
+  // The tag counts starts. A pilot correction is in flight for at most 11
+  // cycles, so no number of starts meanwhile gives its tag back.
   clock_gate u_dwell_gate (
     .clk         (clk),
     .enable      (start_now | ~rst_n),
@@ -88,7 +90,7 @@ module sample_input (
 
   always_ff @(posedge dwell_clk or negedge rst_n) begin
     if (!rst_n) begin
-      dwell_tag <= 1'b0;
+      dwell_tag <= '0;
       dwell_tracked <= 1'b0;
       dwell_phase <= '0;
       dwell_frequency <= '0;
@@ -98,7 +100,7 @@ module sample_input (
       dwell_pilot_format <= '0;
       dwell_pilot_gain <= '0;
     end else begin
-      dwell_tag <= ~dwell_tag;
+      dwell_tag <= dwell_tag + 4'd1;
       dwell_tracked <= next_tracked;
       dwell_phase <= next_phase;
       dwell_frequency <= next_frequency;

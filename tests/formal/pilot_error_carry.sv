@@ -1,7 +1,7 @@
 module pilot_error_carry (
   input logic        rst_n,
   input logic        dwell_start,
-  input logic        dwell_tag,
+  input logic [3:0]  dwell_tag,
   input logic [2:0]  dwell_pilot_format,
   input logic [9:0]  dwell_pilot_gain,
   input logic        sample_valid,
@@ -17,7 +17,7 @@ module pilot_error_carry (
   logic        clk;
   logic [25:0] correction;
   logic        correction_valid;
-  logic        correction_tag;
+  logic [3:0]  correction_tag;
   logic [31:0] term_nine;
   logic [31:0] error_sum;
   logic [31:0] mutant_sum;

@@ -1,7 +1,7 @@
 module pilot_late_reset (
   input logic        rst_n,
   input logic        dwell_start,
-  input logic        dwell_tag,
+  input logic [3:0]  dwell_tag,
   input logic [2:0]  dwell_pilot_format,
   input logic [9:0]  dwell_pilot_gain,
   input logic        sample_valid,
@@ -18,7 +18,7 @@ module pilot_late_reset (
   logic              reset_n;
   logic [25:0]       correction;
   logic              correction_valid;
-  logic              correction_tag;
+  logic [3:0]        correction_tag;
   logic signed [9:0] mutant_x_tenth;
 
   // one clock phase per solver step
