@@ -84,7 +84,8 @@ proc ram_pin_x {inst} {
 }
 
 set history_writers {}
-foreach inst [concat [matching ${core_prefix}u_history_port.history_write_data*] [matching ${core_prefix}u_history_port.history_address*]] {
+foreach inst [concat [matching ${core_prefix}u_history_port.phase_write_data*] [matching ${core_prefix}u_history_port.timing_write_data*] \
+  [matching ${core_prefix}u_history_port.history_address*]] {
   lappend history_writers [list $inst [ram_pin_x $inst]]
 }
 set history_writers [lmap writer [lsort -real -index 1 $history_writers] {lindex $writer 0}]

@@ -61,9 +61,9 @@ SCAN_CHAINS = 8
 CHAIN_BALANCE = 0.05
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_LO", "L_HI"}
 PASS_CELLS = re.compile(r"^sg13g2_(buf|inv|dlygate)")
-HISTORY_WRITERS = r"u_history_port\.history_(write_data|address)\W"
-# 64 write data bits and the address, whose width follows the single-port depth
-HISTORY_WRITE_DATA = 64
+HISTORY_WRITERS = r"u_history_port\.(phase_write_data|timing_write_data|history_address)\W"
+# 64 write data bits for each RAM and the address, whose width follows the single-port depth
+HISTORY_WRITE_DATA = 128
 HISTORY_WRITER_SLACK = 10.0  # um that legalization may move a register out of its box
 STAGES = ("south_stage", "north_stage")
 STAGE_BITS = 196  # soft bits across the pass-through
