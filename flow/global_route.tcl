@@ -77,8 +77,8 @@ puts "global route ended: first repair"
 # into delay cells, which then drive long wires, and repairing those slews
 # takes back some of the hold it gained, so hold is repaired again after.
 # This last route eases the Metal2 reserve, which only speeds detailed
-# routing, since the first route had left one gcell edge beside the stack a
-# track over it.
+# routing, since the first route leaves a few Metal2 gcell edges beside the
+# stack over it.
 set_global_routing_layer_adjustment Metal2 $final_metal2_adjustment
 estimate_parasitics -global_routing
 global_route -start_incremental

@@ -123,14 +123,14 @@ set routed_capacitance_scale {slow 1.12 fast 0.88}
 # 0.2 ns under it on the NCO and pilot paths in the smaller outline, so
 # repair keeps 0.35 ns in hand (0.15 in release 2.0, 0.05 before that).
 set setup_margin 0.35
-set remove_buffer_chains 0 ;# release 3.1's route keeps them
+set remove_buffer_chains 0 ;# the derivative's settings take them off
 set hold_uncertainty 0.05 ;# the constraints' own
 set hold_margin 0.05
 set macro_hold_margin 0.10
 
 # ROUTING
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set final_metal2_adjustment 0.6 ;# for the last incremental route
+set final_metal2_adjustment 0.5 ;# for the last incremental route
 # Our extraction at the slow corner put slews up to a quarter above the
 # global route's estimate (0.671 ns where repair aimed at 0.544 ns), so
 # repair keeps 25% of each limit in hand.
