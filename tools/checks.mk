@@ -238,8 +238,7 @@ endef
 # simulator, must pass on the RTL and fail on each copy of the RTL that a
 # tests/cases/bench_*.patch makes, in either configuration. The patch's
 # "Test:" line names the run. The collision_*.patch cases name
-# read_collisions, which fails on release 3.1's RTL, so make collision-cases
-# runs them on the derivative alone.
+# read_collisions and run as make collision-cases.
 BENCH_FILES := model/contrail_bht_model_pkg.sv tb/contrail_bht_tb.sv
 BENCH_LOGS := $(CHECKS)/bench$(CONFIG_SUFFIX)
 

@@ -15,7 +15,7 @@ if {[info exists ::env(SYNTH_THREADS)]} {
 
 # CONFIGURATION
 # make passes the configuration's SRAM masters and functional constraints;
-# without them the script builds release 3.1's contrail_bht
+# without them the script builds contrail_bht
 set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 if {[info exists ::env(SYNTH_MACROS)]} {
   set macros $::env(SYNTH_MACROS)
