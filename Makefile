@@ -1,5 +1,5 @@
 # CONFIGURATION
-# Release 3.1's contrail_bht by default. CONFIG=contrail_bht_512 builds the
+# contrail_bht by default. CONFIG=contrail_bht_512 builds the
 # derivative with 512-entry single-port memories from its own design
 # description, settings (flow/contrail_bht_512_settings.tcl), constraints and
 # build folder.
@@ -50,7 +50,7 @@ SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(SRAM_KIT)/lib/$(sram)_slow_1p08V_125C.lib)
 LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_KIT)/lef/$(sram).lef)
 
-# a derivative's constraints source release 3.1's functional ones
+# a derivative's constraints source contrail_bht's functional ones
 FUNC_SDC := constraints/$(CONFIG)_func.sdc
 SDC := $(FUNC_SDC) $(filter-out $(FUNC_SDC),constraints/contrail_bht_func.sdc) constraints/contrail_bht.sdc
 # a configuration whose constraints hold two-cycle reads
@@ -320,7 +320,7 @@ library_name = $(if $(filter func_%,$(1)),$(TOP)_$(call case_corner,$(1)),$(TOP)
 VIEW_LIBERTY := $(foreach case,$(VIEW_CASES),$(VIEWS)/$(call library_name,$(case)).lib)
 VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEW_LIBERTY) $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) \
   $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).gds $(VIEWS)/sb_pin_order.csv $(VIEW_SDC)
-# release 3.1's views, and with no configuration named the derivative's too
+# contrail_bht's views, and with no configuration named the derivative's too
 views: $(VIEW_FILES)
 ifeq ($(origin CONFIG),file)
 	$(MAKE) CONFIG=$(DERIVATIVE) views
@@ -334,7 +334,7 @@ $(VIEWS)/$(TOP)_undriven.sdc: constraints/contrail_bht.sdc
 	@mkdir -p $(VIEWS)
 	sed '/^set_driving_cell/d' $< > $@
 
-# a derivative's mode constraints take release 3.1's in place of the line
+# a derivative's mode constraints take contrail_bht's in place of the line
 # that sources them
 $(foreach mode,$(MODES),$(VIEWS)/$(TOP)_$(mode)_undriven.sdc): $(VIEWS)/$(TOP)_%_undriven.sdc: \
   constraints/$(CONFIG)_%.sdc constraints/contrail_bht_%.sdc
@@ -713,7 +713,7 @@ picture: $(BUILD)/final.gds
 # NETLIST FINGERPRINT
 # The synthesized netlist's cell counts by type and a structural hash of its
 # connectivity that reads no net name and no instance name that the
-# synthesizer invents (scripts/netlist_fingerprint.py), against release 3.1's
+# synthesizer invents (scripts/netlist_fingerprint.py), against release 4.1's
 # in tests/netlist/contrail_bht.fingerprint; any difference fails, and the
 # changed cell counts are printed. The md5 of the netlist is shown, not
 # compared. The same netlist with every invented name renumbered by
@@ -751,7 +751,10 @@ check-fingerprint: $(BUILD)/synth.v
 # design's own bench, on every run of its list, with every output port
 # compared at every clock edge after the first reset (tools/checks.mk); each
 # planted difference in tests/cases must fail it. Both need release 3.1's
-# commit in the history, so they run in make signoff and not in make ci.
+# commit in the history. They held release 4.0's contrail_bht to release 3.1
+# and pass at commit 617ac78; release 4.1 changes contrail_bht's function, so
+# neither make signoff nor make ci runs them, nor the three release 3.1
+# checks below.
 .PHONY: lockstep lockstep-bad
 lockstep:
 	@$(call lockstep,$(BENCH_PLUSARGS))
@@ -859,10 +862,9 @@ check-release-3-1-layout: $(RELEASE_3_1_FLOW)/final.def $(BUILD)/final.gds $(BUI
 # a clean rebuild to GDS, the sign-off command, then the flow's own figures
 # (timing of the three modes at both corners, the clock tree and the slew
 # limits, the NCO loop, the outline, power with fill, the worst paths), the
-# views checks and the other own checks, with those that hold contrail_bht to
-# release 3.1 (lockstep, netlist fingerprint, release 3.1's bench, equivalence
-# with its RTL, its layout) and the derivative's bad inputs of the bound
-# checkers and the bench; every part runs and any failure fails the whole
+# views checks and the other own checks, with the netlist fingerprint and the
+# derivative's bad inputs of the bound checkers and the bench; every part runs
+# and any failure fails the whole
 signoff:
 	rm -rf build/*
 	$(MAKE) all synth views
@@ -871,14 +873,11 @@ signoff:
 	$(MAKE) timing power-fill power-breakdown || status=1; \
 	$(MAKE) paths setup-gap check-views || status=1; \
 	$(MAKE) check-floorplan check-timing-cases check-sram-clocks check-targets check-topmetal2 antenna-strict check-fill density || status=1; \
-	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final checker-cases bench-cases lockstep lockstep-bad mutant-proofs || status=1; \
+	$(MAKE) xcheck xcheck-bad scan-check scan-check-bad SCAN_STAGE=final checker-cases bench-cases collision-cases mutant-proofs || status=1; \
 	$(MAKE) CONFIG=$(DERIVATIVE) checker-cases bench-cases collision-cases || status=1; \
 	$(MAKE) check-fingerprint || status=1; \
-	$(MAKE) release-3-1-bench || status=1; \
 	$(MAKE) check-test-enable TEST_ENABLE_STAGE=final || status=1; \
 	$(MAKE) equivalence EQUIVALENCE_STAGE=final || status=1; \
-	$(MAKE) equivalence-3-1 || status=1; \
-	$(MAKE) check-release-3-1-layout || status=1; \
 	$(MAKE) gate-latencies || status=1; \
 	$(MAKE) signoff-derivative || status=1; \
 	exit $$status
@@ -958,7 +957,7 @@ mutant-proofs:
 
 # CONTINUOUS INTEGRATION
 # sources, bench, coverage and mutants of both configurations, the netlist
-# fingerprint against release 3.1's, then the flow through placement and its
+# fingerprint against release 4.1's, then the flow through placement and its
 # checks, the reset and scan simulations, the bad inputs of the bound checkers
 # and the bench in both configurations, the mutant proofs, and the derivative
 # through placement with its floorplan, equivalence, test enable, early
@@ -977,7 +976,7 @@ ci:
 	$(MAKE) xcheck xcheck-bad; count $$?; \
 	$(MAKE) scan-check scan-check-bad; count $$?; \
 	$(MAKE) checker-cases; count $$?; \
-	$(MAKE) bench-cases; count $$?; \
+	$(MAKE) bench-cases collision-cases; count $$?; \
 	$(MAKE) CONFIG=$(DERIVATIVE) checker-cases; count $$?; \
 	$(MAKE) CONFIG=$(DERIVATIVE) bench-cases collision-cases; count $$?; \
 	$(MAKE) mutant-proofs; count $$?; \
