@@ -109,14 +109,15 @@ Reset
 -----
 
 ``rst_n`` low clears every register but the pass-through stages and the RAM
-contents. From the cycle ``rst_n`` falls until two cycles after it rises,
-``cfg_tready``, ``rec_tvalid`` and ``smp_out_tvalid`` are low, ``smp_in``
-samples are dropped, and configuration words are not accepted. In the first
-cycle after that, a sample on ``smp_in`` is accepted. ``cfg_tready`` comes from
-a register and rises one cycle later, so the first configuration word can be
-accepted in the second cycle after the release. After reset, tracking is disabled, every register holds its
-reset value, the record FIFO and the history fill count are empty, a partly
-received packet is forgotten, and a readback in progress is abandoned.
+contents. Cycle 0 is the cycle in which ``rst_n`` rises, the one that ends at
+the first clock edge that samples it high. From the cycle ``rst_n`` falls
+through cycle 1, ``cfg_tready``, ``rec_tvalid`` and ``smp_out_tvalid`` are
+low, ``smp_in`` samples are dropped, and configuration words are not accepted.
+The sample of cycle 2 is the first one accepted. ``cfg_tready`` comes from a
+register and is high from cycle 3, so the first configuration word is accepted
+in cycle 3. After reset, tracking is disabled, every register holds its reset
+value, the record FIFO and the history fill count are empty, a partly received
+packet is forgotten, and a readback in progress is abandoned.
 
 Configuration packets
 ---------------------
@@ -225,11 +226,12 @@ Registers
 Register bits above those named are ignored. A register write takes effect
 within 8 cycles after the handshake of its data word. A write to CONTROL that
 sets ``track_enable`` while it is clear makes entry 0 the next entry and reads
-its preset. Dwells that start 16 or more cycles after the handshake of that
-word are tracked. For a dwell start within those 16 cycles the order is free:
-the dwell is either untracked, or tracked with entry 0, and a dwell tracked
-while that read is in flight is a stale start whose write-back is cancelled
-(collisions below). A write that clears
+its preset. Only the cycle in which the write takes effect is free, within 8
+cycles of the handshake: starts before it are untracked, every later start is
+tracked, and a start in the first to fourth cycle after it is a stale start
+(first to fifth in ``contrail_bht_512``, second to sixth where its read waited
+for an earlier read), whose write-back is cancelled (collisions below). A
+write that clears
 ``track_enable`` takes effect at the next dwell start. A ``PLAN_LENGTH`` write
 takes effect at the next dwell start, and the entry index then advances as
 ``(entry + 1) mod PLAN_LENGTH``, except at a tracked start 1 to 5 cycles after
@@ -254,7 +256,7 @@ Records
    * - 17
      - aborted
    * - 18
-     - pilot tracking armed (locked, format not 0 and ``pilot_enable`` set)
+     - pilot tracking armed (locked, format not 0 and ``pilot_enable`` set, read with the estimate)
    * - 19
      - lost: dwell records were dropped since the last one accepted
    * - 23:20
@@ -300,6 +302,10 @@ In every other case the record still meets the specification's bound of
 K + 40 cycles, or waits for ``rec_tready`` and at most one readback transfer as
 the collision rules below say.
 
+A dwell start in cycle 28 or earlier aborts the search, and one from cycle 29
+on lets the complete record through. An aborted record rises on ``rec_tvalid``
+in the third cycle after the start's sample when nothing stands in its way.
+
 .. list-table:: Readback record (type 1)
    :header-rows: 1
 
@@ -332,15 +338,15 @@ Collisions
    * - a readback and ``rec_tready`` low
      - The readback waits. No readback record is ever dropped.
    * - a READ_HISTORY packet while a readback is in progress
-     - The header is taken, but the parser holds it until the earlier readback has sent its last record. ``cfg_tready`` falls once the parser holds two words.
+     - The header is taken, but the parser holds it until the earlier readback has sent its last record. ``cfg_tready`` falls in the second cycle after the held header's handshake, whether or not a further word was taken, so at most one word follows the header. A malformed READ_HISTORY header is held in the same way, and its error is counted when it is released.
    * - a history write and a readback read on the history RAMs
      - The history write goes first; the readback read follows in a later cycle and returns the new word if its address was written.
    * - a configuration write and a predictor access on ``u_state_ram`` or ``u_gain_ram``
-     - The predictor goes first. ``cfg_tready`` is low while the configuration write waits. The order of a preset read and a host write to the same entry does not change the outcome, since each write to the next entry also writes the preset registers.
+     - The predictor goes first. ``cfg_tready`` is low while the configuration write waits. The specification bounds one write's wait for the RAM at 2 cycles (3 in ``contrail_bht_512``, specification, Two-cycle reads), but ``cfg_tready`` comes from a register behind the parser's two-word buffer, so the port sees longer low runs: runs of 3 cycles (4 in ``contrail_bht_512``) occur, ending up to 5 cycles after the write's handshake. The length of a low run is free, and the host must wait for ``cfg_tready``. The order of a preset read and a host write to the same entry does not change the outcome, since each write to the next entry also writes the preset registers.
    * - a host write to the state word of the entry of the current dwell, after the dwell start
      - The dwell's write-back is cancelled, whether it was still due or the host write follows it. The host's value stands.
    * - a host write to the next entry before its dwell starts
-     - The preset registers take the written word, and the dwell starts with it, when the handshake of the entry's last data word is 16 or more cycles before the dwell start. Within those 16 cycles the order is free: either the dwell starts with the new word (and its update is written back as usual), or it starts with the old one and the write counts as after the start. A stale start (below) takes the words that the preset registers hold, and its write-back is cancelled.
+     - The preset registers take the written word, and the dwell starts with it, when the handshake of the entry's last data word is 16 or more cycles before the dwell start. Within those 16 cycles the order is free: either the dwell starts with the new word (and its update is written back as usual), or it starts with the old one and the write counts as after the start, and then goes to the RAM only, so a restart or stale start during the divide takes the words that the dwell started with. A stale start (below) takes the words that the preset registers hold, and its write-back is cancelled.
    * - a host write to the gain word of the current dwell's entry
      - It applies from the entry's next dwell. The current dwell keeps the words it started with.
    * - a dwell start during a search
@@ -351,8 +357,8 @@ Collisions
      - The write goes to the RAM only. A restart of that entry in those cycles keeps the words that the short dwell started with, and a state write cancels its write-back as above.
    * - a tracked dwell start while the next entry's words are read (a stale start): 6 to 9 cycles after the latest tracked dwell start, a restart included, or 1 to 4 cycles after a write that sets ``track_enable`` takes effect
      - The dwell takes the next entry's index with the words that the preset registers still hold (those of an earlier entry, or its own with a ``PLAN_LENGTH`` of 1, with any host write to the next entry that landed during the read), and its record carries that index. Its write-back is cancelled, so its entry keeps its state: no update and no propagation over the gap. A restart of that entry in the 5 cycles after the stale start keeps the cancel. The record format does not change, and the host cannot tell the dwell's record from any other.
-   * - two dwell records in consecutive cycles (a dwell start on two consecutive valid samples while a search is pending)
-     - Both records are sent, and both history entries are counted as written. The second record's first word is written in the cycle that the first record's second word needed, so the first record's history entry keeps the timing word that its address held before (bits 126:64 of its readback record). In a chain of such records (starts on three or more consecutive valid samples) every record but the last keeps its address's old timing word in this way. This holds for ``contrail_bht`` and ``contrail_bht_512`` alike (design review row R3).
+   * - dwell records in consecutive cycles (dwell starts on consecutive valid samples while a search is pending)
+     - Every record is sent as the FIFO allows, and every record writes both words of its history entry in one cycle, so the history holds each record of a chain of any length.
    * - a dwell start while a pilot correction is in flight
      - The correction is discarded.
    * - a pilot correction and a cycle without a valid sample
@@ -399,7 +405,7 @@ timing given above.
    * - requests that meet
      - outcome in ``contrail_bht_512``
    * - a write to CONTROL that sets ``track_enable``
-     - Dwells that start 16 or more cycles after the handshake of its data word are tracked, as in ``contrail_bht``; within those 16 cycles the order is free in the same way.
+     - Only the cycle in which the write takes effect is free, as in ``contrail_bht``, and a start in the first to fifth cycle after it is a stale start (second to sixth where its read waited for an earlier read).
    * - a configuration write or a write-back and a preset read on ``u_state_ram`` or ``u_gain_ram``
      - The read goes first, and every other access of that RAM, a second preset read included, waits in the cycle after it. ``cfg_tready`` is low while a configuration write waits. A host write or write-back to the next entry that lands in the second or third cycle after the read replaces the read's word, so the preset holds the written word, as in ``contrail_bht``.
    * - a tracked dwell start while the next entry's words are read (a stale start)

@@ -228,6 +228,17 @@ j, -1, -j:
 Every correlation therefore comes out rotated by +45 degrees, and the phase
 estimates below subtract ``2^29``.
 
+The sequence, its 14 padding symbols, the factor ``j^(s mod 2)`` and the
+reference scrambler stand for the start of super-frame of ETSI EN 302 307-2
+(DVB-S2X), Annex E. The standard's text was not at hand, so no part of this
+definition was checked against its clauses. Public descriptions of Annex E
+(Keysight N7623C Signal Studio help, Super Frame Structure; MathWorks'
+DVB-S2X super-frame generation examples) build the padding from columns 1 to
+14 of row ``w mod 16`` of H16 and multiply the chosen sequence by
+``(1 + j)/sqrt(2)`` before the reference scrambling, where this definition
+takes columns 0 to 13 (``parity(w AND (s mod 256))`` for s = 256 to 269).
+The block and its model follow this definition.
+
 Correlator
 ----------
 
@@ -365,7 +376,9 @@ Pilot tracker
 -------------
 
 In a locked dwell whose pilot format is not 0, with ``CONTROL.pilot_enable``
-set, the pilot tracker corrects the NCO on every pilot field. The SOSF start is
+set, the pilot tracker corrects the NCO on every pilot field.
+``pilot_enable`` is read with the estimate; a change later in the dwell takes
+effect from the next dwell's estimate. The SOSF start is
 sample ``S0 = W + kp`` and symbol ``s`` of the superframe has its on-time sample
 at ``S0 + 2s``. Pilot field ``m`` (m = 0, 1, ...) covers the symbols
 ``p(m) = 720 + (m + 1) * Dp + m * Lp`` to ``p(m) + Lp - 1``:
@@ -400,6 +413,10 @@ at ``S0 + 2s``. Pilot field ``m`` (m = 0, 1, ...) covers the symbols
    * - 7
      - 180
      - 9
+
+The formats stand for the pilot fields of the super-frame of ETSI EN 302
+307-2, Annex E. Their ``Dp`` and ``Lp`` are this specification's own, since
+the standard's text was not at hand to check them against.
 
 Pilot symbols are ``exp(j * pi / 4)``, so the tracker sums the derotated
 on-time samples of the field, ``A = (sum yI, sum yQ)`` (18-bit), and computes
@@ -511,6 +528,12 @@ has written that entry's state word since the dwell started, in which case the
 write-back is cancelled and the host's value stands. A short dwell's update is
 dropped, and a stale start's write-back is cancelled (Dwell boundaries).
 
+A dwell of the same entry that starts in cycle 35 or later, cycle 0 being the
+last sample of its predecessor's window, takes the update. With a
+``PLAN_LENGTH`` of 1, one that starts before the write-back has landed, an
+aborting start included, takes the words from before it, and its own
+write-back replaces it.
+
 Dwell boundaries
 ----------------
 
@@ -558,9 +581,9 @@ Dwell boundaries
   the 5 cycles after a stale start keeps the cancel (below). The read that a
   write setting ``track_enable`` issues is in flight in the first to fourth
   cycles after the write takes effect, and a tracked start then is cancelled
-  in the same way. Such a start lies in the 16 cycles whose order is free,
-  and a start 6 to 9 cycles after a tracked start whose divide that write
-  ended is not stale when no read is in flight.
+  in the same way. Only the cycle in which that write takes effect is free
+  (interface document, Registers), and a start 6 to 9 cycles after a tracked
+  start whose divide that write ended is not stale when no read is in flight.
 * A tracked dwell's search is in progress from its start until its estimate,
   the CORDIC included. A dwell start while it is in progress aborts it, and the
   aborted estimate goes to the predictor in the cycle of that start, even where
@@ -609,9 +632,9 @@ Dwell boundaries
   host cannot place it: a start in those cycles is untracked or restarts the
   entry, in an order that is free.
 * A write that sets ``track_enable`` ends the divide, and with it these 5
-  cycles, early. For a dwell start within 16 cycles of that write the order is
-  free (interface document, Registers). The earlier dwell's update is then
-  either dropped or written to its own entry, never to another one, because the
+  cycles, early. For a dwell start within 16 cycles of that write the earlier
+  dwell's update is either dropped or written to its own entry, never to
+  another one, because the
   predictor also drops an estimate that arrives while its pipeline still holds
   an update. Without such a write the pipeline is always empty when an
   estimate outside the 5 cycles arrives, so that second rule never acts alone.
@@ -762,8 +785,9 @@ are tied to 1, the BIST pins are tied off and the bit masks are all ones. The
 wrappers hold every memory enable low while ``scan_en`` is high. Read data
 arrive 5.11 to 5.33 ns after the clock at the slow corner (at a 0.19 ns clock
 slew and 5 fF), which leaves about 0.8 ns of the 6.667 ns cycle to the
-capturing flip-flop (Timing at 150 MHz, SRAM reads and writes). The two history macros share one address, one
-write bus and one read bus. The single-port RAMs are shared between the
+capturing flip-flop (Timing at 150 MHz, SRAM reads and writes). The two
+history macros share one address and one read bus, and each has its own write
+data, so that a dwell record writes both of its words in one cycle. The single-port RAMs are shared between the
 datapath and configuration, with the datapath first.
 
 Clocks, reset and test
@@ -773,14 +797,16 @@ Clocks, reset and test
   uncertainty 0.21 ns, hold 0.05 ns and 5% on-chip variation in both modes.
 * ``rst_n`` is asynchronous and active low. It is asserted at once and released
   through ``reset_synchronizer`` (two stages). Its minimum length is 4 clock
-  cycles. While it is asserted and for the two cycles of its release,
-  ``cfg_tready``, ``rec_tvalid`` and ``smp_out_tvalid`` are low and samples on
-  ``smp_in`` are dropped. Reset clears every register but the pass-through
-  stages and the RAMs, at once and without a clock edge. This includes the
-  chip flags of a search window in progress, so the correlator array is idle
-  after reset until the next window begins. A sample is taken in the first
-  cycle after the release.
-  ``cfg_tready`` comes from a register and rises one cycle later.
+  cycles. Reset clears every register but the pass-through stages and the
+  RAMs, at once and without a clock edge. This includes the chip flags of a
+  search window in progress, so the correlator array is idle after reset until
+  the next window begins.
+* We call cycle 0 the cycle in which ``rst_n`` rises, the one that ends at the
+  first clock edge that samples it high. While ``rst_n`` is low and in cycles 0
+  and 1, ``cfg_tready``, ``rec_tvalid`` and ``smp_out_tvalid`` are low and
+  samples on ``smp_in`` are dropped. The sample of cycle 2 is the first one
+  taken. ``cfg_tready`` comes from a register and is high from cycle 3, so the
+  first configuration word is accepted in cycle 3.
 * Full scan with 8 chains stitched by location, balanced within 5%, through
   ``scan_in[7:0]`` and ``scan_out[7:0]`` with ``scan_en``. In ``scan_mode`` the
   synchronizer is bypassed so that ``rst_n`` controls every reset directly.
@@ -1955,8 +1981,8 @@ Contrail-BHT-512 is a derivative for beam-hopping plans of up to 512 entries,
 with a history of the last 512 dwells, one whole cycle of the longest plan.
 It is the same RTL with the parameter ``PLAN_DEPTH`` set to 512 by its own
 top, ``contrail_bht_512``, which holds ``contrail_bht`` with that parameter
-and nothing else. ``PLAN_DEPTH`` is 256 by default, which is release 3.1's
-``contrail_bht``. The derivative keeps release 3.1's ports and widths, the
+and nothing else. ``PLAN_DEPTH`` is 256 by default, which gives
+``contrail_bht``. The derivative keeps ``contrail_bht``'s ports and widths, the
 32-bit configuration words and 128-bit records, K = 32, the 6.667 ns clock,
 the modes, the record latency of K + 29 cycles, the pilot correction of 17
 cycles and the pass-through of exactly two. It is hardened as a block of its
@@ -2048,41 +2074,33 @@ after the start. The windows of Dwell boundaries therefore grow by one cycle:
      - ``E + 1`` or ``E + 2``
      - ``E + 2`` or ``E + 3`` (nothing lands at ``E + 1``)
 
-The derivative tracks every dwell start once ``track_enable`` is set, so a
-start while the read of that write is in flight is a stale start, and the
-stale window after the write is five cycles long, as the table gives. This
-holds for the first write that sets ``track_enable`` after a reset too,
-whose stale starts take the preset registers' reset words and are cancelled.
-Release 3.1 leaves a start during that read untracked until the read lands
-(Errata of release 3.1, in the integration notes), and the first RTL of the
-derivative (run 39) left the start in the first cycle after a first
-enable's effect untracked, so that its window held four cycles.
+Both blocks track every dwell start once ``track_enable`` is set, so a start
+while the read of that write is in flight is a stale start, and the stale
+window after the write is as long as the table gives. This holds for the
+first write that sets ``track_enable`` after a reset too, whose stale starts
+take the preset registers' reset words and are cancelled. Releases 3.1 and
+4.0 of ``contrail_bht`` leave a start during that read untracked (Errata of
+releases 3.1 and 4.0, in the integration notes).
 
-The 16-cycle windows whose order is free (after a write that sets
-``track_enable``, and a host write to the next entry before its dwell)
-do not change. A host write waits at most 3 cycles for the RAM (2 in
-release 3.1), so a register write takes effect at most 6 cycles after its
+The 16 cycles whose order is free before a host write's entry starts, and the
+one free cycle after a write that sets ``track_enable``, do not change. A
+host write waits at most 3 cycles for the RAM (2 in ``contrail_bht``), so a register write takes effect at most 6 cycles after its
 handshake, and the read that it issues is in flight until the eleventh
 cycle after the handshake at the latest.
 
 History reads. A readback read at edge ``E`` is captured into both capture
 registers at ``E + 2``. A dwell record reaches the history port one cycle
-after its estimate, and its first word reaches the RAMs one cycle later. So
-the derivative issues no readback read in a cycle with an estimate, and no
-history write lands at ``E + 1``. The writes keep release 3.1's timing. The
+after its estimate, and its words reach the RAMs one cycle later. So the
+derivative issues no readback read in a cycle with an estimate, and no
+history write lands at ``E + 1``. The writes keep ``contrail_bht``'s timing. The
 history write still goes before any later readback read, and a readback
 read still returns the new word of an address written before it. Each
 readback record takes one cycle more than in release 3.1 (7 cycles on an
 idle output instead of 6).
 
-Two dwell records in consecutive cycles come from a dwell start on two
-consecutive valid samples while a search is pending. Release 3.1 then writes
-the second record's first word in the cycle that the first record's second
-word needed, so the first record's history entry keeps an old timing word
-(review row R3). The derivative keeps this behaviour, since a fix needs a
-63-bit holding register in the one RTL of both configurations and release
-3.1's RTL does not change in this release. The interface document states
-it for both.
+Dwell records in consecutive cycles come from dwell starts on consecutive
+valid samples while a search is pending. Each record writes both of its words
+in one cycle, so the history takes one record a cycle in both blocks.
 
 Interface of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2244,6 +2262,11 @@ written to entry 1. Release 2.0 changed the correlator array, the differential
 combiner and the peak search for a reason from a report: the path classes of
 release 1.2's layout at 6.667 ns (runs/release_2_0.rst). Its changes keep the
 cycle behaviour at every port, and the locked bench and model pass unchanged.
+Release 4.1 changed the sample input, the pilot tracker, the NCO, the
+predictor, the record output and the history port in both blocks for reasons
+from failing tests: five cases in which the RTL broke a rule of this
+specification or of the interface document (Release 4.1), each of which a
+step of the bench shows on release 4.0's RTL.
 
 Release 1.0
 -----------
