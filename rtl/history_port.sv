@@ -197,11 +197,10 @@ module history_port #(
   end
 
   // READ DATA
-  // The RAM outputs hold between reads, since a write leaves the read enable
-  // low, so each capture register loads only in the cycle whose word the
-  // readback record takes: the phase word two cycles after the read is issued
-  // and the timing word a cycle later. With two-cycle reads both load three
-  // cycles after the read is issued.
+  // Both capture registers load at the edge that captures the read, two
+  // cycles after it is issued (three with two-cycle reads), so that a dwell
+  // record written after the read finds no word still to be captured, and
+  // hold the words until the readback record takes them.
   clock_gate u_phase_capture_gate (
     .clk         (clk),
     .enable      (read_flight[READ_CYCLES] | ~rst_n),
@@ -219,7 +218,7 @@ module history_port #(
 
   clock_gate u_timing_capture_gate (
     .clk         (clk),
-    .enable      (read_flight[2] | ~rst_n),
+    .enable      (read_flight[READ_CYCLES] | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (timing_capture_clk)
   );
