@@ -728,9 +728,8 @@ module contrail_bht_history_gate_checks #(
   end
 
   // A RAM read is an enable without a write. Its word is at the RAM's
-  // outputs from the edge that ends it, so the phase word is taken in the
-  // cycle after the read and the timing word a cycle later. A 512-word read
-  // takes both in the second cycle after it.
+  // outputs from the edge that ends it, so both words are taken in the cycle
+  // after the read. A 512-word read takes both in the second cycle after it.
   always @(posedge clk)
     if (rst_n !== 1'b1) begin
       phase_read_previous <= '0;
@@ -779,7 +778,7 @@ module contrail_bht_history_gate_checks #(
 
   contrail_bht_stage_gate_check #(.GATE("u_timing_capture_gate"), .WIDTH(64)) timing_capture_word (
     .clk(clk), .clock_on(1'b1), .rst_n(rst_n), .scan_en(scan_en), .enable(enable[7]),
-    .idle(~timing_read_previous[1]), .valid(read_flight[READ_EDGES + 2]), .next(timing_read_data),
+    .idle(~timing_read_previous[READ_EDGES - 1]), .valid(read_flight[READ_EDGES + 1]), .next(timing_read_data),
     .held(timing_capture)
   );
 
@@ -1135,10 +1134,9 @@ bind predictor contrail_bht_predictor_gate_checks #(.PLAN_DEPTH(PLAN_DEPTH)) pre
 // A 512-word read at edge E is captured at E + 2, and its macro takes no
 // access at E + 1. One checker sits in each sram_1p_x64 and judges each edge
 // half a cycle later, when the capture gates' checkers have noted whether
-// their register loaded at it. Release 3.1's configuration is held to its own
-// capture edges: E + 1 for the history phase word and E + 2 for the timing
-// word, which also leaves its macro idle at E + 1. Its predictor captures load
-// at every edge of the unit's clock and have no gate to check.
+// their register loaded at it. contrail_bht captures every read at E + 1. Its
+// predictor captures load at every edge of the unit's clock and have no gate
+// to check.
 package contrail_bht_read_check_pkg;
 
   localparam int MACROS = 4;
@@ -1222,7 +1220,7 @@ module contrail_bht_read_capture_check #(
 
   initial begin
     macro = contrail_bht_read_check_pkg::macro_of($sformatf("%m"), contrail_bht_read_check_pkg::rams);
-    capture_edge = (DEPTH > 256 || macro == 3) ? 2 : 1;
+    capture_edge = (DEPTH > 256) ? 2 : 1;
     read_before = '0;
     steady = 0;
     reset_seen = 1'b0;
