@@ -1,9 +1,10 @@
 include = "signoff/contrail_bht.limits.toml"
 design = "design.json"
 
-# The same testbench with its checkers bound into the clock gate cells and
-# two units, which the design check does not allow in the main bench. It runs
-# every test with +gate_checks, so a build without the checkers fails.
+# The same testbench with its checkers bound into the clock gate cells, the
+# units and the RAM wrappers, which the design check does not allow in the
+# main bench. It runs every test with +gate_checks, so a build without the
+# checkers fails.
 [[extra_bench]]
 top = "contrail_bht_tb"
 files = ["model/contrail_bht_model_pkg.sv", "tb/contrail_bht_tb.sv", "tb/contrail_bht_checkers.sv"]
@@ -20,6 +21,7 @@ plusargs = [
   "+test=short_dwells +gate_checks",
   "+test=stale_dwells +gate_checks",
   "+test=order_free_gain +gate_checks",
+  "+test=read_collisions +gate_checks",
 ]
 
 [files]

@@ -4,8 +4,7 @@ design = "designs/contrail_bht_512.json"
 # The same testbench with its checkers bound into the clock gate cells, the
 # units and the RAM wrappers, which the design check does not allow in the
 # main bench. It runs every test with +gate_checks, so a build without the
-# checkers fails. read_collisions is listed here and not for contrail_bht,
-# whose release 3.1 RTL fails it.
+# checkers fails.
 [[extra_bench]]
 top = "contrail_bht_tb"
 files = ["model/contrail_bht_model_pkg.sv", "tb/contrail_bht_tb.sv", "tb/contrail_bht_checkers.sv"]
