@@ -131,9 +131,10 @@ if {[llength $region_buffers]} {
 }
 
 # MACRO CLOCK PINS ON THE TREE
-# Leaf buffers of the ungated register tree whose input net has room for one
-# more load. The walk from the clock net passes buffers only, never a clock
-# gate or an inverter.
+# Leaf buffers of the ungated tree whose input net has room for one more
+# load, with the number of registers that each drives: a buffer that drives
+# a register, or one that drives clock gates and no buffer. The walk from the
+# clock net passes buffers only, never a clock gate or an inverter.
 proc leaf_buffers {clock_net} {
   set leaves {}
   set nets [list $clock_net]
@@ -146,14 +147,20 @@ proc leaf_buffers {clock_net} {
       set output [[$inst findITerm X] getNet]
       lappend nets $output
       set registers 0
+      set buffers 0
       foreach sink [$output getITerms] {
-        if {[string match sg13g2_sdf* [[[$sink getInst] getMaster] getName]]} {
+        if {![$sink isInputSignal]} continue
+        set master [[$sink getInst] getMaster]
+        if {[string match sg13g2_sdf* [$master getName]]} {
           incr registers
+        } elseif {[string match sg13g2_buf* [$master getName]] || [$master isBlock]} {
+          incr buffers
         }
       }
-      if {$registers && [llength [$net getITerms]] <= $::cluster_size} {
+      set ends [expr {$registers || (!$buffers && [llength [$output getITerms]] > 1)}]
+      if {$ends && [llength [$net getITerms]] <= $::cluster_size} {
         lassign [$inst getLocation] x y
-        lappend leaves [list $inst $net $x $y]
+        lappend leaves [list $inst $net $x $y $registers]
       }
     }
   }
@@ -186,7 +193,9 @@ proc pin_front {iterm} {
 # reach gets its buffer in front of it instead, driven by a feed buffer that
 # stands beside the leaf's own driver, on that driver's input net. The feed
 # makes up for the level it starts higher up. One feed serves every such pin
-# behind the same driver.
+# behind the same driver. A channel can hold no register of the ungated tree
+# (release 4.1's contrail_bht placed the predictor's elsewhere), and a pin
+# that faces one then takes a leaf there that drives a clock gate.
 set leaves [leaf_buffers $clock_net]
 set count 0
 set feeds {}
@@ -196,17 +205,21 @@ foreach iterm $macro_clocks {
   lassign [facing_area $iterm] x0 y0 x1 y1
   set best ""
   set best_distance 1e18
-  foreach leaf $leaves {
-    lassign $leaf inst net x y
-    lassign [[$inst findITerm A] getAvgXY] - input_x input_y
-    set input_x [microns $input_x]
-    set input_y [microns $input_y]
-    if {$input_x < $x0 || $input_x > $x1 || $input_y < $y0 || $input_y > $y1} continue
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  foreach kind {registers gates} {
+    foreach leaf $leaves {
+      lassign $leaf inst net x y registers
+      if {($kind eq "registers") != ($registers > 0)} continue
+      lassign [[$inst findITerm A] getAvgXY] - input_x input_y
+      set input_x [microns $input_x]
+      set input_y [microns $input_y]
+      if {$input_x < $x0 || $input_x > $x1 || $input_y < $y0 || $input_y > $y1} continue
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
     }
+    if {$best ne ""} break
   }
   if {$best eq ""} {
     error "no leaf buffer with room in front of $pin_name"
