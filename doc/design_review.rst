@@ -572,7 +572,7 @@ functional runs showed no mismatch. The faults are rows P1 to P5.
      - A readback leaves the phase RAM's output at a word, and a reset follows. The RAM outputs hold through the reset, so release 3.0's capture registers load that word again in the first cycle after it, while release 3.1's stay 0 until the next read. An RTL simulation that then raises ``scan_en`` for two edges, which opens every gate, loads ``phase_word`` from the capture register and the FIFO's entry 0 from the readback record, so ``rec_tdata`` differs from release 3.0's until the next record.
      - high
      - None in the RTL. In the netlist a shift edge loads every register from its chain, and the chains are stitched by location for each layout, so no release keeps another's ports in a scan phase. The specification states that the ports keep release 3.0's cycle behaviour in functional mode from a reset on, and that the state after a scan phase is defined only after the next reset. A one-bit register that opens both capture gates once after each reset removes this case alone and was left out, since P2 remains.
-     - ``make lockstep`` (functional, from reset); ``make scan-check`` (trace and shift on the final netlist)
+     - ``make lockstep`` (functional, from reset; in ``make signoff`` through release 4.0, commit 617ac78); ``make scan-check`` (trace and shift on the final netlist)
    * - P2
      - A window's last dump has passed and the combiner's valid flags are low. Release 3.1's ``final_offset`` holds 31 where release 3.0's has reloaded 0 from the idle stages. Three edges with ``scan_en`` high open ``u_peak_gate``, so ``peak_offset`` takes 31 against 0, and the next dwell record differs in its offset field. In a capture cycle with a closed gate a register keeps its shifted-in bit where release 3.0 loaded its input.
      - high
@@ -632,7 +632,7 @@ R1 and R3. Its faults are rows R1 to R7.
    * - D3
      - With the bench and model free to change, a change of ``contrail_bht`` that bench and model follow passes CI on both configurations.
      - medium
-     - CI compares a committed fingerprint of ``contrail_bht``'s synthesized netlist; ``make signoff`` runs release 3.1's bench and model, the lockstep and the equivalence check against release 3.1's RTL.
+     - CI compares a committed fingerprint of ``contrail_bht``'s synthesized netlist; ``make signoff`` runs release 3.1's bench and model, the lockstep and the equivalence check against release 3.1's RTL. Release 4.1 changes ``contrail_bht``'s function on purpose: the fingerprint is then release 4.1's, and the checks against release 3.1 leave ``make signoff`` (they pass at commit 617ac78).
      - ``make check-fingerprint`` with a changed netlist as its bad input
    * - D4
      - Timing at 6.667 ns in func, shift and capture cannot hold, since the shift mode's port budgets of 8 ns exceed a 6.667 ns period.
@@ -657,7 +657,7 @@ R1 and R3. Its faults are rows R1 to R7.
    * - R3
      - Two dwell records in consecutive cycles (a dwell start on two consecutive valid samples while a search is pending) write the first record's first word, then the second's first word, then the second's second word: the first record's history entry keeps an old timing word. This is in release 3.1.
      - medium
-     - None in this release: release 3.1's RTL does not change, and one RTL serves both configurations. The specification and interface document state the behaviour for both, and it is listed among the open items.
+     - None in release 4.0, whose ``contrail_bht`` kept release 3.1's RTL. Release 4.1 mends it in both blocks: each history RAM has its own write data register, and a record writes both words in one cycle (row M4).
      - ``readback`` writes chains of two and three records in consecutive cycles and reads them back against the model, which follows the stated behaviour (verification document, Records in consecutive cycles)
    * - R4
      - The plan put the readback record's address at bits 71:64, where the plan entry stands; the sequence number is at bits 79:72.

@@ -117,23 +117,52 @@ cycles of setup and one of hold in the delivered constraints, in every mode.
 They lie inside the block, so the chip's timing sees them only through the
 Liberty views, which hold no such path.
 
-Errata of release 3.1
----------------------
+Errata of releases 3.1 and 4.0
+------------------------------
 
-These hold for ``contrail_bht`` of releases 3.1 and 4.0, whose RTL did not
-change:
+Chips on release 3.1's ``contrail_bht`` and on release 4.0's ``contrail_bht``
+and ``contrail_bht_512`` keep the faults below, which release 4.1 mends in
+both blocks. Software that keeps every dwell at least 16 valid samples long
+(Dwell boundaries in the specification) and starts no dwell within 16 cycles
+of the handshake of a write that sets ``track_enable`` meets none of them.
 
-* A dwell that starts while the read that a tracking enable issues is in
-  flight (about 4 to 6 cycles after the enable's handshake) is left
-  untracked, where the specification tracks it as a stale start. The
-  interface document leaves the order free for a dwell that starts within
-  16 cycles of that handshake, so software that keeps its dwell starts out
-  of those cycles is not affected. ``contrail_bht_512`` tracks such a start
-  as a stale start.
-* Two dwell records in consecutive cycles (a dwell start on two
-  consecutive valid samples while a search is pending) leave the first
-  record's history entry with the timing word that its address held
-  before. ``contrail_bht_512`` keeps this behaviour.
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - blocks
+     - when it shows
+   * - A pilot correction in flight survives an even number of dwell starts
+       in the 11 cycles after its field's last on-time sample, and turns the
+       new dwell's phase by ``e16`` times the new dwell's pilot gain.
+     - both
+     - two dwell starts within 11 valid samples of a pilot field's end
+   * - A host write or write-back granted in the cycle of a tracked start at
+       the port reaches the preset registers, so a restart or stale start in
+       the next 9 cycles takes the new words, while a restart's update is
+       computed from the old ones.
+     - both
+     - a restart or stale start after such a write, that is, a dwell of 9
+       valid samples or fewer
+   * - A dwell record formed in the cycle after another takes the lost flag
+       and count from before the other record met the FIFO.
+     - both
+     - dwell starts on consecutive valid samples while records are dropped
+   * - Dwell records formed in consecutive cycles leave every record of the
+       chain but the last with the timing word that its history address
+       held before (readback bits 126:64).
+     - both
+     - dwell starts on consecutive valid samples while a search is pending
+   * - A dwell that starts while the read of a write that sets
+       ``track_enable`` is in flight (about 4 to 6 cycles after the write's
+       handshake) is left untracked, where the specification tracks it as a
+       stale start.
+     - ``contrail_bht``
+     - a dwell start within 16 cycles of that handshake
+
+The scan enable's change between shift and capture was timed in no mode on
+the layouts of releases 3.1 and 4.0 (every mode held ``scan_en`` constant).
+Release 4.1 times it (Shift mode and scan enable).
 
 Changes from release 3.0
 ------------------------

@@ -1803,7 +1803,7 @@ Run 33 placed the units as follows, west to east.
   the band, with the differential combiner at the pins of both south-row
   RAMs.
 * The predictor fills its channel and its east mouth. The history port
-  stands in its channel and at its east mouth, with the 72 write data and
+  stands in its channel and at its east mouth, with the write data and
   address registers at that mouth in the order of their RAM pins.
 * The register bank, the peak search and the angle estimator stand east of
   the stack, and the pilot tracker beside the corridor at the band's latitude.
@@ -1817,12 +1817,12 @@ at the slow corner.
 History bus
 ~~~~~~~~~~~
 
-The history channel takes about 142 nets (the shared 64-bit write bus,
-address and controls, and the 64-bit read bus) out of both mouths. Each is 80
-um high: 190 horizontal tracks on each of Metal3 and Metal5 at 0.42 um, 95 and
-161 after the global route's adjustments (0.5 and 0.15), so even one mouth
-alone takes the bus at 55%. The write data and address registers stand at the
-east mouth, x 1,144.8 to 1,294.8, 150 um high about the channel's middle,
+The history channel takes about 206 nets (a 64-bit write data bus for each
+RAM, the address and controls, and the 64-bit read bus) out of both mouths.
+Each is 80 um high: 190 horizontal tracks on each of Metal3 and Metal5 at
+0.42 um, 95 and 161 after the global route's adjustments (0.5 and 0.15), so
+even one mouth alone takes the bus at 80% (55% with release 4.0's one shared
+write bus). The 136 write data and address registers stand at the east mouth, x 1,144.8 to 1,294.8, 150 um high about the channel's middle,
 and hold their places through global placement. The floorplan check holds
 them there.
 
@@ -2197,16 +2197,18 @@ gain RAM, all R0, as in release 2.0. Both rows start 20.16 um (42 sites)
 east of the west core edge and have 80.16 um gaps (167 sites) that hold no
 rows and a soft blockage. No upright layer crosses a macro, so every net
 between the history channel and the band takes the inner gap, the west
-channel or the corridor. About 140 nets must cross (the write bus, the
-address, the read bus and the controls), and a gap of 80 um gives them 11
-gcell columns of up to 17 tracks after the layer adjustments, where 60 um
-gave 8. The west channel opens the channel's west end for the nets of the
+channel or the corridor. About 140 nets crossed in release 4.0 (the write
+bus, the address, the read bus and the controls), and a gap of 80 um gives
+them 11 gcell columns of up to 17 tracks after the layer adjustments, where
+60 um gave 8. With release 4.1's second write data bus about 204 nets cross,
+more than those 187 tracks, and run 47's global route still ends with no
+edge over the adjusted capacity. The west channel opens the channel's west end for the nets of the
 macros' west ends. The data flow sets the rest:
 
 * The predictor reads the state and gain RAMs and fills the band under the
   inner row, which faces it.
 * The history channel holds the history macros' interface registers under a
-  density limit of 40%. Their 73 write data and address registers stand below
+  density limit of 40%. Their 137 write data and address registers stand below
   the inner row's gap, 600 um wide and 75 um deep, in the order of their RAM
   pins, so that the history bus reaches the channel through the gap.
 * The NCO and the register bank stay at the west pins, which are centred on
