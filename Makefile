@@ -413,7 +413,7 @@ check-view-constraints: $(VIEW_FILES) $(TIMING)
 LIBERTY_TOLERANCE := 0.005
 LIBERTY_CHECK := $(BUILD)/view_liberty
 LIBERTY_EXEMPT_func := --absent rst_n:hold --untimed scan_en --untimed scan_mode
-LIBERTY_EXEMPT_shift := --untimed scan_en --untimed scan_mode --untimed rst_n
+LIBERTY_EXEMPT_shift := --untimed scan_mode --untimed rst_n
 LIBERTY_CASES := tests/cases/view_liberty_arc.sed=func_slow tests/cases/view_liberty_shift_arc.sed=shift_fast
 # $(1) views by mode and corner, all of one mode, $(2) more options
 compare_liberty = python3 scripts/compare_liberty_views.py --folder $(LIBERTY_CHECK) --tolerance $(LIBERTY_TOLERANCE) \

@@ -4,9 +4,13 @@ set_clock_uncertainty -setup 0.21 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # MODE
-# shift mode selects the scan data of every flip-flop
-set_case_analysis 1 [get_ports scan_en]
-# and bypasses the reset synchronizer
+# scan_en is not held here. It is timed as an input against the 20 ns scan
+# clock, so that its changes between shift and capture are checked at every
+# flip-flop, clock gate and SRAM enable. The SRAM inputs, whose checks its
+# constant had switched off through the macros' enables, are timed at 20 ns as
+# well.
+
+# shift mode bypasses the reset synchronizer
 set_case_analysis 1 [get_ports scan_mode]
 # reset stays released while the chains shift
 set_case_analysis 1 [get_ports rst_n]
@@ -17,7 +21,7 @@ source constraints/contrail_bht.sdc
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# every port
+# every port, scan_en included
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 8.0 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs

@@ -27,7 +27,7 @@ if {$side eq "flat"} {
 # the flat block only, because a view must carry its mode in its own arcs.
 set modes {
   func {period 7.14 constants {scan_en 0 scan_mode 0}}
-  shift {period 20.0 constants {scan_en 1 scan_mode 1 rst_n 1}}
+  shift {period 20.0 constants {scan_mode 1 rst_n 1}}
 }
 set period [dict get $modes $mode period]
 if {$side eq "flat"} {
