@@ -408,13 +408,14 @@ check-view-constraints: $(VIEW_FILES) $(TIMING)
 # each view on a top of its own, one view a session. The flat block is held in
 # the view's mode by case analysis, and the view must show the same ports
 # untimed. The func views give no hold arc for rst_n, whose hold the
-# constraints set false. Each view with one arc changed by a sed script in
-# tests/cases must fail.
+# constraints set false. Each view changed by a sed script in tests/cases must
+# fail: one arc changed, or a shift view without the arcs of scan_en.
 LIBERTY_TOLERANCE := 0.005
 LIBERTY_CHECK := $(BUILD)/view_liberty
 LIBERTY_EXEMPT_func := --absent rst_n:hold --untimed scan_en --untimed scan_mode
 LIBERTY_EXEMPT_shift := --untimed scan_mode --untimed rst_n
-LIBERTY_CASES := tests/cases/view_liberty_arc.sed=func_slow tests/cases/view_liberty_shift_arc.sed=shift_fast
+LIBERTY_CASES := tests/cases/view_liberty_arc.sed=func_slow tests/cases/view_liberty_shift_arc.sed=shift_fast \
+  tests/cases/view_liberty_shift_scan_enable.sed=shift_slow
 # $(1) views by mode and corner, all of one mode, $(2) more options
 compare_liberty = python3 scripts/compare_liberty_views.py --folder $(LIBERTY_CHECK) --tolerance $(LIBERTY_TOLERANCE) \
   $(LIBERTY_EXEMPT_$(call case_mode,$(firstword $(1)))) $(2) $(1)
