@@ -75,6 +75,63 @@ if {$mode eq "func"} {
   measure_nco_slack ${core_prefix}u_derotator.u_nco $report_name.txt
 }
 
+# SCAN ENABLE
+# Shift times scan_en as an input, so its worst setup and hold are given for
+# each kind of pin that it reaches, and any other pin is listed. A kind that it
+# does not reach, or a pin of a kind without a path from it, stops the session.
+if {$mode eq "shift"} {
+  set scan_enable [get_ports scan_en]
+  set kinds {flip_flop {} clock_gate {} sram_enable {} other {}}
+  foreach pin [get_fanout -from $scan_enable -endpoints_only -flat] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set name [get_property $pin lib_pin_name]
+    if {$cell eq $antenna_diode} {
+      continue
+    } elseif {[string match sg13g2_sdf* $cell] && $name eq "SCE"} {
+      dict lappend kinds flip_flop $pin
+    } elseif {[string match sg13g2_slgcp* $cell] && $name eq "SCE"} {
+      dict lappend kinds clock_gate $pin
+    } elseif {[string match RM_IHPSG13_* $cell] && [string match *_MEN $name]} {
+      dict lappend kinds sram_enable $pin
+    } else {
+      dict lappend kinds other $pin
+    }
+  }
+
+  set report [open $report_name.txt a]
+  close [open $report_name.scan_enable.rpt w]
+  dict for {kind pins} $kinds {
+    puts $report "scan_enable_${kind}_pins [llength $pins]"
+    if {$kind eq "other"} {
+      foreach pin $pins {
+        puts $report "scan_enable_other_pin [get_full_name $pin]"
+      }
+      continue
+    }
+    if {![llength $pins]} {
+      error "scan_en reaches no $kind pin"
+    }
+    foreach {side check} {max setup min hold} {
+      set paths [find_timing_paths -from $scan_enable -to $pins -path_delay $side \
+        -group_path_count [llength $pins] -endpoint_path_count 1 -unique_paths_to_endpoint]
+      if {[llength $paths] != [llength $pins]} {
+        error "scan_en times $check at [llength $paths] of [llength $pins] $kind pins"
+      }
+      set worst [lindex $paths 0]
+      foreach path $paths {
+        if {[get_property $path slack] < [get_property $worst slack]} {
+          set worst $path
+        }
+      }
+      puts $report [format "scan_enable_%s_%s_ns %.3f" $kind $check [get_property $worst slack]]
+      puts $report "scan_enable_${kind}_${check}_pin [get_full_name [get_property $worst endpoint]]"
+      report_checks -from $scan_enable -to [get_property $worst endpoint] -path_delay $side \
+        -format full_clock_expanded -fields {input_pins fanout} -digits 3 >> $report_name.scan_enable.rpt
+    }
+  }
+  close $report
+}
+
 # TWO-CYCLE READS
 # a derivative's constraints name the macros and capture registers of their
 # two-cycle exceptions
