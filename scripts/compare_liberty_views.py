@@ -65,13 +65,13 @@ def compare(case, flat_file, view_file, absent, untimed):
                 first, second = values[key], view[port][1][key]
                 if math.isinf(first) and math.isinf(second):
                     continue
+                timed = True
                 if math.isinf(first) or math.isinf(second):
                     if (port, check) in absent and math.isinf(second):
                         continue
                     side = "view" if math.isinf(second) else "flat netlist"
                     failures.append(f"{case} {port} {check} {edge}: no timing in the {side}")
                     continue
-                timed = True
                 gap = abs(first - second)
                 if gap > worst.get((group, check), (-1.0, ""))[0]:
                     worst[(group, check)] = (gap, f"{port} {edge}")
