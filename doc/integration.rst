@@ -1450,8 +1450,8 @@ of an input are read from its slack and clock-to-output from the output's
 arrival, rising and falling each.
 
 The flat block is held in the view's mode by the case analysis of that mode's
-constraints: ``scan_en`` and ``scan_mode`` low in ``func``, and ``scan_en``,
-``scan_mode`` and ``rst_n`` high in ``shift``. The view gets no case analysis,
+constraints: ``scan_en`` and ``scan_mode`` low in ``func``, and ``scan_mode``
+and ``rst_n`` high in ``shift``. The view gets no case analysis,
 because it must carry its mode in its own arcs. A port that the mode leaves
 untimed must therefore have no arc in the view.
 
@@ -1578,8 +1578,9 @@ Notes on the table:
   false. The flat block needs ``rst_n`` to rise no earlier than 0.314 ns
   after the clock edge at the slow corner and 0.148 ns at the fast one.
   Release is resynchronized inside the block, so the chip need not time it.
-* ``scan_en`` and ``scan_mode`` are constant in ``func`` and have no timing on
-  either side.
+* ``scan_en`` and ``scan_mode`` are held low in ``func`` and have no timing on
+  either side, so the func views have no arc for them. The shift views carry
+  the arcs of ``scan_en`` (Scan enable).
 
 Largest difference between the shift views and the flat block in ``shift``,
 in ps, on run 17, with the chip's derate:
@@ -1660,9 +1661,14 @@ in ps, on run 17, with the chip's derate:
      -
      -
 
-``scan_en``, ``scan_mode`` and ``rst_n`` are constant in ``shift`` and have
-no timing on either side. Without the derate, each group's largest
-clock-to-output difference is that of the func views within 0.1 ps.
+``scan_mode`` and ``rst_n`` are held high in ``shift`` and have no timing on
+either side. Without the derate, each group's largest clock-to-output
+difference is that of the func views within 0.1 ps. Run 17's shift
+constraints still held ``scan_en`` high, so its ``scan_`` row leaves
+``scan_en`` out. Mode ``shift`` now times it (Scan enable), and the check
+compares its setup and hold in the shift views with the flat block like
+those of any input. On the layout rebuilt by ``make`` from commit dc541f1
+they agree within 0.1 ps at both corners.
 
 Each mode has a bad input in tests/cases, a copy of one of its views with
 one arc changed at the table's first point. Both fail the check:
@@ -1683,6 +1689,12 @@ one arc changed at the table's first point. Both fail the check:
      - hold of ``scan_in[3]`` set to 0
      - fails by 329.1 ps at ``scan_in[3]``
 
+A third bad input, ``view_liberty_shift_scan_enable.sed``, takes the setup
+and hold arcs of ``scan_en`` out of ``contrail_bht_shift_slow.lib``, which
+gives the shift view as it was written while the mode held ``scan_en``. It
+is newer than run 17. On the layout rebuilt from commit dc541f1 it fails with
+``shift_slow scan_en setup rise: no timing in the view``.
+
 Shift views against the func views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1690,7 +1702,8 @@ The shift views differ little from the func views. The kit's scan flip-flop
 (``sg13g2_sdfrbpq_1``) has its setup and hold arcs at ``D`` and at ``SCD``
 without a condition on ``SCE``, so the timer checks both inputs in either
 mode. Only the flip-flop's clock-to-Q arcs depend on ``SCE``. Both modes
-therefore time the same paths. Like the flat block in ``shift``, the shift
+therefore time the same paths, and ``shift`` times those from ``scan_en`` as
+well. Like the flat block in ``shift``, the shift
 views give setup and hold at every data input and the functional paths'
 minimum period (6.998 ns at the slow corner and 2.914 ns at the fast one),
 which does not bind at 20 ns.
@@ -1704,14 +1717,25 @@ func views hold the recovery arc of ``rst_n``, which ``shift`` holds high, so
 the shift views have none. Every swap failed the check on ``rst_n`` alone,
 for example ``shift_slow rst_n setup rise: no timing in the flat netlist``.
 
+We ran the swaps again by hand on the layout rebuilt from commit dc541f1,
+after mode ``shift`` had stopped holding ``scan_en``. Every swap now failed
+on ``scan_en`` as well as on ``rst_n``, because the func views have no arc
+for it (``shift_slow scan_en setup rise: no timing in the view``). At the
+other ports the two views of a corner differed by up to 11.1 ps at the slow
+corner and 3.9 ps at the fast one, both at the setup of ``rec_tready``
+(into a clock gate's enable at the slow corner). That difference comes from
+``scan_mode`` and ``rst_n``, whose constants in ``shift`` hold every clear
+released and so change a transition on the path, and not from ``scan_en``.
+
 Two things follow:
 
-* A chip that times shift with the func views gets the same port timing
-  within 0.8 ps, plus a recovery check at ``rst_n`` that mode ``shift`` does
+* A chip that times shift with the func views misses the setup and hold of
+  ``scan_en`` and gets a recovery check at ``rst_n`` that mode ``shift`` does
   not ask for.
-* The check tells the two modes' views apart by ``rst_n`` only. A view written
-  in ``func`` with ``rst_n`` held high would pass as a shift view, with an
-  error under 1 ps.
+* The check tells the two modes' views apart by ``scan_en`` and ``rst_n``. A
+  view written in ``func`` with ``rst_n`` held high would still fail as a
+  shift view at ``scan_en``, which ``func`` holds low. We did not run that
+  case.
 
 Figures for the top
 -------------------
@@ -2097,6 +2121,85 @@ recovery and removal against ``clk``. On run 17, with fill:
 The sign-off command times modes ``func`` and ``shift`` only. Its equivalence
 checks ran only with ``scan_en`` and ``scan_mode`` low and left the
 ``scan_out`` pins out.
+
+Scan enable
+~~~~~~~~~~~
+
+Mode ``shift`` holds ``scan_mode`` and ``rst_n`` high and leaves ``scan_en``
+free, so ``scan_en`` is timed like any other input against the 20 ns scan
+clock. Its fall after the last shift edge and its rise after the capture
+edge are checked at the scan enable (``SCE``) of every flip-flop on a chain,
+at the test enable of every clock gate and, through the wrappers' enable
+gates, at the enable of every SRAM (``A_MEN``, ``B_MEN``). Mode ``func``
+holds it low, as before.
+
+The chip must drive ``scan_en`` within the shift mode's input budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock
+     - latest change after the edge (``-max``)
+     - earliest change after the edge (``-min``)
+   * - ``scan_en``
+     - ``clk``, 20 ns
+     - 8 ns
+     - 0 ns
+
+Like every port budget, both count from the block's mean clock arrival (see
+Constraints for the chip). The chip must therefore keep ``scan_en`` steady
+until the clock edge has reached the block's registers, and settle it within
+8 ns after that. The plain SDC of mode ``shift`` gives both limits as input
+delays against ``clk`` at each corner, and the shift views give the setup
+and hold arcs of ``scan_en`` at ``clk``.
+
+``make timing`` writes to the shift reports the number of pins of each kind
+that ``scan_en`` reaches and its worst setup and hold at each kind
+(``scan_enable_*``), and stops if a kind is not reached or one of its pins
+has no path from ``scan_en``. The sign-off command judges the same paths in
+its mode ``shift``. On the layout rebuilt by ``make`` from commit dc541f1,
+with fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from ``scan_en``, ours (ns)
+     - pins
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+   * - flip-flop scan enables
+     - 5,582
+     - 8.819
+     - 10.532
+     - 0.390
+     - 0.129
+   * - clock gate test enables
+     - 101
+     - 8.800
+     - 10.562
+     - 0.901
+     - 0.305
+   * - SRAM enables
+     - 8
+     - 8.799
+     - 10.568
+     - 0.859
+     - 0.320
+
+The sign-off command, on its extraction without fill, gave 0.384 and
+0.127 ns for the smallest hold at the slow and fast corners, at the same
+flip-flop (``u_differential_combiner.read_current[1]``). The hold margin at
+the minimum delay of 0 ns is therefore about 0.13 ns at the fast corner.
+Two side effects of the free ``scan_en`` show in mode ``shift`` as well:
+
+* The SRAM inputs are timed in ``shift`` at 20 ns. Their checks hold only
+  while the macro is enabled, so the constant had switched them off.
+* Every scan flip-flop is now a register on a port path, so the sign-off
+  command's clock check holds all of them to the mean arrival, not only the
+  registers at the data ports.
 
 Spare cells
 -----------
