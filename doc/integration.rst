@@ -162,7 +162,7 @@ of the handshake of a write that sets ``track_enable`` meets none of them.
 
 The scan enable's change between shift and capture was timed in no mode on
 the layouts of releases 3.1 and 4.0 (every mode held ``scan_en`` constant).
-Release 4.1 times it (Shift mode and scan enable).
+Release 4.1 times it in shift (Test, Scan enable).
 
 Changes from release 3.0
 ------------------------

@@ -816,7 +816,10 @@ Clocks, reset and test
   predictor, register bank, record output) and the register groups behind
   them and elsewhere are listed under Clock gating below.
 * Sign-off modes: ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift``
-  (``scan_en`` = 1, ``scan_mode`` = 1, ``rst_n`` = 1).
+  (``scan_mode`` = 1, ``rst_n`` = 1). ``scan_en`` is 1 while the chains shift,
+  but ``shift`` times it as an input with the mode's 8 ns budget, so that its
+  change between shift and capture is checked at every scan flip-flop, clock
+  gate and SRAM enable.
 * Mode ``capture`` (``scan_en`` = 0, ``scan_mode`` = 1, 20 ns clock, 8 ns port
   budgets) is the scan capture cycle: ``rst_n`` reaches every clear directly,
   so its release is timed by recovery and removal against ``clk``. Our timing
