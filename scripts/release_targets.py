@@ -89,13 +89,15 @@ def main():
             continue
         value = found[name]
         text = "%s: %s is %g, at most %g" % (name, source, value, bound)
-        if value <= bound and "target_" + name in pending:
+        # a row holds for every block, or for one as BLOCK/target_NAME
+        key = next((key for key in ("target_" + name, arguments.block + "/target_" + name) if key in pending), None)
+        if value <= bound and key:
             print("FAIL " + text + ", but signoff/pending still lists it")
             failed += 1
         elif value <= bound:
             print("PASS " + text)
-        elif "target_" + name in pending:
-            print("OPEN " + text + " (signoff/pending: %s)" % pending["target_" + name])
+        elif key:
+            print("OPEN " + text + " (signoff/pending: %s)" % pending[key])
         else:
             print("FAIL " + text)
             failed += 1
