@@ -2,33 +2,26 @@ Contrail-BHT integration notes
 ==============================
 
 These notes are for the owner of the demodulator top who places
-``contrail_bht`` or ``contrail_bht_512``. They describe release 4.0, which
-holds both blocks: ``contrail_bht`` is release 3.1's block with release
-3.1's layout, and ``contrail_bht_512`` is its derivative for plans of up to
-512 entries (Contrail-BHT-512). What changed for the chip since release 3.0
-and before is in the change sections. Function and ports are described in
-*Contrail-BHT specification* and *Contrail-BHT interface*.
+``contrail_bht`` or ``contrail_bht_512``. They describe release 4.1, which
+holds both blocks of release 4.0 with five faults of the RTL mended in both
+(Errata of releases 3.1 and 4.0) and the scan enable timed in mode
+``shift`` (Test, Scan enable). Both blocks are laid out again:
+``contrail_bht`` in release 3.0's outline and pins (run 48) and
+``contrail_bht_512``, the derivative for plans of up to 512 entries
+(Contrail-BHT-512), in release 4.0's (run 47). What changed for the chip is
+in the change sections, the latest first. Function and ports are described
+in *Contrail-BHT specification* and *Contrail-BHT interface*.
 
-Release 4.0 is the tree of commit 617ac78. From a fresh clone of it with an
-empty build folder, ``make signoff`` gave SIGNOFF PASS for
-``contrail_bht_512``, with every own check passing, and the sign-off
-command's release run on it passed. ``contrail_bht`` stands open on the rows
-of tb/pending alone, the erratum of release 3.1 (Errata of release 3.1), and
-every own check passed on it. Its layout is release 3.1's (every GDS layer's
-XOR with release 3.1's rebuilt layout is empty), and its netlist keeps
-release 3.1's cells and connections, with four macro instances renamed by
-their wrapper's generate branch. Release 3.1 is the tree of
-commit 0ca3839, whose sign-off passed with nothing open. Its layout is run
-37 (record *Release 3.1*). The sections after the change sections were
-written for earlier releases and give the figures of the run they name (run
-33 of release 3.0, run 27 of release 2.0, run 17 of release 1.1, or run 15
-of release 1.0); where release 3.1 differs, Changes from release 3.0 gives
-its figure. Release 3.0 is the tree of commit adc7723, release 2.0 that of
-commit 80bbaff, release 1.2 that of commit db0061f, release 1.1 that of
-commit 7c2382f and release 1.0 that of commit 34ff4a1; each is rebuilt by
-checking out its commit and running ``make signoff`` there (release 1.2's
-rebuilds release 1.1 from commit 7c2382f first, which the checkout's history
-must hold).
+Release 4.0 is the tree of commit 617ac78, release 3.1 that of commit
+0ca3839, release 3.0 that of commit adc7723, release 2.0 that of commit
+80bbaff, release 1.2 that of commit db0061f, release 1.1 that of commit
+7c2382f and release 1.0 that of commit 34ff4a1; each is rebuilt by checking
+out its commit and running ``make signoff`` there (release 1.2's rebuilds
+release 1.1 from commit 7c2382f first, which the checkout's history must
+hold). The sections after the change sections were written for earlier
+releases and give the figures of the run they name (run 33 of release 3.0,
+run 27 of release 2.0, run 17 of release 1.1, or run 15 of release 1.0);
+where a later release differs, its change section gives its figure.
 
 Timing figures are of two kinds, and each is marked. Sign-off figures come
 from the sign-off command, whose extraction does not see the metal fill. Our
@@ -46,8 +39,9 @@ budgets and latencies of ``contrail_bht`` (record at K + 29 cycles, pilot
 correction 17, soft-bit bus exactly 2), and it is delivered as its own set
 of views under its own name (``make CONFIG=contrail_bht_512 views``, or
 ``make views`` for both blocks). Its single-port memories are the kit's
-RM_IHPSG13_1P_512x64_c2_bm_bist, read in two cycles. Its layout is run 43
-(record *Release 4.0*).
+RM_IHPSG13_1P_512x64_c2_bm_bist, read in two cycles. Its layout is run 47
+(record *Layouts of release 4.1*), in the outline and pins of release 4.0's
+run 43.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -60,7 +54,30 @@ on Metal3, the soft-bit bus south in and north out on Metal4 at matching x
 in the corridor (``contrail_bht_512`` views, ``sb_pin_order.csv``). The
 block's supply pins are TopMetal1 straps at release 3.1's pitch over the
 new width, fed where the chip's TopMetal2 pairs cross them (216 points on
-VDD and 228 on VSS); the static drop is 0.50% by sign-off.
+VDD and 228 on VSS); the static drop is 0.49% by sign-off.
+
+Clock
+~~~~~
+
+The port budgets count from the mean clock arrival at the block's
+registers, so the chip should deliver its clock to ``clk`` earlier by that
+arrival, as for ``contrail_bht`` (Constraints for the chip).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, sign-off (ns)
+     - ``contrail_bht_512``, run 47
+     - ``contrail_bht``, run 48
+   * - mean clock arrival, slow / typical / fast
+     - 1.836 / 1.191 / 0.816
+     - 2.345 / 1.473 / 0.975
+   * - clock skew
+     - 0.107
+     - 0.114
+   * - port skew
+     - 0.049
+     - 0.070
 
 Views
 ~~~~~
@@ -76,10 +93,9 @@ path.
 Power and scan
 ~~~~~~~~~~~~~~
 
-The workload's power is 21.23 mW by sign-off at 150 MHz (``contrail_bht``
-23.05 mW), 18.45 mW by our extraction with fill. The 8 scan chains hold 699
-or 700 flip-flops each, and the 34 spare flip-flops stay off every chain;
-trace and shift pass on the netlist.
+The workload's power is 21.33 mW by sign-off at 150 MHz (``contrail_bht``
+22.06 mW). The 8 scan chains hold 710 or 711 flip-flops each, and the 34
+spare flip-flops stay off every chain.
 
 Software changes
 ~~~~~~~~~~~~~~~~
@@ -163,6 +179,84 @@ of the handshake of a write that sets ``track_enable`` meets none of them.
 The scan enable's change between shift and capture was timed in no mode on
 the layouts of releases 3.1 and 4.0 (every mode held ``scan_en`` constant).
 Release 4.1 times it in shift (Test, Scan enable).
+
+Changes from release 4.0
+------------------------
+
+Release 4.1 keeps release 4.0's ports, modes, clock (150 MHz, 6.667 ns in
+``func``, 50 MHz in ``shift``), port budgets and latencies in both blocks:
+the record leaves at K + 29 cycles, the pilot correction takes 17 cycles and
+the soft-bit bus 2. Its RTL mends the five faults of Errata of releases 3.1
+and 4.0, so the netlists, placement, clock trees, routing, fill and every
+view of both blocks are new.
+
+Function
+~~~~~~~~
+
+At the ports the mends show only in the cases of the errata table. The
+interface document gives each outcome (Registers, Records, Collisions):
+
+* every dwell record of a chain in consecutive cycles keeps both words of
+  its history entry;
+* a record formed in the cycle after another carries the lost flag and count
+  with the other's outcome;
+* a write granted in the cycle of a tracked start goes to the RAM only, so a
+  restart or stale start during the divide takes the words its dwell started
+  with;
+* a pilot correction is discarded whatever the number of dwell starts in
+  flight;
+* after a write that sets ``track_enable`` only the cycle in which it takes
+  effect is free, and ``contrail_bht`` has 4 stale starts after it (5 in
+  ``contrail_bht_512``).
+
+Software written for release 4.0 runs unchanged. Software that keeps to the
+rule of the errata sees no difference.
+
+Masks, outline and pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every mask layer is new in both blocks. The outlines, the pins, the macros'
+places and orientations and the power grids are release 4.0's:
+``contrail_bht`` keeps 1,693.44 x 1,130.22 um (1,913,960 um2) and
+``contrail_bht_512`` 1,858.08 x 1,239.84 um (2,303,722 um2), and the
+floorplan check holds every pin to its edge, layer and order. The static
+drop is 0.22% in ``contrail_bht`` and 0.49% in ``contrail_bht_512`` by
+sign-off.
+
+Clock
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, sign-off (ns)
+     - ``contrail_bht``, release 4.0 (run 37)
+     - ``contrail_bht``, release 4.1 (run 48)
+     - ``contrail_bht_512``, release 4.1 (run 47)
+   * - mean clock arrival, slow / typical / fast
+     - 2.202 / 1.411 / 0.961
+     - 2.345 / 1.473 / 0.975
+     - 1.836 / 1.191 / 0.816
+   * - clock skew
+     - 0.109
+     - 0.114
+     - 0.107
+
+The chip should deliver its clock to ``clk`` earlier by each block's mean
+arrival, and must time the top again with release 4.1's views, which
+``make views`` writes for both blocks in both modes at both corners.
+
+Power and scan
+~~~~~~~~~~~~~~
+
+The workload's power is 22.06 mW by sign-off for ``contrail_bht`` (23.05 mW
+in release 4.0) and 21.33 mW for ``contrail_bht_512`` (21.23 mW), and 19.33
+mW for ``contrail_bht`` by our extraction with fill. The 8 scan chains hold
+708 or 709 flip-flops each in ``contrail_bht`` (36 spares off the chains) and
+710 or 711 in ``contrail_bht_512`` (34 spares), stitched again by location,
+so the chain order and the capture responses are new and the scan patterns
+must be made again for release 4.1. ``scan_en`` now has a budget in
+``shift`` (Test, Scan enable).
 
 Changes from release 3.0
 ------------------------
@@ -2187,8 +2281,8 @@ and hold arcs of ``scan_en`` at ``clk``.
 that ``scan_en`` reaches and its worst setup and hold at each kind
 (``scan_enable_*``), and stops if a kind is not reached or one of its pins
 has no path from ``scan_en``. The sign-off command judges the same paths in
-its mode ``shift``. On the layout rebuilt by ``make`` from commit dc541f1,
-with fill:
+its mode ``shift``. On the layouts of release 4.1, with fill (run 48 for
+``contrail_bht``, run 47 for ``contrail_bht_512``):
 
 .. list-table::
    :header-rows: 1
@@ -2199,30 +2293,45 @@ with fill:
      - setup, fast
      - hold, slow
      - hold, fast
-   * - flip-flop scan enables
-     - 5,582
-     - 8.819
-     - 10.532
-     - 0.390
-     - 0.129
-   * - clock gate test enables
+   * - flip-flop scan enables, ``contrail_bht``
+     - 5,671
+     - 8.886
+     - 10.529
+     - 0.510
+     - 0.197
+   * - clock gate test enables, ``contrail_bht``
      - 101
-     - 8.800
-     - 10.562
-     - 0.901
-     - 0.305
-   * - SRAM enables
+     - 8.807
+     - 10.495
+     - 1.239
+     - 0.467
+   * - SRAM enables, ``contrail_bht``
      - 8
-     - 8.799
-     - 10.568
-     - 0.859
-     - 0.320
+     - 8.844
+     - 10.543
+     - 0.693
+     - 0.233
+   * - flip-flop scan enables, ``contrail_bht_512``
+     - 5,686
+     - 9.024
+     - 10.634
+     - 0.459
+     - 0.152
+   * - clock gate test enables, ``contrail_bht_512``
+     - 103
+     - 8.869
+     - 10.558
+     - 0.958
+     - 0.363
+   * - SRAM enables, ``contrail_bht_512``
+     - 8
+     - 8.851
+     - 10.623
+     - 0.940
+     - 0.371
 
-The sign-off command, on its extraction without fill, gave 0.384 and
-0.127 ns for the smallest hold at the slow and fast corners, at the same
-flip-flop (``u_differential_combiner.read_current[1]``). The hold margin at
-the minimum delay of 0 ns is therefore about 0.13 ns at the fast corner.
-Two side effects of the free ``scan_en`` show in mode ``shift`` as well:
+The hold margin at the minimum delay of 0 ns is therefore about 0.15 ns at
+the fast corner. Two side effects of the free ``scan_en`` show in mode ``shift`` as well:
 
 * The SRAM inputs are timed in ``shift`` at 20 ns. Their checks hold only
   while the macro is enabled, so the constant had switched them off.

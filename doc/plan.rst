@@ -2363,3 +2363,33 @@ release run passed on ``contrail_bht_512``, and both sets of views were
 built there. An earlier candidate, commit 0d5472d (run 39), left the
 derivative's first start after a first tracking enable untracked and is
 superseded. Release 3.1 is rebuilt by checking out commit 0ca3839.
+
+Release 4.1
+-----------
+
+Release 4.1 holds both blocks of release 4.0 with five faults of the RTL
+mended in both, each a case in which the RTL broke a rule of this
+specification or of the interface document:
+
+* A pilot correction survived an even number of dwell starts in the 11
+  cycles after its field, since the dwell tag was one bit that every start
+  toggled. The tag is now a count of starts (Pilot tracker).
+* A host write or write-back granted in the cycle of a tracked start reached
+  the preset registers, so a restart or stale start during the divide took
+  the new words. The preset registers now take no write in that cycle
+  (Dwell boundaries).
+* A dwell record formed in the cycle after another took the lost flag and
+  count from before the other met the FIFO (Records and history).
+* Dwell records formed in consecutive cycles left every record of the chain
+  but the last with an old timing word in the history. Each history RAM now
+  has its own write data register, and a record writes both words in one
+  cycle (Memories).
+* ``contrail_bht`` left a start during a tracking enable's read untracked,
+  where the derivative already tracked it as a stale start (Two-cycle reads).
+
+The mode ``shift`` also times ``scan_en`` as an input (Clocks, reset and
+test). The function is otherwise release 4.0's, and so are the ports, the
+modes, the clock and the latencies. Both blocks are laid out again from the
+new RTL (runs/layout_4_1.rst): ``contrail_bht`` in release 3.0's outline
+(run 48) and the derivative in release 4.0's (run 47). Release 4.0 is
+rebuilt by checking out commit 617ac78.
