@@ -278,15 +278,16 @@ Runs
        low, dropped records, lost flag and saturating lost count, one
        handshake in each cycle from 3 before to 3 after the push of a record
        into a FIFO that holds one, two or three records, random
-       ``rec_tready`` with the hold rule.
+       ``rec_tready`` with the hold rule. Last, records in consecutive
+       cycles after dropped ones (Lost records in consecutive cycles).
      - 21
    * - ``readback``
      - Readback against the dwell records, skipped addresses, wrap of the
        address, READ_HISTORY packets while a readback runs, a readback issued
        60 cycles before to 80 cycles after the SOSF end of a dwell with its
        SOSF at offset 0 (record latency checked), the history after 266
-       records. Last, chains of two and three dwell records in consecutive
-       cycles over addresses that hold older locked records, read back
+       records. Last, chains of two, three and five dwell records in
+       consecutive cycles over addresses that hold older records, read back
        (Records in consecutive cycles). Prints ``record_latency_cycles``.
      - 3, R1
    * - ``review_correlator``
@@ -318,7 +319,8 @@ Runs
        cycle of the pilot loop, the landing cycle included; every pilot format
        over two fields with an 18 degree phase error, so that each correction
        changes the output, and a one-cycle gap before every on-time sample of
-       the second field.
+       the second field. Last, two and four dwell starts after a pilot field
+       (Pilot corrections over several starts).
      - 4, 6, 17
    * - ``short_dwells``
      - Six plan entries with distinct words and gains, each visited by full
@@ -350,14 +352,16 @@ Runs
      -
    * - ``order_free_gain``
      - Six plan entries visited by the same steered full dwells as in
-       ``short_dwells``. Four times, a gain write to the next entry that
-       changes its update gains and gap and keeps its SOSF index, format and
-       pilot gain, with its header handed over 4 cycles before the entry's
-       tracked start, so that the preset registers take it in the cycle
-       before the start. The start is cut 2, 3, 4 and 5 cycles on and
-       restarted as a full locked dwell, and every entry is visited after
-       each, so the restart's write-back shows at the entry's next visit.
-       The run requires 4 restarts.
+       ``short_dwells``. Host writes to the next entry whose last data word
+       is handed over 2 cycles before the entry's tracked start: four gain
+       writes that change the update gains and gap, the start cut 2 to 5
+       cycles on and restarted as a full locked dwell, and four state
+       writes, the start cut by a restart 2, 3 or 4 cycles on or by a stale
+       start 9 cycles on. Then, with one entry, a start in the cycle of a
+       locked dwell's write-back grant, restarted in the next cycle. Every
+       entry is visited after each case, so what was written back shows
+       (Writes in the cycle of a tracked start). The run requires 8
+       restarts and one stale start.
      -
 
 Stimulus
@@ -490,17 +494,19 @@ documents allow.
 * The history word of a dropped record is compared without its lost flag and
   count, which the documents do not define for a dropped record.
 * Two dwell records in consecutive cycles are taken as two records that the
-  model forms in consecutive cycles. The earlier one's history entry then
-  keeps the timing word that its address held before (record bits 62:0),
-  with the lost-field mask of the record that wrote that word. Only aborted
-  records can follow each other so closely in the model, since it forms an
-  aborted record in the cycle of the dwell start that cuts the search and a
-  whole record in the cycle of the window's last sample. A readback of an
-  address whose timing word no record has written since the bench began is
-  a stimulus fault, because the RAM holds no known word there. In a probe
-  that is not kept, chains at addresses never written before failed with
-  ``MISMATCH cycle 775: stimulus: readback of history address 0, whose
-  timing word no record has written``.
+  model forms in consecutive cycles, each with a history entry of both its
+  words. Only aborted records can follow each other so closely in the
+  model, since it forms an aborted record in the cycle of the dwell start
+  that cuts the search and a whole record in the cycle of the window's last
+  sample.
+* The model places a dwell record into the FIFO in the cycle in which it
+  forms it, which serves every run but the last step of ``backpressure``.
+  That step needs the cycle in which an aborted record meets the FIFO, the
+  cycle before it rises (the interface document's Record timing has it rise
+  in the third cycle after its start). The step requires that of an
+  aborted record into an empty FIFO, and the model then places every
+  aborted record 2 cycles after forming it. A handshake in that cycle does
+  not free an entry for the record.
 * Where the bench gives the model a measured delay for writes to
   ``CONTROL`` (``read_collisions``), a write that clears ``track_enable``
   is taken to count after the same delay as one that sets it. The tries
@@ -530,16 +536,25 @@ documents allow.
   after its start cancels the write-back, also the write-back of a restart of
   that entry. A write to the next entry counts when its last data word is 20
   or more cycles before the dwell start.
-* In ``order_free_gain`` the last data word of each gain write is handed
+* In ``order_free_gain`` the last data word of each host write is handed
   over 2 cycles before the entry's tracked start, within the 16 cycles whose
-  order is free. The restart 2 to 5 cycles on takes its pilot gain, SOSF
-  index and format from the new word, so we read it as a dwell that starts
-  with the new word: its update uses the new phase, Doppler and timing gains
-  and the new gap. The bench puts the new word into the model at the restart,
-  for this run only. The model takes a write at its handshake, so it holds
-  the new word there already, and the bench's step fixes the reading rather
-  than the outcome. The cut start has no update, and the run changes only the
-  gains and the gap, so its SOSF is the same under either word.
+  order is free. The design grants such a write in the cycle of the start,
+  at the edge where the dwell takes its words, so we read the write as
+  after the start. The model takes a write at its handshake, so the bench
+  gives it the entry's old word at the start (and, for a state write, the
+  cancelled write-back) and puts the old word into its copy of the preset
+  registers, where a restart or stale start finds it. The grant cycle is
+  the design's, which the documents leave open. A design that granted the
+  write a cycle earlier would start the dwell with the new word, which the
+  documents allow, and would fail the run.
+* With one plan entry, a start 34 cycles after the last sample of a locked
+  window comes before that dwell's write-back lands and takes the words
+  from before it (specification, Update and propagation). The model has
+  written the update when it formed the record, so the bench gives it the
+  word that the locked dwell started with. It lets that start through
+  although it lies within K + 40 cycles of a locked window, since the
+  record is complete from cycle 29 (interface document, Record timing), and
+  requires the record whole.
 
 Changes for the 512-entry derivative
 ------------------------------------
@@ -640,10 +655,6 @@ document's 16 cycles of free order. Both enables give
 The steps for the derivative's review rows R1 and R3 and the stale window
 changed the bench and the model as follows:
 
-* Model: a dwell record in the cycle after another leaves the earlier
-  record's history entry with its address's old timing word, and a
-  readback of a timing word that no record has written is a stimulus
-  fault.
 * Model: with a measured delay, a write that clears ``track_enable`` counts
   after that delay too. The model notes an enable that takes effect in the
   cycle of the divide's read in both configurations (its read waits in the
@@ -672,147 +683,21 @@ across every cycle of a read's flight, so each lands at ``E + 1``,
 ``E + 2`` and ``E + 3`` of some read whatever the design's own latency, but
 the bench cannot tell from the ports which try met which cycle.
 
-``read_collisions`` fails on release 3.1's RTL. The tries find the start 3
-cycles after the handshake stale and the starts 4, 5 and 6 cycles after
-it untracked, and every later one tracked (``uuusuuutttttttttt``)::
+Release 3.1's RTL, which release 4.0 kept for ``contrail_bht``, left a
+start untracked while a tracking enable's read was in flight, where the
+specification's Dwell boundaries has it stale. Its ``read_collisions``
+failed (``--out build/pre256``) with::
 
     MISMATCH cycle 129881: start at cycle 111125, 4 cycles after the handshake of a tracking enable (cycle 111121): expected tracked, as the start 3 cycles after it, but untracked (no record)
 
-The same holds for 5 and 6 cycles (starts at cycles 112624 and 114124),
-and the stale window fails at the same cycle (``starts 0 to 16 cycles
-after the handshake of a later tracking enable give uuusuuutttttttttt``).
-The first enable after a reset gives ``uuuuuuutttttttttt`` and fails the
-stale window at cycle 225535. The step of review row R1 then fails at
-cycle 250780, where the run stops at its 25th mismatch (Tracking enable on
-the divide's read). In the checked starts that follow the tries, the start
-3 cycles after the handshake ran as a stale start with entry 1's words, index 0 and no write-back, the
-starts 4 to 6 cycles after it ran on the register words with no record,
-and the starts from 7 cycles on took entry 0's words. That reads as an
-enable taking effect 2 cycles after the handshake, with its read landed by
-the seventh. The specification's Dwell boundaries tracks every start once the
-enable has taken effect, and cancels the write-back of those in the first
-to fourth cycles after it. Release 3.1's RTL leaves the second to fourth of
-those cycles untracked, so we count it as a fault of the RTL against the
-specification, not of the specification. The case stays in for both
-configurations. It is an erratum of release 3.1, whose RTL does not change
-in release 4.0: ``contrail_bht``'s run ends with ``BENCH FAIL``, and the run
-with the checks that it takes down (coverage, mutants and the gate
-simulations of that run) stands on tb/pending. The derivative tracks such a
-start as a stale start, and its run passes. The host-write, write-back and
-readback steps before it pass on both.
-
-Measured with ``signoff run signoff/contrail_bht.toml --only design,bench -j 4
---out build/final256`` (Verilator), the eleven runs that pass took 4.0 s of
-simulation together. ``read_collisions`` stops at its 25th mismatch
-(cycle 250799) and prints no cycle count or figure. Its first mismatch is
-the one above:
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - cycles
-     - ``plan_entry``
-     - result
-   * - ``workload``
-     - 19,936
-     - 2
-     - pass
-   * - ``reset``
-     - 9,056
-     - 1
-     - pass
-   * - ``config_errors``
-     - 2,983
-     - 2
-     - pass
-   * - ``backpressure``
-     - 26,587
-     - 1
-     - pass
-   * - ``readback``
-     - 23,789
-     - 1
-     - pass
-   * - ``review_correlator``
-     - 62,762
-     - 1
-     - pass
-   * - ``review_predictor``
-     - 97,473
-     - 255
-     - pass
-   * - ``review_pilot``
-     - 74,467
-     - 6
-     - pass
-   * - ``short_dwells``
-     - 36,614
-     - 5
-     - pass
-   * - ``stale_dwells``
-     - 141,820
-     - 5
-     - pass
-   * - ``order_free_gain``
-     - 26,693
-     - 5
-     - pass
-   * - ``read_collisions``
-     - stopped at 250,799
-     -
-     - fails, as above
-
-On ``contrail_bht_512`` all twelve runs pass. Measured with ``signoff run
-signoff/contrail_bht_512.toml --only design,bench -j 4 --out
-build/final512`` (Verilator), they took 6.7 s of simulation together,
-against the 40 s that the sign-off command allows. The design and bench
-checks of that run pass, and the lock check, run apart (``--only lock
---out build/lock512``, and ``build/lock256`` for ``contrail_bht``), passes
-on both configurations.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - cycles
-     - ``plan_entry``
-   * - ``workload``
-     - 19,936
-     - 2
-   * - ``reset``
-     - 9,058
-     - 1
-   * - ``config_errors``
-     - 3,148
-     - 2
-   * - ``backpressure``
-     - 26,587
-     - 1
-   * - ``readback``
-     - 33,637
-     - 1
-   * - ``review_correlator``
-     - 62,839
-     - 1
-   * - ``review_predictor``
-     - 145,512
-     - 511
-   * - ``review_pilot``
-     - 74,467
-     - 6
-   * - ``short_dwells``
-     - 36,614
-     - 5
-   * - ``stale_dwells``
-     - 176,202
-     - 5
-   * - ``order_free_gain``
-     - 26,693
-     - 5
-   * - ``read_collisions``
-     - 275,127
-     - 2
+Its tries gave ``uuusuuutttttttttt`` after a later enable and
+``uuuuuuutttttttttt`` after the first enable from reset. The RTL now tracks
+every start once ``track_enable`` is set in both configurations, and
+``contrail_bht`` gives ``uuusssstttttttttt`` after both enables, exactly 4
+stale starts. Every run of both configurations passes (Runs of the
+present tree). tests/cases/collision_enable_read_untracked.patch puts
+release 3.1's ``next_tracked`` back and is caught in both configurations
+at cycle 130918, at the first start that it leaves untracked.
 
 Against the runs of commit 94e7df1, before the steps for review rows R1
 and R3 and the stale window (``--out build/base512`` and
@@ -827,15 +712,20 @@ Every other run kept its cycle count. ``read_collisions`` now stands at
 
 The extra bench of the derivative's sign-off configuration runs the same
 twelve, ``read_collisions`` included, with ``+gate_checks``. The extra bench
-of ``contrail_bht`` keeps its eleven.
+of ``contrail_bht`` keeps its eleven, although ``read_collisions`` now
+passes there too.
 
 ``make bench-cases`` runs every tests/cases/bench_*.patch in both
 configurations (``CONFIG=contrail_bht_512`` for the derivative, with the
 define and the 512x64 macro model). ``make collision-cases`` runs
 tests/cases/collision_*.patch in the same way, after ``read_collisions`` has
-passed on the RTL, so it serves the derivative only and fails with that
-reason on ``contrail_bht``. ``make ci`` and ``make signoff`` run the
-derivative's ``checker-cases``, ``bench-cases`` and ``collision-cases``.
+passed on the RTL. It now judges the cases in both configurations, but
+tests/cases/collision_enable_read_not_waiting.patch changes the derivative's
+two-cycle branch only, which ``contrail_bht`` does not build, so there the
+target reports it not caught and stops. ``make ci`` and ``make signoff``
+run the derivative's ``checker-cases``, ``bench-cases`` and
+``collision-cases`` and ``contrail_bht``'s ``checker-cases`` and
+``bench-cases``.
 
 .. list-table::
    :header-rows: 1
@@ -851,10 +741,6 @@ derivative's ``checker-cases``, ``bench-cases`` and ``collision-cases``.
      - ``MISMATCH cycle 1086: unexpected readback record 80c3c010ab000000ffe47c720000082f``
    * - the same, ``contrail_bht_512``
      - ``MISMATCH cycle 1096: unexpected readback record 80c3c010ab000000ffe47c720000082f``
-   * - tests/cases/bench_history_both_words.patch, ``contrail_bht``
-     - ``MISMATCH cycle 23650: readback record: expected 80c3c008300100000000000000000000, got 80000000000200000000000000000000``
-   * - the same, ``contrail_bht_512``
-     - ``MISMATCH cycle 33492: readback record: expected 80c3c008300100000000000000000000, got 80000000000200000000000000000000``
    * - tests/cases/collision_read_keeps_old_word.patch, ``contrail_bht_512``
      - ``MISMATCH cycle 13434: smp_out sample 2: expected I -118 Q 326 tuser 0, got I -329 Q -108 tuser 0``
    * - tests/cases/collision_reset_words_written_back.patch, ``contrail_bht_512``
@@ -877,11 +763,10 @@ The fourth puts back the derivative's earlier ``next_tracked``, and only
 the stale window of the first enable catches it (First tracking enable
 after a reset). The fifth lets the enable's read go at the edge after the
 divide's read, and fails in the step of row R1 (Tracking enable on the
-divide's read). The history case writes both words of a record that
-another follows in the next cycle, and fails at the first chain's first
-address (Records in consecutive cycles). The collision cases were run by
-``make CONFIG=contrail_bht_512 collision-cases`` and the history case by
-``make bench-cases`` in both configurations, on the final tree.
+divide's read). The collision cases were run by ``make
+CONFIG=contrail_bht_512 collision-cases``. The third and fourth now change
+the tracking term that both configurations share, and Bad inputs of the
+mends gives their failures in ``contrail_bht``.
 The other bench cases fail the derivative in the same runs as
 ``contrail_bht`` (stale window at cycle 150621, the others
 within two cycles of their rows above). The RTL for the derivative had moved
@@ -941,9 +826,12 @@ untracked, which the specification's window does not.
    * - ``contrail_bht_512``
      - ``uuusssssttttttttt``
      - pass
-   * - ``contrail_bht`` (release 3.1)
+   * - ``contrail_bht``
+     - ``uuusssstttttttttt``
+     - pass
+   * - ``contrail_bht`` of release 4.0 (release 3.1's erratum)
      - ``uuuuuuutttttttttt``
-     - fails the stale window at cycle 225535, part of the erratum above
+     - failed the stale window at cycle 225535
    * - ``contrail_bht_512`` with tests/cases/collision_first_enable_untracked.patch (the derivative's earlier ``next_tracked``)
      - ``uuuussssttttttttt``
      - fails the stale window at cycle 228603, and nothing else in the run
@@ -954,12 +842,13 @@ untracked, which the specification's window does not.
      - not printed
      - fails in the step at cycle 189499, before it prints its outcomes (bad inputs above)
 
-The first two rows come from the sign-off bench runs (``--out
-build/final512`` and ``build/final256``), the others from ``make
-CONFIG=contrail_bht_512 collision-cases``. Release 3.1 has no stale start
-after a first enable, since it leaves every start during the enable's read
-untracked, and each of its tracked starts then writes an update from entry
-0's own words. The invariant allows that. The stale window does not.
+The first two rows come from the sign-off bench runs of the present tree
+(Runs of the present tree), the third from ``--out build/pre256``, the
+others from ``make CONFIG=contrail_bht_512 collision-cases``. Release 3.1
+had no stale start after a first enable, since it left every start during
+the enable's read untracked, and each of its tracked starts then wrote an
+update from entry 0's own words. The invariant allows that. The stale
+window does not.
 
 The step adds 50,168 cycles to ``read_collisions`` in the derivative
 (215,453 against 165,285 in that simulator) and 50,146 in ``contrail_bht``.
@@ -1034,24 +923,14 @@ it with the bound checkers, which saw 762 reads of each predictor RAM in
 capture (``make CONFIG=contrail_bht_512 checker-cases``, whose RTL run of
 ``read_collisions`` took 276,321 cycles).
 
-On ``contrail_bht`` the step cannot pass, since release 3.1's erratum
-leaves starts in the enable's read untracked. We ran it alone with the
-sign-off build and the command line of its log, with
-``+only_step=enable_on_divide_read`` added (log
-build/final256/only_step.log). The probes in cycle 12 for the handshakes
-from 2 cycles before the tracked start to 3 after it run tracked and
-pass, and the probe in cycle 7 at the handshake 4 cycles after it runs
-stale on entry 1's words and passes. The probe in cycle 8, 2 cycles after
-the write takes effect, fails::
-
-    MISMATCH cycle 25354: smp_out sample 2: expected I 478 Q -154 tuser 0, got I 499 Q 56 tuser 0
-
-Its samples show other NCO words than entry 1's and it leaves no record,
-which reads as the erratum's untracked start. From then on the model and
-the design take different entries and every later try fails, so the
-probes in cycles 9 to 13 and the handshakes 5 and 6 cycles after the
-start are not seen on ``contrail_bht``. The whole run fails at the same
-try (cycle 250780) after the earlier failures of the erratum.
+On ``contrail_bht`` the step passes too (``--out build/post256``). The
+probes in cycles 7 to 10 of the try whose enable takes effect in the cycle
+of the divide's read run stale and those in cycles 11 to 13 tracked, as the
+table above gives, and the probes of the other tries in cycle 12 run
+tracked (5 stale, 10 tracked, none untracked). Release 4.0's RTL failed
+the step alone at the probe in cycle 8, where release 3.1's erratum left
+it untracked (``MISMATCH cycle 25354: smp_out sample 2: expected I 478 Q
+-154 tuser 0, got I 499 Q 56 tuser 0``).
 
 tests/cases/collision_enable_read_not_waiting.patch lets the enable's read
 go at ``E + 1``. ``make CONFIG=contrail_bht_512 collision-cases`` catches
@@ -1076,49 +955,44 @@ The step does not reach these:
 Records in consecutive cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface document's Collisions give two dwell records in consecutive
-cycles both a history entry, but the second record's first word takes the
-cycle that the first record's second word needed. The first entry then
-keeps the timing word that its address held before, and in a chain every
-record but the last does so (the derivative's design review row R3). This
-holds for both configurations. The model follows it (Readings of the
-specification), and ``readback`` ends with a step that reaches it:
+A dwell start on two consecutive valid samples while a search is pending
+gives two dwell records in consecutive cycles. The specification's Records
+and history gives every dwell record a history entry, and the history port
+writes both words of a record in one cycle, so each entry holds both words
+of its own record. ``readback`` ends with a step that reaches it:
 
 * After a reset, locked full dwells write addresses 0 to 6.
 * After a second reset, which keeps the RAMs and clears the fill count, a
   tracked dwell of 20 samples is cut by a start, and that start by another
   in the next cycle, whose full dwell then restarts the entry. This is a
-  chain of two records. The same with two one-sample dwells gives a chain
-  of three.
-* The fill count must be 7, and a readback of addresses 0 to 6 is checked
-  against the model. Addresses 0, 3 and 4 must hold an aborted record's
-  phase word with the older locked record's timing word, and the other
-  four the new records whole.
+  chain of two records. The same with two and four one-sample dwells gives
+  chains of three and five.
+* The fill count must be 13, and a readback of addresses 0 to 12 is
+  checked against the model. Addresses 0 to 6 held the locked records and
+  7 to 12 records of the run's earlier steps, so a lost timing word shows
+  an older record's timing, entry and lock fields under a matching address.
 
-Both configurations pass (``--out build/final512`` and ``build/final256``).
-In a probe that is not kept, the model without the rule failed the
-derivative's ``readback`` at addresses 0, 3 and 4 and nowhere else, the
-first with ``MISMATCH cycle 33492: readback record: expected
-80000000000200000000000000000000, got 80c3c008300100000000000000000000``,
-so the RTL keeps the old timing words as the interface document says.
+Release 4.0's history port wrote the timing word a cycle after the phase
+word, from the next record where one followed (design review row R3). The
+step failed it at the first chain's first address in both configurations
+(``--out build/pre256`` and ``build/pre512``, cycle 34202 in the
+derivative)::
 
-tests/cases/bench_history_both_words.patch holds the displaced timing word
-in a register and writes it in the next cycle without a history write.
-``make bench-cases`` catches it in both configurations at address 0
-(cycles 23650 and 33492) and again at address 4. Address 3 stays old in
-the copy, because its single register takes the second record's word in
-a chain of three.
+    MISMATCH cycle 24360: readback record: expected 80000000000200000000000000000000, got 80c3c008300100000000000000000000
+
+tests/cases/bench_history_timing_word_dropped.patch leaves the timing RAM
+unwritten for a record that another follows in the next cycle. ``make
+bench-cases`` catches it at the same address in both configurations
+(cycles 24359 and 34202).
 
 The step does not reach these:
 
 * starts on consecutive valid samples with cycles without a valid sample
-  between them. The model applies the rule only where the records fall in
-  consecutive cycles;
+  between them;
 * a record formed at a window's end, or a late start's aborted form of it,
   next to another record, since the model does not form such a record in
   the design's cycle;
-* chains of four or more, a dropped record in a chain, and a readback while
-  a chain writes.
+* a dropped record in a chain, and a readback while a chain writes.
 
 Two-cycle read checkers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1262,11 +1136,289 @@ made the first-enable step hold the outcomes to the window's length. The
 earlier form, kept as tests/cases/collision_first_enable_untracked.patch,
 fails that check (First tracking enable after a reset).
 
-On ``contrail_bht`` the same command (``--out build/so256_mut``) gave no
-figures. Both checks ended in an error, since ``read_collisions`` fails on
-release 3.1's RTL (then at ``MISMATCH cycle 118915``, now at cycle 129881)
-and each check needs every run to pass first. That is the listed miss of
-the run.
+On ``contrail_bht`` of release 4.0 the same command (``--out
+build/so256_mut``) gave no figures, since ``read_collisions`` failed on
+release 3.1's erratum and each check needs every run to pass first. The
+present RTL's figures for both configurations are in Runs of the present
+tree.
+
+Steps for the five RTL mends
+----------------------------
+
+Five defects of release 4.0's RTL broke rules of the specification and the
+interface document in both configurations, and the present RTL mends them.
+Each has a step in an existing run, which failed on release 4.0's RTL
+(``signoff run ... --only lock,design,bench``, ``--out build/pre256`` and
+``build/pre512``) and passes on the present RTL in both configurations, and
+a bad input in tests/cases that puts the defect back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - rule
+     - run
+     - first failure on release 4.0's RTL, both configurations
+   * - a dwell start discards a pilot correction in flight
+     - ``review_pilot``
+     - ``MISMATCH cycle 76322: smp_out sample 11: expected I -355 Q -353 tuser 0, got I -498 Q -50 tuser 0``
+   * - a restart or stale start during the divide keeps the words of its dwell's start
+     - ``order_free_gain``
+     - ``MISMATCH cycle 9167: smp_out sample 2: expected I 450 Q -241 tuser 0, got I -336 Q -384 tuser 0``
+   * - the next record accepted carries the lost flag and count
+     - ``backpressure``
+     - ``MISMATCH cycle 26780: dwell record: expected 00000000000000000000000000020700, got 000000000000000000000000002a0700``
+   * - every record leaves a history entry of both its words
+     - ``readback``
+     - ``MISMATCH cycle 24360: readback record: expected 80000000000200000000000000000000, got 80c3c008300100000000000000000000`` (cycle 34202 in the derivative)
+   * - a start while a tracking enable's read is in flight is stale
+     - ``read_collisions``
+     - ``MISMATCH cycle 129881: start at cycle 111125, 4 cycles after the handshake of a tracking enable (cycle 111121): expected tracked, as the start 3 cycles after it, but untracked (no record)``, ``contrail_bht`` only
+
+Pilot corrections over several starts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last step of ``review_pilot`` loads one entry with pilot format 7, a
+pilot gain of 1000 and a window start of 10, with ``pilot_enable`` set. Its
+locked dwells carry a carrier phase that puts 0.7 rad of error on the pilot
+fields, with a valid sample in every cycle. After the last on-time sample
+``t`` of field 0 come starts at ``t+1`` and ``t+2``, at ``t+3`` and
+``t+8``, at ``t+2`` and ``t+8`` (a stale start), and at ``t+1`` to ``t+4``.
+The last dwell runs 40 samples, so a correction that lands shows from
+``t+12`` on. The model discards the correction at the first start, and the
+step requires it to.
+
+Release 4.0's one-bit dwell tag came back after two or four starts, so the
+correction landed and turned the new dwell. The step does not reach three
+starts, a second start at ``t+9`` to ``t+11`` (the start then clears the
+loop gain stage itself), a cycle without a valid sample in the loop, fields
+after the first, or a plan of several entries, where a correction that got
+through would take the new dwell's pilot gain.
+
+Writes in the cycle of a tracked start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A host write to the next entry whose last data word is handed over 2 cycles
+before the entry's tracked start is granted in the cycle of that start, and
+the dwell starts with the old word (Readings of the specification). The
+preset registers must then keep the old word, so that a restart or a stale
+start during the divide takes it too. ``order_free_gain`` runs:
+
+* four gain writes that change the update gains and gap, the start cut 2 to
+  5 cycles on and restarted as a full locked dwell, whose update must use
+  the old gains and gap;
+* four state writes, the start cut by a restart 2, 3 or 4 cycles on or by a
+  stale start of the next entry 9 cycles on, which must run on the old word
+  with both write-backs cancelled, so the entry keeps the host's word;
+* with one entry, a start 34 cycles after the last sample of a locked
+  window, in the cycle in which that dwell's write-back is granted, and a
+  restart in the next cycle, which must keep the word that the locked
+  dwell started with for its samples and its update.
+
+Every entry is visited after each case, so what was written back shows at
+sample 2 of its next dwell. On release 4.0's RTL the gain restarts updated
+with the new gains, and the first failure above is entry 1's next visit. In
+a bench that skipped the cases before it (a probe that is not kept), each
+state case and the write-back case failed release 4.0's RTL at sample 2 of
+its own restart or stale start, which derotated with the new word.
+
+The step does not reach a gain write with a stale start, a write-back into
+a stale start, host writes to both RAMs of the entry in the start's cycle,
+or writes granted in later cycles of the divide, which ``short_dwells`` and
+``stale_dwells`` run.
+
+Lost records in consecutive cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``backpressure`` ends with two cases after a reset:
+
+* Seven short tracked dwells start with ``rec_tready`` low, so records 4
+  and 5 are dropped. With the FIFO drained, starts on two consecutive
+  samples form records 6 and 7 in consecutive cycles. Record 6 must carry
+  the lost flag and a count of 2, and record 7 neither.
+* Five aborted records fill the FIFO and drop one, with ``rec_tready`` low.
+  Records 6 and 7 are then formed in consecutive cycles, and ``rec_tready``
+  is high only in the cycle in which record 6 meets the FIFO (Readings of
+  the specification). Record 6 is dropped, and record 7 takes the entry
+  that the handshake freed with a count of 2.
+
+Release 4.0 assembled a record with the count of the cycle before, so
+record 7 repeated record 6's lost fields in the first case (the failure
+above) and carried a count of 1 in the second (``MISMATCH cycle 27796``,
+``...2a0700`` due, ``...1a0700`` sent). The step does not reach a saturated
+count in consecutive cycles, chains of more than two records, whole records
+at their push cycle (the model places them when formed), or a readback
+record in the FIFO meanwhile.
+
+The history step of the fourth rule is in Records in consecutive cycles,
+and the stale window of the fifth in Changes for the 512-entry derivative.
+
+Bad inputs of the mends
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-cases`` and ``make collision-cases`` ran every case below in
+both configurations on the present tree, in the simulator of those
+targets, whose draws can put the first failure a cycle away from the
+sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - bad input, fault
+     - first failure, ``contrail_bht``
+     - ``contrail_bht_512``
+   * - bench_pilot_tag_one_bit.patch: the NCO compares bit 0 of the tag only
+     - ``review_pilot``, ``MISMATCH cycle 76321: smp_out sample 10: expected I -354 Q 1 tuser 0, got I -274 Q 224 tuser 0``
+     - the same
+   * - bench_preset_write_at_start.patch: a write granted in the cycle of a tracked start reaches the preset registers
+     - ``order_free_gain``, ``MISMATCH cycle 9167: smp_out sample 2: expected I 462 Q -217 tuser 0, got I -509 Q 33 tuser 0``
+     - the same
+   * - bench_lost_count_late.patch: the record takes the count of the cycle before
+     - ``backpressure``, ``MISMATCH cycle 26780: dwell record: expected 00000000000000000000000000020700, got 000000000000000000000000002a0700``
+     - the same
+   * - bench_history_timing_word_dropped.patch: no timing word for a record that another follows in the next cycle
+     - ``readback``, ``MISMATCH cycle 24359: readback record: expected 80000000000200000000000000000000, got 80c3c008300100000000000000000000``
+     - the same at cycle 34202
+   * - collision_enable_read_untracked.patch: release 3.1's ``next_tracked``
+     - ``read_collisions``, ``MISMATCH cycle 130918: start at cycle 112162, 4 cycles after the handshake of a tracking enable (cycle 112158): expected tracked, as the start 3 cycles after it, but untracked (no record)``
+     - the same
+   * - collision_shadow_misses_gain_write.patch: the shadow registers miss a host gain write to the next entry
+     - ``read_collisions``, ``MISMATCH cycle 46726: smp_out sample 2: expected I 7 Q 20 tuser 0, got I 6 Q -21 tuser 0``
+     - the same test at cycle 48152
+   * - collision_enable_read_not_waiting.patch: the enable's read on the divide's read waits in ``contrail_bht`` and not in the derivative
+     - ``read_collisions``, ``MISMATCH cycle 262302: smp_out sample 2: expected I -8 Q -14 tuser 0, got I 11 Q -12 tuser 0``
+     - ``MISMATCH cycle 262185`` (bad inputs above)
+
+The first five put a defect back. The shadow case takes the place of the
+mutant ``shadow_stale`` stuck at 0, which no run catches on the present RTL
+(Bad inputs for the bench). The last case planted its fault in the
+derivative's two-cycle branch alone, and ``make ci`` and ``make signoff``
+now run the collision cases on ``contrail_bht`` too, so it also makes
+``contrail_bht``'s enable read wait a cycle. The cases of an untracked
+start after an enable and after the first enable now change the tracking
+term that both configurations share, and fail ``contrail_bht`` at cycles
+130918 and 228657 (``uuuussstttttttttt`` after the later and the first
+enable). The other collision and bench cases are caught as before.
+
+Runs of the present tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran ``signoff run signoff/contrail_bht.toml --only
+lock,design,bench,coverage,mutants -j 3 --out build/final256``, and the same
+with signoff/contrail_bht_512.toml (``--out build/final512``). Every run of
+both configurations passes, in the design's own bench and in the extra
+bench. The derivative's groups pass. Those of ``contrail_bht`` end in
+``FAIL`` on tb/pending alone, whose rows for ``read_collisions``, coverage
+and mutants list release 3.1's erratum, which no longer fails (``nothing
+fails under the pending row``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles, ``contrail_bht``
+     - cycles, ``contrail_bht_512``
+     - ``plan_entry``
+   * - ``workload``
+     - 19,936
+     - 19,936
+     - 2
+   * - ``reset``
+     - 9,056
+     - 9,058
+     - 1
+   * - ``config_errors``
+     - 2,983
+     - 3,148
+     - 2
+   * - ``backpressure``
+     - 27,899
+     - 27,899
+     - 1
+   * - ``readback``
+     - 24,534
+     - 34,389
+     - 1
+   * - ``review_correlator``
+     - 62,762
+     - 62,839
+     - 1
+   * - ``review_predictor``
+     - 97,473
+     - 145,512
+     - 255, 511
+   * - ``review_pilot``
+     - 82,065
+     - 82,065
+     - 6
+   * - ``short_dwells``
+     - 36,614
+     - 36,614
+     - 5
+   * - ``stale_dwells``
+     - 141,820
+     - 176,202
+     - 5
+   * - ``order_free_gain``
+     - 52,329
+     - 52,329
+     - 5
+   * - ``read_collisions``
+     - 275,323
+     - 275,127
+     - 2
+
+Against release 4.0's tree, ``backpressure`` grew by 1,312 cycles,
+``readback`` by 745 (752 in the derivative), ``review_pilot`` by 7,598 and
+``order_free_gain`` by 25,636. Every other run kept its count.
+``read_collisions`` stands at 69% of the watchdog of 400,000 cycles. The
+twelve runs of the sign-off build, started one after another from the
+command lines of its log, took 21.8 s together in ``contrail_bht`` and
+25.2 s in the derivative, against 18.8 s and 21.9 s for release 4.0's tree
+in the same measurement (``--out build/base256`` and ``build/base512``),
+on a machine that other jobs shared (load average 5 to 9). The sign-off
+command allows 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 16 14 18
+
+   * - configuration
+     - lines
+     - branches
+     - all modules
+     - control logic
+     - survivors
+   * - ``contrail_bht``
+     - 99.9%, 1,610 of 1,612
+     - 99.5%, 780 of 784
+     - 27 of 30, two set aside
+     - 20 of 20, one set aside
+     - predictor.sv:492, register_bank.sv:124, pilot_tracker.sv:514
+   * - ``contrail_bht_512``
+     - 99.9%, 1,620 of 1,622
+     - 99.5%, 784 of 788
+     - 27 of 30, two set aside
+     - 20 of 20, one set aside
+     - the same
+
+The bars are 85% and 70%, and the design's own bench alone catches 90.0%
+and 95.0% in both. The lines not reached are predictor.sv:661 and 662, as
+before the mends. register_bank.sv:124 and pilot_tracker.sv:514 are the
+survivors of release 4.0 (Proofs of the survivors).
+
+predictor.sv:492 is ``shadow_stale`` stuck at 0, which
+``order_free_gain`` caught on release 4.0's RTL. The check's proof did not
+decide it. By our reading of the predictor it changes no port, and no
+prover has checked that. A preset change that a transfer blocks now comes
+only from a read that lands during the transfer of a stale start or its
+restart, whose write-back is cancelled, or from a host write or write-back
+after a tracking enable has ended the divide early. The read of that
+enable then lands after the transfer and loads the shadow again, unless a
+state and a gain write hit the entry in the same cycle before it. The
+transfer ends too early for that in every order we found. No test was
+written for it.
 
 Release 2.0
 -----------
@@ -1294,9 +1446,11 @@ placed and the final netlist equal to the new RTL.
 Lockstep against release 3.1
 ----------------------------
 
-The configuration ``contrail_bht`` must keep release 3.1's cycle behaviour at
-every output port while the RTL takes the derivative ``contrail_bht_512``.
-``make lockstep`` builds the design's own bench around
+The configuration ``contrail_bht`` kept release 3.1's cycle behaviour at
+every output port while the RTL took the derivative ``contrail_bht_512``,
+until the five mends (Steps for the five RTL mends) changed its function.
+``make lockstep`` held it to that and passes at commit 617ac78. Neither
+``make signoff`` nor ``make ci`` runs it now. ``make lockstep`` builds the design's own bench around
 tests/lockstep/contrail_bht_lockstep.sv, a module ``contrail_bht`` with the
 design's ports that holds two copies of the design: the working tree's RTL,
 whose top a copy in build/checks/lockstep renames ``contrail_bht_work``, and
@@ -1750,9 +1904,9 @@ These mutants survived earlier runs and now fail a run:
    * - pilot_tracker.sv:174, 179 and 218 (second draw)
      - field positions of formats 3, 4 and 5, and a pilot symbol counted in a gap
      - ``review_pilot``, every format and gaps inside a field
-   * - predictor.sv:423 of the present default draw, ``shadow_stale`` stuck at 0
+   * - predictor.sv:423 of release 4.0's default draw, ``shadow_stale`` stuck at 0
      - a restart 2 to 5 cycles after a start whose gain word reached the preset registers in the cycle before it runs its update on the old gains and gap
-     - ``order_free_gain``
+     - ``order_free_gain`` on release 4.0's RTL. The present RTL keeps that write off the preset registers, and no run catches the mutant (Bad inputs for the bench)
 
 The three survivors change no port in any cycle. The check's own proof did not
 decide them within its time limit, so we give ours, which are by reading the
@@ -1862,7 +2016,8 @@ the table no longer fails. In a probe on the fixed predictor it passed
 ``review_predictor``, ``short_dwells`` and ``stale_dwells`` (also with the
 restarts after the landed read), since the only updates that it changed were
 those of stale starts. The run ``order_free_gain`` was added for it and
-catches it again (predictor.sv:423 in the mutant table and the bad inputs).
+caught it again on release 4.0's RTL (predictor.sv:423 in the mutant table
+and the bad inputs).
 
 The register group gate checkers and the stage compares were seen to fail on
 these copies of rtl/, each with the ``reset`` run of the extra bench or the
@@ -1932,8 +2087,6 @@ these copies of rtl/, each with the design's own bench and the run that its
      - ``MISMATCH cycle 25605: 1 dwell records and 0 readback records still due after 4000 cycles``
    * - tests/cases/bench_stale_window_short.patch, ``stale_dwells``
      - ``MISMATCH cycle 23132: smp_out sample 2: expected I 4 Q -1 tuser 0, got I -1 Q 4 tuser 0``
-   * - tests/cases/bench_shadow_stale_stuck.patch, ``order_free_gain``
-     - ``MISMATCH cycle 9167: smp_out sample 2: expected I 436 Q -238 tuser 0, got I -319 Q 381 tuser 0``
 
 The FIFO case is found only when the drain after its handshake runs out of
 time, about 4,000 cycles after the lost record. The stale-window case ends
@@ -1943,21 +2096,20 @@ shows it. In a probe, a copy that keeps ``nco_frequency`` through a reset
 failed the new ``reset`` step too (first there at cycle 7559), after an
 earlier step of the run had failed.
 
-The shadow-stale case is the mutant ``shadow_stale`` stuck at 0
-(predictor.sv:423 of the present default draw). Without the term the shadow
-registers do not take the preset words in the cycle after a transfer that
-blocked a preset change. At its first placement, a gain write to entry 1
-reached the preset registers in the cycle before the entry's start, and the
-restart 2 cycles on ran its update on the old gains and gap. Entry 1's next
-visit, six dwells later, shows the written-back state at sample 2. Each
-placement alone (restart 2, 3, 4 or 5 cycles on) also fails the copy, first
-at cycles 9167 to 9170. With the header handed over one cycle earlier, so
-that the preset registers take the write two cycles before the start, the
-copy passed the first placement: the start's own transfer then takes the new
-word from the shadow registers. The single placements and the earlier header
-were probe runs that are not kept. On the same copy the ten other runs of
-the design's bench pass, so among them ``order_free_gain`` alone catches
-the mutant. We did not run the extra bench on the copy.
+The shadow-stale case was the mutant ``shadow_stale`` stuck at 0
+(predictor.sv:423 of release 4.0's default draw). Without the term the
+shadow registers do not take the preset words in the cycle after a transfer
+that blocked a preset change. ``order_free_gain`` caught it on release 4.0's
+RTL, where a gain write reached the preset registers in the cycle of the
+entry's start and the restart ran its update on the old gains and gap. The
+present RTL keeps a write in that cycle off the preset registers, and the
+copy passed all twelve runs of both configurations in a probe that is not
+kept. By our reading of the predictor, which no prover has checked, a
+preset change can now meet a transfer only where a stale start's read
+lands, and the write-back of a stale start and of its restarts is
+cancelled, so the shadow words that the mutant leaves never reach an
+entry. The case now keeps the shadow registers from following a host gain
+write to the next entry (Steps for the five RTL mends).
 
 The formal proofs of the survivors fail on their own bad inputs (Mutation
 check, Proofs of the survivors).
