@@ -181,10 +181,10 @@ arithmetic needs the same change there.
        stages and the field sums.
      - ``turn_valid`` to ``correction_valid``
    * - history port, ``u_phase_capture_gate``, ``u_timing_capture_gate``
-     - every cycle but the one after a read of the phase RAM, or the second
-       one after a read of the timing RAM (an enable with ``history_write``
-       low). These are the cycles two and three after the read is issued.
-     - ``read_flight[2]`` and ``read_flight[3]``, when the readback words
+     - every cycle but the one after a read of that RAM (an enable with
+       ``history_write`` low), the second one with two-cycle reads. This is
+       the cycle two (three) after the read is issued.
+     - ``read_flight[2]`` (``read_flight[3]``), when the readback words
        take the captures
 
 With ``+gate_idle_counts`` a run also prints each gate's idle cycles and
@@ -712,8 +712,7 @@ Every other run kept its cycle count. ``read_collisions`` now stands at
 
 The extra bench of the derivative's sign-off configuration runs the same
 twelve, ``read_collisions`` included, with ``+gate_checks``. The extra bench
-of ``contrail_bht`` keeps its eleven, although ``read_collisions`` now
-passes there too.
+of ``contrail_bht`` runs them too.
 
 ``make bench-cases`` runs every tests/cases/bench_*.patch in both
 configurations (``CONFIG=contrail_bht_512`` for the derivative, with the
@@ -923,7 +922,7 @@ it with the bound checkers, which saw 762 reads of each predictor RAM in
 capture (``make CONFIG=contrail_bht_512 checker-cases``, whose RTL run of
 ``read_collisions`` took 276,321 cycles).
 
-On ``contrail_bht`` the step passes too (``--out build/post256``). The
+On ``contrail_bht`` the step passes too (``--out build/last_contrail_bht``). The
 probes in cycles 7 to 10 of the try whose enable takes effect in the cycle
 of the divide's read run stale and those in cycles 11 to 13 tracked, as the
 table above gives, and the probes of the other tries in cycle 12 run
@@ -1017,20 +1016,17 @@ reset. The wrapper's ``DEPTH`` sets the capture edge:
    * - four macros, ``DEPTH`` 512
      - ``E + 2``
      - the capture loads at ``E + 2`` of every read and at no other edge, and the macro takes no access at ``E + 1``
-   * - ``u_history_phase_ram``, ``DEPTH`` 256
+   * - ``u_history_phase_ram``, ``u_history_timing_ram``, ``DEPTH`` 256
      - ``E + 1``
      - the capture loads at ``E + 1`` of every read and at no other edge
-   * - ``u_history_timing_ram``, ``DEPTH`` 256
-     - ``E + 2``
-     - as for ``DEPTH`` 512
    * - ``u_state_ram``, ``u_gain_ram``, ``DEPTH`` 256
      - ``E + 1``
      - nothing. Release 3.1's captures have no gate of their own and load at every edge of the predictor's clock.
 
-So in ``contrail_bht`` the checker holds release 3.1's own capture edges. The
-history port takes the timing word a cycle after the phase word there, as
-Gated stages above describes, which is why the timing row differs from the
-specification's one-cycle reads. The run ends with a ``RESULT`` line of reads
+So in ``contrail_bht`` the checker holds both history captures to the
+specification's one-cycle reads. Release 3.1's timing capture loaded at
+``E + 2``, until the history port came to write both words of a record in
+one cycle, which could then write the timing RAM at ``E + 1``. The run ends with a ``RESULT`` line of reads
 and checked edges for each macro, and it fails when a wrapper or a capture
 gate of the configuration has no checker. The two predictor capture gates of
 the derivative also count among the register group gates (98 in the
@@ -1290,7 +1286,10 @@ sign-off runs.
      - ``read_collisions``, ``MISMATCH cycle 262302: smp_out sample 2: expected I -8 Q -14 tuser 0, got I 11 Q -12 tuser 0``
      - ``MISMATCH cycle 262185`` (bad inputs above)
 
-The first five put a defect back. The shadow case takes the place of the
+The first five put a defect back. tests/cases/gate_timing_capture_early.patch
+moved to the line of the present timing capture with the same fault, and
+``make checker-cases`` catches it at cycle 4146 in ``contrail_bht`` and
+4147 in the derivative. The shadow case takes the place of the
 mutant ``shadow_stale`` stuck at 0, which no run catches on the present RTL
 (Bad inputs for the bench). The last case planted its fault in the
 derivative's two-cycle branch alone, and ``make ci`` and ``make signoff``
@@ -1305,10 +1304,12 @@ Runs of the present tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 We ran ``signoff run signoff/contrail_bht.toml --only
-lock,design,bench,coverage,mutants -j 3 --out build/final256``, and the same
-with signoff/contrail_bht_512.toml (``--out build/final512``). Every run of
-both configurations passes, in the design's own bench and in the extra
-bench. The derivative's groups pass. Those of ``contrail_bht`` end in
+lock,design,bench,coverage,mutants -j 3 --out build/last_contrail_bht``, and
+the same with signoff/contrail_bht_512.toml (``--out
+build/last_contrail_bht_512``). Every run of both configurations passes, in
+the design's own bench and in the extra bench, whose twelve runs now
+include ``read_collisions`` in ``contrail_bht`` too. The derivative's
+groups pass. Those of ``contrail_bht`` end in
 ``FAIL`` on tb/pending alone, whose rows for ``read_collisions``, coverage
 and mutants list release 3.1's erratum, which no longer fails (``nothing
 fails under the pending row``).
@@ -1374,11 +1375,11 @@ Against release 4.0's tree, ``backpressure`` grew by 1,312 cycles,
 ``order_free_gain`` by 25,636. Every other run kept its count.
 ``read_collisions`` stands at 69% of the watchdog of 400,000 cycles. The
 twelve runs of the sign-off build, started one after another from the
-command lines of its log, took 21.8 s together in ``contrail_bht`` and
-25.2 s in the derivative, against 18.8 s and 21.9 s for release 4.0's tree
-in the same measurement (``--out build/base256`` and ``build/base512``),
-on a machine that other jobs shared (load average 5 to 9). The sign-off
-command allows 40 s.
+command lines of its log, took 16.8 s together in ``contrail_bht`` and
+21.6 s in the derivative, against 17.1 s and 16.7 s for release 4.0's tree
+in the same measurement (``--out build/base256`` and ``build/base512``,
+where ``contrail_bht``'s ``read_collisions`` stopped at its 25th mismatch).
+The load average was below 2. The sign-off command allows 40 s.
 
 .. list-table::
    :header-rows: 1
