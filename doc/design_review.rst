@@ -658,7 +658,7 @@ R1 and R3. Its faults are rows R1 to R7.
      - Two dwell records in consecutive cycles (a dwell start on two consecutive valid samples while a search is pending) write the first record's first word, then the second's first word, then the second's second word: the first record's history entry keeps an old timing word. This is in release 3.1.
      - medium
      - None in release 4.0, whose ``contrail_bht`` kept release 3.1's RTL. Release 4.1 mends it in both blocks: each history RAM has its own write data register, and a record writes both words in one cycle (row M4).
-     - ``readback`` writes chains of two and three records in consecutive cycles and reads them back against the model, which follows the stated behaviour (verification document, Records in consecutive cycles)
+     - ``readback`` writes chains of two, three and five records in consecutive cycles over addresses that hold older records and reads them back against the model, which keeps both words of every record; the bad input ``bench_history_timing_word_dropped.patch`` (verification document, Records in consecutive cycles, and Bad inputs of the mends)
    * - R4
      - The plan put the readback record's address at bits 71:64, where the plan entry stands; the sequence number is at bits 79:72.
      - medium
@@ -679,3 +679,85 @@ R1 and R3. Its faults are rows R1 to R7.
      - low
      - 1,733 um quoted; it fits the core of about 1,853 um.
      - the floorplan check's width
+
+Release 4.1
+-----------
+
+Release 4.1 mends five faults of the RTL in both blocks and times the scan
+enable (specification, Release 4.1). Its first plan fixed release 3.1's
+tracking-enable erratum in metal on ``contrail_bht``'s layout and left the
+derivative unchanged. One reader reviewed that plan against the
+requirements and the project, and found rows E1 to E4. The plan then grew
+to the five mends in both blocks, which need more registers than the
+layout's spares hold, so both blocks are laid out again from the changed RTL
+and no metal change is made. A second reader with no part in the work got
+the requirements, the specification, the interface document and the
+change, worked each mend cycle by cycle through the RTL in both
+configurations, simulated the bench with the bound checkers and planted
+copies of the RTL, and timed the new nets on the first layout. Its faults
+are rows M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - Once rtl/predictor.sv holds the fix, ``make`` synthesizes and places the new RTL from scratch, and the released database can only come from the history, against the requirements' rule for an ECO.
+     - high
+     - The plan no longer makes an ECO. Both blocks are laid out again from the RTL in the tree, and release 4.0's layouts are rebuilt from its commit (617ac78).
+     - ``make signoff`` from a fresh clone
+   * - E2
+     - A fingerprint regenerated in the commit that changes the RTL cannot fail on that change, and the bench and model are free to follow it.
+     - medium
+     - The fingerprint of release 4.1's netlist is written in a commit of its own after the RTL's. The change itself is held by the bench: each mend has a step that fails on release 4.0's RTL and a bad input that undoes the mend.
+     - ``make check-fingerprint`` with its bad inputs; ``make bench-cases`` and ``make collision-cases`` in both configurations
+   * - E3
+     - The layout check against release 3.1 fails by construction once the layout changes.
+     - medium
+     - That check leaves ``make signoff`` with the other checks against release 3.1, which pass at commit 617ac78. The new layouts are judged by the whole sign-off and our own checks.
+     - ``make signoff``
+   * - E4
+     - An equivalence run of the mended RTL against the unmended one ends undecided, since the difference lies behind registers that have no partner.
+     - medium
+     - No such run is made. The steps that fail on release 4.0's RTL are the evidence (verification document).
+     - the bench's steps for the five mends
+   * - M1
+     - The locked limits include a configuration for a change in metal only on ``contrail_bht``'s released layout, but the plan lays the block out again. The mends add 91 flip-flops (64 write data bits and 3 more tag bits in each of 9 pilot stages), against 36 spare flip-flops in the layout.
+     - high
+     - The limits file stands in signoff/ for the lock check, and no configuration includes it. Both blocks are laid out again; the README says so.
+     - ``signoff run --only lock`` on both configurations
+   * - M2
+     - In ``contrail_bht`` a readback read issued in the cycle of an estimate is read at edge E, the record's words are written at E + 1 and the timing word was captured at E + 2, so the timing RAM took a write between its read and its capture. The bound checkers fail ``read_collisions`` (``u_history_timing_ram accessed (write) at the edge between a read and its capture``), but contrail_bht's extra bench did not run that test, and the result leaned on the macro's outputs holding through a write, which its datasheet does not state.
+     - medium
+     - Both history captures load at E + 1 in ``contrail_bht`` (in the derivative both already load at E + 2), the checkers hold the timing RAM to that edge, and ``contrail_bht``'s extra bench runs ``read_collisions``.
+     - ``read_collisions`` with the bound checkers on both configurations
+   * - M3
+     - No test pins the tag's width: a copy that compares three of its four bits passes ``review_pilot``, since no trial puts eight or more starts in the 11 cycles.
+     - medium
+     - Trials with 8 and 10 starts after a pilot field, 10 being the most that can change the tag before the correction lands, and a bad input with a 3-bit compare.
+     - ``review_pilot``; ``make bench-cases``
+   * - M4
+     - The scan enable was still held constant in every mode.
+     - medium
+     - Mode ``shift`` times it as an input (specification, Clocks, reset and test; integration notes, Scan enable).
+     - our timing in shift at both corners with fill; the sign-off command's shift mode
+   * - M5
+     - The first synthesis of release 4.1's ``contrail_bht`` gave exactly 35,200 logic cells, the release target's ceiling, so any further cell would fail it.
+     - low
+     - The target stays. The synthesis after M2's fix gives 34,904.
+     - ``make check-targets``
+   * - M6
+     - The first route and the first repair of ``contrail_bht`` leave 6 gcell edges 7 tracks over the adjusted capacity; only the last route, with half of Metal2 in reserve, ends with none, so the figure is met by a smaller reserve and not by fewer wires.
+     - low
+     - The run record says so. The reserve only speeds detailed routing, which ends with no violation.
+     - ``make check-targets``; the router's DRC count
+   * - M7
+     - The specification still gave 72 write registers and 142 nets at 55% for the history bus, and 140 nets through the derivative's inner gap; review rows P1, P2 and D3 named checks that ``make signoff`` no longer runs.
+     - low
+     - Figures brought up to the two write data buses (136 registers, about 206 nets at 80% of one mouth's tracks, about 204 nets through the gap) and the rows' test columns marked as run through release 4.0.
+     - the floorplan check's register count

@@ -529,7 +529,8 @@ write-back is cancelled and the host's value stands. A short dwell's update is
 dropped, and a stale start's write-back is cancelled (Dwell boundaries).
 
 A dwell of the same entry that starts in cycle 35 or later, cycle 0 being the
-last sample of its predecessor's window, takes the update. With a
+last sample of its predecessor's window, takes the update, unless it is a
+restart, which keeps the words of the dwell that it restarts. With a
 ``PLAN_LENGTH`` of 1, one that starts before the write-back has landed, an
 aborting start included, takes the words from before it, and its own
 write-back replaces it.

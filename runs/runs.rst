@@ -419,6 +419,48 @@ after detailed routing. Area is cell area without fill.
      - 749,988
      - the derivative's layout of release 4.0; 21.23 mW, skew 0.112 ns and IR drop 0.50% by sign-off,
        18.45 mW and skew 0.140 ns own with fill (:doc:`first_enable_512`, :doc:`release_4_0`)
+   * - 44 contrail_bht, release 4.1's first mends
+     - GDS
+     - +0.192 / 0 flow at global route
+     - +0.057 flow at global route
+     - 2 edges, 3 tracks after the last route
+     - 0
+     - not kept
+     - Metal2 edges over beside the stack's east edge at the gain RAM's corners (:doc:`layout_4_1`)
+   * - 45 contrail_bht_512, release 4.1's first mends
+     - GDS, our timing with fill
+     - +0.174 / 0 flow at global route, +0.221 / 0 flow with fill
+     - +0.081 flow with fill
+     - 0
+     - 0
+     - not kept
+     - replaced by run 47 with the flow's last Metal2 reserve of 0.5 (:doc:`layout_4_1`)
+   * - 46 contrail_bht, last route's Metal2 reserve 0.5
+     - GDS
+     - +0.192 / 0 flow at global route
+     - +0.057 flow at global route
+     - 0
+     - 0
+     - not kept
+     - superseded by the history capture change of review row M2 (:doc:`layout_4_1`)
+   * - 47 contrail_bht_512, last route's Metal2 reserve 0.5
+     - GDS, sign-off's layout and timing groups
+     - +0.174 / 0 flow at global route, +0.205 / 0 flow with fill, +0.303 sign-off
+     - +0.081 flow with fill, +0.079 sign-off
+     - 0
+     - 0
+     - 756,242
+     - the derivative's layout of release 4.1, which the history capture change leaves unchanged;
+       21.33 mW, skew 0.107 ns and IR drop 0.49% by sign-off, 18.55 mW own with fill (:doc:`layout_4_1`)
+   * - 48 contrail_bht, history captures at one edge, SRAM clock leaf before a gate
+     - GDS, sign-off's layout and timing groups
+     - +0.032 / 0 flow at global route, +0.182 / 0 flow with fill, +0.328 sign-off
+     - +0.070 flow with fill, +0.084 sign-off
+     - 1 edge, 1 track after the last route (open)
+     - 0
+     - 758,570
+     - ``contrail_bht``'s layout of release 4.1, in release 3.0's outline; 22.06 mW, skew 0.114 ns and
+       IR drop 0.22% by sign-off, 19.33 mW own with fill (:doc:`layout_4_1`)
 
 Release 1.1
 -----------
@@ -596,3 +638,7 @@ which the derivative's first ``--record`` run then wrote. Run 40 kept run
 38's rows on run 39's netlist as a control (:doc:`layout_512`). The release
 record, :doc:`release_4_0`, compares the derivative with release 3.1.
 
+Runs 44 to 48 laid both blocks out again from release 4.1's RTL, ``contrail_bht``
+on 4 threads and the derivative on 8 (:doc:`layout_4_1`). Their figures at
+global route come from the stage's own report, and runs 47 and 48 also ran
+the sign-off command's layout and timing groups.
