@@ -1528,9 +1528,11 @@ the rising edge after the bench's last cycle. Only the default
 Release 3.1's configuration
 ---------------------------
 
-The RTL, bench and model now change for the derivative ``contrail_bht_512``,
-and ``contrail_bht`` must stay release 3.1's (commit 0ca3839). Beside the
-lockstep above, four checks show it. ``check-fingerprint`` runs in ``make
+Through release 4.0 the RTL, bench and model changed for the derivative
+``contrail_bht_512``, and ``contrail_bht`` had to stay release 3.1's (commit
+0ca3839). Release 4.1 changes its function, so the fingerprint is now
+release 4.1's and the other checks below leave ``make signoff``; they pass
+at commit 617ac78. Beside the lockstep above, four checks showed it. ``check-fingerprint`` runs in ``make
 ci`` and ``make signoff``; the others need the commit in the history and run
 in ``make signoff`` only. The results are those of the tree that added them,
 whose RTL equals release 3.1's.
