@@ -319,8 +319,8 @@ Runs
        cycle of the pilot loop, the landing cycle included; every pilot format
        over two fields with an 18 degree phase error, so that each correction
        changes the output, and a one-cycle gap before every on-time sample of
-       the second field. Last, two and four dwell starts after a pilot field
-       (Pilot corrections over several starts).
+       the second field. Last, two, four, eight and ten dwell starts after a
+       pilot field (Pilot corrections over several starts).
      - 4, 6, 17
    * - ``short_dwells``
      - Six plan entries with distinct words and gains, each visited by full
@@ -1179,17 +1179,27 @@ pilot gain of 1000 and a window start of 10, with ``pilot_enable`` set. Its
 locked dwells carry a carrier phase that puts 0.7 rad of error on the pilot
 fields, with a valid sample in every cycle. After the last on-time sample
 ``t`` of field 0 come starts at ``t+1`` and ``t+2``, at ``t+3`` and
-``t+8``, at ``t+2`` and ``t+8`` (a stale start), and at ``t+1`` to ``t+4``.
+``t+8``, at ``t+2`` and ``t+8`` (a stale start), at ``t+1`` to ``t+4``, at
+``t+1`` to ``t+8`` and at ``t+1`` to ``t+10``.
 The last dwell runs 40 samples, so a correction that lands shows from
 ``t+12`` on. The model discards the correction at the first start, and the
 step requires it to.
 
 Release 4.0's one-bit dwell tag came back after two or four starts, so the
-correction landed and turned the new dwell. The step does not reach three
-starts, a second start at ``t+9`` to ``t+11`` (the start then clears the
-loop gain stage itself), a cycle without a valid sample in the loop, fields
-after the first, or a plan of several entries, where a correction that got
-through would take the new dwell's pilot gain.
+correction landed and turned the new dwell. Eight starts bring bits 2:0 of
+the tag back, and a copy whose NCO compares only those bits fails at sample 4
+of the last dwell in both configurations. Eight is the most that can matter:
+in probes that are not kept, copies that also pass a correction after exactly
+nine or ten starts passed the step, since a start at ``t+9`` clears the loop
+gain stage and one at ``t+10`` loads the NCO in the landing cycle. The step
+does not reach three starts, a cycle without a valid sample in the loop,
+fields after the first, or a plan of several entries, where a correction that
+got through would take the new dwell's pilot gain. With the new trials
+``review_pilot`` runs 85,835 cycles in both configurations (82,065 before).
+Every run passes in both configurations (``signoff run ... --only
+lock,design,bench``, ``--out build/t256`` and ``build/t512``), and the twelve
+runs of each build, started one after another from the command lines of its
+log, took 18.4 s and 19.7 s at a load average of about 8.
 
 Writes in the cycle of a tracked start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1267,6 +1277,9 @@ sign-off runs.
    * - bench_pilot_tag_one_bit.patch: the NCO compares bit 0 of the tag only
      - ``review_pilot``, ``MISMATCH cycle 76321: smp_out sample 10: expected I -354 Q 1 tuser 0, got I -274 Q 224 tuser 0``
      - the same
+   * - bench_pilot_tag_three_bits.patch: the NCO compares bits 2:0 of the tag only
+     - ``review_pilot``, ``MISMATCH cycle 83847: smp_out sample 4: expected I -354 Q 1 tuser 0, got I -274 Q 224 tuser 0``
+     - the same
    * - bench_preset_write_at_start.patch: a write granted in the cycle of a tracked start reaches the preset registers
      - ``order_free_gain``, ``MISMATCH cycle 9167: smp_out sample 2: expected I 462 Q -217 tuser 0, got I -509 Q 33 tuser 0``
      - the same
@@ -1286,7 +1299,7 @@ sign-off runs.
      - ``read_collisions``, ``MISMATCH cycle 262302: smp_out sample 2: expected I -8 Q -14 tuser 0, got I 11 Q -12 tuser 0``
      - ``MISMATCH cycle 262185`` (bad inputs above)
 
-The first five put a defect back. tests/cases/gate_timing_capture_early.patch
+The first six but the three-bit tag put a defect back. tests/cases/gate_timing_capture_early.patch
 moved to the line of the present timing capture with the same fault, and
 ``make checker-cases`` catches it at cycle 4146 in ``contrail_bht`` and
 4147 in the derivative. The shadow case takes the place of the
