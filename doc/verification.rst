@@ -1425,14 +1425,24 @@ survivors of release 4.0 (Proofs of the survivors).
 predictor.sv:492 is ``shadow_stale`` stuck at 0, which
 ``order_free_gain`` caught on release 4.0's RTL. The check's proof did not
 decide it. By our reading of the predictor it changes no port, and no
-prover has checked that. A preset change that a transfer blocks now comes
-only from a read that lands during the transfer of a stale start or its
-restart, whose write-back is cancelled, or from a host write or write-back
-after a tracking enable has ended the divide early. The read of that
-enable then lands after the transfer and loads the shadow again, unless a
-state and a gain write hit the entry in the same cycle before it. The
-transfer ends too early for that in every order we found. No test was
-written for it.
+prover has checked that. A transfer ends at most four cycles after the
+last tracked start in it, and that start's divide holds writes off the
+preset registers for five, so no host write or write-back changes them
+during a transfer. A tracking enable, which alone ends a divide early,
+comes at least two cycles after a tracked start, since another register
+packet must clear the enable first, and its read holds the RAMs in the next
+cycle, so a write after it reaches the presets only after the transfer. A
+preset change that a transfer blocks is therefore a read that lands during
+the transfer of a stale start or its restart, whose write-back is
+cancelled. Every start before the next read that lands outside a transfer,
+which loads the shadow again, is a stale start or a restart too. A probe
+that is not kept ran the twelve runs of both configurations with the
+mutant's shadow beside the design's: the two differed at 58 transfers, in
+``review_predictor`` and ``stale_dwells``, all of dwells whose write-back
+was cancelled, and no write-back came from their words. No test was
+written for it. With the eight and ten starts of ``review_pilot``, the
+default draw on ``contrail_bht`` (``--only mutants``, ``--out build/m256``)
+again catches 27 of 30 and 20 of 20 with the same three survivors.
 
 Release 2.0
 -----------
