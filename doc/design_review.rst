@@ -739,8 +739,8 @@ are rows M1 to M7.
    * - M3
      - No test pins the tag's width: a copy that compares three of its four bits passes ``review_pilot``, since no trial puts eight or more starts in the 11 cycles.
      - medium
-     - Trials with 8 and 10 starts after a pilot field, 10 being the most that can change the tag before the correction lands, and a bad input with a 3-bit compare.
-     - ``review_pilot``; ``make bench-cases``
+     - Trials with 8 and 10 starts after a pilot field, and a bad input with a 3-bit compare, which the 8-start trial catches. After a ninth start the correction is already cleared before the NCO, so the 10-start trial checks the discard alone.
+     - ``review_pilot``; ``make bench-cases`` (``bench_pilot_tag_three_bits.patch``)
    * - M4
      - The scan enable was still held constant in every mode.
      - medium
