@@ -346,7 +346,7 @@ Collisions
    * - a host write to the state word of the entry of the current dwell, after the dwell start
      - The dwell's write-back is cancelled, whether it was still due or the host write follows it. The host's value stands.
    * - a host write to the next entry before its dwell starts
-     - The preset registers take the written word, and the dwell starts with it, when the handshake of the entry's last data word is 16 or more cycles before the dwell start. Within those 16 cycles the order is free: either the dwell starts with the new word (and its update is written back as usual), or it starts with the old one and the write counts as after the start, and then goes to the RAM only, so a restart or stale start during the divide takes the words that the dwell started with. A stale start (below) takes the words that the preset registers hold, and its write-back is cancelled.
+     - The preset registers take the written word, and the dwell starts with it, when the handshake of the entry's last data word is 16 or more cycles before the dwell start. Within those 16 cycles the order is free: either the dwell starts with the new word (and its update is written back as usual), or it starts with the old one, and the write then counts as after the start and goes to the RAM only, so a restart or stale start during the divide takes the words that the dwell started with. A stale start (below) takes the words that the preset registers hold, and its write-back is cancelled.
    * - a host write to the gain word of the current dwell's entry
      - It applies from the entry's next dwell. The current dwell keeps the words it started with.
    * - a dwell start during a search
