@@ -252,10 +252,12 @@ power-breakdown:
 	  case $$name in \
 	  *.instances.sed) mkdir -p $$folder/power $$folder/activity; \
 	    sed -f $$case $(SIGNOFF_DIR)/power/instances.tsv > $$folder/power/instances.tsv; \
+	    cmp -s $(SIGNOFF_DIR)/power/instances.tsv $$folder/power/instances.tsv && { echo "$$case: changes nothing"; exit 1; }; \
 	    ln -s $(abspath $(SIGNOFF_DIR))/activity/activity.tcl $$folder/activity/activity.tcl;; \
 	  *.activity.sed) mkdir -p $$folder/power $$folder/activity; \
 	    ln -s $(abspath $(SIGNOFF_DIR))/power/instances.tsv $$folder/power/instances.tsv; \
-	    sed -f $$case $(SIGNOFF_DIR)/activity/activity.tcl > $$folder/activity/activity.tcl;; \
+	    sed -f $$case $(SIGNOFF_DIR)/activity/activity.tcl > $$folder/activity/activity.tcl; \
+	    cmp -s $(SIGNOFF_DIR)/activity/activity.tcl $$folder/activity/activity.tcl && { echo "$$case: changes nothing"; exit 1; };; \
 	  *.*) echo "$$case: no kind of bad input"; exit 1;; \
 	  *) folder=$$case;; \
 	  esac; \
@@ -611,13 +613,14 @@ check-timing-cases:
 # clock skew and power by sign-off, logic cells at synthesis, the global
 # route's overflow and the die area against their targets; a miss listed in
 # signoff/pending is open, not failed. Each bad input in tests/cases, named
-# targets_FIGURE, replaces one input and must fail that figure: a .sed script
+# targets_FIGURE, replaces one input and must fail that figure, with no
+# pending row to hold it open: a .sed script
 # edits the sign-off report, and a .outline, .synth or .route file stands for
 # the outline report, the synthesis counts or the global route's figure. A
 # derivative's own case of the same name in tests/cases/CONFIG replaces it.
 SIGNOFF_REPORT ?= $(SIGNOFF_DIR)/report.json
 release_targets = python3 scripts/release_targets.py --signoff-report $(1) --outline $(2) --synth-counts $(3) \
-  --route-overflow $(4) --block $(CONFIG)
+  --route-overflow $(4) --block $(CONFIG) $(5)
 $(BUILD)/route_overflow.txt: $(BUILD)/global_route.odb
 	$(call route_overflow,$(BUILD)/global_route.log,$@)
 # a last route that is incremental over an overflow gives no count, and run
@@ -638,7 +641,7 @@ check-targets: $(BUILD)/route_overflow.txt
 	  *.route) route=$$case;; \
 	  *) echo "$$case: no kind of bad input"; exit 1;; \
 	  esac; \
-	  if $(call release_targets,$$report,$$outline,$$synth,$$route) > $(BUILD)/case_targets.txt \
+	  if $(call release_targets,$$report,$$outline,$$synth,$$route,--pending /dev/null) > $(BUILD)/case_targets.txt \
 	    || ! grep -q "^FAIL $$figure:" $(BUILD)/case_targets.txt; then \
 	    echo "$$case: not caught on $$figure"; exit 1; \
 	  fi; \
