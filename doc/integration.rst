@@ -12,8 +12,10 @@ holds both blocks of release 4.0 with five faults of the RTL mended in both
 in the change sections, the latest first. Function and ports are described
 in *Contrail-BHT specification* and *Contrail-BHT interface*.
 
-Release 4.0 is the tree of commit 617ac78, release 3.1 that of commit
-0ca3839, release 3.0 that of commit adc7723, release 2.0 that of commit
+Release 4.1 is the tree of commit 451086f. From a fresh clone of it with an
+empty build folder, ``make signoff`` gave SIGNOFF PASS for both blocks and
+built both sets of views. Release 4.0 is the tree of commit 617ac78, release
+3.1 that of commit 0ca3839, release 3.0 that of commit adc7723, release 2.0 that of commit
 80bbaff, release 1.2 that of commit db0061f, release 1.1 that of commit
 7c2382f and release 1.0 that of commit 34ff4a1; each is rebuilt by checking
 out its commit and running ``make signoff`` there (release 1.2's rebuilds

@@ -2392,5 +2392,8 @@ The mode ``shift`` also times ``scan_en`` as an input (Clocks, reset and
 test). The function is otherwise release 4.0's, and so are the ports, the
 modes, the clock and the latencies. Both blocks are laid out again from the
 new RTL (runs/layout_4_1.rst): ``contrail_bht`` in release 3.0's outline
-(run 48) and the derivative in release 4.0's (run 47). Release 4.0 is
-rebuilt by checking out commit 617ac78.
+(run 48) and the derivative in release 4.0's (run 47). Release 4.1 is the
+tree of commit 451086f. From a fresh clone of it with an empty build folder,
+``make signoff`` gave SIGNOFF PASS for both blocks, and both sets of views
+were built there (runs/release_4_1.rst). Release 4.0 is rebuilt by checking
+out commit 617ac78.

@@ -88,3 +88,32 @@ The derivative's sign-off run on run 47 timed ``shift`` with ``scan_en``
 still held, before the shift constraints changed; its ``func`` figures do
 not depend on that. ``make signoff`` runs the whole sign-off on both blocks
 with the present constraints.
+
+Sign-off
+--------
+
+Release 4.1 is the tree of commit 451086f. We cloned it fresh beside the
+locked limits, with an empty build folder, and ran ``make signoff``:
+
+::
+
+  SIGNOFF PASS contrail_bht: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS contrail_bht_512: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Both final DEFs and GDSs are byte for byte those of runs 48 and 47, and both
+sets of views were built. ``contrail_bht``'s release targets gave the
+overflow as open (signoff/pending), every other target passing. Two of our
+own checks failed on their bad inputs alone, and ``make signoff`` therefore
+ended with exit 1:
+
+* ``tests/cases/power_breakdown_cell.instances.sed`` planted a register size
+  that run 48's netlist already had, so it changed nothing and was not
+  caught;
+* ``tests/cases/targets_global_route_overflow.route`` was held open by
+  ``contrail_bht``'s pending overflow row instead of failing.
+
+Commit 599c02f mends both: the cell case swaps the register between its two
+sizes, a case that changes nothing fails as such, and the targets' bad
+inputs run with no pending row. ``make power-breakdown check-targets`` then
+passed on run 48's sign-off folder, every case caught. The sign-off
+command's release run (``--release``) was not run on either block.
