@@ -104,7 +104,7 @@ Both final DEFs and GDSs are byte for byte those of runs 48 and 47, and both
 sets of views were built. ``contrail_bht``'s release targets gave the
 overflow as open (signoff/pending), every other target passing. Two of our
 own checks failed on their bad inputs alone, and ``make signoff`` therefore
-ended with exit 1:
+ended with exit 2, after 3 h 1 min on a machine shared with other runs:
 
 * ``tests/cases/power_breakdown_cell.instances.sed`` planted a register size
   that run 48's netlist already had, so it changed nothing and was not
