@@ -928,7 +928,7 @@ block name (``g_offset[k]``, ``g_broadcast[g]``, ``g_entry[i]``).
      - a valid sample (``smp_in_tvalid``)
      - every cycle with ``smp_in_tvalid`` low
    * - sample input, ``u_dwell_gate``
-     - the dwell words ``dwell_*`` (131)
+     - the dwell words ``dwell_*`` (134)
      - a dwell start (``start_now``)
      - every cycle without a valid sample with ``smp_in_tuser`` high
    * - NCO, ``u_rate_gate``
@@ -992,7 +992,7 @@ block name (``g_offset[k]``, ``g_broadcast[g]``, ``g_entry[i]``).
        ``product_valid``, ``rounded_valid``)
      - every cycle in which the stage before holds no dump
    * - pilot tracker, ``u_first_gate``
-     - ``first_index``, ``armed_tag`` (15)
+     - ``first_index``, ``armed_tag`` (18)
      - an arm outside a dwell-start cycle (``first_load``)
      - every other cycle
    * - pilot tracker, ``u_countdown_gate``
@@ -1006,7 +1006,7 @@ block name (``g_offset[k]``, ``g_broadcast[g]``, ``g_entry[i]``).
    * - pilot tracker, ``u_turn_gate``, ``u_early_gate``, ``u_middle_gate``,
        ``u_late_gate``, ``u_error_gate``, ``u_correction_gate``
      - the data and tag registers of the five CORDIC stages and of the
-       correction output (44, 76, 76, 66, 17, 27)
+       correction output (47, 79, 79, 69, 20, 30)
      - a field result in the stage before (``field_valid``, ``turn_valid``,
        ``early_valid``, ``middle_valid``, ``late_valid``, ``error_valid``)
      - every edge of the unit's gated clock at which the stage before holds
@@ -1081,9 +1081,13 @@ block name (``g_offset[k]``, ``g_broadcast[g]``, ``g_entry[i]``).
      - readback scan address and count (16)
      - a readback header taken or a scan step
      - while no readback runs, and while a read is in flight or a record waits
-   * - history port, ``u_address_gate``, ``u_write_data_gate``
-     - ``history_address`` (8), ``history_write_data`` (64)
-     - a dwell record written or a readback read issued, a history write
+   * - history port, ``u_address_gate``
+     - ``history_address`` (8)
+     - a dwell record written or a readback read issued
+     - every other cycle
+   * - history port, ``u_write_data_gate``
+     - ``phase_write_data``, ``timing_write_data`` (128)
+     - a dwell record written
      - every other cycle
    * - history port, ``u_fill_gate``
      - ``fill`` (9)
@@ -1091,8 +1095,8 @@ block name (``g_offset[k]``, ``g_broadcast[g]``, ``g_entry[i]``).
      - between dwell records and once 256 are held
    * - history port, ``u_phase_capture_gate``, ``u_timing_capture_gate``
      - the two RAM capture registers (64 each)
-     - the second and the third cycle after a readback read is issued
-       (``read_flight[1]``, ``read_flight[2]``)
+     - the second cycle after a readback read is issued (``read_flight[1]``),
+       the third in ``contrail_bht_512`` (``read_flight[2]``)
      - every other cycle
    * - history port, ``u_phase_word_gate``, ``u_timing_word_gate``
      - the two readback words (64, 63)
@@ -2043,10 +2047,9 @@ registers two cycles for setup and one for hold, in every mode. The bound
 checkers assert, for each macro, that its capture register loads only at the
 second edge after a read and that no access lands at the edge between, and a
 planted access at that edge is caught (Verification, in the verification
-document). In ``contrail_bht`` the reads keep release 3.1's capture edges:
-the predictor's captures and the history phase word load at the next edge,
-the history timing word at the second, and the constraints have no
-exception.
+document). In ``contrail_bht`` the predictor's captures and both history
+capture registers load at the next edge after the read, and the constraints
+have no exception.
 
 Predictor reads. The preset read is issued in the sixth cycle after a tracked
 start, as in release 3.1. In the derivative every access of the state and
